@@ -1,0 +1,136 @@
+import argparse
+import json
+import os
+import sys
+
+from .arbiter import OP_GAP, Arbitration, accept
+from .case import Case
+from .engine import Engine, packets
+from .feed import conflated_heartbeat, feed_payload, udp_frame
+from .gen import interval_ns, wire_ns
+from .registers import COUNTERS, counter_address, reset_values
+
+CORE_NS = 1e9 / 90e6
+FLUSH_DELAY_NS = 2000
+B_DELAY_NS = 100
+
+
+def op_times(config, frames_a, frames_b, ops):
+    """Time at which the unit can act on each operation, in order."""
+    arrivals = []
+    for line, frames in ((0, frames_a), (1, frames_b)):
+        for frame in frames:
+            packet, _ = accept(frame, config, line)
+            if packet is not None:
+                arrivals.append((frame.t_ns + wire_ns(len(frame.data)), packet))
+    seen = {}
+    for t_ns, packet in arrivals:
+        for seq in range(packet.seq, packet.seq + packet.count):
+            seen[seq] = min(seen.get(seq, t_ns), t_ns)
+    timeout = config.gap_timeout_cycles * CORE_NS
+    times = []
+    previous = 0
+    for op in ops:
+        if op.type == OP_GAP:
+            reveal = min(t_ns for t_ns, packet in arrivals
+                         if packet.seq + max(packet.count, 1) - 1 > op.last or
+                         (packet.count == 0 and packet.seq > op.last))
+            t_ns = reveal + timeout
+        else:
+            t_ns = seen[op.seq]
+        previous = max(previous, t_ns)
+        times.append(previous)
+    return times
+
+
+def emulate_segment(config, case, start, stop, end_ns):
+    """Output frames of one partition between two core resets."""
+    tag = "p%d" % config.partition
+
+    def inside(frame):
+        return (start is None or frame.t_ns >= start) and (stop is None or frame.t_ns < stop)
+
+    frames_a = [frame for frame in case.lines[tag + "a"] if inside(frame)]
+    frames_b = [frame for frame in case.lines[tag + "b"] if inside(frame)]
+    arbitration = Arbitration(config, frames_a, frames_b)
+    times = op_times(config, frames_a, frames_b, arbitration.ops)
+    engine = Engine(config)
+    period = interval_ns(config.interval_cycles)
+    heartbeat = config.heartbeat_cycles * CORE_NS
+    limit = end_ns if stop is None else stop
+    boundary = (start or 0) + period
+    position = 0
+    last = 0
+    output = []
+    wire_free = 0
+    while boundary + FLUSH_DELAY_NS < limit:
+        while position < len(arbitration.ops) and times[position] <= boundary:
+            engine.apply(arbitration.ops[position])
+            last = arbitration.ops[position].last
+            position += 1
+        interval = engine.interval
+        first_seq, messages = engine.seal(last)
+        t_ns = max(boundary + FLUSH_DELAY_NS, wire_free)
+        for payload in packets(config, interval, first_seq, messages):
+            output.append((t_ns, payload))
+            t_ns += wire_ns(len(payload) + 42)
+        wire_free = t_ns
+        boundary += period
+        while wire_free + heartbeat < min(boundary, limit):
+            wire_free += heartbeat
+            payload = feed_payload(config.partition_id, 0, engine.next_seq, engine.interval,
+                                   [conflated_heartbeat()])
+            output.append((wire_free, payload))
+    counters = dict(arbitration.counters)
+    counters.update(engine.counters)
+    counters["intervals"] = engine.interval
+    return output, counters
+
+
+def emulate(case_dir, out_dir):
+    case = Case(case_dir)
+    end_ns = case.run_us * 1000
+    os.makedirs(out_dir, exist_ok=True)
+    registers = reset_values()
+    registers.update(dict(case.registers))
+    resets = case.core_resets()
+    for config in case.configs:
+        frames = []
+        counters = {}
+        if config.enabled:
+            bounds = [None] + resets + [None]
+            for number in range(len(bounds) - 1):
+                segment, counters = emulate_segment(config, case, bounds[number], bounds[number + 1], end_ns)
+                frames.extend(segment)
+        flips = {event["t_ns"] for event in case.events
+                 if event.get("type") == "sram_flip" and event.get("sram") == config.partition}
+        counters["ecc_corrected"] = len(flips)
+        for name in COUNTERS:
+            registers[counter_address(config.partition, name)] = counters.get(name, 0)
+        for letter, delay in (("a", 0), ("b", B_DELAY_NS)):
+            path = os.path.join(out_dir, "p%d%s.txt" % (config.partition, letter))
+            with open(path, "w") as handle:
+                for t_ns, payload in frames:
+                    data = udp_frame(config.out_dst_mac, config.out_src_mac, config.out_src_ip,
+                                     config.out_group, config.out_port, config.out_port, payload)
+                    handle.write("%d 1 %s\n" % (int(t_ns + delay), data.hex()))
+    summary = {"sim_ns": end_ns, "skew_ns": {"p0": B_DELAY_NS, "p1": B_DELAY_NS},
+               "registers": {"0x%04x" % address: value for address, value in sorted(registers.items())},
+               "error": None}
+    with open(os.path.join(out_dir, "summary.json"), "w") as handle:
+        json.dump(summary, handle, indent=1)
+        handle.write("\n")
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(prog="python3 -m mboref.emulate",
+                                     description="Write the output that a correct unit could give for a case.")
+    parser.add_argument("case", help="case directory")
+    parser.add_argument("out", help="output directory")
+    args = parser.parse_args(argv)
+    emulate(args.case, args.out)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
