@@ -1,0 +1,1509 @@
+// Coalescing engine and hashed order store of one partition.
+
+`include "mbo_defs.vh"
+
+`define SLOT_KS(d)    d[134:129]
+`define SLOT_KEY(d)   d[128:113]
+`define SLOT_SIDE(d)  d[112]
+`define SLOT_STAMP(d) {d[111:108], d[35:0]}
+`define SLOT_NEXT(d)  d[107:90]
+`define SLOT_PREV(d)  d[89:72]
+`define SLOT_INDEX(d) d[71:60]
+`define SLOT_QTY24(d) d[59:36]
+`define SLOT_PRICE(d) d[107:76]
+`define SLOT_QTY32(d) d[67:36]
+
+module engine #(
+    parameter WALK_DEPTH   = 31,            // buckets a displacement walk may visit, at most 31
+    parameter RETRY_CYCLES = 1024           // retry period of a stalled insert
+) (
+    input  wire         clk,
+    input  wire         rst,
+
+    // OPERATIONS
+    input  wire         op_valid,
+    output wire         op_ready,
+    input  wire [2:0]   op_type,
+    input  wire         op_side,
+    input  wire [31:0]  op_id,
+    input  wire [31:0]  op_price,
+    input  wire [31:0]  op_qty,
+    input  wire [63:0]  op_seq,
+
+    // BOUNDARY
+    input  wire         bnd_timer,
+    output reg          seal,
+    output reg  [63:0]  seal_last_seq,
+    output reg  [2:0]   seal_flags,
+    output reg  [31:0]  seal_gap_count,
+    output reg  [63:0]  seal_gap_first,
+    output reg  [63:0]  seal_gap_lost,
+    input  wire         flush_busy,
+
+    // FIND FIRST SET
+    input  wire         ffs_req,
+    input  wire         ffs_side,
+    output wire         ffs_valid,
+    output wire         ffs_found,
+    output wire [11:0]  ffs_index,
+
+    // FLUSH RECORDS
+    input  wire         frec_req_valid,
+    output wire         frec_req_ready,
+    input  wire [12:0]  frec_req_level,
+    output reg          frec_valid,
+    input  wire         frec_ready,
+    output reg  [2:0]   frec_type,
+    output reg          frec_side,
+    output reg  [31:0]  frec_id,
+    output reg  [31:0]  frec_price,
+    output reg  [31:0]  frec_qty,
+    output reg  [39:0]  frec_stamp,
+    output reg          frec_outside,
+    output reg          frec_level_empty,
+
+    // SRAM CONTROLLER
+    output reg          mem_req_valid,
+    input  wire         mem_req_ready,
+    output reg          mem_req_write,
+    output reg  [17:0]  mem_req_slot,
+    output reg  [3:0]   mem_req_mask,
+    output reg  [134:0] mem_req_data,
+    output reg  [3:0]   mem_req_tag,
+    input  wire         mem_rsp_valid,
+    input  wire [134:0] mem_rsp_data,
+    input  wire [3:0]   mem_rsp_tag,
+    input  wire         mem_rsp_corrected,
+    input  wire         mem_rsp_uncorrectable,
+
+    // CONFIGURATION
+    input  wire [31:0]  cfg_bid_base,
+    input  wire [31:0]  cfg_ask_base,
+    input  wire [17:0]  cfg_occ_threshold,
+    input  wire [6:0]   cfg_stash_threshold,
+    input  wire [17:0]  cfg_pending_cap,
+
+    // COUNTERS
+    output reg  [31:0]  cnt_protocol_errors,
+    output reg  [31:0]  cnt_live_orders,
+    output reg  [31:0]  cnt_occupancy,
+    output wire [31:0]  cnt_stash_count,
+    output reg  [31:0]  cnt_stash_peak,
+    output reg  [31:0]  cnt_moves,
+    output reg  [31:0]  cnt_stall_cycles,
+    output reg  [31:0]  cnt_outside_ladder,
+    output reg  [31:0]  cnt_pressure,
+    output reg  [31:0]  cnt_engine_busy,
+    output reg  [31:0]  cnt_insert_stalls,
+    output reg  [31:0]  cnt_mem_ops,
+    output reg  [31:0]  cnt_uncorrectable
+);
+
+    // SLOT FORMAT
+    // ks = {kind, iv, op}. Pending and hidden entries hold links, ladder
+    // index and a 24-bit quantity, clean orders the full price and quantity.
+    localparam [1:0] K_ORDER  = `KIND_ORDER;
+    localparam [1:0] K_HIDDEN = `KIND_HIDDEN;
+    localparam [1:0] K_ANNEX  = `KIND_ANNEX;
+
+    localparam [2:0] O_ABSENT  = 3'b000;   // base state only
+    localparam [2:0] O_CLEAN   = `SOP_CLEAN;
+    localparam [2:0] O_ADD     = `SOP_ADD;
+    localparam [2:0] O_REPLACE = `SOP_REPLACE;
+    localparam [2:0] O_REDUCE  = `SOP_REDUCE;
+    localparam [2:0] O_DELETE  = `SOP_DELETE;
+
+    function [134:0] pending_slot;
+        input [5:0]  ks;
+        input [15:0] key;
+        input        side;
+        input [39:0] stamp;
+        input [17:0] next;
+        input [17:0] prev;
+        input [11:0] index;
+        input [23:0] qty;
+        pending_slot = {ks, key, side, stamp[39:36], next, prev, index, qty, stamp[35:0]};
+    endfunction
+
+    function [134:0] clean_slot;
+        input [15:0] key;
+        input        side;
+        input [39:0] stamp;
+        input [31:0] price;
+        input [31:0] qty;
+        clean_slot = {K_ORDER, 1'b0, O_CLEAN, key, side, stamp[39:36], price, 8'd0, qty, stamp[35:0]};
+    endfunction
+
+    function is_empty;
+        input [5:0] ks;
+        is_empty = ks == 6'd0;
+    endfunction
+
+    // The interval parity does not take part in these tests.
+    /* verilator lint_off UNUSEDSIGNAL */
+    function is_order;
+        input [5:0] ks;
+        is_order = ks[5:4] == K_ORDER && ks[2:0] >= O_CLEAN && ks[2:0] <= O_DELETE;
+    endfunction
+
+    function is_hidden;
+        input [5:0] ks;
+        is_hidden = ks[5:4] == K_HIDDEN && !ks[3] && ks[2:0] >= O_ADD && ks[2:0] <= O_DELETE;
+    endfunction
+
+    function is_annex;
+        input [5:0] ks;
+        is_annex = ks[5:4] == K_ANNEX && ks[2:0] == 3'd0;
+    endfunction
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    function is_clean;
+        input [5:0] ks;
+        is_clean = is_order(ks) && ks[2:0] == O_CLEAN;
+    endfunction
+
+    function is_listed;
+        input [5:0] ks;
+        is_listed = (is_order(ks) && ks[2:0] != O_CLEAN) || is_hidden(ks);
+    endfunction
+
+    // Words that differ between two slot images. Word 0 is always written.
+    function [3:0] changed_words;
+        input [107:0] old_data;
+        input [107:0] new_data;
+        changed_words = {old_data[35:0]   != new_data[35:0],
+                         old_data[71:36]  != new_data[71:36],
+                         old_data[107:72] != new_data[107:72],
+                         1'b1};
+    endfunction
+
+    // HASHING
+    function [16:0] alt_mask;
+        input [14:0] r;
+        reg   [16:0] t;
+        begin
+            t = {r[1:0], r[14:0]} ^ {r[9:0], r[14:8]};
+            alt_mask = (t == 17'd0) ? 17'd1 : t;
+        end
+    endfunction
+
+    // LADDER
+    // Returns {outside, index}. Ascending index is price priority.
+    function [12:0] ladder;
+        input        side;
+        input [31:0] price;
+        input [31:0] bid_base;
+        input [31:0] ask_base;
+        reg   [32:0] diff;
+        begin
+            if (side)
+                diff = {price[31], price} - {ask_base[31], ask_base};
+            else
+                diff = {bid_base[31], bid_base} - {price[31], price};
+            if (diff[32])
+                ladder = {1'b1, 12'd0};
+            else if (diff[31:12] != 20'd0)
+                ladder = {1'b1, 12'd4095};
+            else
+                ladder = {1'b0, diff[11:0]};
+        end
+    endfunction
+
+    function [31:0] level_price;
+        input        side;
+        input [11:0] index;
+        input [31:0] bid_base;
+        input [31:0] ask_base;
+        level_price = side ? ask_base + {20'd0, index} : bid_base - {20'd0, index};
+    endfunction
+
+    // STATES
+    localparam [5:0]
+        S_INIT        = 6'd0,
+        S_IDLE        = 6'd1,
+        S_HASH1       = 6'd2,
+        S_HASH2       = 6'd3,
+        S_LOOKUP      = 6'd4,
+        S_EVAL        = 6'd5,
+        S_DECIDE      = 6'd6,
+        S_HIDE        = 6'd7,
+        S_UNLINK      = 6'd8,
+        S_UNLINK_FIX  = 6'd9,
+        S_LINK        = 6'd10,
+        S_LINK_FIX    = 6'd11,
+        S_WRITE       = 6'd12,
+        S_FINISH      = 6'd13,
+        S_FIX         = 6'd14,
+        S_FIX_NB      = 6'd15,
+        S_NB_RD       = 6'd16,
+        S_NB_WR       = 6'd17,
+        S_MEMWAIT     = 6'd18,
+        S_DIRWAIT     = 6'd19,
+        S_WALK_START  = 6'd20,
+        S_WALK_READ   = 6'd21,
+        S_WALK_EVAL   = 6'd22,
+        S_WALK_FAIL   = 6'd23,
+        S_EVICT_RD    = 6'd24,
+        S_EVICT_ID1   = 6'd25,
+        S_EVICT_ID2   = 6'd26,
+        S_EVICT_PUT   = 6'd27,
+        S_MOVE_RD     = 6'd28,
+        S_MOVE_WR     = 6'd29,
+        S_MOVE_DIR    = 6'd30,
+        S_MOVE_FIX    = 6'd31,
+        S_MOVE_NEXT   = 6'd32,
+        S_WALK_CLEAR  = 6'd33,
+        S_POP_DIR     = 6'd34,
+        S_POP_CHECK   = 6'd35,
+        S_POP_EVAL    = 6'd36,
+        S_POP_ID1     = 6'd37,
+        S_POP_ID2     = 6'd38,
+        S_POP_WRITE   = 6'd39,
+        S_POP_DIRW    = 6'd40,
+        S_POP_OUT     = 6'd41,
+        S_DRAIN_ID    = 6'd42,
+        S_DRAIN_WRITE = 6'd43,
+        S_DRAIN_DONE  = 6'd44,
+        S_EVICT_ID3   = 6'd45;
+
+    localparam [1:0] LINK_NONE = 2'd0, LINK_HEAD = 2'd1, LINK_TAIL = 2'd2;
+
+    reg [5:0] state;
+    reg [5:0] mem_ret, dir_ret, fx_ret;
+
+    reg [15:0] lfsr;
+
+    always @(posedge clk)
+        if (rst)
+            lfsr <= 16'hACE1;
+        else
+            lfsr <= {lfsr[14:0], lfsr[15] ^ lfsr[13] ^ lfsr[12] ^ lfsr[10]};
+
+    // INTERVAL STATE
+    reg        open_iv;
+    reg [31:0] open_pending;
+    reg [63:0] last_seq;
+    reg [31:0] gap_count;
+    reg [63:0] gap_first, gap_lost;
+    reg        deferred;
+
+    // CURRENT OPERATION
+    reg        cur_drain;                   // stash drain rather than a message
+    reg [2:0]  cur_type;
+    reg        cur_side;
+    reg [31:0] cur_id;
+    reg [31:0] cur_price;
+    reg [31:0] cur_qty;
+    reg [63:0] cur_seq;
+    reg        held;                        // message accepted, not yet applied
+    reg        stalled;
+    reg        retry_ok;
+    reg [10:0] retry_timer;
+    reg        drain_blocked;
+    reg        turn_pop;
+
+    // HASH PIPELINES
+    wire [31:0] permuted;
+    reg  [31:0] inverse_in;
+    wire [31:0] inverse_out;
+
+    feistel #(.INVERSE(0)) u_hash (
+        .clk      (clk),
+        .in_word  (cur_id),
+        .out_word (permuted)
+    );
+
+    feistel #(.INVERSE(1)) u_unhash (
+        .clk      (clk),
+        .in_word  (inverse_in),
+        .out_word (inverse_out)
+    );
+
+    reg [14:0] lk_rem;
+
+    // STASH
+    reg          stash_search;
+    wire         stash_busy;
+    wire         stash_hit;
+    wire [5:0]   stash_hit_index;
+    wire [31:0]  stash_read_id;
+    wire [104:0] stash_read_data;
+    reg          stash_write;
+    reg  [31:0]  stash_write_id;
+    reg  [104:0] stash_write_data;
+    reg          stash_remove;
+    reg  [5:0]   stash_remove_index;
+    wire [5:0]   stash_first_index;
+    wire         stash_full, stash_empty;
+    wire [6:0]   stash_count;
+    reg  [5:0]   drain_index;
+
+    stash u_stash (
+        .clk          (clk),
+        .rst          (rst),
+        .search_start (stash_search),
+        .search_id    (cur_id),
+        .search_busy  (stash_busy),
+        .search_hit   (stash_hit),
+        .search_index (stash_hit_index),
+        .read_index   (cur_drain ? drain_index : stash_hit_index),
+        .read_id      (stash_read_id),
+        .read_data    (stash_read_data),
+        .write_en     (stash_write),
+        .write_id     (stash_write_id),
+        .write_data   (stash_write_data),
+        .remove_en    (stash_remove),
+        .remove_index (stash_remove_index),
+        .first_index  (stash_first_index),
+        .full         (stash_full),
+        .empty        (stash_empty),
+        .count        (stash_count)
+    );
+
+    assign cnt_stash_count = {25'd0, stash_count};
+
+    // LEVEL DIRECTORY
+    reg         dir_valid;
+    reg         dir_write_head, dir_write_tail, dir_set_bit, dir_clear_bit;
+    reg  [12:0] dir_level;
+    reg         dir_parity;
+    reg  [17:0] dir_head_value, dir_tail_value;
+    wire        dir_done;
+    wire [17:0] dir_head, dir_tail;
+    wire        dir_listed;
+    wire        dir_ready;
+
+    level_dir u_dir (
+        .clk            (clk),
+        .rst            (rst),
+        .ready          (dir_ready),
+        .cmd_valid      (dir_valid),
+        .cmd_write_head (dir_write_head),
+        .cmd_write_tail (dir_write_tail),
+        .cmd_set_bit    (dir_set_bit),
+        .cmd_clear_bit  (dir_clear_bit),
+        .cmd_level      (dir_level),
+        .cmd_parity     (dir_parity),
+        .cmd_head       (dir_head_value),
+        .cmd_tail       (dir_tail_value),
+        .cmd_done       (dir_done),
+        .rd_head        (dir_head),
+        .rd_tail        (dir_tail),
+        .rd_listed      (dir_listed),
+        .sealed_parity  (~open_iv),
+        .ffs_req        (ffs_req),
+        .ffs_side       (ffs_side),
+        .ffs_valid      (ffs_valid),
+        .ffs_found      (ffs_found),
+        .ffs_index      (ffs_index)
+    );
+
+    // MEMORY PORT
+    // The sequencer loads a batch of up to four full-slot reads or one
+    // write and waits for mu_done. Reads that came back corrected are
+    // written back in full before mu_done.
+    reg          mu_start;
+    reg          mu_write;
+    reg  [2:0]   mu_total;
+    reg  [17:0]  mu_slot [0:3];
+    reg  [134:0] mu_wdata;
+    reg  [3:0]   mu_wmask;
+
+    reg          mu_busy;
+    reg          mu_done;
+    reg  [2:0]   mu_issued, mu_received;
+    reg  [3:0]   mu_fix;
+    reg  [134:0] rbuf [0:3];
+    reg  [3:0]   rbad;
+
+    reg  [18:0]  init_slot;
+    wire         init_active = state == S_INIT && !init_slot[18];
+
+    wire         mu_reading = mu_busy && !mu_write;
+    wire         mu_fixing  = mu_reading && mu_received == mu_total && mu_fix != 4'd0;
+    wire [1:0]   fix_index  = mu_fix[0] ? 2'd0 : mu_fix[1] ? 2'd1 : mu_fix[2] ? 2'd2 : 2'd3;
+    wire         req_fire   = mem_req_valid && mem_req_ready;
+    wire         rsp_take   = mem_rsp_valid && mu_reading && mem_rsp_tag[3:2] == 2'b00;
+
+    always @(*) begin
+        mem_req_valid = 1'b0;
+        mem_req_write = 1'b1;
+        mem_req_slot  = mu_slot[0];
+        mem_req_mask  = 4'b1111;
+        mem_req_data  = mu_wdata;
+        mem_req_tag   = 4'hF;
+        if (init_active) begin
+            mem_req_valid = 1'b1;
+            mem_req_slot  = init_slot[17:0];
+            mem_req_data  = 135'd0;
+        end else if (mu_busy && mu_write) begin
+            mem_req_valid = mu_issued == 3'd0;
+            mem_req_mask  = mu_wmask | 4'b0001;
+        end else if (mu_fixing) begin
+            mem_req_valid = 1'b1;
+            mem_req_slot  = mu_slot[fix_index];
+            mem_req_data  = rbuf[fix_index];
+        end else if (mu_reading) begin
+            mem_req_valid = mu_issued != mu_total;
+            mem_req_write = 1'b0;
+            mem_req_slot  = mu_slot[mu_issued[1:0]];
+            mem_req_tag   = {2'b00, mu_issued[1:0]};
+        end
+    end
+
+    always @(posedge clk) begin
+        mu_done <= 1'b0;
+        if (rst) begin
+            mu_busy <= 1'b0;
+        end else if (mu_start) begin
+            mu_busy     <= 1'b1;
+            mu_issued   <= 3'd0;
+            mu_received <= 3'd0;
+            mu_fix      <= 4'd0;
+        end else if (mu_busy) begin
+            if (mu_write) begin
+                if (req_fire) begin
+                    mu_issued <= 3'd1;
+                    mu_busy   <= 1'b0;
+                    mu_done   <= 1'b1;
+                end
+            end else if (mu_fixing) begin
+                if (req_fire)
+                    mu_fix[fix_index] <= 1'b0;
+            end else begin
+                if (req_fire)
+                    mu_issued <= mu_issued + 3'd1;
+                if (rsp_take) begin
+                    rbuf[mem_rsp_tag[1:0]] <= mem_rsp_data;
+                    rbad[mem_rsp_tag[1:0]] <= mem_rsp_uncorrectable;
+                    if (mem_rsp_corrected && !mem_rsp_uncorrectable)
+                        mu_fix[mem_rsp_tag[1:0]] <= 1'b1;
+                    mu_received <= mu_received + 3'd1;
+                end
+                if (mu_received == mu_total && mu_fix == 4'd0) begin
+                    mu_busy <= 1'b0;
+                    mu_done <= 1'b1;
+                end
+            end
+        end
+    end
+
+    // LOOKUP RESULT
+    reg          rec_found;
+    reg  [17:0]  rec_slot;
+    /* verilator lint_off UNUSEDSIGNAL */
+    reg  [134:0] rec_data;                  // whole slot images, not every field is read
+    /* verilator lint_on UNUSEDSIGNAL */
+    reg          have_free;
+    reg  [17:0]  free_slot;
+    reg          free_alternate;            // free slot is in the alternate bucket
+    reg          st_hit;
+    reg  [5:0]   st_index;
+    reg  [104:0] st_data;
+
+    wire [2:0]  rec_op      = rec_data[131:129];
+    wire        rec_iv      = rec_data[132];
+    wire        rec_clean   = rec_found && rec_op == O_CLEAN;
+    wire        rec_pending = rec_found && rec_op != O_CLEAN;
+    wire        rec_open    = rec_pending && rec_iv == open_iv;
+    wire        rec_sealed  = rec_pending && rec_iv != open_iv;
+
+    // BASE STATE
+    // The state against which the message is applied. A record still
+    // waiting in the sealed interval counts as the order it will leave.
+    reg  [2:0]  base_op;
+    reg         base_side;
+    reg  [31:0] base_price;
+    reg  [31:0] base_qty;
+    reg  [39:0] base_stamp;
+
+    wire [12:0] base_ladder = ladder(base_side, base_price, cfg_bid_base, cfg_ask_base);
+    wire        op_side_new = cur_type == `OP_ADD ? cur_side : base_side;
+    wire [12:0] op_ladder   = ladder(op_side_new, cur_price, cfg_bid_base, cfg_ask_base);
+    wire [11:0] base_index  = rec_pending ? `SLOT_INDEX(rec_data) : base_ladder[11:0];
+
+    always @(*) begin
+        if (rec_found) begin
+            base_side  = `SLOT_SIDE(rec_data);
+            base_stamp = `SLOT_STAMP(rec_data);
+        end else begin
+            base_side  = st_data[104];
+            base_stamp = st_data[39:0];
+        end
+
+        if (rec_clean) begin
+            base_price = `SLOT_PRICE(rec_data);
+            base_qty   = `SLOT_QTY32(rec_data);
+        end else if (rec_pending) begin
+            base_price = level_price(`SLOT_SIDE(rec_data), `SLOT_INDEX(rec_data), cfg_bid_base, cfg_ask_base);
+            base_qty   = {8'd0, `SLOT_QTY24(rec_data)};
+        end else begin
+            base_price = st_data[103:72];
+            base_qty   = st_data[71:40];
+        end
+
+        if (rec_open)
+            base_op = rec_op;
+        else if (rec_sealed)
+            base_op = rec_op == O_DELETE ? O_ABSENT : O_CLEAN;
+        else if (rec_clean || st_hit)
+            base_op = O_CLEAN;
+        else
+            base_op = O_ABSENT;
+    end
+
+    // CONFLATION RULES
+    reg        dec_error, dec_outside, dec_unlink, dec_free;
+    reg [1:0]  dec_link;
+    reg [2:0]  dec_op;
+    reg        dec_side;
+    reg [11:0] dec_index;
+    reg [31:0] dec_qty;
+    reg [39:0] dec_stamp;
+    reg        dec_live_up, dec_live_down, dec_pending_up;
+
+    wire base_live = base_op == O_CLEAN || base_op == O_ADD || base_op == O_REPLACE || base_op == O_REDUCE;
+    wire keeps_place = cur_price == base_price && cur_qty <= base_qty;
+
+    always @(*) begin
+        dec_error      = 1'b0;
+        dec_outside    = 1'b0;
+        dec_unlink     = 1'b0;
+        dec_free       = 1'b0;
+        dec_link       = LINK_NONE;
+        dec_op         = base_op;
+        dec_side       = base_side;
+        dec_index      = base_index;
+        dec_qty        = base_qty;
+        dec_stamp      = base_stamp;
+        dec_live_up    = 1'b0;
+        dec_live_down  = 1'b0;
+        dec_pending_up = !rec_open;
+
+        case (cur_type)
+        `OP_ADD:
+            if (cur_qty == 32'd0 || base_live) begin
+                dec_error = 1'b1;
+            end else begin
+                dec_op      = base_op == O_DELETE ? O_REPLACE : O_ADD;
+                dec_side    = cur_side;
+                dec_index   = op_ladder[11:0];
+                dec_qty     = cur_qty;
+                dec_stamp   = cur_seq[39:0];
+                dec_unlink  = base_op == O_DELETE;
+                dec_link    = LINK_TAIL;
+                dec_live_up = 1'b1;
+                dec_outside = op_ladder[12] || cur_qty[31:24] != 8'd0;
+            end
+
+        `OP_DELETE:
+            if (!base_live) begin
+                dec_error = 1'b1;
+            end else begin
+                dec_op        = O_DELETE;
+                dec_live_down = 1'b1;
+                case (base_op)
+                O_ADD: begin
+                    dec_free   = 1'b1;
+                    dec_unlink = 1'b1;
+                end
+                O_REPLACE: begin
+                    dec_unlink = 1'b1;
+                    dec_link   = LINK_HEAD;
+                end
+                O_CLEAN:
+                    dec_link = LINK_HEAD;
+                default: ;
+                endcase
+            end
+
+        `OP_AMEND:
+            if (cur_qty == 32'd0 || !base_live) begin
+                dec_error = 1'b1;
+            end else if (keeps_place) begin
+                dec_qty = cur_qty;
+                if (base_op == O_CLEAN) begin
+                    dec_op   = O_REDUCE;
+                    dec_link = LINK_HEAD;
+                end
+            end else begin
+                dec_op      = base_op == O_ADD ? O_ADD : O_REPLACE;
+                dec_index   = op_ladder[11:0];
+                dec_qty     = cur_qty;
+                dec_stamp   = cur_seq[39:0];
+                dec_unlink  = rec_open;
+                dec_link    = LINK_TAIL;
+                dec_outside = op_ladder[12] || cur_qty[31:24] != 8'd0;
+            end
+
+        default:
+            dec_error = 1'b1;
+        endcase
+
+        // A clean order outside the ladder or above 2^24 needs an annex as
+        // soon as a reduce makes it pending.
+        if (cur_type == `OP_AMEND && !dec_error && keeps_place && base_op == O_CLEAN &&
+                (base_ladder[12] || base_qty[31:24] != 8'd0))
+            dec_outside = 1'b1;
+    end
+
+    wire dec_in_place = rec_clean || rec_open;
+
+    // APPLIED ACTION
+    reg        act_hide, act_unlink, act_free, act_new_slot, act_stash_remove;
+    reg        act_live_up, act_live_down, act_pending_up, act_pending_down;
+    reg [1:0]  act_link;
+    reg [2:0]  act_op;
+    reg        act_side;
+    reg [11:0] act_index;
+    reg [23:0] act_qty;
+    reg [39:0] act_stamp;
+    reg [17:0] act_slot;
+    reg [15:0] act_key;
+    reg [17:0] new_next, new_prev;
+
+    wire [134:0] new_record = pending_slot({K_ORDER, open_iv, act_op}, act_key, act_side, act_stamp,
+                                           new_next, new_prev, act_index, act_qty);
+
+    // LINK FIX-UP
+    // A list change is a directory command and up to two neighbour
+    // updates, each a read and a two-word write of the neighbour.
+    reg        fx_dir;
+    reg        fx_prev_todo, fx_next_todo;
+    reg [17:0] fx_prev_slot, fx_prev_value;
+    reg [17:0] fx_next_slot, fx_next_value;
+    reg [17:0] nb_slot, nb_value;
+    reg        nb_set_next;
+
+    // DISPLACEMENT WALK
+    reg [17:0] path [0:31];
+    reg [4:0]  walk_len;
+    reg [14:0] walk_rem;
+    reg [16:0] walk_alt;
+    reg        walk_filled;
+    reg        clean_seen;
+    reg [4:0]  clean_step;
+    reg [4:0]  move_step;
+    reg [17:0] clear_slot;
+    /* verilator lint_off UNUSEDSIGNAL */
+    reg [134:0] move_data;
+    /* verilator lint_on UNUSEDSIGNAL */
+    reg [17:0] move_src, move_dst;
+
+    wire [16:0] walk_bucket = path[walk_len][17:1] ^ alt_mask(walk_rem);
+
+    reg [1:0] in_path;
+    integer step, offset, way;
+
+    always @(*) begin
+        in_path = 2'b00;
+        for (step = 0; step <= WALK_DEPTH; step = step + 1)
+            if (step <= walk_len) begin
+                if (path[step] == {walk_alt, 1'b0})
+                    in_path[0] = 1'b1;
+                if (path[step] == {walk_alt, 1'b1})
+                    in_path[1] = 1'b1;
+            end
+    end
+
+    wire movable0 = !rbad[0] && (is_order(`SLOT_KS(rbuf[0])) || is_hidden(`SLOT_KS(rbuf[0])) || is_annex(`SLOT_KS(rbuf[0])));
+    wire movable1 = !rbad[1] && (is_order(`SLOT_KS(rbuf[1])) || is_hidden(`SLOT_KS(rbuf[1])) || is_annex(`SLOT_KS(rbuf[1])));
+    wire movable2 = !rbad[2] && (is_order(`SLOT_KS(rbuf[2])) || is_hidden(`SLOT_KS(rbuf[2])) || is_annex(`SLOT_KS(rbuf[2])));
+    wire movable3 = !rbad[3] && (is_order(`SLOT_KS(rbuf[3])) || is_hidden(`SLOT_KS(rbuf[3])) || is_annex(`SLOT_KS(rbuf[3])));
+    wire [3:0] movable = {movable3, movable2, movable1, movable0};
+    reg  [1:0] victim;
+
+    always @(*) begin
+        victim = lfsr[1:0];
+        for (offset = 3; offset >= 0; offset = offset - 1)
+            if (movable[lfsr[1:0] + offset[1:0]])
+                victim = lfsr[1:0] + offset[1:0];
+    end
+
+    wire cand0 = movable0 && !in_path[0];
+    wire cand1 = movable1 && !in_path[1];
+    wire pick1 = cand1 && (!cand0 || lfsr[2]);
+    wire empty0 = !rbad[0] && is_empty(`SLOT_KS(rbuf[0]));
+    wire empty1 = !rbad[1] && is_empty(`SLOT_KS(rbuf[1]));
+
+    // POP
+    reg  [12:0]  pop_level;
+    reg  [17:0]  pop_slot;
+    reg          pop_last;
+    /* verilator lint_off UNUSEDSIGNAL */
+    reg  [134:0] pop_data;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    // SLOT TO ID
+    function [31:0] slot_permuted;
+        input [16:0] bucket;
+        input [15:0] key;
+        slot_permuted = {key[15] ? bucket ^ alt_mask(key[14:0]) : bucket, key[14:0]};
+    endfunction
+
+    // SEAL DECISION
+    wire occ_pressure   = cfg_occ_threshold != 18'd0 && cnt_occupancy >= {14'd0, cfg_occ_threshold};
+    wire stash_pressure = cfg_stash_threshold != 7'd0 && stash_count >= cfg_stash_threshold;
+    wire pressure       = open_pending != 32'd0 && (occ_pressure || stash_pressure);
+    wire cap_reached    = open_pending != 32'd0 && cfg_pending_cap != 18'd0 &&
+                          open_pending >= {14'd0, cfg_pending_cap};
+    wire seal_now       = state == S_IDLE && !flush_busy && !seal && (bnd_timer || pressure || cap_reached);
+
+    // DISPATCH
+    wire want_op    = held ? (!stalled || retry_ok) : op_valid;
+    wire want_pop   = frec_req_valid && !frec_valid;
+    wire idle_go    = state == S_IDLE && !seal_now;
+    wire take_op    = idle_go && want_op && (!want_pop || !turn_pop);
+    wire take_pop   = idle_go && want_pop && !take_op;
+    wire take_drain = idle_go && !want_op && !want_pop && !held && !stash_empty && !drain_blocked;
+    wire store_type = op_type == `OP_ADD || op_type == `OP_DELETE || op_type == `OP_AMEND;
+
+    assign op_ready       = take_op && !held;
+    assign frec_req_ready = take_pop;
+
+    // Occupancy can only fall below the level at which an insert failed
+    // when a slot is freed, so a stalled insert waits for that or a timer.
+    reg free_event;
+
+    // SEQUENCER
+    always @(posedge clk) begin
+        mu_start     <= 1'b0;
+        dir_valid    <= 1'b0;
+        seal         <= 1'b0;
+        stash_write  <= 1'b0;
+        stash_remove <= 1'b0;
+        stash_search <= 1'b0;
+        free_event   <= 1'b0;
+
+        if (frec_valid && frec_ready)
+            frec_valid <= 1'b0;
+
+        if (state != S_IDLE && state != S_INIT && cnt_engine_busy != 32'hFFFF_FFFF)
+            cnt_engine_busy <= cnt_engine_busy + 32'd1;
+        if (held && stalled && cnt_stall_cycles != 32'hFFFF_FFFF)
+            cnt_stall_cycles <= cnt_stall_cycles + 32'd1;
+        if ({25'd0, stash_count} > cnt_stash_peak)
+            cnt_stash_peak <= {25'd0, stash_count};
+        if (req_fire)
+            cnt_mem_ops <= cnt_mem_ops + {29'd0, 3'd0 + mem_req_mask[0] + mem_req_mask[1] +
+                                                 mem_req_mask[2] + mem_req_mask[3]};
+        if (rsp_take && mem_rsp_uncorrectable)
+            cnt_uncorrectable <= cnt_uncorrectable + 32'd1;
+
+        if (bnd_timer && flush_busy)
+            deferred <= 1'b1;
+
+        if (stalled) begin
+            retry_timer <= retry_timer + 11'd1;
+            if (free_event || retry_timer == RETRY_CYCLES[10:0] - 11'd1)
+                retry_ok <= 1'b1;
+        end
+        if (free_event)
+            drain_blocked <= 1'b0;
+
+        case (state)
+        S_INIT:
+            if (init_active) begin
+                if (mem_req_ready)
+                    init_slot <= init_slot + 19'd1;
+            end else if (dir_ready) begin
+                state <= S_IDLE;
+            end
+
+        S_IDLE: begin
+            if (seal_now) begin
+                seal           <= 1'b1;
+                seal_last_seq  <= last_seq;
+                seal_flags     <= {cap_reached, deferred, pressure};
+                seal_gap_count <= gap_count;
+                seal_gap_first <= gap_first;
+                seal_gap_lost  <= gap_lost;
+                gap_count      <= 32'd0;
+                gap_first      <= 64'd0;
+                gap_lost       <= 64'd0;
+                deferred       <= 1'b0;
+                open_iv        <= ~open_iv;
+                open_pending   <= 32'd0;
+                if (pressure || cap_reached)
+                    cnt_pressure <= cnt_pressure + 32'd1;
+            end
+
+            if (take_op) begin
+                turn_pop <= 1'b1;
+                if (held) begin
+                    retry_ok  <= 1'b0;
+                    cur_drain <= 1'b0;
+                    state     <= S_HASH1;
+                end else if (store_type) begin
+                    held      <= 1'b1;
+                    cur_drain <= 1'b0;
+                    cur_type  <= op_type;
+                    cur_side  <= op_side;
+                    cur_id    <= op_id;
+                    cur_price <= op_price;
+                    cur_qty   <= op_qty;
+                    cur_seq   <= op_seq;
+                    state     <= S_HASH1;
+                end else if (op_type == `OP_GAP) begin
+                    if (gap_count == 32'd0)
+                        gap_first <= op_seq;
+                    if (gap_count != 32'hFFFF_FFFF)
+                        gap_count <= gap_count + 32'd1;
+                    gap_lost <= gap_lost + {32'd0, op_qty};
+                end else begin
+                    last_seq <= op_seq;
+                end
+            end else if (take_pop) begin
+                turn_pop  <= 1'b0;
+                pop_level <= frec_req_level;
+                state     <= S_POP_DIR;
+            end else if (take_drain) begin
+                cur_drain   <= 1'b1;
+                drain_index <= stash_first_index;
+                state       <= S_DRAIN_ID;
+            end
+        end
+
+        S_DRAIN_ID: begin
+            cur_id <= stash_read_id;
+            state  <= S_HASH1;
+        end
+
+        // LOOKUP
+        S_HASH1:
+            state <= S_HASH2;
+
+        S_HASH2:
+            state <= S_LOOKUP;
+
+        S_LOOKUP: begin
+            lk_rem     <= permuted[14:0];
+            mu_slot[0] <= {permuted[31:15], 1'b0};
+            mu_slot[1] <= {permuted[31:15], 1'b1};
+            mu_slot[2] <= {permuted[31:15] ^ alt_mask(permuted[14:0]), 1'b0};
+            mu_slot[3] <= {permuted[31:15] ^ alt_mask(permuted[14:0]), 1'b1};
+            mu_total   <= 3'd4;
+            mu_write   <= 1'b0;
+            mu_start   <= 1'b1;
+            stash_search <= 1'b1;
+            mem_ret    <= S_EVAL;
+            state      <= S_MEMWAIT;
+        end
+
+        S_EVAL: if (!stash_busy) begin
+            rec_found <= 1'b0;
+            have_free <= 1'b0;
+            for (way = 3; way >= 0; way = way - 1) begin
+                if (!rbad[way] && is_order(`SLOT_KS(rbuf[way])) && `SLOT_KEY(rbuf[way]) == {way[1], lk_rem}) begin
+                    rec_found <= 1'b1;
+                    rec_slot  <= mu_slot[way];
+                    rec_data  <= rbuf[way];
+                end
+                if (!rbad[way] && is_empty(`SLOT_KS(rbuf[way]))) begin
+                    have_free      <= 1'b1;
+                    free_slot      <= mu_slot[way];
+                    free_alternate <= way[1];
+                end
+            end
+            st_hit   <= stash_hit;
+            st_index <= stash_hit_index;
+            st_data  <= stash_read_data;
+            state    <= S_DECIDE;
+        end
+
+        S_DECIDE:
+            if (cur_drain) begin
+                if (rec_found || !stash_hit) begin
+                    stash_remove       <= rec_found;
+                    stash_remove_index <= drain_index;
+                    state              <= S_IDLE;
+                end else if (have_free) begin
+                    state <= S_DRAIN_WRITE;
+                end else begin
+                    state <= S_WALK_START;
+                end
+            end else if (dec_error || dec_outside) begin
+                if (dec_error)
+                    cnt_protocol_errors <= cnt_protocol_errors + 32'd1;
+                else
+                    cnt_outside_ladder <= cnt_outside_ladder + 32'd1;
+                state <= S_FINISH;
+                act_live_up      <= 1'b0;
+                act_live_down    <= 1'b0;
+                act_pending_up   <= 1'b0;
+                act_pending_down <= 1'b0;
+                act_stash_remove <= 1'b0;
+            end else if (!dec_in_place && !dec_free && !have_free) begin
+                state <= S_WALK_START;
+            end else begin
+                act_hide         <= rec_sealed;
+                act_unlink       <= dec_unlink;
+                act_free         <= dec_free;
+                act_link         <= dec_link;
+                act_new_slot     <= !dec_in_place;
+                act_stash_remove <= !rec_found && st_hit;
+                act_live_up      <= dec_live_up;
+                act_live_down    <= dec_live_down;
+                act_pending_up   <= dec_pending_up && !dec_free;
+                act_pending_down <= dec_free;
+                act_op           <= dec_op;
+                act_side         <= dec_side;
+                act_index        <= dec_index;
+                act_qty          <= dec_qty[31:24] != 8'd0 ? 24'hFF_FFFF : dec_qty[23:0];
+                act_stamp        <= dec_stamp;
+                act_slot         <= dec_in_place ? rec_slot : free_slot;
+                act_key          <= dec_in_place ? `SLOT_KEY(rec_data) : {free_alternate, lk_rem};
+                new_next         <= `SLOT_NEXT(rec_data);
+                new_prev         <= `SLOT_PREV(rec_data);
+                state            <= S_HIDE;
+            end
+
+        // APPLY
+        S_HIDE:
+            if (act_hide) begin
+                mu_slot[0] <= rec_slot;
+                mu_wdata   <= {K_HIDDEN, 1'b0, rec_op, rec_data[128:0]};
+                mu_wmask   <= 4'b0001;
+                mu_write   <= 1'b1;
+                mu_start   <= 1'b1;
+                mem_ret    <= S_UNLINK;
+                state      <= S_MEMWAIT;
+            end else begin
+                state <= S_UNLINK;
+            end
+
+        S_UNLINK:
+            if (act_unlink) begin
+                dir_level  <= {`SLOT_SIDE(rec_data), `SLOT_INDEX(rec_data)};
+                dir_parity <= open_iv;
+                dir_write_head <= 1'b0;
+                dir_write_tail <= 1'b0;
+                dir_set_bit    <= 1'b0;
+                dir_clear_bit  <= 1'b0;
+                dir_valid  <= 1'b1;
+                dir_ret    <= S_UNLINK_FIX;
+                state      <= S_DIRWAIT;
+            end else begin
+                state <= S_LINK;
+            end
+
+        S_UNLINK_FIX: begin
+            dir_write_head <= dir_head == rec_slot && dir_tail != rec_slot;
+            dir_write_tail <= dir_tail == rec_slot && dir_head != rec_slot;
+            dir_clear_bit  <= dir_head == rec_slot && dir_tail == rec_slot;
+            dir_set_bit    <= 1'b0;
+            dir_head_value <= `SLOT_NEXT(rec_data);
+            dir_tail_value <= `SLOT_PREV(rec_data);
+            fx_dir         <= dir_head == rec_slot || dir_tail == rec_slot;
+            fx_prev_todo   <= dir_head != rec_slot;
+            fx_prev_slot   <= `SLOT_PREV(rec_data);
+            fx_prev_value  <= `SLOT_NEXT(rec_data);
+            fx_next_todo   <= dir_tail != rec_slot;
+            fx_next_slot   <= `SLOT_NEXT(rec_data);
+            fx_next_value  <= `SLOT_PREV(rec_data);
+            fx_ret         <= S_LINK;
+            state          <= S_FIX;
+        end
+
+        S_LINK:
+            if (act_link != LINK_NONE) begin
+                dir_level  <= {act_side, act_index};
+                dir_parity <= open_iv;
+                dir_write_head <= 1'b0;
+                dir_write_tail <= 1'b0;
+                dir_set_bit    <= 1'b0;
+                dir_clear_bit  <= 1'b0;
+                dir_valid  <= 1'b1;
+                dir_ret    <= S_LINK_FIX;
+                state      <= S_DIRWAIT;
+            end else begin
+                state <= S_WRITE;
+            end
+
+        S_LINK_FIX: begin
+            dir_head_value <= act_slot;
+            dir_tail_value <= act_slot;
+            dir_clear_bit  <= 1'b0;
+            fx_dir         <= 1'b1;
+            fx_prev_todo   <= 1'b0;
+            fx_next_todo   <= 1'b0;
+            fx_prev_slot   <= dir_tail;
+            fx_prev_value  <= act_slot;
+            fx_next_slot   <= dir_head;
+            fx_next_value  <= act_slot;
+            new_next       <= act_slot;
+            new_prev       <= act_slot;
+            if (!dir_listed) begin
+                dir_write_head <= 1'b1;
+                dir_write_tail <= 1'b1;
+                dir_set_bit    <= 1'b1;
+            end else if (act_link == LINK_HEAD) begin
+                dir_write_head <= 1'b1;
+                dir_write_tail <= 1'b0;
+                dir_set_bit    <= 1'b0;
+                fx_next_todo   <= 1'b1;
+                new_next       <= dir_head;
+            end else begin
+                dir_write_head <= 1'b0;
+                dir_write_tail <= 1'b1;
+                dir_set_bit    <= 1'b0;
+                fx_prev_todo   <= 1'b1;
+                new_prev       <= dir_tail;
+            end
+            fx_ret <= S_WRITE;
+            state  <= S_FIX;
+        end
+
+        S_WRITE: begin
+            mu_slot[0] <= act_slot;
+            mu_write   <= 1'b1;
+            mu_start   <= 1'b1;
+            if (act_free) begin
+                mu_wdata <= 135'd0;
+                mu_wmask <= 4'b1111;
+            end else begin
+                mu_wdata <= new_record;
+                mu_wmask <= act_new_slot ? 4'b1111 :
+                            changed_words(rec_data[107:0], new_record[107:0]);
+            end
+            if (act_new_slot)
+                cnt_occupancy <= cnt_occupancy + 32'd1;
+            if (act_free) begin
+                cnt_occupancy <= cnt_occupancy - 32'd1;
+                free_event    <= 1'b1;
+            end
+            mem_ret <= S_FINISH;
+            state   <= S_MEMWAIT;
+        end
+
+        S_FINISH: begin
+            if (act_stash_remove) begin
+                stash_remove       <= 1'b1;
+                stash_remove_index <= st_index;
+            end
+            if (act_live_up)
+                cnt_live_orders <= cnt_live_orders + 32'd1;
+            if (act_live_down)
+                cnt_live_orders <= cnt_live_orders - 32'd1;
+            if (act_pending_up)
+                open_pending <= open_pending + 32'd1;
+            if (act_pending_down)
+                open_pending <= open_pending - 32'd1;
+            last_seq <= cur_seq;
+            held     <= 1'b0;
+            stalled  <= 1'b0;
+            retry_ok <= 1'b0;
+            state    <= S_IDLE;
+        end
+
+        // LIST FIX-UP
+        S_FIX:
+            if (fx_dir) begin
+                dir_valid <= 1'b1;
+                dir_ret   <= S_FIX_NB;
+                state     <= S_DIRWAIT;
+            end else begin
+                state <= S_FIX_NB;
+            end
+
+        S_FIX_NB:
+            if (fx_prev_todo) begin
+                fx_prev_todo <= 1'b0;
+                nb_slot      <= fx_prev_slot;
+                nb_value     <= fx_prev_value;
+                nb_set_next  <= 1'b1;
+                state        <= S_NB_RD;
+            end else if (fx_next_todo) begin
+                fx_next_todo <= 1'b0;
+                nb_slot      <= fx_next_slot;
+                nb_value     <= fx_next_value;
+                nb_set_next  <= 1'b0;
+                state        <= S_NB_RD;
+            end else begin
+                state <= fx_ret;
+            end
+
+        S_NB_RD: begin
+            mu_slot[0] <= nb_slot;
+            mu_total   <= 3'd1;
+            mu_write   <= 1'b0;
+            mu_start   <= 1'b1;
+            mem_ret    <= S_NB_WR;
+            state      <= S_MEMWAIT;
+        end
+
+        // A neighbour that cannot be read is left alone, so its damage does
+        // not spread into the list.
+        S_NB_WR:
+            if (rbad[0] || !is_listed(`SLOT_KS(rbuf[0]))) begin
+                state <= S_FIX_NB;
+            end else begin
+                mu_wdata <= nb_set_next ? {rbuf[0][134:108], nb_value, rbuf[0][89:0]}
+                                        : {rbuf[0][134:90], nb_value, rbuf[0][71:0]};
+                mu_wmask <= 4'b0011;
+                mu_write <= 1'b1;
+                mu_start <= 1'b1;
+                mem_ret  <= S_FIX_NB;
+                state    <= S_MEMWAIT;
+            end
+
+        S_MEMWAIT:
+            if (mu_done)
+                state <= mem_ret;
+
+        S_DIRWAIT:
+            if (dir_done)
+                state <= dir_ret;
+
+        // DISPLACEMENT
+        // The walk reads ahead until it finds an empty slot, then moves the
+        // entries back along the path from the far end, so every entry stays
+        // reachable. The lookup is then repeated from scratch.
+        S_WALK_START: begin
+            path[0]     <= mu_slot[victim];
+            walk_rem    <= rbuf[victim][127:113];
+            walk_len    <= 5'd0;
+            walk_filled <= 1'b0;
+            clean_seen  <= is_clean(`SLOT_KS(rbuf[victim]));
+            clean_step  <= 5'd0;
+            state       <= movable == 4'd0 ? S_WALK_FAIL : S_WALK_READ;
+        end
+
+        S_WALK_READ: begin
+            walk_alt   <= walk_bucket;
+            mu_slot[0] <= {walk_bucket, 1'b0};
+            mu_slot[1] <= {walk_bucket, 1'b1};
+            mu_total   <= 3'd2;
+            mu_write   <= 1'b0;
+            mu_start   <= 1'b1;
+            mem_ret    <= S_WALK_EVAL;
+            state      <= S_MEMWAIT;
+        end
+
+        S_WALK_EVAL:
+            if (empty0 || empty1) begin
+                path[walk_len + 5'd1] <= {walk_alt, !empty0};
+                move_step   <= walk_len;
+                walk_filled <= 1'b1;
+                state       <= S_MOVE_RD;
+            end else if (walk_len == WALK_DEPTH[4:0] - 5'd1 || !(cand0 || cand1)) begin
+                state <= S_WALK_FAIL;
+            end else begin
+                path[walk_len + 5'd1] <= {walk_alt, pick1};
+                walk_rem <= rbuf[{1'b0, pick1}][127:113];
+                if (!clean_seen && is_clean(`SLOT_KS(rbuf[{1'b0, pick1}]))) begin
+                    clean_seen <= 1'b1;
+                    clean_step <= walk_len + 5'd1;
+                end
+                walk_len <= walk_len + 5'd1;
+                state    <= S_WALK_READ;
+            end
+
+        S_WALK_FAIL:
+            if (!cur_drain && clean_seen && !stash_full) begin
+                state <= S_EVICT_RD;
+            end else begin
+                if (cur_drain) begin
+                    drain_blocked <= 1'b1;
+                end else begin
+                    if (!stalled)
+                        cnt_insert_stalls <= cnt_insert_stalls + 32'd1;
+                    stalled     <= 1'b1;
+                    retry_ok    <= 1'b0;
+                    retry_timer <= 11'd0;
+                end
+                state <= S_IDLE;
+            end
+
+        S_EVICT_RD: begin
+            mu_slot[0] <= path[clean_step];
+            mu_total   <= 3'd1;
+            mu_write   <= 1'b0;
+            mu_start   <= 1'b1;
+            mem_ret    <= S_EVICT_ID1;
+            state      <= S_MEMWAIT;
+        end
+
+        S_EVICT_ID1: begin
+            move_data  <= rbuf[0];
+            inverse_in <= slot_permuted(path[clean_step][17:1], `SLOT_KEY(rbuf[0]));
+            state      <= S_EVICT_ID2;
+        end
+
+        S_EVICT_ID2:
+            state <= S_EVICT_ID3;
+
+        S_EVICT_ID3:
+            state <= S_EVICT_PUT;
+
+        S_EVICT_PUT: begin
+            if (!is_clean(`SLOT_KS(move_data))) begin
+                state <= S_WALK_FAIL;
+                clean_seen <= 1'b0;
+            end else begin
+                stash_write      <= 1'b1;
+                stash_write_id   <= inverse_out;
+                stash_write_data <= {`SLOT_SIDE(move_data), `SLOT_PRICE(move_data), `SLOT_QTY32(move_data),
+                                     `SLOT_STAMP(move_data)};
+                clear_slot       <= path[0];
+                if (clean_step == 5'd0) begin
+                    state <= S_WALK_CLEAR;
+                end else begin
+                    move_step <= clean_step - 5'd1;
+                    state     <= S_MOVE_RD;
+                end
+            end
+        end
+
+        S_MOVE_RD: begin
+            clear_slot <= path[0];
+            mu_slot[0] <= path[move_step];
+            mu_total   <= 3'd1;
+            mu_write   <= 1'b0;
+            mu_start   <= 1'b1;
+            mem_ret    <= S_MOVE_WR;
+            state      <= S_MEMWAIT;
+        end
+
+        // The entry changes bucket, so its bucket bit flips.
+        S_MOVE_WR:
+            if (rbad[0]) begin
+                clear_slot <= path[move_step + 5'd1];
+                walk_filled <= 1'b0;
+                state <= S_WALK_CLEAR;
+            end else begin
+                move_data  <= rbuf[0];
+                move_src   <= path[move_step];
+                move_dst   <= path[move_step + 5'd1];
+                mu_slot[0] <= path[move_step + 5'd1];
+                mu_wdata   <= {rbuf[0][134:129], ~rbuf[0][128], rbuf[0][127:0]};
+                mu_wmask   <= 4'b1111;
+                mu_write   <= 1'b1;
+                mu_start   <= 1'b1;
+                mem_ret    <= is_listed(`SLOT_KS(rbuf[0])) ? S_MOVE_DIR : S_MOVE_NEXT;
+                state      <= S_MEMWAIT;
+                cnt_moves  <= cnt_moves + 32'd1;
+            end
+
+        S_MOVE_DIR: begin
+            dir_level  <= {`SLOT_SIDE(move_data), `SLOT_INDEX(move_data)};
+            dir_parity <= is_hidden(`SLOT_KS(move_data)) ? ~open_iv : move_data[132];
+            dir_write_head <= 1'b0;
+            dir_write_tail <= 1'b0;
+            dir_set_bit    <= 1'b0;
+            dir_clear_bit  <= 1'b0;
+            dir_valid  <= 1'b1;
+            dir_ret    <= S_MOVE_FIX;
+            state      <= S_DIRWAIT;
+        end
+
+        S_MOVE_FIX: begin
+            dir_write_head <= dir_listed && dir_head == move_src;
+            dir_write_tail <= dir_listed && dir_tail == move_src;
+            dir_head_value <= move_dst;
+            dir_tail_value <= move_dst;
+            fx_dir         <= dir_listed && (dir_head == move_src || dir_tail == move_src);
+            fx_prev_todo   <= dir_listed && dir_head != move_src;
+            fx_prev_slot   <= `SLOT_PREV(move_data);
+            fx_prev_value  <= move_dst;
+            fx_next_todo   <= dir_listed && dir_tail != move_src;
+            fx_next_slot   <= `SLOT_NEXT(move_data);
+            fx_next_value  <= move_dst;
+            fx_ret         <= S_MOVE_NEXT;
+            state          <= S_FIX;
+        end
+
+        S_MOVE_NEXT:
+            if (move_step == 5'd0) begin
+                state <= S_WALK_CLEAR;
+            end else begin
+                move_step <= move_step - 5'd1;
+                state     <= S_MOVE_RD;
+            end
+
+        // The first slot of the path still holds a stale copy of the entry
+        // that moved out of it, and is emptied before the lookup repeats.
+        S_WALK_CLEAR: begin
+            mu_slot[0] <= clear_slot;
+            mu_wdata   <= 135'd0;
+            mu_wmask   <= 4'b1111;
+            mu_write   <= 1'b1;
+            mu_start   <= 1'b1;
+            if (!walk_filled)
+                cnt_occupancy <= cnt_occupancy - 32'd1;
+            mem_ret    <= S_LOOKUP;
+            state      <= S_MEMWAIT;
+        end
+
+        // FLUSH POP
+        S_POP_DIR: begin
+            dir_level  <= pop_level;
+            dir_parity <= ~open_iv;
+            dir_write_head <= 1'b0;
+            dir_write_tail <= 1'b0;
+            dir_set_bit    <= 1'b0;
+            dir_clear_bit  <= 1'b0;
+            dir_valid  <= 1'b1;
+            dir_ret    <= S_POP_CHECK;
+            state      <= S_DIRWAIT;
+        end
+
+        S_POP_CHECK:
+            if (!dir_listed) begin
+                frec_type        <= 3'd0;
+                frec_level_empty <= 1'b1;
+                state            <= S_POP_OUT;
+            end else begin
+                pop_slot   <= dir_head;
+                pop_last   <= dir_head == dir_tail;
+                mu_slot[0] <= dir_head;
+                mu_total   <= 3'd1;
+                mu_write   <= 1'b0;
+                mu_start   <= 1'b1;
+                mem_ret    <= S_POP_EVAL;
+                state      <= S_MEMWAIT;
+            end
+
+        // A record that cannot be trusted ends the level's list here.
+        S_POP_EVAL:
+            if (rbad[0] || !(is_hidden(`SLOT_KS(rbuf[0])) ||
+                             is_order(`SLOT_KS(rbuf[0])) && rbuf[0][131:129] != O_CLEAN && rbuf[0][132] != open_iv)) begin
+                frec_type        <= 3'd0;
+                frec_level_empty <= 1'b1;
+                dir_clear_bit    <= 1'b1;
+                dir_write_head   <= 1'b0;
+                dir_write_tail   <= 1'b0;
+                dir_set_bit      <= 1'b0;
+                dir_valid        <= 1'b1;
+                dir_ret          <= S_POP_OUT;
+                state            <= S_DIRWAIT;
+            end else begin
+                pop_data   <= rbuf[0];
+                inverse_in <= slot_permuted(pop_slot[17:1], `SLOT_KEY(rbuf[0]));
+                state      <= S_POP_ID1;
+            end
+
+        S_POP_ID1:
+            state <= S_POP_ID2;
+
+        S_POP_ID2:
+            state <= S_POP_WRITE;
+
+        S_POP_WRITE: begin
+            frec_type    <= pop_data[131:129] - 3'd1;
+            frec_side    <= `SLOT_SIDE(pop_data);
+            frec_id      <= inverse_out;
+            frec_price   <= level_price(`SLOT_SIDE(pop_data), `SLOT_INDEX(pop_data), cfg_bid_base, cfg_ask_base);
+            frec_qty     <= {8'd0, `SLOT_QTY24(pop_data)};
+            frec_stamp   <= `SLOT_STAMP(pop_data);
+            frec_outside <= 1'b0;
+            mu_slot[0]   <= pop_slot;
+            mu_write     <= 1'b1;
+            mu_start     <= 1'b1;
+            if (is_hidden(`SLOT_KS(pop_data)) || pop_data[131:129] == O_DELETE) begin
+                mu_wdata      <= 135'd0;
+                mu_wmask      <= 4'b1111;
+                cnt_occupancy <= cnt_occupancy - 32'd1;
+                free_event    <= 1'b1;
+            end else begin
+                mu_wdata <= clean_slot(`SLOT_KEY(pop_data), `SLOT_SIDE(pop_data), `SLOT_STAMP(pop_data),
+                                       level_price(`SLOT_SIDE(pop_data), `SLOT_INDEX(pop_data),
+                                                   cfg_bid_base, cfg_ask_base),
+                                       {8'd0, `SLOT_QTY24(pop_data)});
+                mu_wmask <= 4'b0111;
+            end
+            mem_ret <= S_POP_DIRW;
+            state   <= S_MEMWAIT;
+        end
+
+        S_POP_DIRW: begin
+            frec_level_empty <= pop_last;
+            dir_clear_bit    <= pop_last;
+            dir_write_head   <= !pop_last;
+            dir_write_tail   <= 1'b0;
+            dir_set_bit      <= 1'b0;
+            dir_head_value   <= `SLOT_NEXT(pop_data);
+            dir_valid        <= 1'b1;
+            dir_ret          <= S_POP_OUT;
+            state            <= S_DIRWAIT;
+        end
+
+        S_POP_OUT: begin
+            frec_valid <= 1'b1;
+            state      <= S_IDLE;
+        end
+
+        // STASH DRAIN
+        S_DRAIN_WRITE: begin
+            mu_slot[0] <= free_slot;
+            mu_wdata   <= clean_slot({free_alternate, lk_rem}, st_data[104], st_data[39:0],
+                                     st_data[103:72], st_data[71:40]);
+            mu_wmask   <= 4'b1111;
+            mu_write   <= 1'b1;
+            mu_start   <= 1'b1;
+            mem_ret    <= S_DRAIN_DONE;
+            state      <= S_MEMWAIT;
+        end
+
+        S_DRAIN_DONE: begin
+            stash_remove       <= 1'b1;
+            stash_remove_index <= drain_index;
+            cnt_occupancy      <= cnt_occupancy + 32'd1;
+            state              <= S_IDLE;
+        end
+
+        default:
+            state <= S_IDLE;
+        endcase
+
+        if (rst) begin
+            state               <= S_INIT;
+            init_slot           <= 19'd0;
+            open_iv             <= 1'b0;
+            open_pending        <= 32'd0;
+            last_seq            <= 64'd0;
+            gap_count           <= 32'd0;
+            gap_first           <= 64'd0;
+            gap_lost            <= 64'd0;
+            deferred            <= 1'b0;
+            held                <= 1'b0;
+            stalled             <= 1'b0;
+            retry_ok            <= 1'b0;
+            drain_blocked       <= 1'b0;
+            turn_pop            <= 1'b0;
+            cur_drain           <= 1'b0;
+            frec_valid          <= 1'b0;
+            mu_start            <= 1'b0;
+            dir_valid           <= 1'b0;
+            seal                <= 1'b0;
+            stash_write         <= 1'b0;
+            stash_remove        <= 1'b0;
+            stash_search        <= 1'b0;
+            free_event          <= 1'b0;
+            cnt_protocol_errors <= 32'd0;
+            cnt_live_orders     <= 32'd0;
+            cnt_occupancy       <= 32'd0;
+            cnt_stash_peak      <= 32'd0;
+            cnt_moves           <= 32'd0;
+            cnt_stall_cycles    <= 32'd0;
+            cnt_outside_ladder  <= 32'd0;
+            cnt_pressure        <= 32'd0;
+            cnt_engine_busy     <= 32'd0;
+            cnt_insert_stalls   <= 32'd0;
+            cnt_mem_ops         <= 32'd0;
+            cnt_uncorrectable   <= 32'd0;
+        end
+    end
+
+endmodule
+
+`undef SLOT_KS
+`undef SLOT_KEY
+`undef SLOT_SIDE
+`undef SLOT_STAMP
+`undef SLOT_NEXT
+`undef SLOT_PREV
+`undef SLOT_INDEX
+`undef SLOT_QTY24
+`undef SLOT_PRICE
+`undef SLOT_QTY32

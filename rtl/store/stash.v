@@ -1,0 +1,128 @@
+// On-chip stash of clean orders, searched by order ID.
+
+module stash (
+    input  wire         clk,
+    input  wire         rst,
+
+    // SEARCH
+    input  wire         search_start,
+    input  wire [31:0]  search_id,          // held until the search ends
+    output reg          search_busy,
+    output reg          search_hit,
+    output reg  [5:0]   search_index,
+
+    // READ
+    input  wire [5:0]   read_index,
+    output wire [31:0]  read_id,
+    output wire [104:0] read_data,          // {side, price, qty, stamp}
+
+    // UPDATE
+    input  wire         write_en,
+    input  wire [31:0]  write_id,
+    input  wire [104:0] write_data,
+    input  wire         remove_en,
+    input  wire [5:0]   remove_index,
+
+    // STATUS
+    output wire [5:0]   first_index,
+    output wire         full,
+    output wire         empty,
+    output reg  [6:0]   count
+);
+
+    // Entry e sits in row e[5:3] of ID bank e[2:0]. A search reads one row
+    // of all eight banks per cycle, so it takes eight cycles and needs eight
+    // comparators rather than 64. The IDs are also kept with the data for
+    // reads by index.
+    reg [63:0]  valid;
+    reg [136:0] store [0:63];
+
+    function [2:0] lowest_of_8;
+        input [7:0] bits;
+        integer k;
+        begin
+            lowest_of_8 = 3'd0;
+            for (k = 7; k >= 0; k = k - 1)
+                if (bits[k])
+                    lowest_of_8 = k[2:0];
+        end
+    endfunction
+
+    function [5:0] lowest_set;
+        input [63:0] bits;
+        reg   [7:0]  groups;
+        reg   [2:0]  group;
+        integer k;
+        begin
+            for (k = 0; k < 8; k = k + 1)
+                groups[k] = |bits[8 * k +: 8];
+            group = lowest_of_8(groups);
+            lowest_set = {group, lowest_of_8(bits[8 * group +: 8])};
+        end
+    endfunction
+
+    wire [5:0] free_index = lowest_set(~valid);
+
+    assign first_index = lowest_set(valid);
+    assign full        = &valid;
+    assign empty       = ~|valid;
+    assign read_id     = store[read_index][136:105];
+    assign read_data   = store[read_index][104:0];
+
+    // ID BANKS
+    reg  [2:0]  search_row;
+    wire [7:0]  row_match;
+
+    genvar b;
+    generate
+        for (b = 0; b < 8; b = b + 1) begin : bank
+            reg [31:0] ids [0:7];
+
+            always @(posedge clk)
+                if (write_en && free_index[2:0] == b)
+                    ids[free_index[5:3]] <= write_id;
+
+            assign row_match[b] = valid[{search_row, b[2:0]}] && ids[search_row] == search_id;
+        end
+    endgenerate
+
+    // SEARCH
+    always @(posedge clk) begin
+        if (rst) begin
+            search_busy <= 1'b0;
+            search_hit  <= 1'b0;
+        end else if (search_start) begin
+            search_busy <= 1'b1;
+            search_hit  <= 1'b0;
+            search_row  <= 3'd0;
+        end else if (search_busy) begin
+            if (row_match != 8'd0) begin
+                search_hit   <= 1'b1;
+                search_index <= {search_row, lowest_of_8(row_match)};
+            end
+            search_row  <= search_row + 3'd1;
+            search_busy <= search_row != 3'd7;
+        end
+    end
+
+    // ENTRIES
+    // A write goes to the lowest free entry, so the caller must not write
+    // while the stash is full.
+    always @(posedge clk)
+        if (write_en)
+            store[free_index] <= {write_id, write_data};
+
+    always @(posedge clk) begin
+        if (rst) begin
+            valid <= 64'd0;
+            count <= 7'd0;
+        end else begin
+            if (write_en)
+                valid[free_index] <= 1'b1;
+            if (remove_en)
+                valid[remove_index] <= 1'b0;
+            count <= count + {6'd0, write_en} - {6'd0, remove_en};
+        end
+    end
+
+endmodule

@@ -1,0 +1,864 @@
+// Unit testbench of the coalescing engine.
+
+#include "Vengine.h"
+#include "verilated.h"
+
+#include <algorithm>
+#include <array>
+#include <cstdint>
+#include <cstdio>
+#include <cstdlib>
+#include <cstring>
+#include <deque>
+#include <list>
+#include <map>
+#include <random>
+#include <set>
+#include <string>
+#include <unordered_map>
+#include <vector>
+
+// HASHING
+static const uint16_t ROUND_KEYS[4] = {0x3A5C, 0xC96B, 0x5E1F, 0x91D7};
+
+static uint16_t rotl16(uint16_t y, int n) { return (uint16_t)((y << n) | (y >> (16 - n))); }
+static uint16_t round_fn(uint16_t right, int i) {
+    uint16_t y = right ^ ROUND_KEYS[i];
+    return (uint16_t)((uint16_t)(y + rotl16(y, 5)) ^ rotl16(y, 11));
+}
+static uint32_t permute(uint32_t id) {
+    uint16_t l = id >> 16, r = id & 0xFFFF;
+    for (int i = 0; i < 4; i++) { uint16_t n = l ^ round_fn(r, i); l = r; r = n; }
+    return ((uint32_t)l << 16) | r;
+}
+static uint32_t unpermute(uint32_t p) {
+    uint16_t l = p >> 16, r = p & 0xFFFF;
+    for (int i = 3; i >= 0; i--) { uint16_t prev = r ^ round_fn(l, i); r = l; l = prev; }
+    return ((uint32_t)l << 16) | r;
+}
+static uint32_t alt_mask(uint32_t r) {
+    uint32_t a = ((r & 3u) << 15) | (r & 0x7FFFu);
+    uint32_t b = ((r & 0x3FFu) << 7) | ((r >> 8) & 0x7Fu);
+    uint32_t t = (a ^ b) & 0x1FFFF;
+    return t ? t : 1;
+}
+
+// SLOT IMAGES
+typedef std::array<uint32_t, 5> Slot;
+
+static uint64_t field(const Slot &s, int lo, int width) {
+    uint64_t v = 0;
+    for (int i = 0; i < width; i++) {
+        int b = lo + i;
+        v |= (uint64_t)((s[b / 32] >> (b % 32)) & 1u) << i;
+    }
+    return v;
+}
+
+static const int SLOTS = 262144;
+static const uint64_t STAMP_MASK = (1ull << 40) - 1;
+
+// GOLDEN MODEL
+enum { M_ABSENT = 0, M_CLEAN = 1, M_ADD = 2, M_REPLACE = 3, M_REDUCE = 4, M_DELETE = 5 };
+
+struct Order {
+    int op = M_ABSENT;
+    int side = 0;
+    int32_t price = 0;
+    uint32_t qty = 0;
+    uint64_t stamp = 0;
+    int index = 0;
+};
+
+struct Published {
+    int type;
+    uint32_t id;
+    int side;
+    int32_t price;
+    uint32_t qty;
+    uint64_t stamp;
+    int level;
+};
+
+struct Op {
+    int type;
+    int side;
+    uint32_t id;
+    int32_t price;
+    uint32_t qty;
+    uint64_t seq;
+};
+
+struct Model {
+    int32_t bid_base = 100000, ask_base = 96000;
+    std::unordered_map<uint32_t, Order> orders;
+    std::map<int, std::list<uint32_t>> lists;
+    uint64_t live = 0, protocol_errors = 0, outside = 0;
+    uint64_t last_seq = 0;
+    uint32_t gap_count = 0;
+    uint64_t gap_first = 0, gap_lost = 0;
+
+    bool ladder(int side, int32_t price, int &index) const {
+        int64_t diff = side ? (int64_t)price - ask_base : (int64_t)bid_base - price;
+        if (diff < 0) { index = 0; return true; }
+        if (diff > 4095) { index = 4095; return true; }
+        index = (int)diff;
+        return false;
+    }
+    static int level_of(const Order &o) { return (o.side << 12) | o.index; }
+    static bool is_live(int op) { return op >= M_CLEAN && op <= M_REDUCE; }
+
+    void unlink(uint32_t id) { lists[level_of(orders[id])].remove(id); }
+    void link_head(uint32_t id) { lists[level_of(orders[id])].push_front(id); }
+    void link_tail(uint32_t id) { lists[level_of(orders[id])].push_back(id); }
+
+    void apply(const Op &op) {
+        if (op.type == 5) {
+            if (gap_count == 0) gap_first = op.seq;
+            gap_count++;
+            gap_lost += op.qty;
+            return;
+        }
+        last_seq = op.seq;
+        if (op.type < 1 || op.type > 3) return;
+        Order base;
+        auto it = orders.find(op.id);
+        if (it != orders.end()) base = it->second;
+        if (op.type == 1) {
+            if (op.qty == 0 || is_live(base.op)) { protocol_errors++; return; }
+            int index;
+            if (ladder(op.side, op.price, index) || op.qty >= (1u << 24)) { outside++; return; }
+            Order &o = orders[op.id];
+            if (base.op == M_DELETE) { unlink(op.id); o.op = M_REPLACE; }
+            else o.op = M_ADD;
+            o.side = op.side; o.price = op.price; o.qty = op.qty;
+            o.stamp = op.seq & STAMP_MASK; o.index = index;
+            link_tail(op.id);
+            live++;
+        } else if (op.type == 2) {
+            if (!is_live(base.op)) { protocol_errors++; return; }
+            Order &o = orders[op.id];
+            live--;
+            if (base.op == M_ADD) { unlink(op.id); orders.erase(op.id); return; }
+            if (base.op == M_REPLACE) unlink(op.id);
+            o.op = M_DELETE;
+            if (base.op == M_CLEAN || base.op == M_REPLACE) link_head(op.id);
+        } else {
+            if (op.qty == 0 || !is_live(base.op)) { protocol_errors++; return; }
+            Order &o = orders[op.id];
+            if (op.price == base.price && op.qty <= base.qty) {
+                o.qty = op.qty;
+                if (base.op == M_CLEAN) { o.op = M_REDUCE; link_head(op.id); }
+                return;
+            }
+            int index;
+            if (ladder(o.side, op.price, index) || op.qty >= (1u << 24)) { outside++; return; }
+            if (base.op != M_CLEAN) unlink(op.id);
+            o.op = base.op == M_ADD ? M_ADD : M_REPLACE;
+            o.price = op.price; o.qty = op.qty; o.stamp = op.seq & STAMP_MASK; o.index = index;
+            link_tail(op.id);
+        }
+    }
+
+    // Returns the interval's records in flush order and makes them clean.
+    std::vector<Published> seal() {
+        std::vector<Published> out;
+        for (auto &level : lists)
+            for (uint32_t id : level.second) {
+                Order &o = orders[id];
+                out.push_back({o.op - 1, id, o.side, o.price, o.qty, o.stamp, level.first});
+            }
+        for (auto &p : out) {
+            if (p.type + 1 == M_DELETE) orders.erase(p.id);
+            else orders[p.id].op = M_CLEAN;
+        }
+        lists.clear();
+        gap_count = 0; gap_first = 0; gap_lost = 0;
+        return out;
+    }
+};
+
+// TESTBENCH
+struct Options {
+    double op_rate = 0.7;
+    double mem_ready_rate = 0.85;
+    double flip_rate = 0.0;
+    double fatal_rate = 0.0;            // double errors, injected on empty slots only
+    double frec_ready_rate = 0.8;
+    double timer_rate = 0.002;
+    int pop_gap = 4;
+    int min_latency = 2, max_latency = 6;
+    uint32_t occ_threshold = 0, stash_threshold = 0, pending_cap = 0;
+};
+
+struct Bench {
+    Vengine *dut;
+    Options opt;
+    std::mt19937_64 rng;
+    uint64_t cycle = 0;
+    int failures = 0;
+    Model model;
+
+    // memory
+    std::vector<Slot> mem;
+    std::vector<uint8_t> flip;          // word index + 1 of a pending single-bit error
+    struct Response { uint64_t due; Slot data; int tag; bool corrected; bool uncorrectable; };
+    std::deque<Response> responses;
+    uint64_t last_due = 0;
+    uint64_t flips_injected = 0, fatal_injected = 0;
+
+    // operations
+    std::deque<Op> ops;
+    std::deque<Op> accepted;            // accepted, not yet sealed into the model
+    bool bnd_timer = false;
+
+    // flush
+    enum { F_IDLE, F_FFS_REQ, F_FFS_WAIT, F_POP_DELAY, F_POP_REQ, F_POP_WAIT } fstate = F_IDLE;
+    bool busy = false;
+    int fside = 0;
+    int flevel = 0;
+    int fdelay = 0;
+    std::vector<Published> expected;
+    size_t expected_pos = 0;
+    uint64_t intervals = 0, records_checked = 0;
+    std::unordered_map<uint32_t, Published> subscriber;
+
+    // measurement
+    uint64_t pop_start = 0, pop_cycles = 0, pop_count = 0;
+
+    Bench(uint64_t seed, const Options &o) : opt(o), rng(seed) {
+        dut = new Vengine;
+        mem.resize(SLOTS);
+        flip.assign(SLOTS, 0);
+        for (auto &s : mem)
+            for (auto &w : s) w = (uint32_t)rng();
+        for (auto &s : mem) s[4] &= 0x7F;
+    }
+    ~Bench() { delete dut; }
+
+    uint32_t trace_id = getenv("TRACE_ID") ? (uint32_t)strtoul(getenv("TRACE_ID"), nullptr, 16) : 0;
+
+    uint32_t slot_id(uint32_t s, const Slot &d) {
+        uint32_t key = (uint32_t)field(d, 113, 16), r = key & 0x7FFF, bucket = s >> 1;
+        uint32_t b1 = (key >> 15) ? bucket ^ alt_mask(r) : bucket;
+        if ((field(d, 133, 2)) == 3) b1 ^= 0x1A5A5;
+        return unpermute((b1 << 15) | r);
+    }
+
+    bool chance(double p) { return std::uniform_real_distribution<double>(0, 1)(rng) < p; }
+
+    void fail(const char *what) {
+        if (failures < 20) printf("  FAIL at cycle %llu: %s\n", (unsigned long long)cycle, what);
+        failures++;
+    }
+
+    void drive_config() {
+        dut->cfg_bid_base = (uint32_t)model.bid_base;
+        dut->cfg_ask_base = (uint32_t)model.ask_base;
+        dut->cfg_occ_threshold = opt.occ_threshold;
+        dut->cfg_stash_threshold = opt.stash_threshold;
+        dut->cfg_pending_cap = opt.pending_cap;
+    }
+
+    void reset() {
+        drive_config();
+        dut->rst = 1;
+        dut->op_valid = 0;
+        dut->frec_req_valid = 0;
+        dut->frec_ready = 0;
+        dut->ffs_req = 0;
+        dut->flush_busy = 0;
+        dut->bnd_timer = 0;
+        dut->mem_req_ready = 1;
+        dut->mem_rsp_valid = 0;
+        for (int i = 0; i < 4; i++) { dut->clk = 0; dut->eval(); dut->clk = 1; dut->eval(); }
+        dut->rst = 0;
+        responses.clear();
+        model = Model();
+        accepted.clear();
+        fstate = F_IDLE; busy = false; expected.clear(); expected_pos = 0;
+        subscriber.clear();
+        bnd_timer = false;
+    }
+
+    void mem_request() {
+        uint32_t slot = dut->mem_req_slot;
+        if (slot >= (uint32_t)SLOTS) { fail("slot out of range"); return; }
+        Slot d;
+        for (int i = 0; i < 5; i++) d[i] = dut->mem_req_data[i];
+        d[4] &= 0x7F;
+        if (dut->mem_req_write) {
+            int mask = dut->mem_req_mask | 1;
+            static const int lo[4] = {108, 72, 36, 0};
+            static const int width[4] = {27, 36, 36, 36};
+            for (int w = 0; w < 4; w++) {
+                bool same = field(d, lo[w], width[w]) == field(mem[slot], lo[w], width[w]);
+                if (!(mask >> w & 1) && !same) fail("partial write leaves a word that disagrees with the data");
+                if ((mask >> w & 1) && flip[slot] == w + 1) flip[slot] = 0;
+            }
+            if (trace_id && (slot_id(slot, d) == trace_id || slot_id(slot, mem[slot]) == trace_id))
+                printf("    %llu write slot %05x mask %x ks %02llx key %04llx next %05llx prev %05llx -> id %08x\n",
+                       (unsigned long long)cycle, slot, mask, (unsigned long long)field(d, 129, 6),
+                       (unsigned long long)field(d, 113, 16), (unsigned long long)field(d, 90, 18),
+                       (unsigned long long)field(d, 72, 18), slot_id(slot, d));
+            mem[slot] = d;
+        } else {
+            if (dut->mem_req_mask != 0xF) fail("lookup read is not a full-slot read");
+            Response r;
+            uint64_t lat = opt.min_latency + rng() % (opt.max_latency - opt.min_latency + 1);
+            r.due = std::max(cycle + lat, last_due + 1);
+            last_due = r.due;
+            r.data = mem[slot];
+            r.tag = dut->mem_req_tag;
+            if (!flip[slot] && chance(opt.flip_rate)) { flip[slot] = 1 + rng() % 4; flips_injected++; }
+            r.corrected = flip[slot] != 0;
+            r.uncorrectable = !r.corrected && field(mem[slot], 129, 6) == 0 && chance(opt.fatal_rate);
+            if (r.uncorrectable) {
+                fatal_injected++;
+                for (auto &w : r.data) w ^= (uint32_t)rng();
+                r.data[4] &= 0x7F;
+            }
+            responses.push_back(r);
+        }
+    }
+
+    void flush_observe() {
+        switch (fstate) {
+        case F_IDLE:
+            if (dut->seal) {
+                if (trace_id) printf("    %llu seal last %llu\n", (unsigned long long)cycle, (unsigned long long)dut->seal_last_seq);
+                // Ops accepted before the seal belong to it, except a store op
+                // still held past the sealed sequence number.
+                std::deque<Op> later;
+                while (!accepted.empty() && accepted.back().type != 5 &&
+                       accepted.back().seq > dut->seal_last_seq) {
+                    later.push_front(accepted.back());
+                    accepted.pop_back();
+                }
+                for (auto &op : accepted) model.apply(op);
+                accepted = later;
+                if (dut->seal_last_seq != model.last_seq) fail("seal_last_seq differs from the model");
+                if (dut->seal_gap_count != model.gap_count || dut->seal_gap_first != model.gap_first ||
+                    dut->seal_gap_lost != model.gap_lost)
+                    fail("gap information differs from the model");
+                expected = model.seal();
+                expected_pos = 0;
+                busy = true;
+                bnd_timer = false;
+                fside = 0;
+                fstate = F_FFS_REQ;
+                intervals++;
+            }
+            break;
+        case F_FFS_REQ:
+            fstate = F_FFS_WAIT;
+            break;
+        case F_FFS_WAIT:
+            if (dut->ffs_valid) {
+                if (dut->ffs_found) {
+                    flevel = (fside << 12) | dut->ffs_index;
+                    fdelay = rng() % (opt.pop_gap + 1);
+                    fstate = F_POP_DELAY;
+                } else if (fside == 0) {
+                    fside = 1;
+                    fstate = F_FFS_REQ;
+                } else {
+                    if (expected_pos != expected.size()) fail("flush ended before every expected record");
+                    check_book();
+                    busy = false;
+                    fstate = F_IDLE;
+                }
+            }
+            break;
+        case F_POP_DELAY:
+            if (fdelay-- <= 0) fstate = F_POP_REQ;
+            break;
+        case F_POP_REQ:
+            if (dut->frec_req_ready) { fstate = F_POP_WAIT; pop_start = cycle; }
+            break;
+        case F_POP_WAIT:
+            if (dut->frec_valid && dut->frec_ready) {
+                pop_cycles += cycle - pop_start;
+                pop_count++;
+                check_record();
+                if (dut->frec_level_empty) fstate = F_FFS_REQ;
+                else { fdelay = rng() % (opt.pop_gap + 1); fstate = F_POP_DELAY; }
+            }
+            break;
+        }
+    }
+
+    void check_record() {
+        char text[256];
+        if (expected_pos >= expected.size()) { fail("record popped beyond the expected list"); return; }
+        const Published &e = expected[expected_pos++];
+        records_checked++;
+        bool bad = dut->frec_type != (uint32_t)e.type || dut->frec_id != e.id || flevel != e.level;
+        if (e.type != 4)
+            bad = bad || dut->frec_side != (uint32_t)e.side || (int32_t)dut->frec_price != e.price ||
+                  dut->frec_qty != e.qty || dut->frec_stamp != e.stamp || dut->frec_outside;
+        bool last_of_level = expected_pos == expected.size() || expected[expected_pos].level != e.level;
+        if ((bool)dut->frec_level_empty != last_of_level) bad = true;
+        if (bad) {
+            snprintf(text, sizeof text,
+                     "record %zu: got type %u id %08x level %04x price %d qty %u stamp %llu empty %u, "
+                     "expected type %d id %08x level %04x price %d qty %u stamp %llu",
+                     expected_pos - 1, dut->frec_type, dut->frec_id, flevel, (int32_t)dut->frec_price,
+                     dut->frec_qty, (unsigned long long)dut->frec_stamp, dut->frec_level_empty, e.type, e.id,
+                     e.level, e.price, e.qty, (unsigned long long)e.stamp);
+            fail(text);
+        }
+        if (e.type == 4) subscriber.erase(e.id);
+        else subscriber[e.id] = e;
+    }
+
+    // The subscriber's book must equal the model's live orders at the boundary.
+    void check_book() {
+        size_t live = 0;
+        for (auto &kv : model.orders) {
+            if (kv.second.op != M_CLEAN) { fail("model holds a pending order after its flush"); return; }
+            live++;
+            auto it = subscriber.find(kv.first);
+            if (it == subscriber.end() || it->second.price != kv.second.price ||
+                it->second.qty != kv.second.qty || it->second.stamp != kv.second.stamp ||
+                it->second.side != kv.second.side) {
+                fail("subscriber book differs from the full feed");
+                return;
+            }
+        }
+        if (live != subscriber.size()) fail("subscriber holds orders the full feed does not");
+    }
+
+    void step() {
+        // inputs for this cycle
+        dut->clk = 0;
+        dut->mem_req_ready = chance(opt.mem_ready_rate);
+        if (!responses.empty() && responses.front().due <= cycle) {
+            const Response &r = responses.front();
+            dut->mem_rsp_valid = 1;
+            for (int i = 0; i < 5; i++) dut->mem_rsp_data[i] = r.data[i];
+            dut->mem_rsp_tag = r.tag;
+            dut->mem_rsp_corrected = r.corrected;
+            dut->mem_rsp_uncorrectable = r.uncorrectable;
+        } else {
+            dut->mem_rsp_valid = 0;
+            dut->mem_rsp_corrected = 0;
+        }
+        if (!ops.empty() && (dut->op_valid || chance(opt.op_rate))) {
+            const Op &op = ops.front();
+            dut->op_valid = 1;
+            dut->op_type = op.type;
+            dut->op_side = op.side;
+            dut->op_id = op.id;
+            dut->op_price = (uint32_t)op.price;
+            dut->op_qty = op.qty;
+            dut->op_seq = op.seq;
+        } else {
+            dut->op_valid = 0;
+        }
+        dut->bnd_timer = bnd_timer;
+        dut->flush_busy = busy;
+        dut->ffs_req = fstate == F_FFS_REQ;
+        dut->ffs_side = fside;
+        dut->frec_req_valid = fstate == F_POP_REQ;
+        dut->frec_req_level = flevel;
+        dut->frec_ready = fstate == F_POP_WAIT && chance(opt.frec_ready_rate);
+        dut->eval();
+
+        // transfers at this edge
+        if (dut->mem_rsp_valid) responses.pop_front();
+        if (dut->mem_req_valid && dut->mem_req_ready) mem_request();
+        // The seal output is registered, so an op accepted while it shows
+        // already belongs to the next interval.
+        flush_observe();
+        if (dut->op_valid && dut->op_ready) {
+            if (trace_id && (ops.front().id == trace_id))
+                printf("    %llu op type %d id %08x side %d price %d qty %u seq %llu\n", (unsigned long long)cycle,
+                       ops.front().type, ops.front().id, ops.front().side, ops.front().price, ops.front().qty,
+                       (unsigned long long)ops.front().seq);
+            accepted.push_back(ops.front());
+            ops.pop_front();
+        }
+
+        dut->clk = 1;
+        dut->eval();
+        cycle++;
+    }
+
+    bool idle() { return ops.empty() && !busy && fstate == F_IDLE; }
+
+    void run_ops(double timer_rate) {
+        uint64_t limit = cycle + 400ull * ops.size() + 2000000;
+        while (!ops.empty() && cycle < limit) {
+            if (!bnd_timer && chance(timer_rate)) bnd_timer = true;
+            step();
+        }
+        if (!ops.empty()) fail("operations not accepted before the time limit");
+    }
+
+    // Two boundaries in a row leave nothing pending.
+    void drain_intervals() {
+        for (int k = 0; k < 2; k++) {
+            uint64_t limit = cycle + 20000000;
+            while ((busy || fstate != F_IDLE) && cycle < limit) step();
+            bnd_timer = true;
+            while (bnd_timer && cycle < limit) step();
+            while ((busy || fstate != F_IDLE) && cycle < limit) step();
+            if (cycle >= limit) { fail("flush did not finish"); return; }
+        }
+        for (int i = 0; i < 2000; i++) step();
+    }
+
+    void wait_init() {
+        uint64_t limit = cycle + 300000;
+        dut->op_valid = 0;
+        while (cycle < limit) {
+            step();
+            if (dut->op_ready) fail("op_ready during table clear");
+            if (dut->mem_req_valid == 0 && cycle > 262144) break;
+        }
+        for (int i = 0; i < 300; i++) step();
+    }
+
+    // Every slot is empty or a clean order the model knows, and the counters agree.
+    void check_store() {
+        uint64_t occupied = 0, clean = 0;
+        std::set<uint32_t> seen;
+        for (int s = 0; s < SLOTS; s++) {
+            const Slot &d = mem[s];
+            int ks = (int)field(d, 129, 6);
+            if (ks == 0) continue;
+            occupied++;
+            if (ks != 0x11) { fail("slot left in a state other than clean or empty"); continue; }
+            uint32_t key = (uint32_t)field(d, 113, 16);
+            uint32_t r = key & 0x7FFF;
+            uint32_t bucket = s >> 1;
+            uint32_t b1 = (key >> 15) ? bucket ^ alt_mask(r) : bucket;
+            uint32_t id = unpermute((b1 << 15) | r);
+            clean++;
+            if (!seen.insert(id).second) { fail("order stored twice"); continue; }
+            auto it = model.orders.find(id);
+            if (it == model.orders.end()) { fail("stored order unknown to the model"); continue; }
+            if ((int32_t)field(d, 76, 32) != it->second.price || field(d, 36, 32) != it->second.qty ||
+                (field(d, 0, 36) | field(d, 108, 4) << 36) != it->second.stamp || (int)field(d, 112, 1) != it->second.side)
+                fail("stored order fields differ from the model");
+        }
+        if (occupied != dut->cnt_occupancy) fail("cnt_occupancy differs from the table");
+        if (clean + dut->cnt_stash_count != model.orders.size()) fail("table and stash do not hold every live order");
+        if (dut->cnt_live_orders != model.live) fail("cnt_live_orders differs from the model");
+        if (dut->cnt_protocol_errors != model.protocol_errors) fail("cnt_protocol_errors differs from the model");
+        if (dut->cnt_outside_ladder != model.outside) fail("cnt_outside_ladder differs from the model");
+        for (int s = 0; s < SLOTS; s++)
+            if (flip[s]) { fail("a corrected slot was not written back"); break; }
+        if (dut->cnt_uncorrectable != fatal_injected) fail("cnt_uncorrectable differs from the errors injected");
+    }
+
+    void report(const char *name) {
+        printf("  %s: %llu cycles, %llu intervals, %llu records checked, live %u, occupancy %u, "
+               "stash peak %u, moves %u, insert stalls %u, stall cycles %u, flips %llu, double errors %llu\n",
+               name, (unsigned long long)cycle, (unsigned long long)intervals,
+               (unsigned long long)records_checked, dut->cnt_live_orders, dut->cnt_occupancy,
+               dut->cnt_stash_peak, dut->cnt_moves, dut->cnt_insert_stalls, dut->cnt_stall_cycles,
+               (unsigned long long)flips_injected, (unsigned long long)fatal_injected);
+    }
+};
+
+// OPERATION STREAMS
+struct Stream {
+    std::mt19937_64 rng;
+    uint64_t seq = 1;
+    explicit Stream(uint64_t seed) : rng(seed) {}
+
+    Op make(int type, uint32_t id, int side, int32_t price, uint32_t qty) {
+        Op op{type, side, id, price, qty, seq};
+        seq += 1;
+        return op;
+    }
+
+    // Random adds, deletes and amends over a fixed ID set, with gaps and
+    // occasional out-of-ladder prices.
+    void random_ops(std::deque<Op> &ops, const std::vector<uint32_t> &ids, int count, int32_t bid_base,
+                    int32_t ask_base, int spread, double outside_rate) {
+        for (int i = 0; i < count; i++) {
+            uint32_t id = ids[rng() % ids.size()];
+            int side = rng() & 1;
+            int32_t base = side ? ask_base : bid_base;
+            int32_t price = base + (side ? 1 : -1) * (int32_t)(rng() % spread);
+            if (std::uniform_real_distribution<double>(0, 1)(rng) < outside_rate)
+                price = base + (side ? -1 : 1) * (int32_t)(1 + rng() % 50);
+            uint32_t qty = 1 + rng() % 100;
+            if (rng() % 200 == 0) qty = 0;
+            int kind = rng() % 100;
+            if (kind < 40) ops.push_back(make(1, id, side, price, qty));
+            else if (kind < 65) ops.push_back(make(2, id, 0, 0, 0));
+            else if (kind < 97) ops.push_back(make(3, id, 0, price, qty));
+            else if (kind < 99) ops.push_back(make(0, 0, 0, 0, 0));
+            else {
+                uint32_t lost = 1 + rng() % 5;
+                Op gap{5, 0, 0, 0, lost, seq};
+                seq += lost;
+                ops.push_back(gap);
+            }
+        }
+    }
+};
+
+// IDs whose two buckets both fall in a set of 2^dims buckets, so that they
+// compete for 2^(dims+1) slots.
+static std::vector<uint32_t> colliding_ids(int dims, uint32_t anchor) {
+    std::vector<uint32_t> basis = {0x0001, 0x0102, 0x2040, 0x0810, 0x4400};
+    std::vector<uint32_t> ids;
+    for (uint32_t b = 0; b < (1u << dims); b++) {
+        uint32_t bucket = anchor;
+        for (int k = 0; k < dims; k++)
+            if (b >> k & 1) bucket ^= alt_mask(basis[k]);
+        for (uint32_t c = 1; c < (1u << dims); c++) {
+            uint32_t r = 0;
+            for (int k = 0; k < dims; k++)
+                if (c >> k & 1) r ^= basis[k];
+            ids.push_back(unpermute(((bucket & 0x1FFFF) << 15) | r));
+        }
+    }
+    return ids;
+}
+
+// TESTS
+static int test_random(const char *name, uint64_t seed, const std::vector<uint32_t> &ids, int count,
+                       Options opt, bool mid_reset) {
+    Bench bench(seed, opt);
+    Stream stream(seed * 7 + 1);
+    bench.reset();
+    bench.wait_init();
+    stream.random_ops(bench.ops, ids, mid_reset ? count / 2 : count, bench.model.bid_base,
+                      bench.model.ask_base, 12, 0.02);
+    bench.run_ops(opt.timer_rate);
+    if (mid_reset) {
+        // Reset with operations and a flush in flight, then start again.
+        for (int i = 0; i < 37; i++) bench.step();
+        bench.reset();
+        stream.seq = 1;
+        bench.wait_init();
+        stream.random_ops(bench.ops, ids, count / 2, bench.model.bid_base, bench.model.ask_base, 12, 0.02);
+        bench.run_ops(opt.timer_rate);
+    }
+    bench.drain_intervals();
+    bench.check_store();
+    bench.report(name);
+    return bench.failures;
+}
+
+static int test_fill(const char *name, uint64_t seed, int pattern) {
+    Options opt;
+    opt.op_rate = 1.0;
+    opt.mem_ready_rate = 1.0;
+    opt.frec_ready_rate = 1.0;
+    opt.pop_gap = 0;
+    opt.min_latency = 4;
+    opt.max_latency = 4;
+    Bench bench(seed, opt);
+    Stream stream(seed);
+    bench.reset();
+    bench.wait_init();
+
+    std::vector<uint32_t> ids(200000);
+    std::mt19937_64 rng(seed);
+    for (int i = 0; i < 200000; i++) {
+        if (pattern == 0) ids[i] = 1000000 + i;
+        else if (pattern == 1) ids[i] = 0x10000000u + (uint32_t)i * 4096u;
+        else ids[i] = (uint32_t)rng();
+    }
+    if (pattern == 2) {
+        std::set<uint32_t> unique(ids.begin(), ids.end());
+        while (unique.size() < 200000) unique.insert((uint32_t)rng());
+        ids.assign(unique.begin(), unique.end());
+        std::shuffle(ids.begin(), ids.end(), rng);
+    }
+    auto add_range = [&](int from, int to) {
+        for (int i = from; i < to; i++) {
+            int side = i & 1;
+            int32_t price = side ? bench.model.ask_base + (int32_t)(rng() % 4096)
+                                 : bench.model.bid_base - (int32_t)(rng() % 4096);
+            bench.ops.push_back(stream.make(1, ids[i], side, price, 1 + rng() % 1000));
+        }
+    };
+
+    // 160,000 clean orders, then 40,000 pending adds on top.
+    add_range(0, 160000);
+    bench.run_ops(0.0);
+    bench.drain_intervals();
+    add_range(160000, 200000);
+    bench.run_ops(0.0);
+    uint32_t peak_moves = bench.dut->cnt_moves, peak_stash = bench.dut->cnt_stash_peak;
+    uint32_t stalls = bench.dut->cnt_insert_stalls;
+    printf("  %s: 200000 orders in, occupancy %u, stash now %u peak %u, moves %u, insert stalls %u\n",
+           name, bench.dut->cnt_occupancy, bench.dut->cnt_stash_count, peak_stash, peak_moves, stalls);
+    bench.drain_intervals();
+    bench.check_store();
+
+    // Every order must still be found.
+    for (int i = 0; i < 200000; i++) bench.ops.push_back(stream.make(2, ids[i], 0, 0, 0));
+    bench.run_ops(0.0);
+    bench.drain_intervals();
+    bench.check_store();
+    if (bench.dut->cnt_live_orders != 0) bench.fail("orders left after deleting every ID");
+    bench.report(name);
+    return bench.failures;
+}
+
+static int test_measure(const char *name) {
+    Options opt;
+    opt.op_rate = 1.0;
+    opt.mem_ready_rate = 1.0;
+    opt.frec_ready_rate = 1.0;
+    opt.pop_gap = 0;
+    opt.min_latency = 4;
+    opt.max_latency = 4;
+    Bench bench(5, opt);
+    Stream stream(5);
+    bench.reset();
+    bench.wait_init();
+
+    const char *labels[4] = {"add", "amend keeping place", "amend moving", "delete"};
+    int failures = 0;
+    for (int kind = 0; kind < 4; kind++) {
+        const int n = 2000;
+        for (int i = 0; i < n; i++) {
+            uint32_t id = 5000000 + i;
+            if (kind == 0) bench.ops.push_back(stream.make(1, id, 0, bench.model.bid_base - (i % 64), 100));
+            else if (kind == 1) bench.ops.push_back(stream.make(3, id, 0, bench.model.bid_base - (i % 64), 50));
+            else if (kind == 2) bench.ops.push_back(stream.make(3, id, 0, bench.model.bid_base - (i % 64) - 1, 60));
+            else bench.ops.push_back(stream.make(2, id, 0, 0, 0));
+        }
+        uint64_t start = bench.cycle;
+        uint32_t mem_start = bench.dut->cnt_mem_ops;
+        bench.run_ops(0.0);
+        printf("  %s: %-20s %.1f cycles, %.1f SRAM words per op\n", name, labels[kind],
+               (double)(bench.cycle - start) / n, (double)(bench.dut->cnt_mem_ops - mem_start) / n);
+        // Every kind starts from clean orders.
+        bench.pop_cycles = 0;
+        bench.pop_count = 0;
+        uint32_t pop_mem = bench.dut->cnt_mem_ops;
+        bench.drain_intervals();
+        if (kind == 0)
+            printf("  %s: %-20s %.1f cycles from request to record, %.1f SRAM words per pop\n", name,
+                   "flush pop", (double)bench.pop_cycles / std::max<uint64_t>(1, bench.pop_count),
+                   (double)(bench.dut->cnt_mem_ops - pop_mem) / std::max<uint64_t>(1, bench.pop_count));
+    }
+    // Changes to records already pending in the open interval.
+    const char *pending_labels[3] = {"add", "amend pending add", "delete pending add"};
+    for (int kind = 0; kind < 3; kind++) {
+        const int n = 2000;
+        for (int i = 0; i < n; i++) {
+            uint32_t id = 6000000 + i;
+            int32_t price = bench.model.bid_base - (i % 64);
+            if (kind == 0) bench.ops.push_back(stream.make(1, id, 0, price, 100));
+            else if (kind == 1) bench.ops.push_back(stream.make(3, id, 0, price - 1, 100));
+            else bench.ops.push_back(stream.make(2, id, 0, 0, 0));
+        }
+        uint64_t start = bench.cycle;
+        uint32_t mem_start = bench.dut->cnt_mem_ops;
+        bench.run_ops(0.0);
+        printf("  %s: %-20s %.1f cycles, %.1f SRAM words per op\n", name, pending_labels[kind],
+               (double)(bench.cycle - start) / n, (double)(bench.dut->cnt_mem_ops - mem_start) / n);
+    }
+    bench.drain_intervals();
+    bench.check_store();
+    failures += bench.failures;
+    return failures;
+}
+
+static int test_outside(const char *name) {
+    Options opt;
+    Bench bench(9, opt);
+    Stream stream(9);
+    bench.reset();
+    bench.wait_init();
+    int32_t bid = bench.model.bid_base, ask = bench.model.ask_base;
+    bench.ops.push_back(stream.make(1, 42, 0, bid + 1, 10));            // above the bid ladder
+    bench.ops.push_back(stream.make(1, 43, 1, ask + 5000, 10));         // beyond the ask ladder
+    bench.ops.push_back(stream.make(1, 44, 0, bid - 3, 1u << 24));      // quantity needs an annex
+    bench.ops.push_back(stream.make(1, 45, 0, bid - 3, 10));
+    bench.ops.push_back(stream.make(3, 45, 0, bid - 5000, 10));         // amend out of the ladder
+    bench.ops.push_back(stream.make(2, 42, 0, 0, 0));                   // never added
+    bench.run_ops(0.0);
+    bench.drain_intervals();
+    bench.check_store();
+    if (bench.dut->cnt_outside_ladder != 4) bench.fail("cnt_outside_ladder is not 4");
+    bench.report(name);
+    return bench.failures;
+}
+
+// Orders on the first and last level of both ladders.
+static int test_edges(const char *name) {
+    Options opt;
+    Bench bench(10, opt);
+    Stream stream(10);
+    bench.reset();
+    bench.wait_init();
+    int32_t bid = bench.model.bid_base, ask = bench.model.ask_base;
+    int32_t prices[2][4] = {{bid, bid - 63, bid - 64, bid - 4095}, {ask, ask + 4032, ask + 4094, ask + 4095}};
+    uint32_t id = 700;
+    for (int side = 0; side < 2; side++)
+        for (int k = 0; k < 4; k++)
+            for (int n = 0; n < 3; n++) bench.ops.push_back(stream.make(1, id++, side, prices[side][k], 5 + n));
+    bench.run_ops(0.0);
+    bench.drain_intervals();
+    bench.check_store();
+    bench.report(name);
+    return bench.failures;
+}
+
+int main(int argc, char **argv) {
+    Verilated::commandArgs(argc, argv);
+    std::string only = argc > 1 ? argv[1] : "";
+    int passed = 0, failed = 0;
+    auto run = [&](const char *name, int failures) {
+        printf("%s %s\n", failures ? "FAIL" : "PASS", name);
+        fflush(stdout);
+        (failures ? failed : passed)++;
+    };
+
+    std::vector<uint32_t> small;
+    for (uint32_t i = 0; i < 64; i++) small.push_back(0xA0000000u + i * 7919u);
+
+    if (only.empty() || only == "random_small") {
+        Options opt;
+        opt.flip_rate = 0.01;
+        run("random_small", test_random("random_small", 1, small, 30000, opt, false));
+    }
+    if (only.empty() || only == "random_reset") {
+        Options opt;
+        run("random_reset", test_random("random_reset", 2, small, 20000, opt, true));
+    }
+    if (only.empty() || only == "collide") {
+        Options opt;
+        opt.timer_rate = 0.01;
+        run("collide", test_random("collide", 3, colliding_ids(3, 0x0F0F0), 30000, opt, false));
+    }
+    if (only.empty() || only == "collide_pressure") {
+        Options opt;
+        opt.timer_rate = 0.0005;
+        opt.stash_threshold = 8;
+        opt.pending_cap = 24;
+        // 80 of the 240 IDs, so that live orders stay below the 96 places of
+        // 32 slots and the stash.
+        std::vector<uint32_t> ids = colliding_ids(4, 0x13579);
+        ids.resize(80);
+        run("collide_pressure", test_random("collide_pressure", 4, ids, 30000, opt, false));
+    }
+    if (only.empty() || only == "uncorrectable") {
+        Options opt;
+        opt.fatal_rate = 0.02;
+        opt.timer_rate = 0.01;
+        run("uncorrectable", test_random("uncorrectable", 6, colliding_ids(3, 0x2468A), 20000, opt, false));
+    }
+    if (only.empty() || only == "edges") run("edges", test_edges("edges"));
+    if (only.empty() || only == "outside") run("outside", test_outside("outside"));
+    if (only.empty() || only == "measure") run("measure", test_measure("measure"));
+    if (only.empty() || only == "fill_sequential") run("fill_sequential", test_fill("fill_sequential", 11, 0));
+    if (only.empty() || only == "fill_strided") run("fill_strided", test_fill("fill_strided", 12, 1));
+    if (only.empty() || only == "fill_random") run("fill_random", test_fill("fill_random", 13, 2));
+
+    printf("%d passed, %d failed\n", passed, failed);
+    return failed || passed == 0 ? 1 : 0;
+}
