@@ -1,0 +1,344 @@
+// One partition pipeline: arbiter, engine and store, SRAM controller, publisher.
+
+`include "mbo_defs.vh"
+
+module partition #(
+    parameter P      = 0,
+    parameter RD_LAT = 4
+) (
+    input  wire          clk,
+    input  wire          rst,
+
+    input  wire [31:0]   rxa_data,
+    input  wire [1:0]    rxa_bytes,
+    input  wire          rxa_last,
+    input  wire          rxa_valid,
+    output wire          rxa_ready,
+    input  wire [31:0]   rxb_data,
+    input  wire [1:0]    rxb_bytes,
+    input  wire          rxb_last,
+    input  wire          rxb_valid,
+    output wire          rxb_ready,
+    input  wire          rxa_up,
+    input  wire          rxb_up,
+
+    output wire [31:0]   tx_data,
+    output wire [1:0]    tx_bytes,
+    output wire          tx_last,
+    output wire          tx_valid,
+    input  wire          tx_ready,
+
+    output wire [19:0]   sram_addr,
+    output wire          sram_ce_n,
+    output wire          sram_we_n,
+    output wire          sram_adv_ld_n,
+    output wire [3:0]    sram_bw_n,
+    output wire [35:0]   sram_dq_o,
+    output wire          sram_dq_oe,
+    input  wire [35:0]   sram_dq_i,
+
+    input  wire          cfg_enable,
+    input  wire [15:0]   cfg_partition_id,
+    input  wire [31:0]   cfg_interval_cycles,
+    input  wire [31:0]   cfg_gap_timeout,
+    input  wire [8:0]    cfg_max_msgs,
+    input  wire [31:0]   cfg_bid_base,
+    input  wire [31:0]   cfg_ask_base,
+    input  wire [31:0]   cfg_in_group_a,
+    input  wire [31:0]   cfg_in_group_b,
+    input  wire [15:0]   cfg_in_udp_port,
+    input  wire [31:0]   cfg_out_group,
+    input  wire [15:0]   cfg_out_udp_port,
+    input  wire [31:0]   cfg_out_src_ip,
+    input  wire [47:0]   cfg_out_src_mac,
+    input  wire [31:0]   cfg_heartbeat_cycles,
+    input  wire [17:0]   cfg_occ_threshold,
+    input  wire [6:0]    cfg_stash_threshold,
+    input  wire [17:0]   cfg_pending_cap,
+
+    output wire [32*`N_COUNTERS-1:0] stat
+);
+
+    // PARTITION RESET
+    // A disabled partition is held in reset, so its ports accept nothing.
+    reg run_rst;
+    always @(posedge clk)
+        run_rst <= rst | ~cfg_enable;
+
+    // ARBITER TO ENGINE
+    wire          op_valid, op_ready, op_side;
+    wire [2:0]    op_type;
+    wire [31:0]   op_id, op_price, op_qty;
+    wire [63:0]   op_seq;
+
+    // ENGINE TO PUBLISHER
+    wire          bnd_timer, seal, flush_busy;
+    wire [63:0]   seal_last_seq, seal_gap_first, seal_gap_lost;
+    wire [2:0]    seal_flags;
+    wire [31:0]   seal_gap_count;
+    wire          ffs_req, ffs_side, ffs_valid, ffs_found;
+    wire [11:0]   ffs_index;
+    wire          frec_req_valid, frec_req_ready;
+    wire [12:0]   frec_req_level;
+    wire          frec_valid, frec_ready;
+    wire [2:0]    frec_type;
+    wire          frec_side, frec_outside, frec_level_empty;
+    wire [31:0]   frec_id, frec_price, frec_qty;
+    wire [39:0]   frec_stamp;
+
+    // ENGINE TO SRAM CONTROLLER
+    wire          mem_req_valid, mem_req_ready, mem_req_write;
+    wire [17:0]   mem_req_slot;
+    wire [3:0]    mem_req_mask, mem_req_tag;
+    wire [134:0]  mem_req_data;
+    wire          mem_rsp_valid, mem_rsp_corrected, mem_rsp_uncorrectable;
+    wire [134:0]  mem_rsp_data;
+    wire [3:0]    mem_rsp_tag;
+
+    // COUNTERS
+    wire [31:0] cnt_filtered, cnt_duplicates, cnt_gaps, cnt_msgs_lost, cnt_msgs_in, cnt_unsupported;
+    wire [31:0] cnt_protocol_errors, cnt_live_orders, cnt_occupancy, cnt_stash_count, cnt_stash_peak;
+    wire [31:0] cnt_moves, cnt_stall_cycles, cnt_outside_ladder, cnt_pressure, cnt_engine_busy;
+    wire [31:0] cnt_insert_stalls;
+    wire [31:0] cnt_ecc_corrected, cnt_ecc_fatal, cnt_sram_busy;
+    wire [31:0] cnt_intervals, cnt_deferred, cnt_slip_cycles, cnt_conflated_msgs, cnt_frames_out;
+    reg  [31:0] cnt_core_cycles;
+
+    ab_arbiter u_arbiter (
+        .clk              (clk),
+        .rst              (run_rst),
+        .rxa_data         (rxa_data),
+        .rxa_bytes        (rxa_bytes),
+        .rxa_last         (rxa_last),
+        .rxa_valid        (rxa_valid),
+        .rxa_ready        (rxa_ready),
+        .rxb_data         (rxb_data),
+        .rxb_bytes        (rxb_bytes),
+        .rxb_last         (rxb_last),
+        .rxb_valid        (rxb_valid),
+        .rxb_ready        (rxb_ready),
+        .rxa_up           (rxa_up),
+        .rxb_up           (rxb_up),
+        .op_valid         (op_valid),
+        .op_ready         (op_ready),
+        .op_type          (op_type),
+        .op_side          (op_side),
+        .op_id            (op_id),
+        .op_price         (op_price),
+        .op_qty           (op_qty),
+        .op_seq           (op_seq),
+        .cfg_partition_id (cfg_partition_id),
+        .cfg_in_group_a   (cfg_in_group_a),
+        .cfg_in_group_b   (cfg_in_group_b),
+        .cfg_in_udp_port  (cfg_in_udp_port),
+        .cfg_gap_timeout  (cfg_gap_timeout),
+        .cnt_filtered     (cnt_filtered),
+        .cnt_duplicates   (cnt_duplicates),
+        .cnt_gaps         (cnt_gaps),
+        .cnt_msgs_lost    (cnt_msgs_lost),
+        .cnt_msgs_in      (cnt_msgs_in),
+        .cnt_unsupported  (cnt_unsupported)
+    );
+
+    engine u_engine (
+        .clk                   (clk),
+        .rst                   (run_rst),
+        .op_valid              (op_valid),
+        .op_ready              (op_ready),
+        .op_type               (op_type),
+        .op_side               (op_side),
+        .op_id                 (op_id),
+        .op_price              (op_price),
+        .op_qty                (op_qty),
+        .op_seq                (op_seq),
+        .bnd_timer             (bnd_timer),
+        .seal                  (seal),
+        .seal_last_seq         (seal_last_seq),
+        .seal_flags            (seal_flags),
+        .seal_gap_count        (seal_gap_count),
+        .seal_gap_first        (seal_gap_first),
+        .seal_gap_lost         (seal_gap_lost),
+        .flush_busy            (flush_busy),
+        .ffs_req               (ffs_req),
+        .ffs_side              (ffs_side),
+        .ffs_valid             (ffs_valid),
+        .ffs_found             (ffs_found),
+        .ffs_index             (ffs_index),
+        .frec_req_valid        (frec_req_valid),
+        .frec_req_ready        (frec_req_ready),
+        .frec_req_level        (frec_req_level),
+        .frec_valid            (frec_valid),
+        .frec_ready            (frec_ready),
+        .frec_type             (frec_type),
+        .frec_side             (frec_side),
+        .frec_id               (frec_id),
+        .frec_price            (frec_price),
+        .frec_qty              (frec_qty),
+        .frec_stamp            (frec_stamp),
+        .frec_outside          (frec_outside),
+        .frec_level_empty      (frec_level_empty),
+        .mem_req_valid         (mem_req_valid),
+        .mem_req_ready         (mem_req_ready),
+        .mem_req_write         (mem_req_write),
+        .mem_req_slot          (mem_req_slot),
+        .mem_req_mask          (mem_req_mask),
+        .mem_req_data          (mem_req_data),
+        .mem_req_tag           (mem_req_tag),
+        .mem_rsp_valid         (mem_rsp_valid),
+        .mem_rsp_data          (mem_rsp_data),
+        .mem_rsp_tag           (mem_rsp_tag),
+        .mem_rsp_corrected     (mem_rsp_corrected),
+        .mem_rsp_uncorrectable (mem_rsp_uncorrectable),
+        .cfg_bid_base          (cfg_bid_base),
+        .cfg_ask_base          (cfg_ask_base),
+        .cfg_occ_threshold     (cfg_occ_threshold),
+        .cfg_stash_threshold   (cfg_stash_threshold),
+        .cfg_pending_cap       (cfg_pending_cap),
+        .cnt_protocol_errors   (cnt_protocol_errors),
+        .cnt_live_orders       (cnt_live_orders),
+        .cnt_occupancy         (cnt_occupancy),
+        .cnt_stash_count       (cnt_stash_count),
+        .cnt_stash_peak        (cnt_stash_peak),
+        .cnt_moves             (cnt_moves),
+        .cnt_stall_cycles      (cnt_stall_cycles),
+        .cnt_outside_ladder    (cnt_outside_ladder),
+        .cnt_pressure          (cnt_pressure),
+        .cnt_engine_busy       (cnt_engine_busy),
+        .cnt_insert_stalls     (cnt_insert_stalls),
+        .cnt_mem_ops           (),
+        .cnt_uncorrectable     ()
+    );
+
+    sram_ctrl #(
+        .RD_LAT (RD_LAT),
+        .WR_LAT (2)
+    ) u_sram (
+        .clk                   (clk),
+        .rst                   (run_rst),
+        .mem_req_valid         (mem_req_valid),
+        .mem_req_ready         (mem_req_ready),
+        .mem_req_write         (mem_req_write),
+        .mem_req_slot          (mem_req_slot),
+        .mem_req_mask          (mem_req_mask),
+        .mem_req_data          (mem_req_data),
+        .mem_req_tag           (mem_req_tag),
+        .mem_rsp_valid         (mem_rsp_valid),
+        .mem_rsp_data          (mem_rsp_data),
+        .mem_rsp_tag           (mem_rsp_tag),
+        .mem_rsp_corrected     (mem_rsp_corrected),
+        .mem_rsp_uncorrectable (mem_rsp_uncorrectable),
+        .snp_req_valid         (1'b0),
+        .snp_req_ready         (),
+        .snp_req_slot          (18'd0),
+        .snp_req_mask          (4'd0),
+        .snp_req_tag           (4'd0),
+        .snp_rsp_valid         (),
+        .snp_rsp_data          (),
+        .snp_rsp_tag           (),
+        .snp_rsp_corrected     (),
+        .snp_rsp_uncorrectable (),
+        .pad_addr              (sram_addr),
+        .pad_ce_n              (sram_ce_n),
+        .pad_we_n              (sram_we_n),
+        .pad_adv_ld_n          (sram_adv_ld_n),
+        .pad_bw_n              (sram_bw_n),
+        .pad_dq_o              (sram_dq_o),
+        .pad_dq_oe             (sram_dq_oe),
+        .pad_dq_i              (sram_dq_i),
+        .cnt_ecc_corrected     (cnt_ecc_corrected),
+        .cnt_ecc_fatal         (cnt_ecc_fatal),
+        .cnt_sram_busy         (cnt_sram_busy)
+    );
+
+    publisher u_publisher (
+        .clk                  (clk),
+        .rst                  (run_rst),
+        .bnd_timer            (bnd_timer),
+        .seal                 (seal),
+        .seal_last_seq        (seal_last_seq),
+        .seal_flags           (seal_flags),
+        .seal_gap_count       (seal_gap_count),
+        .seal_gap_first       (seal_gap_first),
+        .seal_gap_lost        (seal_gap_lost),
+        .flush_busy           (flush_busy),
+        .ffs_req              (ffs_req),
+        .ffs_side             (ffs_side),
+        .ffs_valid            (ffs_valid),
+        .ffs_found            (ffs_found),
+        .ffs_index            (ffs_index),
+        .frec_req_valid       (frec_req_valid),
+        .frec_req_ready       (frec_req_ready),
+        .frec_req_level       (frec_req_level),
+        .frec_valid           (frec_valid),
+        .frec_ready           (frec_ready),
+        .frec_type            (frec_type),
+        .frec_side            (frec_side),
+        .frec_id              (frec_id),
+        .frec_price           (frec_price),
+        .frec_qty             (frec_qty),
+        .frec_stamp           (frec_stamp),
+        .frec_outside         (frec_outside),
+        .frec_level_empty     (frec_level_empty),
+        .tx_data              (tx_data),
+        .tx_bytes             (tx_bytes),
+        .tx_last              (tx_last),
+        .tx_valid             (tx_valid),
+        .tx_ready             (tx_ready),
+        .cfg_partition_id     (cfg_partition_id),
+        .cfg_interval_cycles  (cfg_interval_cycles),
+        .cfg_max_msgs         (cfg_max_msgs),
+        .cfg_out_group        (cfg_out_group),
+        .cfg_out_udp_port     (cfg_out_udp_port),
+        .cfg_out_src_ip       (cfg_out_src_ip),
+        .cfg_out_src_mac      (cfg_out_src_mac),
+        .cfg_heartbeat_cycles (cfg_heartbeat_cycles),
+        .cnt_intervals        (cnt_intervals),
+        .cnt_deferred         (cnt_deferred),
+        .cnt_slip_cycles      (cnt_slip_cycles),
+        .cnt_conflated_msgs   (cnt_conflated_msgs),
+        .cnt_frames_out       (cnt_frames_out)
+    );
+
+    // CORE CYCLE COUNTER
+    always @(posedge clk)
+        if (run_rst)
+            cnt_core_cycles <= 32'd0;
+        else
+            cnt_core_cycles <= cnt_core_cycles + 32'd1;
+
+    // COUNTER WORDS
+    // Words 0 to 5 belong to the RX FIFOs and are filled in at the top level.
+    assign stat[32*`CNT_RXA_FRAMES      +: 32] = 32'd0;
+    assign stat[32*`CNT_RXB_FRAMES      +: 32] = 32'd0;
+    assign stat[32*`CNT_RXA_ERRORS      +: 32] = 32'd0;
+    assign stat[32*`CNT_RXB_ERRORS      +: 32] = 32'd0;
+    assign stat[32*`CNT_RXA_OVERFLOWS   +: 32] = 32'd0;
+    assign stat[32*`CNT_RXB_OVERFLOWS   +: 32] = 32'd0;
+    assign stat[32*`CNT_FILTERED        +: 32] = cnt_filtered;
+    assign stat[32*`CNT_DUPLICATES      +: 32] = cnt_duplicates;
+    assign stat[32*`CNT_GAPS            +: 32] = cnt_gaps;
+    assign stat[32*`CNT_MSGS_LOST       +: 32] = cnt_msgs_lost;
+    assign stat[32*`CNT_MSGS_IN         +: 32] = cnt_msgs_in;
+    assign stat[32*`CNT_PROTOCOL_ERRORS +: 32] = cnt_protocol_errors;
+    assign stat[32*`CNT_UNSUPPORTED     +: 32] = cnt_unsupported;
+    assign stat[32*`CNT_LIVE_ORDERS     +: 32] = cnt_live_orders;
+    assign stat[32*`CNT_OCCUPANCY       +: 32] = cnt_occupancy;
+    assign stat[32*`CNT_STASH_COUNT     +: 32] = cnt_stash_count;
+    assign stat[32*`CNT_STASH_PEAK      +: 32] = cnt_stash_peak;
+    assign stat[32*`CNT_MOVES           +: 32] = cnt_moves;
+    assign stat[32*`CNT_STALL_CYCLES    +: 32] = cnt_stall_cycles;
+    assign stat[32*`CNT_ECC_CORRECTED   +: 32] = cnt_ecc_corrected;
+    assign stat[32*`CNT_ECC_FATAL       +: 32] = cnt_ecc_fatal;
+    assign stat[32*`CNT_OUTSIDE_LADDER  +: 32] = cnt_outside_ladder;
+    assign stat[32*`CNT_INTERVALS       +: 32] = cnt_intervals;
+    assign stat[32*`CNT_PRESSURE        +: 32] = cnt_pressure;
+    assign stat[32*`CNT_DEFERRED        +: 32] = cnt_deferred;
+    assign stat[32*`CNT_SLIP_CYCLES     +: 32] = cnt_slip_cycles;
+    assign stat[32*`CNT_CONFLATED_MSGS  +: 32] = cnt_conflated_msgs;
+    assign stat[32*`CNT_FRAMES_OUT      +: 32] = cnt_frames_out;
+    assign stat[32*`CNT_SRAM_BUSY       +: 32] = cnt_sram_busy;
+    assign stat[32*`CNT_CORE_CYCLES     +: 32] = cnt_core_cycles;
+    assign stat[32*`CNT_ENGINE_BUSY     +: 32] = cnt_engine_busy;
+    assign stat[32*`CNT_INSERT_STALLS   +: 32] = cnt_insert_stalls;
+
+endmodule
