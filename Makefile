@@ -19,6 +19,7 @@ model:
 
 # FULL-LENGTH RUNS AT THE RATED INPUT (outside CI)
 full:
+	PYTHONPATH=refmodel python3 -m mboref.gen --from-list tests/full_cases.txt --out $(BUILD)/full/cases
 	tools/sim_cases.sh $(BUILD)/full tests/full_cases.txt
 
 # FULL PLACE AND ROUTE, COMMITTED SEED (outside CI)

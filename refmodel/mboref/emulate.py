@@ -3,16 +3,18 @@ import json
 import os
 import sys
 
-from .arbiter import OP_GAP, Arbitration, accept
+from .arbiter import OP_ADD, OP_AMEND, OP_DELETE, OP_GAP, Arbitration, accept
 from .case import Case
-from .engine import Engine, packets
+from .engine import DELETE, Engine, packets
 from .feed import conflated_heartbeat, feed_payload, udp_frame
-from .gen import interval_ns, wire_ns
+from .gen import SETTINGS_NS, TABLE_CLEAR_NS, enable_ns, interval_ns, reset_release_ns, wire_ns
 from .registers import COUNTERS, counter_address, reset_values
+from .store import Occupancy
 
 CORE_NS = 1e9 / 90e6
 FLUSH_DELAY_NS = 2000
 B_DELAY_NS = 100
+CAP_FLAG = 4
 
 
 def op_times(config, frames_a, frames_b, ops):
@@ -53,37 +55,73 @@ def emulate_segment(config, case, start, stop, end_ns):
     frames_a = [frame for frame in case.lines[tag + "a"] if inside(frame)]
     frames_b = [frame for frame in case.lines[tag + "b"] if inside(frame)]
     arbitration = Arbitration(config, frames_a, frames_b)
-    times = op_times(config, frames_a, frames_b, arbitration.ops)
+
+    # The timer runs from the enable, and no operation is taken before the clear ends
+    if start is None:
+        timer_start = enable_ns(case.registers)
+    else:
+        timer_start = reset_release_ns(start) + SETTINGS_NS
+    clear_end = timer_start + TABLE_CLEAR_NS
+    times = [max(t_ns, clear_end + 1) for t_ns in op_times(config, frames_a, frames_b, arbitration.ops)]
+
     engine = Engine(config)
+    store = Occupancy()
     period = interval_ns(config.interval_cycles)
     heartbeat = config.heartbeat_cycles * CORE_NS
     limit = end_ns if stop is None else stop
-    boundary = (start or 0) + period
+    boundary = max(timer_start + period, clear_end)
     position = 0
     last = 0
     output = []
-    wire_free = 0
-    while boundary + FLUSH_DELAY_NS < limit:
-        while position < len(arbitration.ops) and times[position] <= boundary:
-            engine.apply(arbitration.ops[position])
-            last = arbitration.ops[position].last
-            position += 1
-        interval = engine.interval
-        first_seq, messages = engine.seal(last)
-        t_ns = max(boundary + FLUSH_DELAY_NS, wire_free)
-        for payload in packets(config, interval, first_seq, messages):
-            output.append((t_ns, payload))
-            t_ns += wire_ns(len(payload) + 42)
-        wire_free = t_ns
-        boundary += period
-        while wire_free + heartbeat < min(boundary, limit):
+    wire_free = None
+    cap_boundaries = 0
+
+    def heartbeats(until):
+        nonlocal wire_free
+        while wire_free is not None and wire_free + heartbeat < until:
             wire_free += heartbeat
             payload = feed_payload(config.partition_id, 0, engine.next_seq, engine.interval,
                                    [conflated_heartbeat()])
             output.append((wire_free, payload))
+
+    def seal(t_ns, flags):
+        nonlocal wire_free
+        heartbeats(t_ns)
+        interval = engine.interval
+        first_seq, messages = engine.seal(last, flags)
+        for order_id in [order_id for order_id in store.home if order_id not in engine.live]:
+            store.remove(order_id)
+        t_ns = max(t_ns + FLUSH_DELAY_NS, wire_free or 0)
+        for payload in packets(config, interval, first_seq, messages):
+            output.append((t_ns, payload))
+            t_ns += wire_ns(len(payload) + 42)
+        wire_free = t_ns
+
+    while True:
+        if position < len(arbitration.ops) and times[position] <= boundary:
+            op = arbitration.ops[position]
+            engine.apply(op)
+            if op.type in (OP_ADD, OP_DELETE, OP_AMEND):
+                record = engine.pending.get(op.order_id)
+                store.follow(op.order_id, op.order_id in engine.live or
+                             (record is not None and record.kind == DELETE))
+            last = op.last
+            position += 1
+            if config.pending_cap and len(engine.pending) >= config.pending_cap:
+                seal(times[position - 1], CAP_FLAG)
+                cap_boundaries += 1
+                boundary = times[position - 1] + period
+            continue
+        if boundary + FLUSH_DELAY_NS >= limit:
+            break
+        seal(boundary, 0)
+        boundary += period
+    heartbeats(limit)
     counters = dict(arbitration.counters)
     counters.update(engine.counters)
     counters["intervals"] = engine.interval
+    counters["pressure"] = cap_boundaries
+    counters["moves"] = store.moves
     return output, counters
 
 

@@ -8,20 +8,53 @@ import struct
 import sys
 
 from . import feed
+from .arbiter import message_op
+from .engine import Engine
 from .registers import (ASK_BASE, BID_BASE, HEARTBEAT_CYCLES, INTERVAL_CYCLES, MAX_MSGS, P_CTRL,
-                        PARTITION_BASE, PartitionConfig)
-from .store import buckets, sram_word
+                        PARTITION_BASE, PENDING_CAP, PartitionConfig)
+from .store import BUCKETS, Occupancy, alternate_offset, buckets, permute, sram_word, unpermute
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 CI_DIR = os.path.join(REPOSITORY, "tests", "cases")
 FULL_DIR = os.path.join(REPOSITORY, "build", "model", "cases")
 
 CORE_HZ = 90e6
-TRAFFIC_START_NS = 300000       # leaves room for the register writes over SPI
 RESET_QUIET_NS = 100000
-TABLE_CLEAR_NS = 262144 * 4 * 1e9 / 90e6     # the engine rewrites every slot after a core reset
 LINE_OVERHEAD = 4 + 8 + 12      # FCS, preamble and SFD, gap
 RATED_PACKET = 45
+
+# SETUP AND TABLE CLEAR
+# The harness polls STATUS until both PLLs lock and then writes the registers
+# in order. A partition clears its table after its last enable, and its input
+# must wait for that, because ten frames fill its RX FIFO.
+LOCK_WAIT_NS = 45000            # board reset, PLL lock and up to three STATUS polls of 13.2 us
+SPI_WRITE_NS = 11600            # 56 SCK periods at 5 MHz with select and deselect
+SETTINGS_NS = 1000              # settings reach the core domain within 1 us of the frame
+TABLE_CLEAR_NS = 262144 * 4 * 1e9 / CORE_HZ
+CLEAR_MARGIN_NS = 50000
+
+SLOW_INTERVAL = 90000000        # 1 s, so that only the pending cap closes an interval
+
+
+def enable_ns(registers):
+    """Time at which the last partition enable of the setup writes takes effect."""
+    last = max(number for number, (address, value) in enumerate(registers)
+               if address in [base + P_CTRL for base in PARTITION_BASE] and value & 1)
+    return LOCK_WAIT_NS + (last + 1) * SPI_WRITE_NS + SETTINGS_NS
+
+
+def reset_release_ns(t_ns, for_ns=1000):
+    """End of a soft reset event, which is two SPI writes of RESET."""
+    return t_ns + SPI_WRITE_NS + max(SPI_WRITE_NS, for_ns)
+
+
+def traffic_start_ns(registers):
+    return enable_ns(registers) + TABLE_CLEAR_NS + CLEAR_MARGIN_NS
+
+
+def reset_ready_ns(t_ns, for_ns=1000):
+    """Earliest input after a core reset event, once the table is clear again."""
+    return reset_release_ns(t_ns, for_ns) + SETTINGS_NS + TABLE_CLEAR_NS + CLEAR_MARGIN_NS
 
 
 def wire_ns(length):
@@ -113,10 +146,10 @@ class OrderFlow:
 class Traffic:
     """Packets of one partition and the frames they become on lines A and B."""
 
-    def __init__(self, config, start_seq=1, skew_ns=0):
+    def __init__(self, config, start_ns, start_seq=1, skew_ns=0):
         self.config = config
         self.seq = start_seq
-        self.t_ns = TRAFFIC_START_NS
+        self.t_ns = start_ns
         self.skew_ns = skew_ns
         self.history = {}
         self.frames = ([], [])
@@ -181,7 +214,7 @@ def random_sizes(rng, low=1, high=RATED_PACKET):
 # CASE
 
 class CaseBuilder:
-    def __init__(self, name, seed, interval_cycles=(30000, 30000), registers=()):
+    def __init__(self, name, seed, interval_cycles=(30000, 30000), registers=(), tail_ns=None):
         self.name = name
         self.description = CASES[name][1]
         self.seed = seed
@@ -191,6 +224,7 @@ class CaseBuilder:
         self.expect = {}
         self.ppm = {"p0a": 0, "p0b": 0, "p1a": 0, "p1b": 0}
         self.interval_cycles = interval_cycles
+        self.tail_ns = tail_ns
         extra = {0: [], 1: []}
         for partition, offset, value in registers:
             extra[partition].append((offset, value))
@@ -201,16 +235,19 @@ class CaseBuilder:
                 self.registers.append((base + offset, value & 0xFFFFFFFF))
             self.registers.append((base + P_CTRL, 1))
         self.configs = [PartitionConfig(p, self.registers) for p in (0, 1)]
-        self.traffic = [Traffic(self.configs[0]), Traffic(self.configs[1])]
+        self.start_ns = traffic_start_ns(self.registers)
+        self.traffic = [Traffic(config, self.start_ns) for config in self.configs]
 
     def flow(self, partition, **options):
         return OrderFlow(random.Random(self.rng.random()), self.configs[partition], **options)
 
     def run_us(self):
-        longest = max(interval_ns(cycles) for cycles in self.interval_cycles)
+        tail = self.tail_ns
+        if tail is None:
+            tail = 2 * max(interval_ns(cycles) for cycles in self.interval_cycles) + 100000
         end = max(traffic.end_ns() for traffic in self.traffic)
         events = max([event["t_ns"] + event.get("for_ns", 0) for event in self.events] or [0])
-        return int(math.ceil((max(end, events) + 2 * longest + 100000) / 1000.0))
+        return int(math.ceil((max(end, events) + tail) / 1000.0))
 
     def write(self, root):
         directory = os.path.join(root, self.name)
@@ -557,7 +594,7 @@ def core_reset(seed=15):
     for partition in (0, 1):
         flow = flows[partition]
         traffic = builder.traffic[partition]
-        traffic.t_ns = reset_ns + TABLE_CLEAR_NS + 2 * RESET_QUIET_NS
+        traffic.t_ns = reset_ready_ns(reset_ns)
         # Orders from before the reset are unknown to the unit now, so these are protocol errors
         stale = list(flow.live)[:10]
         messages = [flow.delete(order) for order in stale[:5]]
@@ -582,7 +619,7 @@ def core_reset_busy(seed=20):
         flow = flows[partition]
         traffic = builder.traffic[partition]
         # Keep the trickle far below one receive FIFO, so that nothing overflows during the clear
-        while traffic.t_ns < reset_ns + TABLE_CLEAR_NS:
+        while traffic.t_ns < reset_ready_ns(reset_ns):
             traffic.packet([flow.random()], spacing_ns=1000000)
         traffic.send(flow.burst(300), per_packet=random_sizes(builder.rng), spacing_ns=20000)
     return builder
@@ -678,6 +715,308 @@ def protocol_errors(seed=17):
     return builder
 
 
+# BOUNDARY AND STORE CASES
+
+class PendingCount:
+    """Pending records of the open interval, counted as the engine counts them for PENDING_CAP."""
+
+    def __init__(self, config):
+        self.engine = Engine(config)
+        self.seq = 1
+        self.boundaries = 0
+
+    def note(self, message):
+        """Apply one message and return True when the cap closes the interval after it."""
+        self.engine.apply(message_op(self.seq, message))
+        self.seq += 1
+        if len(self.engine.pending) < self.engine.config.pending_cap:
+            return False
+        self.engine.seal(0)
+        self.boundaries += 1
+        return True
+
+
+def capped_batch(traffic, pending, next_message, after=(), idle_ns=80000):
+    """Send messages up to the cap boundary, then the messages in after, then stay idle.
+
+    The idle time lets the flush end before the next batch, so every cap boundary
+    falls exactly on the cap-th record and their number is known. The messages in
+    after (a list, or a function called once the batch is built) reach the engine
+    while the batch is being flushed.
+    """
+    messages = []
+    while True:
+        message = next_message()
+        messages.append(message)
+        if pending.note(message):
+            break
+    after = list(after() if callable(after) else after)
+    for message in after:
+        if pending.note(message):
+            raise RuntimeError("capped_batch: the messages after the boundary reach the cap")
+
+    # The cap-th record and the messages after it share the last packet
+    traffic.send(messages[:-1])
+    traffic.packet(messages[-1:] + after)
+    traffic.idle(idle_ns)
+
+
+@case("r1_pending_cap", "PENDING_CAP of 40 closing intervals, many distinct orders amended")
+def r1_pending_cap(seed=22):
+    cap = 40
+    builder = CaseBuilder("r1_pending_cap", seed, interval_cycles=(SLOW_INTERVAL, 20000),
+                          registers=[(0, PENDING_CAP, cap), (1, PENDING_CAP, cap)],
+                          tail_ns=2 * interval_ns(20000) + 100000)
+
+    # Partition 0 closes every interval by the cap alone
+    flow = builder.flow(0, levels=30)
+    traffic = builder.traffic[0]
+    pending = PendingCount(builder.configs[0])
+    for _ in range(3):
+        capped_batch(traffic, pending, lambda: flow.add())
+    for _ in range(9):
+        touched = set()
+
+        def next_touch():
+            roll = builder.rng.random()
+            if roll < 0.1:
+                return flow.add()
+            if roll < 0.2 and len(flow.live) > 60:
+                return flow.delete()
+            again = sorted(order for order in touched if order in flow.live)
+            if roll < 0.3 and again:
+                return flow.amend(builder.rng.choice(again))
+            order = flow.pick()
+            touched.add(order)
+            return flow.amend(order)
+
+        capped_batch(traffic, pending, next_touch, idle_ns=builder.rng.randrange(60000, 120000))
+    builder.expect = {"p0.pressure": pending.boundaries, "p0.intervals": pending.boundaries}
+
+    # Partition 1 reaches the cap while flushes still run and the timer expires too
+    flow = builder.flow(1, levels=30)
+    traffic = builder.traffic[1]
+    traffic.send(flow.burst(150, add=1.0), spacing_ns=2000)
+    for _ in range(30):
+        traffic.send(flow.burst(builder.rng.randint(20, 90), add=0.15, delete=0.1),
+                     per_packet=random_sizes(builder.rng, 10, 45), spacing_ns=builder.rng.randrange(0, 30000))
+    return builder
+
+
+@case("r3_sealed_touch", "records touched again while their interval's long flush runs, deletes and ID reuse")
+def r3_sealed_touch(seed=23):
+    builder = CaseBuilder("r3_sealed_touch", seed, interval_cycles=(9000, 12000),
+                          registers=[(1, MAX_MSGS, 279)])
+    for partition, (book, touches) in enumerate(((500, 1500), (300, 900))):
+        flow = builder.flow(partition, levels=150)
+        traffic = builder.traffic[partition]
+        traffic.send(flow.burst(book, add=1.0), spacing_ns=1000)
+        deleted = []
+        messages = []
+        for _ in range(touches):
+            roll = builder.rng.random()
+            if roll < 0.35:
+                order = flow.pick()
+                messages.append(flow.amend(order, price=flow.price(flow.live[order][0]), qty=flow.qty()))
+            elif roll < 0.65:
+                order = flow.pick()
+                side, price, qty = flow.live[order]
+                messages.append(flow.amend(order, price, builder.rng.randint(1, qty)))
+            elif roll < 0.78:
+                order = flow.pick()
+                deleted.append(order)
+                messages.append(flow.delete(order))
+            elif roll < 0.9 and deleted:
+                order = deleted.pop(builder.rng.randrange(len(deleted)))
+                messages.append(flow.add(order))
+            else:
+                messages.append(flow.add())
+        # Back-to-back packets keep a flush running behind every boundary
+        traffic.send(messages, spacing_ns=500)
+    return builder
+
+
+def same_pair_partner(order_id):
+    """Another ID in the same bucket pair: the same primary bucket and the inverted remainder,
+    whose alternate offset is the same."""
+    value = permute(order_id)
+    return unpermute(value ^ 0x7FFF)
+
+
+@case("r4_tag_flip", "single-bit errors in the kind and key bits of word 0 met by inserts into the same bucket pair")
+def r4_tag_flip(seed=24):
+    cap = 16
+    builder = CaseBuilder("r4_tag_flip", seed, interval_cycles=(SLOW_INTERVAL, SLOW_INTERVAL),
+                          registers=[(0, PENDING_CAP, cap), (1, PENDING_CAP, cap)], tail_ns=200000)
+
+    # A clean compact order has ks = 011001. These flips give an annex code and a nonzero
+    # empty code (both invalid), clean wide, and what looks like a pending delete.
+    kind_bits = (26, 25, 24, 23)
+    key_bits = (5, 12, 20)
+    for partition in (0, 1):
+        flow = builder.flow(partition)
+        traffic = builder.traffic[partition]
+        pending = PendingCount(builder.configs[partition])
+        used = set()
+
+        def fresh():
+            order = flow.new_id()
+            while used & set(buckets(order)[:2]):
+                order = flow.new_id()
+            used.update(buckets(order)[:2])
+            return order
+
+        def flip(order, bit):
+            slot = buckets(order)[0] << 1
+            builder.events.append({"t_ns": int(traffic.t_ns), "type": "sram_flip", "sram": partition,
+                                   "word": sram_word(slot, 0), "bit": bit})
+            traffic.idle(10000)
+
+        def single(message):
+            # No boundary may fall inside a sequence, or the flush would rewrite the flipped slot
+            if pending.note(message):
+                raise RuntimeError("r4_tag_flip: the cap falls inside a flip sequence")
+            traffic.packet([message])
+            traffic.idle(10000)
+
+        clean = [fresh() for _ in kind_bits]
+        doomed = [fresh() for _ in key_bits]
+        first = clean + doomed
+        capped_batch(traffic, pending, lambda: flow.add(first.pop(0) if first else fresh()))
+
+        # The partner has the same primary bucket, so it is placed in way 1 beside the flipped slot
+        for order, bit in zip(clean, kind_bits):
+            flip(order, bit)
+            side, price, qty = flow.live[order]
+            single(flow.add(same_pair_partner(order), side, price, 7))
+            single(flow.amend(order, price, max(1, qty - 1)))
+
+        # A pending delete whose key is flipped, then the ID added again
+        for order, bit in zip(doomed, key_bits):
+            side, price, qty = flow.live[order]
+            single(flow.delete(order))
+            flip(order, bit)
+            single(flow.add(order, side, flow.price(side), qty + 1))
+        capped_batch(traffic, pending, lambda: flow.add(fresh()))
+        builder.expect["p%d.ecc_corrected" % partition] = len(kind_bits) + len(key_bits)
+        builder.expect["p%d.intervals" % partition] = pending.boundaries
+    return builder
+
+
+class Clusters:
+    """Order IDs chosen so that inserts must displace, with a known number of moves.
+
+    Every cluster uses buckets of its own. Its last insert finds both of its
+    buckets full, and every entry there can move to a bucket that is empty
+    (depth 1) or full of entries that can each move to an empty one (depth 2),
+    so any displacement path has exactly that many moves.
+    """
+
+    def __init__(self, rng):
+        self.rng = rng
+        self.used = set()
+        self.moves = 0
+
+    def claim(self, *wanted):
+        if len(set(wanted)) != len(wanted) or self.used & set(wanted):
+            return False
+        self.used.update(wanted)
+        return True
+
+    def entry(self, bucket):
+        """An ID whose primary bucket is given and whose alternate bucket is unused."""
+        while True:
+            remainder = self.rng.randrange(1 << 15)
+            alternate = bucket ^ alternate_offset(remainder)
+            if alternate not in self.used:
+                return unpermute((bucket << 15) | remainder), alternate
+
+    def random_id(self):
+        """An ID whose two buckets are unused, so that its pair never fills."""
+        while True:
+            order = self.rng.randrange(1, 1 << 32)
+            primary, alternate, _ = buckets(order)
+            if self.claim(primary, alternate):
+                return order
+
+    def cluster(self, depth):
+        """Insert order for one cluster, last insert last."""
+        while True:
+            bucket = self.rng.randrange(BUCKETS)
+            remainder = self.rng.randrange(1 << 15)
+            partner = bucket ^ alternate_offset(remainder)
+            if self.claim(bucket, partner):
+                break
+        first, inner = [], []
+        for home in (bucket, partner):
+            for _ in range(2):
+                order, alternate = self.entry(home)
+                self.used.add(alternate)
+                inner.append(order)
+                if depth == 2:
+                    for _ in range(2):
+                        outer, outer_alternate = self.entry(alternate)
+                        self.used.add(outer_alternate)
+                        first.append(outer)
+        self.moves += depth
+        return first + inner + [unpermute((bucket << 15) | remainder)], inner
+
+
+def check_moves(identifiers, expected):
+    """Replay the inserts against the bucket model and compare its moves with the plan."""
+    store = Occupancy()
+    for order in identifiers:
+        store.insert(order)
+    if store.moves != expected:
+        raise RuntimeError("clusters: the inserts take %d moves, %d planned" % (store.moves, expected))
+
+
+@case("dr2_pending_fill", "short fill with random IDs while an interval of adds is pending, displacing listed entries")
+def dr2_pending_fill(seed=25):
+    builder = CaseBuilder("dr2_pending_fill", seed, interval_cycles=(60000, 45000))
+    for partition, (fill_count, shallow, deep) in enumerate(((2000, 16, 8), (1000, 10, 4))):
+        flow = builder.flow(partition, levels=400)
+        traffic = builder.traffic[partition]
+        clusters = Clusters(builder.rng)
+        plans = [clusters.cluster(1) for _ in range(shallow)] + [clusters.cluster(2) for _ in range(deep)]
+        builder.rng.shuffle(plans)
+        inserts = [clusters.random_id() for _ in range(fill_count)]
+
+        # Spread each cluster over the fill in its own order, its last insert in the second half
+        slots = {}
+        for plan, movable in plans:
+            finish = builder.rng.randrange(fill_count // 2, fill_count)
+            spots = sorted(builder.rng.randrange(0, finish) for _ in plan[:-1]) + [finish]
+            for spot, order in zip(spots, plan):
+                slots.setdefault(spot, []).append(order)
+        order_list = []
+        for number, order in enumerate(inserts):
+            order_list.extend(slots.get(number, []))
+            order_list.append(order)
+        check_moves(order_list, clusters.moves)
+
+        # Touch only entries whose pair keeps a free slot, so hidden entries never displace.
+        # An entry of a shallow cluster can be touched once its cluster is complete.
+        touchable = set(inserts)
+        released = {plan[-1]: movable for plan, movable in plans if len(plan) == 5}
+        messages = []
+        for order in order_list:
+            messages.append(flow.add(order))
+            touchable.update(released.get(order, ()))
+            if builder.rng.random() < 0.15:
+                target = builder.rng.choice(flow.ids)
+                if target in touchable:
+                    if builder.rng.random() < 0.25:
+                        touchable.discard(target)
+                        messages.append(flow.delete(target))
+                    else:
+                        messages.append(flow.amend(target))
+        traffic.send(messages, spacing_ns=1000)
+        builder.expect["p%d.moves" % partition] = clusters.moves
+    builder.expect.update({"stash_peak": 0, "insert_stalls": 0})
+    return builder
+
+
 # OUTSIDE-LADDER CASES
 
 @case("outside_ladder", "prices beyond both ends of both ladders, moved in and out, negative bases", kind="outside")
@@ -723,6 +1062,74 @@ def outside_annex(seed=19):
             else:
                 messages.append(flow.random())
         traffic.send(messages, per_packet=random_sizes(builder.rng), spacing_ns=20000)
+    return builder
+
+
+@case("r5_annex_reprice", "orders outside the ladder or of 2^24 and more re-priced while their sealed records wait for the flush",
+      kind="outside")
+def r5_annex_reprice(seed=26):
+    cap = 60
+    builder = CaseBuilder("r5_annex_reprice", seed, interval_cycles=(SLOW_INTERVAL, SLOW_INTERVAL),
+                          registers=[(0, PENDING_CAP, cap), (1, PENDING_CAP, cap),
+                                     (1, BID_BASE, 40), (1, ASK_BASE, -40)], tail_ns=200000)
+    for partition in (0, 1):
+        config = builder.configs[partition]
+        flow = builder.flow(partition, levels=40)
+        traffic = builder.traffic[partition]
+        pending = PendingCount(config)
+        rng = builder.rng
+        beyond = {0: config.bid_base - 4096, 1: config.ask_base + 4096}
+
+        def outside_price(side):
+            step = rng.randint(0, 5000)
+            return beyond[side] - step if side == 0 else beyond[side] + step
+
+        def large():
+            return rng.randint(1 << 24, 0xFFFFFFFF)
+
+        # Records that the flush reaches last: the bid edge and the high end of the ask ladder
+        special = []
+
+        def filler():
+            roll = rng.random()
+            if roll < 0.12:
+                side = rng.randrange(2)
+                order = flow.new_id()
+                special.append(order)
+                return flow.add(order, side, outside_price(side), rng.choice([flow.qty(), large()]))
+            if roll < 0.18:
+                order = flow.new_id()
+                special.append(order)
+                return flow.add(order, 1, config.ask_base + rng.randint(3900, 4095), large())
+            if roll < 0.5 or len(flow.live) < 40:
+                return flow.add(side=0)
+            order = flow.pick()
+            return flow.amend(order, price=flow.price(flow.live[order][0]))
+
+        def touch_again():
+            messages = []
+            for order in special:
+                if order not in flow.live:
+                    continue
+                side, price, qty = flow.live[order]
+                roll = rng.random()
+                if roll < 0.4:
+                    messages.append(flow.amend(order, outside_price(side), rng.choice([qty, large()])))
+                elif roll < 0.6 and qty >= 1 << 24:
+                    messages.append(flow.amend(order, price, rng.randint(1 << 24, qty)))
+                elif roll < 0.8:
+                    messages.append(flow.amend(order, price, qty + (1 << 24) if qty < 0xFF000000 else qty - 1))
+                else:
+                    messages.append(flow.delete(order))
+                    if rng.random() < 0.5:
+                        messages.append(flow.add(order, side, outside_price(side), large()))
+            special.clear()
+            return messages
+
+        for _ in range(8):
+            capped_batch(traffic, pending, filler, after=touch_again, idle_ns=100000)
+        capped_batch(traffic, pending, filler)
+        builder.expect["p%d.intervals" % partition] = pending.boundaries
     return builder
 
 
@@ -823,6 +1230,7 @@ def main(argv=None):
     parser.add_argument("--case", action="append", default=[], help="write one case (repeatable)")
     parser.add_argument("--all", action="store_true", help="write every CI-size case")
     parser.add_argument("--full", action="store_true", help="with --all, write the full-length cases instead")
+    parser.add_argument("--from-list", metavar="FILE", help="write the cases named in a case list")
     parser.add_argument("--out", help="output directory (tests/cases, or build/model/cases for full-length cases)")
     args = parser.parse_args(argv)
 
@@ -831,11 +1239,14 @@ def main(argv=None):
             print("%-22s %-8s %s" % (name, kind, description))
         return 0
     names = list(args.case)
+    if args.from_list:
+        with open(args.from_list) as handle:
+            names += [row.split()[0] for row in handle if row.strip() and not row.lstrip().startswith("#")]
     if args.all:
         wanted = ("full",) if args.full else ("ci", "outside")
         names += [name for name, (kind, _, _) in CASES.items() if kind in wanted]
     if not names:
-        parser.error("nothing to do, give --list, --case or --all")
+        parser.error("nothing to do, give --list, --case, --from-list or --all")
     for name in names:
         if name not in CASES:
             parser.error("no case named %s" % name)

@@ -20,6 +20,11 @@ OUT_SRC_IP = 0x30
 OUT_SRC_MAC_HI = 0x34
 OUT_SRC_MAC_LO = 0x38
 HEARTBEAT_CYCLES = 0x3C
+OCC_THRESHOLD = 0x40
+STASH_THRESHOLD = 0x44
+PENDING_CAP = 0x48
+SNAP_GROUP = 0x4C
+SNAP_UDP_PORT = 0x50
 
 # Counter word numbers, as in the RTL's shared definitions
 COUNTERS = [
@@ -52,6 +57,9 @@ def reset_values():
             base + OUT_SRC_MAC_HI: 0x000002AA,
             base + OUT_SRC_MAC_LO: 0xBB000000 | p,
             base + HEARTBEAT_CYCLES: 90000000,
+            base + OCC_THRESHOLD: 216900,
+            base + STASH_THRESHOLD: 48,
+            base + PENDING_CAP: 16384,
         })
     return values
 
@@ -93,6 +101,7 @@ class PartitionConfig:
         self.out_src_mac = mac_from_registers(reg(OUT_SRC_MAC_HI), reg(OUT_SRC_MAC_LO))
         self.out_dst_mac = multicast_mac(self.out_group)
         self.heartbeat_cycles = reg(HEARTBEAT_CYCLES)
+        self.pending_cap = reg(PENDING_CAP) & 0x3FFFF
 
     def level(self, side, price):
         """Ladder index of a price and whether it lies outside the ladder."""

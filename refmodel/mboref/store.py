@@ -1,6 +1,7 @@
 ROUND_KEYS = (0x3A5C, 0xC96B, 0x5E1F, 0x91D7)
 ANNEX_BUCKET_XOR = 0x1A5A5
 BUCKETS = 1 << 17
+MAX_PATH = 31
 
 
 def rotl16(value, count):
@@ -92,3 +93,76 @@ def slot_words(data):
     check = check_bits(data)
     return [(check << 27) | (data >> 108), (data >> 72) & 0xFFFFFFFFF,
             (data >> 36) & 0xFFFFFFFFF, data & 0xFFFFFFFFF]
+
+
+# BUCKET FILL
+
+class Occupancy:
+    """Bucket fill of the order store, enough to count displacement moves.
+
+    Live orders and pending deletes hold a slot. Annexes and hidden entries
+    are left out, and a displacement takes the shortest path.
+    """
+
+    def __init__(self):
+        self.contents = {}      # bucket to the order IDs in it
+        self.home = {}          # order ID to its bucket
+        self.moves = 0
+
+    def other(self, order_id, bucket):
+        primary, alternate, _ = buckets(order_id)
+        return alternate if bucket == primary else primary
+
+    def place(self, order_id, bucket):
+        self.contents.setdefault(bucket, []).append(order_id)
+        self.home[order_id] = bucket
+
+    def remove(self, order_id):
+        bucket = self.home.pop(order_id)
+        self.contents[bucket].remove(order_id)
+
+    def insert(self, order_id):
+        primary, alternate, _ = buckets(order_id)
+        for bucket in (primary, alternate):
+            if len(self.contents.get(bucket, ())) < 2:
+                self.place(order_id, bucket)
+                return
+
+        # Breadth-first search for a free slot, then move back from the far end
+        parent = {primary: None, alternate: None}
+        frontier = [primary, alternate]
+        found = None
+        for _ in range(MAX_PATH):
+            following = []
+            for bucket in frontier:
+                for entry in self.contents[bucket]:
+                    target = self.other(entry, bucket)
+                    if target in parent:
+                        continue
+                    parent[target] = (bucket, entry)
+                    if len(self.contents.get(target, ())) < 2:
+                        found = target
+                        break
+                    following.append(target)
+                if found is not None:
+                    break
+            if found is not None or not following:
+                break
+            frontier = following
+        if found is None:
+            raise RuntimeError("occupancy: no displacement path for order %d" % order_id)
+        bucket = found
+        while parent[bucket] is not None:
+            source, entry = parent[bucket]
+            self.remove(entry)
+            self.place(entry, bucket)
+            self.moves += 1
+            bucket = source
+        self.place(order_id, bucket)
+
+    def follow(self, order_id, held):
+        """Insert or free one order's slot after an operation."""
+        if held and order_id not in self.home:
+            self.insert(order_id)
+        elif not held and order_id in self.home:
+            self.remove(order_id)
