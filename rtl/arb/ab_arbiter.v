@@ -204,6 +204,10 @@ module ab_arbiter (
     wire b_ahead = b_live && !b_at_or_below;
     wire gap_to_a = a_ahead && (!b_ahead || a_before_b);
 
+    // Lines deliver in order, so once each line holds a packet or is down,
+    // nothing that arrives later can fill a hole or lower the start number.
+    wire settled = (a_live || !rxa_up) && (b_live || !rxb_up);
+
     // MESSAGES OF THE CONSUMED PACKET
     wire        msg_valid = take_b ? b_msg_valid : a_msg_valid;
     wire [7:0]  msg_type  = take_b ? b_msg_type : a_msg_type;
@@ -261,10 +265,19 @@ module ab_arbiter (
             S_DECIDE: begin
                 state <= S_EVAL;
                 if (!next_known) begin
-                    // first accepted packet after reset
+                    // start-up wait
                     if (a_live || b_live) begin
-                        next_known <= 1'b1;
-                        next_seq   <= (a_live && (!b_live || a_before_b)) ? a_first : b_first;
+                        if (!waiting) begin
+                            waiting     <= 1'b1;
+                            wait_cycles <= 32'd0;
+                        end
+                        if (settled || (waiting && wait_cycles >= cfg_gap_timeout)) begin
+                            next_known <= 1'b1;
+                            next_seq   <= (a_live && (!b_live || a_before_b)) ? a_first : b_first;
+                            waiting    <= 1'b0;
+                        end
+                    end else begin
+                        waiting <= 1'b0;
                     end
                 end else if (a_stale || b_stale) begin
                     a_drop <= a_stale;
@@ -282,7 +295,8 @@ module ab_arbiter (
                     if (!waiting) begin
                         waiting     <= 1'b1;
                         wait_cycles <= 32'd0;
-                    end else if (wait_cycles >= cfg_gap_timeout && room) begin
+                    end
+                    if ((settled || (waiting && wait_cycles >= cfg_gap_timeout)) && room) begin
                         fifo_write <= 1'b1;
                         fifo_entry <= {`OP_GAP, 1'b0, 32'd0, 32'd0,
                                        gap_to_a ? a_gap : b_gap, next_seq};

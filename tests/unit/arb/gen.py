@@ -90,17 +90,25 @@ def op_code(kind):
 
 
 # REFERENCE MODEL
-def arbitrate(lines, timeout, start=0):
-    """Return operations and counters for two lists of frames, as the arbiter must."""
+def arbitrate(lines, timeout, start=0, down=None):
+    """Return operations and counters for two lists of frames, as the arbiter must.
+
+    down maps a line to its (from, to) cycle spans with rx_up low.
+    """
+    down = down or {}
     index = {"a": 0, "b": 0}
     counters = dict(filtered=0, duplicates=0, gaps=0, lost=0, msgs_in=0, unsupported=0)
     ops = []
     next_seq = None
     wait_start = None
     now = start
+    changes = sorted({t for spans in down.values() for span in spans for t in span})
 
     def saturated(key, amount):
         counters[key] = min(MASK32, counters[key] + amount)
+
+    def is_down(line):
+        return any(low <= now < high for low, high in down.get(line, ()))
 
     while True:
         heads = {}
@@ -112,10 +120,19 @@ def arbitrate(lines, timeout, start=0):
                 index[line] += 1
             if index[line] < len(frames) and frames[index[line]].release <= now:
                 heads[line] = frames[index[line]]
+        settled = all(line in heads or is_down(line) for line in ("a", "b"))
+        upcoming = [lines[l][index[l]].release for l in ("a", "b")
+                    if l not in heads and index[l] < len(lines[l])]
 
+        # start-up wait
         if heads and next_seq is None:
-            order = sorted(heads, key=lambda l: (heads[l].first, l))
-            next_seq = heads[order[0]].first
+            if wait_start is None:
+                wait_start = now
+            if settled or now >= wait_start + timeout:
+                next_seq = min(f.first for f in heads.values())
+                wait_start = None
+                continue
+            now = min(upcoming + [wait_start + timeout] + [t for t in changes if t > now])
             continue
 
         stale = [l for l, f in heads.items()
@@ -147,12 +164,11 @@ def arbitrate(lines, timeout, start=0):
             wait_start = None
             continue
 
-        upcoming = [lines[l][index[l]].release for l in ("a", "b")
-                    if l not in heads and index[l] < len(lines[l])]
+        # hole, declared at once when no line can fill it
         if heads:
             if wait_start is None:
                 wait_start = now
-            if now >= wait_start + timeout:
+            if settled or now >= wait_start + timeout:
                 order = sorted(heads, key=lambda l: (heads[l].first, l))
                 first = heads[order[0]].first
                 lost = min(MASK32, first - next_seq)
@@ -162,7 +178,7 @@ def arbitrate(lines, timeout, start=0):
                 next_seq = first
                 wait_start = None
                 continue
-            now = min(upcoming + [wait_start + timeout])
+            now = min(upcoming + [wait_start + timeout] + [t for t in changes if t > now])
         else:
             wait_start = None
             if not upcoming:
@@ -185,6 +201,8 @@ class Scenario:
         self.backlog_limit = None
         self.expect_drops = set()         # (line, frame index) lost by a line going down
         self.resume = []                  # per reset: frame index each line resumes from
+        self.resets = []                  # cycles of resets placed between idle stretches
+        self.down = {"a": [], "b": []}    # (from, to) spans with the line down
 
     def messages(self, n):
         out = []
@@ -216,6 +234,13 @@ class Scenario:
         for line in ("a", "b"):
             self.lines[line].sort(key=lambda f: f.release)
 
+        # idle resets, each starting a stretch with the frames released after it
+        for cycle in self.resets:
+            self.events.append((cycle, 4, 5))
+            resume = {l: sum(f.release < cycle for f in self.lines[l]) for l in ("a", "b")}
+            self.resume.append(dict(resume, at=cycle + 5, cut=False))
+        self.events.sort()
+
         # frames sent while their line is down never reach the arbiter
         for line, kind in (("a", 1), ("b", 2)):
             down_at = None
@@ -228,7 +253,10 @@ class Scenario:
                     for i, frame in enumerate(self.lines[line]):
                         if down_at <= frame.release < cycle:
                             self.expect_drops.add((line, i))
+                    self.down[line].append((down_at, cycle))
                     down_at = None
+            if down_at is not None:
+                self.down[line].append((down_at, float("inf")))
         last = max([f.release for l in self.lines.values() for f in l] + [0])
         self.cycles = max(self.cycles, last + margin)
 
@@ -474,10 +502,97 @@ def scenario_random(seed):
     return s
 
 
+def between(releases, cycle):
+    """A cycle near the given one and halfway between two frame releases."""
+    before = max([r for r in releases if r <= cycle] + [0])
+    after = min([r for r in releases if r > cycle] + [cycle + 1000])
+    return (before + after) // 2
+
+
+def scenario_start_up():
+    """Three starts, at power-up and after two idle resets, with A's first packet lost."""
+    s = Scenario("start_up", 13)
+    seq = 1
+
+    def stretch(start, skew_b):
+        nonlocal seq
+        packets, seq, _ = s.stream(12, seq, start, sizes=(45, 45))
+        first_a, first_b = packets[1][2], packets[0][2]
+        for i, (q, m, w) in enumerate(packets):
+            if i > 0:
+                s.add("a", build(GROUP_A, q, m, w - first_a + start))
+            s.add("b", build(GROUP_B, q, m, w - first_b + start + skew_b))
+        seq += 1000
+        return int(packets[-1][2] - first_b + start + skew_b) + 4000
+
+    # B's first packet is lower and comes within the timeout
+    when = stretch(100, 1500)
+
+    # B's first packet comes after the timeout, so A's first sets the start
+    s.resets.append(when)
+    when = stretch(when + 2, 4500)
+
+    # B is down when A's first packet arrives, then comes up with a lower one
+    s.resets.append(when)
+    s.events += [(when - 500, 2, 0), (when + 1000, 2, 1)]
+    stretch(when + 2, 1500)
+    s.finish()
+    return s
+
+
+def scenario_gap_both_ahead():
+    """Both lines lose the same packets at the rated input, with the reset timeout."""
+    s = Scenario("gap_both_ahead", 14)
+    s.timeout = 9000
+    s.backlog_limit = 3 * ((58 + 32 * 45 + 3) // 4)
+    seq = 1
+    when = 100.0
+    for i in range(60):
+        messages = s.messages(45)
+        frame_a = build(GROUP_A, seq, messages, when)
+        if i % 6 != 3:
+            s.add("a", frame_a)
+            s.add("b", build(GROUP_B, seq, messages, when + 90))
+        seq += 45
+        when += wire_cycles(len(frame_a.data))
+    s.finish()
+    return s
+
+
+def scenario_gap_line_down():
+    """A loses a packet while B is down, and B comes back up before its copy arrives."""
+    s = Scenario("gap_line_down", 15)
+    s.timeout = 9000
+    skew = 3000
+    packets, _, _ = s.stream(40, 500, 100, sizes=(10, 10))
+    mirrored(s, packets, skew_b=skew, lose_a={20})
+    releases_b = [w + skew for _, _, w in packets]
+    lost_at = packets[21][2]
+    down = between(releases_b, lost_at - 400)
+    up = between(releases_b, lost_at + 300)
+    s.events += [(down, 2, 0), (up, 2, 1)]
+    s.finish()
+    return s
+
+
+def scenario_gap_timeout():
+    """Holes on A that B, up but late, fills within the timeout or only after it."""
+    s = Scenario("gap_timeout", 16)
+    packets, _, _ = s.stream(50, 800, 100)
+    for i, (q, m, w) in enumerate(packets):
+        if i not in (10, 30):
+            s.add("a", build(GROUP_A, q, m, w))
+        s.add("b", build(GROUP_B, q, m, w + (800 if i < 25 else 5800)))
+    s.finish()
+    return s
+
+
 def scenarios():
     return [scenario_basic(), scenario_skew(), scenario_loss(), scenario_gaps(),
             scenario_heartbeat(), scenario_filter(), scenario_regroup(), scenario_wrap(), scenario_backpressure(),
             scenario_line_down(), scenario_reset(),
             scenario_rate("rate_1500", 45, 150), scenario_rate("rate_min", 1, 1500),
             scenario_rate("rate_9000", 280, 30),
-            scenario_random(1), scenario_random(2), scenario_random(3)]
+            scenario_random(1), scenario_random(2), scenario_random(3),
+            scenario_start_up(), scenario_gap_both_ahead(), scenario_gap_line_down(),
+            scenario_gap_timeout()]

@@ -31,6 +31,27 @@ MUTANTS = [
      "header_ok && rx_data[31:16] == cfg_udp_port", "header_ok"),
     ("truncated message kept", "rtl/arb/ab_line.v",
      "rx_bytes == 2'd0 || rx_bytes >= 2'd2", "1'b1"),
+    ("no immediate gap", "rtl/arb/ab_arbiter.v",
+     "if ((settled || (waiting && wait_cycles >= cfg_gap_timeout)) && room)",
+     "if (waiting && wait_cycles >= cfg_gap_timeout && room)"),
+    ("down line not settled", "rtl/arb/ab_arbiter.v",
+     "wire settled = (a_live || !rxa_up) && (b_live || !rxb_up);",
+     "wire settled = a_live && b_live;"),
+    ("silent line settled", "rtl/arb/ab_arbiter.v",
+     "(b_live || !rxb_up);", "1'b1;"),
+    ("start at the first packet seen", "rtl/arb/ab_arbiter.v",
+     "if (settled || (waiting && wait_cycles >= cfg_gap_timeout)) begin\n"
+     "                            next_known <= 1'b1;",
+     "if (1'b1) begin\n"
+     "                            next_known <= 1'b1;"),
+    ("start-up wait without timeout", "rtl/arb/ab_arbiter.v",
+     "if (settled || (waiting && wait_cycles >= cfg_gap_timeout)) begin\n"
+     "                            next_known <= 1'b1;",
+     "if (settled) begin\n"
+     "                            next_known <= 1'b1;"),
+    ("start at the higher first", "rtl/arb/ab_arbiter.v",
+     "next_seq   <= (a_live && (!b_live || a_before_b)) ? a_first : b_first;",
+     "next_seq   <= (a_live && (!b_live || !a_before_b)) ? a_first : b_first;"),
 ]
 
 
@@ -121,7 +142,7 @@ def judge(scenario, log):
     for k, start in enumerate(bounds):
         stop = bounds[k + 1] if k + 1 < len(bounds) else None
         lines = {l: kept[l][start[l]:stop[l] if stop else None] for l in ("a", "b")}
-        ops, counters = gen.arbitrate(lines, scenario.timeout, start["at"])
+        ops, counters = gen.arbitrate(lines, scenario.timeout, start["at"], scenario.down)
         seen = log["segments"][k]
         final = stop is None
         if (final and seen != ops) or (not final and seen != ops[:len(seen)]):
@@ -160,7 +181,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--mutants", action="store_true", help="also check that each mutant fails")
     parser.add_argument("--only", help="run scenarios whose name contains this")
+    parser.add_argument("--build", default=BUILD, help=f"build folder (default {BUILD})")
     args = parser.parse_args()
+    build = os.path.abspath(args.build)
 
     for tool in ("iverilog", "vvp"):
         if shutil.which(tool) is None:
@@ -172,21 +195,21 @@ def main():
     sources = [os.path.join(ROOT, f) for f in RTL + BENCH]
     passed = failed = 0
 
-    image = compile_bench(sources, BUILD)
+    image = compile_bench(sources, build)
     with concurrent.futures.ThreadPoolExecutor(max_workers=os.cpu_count()) as pool:
-        jobs = {s.name: pool.submit(run_scenario, image, s, os.path.join(BUILD, s.name))
+        jobs = {s.name: pool.submit(run_scenario, image, s, os.path.join(build, s.name))
                 for s in scenarios}
         mutant_jobs = {}
         if args.mutants:
             for name, path, old, new in MUTANTS:
-                workdir = os.path.join(BUILD, "mutant_" + re.sub(r"\W+", "_", name))
+                workdir = os.path.join(build, "mutant_" + re.sub(r"\W+", "_", name))
                 os.makedirs(workdir, exist_ok=True)
                 copies = []
                 for source in sources:
                     text = open(source).read()
                     if source.endswith(path):
-                        if old not in text:
-                            raise RuntimeError(f"mutant '{name}': line not found")
+                        if text.count(old) != 1:
+                            raise RuntimeError(f"mutant '{name}': line not found once")
                         text = text.replace(old, new)
                     copy = os.path.join(workdir, os.path.basename(source))
                     open(copy, "w").write(text)
