@@ -13,6 +13,7 @@ CHECKS = {
     "lint":        ("tools/lint.sh {out}", 600),
     "lpf":         ("python3 flow/make_lpf.py --check", 120),
     "refmodel":    ("python3 refmodel/run_tests.py", 600),
+    "pins":        ("python3 doc/pin_table.py --check", 120),
     "unit-store":  ("tests/unit/store/run.sh {out}", 900),
     "unit-flush":  ("tests/unit/flush/run.sh {out}", 600),
     "unit-arb":    ("python3 tests/unit/arb/run.py", 900),
@@ -24,7 +25,7 @@ CHECKS = {
     "synth":       ("flow/synth.sh {out} && flow/pnr.sh {out} 1 --pack-only", 2400),
 }
 
-CI_ORDER = ["lint", "lpf", "refmodel", "unit-store", "unit-flush", "unit-arb",
+CI_ORDER = ["lint", "lpf", "pins", "refmodel", "unit-store", "unit-flush", "unit-arb",
             "unit-sram", "unit-mac", "unit-mgmt", "sim", "smoke4", "synth"]
 
 

@@ -76,7 +76,13 @@ module sram_ctrl #(
     wire       cur_final = cur_rest == 4'd0;
     wire [19:0] cur_addr = {cur_slot, cur_word};
 
-    wire accept_open = !rst && (!cur_valid || cur_final);
+    // READ TO WRITE TURNAROUND
+    // A write never follows a read in the next cycle. Its data would reach
+    // the pads while the read data of the cycle before is still on the bus.
+    reg  prev_read;
+    wire bubble = cur_valid && cur_write && prev_read;
+
+    wire accept_open = !rst && (!cur_valid || (cur_final && !bubble));
     assign mem_req_ready = accept_open;
     assign snp_req_ready = accept_open && !mem_req_valid;
 
@@ -107,15 +113,18 @@ module sram_ctrl #(
             cur_slot     <= snp_req_slot;
             cur_todo     <= snp_req_mask | 4'b0001;
             cur_tag      <= snp_req_tag;
-        end else if (cur_valid) begin
+        end else if (cur_valid && !bubble) begin
             cur_todo  <= cur_rest;
             cur_valid <= !cur_final;
         end
     end
 
     // PAD OUTPUTS
-    wire issue_write = cur_valid && cur_write;
+    wire issue_write = cur_valid && cur_write && !bubble;
     wire issue_read = cur_valid && !cur_write;
+
+    always @(posedge clk)
+        prev_read <= issue_read && !rst;
 
     assign pad_adv_ld_n = 1'b0;
 
@@ -125,7 +134,7 @@ module sram_ctrl #(
             pad_we_n <= 1'b1;
             pad_bw_n <= 4'hF;
         end else begin
-            pad_ce_n <= !cur_valid;
+            pad_ce_n <= !(issue_read || issue_write);
             pad_we_n <= !issue_write;
             pad_bw_n <= issue_write ? 4'h0 : 4'hF;
         end

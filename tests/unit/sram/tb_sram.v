@@ -443,6 +443,14 @@ module tb_sram;
     integer position;
     integer second;
     integer busy_start;
+    integer turnarounds;
+    reg     last_ce_n = 1'b1;
+    reg     last_we_n = 1'b1;
+
+    always @(posedge clk) begin
+        last_ce_n <= pad_ce_n;
+        last_we_n <= pad_we_n;
+    end
     reg [134:0] value;
 
     initial begin
@@ -527,9 +535,15 @@ module tb_sram;
         random_mode = 1'b1;
         repeat (100) @(posedge clk);
         busy_start = cnt_sram_busy;
-        repeat (1000) @(posedge clk);
-        $display("saturated: %0d accesses in 1000 cycles", cnt_sram_busy - busy_start);
-        check(cnt_sram_busy - busy_start == 1000, "one access every cycle");
+        turnarounds = 0;
+        repeat (1000) begin
+            @(posedge clk);
+            if (pad_ce_n && !last_ce_n && last_we_n)
+                turnarounds = turnarounds + 1;
+        end
+        $display("saturated: %0d accesses and %0d read-to-write turnarounds in 1000 cycles",
+                 cnt_sram_busy - busy_start, turnarounds);
+        check(cnt_sram_busy - busy_start + turnarounds == 1000, "one access every cycle but turnarounds");
         stop_random;
         drain;
         mem_rate = 80;

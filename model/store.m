@@ -1,0 +1,1016 @@
+-- SIZES
+const
+  NSLOT: 4;                             -- two buckets of two ways, slot = 2 * bucket + way
+  NSTASH: 1;
+  NKEY: 3;
+  NLEVEL: 2;
+  NQTY: 2;
+  NSTAMP: 12;
+  SNAPSHOT: true;                       -- upgrade image
+  EAGER_EVICT: false;                   -- evict clean orders while the table has room
+  BUG: 0;                               -- planted fault, 0 for the design
+
+  NLOC: NSLOT + NSTASH;                 -- cursor order: slots, then stash entries
+  NOSLOT: NSLOT;
+  NOLOC: NLOC;
+  OPEN: 0;                              -- interval parity after renaming
+  SEALED: 1;
+  HEAD_GROUP: 0;
+  TAIL_GROUP: 1;
+
+type
+  Slot: 0..NSLOT - 1;
+  SlotRef: 0..NSLOT;
+  StashIndex: 0..NSTASH - 1;
+  Loc: 0..NLOC - 1;
+  LocRef: 0..NLOC;
+  Key: scalarset(NKEY);
+  Level: 0..NLEVEL - 1;
+  Qty: 1..NQTY;
+  Stamp: 0..NSTAMP - 1;
+  StampCount: 0..NSTAMP;
+  Parity: 0..1;
+  Kind: enum { EMPTY, ORDER, HIDDEN };
+  Op: enum { CLEAN, ADD, REPLACE, REDUCE, DELETE };
+  MsgType: enum { M_ADD, M_DELETE, M_AMEND };
+  Group: 0..1;                          -- head group, then tail group
+  JoinState: enum { J_IDLE, J_CYCLE, J_SEAL, J_FLUSH };
+  MovePhase: enum { WRITTEN, LINKED };
+
+  Entry: record
+    kind: Kind;
+    key: Key;
+    op: Op;
+    iv: Parity;                         -- open or sealed, pending orders only
+    level: Level;
+    qty: Qty;
+    stamp: Stamp;
+    next: SlotRef;                      -- listed entries only
+    prev: SlotRef;
+  end;
+
+  StashEntry: record
+    valid: boolean;
+    key: Key;
+    level: Level;
+    qty: Qty;
+    stamp: Stamp;
+  end;
+
+  Order: record
+    live: boolean;
+    level: Level;
+    qty: Qty;
+    stamp: Stamp;
+  end;
+
+  Book: array [Key] of Order;
+
+  Expected: record
+    op: Op;                             -- CLEAN when the key publishes nothing
+    level: Level;
+    qty: Qty;
+    stamp: Stamp;
+    done: boolean;
+  end;
+
+  ListEnds: record
+    head: SlotRef;
+    tail: SlotRef;
+  end;
+
+  Message: record
+    valid: boolean;
+    mtype: MsgType;
+    key: Key;
+    level: Level;
+    qty: Qty;
+  end;
+
+  Move: record
+    active: boolean;
+    phase: MovePhase;
+    src: Loc;
+    dst: Loc;
+  end;
+
+var
+  -- STORE
+  slot: array [Slot] of Entry;
+  stash: array [StashIndex] of StashEntry;
+  dir: array [Level] of array [Parity] of ListEnds;
+  pend: array [Level] of array [Parity] of boolean;
+
+  -- ENGINE
+  held: Message;
+  mv: Move;
+
+  -- FLUSH
+  fbusy: boolean;
+
+  -- SNAPSHOT CYCLER
+  sactive: boolean;
+  cursor: LocRef;
+  squeue: array [Key] of boolean;
+  scopy: array [Key] of Order;          -- planted fault 4 only
+
+  -- REFERENCE, SUBSCRIBER AND JOINER
+  cur: Book;
+  bnd: Book;
+  touched: array [Key] of boolean;
+  expect: array [Key] of Expected;
+  join: Book;
+  jstate: JoinState;
+  nstamp: StampCount;
+
+-- LOCATIONS
+
+function IsStash(l: LocRef): boolean;
+begin
+  return l != NOLOC & l >= NSLOT;
+end;
+
+function StashOf(l: Loc): StashIndex;
+begin
+  return l - NSLOT;
+end;
+
+function Passed(l: Loc): boolean;
+begin
+  return sactive & l < cursor;
+end;
+
+function BucketOf(s: Slot): 0..1;
+begin
+  return s / 2;
+end;
+
+function FreeSlot(): SlotRef;
+begin
+  for s: Slot do
+    if slot[s].kind = EMPTY then return s; endif;
+  endfor;
+  return NOSLOT;
+end;
+
+function FreeStash(): LocRef;
+begin
+  for i: StashIndex do
+    if !stash[i].valid then return NSLOT + i; endif;
+  endfor;
+  return NOLOC;
+end;
+
+-- Lookups skip hidden entries and search the stash as well.
+function FindOrder(k: Key): LocRef;
+begin
+  for s: Slot do
+    if slot[s].kind = ORDER & slot[s].key = k then return s; endif;
+  endfor;
+  for i: StashIndex do
+    if stash[i].valid & stash[i].key = k then return NSLOT + i; endif;
+  endfor;
+  return NOLOC;
+end;
+
+function IsListed(s: Slot): boolean;
+begin
+  return slot[s].kind = HIDDEN | (slot[s].kind = ORDER & slot[s].op != CLEAN);
+end;
+
+function ListParity(s: Slot): Parity;
+begin
+  if slot[s].kind = HIDDEN then return SEALED; endif;
+  return slot[s].iv;
+end;
+
+function GroupOf(op: Op): Group;
+begin
+  if op = REDUCE | op = DELETE then return HEAD_GROUP; endif;
+  return TAIL_GROUP;
+end;
+
+-- STAMPS
+-- Stamps are renumbered densely after every step. Only their order and
+-- equality matter, so the renumbering keeps the state space finite.
+
+function StampUsed(v: Stamp): boolean;
+begin
+  for s: Slot do
+    if slot[s].kind != EMPTY & slot[s].stamp = v then return true; endif;
+  endfor;
+  for i: StashIndex do
+    if stash[i].valid & stash[i].stamp = v then return true; endif;
+  endfor;
+  for k: Key do
+    if cur[k].live & cur[k].stamp = v then return true; endif;
+    if bnd[k].live & bnd[k].stamp = v then return true; endif;
+    if jstate != J_IDLE then
+      if join[k].live & join[k].stamp = v then return true; endif;
+    endif;
+    if expect[k].op != CLEAN & expect[k].op != DELETE then
+      if expect[k].stamp = v then return true; endif;
+    endif;
+    if BUG = 4 & squeue[k] then
+      if scopy[k].stamp = v then return true; endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+procedure StampLower(v: Stamp);
+begin
+  for s: Slot do
+    if slot[s].kind != EMPTY & slot[s].stamp > v then slot[s].stamp := slot[s].stamp - 1; endif;
+  endfor;
+  for i: StashIndex do
+    if stash[i].valid & stash[i].stamp > v then stash[i].stamp := stash[i].stamp - 1; endif;
+  endfor;
+  for k: Key do
+    if cur[k].live & cur[k].stamp > v then cur[k].stamp := cur[k].stamp - 1; endif;
+    if bnd[k].live & bnd[k].stamp > v then bnd[k].stamp := bnd[k].stamp - 1; endif;
+    if jstate != J_IDLE then
+      if join[k].live & join[k].stamp > v then join[k].stamp := join[k].stamp - 1; endif;
+    endif;
+    if expect[k].op != CLEAN & expect[k].op != DELETE then
+      if expect[k].stamp > v then expect[k].stamp := expect[k].stamp - 1; endif;
+    endif;
+    if BUG = 4 & squeue[k] then
+      if scopy[k].stamp > v then scopy[k].stamp := scopy[k].stamp - 1; endif;
+    endif;
+  endfor;
+end;
+
+procedure Renumber();
+var v: StampCount;
+begin
+  v := 0;
+  while v < nstamp do
+    if StampUsed(v) then
+      v := v + 1;
+    else
+      StampLower(v);
+      nstamp := nstamp - 1;
+    endif;
+  endwhile;
+end;
+
+function NewStamp(): Stamp;
+var v: Stamp;
+begin
+  assert nstamp < NSTAMP "stamp range too small";
+  v := nstamp;
+  nstamp := nstamp + 1;
+  return v;
+end;
+
+-- LISTS
+
+procedure SetHead(l: Level; p: Parity; s: SlotRef);
+begin
+  dir[l][p].head := s;
+  pend[l][p] := s != NOSLOT;
+end;
+
+procedure Unlink(s: Slot);
+var l: Level; p: Parity; n: SlotRef; q: SlotRef;
+begin
+  l := slot[s].level;
+  p := ListParity(s);
+  n := slot[s].next;
+  q := slot[s].prev;
+  if q = NOSLOT then SetHead(l, p, n); else slot[q].next := n; endif;
+  if n = NOSLOT then dir[l][p].tail := q; else slot[n].prev := q; endif;
+  undefine slot[s].next;
+  undefine slot[s].prev;
+end;
+
+procedure AppendTail(s: Slot);
+var l: Level; p: Parity; t: SlotRef;
+begin
+  l := slot[s].level;
+  p := slot[s].iv;
+  t := dir[l][p].tail;
+  slot[s].prev := t;
+  slot[s].next := NOSLOT;
+  if t = NOSLOT then SetHead(l, p, s); else slot[t].next := s; endif;
+  dir[l][p].tail := s;
+end;
+
+procedure InsertHead(s: Slot);
+var l: Level; p: Parity; h: SlotRef;
+begin
+  l := slot[s].level;
+  p := slot[s].iv;
+  h := dir[l][p].head;
+  slot[s].prev := NOSLOT;
+  slot[s].next := h;
+  if h = NOSLOT then dir[l][p].tail := s; else slot[h].prev := s; endif;
+  SetHead(l, p, s);
+end;
+
+procedure MakeClean(s: Slot);
+begin
+  slot[s].op := CLEAN;
+  undefine slot[s].iv;
+  undefine slot[s].next;
+  undefine slot[s].prev;
+end;
+
+procedure FreeSlotAt(s: Slot);
+begin
+  undefine slot[s];
+  slot[s].kind := EMPTY;
+end;
+
+-- PUBLICATION
+
+procedure Upsert(var b: Book; k: Key; l: Level; q: Qty; t: Stamp);
+begin
+  b[k].live := true;
+  b[k].level := l;
+  b[k].qty := q;
+  b[k].stamp := t;
+end;
+
+procedure Remove(var b: Book; k: Key);
+begin
+  undefine b[k];
+  b[k].live := false;
+end;
+
+-- A joiner takes every order message as the order's whole state.
+procedure Publish(op: Op; k: Key; l: Level; q: Qty; t: Stamp);
+begin
+  if jstate != J_IDLE then
+    if op = DELETE then Remove(join, k); else Upsert(join, k, l, q, t); endif;
+  endif;
+end;
+
+procedure SnapshotEmit(k: Key; l: Level; q: Qty; t: Stamp);
+begin
+  Upsert(join, k, l, q, t);
+end;
+
+-- ENGINE
+
+-- A message needs at most one free slot: for a new record, for the open
+-- copy of a sealed record that it touches, or for a stash entry that it
+-- makes pending.
+function NeedsSlot(k: Key): boolean;
+var l: LocRef;
+begin
+  l := FindOrder(k);
+  if l = NOLOC then return true; endif;
+  if IsStash(l) then return true; endif;
+  return slot[l].op != CLEAN & slot[l].iv != OPEN;
+end;
+
+function CanApply(m: Message): boolean;
+begin
+  return !NeedsSlot(m.key) | FreeSlot() != NOSLOT;
+end;
+
+procedure Apply(m: Message);
+var l: LocRef; s: SlotRef; f: SlotRef; k: Key; old_level: Level;
+begin
+  k := m.key;
+  l := FindOrder(k);
+
+  -- touch of a sealed record
+  if l != NOLOC & !IsStash(l) then
+    if slot[l].op != CLEAN & slot[l].iv != OPEN then
+      slot[l].kind := HIDDEN;
+      undefine slot[l].iv;
+      if slot[l].op = DELETE then
+        l := NOLOC;
+      else
+        f := FreeSlot();
+        slot[f].kind := ORDER;
+        slot[f].key := k;
+        slot[f].level := slot[l].level;
+        slot[f].qty := slot[l].qty;
+        slot[f].stamp := slot[l].stamp;
+        MakeClean(f);
+        l := f;
+      endif;
+    endif;
+  endif;
+
+  -- stash entries hold clean orders only
+  if IsStash(l) then
+    f := FreeSlot();
+    slot[f].kind := ORDER;
+    slot[f].key := k;
+    slot[f].level := stash[StashOf(l)].level;
+    slot[f].qty := stash[StashOf(l)].qty;
+    slot[f].stamp := stash[StashOf(l)].stamp;
+    MakeClean(f);
+    undefine stash[StashOf(l)];
+    stash[StashOf(l)].valid := false;
+    l := f;
+  endif;
+
+  switch m.mtype
+  case M_ADD:
+    assert !cur[k].live "add of a live order";
+    if l = NOLOC then
+      s := FreeSlot();
+      slot[s].kind := ORDER;
+      slot[s].key := k;
+      slot[s].op := ADD;
+      slot[s].iv := OPEN;
+      slot[s].level := m.level;
+      slot[s].qty := m.qty;
+      slot[s].stamp := NewStamp();
+      AppendTail(s);
+    else
+      s := l;
+      assert slot[s].op = DELETE & slot[s].iv = OPEN "add finds a record that is not an open delete";
+      Unlink(s);
+      slot[s].op := REPLACE;
+      slot[s].level := m.level;
+      slot[s].qty := m.qty;
+      slot[s].stamp := NewStamp();
+      AppendTail(s);
+    endif;
+    Upsert(cur, k, m.level, m.qty, slot[s].stamp);
+
+  case M_DELETE:
+    assert cur[k].live & l != NOLOC "delete of an order that is not live";
+    s := l;
+    switch slot[s].op
+    case ADD:
+      Unlink(s);
+      FreeSlotAt(s);
+    case CLEAN:
+      slot[s].op := DELETE;
+      slot[s].iv := OPEN;
+      InsertHead(s);
+    case REDUCE:
+      slot[s].op := DELETE;
+      if BUG = 3 then Unlink(s); AppendTail(s); endif;
+    case REPLACE:
+      Unlink(s);
+      slot[s].op := DELETE;
+      if BUG = 3 then AppendTail(s); else InsertHead(s); endif;
+    else
+      error "delete finds a pending delete";
+    endswitch;
+    Remove(cur, k);
+
+  case M_AMEND:
+    assert cur[k].live & l != NOLOC "amend of an order that is not live";
+    s := l;
+    assert slot[s].op != DELETE "amend finds a pending delete";
+    if m.level = slot[s].level & m.qty <= slot[s].qty then
+      slot[s].qty := m.qty;
+      if slot[s].op = CLEAN then
+        slot[s].op := REDUCE;
+        slot[s].iv := OPEN;
+        InsertHead(s);
+      endif;
+    else
+      if slot[s].op = CLEAN then
+        slot[s].iv := OPEN;
+      else
+        Unlink(s);
+      endif;
+      if slot[s].op != ADD then slot[s].op := REPLACE; endif;
+      slot[s].level := m.level;
+      slot[s].qty := m.qty;
+      slot[s].stamp := NewStamp();
+      AppendTail(s);
+    endif;
+    Upsert(cur, k, slot[s].level, slot[s].qty, slot[s].stamp);
+  endswitch;
+
+  touched[k] := true;
+end;
+
+function ValidMessage(t: MsgType; k: Key; l: Level; q: Qty): boolean;
+begin
+  switch t
+  case M_ADD:    return !cur[k].live;
+  case M_DELETE: return cur[k].live & l = 0 & q = 1;
+  case M_AMEND:  return cur[k].live;
+  endswitch;
+end;
+
+-- MOVES
+
+function DstListed(): boolean;
+begin
+  if IsStash(mv.dst) then return false; endif;
+  return IsListed(mv.dst);
+end;
+
+procedure MoveWrite(src: Loc; dst: Loc);
+begin
+  if IsStash(src) then
+    slot[dst].kind := ORDER;
+    slot[dst].key := stash[StashOf(src)].key;
+    slot[dst].level := stash[StashOf(src)].level;
+    slot[dst].qty := stash[StashOf(src)].qty;
+    slot[dst].stamp := stash[StashOf(src)].stamp;
+    MakeClean(dst);
+  elsif IsStash(dst) then
+    stash[StashOf(dst)].valid := true;
+    stash[StashOf(dst)].key := slot[src].key;
+    stash[StashOf(dst)].level := slot[src].level;
+    stash[StashOf(dst)].qty := slot[src].qty;
+    stash[StashOf(dst)].stamp := slot[src].stamp;
+  else
+    slot[dst] := slot[src];
+  endif;
+end;
+
+-- Neighbours and directory are pointed at the new slot before the old one
+-- is freed, so the list never loses the entry.
+procedure MoveRelink(src: Slot; dst: Slot);
+var l: Level; p: Parity; n: SlotRef; q: SlotRef;
+begin
+  l := slot[dst].level;
+  p := ListParity(dst);
+  n := slot[dst].next;
+  q := slot[dst].prev;
+  if q = NOSLOT then dir[l][p].head := dst; else slot[q].next := dst; endif;
+  if n = NOSLOT then dir[l][p].tail := dst; else slot[n].prev := dst; endif;
+end;
+
+procedure MoveFinish(src: Loc; dst: Loc);
+var k: Key; clean: boolean; moved: Order;
+begin
+  if IsStash(src) then
+    k := stash[StashOf(src)].key;
+    clean := true;
+    moved.live := true;
+    moved.level := stash[StashOf(src)].level;
+    moved.qty := stash[StashOf(src)].qty;
+    moved.stamp := stash[StashOf(src)].stamp;
+    undefine stash[StashOf(src)];
+    stash[StashOf(src)].valid := false;
+  else
+    k := slot[src].key;
+    clean := slot[src].kind = ORDER & slot[src].op = CLEAN;
+    if clean then
+      moved.live := true;
+      moved.level := slot[src].level;
+      moved.qty := slot[src].qty;
+      moved.stamp := slot[src].stamp;
+    endif;
+    FreeSlotAt(src);
+  endif;
+
+  -- an order carried behind the cursor would be missed by this cycle
+  if clean & !Passed(src) & Passed(dst) & BUG != 1 then
+    squeue[k] := true;
+    if BUG = 4 then scopy[k] := moved; endif;
+  endif;
+end;
+
+-- CHECKS
+
+function SameOrder(a: Order; b: Order): boolean;
+begin
+  return a.live = b.live & (!a.live | (a.level = b.level & a.qty = b.qty & a.stamp = b.stamp));
+end;
+
+function CountOrder(k: Key): 0..NLOC;
+var n: 0..NLOC;
+begin
+  n := 0;
+  for s: Slot do
+    if slot[s].kind = ORDER & slot[s].key = k then n := n + 1; endif;
+  endfor;
+  for i: StashIndex do
+    if stash[i].valid & stash[i].key = k then n := n + 1; endif;
+  endfor;
+  return n;
+end;
+
+function InOrder(a: Slot; b: Slot): boolean;
+begin
+  if GroupOf(slot[a].op) != GroupOf(slot[b].op) then
+    return GroupOf(slot[a].op) < GroupOf(slot[b].op);
+  endif;
+  return GroupOf(slot[a].op) = HEAD_GROUP | slot[a].stamp < slot[b].stamp;
+end;
+
+-- The copy that a move has not yet linked, or has already unlinked, is not
+-- counted.
+function ListOk(l: Level; p: Parity): boolean;
+var s: SlotRef; back: SlotRef; n: 0..NSLOT; c: 0..NSLOT;
+begin
+  s := dir[l][p].head;
+  back := NOSLOT;
+  n := 0;
+  while s != NOSLOT do
+    if n = NSLOT then return false; endif;
+    if !IsListed(s) then return false; endif;
+    if slot[s].level != l | ListParity(s) != p | slot[s].prev != back then return false; endif;
+    if back != NOSLOT then
+      if !InOrder(back, s) then return false; endif;
+    endif;
+    back := s;
+    s := slot[s].next;
+    n := n + 1;
+  endwhile;
+  if dir[l][p].tail != back | pend[l][p] != (n > 0) then return false; endif;
+
+  c := 0;
+  for t: Slot do
+    if IsListed(t) & slot[t].level = l & ListParity(t) = p then
+      if !(mv.active & ((mv.phase = WRITTEN & t = mv.dst) | (mv.phase = LINKED & t = mv.src))) then
+        c := c + 1;
+      endif;
+    endif;
+  endfor;
+  return c = n;
+end;
+
+-- START
+
+startstate
+begin
+  for s: Slot do
+    undefine slot[s];
+    slot[s].kind := EMPTY;
+  endfor;
+  for i: StashIndex do
+    undefine stash[i];
+    stash[i].valid := false;
+  endfor;
+  for l: Level do
+    for p: Parity do
+      dir[l][p].head := NOSLOT;
+      dir[l][p].tail := NOSLOT;
+      pend[l][p] := false;
+    endfor;
+  endfor;
+
+  undefine held;
+  held.valid := false;
+  undefine mv;
+  mv.active := false;
+
+  fbusy := false;
+
+  sactive := false;
+  undefine cursor;
+  for k: Key do
+    squeue[k] := false;
+    undefine scopy[k];
+    undefine cur[k];
+    cur[k].live := false;
+    undefine bnd[k];
+    bnd[k].live := false;
+    undefine join[k];
+    touched[k] := false;
+    undefine expect[k];
+    expect[k].op := CLEAN;
+    expect[k].done := true;
+  endfor;
+  jstate := J_IDLE;
+  nstamp := 0;
+end;
+
+-- MESSAGES
+
+ruleset t: MsgType; k: Key; l: Level; q: Qty do
+  rule "message"
+    !held.valid & !mv.active & ValidMessage(t, k, l, q)
+  ==>
+  var m: Message;
+  begin
+    m.valid := true;
+    m.mtype := t;
+    m.key := k;
+    m.level := l;
+    m.qty := q;
+    if CanApply(m) then
+      Apply(m);
+      Renumber();
+    else
+      held := m;
+    endif;
+  end;
+endruleset;
+
+rule "stalled message"
+  held.valid & !mv.active & CanApply(held)
+==>
+begin
+  Apply(held);
+  undefine held;
+  held.valid := false;
+  Renumber();
+end;
+
+-- BOUNDARY
+
+-- The interval bits are renamed at the seal so that the open interval is
+-- always 0. The design only compares them, so this halves the state space.
+rule "seal"
+  !fbusy & !mv.active
+==>
+var ends: ListEnds; bit: boolean;
+begin
+  for s: Slot do
+    if slot[s].kind = ORDER & slot[s].op != CLEAN then slot[s].iv := 1 - slot[s].iv; endif;
+  endfor;
+  for l: Level do
+    ends := dir[l][OPEN];
+    dir[l][OPEN] := dir[l][SEALED];
+    dir[l][SEALED] := ends;
+    bit := pend[l][OPEN];
+    pend[l][OPEN] := pend[l][SEALED];
+    pend[l][SEALED] := bit;
+  endfor;
+
+  for k: Key do
+    undefine expect[k];
+    expect[k].done := false;
+    if !bnd[k].live & cur[k].live then
+      expect[k].op := ADD;
+    elsif bnd[k].live & !cur[k].live then
+      expect[k].op := DELETE;
+    elsif bnd[k].live & cur[k].live & cur[k].stamp != bnd[k].stamp then
+      expect[k].op := REPLACE;
+    elsif bnd[k].live & touched[k] then
+      expect[k].op := REDUCE;
+    else
+      expect[k].op := CLEAN;
+      expect[k].done := true;
+    endif;
+    if expect[k].op != CLEAN & expect[k].op != DELETE then
+      expect[k].level := cur[k].level;
+      expect[k].qty := cur[k].qty;
+      expect[k].stamp := cur[k].stamp;
+    endif;
+    bnd[k] := cur[k];
+    touched[k] := false;
+  endfor;
+
+  fbusy := true;
+  if jstate = J_SEAL then jstate := J_FLUSH; endif;
+  Renumber();
+end;
+
+-- FLUSH
+
+function Precedes(a: Slot; b: Slot): boolean;
+begin
+  if slot[a].level != slot[b].level then return slot[a].level < slot[b].level; endif;
+  return InOrder(a, b);
+end;
+
+ruleset l: Level do
+  rule "flush pop"
+    fbusy & !mv.active & pend[l][SEALED]
+    & !exists j: Level do j < l & pend[j][SEALED] endexists
+  ==>
+  var s: Slot; k: Key;
+  begin
+    s := dir[l][SEALED].head;
+    k := slot[s].key;
+
+    -- price priority, head group first, tail group in stamp order
+    for t: Slot do
+      if t != s & IsListed(t) then
+        if ListParity(t) = SEALED then
+          assert Precedes(s, t) "flush out of order";
+        endif;
+      endif;
+    endfor;
+
+    assert !expect[k].done "order published twice in one interval";
+    assert expect[k].op = slot[s].op "published change differs from the net change";
+    if slot[s].op != DELETE then
+      assert expect[k].level = slot[s].level & expect[k].qty = slot[s].qty
+             & expect[k].stamp = slot[s].stamp "published state differs from the book";
+    endif;
+    expect[k].done := true;
+    Publish(slot[s].op, k, slot[s].level, slot[s].qty, slot[s].stamp);
+
+    Unlink(s);
+    if slot[s].kind = HIDDEN | slot[s].op = DELETE then
+      FreeSlotAt(s);
+    else
+      MakeClean(s);
+    endif;
+    Renumber();
+  end;
+endruleset;
+
+rule "interval end"
+  fbusy & !mv.active & !exists j: Level do pend[j][SEALED] endexists
+==>
+begin
+  for k: Key do
+    assert expect[k].done "net change not published";
+    undefine expect[k];
+    expect[k].op := CLEAN;
+    expect[k].done := true;
+  endfor;
+  fbusy := false;
+
+  if jstate = J_FLUSH then
+    for k: Key do
+      assert SameOrder(join[k], bnd[k]) "joiner book differs from the book after its cycle";
+      undefine join[k];
+    endfor;
+    jstate := J_IDLE;
+  endif;
+  Renumber();
+end;
+
+-- DISPLACEMENT AND STASH
+-- Every move that a cuckoo path can make is allowed at any time between
+-- engine operations: any entry to a free slot of its other bucket, a clean
+-- order to the stash when the table is full, and a stash drain into a free
+-- slot.
+
+ruleset src: Slot; dst: Slot do
+  rule "move"
+    !mv.active & slot[src].kind != EMPTY & slot[dst].kind = EMPTY
+    & BucketOf(src) != BucketOf(dst)
+  ==>
+  begin
+    MoveWrite(src, dst);
+    mv.active := true;
+    mv.phase := WRITTEN;
+    mv.src := src;
+    mv.dst := dst;
+  end;
+endruleset;
+
+ruleset src: Slot do
+  rule "evict to stash"
+    !mv.active & (FreeSlot() = NOSLOT | EAGER_EVICT) & FreeStash() != NOLOC
+    & slot[src].kind = ORDER & slot[src].op = CLEAN
+  ==>
+  begin
+    mv.active := true;
+    mv.phase := WRITTEN;
+    mv.src := src;
+    mv.dst := FreeStash();
+    MoveWrite(mv.src, mv.dst);
+  end;
+endruleset;
+
+ruleset i: StashIndex do
+  rule "stash drain"
+    !mv.active & stash[i].valid & FreeSlot() != NOSLOT
+  ==>
+  begin
+    mv.active := true;
+    mv.phase := WRITTEN;
+    mv.src := NSLOT + i;
+    mv.dst := FreeSlot();
+    MoveWrite(mv.src, mv.dst);
+  end;
+endruleset;
+
+rule "move relink"
+  mv.active & mv.phase = WRITTEN & DstListed()
+==>
+begin
+  if BUG != 2 then MoveRelink(mv.src, mv.dst); endif;
+  mv.phase := LINKED;
+end;
+
+rule "move free"
+  mv.active & (mv.phase = LINKED | !DstListed())
+==>
+begin
+  MoveFinish(mv.src, mv.dst);
+  undefine mv;
+  mv.active := false;
+  Renumber();
+end;
+
+-- SNAPSHOT CYCLER
+
+rule "cycle start"
+  SNAPSHOT & !sactive & jstate = J_IDLE
+==>
+begin
+  sactive := true;
+  cursor := 0;
+  jstate := J_CYCLE;
+  for k: Key do
+    undefine join[k];
+    join[k].live := false;
+  endfor;
+end;
+
+rule "cursor read"
+  sactive & cursor < NLOC
+==>
+begin
+  if IsStash(cursor) then
+    if stash[StashOf(cursor)].valid then
+      SnapshotEmit(stash[StashOf(cursor)].key, stash[StashOf(cursor)].level,
+                   stash[StashOf(cursor)].qty, stash[StashOf(cursor)].stamp);
+    endif;
+  elsif slot[cursor].kind = ORDER & slot[cursor].op = CLEAN then
+    SnapshotEmit(slot[cursor].key, slot[cursor].level, slot[cursor].qty, slot[cursor].stamp);
+  endif;
+  cursor := cursor + 1;
+  Renumber();
+end;
+
+-- A queued order is looked up again when it is sent, so a change after the
+-- move is never overwritten by the copy the move saw.
+ruleset k: Key do
+  rule "queued order"
+    sactive & cursor = NLOC & squeue[k] & !mv.active
+  ==>
+  var l: LocRef;
+  begin
+    l := FindOrder(k);
+    if BUG = 4 then
+      SnapshotEmit(k, scopy[k].level, scopy[k].qty, scopy[k].stamp);
+      undefine scopy[k];
+    elsif IsStash(l) then
+      SnapshotEmit(k, stash[StashOf(l)].level, stash[StashOf(l)].qty, stash[StashOf(l)].stamp);
+    elsif l != NOLOC then
+      if slot[l].op = CLEAN then
+        SnapshotEmit(k, slot[l].level, slot[l].qty, slot[l].stamp);
+      endif;
+    endif;
+    squeue[k] := false;
+    Renumber();
+  end;
+endruleset;
+
+rule "cycle end"
+  sactive & cursor = NLOC & !exists k: Key do squeue[k] endexists
+==>
+begin
+  sactive := false;
+  undefine cursor;
+  jstate := J_SEAL;
+end;
+
+-- INVARIANTS
+
+invariant "lookup finds every live order exactly once"
+  mv.active | forall k: Key do
+    CountOrder(k) = (cur[k].live | (bnd[k].live & !cur[k].live)
+                     | (!touched[k] & expect[k].op = DELETE & !expect[k].done) ? 1 : 0)
+  endforall;
+
+invariant "a move never hides an order"
+  forall k: Key do cur[k].live -> FindOrder(k) != NOLOC endforall;
+
+invariant "record holds the book"
+  forall s: Slot do
+    (slot[s].kind = ORDER & slot[s].op != DELETE)
+    -> (cur[slot[s].key].live & cur[slot[s].key].level = slot[s].level
+        & cur[slot[s].key].qty = slot[s].qty & cur[slot[s].key].stamp = slot[s].stamp)
+  endforall
+  & forall i: StashIndex do
+    stash[i].valid
+    -> (cur[stash[i].key].live & cur[stash[i].key].level = stash[i].level
+        & cur[stash[i].key].qty = stash[i].qty & cur[stash[i].key].stamp = stash[i].stamp)
+  endforall;
+
+invariant "open record matches the net change"
+  forall s: Slot do
+    (slot[s].kind = ORDER & slot[s].op != CLEAN & slot[s].iv = OPEN)
+    -> (touched[slot[s].key]
+        & (slot[s].op = ADD -> !bnd[slot[s].key].live)
+        & (slot[s].op = DELETE -> bnd[slot[s].key].live & !cur[slot[s].key].live)
+        & (slot[s].op = REPLACE -> bnd[slot[s].key].live & bnd[slot[s].key].stamp != cur[slot[s].key].stamp)
+        & (slot[s].op = REDUCE -> bnd[slot[s].key].live & bnd[slot[s].key].level = cur[slot[s].key].level
+           & bnd[slot[s].key].stamp = cur[slot[s].key].stamp))
+  endforall;
+
+invariant "sealed record and hidden entry wait for the flush"
+  forall s: Slot do
+    (slot[s].kind = HIDDEN | (slot[s].kind = ORDER & slot[s].op != CLEAN & slot[s].iv != OPEN))
+    -> (fbusy & !expect[slot[s].key].done & expect[slot[s].key].op = slot[s].op
+        & (slot[s].kind = HIDDEN -> touched[slot[s].key]))
+  endforall;
+
+invariant "one hidden entry per order"
+  mv.active | forall s: Slot do forall t: Slot do
+    (s != t & slot[s].kind = HIDDEN & slot[t].kind = HIDDEN) -> slot[s].key != slot[t].key
+  endforall endforall;
+
+invariant "pending bit marks a nonempty list"
+  forall l: Level do forall p: Parity do
+    pend[l][p] = (dir[l][p].head != NOSLOT) & (dir[l][p].head = NOSLOT) = (dir[l][p].tail = NOSLOT)
+  endforall endforall;
+
+invariant "no open list before the seal flips, no sealed list when idle"
+  forall l: Level do !fbusy -> !pend[l][SEALED] endforall;
+
+invariant "every list runs from head to tail and holds every listed entry"
+  forall l: Level do forall p: Parity do ListOk(l, p) endforall endforall;
+
+liveness "flush completes" !fbusy;
+liveness "stalled message is taken" !held.valid;
+liveness "snapshot cycle ends" !sactive;

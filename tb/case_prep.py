@@ -1,0 +1,76 @@
+#!/usr/bin/env python3
+import json
+import os
+import sys
+
+LINES = ("p0a", "p0b", "p1a", "p1b")
+DOMAINS = ("board", "core", "tx", "rx0", "rx1", "rx2", "rx3")
+
+
+def fail(message):
+    print(f"case_prep: {message}", file=sys.stderr)
+    sys.exit(2)
+
+
+def main():
+    if len(sys.argv) != 3:
+        fail("usage: case_prep.py CASE_DIR PLAN_FILE")
+    case_dir, plan_path = sys.argv[1], sys.argv[2]
+    try:
+        with open(os.path.join(case_dir, "case.json")) as handle:
+            case = json.load(handle)
+    except (OSError, ValueError) as error:
+        fail(f"cannot read case.json: {error}")
+
+    plan = [f"seed {int(case.get('seed', 1))}"]
+    if "run_us" not in case:
+        fail("case.json has no run_us")
+    plan.append(f"run_us {int(case['run_us'])}")
+
+    # LINES
+    rx = case.get("rx", {})
+    for name in rx:
+        if name not in LINES:
+            fail(f"unknown line {name}")
+    for name in LINES:
+        entry = rx.get(name, {})
+        path = "-"
+        if "file" in entry:
+            path = os.path.abspath(os.path.join(case_dir, entry["file"]))
+            if not os.path.isfile(path):
+                path = "-"
+        plan.append(f"line {name} {float(entry.get('ppm', 0))} {path}")
+
+    # REGISTERS
+    for pair in case.get("registers", []):
+        if len(pair) != 2:
+            fail(f"bad register entry {pair}")
+        address, value = (int(item, 0) if isinstance(item, str) else int(item) for item in pair)
+        plan.append(f"reg {address} {value & 0xFFFFFFFF}")
+
+    # EVENTS
+    for event in case.get("events", []):
+        kind = event.get("type")
+        t_ns = int(event["t_ns"])
+        if kind == "rx_clock_stop":
+            if event.get("line") not in LINES:
+                fail(f"bad line in {event}")
+            plan.append(f"event {t_ns} rx_clock_stop {event['line']} {int(event['for_ns'])}")
+        elif kind == "reset":
+            if event.get("domain") not in DOMAINS:
+                fail(f"bad domain in {event}")
+            plan.append(f"event {t_ns} reset {event['domain']} {int(event.get('for_ns', 1000))}")
+        elif kind == "sram_flip":
+            sram, word, bit = int(event["sram"]), int(event["word"]), int(event["bit"])
+            if sram not in (0, 1) or not 0 <= word < 1 << 20 or not 0 <= bit < 36:
+                fail(f"bad sram_flip {event}")
+            plan.append(f"event {t_ns} sram_flip {sram} {word} {bit}")
+        else:
+            fail(f"unknown event type {kind}")
+
+    with open(plan_path, "w") as handle:
+        handle.write("\n".join(plan) + "\n")
+
+
+if __name__ == "__main__":
+    main()

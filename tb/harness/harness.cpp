@@ -1,0 +1,740 @@
+#include "Vtb_top.h"
+#include "verilated.h"
+
+#include <algorithm>
+#include <chrono>
+#include <cmath>
+#include <cstdint>
+#include <cstdio>
+#include <cstdlib>
+#include <deque>
+#include <fstream>
+#include <functional>
+#include <limits>
+#include <map>
+#include <memory>
+#include <random>
+#include <sstream>
+#include <string>
+#include <vector>
+
+namespace {
+
+typedef uint64_t Time;  // picoseconds
+const Time NEVER = std::numeric_limits<Time>::max();
+const Time NS = 1000;
+const Time US = 1000000;
+
+std::vector<std::string> errors;
+
+void error_at(Time now, const std::string& text) {
+    std::ostringstream line;
+    line << "t=" << now / NS << "ns " << text;
+    if (errors.size() < 200) errors.push_back(line.str());
+    if (errors.size() <= 20) fprintf(stderr, "tb: %s\n", line.str().c_str());
+}
+
+// CRC-32 OF ETHERNET
+uint32_t crc_table[256];
+
+void make_crc_table() {
+    for (uint32_t i = 0; i < 256; i++) {
+        uint32_t c = i;
+        for (int k = 0; k < 8; k++) c = (c & 1) ? (c >> 1) ^ 0xEDB88320u : c >> 1;
+        crc_table[i] = c;
+    }
+}
+
+uint32_t crc32(const uint8_t* data, size_t length) {
+    uint32_t c = 0xFFFFFFFFu;
+    for (size_t i = 0; i < length; i++) c = crc_table[(c ^ data[i]) & 0xFF] ^ (c >> 8);
+    return ~c;
+}
+
+std::string to_hex(const std::vector<uint8_t>& bytes, size_t length) {
+    static const char digits[] = "0123456789abcdef";
+    std::string text;
+    text.reserve(length * 2);
+    for (size_t i = 0; i < length; i++) {
+        text.push_back(digits[bytes[i] >> 4]);
+        text.push_back(digits[bytes[i] & 15]);
+    }
+    return text;
+}
+
+std::string json_string(const std::string& text) {
+    std::string out = "\"";
+    for (char c : text) {
+        if (c == '"' || c == '\\') out.push_back('\\');
+        if (static_cast<unsigned char>(c) < 0x20) continue;
+        out.push_back(c);
+    }
+    return out + "\"";
+}
+
+// PLAN
+struct InputFrame {
+    Time start;
+    bool bad_fcs;
+    bool runt;
+    std::vector<uint8_t> bytes;
+};
+
+struct Event {
+    Time at;
+    std::string type;
+    std::string target;
+    uint64_t a, b, c;
+};
+
+struct Plan {
+    uint32_t seed = 1;
+    Time run = 0;
+    std::string line_file[4];
+    double line_ppm[4] = {0, 0, 0, 0};
+    std::vector<std::pair<uint32_t, uint32_t>> registers;
+    std::vector<Event> events;
+};
+
+const char* LINE_NAMES[4] = {"p0a", "p0b", "p1a", "p1b"};
+
+int line_index(const std::string& name) {
+    for (int i = 0; i < 4; i++)
+        if (name == LINE_NAMES[i]) return i;
+    return -1;
+}
+
+bool read_plan(const char* path, Plan& plan) {
+    std::ifstream in(path);
+    if (!in) return false;
+    std::string line;
+    while (std::getline(in, line)) {
+        std::istringstream words(line);
+        std::string key;
+        words >> key;
+        if (key == "seed") {
+            words >> plan.seed;
+        } else if (key == "run_us") {
+            uint64_t us;
+            words >> us;
+            plan.run = us * US;
+        } else if (key == "line") {
+            std::string name, file;
+            double ppm;
+            words >> name >> ppm >> file;
+            int index = line_index(name);
+            if (index < 0) return false;
+            plan.line_ppm[index] = ppm;
+            plan.line_file[index] = file == "-" ? "" : file;
+        } else if (key == "reg") {
+            uint32_t address, value;
+            words >> address >> value;
+            plan.registers.push_back({address, value});
+        } else if (key == "event") {
+            Event event = {0, "", "", 0, 0, 0};
+            uint64_t t_ns;
+            words >> t_ns >> event.type;
+            event.at = t_ns * NS;
+            if (event.type == "rx_clock_stop" || event.type == "reset")
+                words >> event.target >> event.a;
+            else if (event.type == "sram_flip")
+                words >> event.a >> event.b >> event.c;
+            else
+                return false;
+            plan.events.push_back(event);
+        } else if (!key.empty()) {
+            return false;
+        }
+    }
+    std::stable_sort(plan.events.begin(), plan.events.end(),
+                     [](const Event& x, const Event& y) { return x.at < y.at; });
+    return plan.run > 0;
+}
+
+bool read_line_file(const std::string& path, std::vector<InputFrame>& frames) {
+    std::ifstream in(path);
+    if (!in) return false;
+    std::string line;
+    while (std::getline(in, line)) {
+        std::istringstream words(line);
+        uint64_t t_ns;
+        std::string flags, hex;
+        if (!(words >> t_ns >> flags >> hex)) continue;
+        InputFrame frame;
+        frame.start = t_ns * NS;
+        frame.bad_fcs = flags.find("badfcs") != std::string::npos;
+        frame.runt = flags.find("runt") != std::string::npos;
+        if (hex.size() % 2) return false;
+        for (size_t i = 0; i < hex.size(); i += 2)
+            frame.bytes.push_back(static_cast<uint8_t>(std::stoul(hex.substr(i, 2), nullptr, 16)));
+        frames.push_back(frame);
+    }
+    return true;
+}
+
+// RGMII RECEIVE DRIVER
+// The clock runs at 125 MHz offset by ppm. Data change a quarter period
+// before each clock edge, as a PHY with its clock delay on drives them.
+struct RxLine {
+    std::vector<InputFrame> frames;
+    size_t next_frame = 0;
+    double half_ps = 4000.0;
+    Time epoch = 0;       // time of half cycle 0
+    uint64_t half = 0;    // next half cycle
+    bool data_step = true;
+    bool stopped = false;
+    Time stop_until = 0;
+    std::vector<uint8_t> wire;
+    size_t position = 0;
+    bool in_frame = false;
+    int gap = 0;
+    uint8_t byte = 0;
+    bool clock = false;
+    uint8_t nibble = 0;
+    bool control = false;
+    Time traffic_end = 0;
+    std::vector<size_t> cut;
+
+    Time edge_time(uint64_t h) const { return epoch + static_cast<Time>(std::llround(h * half_ps)); }
+
+    Time next_time() const {
+        if (stopped) return stop_until;
+        Time edge = edge_time(half);
+        return data_step ? edge - static_cast<Time>(half_ps / 2) : edge;
+    }
+
+    void start_frame(const InputFrame& frame) {
+        wire.assign(7, 0x55);
+        wire.push_back(0xD5);
+        std::vector<uint8_t> body = frame.bytes;
+        uint32_t fcs = crc32(body.data(), body.size());
+        if (frame.bad_fcs) fcs = ~fcs;
+        for (int i = 0; i < 4; i++) body.push_back(static_cast<uint8_t>(fcs >> (8 * i)));
+        if (frame.runt && body.size() > 40) body.resize(40);
+        wire.insert(wire.end(), body.begin(), body.end());
+        position = 0;
+        in_frame = true;
+    }
+
+    void step(Time now) {
+        if (stopped) {
+            stopped = false;
+            epoch = now + static_cast<Time>(half_ps / 2);
+            half = 0;
+            data_step = true;
+            return;
+        }
+        if (data_step) {
+            if (half % 2 == 0) {
+                if (in_frame && position == wire.size()) {
+                    in_frame = false;
+                    gap = 12;
+                }
+                if (!in_frame && gap > 0) {
+                    gap--;
+                } else if (!in_frame && next_frame < frames.size() &&
+                           frames[next_frame].start <= now && now < traffic_end) {
+                    start_frame(frames[next_frame]);
+                    next_frame++;
+                }
+                if (in_frame) {
+                    byte = wire[position++];
+                    nibble = byte & 15;
+                    control = true;
+                } else {
+                    nibble = 0;
+                    control = false;
+                }
+            } else {
+                nibble = in_frame ? byte >> 4 : 0;
+            }
+        } else {
+            clock = half % 2 == 0;
+            half++;
+        }
+        data_step = !data_step;
+    }
+
+    // A stopped clock is held low, a frame on the wire is cut and frames due
+    // while it is stopped are never sent.
+    void stop(Time now, Time length) {
+        if (in_frame) cut.push_back(next_frame - 1);
+        in_frame = false;
+        gap = 0;
+        stopped = true;
+        stop_until = now + length;
+        clock = false;
+        nibble = 0;
+        control = false;
+        while (next_frame < frames.size() && frames[next_frame].start < stop_until)
+            cut.push_back(next_frame++);
+    }
+};
+
+// RGMII TRANSMIT MONITOR
+const Time RGMII_SETUP = 1000;
+const Time RGMII_HOLD = 1000;
+
+struct TxFrame {
+    Time start;
+    bool fcs_ok;
+    std::vector<uint8_t> bytes;
+};
+
+struct TxMonitor {
+    std::string name;
+    bool clock = false;
+    uint8_t data = 0;
+    bool control = false;
+    Time data_changed = 0;
+    Time clock_edge = 0;
+    uint8_t low = 0;
+    bool enable = false;
+    Time byte_time = 0;
+    bool in_frame = false;
+    bool frame_error = false;
+    Time frame_start = 0;
+    std::vector<uint8_t> bytes;
+    std::vector<TxFrame> frames;
+    int timing_reports = 0;
+    bool recording = false;
+    int ignored = 0;
+
+    void timing_error(Time now, const char* what) {
+        if (timing_reports++ < 3) error_at(now, name + " RGMII " + what + " violation");
+    }
+
+    void sample(Time now, bool new_clock, uint8_t new_data, bool new_control, bool after_reset) {
+        if (new_data != data || new_control != control) {
+            if (after_reset && now - clock_edge < RGMII_HOLD && clock_edge != 0) timing_error(now, "hold");
+            data = new_data;
+            control = new_control;
+            data_changed = now;
+        }
+        if (new_clock == clock) return;
+        clock = new_clock;
+        if (after_reset && now - data_changed < RGMII_SETUP) timing_error(now, "setup");
+        clock_edge = now;
+        if (clock) {
+            low = data;
+            enable = control;
+            byte_time = now;
+        } else {
+            bool error = control != enable;
+            take_byte(static_cast<uint8_t>((data << 4) | low), enable, error);
+        }
+    }
+
+    void take_byte(uint8_t value, bool valid, bool error) {
+        if (valid) {
+            if (!in_frame) {
+                in_frame = true;
+                frame_error = false;
+                bytes.clear();
+            }
+            if (error) frame_error = true;
+            bytes.push_back(value);
+            if (bytes.size() == 9) frame_start = byte_time;
+        } else if (in_frame) {
+            in_frame = false;
+            finish_frame();
+        }
+    }
+
+    // Activity before the PLLs first report lock comes from the random
+    // initial state of the output registers, so it is counted and dropped.
+    void finish_frame() {
+        static const uint8_t preamble[8] = {0x55, 0x55, 0x55, 0x55, 0x55, 0x55, 0x55, 0xD5};
+        TxFrame frame = {frame_start, false, {}};
+        if (!recording) {
+            ignored++;
+            return;
+        }
+        if (bytes.size() < 8 || !std::equal(preamble, preamble + 8, bytes.begin())) {
+            error_at(byte_time, name + " frame without 7 preamble bytes and SFD");
+            return;
+        }
+        frame.bytes.assign(bytes.begin() + 8, bytes.end());
+        if (frame.bytes.size() < 64) error_at(frame_start, name + " frame shorter than 64 bytes");
+        if (frame_error) error_at(frame_start, name + " TX_ER asserted in frame");
+        if (frame.bytes.size() >= 4) {
+            size_t length = frame.bytes.size() - 4;
+            uint32_t fcs = 0;
+            for (int i = 0; i < 4; i++) fcs |= static_cast<uint32_t>(frame.bytes[length + i]) << (8 * i);
+            frame.fcs_ok = !frame_error && crc32(frame.bytes.data(), length) == fcs;
+            frame.bytes.resize(length);
+        }
+        frames.push_back(frame);
+    }
+};
+
+// SPI MASTER
+// Mode 0 at 5 MHz, so the target can oversample on the 50 MHz clock.
+const Time SPI_HALF = 100 * NS;
+
+struct SpiOp {
+    enum Kind { WRITE, READ, WAIT_LOCK, MARK } kind;
+    uint32_t address;
+    uint32_t value;
+    Time not_before;
+    std::function<void(uint32_t)> done;
+};
+
+struct SpiMaster {
+    std::deque<SpiOp> queue;
+    bool busy = false;
+    SpiOp current;
+    std::vector<bool> bits;
+    size_t bit = 0;
+    int phase = 0;  // 0 select, 1 data low, 2 data high, 3 deselect, 4 gap
+    uint64_t shift_in = 0;
+    Time next = NEVER;
+    Time deselected_until = 0;
+    bool sck = false, cs_n = true, mosi = false;
+
+    void push(const SpiOp& op) { queue.push_back(op); }
+
+    Time next_time(Time now) const {
+        if (busy) return next;
+        if (queue.empty()) return NEVER;
+        return std::max({now, queue.front().not_before, deselected_until});
+    }
+
+    void start(Time now) {
+        current = queue.front();
+        queue.pop_front();
+        if (current.kind == SpiOp::MARK) {
+            if (current.done) current.done(0);
+            return;
+        }
+        uint8_t command = current.kind == SpiOp::WRITE ? 0x02 : 0x03;
+        uint64_t frame = (static_cast<uint64_t>(command) << 56) | (static_cast<uint64_t>(current.address & 0xFFFF) << 40);
+        if (current.kind == SpiOp::WRITE) frame |= static_cast<uint64_t>(current.value) << 8;
+        size_t length = current.kind == SpiOp::WRITE ? 56 : 64;
+        bits.clear();
+        for (size_t i = 0; i < length; i++) bits.push_back((frame >> (63 - i)) & 1);
+        bit = 0;
+        phase = 0;
+        shift_in = 0;
+        busy = true;
+        cs_n = false;
+        next = now + SPI_HALF;
+    }
+
+    void step(Time now, bool miso) {
+        if (!busy) {
+            start(now);
+            return;
+        }
+        switch (phase) {
+            case 0:
+            case 1:
+                mosi = bits[bit];
+                sck = false;
+                phase = 2;
+                next = now + SPI_HALF;
+                break;
+            case 2:
+                shift_in = (shift_in << 1) | (miso ? 1 : 0);
+                sck = true;
+                bit++;
+                phase = bit == bits.size() ? 3 : 1;
+                next = now + SPI_HALF;
+                break;
+            case 3:
+                sck = false;
+                mosi = false;
+                phase = 4;
+                next = now + SPI_HALF;
+                break;
+            case 4:
+                cs_n = true;
+                busy = false;
+                next = NEVER;
+                deselected_until = now + 2 * SPI_HALF;
+                finish(now);
+                break;
+        }
+    }
+
+    void finish(Time now) {
+        uint32_t value = static_cast<uint32_t>(shift_in);
+        if (current.kind == SpiOp::WAIT_LOCK) {
+            // Poll STATUS until both PLLs report lock
+            if ((value & 3) != 3) {
+                if (now > current.value * US) {
+                    error_at(now, "PLLs did not lock");
+                    if (current.done) current.done(value);
+                    return;
+                }
+                SpiOp again = current;
+                again.not_before = now + 2 * US;
+                queue.push_front(again);
+                return;
+            }
+        }
+        if (current.done) current.done(value);
+    }
+};
+
+}  // namespace
+
+int main(int argc, char** argv) {
+    make_crc_table();
+    auto context = std::make_unique<VerilatedContext>();
+    context->commandArgs(argc, argv);
+
+    // The matched argument lives in a buffer that the next call overwrites
+    std::string plan_arg = context->commandArgsPlusMatch("plan=");
+    std::string out_arg = context->commandArgsPlusMatch("out=");
+    std::string wall_arg = context->commandArgsPlusMatch("wall_limit=");
+    if (plan_arg.size() <= 6 || out_arg.size() <= 5) {
+        fprintf(stderr, "usage: Vtb_top +plan=PLAN +out=OUT_DIR [+wall_limit=SECONDS]\n");
+        return 2;
+    }
+    std::string out_dir = out_arg.substr(5);
+    double wall_limit = wall_arg.size() > 12 ? atof(wall_arg.c_str() + 12) : 3600.0;
+
+    Plan plan;
+    if (!read_plan(plan_arg.c_str() + 6, plan)) {
+        fprintf(stderr, "tb: cannot read plan %s\n", plan_arg.c_str() + 6);
+        return 2;
+    }
+
+    auto top = std::make_unique<Vtb_top>(context.get(), "tb_top");
+    std::mt19937_64 random(plan.seed);
+
+    // LINES
+    RxLine lines[4];
+    for (int i = 0; i < 4; i++) {
+        lines[i].half_ps = 4000.0 / (1.0 + plan.line_ppm[i] * 1e-6);
+        lines[i].epoch = 20 * NS + random() % 8000;
+        lines[i].traffic_end = plan.run;
+        if (!plan.line_file[i].empty() && !read_line_file(plan.line_file[i], lines[i].frames)) {
+            fprintf(stderr, "tb: cannot read line file %s\n", plan.line_file[i].c_str());
+            return 2;
+        }
+    }
+
+    TxMonitor monitors[4];
+    for (int i = 0; i < 4; i++) monitors[i].name = LINE_NAMES[i];
+
+    // SEQUENCE
+    SpiMaster spi;
+    Time now = 0;
+    Time clk50_next = 10 * NS;
+    bool clk50 = false;
+    bool board_reset = true;
+    Time board_release = 1 * US;
+    bool outputs_live = false;   // set once registers are written after the first reset
+    Time setup_done = 0;
+    bool readback_started = false;
+    bool finished = false;
+    std::map<uint32_t, uint32_t> readback;
+    size_t next_event = 0;
+    Time flip_clear = NEVER;
+
+    Time first_frame = NEVER;
+    for (auto& line : lines)
+        if (!line.frames.empty()) first_frame = std::min(first_frame, line.frames.front().start);
+
+    auto configure = [&](bool first) {
+        spi.push({SpiOp::WAIT_LOCK, 0x0014, static_cast<uint32_t>(now / US + 500), now, [&](uint32_t) {
+                      for (auto& monitor : monitors) monitor.recording = true;
+                  }});
+        for (auto& reg : plan.registers) spi.push({SpiOp::WRITE, reg.first, reg.second, 0, nullptr});
+        spi.push({SpiOp::MARK, 0, 0, 0, [&, first](uint32_t) {
+                      outputs_live = true;
+                      if (first) {
+                          setup_done = now;
+                          if (setup_done > first_frame)
+                              error_at(now, "register setup finished after the first frame was due");
+                      }
+                  }});
+    };
+
+    auto start_readback = [&]() {
+        std::vector<uint32_t> addresses = {0x0000, 0x0004, 0x0008, 0x0010, 0x0014};
+        for (uint32_t base : {0x0100u, 0x0200u}) {
+            for (uint32_t offset = 0; offset <= 0xFC; offset += 4) addresses.push_back(base + offset);
+        }
+        for (uint32_t address : addresses)
+            spi.push({SpiOp::READ, address, 0, 0, [&, address](uint32_t value) { readback[address] = value; }});
+        spi.push({SpiOp::MARK, 0, 0, 0, [&](uint32_t) { finished = true; }});
+    };
+
+    auto apply_inputs = [&]() {
+        top->clk50 = clk50;
+        top->board_rst_n = !board_reset;
+        top->spi_sck = spi.sck;
+        top->spi_cs_n = spi.cs_n;
+        top->spi_mosi = spi.mosi;
+        top->p0_rxa_rxc = lines[0].clock; top->p0_rxa_rxd = lines[0].nibble; top->p0_rxa_rx_ctl = lines[0].control;
+        top->p0_rxb_rxc = lines[1].clock; top->p0_rxb_rxd = lines[1].nibble; top->p0_rxb_rx_ctl = lines[1].control;
+        top->p1_rxa_rxc = lines[2].clock; top->p1_rxa_rxd = lines[2].nibble; top->p1_rxa_rx_ctl = lines[2].control;
+        top->p1_rxb_rxc = lines[3].clock; top->p1_rxb_rxd = lines[3].nibble; top->p1_rxb_rx_ctl = lines[3].control;
+        top->p0_phy_int_n = 1;
+        top->p1_phy_int_n = 1;
+    };
+
+    auto sample_outputs = [&]() {
+        bool live = outputs_live;
+        monitors[0].sample(now, top->p0_txa_txc, top->p0_txa_txd, top->p0_txa_tx_ctl, live);
+        monitors[1].sample(now, top->p0_txb_txc, top->p0_txb_txd, top->p0_txb_tx_ctl, live);
+        monitors[2].sample(now, top->p1_txa_txc, top->p1_txa_txd, top->p1_txa_tx_ctl, live);
+        monitors[3].sample(now, top->p1_txb_txc, top->p1_txb_txd, top->p1_txb_tx_ctl, live);
+    };
+
+    top->flip_strobe = 0;
+    apply_inputs();
+    top->eval();
+    configure(true);
+
+    auto wall_start = std::chrono::steady_clock::now();
+    uint64_t steps = 0;
+    Time sim_limit = plan.run + 5000 * US;
+    bool watchdog = false;
+    double next_report = 30.0;
+
+    // MAIN LOOP
+    while (!finished) {
+        Time next = clk50_next;
+        if (board_reset) next = std::min(next, board_release);
+        next = std::min(next, spi.next_time(now));
+        for (auto& line : lines) next = std::min(next, line.next_time());
+        if (next_event < plan.events.size()) next = std::min(next, std::max(now, plan.events[next_event].at));
+        if (!readback_started) next = std::min(next, std::max(now, plan.run));
+        next = std::min(next, flip_clear);
+        if (top->eventsPending()) next = std::min(next, static_cast<Time>(top->nextTimeSlot()));
+        now = std::max(now, next);
+        context->time(now);
+
+        if (now == clk50_next) {
+            clk50 = !clk50;
+            clk50_next += 10 * NS;
+        }
+        if (board_reset && now >= board_release) {
+            board_reset = false;
+        }
+        if (spi.next_time(now) == now) spi.step(now, top->spi_miso);
+        for (auto& line : lines)
+            if (line.next_time() == now) line.step(now);
+        if (now >= flip_clear) {
+            top->flip_strobe = 0;
+            flip_clear = NEVER;
+        }
+
+        // Case events
+        while (next_event < plan.events.size() && plan.events[next_event].at <= now) {
+            const Event& event = plan.events[next_event++];
+            if (event.type == "rx_clock_stop") {
+                lines[line_index(event.target)].stop(now, event.a * NS);
+            } else if (event.type == "sram_flip") {
+                top->flip_sram = event.a;
+                top->flip_word = event.b;
+                top->flip_bit = event.c;
+                top->flip_strobe = 1;
+                flip_clear = now + 1 * NS;
+            } else if (event.target == "board") {
+                board_reset = true;
+                board_release = now + event.a * NS;
+                outputs_live = false;
+                spi.queue.clear();
+                configure(false);
+                for (auto& op : spi.queue) op.not_before = std::max(op.not_before, board_release);
+            } else {
+                uint32_t bit = event.target == "core" ? 0 : event.target == "tx" ? 1 : 2 + (event.target[2] - '0');
+                spi.push({SpiOp::WRITE, 0x0010, 1u << bit, now, nullptr});
+                spi.push({SpiOp::WRITE, 0x0010, 0, now + event.a * NS, nullptr});
+            }
+        }
+
+        if (!readback_started && now >= plan.run) {
+            readback_started = true;
+            start_readback();
+        }
+
+        apply_inputs();
+        top->eval();
+        sample_outputs();
+
+        if (++steps % 65536 == 0) {
+            double wall = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall_start).count();
+            if (wall >= next_report) {
+                fprintf(stderr, "tb: t=%.1f us after %.0f s\n", now / 1e6, wall);
+                next_report += 30.0;
+            }
+            if (wall > wall_limit || now > sim_limit) {
+                error_at(now, wall > wall_limit ? "watchdog: wall time limit reached" : "watchdog: simulated time limit reached");
+                watchdog = true;
+                break;
+            }
+        }
+    }
+    top->final();
+#if VM_COVERAGE
+    context->coveragep()->write((out_dir + "/coverage.dat").c_str());
+#endif
+    double wall = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall_start).count();
+
+    // MODEL STATUS
+    if (top->sram0_errors) error_at(now, "SRAM 0 model reported " + std::to_string(top->sram0_errors) + " errors");
+    if (top->sram1_errors) error_at(now, "SRAM 1 model reported " + std::to_string(top->sram1_errors) + " errors");
+
+    // OUTPUT FILES
+    double skew[2] = {0, 0};
+    for (int p = 0; p < 2; p++) {
+        const auto& a = monitors[2 * p].frames;
+        const auto& b = monitors[2 * p + 1].frames;
+        if (a.size() != b.size())
+            error_at(now, "partition " + std::to_string(p) + " A sent " + std::to_string(a.size()) +
+                              " frames and B " + std::to_string(b.size()));
+        for (size_t i = 0; i < std::min(a.size(), b.size()); i++) {
+            double d = std::fabs(static_cast<double>(a[i].start) - static_cast<double>(b[i].start)) / NS;
+            skew[p] = std::max(skew[p], d);
+        }
+    }
+    for (int i = 0; i < 4; i++) {
+        std::ofstream file(out_dir + "/" + LINE_NAMES[i] + ".txt");
+        if (!file) {
+            fprintf(stderr, "tb: cannot write to %s\n", out_dir.c_str());
+            return 2;
+        }
+        for (const auto& frame : monitors[i].frames)
+            file << frame.start / NS << " " << (frame.fcs_ok ? 1 : 0) << " " << to_hex(frame.bytes, frame.bytes.size()) << "\n";
+    }
+
+    std::ofstream summary(out_dir + "/summary.json");
+    char number[64];
+    summary << "{\n  \"sim_time_ns\": " << now / NS << ",\n";
+    summary << "  \"setup_done_ns\": " << setup_done / NS << ",\n";
+    snprintf(number, sizeof number, "{\"p0\": %.3f, \"p1\": %.3f}", skew[0], skew[1]);
+    summary << "  \"skew_ns\": " << number << ",\n";
+    summary << "  \"frames_out\": {";
+    for (int i = 0; i < 4; i++) summary << (i ? ", " : "") << "\"" << LINE_NAMES[i] << "\": " << monitors[i].frames.size();
+    summary << "},\n  \"sram_poisoned_reads\": [" << top->sram0_poisoned << ", " << top->sram1_poisoned << "]";
+    summary << ",\n  \"ignored_before_lock\": {";
+    for (int i = 0; i < 4; i++) summary << (i ? ", " : "") << "\"" << LINE_NAMES[i] << "\": " << monitors[i].ignored;
+    summary << "},\n  \"rx_frames_cut\": {";
+    for (int i = 0; i < 4; i++) {
+        summary << (i ? ", " : "") << "\"" << LINE_NAMES[i] << "\": [";
+        for (size_t k = 0; k < lines[i].cut.size(); k++) summary << (k ? ", " : "") << lines[i].cut[k];
+        summary << "]";
+    }
+    summary << "},\n  \"registers\": {";
+    bool first = true;
+    for (const auto& reg : readback) {
+        snprintf(number, sizeof number, "\"0x%04x\": %u", reg.first, reg.second);
+        summary << (first ? "" : ", ") << number;
+        first = false;
+    }
+    snprintf(number, sizeof number, "%.3f", wall > 0 ? (now / 1e6) / wall : 0.0);
+    summary << "},\n  \"wall_s\": " << wall << ",\n  \"speed_us_per_s\": " << number << ",\n";
+    summary << "  \"error\": [";
+    for (size_t i = 0; i < errors.size(); i++) summary << (i ? ", " : "") << json_string(errors[i]);
+    summary << "]\n}\n";
+    summary.close();
+
+    fprintf(stderr, "tb: simulated %.1f us in %.1f s (%s us/s), %zu errors\n", now / 1e6, wall, number, errors.size());
+    return errors.empty() && !watchdog ? 0 : 1;
+}

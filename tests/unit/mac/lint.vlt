@@ -1,0 +1,2 @@
+`verilator_config
+lint_off -file "*/tb/models/ecp5_prims.v"
