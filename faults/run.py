@@ -19,13 +19,13 @@ TABLE = os.path.join(ROOT, "faults", "table.csv")
 # CHECKS PER PATH
 # The cheap checks come first, and the first one that fails catches the fault.
 CATCHERS = [
-    ("rtl/store/", ["lint", "unit-store", "sim"]),
-    ("rtl/flush/", ["lint", "unit-flush", "sim"]),
-    ("rtl/arb/", ["lint", "unit-arb", "sim"]),
-    ("rtl/sram/", ["lint", "unit-sram", "sim"]),
-    ("rtl/mac/", ["lint", "unit-mac", "sim"]),
-    ("rtl/mgmt/", ["lint", "unit-mgmt", "sim"]),
-    ("rtl/", ["lint", "sim"]),
+    ("rtl/store/", ["lint", "unit-store", "sim-quick"]),
+    ("rtl/flush/", ["lint", "unit-flush", "sim-quick"]),
+    ("rtl/arb/", ["lint", "unit-arb", "sim-quick"]),
+    ("rtl/sram/", ["lint", "unit-sram", "sim-quick"]),
+    ("rtl/mac/", ["lint", "unit-mac", "sim-quick"]),
+    ("rtl/mgmt/", ["lint", "unit-mgmt", "sim-quick"]),
+    ("rtl/", ["lint", "sim-quick"]),
     ("constraints/", ["lpf", "synth"]),
     ("flow/", ["lpf", "synth"]),
 ]

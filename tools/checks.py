@@ -21,6 +21,7 @@ CHECKS = {
     "unit-mac":    ("tests/unit/mac/run.sh {out}", 600),
     "unit-mgmt":   ("tests/unit/mgmt/run.sh {out}", 600),
     "sim":         ("tools/sim_cases.sh {out} tests/ci_cases.txt", 1800),
+    "sim-quick":   ("tools/sim_cases.sh {out} tests/fault_cases.txt", 1200),
     "smoke4":      ("tb/icarus_smoke.sh {out}", 900),
     "synth":       ("flow/synth.sh {out} && flow/pnr.sh {out} 1 --pack-only", 2400),
 }
