@@ -121,6 +121,19 @@ def main():
         print("no active fault rows")
         sys.exit(1)
 
+    # BASELINE
+    # A catcher that already fails on the design as it is would catch anything.
+    needed = sorted({name for row in rows for prefix, names in CATCHERS
+                     if (find_file(row) or row["file"]).startswith(prefix) for name in names})
+    with ThreadPoolExecutor(max_workers=int(os.environ.get("FAULT_JOBS", "4"))) as pool:
+        baseline = dict(zip(needed, pool.map(
+            lambda name: run_check(name, os.path.join(args.out, "baseline"))[0], needed)))
+    broken = [name for name, ok in baseline.items() if not ok]
+    if broken:
+        print("baseline checks fail without any fault: " + " ".join(broken))
+        print("0 passed, %d failed" % len(rows))
+        sys.exit(1)
+
     with ThreadPoolExecutor(max_workers=int(os.environ.get("FAULT_JOBS", "4"))) as pool:
         results = list(pool.map(lambda row: plant_and_check(row, args.out), rows))
     caught = 0

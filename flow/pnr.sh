@@ -27,6 +27,7 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --placer static --seed "$seed" \
   --textcfg "$out/mbo_top_seed$seed.config" \
   --report "$out/report_seed$seed.json" \
+  --write "$out/routed_seed$seed.json" \
   --log "$out/pnr_seed$seed.log"
 
 ecppack --compress "$out/mbo_top_seed$seed.config" "$out/mbo_top_seed$seed.bit"

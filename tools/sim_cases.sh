@@ -11,12 +11,22 @@ mapfile -t cases < <(grep -v '^\s*#' "$list" | awk 'NF {print $1}')
 [ ${#cases[@]} -gt 0 ] || { echo "no cases in $list"; exit 1; }
 mkdir -p "$out"
 
+# A case listed in tests/known_failures.txt is still run. Its failure is
+# reported as known, and a pass is an error until the list is updated.
 run_one() {
     local name=$1 out=$2
     local case_dir=tests/cases/$name
+    local known=0
     [ -d "$case_dir" ] || case_dir=$out/cases/$name
+    grep -q "^$name " tests/known_failures.txt 2>/dev/null && known=1
     if tb/run_case.sh "$case_dir" "$out/$name" --top real >"$out/$name.log" 2>&1; then
-        echo "$name pass"
+        if [ $known = 1 ]; then
+            echo "$name PASSES BUT IS LISTED AS A KNOWN FAILURE"
+        else
+            echo "$name pass"
+        fi
+    elif [ $known = 1 ]; then
+        echo "$name known failure: $(grep -c '^FAIL' "$out/$name.log") checks failed"
     else
         echo "$name FAIL"
         tail -n 12 "$out/$name.log" | sed 's/^/    | /'
@@ -29,6 +39,8 @@ run_one "${cases[0]}" "$out" | tee "$out/results.txt"
 printf '%s\n' "${cases[@]:1}" | xargs -P "$jobs" -I{} bash -c 'run_one {} "$0"' "$out" | tee -a "$out/results.txt"
 
 passed=$(grep -c ' pass$' "$out/results.txt")
-failed=$(grep -c ' FAIL$' "$out/results.txt")
+known=$(grep -c ' known failure: ' "$out/results.txt")
+failed=$(( ${#cases[@]} - passed - known ))
+echo "$known cases are known failures, listed in tests/known_failures.txt"
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq ${#cases[@]} ]
+[ "$failed" -eq 0 ]

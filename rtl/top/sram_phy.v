@@ -67,7 +67,8 @@ module sram_phy (
   assign pad_bw_n     = bw_n_q;
 
   // DATA
-  // Every bit has its own tristate flop.
+  // Every bit has its own tristate flop, because a flop can be packed into
+  // only one I/O cell.
   wire [35:0] dq_pin_in;
 
   genvar i;
