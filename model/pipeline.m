@@ -180,7 +180,7 @@ ruleset e: EngineChoice; f: OtherChoice; n: OtherChoice do
     -- new requests
     if e != E_NONE then
       if e < E_WRITE then
-        Raise(ENGINE, RMW, WordOf(e), 0);
+        Raise(ENGINE, RMW, WordOf(e - E_RMW + 1), 0);
       else
         Raise(ENGINE, WRITE, WordOf((e - E_WRITE) / 2 + 1), (e - E_WRITE) % 2);
       endif;

@@ -84,7 +84,7 @@ check() {
 
 # STORE
 check store-ship       store pass no  NKEY=3 NLEVEL=1 NQTY=1 SNAPSHOT=false
-check store-upgrade    store pass no  NKEY=2 NLEVEL=1 NQTY=1 EAGER_EVICT=true
+check store-upgrade    store pass no  NKEY=2 NLEVEL=1 NQTY=1 EAGER_EVICT=true MOVE_LISTED=false
 check store-levels     store pass no  NKEY=2 NLEVEL=2 NQTY=1 SNAPSHOT=false
 check store-quantity   store pass no  NKEY=2 NLEVEL=1 NQTY=2 SNAPSHOT=false
 check store-live       store pass yes NKEY=2 NLEVEL=1 NQTY=1 SNAPSHOT=false
@@ -93,10 +93,10 @@ check store-live       store pass yes NKEY=2 NLEVEL=1 NQTY=1 SNAPSHOT=false
 check pipeline         pipeline pass no
 
 # PLANTED FAULTS
-check bug-no-queue     store "joiner book differs" no  NKEY=2 NLEVEL=1 NQTY=1 EAGER_EVICT=true BUG=1
+check bug-no-queue     store "joiner book differs" no  NKEY=2 NLEVEL=1 NQTY=1 EAGER_EVICT=true MOVE_LISTED=false BUG=1
 check bug-no-relink    store "every list runs from head to tail" no  NKEY=2 NLEVEL=1 NQTY=1 SNAPSHOT=false BUG=2
 check bug-delete-tail  store "every list runs from head to tail" no  NKEY=2 NLEVEL=1 NQTY=1 SNAPSHOT=false BUG=3
-check queue-copy       store "joiner book differs" no  NKEY=2 NLEVEL=1 NQTY=1 EAGER_EVICT=true BUG=4
+check queue-copy       store "joiner book differs" no  NKEY=2 NLEVEL=1 NQTY=1 EAGER_EVICT=true MOVE_LISTED=false BUG=4
 check bug-short-fwd    pipeline "read misses an earlier write" no BUG=1
 check bug-no-snoop     pipeline "read-modify-write loses a write" no BUG=2
 

@@ -8,6 +8,7 @@ const
   NSTAMP: 12;
   SNAPSHOT: true;                       -- upgrade image
   EAGER_EVICT: false;                   -- evict clean orders while the table has room
+  MOVE_LISTED: true;                    -- moves of pending and hidden entries
   BUG: 0;                               -- planted fault, 0 for the design
 
   NLOC: NSLOT + NSTASH;                 -- cursor order: slots, then stash entries
@@ -114,7 +115,7 @@ var
   squeue: array [Key] of boolean;
   scopy: array [Key] of Order;          -- planted fault 4 only
 
-  -- REFERENCE, SUBSCRIBER AND JOINER
+  -- REFERENCE AND JOINER
   cur: Book;
   bnd: Book;
   touched: array [Key] of boolean;
@@ -833,7 +834,7 @@ end;
 
 ruleset src: Slot; dst: Slot do
   rule "move"
-    !mv.active & slot[src].kind != EMPTY & slot[dst].kind = EMPTY
+    !mv.active & slot[src].kind != EMPTY & slot[dst].kind = EMPTY & (MOVE_LISTED | !IsListed(src))
     & BucketOf(src) != BucketOf(dst)
   ==>
   begin
@@ -1005,7 +1006,7 @@ invariant "pending bit marks a nonempty list"
     pend[l][p] = (dir[l][p].head != NOSLOT) & (dir[l][p].head = NOSLOT) = (dir[l][p].tail = NOSLOT)
   endforall endforall;
 
-invariant "no open list before the seal flips, no sealed list when idle"
+invariant "no sealed list while the flush is idle"
   forall l: Level do !fbusy -> !pend[l][SEALED] endforall;
 
 invariant "every list runs from head to tail and holds every listed entry"

@@ -51,8 +51,7 @@ Properties checked:
   priority, head group first, tail group in stamp order
 - a joiner holds the reference book at the first interval end after its
   cycle, which is the end of the interval that was open when the cycle ended
-- no state is stuck, and in `store-live` the flush always completes and a
-  stalled message is always taken
+- no state is stuck, and in `store-live` the flush always completes
 
 ## Pipeline model
 
@@ -84,19 +83,27 @@ Properties checked on two words with one-bit data:
 
 | run | keys | levels | quantities | snapshot | liveness | states | time (s) |
 | --- | --- | --- | --- | --- | --- | --- | --- |
-| store-ship | 3 | 1 | 1 | no | no | 8,409,194 | 71 |
-| store-upgrade | 2 | 1 | 1 | yes | no | 11,546,049 | 146 |
-| store-levels | 2 | 2 | 1 | no | no | 993,965 | 20 |
-| store-quantity | 2 | 1 | 2 | no | no | 1,403,005 | 18 |
-| store-live | 2 | 1 | 1 | no | yes | 138,745 | 3 |
-| pipeline | | | | | | 2,638,808 | 28 |
+| store-ship | 3 | 1 | 1 | no | no | 8,409,194 | 47 |
+| store-upgrade | 2 | 1 | 1 | yes | no | 2,599,200 | 24 |
+| store-levels | 2 | 2 | 1 | no | no | 993,965 | 7 |
+| store-quantity | 2 | 1 | 2 | no | no | 1,403,005 | 8 |
+| store-live | 2 | 1 | 1 | no | yes | 138,745 | 2 |
+| pipeline | | | | | | 2,638,808 | 16 |
 
-Times are from one machine with 15 threads and vary with load. The full size
-(three keys, two levels, two quantities and the snapshot together) did not
-finish in 300 s, so it is split as above. `store-upgrade` lets clean orders
+Times are from one shared machine with 15 threads and have been up to three times
+longer under load. The
+full size (three keys, two levels, two quantities and the snapshot together) did
+not finish in 300 s, so it is split as above. `store-upgrade` lets clean orders
 into the stash while the table has room (`EAGER_EVICT`), because two keys never
-fill the table with clean orders. The three-key run with liveness took 235 s
-to 263 s and passed, so it is kept out of the standard run.
+fill the table with clean orders. It also moves only clean orders
+(`MOVE_LISTED`), because the cursor skips listed entries and the other runs
+move them.
+
+A message stalls only with three keys (a cover check found 3.8 M stalled
+states in the `store-ship` space, none with two keys). The three-key run with
+both liveness properties passed twice, in 235 s and 263 s, which is too close
+to the limit, so `store-live` keeps two keys, where only the flush property has
+something to prove.
 
 Planted faults, each of which must fail on the named property:
 
@@ -123,5 +130,6 @@ it is still clean.
 - sides (a side is only a further set of levels), gaps and resets
 - in `store.m`, interleaving of the flush or the engine inside another
   operation, which `pipeline.m` covers at word level
+- liveness with the snapshot on, where the cursor advances on every step
 - in `pipeline.m`, byte enables, tags beyond one bit, and any stall on a
   busy word, since the design forwards instead
