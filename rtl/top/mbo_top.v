@@ -380,9 +380,16 @@ module mbo_top #(
       wire        fifo_valid;
       wire        fifo_ready;
 
+      // A disabled partition also clears its TX FIFO, so that a frame cut
+      // by the disable is never sent after the next enable.
+      reg tx_fifo_rst;
+
+      always @(posedge clk_core)
+        tx_fifo_rst <= partition_rst || !cfg_enable;
+
       tx_frame_fifo tx_fifo (
         .clk      (clk_core),
-        .rst      (rst_core),
+        .rst      (tx_fifo_rst),
         .data     (tx_data),
         .bytes    (tx_bytes),
         .last     (tx_last),

@@ -65,6 +65,17 @@ module partition #(
     always @(posedge clk)
         run_rst <= rst | ~cfg_enable;
 
+    // LADDER BASES
+    // The bases are taken while the partition is held in reset, so a write
+    // to BID_BASE or ASK_BASE takes effect at the next enable.
+    reg [31:0] bid_base, ask_base;
+
+    always @(posedge clk)
+        if (run_rst) begin
+            bid_base <= cfg_bid_base;
+            ask_base <= cfg_ask_base;
+        end
+
     // ARBITER TO ENGINE
     wire          op_valid, op_ready, op_side;
     wire [2:0]    op_type;
@@ -189,8 +200,8 @@ module partition #(
         .mem_rsp_tag           (mem_rsp_tag),
         .mem_rsp_corrected     (mem_rsp_corrected),
         .mem_rsp_uncorrectable (mem_rsp_uncorrectable),
-        .cfg_bid_base          (cfg_bid_base),
-        .cfg_ask_base          (cfg_ask_base),
+        .cfg_bid_base          (bid_base),
+        .cfg_ask_base          (ask_base),
         .cfg_occ_threshold     (cfg_occ_threshold),
         .cfg_stash_threshold   (cfg_stash_threshold),
         .cfg_pending_cap       (cfg_pending_cap),
