@@ -11,7 +11,7 @@ checks:
 	python3 tools/checks.py $(BUILD)/ci
 
 faults:
-	python3 faults/run.py $(BUILD)/faults
+	python3 faults/run.py $(BUILD)/faults --baseline $(BUILD)/ci/results.json
 
 # MURPHI MODELS (outside CI)
 model:

@@ -2,6 +2,7 @@
 
 import argparse
 import csv
+import json
 import difflib
 import os
 import shutil
@@ -111,6 +112,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("out")
     parser.add_argument("ids", nargs="*")
+    parser.add_argument("--baseline", help="results.json of a check run on this same tree")
     args = parser.parse_args()
 
     with open(TABLE, newline="") as handle:
@@ -125,9 +127,18 @@ def main():
     # A catcher that already fails on the design as it is would catch anything.
     needed = sorted({name for row in rows for prefix, names in CATCHERS
                      if (find_file(row) or row["file"]).startswith(prefix) for name in names})
+    # The whole case list passing covers the short list that the faults use.
+    known = {}
+    if args.baseline:
+        with open(args.baseline) as handle:
+            known = json.load(handle)
+        if "sim" in known:
+            known.setdefault("sim-quick", known["sim"])
+    missing = [name for name in needed if name not in known]
     with ThreadPoolExecutor(max_workers=int(os.environ.get("FAULT_JOBS", "4"))) as pool:
-        baseline = dict(zip(needed, pool.map(
-            lambda name: run_check(name, os.path.join(args.out, "baseline"))[0], needed)))
+        baseline = dict(zip(missing, pool.map(
+            lambda name: run_check(name, os.path.join(args.out, "baseline"))[0], missing)))
+    baseline.update({name: known[name] for name in needed if name in known})
     broken = [name for name, ok in baseline.items() if not ok]
     if broken:
         print("baseline checks fail without any fault: " + " ".join(broken))

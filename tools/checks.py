@@ -1,5 +1,6 @@
 """Named checks shared by the CI runner and the planted-fault runner."""
 
+import json
 import os
 import subprocess
 import sys
@@ -62,8 +63,10 @@ def main():
     passed = failed = 0
     with ThreadPoolExecutor(max_workers=int(os.environ.get("CHECK_JOBS", "5"))) as pool:
         futures = [pool.submit(run_check, name, out) for name in names]
+    results = {}
     for name, future in zip(names, futures):
         ok, seconds, tail = future.result()
+        results[name] = ok
         print("%-11s %s  %6.0f s" % (name, "pass" if ok else "FAIL", seconds), flush=True)
         if ok:
             passed += 1
@@ -71,6 +74,8 @@ def main():
             failed += 1
             for line in tail:
                 print("    | " + line)
+    with open(os.path.join(out, "results.json"), "w") as handle:
+        json.dump(results, handle)
     print("%d passed, %d failed" % (passed, failed))
     sys.exit(1 if failed else 0)
 

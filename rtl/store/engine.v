@@ -106,6 +106,8 @@ module engine #(
     localparam [1:0] K_HIDDEN = `KIND_HIDDEN;
     localparam [1:0] K_ANNEX  = `KIND_ANNEX;
 
+    localparam [16:0] ANNEX_SALT = 17'h1A5A5;  // primary bucket of an annex is b1 ^ ANNEX_SALT
+
     localparam [2:0] O_ABSENT  = 3'b000;   // base state only
     localparam [2:0] O_CLEAN   = `SOP_CLEAN;
     localparam [2:0] O_ADD     = `SOP_ADD;
@@ -134,6 +136,16 @@ module engine #(
         clean_slot = {K_ORDER, 1'b0, O_CLEAN, key, side, stamp[39:36], price, 8'd0, qty, stamp[35:0]};
     endfunction
 
+    function [134:0] annex_slot;
+        input        hidden;
+        input [15:0] key;
+        input        side;
+        input [39:0] stamp;
+        input [31:0] price;
+        input [31:0] qty;
+        annex_slot = {K_ANNEX, hidden, 3'b000, key, side, stamp[39:36], price, 8'd0, qty, stamp[35:0]};
+    endfunction
+
     function is_empty;
         input [5:0] ks;
         is_empty = ks == 6'd0;
@@ -156,6 +168,11 @@ module engine #(
         is_annex = ks[5:4] == K_ANNEX && ks[2:0] == 3'd0;
     endfunction
     /* verilator lint_on UNUSEDSIGNAL */
+
+    function is_valid_code;
+        input [5:0] ks;
+        is_valid_code = is_empty(ks) || is_order(ks) || is_hidden(ks) || is_annex(ks);
+    endfunction
 
     function is_clean;
         input [5:0] ks;
@@ -264,7 +281,21 @@ module engine #(
         S_DRAIN_ID    = 6'd42,
         S_DRAIN_WRITE = 6'd43,
         S_DRAIN_DONE  = 6'd44,
-        S_EVICT_ID3   = 6'd45;
+        S_EVICT_ID3   = 6'd45,
+        S_BASE        = 6'd46,
+        S_PREP        = 6'd47,
+        S_ACHECK      = 6'd48,
+        S_ALOOK       = 6'd49,
+        S_AEVAL       = 6'd50,
+        S_AHIDE       = 6'd51,
+        S_AWRITE      = 6'd52,
+        S_POP_ALOOK   = 6'd53,
+        S_POP_AEVAL   = 6'd54,
+        S_POP_PRICE   = 6'd55,
+        S_POP_AFREE   = 6'd56,
+        S_NEAR        = 6'd57,
+        S_MOVE_CHECK  = 6'd58,
+        S_COMMIT      = 6'd59;
 
     localparam [1:0] LINK_NONE = 2'd0, LINK_HEAD = 2'd1, LINK_TAIL = 2'd2;
 
@@ -319,7 +350,6 @@ module engine #(
         .out_word (inverse_out)
     );
 
-    reg [14:0] lk_rem;
 
     // STASH
     reg          stash_search;
@@ -363,6 +393,13 @@ module engine #(
     assign cnt_stash_count = {25'd0, stash_count};
 
     // LEVEL DIRECTORY
+    // Writes are posted, so a state that sends a command first waits for
+    // the last one to finish. An add reads its level while its tags are
+    // read, and the old tail joins that batch (pf_*).
+    reg         dir_busy;
+    reg         pf_dir, pf_have, pf_nb;
+    reg  [12:0] pf_level;
+    reg         nb_pref;
     reg         dir_valid;
     reg         dir_write_head, dir_write_tail, dir_set_bit, dir_clear_bit;
     reg  [12:0] dir_level;
@@ -398,32 +435,48 @@ module engine #(
         .ffs_index      (ffs_index)
     );
 
+    integer way, n, w;                      // loop indices, one set per always block
+
     // MEMORY PORT
-    // The sequencer loads a batch of up to four full-slot reads or one
-    // write and waits for mu_done. Reads that came back corrected are
-    // written back in full before mu_done.
+    // The sequencer loads a batch of up to four reads or one write and waits
+    // for mu_done. A read is a tag read of word 0 or a full-slot read, and
+    // full reads that came back corrected are written back in full before
+    // mu_done.
     reg          mu_start;
     reg          mu_write;
-    reg  [2:0]   mu_total;
+    reg  [3:0]   mu_need;                   // entries to read
+    reg  [3:0]   mu_full;                   // entries read in full, the others are tag reads
     reg  [17:0]  mu_slot [0:3];
     reg  [134:0] mu_wdata;
     reg  [3:0]   mu_wmask;
 
     reg          mu_busy;
     reg          mu_done;
-    reg  [2:0]   mu_issued, mu_received;
+    reg  [3:0]   mu_left, mu_got;
     reg  [3:0]   mu_fix;
     reg  [134:0] rbuf [0:3];
     reg  [3:0]   rbad;
+
+    // One more full read, of a list neighbour, can join a batch of reads
+    // while it is in flight (mu_append), so its latency hides behind them.
+    wire         mu_append;
+    reg  [17:0]  pf_slot;
+    reg          x_need, x_left, x_got, x_fix;
+    reg  [134:0] pf_buf;
+    reg          pf_bad;
 
     reg  [18:0]  init_slot;
     wire         init_active = state == S_INIT && !init_slot[18];
 
     wire         mu_reading = mu_busy && !mu_write;
-    wire         mu_fixing  = mu_reading && mu_received == mu_total && mu_fix != 4'd0;
+    wire         mu_all_got = mu_got == mu_need && (!x_need || x_got);
+    wire         mu_fixing  = mu_reading && mu_all_got && (mu_fix != 4'd0 || x_fix);
+    wire         can_append = mu_reading && !mu_all_got && !x_need;
     wire [1:0]   fix_index  = mu_fix[0] ? 2'd0 : mu_fix[1] ? 2'd1 : mu_fix[2] ? 2'd2 : 2'd3;
+    wire [1:0]   next_index = mu_left[0] ? 2'd0 : mu_left[1] ? 2'd1 : mu_left[2] ? 2'd2 : 2'd3;
     wire         req_fire   = mem_req_valid && mem_req_ready;
     wire         rsp_take   = mem_rsp_valid && mu_reading && mem_rsp_tag[3:2] == 2'b00;
+    wire         rsp_extra  = mem_rsp_valid && mu_reading && mem_rsp_tag == 4'b0100;
 
     always @(*) begin
         mem_req_valid = 1'b0;
@@ -437,17 +490,23 @@ module engine #(
             mem_req_slot  = init_slot[17:0];
             mem_req_data  = 135'd0;
         end else if (mu_busy && mu_write) begin
-            mem_req_valid = mu_issued == 3'd0;
+            mem_req_valid = 1'b1;
             mem_req_mask  = mu_wmask | 4'b0001;
         end else if (mu_fixing) begin
             mem_req_valid = 1'b1;
-            mem_req_slot  = mu_slot[fix_index];
-            mem_req_data  = rbuf[fix_index];
-        end else if (mu_reading) begin
-            mem_req_valid = mu_issued != mu_total;
+            mem_req_slot  = mu_fix != 4'd0 ? mu_slot[fix_index] : pf_slot;
+            mem_req_data  = mu_fix != 4'd0 ? rbuf[fix_index] : pf_buf;
+        end else if (mu_reading && mu_left != 4'd0) begin
+            mem_req_valid = 1'b1;
             mem_req_write = 1'b0;
-            mem_req_slot  = mu_slot[mu_issued[1:0]];
-            mem_req_tag   = {2'b00, mu_issued[1:0]};
+            mem_req_slot  = mu_slot[next_index];
+            mem_req_mask  = mu_full[next_index] ? 4'b1111 : 4'b0001;
+            mem_req_tag   = {2'b00, next_index};
+        end else if (mu_reading && x_left) begin
+            mem_req_valid = 1'b1;
+            mem_req_write = 1'b0;
+            mem_req_slot  = pf_slot;
+            mem_req_tag   = 4'b0100;
         end
     end
 
@@ -456,35 +515,73 @@ module engine #(
         if (rst) begin
             mu_busy <= 1'b0;
         end else if (mu_start) begin
-            mu_busy     <= 1'b1;
-            mu_issued   <= 3'd0;
-            mu_received <= 3'd0;
-            mu_fix      <= 4'd0;
+            mu_busy <= 1'b1;
+            mu_left <= mu_write ? 4'd0 : mu_need;
+            mu_got  <= 4'd0;
+            mu_fix  <= 4'd0;
+            x_need  <= 1'b0;
+            x_left  <= 1'b0;
+            x_got   <= 1'b0;
+            x_fix   <= 1'b0;
         end else if (mu_busy) begin
             if (mu_write) begin
                 if (req_fire) begin
-                    mu_issued <= 3'd1;
-                    mu_busy   <= 1'b0;
-                    mu_done   <= 1'b1;
+                    mu_busy <= 1'b0;
+                    mu_done <= 1'b1;
                 end
             end else if (mu_fixing) begin
-                if (req_fire)
+                if (req_fire && mu_fix != 4'd0)
                     mu_fix[fix_index] <= 1'b0;
+                else if (req_fire)
+                    x_fix <= 1'b0;
             end else begin
-                if (req_fire)
-                    mu_issued <= mu_issued + 3'd1;
+                if (mu_append) begin
+                    x_need <= 1'b1;
+                    x_left <= 1'b1;
+                end
+                if (req_fire && mu_left != 4'd0)
+                    mu_left[next_index] <= 1'b0;
+                else if (req_fire)
+                    x_left <= 1'b0;
+                if (rsp_extra) begin
+                    pf_buf <= mem_rsp_data;
+                    pf_bad <= mem_rsp_uncorrectable;
+                    x_fix  <= mem_rsp_corrected && !mem_rsp_uncorrectable;
+                    x_got  <= 1'b1;
+                end
                 if (rsp_take) begin
                     rbuf[mem_rsp_tag[1:0]] <= mem_rsp_data;
                     rbad[mem_rsp_tag[1:0]] <= mem_rsp_uncorrectable;
                     if (mem_rsp_corrected && !mem_rsp_uncorrectable)
                         mu_fix[mem_rsp_tag[1:0]] <= 1'b1;
-                    mu_received <= mu_received + 3'd1;
+                    mu_got[mem_rsp_tag[1:0]] <= 1'b1;
                 end
-                if (mu_received == mu_total && mu_fix == 4'd0) begin
+                if (mu_all_got && mu_fix == 4'd0 && !x_fix) begin
                     mu_busy <= 1'b0;
                     mu_done <= 1'b1;
                 end
             end
+        end
+    end
+
+    // TAG SCREEN
+    // A tag read is not corrected. A slot whose tag is within one bit of the
+    // wanted kind and key, or holds an invalid code, is read in full before
+    // anything is decided on it. An empty tag is trusted, because every
+    // occupied code has at least two bits set.
+    reg          near_annex;
+    reg  [5:0]   near_ret;
+    reg  [3:0]   near;
+    reg  [3:0]   lk_full;                   // entries of the last lookup read in full
+    reg  [14:0]  lk_rem;
+    reg  [17:0]  near_diff;
+
+    always @(*) begin
+        for (n = 0; n < 4; n = n + 1) begin
+            near_diff = {rbuf[n][134:133], `SLOT_KEY(rbuf[n])} ^
+                        {near_annex ? K_ANNEX : K_ORDER, n[1], lk_rem};
+            near[n] = !is_empty(`SLOT_KS(rbuf[n])) &&
+                        ((near_diff & (near_diff - 18'd1)) == 18'd0 || !is_valid_code(`SLOT_KS(rbuf[n])));
         end
     end
 
@@ -501,6 +598,26 @@ module engine #(
     reg  [5:0]   st_index;
     reg  [104:0] st_data;
 
+    // ANNEX LOOKUP
+    // The lookup runs only when the record or the new state can need one.
+    reg  [16:0]  lk_ab1, lk_ab2;
+    reg          an_done;
+    reg          an_found;
+    reg  [17:0]  an_slot;
+    /* verilator lint_off UNUSEDSIGNAL */
+    reg  [134:0] an_data;                   // whole slot image, the stamp is not read
+    /* verilator lint_on UNUSEDSIGNAL */
+    reg          an_have_free;
+    reg  [17:0]  an_free_first, an_free_last;
+    reg          an_first_alternate, an_last_alternate;
+
+    // WALK START
+    reg  [17:0]  ord_vslot, anx_vslot;
+    reg  [14:0]  ord_vrem, anx_vrem;
+    reg          ord_vclean, anx_vclean;
+    reg          ord_vany, anx_vany;
+    reg          walk_annex;
+
     wire [2:0]  rec_op      = rec_data[131:129];
     wire        rec_iv      = rec_data[132];
     wire        rec_clean   = rec_found && rec_op == O_CLEAN;
@@ -511,49 +628,67 @@ module engine #(
     // BASE STATE
     // The state against which the message is applied. A record still
     // waiting in the sealed interval counts as the order it will leave.
+    // The base state is registered in S_BASE and the values derived from
+    // it in S_PREP, so that S_DECIDE starts from flops.
+    reg  [2:0]  found_op;
+    reg         found_side;
+    reg  [31:0] found_price;
+    reg  [31:0] found_qty;
+    reg  [39:0] found_stamp;
+
     reg  [2:0]  base_op;
     reg         base_side;
     reg  [31:0] base_price;
     reg  [31:0] base_qty;
     reg  [39:0] base_stamp;
+    reg  [11:0] base_index;
+    reg         base_outside;
+    reg         base_live;
+    reg         keeps_place;
+    reg  [12:0] op_ladder;
+    reg  [12:0] bid_ladder, ask_ladder;     // of cur_price, from the hash states
 
     wire [12:0] base_ladder = ladder(base_side, base_price, cfg_bid_base, cfg_ask_base);
     wire        op_side_new = cur_type == `OP_ADD ? cur_side : base_side;
-    wire [12:0] op_ladder   = ladder(op_side_new, cur_price, cfg_bid_base, cfg_ask_base);
-    wire [11:0] base_index  = rec_pending ? `SLOT_INDEX(rec_data) : base_ladder[11:0];
 
     always @(*) begin
         if (rec_found) begin
-            base_side  = `SLOT_SIDE(rec_data);
-            base_stamp = `SLOT_STAMP(rec_data);
+            found_side  = `SLOT_SIDE(rec_data);
+            found_stamp = `SLOT_STAMP(rec_data);
         end else begin
-            base_side  = st_data[104];
-            base_stamp = st_data[39:0];
+            found_side  = st_data[104];
+            found_stamp = st_data[39:0];
         end
 
-        if (rec_clean) begin
-            base_price = `SLOT_PRICE(rec_data);
-            base_qty   = `SLOT_QTY32(rec_data);
+        if (rec_clean && rec_iv) begin
+            found_price = level_price(`SLOT_SIDE(rec_data), `SLOT_INDEX(rec_data), cfg_bid_base, cfg_ask_base);
+            found_qty   = {8'd0, `SLOT_QTY24(rec_data)};
+        end else if (rec_clean) begin
+            found_price = `SLOT_PRICE(rec_data);
+            found_qty   = `SLOT_QTY32(rec_data);
+        end else if (rec_pending && an_found) begin
+            found_price = `SLOT_PRICE(an_data);
+            found_qty   = `SLOT_QTY32(an_data);
         end else if (rec_pending) begin
-            base_price = level_price(`SLOT_SIDE(rec_data), `SLOT_INDEX(rec_data), cfg_bid_base, cfg_ask_base);
-            base_qty   = {8'd0, `SLOT_QTY24(rec_data)};
+            found_price = level_price(`SLOT_SIDE(rec_data), `SLOT_INDEX(rec_data), cfg_bid_base, cfg_ask_base);
+            found_qty   = {8'd0, `SLOT_QTY24(rec_data)};
         end else begin
-            base_price = st_data[103:72];
-            base_qty   = st_data[71:40];
+            found_price = st_data[103:72];
+            found_qty   = st_data[71:40];
         end
 
         if (rec_open)
-            base_op = rec_op;
+            found_op = rec_op;
         else if (rec_sealed)
-            base_op = rec_op == O_DELETE ? O_ABSENT : O_CLEAN;
+            found_op = rec_op == O_DELETE ? O_ABSENT : O_CLEAN;
         else if (rec_clean || st_hit)
-            base_op = O_CLEAN;
+            found_op = O_CLEAN;
         else
-            base_op = O_ABSENT;
+            found_op = O_ABSENT;
     end
 
     // CONFLATION RULES
-    reg        dec_error, dec_outside, dec_unlink, dec_free;
+    reg        dec_error, dec_outside, dec_unlink, dec_free, dec_new_outside;
     reg [1:0]  dec_link;
     reg [2:0]  dec_op;
     reg        dec_side;
@@ -562,8 +697,6 @@ module engine #(
     reg [39:0] dec_stamp;
     reg        dec_live_up, dec_live_down, dec_pending_up;
 
-    wire base_live = base_op == O_CLEAN || base_op == O_ADD || base_op == O_REPLACE || base_op == O_REDUCE;
-    wire keeps_place = cur_price == base_price && cur_qty <= base_qty;
 
     always @(*) begin
         dec_error      = 1'b0;
@@ -579,6 +712,7 @@ module engine #(
         dec_live_up    = 1'b0;
         dec_live_down  = 1'b0;
         dec_pending_up = !rec_open;
+        dec_new_outside = 1'b0;
 
         case (cur_type)
         `OP_ADD:
@@ -593,7 +727,8 @@ module engine #(
                 dec_unlink  = base_op == O_DELETE;
                 dec_link    = LINK_TAIL;
                 dec_live_up = 1'b1;
-                dec_outside = op_ladder[12] || cur_qty[31:24] != 8'd0;
+                dec_outside = op_ladder[12];
+                dec_new_outside = op_ladder[12];
             end
 
         `OP_DELETE:
@@ -622,6 +757,7 @@ module engine #(
                 dec_error = 1'b1;
             end else if (keeps_place) begin
                 dec_qty = cur_qty;
+                dec_new_outside = base_outside;
                 if (base_op == O_CLEAN) begin
                     dec_op   = O_REDUCE;
                     dec_link = LINK_HEAD;
@@ -633,19 +769,36 @@ module engine #(
                 dec_stamp   = cur_seq[39:0];
                 dec_unlink  = rec_open;
                 dec_link    = LINK_TAIL;
-                dec_outside = op_ladder[12] || cur_qty[31:24] != 8'd0;
+                dec_outside = op_ladder[12];
+                dec_new_outside = op_ladder[12];
             end
 
         default:
             dec_error = 1'b1;
         endcase
-
-        // A clean order outside the ladder or above 2^24 needs an annex as
-        // soon as a reduce makes it pending.
-        if (cur_type == `OP_AMEND && !dec_error && keeps_place && base_op == O_CLEAN &&
-                (base_ladder[12] || base_qty[31:24] != 8'd0))
-            dec_outside = 1'b1;
     end
+
+    // ANNEX PLAN
+    // An annex found by the lookup belongs to the pending record. A sealed
+    // record's annex is hidden with it and the open record gets its own.
+    wire dec_needs_annex = !dec_error && !dec_free && dec_op != O_DELETE &&
+                           (dec_new_outside || dec_qty[31:24] != 8'd0);
+    reg        dq_error, dq_outside, dq_unlink, dq_free, dq_needs_annex;
+    reg [1:0]  dq_link;
+    reg [2:0]  dq_op;
+    reg        dq_side;
+    reg [11:0] dq_index;
+    reg [31:0] dq_qty;
+    reg [39:0] dq_stamp;
+    reg        dq_live_up, dq_live_down, dq_pending_up;
+    reg [31:0] dq_an_price;
+    reg        first_clash, last_clash;    // the annex and the record would take one slot
+
+    wire an_open        = an_found && rec_open;
+    wire an_create      = dq_needs_annex && !an_open;
+    wire an_first_ok    = an_have_free && !first_clash;
+    wire an_last_ok     = an_have_free && !last_clash;
+    wire an_room        = an_first_ok || an_last_ok;
 
     wire dec_in_place = rec_clean || rec_open;
 
@@ -661,6 +814,17 @@ module engine #(
     reg [17:0] act_slot;
     reg [15:0] act_key;
     reg [17:0] new_next, new_prev;
+    reg        act_an_hide, act_an_write, act_an_free, act_an_create;
+    reg [17:0] act_an_slot;
+    reg [15:0] act_an_key;
+    reg [31:0] act_an_price, act_an_qty;
+
+    wire [134:0] new_annex = annex_slot(1'b0, act_an_key, act_side, act_stamp, act_an_price, act_an_qty);
+
+    // Next apply step
+    wire [5:0] after_unlink = act_link != LINK_NONE ? S_LINK : S_WRITE;
+    wire [5:0] after_hide   = act_unlink ? S_UNLINK : after_unlink;
+    wire [5:0] after_write  = act_an_hide ? S_AHIDE : act_an_write ? S_AWRITE : S_FINISH;
 
     wire [134:0] new_record = pending_slot({K_ORDER, open_iv, act_op}, act_key, act_side, act_stamp,
                                            new_next, new_prev, act_index, act_qty);
@@ -673,6 +837,9 @@ module engine #(
     reg [17:0] fx_prev_slot, fx_prev_value;
     reg [17:0] fx_next_slot, fx_next_value;
     reg [17:0] nb_slot, nb_value;
+
+    wire [134:0] nb_data = nb_pref ? pf_buf : rbuf[0];
+    wire         nb_bad  = nb_pref ? pf_bad : rbad[0];
     reg        nb_set_next;
 
     // DISPLACEMENT WALK
@@ -686,31 +853,46 @@ module engine #(
     reg [4:0]  move_step;
     reg [17:0] clear_slot;
     /* verilator lint_off UNUSEDSIGNAL */
-    reg [134:0] move_data;
+    reg [134:0] move_data;                  // whole slot image of the entry being moved
     /* verilator lint_on UNUSEDSIGNAL */
     reg [17:0] move_src, move_dst;
+    reg        move_ok;
+    reg        evict_bad;
 
-    wire [16:0] walk_bucket = path[walk_len][17:1] ^ alt_mask(walk_rem);
+    reg [16:0] walk_tip;                    // bucket of path[walk_len]
+    reg [31:0] path_valid;
 
+    wire [16:0] walk_bucket = walk_tip ^ alt_mask(walk_rem);
+
+    // The path is compared with the bucket being read while the read is
+    // under way, and the result registered, to keep the 32 comparators
+    // out of the walk decision.
     reg [1:0] in_path;
-    integer step, offset, way;
+    integer step, offset;
 
-    always @(*) begin
-        in_path = 2'b00;
+    always @(posedge clk) begin
+        in_path <= 2'b00;
         for (step = 0; step <= WALK_DEPTH; step = step + 1)
-            if (step <= walk_len) begin
-                if (path[step] == {walk_alt, 1'b0})
-                    in_path[0] = 1'b1;
-                if (path[step] == {walk_alt, 1'b1})
-                    in_path[1] = 1'b1;
-            end
+            if (path_valid[step] && path[step][17:1] == walk_alt)
+                in_path[path[step][0]] <= 1'b1;
     end
 
-    wire movable0 = !rbad[0] && (is_order(`SLOT_KS(rbuf[0])) || is_hidden(`SLOT_KS(rbuf[0])) || is_annex(`SLOT_KS(rbuf[0])));
-    wire movable1 = !rbad[1] && (is_order(`SLOT_KS(rbuf[1])) || is_hidden(`SLOT_KS(rbuf[1])) || is_annex(`SLOT_KS(rbuf[1])));
-    wire movable2 = !rbad[2] && (is_order(`SLOT_KS(rbuf[2])) || is_hidden(`SLOT_KS(rbuf[2])) || is_annex(`SLOT_KS(rbuf[2])));
-    wire movable3 = !rbad[3] && (is_order(`SLOT_KS(rbuf[3])) || is_hidden(`SLOT_KS(rbuf[3])) || is_annex(`SLOT_KS(rbuf[3])));
-    wire [3:0] movable = {movable3, movable2, movable1, movable0};
+    // SLOT FLAGS
+    // Every state that looks at a batch runs at least two cycles after its
+    // last response, so the per-slot tests are registered from rbuf.
+    reg  [3:0] movable, empty, order_hit, annex_hit, annex_hidden, near_q;
+
+    always @(posedge clk)
+        for (w = 0; w < 4; w = w + 1) begin
+            movable[w]      <= !rbad[w] && (is_order(`SLOT_KS(rbuf[w])) || is_hidden(`SLOT_KS(rbuf[w])) ||
+                                            is_annex(`SLOT_KS(rbuf[w])));
+            empty[w]        <= !rbad[w] && is_empty(`SLOT_KS(rbuf[w]));
+            order_hit[w]    <= !rbad[w] && is_order(`SLOT_KS(rbuf[w])) && `SLOT_KEY(rbuf[w]) == {w[1], lk_rem};
+            annex_hit[w]    <= !rbad[w] && is_annex(`SLOT_KS(rbuf[w])) && `SLOT_KEY(rbuf[w]) == {w[1], lk_rem};
+            annex_hidden[w] <= rbuf[w][132];
+            near_q[w]       <= near[w];
+        end
+
     reg  [1:0] victim;
 
     always @(*) begin
@@ -720,18 +902,23 @@ module engine #(
                 victim = lfsr[1:0] + offset[1:0];
     end
 
-    wire cand0 = movable0 && !in_path[0];
-    wire cand1 = movable1 && !in_path[1];
+    wire cand0 = movable[0] && !in_path[0];
+    wire cand1 = movable[1] && !in_path[1];
     wire pick1 = cand1 && (!cand0 || lfsr[2]);
-    wire empty0 = !rbad[0] && is_empty(`SLOT_KS(rbuf[0]));
-    wire empty1 = !rbad[1] && is_empty(`SLOT_KS(rbuf[1]));
+    wire empty0 = empty[0];
+    wire empty1 = empty[1];
 
     // POP
     reg  [12:0]  pop_level;
     reg  [17:0]  pop_slot;
     reg          pop_last;
     /* verilator lint_off UNUSEDSIGNAL */
-    reg  [134:0] pop_data;
+    reg  [134:0] pop_data;                  // whole slot image of the popped record
+    /* verilator lint_on UNUSEDSIGNAL */
+    reg  [31:0]  pop_price, pop_qty;
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [12:0]  pop_ladder = ladder(`SLOT_SIDE(pop_data), pop_price, cfg_bid_base, cfg_ask_base);  // only the outside bit
     /* verilator lint_on UNUSEDSIGNAL */
 
     // SLOT TO ID
@@ -742,20 +929,39 @@ module engine #(
     endfunction
 
     // SEAL DECISION
-    wire occ_pressure   = cfg_occ_threshold != 18'd0 && cnt_occupancy >= {14'd0, cfg_occ_threshold};
-    wire stash_pressure = cfg_stash_threshold != 7'd0 && stash_count >= cfg_stash_threshold;
-    wire pressure       = open_pending != 32'd0 && (occ_pressure || stash_pressure);
-    wire cap_reached    = open_pending != 32'd0 && cfg_pending_cap != 18'd0 &&
-                          open_pending >= {14'd0, cfg_pending_cap};
-    wire seal_now       = state == S_IDLE && !flush_busy && !seal && (bnd_timer || pressure || cap_reached);
+    // The threshold tests are registered. The engine therefore spends its
+    // first idle cycle after an operation waiting for them to catch up, so
+    // that a boundary is never decided on counts one operation old.
+    reg  pressure, cap_reached, idle_settled;
+
+    always @(posedge clk) begin
+        pressure     <= open_pending != 32'd0 &&
+                        (cfg_occ_threshold != 18'd0 && cnt_occupancy >= {14'd0, cfg_occ_threshold} ||
+                         cfg_stash_threshold != 7'd0 && stash_count >= cfg_stash_threshold);
+        cap_reached  <= open_pending != 32'd0 && cfg_pending_cap != 18'd0 &&
+                        open_pending >= {14'd0, cfg_pending_cap};
+        idle_settled <= state == S_IDLE && !seal;
+    end
+
+    wire seal_now   = state == S_IDLE && idle_settled && !flush_busy && !seal &&
+                      (bnd_timer || pressure || cap_reached);
 
     // DISPATCH
     wire want_op    = held ? (!stalled || retry_ok) : op_valid;
     wire want_pop   = frec_req_valid && !frec_valid;
-    wire idle_go    = state == S_IDLE && !seal_now;
+    wire idle_go    = state == S_IDLE && idle_settled && !seal_now;
     wire take_op    = idle_go && want_op && (!want_pop || !turn_pop);
     wire take_pop   = idle_go && want_pop && !take_op;
-    wire take_drain = idle_go && !want_op && !want_pop && !held && !stash_empty && !drain_blocked;
+    // A stash update issued in the last state lands at the end of this
+    // cycle and reaches first_index a cycle later, so the drain waits for
+    // both rather than pick a stale entry.
+    reg  stash_settling;
+
+    always @(posedge clk)
+        stash_settling <= stash_remove || stash_write;
+
+    wire take_drain = idle_go && !want_op && !want_pop && !held && !stash_empty && !drain_blocked &&
+                      !stash_remove && !stash_write && !stash_settling;
     wire store_type = op_type == `OP_ADD || op_type == `OP_DELETE || op_type == `OP_AMEND;
 
     assign op_ready       = take_op && !held;
@@ -764,6 +970,13 @@ module engine #(
     // Occupancy can only fall below the level at which an insert failed
     // when a slot is freed, so a stalled insert waits for that or a timer.
     reg free_event;
+
+    // Directory command gate
+    wire dir_gate = (dir_busy || dir_valid) &&
+                    (state == S_UNLINK || state == S_LINK || state == S_FIX || state == S_MOVE_DIR ||
+                     state == S_POP_DIR || state == S_POP_EVAL || state == S_POP_DIRW);
+
+    assign mu_append = pf_dir && dir_done && dir_listed && can_append;
 
     // SEQUENCER
     always @(posedge clk) begin
@@ -777,6 +990,21 @@ module engine #(
 
         if (frec_valid && frec_ready)
             frec_valid <= 1'b0;
+
+        if (dir_valid)
+            dir_busy <= 1'b1;
+        else if (dir_done)
+            dir_busy <= 1'b0;
+        if (dir_valid && !pf_dir)
+            pf_have <= 1'b0;
+        if (pf_dir && dir_done) begin
+            pf_dir  <= 1'b0;
+            pf_have <= 1'b1;
+            pf_slot <= dir_tail;
+            pf_nb   <= mu_append;
+        end
+        if (mu_start && mu_write && mu_slot[0] == pf_slot)
+            pf_nb <= 1'b0;
 
         if (state != S_IDLE && state != S_INIT && cnt_engine_busy != 32'hFFFF_FFFF)
             cnt_engine_busy <= cnt_engine_busy + 32'd1;
@@ -801,7 +1029,7 @@ module engine #(
         if (free_event)
             drain_blocked <= 1'b0;
 
-        case (state)
+        if (!dir_gate) case (state)
         S_INIT:
             if (init_active) begin
                 if (mem_req_ready)
@@ -870,48 +1098,185 @@ module engine #(
         end
 
         // LOOKUP
-        S_HASH1:
-            state <= S_HASH2;
+        S_HASH1: begin
+            bid_ladder <= ladder(1'b0, cur_price, cfg_bid_base, cfg_ask_base);
+            ask_ladder <= ladder(1'b1, cur_price, cfg_bid_base, cfg_ask_base);
+            state      <= S_HASH2;
+        end
 
-        S_HASH2:
+        S_HASH2: begin
+            pf_have <= 1'b0;
+            pf_nb   <= 1'b0;
+            if (!cur_drain && cur_type == `OP_ADD && !dir_busy && !dir_valid) begin
+                dir_level      <= {cur_side, cur_side ? ask_ladder[11:0] : bid_ladder[11:0]};
+                dir_parity     <= open_iv;
+                dir_write_head <= 1'b0;
+                dir_write_tail <= 1'b0;
+                dir_set_bit    <= 1'b0;
+                dir_clear_bit  <= 1'b0;
+                dir_valid      <= 1'b1;
+                pf_dir         <= 1'b1;
+                pf_level       <= {cur_side, cur_side ? ask_ladder[11:0] : bid_ladder[11:0]};
+            end
             state <= S_LOOKUP;
+        end
 
         S_LOOKUP: begin
             lk_rem     <= permuted[14:0];
+            lk_ab1     <= permuted[31:15] ^ ANNEX_SALT;
+            lk_ab2     <= permuted[31:15] ^ ANNEX_SALT ^ alt_mask(permuted[14:0]);
+            an_done    <= 1'b0;
+            an_found   <= 1'b0;
+            walk_annex <= 1'b0;
             mu_slot[0] <= {permuted[31:15], 1'b0};
             mu_slot[1] <= {permuted[31:15], 1'b1};
             mu_slot[2] <= {permuted[31:15] ^ alt_mask(permuted[14:0]), 1'b0};
             mu_slot[3] <= {permuted[31:15] ^ alt_mask(permuted[14:0]), 1'b1};
-            mu_total   <= 3'd4;
+            mu_need    <= 4'b1111;
+            mu_full    <= 4'b0000;
             mu_write   <= 1'b0;
             mu_start   <= 1'b1;
             stash_search <= 1'b1;
-            mem_ret    <= S_EVAL;
+            near_annex <= 1'b0;
+            near_ret   <= S_EVAL;
+            mem_ret    <= S_NEAR;
             state      <= S_MEMWAIT;
+        end
+
+        S_NEAR: begin
+            lk_full <= near_q;
+            if (near_q != 4'd0) begin
+                mu_need  <= near_q;
+                mu_full  <= near_q;
+                mu_write <= 1'b0;
+                mu_start <= 1'b1;
+                mem_ret  <= near_ret;
+                state    <= S_MEMWAIT;
+            end else begin
+                state <= near_ret;
+            end
         end
 
         S_EVAL: if (!stash_busy) begin
             rec_found <= 1'b0;
             have_free <= 1'b0;
             for (way = 3; way >= 0; way = way - 1) begin
-                if (!rbad[way] && is_order(`SLOT_KS(rbuf[way])) && `SLOT_KEY(rbuf[way]) == {way[1], lk_rem}) begin
+                if (lk_full[way] && order_hit[way]) begin
                     rec_found <= 1'b1;
                     rec_slot  <= mu_slot[way];
                     rec_data  <= rbuf[way];
                 end
-                if (!rbad[way] && is_empty(`SLOT_KS(rbuf[way]))) begin
+                if (empty[way]) begin
                     have_free      <= 1'b1;
                     free_slot      <= mu_slot[way];
                     free_alternate <= way[1];
                 end
             end
-            st_hit   <= stash_hit;
-            st_index <= stash_hit_index;
-            st_data  <= stash_read_data;
-            state    <= S_DECIDE;
+            st_hit     <= stash_hit;
+            st_index   <= stash_hit_index;
+            st_data    <= stash_read_data;
+            ord_vslot  <= mu_slot[victim];
+            ord_vrem   <= rbuf[victim][127:113];
+            ord_vclean <= is_clean(`SLOT_KS(rbuf[victim]));
+            ord_vany   <= movable != 4'd0;
+            state      <= cur_drain ? S_DECIDE : S_BASE;
         end
 
-        S_DECIDE:
+        S_BASE: begin
+            base_op    <= found_op;
+            base_side  <= found_side;
+            base_price <= found_price;
+            base_qty   <= found_qty;
+            base_stamp <= found_stamp;
+            state      <= S_PREP;
+        end
+
+        S_PREP: begin
+            base_index   <= rec_pending ? `SLOT_INDEX(rec_data) : base_ladder[11:0];
+            base_outside <= base_ladder[12];
+            base_live    <= base_op == O_CLEAN || base_op == O_ADD || base_op == O_REPLACE || base_op == O_REDUCE;
+            keeps_place  <= cur_price == base_price && cur_qty <= base_qty;
+            op_ladder    <= op_side_new ? ask_ladder : bid_ladder;
+            first_clash  <= !(rec_clean || rec_open) && an_free_first == free_slot;
+            last_clash   <= !(rec_clean || rec_open) && an_free_last == free_slot;
+            state        <= S_ACHECK;
+        end
+
+        // ANNEX LOOKUP
+        S_ACHECK:
+            if (!an_done && (rec_pending && (`SLOT_INDEX(rec_data) == 12'd0 || `SLOT_INDEX(rec_data) == 12'd4095 ||
+                                             `SLOT_QTY24(rec_data) == 24'hFF_FFFF) ||
+                             (cur_type == `OP_ADD || cur_type == `OP_AMEND) &&
+                                 (op_ladder[12] || cur_qty[31:24] != 8'd0) ||
+                             (rec_clean || !rec_found && st_hit) && (base_outside || base_qty[31:24] != 8'd0)))
+                state <= S_ALOOK;
+            else
+                state <= S_DECIDE;
+
+        S_ALOOK: begin
+            mu_slot[0] <= {lk_ab1, 1'b0};
+            mu_slot[1] <= {lk_ab1, 1'b1};
+            mu_slot[2] <= {lk_ab2, 1'b0};
+            mu_slot[3] <= {lk_ab2, 1'b1};
+            mu_need    <= 4'b1111;
+            mu_full    <= 4'b0000;
+            mu_write   <= 1'b0;
+            mu_start   <= 1'b1;
+            near_annex <= 1'b1;
+            near_ret   <= S_AEVAL;
+            mem_ret    <= S_NEAR;
+            state      <= S_MEMWAIT;
+        end
+
+        S_AEVAL: begin
+            an_done      <= 1'b1;
+            an_found     <= 1'b0;
+            an_have_free <= 1'b0;
+            for (way = 3; way >= 0; way = way - 1) begin
+                if (lk_full[way] && annex_hit[way] && !annex_hidden[way]) begin
+                    an_found <= 1'b1;
+                    an_slot  <= mu_slot[way];
+                    an_data  <= rbuf[way];
+                end
+                if (empty[way]) begin
+                    an_have_free       <= 1'b1;
+                    an_free_first      <= mu_slot[way];
+                    an_first_alternate <= way[1];
+                end
+            end
+            for (way = 0; way <= 3; way = way + 1)
+                if (empty[way]) begin
+                    an_free_last      <= mu_slot[way];
+                    an_last_alternate <= way[1];
+                end
+            anx_vslot  <= mu_slot[victim];
+            anx_vrem   <= rbuf[victim][127:113];
+            anx_vclean <= is_clean(`SLOT_KS(rbuf[victim]));
+            anx_vany   <= movable != 4'd0;
+            state      <= S_BASE;
+        end
+
+        // Registered decision
+        S_DECIDE: begin
+            dq_error       <= dec_error;
+            dq_outside     <= dec_outside;
+            dq_unlink      <= dec_unlink;
+            dq_free        <= dec_free;
+            dq_link        <= dec_link;
+            dq_op          <= dec_op;
+            dq_side        <= dec_side;
+            dq_index       <= dec_index;
+            dq_qty         <= dec_qty;
+            dq_stamp       <= dec_stamp;
+            dq_live_up     <= dec_live_up;
+            dq_live_down   <= dec_live_down;
+            dq_pending_up  <= dec_pending_up;
+            dq_needs_annex <= dec_needs_annex;
+            dq_an_price    <= cur_type == `OP_ADD || !keeps_place ? cur_price : base_price;
+            state          <= S_COMMIT;
+        end
+
+        S_COMMIT:
             if (cur_drain) begin
                 if (rec_found || !stash_hit) begin
                     stash_remove       <= rec_found;
@@ -922,40 +1287,53 @@ module engine #(
                 end else begin
                     state <= S_WALK_START;
                 end
-            end else if (dec_error || dec_outside) begin
-                if (dec_error)
-                    cnt_protocol_errors <= cnt_protocol_errors + 32'd1;
-                else
-                    cnt_outside_ladder <= cnt_outside_ladder + 32'd1;
+            end else if (dq_error) begin
+                cnt_protocol_errors <= cnt_protocol_errors + 32'd1;
                 state <= S_FINISH;
                 act_live_up      <= 1'b0;
                 act_live_down    <= 1'b0;
                 act_pending_up   <= 1'b0;
                 act_pending_down <= 1'b0;
                 act_stash_remove <= 1'b0;
-            end else if (!dec_in_place && !dec_free && !have_free) begin
-                state <= S_WALK_START;
+            end else if (!dec_in_place && !dq_free && !have_free) begin
+                walk_annex <= 1'b0;
+                state      <= S_WALK_START;
+            end else if (an_create && !an_room) begin
+                walk_annex <= 1'b1;
+                state      <= S_WALK_START;
             end else begin
+                if (dq_outside)
+                    cnt_outside_ladder <= cnt_outside_ladder + 32'd1;
+                act_an_hide   <= an_found && rec_sealed;
+                act_an_write  <= an_create || an_open;
+                act_an_free   <= an_open && !dq_needs_annex;
+                act_an_create <= an_create;
+                act_an_slot   <= !an_create ? an_slot : an_first_ok ? an_free_first : an_free_last;
+                act_an_key    <= !an_create ? `SLOT_KEY(an_data) :
+                                 {an_first_ok ? an_first_alternate : an_last_alternate, lk_rem};
+                act_an_price  <= dq_an_price;
+                act_an_qty    <= dq_qty;
                 act_hide         <= rec_sealed;
-                act_unlink       <= dec_unlink;
-                act_free         <= dec_free;
-                act_link         <= dec_link;
+                act_unlink       <= dq_unlink;
+                act_free         <= dq_free;
+                act_link         <= dq_link;
                 act_new_slot     <= !dec_in_place;
                 act_stash_remove <= !rec_found && st_hit;
-                act_live_up      <= dec_live_up;
-                act_live_down    <= dec_live_down;
-                act_pending_up   <= dec_pending_up && !dec_free;
-                act_pending_down <= dec_free;
-                act_op           <= dec_op;
-                act_side         <= dec_side;
-                act_index        <= dec_index;
-                act_qty          <= dec_qty[31:24] != 8'd0 ? 24'hFF_FFFF : dec_qty[23:0];
-                act_stamp        <= dec_stamp;
+                act_live_up      <= dq_live_up;
+                act_live_down    <= dq_live_down;
+                act_pending_up   <= dq_pending_up && !dq_free;
+                act_pending_down <= dq_free;
+                act_op           <= dq_op;
+                act_side         <= dq_side;
+                act_index        <= dq_index;
+                act_qty          <= dq_qty[31:24] != 8'd0 ? 24'hFF_FFFF : dq_qty[23:0];
+                act_stamp        <= dq_stamp;
                 act_slot         <= dec_in_place ? rec_slot : free_slot;
                 act_key          <= dec_in_place ? `SLOT_KEY(rec_data) : {free_alternate, lk_rem};
                 new_next         <= `SLOT_NEXT(rec_data);
                 new_prev         <= `SLOT_PREV(rec_data);
-                state            <= S_HIDE;
+                state            <= rec_sealed ? S_HIDE : dq_unlink ? S_UNLINK :
+                                    dq_link != LINK_NONE ? S_LINK : S_WRITE;
             end
 
         // APPLY
@@ -966,10 +1344,10 @@ module engine #(
                 mu_wmask   <= 4'b0001;
                 mu_write   <= 1'b1;
                 mu_start   <= 1'b1;
-                mem_ret    <= S_UNLINK;
+                mem_ret    <= after_hide;
                 state      <= S_MEMWAIT;
             end else begin
-                state <= S_UNLINK;
+                state <= after_hide;
             end
 
         S_UNLINK:
@@ -984,7 +1362,7 @@ module engine #(
                 dir_ret    <= S_UNLINK_FIX;
                 state      <= S_DIRWAIT;
             end else begin
-                state <= S_LINK;
+                state <= after_unlink;
             end
 
         S_UNLINK_FIX: begin
@@ -1001,12 +1379,14 @@ module engine #(
             fx_next_todo   <= dir_tail != rec_slot;
             fx_next_slot   <= `SLOT_NEXT(rec_data);
             fx_next_value  <= `SLOT_PREV(rec_data);
-            fx_ret         <= S_LINK;
+            fx_ret         <= after_unlink;
             state          <= S_FIX;
         end
 
         S_LINK:
-            if (act_link != LINK_NONE) begin
+            if (act_link != LINK_NONE && pf_have && pf_level == {act_side, act_index}) begin
+                state <= S_LINK_FIX;
+            end else if (act_link != LINK_NONE) begin
                 dir_level  <= {act_side, act_index};
                 dir_parity <= open_iv;
                 dir_write_head <= 1'b0;
@@ -1059,8 +1439,8 @@ module engine #(
             mu_write   <= 1'b1;
             mu_start   <= 1'b1;
             if (act_free) begin
-                mu_wdata <= 135'd0;
-                mu_wmask <= 4'b1111;
+                mu_wdata <= {6'd0, rec_data[128:0]};
+                mu_wmask <= 4'b0001;
             end else begin
                 mu_wdata <= new_record;
                 mu_wmask <= act_new_slot ? 4'b1111 :
@@ -1072,9 +1452,45 @@ module engine #(
                 cnt_occupancy <= cnt_occupancy - 32'd1;
                 free_event    <= 1'b1;
             end
-            mem_ret <= S_FINISH;
+            mem_ret <= after_write;
             state   <= S_MEMWAIT;
         end
+
+        // ANNEX UPDATE
+        S_AHIDE:
+            if (act_an_hide) begin
+                mu_slot[0] <= an_slot;
+                mu_wdata   <= {K_ANNEX, 4'b1000, an_data[128:0]};
+                mu_wmask   <= 4'b0001;
+                mu_write   <= 1'b1;
+                mu_start   <= 1'b1;
+                mem_ret    <= act_an_write ? S_AWRITE : S_FINISH;
+                state      <= S_MEMWAIT;
+            end else begin
+                state <= act_an_write ? S_AWRITE : S_FINISH;
+            end
+
+        S_AWRITE:
+            if (act_an_write) begin
+                mu_slot[0] <= act_an_slot;
+                mu_write   <= 1'b1;
+                mu_start   <= 1'b1;
+                if (act_an_free) begin
+                    mu_wdata      <= {6'd0, an_data[128:0]};
+                    mu_wmask      <= 4'b0001;
+                    cnt_occupancy <= cnt_occupancy - 32'd1;
+                    free_event    <= 1'b1;
+                end else begin
+                    mu_wdata <= new_annex;
+                    mu_wmask <= act_an_create ? 4'b1111 : changed_words(an_data[107:0], new_annex[107:0]);
+                end
+                if (act_an_create)
+                    cnt_occupancy <= cnt_occupancy + 32'd1;
+                mem_ret <= S_FINISH;
+                state   <= S_MEMWAIT;
+            end else begin
+                state <= S_FINISH;
+            end
 
         S_FINISH: begin
             if (act_stash_remove) begin
@@ -1100,8 +1516,7 @@ module engine #(
         S_FIX:
             if (fx_dir) begin
                 dir_valid <= 1'b1;
-                dir_ret   <= S_FIX_NB;
-                state     <= S_DIRWAIT;
+                state     <= S_FIX_NB;
             end else begin
                 state <= S_FIX_NB;
             end
@@ -1123,9 +1538,14 @@ module engine #(
                 state <= fx_ret;
             end
 
-        S_NB_RD: begin
+        S_NB_RD: if (pf_nb && !pf_bad && nb_slot == pf_slot) begin
+            nb_pref <= 1'b1;
+            state   <= S_NB_WR;
+        end else begin
+            nb_pref    <= 1'b0;
             mu_slot[0] <= nb_slot;
-            mu_total   <= 3'd1;
+            mu_need    <= 4'b0001;
+            mu_full    <= 4'b0001;
             mu_write   <= 1'b0;
             mu_start   <= 1'b1;
             mem_ret    <= S_NB_WR;
@@ -1135,11 +1555,12 @@ module engine #(
         // A neighbour that cannot be read is left alone, so its damage does
         // not spread into the list.
         S_NB_WR:
-            if (rbad[0] || !is_listed(`SLOT_KS(rbuf[0]))) begin
+            if (nb_bad || !is_listed(`SLOT_KS(nb_data))) begin
                 state <= S_FIX_NB;
             end else begin
-                mu_wdata <= nb_set_next ? {rbuf[0][134:108], nb_value, rbuf[0][89:0]}
-                                        : {rbuf[0][134:90], nb_value, rbuf[0][71:0]};
+                mu_slot[0] <= nb_slot;
+                mu_wdata <= nb_set_next ? {nb_data[134:108], nb_value, nb_data[89:0]}
+                                        : {nb_data[134:90], nb_value, nb_data[71:0]};
                 mu_wmask <= 4'b0011;
                 mu_write <= 1'b1;
                 mu_start <= 1'b1;
@@ -1160,20 +1581,23 @@ module engine #(
         // entries back along the path from the far end, so every entry stays
         // reachable. The lookup is then repeated from scratch.
         S_WALK_START: begin
-            path[0]     <= mu_slot[victim];
-            walk_rem    <= rbuf[victim][127:113];
+            path[0]     <= walk_annex ? anx_vslot : ord_vslot;
+            walk_tip    <= walk_annex ? anx_vslot[17:1] : ord_vslot[17:1];
+            path_valid  <= 32'd1;
+            walk_rem    <= walk_annex ? anx_vrem : ord_vrem;
             walk_len    <= 5'd0;
             walk_filled <= 1'b0;
-            clean_seen  <= is_clean(`SLOT_KS(rbuf[victim]));
+            clean_seen  <= walk_annex ? anx_vclean : ord_vclean;
             clean_step  <= 5'd0;
-            state       <= movable == 4'd0 ? S_WALK_FAIL : S_WALK_READ;
+            state       <= (walk_annex ? anx_vany : ord_vany) ? S_WALK_READ : S_WALK_FAIL;
         end
 
         S_WALK_READ: begin
             walk_alt   <= walk_bucket;
             mu_slot[0] <= {walk_bucket, 1'b0};
             mu_slot[1] <= {walk_bucket, 1'b1};
-            mu_total   <= 3'd2;
+            mu_need    <= 4'b0011;
+            mu_full    <= 4'b0000;
             mu_write   <= 1'b0;
             mu_start   <= 1'b1;
             mem_ret    <= S_WALK_EVAL;
@@ -1190,6 +1614,8 @@ module engine #(
                 state <= S_WALK_FAIL;
             end else begin
                 path[walk_len + 5'd1] <= {walk_alt, pick1};
+                walk_tip <= walk_alt;
+                path_valid[walk_len + 5'd1] <= 1'b1;
                 walk_rem <= rbuf[{1'b0, pick1}][127:113];
                 if (!clean_seen && is_clean(`SLOT_KS(rbuf[{1'b0, pick1}]))) begin
                     clean_seen <= 1'b1;
@@ -1217,7 +1643,8 @@ module engine #(
 
         S_EVICT_RD: begin
             mu_slot[0] <= path[clean_step];
-            mu_total   <= 3'd1;
+            mu_need    <= 4'b0001;
+            mu_full    <= 4'b0001;
             mu_write   <= 1'b0;
             mu_start   <= 1'b1;
             mem_ret    <= S_EVICT_ID1;
@@ -1226,6 +1653,7 @@ module engine #(
 
         S_EVICT_ID1: begin
             move_data  <= rbuf[0];
+            evict_bad  <= rbad[0];
             inverse_in <= slot_permuted(path[clean_step][17:1], `SLOT_KEY(rbuf[0]));
             state      <= S_EVICT_ID2;
         end
@@ -1237,14 +1665,17 @@ module engine #(
             state <= S_EVICT_PUT;
 
         S_EVICT_PUT: begin
-            if (!is_clean(`SLOT_KS(move_data))) begin
+            if (evict_bad || !is_clean(`SLOT_KS(move_data))) begin
                 state <= S_WALK_FAIL;
                 clean_seen <= 1'b0;
             end else begin
                 stash_write      <= 1'b1;
                 stash_write_id   <= inverse_out;
-                stash_write_data <= {`SLOT_SIDE(move_data), `SLOT_PRICE(move_data), `SLOT_QTY32(move_data),
-                                     `SLOT_STAMP(move_data)};
+                stash_write_data <= move_data[132] ?
+                    {`SLOT_SIDE(move_data),
+                     level_price(`SLOT_SIDE(move_data), `SLOT_INDEX(move_data), cfg_bid_base, cfg_ask_base),
+                     8'd0, `SLOT_QTY24(move_data), `SLOT_STAMP(move_data)} :
+                    {`SLOT_SIDE(move_data), `SLOT_PRICE(move_data), `SLOT_QTY32(move_data), `SLOT_STAMP(move_data)};
                 clear_slot       <= path[0];
                 if (clean_step == 5'd0) begin
                     state <= S_WALK_CLEAR;
@@ -1258,19 +1689,33 @@ module engine #(
         S_MOVE_RD: begin
             clear_slot <= path[0];
             mu_slot[0] <= path[move_step];
-            mu_total   <= 3'd1;
+            mu_need    <= 4'b0001;
+            mu_full    <= 4'b0001;
             mu_write   <= 1'b0;
             mu_start   <= 1'b1;
-            mem_ret    <= S_MOVE_WR;
+            mem_ret    <= S_MOVE_CHECK;
             state      <= S_MEMWAIT;
         end
 
+        // The path was built from tags, so the entry read in full must still
+        // belong in both buckets of its step before it is moved.
+        S_MOVE_CHECK: begin
+            move_ok <= !rbad[0] && `SLOT_KS(rbuf[0]) != 6'd0 && is_valid_code(`SLOT_KS(rbuf[0])) &&
+                       (path[move_step][17:1] ^ alt_mask(rbuf[0][127:113])) == path[move_step + 5'd1][17:1];
+            state   <= S_MOVE_WR;
+        end
+
         // The entry changes bucket, so its bucket bit flips.
+        // An entry that cannot be moved ends the walk. Everything moved so far
+        // stays reachable, and the stale copy one step further on is cleared.
         S_MOVE_WR:
-            if (rbad[0]) begin
-                clear_slot <= path[move_step + 5'd1];
-                walk_filled <= 1'b0;
-                state <= S_WALK_CLEAR;
+            if (!move_ok) begin
+                if (walk_filled && move_step == walk_len) begin
+                    state <= S_LOOKUP;
+                end else begin
+                    clear_slot <= path[move_step + 5'd1];
+                    state      <= S_WALK_CLEAR;
+                end
             end else begin
                 move_data  <= rbuf[0];
                 move_src   <= path[move_step];
@@ -1325,8 +1770,8 @@ module engine #(
         // that moved out of it, and is emptied before the lookup repeats.
         S_WALK_CLEAR: begin
             mu_slot[0] <= clear_slot;
-            mu_wdata   <= 135'd0;
-            mu_wmask   <= 4'b1111;
+            mu_wdata   <= {6'd0, move_data[128:0]};
+            mu_wmask   <= 4'b0001;
             mu_write   <= 1'b1;
             mu_start   <= 1'b1;
             if (!walk_filled)
@@ -1357,7 +1802,8 @@ module engine #(
                 pop_slot   <= dir_head;
                 pop_last   <= dir_head == dir_tail;
                 mu_slot[0] <= dir_head;
-                mu_total   <= 3'd1;
+                mu_need    <= 4'b0001;
+            mu_full    <= 4'b0001;
                 mu_write   <= 1'b0;
                 mu_start   <= 1'b1;
                 mem_ret    <= S_POP_EVAL;
@@ -1380,41 +1826,102 @@ module engine #(
             end else begin
                 pop_data   <= rbuf[0];
                 inverse_in <= slot_permuted(pop_slot[17:1], `SLOT_KEY(rbuf[0]));
+                an_found   <= 1'b0;
                 state      <= S_POP_ID1;
             end
 
-        S_POP_ID1:
-            state <= S_POP_ID2;
+        S_POP_ID1: begin
+            lk_rem <= inverse_in[14:0];
+            lk_ab1 <= inverse_in[31:15] ^ ANNEX_SALT;
+            lk_ab2 <= inverse_in[31:15] ^ ANNEX_SALT ^ alt_mask(inverse_in[14:0]);
+            state  <= S_POP_ID2;
+        end
 
+        // Only a record on an edge level or with a saturated quantity can
+        // have an annex, and a delete never keeps one.
         S_POP_ID2:
-            state <= S_POP_WRITE;
+            if (pop_data[131:129] != O_DELETE &&
+                    (`SLOT_INDEX(pop_data) == 12'd0 || `SLOT_INDEX(pop_data) == 12'd4095 ||
+                     `SLOT_QTY24(pop_data) == 24'hFF_FFFF))
+                state <= S_POP_ALOOK;
+            else
+                state <= S_POP_PRICE;
+
+        S_POP_ALOOK: begin
+            mu_slot[0] <= {lk_ab1, 1'b0};
+            mu_slot[1] <= {lk_ab1, 1'b1};
+            mu_slot[2] <= {lk_ab2, 1'b0};
+            mu_slot[3] <= {lk_ab2, 1'b1};
+            mu_need    <= 4'b1111;
+            mu_full    <= 4'b0000;
+            mu_write   <= 1'b0;
+            mu_start   <= 1'b1;
+            near_annex <= 1'b1;
+            near_ret   <= S_POP_AEVAL;
+            mem_ret    <= S_NEAR;
+            state      <= S_MEMWAIT;
+        end
+
+        S_POP_AEVAL: begin
+            for (way = 3; way >= 0; way = way - 1)
+                if (lk_full[way] && annex_hit[way] && annex_hidden[way] == is_hidden(`SLOT_KS(pop_data))) begin
+                    an_found <= 1'b1;
+                    an_slot  <= mu_slot[way];
+                    an_data  <= rbuf[way];
+                end
+            state <= S_POP_PRICE;
+        end
+
+        S_POP_PRICE: begin
+            pop_price <= an_found ? `SLOT_PRICE(an_data)
+                                  : level_price(`SLOT_SIDE(pop_data), `SLOT_INDEX(pop_data), cfg_bid_base, cfg_ask_base);
+            pop_qty   <= an_found ? `SLOT_QTY32(an_data) : {8'd0, `SLOT_QTY24(pop_data)};
+            state     <= S_POP_WRITE;
+        end
 
         S_POP_WRITE: begin
             frec_type    <= pop_data[131:129] - 3'd1;
             frec_side    <= `SLOT_SIDE(pop_data);
             frec_id      <= inverse_out;
-            frec_price   <= level_price(`SLOT_SIDE(pop_data), `SLOT_INDEX(pop_data), cfg_bid_base, cfg_ask_base);
-            frec_qty     <= {8'd0, `SLOT_QTY24(pop_data)};
+            frec_price   <= pop_price;
+            frec_qty     <= pop_qty;
             frec_stamp   <= `SLOT_STAMP(pop_data);
-            frec_outside <= 1'b0;
+            frec_outside <= pop_ladder[12];
             mu_slot[0]   <= pop_slot;
             mu_write     <= 1'b1;
             mu_start     <= 1'b1;
             if (is_hidden(`SLOT_KS(pop_data)) || pop_data[131:129] == O_DELETE) begin
-                mu_wdata      <= 135'd0;
-                mu_wmask      <= 4'b1111;
+                mu_wdata      <= {6'd0, pop_data[128:0]};
+                mu_wmask      <= 4'b0001;
                 cnt_occupancy <= cnt_occupancy - 32'd1;
                 free_event    <= 1'b1;
-            end else begin
+            end else if (an_found || `SLOT_QTY24(pop_data) == 24'hFF_FFFF) begin
                 mu_wdata <= clean_slot(`SLOT_KEY(pop_data), `SLOT_SIDE(pop_data), `SLOT_STAMP(pop_data),
-                                       level_price(`SLOT_SIDE(pop_data), `SLOT_INDEX(pop_data),
-                                                   cfg_bid_base, cfg_ask_base),
-                                       {8'd0, `SLOT_QTY24(pop_data)});
+                                       pop_price, pop_qty);
                 mu_wmask <= 4'b0111;
+            end else begin
+                mu_wdata <= {K_ORDER, 1'b1, O_CLEAN, pop_data[128:0]};
+                mu_wmask <= 4'b0001;
             end
-            mem_ret <= S_POP_DIRW;
+            mem_ret <= S_POP_AFREE;
             state   <= S_MEMWAIT;
         end
+
+        S_POP_AFREE:
+            if (an_found) begin
+                an_found      <= 1'b0;
+                mu_slot[0]    <= an_slot;
+                mu_wdata      <= {6'd0, an_data[128:0]};
+                mu_wmask      <= 4'b0001;
+                mu_write      <= 1'b1;
+                mu_start      <= 1'b1;
+                cnt_occupancy <= cnt_occupancy - 32'd1;
+                free_event    <= 1'b1;
+                mem_ret       <= S_POP_DIRW;
+                state         <= S_MEMWAIT;
+            end else begin
+                state <= S_POP_DIRW;
+            end
 
         S_POP_DIRW: begin
             frec_level_empty <= pop_last;
@@ -1424,8 +1931,7 @@ module engine #(
             dir_set_bit      <= 1'b0;
             dir_head_value   <= `SLOT_NEXT(pop_data);
             dir_valid        <= 1'b1;
-            dir_ret          <= S_POP_OUT;
-            state            <= S_DIRWAIT;
+            state            <= S_POP_OUT;
         end
 
         S_POP_OUT: begin
@@ -1480,6 +1986,10 @@ module engine #(
             stash_remove        <= 1'b0;
             stash_search        <= 1'b0;
             free_event          <= 1'b0;
+            dir_busy            <= 1'b0;
+            pf_dir              <= 1'b0;
+            pf_have             <= 1'b0;
+            pf_nb               <= 1'b0;
             cnt_protocol_errors <= 32'd0;
             cnt_live_orders     <= 32'd0;
             cnt_occupancy       <= 32'd0;

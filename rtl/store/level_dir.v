@@ -72,8 +72,10 @@ module level_dir (
 
     reg        ffs_pending;
     reg        ffs_pending_side;
+    reg        word_nonzero;
 
-    localparam S_INIT = 3'd0, S_IDLE = 3'd1, S_CMD = 3'd2, S_CMD_DONE = 3'd3, S_FFS = 3'd4, S_FFS_DONE = 3'd5;
+    localparam S_INIT = 3'd0, S_IDLE = 3'd1, S_CMD = 3'd2, S_CMD_DONE = 3'd3, S_FFS = 3'd4, S_FFS_DONE = 3'd5,
+               S_FFS_ADDR = 3'd6, S_CMD_SUM = 3'd7;
     reg [2:0] state;
     reg [7:0] init_word;
 
@@ -128,9 +130,8 @@ module level_dir (
             bm_addr  = init_word;
             bm_wdata = 64'd0;
         end
-        S_IDLE:
-            if (!pend_cmd)
-                bm_addr = {sealed_parity, ffs_pending_side, lowest_set(ffs_summary)};
+        S_FFS_ADDR:
+            bm_addr = {sealed_parity, ffs_pending_side, ffs_word};
         S_CMD_DONE:
             bm_write = pend_set || pend_clear;
         default: ;
@@ -178,21 +179,30 @@ module level_dir (
                     ffs_index   <= 12'd0;
                 end else begin
                     ffs_word <= lowest_set(ffs_summary);
-                    state    <= S_FFS;
+                    state    <= S_FFS_ADDR;
                 end
             end
+
+        S_FFS_ADDR:
+            state <= S_FFS;
 
         S_CMD:
             state <= S_CMD_DONE;
 
         // Reads and writes of the list ends were issued in S_IDLE. The
-        // bitmap word is modified and written back here.
+        // bitmap word is modified and written back here, and its summary bit
+        // a cycle later.
         S_CMD_DONE: begin
-            pend_cmd  <= 1'b0;
-            cmd_done  <= 1'b1;
-            rd_listed <= bm_word[pend_level[5:0]];
+            rd_listed    <= bm_word[pend_level[5:0]];
+            word_nonzero <= new_word != 64'd0;
+            state        <= S_CMD_SUM;
+        end
+
+        S_CMD_SUM: begin
+            pend_cmd <= 1'b0;
+            cmd_done <= 1'b1;
             if (pend_set || pend_clear)
-                summary[{pend_parity, pend_level[12]}][pend_level[11:6]] <= new_word != 64'd0;
+                summary[{pend_parity, pend_level[12]}][pend_level[11:6]] <= word_nonzero;
             state <= S_IDLE;
         end
 

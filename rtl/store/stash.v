@@ -24,9 +24,9 @@ module stash (
     input  wire [5:0]   remove_index,
 
     // STATUS
-    output wire [5:0]   first_index,
-    output wire         full,
-    output wire         empty,
+    output reg  [5:0]   first_index,
+    output reg          full,
+    output reg          empty,
     output reg  [6:0]   count
 );
 
@@ -61,11 +61,18 @@ module stash (
         end
     endfunction
 
-    wire [5:0] free_index = lowest_set(~valid);
+    // The encoders and the full and empty flags are registered and lag the
+    // valid bits by a cycle. The engine never writes in two cycles in a row
+    // and waits a cycle after an update before it reads them.
+    reg [5:0] free_index;
 
-    assign first_index = lowest_set(valid);
-    assign full        = &valid;
-    assign empty       = ~|valid;
+    always @(posedge clk) begin
+        free_index  <= lowest_set(~valid);
+        first_index <= lowest_set(valid);
+        full        <= &valid;
+        empty       <= ~|valid;
+    end
+
     assign read_id     = store[read_index][136:105];
     assign read_data   = store[read_index][104:0];
 
@@ -87,21 +94,38 @@ module stash (
     endgenerate
 
     // SEARCH
+    // The row matches are registered before they are encoded, so the search
+    // ends a cycle after the last row is read.
+    reg       scanning;
+    reg       match_valid;
+    reg [7:0] match_bits;
+    reg [2:0] match_row;
+
     always @(posedge clk) begin
         if (rst) begin
             search_busy <= 1'b0;
             search_hit  <= 1'b0;
+            scanning    <= 1'b0;
+            match_valid <= 1'b0;
         end else if (search_start) begin
             search_busy <= 1'b1;
             search_hit  <= 1'b0;
             search_row  <= 3'd0;
+            scanning    <= 1'b1;
+            match_valid <= 1'b0;
         end else if (search_busy) begin
-            if (row_match != 8'd0) begin
-                search_hit   <= 1'b1;
-                search_index <= {search_row, lowest_of_8(row_match)};
+            match_valid <= scanning;
+            match_bits  <= row_match;
+            match_row   <= search_row;
+            if (scanning) begin
+                search_row <= search_row + 3'd1;
+                scanning   <= search_row != 3'd7;
             end
-            search_row  <= search_row + 3'd1;
-            search_busy <= search_row != 3'd7;
+            if (match_valid && match_bits != 8'd0) begin
+                search_hit   <= 1'b1;
+                search_index <= {match_row, lowest_of_8(match_bits)};
+            end
+            search_busy <= scanning || match_valid;
         end
     end
 

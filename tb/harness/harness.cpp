@@ -602,7 +602,11 @@ int main(int argc, char** argv) {
         if (board_reset) next = std::min(next, board_release);
         next = std::min(next, spi.next_time(now));
         for (auto& line : lines) next = std::min(next, line.next_time());
-        if (next_event < plan.events.size()) next = std::min(next, std::max(now, plan.events[next_event].at));
+        if (next_event < plan.events.size()) {
+            Time at = std::max(now, plan.events[next_event].at);
+            if (plan.events[next_event].type == "sram_flip" && flip_clear != NEVER) at = std::max(at, flip_clear);
+            next = std::min(next, at);
+        }
         if (!readback_started) next = std::min(next, std::max(now, plan.run));
         next = std::min(next, flip_clear);
         if (top->eventsPending()) next = std::min(next, static_cast<Time>(top->nextTimeSlot()));
@@ -619,13 +623,17 @@ int main(int argc, char** argv) {
         if (spi.next_time(now) == now) spi.step(now, top->spi_miso);
         for (auto& line : lines)
             if (line.next_time() == now) line.step(now);
+        bool flip_cleared = false;
         if (now >= flip_clear) {
+            flip_cleared = true;
             top->flip_strobe = 0;
             flip_clear = NEVER;
         }
 
         // Case events
+        // Flips due at one time are applied one after another, because each needs its own strobe edge
         while (next_event < plan.events.size() && plan.events[next_event].at <= now) {
+            if (plan.events[next_event].type == "sram_flip" && (flip_clear != NEVER || flip_cleared)) break;
             const Event& event = plan.events[next_event++];
             if (event.type == "rx_clock_stop") {
                 lines[line_index(event.target)].stop(now, event.a * NS);

@@ -2,7 +2,7 @@ ROOT  := $(abspath ../../..)
 BUILD := $(ROOT)/build/store
 RTL   := $(wildcard $(ROOT)/rtl/store/*.v)
 SIM   := $(BUILD)/obj/Vengine
-TESTS := random_small random_reset collide collide_pressure uncorrectable edges outside measure \
+TESTS := random_small random_reset collide collide_pressure uncorrectable edges outside random_outside measure measure_bus \
          fill_sequential fill_strided fill_random
 LOGS  := $(patsubst %,$(BUILD)/test_%.log,$(TESTS))
 
@@ -35,7 +35,7 @@ lint:
 	verilator --lint-only -Wall -I$(ROOT)/rtl/include --top-module engine $(RTL)
 
 synth:
-	$(ROOT)/tests/unit/store/synth.sh
+	$(ROOT)/tests/unit/store/synth.sh $(BUILD)
 
 clean:
 	rm -rf $(BUILD)/obj $(LOGS)

@@ -1,8 +1,8 @@
 #!/bin/sh
-# Synthesizes the engine alone for the LFE5U-85F and places and routes it out of context.
+# Synthesizes the engine alone for the LFE5U-85F and places and routes it out of context, one run per seed.
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out=$root/build/store
+out=$(realpath -m "${1:-$root/build/store}")
 mkdir -p "$out"
 
 yosys -q -l "$out/synth.log" -p "
@@ -10,10 +10,15 @@ yosys -q -l "$out/synth.log" -p "
         $root/rtl/store/level_dir.v $root/rtl/store/engine.v
     synth_ecp5 -nowidelut -top engine -json $out/engine.json
     tee -o $out/synth_stat.txt stat"
+grep -E "LUT4|DP16KD|TRELLIS_FF" "$out/synth_stat.txt"
 
-nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq "${FREQ:-120}" \
-    --seed "${SEED:-1}" --json "$out/engine.json" --report "$out/pnr_report.json" \
-    > "$out/pnr.log" 2>&1
-
-grep -A12 "Device utilisation" "$out/pnr.log"
-grep "Max frequency" "$out/pnr.log" | tail -1
+# nextpnr uses one core, so the seeds run side by side.
+for seed in ${SEEDS:-1 2 3 4}; do
+    nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --freq "${FREQ:-120}" \
+        --seed "$seed" --json "$out/engine.json" --report "$out/pnr_report_s$seed.json" \
+        > "$out/pnr_s$seed.log" 2>&1 &
+done
+wait
+for seed in ${SEEDS:-1 2 3 4}; do
+    echo "seed $seed: $(grep 'Max frequency' "$out/pnr_s$seed.log" | tail -1)"
+done

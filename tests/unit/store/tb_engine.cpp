@@ -78,6 +78,7 @@ struct Published {
     uint32_t qty;
     uint64_t stamp;
     int level;
+    bool outside;
 };
 
 struct Op {
@@ -106,6 +107,7 @@ struct Model {
         return false;
     }
     static int level_of(const Order &o) { return (o.side << 12) | o.index; }
+    int32_t price_of(int side, int index) const { return side ? ask_base + index : bid_base - index; }
     static bool is_live(int op) { return op >= M_CLEAN && op <= M_REDUCE; }
 
     void unlink(uint32_t id) { lists[level_of(orders[id])].remove(id); }
@@ -127,7 +129,7 @@ struct Model {
         if (op.type == 1) {
             if (op.qty == 0 || is_live(base.op)) { protocol_errors++; return; }
             int index;
-            if (ladder(op.side, op.price, index) || op.qty >= (1u << 24)) { outside++; return; }
+            if (ladder(op.side, op.price, index)) outside++;
             Order &o = orders[op.id];
             if (base.op == M_DELETE) { unlink(op.id); o.op = M_REPLACE; }
             else o.op = M_ADD;
@@ -152,7 +154,7 @@ struct Model {
                 return;
             }
             int index;
-            if (ladder(o.side, op.price, index) || op.qty >= (1u << 24)) { outside++; return; }
+            if (ladder(o.side, op.price, index)) outside++;
             if (base.op != M_CLEAN) unlink(op.id);
             o.op = base.op == M_ADD ? M_ADD : M_REPLACE;
             o.price = op.price; o.qty = op.qty; o.stamp = op.seq & STAMP_MASK; o.index = index;
@@ -166,7 +168,9 @@ struct Model {
         for (auto &level : lists)
             for (uint32_t id : level.second) {
                 Order &o = orders[id];
-                out.push_back({o.op - 1, id, o.side, o.price, o.qty, o.stamp, level.first});
+                int index;
+                bool outside = ladder(o.side, o.price, index);
+                out.push_back({o.op - 1, id, o.side, o.price, o.qty, o.stamp, level.first, outside});
             }
         for (auto &p : out) {
             if (p.type + 1 == M_DELETE) orders.erase(p.id);
@@ -187,7 +191,11 @@ struct Options {
     double frec_ready_rate = 0.8;
     double timer_rate = 0.002;
     int pop_gap = 4;
+    int flush_delay = 0;                // cycles from a seal to the flush's first request
+    double outside_rate = 0.02;
+    double large_rate = 0.0;            // quantities of 2^24 and more
     int min_latency = 2, max_latency = 6;
+    bool bus_words = false;             // one word per cycle, as the SRAM controller issues them
     uint32_t occ_threshold = 0, stash_threshold = 0, pending_cap = 0;
 };
 
@@ -202,6 +210,9 @@ struct Bench {
     // memory
     std::vector<Slot> mem;
     std::vector<uint8_t> flip;          // word index + 1 of a pending single-bit error
+    std::vector<uint8_t> flip_bit;      // its data bit within word 0, seen by tag reads
+    std::vector<uint8_t> reported;      // a full read has returned the error corrected
+    uint64_t busy_until = 0;            // the controller still issues words of the last request
     struct Response { uint64_t due; Slot data; int tag; bool corrected; bool uncorrectable; };
     std::deque<Response> responses;
     uint64_t last_due = 0;
@@ -213,7 +224,7 @@ struct Bench {
     bool bnd_timer = false;
 
     // flush
-    enum { F_IDLE, F_FFS_REQ, F_FFS_WAIT, F_POP_DELAY, F_POP_REQ, F_POP_WAIT } fstate = F_IDLE;
+    enum { F_IDLE, F_START, F_FFS_REQ, F_FFS_WAIT, F_POP_DELAY, F_POP_REQ, F_POP_WAIT } fstate = F_IDLE;
     bool busy = false;
     int fside = 0;
     int flevel = 0;
@@ -230,6 +241,8 @@ struct Bench {
         dut = new Vengine;
         mem.resize(SLOTS);
         flip.assign(SLOTS, 0);
+        flip_bit.assign(SLOTS, 0);
+        reported.assign(SLOTS, 0);
         for (auto &s : mem)
             for (auto &w : s) w = (uint32_t)rng();
         for (auto &s : mem) s[4] &= 0x7F;
@@ -287,6 +300,8 @@ struct Bench {
         Slot d;
         for (int i = 0; i < 5; i++) d[i] = dut->mem_req_data[i];
         d[4] &= 0x7F;
+        int words = __builtin_popcount(dut->mem_req_mask | 1);
+        if (opt.bus_words) busy_until = cycle + words;
         if (dut->mem_req_write) {
             int mask = dut->mem_req_mask | 1;
             static const int lo[4] = {108, 72, 36, 0};
@@ -294,7 +309,7 @@ struct Bench {
             for (int w = 0; w < 4; w++) {
                 bool same = field(d, lo[w], width[w]) == field(mem[slot], lo[w], width[w]);
                 if (!(mask >> w & 1) && !same) fail("partial write leaves a word that disagrees with the data");
-                if ((mask >> w & 1) && flip[slot] == w + 1) flip[slot] = 0;
+                if ((mask >> w & 1) && flip[slot] == w + 1) flip[slot] = reported[slot] = 0;
             }
             if (trace_id && (slot_id(slot, d) == trace_id || slot_id(slot, mem[slot]) == trace_id))
                 printf("    %llu write slot %05x mask %x ks %02llx key %04llx next %05llx prev %05llx -> id %08x\n",
@@ -303,15 +318,32 @@ struct Bench {
                        (unsigned long long)field(d, 72, 18), slot_id(slot, d));
             mem[slot] = d;
         } else {
-            if (dut->mem_req_mask != 0xF) fail("lookup read is not a full-slot read");
+            bool full = dut->mem_req_mask == 0xF;
+            if (!full && dut->mem_req_mask != 0x1) fail("read that is neither a tag read nor a full-slot read");
             Response r;
             uint64_t lat = opt.min_latency + rng() % (opt.max_latency - opt.min_latency + 1);
-            r.due = std::max(cycle + lat, last_due + 1);
+            r.due = std::max(cycle + (opt.bus_words ? words - 1 : 0) + lat, last_due + 1);
             last_due = r.due;
             r.data = mem[slot];
             r.tag = dut->mem_req_tag;
-            if (!flip[slot] && chance(opt.flip_rate)) { flip[slot] = 1 + rng() % 4; flips_injected++; }
+            if (!flip[slot] && chance(opt.flip_rate)) {
+                flip[slot] = 1 + rng() % 4;
+                flip_bit[slot] = rng() % 27;
+                flips_injected++;
+            }
+            if (!full) {
+                // Word 0 alone, uncorrected, so a stored error in it shows.
+                Slot t{};
+                for (int b = 108; b < 135; b++)
+                    if (field(r.data, b, 1)) t[b / 32] |= 1u << (b % 32);
+                if (flip[slot] == 1) t[(108 + flip_bit[slot]) / 32] ^= 1u << ((108 + flip_bit[slot]) % 32);
+                r.data = t;
+                r.corrected = r.uncorrectable = false;
+                responses.push_back(r);
+                return;
+            }
             r.corrected = flip[slot] != 0;
+            if (r.corrected) reported[slot] = 1;
             r.uncorrectable = !r.corrected && field(mem[slot], 129, 6) == 0 && chance(opt.fatal_rate);
             if (r.uncorrectable) {
                 fatal_injected++;
@@ -346,9 +378,13 @@ struct Bench {
                 busy = true;
                 bnd_timer = false;
                 fside = 0;
-                fstate = F_FFS_REQ;
+                fdelay = opt.flush_delay;
+                fstate = F_START;
                 intervals++;
             }
+            break;
+        case F_START:
+            if (fdelay-- <= 0) fstate = F_FFS_REQ;
             break;
         case F_FFS_REQ:
             fstate = F_FFS_WAIT;
@@ -396,7 +432,7 @@ struct Bench {
         bool bad = dut->frec_type != (uint32_t)e.type || dut->frec_id != e.id || flevel != e.level;
         if (e.type != 4)
             bad = bad || dut->frec_side != (uint32_t)e.side || (int32_t)dut->frec_price != e.price ||
-                  dut->frec_qty != e.qty || dut->frec_stamp != e.stamp || dut->frec_outside;
+                  dut->frec_qty != e.qty || dut->frec_stamp != e.stamp || (bool)dut->frec_outside != e.outside;
         bool last_of_level = expected_pos == expected.size() || expected[expected_pos].level != e.level;
         if ((bool)dut->frec_level_empty != last_of_level) bad = true;
         if (bad) {
@@ -432,7 +468,7 @@ struct Bench {
     void step() {
         // inputs for this cycle
         dut->clk = 0;
-        dut->mem_req_ready = chance(opt.mem_ready_rate);
+        dut->mem_req_ready = cycle >= busy_until && chance(opt.mem_ready_rate);
         if (!responses.empty() && responses.front().due <= cycle) {
             const Response &r = responses.front();
             dut->mem_rsp_valid = 1;
@@ -510,7 +546,7 @@ struct Bench {
     }
 
     void wait_init() {
-        uint64_t limit = cycle + 300000;
+        uint64_t limit = cycle + 1200000;
         dut->op_valid = 0;
         while (cycle < limit) {
             step();
@@ -529,7 +565,7 @@ struct Bench {
             int ks = (int)field(d, 129, 6);
             if (ks == 0) continue;
             occupied++;
-            if (ks != 0x11) { fail("slot left in a state other than clean or empty"); continue; }
+            if (ks != 0x11 && ks != 0x19) { fail("slot left in a state other than clean or empty"); continue; }
             uint32_t key = (uint32_t)field(d, 113, 16);
             uint32_t r = key & 0x7FFF;
             uint32_t bucket = s >> 1;
@@ -539,17 +575,25 @@ struct Bench {
             if (!seen.insert(id).second) { fail("order stored twice"); continue; }
             auto it = model.orders.find(id);
             if (it == model.orders.end()) { fail("stored order unknown to the model"); continue; }
-            if ((int32_t)field(d, 76, 32) != it->second.price || field(d, 36, 32) != it->second.qty ||
+            bool compact = ks == 0x19;
+            int32_t price = compact ? model.price_of((int)field(d, 112, 1), (int)field(d, 60, 12)) : (int32_t)field(d, 76, 32);
+            uint32_t qty = compact ? (uint32_t)field(d, 36, 24) : (uint32_t)field(d, 36, 32);
+            if (compact && (qty == 0xFFFFFF || it->second.index != (int)field(d, 60, 12)))
+                fail("compact clean order with a saturated quantity or a price off the ladder");
+            if (price != it->second.price || qty != it->second.qty ||
                 (field(d, 0, 36) | field(d, 108, 4) << 36) != it->second.stamp || (int)field(d, 112, 1) != it->second.side)
                 fail("stored order fields differ from the model");
         }
         if (occupied != dut->cnt_occupancy) fail("cnt_occupancy differs from the table");
-        if (clean + dut->cnt_stash_count != model.orders.size()) fail("table and stash do not hold every live order");
+        if (clean + dut->cnt_stash_count != model.orders.size()) {
+            fail("table and stash do not hold every live order");
+            printf("  clean %llu stash %u model %zu\n", (unsigned long long)clean, dut->cnt_stash_count, model.orders.size());
+        }
         if (dut->cnt_live_orders != model.live) fail("cnt_live_orders differs from the model");
         if (dut->cnt_protocol_errors != model.protocol_errors) fail("cnt_protocol_errors differs from the model");
         if (dut->cnt_outside_ladder != model.outside) fail("cnt_outside_ladder differs from the model");
         for (int s = 0; s < SLOTS; s++)
-            if (flip[s]) { fail("a corrected slot was not written back"); break; }
+            if (flip[s] && reported[s]) { fail("a corrected slot was not written back"); break; }
         if (dut->cnt_uncorrectable != fatal_injected) fail("cnt_uncorrectable differs from the errors injected");
     }
 
@@ -567,6 +611,7 @@ struct Bench {
 struct Stream {
     std::mt19937_64 rng;
     uint64_t seq = 1;
+    double large_rate = 0.0;
     explicit Stream(uint64_t seed) : rng(seed) {}
 
     Op make(int type, uint32_t id, int side, int32_t price, uint32_t qty) {
@@ -587,6 +632,8 @@ struct Stream {
             if (std::uniform_real_distribution<double>(0, 1)(rng) < outside_rate)
                 price = base + (side ? -1 : 1) * (int32_t)(1 + rng() % 50);
             uint32_t qty = 1 + rng() % 100;
+            if (std::uniform_real_distribution<double>(0, 1)(rng) < large_rate)
+                qty = (uint32_t)(0xFFFFF0u + rng() % 0x40000000u);
             if (rng() % 200 == 0) qty = 0;
             int kind = rng() % 100;
             if (kind < 40) ops.push_back(make(1, id, side, price, qty));
@@ -627,10 +674,11 @@ static int test_random(const char *name, uint64_t seed, const std::vector<uint32
                        Options opt, bool mid_reset) {
     Bench bench(seed, opt);
     Stream stream(seed * 7 + 1);
+    stream.large_rate = opt.large_rate;
     bench.reset();
     bench.wait_init();
     stream.random_ops(bench.ops, ids, mid_reset ? count / 2 : count, bench.model.bid_base,
-                      bench.model.ask_base, 12, 0.02);
+                      bench.model.ask_base, 12, opt.outside_rate);
     bench.run_ops(opt.timer_rate);
     if (mid_reset) {
         // Reset with operations and a flush in flight, then start again.
@@ -638,7 +686,8 @@ static int test_random(const char *name, uint64_t seed, const std::vector<uint32
         bench.reset();
         stream.seq = 1;
         bench.wait_init();
-        stream.random_ops(bench.ops, ids, count / 2, bench.model.bid_base, bench.model.ask_base, 12, 0.02);
+        stream.random_ops(bench.ops, ids, count / 2, bench.model.bid_base, bench.model.ask_base, 12,
+                          opt.outside_rate);
         bench.run_ops(opt.timer_rate);
     }
     bench.drain_intervals();
@@ -705,14 +754,17 @@ static int test_fill(const char *name, uint64_t seed, int pattern) {
     return bench.failures;
 }
 
-static int test_measure(const char *name) {
+// With bus set, the memory issues one word per cycle and answers ten
+// cycles after the last word, as the SRAM controller does.
+static int test_measure(const char *name, bool bus) {
     Options opt;
     opt.op_rate = 1.0;
     opt.mem_ready_rate = 1.0;
     opt.frec_ready_rate = 1.0;
     opt.pop_gap = 0;
-    opt.min_latency = 4;
-    opt.max_latency = 4;
+    opt.min_latency = bus ? 10 : 4;
+    opt.max_latency = bus ? 10 : 4;
+    opt.bus_words = bus;
     Bench bench(5, opt);
     Stream stream(5);
     bench.reset();
@@ -767,25 +819,66 @@ static int test_measure(const char *name) {
     return failures;
 }
 
+// Orders outside both ladders and above 2^24, changed while open, while
+// clean, and while their sealed records wait for the flush.
 static int test_outside(const char *name) {
     Options opt;
+    opt.flush_delay = 3000;
     Bench bench(9, opt);
     Stream stream(9);
     bench.reset();
     bench.wait_init();
     int32_t bid = bench.model.bid_base, ask = bench.model.ask_base;
+    const uint32_t big = 1u << 24;
+
     bench.ops.push_back(stream.make(1, 42, 0, bid + 1, 10));            // above the bid ladder
     bench.ops.push_back(stream.make(1, 43, 1, ask + 5000, 10));         // beyond the ask ladder
-    bench.ops.push_back(stream.make(1, 44, 0, bid - 3, 1u << 24));      // quantity needs an annex
+    bench.ops.push_back(stream.make(1, 44, 0, bid - 3, big));           // quantity alone needs an annex
     bench.ops.push_back(stream.make(1, 45, 0, bid - 3, 10));
+    bench.ops.push_back(stream.make(1, 46, 1, ask - 7, 10));            // below the ask ladder
+    bench.ops.push_back(stream.make(1, 47, 0, bid - 5000, 3 * big));
     bench.ops.push_back(stream.make(3, 45, 0, bid - 5000, 10));         // amend out of the ladder
-    bench.ops.push_back(stream.make(2, 42, 0, 0, 0));                   // never added
+    bench.ops.push_back(stream.make(3, 44, 0, bid - 3, big - 1));       // annex no longer needed
+    bench.ops.push_back(stream.make(2, 47, 0, 0, 0));                   // pending add and annex freed
+    bench.ops.push_back(stream.make(3, 43, 1, ask + 4096, 2 * big));    // re-priced while open
     bench.run_ops(0.0);
     bench.drain_intervals();
     bench.check_store();
-    if (bench.dut->cnt_outside_ladder != 4) bench.fail("cnt_outside_ladder is not 4");
+
+    // Clean wide orders made pending again.
+    bench.ops.push_back(stream.make(3, 42, 0, bid + 1, 5));             // reduce outside the ladder
+    bench.ops.push_back(stream.make(3, 43, 1, ask + 6000, 7));
+    bench.ops.push_back(stream.make(2, 46, 0, 0, 0));
+    bench.ops.push_back(stream.make(3, 45, 0, bid - 5000, big + 5));
+    bench.ops.push_back(stream.make(1, 48, 1, ask + 9999, big));
+    bench.run_ops(0.0);
+
+    // Seal, and change every record before the delayed flush reaches it.
+    bench.bnd_timer = true;
+    while (bench.fstate == Bench::F_IDLE) bench.step();
+    bench.ops.push_back(stream.make(3, 43, 1, ask + 7000, 7));
+    bench.ops.push_back(stream.make(3, 42, 0, bid + 3, 5));
+    bench.ops.push_back(stream.make(2, 45, 0, 0, 0));
+    bench.ops.push_back(stream.make(3, 48, 1, ask + 9999, 3));
+    bench.ops.push_back(stream.make(1, 49, 0, bid + 100, 2 * big));
+    bench.ops.push_back(stream.make(1, 46, 0, bid - 4095, big));        // ID of a sealed delete
+    bench.run_ops(0.0);
+    bench.drain_intervals();
+    bench.check_store();
     bench.report(name);
     return bench.failures;
+}
+
+// Random traffic with many prices outside the ladders and large quantities.
+static int test_random_outside(const char *name) {
+    Options opt;
+    opt.outside_rate = 0.3;
+    opt.large_rate = 0.2;
+    opt.timer_rate = 0.005;
+    opt.flip_rate = 0.005;
+    std::vector<uint32_t> ids = colliding_ids(3, 0x0A0A0);
+    ids.resize(40);
+    return test_random(name, 21, ids, 30000, opt, false);
 }
 
 // Orders on the first and last level of both ladders.
@@ -854,7 +947,9 @@ int main(int argc, char **argv) {
     }
     if (only.empty() || only == "edges") run("edges", test_edges("edges"));
     if (only.empty() || only == "outside") run("outside", test_outside("outside"));
-    if (only.empty() || only == "measure") run("measure", test_measure("measure"));
+    if (only.empty() || only == "random_outside") run("random_outside", test_random_outside("random_outside"));
+    if (only.empty() || only == "measure") run("measure", test_measure("measure", false));
+    if (only.empty() || only == "measure_bus") run("measure_bus", test_measure("measure_bus", true));
     if (only.empty() || only == "fill_sequential") run("fill_sequential", test_fill("fill_sequential", 11, 0));
     if (only.empty() || only == "fill_strided") run("fill_strided", test_fill("fill_strided", 12, 1));
     if (only.empty() || only == "fill_random") run("fill_random", test_fill("fill_random", 13, 2));
