@@ -218,14 +218,14 @@ simulation.
      - At start-up line A has lost packet 1 (sequence 1 to 45) and line B
        runs 6 us behind. A's packet 46 arrives first and sets the expected
        number, and B's packet 1 is then dropped as a duplicate. Messages 1
-       to 45 are lost without a gap status. ``ab_arbiter`` as built starts
-       at the first packet it sees.
+       to 45 are lost without a gap status.
      - serious
      - After a reset the arbiter waits for the other line's first packet,
        for the other line to be down, or for the gap timeout, and starts at
        the lower first number. The reference model must follow the same
        rule.
-     - No case yet. It needs A to lose its first packet with B behind.
+     - Arbiter unit scenario ``start_up`` (three starts, each with A's
+       first packet lost). No top-level case yet.
    * - S4
      - If a frame were closed by a timeout, the upgrade's snapshot traffic
        would move frame boundaries, and the conflated bytes would differ
@@ -270,7 +270,8 @@ simulation.
      - A gap advances the last covered number to the last number it
        declares lost. Engine change.
      - ``heartbeats`` case (a gap shown by a heartbeat on an idle line), and
-       ``true_gap``. Not yet run on the real top level.
+       ``true_gap``. Both fail on the real top level while the engine keeps
+       the old rule, and are listed as known failures.
    * - S8
      - The table is at its fill limit, an insert stalls, and the interval
        timer expires. If the engine held the insert, no seal would happen,
@@ -305,13 +306,15 @@ simulation.
      - The core side of the partition's TX FIFO is reset with the
        partition's own reset, enable included, so the clear handshake drops
        the partial frame.
-     - No case yet. It needs a disable during output.
+     - Fixed in ``mbo_top``. No case yet; it needs a disable during
+       output.
    * - S11
      - The engine computes published prices from BID_BASE and ASK_BASE at
        every pop. A write of BID_BASE while the partition runs shifts the
        price of every pending record of that side.
      - moderate
-     - The bases are latched when the partition leaves reset.
+     - The bases are latched while the partition is held in reset
+       (``partition.v``).
      - No case yet.
    * - S12
      - With the clean layout that R2 introduced, every flush pop rewrites
@@ -380,8 +383,8 @@ simulation.
      - No test yet. A counter unit test with a preset value is needed.
    * - S19
      - Both lines lose the same packet at the rated input. Each line's next
-       packet is beyond the hole, so neither can fill it, yet ``ab_arbiter``
-       as built waits the full 100 us before it declares the gap. Each such
+       packet is beyond the hole, so neither can fill it, yet an arbiter
+       that waits the full 100 us before it declares the gap stalls. Each such
        gap stalls the input for 100 us (8.2 frames), and with the bus 84%
        busy the engine drains that backlog at under a fifth of line rate, so
        true gaps every few hundred microseconds overflow the RX FIFOs.
@@ -389,8 +392,10 @@ simulation.
      - A hole is declared at once when both lines hold a packet beyond it or
        the line without one is down. Lines deliver in order, so the result
        is the same as after the wait.
-     - ``true_gap`` case for the result. A case with frequent true gaps at
-       the rated input does not exist yet.
+     - Arbiter unit scenarios ``gap_both_ahead`` (both lines drop every
+       sixth packet at full rate), ``gap_line_down`` and ``gap_timeout``,
+       and the ``true_gap`` case for the result. A top-level case with
+       frequent true gaps at the rated input does not exist yet.
    * - S20
      - A tx reset in mid-traffic, which the reset tests require, discards
        the frames waiting in the TX FIFO, so the conflated sequence numbers

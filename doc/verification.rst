@@ -74,3 +74,46 @@ prints one line per failure. For each partition it checks that:
   the unit's message bytes, heartbeats excepted;
 - a subscriber applying the conflated feed holds exactly the book that the
   full feed gives at each interval end's last covered sequence number.
+
+CI checks
+---------
+
+``make ci`` runs every check of ``tools/checks.py`` five at a time, then the
+planted faults. Each check writes its log under ``build/ci`` and the run ends
+with one summary line.
+
+=============  ==============================================================
+check          what it runs
+=============  ==============================================================
+``lint``       Verilator ``-Wall`` on the whole design, waivers in
+               ``lint/waivers.vlt``; any message fails
+``lpf``        ``flow/make_lpf.py --check``: pin table against the Trellis
+               database and the committed constraints
+``pins``       ``doc/pin_table.py --check``: the interface's pin table
+               against the constraints
+``refmodel``   the reference model's unit tests
+``unit-*``     each unit's own testbench (store, flush, arb, sram, mac, mgmt)
+``sim``        every case of ``tests/ci_cases.txt`` on the real top level,
+               checked by ``mboref.check``
+``smoke4``     a short four-state run of the real top level in Icarus
+``synth``      ``synth_ecp5 -nowidelut`` of the whole design and a
+               ``nextpnr-ecp5 --pack-only`` for the LFE5U-85F-8 CABGA554
+=============  ==============================================================
+
+A case that fails for a reason already in the known issues is listed with that
+reason in ``tests/known_failures.txt``. It is still simulated on every run, its
+failure is reported as known, and a pass is an error until the list is
+updated, so the list never hides a change.
+
+Planted faults
+--------------
+
+``faults/table.csv`` holds the planted faults. ``faults/draw.py`` draws new
+rows (a file line and an operator from a fixed list: negated condition,
+swapped equality, swapped logic operator, constant off by one, stuck-at-zero
+assignment, and for the constraints a changed I/O type, moved site, halved
+frequency, dropped line, or a changed flow option) and only appends to the
+table. ``faults/run.py`` plants each active row in a scratch copy of the tree,
+following its line by content if it has moved or been rewritten, and runs the
+checks for its path, cheapest first. It first confirms that those checks pass
+on the unmodified tree, and it fails unless every row is caught.
