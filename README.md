@@ -5,26 +5,99 @@ package. It takes two exchange partitions, each a full order feed on an A and
 a B RGMII line, keeps every live order of each partition in its own 1M x 36
 ZBT SRAM as a cuckoo hash table with ECC, and at the end of each interval
 publishes only the net change per order on the partition's own A and B
-outputs, in price and time priority.
+outputs, in price and time priority, so that a subscriber holds exactly the
+full feed's book at every interval end.
+
+The design is described in `doc/specification.rst` (formats, conflation,
+order store, budgets, resets), `doc/interface.rst` (pins, registers, what is
+seen at the ports) and `doc/verification.rst` (testbench, checker, CI). The
+review table is `doc/design_review.rst`, and `runs/` keeps the records of the
+runs that decided something.
 
 ## Build and test
 
-The test command, run by CI:
+Everything runs with the tools installed on the build machine: yosys (with
+read_slang), nextpnr-ecp5 and ecppack, Verilator 5.046, Icarus Verilog 13,
+Python 3.11 (standard library only), g++ and make. `rumur` (Debian package)
+is needed only for `make model`. The test command, run by CI:
 
     make ci
 
-Other targets, run outside CI:
+It lints the whole design, runs the reference model's and every unit's tests,
+simulates the CI cases of `tests/ci_cases.txt` on the real top level against
+the reference model, runs a four-state smoke test in Icarus, synthesizes the
+whole design and packs it for the device, and then shows that each planted
+fault of `faults/table.csv` is caught. Other targets, run outside CI:
 
 | target | what it does |
 | --- | --- |
-| `make model` | both Murphi models with rumur |
-| `make full` | full-length Verilator runs at the rated input |
+| `make model` | both Murphi models with rumur (about 2 minutes) |
+| `make full` | full-length Verilator runs at the rated input (`tests/full_cases.txt`) |
 | `make pnr` | full place and route on the committed seed |
 | `make seeds` | the committed seed and three others side by side |
-| `make results` | everything above from a clean checkout |
+| `make results` | all of the above from a clean checkout |
+
+`build/` is the only output folder.
+
+## Repository
+
+| folder | content |
+| --- | --- |
+| `rtl/` | the design: `top` (top level, partition, clocks, SRAM pads), `mgmt`, `mac`, `arb`, `store`, `sram`, `flush` |
+| `constraints/`, `flow/` | pin plan (generated from `flow/pins.csv`), synthesis and place-and-route scripts |
+| `tb/` | top-level testbench: harness, our own models of the ECP5 primitives and the ZBT SRAM |
+| `refmodel/` | reference model, checker and case generator |
+| `model/` | Murphi models of the order store and the SRAM pipeline |
+| `tests/` | unit testbenches, generated cases, case lists, known failures |
+| `faults/` | planted-fault operators, table and runner |
+| `runs/` | run records |
 
 ## Status
 
-Work in progress; see the known issues below.
+Figures are from commit 2964df4 unless a row says otherwise.
+
+| target | state | figure and record |
+| --- | --- | --- |
+| both partitions end to end at full width against the reference model | met for 19 of 26 CI cases | seven known failures, below |
+| subscriber's book exact at every interval end | met where no input is lost | `sim` check |
+| A/B output skew under 1 us | met | 0 ns: both copies leave from one buffer |
+| order store holds 200,000 orders, sequential, strided and random IDs | met in the store unit test | stash peak 11, 7, 17; no stalls |
+| rated input 3.70 M messages/s per partition | missed | about 1.1 to 1.9 M ops/s |
+| core clock 90 MHz in the full device | missed | 68.05 MHz on the first route (`runs/pnr-01-first-full.md`) |
+| tx, rx and mgmt clocks | met | 127.5, 135.2 to 142.3, 145.9 MHz against 125, 125, 50 |
+| every port with its pin and I/O standard | met | `constraints/mbo.lpf`, 197 pins, checked by `lpf` and `pins` |
+| bitstream packs | met | `flow/pnr.sh` runs ecppack |
+| Murphi models | met in cut-down configurations | `runs/murphi-01.md` |
+| planted faults caught | see CI output | seven rows in `faults/table.csv` |
 
 ## Known issues
+
+- **Engine rate.** The engine handles one message at a time, so an add takes
+  about 39 cycles and a delete or amend about 60 against the 24 that the rated
+  3.70 M messages/s per partition allow. Bursts at line rate overflow the RX
+  FIFOs and are declared as gaps. Cases `dr2_pending_fill`,
+  `r3_sealed_touch`, `max_msgs` and `rx_clock_stop` fail on this and are
+  listed in `tests/known_failures.txt`. The full-length runs of `make full`
+  show the same miss.
+- **Core clock.** The engine limits the core clock: 68.05 MHz in the full
+  device on the first route, and 94.9 to 99.1 MHz out of context after the
+  second engine pass, against 90 MHz in the device and the 120 MHz out of
+  context that leaves the device its third.
+- **Gap rule.** The engine keeps the last message before a gap as the
+  interval's last covered sequence number, so a gap at an interval's end is
+  published in the wrong interval (`true_gap`, `heartbeats`).
+- **Core reset in mid-traffic.** In `core_reset_busy` the unit restarts at a
+  later packet than any restart point the checker tries, and protocol errors
+  follow. The cause is not yet found.
+- **Not built:** the snapshot cycler and the upgrade image (so DR3's joiner
+  check, the byte-identical comparison of both images and DR9's dual-boot
+  flash image are not done), partial-execution messages, the SRAM
+  controller's link patch and 1110 completion reads that the specification's
+  cycle table assumes.
+- **Not done at release level:** hold timing (nextpnr-ecp5 reports none), the
+  routed-delay bound of every clock crossing, the RGMII interface timing
+  budget, line coverage of the real top level (71% measured on the stub only),
+  the netlist smoke test, and seeds other than the committed one.
+- **Estimates.** One engine uses about 11,600 LUT4 against the requirements'
+  estimate of 5,500, and the MACs use 68 block RAMs against 32, because each RX
+  FIFO must hold a 9,018-byte frame. These are estimates, not targets.
