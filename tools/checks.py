@@ -24,7 +24,7 @@ CHECKS = {
     "sim":         ("tools/sim_cases.sh {out} tests/ci_cases.txt", 1800),
     "sim-quick":   ("tools/sim_cases.sh {out} tests/fault_cases.txt", 1200),
     "smoke4":      ("tb/icarus_smoke.sh {out}", 900),
-    "synth":       ("flow/synth.sh {out} && flow/pnr.sh {out} 1 --pack-only", 2400),
+    "synth":       ("flow/synth.sh {out} && flow/pnr.sh {out} 1 --pack-only && python3 flow/check_build.py {out}", 2400),
 }
 
 CI_ORDER = ["lint", "lpf", "pins", "refmodel", "unit-store", "unit-flush", "unit-arb",
