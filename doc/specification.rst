@@ -796,8 +796,14 @@ Model-checked protocol
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The store's message-level protocol is modelled in ``model/store.m`` (Murphi,
-``make model``) at two buckets of two slots, a one-entry stash, three order
-IDs, two levels and two quantities. It has engine messages applied
+``make model``) at two buckets of two slots with a one-entry stash. At its full
+size (three order IDs, two levels, two quantities and the snapshot together)
+it runs past five minutes, so it is checked in five cut-down configurations
+(``model/README.md`` lists them): three IDs with one level and one quantity,
+two IDs with the snapshot, two IDs with two levels, two IDs with two
+quantities, and two IDs with liveness. Stamps, levels and quantities therefore
+never vary together with three IDs, and liveness with the snapshot is not
+checked. It has engine messages applied
 atomically, stalls for space, seals, flush pops in publication order, moves
 of any entry into a free slot of its other bucket at any time between
 operations (written, relinked and freed as three steps), eviction to the
@@ -805,7 +811,8 @@ stash and drains, hidden entries, the snapshot cursor with its move queue,
 and a joiner. It checks that a lookup finds every live order exactly once,
 that a move never hides an order, that every record holds the book, that the
 open record matches the net change, that lists run from head to tail, and
-that the flush, a stalled message and a snapshot cycle all complete.
+that the flush completes. With two IDs a message never stalls for space, so
+the liveness run shows only that the flush completes.
 
 Writing it settled three points that are now part of this specification: a
 message needs at most one free slot, lookups skip hidden entries, and a
@@ -816,7 +823,8 @@ into atomic slot accesses.
 The word-level path is modelled in ``model/pipeline.m``, cycle by cycle, at
 two words: the controller's issue, the registered pads, the part's read and
 write latencies, forwarding of recent writes, and read-modify-writes (the
-link patch) whose write-back takes the bus ahead of new requests. Requests
+link patch, which the controller does not implement yet) whose write-back
+takes the bus ahead of new requests. Requests
 are served in the order write-back, engine, flush, snapshot. It checks that
 every read returns the last value written in request order, that a
 read-modify-write never loses a write, that responses come back in request

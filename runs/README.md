@@ -5,5 +5,10 @@ the fix that followed. Figures quote the tools' own reports.
 
 | record | run | outcome |
 | --- | --- | --- |
-| [pnr-01-first-full](pnr-01-first-full.md) | first place and route of the whole design, seed 1 | routed; core clock 68.05 MHz against 90 MHz |
+| [pnr-01-first-full](pnr-01-first-full.md) | first place and route of the whole design, seed 1 | routed after a packing fix; core clock 68.05 MHz against 90 MHz |
 | [sim-01-integration](sim-01-integration.md) | first top-level cases on the real design | SRAM path corrupt; two testbench model faults and one bus contention fixed |
+| [murphi-01](murphi-01.md) | both Murphi models, five store configurations | all pass, six planted variants caught, one counterexample against a reading of the design |
+| [ooc-01-units](ooc-01-units.md) | every unit out of context | all but the engine meet a third above their clock; engine 94.9 to 99.1 MHz against 120 |
+| [sim-02-ci-cases](sim-02-ci-cases.md) | the 26 CI cases on the second-pass engine | 19 pass, 7 known failures |
+| [full-01-rated-input](full-01-rated-input.md) | nine full-length runs at 3.70 M messages/s | all lose input: 60 to 91 engine cycles per message against 24 |
+| [pnr-02-seeds](pnr-02-seeds.md) | four seeds of the second-pass engine | core 76.40 to 83.96 MHz against 90; seed 1 misses one receive clock |
