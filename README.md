@@ -54,7 +54,7 @@ fault of `faults/table.csv` is caught. Other targets, run outside CI:
 
 ## Status
 
-Figures are from commit 2964df4 unless a row says otherwise.
+Figures are from commit 2964df4 (engine second pass) unless a row says otherwise.
 
 | target | state | figure and record |
 | --- | --- | --- |
@@ -63,8 +63,10 @@ Figures are from commit 2964df4 unless a row says otherwise.
 | A/B output skew under 1 us | met | 0 ns: both copies leave from one buffer |
 | order store holds 200,000 orders, sequential, strided and random IDs | met in the store unit test | stash peak 11, 7, 17; no stalls |
 | rated input 3.70 M messages/s per partition | missed | about 1.1 to 1.9 M ops/s |
-| core clock 90 MHz in the full device | missed | 68.05 MHz on the first route (`runs/pnr-01-first-full.md`) |
-| tx, rx and mgmt clocks | met | 127.5, 135.2 to 142.3, 145.9 MHz against 125, 125, 50 |
+| core clock 90 MHz in the full device | missed | 83.96, 76.40, 82.10, 78.94 MHz on seeds 1 to 4 (`runs/pnr-02-seeds.md`) |
+| tx, rx and mgmt clocks | met on seeds 2 to 4 | seed 1 misses partition 0 line B's receive clock at 121.79 MHz |
+| committed seed and one other meet every clock | missed | no seed meets the core clock |
+| device use | recorded | 50,160 of 83,640 LUT cells, 28,382 flip-flops, 162 of 208 DP16KD (seed 1) |
 | every port with its pin and I/O standard | met | `constraints/mbo.lpf`, 197 pins, checked by `lpf` and `pins` |
 | bitstream packs | met | `flow/pnr.sh` runs ecppack |
 | Murphi models | met in cut-down configurations | `runs/murphi-01.md` |
@@ -79,10 +81,14 @@ Figures are from commit 2964df4 unless a row says otherwise.
   `r3_sealed_touch`, `max_msgs` and `rx_clock_stop` fail on this and are
   listed in `tests/known_failures.txt`. The full-length runs of `make full`
   show the same miss.
-- **Core clock.** The engine limits the core clock: 68.05 MHz in the full
-  device on the first route, and 94.9 to 99.1 MHz out of context after the
-  second engine pass, against 90 MHz in the device and the 120 MHz out of
-  context that leaves the device its third.
+- **Core clock.** The engine limits the core clock: 76.40 to 83.96 MHz in the
+  full device on four seeds (68.05 MHz before the second engine pass), and
+  94.9 to 99.1 MHz out of context, against 90 MHz in the device and the
+  120 MHz out of context that leaves the device its third. Its remaining paths
+  are the dispatch fan-out and the find-first-set word, mostly routing.
+- **Receive clock on seed 1.** Partition 0 line B's RX FIFO reaches
+  121.79 MHz on seed 1 (gray-to-binary chain after the pointer synchronizer),
+  against 204 MHz out of context; seeds 2 to 4 meet it.
 - **Gap rule.** The engine keeps the last message before a gap as the
   interval's last covered sequence number, so a gap at an interval's end is
   published in the wrong interval (`true_gap`, `heartbeats`).
