@@ -1265,7 +1265,9 @@ in reset.
      - Both partitions, the core sides of all FIFOs and the counters restart.
        After the reset the settings are copied again and each enabled
        partition clears its table, then starts at conflated sequence number
-       1 and interval 0 with a book-reset status.
+       1 and interval 0 with a book-reset status. The frames received
+       during the reset are lost, and the arbiter starts again at the first
+       packet accepted afterwards, under the start-up rule.
      - The SRAM clocks stop and CE# is high. The RX FIFOs keep receiving and
        are emptied by handshake when the reset ends. The TX FIFOs finish the
        frame on the wire and discard the frames behind it. Register writes

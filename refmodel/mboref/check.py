@@ -12,6 +12,7 @@ from .registers import COUNTERS, counter_address
 SKEW_LIMIT_NS = 1000
 CORE_HZ = 90e6
 RESTART_LOOKBACK_NS = 200000
+RESTART_WINDOW_NS = 2000000     # reset pulse, settings copy and the first packets after it
 SHOWN_PER_PARTITION = 20
 
 
@@ -317,9 +318,10 @@ def check_partition(report, case, out_dir, partition):
 def restart_candidates(config, case, tag, earliest, reset_ns):
     """Sequence numbers at which the unit may restart after a core reset.
 
-    Frames that were still in the receive FIFOs at the reset are read after
-    the table has been cleared, so the restart point is any packet from
-    shortly before the reset up to the first one after it.
+    The receive FIFOs are cleared by the core reset, and frames that arrive
+    before the partition has its settings again are dropped, so the restart
+    point is any packet from shortly before the reset up to the first one
+    after the restart window.
     """
     found = []
     after = None
@@ -330,7 +332,7 @@ def restart_candidates(config, case, tag, earliest, reset_ns):
             packet, _ = accept(frame, config, line)
             if packet is None or packet.count == 0:
                 continue
-            if frame.t_ns < reset_ns:
+            if frame.t_ns < reset_ns + RESTART_WINDOW_NS:
                 found.append((frame.t_ns, packet.seq))
             elif after is None or frame.t_ns < after[0]:
                 after = (frame.t_ns, packet.seq)
