@@ -58,7 +58,7 @@ Figures are from commit 2964df4 (engine second pass) unless a row says otherwise
 
 | target | state | figure and record |
 | --- | --- | --- |
-| both partitions end to end at full width against the reference model | met for 19 of 26 CI cases | seven known failures, below |
+| both partitions end to end at full width against the reference model | met for 20 of 26 CI cases | six known failures, below |
 | subscriber's book exact at every interval end | met where no input is lost | `sim` check |
 | A/B output skew under 1 us | met | 0 ns: both copies leave from one buffer |
 | order store holds 200,000 orders, sequential, strided and random IDs | met in the store unit test | stash peak 11, 7, 17; no stalls |
@@ -92,9 +92,6 @@ Figures are from commit 2964df4 (engine second pass) unless a row says otherwise
 - **Gap rule.** The engine keeps the last message before a gap as the
   interval's last covered sequence number, so a gap at an interval's end is
   published in the wrong interval (`true_gap`, `heartbeats`).
-- **Core reset in mid-traffic.** In `core_reset_busy` the unit restarts at a
-  later packet than any restart point the checker tries, and protocol errors
-  follow. The cause is not yet found.
 - **Not built:** the snapshot cycler and the upgrade image (so DR3's joiner
   check, the byte-identical comparison of both images and DR9's dual-boot
   flash image are not done), partial-execution messages, the SRAM

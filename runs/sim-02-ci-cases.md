@@ -25,7 +25,7 @@ equal to the full feed's at every interval end.
 | r3_sealed_touch | R3 | fail: 495 messages lost to RX FIFO overflow on p0 |
 | max_msgs | frame sizes | fail: five 279-message frames dropped by RX FIFO overflow on p1 |
 | rx_clock_stop | DR10 | fail: 288 and 228 messages lost to RX FIFO overflow |
-| core_reset_busy | core reset in mid-traffic | fail: restart point not found by the checker, protocol errors follow |
+| core_reset_busy | core reset in mid-traffic | fail: restart point not found by the checker, protocol errors follow; passes after the checker fix below |
 
 The first run of this list, on the first-pass engine, also failed
 `sram_flip`, `dr6_link_flip` and `r4_tag_flip`, and `outside_*` and
@@ -40,3 +40,12 @@ than about 960 messages then overflows them. The losses are declared as gaps
 and announced in a status message, as specified, so the subscriber's book
 follows the unit's, but not the full feed's. These cases are listed in
 `tests/known_failures.txt` and stay in CI.
+
+`core_reset_busy` failed because the checker tried restart points only up to
+the first packet after the reset, while the unit empties its RX FIFOs at a
+core reset and takes no frame until its settings have been copied again. It
+restarted at a packet 1 ms after the reset, the first of a trickle sent while
+the table was cleared, and the deletes and amends of orders it never saw were
+counted as protocol errors, as specified. The checker now tries every packet
+up to 2 ms after the reset, the specification states that frames received
+during a core reset are lost, and the case passes on the same output.
