@@ -29,9 +29,9 @@ Architecture findings
      - serious
      - Pending lists are doubly linked through the records. A change unlinks
        and relinks the record, so no change takes a second slot.
-     - ``dr1_reprice`` case (one order and a hot set re-priced), and the
-       full-length ``full_hot_reprice`` run (``make full``, not yet run on
-       the RTL).
+     - ``dr1_reprice`` case (one order and a hot set re-priced), passing,
+       and the full-length ``full_hot_reprice`` run, which loses input to
+       the engine's rate (record full-01-rated-input).
    * - DR2
      - Listed records could not move. Filling to 200,000 orders with an
        interval of adds pending left inserts with all four slots pinned, and
@@ -39,10 +39,10 @@ Architecture findings
      - serious
      - Every entry can move, with its neighbours relinked, and the walk
        searches up to 31 buckets.
-     - ``dr2_pending_fill`` case (short fill with an interval of adds
-       pending), store unit fill tests with sequential, strided and random
-       IDs, and the ``full_fill_*`` runs, reporting stash peak, moves and
-       stalls.
+     - Store unit fill tests to 200,000 orders with sequential, strided and
+       random IDs (stash peak 11, 7 and 17, no stalls, passing). The
+       ``dr2_pending_fill`` case and the ``full_fill_*`` runs lose input to
+       the engine's rate and are listed as known failures.
    * - DR3
      - An eviction carried a clean order from a slot the snapshot cursor had
        not reached into one it had passed, so a joiner never saw it.
@@ -80,8 +80,9 @@ Architecture findings
      - The budget is given per path with displacement, and the rated input
        needs the bus 78% to 84% busy. Occupancy under load is measured.
      - ``full_churn``, ``full_amend`` and ``full_build`` runs
-       (``make full``), reporting cycles per message and occupancy. Not yet
-       run on the RTL.
+       (``make full``), reporting cycles per message and occupancy. Run: 60
+       to 91 engine cycles per message against 24, so the rated input is not
+       met (record full-01-rated-input).
    * - DR8
      - A 10 ms interval of full-rate churn that conflates to nothing still
        needs more than 10 ms of output line, so every boundary slips.
@@ -89,7 +90,8 @@ Architecture findings
      - Output frames up to 279 messages. At 45 the slip is counted and the
        sustained limit is stated.
      - ``full_churn_drift`` and ``full_churn_drift_jumbo`` runs
-       (``make full``). Not yet run on the RTL.
+       (``make full``). Run, but the slip cannot be measured while the
+       engine loses input at the rated rate.
    * - DR9
      - A boot address alone writes no dual-boot jump table, so an
        interrupted upgrade write left the device unconfigured.
@@ -104,8 +106,10 @@ Architecture findings
      - moderate
      - The RX reset is synchronized into the core domain, the read side is
        held empty and both pointers are zeroed by handshake.
-     - MAC unit test (clock stopped mid-frame and idle), and the
-       ``rx_clock_stop`` and ``rx_reset`` cases.
+     - MAC unit test (clock stopped mid-frame and idle), passing, and the
+       ``rx_reset`` case, passing. The ``rx_clock_stop`` case shows no
+       phantom frame but loses input to the engine's rate on the remaining
+       line, and is listed as a known failure.
 
 Second review of the plan
 -------------------------
