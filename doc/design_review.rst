@@ -107,9 +107,10 @@ Architecture findings
      - The RX reset is synchronized into the core domain, the read side is
        held empty and both pointers are zeroed by handshake.
      - MAC unit test (clock stopped mid-frame and idle), passing, and the
-       ``rx_reset`` case, passing. The ``rx_clock_stop`` case shows no
-       phantom frame but loses input to the engine's rate on the remaining
-       line, and is listed as a known failure.
+       ``rx_reset`` case, passing. In the ``rx_clock_stop`` case the unit
+       counts no RX error and no filtered frame, but it loses input to the
+       engine's rate on the remaining line, and the case is listed as a
+       known failure.
 
 Second review of the plan
 -------------------------
