@@ -23,9 +23,10 @@ Lines of `rtl/` only:
 | top/* | 45 | 45 | 100.0 |
 | total | 2,489 | 2,710 | 91.8 |
 
-The release target of 90% is met on this set. The encoder's 0% is the way
-Verilator counts a function called only from a continuous assignment, not a
-missing test: every write goes through it, and the SRAM unit test checks its
-check bits at every position. The MDIO master and the interrupt registers of
+The release target of 90% is met on this set. The encoder's lines, and the
+uncovered half of the decoder's, are constant functions that build the parity
+masks; they run only when the design is elaborated, so a simulation never
+counts them. Every write goes through the encoder, and the SRAM unit test
+checks its check bits at every position. The MDIO master and the interrupt registers of
 `mgmt.v` are exercised by the management unit test, not by the top-level
 cases. The other thirteen CI cases were not included in this merge.
