@@ -293,7 +293,6 @@ module engine #(
         S_POP_AEVAL   = 6'd54,
         S_POP_PRICE   = 6'd55,
         S_POP_AFREE   = 6'd56,
-        S_NEAR        = 6'd57,
         S_MOVE_CHECK  = 6'd58,
         S_COMMIT      = 6'd59;
 
@@ -395,9 +394,11 @@ module engine #(
     // LEVEL DIRECTORY
     // Writes are posted, so a state that sends a command first waits for
     // the last one to finish. An add reads its level while its tags are
-    // read, and the old tail joins that batch (pf_*).
+    // read, and a delete or amend once its record is known (pf_*). The list
+    // end it will be linked next to is then read ahead.
     reg         dir_busy;
     reg         pf_dir, pf_have, pf_nb;
+    reg         pf_unlink;                  // prefetch of the level an open record leaves
     reg  [12:0] pf_level;
     reg         nb_pref;
     reg         dir_valid;
@@ -435,13 +436,14 @@ module engine #(
         .ffs_index      (ffs_index)
     );
 
-    integer way, n, w;                      // loop indices, one set per always block
+    integer way, w;                         // loop indices, one set per always block
 
     // MEMORY PORT
-    // The sequencer loads a batch of up to four reads or one write and waits
-    // for mu_done. A read is a tag read of word 0 or a full-slot read, and
-    // full reads that came back corrected are written back in full before
-    // mu_done.
+    // The sequencer loads a batch of up to four reads or one write. A read
+    // is a tag read of word 0 or a full-slot read, and full reads that came
+    // back corrected are written back in full before the batch ends
+    // (mu_read_done). A write ends when it is issued (mu_done), and the
+    // sequencer often moves on without waiting for it.
     reg          mu_start;
     reg          mu_write;
     reg  [3:0]   mu_need;                   // entries to read
@@ -450,33 +452,53 @@ module engine #(
     reg  [134:0] mu_wdata;
     reg  [3:0]   mu_wmask;
 
+    reg          mu_screen;                 // batch is a lookup, tags screened as they return
+    reg          lk_screen;
+
     reg          mu_busy;
     reg          mu_done;
     reg  [3:0]   mu_left, mu_got;
+    reg  [3:0]   mu_upgrade;                // tags found near, read again in full
+    reg  [3:0]   mu_check;                  // tags back, screen result in check_near
+    reg          check_near;
     reg  [3:0]   mu_fix;
     reg  [134:0] rbuf [0:3];
     reg  [3:0]   rbad;
 
-    // One more full read, of a list neighbour, can join a batch of reads
-    // while it is in flight (mu_append), so its latency hides behind them.
-    wire         mu_append;
+    // NEIGHBOUR PREFETCH
+    // A list end found by a directory prefetch is read in full beside the
+    // sequencer's own batches (tag 0100). A write already waiting goes
+    // first. Later writes wait until the read and its corrected write-back
+    // have been issued, because the write-back would otherwise put back data
+    // older than the write.
     reg  [17:0]  pf_slot;
-    reg          x_need, x_left, x_got, x_fix;
+    reg          x_start;
+    reg          x_left, x_wait, x_got, x_fix;
     reg  [134:0] pf_buf;
     reg          pf_bad;
+    wire         x_busy = x_left || x_wait || x_fix;
 
     reg  [18:0]  init_slot;
     wire         init_active = state == S_INIT && !init_slot[18];
 
     wire         mu_reading = mu_busy && !mu_write;
-    wire         mu_all_got = mu_got == mu_need && (!x_need || x_got);
-    wire         mu_fixing  = mu_reading && mu_all_got && (mu_fix != 4'd0 || x_fix);
-    wire         can_append = mu_reading && !mu_all_got && !x_need;
+    wire         mu_all_got = mu_got == mu_need;
+    wire         mu_fixing  = mu_reading && mu_all_got && mu_fix != 4'd0;
+    wire         mu_read_done = mu_reading && mu_all_got && mu_fix == 4'd0;
     wire [1:0]   fix_index  = mu_fix[0] ? 2'd0 : mu_fix[1] ? 2'd1 : mu_fix[2] ? 2'd2 : 2'd3;
     wire [1:0]   next_index = mu_left[0] ? 2'd0 : mu_left[1] ? 2'd1 : mu_left[2] ? 2'd2 : 2'd3;
     wire         req_fire   = mem_req_valid && mem_req_ready;
     wire         rsp_take   = mem_rsp_valid && mu_reading && mem_rsp_tag[3:2] == 2'b00;
-    wire         rsp_extra  = mem_rsp_valid && mu_reading && mem_rsp_tag == 4'b0100;
+    wire         rsp_extra  = mem_rsp_valid && mem_rsp_tag == 4'b0100;
+
+    // Request sources, highest priority first
+    wire         sel_init  = init_active;
+    wire         sel_xfix  = !sel_init && x_fix;
+    wire         sel_write = !sel_init && !x_wait && !x_fix && mu_busy && mu_write;
+    wire         sel_fix   = !sel_init && !x_fix && mu_fixing;
+    wire         sel_read  = !sel_init && !x_fix && mu_reading && !mu_all_got && mu_left != 4'd0;
+    wire         sel_xread = !sel_init && !x_fix && !sel_write && !sel_fix && !sel_read && x_left;
+    wire [3:0]   read_issued = sel_read && req_fire ? 4'b0001 << next_index : 4'b0000;
 
     always @(*) begin
         mem_req_valid = 1'b0;
@@ -485,28 +507,59 @@ module engine #(
         mem_req_mask  = 4'b1111;
         mem_req_data  = mu_wdata;
         mem_req_tag   = 4'hF;
-        if (init_active) begin
+        if (sel_init) begin
             mem_req_valid = 1'b1;
             mem_req_slot  = init_slot[17:0];
             mem_req_data  = 135'd0;
-        end else if (mu_busy && mu_write) begin
+        end else if (sel_xfix) begin
+            mem_req_valid = 1'b1;
+            mem_req_slot  = pf_slot;
+            mem_req_data  = pf_buf;
+        end else if (sel_write) begin
             mem_req_valid = 1'b1;
             mem_req_mask  = mu_wmask | 4'b0001;
-        end else if (mu_fixing) begin
+        end else if (sel_fix) begin
             mem_req_valid = 1'b1;
-            mem_req_slot  = mu_fix != 4'd0 ? mu_slot[fix_index] : pf_slot;
-            mem_req_data  = mu_fix != 4'd0 ? rbuf[fix_index] : pf_buf;
-        end else if (mu_reading && mu_left != 4'd0) begin
+            mem_req_slot  = mu_slot[fix_index];
+            mem_req_data  = rbuf[fix_index];
+        end else if (sel_read) begin
             mem_req_valid = 1'b1;
             mem_req_write = 1'b0;
             mem_req_slot  = mu_slot[next_index];
-            mem_req_mask  = mu_full[next_index] ? 4'b1111 : 4'b0001;
+            mem_req_mask  = mu_full[next_index] || mu_upgrade[next_index] ? 4'b1111 : 4'b0001;
             mem_req_tag   = {2'b00, next_index};
-        end else if (mu_reading && x_left) begin
+        end else if (sel_xread) begin
             mem_req_valid = 1'b1;
             mem_req_write = 1'b0;
             mem_req_slot  = pf_slot;
             mem_req_tag   = 4'b0100;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            x_left <= 1'b0;
+            x_wait <= 1'b0;
+            x_got  <= 1'b0;
+            x_fix  <= 1'b0;
+        end else begin
+            if (x_start) begin
+                x_left <= 1'b1;
+                x_got  <= 1'b0;
+            end
+            if (sel_xread && req_fire) begin
+                x_left <= 1'b0;
+                x_wait <= 1'b1;
+            end
+            if (rsp_extra) begin
+                pf_buf <= mem_rsp_data;
+                pf_bad <= mem_rsp_uncorrectable;
+                x_fix  <= mem_rsp_corrected && !mem_rsp_uncorrectable;
+                x_wait <= 1'b0;
+                x_got  <= 1'b1;
+            end
+            if (sel_xfix && req_fire)
+                x_fix <= 1'b0;
         end
     end
 
@@ -519,47 +572,38 @@ module engine #(
             mu_left <= mu_write ? 4'd0 : mu_need;
             mu_got  <= 4'd0;
             mu_fix  <= 4'd0;
-            x_need  <= 1'b0;
-            x_left  <= 1'b0;
-            x_got   <= 1'b0;
-            x_fix   <= 1'b0;
+            mu_upgrade <= 4'd0;
+            mu_check   <= 4'd0;
+            mu_screen  <= lk_screen;
         end else if (mu_busy) begin
             if (mu_write) begin
-                if (req_fire) begin
+                if (sel_write && req_fire) begin
                     mu_busy <= 1'b0;
                     mu_done <= 1'b1;
                 end
             end else if (mu_fixing) begin
-                if (req_fire && mu_fix != 4'd0)
+                if (sel_fix && req_fire)
                     mu_fix[fix_index] <= 1'b0;
-                else if (req_fire)
-                    x_fix <= 1'b0;
             end else begin
-                if (mu_append) begin
-                    x_need <= 1'b1;
-                    x_left <= 1'b1;
-                end
-                if (req_fire && mu_left != 4'd0)
-                    mu_left[next_index] <= 1'b0;
-                else if (req_fire)
-                    x_left <= 1'b0;
-                if (rsp_extra) begin
-                    pf_buf <= mem_rsp_data;
-                    pf_bad <= mem_rsp_uncorrectable;
-                    x_fix  <= mem_rsp_corrected && !mem_rsp_uncorrectable;
-                    x_got  <= 1'b1;
-                end
+                mu_left  <= mu_left & ~read_issued | (check_near ? mu_check : 4'd0);
+                mu_check <= 4'd0;
+                if (check_near)
+                    mu_upgrade <= mu_upgrade | mu_check;
+                else
+                    mu_got <= mu_got | mu_check;
                 if (rsp_take) begin
                     rbuf[mem_rsp_tag[1:0]] <= mem_rsp_data;
                     rbad[mem_rsp_tag[1:0]] <= mem_rsp_uncorrectable;
                     if (mem_rsp_corrected && !mem_rsp_uncorrectable)
                         mu_fix[mem_rsp_tag[1:0]] <= 1'b1;
-                    mu_got[mem_rsp_tag[1:0]] <= 1'b1;
+                    check_near <= rsp_near;
+                    if (mu_screen && !mu_full[mem_rsp_tag[1:0]] && !mu_upgrade[mem_rsp_tag[1:0]])
+                        mu_check[mem_rsp_tag[1:0]] <= 1'b1;
+                    else
+                        mu_got[mem_rsp_tag[1:0]] <= 1'b1;
                 end
-                if (mu_all_got && mu_fix == 4'd0 && !x_fix) begin
+                if (mu_all_got && mu_fix == 4'd0)
                     mu_busy <= 1'b0;
-                    mu_done <= 1'b1;
-                end
             end
         end
     end
@@ -570,19 +614,18 @@ module engine #(
     // anything is decided on it. An empty tag is trusted, because every
     // occupied code has at least two bits set.
     reg          near_annex;
-    reg  [5:0]   near_ret;
-    reg  [3:0]   near;
     reg  [3:0]   lk_full;                   // entries of the last lookup read in full
     reg  [14:0]  lk_rem;
     reg  [17:0]  near_diff;
+    reg          rsp_near;
 
+    // The response is screened as it arrives and the result registered
+    // (mu_check), so a near slot is read again two cycles after its tag.
     always @(*) begin
-        for (n = 0; n < 4; n = n + 1) begin
-            near_diff = {rbuf[n][134:133], `SLOT_KEY(rbuf[n])} ^
-                        {near_annex ? K_ANNEX : K_ORDER, n[1], lk_rem};
-            near[n] = !is_empty(`SLOT_KS(rbuf[n])) &&
-                        ((near_diff & (near_diff - 18'd1)) == 18'd0 || !is_valid_code(`SLOT_KS(rbuf[n])));
-        end
+        near_diff = {mem_rsp_data[134:133], `SLOT_KEY(mem_rsp_data)} ^
+                    {near_annex ? K_ANNEX : K_ORDER, mem_rsp_tag[1], lk_rem};
+        rsp_near  = !is_empty(`SLOT_KS(mem_rsp_data)) &&
+                    ((near_diff & (near_diff - 18'd1)) == 18'd0 || !is_valid_code(`SLOT_KS(mem_rsp_data)));
     end
 
     // LOOKUP RESULT
@@ -650,6 +693,14 @@ module engine #(
 
     wire [12:0] base_ladder = ladder(base_side, base_price, cfg_bid_base, cfg_ask_base);
     wire        op_side_new = cur_type == `OP_ADD ? cur_side : base_side;
+    wire        move_level  = cur_type == `OP_AMEND && !keeps_place;
+
+    wire        pf_start = !pf_dir && !pf_have && !dir_busy && !dir_valid && !x_busy &&
+                           (cur_type == `OP_DELETE && (rec_clean && rec_iv || rec_sealed || rec_open) ||
+                            cur_type == `OP_AMEND && (rec_clean || rec_sealed || rec_open));
+    wire [12:0] pf_start_level = {`SLOT_SIDE(rec_data),
+                                  cur_type != `OP_AMEND || rec_open ? `SLOT_INDEX(rec_data) :
+                                  `SLOT_SIDE(rec_data) ? ask_ladder[11:0] : bid_ladder[11:0]};
 
     always @(*) begin
         if (rec_found) begin
@@ -838,8 +889,10 @@ module engine #(
     reg [17:0] fx_next_slot, fx_next_value;
     reg [17:0] nb_slot, nb_value;
 
-    wire [134:0] nb_data = nb_pref ? pf_buf : rbuf[0];
-    wire         nb_bad  = nb_pref ? pf_bad : rbad[0];
+    reg          nb_pair;                   // both neighbours read by one batch
+    reg          nb_index;                  // rbuf entry that holds the neighbour
+    wire [134:0] nb_data = nb_pref ? pf_buf : rbuf[{1'b0, nb_index}];
+    wire         nb_bad  = nb_pref ? pf_bad : rbad[{1'b0, nb_index}];
     reg        nb_set_next;
 
     // DISPLACEMENT WALK
@@ -880,7 +933,7 @@ module engine #(
     // SLOT FLAGS
     // Every state that looks at a batch runs at least two cycles after its
     // last response, so the per-slot tests are registered from rbuf.
-    reg  [3:0] movable, empty, order_hit, annex_hit, annex_hidden, near_q;
+    reg  [3:0] movable, empty, order_hit, annex_hit, annex_hidden;
 
     always @(posedge clk)
         for (w = 0; w < 4; w = w + 1) begin
@@ -890,7 +943,6 @@ module engine #(
             order_hit[w]    <= !rbad[w] && is_order(`SLOT_KS(rbuf[w])) && `SLOT_KEY(rbuf[w]) == {w[1], lk_rem};
             annex_hit[w]    <= !rbad[w] && is_annex(`SLOT_KS(rbuf[w])) && `SLOT_KEY(rbuf[w]) == {w[1], lk_rem};
             annex_hidden[w] <= rbuf[w][132];
-            near_q[w]       <= near[w];
         end
 
     reg  [1:0] victim;
@@ -949,7 +1001,7 @@ module engine #(
     // DISPATCH
     wire want_op    = held ? (!stalled || retry_ok) : op_valid;
     wire want_pop   = frec_req_valid && !frec_valid;
-    wire idle_go    = state == S_IDLE && idle_settled && !seal_now;
+    wire idle_go    = state == S_IDLE && idle_settled && !seal_now && !pf_dir && !x_busy && !mu_busy && !mu_start;
     wire take_op    = idle_go && want_op && (!want_pop || !turn_pop);
     wire take_pop   = idle_go && want_pop && !take_op;
     // A stash update issued in the last state lands at the end of this
@@ -971,17 +1023,27 @@ module engine #(
     // when a slot is freed, so a stalled insert waits for that or a timer.
     reg free_event;
 
+    // A write is posted, so a state that starts the memory port first waits
+    // for the last batch to finish.
+    wire mu_gate = (mu_busy || mu_start) &&
+                   (state == S_LOOKUP || state == S_ALOOK || state == S_HIDE || state == S_WRITE ||
+                    state == S_AHIDE || state == S_AWRITE || state == S_FIX_NB || state == S_NB_RD || state == S_NB_WR ||
+                    state == S_WALK_READ || state == S_EVICT_RD || state == S_MOVE_RD || state == S_MOVE_WR ||
+                    state == S_WALK_CLEAR || state == S_POP_CHECK || state == S_POP_ALOOK ||
+                    state == S_POP_WRITE || state == S_POP_AFREE || state == S_DRAIN_WRITE);
+
     // Directory command gate
     wire dir_gate = (dir_busy || dir_valid) &&
                     (state == S_UNLINK || state == S_LINK || state == S_FIX || state == S_MOVE_DIR ||
                      state == S_POP_DIR || state == S_POP_EVAL || state == S_POP_DIRW);
 
-    assign mu_append = pf_dir && dir_done && dir_listed && can_append;
-
     // SEQUENCER
     always @(posedge clk) begin
         mu_start     <= 1'b0;
+        x_start      <= 1'b0;
         dir_valid    <= 1'b0;
+        if (mu_start)
+            lk_screen <= 1'b0;
         seal         <= 1'b0;
         stash_write  <= 1'b0;
         stash_remove <= 1'b0;
@@ -1000,8 +1062,9 @@ module engine #(
         if (pf_dir && dir_done) begin
             pf_dir  <= 1'b0;
             pf_have <= 1'b1;
-            pf_slot <= dir_tail;
-            pf_nb   <= mu_append;
+            pf_slot <= cur_type != `OP_ADD && !move_level ? dir_head : dir_tail;
+            pf_nb   <= dir_listed && !pf_unlink;
+            x_start <= dir_listed && !pf_unlink;
         end
         if (mu_start && mu_write && mu_slot[0] == pf_slot)
             pf_nb <= 1'b0;
@@ -1029,7 +1092,7 @@ module engine #(
         if (free_event)
             drain_blocked <= 1'b0;
 
-        if (!dir_gate) case (state)
+        if (!dir_gate && !mu_gate) case (state)
         S_INIT:
             if (init_active) begin
                 if (mem_req_ready)
@@ -1078,6 +1141,8 @@ module engine #(
                     if (gap_count != 32'hFFFF_FFFF)
                         gap_count <= gap_count + 32'd1;
                     gap_lost <= gap_lost + {32'd0, op_qty};
+                    if (op_qty != 32'd0)
+                        last_seq <= op_seq + {32'd0, op_qty} - 64'd1;
                 end else begin
                     last_seq <= op_seq;
                 end
@@ -1107,7 +1172,7 @@ module engine #(
         S_HASH2: begin
             pf_have <= 1'b0;
             pf_nb   <= 1'b0;
-            if (!cur_drain && cur_type == `OP_ADD && !dir_busy && !dir_valid) begin
+            if (!cur_drain && cur_type == `OP_ADD && !dir_busy && !dir_valid && !x_busy) begin
                 dir_level      <= {cur_side, cur_side ? ask_ladder[11:0] : bid_ladder[11:0]};
                 dir_parity     <= open_iv;
                 dir_write_head <= 1'b0;
@@ -1116,6 +1181,7 @@ module engine #(
                 dir_clear_bit  <= 1'b0;
                 dir_valid      <= 1'b1;
                 pf_dir         <= 1'b1;
+                pf_unlink      <= 1'b0;
                 pf_level       <= {cur_side, cur_side ? ask_ladder[11:0] : bid_ladder[11:0]};
             end
             state <= S_LOOKUP;
@@ -1136,25 +1202,11 @@ module engine #(
             mu_full    <= 4'b0000;
             mu_write   <= 1'b0;
             mu_start   <= 1'b1;
+            lk_screen  <= 1'b1;
             stash_search <= 1'b1;
             near_annex <= 1'b0;
-            near_ret   <= S_EVAL;
-            mem_ret    <= S_NEAR;
+            mem_ret    <= S_EVAL;
             state      <= S_MEMWAIT;
-        end
-
-        S_NEAR: begin
-            lk_full <= near_q;
-            if (near_q != 4'd0) begin
-                mu_need  <= near_q;
-                mu_full  <= near_q;
-                mu_write <= 1'b0;
-                mu_start <= 1'b1;
-                mem_ret  <= near_ret;
-                state    <= S_MEMWAIT;
-            end else begin
-                state <= near_ret;
-            end
         end
 
         S_EVAL: if (!stash_busy) begin
@@ -1182,7 +1234,24 @@ module engine #(
             state      <= cur_drain ? S_DECIDE : S_BASE;
         end
 
+        // A delete or amend of an order that is not on an open list reads
+        // the level it will join while the decision is made. An amend joins
+        // the level of its new price whether or not it keeps its place. For
+        // an order on an open list the level it leaves is read instead, and
+        // its neighbours are not prefetched.
         S_BASE: begin
+            if (pf_start) begin
+                dir_level      <= pf_start_level;
+                dir_parity     <= open_iv;
+                dir_write_head <= 1'b0;
+                dir_write_tail <= 1'b0;
+                dir_set_bit    <= 1'b0;
+                dir_clear_bit  <= 1'b0;
+                dir_valid      <= 1'b1;
+                pf_dir         <= 1'b1;
+                pf_level       <= pf_start_level;
+                pf_unlink      <= rec_open;
+            end
             base_op    <= found_op;
             base_side  <= found_side;
             base_price <= found_price;
@@ -1222,9 +1291,9 @@ module engine #(
             mu_full    <= 4'b0000;
             mu_write   <= 1'b0;
             mu_start   <= 1'b1;
+            lk_screen  <= 1'b1;
             near_annex <= 1'b1;
-            near_ret   <= S_AEVAL;
-            mem_ret    <= S_NEAR;
+            mem_ret    <= S_AEVAL;
             state      <= S_MEMWAIT;
         end
 
@@ -1344,14 +1413,15 @@ module engine #(
                 mu_wmask   <= 4'b0001;
                 mu_write   <= 1'b1;
                 mu_start   <= 1'b1;
-                mem_ret    <= after_hide;
-                state      <= S_MEMWAIT;
+                state      <= after_hide;
             end else begin
                 state <= after_hide;
             end
 
         S_UNLINK:
-            if (act_unlink) begin
+            if (act_unlink && pf_have && pf_level == {`SLOT_SIDE(rec_data), `SLOT_INDEX(rec_data)}) begin
+                state <= S_UNLINK_FIX;
+            end else if (act_unlink) begin
                 dir_level  <= {`SLOT_SIDE(rec_data), `SLOT_INDEX(rec_data)};
                 dir_parity <= open_iv;
                 dir_write_head <= 1'b0;
@@ -1400,17 +1470,14 @@ module engine #(
                 state <= S_WRITE;
             end
 
+        // The list end being passed is the only neighbour to patch.
         S_LINK_FIX: begin
             dir_head_value <= act_slot;
             dir_tail_value <= act_slot;
             dir_clear_bit  <= 1'b0;
-            fx_dir         <= 1'b1;
+            dir_valid      <= 1'b1;
             fx_prev_todo   <= 1'b0;
             fx_next_todo   <= 1'b0;
-            fx_prev_slot   <= dir_tail;
-            fx_prev_value  <= act_slot;
-            fx_next_slot   <= dir_head;
-            fx_next_value  <= act_slot;
             new_next       <= act_slot;
             new_prev       <= act_slot;
             if (!dir_listed) begin
@@ -1421,17 +1488,18 @@ module engine #(
                 dir_write_head <= 1'b1;
                 dir_write_tail <= 1'b0;
                 dir_set_bit    <= 1'b0;
-                fx_next_todo   <= 1'b1;
                 new_next       <= dir_head;
             end else begin
                 dir_write_head <= 1'b0;
                 dir_write_tail <= 1'b1;
                 dir_set_bit    <= 1'b0;
-                fx_prev_todo   <= 1'b1;
                 new_prev       <= dir_tail;
             end
-            fx_ret <= S_WRITE;
-            state  <= S_FIX;
+            nb_slot     <= act_link == LINK_HEAD ? dir_head : dir_tail;
+            nb_value    <= act_slot;
+            nb_set_next <= act_link != LINK_HEAD;
+            fx_ret      <= S_WRITE;
+            state       <= dir_listed ? S_NB_RD : S_WRITE;
         end
 
         S_WRITE: begin
@@ -1453,7 +1521,7 @@ module engine #(
                 free_event    <= 1'b1;
             end
             mem_ret <= after_write;
-            state   <= S_MEMWAIT;
+            state   <= after_write == S_FINISH ? S_FINISH : S_MEMWAIT;
         end
 
         // ANNEX UPDATE
@@ -1513,36 +1581,53 @@ module engine #(
         end
 
         // LIST FIX-UP
-        S_FIX:
-            if (fx_dir) begin
+        S_FIX: begin
+            if (fx_dir)
                 dir_valid <= 1'b1;
-                state     <= S_FIX_NB;
-            end else begin
-                state <= S_FIX_NB;
-            end
+            nb_pair <= 1'b0;
+            state   <= S_FIX_NB;
+        end
 
+        // Two neighbours are read in one batch, into rbuf[0] and rbuf[1].
         S_FIX_NB:
-            if (fx_prev_todo) begin
+            if (fx_prev_todo && fx_next_todo && !nb_pair) begin
+                mu_slot[0] <= fx_prev_slot;
+                mu_slot[1] <= fx_next_slot;
+                mu_need    <= 4'b0011;
+                mu_full    <= 4'b0011;
+                mu_write   <= 1'b0;
+                mu_start   <= 1'b1;
+                nb_pair    <= 1'b1;
+                mem_ret    <= S_FIX_NB;
+                state      <= S_MEMWAIT;
+            end else if (fx_prev_todo) begin
                 fx_prev_todo <= 1'b0;
                 nb_slot      <= fx_prev_slot;
                 nb_value     <= fx_prev_value;
                 nb_set_next  <= 1'b1;
-                state        <= S_NB_RD;
+                nb_pref      <= 1'b0;
+                nb_index     <= 1'b0;
+                state        <= nb_pair ? S_NB_WR : S_NB_RD;
             end else if (fx_next_todo) begin
                 fx_next_todo <= 1'b0;
                 nb_slot      <= fx_next_slot;
                 nb_value     <= fx_next_value;
                 nb_set_next  <= 1'b0;
-                state        <= S_NB_RD;
+                nb_pref      <= 1'b0;
+                nb_index     <= nb_pair;
+                state        <= nb_pair ? S_NB_WR : S_NB_RD;
             end else begin
                 state <= fx_ret;
             end
 
-        S_NB_RD: if (pf_nb && !pf_bad && nb_slot == pf_slot) begin
+        S_NB_RD: if (pf_nb && nb_slot == pf_slot && (x_start || !x_got)) begin
+            nb_pref <= 1'b0;
+        end else if (pf_nb && !pf_bad && nb_slot == pf_slot) begin
             nb_pref <= 1'b1;
             state   <= S_NB_WR;
         end else begin
             nb_pref    <= 1'b0;
+            nb_index   <= 1'b0;
             mu_slot[0] <= nb_slot;
             mu_need    <= 4'b0001;
             mu_full    <= 4'b0001;
@@ -1554,23 +1639,24 @@ module engine #(
 
         // A neighbour that cannot be read is left alone, so its damage does
         // not spread into the list.
-        S_NB_WR:
-            if (nb_bad || !is_listed(`SLOT_KS(nb_data))) begin
-                state <= S_FIX_NB;
-            end else begin
+        S_NB_WR: begin
+            if (!nb_bad && is_listed(`SLOT_KS(nb_data))) begin
                 mu_slot[0] <= nb_slot;
                 mu_wdata <= nb_set_next ? {nb_data[134:108], nb_value, nb_data[89:0]}
                                         : {nb_data[134:90], nb_value, nb_data[71:0]};
                 mu_wmask <= 4'b0011;
                 mu_write <= 1'b1;
                 mu_start <= 1'b1;
-                mem_ret  <= S_FIX_NB;
-                state    <= S_MEMWAIT;
             end
+            state <= fx_prev_todo || fx_next_todo ? S_FIX_NB : fx_ret;
+        end
 
         S_MEMWAIT:
-            if (mu_done)
+            if (mu_done || mu_read_done) begin
+                if (mu_screen)
+                    lk_full <= mu_upgrade;
                 state <= mem_ret;
+            end
 
         S_DIRWAIT:
             if (dir_done)
@@ -1856,9 +1942,9 @@ module engine #(
             mu_full    <= 4'b0000;
             mu_write   <= 1'b0;
             mu_start   <= 1'b1;
+            lk_screen  <= 1'b1;
             near_annex <= 1'b1;
-            near_ret   <= S_POP_AEVAL;
-            mem_ret    <= S_NEAR;
+            mem_ret    <= S_POP_AEVAL;
             state      <= S_MEMWAIT;
         end
 
@@ -1904,7 +1990,7 @@ module engine #(
                 mu_wmask <= 4'b0001;
             end
             mem_ret <= S_POP_AFREE;
-            state   <= S_MEMWAIT;
+            state   <= an_found ? S_MEMWAIT : S_POP_DIRW;
         end
 
         S_POP_AFREE:
@@ -1980,6 +2066,8 @@ module engine #(
             cur_drain           <= 1'b0;
             frec_valid          <= 1'b0;
             mu_start            <= 1'b0;
+            x_start             <= 1'b0;
+            lk_screen           <= 1'b0;
             dir_valid           <= 1'b0;
             seal                <= 1'b0;
             stash_write         <= 1'b0;

@@ -192,15 +192,17 @@ module level_dir (
         // Reads and writes of the list ends were issued in S_IDLE. The
         // bitmap word is modified and written back here, and its summary bit
         // a cycle later.
+        // The engine is told a cycle before the summary is written. Its next
+        // command cannot be latched before this returns to S_IDLE.
         S_CMD_DONE: begin
             rd_listed    <= bm_word[pend_level[5:0]];
             word_nonzero <= new_word != 64'd0;
+            cmd_done     <= 1'b1;
             state        <= S_CMD_SUM;
         end
 
         S_CMD_SUM: begin
             pend_cmd <= 1'b0;
-            cmd_done <= 1'b1;
             if (pend_set || pend_clear)
                 summary[{pend_parity, pend_level[12]}][pend_level[11:6]] <= word_nonzero;
             state <= S_IDLE;

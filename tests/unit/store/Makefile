@@ -2,8 +2,9 @@ ROOT  := $(abspath ../../..)
 BUILD := $(ROOT)/build/store
 RTL   := $(wildcard $(ROOT)/rtl/store/*.v)
 SIM   := $(BUILD)/obj/Vengine
-TESTS := random_small random_reset collide collide_pressure uncorrectable edges outside random_outside measure measure_bus \
+TESTS := random_small random_reset collide collide_pressure uncorrectable edges gap_end outside random_outside measure measure_bus \
          fill_sequential fill_strided fill_random
+JOBS  ?= $(words $(TESTS))
 LOGS  := $(patsubst %,$(BUILD)/test_%.log,$(TESTS))
 
 .PHONY: all test lint synth clean $(LOGS)
@@ -22,7 +23,7 @@ $(LOGS): $(BUILD)/test_%.log: $(SIM)
 	-$(SIM) $* > $@ 2>&1; echo "exit $$?" >> $@
 
 test: $(SIM)
-	$(MAKE) -j$(words $(TESTS)) $(LOGS)
+	$(MAKE) -j$(JOBS) $(LOGS)
 	@cat $(LOGS) | grep -v '^exit\|passed, .* failed$$'
 	@passed=0; failed=0; \
 	for t in $(TESTS); do \

@@ -2,6 +2,9 @@
 
 #include "Vengine.h"
 #include "verilated.h"
+#ifdef TRACE_STATE
+#include "Vengine___024root.h"
+#endif
 
 #include <algorithm>
 #include <array>
@@ -119,6 +122,7 @@ struct Model {
             if (gap_count == 0) gap_first = op.seq;
             gap_count++;
             gap_lost += op.qty;
+            if (op.qty) last_seq = op.seq + op.qty - 1;
             return;
         }
         last_seq = op.seq;
@@ -250,6 +254,12 @@ struct Bench {
     ~Bench() { delete dut; }
 
     uint32_t trace_id = getenv("TRACE_ID") ? (uint32_t)strtoul(getenv("TRACE_ID"), nullptr, 16) : 0;
+    // TRACE_FROM and TRACE_TO print the memory port and the operations in a
+    // cycle window. Built with -DTRACE_STATE and --public-flat-rw, the
+    // engine state is printed as well.
+    uint64_t trace_from = getenv("TRACE_FROM") ? strtoull(getenv("TRACE_FROM"), nullptr, 10) : ~0ull;
+    uint64_t trace_to = getenv("TRACE_TO") ? strtoull(getenv("TRACE_TO"), nullptr, 10) : 0;
+    bool tracing() const { return cycle >= trace_from && cycle < trace_to; }
 
     uint32_t slot_id(uint32_t s, const Slot &d) {
         uint32_t key = (uint32_t)field(d, 113, 16), r = key & 0x7FFF, bucket = s >> 1;
@@ -502,6 +512,16 @@ struct Bench {
         dut->eval();
 
         // transfers at this edge
+        if (tracing()) {
+            if (dut->mem_rsp_valid) printf("    %llu rsp tag %x\n", (unsigned long long)cycle, dut->mem_rsp_tag);
+            if (dut->mem_req_valid && dut->mem_req_ready)
+                printf("    %llu %s slot %05x mask %x tag %x\n", (unsigned long long)cycle,
+                       dut->mem_req_write ? "write" : "read ", dut->mem_req_slot, dut->mem_req_mask, dut->mem_req_tag);
+            if (dut->op_valid && dut->op_ready) printf("    %llu op type %d\n", (unsigned long long)cycle, ops.front().type);
+#ifdef TRACE_STATE
+            printf("    %llu state %d\n", (unsigned long long)cycle, (int)dut->rootp->engine__DOT__state);
+#endif
+        }
         if (dut->mem_rsp_valid) responses.pop_front();
         if (dut->mem_req_valid && dut->mem_req_ready) mem_request();
         // The seal output is registered, so an op accepted while it shows
@@ -670,8 +690,12 @@ static std::vector<uint32_t> colliding_ids(int dims, uint32_t anchor) {
 }
 
 // TESTS
+// SEED_OFFSET moves the random tests to other seeds for longer soak runs.
+static const uint64_t seed_offset = getenv("SEED_OFFSET") ? strtoull(getenv("SEED_OFFSET"), nullptr, 10) : 0;
+
 static int test_random(const char *name, uint64_t seed, const std::vector<uint32_t> &ids, int count,
                        Options opt, bool mid_reset) {
+    seed += 1000 * seed_offset;
     Bench bench(seed, opt);
     Stream stream(seed * 7 + 1);
     stream.large_rate = opt.large_rate;
@@ -784,8 +808,8 @@ static int test_measure(const char *name, bool bus) {
         uint64_t start = bench.cycle;
         uint32_t mem_start = bench.dut->cnt_mem_ops;
         bench.run_ops(0.0);
-        printf("  %s: %-20s %.1f cycles, %.1f SRAM words per op\n", name, labels[kind],
-               (double)(bench.cycle - start) / n, (double)(bench.dut->cnt_mem_ops - mem_start) / n);
+        printf("  %s: %-20s %.1f cycles, %.1f SRAM words per op (from cycle %llu)\n", name, labels[kind],
+               (double)(bench.cycle - start) / n, (double)(bench.dut->cnt_mem_ops - mem_start) / n, (unsigned long long)start);
         // Every kind starts from clean orders.
         bench.pop_cycles = 0;
         bench.pop_count = 0;
@@ -810,8 +834,9 @@ static int test_measure(const char *name, bool bus) {
         uint64_t start = bench.cycle;
         uint32_t mem_start = bench.dut->cnt_mem_ops;
         bench.run_ops(0.0);
-        printf("  %s: %-20s %.1f cycles, %.1f SRAM words per op\n", name, pending_labels[kind],
-               (double)(bench.cycle - start) / n, (double)(bench.dut->cnt_mem_ops - mem_start) / n);
+        printf("  %s: %-20s %.1f cycles, %.1f SRAM words per op (from cycle %llu)\n", name, pending_labels[kind],
+               (double)(bench.cycle - start) / n, (double)(bench.dut->cnt_mem_ops - mem_start) / n,
+               (unsigned long long)start);
     }
     bench.drain_intervals();
     bench.check_store();
@@ -881,6 +906,43 @@ static int test_random_outside(const char *name) {
     return test_random(name, 21, ids, 30000, opt, false);
 }
 
+// Gaps that end an interval, alone and behind messages, so that the
+// interval must cover the lost numbers.
+static int test_gap_end(const char *name) {
+    Options opt;
+    Bench bench(14, opt);
+    Stream stream(14);
+    bench.reset();
+    bench.wait_init();
+    int32_t bid = bench.model.bid_base;
+    auto gap = [&](uint32_t lost) {
+        bench.ops.push_back(Op{5, 0, 0, 0, lost, stream.seq});
+        stream.seq += lost;
+    };
+
+    bench.ops.push_back(stream.make(1, 900, 0, bid - 2, 10));
+    bench.ops.push_back(stream.make(1, 901, 0, bid - 2, 20));
+    gap(4);
+    bench.run_ops(0.0);
+    bench.drain_intervals();
+
+    gap(1);
+    bench.run_ops(0.0);
+    bench.drain_intervals();
+
+    bench.ops.push_back(stream.make(2, 900, 0, 0, 0));
+    gap(3);
+    gap(2);
+    bench.ops.push_back(stream.make(3, 901, 0, bid - 3, 25));
+    gap(7);
+    bench.run_ops(0.0);
+    bench.drain_intervals();
+    bench.check_store();
+    if (bench.intervals < 6) bench.fail("fewer seals than boundaries");
+    bench.report(name);
+    return bench.failures;
+}
+
 // Orders on the first and last level of both ladders.
 static int test_edges(const char *name) {
     Options opt;
@@ -946,6 +1008,7 @@ int main(int argc, char **argv) {
         run("uncorrectable", test_random("uncorrectable", 6, colliding_ids(3, 0x2468A), 20000, opt, false));
     }
     if (only.empty() || only == "edges") run("edges", test_edges("edges"));
+    if (only.empty() || only == "gap_end") run("gap_end", test_gap_end("gap_end"));
     if (only.empty() || only == "outside") run("outside", test_outside("outside"));
     if (only.empty() || only == "random_outside") run("random_outside", test_random_outside("random_outside"));
     if (only.empty() || only == "measure") run("measure", test_measure("measure", false));
