@@ -10,6 +10,7 @@ own (`tests/unit/store/synth.sh`, `tests/unit/mac/timing.sh`, `flow/ooc.sh`).
 | --- | --- | --- | --- | --- | --- | --- |
 | engine, first pass | core, 120 MHz | 74.7 (seed 1) | 9,345 | | 4,527 | 34 |
 | engine, second pass | core, 120 MHz | 98.4, 94.9, 96.8, 99.1 (seeds 1 to 4) | 11,642 | | 5,619 | 34 |
+| engine, third pass | core, 120 MHz | 95.2, 101.0, 88.1, 89.0 (seeds 1 to 4) | 12,297 | | 5,643 | 34 |
 | publisher | core, 120 MHz | 141.0, 140.4, 151.9, 140.7 | 1,516 | 392 | 1,736 | 8 |
 | ab_arbiter | core, 120 MHz | 121.3, 127.2 (seeds 1, 2) | 1,785 | 478 | 1,985 | 5 |
 | sram_ctrl | core, 120 MHz | 141.4 (seed 1) | 1,427 | 48 | 1,509 | 0 |
@@ -45,3 +46,9 @@ the figures in the first table.
 The MAC modules with pins (rgmii_rx, rgmii_tx) were placed on the partition 0
 pins of `constraints/mbo.lpf`. Their stream ports have no pins, so that unit
 run used `--lpf-allow-unconstrained`; no release run uses it.
+
+The third pass cut cycles per message (prefetch for deletes and amends,
+posted writes, tags screened as they return) and lost some of that margin:
+every worst path now runs from the state register through the sequencer's
+enable, including the gate that waits for a write not yet issued, into wide
+register enables. Registering that gate is the next step; it was not tried.
