@@ -465,6 +465,13 @@ module engine #(
     reg  [134:0] rbuf [0:3];
     reg  [3:0]   rbad;
 
+    // TAG SCREEN STATE
+    reg          near_annex;
+    reg  [3:0]   lk_full;                   // entries of the last lookup read in full
+    reg  [14:0]  lk_rem;
+    reg  [17:0]  near_diff;
+    reg          rsp_near;
+
     // NEIGHBOUR PREFETCH
     // A list end found by a directory prefetch is read in full beside the
     // sequencer's own batches (tag 0100). A write already waiting goes
@@ -612,15 +619,9 @@ module engine #(
     // A tag read is not corrected. A slot whose tag is within one bit of the
     // wanted kind and key, or holds an invalid code, is read in full before
     // anything is decided on it. An empty tag is trusted, because every
-    // occupied code has at least two bits set.
-    reg          near_annex;
-    reg  [3:0]   lk_full;                   // entries of the last lookup read in full
-    reg  [14:0]  lk_rem;
-    reg  [17:0]  near_diff;
-    reg          rsp_near;
-
-    // The response is screened as it arrives and the result registered
-    // (mu_check), so a near slot is read again two cycles after its tag.
+    // occupied code has at least two bits set. The response is screened as
+    // it arrives and the result registered (mu_check), so a near slot is
+    // read again two cycles after its tag.
     always @(*) begin
         near_diff = {mem_rsp_data[134:133], `SLOT_KEY(mem_rsp_data)} ^
                     {near_annex ? K_ANNEX : K_ORDER, mem_rsp_tag[1], lk_rem};
