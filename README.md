@@ -54,15 +54,15 @@ fault of `faults/table.csv` is caught. Other targets, run outside CI:
 
 ## Status
 
-Figures are from commit 2964df4 (engine second pass) unless a row says otherwise.
+Figures are from commit 2964df4 (engine second pass) unless a row says otherwise; the case results and the engine's cycles are from commit 59b4db2 (third pass).
 
 | target | state | figure and record |
 | --- | --- | --- |
-| both partitions end to end at full width against the reference model | met for 20 of 26 CI cases | six known failures, below |
+| both partitions end to end at full width against the reference model | met for 24 of 26 CI cases | two known failures, below (`runs/sim-03-third-pass.md`) |
 | subscriber's book exact at every interval end | met where no input is lost | `sim` check |
 | A/B output skew under 1 us | met | 0 ns: both copies leave from one buffer |
 | order store holds 200,000 orders, sequential, strided and random IDs | met in the store unit test | stash peak 11, 7, 17; no stalls |
-| rated input 3.70 M messages/s per partition | missed | about 1.1 to 1.9 M ops/s |
+| rated input 3.70 M messages/s per partition | missed | an add takes 29.9 cycles and a delete or amend 36.7 against 24 (unit bench) |
 | core clock 90 MHz in the full device | missed | 83.96, 76.40, 82.10, 78.94 MHz on seeds 1 to 4 (`runs/pnr-02-seeds.md`) |
 | tx, rx and mgmt clocks | met on seeds 2 to 4 | seed 1 misses partition 0 line B's receive clock at 121.79 MHz |
 | committed seed and one other meet every clock | missed | no seed meets the core clock |
@@ -77,32 +77,38 @@ Figures are from commit 2964df4 (engine second pass) unless a row says otherwise
 
 ## Known issues
 
-- **Engine rate.** The engine handles one message at a time, so an add takes
-  about 39 cycles and a delete or amend about 60 against the 24 that the rated
-  3.70 M messages/s per partition allow. Bursts at line rate overflow the RX
-  FIFOs and are declared as gaps. Cases `dr2_pending_fill`,
-  `r3_sealed_touch`, `max_msgs` and `rx_clock_stop` fail on this and are
-  listed in `tests/known_failures.txt`. The full-length runs of `make full`
-  show the same miss.
+- **Engine rate.** The engine handles one message at a time. On the unit
+  bench an add takes 29.9 cycles and a delete or amend 36.7 (35.9 and 60.4 with
+  a bus-accurate memory) against the 24 that the rated 3.70 M messages/s per
+  partition allow. The nine full-length runs of `make full` (second-pass
+  engine, `runs/full-01-rated-input.md`) all lose input through RX FIFO
+  overflow. Overlapping messages is what the rate needs; it is not built.
+- **Two failing cases.** `r3_sealed_touch` (495 messages lost on one
+  partition) and `max_msgs` (the last interval end covers 1,395 of 1,953
+  messages) lose input through RX FIFO overflow, and the loss did not change
+  when the engine became a third faster, so the cause is not yet found. Both
+  are listed in `tests/known_failures.txt` and run in CI.
 - **Core clock.** The engine limits the core clock: 76.40 to 83.96 MHz in the
-  full device on four seeds (68.05 MHz before the second engine pass), and
-  94.9 to 99.1 MHz out of context, against 90 MHz in the device and the
-  120 MHz out of context that leaves the device its third. Its remaining paths
-  are the dispatch fan-out and the find-first-set word, mostly routing.
+  full device on four seeds with the second-pass engine (68.05 MHz with the
+  first), and 88.1 to 101.0 MHz out of context with the third, against 90 MHz
+  in the device and the 120 MHz out of context that leaves the device its
+  third. Three attempts (runs/ooc-01-units.md) each moved the limit; what
+  remains is the sequencer's enable fan-out, mostly routing.
 - **Receive clock on seed 1.** Partition 0 line B's RX FIFO reaches
   121.79 MHz on seed 1 (gray-to-binary chain after the pointer synchronizer),
   against 204 MHz out of context; seeds 2 to 4 meet it.
-- **Gap rule.** The engine keeps the last message before a gap as the
-  interval's last covered sequence number, so a gap at an interval's end is
-  published in the wrong interval (`true_gap`, `heartbeats`).
 - **Not built:** the snapshot cycler and the upgrade image (so DR3's joiner
   check, the byte-identical comparison of both images and DR9's dual-boot
   flash image are not done), partial-execution messages, the SRAM
   controller's link patch and 1110 completion reads that the specification's
   cycle table assumes.
+- **Tests not written yet.** Review rows that say "no case yet" in
+  `doc/design_review.rst` (among them S10, S11 and S20), the directed test of
+  the Murphi counterexample (a snapshot queue that holds a copy of an order),
+  which needs the snapshot cycler, and the full-size amend-all run of R1.
 - **Not done at release level:** hold timing (nextpnr-ecp5 reports none), the
   routed-delay bound of every clock crossing, the RGMII interface timing
   budget and the netlist smoke test.
-- **Estimates.** One engine uses about 11,600 LUT4 against the requirements'
+- **Estimates.** One engine uses about 12,300 LUT4 against the requirements'
   estimate of 5,500, and the MACs use 68 block RAMs against 32, because each RX
   FIFO must hold a 9,018-byte frame. These are estimates, not targets.

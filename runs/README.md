@@ -12,3 +12,5 @@ the fix that followed. Figures quote the tools' own reports.
 | [sim-02-ci-cases](sim-02-ci-cases.md) | the 26 CI cases on the second-pass engine | 19 pass, 7 known failures |
 | [full-01-rated-input](full-01-rated-input.md) | nine full-length runs at 3.70 M messages/s | all lose input: 60 to 91 engine cycles per message against 24 |
 | [pnr-02-seeds](pnr-02-seeds.md) | four seeds of the second-pass engine | core 76.40 to 83.96 MHz against 90; seed 1 misses one receive clock |
+| [cov-01-line-coverage](cov-01-line-coverage.md) | line coverage of the real top level over thirteen cases | 91.8% of `rtl/` lines |
+| [sim-03-third-pass](sim-03-third-pass.md) | the 26 CI cases on the third-pass engine | 24 pass, 2 known failures |
