@@ -63,10 +63,10 @@ Figures are from commit 2964df4 (engine second pass) unless a row says otherwise
 | A/B output skew under 1 us | met | 0 ns: both copies leave from one buffer |
 | order store holds 200,000 orders, sequential, strided and random IDs | met in the store unit test | stash peak 11, 7, 17; no stalls |
 | rated input 3.70 M messages/s per partition | missed | an add takes 29.9 cycles and a delete or amend 36.7 against 24 (unit bench) |
-| core clock 90 MHz in the full device | missed | 83.96, 76.40, 82.10, 78.94 MHz on seeds 1 to 4 (`runs/pnr-02-seeds.md`) |
-| tx, rx and mgmt clocks | met on seeds 2 to 4 | seed 1 misses partition 0 line B's receive clock at 121.79 MHz |
+| core clock 90 MHz in the full device | missed | 81.14, 81.70, 80.46, 73.54 MHz on seeds 1 to 4, commit 59b4db2 (`runs/pnr-03-third-pass.md`); best so far 83.96 MHz (`runs/pnr-02-seeds.md`) |
+| tx, rx and mgmt clocks | met on all four seeds | commit 59b4db2 |
 | committed seed and one other meet every clock | missed | no seed meets the core clock |
-| device use | recorded | 50,160 of 83,640 LUT cells, 28,382 flip-flops, 162 of 208 DP16KD (seed 1) |
+| device use | recorded | 51,229 of 83,640 LUT cells, 28,430 flip-flops, 162 of 208 DP16KD (seed 1, commit 59b4db2) |
 | every port with its pin and I/O standard | met | `constraints/mbo.lpf`, 197 pins, checked by `lpf` and `pins` |
 | bitstream packs | met | `flow/pnr.sh` runs ecppack |
 | Murphi models | met in cut-down configurations | `runs/murphi-01.md` |
@@ -88,15 +88,13 @@ Figures are from commit 2964df4 (engine second pass) unless a row says otherwise
   messages) lose input through RX FIFO overflow, and the loss did not change
   when the engine became a third faster, so the cause is not yet found. Both
   are listed in `tests/known_failures.txt` and run in CI.
-- **Core clock.** The engine limits the core clock: 76.40 to 83.96 MHz in the
-  full device on four seeds with the second-pass engine (68.05 MHz with the
-  first), and 88.1 to 101.0 MHz out of context with the third, against 90 MHz
+- **Core clock.** The engine limits the core clock: 73.54 to 81.70 MHz in the
+  full device on four seeds with the third-pass engine, 76.40 to 83.96 MHz
+  with the second (68.05 MHz with the first), and 88.1 to 101.0 MHz out of
+  context with the third, against 90 MHz
   in the device and the 120 MHz out of context that leaves the device its
   third. Three attempts (runs/ooc-01-units.md) each moved the limit; what
   remains is the sequencer's enable fan-out, mostly routing.
-- **Receive clock on seed 1.** Partition 0 line B's RX FIFO reaches
-  121.79 MHz on seed 1 (gray-to-binary chain after the pointer synchronizer),
-  against 204 MHz out of context; seeds 2 to 4 meet it.
 - **Not built:** the snapshot cycler and the upgrade image (so DR3's joiner
   check, the byte-identical comparison of both images and DR9's dual-boot
   flash image are not done), partial-execution messages, the SRAM

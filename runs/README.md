@@ -14,3 +14,4 @@ the fix that followed. Figures quote the tools' own reports.
 | [pnr-02-seeds](pnr-02-seeds.md) | four seeds of the second-pass engine | core 76.40 to 83.96 MHz against 90; seed 1 misses one receive clock |
 | [cov-01-line-coverage](cov-01-line-coverage.md) | line coverage of the real top level over thirteen cases | 91.8% of `rtl/` lines |
 | [sim-03-third-pass](sim-03-third-pass.md) | the 26 CI cases on the third-pass engine | 24 pass, 2 known failures |
+| [pnr-03-third-pass](pnr-03-third-pass.md) | four seeds of the third-pass engine | core 73.54 to 81.70 MHz against 90; every other clock met on every seed |
