@@ -152,7 +152,10 @@ Second review of the plan
        of word 0, links untouched), and the open record is inserted instead.
        Order and hidden entry share a bucket pair.
      - ``r3_sealed_touch`` case (records touched again while their
-       interval's long flush runs, with deletes and ID reuse).
+       interval's long flush runs, with deletes and ID reuse). It fails:
+       495 messages are lost on one partition through RX FIFO overflow, the
+       symptom this row predicts, and the loss did not change when the
+       engine became a third faster. Listed as a known failure.
    * - R4
      - An add trusted tag reads that ECC cannot correct. One flipped bit
        could make a live order look empty, or hide a pending delete so that
