@@ -1015,6 +1015,19 @@ module execute #(
     reg [18:0] init_slot;
     assign ready = init_done;
 
+    // SIMULATION ONLY: FIRST CLEAR FROM A PRELOADED MODEL
+    // With +fast_clear the testbench has written every slot of its SRAM model
+    // empty before time zero, so the first clear skips its writes. Every later
+    // clear (a core reset after the first one) runs in full. Synthesis never
+    // sees this block.
+`ifndef SYNTHESIS
+    reg sim_skip_clear;
+    initial sim_skip_clear = $test$plusargs("fast_clear") != 0;
+    always @(posedge clk)
+        if (init_done)
+            sim_skip_clear <= 1'b0;
+`endif
+
     // Occupancy can only fall below the level at which an insert failed
     // when a slot is freed, so a stalled insert waits for that or a timer.
     reg free_event;
@@ -2240,6 +2253,10 @@ module execute #(
         if (rst) begin
             state               <= E_INIT;
             init_slot           <= 19'd0;
+`ifndef SYNTHESIS
+            if (sim_skip_clear)
+                init_slot       <= 19'h40000;
+`endif
             init_done           <= 1'b0;
             open_iv             <= 1'b0;
             open_pending        <= 32'd0;
