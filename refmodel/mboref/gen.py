@@ -2068,6 +2068,15 @@ def r1_amend_all(seed=111):
     return builder
 
 
+# CASES KEPT IN MODULES OF THEIR OWN
+# Each module registers its cases through this module's case decorator and helpers.
+
+from . import review_cases, snapshot_cases  # noqa: E402
+
+for _module in (review_cases, snapshot_cases):
+    _module.register(sys.modules[__name__])
+
+
 # COMMAND LINE
 
 def main(argv=None):

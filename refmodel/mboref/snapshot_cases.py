@@ -1,0 +1,2 @@
+def register(gen):
+    pass
