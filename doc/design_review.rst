@@ -336,8 +336,18 @@ only, found the faults below. Each row says which fix is built.
      - moderate
      - A move decides from the directory whether its entry is a list end,
        and updates the directory there instead of a neighbour.
-     - Pipeline model (variant ``bug-ends-from-links`` caught). No
-       directed top-level test yet.
+     - Pipeline model (variant ``bug-ends-from-links`` caught), and the
+       ``pr4_head_move`` case. A tx reset holds the packetizer while a sealed
+       level of 40 records is flushed, so the flush stops a few records in
+       with a head whose prev names the slot just popped, and adds then move
+       every record of the level in list order. On p0 the popped records
+       stay in place and the add that moves each record takes its slot. On
+       p1 they are deletes, and before each move an add takes the freed slot
+       of the record popped before it. Passing on both images. It fails with
+       list ends taken from the links (a stray record published, orders
+       missing) and with only the neighbour patch taken from them (the same,
+       and two fatal ECC errors on p1). A move that falls between two pops at
+       line rate is not aimed at.
    * - PR5
      - Two list neighbours on one walk path. The first move patches the
        second's link in the SRAM, and the second move then writes its
@@ -345,7 +355,13 @@ only, found the faults below. Each row says which fix is built.
      - moderate
      - A move applies its own link patches to the copies the walk holds.
      - Store unit bench checks every patch's old value against the stored
-       link. No directed test with two neighbours on one path yet.
+       link, and the ``pr5_path_neighbours`` case. Its 16 walks per partition
+       find every wide step's buckets full and follow a single path of three
+       moves, and the entries of the two middle buckets are neighbours on one
+       level list for most of the path's choices. Passing on both images with
+       the expected 48 moves per partition. Without the patch of the kept
+       copies it fails (a stray record published, orders missing). Paths
+       longer than the four kept entries are not covered.
    * - PR6
      - Execute's write waits for a queue place while an operation on the
        same bucket enters lookahead. If the lookahead read takes the place
@@ -354,8 +370,19 @@ only, found the faults below. Each row says which fix is built.
      - Execute's requests go first at the engine port, and the bucket
        compare is made when a write is accepted, against every operation
        whose buckets are known, dispatch included.
-     - Execute first at the port is built. No unit test holds the queue
-       full while an operation enters lookahead yet.
+     - Execute first at the port is built. The ``pr6_port_race`` case adds
+       two IDs of one bucket five messages apart on closed bucket pairs,
+       which never displace, with moves of pending records between them to
+       keep the bus busy, and a link patched twice just before the first add
+       so that the controller holds its queue. With a full window the second
+       add enters lookahead as the first leaves execute, whose record write
+       is its last request. Passing on both images, and failing with the
+       stale marks removed (records out of order, 27 orders missing, fatal
+       ECC errors). With lookahead given the port first and the compare made
+       when the write is posted it still passes: a count added to that copy
+       found same-bucket reads passing waiting link patches only, never a
+       record write, so the race of this row is not shown. No unit test
+       holds the queue full while an operation enters lookahead yet.
    * - PR7
      - A pop that reaches execute while the flush cannot take its record
        (TX FIFO full, tx reset) stops every message behind it.
@@ -378,7 +405,15 @@ only, found the faults below. Each row says which fix is built.
      - moderate
      - A requester that uses a corrected result writes the whole slot.
        Built in execute.
-     - ``sram_flip`` passes; it is not yet extended to words 1 to 3.
+     - ``sram_flip`` passes. In ``pr9_word_flip`` single-bit errors in
+       words 1, 2 and 3 are met by a flush pop, by an amend of a pending add
+       (words 0 and 2 written) and by a delete of a pending reduce (word 0
+       written), and a second error then goes into another word of the same
+       slot. Passing on both images, with 16 corrected errors and no fatal
+       one per partition. It fails without the write-back of a corrected
+       completion (10 fatal errors, orders lost) and with a pop that writes
+       only its planned words (12 fatal errors). Wide records, annexes and
+       hidden entries are not covered.
    * - PR10
      - Lookahead skips the alternate bucket when a raw tag shows the order
        in the primary. A flipped bucket bit in a neighbour's tag can fake
@@ -649,8 +684,14 @@ cases that reset one domain at a time.
      - A read counts only when the PHY drove the second turnaround bit low,
        and a PHY held in reset by PHY_RESET is reported down without a read.
      - ``link_phy_down`` holds one PHY in reset and checks LINK_STATUS, the
-       down event and ``irq_n``. No case has an address without a PHY, so the
-       unanswered read itself is not exercised.
+       down event and ``irq_n``. In ``l1_no_answer`` the PHY model answers no
+       frame for 1 ms after its reset ends. A PHY released from PHY_RESET is
+       then read without an answer and must come up only once it answers, and
+       a second one is still silent at the read-back. Passing on both images.
+       With a poll that takes only the data it fails (the line up at the
+       first read, LINK_STATUS, LINK_EVENTS and the up count wrong, no
+       interrupt in the window). A PHY missing for the whole run is not
+       modelled.
    * - L2
      - The four PHYs of a bank share one interrupt line, and their own
        interrupt registers are vendor specific. A round started by the line's
@@ -662,14 +703,29 @@ cases that reset one domain at a time.
        what a held line hides within LINK_POLL_US, and software clears the
        PHY's interrupt over MDIO.
      - ``link_phy_down`` sees each change through the interrupt within
-       260 us with a 5 ms period. The PHY model clears its interrupt on a
-       status read, so a line held low is not tested.
+       260 us with a 5 ms period. In ``l2_int_held`` one PHY of partition 0
+       holds the line until software reads its status register over MDIO.
+       A change at another PHY of the bank meanwhile must be seen by the next
+       periodic round (1 ms period) and not before it, the software read must
+       get through while the line is held, and after the release each change
+       must be seen within 260 us. Passing on both images. A round started by
+       the line's level fails it, both when the level is taken every cycle
+       (the bank's first PHY is read over and over) and when it starts a
+       round each time the last one ends (the hidden change is seen too
+       early). How many rounds run is not checked, because the testbench
+       does not read the MDIO register back.
    * - L3
      - A line whose frames all go to another group still ends good frames,
        so supervision calls it up while the arbiter gets nothing from it.
      - minor
      - None in supervision. FILTERED counts those frames.
-     - Not tested.
+     - ``l3_other_group`` case. Line B of p0 and line A of p1 send every
+       frame, heartbeats included, to a group that no register names. Both
+       lines are reported up, FILTERED counts each of their frames, no
+       duplicate is counted and the feed is taken whole from the other line.
+       Passing on both images. Without the group compare it fails (1,800
+       duplicates, FILTERED 0). FILTERED is one count per partition, so the
+       case does not show which line the filtered frames came from.
    * - L4
      - After a board reset in mid-traffic the outputs restart at conflated
        sequence number 1, as after a core reset, but the checker splits the

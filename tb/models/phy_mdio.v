@@ -2,7 +2,9 @@
 
 `timescale 1ns / 1ps
 
-module phy_mdio (
+module phy_mdio #(
+    parameter STARTUP_NS = 1000000       // reset release to the first answered frame
+) (
     input  wire       mdc,
     input  wire       mdio,             // line as seen on the board
     output reg        drive,            // PHY drives the line
@@ -16,10 +18,20 @@ module phy_mdio (
     // so a drop between two reads is seen at the next one. A PHY's interrupt
     // is set by any link change and cleared when its register 1 is read,
     // which stands in for the vendor interrupt register of a real part.
+    // A nonzero register 18 (interrupt enable) makes the PHY behave like such
+    // a part instead: the interrupt then stays asserted until register 19
+    // (interrupt status, bit 10 link changed) is read.
+    // After its reset is released a PHY answers no frame for STARTUP_NS, as a
+    // part that is still starting up, and the pull-up holds the line high.
+    localparam [4:0] R_STATUS = 5'd1, R_INT_ENABLE = 5'd18, R_INT_STATUS = 5'd19;
+
     reg [15:0] regs [0:3][0:31];
     reg  [3:0] latched_low;
     reg  [3:0] interrupt;
+    reg  [3:0] changed;                 // register 19 bit 10
     reg  [3:0] link_q;
+    reg  [3:0] rst_q;
+    reg [63:0] ready_at [0:3];
     integer    reads [0:3];
     integer    writes [0:3];
     integer    p, r;
@@ -29,10 +41,13 @@ module phy_mdio (
             for (r = 0; r < 32; r = r + 1) regs[p][r] = 16'h0000;
             reads[p] = 0;
             writes[p] = 0;
+            ready_at[p] = 64'd0;
         end
         latched_low = 4'h0;
         interrupt = 4'h0;
+        changed = 4'h0;
         link_q = 4'h0;
+        rst_q = 4'h0;
         drive = 1'b0;
         data = 1'b1;
     end
@@ -49,16 +64,23 @@ module phy_mdio (
             if (!rst_n[p]) begin
                 latched_low[p] = 1'b0;
                 interrupt[p] = 1'b0;
+                changed[p] = 1'b0;
                 for (r = 0; r < 32; r = r + 1) regs[p][r] = 16'h0000;
                 regs[p][0] = 16'h1140;
                 regs[p][2] = 16'h0141;
                 regs[p][3] = 16'h0DD0 | p;
-            end else if (link[p] != link_q[p]) begin
-                if (!link[p]) latched_low[p] = 1'b1;
-                interrupt[p] = 1'b1;
+            end else begin
+                if (!rst_q[p])
+                    ready_at[p] = $time + STARTUP_NS;
+                if (link[p] != link_q[p]) begin
+                    if (!link[p]) latched_low[p] = 1'b1;
+                    interrupt[p] = 1'b1;
+                    changed[p] = 1'b1;
+                end
             end
         end
         link_q = link;
+        rst_q = rst_n;
     end
 
     // FRAME RECEIVE
@@ -95,17 +117,26 @@ module phy_mdio (
                 if (count == 14) begin
                     phy_address = header[9:5];
                     register_address = header[4:0];
-                    target = phy_address < 4 && rst_n[phy_address[1:0]] ? phy_address : -1;
+                    target = phy_address < 4 && rst_n[phy_address[1:0]] &&
+                             $time >= ready_at[phy_address[1:0]] ? phy_address : -1;
                     if (header[13:10] == 4'b0110) begin
                         state = S_READ;
                         count = 0;
                         if (target >= 0) begin
-                            word = register_address == 5'd1 ? status(target) : regs[target][register_address];
                             reads[target] = reads[target] + 1;
-                            if (register_address == 5'd1) begin
-                                latched_low[target] = 1'b0;
-                                interrupt[target] = 1'b0;
-                            end
+                            case (register_address)
+                                R_STATUS: begin
+                                    word = status(target);
+                                    latched_low[target] = 1'b0;
+                                    if (regs[target][R_INT_ENABLE] == 16'h0000) interrupt[target] = 1'b0;
+                                end
+                                R_INT_STATUS: begin
+                                    word = {5'd0, changed[target], 10'd0};
+                                    changed[target] = 1'b0;
+                                    interrupt[target] = 1'b0;
+                                end
+                                default: word = regs[target][register_address];
+                            endcase
                         end
                     end else if (header[13:10] == 4'b0101) begin
                         state = S_TURN;
@@ -127,7 +158,7 @@ module phy_mdio (
                 word = {word[14:0], mdio === 1'b1};
                 count = count + 1;
                 if (count == 16) begin
-                    if (target >= 0 && register_address != 5'd1) begin
+                    if (target >= 0 && register_address != R_STATUS && register_address != R_INT_STATUS) begin
                         regs[target][register_address] = word;
                         writes[target] = writes[target] + 1;
                     end
