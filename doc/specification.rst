@@ -368,9 +368,64 @@ during its lookup.
 At idle a cycle takes one SRAM word per empty slot and four per clean order,
 so with 200,000 orders it needs 862,144 words, 9.6 ms of the bus. Its
 messages need 6.8 MB of the output line (200,000 orders in frames of 45),
-54 ms, so at idle the line sets the cycle time. Under load the snapshot gets
-the line time and the bus cycles that are left, and the figures measured at
-the rated input are in the run records.
+54 ms, so at idle the line sets the cycle time.
+
+Under load the snapshot gets the line time and the bus cycles that are left.
+At the rated input an input packet and a conflated frame of 45 messages take
+the same 1,522 bytes of line time, so a mix that publishes a share p of its
+input messages leaves the snapshot 1 - p of the line (the interval ends take
+less than 0.01%). A cycle of 200,000 orders then lasts 54.1 ms / (1 - p),
+plus the wait for the next seal and its flush. The shares below are those of
+the reference model on a book of about 200,000 orders, 10 ms intervals and
+the reset PENDING_CAP.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 16 30
+
+   * - mix at the rated input
+     - published
+     - line left
+     - cycle of 200,000 orders
+   * - repricing of 500 hot orders
+     - 1.5%
+     - 98.5%
+     - 55 ms by the line, about 115 ms as built
+   * - amend-heavy
+     - 96.9%
+     - 3.1%
+     - 1.7 s
+   * - add and delete churn
+     - 97.9%
+     - 2.1%
+     - 2.6 s
+   * - book build (to 200,000 orders)
+     - 98.3%
+     - 1.7%
+     - 3.3 s, longer than the build
+   * - churn that conflates nothing, input 200 ppm faster than the output
+     - 100%
+     - none
+     - never, the output itself slips
+
+On a book this large a delete or an amend rarely meets a change of the same
+interval, so only a hot set conflates. Under the hot-set mix the walk, not the
+line, set the rate in the full-length run: about 1.8 M orders per second, 48%
+of the line, so a cycle of 200,000 orders lasts about 112 ms and the wait for
+the seal. The walk keeps one completion read out at a time, for the entry at
+the cursor, and each clean order waits for an idle bus cycle and a full read
+latency. We take that to be the cause, but it has not been traced cycle by
+cycle. The cycle's 862,144 words are then about 9% of the bus, so the bus is
+not the limit in any mix.
+
+The requirements let the snapshot use only what coalescing and the flush
+leave, and that rule wins, because the conflated output must stay
+byte-identical between the images. As built, no cycle of 200,000 orders
+completes within 100 ms at the rated input in any of the five mixes, and none
+completes while input that conflates nothing arrives at the rated input with
+45-message frames. With 279-message frames such input leaves 4.5% of the
+line, 5.6 MB/s, and a cycle takes 1.2 s. A joiner that starts during such
+traffic waits until the input thins out.
 
 Conflation
 ----------
