@@ -3,7 +3,8 @@
 module mgmt #(
   parameter [31:0] VERSION  = 32'h0001_0000,
   parameter [31:0] IMAGE_ID = 32'h4D42_4F31,   // "MBO1"
-  parameter        CONFIG_BITS = 437
+  parameter        SNAPSHOT = 0,                // 1 adds SNAP_GROUP and SNAP_UDP_PORT
+  parameter        CONFIG_BITS = SNAPSHOT ? 485 : 437
 ) (
   input                    clk,
   input                    rst,
@@ -40,13 +41,13 @@ module mgmt #(
   input         [32*32-1:0] p1_stat
 );
 
-  localparam PARTITION_REGISTERS = 19;
+  localparam PARTITION_REGISTERS = SNAPSHOT ? 21 : 19;
 
   // Register widths, indexed by offset / 4 in a partition block
   function [31:0] field_mask(input integer index);
     case (index)
       0:       field_mask = 32'h0000_0001;
-      1, 9, 11, 13:
+      1, 9, 11, 13, 20:
                field_mask = 32'h0000_FFFF;
       4:       field_mask = 32'h0000_01FF;
       16, 18:  field_mask = 32'h0003_FFFF;
@@ -75,7 +76,9 @@ module mgmt #(
       15:      reset_value = 32'd90_000_000;
       16:      reset_value = 32'd216_900;
       17:      reset_value = 32'd48;
-      default: reset_value = 32'd16_384;
+      18:      reset_value = 32'd16_384;
+      19:      reset_value = 32'hEF04_0000 + partition;      // 239.4.0.p
+      default: reset_value = 32'd32_000 + partition;
     endcase
   endfunction
 
@@ -142,9 +145,10 @@ module mgmt #(
                            bus_write && config_hit && !partition_sel};
 
   // Packed in the field order of config_fields. Bits above each register's
-  // width are always zero and are left out.
+  // width are always zero and are left out. The snapshot settings of the
+  // upgrade image follow as the lowest 48 bits.
   /* verilator lint_off UNUSEDSIGNAL */
-  function [CONFIG_BITS-1:0] pack(input [BLOCK_BITS-1:0] words);
+  function [436:0] pack(input [BLOCK_BITS-1:0] words);
     pack = {words[0],            words[32*1 +: 16],  words[32*2 +: 32],  words[32*3 +: 32],
             words[32*4 +: 9],    words[32*5 +: 32],  words[32*6 +: 32],  words[32*7 +: 32],
             words[32*8 +: 32],   words[32*9 +: 16],  words[32*10 +: 32], words[32*11 +: 16],
@@ -152,6 +156,22 @@ module mgmt #(
             words[32*16 +: 18],  words[32*17 +: 7],  words[32*18 +: 18]};
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
+
+  wire [CONFIG_BITS-1:0] packed_settings [0:1];
+
+  generate
+    for (p = 0; p < 2; p = p + 1) begin : packing
+      /* verilator lint_off UNUSEDSIGNAL */
+      wire [BLOCK_BITS-1:0] words = settings[BLOCK_BITS*p +: BLOCK_BITS];
+      /* verilator lint_on UNUSEDSIGNAL */
+
+      if (SNAPSHOT) begin : upgrade
+        assign packed_settings[p] = {pack(words), words[32*19 +: 32], words[32*20 +: 16]};
+      end else begin : shipping
+        assign packed_settings[p] = pack(words);
+      end
+    end
+  endgenerate
 
   // GLOBAL REGISTERS
   reg  [31:0] scratch;
@@ -433,7 +453,7 @@ module mgmt #(
   config_crossing #(.WIDTH(CONFIG_BITS)) p0_crossing (
     .src_clk     (clk),
     .src_rst     (rst),
-    .src_data    (pack(settings[0 +: BLOCK_BITS])),
+    .src_data    (packed_settings[0]),
     .src_changed (settings_changed[0]),
     .dst_hold    (core_hold),
     .dst_clk     (clk_core),
@@ -445,7 +465,7 @@ module mgmt #(
   config_crossing #(.WIDTH(CONFIG_BITS)) p1_crossing (
     .src_clk     (clk),
     .src_rst     (rst),
-    .src_data    (pack(settings[BLOCK_BITS +: BLOCK_BITS])),
+    .src_data    (packed_settings[1]),
     .src_changed (settings_changed[1]),
     .dst_hold    (core_hold),
     .dst_clk     (clk_core),

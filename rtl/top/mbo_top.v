@@ -72,7 +72,8 @@ module mbo_top #(
   output  [3:0] s1_bw_n
 );
 
-  localparam CONFIG_BITS = 437;
+  localparam FIELD_BITS  = 437;         // settings of both images, as config_fields splits them
+  localparam CONFIG_BITS = SNAPSHOT ? FIELD_BITS + 48 : FIELD_BITS;
   localparam SRAM_RD_LAT = 4;          // controller address out to read data in, through the pad flops
   localparam STAT_BITS   = 32 * `N_COUNTERS;
 
@@ -146,6 +147,7 @@ module mbo_top #(
   mgmt #(
     .VERSION     (VERSION),
     .IMAGE_ID    (IMAGE_ID),
+    .SNAPSHOT    (SNAPSHOT),
     .CONFIG_BITS (CONFIG_BITS)
   ) management (
     .clk              (clk50),
@@ -287,9 +289,11 @@ module mbo_top #(
       wire [17:0] cfg_occ_threshold;
       wire  [6:0] cfg_stash_threshold;
       wire [17:0] cfg_pending_cap;
+      wire [31:0] cfg_snap_group;
+      wire [15:0] cfg_snap_udp_port;
 
-      config_fields #(.CONFIG_BITS(CONFIG_BITS)) fields (
-        .config_word      (config_word[p]),
+      config_fields #(.CONFIG_BITS(FIELD_BITS)) fields (
+        .config_word      (config_word[p][CONFIG_BITS-1 -: FIELD_BITS]),
         .enable           (cfg_enable),
         .partition_id     (cfg_partition_id),
         .interval_cycles  (cfg_interval_cycles),
@@ -309,6 +313,12 @@ module mbo_top #(
         .stash_threshold  (cfg_stash_threshold),
         .pending_cap      (cfg_pending_cap)
       );
+
+      if (SNAPSHOT) begin : snapshot_settings
+        assign {cfg_snap_group, cfg_snap_udp_port} = config_word[p][47:0];
+      end else begin : no_snapshot_settings
+        assign {cfg_snap_group, cfg_snap_udp_port} = 48'd0;
+      end
 
       wire [31:0]          tx_data;
       wire  [1:0]          tx_bytes;
@@ -377,6 +387,8 @@ module mbo_top #(
         .cfg_occ_threshold    (cfg_occ_threshold),
         .cfg_stash_threshold  (cfg_stash_threshold),
         .cfg_pending_cap      (cfg_pending_cap),
+        .cfg_snap_group       (cfg_snap_group),
+        .cfg_snap_udp_port    (cfg_snap_udp_port),
         .stat                 (partition_stat)
       );
 

@@ -56,6 +56,10 @@ module partition #(
     input  wire [17:0]   cfg_occ_threshold,
     input  wire [6:0]    cfg_stash_threshold,
     input  wire [17:0]   cfg_pending_cap,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [31:0]   cfg_snap_group,       // upgrade image only
+    input  wire [15:0]   cfg_snap_udp_port,
+    /* verilator lint_on UNUSEDSIGNAL */
 
     output wire [32*`N_COUNTERS-1:0] stat
 );
@@ -366,8 +370,6 @@ module partition #(
     );
 
     // SNAPSHOT GROUP
-    // SNAP_GROUP and SNAP_UDP_PORT are not in the register block yet, so
-    // their reset values are used.
     generate
         if (SNAPSHOT) begin : snapshot
             snapshot_unit u_snapshot (
@@ -377,8 +379,8 @@ module partition #(
                 .cfg_ask_base          (ask_base),
                 .cfg_partition_id      (cfg_partition_id),
                 .cfg_max_msgs          (cfg_max_msgs),
-                .cfg_snap_group        ({8'd239, 8'd4, 8'd0, P[7:0]}),
-                .cfg_snap_udp_port     (16'd32000 + P[15:0]),
+                .cfg_snap_group        (cfg_snap_group),
+                .cfg_snap_udp_port     (cfg_snap_udp_port),
                 .cfg_out_src_ip        (cfg_out_src_ip),
                 .cfg_out_src_mac       (cfg_out_src_mac),
                 .conf_numbered         (conf_numbered),

@@ -4,7 +4,10 @@
 
 module mgmt_tb;
 
-  localparam CONFIG_BITS = 437;
+  parameter  SNAPSHOT    = 0;          // 1 for the upgrade image's register block
+  localparam FIELD_BITS  = 437;
+  localparam CONFIG_BITS = SNAPSHOT ? FIELD_BITS + 48 : FIELD_BITS;
+  localparam REGISTERS   = SNAPSHOT ? 21 : 19;
   localparam SCK_HALF    = 100.0;      // 5 MHz
 
   // CLOCKS AND RESETS
@@ -50,7 +53,7 @@ module mgmt_tb;
   pullup (mdio_line[0]);
   pullup (mdio_line[1]);
 
-  mgmt dut (
+  mgmt #(.SNAPSHOT(SNAPSHOT)) dut (
     .clk              (clk),
     .rst              (rst),
     .spi_sck          (spi_sck),
@@ -100,12 +103,16 @@ module mgmt_tb;
   wire [17:0] f_occ_threshold [0:1];
   wire  [6:0] f_stash_threshold [0:1];
   wire [17:0] f_pending_cap [0:1];
+  wire [31:0] f_snap_group [0:1];
+  wire [15:0] f_snap_udp_port [0:1];
 
   genvar g;
   generate
     for (g = 0; g < 2; g = g + 1) begin : fields
+      wire [CONFIG_BITS-1:0] copy = g == 0 ? p0_config : p1_config;
+
       config_fields split (
-        .config_word      (g == 0 ? p0_config : p1_config),
+        .config_word      (copy[CONFIG_BITS-1 -: FIELD_BITS]),
         .enable           (f_enable[g]),
         .partition_id     (f_partition_id[g]),
         .interval_cycles  (f_interval_cycles[g]),
@@ -125,6 +132,12 @@ module mgmt_tb;
         .stash_threshold  (f_stash_threshold[g]),
         .pending_cap      (f_pending_cap[g])
       );
+
+      if (SNAPSHOT) begin : snapshot
+        assign {f_snap_group[g], f_snap_udp_port[g]} = copy[47:0];
+      end else begin : shipping
+        assign {f_snap_group[g], f_snap_udp_port[g]} = 48'd0;
+      end
     end
   endgenerate
 
@@ -148,7 +161,9 @@ module mgmt_tb;
       15: field_word = f_heartbeat_cycles[partition];
       16: field_word = f_occ_threshold[partition];
       17: field_word = f_stash_threshold[partition];
-      default: field_word = f_pending_cap[partition];
+      18: field_word = f_pending_cap[partition];
+      19: field_word = f_snap_group[partition];
+      default: field_word = f_snap_udp_port[partition];
     endcase
   endfunction
 
@@ -246,7 +261,7 @@ module mgmt_tb;
   function [31:0] mask_of(input integer index);
     case (index)
       0:       mask_of = 32'h1;
-      1, 9, 11, 13:
+      1, 9, 11, 13, 20:
                mask_of = 32'hFFFF;
       4:       mask_of = 32'h1FF;
       16, 18:  mask_of = 32'h3FFFF;
@@ -275,7 +290,9 @@ module mgmt_tb;
       15: reset_of = 90_000_000;
       16: reset_of = 216_900;
       17: reset_of = 48;
-      default: reset_of = 16_384;
+      18: reset_of = 16_384;
+      19: reset_of = 32'hEF04_0000 + partition;
+      default: reset_of = 32_000 + partition;
     endcase
   endfunction
 
@@ -293,7 +310,7 @@ module mgmt_tb;
   task check_all_settings(input [1023:0] what, input use_pattern);
     begin
       for (p = 0; p < 2; p = p + 1)
-        for (r = 0; r < 19; r = r + 1) begin
+        for (r = 0; r < REGISTERS; r = r + 1) begin
           $sformat(label, "%0s p%0d reg %02h", what, p, 4 * r);
           expect_register(label, block_of(p) + 4 * r,
                           use_pattern ? pattern_of(p, r) & mask_of(r) : reset_of(p, r));
@@ -304,7 +321,7 @@ module mgmt_tb;
   task check_core_settings(input [1023:0] what, input use_pattern);
     begin
       for (p = 0; p < 2; p = p + 1)
-        for (r = 0; r < 19; r = r + 1) begin
+        for (r = 0; r < REGISTERS; r = r + 1) begin
           $sformat(label, "%0s core copy p%0d reg %02h", what, p, 4 * r);
           check(label, field_word(p, r), use_pattern ? pattern_of(p, r) & mask_of(r) : reset_of(p, r));
         end
@@ -402,6 +419,13 @@ module mgmt_tb;
     end
   endtask
 
+  // Settings copies started, either partition
+  integer copies = 0;
+
+  always @(posedge clk)
+    if (dut.settings_changed != 2'b00)
+      copies = copies + 1;
+
   // SEQUENCE
   reg [31:0] value;
   reg [31:0] earlier;
@@ -432,7 +456,8 @@ module mgmt_tb;
     expect_register("IRQ_ENABLE reset", 16'h0020, 32'h0);
     expect_register("MDIO idle", 16'h0024, 32'h0);
     expect_register("unmapped global", 16'h000C, 32'h0);
-    expect_register("unmapped partition offset", 16'h014C, 32'h0);
+    expect_register("unmapped partition offset", SNAPSHOT ? 16'h0154 : 16'h014C, 32'h0);
+    expect_register("unmapped partition offset, partition 1", SNAPSHOT ? 16'h0254 : 16'h0250, 32'h0);
     expect_register("unmapped block", 16'h0300, 32'h0);
     expect_register("unaligned global", 16'h0005, 32'h0);
     expect_register("unaligned setting", 16'h0109, 32'h0);
@@ -459,10 +484,22 @@ module mgmt_tb;
     expect_register("unaligned setting write ignored", 16'h0108, 32'd900_000);
 
     for (p = 0; p < 2; p = p + 1)
-      for (r = 0; r < 19; r = r + 1)
+      for (r = 0; r < REGISTERS; r = r + 1)
         spi_write(block_of(p) + 4 * r, pattern_of(p, r));
     check_all_settings("written", 1'b1);
     check_core_settings("written", 1'b1);
+
+    // The shipping image has no snapshot registers, so a write there neither
+    // reads back nor starts a copy into the core domain.
+    if (!SNAPSHOT) begin
+      i = copies;
+      spi_write(16'h014C, 32'hEFC8_1105);
+      spi_write(16'h0250, 32'd40017);
+      expect_register("SNAP_GROUP absent", 16'h014C, 32'h0);
+      expect_register("SNAP_UDP_PORT absent", 16'h0250, 32'h0);
+      check("no copy for an absent register", copies - i, 0);
+      check_core_settings("after absent writes", 1'b1);
+    end
 
     // COUNTERS
     for (p = 0; p < 2; p = p + 1)
