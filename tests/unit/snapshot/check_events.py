@@ -73,6 +73,8 @@ def main():
     parser.add_argument("events")
     parser.add_argument("--max-msgs", type=int, default=45)
     parser.add_argument("--allow-restarts", action="store_true")
+    parser.add_argument("--snap-group", type=lambda text: int(text, 0), default=SNAP_GROUP)
+    parser.add_argument("--snap-port", type=int, default=SNAP_PORT)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--plant", choices=("drop-frame", "stale-copy"),
                         help="damage the run's output first, to show that the check fails")
@@ -86,7 +88,7 @@ def main():
         failures.append("the run left no summary, so it did not finish")
 
     # SNAPSHOT FRAMES
-    stream = SnapshotStream("snapshot", 0, SNAP_GROUP, SNAP_PORT, SRC_IP, SRC_MAC, args.max_msgs)
+    stream = SnapshotStream("snapshot", 0, args.snap_group, args.snap_port, SRC_IP, SRC_MAC, args.max_msgs)
     timeline = []
     for t, kind, seq, data in events:
         if kind == "C":

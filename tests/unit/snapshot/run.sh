@@ -33,22 +33,25 @@ build obj_small -GQUEUE_BITS=1 & second=$!
 wait $first && wait $second || { echo "snapshot unit: build failed"; exit 1; }
 
 # RUNS
-# name, build, scenario, checker options, expected verdict. The last three
-# are bad inputs: moves not reported to the cycler, a lost frame, and the
-# deleted order of the queue trace sent once more.
+# name, build, scenario, checker options, expected verdict. The last four
+# are bad inputs: moves not reported to the cycler, a lost frame, the
+# deleted order of the queue trace sent once more, and the settings run
+# checked against the reset group and port.
 runs="random      obj       random      -                           pass
 busy        obj       busy        -                           pass
 frames      obj       frames      --max-msgs=7                pass
 queue_copy  obj       queue_copy  -                           pass
 overflow    obj_small overflow    --allow-restarts            pass
+settings    obj       settings    --snap-group=0xEFC81105,--snap-port=40017 pass
 unreported  obj       unreported  -                           fail
 lost_frame  obj       random      --plant=drop-frame          fail
-stale_copy  obj       queue_copy  --plant=stale-copy          fail"
+stale_copy  obj       queue_copy  --plant=stale-copy          fail
+old_address obj       settings    -                           fail"
 
 run_one() {
     local name=$1 build=$2 scenario=$3 options=$4 expect=$5 out=$6 here=$7
     local events="$out/$build-$scenario.events"
-    [ "$options" = - ] && options=""
+    [ "$options" = - ] && options="" || options=${options//,/ }
     (
         flock 9
         [ -s "$events.done" ] || { timeout 900 "$out/$build/Vsnapshot_unit" "$scenario" "$events" 1 >"$events.log" 2>&1; echo $? >"$events.done"; }

@@ -784,6 +784,11 @@ int main(int argc, char **argv) {
     if (scenario == "overflow") { bench.op_gap = 40; run_cycles = 30000000; }
     if (scenario == "frames") { dut->cfg_max_msgs = 7; run_cycles = 20000000; }
     if (scenario == "queue_copy") { clusters = 4; random_ids = 100; book = 60; run_cycles = 16000000; }
+    if (scenario == "settings") {
+        dut->cfg_snap_group = 0xEFC81105;           // 239.200.17.5, bit 23 set
+        dut->cfg_snap_udp_port = 40017;
+        run_cycles = 10000000;
+    }
     bench.build_pool(clusters, random_ids);
 
     dut->rst = 1;
