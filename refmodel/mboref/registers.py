@@ -64,6 +64,15 @@ def reset_values():
     return values
 
 
+def snapshot_reset_values():
+    """Registers that only the upgrade image has. The shipping image reads them as 0."""
+    values = {}
+    for p, base in enumerate(PARTITION_BASE):
+        values[base + SNAP_GROUP] = ip_value("239.4.0.%d" % p)
+        values[base + SNAP_UDP_PORT] = 32000 + p
+    return values
+
+
 def signed32(value):
     value &= 0xFFFFFFFF
     return value - (1 << 32) if value & 0x80000000 else value
@@ -78,6 +87,7 @@ class PartitionConfig:
 
     def __init__(self, partition, writes=()):
         values = reset_values()
+        values.update(snapshot_reset_values())
         for address, value in writes:
             values[address] = value & 0xFFFFFFFF
         base = PARTITION_BASE[partition]
@@ -102,6 +112,8 @@ class PartitionConfig:
         self.out_dst_mac = multicast_mac(self.out_group)
         self.heartbeat_cycles = reg(HEARTBEAT_CYCLES)
         self.pending_cap = reg(PENDING_CAP) & 0x3FFFF
+        self.snap_group = reg(SNAP_GROUP)
+        self.snap_port = reg(SNAP_UDP_PORT) & 0xFFFF
 
     def level(self, side, price):
         """Ladder index of a price and whether it lies outside the ladder."""

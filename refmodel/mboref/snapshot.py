@@ -23,6 +23,11 @@ def cycle_end(cycle, count, valid_at):
     return struct.pack(">B3xII4xQ8x", SN_END, cycle & 0xFFFFFFFF, count & 0xFFFFFFFF, valid_at)
 
 
+def snapshot_address(config):
+    """Group and UDP port of a partition's snapshot frames, as its SNAP_GROUP and SNAP_UDP_PORT hold them."""
+    return config.snap_group, config.snap_port
+
+
 @functools.lru_cache(maxsize=1 << 18)
 def primary_bucket(order_id):
     return buckets(order_id)[0]

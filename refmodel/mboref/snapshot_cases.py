@@ -1,2 +1,127 @@
+from .registers import PENDING_CAP, SNAP_GROUP, SNAP_UDP_PORT
+
+# SNAPSHOT SETTINGS
+# Group 239.200.x.y has bit 23 set, which its multicast MAC must drop.
+SNAP_SETTINGS = ((0xEFC8_1105, 40017), (0xEF4D_03C9, 32769))
+
+# BOOK OF 200,000 ORDERS
+# Built at 2.5 M messages/s, two thirds of the rated input, so that the build
+# itself loses nothing, before the mix runs at the rated input.
+BUILD_RATE = 2.5e6
+BOOK = 200000
+
+
 def register(gen):
-    pass
+    case, CaseBuilder = gen.case, gen.CaseBuilder
+
+    @case("snap_settings", "SNAP_GROUP and SNAP_UDP_PORT written to other values on both partitions, late joiners "
+          "under churn that displaces (upgrade image)")
+    def snap_settings(seed=44):
+        registers = []
+        for partition, (group, port) in enumerate(SNAP_SETTINGS):
+            registers += [(partition, SNAP_GROUP, group), (partition, SNAP_UDP_PORT, port)]
+        builder = CaseBuilder("snap_settings", seed, interval_cycles=(25000, 31000), tail_ns=3e6,
+                              registers=registers)
+        builder.image = "upgrade"
+        builder.joiners = 4
+        rng = builder.rng
+        for partition in (0, 1):
+            traffic = builder.traffic[partition]
+            flow = builder.flow(partition, levels=30)
+            members = builder.flow(partition, levels=30, first_id=0)
+            clusters = gen.Clusters(rng)
+            components = [gen.closed_component(clusters) for _ in range(12)]
+
+            book = flow.burst(300, add=1.0)
+            for group, _, _ in components:
+                book += [members.add(order) for order in group]
+            traffic.send(book, per_packet=gen.random_sizes(rng, 20, 45), spacing_ns=3000)
+
+            end = traffic.t_ns + gen.SNAPSHOT_TRAFFIC_NS
+            while traffic.t_ns < end:
+                messages = flow.burst(rng.randint(2, 10), add=0.4, delete=0.3)
+                group, evicting, newcomer = rng.choice(components)
+                for order in (evicting, newcomer):
+                    if order in members.live:
+                        messages.append(members.delete(order))
+                    elif rng.random() < 0.7:
+                        messages.append(members.add(order))
+                rng.shuffle(messages)
+                traffic.packet(messages, spacing_ns=rng.randrange(15000, 70000))
+        return builder
+
+    # RATED INPUT ON A FULL BOOK
+    # Each mix of the full-length runs, after a book of about 200,000 orders.
+
+    def build_book(builder, partition, flow, count=BOOK):
+        traffic = builder.traffic[partition]
+        sample = traffic.frame_bytes(0, gen.feed.feed_payload(0, gen.RATED_PACKET, 1, 0,
+                                                              [gen.feed.full_add(1, 0, 1, 1)] * gen.RATED_PACKET))
+        spacing = gen.RATED_PACKET * 1e9 / BUILD_RATE - gen.wire_ns(len(sample))
+        traffic.send([flow.add() for _ in range(count)], per_packet=gen.RATED_PACKET, spacing_ns=spacing)
+
+    def full_book(name, seed, registers=()):
+        builder = CaseBuilder(name, seed, interval_cycles=(900000, 900000), registers=registers, tail_ns=25e6)
+        builder.image = "upgrade"
+        return builder
+
+    def book_mix(name, seed, weights, count, book=BOOK):
+        builder = full_book(name, seed)
+        for partition in (0, 1):
+            flow = builder.flow(partition, levels=200)
+            build_book(builder, partition, flow, book)
+            gen.rated(builder, partition, flow.burst(count, **weights))
+        return builder
+
+    @case("snap_book_churn", "add and delete churn at the rated input on 200,000 orders (upgrade image)", kind="full")
+    def snap_book_churn(seed=121):
+        return book_mix("snap_book_churn", seed, {"add": 0.5, "delete": 0.5}, 220000)
+
+    @case("snap_book_amend", "amend-heavy mix at the rated input on 200,000 orders (upgrade image)", kind="full")
+    def snap_book_amend(seed=122):
+        return book_mix("snap_book_amend", seed, {"add": 0.15, "delete": 0.15}, 220000)
+
+    @case("snap_book_build", "book build at the rated input from 80,000 to about 200,000 orders (upgrade image)",
+          kind="full")
+    def snap_book_build(seed=123):
+        return book_mix("snap_book_build", seed, {"add": 0.8, "delete": 0.1}, 170000, book=80000)
+
+    @case("snap_book_hot_reprice", "a hot set of 500 orders re-priced across levels at the rated input on 200,000 "
+          "orders, long enough for two snapshot cycles (upgrade image)", kind="full")
+    def snap_book_hot_reprice(seed=127):
+        builder = full_book("snap_book_hot_reprice", seed)
+        for partition in (0, 1):
+            flow = builder.flow(partition, levels=200)
+            build_book(builder, partition, flow)
+            hot = builder.rng.sample(flow.ids, 500)
+            messages = []
+            for _ in range(480000):
+                order = builder.rng.choice(hot)
+                messages.append(flow.amend(order, price=flow.price(flow.live[order][0]), qty=flow.qty()))
+            gen.rated(builder, partition, messages)
+        return builder
+
+    @case("snap_book_churn_drift", "churn that conflates nothing at the rated input on 200,000 orders, input 200 ppm "
+          "faster than the output (upgrade image)", kind="full")
+    def snap_book_churn_drift(seed=128):
+        builder = full_book("snap_book_churn_drift", seed,
+                            registers=[(0, PENDING_CAP, 100000), (1, PENDING_CAP, 100000)])
+        builder.ppm = {"p0a": 200, "p0b": -100, "p1a": -100, "p1b": 200}
+        for partition in (0, 1):
+            flow = builder.flow(partition, levels=200)
+            build_book(builder, partition, flow)
+
+            # Deletes take the oldest orders of the book, so nothing conflates
+            oldest = iter(list(flow.ids))
+            messages = []
+            for _ in range(220000):
+                if flow.rng.random() < 0.5:
+                    messages.append(flow.delete(next(oldest)))
+                else:
+                    messages.append(flow.add())
+            gen.rated(builder, partition, messages)
+
+            for frames in builder.traffic[partition].frames:
+                frames[:] = [(int(builder.start_ns + (t_ns - builder.start_ns) / (1 + 200e-6)) - 16, flags, data)
+                             for t_ns, flags, data in frames]
+        return builder
