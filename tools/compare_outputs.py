@@ -14,24 +14,36 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(
 
 from mboref.case import CaseError, read_frames  # noqa: E402
 from mboref.joiner import split_frames  # noqa: E402
+from mboref.registers import PartitionConfig  # noqa: E402
 
 LINES = ("p0a", "p0b", "p1a", "p1b")
+
+
+def case_registers(out_dir):
+    """Register writes of the run, from the plan that the testbench ran."""
+    with open(os.path.join(out_dir, "plan.txt")) as handle:
+        return [(int(fields[1]), int(fields[2])) for fields in (row.split() for row in handle)
+                if fields and fields[0] == "reg"]
 
 
 def compare(shipping_dir, upgrade_dir):
     """Return a list of differences; an output that cannot be read is one."""
     problems = []
     summary = []
+    try:
+        registers = case_registers(upgrade_dir)
+    except (OSError, ValueError, IndexError) as error:
+        return ["cannot read the register writes of %s: %s" % (upgrade_dir, error)], summary
     for line in LINES:
-        partition = int(line[1])
+        config = PartitionConfig(int(line[1]), registers)
         try:
             shipping = read_frames(os.path.join(shipping_dir, line + ".txt"), 0, output=True)
             upgrade = read_frames(os.path.join(upgrade_dir, line + ".txt"), 0, output=True)
         except CaseError as error:
             problems.append("%s: %s" % (line, error))
             continue
-        shipping, shipping_snapshot = split_frames(shipping, partition)
-        upgrade, upgrade_snapshot = split_frames(upgrade, partition)
+        shipping, shipping_snapshot = split_frames(shipping, config)
+        upgrade, upgrade_snapshot = split_frames(upgrade, config)
         if shipping_snapshot:
             problems.append("%s: the shipping image sent %d snapshot frames" % (line, len(shipping_snapshot)))
         for index, (first, second) in enumerate(zip(shipping, upgrade)):

@@ -259,7 +259,7 @@ def check_partition(report, case, out_dir, partition, image="shipping"):
     for side in "ab":
         line = "%s%s" % (tag, side)
         frames = read_frames(os.path.join(out_dir, line + ".txt"), 0, output=True)
-        raw[side], snapshot[side] = joiner.split_frames(frames, partition)
+        raw[side], snapshot[side] = joiner.split_frames(frames, config)
     check_pair(report, tag, raw["a"], raw["b"])
     if image != "upgrade" and (snapshot["a"] or snapshot["b"]):
         report.fail("%s: the shipping image sent %d snapshot frames" % (tag, len(snapshot["a"])))

@@ -4,7 +4,7 @@ import struct
 
 from .feed import CT_ADD, CT_DELETE, CT_REDUCE, CT_REPLACE, CT_STATUS, HEADER_BYTES, MSG_BYTES, PAYLOAD_OFFSET, \
     ST_BOOK_RESET, Conflated, Frame, multicast_mac
-from .snapshot import SN_END, SN_ORDER, SN_START, SnapshotMessage
+from .snapshot import SN_END, SN_ORDER, SN_START, SnapshotMessage, snapshot_address
 
 SNAPSHOT_FRAME_MSGS = 45
 
@@ -223,14 +223,9 @@ def compare_books(held, expected, limit=3):
 
 # TOP-LEVEL CHECK
 
-def snapshot_address(partition):
-    """SNAP_GROUP and SNAP_UDP_PORT of a partition, which the unit keeps at their reset values."""
-    return (239 << 24) | (4 << 16) | partition, 32000 + partition
-
-
-def split_frames(frames, partition):
+def split_frames(frames, config):
     """Separate an output's frames into conflated and snapshot frames."""
-    group, port = snapshot_address(partition)
+    group, port = snapshot_address(config)
     conflated, snapshot = [], []
     for frame in frames:
         (snapshot if snapshot_frame(frame.data, group, port) else conflated).append(frame)
@@ -260,7 +255,7 @@ def check_joiners(report, case, tag, config, outputs, snapshot, wanted=0):
     frames_a, frames_b = snapshot
     if [frame.data for frame in frames_a] != [frame.data for frame in frames_b]:
         report.fail("%s: the snapshot frames on A and B differ" % tag)
-    group, port = snapshot_address(config.partition)
+    group, port = snapshot_address(config)
     stream = SnapshotStream(tag, config.partition_id, group, port, config.out_src_ip, config.out_src_mac,
                             config.max_msgs)
     events = []

@@ -2,7 +2,9 @@ import unittest
 
 from mboref.feed import conflated_delete, conflated_order, feed_payload, mac_from_registers, status_book_reset, \
     udp_frame, multicast_mac
-from mboref.joiner import LateJoiner, SnapshotStream, compare_books, split_frames, snapshot_address
+from mboref.joiner import LateJoiner, SnapshotStream, compare_books, split_frames
+from mboref.registers import PartitionConfig
+from mboref.snapshot import snapshot_address
 from mboref.snapshot import cycle_end, cycle_start, snapshot_order
 
 
@@ -63,13 +65,13 @@ class LateJoinerTest(unittest.TestCase):
 
 class SnapshotStreamTest(unittest.TestCase):
     def frame(self, seq, cycle, messages, partition=0):
-        group, port = snapshot_address(partition)
+        group, port = snapshot_address(PartitionConfig(partition))
         payload = feed_payload(partition, len(messages), seq, cycle, messages)
         return udp_frame(multicast_mac(group), mac_from_registers(0x02AA, 0xBB000000), 0x0A00000A, group, port, port,
                          payload)
 
     def stream(self):
-        group, port = snapshot_address(0)
+        group, port = snapshot_address(PartitionConfig(0))
         return SnapshotStream("p0", 0, group, port, 0x0A00000A, mac_from_registers(0x02AA, 0xBB000000), 45)
 
     def test_good_frames(self):
@@ -93,7 +95,7 @@ class SnapshotStreamTest(unittest.TestCase):
                 self.data = data
         snapshot = Frame(self.frame(1, 0, [cycle_start(0, 0)]))
         other = Frame(self.frame(1, 0, [cycle_start(0, 0)], partition=1))
-        self.assertEqual(split_frames([snapshot, other], 0), ([other], [snapshot]))
+        self.assertEqual(split_frames([snapshot, other], PartitionConfig(0)), ([other], [snapshot]))
 
 
 if __name__ == "__main__":
