@@ -940,19 +940,38 @@ into atomic slot accesses.
 The engine pipeline is modelled in ``model/pipeline.m`` one core cycle at a
 time, at the same two buckets of two slots: dispatch with the same-ID rule,
 the window with its stale bits, execute deciding in sequence order and posting
-its writes and link patches, walks of one move, eviction, flush pops and drain
-steps as operations, and the controller's in-order queue with link patches,
-the hold on a slot with a patch open and a read latency of two cycles. It
+its writes and link patches, walks of one move, eviction and drain steps as
+operations, the pop lane with its head read, its prefetch of the next record
+and a stale bit for each, and the controller's in-order queue with link
+patches, the hold on a slot with a patch open and a read latency of two
+cycles. Execute takes a waiting pop between two operations, before or after
+the message at the head, and while that message stalls for space. The model
 checks that every value execute uses equals the store at its turn, that a
 lookup finds every live order and no order is in two places, that reads and
 decisions keep sequence order, that every codeword stays good, and that
-nothing deadlocks. Three operations in flight with flush pops, walks and the
-stash together passed once in 184 s, too close to the five-minute limit to
-keep, so ``make model`` checks two operations in flight with flush pops, walks
-and the stash, three in flight with the flush done whole between two
-operations, and three in flight with flush pops but no walks. Amends that keep
-their place are checked only in the second, never with flush pops. Forwarding
-inside the controller is left to the SRAM unit testbench.
+nothing deadlocks.
+
+The lane adds up to two reads in flight beside the window. With it, none of
+the earlier sizes finished (two operations in the window with flush pops,
+walks and the stash stopped unfinished after 8.9 million states), so
+``make model`` checks five cut-down configurations:
+
+- two IDs, the operation in execute alone beside the lane, walks and the
+  stash, no prefetch
+- two IDs, three operations in the window, the flush done whole between two
+  operations and amends that keep their place
+- two IDs, two operations in the window and the lane, without the prefetch,
+  walks or the stash
+- two IDs, the operation in execute alone and the lane with its prefetch,
+  without walks or the stash
+- three IDs, the operation in execute alone and the lane, without the
+  prefetch, walks, the stash or amends
+
+The prefetch is therefore never checked together with walks, so a move of
+the record that the lane has prefetched is not covered, and lookahead's stale
+bits meet the lane only in the third. Amends that keep their place are
+checked only with the flush done whole. Forwarding inside the controller is
+left to the SRAM unit testbench.
 
 Writing it settled these points:
 
@@ -969,15 +988,40 @@ Writing it settled these points:
   one operation patches the same link twice (the tail record moved to the
   tail again), both patches are posted and the hold orders them.
 - A seal changes no stored bit, so it marks no operation.
+- The prefetch reads the slot that the head's next link named when the head
+  was read, and that link may be out of date by then. The pop takes the
+  prefetched record only if its slot is the head that the directory shows
+  now and its stale bit is clear, and nothing more is needed.
 
-It found one case that the design as written does not handle. With three IDs
-the table fills with two hidden entries and two open deletes. An add finds no
-free slot and no clean order to evict, so it stalls in execute, and the only
-operation that can free a slot, the next flush pop, is behind it in sequence.
-The stall never ends. Before flush pops became operations the flush ran beside
-the engine and freed the slots (design review row S8). How execute lets the
-flush past a message that stalls for space is not decided yet, and the
-``pipeline-stall`` run keeps the case as an expected failure until it is.
+Before the pop lane it found one case that the design did not handle. With
+three IDs the table fills with hidden entries and sealed or open records. A
+message that needs a new slot (an add, or a delete of a sealed record, whose
+new open delete needs one) finds no free slot and no clean order to evict, so
+it stalls in execute, and the only operation that can free a slot, the next
+flush pop, was behind it in sequence. The pop lane resolves it. The pop is
+decided while the message stalls, its write marks the message, and the
+message is read again and takes the freed slot. The planted variant
+``bug-no-lane``, in which a pop waits for the operations dispatched before
+it, deadlocks as the design did, within 50,000 states at three IDs. The
+three-ID run with the lane (``pipeline-stall``) has not finished. It was
+stopped after 12 million states without a deadlock, so the lane is
+shown to remove the deadlock only in the part of the space explored, and the
+run fails ``make model`` until it fits.
+
+With the lane it found a gap in the stale-read rule as written under Stale
+reads. A posted write is compared with the operations in lookahead and the
+records of the pop lane, but a pop can be decided while a message waits at
+the head of the window, and that message is in neither. In the shortest trace
+(two IDs), order A is added into slot 0 and the interval is sealed. An add of
+B reads the tags of both buckets and reaches the head, the pop of A is decided
+first and writes A clean, and the add then decides from a tag of slot 0 that
+still shows a sealed add. Had the message been an amend of A, it would have
+hidden a record that the flush had already published, which is the leak of
+review row ER2. Every posted write must therefore be compared with every
+undecided operation in the window, the one at the head included. The
+lookahead module already marks all its entries, the head among them, and the
+model does the same. The planted variant ``bug-head-unmarked`` keeps the rule
+as written and fails the data check.
 
 Hashing
 -------
@@ -1219,6 +1263,10 @@ value of 16,384, input that conflates nothing closes an interval every
 4.4 ms by the cap, and the timer never slips. With the input 100 ppm fast and the output 100 ppm slow,
 the output needs 2.91 us more than 10 ms. The boundary slips by that much
 every interval, and because the timer restarts at the seal the slip adds up.
+The flush is idle as soon as it has handed the interval end to the
+packetizer, so the backlog first fills the TX FIFO (32,768 bytes, 262 us of
+line time) and the boundary starts to slip only after about 90 such
+intervals (0.9 s).
 
 The sustained limit with 45-message frames, 10 ms intervals and both clocks
 100 ppm off is 99.97% of the rated input for traffic that conflates nothing,

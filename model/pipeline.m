@@ -8,10 +8,12 @@ const
   NQUEUE: 3;                            -- controller queue
   RD_LAT: 2;                            -- issue to read data
   NPOST: 6;                             -- requests one operation can post
-  FLUSH: true;                          -- flush pops as operations, hidden entries
+  FLUSH: true;                          -- flush pops in their lane, hidden entries
+  PREFETCH: true;                       -- the lane reads the next record ahead
   WALK: true;                           -- displacement moves
   STASH: true;                          -- eviction to the stash and drain steps
   KEEP: false;                          -- amends that keep their place
+  MOVE: true;                           -- amends that move the order
   BUG: 0;                               -- planted fault, 0 for the design
 
   NWIN: NLOOK + 1;                      -- window position 0 is execute
@@ -33,10 +35,12 @@ type
 
   Kind: enum { EMPTY, ORDER, HIDDEN };
   Op: enum { CLEAN, ADD, REPLACE, REDUCE, DELETE };
-  OpType: enum { T_ADD, T_DELETE, T_KEEP, T_MOVE, T_POP, T_DRAIN };
+  OpType: enum { T_ADD, T_DELETE, T_KEEP, T_MOVE, T_DRAIN };
   Step: enum { S_TAG0, S_TAG1, S_COMP, S_FULL, S_DONE };
   Seen: enum { UNSEEN, TAG, FULL };
   ReqKind: enum { Q_TAG, Q_COMP, Q_FULL, Q_WRITE, Q_PATCH };
+  Reader: enum { R_WIN, R_POP, R_NEXT };
+  LanePhase: enum { L_DECIDE, L_READ, L_OUT, L_DONE };
   Link: enum { NEXT, PREV };
 
   Entry: record
@@ -52,7 +56,8 @@ type
     valid: boolean;
     kind: ReqKind;
     slot: Slot;                         -- a tag read names way 0 of its bucket
-    pos: Pos;                           -- reads
+    reader: Reader;                     -- reads
+    pos: Pos;                           -- reads for the window
     links: boolean;                     -- writes: word 1 written too
     data: Entry;                        -- writes: the complete slot
     alloc: boolean;                     -- writes: places an entry in a free slot
@@ -64,7 +69,8 @@ type
   Inflight: record
     valid: boolean;
     patch: boolean;
-    pos: Pos;                           -- reads
+    reader: Reader;                     -- reads
+    pos: Pos;
     slot: Slot;                         -- patches
     link: Link;
     old: SlotRef;
@@ -84,7 +90,7 @@ type
     follower: boolean;
     decided: boolean;
     target: SlotRef;                    -- completion or full read
-    head: SlotRef;                      -- flush pop: sealed head from the directory
+    taken: boolean;                     -- execute reads it again or walks
     mover: SlotRef;                     -- walk: entry to displace
     evict: boolean;                     -- walk: the entry goes to the stash
     found: SlotRef;                     -- slot whose tag holds the order
@@ -103,6 +109,25 @@ type
     tail: SlotRef;
   end;
 
+  -- One record read of the pop lane. L_DECIDE is used by the pop record
+  -- only, while it waits for the prefetch to return.
+  LaneRecord: record
+    phase: LanePhase;
+    slot: Slot;
+    same: boolean;                      -- what was read still equals the store
+    stale: boolean;
+    next: SlotRef;                      -- next link as read
+  end;
+
+  Lane: record
+    valid: boolean;                     -- the flush has asked for a pop
+    taken: boolean;                     -- execute reads the head itself
+    ahead: 0..NWIN;                     -- planted fault 8 only
+    pop: LaneRecord;
+    prefetch: boolean;                  -- the record after it is read too
+    next: LaneRecord;
+  end;
+
 var
   -- STORE
   ref: Store;                           -- slots in sequence order
@@ -115,6 +140,7 @@ var
 
   -- ENGINE
   win: array [Pos] of Operation;
+  lane: Lane;
   post: array [PostIndex] of Request;
   live: array [Key] of boolean;         -- book in dispatch order
 
@@ -220,6 +246,21 @@ begin
   rpipe[a].valid := false;
 end;
 
+procedure ClearPop();
+begin
+  undefine lane.valid;
+  undefine lane.taken;
+  undefine lane.ahead;
+  undefine lane.pop;
+  lane.valid := false;
+end;
+
+procedure ClearNext();
+begin
+  undefine lane.next;
+  lane.prefetch := false;
+end;
+
 -- INTERVAL RENAMING
 -- The seal swaps the two parities in every copy of every entry, so equal
 -- copies stay equal and the open interval is always 0.
@@ -288,7 +329,7 @@ end;
 procedure StashChanged();
 begin
   for p: Pos do
-    if win[p].valid & win[p].otype != T_POP then win[p].stash_moved := true; endif;
+    if win[p].valid then win[p].stash_moved := true; endif;
   endfor;
 end;
 
@@ -411,7 +452,7 @@ end;
 
 function IsMessage(p: Pos): boolean;
 begin
-  return win[p].otype != T_POP & win[p].otype != T_DRAIN;
+  return win[p].otype != T_DRAIN;
 end;
 
 -- A message needs a free slot when it has no record in a slot or when its
@@ -434,11 +475,13 @@ begin
       assert win[0].same[s] "execute uses a value that differs from the store";
     endif;
   endfor;
-  if win[0].otype = T_POP then
-    assert win[0].head = dir[SEALED].head "execute uses a value that differs from the store";
-  else
-    assert win[0].in_stash = InStash(win[0].key) "execute uses a value that differs from the store";
-  endif;
+  assert win[0].in_stash = InStash(win[0].key) "execute uses a value that differs from the store";
+end;
+
+procedure CheckPop();
+begin
+  assert lane.pop.slot = dir[SEALED].head & lane.pop.same
+    "execute uses a value that differs from the store";
 end;
 
 procedure CheckLookup();
@@ -624,13 +667,7 @@ begin
   win[p].found := NOSLOT;
   undefine win[p].target;
   win[p].waiting := false;
-  if win[p].otype = T_POP then
-    win[p].head := dir[SEALED].head;
-    win[p].target := dir[SEALED].head;
-    win[p].step := S_FULL;
-  else
-    win[p].step := S_TAG0;
-  endif;
+  win[p].step := S_TAG0;
 end;
 
 function WantsRead(p: Pos): boolean;
@@ -643,6 +680,7 @@ var q: Request;
 begin
   undefine q;
   q.valid := true;
+  q.reader := R_WIN;
   q.pos := p;
   switch win[p].step
   case S_TAG0: q.kind := Q_TAG; q.slot := WayZero(0);
@@ -696,12 +734,78 @@ begin
   if win[p].stale & !win[p].early then StartReads(p); endif;
 end;
 
+-- POP LANE READS
+-- The lane reads the head record in full, and then the record that its
+-- next link names, so that the next pop of the list finds it waiting.
+
+function LaneWants(): boolean;
+begin
+  return (lane.valid & lane.pop.phase = L_READ)
+         | (lane.prefetch & lane.next.phase = L_READ);
+end;
+
+function LaneRead(): Request;
+var q: Request;
+begin
+  undefine q;
+  q.valid := true;
+  q.kind := Q_FULL;
+  if lane.valid & lane.pop.phase = L_READ then
+    q.reader := R_POP;
+    q.slot := lane.pop.slot;
+  else
+    q.reader := R_NEXT;
+    q.slot := lane.next.slot;
+  endif;
+  return q;
+end;
+
+procedure LaneIssued(r: Reader);
+begin
+  if r = R_POP then lane.pop.phase := L_OUT; else lane.next.phase := L_OUT; endif;
+end;
+
+procedure SampleLane(var rec: LaneRecord);
+begin
+  rec.same := SameWord0(mem[rec.slot], ref[rec.slot]) & SameLinks(mem[rec.slot], ref[rec.slot]);
+  if !PREFETCH then
+    undefine rec.next;
+  elsif IsListed(mem[rec.slot]) then
+    rec.next := mem[rec.slot].next;
+  else
+    rec.next := NOSLOT;
+  endif;
+end;
+
+procedure LaneArrived(r: Reader);
+begin
+  if r = R_POP then
+    assert lane.valid & lane.pop.phase = L_OUT "response for no waiting read";
+    lane.pop.phase := L_DONE;
+  else
+    assert lane.prefetch & lane.next.phase = L_OUT "response for no waiting read";
+    lane.next.phase := L_DONE;
+  endif;
+end;
+
 -- A read samples the array when it is issued. That equals the data at the
 -- pins because the controller forwards words still in the SRAM's write
 -- pipeline.
 procedure IssueRead(q: Request);
 var s: Slot;
 begin
+  rpipe[1].valid := true;
+  rpipe[1].patch := false;
+  rpipe[1].reader := q.reader;
+  if q.reader = R_POP then
+    SampleLane(lane.pop);
+    return;
+  elsif q.reader = R_NEXT then
+    SampleLane(lane.next);
+    return;
+  endif;
+  rpipe[1].pos := q.pos;
+
   alias op: win[q.pos] do
     assert op.valid & op.waiting "read for no waiting operation";
     switch q.kind
@@ -710,7 +814,7 @@ begin
         s := q.slot + w;
         op.seen[s] := TAG;
         op.same[s] := SameWord0(mem[s], ref[s]);
-        if op.found = NOSLOT & op.otype != T_POP & op.otype != T_DRAIN then
+        if op.found = NOSLOT & op.otype != T_DRAIN then
           if Matches(mem[s], op.key) then op.found := s; endif;
         endif;
       endfor;
@@ -724,9 +828,6 @@ begin
                          & SameLinks(mem[q.slot], ref[q.slot]);
     endswitch;
   endalias;
-  rpipe[1].valid := true;
-  rpipe[1].patch := false;
-  rpipe[1].pos := q.pos;
 end;
 
 -- A write of word 0 alone keeps the links in the array, and its check bits
@@ -803,41 +904,63 @@ end;
 
 -- STALE MARKING
 -- Execute compares every request it posts, by bucket, with the buckets of
--- every operation in lookahead.
+-- every undecided operation and with the records of the pop lane. Every
+-- order ID here depends on both buckets. The operation at the head is
+-- marked too, because a pop can be decided while it waits there.
 
-function Watches(p: Pos; b: Bucket): boolean;
+function Started(rec: LaneRecord): boolean;
 begin
-  if win[p].otype = T_POP then return BucketOf(win[p].head) = b; endif;
-  return true;
+  return rec.phase = L_OUT | rec.phase = L_DONE;
 end;
 
 procedure Mark(q: Request);
 begin
   if BUG = 1 then return; endif;
   if BUG = 3 & q.kind = Q_WRITE & q.alloc then return; endif;
-  for p := 1 to NWIN - 1 do
-    if win[p].valid & !(win[p].forwarded & q.kind = Q_WRITE) & Watches(p, BucketOf(q.slot)) then
+  for p: Pos do
+    if win[p].valid & !win[p].decided & !(win[p].forwarded & q.kind = Q_WRITE)
+       & !(BUG = 9 & p = 0) then
       win[p].stale := true;
       win[p].forwarded := false;
       if !win[p].waiting & !win[p].early then StartReads(p); endif;
     endif;
   endfor;
+  if lane.valid then
+    if Started(lane.pop) & BucketOf(lane.pop.slot) = BucketOf(q.slot) then
+      lane.pop.stale := true;
+    endif;
+  endif;
+  if lane.prefetch then
+    if Started(lane.next) & BucketOf(lane.next.slot) = BucketOf(q.slot) then
+      lane.next.stale := true;
+    endif;
+  endif;
 end;
 
--- A decision clears the match of every read in lookahead whose slot it
+-- A decision clears the match of every read still to be used whose slot it
 -- changed.
+function Changed(before: Store; s: Slot; links: boolean): boolean;
+begin
+  return !SameWord0(before[s], ref[s]) | (links & !SameLinks(before[s], ref[s]));
+end;
+
 procedure Invalidate(before: Store);
 begin
   for s: Slot do
-    for p := 1 to NWIN - 1 do
-      if win[p].valid & win[p].seen[s] != UNSEEN then
-        if !SameWord0(before[s], ref[s])
-           | (win[p].seen[s] = FULL & !SameLinks(before[s], ref[s])) then
+    for p: Pos do
+      if win[p].valid & !win[p].decided then
+        if win[p].seen[s] != UNSEEN & Changed(before, s, win[p].seen[s] = FULL) then
           win[p].same[s] := false;
         endif;
       endif;
     endfor;
   endfor;
+  if lane.valid then
+    if Started(lane.pop) & Changed(before, lane.pop.slot, true) then lane.pop.same := false; endif;
+  endif;
+  if lane.prefetch then
+    if Started(lane.next) & Changed(before, lane.next.slot, true) then lane.next.same := false; endif;
+  endif;
 end;
 
 -- Without flush pops, a seal flushes the whole open interval between two
@@ -855,7 +978,7 @@ begin
   dir[OPEN].head := NOSLOT;
   dir[OPEN].tail := NOSLOT;
   for p: Pos do
-    if win[p].valid & win[p].otype != T_POP then
+    if win[p].valid then
       win[p].stale := true;
       if !win[p].waiting then StartReads(p); endif;
     endif;
@@ -867,8 +990,8 @@ end;
 -- not compared with allocations, frees and moves
 procedure Forward();
 begin
-  for p := 1 to NWIN - 1 do
-    if win[p].valid & !win[p].waiting & (win[p].follower | win[p].forwarded)
+  for p: Pos do
+    if p > 0 & win[p].valid & !win[p].waiting & (win[p].follower | win[p].forwarded)
        & IsMessage(p) & win[p].key = win[0].key then
       win[p].step := S_DONE;
       win[p].stale := false;
@@ -892,33 +1015,39 @@ procedure Decided();
 var t: OpType; k: Key; m: SlotRef;
 begin
   t := win[0].otype;
-  if t != T_POP then k := win[0].key; endif;
+  k := win[0].key;
   m := win[0].mover;
   undefine win[0];
   win[0].valid := true;
   win[0].decided := true;
   win[0].otype := t;
-  if t != T_POP then win[0].key := k; endif;
+  win[0].key := k;
   win[0].stale := false;
   win[0].follower := false;
   win[0].waiting := false;
   win[0].early := false;
   win[0].forwarded := false;
   if BUG = 2 then win[0].mover := m; else win[0].mover := NOSLOT; endif;
+  if BUG = 8 & lane.valid then
+    if lane.ahead > 0 then lane.ahead := lane.ahead - 1; endif;
+  endif;
 end;
 
 procedure Retire();
 begin
-  for p := 0 to NWIN - 2 do win[p] := win[p + 1]; endfor;
+  for p: Pos do
+    if p < NWIN - 1 then win[p] := win[p + 1]; endif;
+  endfor;
   ClearOp(NWIN - 1);
   for i: QueueIndex do
-    if queue[i].valid & queue[i].kind != Q_WRITE & queue[i].kind != Q_PATCH then
+    if queue[i].valid & queue[i].kind != Q_WRITE & queue[i].kind != Q_PATCH
+       & queue[i].reader = R_WIN then
       assert queue[i].pos > 0 "retired operation has a read queued";
       queue[i].pos := queue[i].pos - 1;
     endif;
   endfor;
   for a: Age do
-    if rpipe[a].valid & !rpipe[a].patch then
+    if rpipe[a].valid & !rpipe[a].patch & rpipe[a].reader = R_WIN then
       assert rpipe[a].pos > 0 "retired operation has a read out";
       rpipe[a].pos := rpipe[a].pos - 1;
     endif;
@@ -944,11 +1073,19 @@ end;
 function HasKey(k: Key): boolean;
 begin
   for p: Pos do
-    if win[p].valid & win[p].otype != T_POP then
-      if win[p].key = k then return true; endif;
-    endif;
+    if win[p].valid & win[p].key = k then return true; endif;
   endfor;
   return false;
+end;
+
+function Undecided(): 0..NWIN;
+var n: 0..NWIN;
+begin
+  n := 0;
+  for p: Pos do
+    if win[p].valid & !win[p].decided then n := n + 1; endif;
+  endfor;
+  return n;
 end;
 
 function PostsLeft(): boolean;
@@ -1002,17 +1139,20 @@ begin
   for k: Key do live[k] := false; endfor;
   for i: QueueIndex do ClearQueue(i); endfor;
   for a: Age do ClearInflight(a); endfor;
+  ClearPop();
+  ClearNext();
 end;
 
 -- CLOCK
 -- One rule is one core cycle. Its parameters are the choices that the
--- design leaves open: what dispatch offers, whether lookahead or execute
--- gets the controller's port when both want it, which entry a walk
--- displaces, and whether the interval timer seals between two operations.
+-- design leaves open: what dispatch offers or the flush asks for, whether
+-- lookahead or execute gets the controller's port when both want it, which
+-- entry a walk displaces, whether the interval timer seals between two
+-- operations, and whether execute takes a waiting pop before the message.
 
 const
   D_NONE: 0;
-  D_POP: 1;
+  D_POP: 1;                             -- the flush asks for a pop
   D_DRAIN: 2;
   D_MSG: 3;                             -- then message type * NKEY + key index
   D_LAST: 2 + 4 * NKEY;
@@ -1054,8 +1194,8 @@ end;
 
 function LookaheadPos(): Pos;
 begin
-  for p := 1 to NWIN - 1 do
-    if WantsRead(p) & !win[p].follower & (!win[p].stale | win[p].early) then return p; endif;
+  for p: Pos do
+    if p > 0 & WantsRead(p) & !win[p].follower & (!win[p].stale | win[p].early) then return p; endif;
   endfor;
   return 0;
 end;
@@ -1063,12 +1203,13 @@ end;
 function CanDispatch(d: DispatchChoice): boolean;
 var k: Key;
 begin
+  if d = D_POP then return fbusy & !lane.valid; endif;
   if win[NWIN - 1].valid then return d = D_NONE; endif;
   if d = D_NONE then return false; endif;
-  if d = D_POP then return fbusy & !HasType(T_POP); endif;
   if d = D_DRAIN then return stash_valid & !HasType(T_DRAIN); endif;
   k := KeyAt((d - D_MSG) % NKEY);
   if MsgType(d) = T_KEEP & !KEEP then return false; endif;
+  if MsgType(d) = T_MOVE & !MOVE then return false; endif;
   if MsgType(d) = T_ADD then return !live[k]; endif;
   return live[k];
 end;
@@ -1076,7 +1217,17 @@ end;
 function CanDecide(): boolean;
 begin
   return win[0].valid & !win[0].decided & !win[0].waiting & win[0].step = S_DONE
-         & !PostsLeft();
+         & !PostsLeft() & !(lane.valid & lane.taken);
+end;
+
+-- A pop is decided between two operations, while the message at the head
+-- still reads or stalls for space.
+function CanPop(): boolean;
+begin
+  if !lane.valid then return false; endif;
+  if lane.taken | lane.pop.phase != L_DONE | PostsLeft() then return false; endif;
+  if BUG = 8 & lane.ahead > 0 then return false; endif;
+  return !win[0].valid | (!win[0].decided & !win[0].taken);
 end;
 
 -- A walk may displace any entry that the message does not change itself,
@@ -1107,19 +1258,22 @@ begin
   return !fbusy & !PostsLeft() & !(win[0].valid & win[0].decided);
 end;
 
-ruleset d: DispatchChoice; lookahead_first: boolean; w: WalkChoice; seal: boolean do
+ruleset d: DispatchChoice; lookahead_first: boolean; w: WalkChoice; seal: boolean;
+        pop: boolean do
   rule "cycle"
     (!seal | CanSeal())
-    & (w = 0 | CanWalk(w))
-    & (!lookahead_first | (QueueFree() & ExecuteWants() & LookaheadPos() != 0))
+    & (!pop | CanPop())
+    & (w = 0 | (!pop & CanWalk(w)))
+    & (!lookahead_first | (QueueFree() & ExecuteWants() & (LaneWants() | LookaheadPos() != 0)))
     & CanDispatch(d)
   ==>
   var q: Request; busy: boolean; f: SlotRef; p: Pos; k: Key; src: Slot; follow: boolean;
-      before: Store; stuck: boolean; waiting: boolean;
+      before: Store; stuck: boolean; waiting: boolean; h: SlotRef;
   begin
     waiting := queue[0].valid;
 
     -- ENGINE PORT: ONE REQUEST ACCEPTED
+    -- In lookahead the pop lane goes first.
     if QueueFree() then
       p := LookaheadPos();
       if ExecuteWants() & !lookahead_first then
@@ -1132,6 +1286,10 @@ ruleset d: DispatchChoice; lookahead_first: boolean; w: WalkChoice; seal: boolea
           win[0].waiting := true;
           win[0].stale := false;
         endif;
+      elsif LaneWants() then
+        q := LaneRead();
+        Enqueue(q);
+        LaneIssued(q.reader);
       elsif p != 0 then
         Enqueue(ReadFor(p));
         win[p].waiting := true;
@@ -1140,8 +1298,8 @@ ruleset d: DispatchChoice; lookahead_first: boolean; w: WalkChoice; seal: boolea
 
     -- planted fault 2: lookahead re-reads a marked operation during a walk
     if BUG = 2 & PostsLeft() & win[0].mover != NOSLOT then
-      for i := 1 to NWIN - 1 do
-        if win[i].valid & win[i].stale & !win[i].waiting & !win[i].early
+      for i: Pos do
+        if i > 0 & win[i].valid & win[i].stale & !win[i].waiting & !win[i].early
            & !win[i].follower then
           StartReads(i);
           win[i].early := true;
@@ -1161,24 +1319,45 @@ ruleset d: DispatchChoice; lookahead_first: boolean; w: WalkChoice; seal: boolea
     elsif seal then
       FlushAtOnce();
       before := ref;
+    elsif pop then
+      -- the lane's record only if it was read at the head and nothing has
+      -- been written to its bucket since, otherwise execute reads the head
+      if lane.pop.slot = dir[SEALED].head & !lane.pop.stale then
+        CheckPop();
+        DecidePop();
+        ClearPop();
+      else
+        lane.taken := true;
+        lane.pop.slot := dir[SEALED].head;
+        lane.pop.stale := false;
+        lane.pop.phase := L_READ;
+        undefine lane.pop.same;
+        undefine lane.pop.next;
+      endif;
+    elsif lane.valid & lane.taken then
+      if lane.pop.phase = L_DONE then
+        CheckPop();
+        DecidePop();
+        ClearPop();
+      endif;
     elsif CanDecide() then
       if win[0].stale | win[0].follower then
-        -- read again before anything else is posted
+        -- Read again before anything else is posted. Only a pop needs to
+        -- know that execute holds the message, so without pops the bit
+        -- stays clear and adds no states.
         win[0].stale := false;
         win[0].follower := false;
         win[0].early := false;
+        win[0].taken := FLUSH;
         StartReads(0);
       else
-        if win[0].otype != T_POP & win[0].stash_moved then
+        if win[0].stash_moved then
           win[0].in_stash := InStash(win[0].key);
           win[0].stash_moved := false;
         endif;
         CheckData();
 
-        if win[0].otype = T_POP then
-          DecidePop();
-          Decided();
-        elsif win[0].otype = T_DRAIN then
+        if win[0].otype = T_DRAIN then
           DecideDrain();
           Decided();
         else
@@ -1193,6 +1372,7 @@ ruleset d: DispatchChoice; lookahead_first: boolean; w: WalkChoice; seal: boolea
             win[0].mover := src;
             win[0].target := src;
             win[0].step := S_FULL;
+            win[0].taken := FLUSH;
           elsif win[0].mover != NOSLOT then
             src := win[0].mover;
             if !win[0].evict then Move(src, WalkTarget(src)); endif;
@@ -1205,13 +1385,16 @@ ruleset d: DispatchChoice; lookahead_first: boolean; w: WalkChoice; seal: boolea
               Decided();
             elsif !BucketSeen(0, 1) then
               win[0].step := S_TAG1;
+              win[0].taken := FLUSH;
             else
               -- table full: evict a clean order if the stash has room,
-              -- otherwise the message stalls
+              -- otherwise the message stalls and execute is free for pops
               f := FirstClean(Found(0));
               if STASH & f != NOSLOT & (!stash_valid | win[0].in_stash) then
                 DecideMessage(f, true);
                 Decided();
+              else
+                win[0].taken := false;
               endif;
             endif;
           endif;
@@ -1232,8 +1415,10 @@ ruleset d: DispatchChoice; lookahead_first: boolean; w: WalkChoice; seal: boolea
       if rpipe[RD_LAT].patch then
         LandPatch(RD_LAT);
         busy := true;
-      else
+      elsif rpipe[RD_LAT].reader = R_WIN then
         Arrived(rpipe[RD_LAT].pos);
+      else
+        LaneArrived(rpipe[RD_LAT].reader);
       endif;
     endif;
     if !stuck then
@@ -1254,8 +1439,36 @@ ruleset d: DispatchChoice; lookahead_first: boolean; w: WalkChoice; seal: boolea
       endif;
     endif;
 
+    -- POP LANE
+    -- A prefetched record at the head is taken unless it is stale. A
+    -- prefetch still out is waited for.
+    if lane.valid & lane.pop.phase = L_DECIDE then
+      h := dir[SEALED].head;
+      assert h != NOSLOT "flush pop without a sealed record";
+      if lane.prefetch & lane.next.phase = L_DONE & lane.next.slot = h & !lane.next.stale then
+        lane.pop := lane.next;
+        ClearNext();
+      elsif !lane.prefetch | lane.next.phase = L_DONE then
+        ClearNext();
+        lane.pop.slot := h;
+        lane.pop.stale := false;
+        lane.pop.phase := L_READ;
+      endif;
+    elsif PREFETCH & lane.valid & lane.pop.phase = L_DONE & !lane.taken & !lane.prefetch
+          & dir[SEALED].head != dir[SEALED].tail & lane.pop.next != NOSLOT then
+      lane.prefetch := true;
+      lane.next.phase := L_READ;
+      lane.next.slot := lane.pop.next;
+      lane.next.stale := false;
+    endif;
+
     -- DISPATCH
-    if d != D_NONE & !(d = D_DRAIN & !stash_valid) then
+    if d = D_POP then
+      lane.valid := true;
+      lane.taken := false;
+      lane.pop.phase := L_DECIDE;
+      if BUG = 8 then lane.ahead := Undecided(); endif;
+    elsif d != D_NONE & !(d = D_DRAIN & !stash_valid) then
       if d >= D_MSG then
         k := KeyAt((d - D_MSG) % NKEY);
         follow := HasKey(k);
@@ -1269,11 +1482,9 @@ ruleset d: DispatchChoice; lookahead_first: boolean; w: WalkChoice; seal: boolea
       win[p].early := false;
       win[p].forwarded := false;
       win[p].mover := NOSLOT;
+      win[p].taken := false;
       win[p].stash_moved := false;
-      if d = D_POP then
-        win[p].otype := T_POP;
-        undefine win[p].stash_moved;
-      elsif d = D_DRAIN then
+      if d = D_DRAIN then
         win[p].otype := T_DRAIN;
         win[p].key := stash_key;
         win[p].in_stash := true;
@@ -1291,6 +1502,19 @@ ruleset d: DispatchChoice; lookahead_first: boolean; w: WalkChoice; seal: boolea
 endruleset;
 
 -- PROPERTIES
+
+-- The message at the head needs a slot, has read both buckets, and finds
+-- neither a free slot nor a clean order to evict.
+function Stalled(): boolean;
+begin
+  if !win[0].valid | win[0].decided | !IsMessage(0) then return false; endif;
+  if win[0].step != S_DONE | win[0].waiting | win[0].stale | win[0].follower
+     | win[0].mover != NOSLOT then
+    return false;
+  endif;
+  if !NeedsSlot() | !BucketSeen(0, 1) | FirstFree() != NOSLOT then return false; endif;
+  return !(STASH & FirstClean(Found(0)) != NOSLOT & (!stash_valid | win[0].in_stash));
+end;
 
 -- The book in dispatch order is the store after the undecided messages in
 -- the window.
@@ -1331,11 +1555,12 @@ cover "a request waits for an open patch"
        | (queue[0].kind = Q_TAG & BucketOf(rpipe[a].slot) = BucketOf(queue[0].slot)))
   endexists;
 
+-- A window of the head alone has no lookahead and no follower.
 cover "an operation in lookahead is stale"
-  exists p: Pos do p > 0 & win[p].valid & win[p].stale endexists;
+  NLOOK = 0 | exists p: Pos do p > 0 & win[p].valid & win[p].stale endexists;
 
 cover "an operation follows one on its own ID"
-  exists p: Pos do win[p].valid & win[p].follower endexists;
+  NLOOK = 0 | exists p: Pos do win[p].valid & win[p].follower endexists;
 
 cover "a move leaves two copies in the array"
   !WALK | exists s: Slot do exists t: Slot do
@@ -1350,5 +1575,19 @@ cover "a drain step writes its order"
 cover "a hidden entry waits for the flush"
   !FLUSH | exists s: Slot do ref[s].kind = HIDDEN endexists;
 
-cover "a stale flush pop"
-  !FLUSH | exists p: Pos do win[p].valid & win[p].otype = T_POP & win[p].stale endexists;
+cover "a pop lane record is stale"
+  !FLUSH | (lane.valid & Started(lane.pop) & lane.pop.stale);
+
+cover "a prefetched record is stale"
+  !FLUSH | !PREFETCH | (lane.prefetch & lane.next.stale);
+
+cover "a pop finds the prefetched record at the head"
+  !FLUSH | !PREFETCH | (lane.valid & lane.pop.phase = L_DECIDE & lane.prefetch
+    & lane.next.phase = L_DONE & lane.next.slot = dir[SEALED].head & !lane.next.stale);
+
+cover "execute reads the head for a pop"
+  !FLUSH | (lane.valid & lane.taken);
+
+-- Only three IDs can fill the table with entries that the flush must free.
+cover "a pop passes a message that stalls for space"
+  !FLUSH | NKEY < 3 | (CanPop() & Stalled());

@@ -1,12 +1,16 @@
 #!/bin/sh
-# Usage: model/run.sh BUILD_DIR
+# Usage: model/run.sh BUILD_DIR [RUN...]
+# With RUN names only those runs are made. THREADS sets the checker's threads,
+# and LIMIT the time limit in seconds (300 unless given).
 set -u
 
-out=${1:?usage: model/run.sh BUILD_DIR}
+out=${1:?usage: model/run.sh BUILD_DIR [RUN...]}
+shift
+only=" $* "
 here=$(cd "$(dirname "$0")" && pwd)
 mkdir -p "$out" || exit 1
 out=$(cd "$out" && pwd)
-limit=300
+limit=${LIMIT:-300}
 status=0
 
 for tool in rumur gcc timeout; do
@@ -25,6 +29,9 @@ printf '%-20s %-6s %-6s %12s %12s %8s\n' run expect result states rules seconds 
 check() {
     name=$1 model=$2 expect=$3 live=$4
     shift 4
+    if [ "$only" != "  " ] && [ "${only#* $name }" = "$only" ]; then
+        return
+    fi
 
     # The pipeline's clock rule is always enabled, so a deadlock there is a
     # state that every rule leaves unchanged.
@@ -46,7 +53,7 @@ check() {
         sed -i 's/^liveness/-- liveness/' "$src"
     fi
 
-    if ! rumur --quiet --deadlock-detection "$deadlock" --pack-state off \
+    if ! rumur --quiet --deadlock-detection "$deadlock" --pack-state off ${THREADS:+--threads "$THREADS"} \
             --set-capacity 4000000000 --colour off "$src" -o "$out/$name.c" \
         || ! gcc -std=c11 -O2 -mcx16 -o "$out/$name" "$out/$name.c" -lpthread; then
         echo "FAIL: $name: does not build"
@@ -98,13 +105,15 @@ check store-live       store pass yes NKEY=2 NLEVEL=1 NQTY=1 SNAPSHOT=false
 check store-look       store pass no  NKEY=2 NLEVEL=1 NQTY=1 SNAPSHOT=false EAGER_EVICT=true LOOKAHEAD=true
 
 # PIPELINE
-check pipeline         pipeline pass no
-check pipeline-window  pipeline pass no FLUSH=false NLOOK=2 KEEP=true
-check pipeline-pops    pipeline pass no NLOOK=2 WALK=false STASH=false
+check pipeline          pipeline pass no NLOOK=0 PREFETCH=false
+check pipeline-window   pipeline pass no FLUSH=false NLOOK=2 KEEP=true
+check pipeline-pops     pipeline pass no WALK=false STASH=false PREFETCH=false
+check pipeline-prefetch pipeline pass no NLOOK=0 WALK=false STASH=false
 
-# SPECIFICATION AS WRITTEN
-# A message that stalls for space holds the flush pops that would free one.
-check pipeline-stall   pipeline deadlock no NKEY=3 WALK=false
+# Three IDs fill the table with entries that only the flush frees, so a
+# message stalls for space and the pop lane must get past it.
+stall="NKEY=3 NLOOK=0 WALK=false STASH=false PREFETCH=false MOVE=false"
+check pipeline-stall    pipeline pass no $stall
 
 # PLANTED FAULTS
 look="NKEY=2 NLEVEL=1 NQTY=1 SNAPSHOT=false EAGER_EVICT=true LOOKAHEAD=true"
@@ -125,6 +134,8 @@ check bug-forward      pipeline "execute uses a value that differs from the stor
 check bug-patch-behind pipeline deadlock no $window BUG=6
 check bug-ends-from-links pipeline "link patch to a slot that holds no listed entry" no BUG=7
 check cover-one-key    pipeline "not hit" no $window NKEY=1
+check bug-no-lane      pipeline deadlock no $stall BUG=8
+check bug-head-unmarked pipeline "execute uses a value that differs from the store" no BUG=9
 
 cat "$results"
 exit $status

@@ -55,12 +55,26 @@ def entry(st, base):
 def request(st, base):
     kind = st.get(base + '.kind', '?')[2:]
     text = '%s@%s' % (kind, st.get(base + '.slot'))
-    if kind in ('TAG', 'COMP', 'FULL'):
+    if kind in ('TAG', 'COMP', 'FULL') and st.get(base + '.reader') != 'R_WIN':
+        text += ' for %s' % st.get(base + '.reader', '?')[2:].lower()
+    elif kind in ('TAG', 'COMP', 'FULL'):
         text += ' for %s' % st.get(base + '.pos')
     elif kind == 'WRITE':
         text += '=' + entry(st, base + '.data') + ('' if st.get(base + '.links') == 'true' else ' w0')
     elif kind == 'PATCH':
         text += ' %s %s->%s' % (st.get(base + '.link'), st.get(base + '.old'), st.get(base + '.new'))
+    return text
+
+
+def record(st, base):
+    phase = st.get(base + '.phase', '?')[2:]
+    if phase == 'DECIDE':
+        return 'DECIDE'
+    text = '%s@%s' % (phase, st.get(base + '.slot'))
+    if st.get(base + '.same') == 'false':
+        text += 'x'
+    if st.get(base + '.stale') == 'true':
+        text += ' stale'
     return text
 
 
@@ -88,10 +102,21 @@ def show(st):
                 seen += {'UNSEEN': '.', 'TAG': 't', 'FULL': 'F'}.get(st.get(base + '.seen[%d]' % s), '?')
                 seen += 'x' if st.get(base + '.same[%d]' % s) == 'false' else ''
             text += ' read ' + seen
-        for flag in ('waiting', 'stale', 'follower', 'early', 'forwarded'):
+        for flag in ('waiting', 'stale', 'follower', 'taken', 'early', 'forwarded'):
             if st.get(base + '.' + flag) == 'true':
                 text += ' ' + flag
         ops.append('[%s]' % text)
+
+    lane = []
+    if st.get('lane.valid') == 'true':
+        lane.append('pop ' + record(st, 'lane.pop'))
+        for flag in ('taken',):
+            if st.get('lane.' + flag) == 'true':
+                lane.append(flag)
+        if st.get('lane.ahead', 'Undefined') != 'Undefined':
+            lane.append('behind ' + st.get('lane.ahead'))
+    if st.get('lane.prefetch') == 'true':
+        lane.append('next ' + record(st, 'lane.next'))
 
     posts = [request(st, 'post[%d]' % i) for i in range(8) if st.get('post[%d].valid' % i) == 'true']
     queue = [request(st, 'queue[%d]' % i) for i in range(8) if st.get('queue[%d].valid' % i) == 'true']
@@ -103,10 +128,12 @@ def show(st):
         if st.get(base + '.patch') == 'true':
             out.append('%d:patch@%s %s %s->%s' % (age, st.get(base + '.slot'), st.get(base + '.link'),
                                                  st.get(base + '.old'), st.get(base + '.new')))
-        else:
+        elif st.get(base + '.reader') == 'R_WIN':
             out.append('%d:read for %s' % (age, st.get(base + '.pos')))
-    return '%s\n    window %s\n    post %s | queue %s | out %s' % (
-        store, ' '.join(ops), posts, queue, out)
+        else:
+            out.append('%d:read for %s' % (age, st.get(base + '.reader')[2:].lower()))
+    return '%s\n    window %s | lane %s\n    post %s | queue %s | out %s' % (
+        store, ' '.join(ops), ' '.join(lane) or '-', posts, queue, out)
 
 
 def main():

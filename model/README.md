@@ -12,7 +12,10 @@ Run them with
 
 The script builds every configuration with rumur, compiles it with
 `gcc -O2 -mcx16`, runs it with a limit of 300 s and writes the models, logs and
-`results.txt` under the given folder. It exits non-zero when a configuration
+`results.txt` under the given folder. Names after the folder select runs
+(`model/run.sh build/murphi pipeline-stall bug-no-lane`). On a shared machine
+`THREADS` caps the checker's threads and `LIMIT` raises the time limit. The
+standard run keeps 300 s. It exits non-zero when a configuration
 that should pass fails, when a planted fault is not caught by the property
 named for it, or when anything does not build, crashes or times out. A cover
 that is never reached fails its run.
@@ -77,22 +80,33 @@ the stages act in this order:
 
 | stage | modelled |
 | --- | --- |
-| engine port | one request a cycle into the controller queue, from execute (a post or its own read) or from lookahead, either first when both want it |
-| execute | retires the operation whose requests are all accepted, seals between two operations, reads a marked or same-ID operation again, or decides the operation in position 0 and lists its requests |
+| engine port | one request a cycle into the controller queue, from execute (a post or its own read) or from lookahead, either first when both want it, and in lookahead the pop lane first |
+| execute | retires the operation whose requests are all accepted, seals between two operations, decides a waiting pop, reads a marked or same-ID operation again, or decides the operation in position 0 and lists its requests |
 | controller | returns read data after `RD_LAT` cycles, writes a link patch back as soon as its read returns, ahead of the queue, and issues the queue head unless a patch to its slot is open |
-| dispatch | one operation into the window whenever it has room: a message, a flush pop while the flush is busy and none is in the window, or a drain step while the stash holds an order and none is in the window |
+| pop lane | takes the prefetched record if it is the head and not stale, otherwise reads the head, and prefetches the record that the head's next link names |
+| dispatch | one operation into the window whenever it has room (a message, or a drain step while the stash holds an order and none is in the window), and a pop request into the lane while the flush is busy and the lane is empty |
 
 The window holds the operation in execute and `NLOOK` in lookahead. Lookahead
 reads the tags of bucket 0, then of bucket 1 unless bucket 0 holds the order,
-then completes the slot that holds it. A flush pop takes the sealed head from
-the directory and reads that slot in full. A drain step reads both tag pairs.
+then completes the slot that holds it. A drain step reads both tag pairs.
 The stash is searched when an operation enters the window and again at execute
 if it has changed. A message on an ID already in the window issues no reads.
 
+Flush pops wait in a lane of their own beside the window. The lane reads the
+sealed head in full and, with `PREFETCH`, then reads the slot that the head's
+next link named when it was read, so the next pop can start from that record.
+Execute decides a pop between two operations in either order with the
+message at the head, as long as that message is not being read again or
+walked. A message that stalls for space therefore lets pops through. The pop
+uses the lane's record only if it is the sealed head now and not stale,
+otherwise execute reads the head itself and decides once it is back.
+
 Execute applies one row of the entry state table to the store in sequence order
 and lists the writes and link patches that carry it to the SRAM, in the order
-of the changes. Each posted request marks, by bucket, every operation in
-lookahead, and lookahead reads nothing more for a marked operation. A move
+of the changes. Each posted request marks, by bucket, every undecided
+operation in the window (the one at the head included) and each lane record
+whose read has gone out, and lookahead reads nothing more for a marked
+operation. A move
 reads the entry to displace and waits, writes it into a free slot of its other
 bucket, patches its neighbours or the directory, and only then rewrites the
 old slot with the new record. A write of word 0 alone keeps the links in the
@@ -116,6 +130,17 @@ What the model abstracts:
   op, interval and links change in a record.
 - `RD_LAT` is 2 and the queue holds 3, against about 9 cycles and 8 in the
   design.
+- There is one level, so every pop is of the same list. The lane's copy of
+  the directory entry is the directory itself, without the read latency of
+  the second port and the retry when a write hits it.
+- The flush asks for a pop at any cycle while it is busy and the lane is
+  empty, and execute takes a waiting pop before or after the message at the
+  head in any order. The design alternates the two when both are ready,
+  which is one of the orders checked.
+- A prefetch is issued only when the head's next link, as read, names a slot.
+  A read that returned an entry without links would make the design prefetch
+  an arbitrary slot, which it takes only if that slot is the head and not
+  stale.
 
 Properties checked:
 
@@ -133,26 +158,45 @@ Properties checked:
 - no state that every rule leaves unchanged (deadlock)
 - each of the covers is reached: a request held by an open patch, a marked
   operation, a same-ID operation, a move with two copies in the array, an
-  order in the stash, a drain step writing its order, a hidden entry and a
-  marked flush pop
+  order in the stash, a drain step writing its order, a hidden entry, a
+  marked pop record, a marked prefetch, a prefetched record found at the
+  head, a pop read again by execute, and (with three IDs) a pop that can go
+  while the message at the head stalls for space
 
-The pipeline is checked in three cut-down configurations:
+The pipeline is checked in five cut-down configurations. "Window" counts the
+operation in execute and those in lookahead, and the pop lane comes on top.
 
-| run | IDs | in flight | flush | walks and stash | amends keeping place |
-| --- | --- | --- | --- | --- | --- |
-| pipeline | 2 | 2 | pops | yes | no |
-| pipeline-window | 2 | 3 | whole, between two operations | yes | yes |
-| pipeline-pops | 2 | 3 | pops | no | no |
+| run | IDs | window | flush | prefetch | walks | stash | amends |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| pipeline | 2 | 1 | lane | no | yes | yes | moving |
+| pipeline-window | 2 | 3 | whole, between two operations | - | yes | yes | both kinds |
+| pipeline-pops | 2 | 2 | lane | no | no | no | moving |
+| pipeline-prefetch | 2 | 1 | lane | yes | no | no | moving |
+| pipeline-stall | 3 | 1 | lane | no | no | no | none |
 
 In `pipeline-window` a seal flushes the whole open interval at once while the
 controller holds no write, and marks every operation in the window as the pops'
 writes would. Without it no order would ever be clean, and eviction, drains
 and the clean rows of the table would not be reached.
 
-Three operations in flight with flush pops, walks and the stash together
-passed once, in 184 s with 13,103,177 states, every cover reached. That is too
-close to the limit under load to keep in the standard run. The same with
-amends that keep their place has not been run.
+The lane roughly doubles what is in flight, and none of the murphi-02 sizes
+finished with it. Each was stopped unfinished on a machine shared with other
+jobs (load average 40 to 76), with no error in the part explored:
+
+| IDs | window | prefetch | walks | stash | states explored | seconds |
+| --- | --- | --- | --- | --- | --- | --- |
+| 2 | 2 | yes | yes | yes | 6.1 M | 837 |
+| 2 | 2 | no | yes | yes | 8.9 M | 3,231 |
+| 2 | 3 | no | no | no | 10.0 M | 3,169 |
+| 2 | 2 | yes | no | no | 9.3 M | 3,194 |
+| 3 | 2 | no | no | yes | 8.4 M | 3,270 |
+| 3 | 1 | no | no | yes | 2.4 M | 1,451 |
+| 3 | 1 | no | no | no | 7.3 M | 1,750 |
+
+So the lane is checked with the operation in execute alone, except in
+`pipeline-pops`, and lookahead's stale bits meet the lane only there. With
+three IDs amends are left out as well (`MOVE`), because the stall needs only
+adds and deletes.
 
 ## Results
 
@@ -164,12 +208,17 @@ amends that keep their place has not been run.
 | store-quantity | 1,403,005 | 13 |
 | store-live | 138,745 | 3 |
 | store-look | 611,133 | 4 |
-| pipeline | 2,341,009 | 43 |
-| pipeline-window | 2,372,393 | 60 |
-| pipeline-pops | 6,496,380 | 73 |
+| pipeline | 3,825,901 | 1,191 (3 threads) |
+| pipeline-window | 2,372,393 | 1,048 (3 threads) |
+| pipeline-pops | 12,420,887 | 3,667 (3 threads) |
+| pipeline-prefetch | 3,308,766 | 941 (3 threads) |
+| pipeline-stall | not finished, stopped at 12.1 M | 2,709 (3 threads) |
 
-Times are from one shared machine with 15 threads and have been up to three times
-longer under load. The store's full size (three keys, two levels, two
+The store times are from one shared machine with 15 threads and have been up
+to three times longer under load. The pipeline runs were made with two or three
+threads while the machine was heavily loaded (load average 40 to 76), about
+ten times slower than the store runs, so their times do not show the
+five-minute limit. The store's full size (three keys, two levels, two
 quantities and the snapshot together) did not finish in 300 s, so it is split
 as above. `store-upgrade` lets clean orders into the stash while the table has
 room (`EAGER_EVICT`), because two keys never fill the table with clean orders.
@@ -183,11 +232,20 @@ both liveness properties passed twice, in 235 s and 263 s, which is too close
 to the limit, so `store-live` keeps two keys, where only the flush property has
 something to prove.
 
-`pipeline-stall` is the specification as written at three IDs and must fail
-with a deadlock. The table fills with two hidden entries and two open deletes,
-an add stalls in execute for a slot, and the flush pop that would free one is
-behind it in sequence. The run stays until the design settles how the flush
-gets past a stalled message, and then becomes a run that must pass.
+`pipeline-stall` runs three IDs, the smallest number at which a message can
+stall for space. The table fills with two hidden entries and two open
+records, and a message that needs a new slot finds none and no clean order
+to evict. Without the lane the flush pop that would free a slot was behind
+that message in sequence and the engine stopped. With the lane the pop is
+decided while the message stalls, and its write marks the message, which is
+read again and takes the freed slot. The run must pass and must reach the
+stall. `bug-no-lane` keeps each pop behind the operations dispatched before
+it, which is the engine without the lane, and must deadlock.
+
+`pipeline-stall` has not finished on any attempt (12.1 M states explored
+without an error), so `make model` fails on it until it is cut further.
+`pipeline-pops` passes with 12.4 M states, which is near the limit on an idle
+machine.
 
 Planted faults, each of which must fail on the named property:
 
@@ -208,6 +266,8 @@ Planted faults, each of which must fail on the named property:
 | bug-patch-behind | a patch write-back waits for the queue to empty | deadlock |
 | bug-ends-from-links | a move finds the ends of a list from its links | link patch to a listed entry |
 | cover-one-key | one order ID, so no link is ever patched | a request held by an open patch, not reached |
+| bug-no-lane | a pop waits for the operations dispatched before it, as without the lane | deadlock |
+| bug-head-unmarked | a posted request does not mark the operation at the head of the window, as the stale-read rule was written | data |
 
 `queue-copy` is a design we considered, not a slip. The order is queued when a
 move carries it behind the cursor, is then deleted and flushed, and the stale
@@ -228,6 +288,9 @@ entry.
   operation, which `pipeline.m` covers at slot level
 - liveness with the snapshot on, where the cursor advances on every step
 - in `pipeline.m`, walks of more than one move, drain steps that walk, three
-  IDs outside `pipeline-stall`, amends that keep their place together with
-  flush pops, the read-to-write turnaround cycle, the snapshot port, and word
-  and lane timing inside the controller
+  IDs outside `pipeline-stall` and three IDs with walks, the stash, amends or
+  lookahead, amends that keep their place together with the pop lane, the
+  prefetch together with walks or the stash (so a move of a prefetched
+  record), lookahead with the lane except in `pipeline-pops`, the
+  read-to-write turnaround cycle, the snapshot port, and word and lane
+  timing inside the controller
