@@ -230,10 +230,12 @@ proposal because the flush's pops became operations of the engine.
      - The flush's pop is an operation in the engine's sequence, so a
        message and a pop on one record are decided in execute order, and
        the pop's write marks the message's read stale.
-     - Store model with lookahead (variant ``bug-pop-unseen`` caught);
-       top-level case ``er2_flush_edge``, passing. The engine built runs
-       pops in a lane of their own rather than in the sequence, so the
-       store model's reading of this fix is not exactly the RTL's.
+     - Store model with lookahead (variant ``bug-pop-unseen`` caught) and
+       pipeline model with the pop lane (variant ``bug-head-unmarked``
+       caught, record murphi-03). Top-level cases ``er2_flush_edge`` and
+       ``pop_head_race`` (row PR11), passing. The store model decides pops
+       in the sequence, and the pipeline model in a lane beside it, as the
+       RTL does.
    * - ER3
      - 37,000 orders, half on each side, are amended once per 10 ms. While
        the flush walks the sealed bids every ask amend touches a sealed
@@ -302,7 +304,19 @@ only, found the faults below. Each row says which fix is built.
        cycles from request to record on the unit bench.
      - ``full_build`` and the drift runs at the rated input, no loss (record
        full-02). Records per second and deferred boundaries are not
-       reported separately.
+       reported separately. With pops waiting for the messages dispatched
+       before them (pipeline model variant ``bug-no-lane``) three IDs
+       deadlock once a message stalls for space, and the three-ID run with
+       the lane was stopped unfinished (record murphi-03). In the
+       ``stall_pop_lane`` case a closed bucket pair holds two hidden
+       entries and two open records, and an add of its third ID stalls
+       for about 70 us while the lane pops 210 to 237 records, then takes
+       the slot that the pop of a hidden entry frees. Passing on both
+       images, with INSERT_STALLS 2 on each partition and no input lost.
+       With pops held while a message stalls the add never completes, and
+       the case fails (one interval end of four, input covered to 240 of
+       976). With the head left out of the stale compare it fails on MOVES
+       (4 against 0), because the add retries from its old read and walks.
    * - PR2
      - The budget counted only words, but the controller idles one cycle at
        every read-to-write switch, a patch write in the middle of read
@@ -423,6 +437,31 @@ only, found the faults below. Each row says which fix is built.
        tags are read before a decision. Not built: lookahead skips the
        alternate on an exact raw match.
      - None yet.
+   * - PR11
+     - With the pop lane a pop can be decided while a message waits at the
+       head of the window. Posted writes were compared only with the
+       operations in lookahead and the lane's records, so the pop's write
+       of A clean did not mark the message at the head, which then decided
+       from a read that still showed A sealed. An amend or delete of A hid
+       a record that the flush had already published, the leak of ER2.
+       Found by the pipeline model.
+     - serious
+     - Every posted write is compared with every undecided operation in
+       the window, the one at the head included. The lookahead module
+       built already marks all its entries.
+     - Pipeline model (variant ``bug-head-unmarked`` caught, record
+       murphi-03). In the ``pop_head_race`` case order A is alone on its
+       level, flushed first or after one better record, and an amend, a
+       delete, a reduce or an add of A's bucket-pair partner comes 0 to 8
+       places into the eleven messages after the cap-th record, in 144
+       rounds. Passing on both images. In 16 rounds the pop was decided
+       while the message waited at the head, 8 of them with its reads
+       complete, and each time the message was read again. With the head
+       left out of the compare those 16 decide from their old reads, and
+       the case fails on occupancy (4 hidden entries leaked on p0, 8 on
+       p1). The 4 partner adds among them come to no harm. The meetings
+       were counted with a copy of the RTL that prints execute's
+       decisions.
 
 The review also found the churn budget's 1.1 moves per displacing insert
 optimistic: a walk whose next bucket is full with the same 62% chance

@@ -1,5 +1,6 @@
 def register(gen):
-    """Directed cases of the pipeline review (PR rows) and of link supervision (L rows)."""
+    """Directed cases of the pipeline review (PR rows), of the pipeline model's counterexamples and of link
+    supervision (L rows)."""
 
     # BUCKET STRUCTURES
     # An ID is built from its primary bucket and remainder. The alternate
@@ -370,6 +371,159 @@ def register(gen):
         del builder.expect["ecc_corrected"]
         for partition in (0, 1):
             builder.expect["p%d.ecc_corrected" % partition] = 2 * len(instances)
+        return builder
+
+    # FLUSH POP AND THE MESSAGE AT THE HEAD OF THE WINDOW
+    # Order A is alone on its level, which the flush reaches first or after
+    # one single record on a better level. The message on A, or an add of
+    # A's bucket-pair partner, is one of eleven messages after the cap-th
+    # record, 0 to 8 places in, so that the pop of A is decided before it,
+    # while it waits at the head of the window, while it is read further
+    # back, or after it. A message deciding from a read older than the pop
+    # hides a record that has already been published, and the hidden entry
+    # keeps its slot for good.
+
+    def changed(flow, order, kind, index):
+        if kind == "move":
+            return flow.amend(order, price=gen.level_price(flow.config, flow.live[order][0], index))
+        if kind == "reduce":
+            return keep_place(flow, order)
+        if kind == "delete":
+            return flow.delete(order)
+        return add(flow, gen.same_pair_partner(order), 0, index)
+
+    @gen.case("pop_head_race", "a flush pop of an order alone on its level met by an amend, a delete or an add "
+              "into its bucket pair sent 0 to 8 messages after the boundary")
+    def pop_head_race(seed=57):
+        cap = 24
+        builder = gen.CaseBuilder("pop_head_race", seed, interval_cycles=(gen.SLOW_INTERVAL, gen.SLOW_INTERVAL),
+                                  registers=[(partition, gen.PENDING_CAP, cap) for partition in (0, 1)],
+                                  tail_ns=300000)
+        passes = (("move", "add"), ("delete", "reduce"))
+        flows = []
+        for partition in (0, 1):
+            flow = builder.flow(partition)
+            flows.append(flow)
+            traffic = builder.traffic[partition]
+            pending = gen.PendingCount(builder.configs[partition])
+            clusters = gen.Clusters(builder.rng)
+
+            def filler():
+                return add(flow, clusters.random_id(), 1)
+
+            def fillers(count, paired):
+                """Adds, or adds each followed by an amend of the same order, whose read at execute
+                leaves time for the reads of the message behind it."""
+                messages = []
+                for place in range(count):
+                    if paired and place % 2:
+                        messages.append(flow.amend(order, price=flow.price(1)))
+                    else:
+                        order = clusters.random_id()
+                        messages.append(add(flow, order, 1))
+                return messages
+
+            # The first interval also carries the book-reset status
+            gen.capped_batch(traffic, pending, filler, idle_ns=40000)
+
+            # Each round's levels are better than the last round's, so that the
+            # records the earlier rounds leave pending are flushed after them
+            number = 0
+            for kind in passes[partition]:
+                for paired, lead, distance in [(paired, lead, distance) for paired in (False, True)
+                                               for lead in (0, 1) for distance in range(9)]:
+                    target = clusters.random_id()
+                    level = 1000 - 5 * number
+                    opening = [add(flow, clusters.random_id(), 0, level - 1 - step) for step in range(lead)]
+                    opening.append(add(flow, target, 0, level))
+
+                    def first_then_fill():
+                        return opening.pop(0) if opening else filler()
+
+                    def after():
+                        race = changed(flow, target, kind, 2000 + number)
+                        return fillers(distance, paired) + [race] + fillers(10 - distance, paired)
+
+                    gen.capped_batch(traffic, pending, first_then_fill, after=after, idle_ns=40000)
+                    number += 1
+            gen.capped_batch(traffic, pending, filler, idle_ns=40000)
+            builder.expect["p%d.intervals" % partition] = pending.boundaries
+            builder.expect["p%d.pressure" % partition] = pending.boundaries
+        builder.expect.update(gen.settled_expect(flows))
+        builder.expect.update({"moves": 0, "stash_peak": 0, "insert_stalls": 0})
+        return builder
+
+    # A MESSAGE STALLED FOR SPACE WHILE THE FLUSH FREES IT
+    # A, B and C are three of the four IDs of a closed bucket pair. A and B
+    # are added last before the cap, behind about two hundred better-priced
+    # records, and the next interval opens with a change of each and an add
+    # of C. Each change hides its sealed record in place and puts the new
+    # record in a free slot of the pair, which then holds two hidden entries
+    # and two open records and no clean order, so C finds no slot and no
+    # path and stalls. Only the pop of A's hidden entry, about 70 us later,
+    # frees a slot. Two packets behind C wait for it in the window and the
+    # RX FIFOs.
+
+    @gen.case("stall_pop_lane", "an add stalled for space in a full bucket pair of hidden entries and open records "
+              "until the flush pops a hidden entry, with input waiting behind it")
+    def stall_pop_lane(seed=58):
+        cap = 240
+        builder = gen.CaseBuilder("stall_pop_lane", seed, interval_cycles=(gen.SLOW_INTERVAL, gen.SLOW_INTERVAL),
+                                  registers=[(partition, gen.PENDING_CAP, cap) for partition in (0, 1)],
+                                  tail_ns=300000)
+        changes = ((("move", "move"), ("reduce", "reduce")), (("delete", "delete"), ("move", "delete")))
+        flows = []
+        for partition in (0, 1):
+            flow = builder.flow(partition)
+            flows.append(flow)
+            traffic = builder.traffic[partition]
+            pending = gen.PendingCount(builder.configs[partition])
+            clusters = gen.Clusters(builder.rng)
+            rng = builder.rng
+
+            def filler(side=1, index=None):
+                return add(flow, clusters.random_id(), side, index)
+
+            gen.capped_batch(traffic, pending, filler, idle_ns=40000)
+
+            for number, kinds in enumerate(changes[partition]):
+                _, _, members = closed_pair(clusters)
+                first, second, newcomer = members[:3]
+
+                # Better-priced records up to the cap, then A and B
+                batch = []
+                while len(pending.engine.pending) < cap - 2:
+                    batch.append(filler(0, rng.randrange(10, 60)))
+                    if pending.note(batch[-1]):
+                        raise RuntimeError("stall_pop_lane: the cap falls among the better-priced records")
+                batch += [add(flow, first, 0, 500 + number), add(flow, second, 0, 500 + number)]
+                if pending.note(batch[-2]) or not pending.note(batch[-1]):
+                    raise RuntimeError("stall_pop_lane: the cap does not fall on B")
+
+                opening = [changed(flow, first, kinds[0], 600 + number),
+                           changed(flow, second, kinds[1], 600 + number),
+                           add(flow, newcomer, 0, 600 + number)]
+                waiting = [clusters.random_id() for _ in range(20)]
+                behind = [add(flow, order, 1) for order in waiting]
+                later = [flow.amend(order) for order in waiting[:4]] + \
+                    [flow.delete(order) for order in waiting[4:6]] + [filler() for _ in range(6)]
+                for message in opening + behind + later:
+                    if pending.note(message):
+                        raise RuntimeError("stall_pop_lane: the messages after the boundary reach the cap")
+                traffic.send(batch[:-1])
+                traffic.packet(batch[-1:] + opening)
+                traffic.idle(5000)
+                traffic.packet(behind)
+                traffic.idle(15000)
+                traffic.packet(later)
+                traffic.idle(150000)
+            gen.capped_batch(traffic, pending, filler, idle_ns=40000)
+            builder.expect["p%d.intervals" % partition] = pending.boundaries
+            builder.expect["p%d.pressure" % partition] = pending.boundaries
+            # INSERT_STALLS counts each add of C once, however often it is retried
+            builder.expect["p%d.insert_stalls" % partition] = len(changes[partition])
+        builder.expect.update(gen.settled_expect(flows))
+        builder.expect.update({"moves": 0, "stash_peak": 0, "rxa_overflows": 0, "rxb_overflows": 0})
         return builder
 
     # LINK SUPERVISION
