@@ -2304,6 +2304,156 @@ module execute #(
         end
     end
 
+    // SIMULATION ONLY: CYCLE PROFILE
+    // When the testbench gives +out=DIR, each partition appends the cycles
+    // it spent in every state, and its walk figures, to DIR/engine_profile.txt
+    // at the end of the run. Synthesis never sees this block.
+`ifndef SYNTHESIS
+    function [8*12-1:0] state_name;
+        input [5:0] code;
+        case (code)
+            6'd0 : state_name = "INIT";
+            6'd1 : state_name = "IDLE";
+            6'd2 : state_name = "WAITREAD";
+            6'd3 : state_name = "LOAD";
+            6'd4 : state_name = "FIXCOMP";
+            6'd5 : state_name = "STASH";
+            6'd6 : state_name = "STWAIT";
+            6'd7 : state_name = "EVAL";
+            6'd8 : state_name = "SLOW";
+            6'd9 : state_name = "BASE";
+            6'd10: state_name = "PREP";
+            6'd11: state_name = "WALK_WIDE";
+            6'd12: state_name = "ALOOK";
+            6'd13: state_name = "AEVAL";
+            6'd14: state_name = "DECIDE";
+            6'd15: state_name = "COMMIT";
+            6'd16: state_name = "HIDE";
+            6'd17: state_name = "UNLINK";
+            6'd18: state_name = "UNLINK_FIX";
+            6'd19: state_name = "LINK";
+            6'd20: state_name = "LINK_FIX";
+            6'd21: state_name = "WRITE";
+            6'd22: state_name = "AHIDE";
+            6'd23: state_name = "AWRITE";
+            6'd24: state_name = "FINISH";
+            6'd25: state_name = "WALK_PICK";
+            6'd26: state_name = "PATCH";
+            6'd27: state_name = "MEMWAIT";
+            6'd28: state_name = "DIRWAIT";
+            6'd29: state_name = "WALK_START";
+            6'd30: state_name = "WALK_READ";
+            6'd31: state_name = "WALK_EVAL";
+            6'd32: state_name = "WALK_FAIL";
+            6'd33: state_name = "EVICT_RD";
+            6'd34: state_name = "EVICT_ID1";
+            6'd35: state_name = "EVICT_ID2";
+            6'd36: state_name = "EVICT_ID3";
+            6'd37: state_name = "EVICT_PUT";
+            6'd38: state_name = "MOVE_RD";
+            6'd39: state_name = "MOVE_CHECK";
+            6'd40: state_name = "MOVE_WR";
+            6'd41: state_name = "MOVE_ID1";
+            6'd42: state_name = "MOVE_ID2";
+            6'd43: state_name = "MOVE_MV";
+            6'd44: state_name = "MOVE_DIR";
+            6'd45: state_name = "MOVE_FIX";
+            6'd46: state_name = "MOVE_NEXT";
+            6'd47: state_name = "WALK_CLEAR";
+            6'd48: state_name = "WALK_WIDE2";
+            6'd49: state_name = "POP_CHECK";
+            6'd50: state_name = "POP_EVAL";
+            6'd51: state_name = "POP_ID1";
+            6'd52: state_name = "POP_ID2";
+            6'd53: state_name = "POP_ALOOK";
+            6'd54: state_name = "POP_AEVAL";
+            6'd55: state_name = "POP_PRICE";
+            6'd56: state_name = "POP_WRITE";
+            6'd57: state_name = "POP_AFREE";
+            6'd58: state_name = "POP_DIRW";
+            6'd59: state_name = "POP_OUT";
+            6'd60: state_name = "DRAIN_WRITE";
+            6'd61: state_name = "DRAIN_DONE";
+            6'd62: state_name = "GAP";
+            6'd63: state_name = "WALK_PICK2";
+            default: state_name = "?";
+        endcase
+    endfunction
+
+    reg [63:0] prof_state [0:63];
+    reg [63:0] prof_wait [0:63];           // E_MEMWAIT by return state
+    reg [63:0] prof_starved, prof_heads, prof_pops, prof_rereads;
+    reg [63:0] prof_walks, prof_walk_cycles, prof_wide1, prof_wide2, prof_single, prof_fails;
+    reg [63:0] prof_evictions, prof_walk_rereads;
+    reg        prof_in_walk;
+    integer    prof_index, prof_file;
+    reg [8*256-1:0] prof_dir;
+
+    initial begin
+        for (prof_index = 0; prof_index < 64; prof_index = prof_index + 1) begin
+            prof_state[prof_index] = 64'd0;
+            prof_wait[prof_index]  = 64'd0;
+        end
+        {prof_starved, prof_heads, prof_pops, prof_rereads} = 256'd0;
+        {prof_walks, prof_walk_cycles, prof_wide1, prof_wide2, prof_single, prof_fails} = 384'd0;
+        {prof_evictions, prof_walk_rereads} = 128'd0;
+        prof_in_walk = 1'b0;
+    end
+
+    always @(posedge clk)
+        if (!rst && init_done) begin
+            prof_state[state] <= prof_state[state] + 64'd1;
+            if (state == E_MEMWAIT)
+                prof_wait[mem_ret] <= prof_wait[mem_ret] + 64'd1;
+            if (state == E_IDLE && !head_valid && !pop_ready)
+                prof_starved <= prof_starved + 64'd1;
+            if (start_head)
+                prof_heads <= prof_heads + 64'd1;
+            if (start_pop)
+                prof_pops <= prof_pops + 64'd1;
+            if (head_reread)
+                prof_rereads <= prof_rereads + 64'd1;
+            if (state == E_WALK_START) begin
+                prof_walks   <= prof_walks + 64'd1;
+                prof_in_walk <= 1'b1;
+            end else if (state == E_COMMIT || state == E_WAITREAD || state == E_IDLE) begin
+                prof_in_walk <= 1'b0;
+            end
+            if (prof_in_walk || state == E_WALK_START)
+                prof_walk_cycles <= prof_walk_cycles + 64'd1;
+            if (prof_in_walk && state == E_WAITREAD)
+                prof_walk_rereads <= prof_walk_rereads + 64'd1;
+            if (state == E_WALK_PICK && root_free != 4'd0 && !dir_gate && !mu_gate && !post_gate)
+                prof_wide1 <= prof_wide1 + 64'd1;
+            if (state == E_WALK_PICK2 && root_free != 4'd0 && !dir_gate && !mu_gate && !post_gate)
+                prof_wide2 <= prof_wide2 + 64'd1;
+            if (state == E_WALK_EVAL && (empty0 || empty1) && !dir_gate && !mu_gate && !post_gate)
+                prof_single <= prof_single + 64'd1;
+            if (state == E_WALK_FAIL && !dir_gate && !mu_gate && !post_gate)
+                prof_fails <= prof_fails + 64'd1;
+            if (stash_write)
+                prof_evictions <= prof_evictions + 64'd1;
+        end
+
+    final
+        if ($value$plusargs("out=%s", prof_dir)) begin
+            prof_file = $fopen($sformatf("%0s/engine_profile.txt", prof_dir), "a");
+            if (prof_file != 0) begin
+                $fdisplay(prof_file, "%m");
+                $fdisplay(prof_file, "operations %0d pops %0d rereads %0d starved %0d", prof_heads, prof_pops,
+                          prof_rereads, prof_starved);
+                $fdisplay(prof_file, "walks %0d cycles %0d wide1 %0d wide2 %0d single %0d fails %0d evictions %0d rereads %0d moves %0d",
+                          prof_walks, prof_walk_cycles, prof_wide1, prof_wide2, prof_single, prof_fails,
+                          prof_evictions, prof_walk_rereads, cnt_moves);
+                for (prof_index = 0; prof_index < 64; prof_index = prof_index + 1)
+                    if (prof_state[prof_index] != 64'd0 || prof_wait[prof_index] != 64'd0)
+                        $fdisplay(prof_file, "state %0s %0d wait %0d", state_name(prof_index[5:0]),
+                                  prof_state[prof_index], prof_wait[prof_index]);
+                $fclose(prof_file);
+            end
+        end
+`endif
+
 endmodule
 
 `undef SLOT_KS
