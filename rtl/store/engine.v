@@ -159,6 +159,7 @@ module engine #(
     wire         ex_req_link;
     wire [17:0]  ex_req_old, ex_req_new;
     wire [5:0]   ex_req_tag;
+    wire [35:0]  ex_req_word0;
 
     // DIRECTORY
     wire         dir_ready;
@@ -400,6 +401,7 @@ module engine #(
         .req_old             (ex_req_old),
         .req_new             (ex_req_new),
         .req_tag             (ex_req_tag),
+        .req_word0           (ex_req_word0),
         .rsp_valid           (rsp_valid),
         .rsp_tag             (rsp_tag),
         .rsp_data            (rsp_data),
@@ -598,7 +600,7 @@ module engine #(
                 req_slot  <= ex_req_slot;
                 req_mask  <= ex_req_mask;
                 req_data  <= ex_req_data;
-                req_word0 <= 36'd0;
+                req_word0 <= ex_req_word0;
                 req_link  <= ex_req_link;
                 req_old   <= ex_req_old;
                 req_new   <= ex_req_new;

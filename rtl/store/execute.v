@@ -74,6 +74,7 @@ module execute #(
     output reg  [17:0]  req_old,
     output reg  [17:0]  req_new,
     output reg  [5:0]   req_tag,
+    output reg  [35:0]  req_word0,
     input  wire         rsp_valid,
     /* verilator lint_off UNUSEDSIGNAL */
     input  wire [5:0]   rsp_tag,            // the entry bits are lookahead's
@@ -434,32 +435,42 @@ module execute #(
     reg          mu_start;
     reg  [7:0]   mu_need;                   // entries to read, 4 to 7 only as tags
     reg  [3:0]   mu_full;                   // entries read in full, the others are tag reads
+    reg  [3:0]   mu_comp;                   // lookup slots completed within a wide batch
     reg  [17:0]  mu_slot [0:3];
     reg  [17:0]  wide_slot [0:7];           // tag reads of a wide walk step
     reg          mu_busy;
     reg  [7:0]   mu_left, mu_got;
+    reg  [3:0]   mu_comp_left, mu_comp_got, mu_comp_need;
     reg  [3:0]   mu_fix;
     reg  [134:0] rbuf [0:3];
     reg  [3:0]   rbad;
     reg  [21:0]  wtag [0:7];                // kind, state and key of every entry read
     reg  [3:0]   lk_have, lk_full;
+    reg  [8:0]   lk_check [0:3];            // check bits of each lookup tag, for completion reads
 
-    wire         mu_all_got   = mu_got == mu_need;
+    wire         mu_all_got   = mu_got == mu_need && mu_comp_got == mu_comp_need;
     wire         mu_fixing    = mu_busy && mu_all_got && mu_fix != 4'd0;
     wire         mu_read_done = mu_busy && mu_all_got && mu_fix == 4'd0;
     wire [1:0]   fix_index    = mu_fix[0] ? 2'd0 : mu_fix[1] ? 2'd1 : mu_fix[2] ? 2'd2 : 2'd3;
     wire [2:0]   next_index   = mu_left[0] ? 3'd0 : mu_left[1] ? 3'd1 : mu_left[2] ? 3'd2 : mu_left[3] ? 3'd3 :
                                 mu_left[4] ? 3'd4 : mu_left[5] ? 3'd5 : mu_left[6] ? 3'd6 : 3'd7;
     wire         next_full    = !next_index[2] && mu_full[next_index[1:0]];
+    wire [1:0]   comp_index   = mu_comp_left[0] ? 2'd0 : mu_comp_left[1] ? 2'd1 : mu_comp_left[2] ? 2'd2 : 2'd3;
     wire         sel_fix      = !post_valid && mu_fixing;
     wire         sel_read     = !post_valid && mu_busy && mu_left != 8'd0;
+    wire         sel_comp     = !post_valid && mu_busy && mu_left == 8'd0 && mu_comp_left != 4'd0;
     wire         own_rsp      = rsp_valid && rsp_tag[2:0] == 3'd7;
     wire [2:0]   own_index    = rsp_tag[5:3];
     wire         own_full     = !own_index[2] && mu_full[own_index[1:0]];
     wire         mu_wide      = mem_ret == E_WALK_PICK || mem_ret == E_WALK_PICK2;
 
+    // Completion reads of a wide batch are tagged 1xx110, a code that the
+    // pop lane's reads (000110 and 001110) leave free.
+    wire         own_comp     = rsp_valid && rsp_tag[2:0] == 3'd6 && rsp_tag[5];
+    wire [1:0]   own_comp_way = rsp_tag[4:3];
+
     always @(*) begin
-        req_valid = post_valid || sel_fix || sel_read;
+        req_valid = post_valid || sel_fix || sel_read || sel_comp;
         req_kind  = post_kind;
         req_slot  = post_slot;
         req_mask  = post_mask;
@@ -468,16 +479,22 @@ module execute #(
         req_old   = post_old;
         req_new   = post_new;
         req_tag   = 6'b000111;
+        req_word0 = {lk_check[comp_index], rbuf[comp_index][134:108]};
         if (!post_valid && sel_fix) begin
             req_kind = RQ_WRITE;
             req_slot = mu_slot[fix_index];
             req_mask = 4'b1111;
             req_data = rbuf[fix_index];
-        end else if (!post_valid) begin
+        end else if (!post_valid && sel_read) begin
             req_kind = RQ_READ;
             req_slot = mu_wide ? wide_slot[next_index] : mu_slot[next_index[1:0]];
             req_mask = next_full ? 4'b1111 : 4'b0001;
             req_tag  = {next_index, 3'b111};
+        end else if (!post_valid) begin
+            req_kind = RQ_READ;
+            req_slot = mu_slot[comp_index];
+            req_mask = 4'b1110;
+            req_tag  = {1'b1, comp_index, 3'b110};
         end
     end
 
@@ -495,13 +512,18 @@ module execute #(
         if (rst) begin
             mu_busy <= 1'b0;
         end else if (mu_start) begin
-            mu_busy <= 1'b1;
-            mu_left <= mu_need;
-            mu_got  <= 8'd0;
-            mu_fix  <= 4'd0;
+            mu_busy      <= 1'b1;
+            mu_left      <= mu_need;
+            mu_got       <= 8'd0;
+            mu_comp_left <= mu_comp;
+            mu_comp_need <= mu_comp;
+            mu_comp_got  <= 4'd0;
+            mu_fix       <= 4'd0;
         end else if (mu_busy) begin
             if (sel_read && req_ready)
                 mu_left[next_index] <= 1'b0;
+            if (sel_comp && req_ready)
+                mu_comp_left[comp_index] <= 1'b0;
             if (sel_fix && req_ready)
                 mu_fix[fix_index] <= 1'b0;
             if (own_rsp) begin
@@ -509,26 +531,39 @@ module execute #(
                 if (own_full && rsp_corrected && !rsp_uncorrectable)
                     mu_fix[own_index[1:0]] <= 1'b1;
             end
+            if (own_comp) begin
+                mu_comp_got[own_comp_way] <= 1'b1;
+                if (rsp_corrected && !rsp_uncorrectable)
+                    mu_fix[own_comp_way] <= 1'b1;
+            end
             if (mu_all_got && mu_fix == 4'd0)
                 mu_busy <= 1'b0;
         end
 
-        if (own_rsp && !own_index[2]) begin
+        // Tags of a wide batch go only to wtag, so that rbuf keeps the
+        // lookup slots for the move that follows.
+        if (own_rsp && !own_index[2] && !mu_wide) begin
             rbuf[own_index[1:0]] <= own_full ? rsp_data : {rsp_word0[26:0], 108'd0};
             rbad[own_index[1:0]] <= own_full && rsp_uncorrectable;
         end
         if (own_rsp)
             wtag[own_index] <= rsp_word0[26:5];
+        if (own_comp) begin
+            rbuf[own_comp_way]    <= rsp_data;
+            rbad[own_comp_way]    <= rsp_uncorrectable;
+            lk_full[own_comp_way] <= 1'b1;
+        end
 
-        if (mu_start) begin
+        if (mu_start && !mu_wide) begin
             lk_have <= mu_need[3:0];
             lk_full <= mu_full;
         end
 
         if (loading) begin
             for (m = 0; m < 4; m = m + 1) begin
-                rbuf[m] <= {head_tags[36 * m + 26 -: 27], 108'd0};
-                rbad[m] <= 1'b0;
+                rbuf[m]     <= {head_tags[36 * m + 26 -: 27], 108'd0};
+                rbad[m]     <= 1'b0;
+                lk_check[m] <= head_tags[36 * m + 35 -: 9];
             end
             lk_have <= head_have;
             lk_full <= 4'd0;
@@ -589,6 +624,12 @@ module execute #(
     assign stash_read_index = st_index;
 
     wire         found_any         = (lk_full & order_hit) != 4'd0;
+
+    // An entry goes to the less full bucket of its pair, the primary one on
+    // a tie. Filling both buckets evenly leaves fewer pairs with all four
+    // slots taken, so fewer inserts walk.
+    wire         alt_roomier       = empty[3:2] == 2'b11 && empty[1:0] != 2'b11 || empty[1:0] == 2'b00;
+    wire [1:0]   free_way          = alt_roomier ? {1'b1, !empty[2]} : {1'b0, !empty[0]};
     wire         found_pending_any = (lk_full & order_hit & order_pending) != 4'd0;
     wire         alt_read          = lk_have[3:2] == 2'b11;
 
@@ -615,6 +656,8 @@ module execute #(
     reg  [3:0]   ord_movable, ord_back;
     reg          walk_wide;                 // the path came from the wide first step
     reg          walk_narrow;               // a wide move failed, so this operation walks one path
+    reg          wide_early;                // the wide batch started while the add was decided
+    reg          id_early;                  // the moved entry's ID is already in the inverse hash
 
     wire [2:0]  rec_op      = rec_data[131:129];
     wire        rec_iv      = rec_data[132];
@@ -955,6 +998,7 @@ module execute #(
     reg  [134:0] step_data [0:3];
     reg  [3:0]   step_bad;
     reg          move_stored;
+    reg          first_stored;              // only the first entry of a wide path is kept
     wire [134:0] move_read  = move_stored ? step_data[move_step[1:0]] : rbuf[0];
     wire         move_bad   = move_stored ? step_bad[move_step[1:0]] : rbad[0];
 
@@ -1082,6 +1126,7 @@ module execute #(
     // SEQUENCER
     always @(posedge clk) begin
         mu_start           <= 1'b0;
+        mu_comp            <= 4'd0;
         dir_rd_valid       <= 1'b0;
         dir_wr_valid       <= 1'b0;
         seal               <= 1'b0;
@@ -1097,6 +1142,12 @@ module execute #(
 
         if (post_valid && req_ready)
             post_valid <= 1'b0;
+
+        // The controller leaves completion reads uncounted, so execute counts those of its wide batches
+        if (own_comp && rsp_corrected && !rsp_uncorrectable)
+            ecc_used_corrected <= 1'b1;
+        if (own_comp && rsp_uncorrectable)
+            ecc_used_fatal <= 1'b1;
 
         if (frec_valid && frec_ready)
             frec_valid <= 1'b0;
@@ -1232,10 +1283,16 @@ module execute #(
         end
 
         // A stale operation or a follower is read again before anything is
-        // posted, so its reads see every write before them.
+        // posted, so its reads see every write before them. A write that
+        // execute posted just before asking for the re-read can reach the
+        // port after lookahead has picked the first read again, and marks
+        // the operation stale a second time, so the re-read is then asked
+        // for again instead of waiting for a fresh head that never comes.
         E_WAITREAD:
             if (head_fresh)
                 state <= E_LOAD;
+            else if (head_redo && !head_reread)
+                head_reread <= 1'b1;
 
         E_LOAD: begin
             retry_ok   <= 1'b0;
@@ -1260,6 +1317,7 @@ module execute #(
             an_done    <= 1'b0;
             an_found   <= 1'b0;
             walk_annex <= 1'b0;
+            wide_early <= 1'b0;
             leave_valid <= 1'b0;
             join_valid  <= 1'b0;
             bid_ladder <= ladder(1'b0, head_price, cfg_bid_base, cfg_ask_base);
@@ -1328,19 +1386,15 @@ module execute #(
                 state <= E_SLOW;
             end else begin
                 rec_found <= 1'b0;
-                have_free <= 1'b0;
-                for (way = 3; way >= 0; way = way - 1) begin
+                for (way = 3; way >= 0; way = way - 1)
                     if (lk_full[way] && order_hit[way]) begin
                         rec_found <= 1'b1;
                         rec_slot  <= mu_slot[way];
                         rec_data  <= rbuf[way];
                     end
-                    if (empty[way]) begin
-                        have_free      <= 1'b1;
-                        free_slot      <= mu_slot[way];
-                        free_alternate <= way[1];
-                    end
-                end
+                have_free      <= empty != 4'd0;
+                free_slot      <= mu_slot[free_way];
+                free_alternate <= free_way[1];
                 st_data    <= stash_read_data;
                 ord_vslot  <= mu_slot[victim];
                 ord_vrem   <= rbuf[victim][127:113];
@@ -1381,6 +1435,25 @@ module execute #(
             base_qty   <= found_qty;
             base_stamp <= found_stamp;
             state      <= E_PREP;
+
+            // An add that found all four slots taken and needs no annex
+            // will walk, so its wide batch starts here and runs while the
+            // add is decided.
+            if (!cur_drain && cur_type == `OP_ADD && !have_free && !rec_found && !st_hit_r && !an_done &&
+                    !walk_narrow && ord_vany && !(cur_side ? ask_ladder[12] : bid_ladder[12]) &&
+                    cur_qty[31:24] == 8'd0) begin
+                for (way = 0; way < 4; way = way + 1) begin
+                    wide_slot[2 * way]     <= {ord_alt[way], 1'b0};
+                    wide_slot[2 * way + 1] <= {ord_alt[way], 1'b1};
+                    mu_need[2 * way]     <= ord_movable[way];
+                    mu_need[2 * way + 1] <= ord_movable[way];
+                    mu_comp[way]         <= ord_movable[way] && !lk_full[way];
+                end
+                mu_full    <= 4'b0000;
+                mu_start   <= 1'b1;
+                mem_ret    <= E_WALK_PICK;
+                wide_early <= 1'b1;
+            end
         end
 
         E_PREP: begin
@@ -1727,19 +1800,29 @@ module execute #(
             clean_step  <= 5'd0;
             walk_ok     <= 1'b0;
             walk_wide   <= 1'b0;
-            state       <= !(walk_annex ? anx_vany : ord_vany) ? E_WALK_FAIL :
-                           walk_annex || walk_narrow ? E_WALK_READ : E_WALK_WIDE;
+            first_stored <= 1'b0;
+            id_early    <= 1'b0;
+            wide_early  <= 1'b0;
+            if (wide_early)
+                state <= mu_busy && !mu_read_done ? E_MEMWAIT : E_WALK_PICK;
+            else
+                state <= !(walk_annex ? anx_vany : ord_vany) ? E_WALK_FAIL :
+                         walk_annex || walk_narrow ? E_WALK_READ : E_WALK_WIDE;
         end
 
         // The other buckets of all four entries of the lookup are read
-        // together first. Most walks end here with one move, and the others
-        // go on along the single path from the first entry chosen above.
+        // together first, with the rest of each entry that lookahead read
+        // only as a tag, so that the move needs no read of its own. Most
+        // walks end here with one move, and the others go on along the
+        // single path from the first entry chosen above. After an annex
+        // lookup rbuf holds the annex slots, so the entries are read later.
         E_WALK_WIDE: begin
             for (way = 0; way < 4; way = way + 1) begin
                 wide_slot[2 * way]     <= {ord_alt[way], 1'b0};
                 wide_slot[2 * way + 1] <= {ord_alt[way], 1'b1};
                 mu_need[2 * way]     <= ord_movable[way];
                 mu_need[2 * way + 1] <= ord_movable[way];
+                mu_comp[way]         <= ord_movable[way] && !lk_full[way] && !an_done;
             end
             mu_full  <= 4'b0000;
             mu_start <= 1'b1;
@@ -1749,14 +1832,21 @@ module execute #(
 
         E_WALK_PICK:
             if (root_free != 4'd0) begin
-                path[0]     <= root_slot;
-                path[1]     <= {ord_alt[root], !wide_empty[{root, 1'b0}]};
-                path_valid  <= 32'd3;
-                walk_filled <= 1'b1;
-                move_step   <= 5'd0;
-                clear_slot  <= root_slot;
-                walk_wide   <= 1'b1;
-                state       <= E_MOVE_RD;
+                path[0]      <= root_slot;
+                path[1]      <= {ord_alt[root], !wide_empty[{root, 1'b0}]};
+                path_valid   <= 32'd3;
+                walk_filled  <= 1'b1;
+                move_step    <= 5'd0;
+                clear_slot   <= root_slot;
+                walk_wide    <= 1'b1;
+                step_data[0] <= rbuf[root];
+                step_bad[0]  <= rbad[root];
+                inverse_in   <= slot_permuted(root_slot[17:1], `SLOT_KEY(rbuf[root]));
+                id_early     <= !an_done && lk_full[root];
+                move_stored  <= 1'b1;
+                move_src     <= root_slot;
+                move_dst     <= {ord_alt[root], !wide_empty[{root, 1'b0}]};
+                state        <= !an_done && lk_full[root] ? E_MOVE_CHECK : E_MOVE_RD;
             end else begin
                 for (way = 0; way < 8; way = way + 1)
                     first_tag[way] <= wtag[way];
@@ -1792,13 +1882,16 @@ module execute #(
                 path[0]     <= deep_root;
                 path[1]     <= {ord_alt[{wide_pair, deep[1]}], deep[0]};
                 path[2]     <= {wide_alt[deep], !wide_empty[{deep, 1'b0}]};
-                path_valid  <= 32'd7;
-                walk_len    <= 5'd1;
-                walk_filled <= 1'b1;
-                move_step   <= 5'd1;
-                clear_slot  <= deep_root;
-                walk_wide   <= 1'b1;
-                state       <= E_MOVE_RD;
+                path_valid   <= 32'd7;
+                walk_len     <= 5'd1;
+                walk_filled  <= 1'b1;
+                move_step    <= 5'd1;
+                clear_slot   <= deep_root;
+                walk_wide    <= 1'b1;
+                step_data[0] <= rbuf[{wide_pair, deep[1]}];
+                step_bad[0]  <= rbad[{wide_pair, deep[1]}];
+                first_stored <= !an_done && lk_full[{wide_pair, deep[1]}];
+                state        <= E_MOVE_RD;
             end else if (!wide_both) begin
                 wide_pair <= !wide_pair;
                 wide_both <= 1'b1;
@@ -1966,8 +2059,10 @@ module execute #(
                 post_mask  <= 4'b1111;
                 post_data  <= moved_data;
                 cnt_moves  <= cnt_moves + 32'd1;
+                id_early   <= 1'b0;
                 state      <= is_listed(`SLOT_KS(move_read)) ? E_MOVE_DIR :
-                              is_clean(`SLOT_KS(move_read)) ? E_MOVE_ID1 : E_MOVE_NEXT;
+                              !is_clean(`SLOT_KS(move_read)) ? E_MOVE_NEXT :
+                              id_early ? E_MOVE_MV : E_MOVE_ID1;
             end
 
         E_MOVE_ID1:
@@ -2013,7 +2108,7 @@ module execute #(
             pb_old            <= move_src;
             pb_new            <= move_dst;
             for (way = 0; way < 4; way = way + 1)
-                if (move_stored && way < move_step) begin
+                if ((move_stored || first_stored && way == 0) && way < move_step) begin
                     if (dl && dh != move_src && path[way] == `SLOT_PREV(move_data))
                         step_data[way][107:90] <= move_dst;
                     if (dl && dt != move_src && path[way] == `SLOT_NEXT(move_data))
@@ -2027,11 +2122,12 @@ module execute #(
             if (move_step == 5'd0) begin
                 walk_ok <= 1'b1;
                 state   <= E_WALK_CLEAR;
-            end else if (move_stored) begin
-                move_step <= move_step - 5'd1;
-                move_src  <= path[move_step - 5'd1];
-                move_dst  <= path[move_step];
-                state     <= E_MOVE_CHECK;
+            end else if (move_stored || first_stored && move_step == 5'd1) begin
+                move_step   <= move_step - 5'd1;
+                move_src    <= path[move_step - 5'd1];
+                move_dst    <= path[move_step];
+                move_stored <= 1'b1;
+                state       <= E_MOVE_CHECK;
             end else begin
                 move_step <= move_step - 5'd1;
                 state     <= E_MOVE_RD;
