@@ -125,7 +125,7 @@ module engine #(
     wire [255:0] win_ids;
 
     // WINDOW TO EXECUTE
-    wire         head_valid, head_fresh, head_redo, head_retire, head_reread;
+    wire         head_valid, head_fresh, head_redo, head_retire;
     wire [1:0]   head_kind;
     wire [2:0]   head_type;
     wire         head_side;
@@ -332,7 +332,6 @@ module engine #(
         .head_st_hit         (head_st_hit),
         .head_st_index       (head_st_index),
         .head_retire         (head_retire),
-        .head_reread         (head_reread),
         .pop_ready           (pop_ready),
         .pop_stale           (pop_stale),
         .pop_level           (pop_level),
@@ -379,7 +378,6 @@ module engine #(
         .head_st_hit         (head_st_hit),
         .head_st_index       (head_st_index),
         .head_retire         (head_retire),
-        .head_reread         (head_reread),
         .pop_ready           (pop_ready),
         .pop_stale           (pop_stale),
         .pop_level           (pop_level),

@@ -48,7 +48,6 @@ module execute #(
     input  wire         head_st_hit,
     input  wire [5:0]   head_st_index,
     output reg          head_retire,
-    output reg          head_reread,
 
     // POP LANE
     input  wire         pop_ready,
@@ -313,7 +312,6 @@ module execute #(
     localparam [5:0]
         E_INIT        = 6'd0,
         E_IDLE        = 6'd1,
-        E_WAITREAD    = 6'd2,
         E_LOAD        = 6'd3,
         E_FIXCOMP     = 6'd4,
         E_STASH       = 6'd5,
@@ -398,6 +396,7 @@ module execute #(
 
     // CURRENT OPERATION
     reg        cur_drain;                   // stash drain rather than a message
+    reg        cur_reread;                  // the window's reads are stale, execute reads the slots itself
     reg [2:0]  cur_type;
     reg        cur_side;
     reg [31:0] cur_id;
@@ -1134,7 +1133,6 @@ module execute #(
         stash_remove       <= 1'b0;
         free_event         <= 1'b0;
         head_retire        <= 1'b0;
-        head_reread        <= 1'b0;
         pop_retire         <= 1'b0;
         ecc_used_corrected <= 1'b0;
         ecc_used_fatal     <= 1'b0;
@@ -1256,11 +1254,9 @@ module execute #(
                 turn_pop <= 1'b1;
                 if (head_kind == OPK_NONE) begin
                     state <= E_GAP;
-                end else if (head_fresh) begin
-                    state <= E_LOAD;
                 end else begin
-                    head_reread <= 1'b1;
-                    state       <= E_WAITREAD;
+                    cur_reread <= !head_fresh;
+                    state      <= E_LOAD;
                 end
             end
         end
@@ -1281,18 +1277,6 @@ module execute #(
             end
             state <= E_IDLE;
         end
-
-        // A stale operation or a follower is read again before anything is
-        // posted, so its reads see every write before them. A write that
-        // execute posted just before asking for the re-read can reach the
-        // port after lookahead has picked the first read again, and marks
-        // the operation stale a second time, so the re-read is then asked
-        // for again instead of waiting for a fresh head that never comes.
-        E_WAITREAD:
-            if (head_fresh)
-                state <= E_LOAD;
-            else if (head_redo && !head_reread)
-                head_reread <= 1'b1;
 
         E_LOAD: begin
             retry_ok   <= 1'b0;
@@ -1322,8 +1306,8 @@ module execute #(
             join_valid  <= 1'b0;
             bid_ladder <= ladder(1'b0, head_price, cfg_bid_base, cfg_ask_base);
             ask_ladder <= ladder(1'b1, head_price, cfg_bid_base, cfg_ask_base);
-            wb_todo    <= head_comp_valid & head_comp_corrected & ~head_comp_bad;
-            bad_todo   <= head_comp_valid & head_comp_bad;
+            wb_todo    <= cur_reread ? 2'b00 : head_comp_valid & head_comp_corrected & ~head_comp_bad;
+            bad_todo   <= cur_reread ? 2'b00 : head_comp_valid & head_comp_bad;
             st_req     <= 1'b0;
             st_known   <= 1'b0;
             if (head_st_valid && head_st_gen == stash_gen) begin
@@ -1334,7 +1318,7 @@ module execute #(
                 st_known <= 1'b1;
                 st_hit_r <= 1'b0;
             end
-            if ((head_comp_valid & (head_comp_corrected | head_comp_bad)) != 2'd0)
+            if (!cur_reread && (head_comp_valid & (head_comp_corrected | head_comp_bad)) != 2'd0)
                 state <= E_FIXCOMP;
             else
                 state <= E_STASH;
@@ -1380,9 +1364,11 @@ module execute #(
 
         // An incomplete lookup (more near tags than were completed, or the
         // alternate bucket skipped on a tag that did not hold the order) is
-        // redone here with four full reads.
+        // redone here with four full reads, and so is the lookup of a stale
+        // operation or a follower. Nothing is posted between these reads
+        // and their use, so they see every earlier write.
         E_EVAL:
-            if (!slow_done && (cur_many || !alt_read && (!found_any || found_pending_any && empty == 4'd0))) begin
+            if (!slow_done && (cur_reread || cur_many || !alt_read && (!found_any || found_pending_any && empty == 4'd0))) begin
                 state <= E_SLOW;
             end else begin
                 rec_found <= 1'b0;
@@ -2044,8 +2030,8 @@ module execute #(
                 if (walk_wide)
                     walk_narrow <= 1'b1;
                 if (walk_filled && move_step == walk_len) begin
-                    head_reread <= 1'b1;
-                    state       <= E_WAITREAD;
+                    cur_reread <= 1'b1;
+                    state      <= E_LOAD;
                 end else begin
                     clear_slot <= move_dst;
                     state      <= E_WALK_CLEAR;
@@ -2152,8 +2138,8 @@ module execute #(
                 free_alternate <= path[0][17:1] != lk_b1;
                 state          <= E_COMMIT;
             end else begin
-                head_reread <= 1'b1;
-                state       <= E_WAITREAD;
+                cur_reread <= 1'b1;
+                state      <= E_LOAD;
             end
         end
 
@@ -2366,6 +2352,7 @@ module execute #(
             drain_blocked       <= 1'b0;
             turn_pop            <= 1'b0;
             cur_drain           <= 1'b0;
+            cur_reread          <= 1'b0;
             frec_valid          <= 1'b0;
             mu_start            <= 1'b0;
             dir_rd_valid        <= 1'b0;
@@ -2382,7 +2369,6 @@ module execute #(
             free_event          <= 1'b0;
             post_valid          <= 1'b0;
             head_retire         <= 1'b0;
-            head_reread         <= 1'b0;
             pop_retire          <= 1'b0;
             ecc_used_corrected  <= 1'b0;
             ecc_used_fatal      <= 1'b0;
@@ -2410,7 +2396,6 @@ module execute #(
         case (code)
             6'd0 : state_name = "INIT";
             6'd1 : state_name = "IDLE";
-            6'd2 : state_name = "WAITREAD";
             6'd3 : state_name = "LOAD";
             6'd4 : state_name = "FIXCOMP";
             6'd5 : state_name = "STASH";
@@ -2507,17 +2492,17 @@ module execute #(
                 prof_heads <= prof_heads + 64'd1;
             if (start_pop)
                 prof_pops <= prof_pops + 64'd1;
-            if (head_reread)
+            if (state == E_LOAD && cur_reread)
                 prof_rereads <= prof_rereads + 64'd1;
             if (state == E_WALK_START) begin
                 prof_walks   <= prof_walks + 64'd1;
                 prof_in_walk <= 1'b1;
-            end else if (state == E_COMMIT || state == E_WAITREAD || state == E_IDLE) begin
+            end else if (state == E_COMMIT || state == E_LOAD || state == E_IDLE) begin
                 prof_in_walk <= 1'b0;
             end
             if (prof_in_walk || state == E_WALK_START)
                 prof_walk_cycles <= prof_walk_cycles + 64'd1;
-            if (prof_in_walk && state == E_WAITREAD)
+            if (prof_in_walk && state == E_LOAD)
                 prof_walk_rereads <= prof_walk_rereads + 64'd1;
             if (state == E_WALK_PICK && root_free != 4'd0 && !dir_gate && !mu_gate && !post_gate)
                 prof_wide1 <= prof_wide1 + 64'd1;

@@ -75,7 +75,7 @@ module lookahead #(
     // HEAD, TO EXECUTE
     output wire         head_valid,
     output wire         head_fresh,
-    output wire         head_redo,          // stale or a follower, no re-read asked yet
+    output wire         head_redo,          // stale or a follower, to be read again by execute
     output wire [1:0]   head_kind,
     output wire [2:0]   head_type,
     output wire         head_side,
@@ -98,7 +98,6 @@ module lookahead #(
     output wire         head_st_hit,
     output wire [5:0]   head_st_index,
     input  wire         head_retire,
-    input  wire         head_reread,
 
     output wire         pop_ready,
     output wire         pop_stale,
@@ -141,7 +140,7 @@ module lookahead #(
     reg  [16:0]  e_b2       [0:7];
     reg  [14:0]  e_rem      [0:7];
     reg  [131:0] e_op       [0:7];      // {type, side, price, qty, seq}
-    reg  [7:0]   e_follower, e_stale, e_started, e_done, e_reread, e_many, e_found_pending;
+    reg  [7:0]   e_follower, e_stale, e_started, e_done, e_many, e_found_pending;
     reg  [2:0]   e_phase    [0:7];
     reg  [5:0]   e_issue    [0:7];      // reads still to issue: tags of ways 0 to 3, completions 0 and 1
     reg  [2:0]   e_out      [0:7];      // reads issued and not yet answered
@@ -249,7 +248,7 @@ module lookahead #(
 
     always @(*) begin
         for (k = 0; k < 8; k = k + 1) begin
-            can_pick[k]    = e_valid[k] && !e_reread[k] && e_issue[k] != 6'd0;
+            can_pick[k]    = e_valid[k] && e_issue[k] != 6'd0;
             first_issue[k] = e_issue[k] & ~{e_issue[k][4:0] | {e_issue[k][3:0], 1'b0} | {e_issue[k][2:0], 2'b0} |
                                             {e_issue[k][1:0], 3'b0} | {e_issue[k][0], 4'b0}, 1'b0};
             first_read[k]  = e_issue[k][0] ? 3'd0 : e_issue[k][1] ? 3'd1 : e_issue[k][2] ? 3'd2 :
@@ -422,7 +421,6 @@ module lookahead #(
             e_stale[tail]         <= 1'b0;
             e_started[tail]       <= 1'b0;
             e_done[tail]          <= in_kind == OPK_NONE;
-            e_reread[tail]        <= 1'b0;
             e_many[tail]          <= 1'b0;
             e_found_pending[tail] <= 1'b0;
             e_phase[tail]         <= in_kind == OPK_NONE || in_follower ? PH_IDLE : PH_PRIMARY;
@@ -474,22 +472,7 @@ module lookahead #(
         // exactly. A pending record found in a full primary bucket also gets
         // the alternate tags, because a sealed one needs a free slot.
         for (e = 0; e < 8; e = e + 1)
-            if (e_valid[e] && e_reread[e] && e_out[e] == 3'd0) begin
-                e_reread[e]        <= 1'b0;
-                e_stale[e]         <= 1'b0;
-                e_follower[e]      <= 1'b0;
-                e_started[e]       <= 1'b0;
-                e_done[e]          <= 1'b0;
-                e_many[e]          <= 1'b0;
-                e_found_pending[e] <= 1'b0;
-                e_have[e]          <= 4'd0;
-                e_near[e]          <= 4'd0;
-                e_exact[e]         <= 4'd0;
-                e_empty[e]         <= 4'd0;
-                e_comp[e]          <= 2'd0;
-                e_phase[e]         <= PH_PRIMARY;
-                e_issue[e]         <= 6'b000011;
-            end else if (e_valid[e] && e_phase[e] != PH_IDLE && e_issue[e] == 6'd0 && e_out[e] == 3'd0) begin
+            if (e_valid[e] && e_phase[e] != PH_IDLE && e_issue[e] == 6'd0 && e_out[e] == 3'd0) begin
                 case (e_phase[e])
                 PH_PRIMARY:
                     if (e_kind[e] != OPK_DRAIN && e_exact[e][1:0] != 2'b00) begin
@@ -525,9 +508,6 @@ module lookahead #(
                 end
                 endcase
             end
-
-        if (head_reread)
-            e_reread[head] <= 1'b1;
 
         if (head_retire) begin
             e_valid[head]      <= 1'b0;
@@ -665,7 +645,6 @@ module lookahead #(
             tail         <= 3'd0;
             count        <= 4'd0;
             e_valid      <= 8'd0;
-            e_reread     <= 8'd0;
             e_st_pending <= 8'd0;
             p_valid      <= 1'b0;
             p_phase      <= PP_IDLE;
@@ -682,12 +661,12 @@ module lookahead #(
     end
 
     // HEAD
-    // A retire or re-read asked for in this cycle already counts, because
-    // execute looks again in the next cycle.
+    // A retire asked for in this cycle already counts, because execute
+    // looks again in the next cycle.
     assign head_valid  = e_valid[head] && !head_retire;
-    assign head_fresh  = e_valid[head] && !head_retire && !head_reread && (e_kind[head] == OPK_NONE ||
-                         e_done[head] && !e_stale[head] && !e_follower[head] && !e_reread[head]);
-    assign head_redo   = e_valid[head] && e_kind[head] != OPK_NONE && !e_reread[head] &&
+    assign head_fresh  = e_valid[head] && !head_retire && (e_kind[head] == OPK_NONE ||
+                         e_done[head] && !e_stale[head] && !e_follower[head]);
+    assign head_redo   = e_valid[head] && !head_retire && e_kind[head] != OPK_NONE &&
                          (e_stale[head] || e_follower[head]);
     assign head_kind   = e_kind[head];
     assign head_st_valid = e_st_valid[head];

@@ -649,7 +649,8 @@ struct Bench {
                            (unsigned)r->engine__DOT__u_execute__DOT__cur_id,
                            (unsigned)r->engine__DOT__u_execute__DOT__ord_vslot);
                 if (r->engine__DOT__head_retire) printf("    %llu retire\n", (unsigned long long)cycle);
-                if (r->engine__DOT__head_reread) printf("    %llu reread\n", (unsigned long long)cycle);
+                if (r->engine__DOT__u_execute__DOT__state == 3 && r->engine__DOT__u_execute__DOT__cur_reread)
+                    printf("    %llu reread\n", (unsigned long long)cycle);
             }
 #endif
         }
