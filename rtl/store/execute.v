@@ -350,7 +350,6 @@ module execute #(
         E_MOVE_RD     = 6'd38,
         E_MOVE_CHECK  = 6'd39,
         E_MOVE_WR     = 6'd40,
-        E_MOVE_ID1    = 6'd41,
         E_MOVE_ID2    = 6'd42,
         E_MOVE_MV     = 6'd43,
         E_MOVE_DIR    = 6'd44,
@@ -656,7 +655,6 @@ module execute #(
     reg          walk_wide;                 // the path came from the wide first step
     reg          walk_narrow;               // a wide move failed, so this operation walks one path
     reg          wide_early;                // the wide batch started while the add was decided
-    reg          id_early;                  // the moved entry's ID is already in the inverse hash
 
     wire [2:0]  rec_op      = rec_data[131:129];
     wire        rec_iv      = rec_data[132];
@@ -1787,7 +1785,6 @@ module execute #(
             walk_ok     <= 1'b0;
             walk_wide   <= 1'b0;
             first_stored <= 1'b0;
-            id_early    <= 1'b0;
             wide_early  <= 1'b0;
             if (wide_early)
                 state <= mu_busy && !mu_read_done ? E_MEMWAIT : E_WALK_PICK;
@@ -1827,8 +1824,6 @@ module execute #(
                 walk_wide    <= 1'b1;
                 step_data[0] <= rbuf[root];
                 step_bad[0]  <= rbad[root];
-                inverse_in   <= slot_permuted(root_slot[17:1], `SLOT_KEY(rbuf[root]));
-                id_early     <= !an_done && lk_full[root];
                 move_stored  <= 1'b1;
                 move_src     <= root_slot;
                 move_dst     <= {ord_alt[root], !wide_empty[{root, 1'b0}]};
@@ -2012,11 +2007,13 @@ module execute #(
         end
 
         // The path was chosen from tags, so the entry read in full must still
-        // belong in both buckets of its step before it is moved.
+        // belong in both buckets of its step before it is moved. Its order ID
+        // for the snapshot starts through the inverse hash here.
         E_MOVE_CHECK: begin
-            move_ok <= !move_bad && `SLOT_KS(move_read) != 6'd0 && is_valid_code(`SLOT_KS(move_read)) &&
-                       (move_src[17:1] ^ alt_mask(move_read[127:113])) == move_dst[17:1];
-            state   <= E_MOVE_WR;
+            move_ok    <= !move_bad && `SLOT_KS(move_read) != 6'd0 && is_valid_code(`SLOT_KS(move_read)) &&
+                          (move_src[17:1] ^ alt_mask(move_read[127:113])) == move_dst[17:1];
+            inverse_in <= slot_permuted(move_src[17:1], `SLOT_KEY(move_read));
+            state      <= E_MOVE_WR;
         end
 
         // The entry changes bucket, so its bucket bit flips.
@@ -2038,21 +2035,15 @@ module execute #(
                 end
             end else begin
                 move_data  <= move_read;
-                inverse_in <= slot_permuted(move_src[17:1], `SLOT_KEY(move_read));
                 post_valid <= 1'b1;
                 post_kind  <= RQ_WRITE;
                 post_slot  <= move_dst;
                 post_mask  <= 4'b1111;
                 post_data  <= moved_data;
                 cnt_moves  <= cnt_moves + 32'd1;
-                id_early   <= 1'b0;
                 state      <= is_listed(`SLOT_KS(move_read)) ? E_MOVE_DIR :
-                              !is_clean(`SLOT_KS(move_read)) ? E_MOVE_NEXT :
-                              id_early ? E_MOVE_MV : E_MOVE_ID1;
+                              is_clean(`SLOT_KS(move_read)) ? E_MOVE_ID2 : E_MOVE_NEXT;
             end
-
-        E_MOVE_ID1:
-            state <= E_MOVE_ID2;
 
         E_MOVE_ID2:
             state <= E_MOVE_MV;
@@ -2434,7 +2425,6 @@ module execute #(
             6'd38: state_name = "MOVE_RD";
             6'd39: state_name = "MOVE_CHECK";
             6'd40: state_name = "MOVE_WR";
-            6'd41: state_name = "MOVE_ID1";
             6'd42: state_name = "MOVE_ID2";
             6'd43: state_name = "MOVE_MV";
             6'd44: state_name = "MOVE_DIR";
