@@ -996,6 +996,8 @@ module execute #(
     reg  [3:0]   step_bad;
     reg          move_stored;
     reg          first_stored;              // only the first entry of a wide path is kept
+    reg  [3:0]   kept_prev, kept_next;      // kept copies that the moved entry links to
+    reg          dh_src, dt_src;            // the moved entry ends its list
     wire [134:0] move_read  = move_stored ? step_data[move_step[1:0]] : rbuf[0];
     wire         move_bad   = move_stored ? step_bad[move_step[1:0]] : rbad[0];
 
@@ -1762,10 +1764,12 @@ module execute #(
 
         E_DIRWAIT:
             if (dir_rd_done && rd_dest2 == RD_STATE) begin
-                dh    <= dir_rd_head;
-                dt    <= dir_rd_tail;
-                dl    <= dir_rd_listed;
-                state <= dir_ret;
+                dh     <= dir_rd_head;
+                dt     <= dir_rd_tail;
+                dl     <= dir_rd_listed;
+                dh_src <= dir_rd_head == move_src;
+                dt_src <= dir_rd_tail == move_src;
+                state  <= dir_ret;
             end
 
         // DISPLACEMENT
@@ -2056,7 +2060,16 @@ module execute #(
             state    <= E_MOVE_NEXT;
         end
 
+        // The compares of the kept copies with the moved entry's links are
+        // registered here, a state ahead of their use, to keep them out of the
+        // copies' write enables.
         E_MOVE_DIR: begin
+            for (way = 0; way < 4; way = way + 1) begin
+                kept_prev[way] <= (move_stored || first_stored && way == 0) && way < move_step &&
+                                  path[way] == `SLOT_PREV(move_data);
+                kept_next[way] <= (move_stored || first_stored && way == 0) && way < move_step &&
+                                  path[way] == `SLOT_NEXT(move_data);
+            end
             dir_rd_valid  <= 1'b1;
             dir_rd_level  <= {`SLOT_SIDE(move_data), `SLOT_INDEX(move_data)};
             dir_rd_parity <= is_hidden(`SLOT_KS(move_data)) ? ~open_iv : move_data[132];
@@ -2065,32 +2078,31 @@ module execute #(
         end
 
         E_MOVE_FIX: begin
-            dir_wr_valid      <= dl && (dh == move_src || dt == move_src);
+            dir_wr_valid      <= dl && (dh_src || dt_src);
             dir_wr_level      <= dir_rd_level;
             dir_wr_parity     <= dir_rd_parity;
-            dir_wr_head       <= dh == move_src;
-            dir_wr_tail       <= dt == move_src;
+            dir_wr_head       <= dh_src;
+            dir_wr_tail       <= dt_src;
             dir_wr_set        <= 1'b0;
             dir_wr_clear      <= 1'b0;
             dir_wr_head_value <= move_dst;
             dir_wr_tail_value <= move_dst;
-            pa_todo           <= dl && dh != move_src;
+            pa_todo           <= dl && !dh_src;
             pa_slot           <= `SLOT_PREV(move_data);
             pa_link           <= 1'b1;
             pa_old            <= move_src;
             pa_new            <= move_dst;
-            pb_todo           <= dl && dt != move_src;
+            pb_todo           <= dl && !dt_src;
             pb_slot           <= `SLOT_NEXT(move_data);
             pb_link           <= 1'b0;
             pb_old            <= move_src;
             pb_new            <= move_dst;
-            for (way = 0; way < 4; way = way + 1)
-                if ((move_stored || first_stored && way == 0) && way < move_step) begin
-                    if (dl && dh != move_src && path[way] == `SLOT_PREV(move_data))
-                        step_data[way][107:90] <= move_dst;
-                    if (dl && dt != move_src && path[way] == `SLOT_NEXT(move_data))
-                        step_data[way][89:72] <= move_dst;
-                end
+            for (way = 0; way < 4; way = way + 1) begin
+                if (dl && !dh_src && kept_prev[way])
+                    step_data[way][107:90] <= move_dst;
+                if (dl && !dt_src && kept_next[way])
+                    step_data[way][89:72] <= move_dst;
+            end
             fx_ret            <= E_MOVE_NEXT;
             state             <= E_PATCH;
         end
