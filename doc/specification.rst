@@ -1381,9 +1381,8 @@ request to record instead of about 33. Each of the two records has its own
 stale bit, kept like those of the window.
 
 The reads of the pop lane go first, then those of the entry in execute, then
-those of the entry after it, then those of the lowest ring index, so a
-re-read of the entry in execute waits only for the lane. A message whose
-order ID equals that of an operation already in the window (a follower)
+those of the entry after it, then those of the lowest ring index. A message
+whose order ID equals that of an operation already in the window (a follower)
 issues no reads, because the earlier operation will change what it would
 read, and is read at execute like a stale one.
 
@@ -1407,14 +1406,18 @@ the write. This compare is the engine's write log. It covers every
 allocation, free, move, hide, pop and patch, because each of them is a write
 to a slot of some bucket.
 
-When a stale operation or a follower reaches execute, lookahead issues its
-reads again ahead of every other entry, and execute posts nothing until they
-are back. No engine write is accepted between the re-read and its use, so the
-data is current. A re-read costs the latency (about 25 cycles for a message)
-and the words again. Buckets are spread uniformly over 131,072, so an
-unrelated write hits one of the eight watched buckets with a probability of
-about 1 in 16,000, and re-reads come from real dependences, such as a later
-message on an order whose record an earlier one changed, moved or linked to.
+When a stale operation or a follower reaches execute, execute reads the four
+slots of its two buckets in full itself, 16 words in one batch that goes
+ahead of lookahead's reads at the port, and posts nothing until they are
+back. No engine write is accepted between these reads and their use, so the
+data is current. A re-read costs one latency and 16 words. Lookahead does not
+read a stale entry again, because its own re-read ran the tag phases and the
+completion one after the other, three latencies that held execute for about
+47 cycles in ``er3_sealed_amend`` and 54 in ``r1_amend_all``. Buckets are
+spread uniformly over 131,072, so an unrelated write hits one of the eight
+watched buckets with a probability of about 1 in 16,000, and re-reads come
+from real dependences, such as a later message on an order whose record an
+earlier one changed, moved or linked to.
 
 Dispatch starts a stash search for an operation as it enters lookahead, when
 the stash is not empty and the search unit is idle, and the result arrives in
@@ -1429,6 +1432,14 @@ is gone by the time it executes does nothing.
 Displacement and annexes in execute
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+An operation that needs a free slot takes one in the less full bucket of its
+pair, and the primary bucket when both hold as many entries. Keeping the two
+buckets of a pair level leaves fewer pairs with all four slots taken, so
+fewer inserts walk. In the full-length fills of 200,000 orders the walks per
+partition fell from about 14,500, when the primary bucket was filled first,
+to about 11,500. An entry placed in its alternate bucket costs a later lookup
+the alternate tags, which lookahead reads ahead of execute.
+
 A displacement walk runs inside execute, which issues the walk's reads itself
 and waits for them. Each move writes the moved entry's new slot before its old
 slot is rewritten, and every write of the walk marks the operations in
@@ -1436,18 +1447,34 @@ lookahead whose buckets it touches. Those operations are re-read only when
 they reach execute, after the walk has ended, so a lookup never uses a read
 taken in the middle of a move.
 
-The walk starts with up to three wide steps, each one batch of eight tag
-reads that costs a single read latency. The first reads both ways of the
-other bucket of each of the four entries of the lookup, whose remainders the
-lookup's tags already hold. An empty way there is taken at once, and an
-entry that sits in its alternate bucket is preferred, because the move takes
-it back to its primary bucket. Otherwise the second step takes the lookup
-bucket chosen by a free-running 16-bit LFSR, computes the other buckets of
-the two entries in the other bucket of each of its entries from the first
-step's tags, and reads those four buckets. The third step does the same for
-the other lookup bucket. A path from any wide step is moved from the far end,
-and each entry is read in full just before it moves, so nothing is held
-across a move.
+The walk starts with up to three wide steps, each one batch of reads that
+costs a single read latency. The first reads both ways of the other bucket of
+each of the four entries of the lookup, whose remainders the lookup's tags
+already hold, and in the same batch completes each of those entries that the
+window read only as a tag. An add that finds all four slots taken and needs
+no annex issues this batch in its base state, so that the batch runs while
+the add is decided. An empty way there is taken at once, and an entry that
+sits in its alternate bucket is preferred, because the move takes it back to
+its primary bucket. The entry is already in execute, so the move waits for no
+read of its own. Otherwise the second step takes the lookup bucket chosen by
+a free-running 16-bit LFSR, computes the other buckets of the two entries in
+the other bucket of each of its entries from the first step's tags, and reads
+those four buckets as tags. The third step does the same for the other lookup
+bucket. A path from any wide step is moved from the far end. The far entry of
+a second-step path is read in full just before it moves, and the lookup's
+entry then comes from the first batch, with the link patches of the first
+move applied to it.
+
+Completion reads of a wide batch carry the tags ``1xx110``, with the lookup
+way in bits 4 and 3, a code that the pop lane's ``000110`` and ``001110``
+leave free. Their word 0 is the raw tag that the window returned, kept with
+its check bits. The controller counts no errors on completion reads, so
+execute strobes ``ecc_used_corrected`` or ``ecc_used_fatal`` for each one
+that returns corrected or uncorrectable, and writes a corrected slot back in
+full before the walk goes on. Tags of a wide batch are kept apart from the
+lookup slots, so the lookup entries stay in place for the move. After an
+annex lookup the lookup slots are no longer held, and the batch carries tags
+only.
 
 When no wide step finds an empty way, the walk follows a single path of up to
 31 buckets from one of the lookup's entries, and in each further full bucket
@@ -1463,12 +1490,30 @@ read of each entry is checked against its path before the move. If that
 check fails, the operation is read again and walks the single path, because
 the wide step would pick the same entry again.
 
-The fill test of the store unit bench (sequential and random IDs, read
-latency 4) measures the walks between 150,000 and 200,000 orders. 27% of the
-inserts walk. 96% of the walks end in a wide step (75% in the first), and a
-walk averages 1.6 read steps, 1.4 moves and 50 execute cycles. The single
-path alone took 3.9 read steps, 3.9 moves and 94 cycles per walk on the same
-test.
+The full-length fills of 200,000 orders at the rated input give the walk
+figures below (``full_fill_random``, partition 0, counted over the whole fill
+by the simulation-only profile of execute, which writes
+``engine_profile.txt`` into the run's output folder). The mean walk length at
+200,000 orders is 1.20 moves, and 99% of the walks end in a wide step.
+
+===================================  ==============  ===============
+figure                               primary first,  less full
+                                     tag batch       bucket, batch
+                                                     with entries
+===================================  ==============  ===============
+walks                                14,471          11,497
+moves per walk                       1.17            1.20
+ending in wide step 1, step 2, path  87%, 12%, 1%    85%, 14%, 1%
+execute cycles per walk              60.6            51.4
+wait for the first batch, cycles     22.3            31.3
+full reads of an entry to move it    16,634          2,206
+wait for each of those, cycles       17.1            17.2
+===================================  ==============  ===============
+
+The first batch now carries up to 12 more words, which costs about nine
+cycles of issue, and saves the move's own read and its latency. The single
+path alone took 3.9 read steps, 3.9 moves and 94 cycles per walk on the fill
+test of the store unit bench.
 
 Annex lookups and annex writes are also issued by execute and waited for.
 They occur only for prices outside the ladder and quantities of 2^24 or more,
@@ -1564,9 +1609,28 @@ read is applied to its copy. Sets and clears of the pending bits wait in a
 queue of 16 for the bitmap words, and a find-first-set waits until that queue
 is empty.
 
-A pop whose record is waiting in its lane spends about eight cycles in
-execute (check, record, price, write, directory) with the inverse hash of the
-order ID running alongside.
+A pop whose record is waiting in its lane spends five cycles in execute
+(check, record, price, write, directory) with the inverse hash of the order
+ID running alongside.
+
+The profile of the full-length runs gives these execute cycles per step. The
+earlier figures are those of the engine before the wide batch carried the
+lookup entries and before execute read stale operations itself.
+
+==========================================  ========  =====
+step                                        earlier   now
+==========================================  ========  =====
+add with its reads complete, idle included  11        11
+flush pop with its record waiting           5         5
+walk, mean over a fill                      60.6      51.4
+re-read of a stale operation or a follower  47 to 54  33
+==========================================  ========  =====
+
+In a fill at the rated input every add is also popped once, so a message
+costs execute 16 cycles before it walks, and execute stands idle about four
+more per message with an operation in the window whose reads are not back.
+The walks add about three cycles per message over the whole fill, and more
+near its end, where most of them fall.
 
 On the unit bench with one word per cycle and a ten-cycle latency, a stream of
 adds takes 12.0 cycles each for 10.9 words, deletes of clean orders 12.2 for
