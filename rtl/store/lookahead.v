@@ -629,9 +629,9 @@ module lookahead #(
         endcase
 
         // issue
-        // A granted entry is valid, has issue bits left and no re-read
-        // waiting, so none of the updates above touches it. The grant comes
-        // last because it arrives last.
+        // A granted entry is valid and has issue bits left, so no phase
+        // update above touches it. The grant comes last because it arrives
+        // last.
         for (e = 0; e < 8; e = e + 1)
             if (issue_grant[e]) begin
                 e_issue[e]   <= e_issue[e] & ~first_issue[e];
