@@ -62,9 +62,9 @@ cycle per move but put the key mux and the alternate-bucket hash in front of
 Per partition (p0, p1). Before is commit 1c6cc40. After is commit 64aaf9f for
 the fills, `full_build` and `full_churn`, d8bbdc2 for `er3_sealed_amend` and
 `r1_amend_all` (it differs from 64aaf9f only in that the ID entered the hash
-one state later in a move), and c902f70 for the other full-length cases. The
-strided fill was not rerun on 1c6cc40, so its before figures are those of
-record full-03.
+one state later in a move), and c902f70 for the other four full-length cases.
+Cases marked full-03 were not rerun on 1c6cc40, so their before figures are
+those of that record. Every case without loss passed its checks.
 
 | case | lost before | lost after | cycles per message before | after | bus busy before | after | moves before | after | stash peak after | insert stalls after |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
@@ -75,6 +75,10 @@ record full-03.
 | r1_amend_all | 22,590, 22,995 | 12,420, 12,420 | 24.0 | 22.5, 22.6 | 59% | 61% | 22,808, 22,837 | 17,760, 17,389 | 0, 2 | 0 |
 | full_build | 0, 0 (full-03) | 0, 0 | 20.6 | 20.0 | 66% | 66% | 3,190, 3,171 | 1,375, 1,400 | 0, 0 | 0 |
 | full_churn | 0, 0 (full-03) | 0, 0 | 19.2, 19.3 | 19.2 | 62% | 62% | 99, 91 | 20, 25 | 0, 0 | 0 |
+| full_amend | 0, 0 (full-03) | 0, 0 | 19.6 | 19.5 | 65% | 65% | 85, 94 | 34, 37 | 0, 0 | 0 |
+| full_hot_reprice | 0, 0 (full-03) | 0, 0 | 17.9, 18.0 | 17.6 | 60% | 60% | 0, 1 | 0, 1 | 0, 0 | 0 |
+| full_churn_drift | 0, 0 (full-03) | 0, 0 | 20.4, 20.5 | 20.2 | 66% | 65% | 676, 702 | 160, 152 | 0, 0 | 0 |
+| full_churn_drift_jumbo | 0, 0 (full-03) | 0, 0 | 20.5 | 20.3 | 66% | 65% | 669, 665 | 143, 145 | 0, 0 | 0 |
 
 Stash peaks before were 0 or 1 and insert stalls 0 in every run. Walk figures
 of `full_fill_random` p0, from the profile:
@@ -94,6 +98,30 @@ checks. The fills lose half as much, and the first gap moved from sequence
 158,671 to 177,526 (`full_fill_random` p0). `r1_amend_all` loses 12,420 instead
 of about 22,800, all of it while its 200,000 orders are built up (first gap at
 sequence 185,958), and its checks then fail on the missing orders.
+
+The less full bucket alone is worth about 3,500 messages per partition on a
+fill: the same engine with the primary bucket filled first (one line changed,
+run outside the commits) lost 9,000 and 9,090 on `full_fill_random` at 23.3
+and 23.4 cycles per message, with 15,390 and 15,490 walks.
+
+## CI cases
+
+All 36 CI cases ran on both images (`tools/sim_cases.sh` in three lists of
+about twelve, two jobs each, and `snap_queue_copy` by hand), on c902f70
+except the shipping runs of `snap_queue_copy`, `snap_join_churn`,
+`core_reset` and `core_reset_busy`, which ran on 64aaf9f. 35 pass on both
+images, and the conflated output of the two images is identical in all 36.
+`dr2_pending_fill` fails on both images:
+
+    FAIL expect: counter p0.moves is 8, expected 32
+    FAIL expect: counter p1.moves is 4, expected 18
+
+The case plans clusters of IDs that force a known number of moves under the
+reference bucket model, which fills the primary bucket first. With the less
+full bucket most of those inserts find a free slot. `er4_slot_reuse` passes,
+but its inserts that should displace the amended order made no move (moves 0
+and 0), so it no longer covers that path. Both cases and the reference model
+must follow the new placement before they test displacement again.
 
 ## What still loses input
 
@@ -116,11 +144,18 @@ statistics.
 | execute, 64aaf9f | 75.60; seed 2 76.68 | 14,069 | 6,195 |
 | execute, c902f70 | 78.75 | 13,921 | 6,205 |
 | engine, e8674f1 | 78.63 | 19,853 and 533 DPR16X4 | 9,807 |
+| engine, c902f70 | 76.44 | 20,219 and 541 DPR16X4 | 9,889 |
 
-The worst path of the new execute runs from the state register through the
-sequencer's gates into the enables of the walk's kept copies, 80% routing.
-Registering the compares of the kept copies a state ahead (c902f70) gave back
-3 MHz.
+The engine is 2.8% slower and 1.8% larger, within a few percent. Execute
+alone is 10% slower and 3.7% larger, which is more than that. Its worst path
+runs from the state register through the sequencer's gates into the enables
+of the walk's kept copies, about 80% routing, where the path before the change
+ended in `post_data`. Registering the compares of the kept copies a state
+ahead (c902f70) gave back 3 MHz. Loading the kept copies in a block of their
+own, outside the gates, reached 79.95 MHz with 14,019 LUT4 and was not kept.
+In the whole engine the worst path is the one it was before, from
+`move_step` through the moved entry's key into `inverse_in`, now 13.08 ns
+instead of 12.72.
 
 ## Not run or not checked
 
