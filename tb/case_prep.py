@@ -30,6 +30,10 @@ def main():
     if "run_us" not in case:
         fail("case.json has no run_us")
     plan.append(f"run_us {int(case['run_us'])}")
+    fast_clear = case.get("fast_clear", False)
+    if not isinstance(fast_clear, bool):
+        fail(f"fast_clear must be true or false, not {fast_clear!r}")
+    plan.append(f"fast_clear {int(fast_clear)}")
 
     # LINES
     rx = case.get("rx", {})

@@ -100,11 +100,15 @@ flock -u 9
 rm -f "$out_dir"/p[01][ab].txt "$out_dir/summary.json" "$out_dir/coverage.dat"
 python3 "$tb/case_prep.py" "$case_dir" "$out_dir/plan.txt"
 seed=$(awk '$1 == "seed" {print $2}' "$out_dir/plan.txt")
+# A fast-clear case starts with both SRAMs preloaded as a cleared table, and
+# the engine skips its first clear
+plusargs=""
+grep -q '^fast_clear 1$' "$out_dir/plan.txt" && plusargs="+fast_clear +sram_preload"
 status=0
 # A runaway simulation fails on its own memory limit instead of starving the machine
 wall_limit=${TB_WALL_LIMIT:-3600}
 ulimit -v $((${TB_MEM_LIMIT_MB:-8192} * 1024))
-timeout --signal=KILL $((wall_limit + 120)) "$out_dir/Vtb_top" +plan="$out_dir/plan.txt" +out="$out_dir" +wall_limit=$wall_limit \
+timeout --signal=KILL $((wall_limit + 120)) "$out_dir/Vtb_top" +plan="$out_dir/plan.txt" +out="$out_dir" +wall_limit=$wall_limit $plusargs \
     +verilator+seed+$((seed % 2147483647 + 1)) +verilator+rand+reset+2 >"$out_dir/sim.log" 2>&1 || status=$?
 tail -5 "$out_dir/sim.log"
 if [ "$status" != 0 ]; then
@@ -117,7 +121,7 @@ fi
 # not change.
 if [ "$xcheck" = 1 ]; then
     mkdir -p "$out_dir/xcheck"
-    timeout --signal=KILL $((wall_limit + 120)) "$out_dir/Vtb_top" +plan="$out_dir/plan.txt" +out="$out_dir/xcheck" +wall_limit=$wall_limit \
+    timeout --signal=KILL $((wall_limit + 120)) "$out_dir/Vtb_top" +plan="$out_dir/plan.txt" +out="$out_dir/xcheck" +wall_limit=$wall_limit $plusargs \
         +verilator+seed+$((seed % 2147483647 + 7919)) +verilator+rand+reset+2 >"$out_dir/xcheck/sim.log" 2>&1 || status=1
     for line in p0a p0b p1a p1b; do
         if ! cmp -s "$out_dir/$line.txt" "$out_dir/xcheck/$line.txt"; then

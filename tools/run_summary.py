@@ -14,7 +14,7 @@ from mboref.case import Case, CaseError  # noqa: E402
 from mboref.emulate import op_times  # noqa: E402
 from mboref.engine import DELETE, Engine  # noqa: E402
 from mboref.feed import ETH_BYTES, HEADER_BYTES, IP_BYTES, MSG_BYTES, UDP_BYTES  # noqa: E402
-from mboref.gen import (LINE_OVERHEAD, LOCK_WAIT_NS, SETTINGS_NS, SPI_WRITE_NS, TABLE_CLEAR_NS,  # noqa: E402
+from mboref.gen import (LINE_OVERHEAD, LOCK_WAIT_NS, SETTINGS_NS, SPI_WRITE_NS, first_clear_ns,  # noqa: E402
                         interval_ns)
 from mboref.registers import COUNTERS, P_CTRL, PARTITION_BASE, counter_address  # noqa: E402
 from mboref.store import Occupancy, buckets  # noqa: E402
@@ -111,7 +111,7 @@ def replay(case, config, end_ns):
     ops = arbitration.ops
     times = spread(op_times(config, frames_a, frames_b, ops))
     start = enable_ns(case, config.partition)
-    clear_end = start + TABLE_CLEAR_NS
+    clear_end = start + first_clear_ns(case.fast_clear)
     period = interval_ns(config.interval_cycles)
     cap = config.pending_cap
     engine = Engine(config)
@@ -182,10 +182,16 @@ def summarize(out, name):
     except (OSError, ValueError, AttributeError, CaseError) as error:
         return None, str(error)
 
+    occupancy = summary.get("sram_occupancy")
+    if not isinstance(occupancy, dict) or any(not isinstance(occupancy.get("p%d" % p), dict) for p in (0, 1)):
+        return None, "summary.json has no sram_occupancy"
     rows = []
     for partition, c in enumerate(values):
         config = case.configs[partition]
-        row = {"case": name, "partition": partition, "counters": c, "model": None}
+        row = {"case": name, "partition": partition, "counters": c, "model": None,
+               "occupancy": occupancy["p%d" % partition],
+               # A fast-clear case skips the writes of its first clear
+               "clear_cycles": 0 if case.fast_clear else CLEAR_CYCLES}
         if config.enabled and not case.core_resets():
             row["model"] = replay(case, config, case.run_us * 1000)
         rows.append(row)
@@ -195,18 +201,23 @@ def summarize(out, name):
 def derived(row):
     c = row["counters"]
     model = row["model"]
+    occupancy = row["occupancy"]
+    clear = row["clear_cycles"]
     figures = {"per_message": c["engine_busy"] / c["msgs_in"] if c["msgs_in"] else None,
                "busy_after_clear": None, "busy_in_traffic": None, "per_insert": None,
-               "slip_expected": None, "slip_clear": None}
-    after = c["core_cycles"] - CLEAR_CYCLES
-    if after <= 0 or c["sram_busy"] < CLEAR_CYCLES:
+               "slip_expected": None, "slip_clear": None, "occupancy_busy": None, "occupancy_pending": None}
+    if occupancy["cycles"]:
+        figures["occupancy_busy"] = occupancy["busy"] / occupancy["cycles"]
+        figures["occupancy_pending"] = occupancy["pending"] / occupancy["cycles"]
+    after = c["core_cycles"] - clear
+    if after <= 0 or c["sram_busy"] < clear:
         return figures
-    figures["busy_after_clear"] = (c["sram_busy"] - CLEAR_CYCLES) / after
+    figures["busy_after_clear"] = (c["sram_busy"] - clear) / after
     if model is None:
         return figures
     if model["last_ns"] is not None and model["last_ns"] > model["first_ns"]:
         window = (model["last_ns"] - model["first_ns"]) * CORE_HZ / 1e9
-        figures["busy_in_traffic"] = (c["sram_busy"] - CLEAR_CYCLES) / window
+        figures["busy_in_traffic"] = (c["sram_busy"] - clear) / window
     if model["displacing"] and c["msgs_in"] == model["sent"] and not c["msgs_lost"]:
         figures["per_insert"] = c["moves"] / model["displacing"]
     slips = [slip * CORE_HZ / 1e9 for slip in model["slips_ns"]]
@@ -232,24 +243,26 @@ def main(argv=None):
         parser.error("no cases given")
 
     print("| case | p | sent | in | lost | gaps | engine cycles per message | bus busy in traffic "
+          "| controller busy in traffic | controller pending in traffic "
           "| bus busy after the clear | stash peak | moves | displacing inserts | moves per displacing insert "
           "| insert stalls | slip cycles | expected slip cycles |")
-    print("| --- " * 16 + "|")
+    print("| --- " * 18 + "|")
     missing = []
     slip_notes = []
     for name in names:
         rows, reason = summarize(args.out, name)
         if rows is None:
             missing.append((name, reason))
-            print("| %s | | %s |" % (name, reason) + " |" * 13)
+            print("| %s | | %s |" % (name, reason) + " |" * 15)
             continue
         for row in rows:
             c = row["counters"]
             model = row["model"] or {}
             figures = derived(row)
-            print("| %s | %d | %s | %d | %d | %d | %s | %s | %s | %d | %d | %s | %s | %d | %d | %s |" % (
+            print("| %s | %d | %s | %d | %d | %d | %s | %s | %s | %s | %s | %d | %d | %s | %s | %d | %d | %s |" % (
                 name, row["partition"], model.get("sent", "-"), c["msgs_in"], c["msgs_lost"], c["gaps"],
                 ratio(figures["per_message"]), percent(figures["busy_in_traffic"]),
+                percent(figures["occupancy_busy"]), percent(figures["occupancy_pending"]),
                 percent(figures["busy_after_clear"]), c["stash_peak"], c["moves"],
                 model.get("displacing", "-"), ratio(figures["per_insert"], 2), c["insert_stalls"],
                 c["slip_cycles"], "-" if figures["slip_expected"] is None else
@@ -267,9 +280,14 @@ def main(argv=None):
     print("- bus busy in traffic: (SRAM_BUSY - 1,048,576 clear cycles) over the core cycles from the")
     print("  arrival of the first message to that of the last, taken from the case. The busy cycles")
     print("  after the last message (the last flushes and any backlog) are counted as well, so the")
-    print("  figure is an upper bound.")
-    print("- bus busy after the clear: the same busy cycles over CORE_CYCLES - 1,048,576, idle tail")
-    print("  included, so a lower bound.")
+    print("  figure is an upper bound. A fast-clear case writes nothing in its first clear, so")
+    print("  nothing is taken off SRAM_BUSY there.")
+    print("- controller busy and pending in traffic: the testbench's count of the cycles with the")
+    print("  controller's occupancy_busy (an engine or patch word issued) and occupancy_pending (an")
+    print("  engine request queued or a patch open), over the core cycles from the first order message")
+    print("  that the engine takes to the last, table clears left out. Snapshot reads are not counted.")
+    print("- bus busy after the clear: the same busy cycles as the bus figure over CORE_CYCLES less the")
+    print("  clear cycles, idle tail included, so a lower bound.")
     print("- displacing inserts: inserts that find all four slots taken in a bucket model that replays")
     print("  the case with shortest displacement paths. Its placement differs from the RTL's walk, so")
     print("  moves per displacing insert (MOVES over that count) is an estimate. It is left out when")

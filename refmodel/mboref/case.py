@@ -63,6 +63,9 @@ class Case:
             self.events = list(spec.get("events", []))
             self.expect = dict(spec.get("expect", {}))
             self.joiners = int(spec.get("joiners", 0))
+            self.fast_clear = spec.get("fast_clear", False)
+            if not isinstance(self.fast_clear, bool):
+                raise ValueError("fast_clear is not true or false")
             rx = spec.get("rx", {})
         except (KeyError, TypeError, ValueError) as error:
             raise CaseError("%s: malformed case.json (%s)" % (path, error))

@@ -7,7 +7,7 @@ from .arbiter import OP_ADD, OP_AMEND, OP_DELETE, OP_GAP, Arbitration, accept
 from .case import Case
 from .engine import DELETE, Engine, packets
 from .feed import conflated_heartbeat, feed_payload, udp_frame
-from .gen import SETTINGS_NS, TABLE_CLEAR_NS, enable_ns, interval_ns, reset_release_ns, wire_ns
+from .gen import SETTINGS_NS, TABLE_CLEAR_NS, enable_ns, first_clear_ns, interval_ns, reset_release_ns, wire_ns
 from .registers import COUNTERS, counter_address, reset_values
 from .store import Occupancy
 
@@ -56,12 +56,14 @@ def emulate_segment(config, case, start, stop, end_ns):
     frames_b = [frame for frame in case.lines[tag + "b"] if inside(frame)]
     arbitration = Arbitration(config, frames_a, frames_b)
 
-    # The timer runs from the enable, and no operation is taken before the clear ends
+    # The timer runs from the enable, and no operation is taken before the clear
+    # ends. Only the first clear of a fast-clear case is short.
     if start is None:
         timer_start = enable_ns(case.registers)
+        clear_end = timer_start + first_clear_ns(case.fast_clear)
     else:
         timer_start = reset_release_ns(start) + SETTINGS_NS
-    clear_end = timer_start + TABLE_CLEAR_NS
+        clear_end = timer_start + TABLE_CLEAR_NS
     times = [max(t_ns, clear_end + 1) for t_ns in op_times(config, frames_a, frames_b, arbitration.ops)]
 
     engine = Engine(config)

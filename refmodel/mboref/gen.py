@@ -33,6 +33,16 @@ SETTINGS_NS = 1000              # settings reach the core domain within 1 us of 
 TABLE_CLEAR_NS = 262144 * 4 * 1e9 / CORE_HZ
 CLEAR_MARGIN_NS = 50000
 
+# A fast-clear case starts with its SRAMs preloaded as a cleared table, and the
+# engine skips the slot writes of its first clear. That clear then lasts as
+# long as the level directory's own clear of 16,384 words, one a cycle. Every
+# clear after a core or board reset runs in full.
+FAST_CLEAR_NS = 16384 * 1e9 / CORE_HZ
+
+
+def first_clear_ns(fast_clear):
+    return FAST_CLEAR_NS if fast_clear else TABLE_CLEAR_NS
+
 SLOW_INTERVAL = 90000000        # 1 s, so that only the pending cap closes an interval
 
 
@@ -48,8 +58,8 @@ def reset_release_ns(t_ns, for_ns=1000):
     return t_ns + SPI_WRITE_NS + max(SPI_WRITE_NS, for_ns)
 
 
-def traffic_start_ns(registers):
-    return enable_ns(registers) + TABLE_CLEAR_NS + CLEAR_MARGIN_NS
+def traffic_start_ns(registers, fast_clear=False):
+    return enable_ns(registers) + first_clear_ns(fast_clear) + CLEAR_MARGIN_NS
 
 
 def reset_ready_ns(t_ns, for_ns=1000):
@@ -214,9 +224,11 @@ def random_sizes(rng, low=1, high=RATED_PACKET):
 # CASE
 
 class CaseBuilder:
-    def __init__(self, name, seed, interval_cycles=(30000, 30000), registers=(), tail_ns=None):
+    def __init__(self, name, seed, interval_cycles=(30000, 30000), registers=(), tail_ns=None, full_clear=False):
         self.name = name
-        self.description = CASES[name][1]
+        kind, self.description, _ = CASES[name]
+        # Full-length cases keep the full first clear, because the slip figures count it
+        self.fast_clear = kind != "full" and not full_clear
         self.seed = seed
         self.rng = random.Random(seed)
         self.registers = []
@@ -239,7 +251,7 @@ class CaseBuilder:
                 self.registers.append((base + offset, value & 0xFFFFFFFF))
             self.registers.append((base + P_CTRL, 1))
         self.configs = [PartitionConfig(p, self.registers) for p in (0, 1)]
-        self.start_ns = traffic_start_ns(self.registers)
+        self.start_ns = traffic_start_ns(self.registers, self.fast_clear)
         self.traffic = [Traffic(config, self.start_ns) for config in self.configs]
 
     def flow(self, partition, **options):
@@ -283,6 +295,8 @@ class CaseBuilder:
             spec["expect_registers"] = self.expect_registers
         if self.expect_irq:
             spec["expect_irq"] = self.expect_irq
+        if self.fast_clear:
+            spec["fast_clear"] = True
         if self.image:
             spec["image"] = self.image
         if self.joiners:
@@ -359,10 +373,9 @@ def case(name, description, kind="ci"):
     return register
 
 
-@case("basic", "random adds, deletes and amends on both partitions")
+@case("basic", "random adds, deletes and amends on both partitions, after a full first table clear")
 def basic(seed=1):
-    builder = CaseBuilder("basic", seed,
-                          interval_cycles=(20000, 27000))
+    builder = CaseBuilder("basic", seed, interval_cycles=(20000, 27000), full_clear=True)
     for partition in (0, 1):
         flow = builder.flow(partition)
         traffic = builder.traffic[partition]
@@ -806,11 +819,11 @@ def reset_tx(seed=34):
     flows = [builder.flow(partition) for partition in (0, 1)]
     for partition in (0, 1):
         builder.traffic[partition].send(flows[partition].burst(1200), per_packet=6, spacing_ns=10000)
-    # Seals follow the end of the table clear every interval. The reset
-    # asserts after both partitions' flushes have left and spans the next seal.
+    # Seals follow the first seal every interval. The reset asserts after
+    # both partitions' flushes have left and spans the next seal.
     period = interval_ns(20000)
-    clear_end = enable_ns(builder.registers) + TABLE_CLEAR_NS
-    seal = clear_end + period * math.ceil((builder.start_ns + 1500000 - clear_end) / period)
+    first = max(first_seal_ns(builder, partition) for partition in (0, 1))
+    seal = first + period * math.ceil((builder.start_ns + 1500000 - first) / period)
     builder.events.append({"t_ns": int(seal + 90000 - SPI_WRITE_NS), "type": "reset", "domain": "tx",
                            "for_ns": 250000, "first_access": True})
     builder.expect = {"rxa_errors": 0, "rxb_errors": 0, "rxa_overflows": 0, "rxb_overflows": 0, "gaps": 0}
@@ -1364,22 +1377,32 @@ SEAL_LATENCY_NS = 1000
 BURST_PHASE = 0.3
 
 
-def clear_end_ns(builder, partition):
-    """End of the table clear of a partition, which starts at its own enable."""
+def partition_enable_ns(builder, partition):
     control = PARTITION_BASE[partition] + P_CTRL
     last = max(number for number, (address, value) in enumerate(builder.registers)
                if address == control and value & 1)
-    return LOCK_WAIT_NS + (last + 1) * SPI_WRITE_NS + SETTINGS_NS + TABLE_CLEAR_NS
+    return LOCK_WAIT_NS + (last + 1) * SPI_WRITE_NS + SETTINGS_NS
+
+
+def clear_end_ns(builder, partition):
+    """End of the first table clear of a partition, which starts at its own enable."""
+    return partition_enable_ns(builder, partition) + first_clear_ns(builder.fast_clear)
+
+
+def first_seal_ns(builder, partition):
+    """The interval timer runs from the enable, and the first seal also waits for the clear."""
+    period = interval_ns(builder.interval_cycles[partition])
+    return max(partition_enable_ns(builder, partition) + period, clear_end_ns(builder, partition))
 
 
 def interval_start(builder, partition, not_before):
     """Burst time in the first timer interval whose burst time is at or after not_before.
 
-    With INTERVAL_CYCLES below the table clear, seals fall at the end of the
-    clear and then every INTERVAL_CYCLES, as long as each flush is short.
+    Seals fall at the first seal and then every INTERVAL_CYCLES, as long as
+    each flush is short.
     """
     period = interval_ns(builder.interval_cycles[partition])
-    start = clear_end_ns(builder, partition)
+    start = first_seal_ns(builder, partition)
     number = max(0, math.ceil((not_before - start) / period - BURST_PHASE))
     return start + (number + BURST_PHASE) * period
 
@@ -1388,7 +1411,7 @@ def settle(builder, partition, intervals=2):
     """Go to the burst time of the interval that opens the given number of seals from now."""
     traffic = builder.traffic[partition]
     period = interval_ns(builder.interval_cycles[partition])
-    start = clear_end_ns(builder, partition)
+    start = first_seal_ns(builder, partition)
     number = max(0, math.floor((traffic.t_ns - start) / period)) + intervals
     traffic.t_ns = max(traffic.t_ns, start + (number + BURST_PHASE) * period)
 

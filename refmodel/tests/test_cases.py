@@ -11,6 +11,7 @@ from mboref.registers import P_CTRL, PARTITION_BASE
 
 # Worked out here from the harness and the specification, not taken from the generator
 CLEAR_NS = 262144 * 4 / 90e6 * 1e9      # four writes per slot at 90 MHz
+FAST_CLEAR_NS = 8192 * 2 / 90e6 * 1e9   # the directory's two intervals of 8,192 levels, one a cycle
 WRITE_NS = (1 + 2 * 56 + 1 + 2) * 100   # one SPI write frame at 5 MHz
 SETUP_NS = 1000 + 3 * 13200 + 2 * 2000  # board reset and three STATUS polls
 FIFO_WORDS = 4096
@@ -21,7 +22,7 @@ def clear_windows(case):
     enables = [number for number, (address, value) in enumerate(case.registers)
                if address in [base + P_CTRL for base in PARTITION_BASE] and value & 1]
     start = SETUP_NS + (enables[-1] + 1) * WRITE_NS
-    windows = [(0, start + CLEAR_NS, 0)]
+    windows = [(0, start + (FAST_CLEAR_NS if case.fast_clear else CLEAR_NS), 0)]
     for reset_ns in case.core_resets():
         release = reset_ns + 2 * WRITE_NS
         windows.append((reset_ns, release + CLEAR_NS, FIFO_WORDS))
@@ -52,8 +53,16 @@ class ClearTimingTest(unittest.TestCase):
             with mock.patch.object(gen, "TABLE_CLEAR_NS", 0):
                 directory = gen.CASES["basic"][2]().write(root)
             self.assertNotEqual(clear_violations(directory), [])
+            with mock.patch.object(gen, "FAST_CLEAR_NS", 0):
+                directory = gen.CASES["vanish_merge"][2]().write(root)
+            self.assertNotEqual(clear_violations(directory), [])
         finally:
             shutil.rmtree(root)
+
+    def test_basic_alone_keeps_the_full_first_clear(self):
+        slow = [name for name, (kind, _, build) in gen.CASES.items() if kind != "full" and not build().fast_clear]
+        self.assertEqual(slow, ["basic"])
+        self.assertFalse(gen.CaseBuilder("full_churn", 1).fast_clear)
 
 
 class PendingCapTest(unittest.TestCase):

@@ -97,6 +97,7 @@ struct RegisterExpect {
 struct Plan {
     uint32_t seed = 1;
     Time run = 0;
+    bool fast_clear = false;  // SRAMs preloaded and the first table clear skipped
     std::string line_file[4];
     double line_ppm[4] = {0, 0, 0, 0};
     std::vector<std::pair<uint32_t, uint32_t>> registers;
@@ -123,6 +124,11 @@ bool read_plan(const char* path, Plan& plan) {
         words >> key;
         if (key == "seed") {
             words >> plan.seed;
+        } else if (key == "fast_clear") {
+            int value = -1;
+            words >> value;
+            if (value != 0 && value != 1) return false;
+            plan.fast_clear = value == 1;
         } else if (key == "run_us") {
             uint64_t us;
             words >> us;
@@ -836,6 +842,30 @@ int main(int argc, char** argv) {
     if (top->transfer_errors)
         error_at(now, std::to_string(top->transfer_errors) + " transfers during reset, listed in sim.log");
 
+    // FIRST TABLE CLEAR
+    // A full clear writes 262,144 slots of four words, one word a cycle, and
+    // ends when its last slot enters the controller's queue, 31 cycles short
+    // of 1,048,576. A skipped clear takes about 16,400 cycles.
+    const uint32_t TABLE_WORDS = 1u << 20;
+    const uint32_t SHORT_CLEAR = TABLE_WORDS / 2;
+    auto lane = [](uint64_t pair, int p) { return static_cast<uint32_t>(pair >> (32 * p)); };
+    uint32_t first_clear[2] = {lane(top->first_clear_cycles, 0), lane(top->first_clear_cycles, 1)};
+    for (int p = 0; p < 2 && !watchdog; p++) {
+        std::string tag = "partition " + std::to_string(p);
+        uint32_t words = lane(top->clear_words, p), mismatches = lane(top->clear_mismatches, p);
+        if (first_clear[p] == 0) continue;
+        if (plan.fast_clear && first_clear[p] >= SHORT_CLEAR)
+            error_at(now, tag + " ran its first clear in full (" + std::to_string(first_clear[p]) +
+                              " cycles) although the case asks for fast_clear");
+        if (!plan.fast_clear && first_clear[p] < SHORT_CLEAR)
+            error_at(now, tag + " ended its first clear after " + std::to_string(first_clear[p]) + " cycles");
+        if (!plan.fast_clear && (words != TABLE_WORDS || mismatches != 0))
+            error_at(now, tag + " first clear wrote " + std::to_string(words) + " words, " +
+                              std::to_string(mismatches) + " of them unlike the preload image");
+    }
+    if (plan.fast_clear && first_clear[0] == 0 && first_clear[1] == 0 && !watchdog)
+        error_at(now, "the case asks for fast_clear but no partition finished a table clear");
+
     // EXPECTATIONS
     if (!watchdog) {
         for (const auto& expect : plan.expect_registers) {
@@ -925,6 +955,17 @@ int main(int argc, char** argv) {
     for (size_t i = 0; i < irq_rises.size(); i++) summary << (i ? ", " : "") << irq_rises[i] / NS;
     summary << "],\n  \"irq_n_end\": " << (irq_level ? 1 : 0);
     summary << ",\n  \"transfer_errors\": " << top->transfer_errors;
+    summary << ",\n  \"fast_clear\": " << (plan.fast_clear ? "true" : "false");
+    summary << ",\n  \"first_clear_cycles\": [" << first_clear[0] << ", " << first_clear[1] << "]";
+    summary << ",\n  \"first_clear_words\": [" << lane(top->clear_words, 0) << ", " << lane(top->clear_words, 1)
+            << "], \"first_clear_mismatches\": [" << lane(top->clear_mismatches, 0) << ", "
+            << lane(top->clear_mismatches, 1) << "]";
+    summary << ",\n  \"sram_occupancy\": {";
+    for (int p = 0; p < 2; p++)
+        summary << (p ? ", " : "") << "\"p" << p << "\": {\"cycles\": " << lane(top->occupancy_cycles, p)
+                << ", \"busy\": " << lane(top->occupancy_busy, p) << ", \"pending\": "
+                << lane(top->occupancy_pending, p) << "}";
+    summary << "}";
     auto time_or_null = [](Time t) { return t == NEVER ? std::string("null") : std::to_string(t / NS); };
     summary << ",\n  \"first_access\": [";
     for (size_t i = 0; i < accesses.size(); i++) {

@@ -1,5 +1,7 @@
 // Testbench top with the design, its two ZBT SRAMs behind board delays and the board pull-ups.
 
+`include "mbo_defs.vh"
+
 module tb_top (
     input  wire        clk50,
     input  wire        board_rst_n,
@@ -67,7 +69,15 @@ module tb_top (
     output wire  [6:0] resets,
     output wire  [1:0] op_valid,
     output wire  [1:0] op_ready,
-    output wire [31:0] transfer_errors
+    output wire [31:0] transfer_errors,
+
+    // First table clears and SRAM occupancy per partition, 32 bits each
+    output wire [63:0] first_clear_cycles,
+    output wire [63:0] clear_words,
+    output wire [63:0] clear_mismatches,
+    output wire [63:0] occupancy_cycles,
+    output wire [63:0] occupancy_busy,
+    output wire [63:0] occupancy_pending
 );
     // BOARD NETS
     wire        irq_line, mdio0_line, mdio1_line;
@@ -244,7 +254,102 @@ module tb_top (
         settings_q[1] <= dut.management.p1_crossing.dst_data;
         counter_ack_q <= dut.management.counters.acknowledge;
     end
+
+    // EMPTY SLOT IMAGE
+    // Taken from the RTL encoder and the controller's word order, so that the
+    // preload follows a change to either.
+    localparam [134:0] EMPTY_SLOT = 135'd0;     // data that execute posts for each slot of a clear
+    wire [8:0]  empty_check;
+    wire [35:0] empty_word0 = {empty_check, EMPTY_SLOT[134:108]};
+    wire [35:0] empty_word1 = EMPTY_SLOT[107:72];
+    wire [35:0] empty_word2 = EMPTY_SLOT[71:36];
+    wire [35:0] empty_word3 = EMPTY_SLOT[35:0];
+
+    secded_enc empty_code (
+        .data  (EMPTY_SLOT),
+        .check (empty_check)
+    );
+
+    // PRELOAD OR CLEAR WATCH
+    // With +sram_preload both SRAMs start as a cleared table, and +fast_clear
+    // lets the engine skip its first clear. Without the preload the first
+    // clear is watched instead, and every word it writes must equal the image.
+    initial begin
+        #1;
+        if ($test$plusargs("sram_preload")) begin
+            board0.sram.preload(empty_word0, empty_word1, empty_word2, empty_word3);
+            board1.sram.preload(empty_word0, empty_word1, empty_word2, empty_word3);
+        end else begin
+            board0.sram.watch_clear(empty_word0, empty_word1, empty_word2, empty_word3);
+            board1.sram.watch_clear(empty_word0, empty_word1, empty_word2, empty_word3);
+        end
+    end
+
+    assign clear_words      = {board1.sram.clear_words[31:0], board0.sram.clear_words[31:0]};
+    assign clear_mismatches = {board1.sram.clear_mismatches[31:0], board0.sram.clear_mismatches[31:0]};
+
+    // FIRST CLEAR AND OCCUPANCY
+    // The first clear is timed from the partition's last reset release to the
+    // end of its clear. Occupancy is summed from the first order message that the
+    // engine takes and latched at every later one, so the idle tail after the
+    // last message is left out. Cycles of a later clear are not counted.
+    genvar p;
+    generate
+        for (p = 0; p < 2; p = p + 1) begin : partition_watch
+            wire ready = dut.part[p].pipeline.u_engine.u_execute.init_done;
+            wire run_reset = dut.part[p].pipeline.run_rst;
+            wire [2:0] kind = dut.part[p].pipeline.op_type;
+            wire message = dut.part[p].pipeline.op_valid && dut.part[p].pipeline.op_ready &&
+                           kind >= `OP_ADD && kind <= `OP_EXECUTE;
+
+            reg [1:0]  clear_state = 2'd0;      // before, during and after the first clear
+            reg [31:0] clear_count = 32'd0;
+            reg        started = 1'b0;
+            reg [31:0] cycles = 32'd0, busy = 32'd0, pending = 32'd0;
+            reg [31:0] cycles_at_last = 32'd0, busy_at_last = 32'd0, pending_at_last = 32'd0;
+
+            wire [31:0] cycles_next  = cycles + 32'd1;
+            wire [31:0] busy_next    = busy + {31'd0, dut.part[p].pipeline.u_sram.occupancy_busy};
+            wire [31:0] pending_next = pending + {31'd0, dut.part[p].pipeline.u_sram.occupancy_pending};
+
+            always @(posedge dut.clk_core) begin
+                // A setup write may reset the partition again before its clear ends
+                case (clear_state)
+                    2'd0: if (core_watched && !run_reset) clear_state <= 2'd1;
+                    2'd1: if (run_reset) clear_count <= 32'd0;
+                          else if (ready) clear_state <= 2'd2;
+                          else clear_count <= clear_count + 32'd1;
+                    default: ;
+                endcase
+
+                if (started && ready) begin
+                    cycles  <= cycles_next;
+                    busy    <= busy_next;
+                    pending <= pending_next;
+                end
+                if (message) begin
+                    started <= 1'b1;
+                    if (started) begin
+                        cycles_at_last  <= cycles_next;
+                        busy_at_last    <= busy_next;
+                        pending_at_last <= pending_next;
+                    end
+                end
+            end
+
+            assign first_clear_cycles[32*p +: 32] = clear_state == 2'd2 ? clear_count : 32'd0;
+            assign occupancy_cycles[32*p +: 32]   = cycles_at_last;
+            assign occupancy_busy[32*p +: 32]     = busy_at_last;
+            assign occupancy_pending[32*p +: 32]  = pending_at_last;
+        end
+    endgenerate
 `else
+    assign first_clear_cycles = 64'd0;
+    assign clear_words = 64'd0;
+    assign clear_mismatches = 64'd0;
+    assign occupancy_cycles = 64'd0;
+    assign occupancy_busy = 64'd0;
+    assign occupancy_pending = 64'd0;
     assign phy_int_line = {p1_phy_int_n, p0_phy_int_n};
     assign resets = 7'd0;
     assign op_valid = 2'b00;

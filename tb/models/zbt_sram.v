@@ -46,6 +46,49 @@ module zbt_sram #(
         mem[word][bit_index] = ~mem[word][bit_index];
     endtask
 
+    // PRELOAD
+    // Every group of four words gets one slot image, as if the table had
+    // been cleared before time zero.
+    integer w;
+
+    task preload(input [35:0] word0, input [35:0] word1, input [35:0] word2, input [35:0] word3);
+        for (w = 0; w < 1048576; w = w + 1)
+            case (w % 4)
+                0: mem[w] = word0;
+                1: mem[w] = word1;
+                2: mem[w] = word2;
+                default: mem[w] = word3;
+            endcase
+    endtask
+
+    // CLEAR WATCH
+    // From watch_clear() on, the first write to each word must carry the
+    // whole slot image word for its place, so a full table clear shows
+    // whether the preload matches what the controller writes.
+    reg        watching;
+    reg        written [0:1048575];
+    reg [35:0] image [0:3];
+    integer    clear_words;
+    integer    clear_mismatches;
+
+    initial begin
+        watching = 1'b0;
+        clear_words = 0;
+        clear_mismatches = 0;
+    end
+
+    task watch_clear(input [35:0] word0, input [35:0] word1, input [35:0] word2, input [35:0] word3);
+        begin
+            image[0] = word0;
+            image[1] = word1;
+            image[2] = word2;
+            image[3] = word3;
+            for (w = 0; w < 1048576; w = w + 1)
+                written[w] = 1'b0;
+            watching = 1'b1;
+        end
+    endtask
+
     function [35:0] poison(input dummy);
 `ifdef VERILATOR
         poison = {$random, $random};
@@ -131,6 +174,16 @@ module zbt_sram #(
             if (^(DQ & lane_mask) === 1'bx)
                 report("unknown or undriven write data", h_addr[2]);
             mem[h_addr[2]] = (mem[h_addr[2]] & ~lane_mask) | (DQ & lane_mask);
+            if (watching && !written[h_addr[2]]) begin
+                written[h_addr[2]] = 1'b1;
+                clear_words = clear_words + 1;
+                if (h_lanes[2] != 4'hF || mem[h_addr[2]] !== image[h_addr[2] % 4]) begin
+                    clear_mismatches = clear_mismatches + 1;
+                    if (clear_mismatches <= MAX_REPORTS)
+                        $display("zbt_sram %m: first write of word %h is %h, the empty slot image has %h",
+                                 h_addr[2], mem[h_addr[2]], image[h_addr[2] % 4]);
+                end
+            end
         end
 
         // Read data of the command one edge back, for the next edge

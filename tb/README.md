@@ -41,6 +41,16 @@ The SRAM model registers a command, with its BW#, at each rising edge of K with 
 
 A read followed by a write therefore needs no idle cycle, as on the real part. Between the pins of `mbo_top` and each model, `board_sram` delays every signal towards the SRAM by 4.0 ns (pad and trace, clock and data alike) and read data back to the FPGA by 1.0 ns. A 5 ns round trip lies inside the 2 to 9 ns for which the design captures read data on the cycle its SRAM budget assumes. The direction of DQ follows the model's own drive enable, and contention is checked on the FPGA side at each SRAM clock edge as seen back at the FPGA. The model counts an error and prints the first ten for ADV/LD# high, unknown controls, address or byte writes, unknown write data in a written lane, and a bus value that differs from its own read data at the next edge (contention). The array starts random in Verilator and unknown in Icarus. `flip_bit(word, bit)` inverts one stored bit.
 
+## Fast first clear
+
+After each enable the engine writes all 262,144 slots empty, which takes 1,048,576 core cycles (11.65 ms) and used to be most of a CI case. A case with `"fast_clear": true` skips the writes of its first clear. `run_case.sh` then passes `+sram_preload`, so that `tb_top` fills every word of both SRAM models with the empty slot image before the first clock, and `+fast_clear`, so that execute starts its first clear at the last slot. The clear then lasts as long as the level directory's own clear (16,385 cycles from the partition's reset release). A later clear, after a core or board reset, runs in full.
+
+The empty slot image is built in `tb_top` from the RTL encoder (`secded_enc` of the all-zero slot that execute posts) and the controller's word order (check bits and data bits 134 to 108 in word 0, then bits 107 to 72, 71 to 36 and 35 to 0). With this code the image is all zeros. A case without the preload checks the image against the controller: the models record the first write to each word, which must be a whole word equal to the image, and the harness fails the run unless each partition whose clear ended wrote all 1,048,576 words of its SRAM that way. The harness also fails a fast-clear case whose first clear took a full clear's length or in which no clear ended, and a full-clear case whose first clear was short. `basic` is the CI case that keeps the full first clear.
+
+## SRAM occupancy
+
+For each partition `tb_top` counts the core cycles in which the controller's `occupancy_busy` (an engine or link patch word issued) and `occupancy_pending` (an engine request queued or a patch open) are set. The count runs from the first order message (add, delete, amend or execute) that the engine takes to the last one, and table clears after a reset are left out, so the idle tail and the clears do not dilute it. Snapshot reads are not counted as busy.
+
 ## Harness
 
 Each input line has its own clock at 125 MHz offset by the case's ppm and a random start phase from the case seed. Data change a quarter period before each clock edge, as from a PHY that delays its own clock. A frame starts at the first byte slot at or after its `t_ns` once the line has been idle for 12 bytes, and gets 7 preamble bytes, the SFD and its FCS (inverted for `badfcs`). A `runt` frame is cut to its first 40 bytes after the SFD. While a line's clock is stopped, RXC is held low, the frame on the wire is cut, and frames due in that time are never sent. Their indices are listed in `rx_frames_cut`. No frame is started after `run_us`.
@@ -60,6 +70,10 @@ Each output monitor decodes the DDR data on TXC. After the registers are first w
 | `sram_poisoned_reads` | reads per SRAM that returned lanes still in the write pipeline, for information |
 | `ignored_before_lock` | output frames dropped because they ended before the PLLs first reported lock |
 | `rx_frames_cut` | input frames cut or dropped by a stopped clock, by line file index |
+| `fast_clear` | whether the case preloaded the SRAMs and skipped the first clear |
+| `first_clear_cycles` | core cycles of each partition's first clear, from its last reset release (0 if it never ended) |
+| `first_clear_words`, `first_clear_mismatches` | words of each SRAM first written after time zero, and those unlike the empty slot image (without the preload) |
+| `sram_occupancy` | per partition, `cycles` from the first to the last order message and the `busy` and `pending` cycles among them |
 | `registers` | readback values keyed by address (`"0x0184"`) |
 | `wall_s`, `speed_us_per_s` | run time and simulated microseconds per second |
 | `error` | list of testbench errors, empty on success |
