@@ -205,10 +205,13 @@ def derived(row):
     clear = row["clear_cycles"]
     figures = {"per_message": c["engine_busy"] / c["msgs_in"] if c["msgs_in"] else None,
                "busy_after_clear": None, "busy_in_traffic": None, "per_insert": None,
-               "slip_expected": None, "slip_clear": None, "occupancy_busy": None, "occupancy_pending": None}
+               "slip_expected": None, "slip_clear": None, "occupancy_busy": None, "occupancy_pending": None,
+               "occupancy_under_load": None}
     if occupancy["cycles"]:
         figures["occupancy_busy"] = occupancy["busy"] / occupancy["cycles"]
         figures["occupancy_pending"] = occupancy["pending"] / occupancy["cycles"]
+    if occupancy["pending"]:
+        figures["occupancy_under_load"] = occupancy["busy"] / occupancy["pending"]
     after = c["core_cycles"] - clear
     if after <= 0 or c["sram_busy"] < clear:
         return figures
@@ -243,26 +246,27 @@ def main(argv=None):
         parser.error("no cases given")
 
     print("| case | p | sent | in | lost | gaps | engine cycles per message | bus busy in traffic "
-          "| controller busy in traffic | controller pending in traffic "
+          "| controller busy in traffic | controller pending in traffic | controller occupancy under load "
           "| bus busy after the clear | stash peak | moves | displacing inserts | moves per displacing insert "
           "| insert stalls | slip cycles | expected slip cycles |")
-    print("| --- " * 18 + "|")
+    print("| --- " * 19 + "|")
     missing = []
     slip_notes = []
     for name in names:
         rows, reason = summarize(args.out, name)
         if rows is None:
             missing.append((name, reason))
-            print("| %s | | %s |" % (name, reason) + " |" * 15)
+            print("| %s | | %s |" % (name, reason) + " |" * 16)
             continue
         for row in rows:
             c = row["counters"]
             model = row["model"] or {}
             figures = derived(row)
-            print("| %s | %d | %s | %d | %d | %d | %s | %s | %s | %s | %s | %d | %d | %s | %s | %d | %d | %s |" % (
+            print("| %s | %d | %s | %d | %d | %d | %s | %s | %s | %s | %s | %s | %d | %d | %s | %s | %d | %d | %s |" % (
                 name, row["partition"], model.get("sent", "-"), c["msgs_in"], c["msgs_lost"], c["gaps"],
                 ratio(figures["per_message"]), percent(figures["busy_in_traffic"]),
                 percent(figures["occupancy_busy"]), percent(figures["occupancy_pending"]),
+                percent(figures["occupancy_under_load"]),
                 percent(figures["busy_after_clear"]), c["stash_peak"], c["moves"],
                 model.get("displacing", "-"), ratio(figures["per_insert"], 2), c["insert_stalls"],
                 c["slip_cycles"], "-" if figures["slip_expected"] is None else
@@ -286,6 +290,8 @@ def main(argv=None):
     print("  controller's occupancy_busy (an engine or patch word issued) and occupancy_pending (an")
     print("  engine request queued or a patch open), over the core cycles from the first order message")
     print("  that the engine takes to the last, table clears left out. Snapshot reads are not counted.")
+    print("- controller occupancy under load: those busy cycles over those pending cycles, the")
+    print("  specification's measure, whose target is 85%.")
     print("- bus busy after the clear: the same busy cycles as the bus figure over CORE_CYCLES less the")
     print("  clear cycles, idle tail included, so a lower bound.")
     print("- displacing inserts: inserts that find all four slots taken in a bucket model that replays")

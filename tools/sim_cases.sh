@@ -62,7 +62,7 @@ passed=$(grep -v ' upgrade pass$' "$out/results.txt" | grep -c ' pass$')
 known=$(grep -c ' known failure: ' "$out/results.txt")
 failed=$(( ${#cases[@]} - passed - known ))
 echo "$known cases are known failures, listed in tests/known_failures.txt"
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed, $SECONDS s with $jobs jobs"
 if [ "$images" = 1 ]; then
     upgrade_failed=$(grep -c ' upgrade FAIL$' "$out/results.txt")
     differ=$(grep -c ' IMAGES DIFFER$' "$out/results.txt")
