@@ -348,12 +348,16 @@ struct TxMonitor {
     int timing_reports = 0;
     bool recording = false;
     int ignored = 0;
+    Time first_byte = 0;
+    bool reset_in_frame = false;
+    std::vector<std::pair<Time, size_t>> cut;   // first byte and bytes seen of frames cut by a tx reset
 
     void timing_error(Time now, const char* what) {
         if (timing_reports++ < 3) error_at(now, name + " RGMII " + what + " violation");
     }
 
-    void sample(Time now, bool new_clock, uint8_t new_data, bool new_control, bool after_reset) {
+    void sample(Time now, bool new_clock, uint8_t new_data, bool new_control, bool after_reset, bool tx_reset) {
+        if (tx_reset && in_frame) reset_in_frame = true;
         if (new_data != data || new_control != control) {
             if (after_reset && now - clock_edge < RGMII_HOLD && clock_edge != 0) timing_error(now, "hold");
             data = new_data;
@@ -379,6 +383,8 @@ struct TxMonitor {
             if (!in_frame) {
                 in_frame = true;
                 frame_error = false;
+                reset_in_frame = false;
+                first_byte = byte_time;
                 bytes.clear();
             }
             if (error) frame_error = true;
@@ -397,6 +403,12 @@ struct TxMonitor {
         TxFrame frame = {frame_start, false, {}};
         if (!recording) {
             ignored++;
+            return;
+        }
+        // A tx reset cuts the frame on the wire, as specified, so the frame
+        // is listed apart and not written out
+        if (reset_in_frame) {
+            cut.push_back({first_byte, bytes.size()});
             return;
         }
         if (bytes.size() < 8 || !std::equal(preamble, preamble + 8, bytes.begin())) {
@@ -655,10 +667,11 @@ int main(int argc, char** argv) {
 
     auto sample_outputs = [&]() {
         bool live = outputs_live;
-        monitors[0].sample(now, top->p0_txa_txc, top->p0_txa_txd, top->p0_txa_tx_ctl, live);
-        monitors[1].sample(now, top->p0_txb_txc, top->p0_txb_txd, top->p0_txb_tx_ctl, live);
-        monitors[2].sample(now, top->p1_txa_txc, top->p1_txa_txd, top->p1_txa_tx_ctl, live);
-        monitors[3].sample(now, top->p1_txb_txc, top->p1_txb_txd, top->p1_txb_tx_ctl, live);
+        bool tx_reset = (top->resets >> 2) & 1;
+        monitors[0].sample(now, top->p0_txa_txc, top->p0_txa_txd, top->p0_txa_tx_ctl, live, tx_reset);
+        monitors[1].sample(now, top->p0_txb_txc, top->p0_txb_txd, top->p0_txb_tx_ctl, live, tx_reset);
+        monitors[2].sample(now, top->p1_txa_txc, top->p1_txa_txd, top->p1_txa_tx_ctl, live, tx_reset);
+        monitors[3].sample(now, top->p1_txb_txc, top->p1_txb_txd, top->p1_txb_tx_ctl, live, tx_reset);
     };
 
     top->flip_strobe = 0;
@@ -943,6 +956,13 @@ int main(int argc, char** argv) {
     summary << "},\n  \"sram_poisoned_reads\": [" << top->sram0_poisoned << ", " << top->sram1_poisoned << "]";
     summary << ",\n  \"ignored_before_lock\": {";
     for (int i = 0; i < 4; i++) summary << (i ? ", " : "") << "\"" << LINE_NAMES[i] << "\": " << monitors[i].ignored;
+    summary << "},\n  \"tx_frames_cut\": {";
+    for (int i = 0; i < 4; i++) {
+        summary << (i ? ", " : "") << "\"" << LINE_NAMES[i] << "\": [";
+        for (size_t k = 0; k < monitors[i].cut.size(); k++)
+            summary << (k ? ", " : "") << "[" << monitors[i].cut[k].first / NS << ", " << monitors[i].cut[k].second << "]";
+        summary << "]";
+    }
     summary << "},\n  \"rx_frames_cut\": {";
     for (int i = 0; i < 4; i++) {
         summary << (i ? ", " : "") << "\"" << LINE_NAMES[i] << "\": [";

@@ -57,7 +57,7 @@ Each input line has its own clock at 125 MHz offset by the case's ppm and a rand
 
 The harness holds `board_rst_n` low for the first microsecond. The SPI master runs mode 0 at 5 MHz, slow enough for a target that oversamples on the 50 MHz clock. It polls STATUS until both PLL lock bits are set (500 us at most), then writes the case's registers in order. This setup takes about 60 to 100 us, and a frame due before it ends is an error. A board reset event holds the pin low for `for_ns` (1 us by default) and repeats the lock wait and the register writes. A soft reset event writes the domain's bit in RESET and clears it with a second write `for_ns` later, so the bit stays set for at least one SPI frame (11.6 us). At `run_us` the harness reads back the global registers and both partition blocks (offsets 0x00 to 0xFC, counters included), which takes about 1.8 ms of simulated time, then stops.
 
-Each output monitor decodes the DDR data on TXC. After the registers are first written it reports data that change less than 1 ns before or after a TXC edge. A frame must start with seven 0x55 bytes and 0xD5, carry at least 64 bytes with its FCS, and never assert TX_ER. A frame without the preamble and SFD is reported and not written out. A shorter frame or one with TX_ER is reported and written out, and TX_ER also clears its `fcs_ok`. A/B skew is the largest difference in start time between the k-th frames of A and B of a partition. Output activity that ends before the first STATUS read showing both PLLs locked is counted and dropped, because Verilator starts the output registers at random values where the device starts them at 0.
+Each output monitor decodes the DDR data on TXC. After the registers are first written it reports data that change less than 1 ns before or after a TXC edge. A frame must start with seven 0x55 bytes and 0xD5, carry at least 64 bytes with its FCS, and never assert TX_ER. A frame without the preamble and SFD is reported and not written out. A shorter frame or one with TX_ER is reported and written out, and TX_ER also clears its `fcs_ok`. A frame during which the tx domain enters reset is cut on the wire, as the specification allows, so it is listed in `tx_frames_cut` instead of being checked or written out. A/B skew is the largest difference in start time between the k-th frames of A and B of a partition. Output activity that ends before the first STATUS read showing both PLLs locked is counted and dropped, because Verilator starts the output registers at random values where the device starts them at 0.
 
 `summary.json` holds:
 
@@ -69,6 +69,7 @@ Each output monitor decodes the DDR data on TXC. After the registers are first w
 | `frames_out` | frames seen on each output |
 | `sram_poisoned_reads` | reads per SRAM that returned lanes still in the write pipeline, for information |
 | `ignored_before_lock` | output frames dropped because they ended before the PLLs first reported lock |
+| `tx_frames_cut` | per output, frames during which the tx domain entered reset, as [time of the first byte in ns, bytes seen]; they are not written to the output file |
 | `rx_frames_cut` | input frames cut or dropped by a stopped clock, by line file index |
 | `fast_clear` | whether the case preloaded the SRAMs and skipped the first clear |
 | `first_clear_cycles` | core cycles of each partition's first clear, from its last reset release (0 if it never ended) |
