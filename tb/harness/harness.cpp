@@ -866,7 +866,11 @@ int main(int argc, char** argv) {
     for (int p = 0; p < 2 && !watchdog; p++) {
         std::string tag = "partition " + std::to_string(p);
         uint32_t words = lane(top->clear_words, p), mismatches = lane(top->clear_mismatches, p);
-        if (first_clear[p] == 0) continue;
+        if (first_clear[p] == 0) {
+            if (plan.fast_clear && ((top->first_clear_started >> p) & 1))
+                error_at(now, tag + " started its first clear and never ended it, although the case asks for fast_clear");
+            continue;
+        }
         if (plan.fast_clear && first_clear[p] >= SHORT_CLEAR)
             error_at(now, tag + " ran its first clear in full (" + std::to_string(first_clear[p]) +
                               " cycles) although the case asks for fast_clear");

@@ -73,6 +73,7 @@ module tb_top (
 
     // First table clears and SRAM occupancy per partition, 32 bits each
     output wire [63:0] first_clear_cycles,
+    output wire  [1:0] first_clear_started,
     output wire [63:0] clear_words,
     output wire [63:0] clear_mismatches,
     output wire [63:0] occupancy_cycles,
@@ -338,6 +339,7 @@ module tb_top (
             end
 
             assign first_clear_cycles[32*p +: 32] = clear_state == 2'd2 ? clear_count : 32'd0;
+            assign first_clear_started[p]         = clear_state != 2'd0;
             assign occupancy_cycles[32*p +: 32]   = cycles_at_last;
             assign occupancy_busy[32*p +: 32]     = busy_at_last;
             assign occupancy_pending[32*p +: 32]  = pending_at_last;
@@ -345,6 +347,7 @@ module tb_top (
     endgenerate
 `else
     assign first_clear_cycles = 64'd0;
+    assign first_clear_started = 2'd0;
     assign clear_words = 64'd0;
     assign clear_mismatches = 64'd0;
     assign occupancy_cycles = 64'd0;
