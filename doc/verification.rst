@@ -28,11 +28,14 @@ A case is a directory under ``tests/cases/``, written by the case generator.
       ],
       "expect": {"ecc_corrected": 1},
       "expect_registers": [["0x0044", "0x00020001"], ["0x001C", "0x100", "0x103"]],
-      "expect_irq": [[500000, 510000]]
+      "expect_irq": [[500000, 510000]],
+      "fast_clear": true
     }
 
 Registers are written over SPI in the listed order after the board reset is
-released and the PLLs lock, before the first frame. Line names are ``p0a``,
+released and the PLLs lock, before the first frame. With ``fast_clear`` the
+SRAMs start as a cleared table and the engine skips the writes of its first
+clear (see Fast first clear below). Line names are ``p0a``,
 ``p0b``, ``p1a``, ``p1b`` for partition 0 input A and so on. A missing line
 file means the line is idle.
 
@@ -99,6 +102,43 @@ whose line is still busy starts after the previous frame and a 12-byte gap.
 (frame cut to 40 bytes). ``hex`` is the frame from the destination MAC to the
 end of the UDP payload, without preamble, SFD or FCS.
 
+Fast first clear
+----------------
+
+After its enable a partition writes all 262,144 slots empty, which takes
+1,048,576 core cycles (11.65 ms, see the specification, Table clear). That
+clear used to be about three quarters of a CI case. In simulation only, a case
+can skip it. The testbench then fills every word of both SRAM models with the
+image of an empty slot before the first clock (``+sram_preload``), and execute
+starts its first clear at the last slot (``+fast_clear``). ``tb/run_case.sh``
+passes both plusargs when ``case.json`` has ``"fast_clear": true``. The first
+clear then lasts only as long as the level directory's own clear, 16,385
+cycles from the partition's reset release. Every later clear, after a core or
+board reset, runs in full.
+
+- The image is what the controller writes for the all-zero slot that execute
+  posts. The testbench builds it from the RTL encoder and the controller's word
+  order. With this code every word is zero.
+- A case without the preload checks the image. The models record the first
+  write to each word after time zero, and the harness fails the run unless
+  each partition whose clear ended wrote all 1,048,576 words of its SRAM, each
+  a whole word equal to the image.
+- The harness also fails a fast-clear case in which a partition's first
+  clear lasts 524,288 cycles or more or starts and never ends, or in which no
+  clear ends at all, and a full-clear case whose first clear is shorter.
+- The generator sets ``fast_clear`` for every CI-size case except ``basic``,
+  which keeps the full clear so that the clear itself stays tested. The
+  full-length cases keep it because DR8's slip figure counts it.
+- The generator and the emulator time the traffic start (clear end plus
+  50 us) and the first seal from the clear that the case runs. The interval
+  timer starts at the enable and the first seal also waits for the clear, so
+  with the short clear the first seal falls one INTERVAL_CYCLES after the
+  enable whenever INTERVAL_CYCLES exceeds 16,384.
+
+A run with ``+fast_clear`` and without the preload reads random SRAM contents
+as slots, and the case fails (run record "Fast first clear in the CI
+simulation").
+
 Testbench output
 ----------------
 
@@ -109,9 +149,31 @@ seen on the corresponding TX port to ``OUT/<line>.txt``::
 
 ``t_ns`` is the time of the first byte after the SFD, ``fcs_ok`` is 1 when the
 FCS was right, and ``hex`` runs from the destination MAC to the end of the
-payload without FCS. ``OUT/summary.json`` holds the simulated time, the largest
+payload without FCS. A frame on the wire when the tx domain enters reset (a tx
+or board reset) is cut, as the specification states for a tx reset. Such a
+frame is not written out. ``tx_frames_cut`` in ``OUT/summary.json`` lists it
+per output with the time of its first byte and the bytes seen. ``OUT/summary.json`` holds the simulated time, the largest
 A/B skew per partition in ns, the register values read back at the end
-(counters included) and any testbench error.
+(counters included) and any testbench error. It also holds the length of each
+partition's first clear in core cycles (``first_clear_cycles``) and the SRAM
+controller's occupancy per partition (``sram_occupancy``):
+
+=============  ==============================================================
+key            content
+=============  ==============================================================
+``cycles``     core cycles from the first order message (add, delete, amend
+               or execute) that the engine takes to the last, cycles of a
+               table clear left out
+``busy``       cycles among them with ``occupancy_busy`` set (an engine or
+               link patch word issued, snapshot reads not included)
+``pending``    cycles among them with ``occupancy_pending`` set (an engine
+               request queued or a patch open)
+=============  ==============================================================
+
+The idle tail after the last message is not counted, so the figures describe
+the traffic itself. ``busy`` over ``pending`` is the controller's occupancy
+under load as the specification defines it (SRAM controller), whose target
+is 85%.
 
 Checker
 -------
@@ -161,8 +223,8 @@ check          what it runs
                against the constraints
 ``refmodel``   the reference model's unit tests
 ``unit-*``     each unit's own testbench (store, flush, arb, sram, mac, mgmt)
-``sim``        every case of ``tests/ci_cases.txt`` on the real top level,
-               checked by ``mboref.check``
+``sim``        every case of ``tests/ci_cases.txt`` on the real top level
+               and both images, checked by ``mboref.check``
 ``smoke4``     a short four-state run of the real top level in Icarus
 ``synth``      ``synth_ecp5 -nowidelut`` of the whole design and a
                ``nextpnr-ecp5 --pack-only`` for the LFE5U-85F-8 CABGA554
@@ -258,7 +320,10 @@ PENDING_CAP is raised to 100,000 so that only the timer closes intervals. With
 runs per case and partition. It derives the bus occupancy during traffic from
 SRAM_BUSY over the cycles between the first and last message of the case, the
 inserts that displace from a bucket model, and the expected slip from a replay
-of a correct unit, and it states how each derived figure was obtained.
+of a correct unit, and it states how each derived figure was obtained. Beside
+the bus figure it prints the testbench's ``sram_occupancy``: busy and pending
+cycles over the traffic cycles, and busy over pending. A run without
+``sram_occupancy`` is reported as missing.
 
 Snapshot group and upgrade image
 --------------------------------
@@ -324,3 +389,15 @@ checks it with ``flow/flash_image.py``, then checks a copy whose upgrade
 write was cut off (the device must fall back to the golden image) and a copy
 whose jump table points elsewhere (the check must fail).
 
+Line coverage
+-------------
+
+``tb/coverage.py OUT LIST`` runs every case of a list on both images with
+``tb/run_case.sh --coverage`` (Verilator ``--coverage-line``), merges the
+coverage files with ``verilator_coverage --write-info`` and prints the lines
+of ``rtl/`` hit per file, the total, and the least-covered files with their
+missed lines. A line counts as hit when any run hits any of its points. The
+script fails when a run leaves no coverage file or the merge holds no line of
+``rtl/``, and it reports a run that fails its checks. The release target is
+90% of the lines of ``rtl/``. The run record "Line coverage of the CI cases on
+both images" holds the figures for the CI cases.
