@@ -190,8 +190,9 @@ def summarize(out, name):
         config = case.configs[partition]
         row = {"case": name, "partition": partition, "counters": c, "model": None,
                "occupancy": occupancy["p%d" % partition],
-               # A fast-clear case skips the writes of its first clear
-               "clear_cycles": 0 if case.fast_clear else CLEAR_CYCLES}
+               # The counters restart at a core or board reset, and the clear
+               # after one runs in full. Only a first clear can be skipped.
+               "clear_cycles": CLEAR_CYCLES if case.core_resets() or not case.fast_clear else 0}
         if config.enabled and not case.core_resets():
             row["model"] = replay(case, config, case.run_us * 1000)
         rows.append(row)
@@ -285,7 +286,8 @@ def main(argv=None):
     print("  arrival of the first message to that of the last, taken from the case. The busy cycles")
     print("  after the last message (the last flushes and any backlog) are counted as well, so the")
     print("  figure is an upper bound. A fast-clear case writes nothing in its first clear, so")
-    print("  nothing is taken off SRAM_BUSY there.")
+    print("  nothing is taken off SRAM_BUSY there, unless a core or board reset restarted the")
+    print("  counters, after which the clear runs in full.")
     print("- controller busy and pending in traffic: the testbench's count of the cycles with the")
     print("  controller's occupancy_busy (an engine or patch word issued) and occupancy_pending (an")
     print("  engine request queued or a patch open), over the core cycles from the first order message")
