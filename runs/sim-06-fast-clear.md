@@ -24,7 +24,7 @@ its clear (`first_clear_cycles` in `summary.json`):
 | case | clear | cycles |
 | --- | --- | --- |
 | vanish_merge, both partitions | skipped | 16,385 (the level directory's own clear) |
-| basic, both partitions | full | 1,048,545 (its last slot enters the controller queue 31 words before the bus is done) |
+| basic, both partitions | full | 1,048,545 (31 under 1,048,576, which we take to be the writes still queued in the controller when execute ends its clear) |
 
 ## Checks seen to fail
 
@@ -42,17 +42,19 @@ its clear (`first_clear_cycles` in `summary.json`):
 
 ## Fault in the simulation-only skip
 
-The first full run after the change failed 14 of the first 17 cases it
-reached. In 33 of 68 partitions the first clear ran in full, so the input
-overflowed the RX FIFOs or the run ended inside the clear, and the harness
-reported, for example, "partition 1 ran its first clear in full (1048545
-cycles) although the case asks for fast_clear". Execute clears
+The first full run after the change was stopped after 20 cases, of which 15
+failed, 14 of them because of this fault (`reset_board` is below). In 33 of
+the 68 partitions of the 34 runs that had finished, the first clear ran in
+full, so the input overflowed the RX FIFOs or the run ended inside the clear.
+The harness reported, for example, "partition 1 ran its first clear in full
+(1048545 cycles) although the case asks for fast_clear". Execute clears
 `sim_skip_clear` at any clock edge with `init_done` set, and `init_done`
 starts at a random value in Verilator, so at the first core clock edge, before
-the partition's reset is seen, the skip was lost in about half the partitions.
-Gating it with `!rst` was not enough, because `run_rst` is itself a register
-with a random start value, and 13 of 36 cases still failed in a CI run with
-that change. The skip must be kept until execute has seen its reset:
+the partition's reset is seen, the skip was lost in about half the
+partitions. Gating it with `!rst` was not enough, because `run_rst` is itself
+a register with a random start value, and at least 11 cases still failed the
+same way in a CI run with that change, which was then stopped. The skip must
+be kept until execute has seen its reset:
 
 ```verilog
     reg sim_reset_seen;
@@ -70,7 +72,7 @@ this change.
 ## reset_board
 
 `reset_board` had not run since its checker was fixed. On the fast clear it
-failed twice. The board reset at 782,844 ns cut a p1 frame after 11 bytes,
+failed for two reasons. The board reset at 782,844 ns cut a p1 frame after 11 bytes,
 which the harness reported as a frame shorter than 64 bytes and the checker
 as a bad FCS. The specification says that a tx reset cuts the frame on the
 wire, so the harness now lists such a frame in `tx_frames_cut` and leaves it
@@ -84,7 +86,7 @@ that change it fails.
 
 ## Before and after
 
-Before is commit e8674f1 run alone with six jobs. After is the `sim` check of
+Before is commit e8674f1, run by itself with six jobs. After is the `sim` check of
 `make ci` (twelve jobs) in a clean clone of commit e69f85b with the two RTL
 changes of this record, run beside the other CI checks and a four-job
 coverage run. Both ran on the shared machine, whose one-minute load average
@@ -141,7 +143,9 @@ changes stopped after the check stage, 2,958 s from the start:
 
 The logs of unit-mac and unit-mgmt end with "18 passed, 0 failed" and "598
 passed, 0 failed", written just after their limit, so both ran slow under the
-load rather than failing. Because a check failed, make did not start the
+load rather than failing. The management bench took 271 s with the earlier
+SRAM model and 279 s with the new one, side by side at a load of about 25, so
+the model's new preload and watch do not explain it. Because a check failed, make did not start the
 planted faults, and no complete `make ci` time was measured. The synthesis
 alone took 39 minutes here, so under this load CI cannot reach twenty minutes
 whatever the simulation does.
