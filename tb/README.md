@@ -21,6 +21,7 @@ The testbench runs `mbo_top` in Verilator with our own models of the ECP5 primit
 | `tb/run_case.sh CASE OUT --top stub` | the same on the stub, checked by `check_loopback.py` |
 | `tb/run_case.sh ... --xcheck` | runs the case a second time with other random unknown values and compares |
 | `tb/run_case.sh ... --coverage` | separate build with line coverage, written to `OUT/coverage.dat` for `verilator_coverage` |
+| `tb/coverage.py OUT LIST` | every case of a list on both images with coverage, merged, with the lines of `rtl/` hit per file |
 | `tb/icarus_smoke.sh OUT` | 60 us four-state run of the real top |
 | `tb/tests/run.sh OUT` | model self-tests in Icarus and Verilator |
 | `tb/selftest.sh OUT` | model tests, both stub cases, the corrupted stub and the stub smoke run |
@@ -45,7 +46,7 @@ A read followed by a write therefore needs no idle cycle, as on the real part. B
 
 After each enable the engine writes all 262,144 slots empty, which takes 1,048,576 core cycles (11.65 ms) and used to be most of a CI case. A case with `"fast_clear": true` skips the writes of its first clear. `run_case.sh` then passes `+sram_preload`, so that `tb_top` fills every word of both SRAM models with the empty slot image before the first clock, and `+fast_clear`, so that execute starts its first clear at the last slot. The clear then lasts as long as the level directory's own clear (16,385 cycles from the partition's reset release). A later clear, after a core or board reset, runs in full.
 
-The empty slot image is built in `tb_top` from the RTL encoder (`secded_enc` of the all-zero slot that execute posts) and the controller's word order (check bits and data bits 134 to 108 in word 0, then bits 107 to 72, 71 to 36 and 35 to 0). With this code the image is all zeros. A case without the preload checks the image against the controller: the models record the first write to each word, which must be a whole word equal to the image, and the harness fails the run unless each partition whose clear ended wrote all 1,048,576 words of its SRAM that way. The harness also fails a fast-clear case whose first clear took a full clear's length or in which no clear ended, and a full-clear case whose first clear was short. `basic` is the CI case that keeps the full first clear.
+The empty slot image is built in `tb_top` from the RTL encoder (`secded_enc` of the all-zero slot that execute posts) and the controller's word order (check bits and data bits 134 to 108 in word 0, then bits 107 to 72, 71 to 36 and 35 to 0). With this code the image is all zeros. A case without the preload checks the image against the controller: the models record the first write to each word, which must be a whole word equal to the image, and the harness fails the run unless each partition whose clear ended wrote all 1,048,576 words of its SRAM that way. The harness also fails a fast-clear case in which a partition's first clear took a full clear's length or started and never ended, or in which no clear ended, and a full-clear case whose first clear was short. `basic` is the CI case that keeps the full first clear.
 
 ## SRAM occupancy
 
