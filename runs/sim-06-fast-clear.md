@@ -145,7 +145,8 @@ The logs of unit-mac and unit-mgmt end with "18 passed, 0 failed" and "598
 passed, 0 failed", written just after their limit, so both ran slow under the
 load rather than failing. The management bench took 271 s with the earlier
 SRAM model and 279 s with the new one, side by side at a load of about 25, so
-the model's new preload and watch do not explain it. Because a check failed, make did not start the
+the model's new preload and watch do not explain it. Both limits are now
+900 s. Because a check failed, make did not start the
 planted faults, and no complete `make ci` time was measured. The synthesis
 alone took 39 minutes here, so under this load CI cannot reach twenty minutes
 whatever the simulation does.
