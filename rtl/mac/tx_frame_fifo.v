@@ -203,7 +203,7 @@ module tx_frame_fifo #(
     assign ram_read = (running || out_frame) && !read_sent && !in_flight && entries != 2'd2 &&
                       have_frame;
 
-    assign tx_valid = entries != 2'd0 && (running || out_frame);
+    assign tx_valid = !tx_rst && entries != 2'd0 && (running || out_frame);
     assign tx_data  = entry0[31:0];
     assign tx_bytes = entry0[33:32];
     assign tx_last  = entry0[34];

@@ -1065,9 +1065,13 @@ module execute #(
     // sees this block.
 `ifndef SYNTHESIS
     reg sim_skip_clear;
+    reg sim_reset_seen;                 // init_done starts random, so it counts only after a reset
     initial sim_skip_clear = $test$plusargs("fast_clear") != 0;
+    initial sim_reset_seen = 1'b0;
     always @(posedge clk)
-        if (init_done)
+        if (rst)
+            sim_reset_seen <= 1'b1;
+        else if (init_done && sim_reset_seen)
             sim_skip_clear <= 1'b0;
 `endif
 
