@@ -535,6 +535,7 @@ def register(gen):
     MDIO = 0x0024
     PHY_RESET = 0x0018
     ROUND_ORIGIN_NS = 1040
+    POWER_UP_ANSWER_NS = 1500000    # PHY model start-up after the board reset, one poll round and margin
     MDIO_READ_NS = 25700
 
     def mdio_frame(bus, phy, register_number, read, value=0):
@@ -570,8 +571,9 @@ def register(gen):
         gen.supervise(builder, silence_us=500, poll_us=200, events=0xFFFF)
         light_traffic(builder, 600)
 
-        # p0 tx A (line 2) comes up once its PHY answers
-        hold = builder.start_ns + 300000
+        # p0 tx A (line 2) comes up once its PHY answers. The PHYs answer only
+        # 1 ms after the board reset, which a short first clear can precede.
+        hold = max(builder.start_ns, POWER_UP_ANSWER_NS) + 300000
         gen.link_events_cleared(builder, hold - 25000)
         write(builder, hold, PHY_RESET, 0x04)
         builder.expect_irq.append([int(hold), int(hold + 50000)])

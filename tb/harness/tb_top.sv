@@ -242,7 +242,7 @@ module tb_top (
 
     // Settings copies and counter samples into the core domain
     reg         core_reset_q = 1'b0;
-    reg [436:0] settings_q [0:1];
+    reg [484:0] settings_q [0:1];       // wide enough for the upgrade's SNAP_GROUP and SNAP_UDP_PORT
     reg         counter_ack_q = 1'b0;
     always @(posedge dut.clk_core) begin
         if (core_reset_q && (dut.management.p0_crossing.dst_data != settings_q[0] ||
