@@ -1,5 +1,5 @@
 #!/bin/sh
-# Usage: flow/ooc.sh OUT_DIR TOP FREQ_MHZ RTL_FILE ...
+# Usage: [SEED=n] flow/ooc.sh OUT_DIR TOP FREQ_MHZ RTL_FILE ...
 # Times one unit alone, without I/O buffers, at FREQ_MHZ.
 set -eu
 
@@ -18,4 +18,4 @@ yosys -q -l "$out/$top.synth.log" -p "
 
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$out/$top.json" --out-of-context --freq "$freq" \
-  --placer static --report "$out/$top.report.json" --log "$out/$top.pnr.log"
+  --placer static --seed "${SEED:-1}" --report "$out/$top.report.json" --log "$out/$top.pnr.log"
