@@ -828,9 +828,9 @@ module execute #(
     reg        dq_live_up, dq_live_down, dq_pending_up;
     reg [31:0] dq_an_price;
     reg        first_clash, last_clash;    // the annex and the record would take one slot
+    reg        dq_in_place, dq_an_create, dq_an_walk;
 
     wire an_open        = an_found && rec_open;
-    wire an_create      = dq_needs_annex && !an_open;
     wire an_first_ok    = an_have_free && !first_clash;
     wire an_last_ok     = an_have_free && !last_clash;
     wire an_room        = an_first_ok || an_last_ok;
@@ -1526,6 +1526,9 @@ module execute #(
                 dq_pending_up  <= dec_pending_up;
                 dq_needs_annex <= dec_needs_annex;
                 dq_an_price    <= cur_type == `OP_ADD || !keeps_place ? cur_price : base_price;
+                dq_in_place    <= dec_in_place;
+                dq_an_create   <= dec_needs_annex && !an_open;
+                dq_an_walk     <= dec_needs_annex && !an_open && !an_room;
                 state          <= E_COMMIT;
             end
 
@@ -1549,28 +1552,28 @@ module execute #(
                 act_pending_up   <= 1'b0;
                 act_pending_down <= 1'b0;
                 act_stash_remove <= 1'b0;
-            end else if (!dec_in_place && !dq_free && !have_free) begin
+            end else if (!dq_in_place && !dq_free && !have_free) begin
                 walk_annex <= 1'b0;
                 state      <= E_WALK_START;
-            end else if (an_create && !an_room) begin
+            end else if (dq_an_walk) begin
                 walk_annex <= 1'b1;
                 state      <= E_WALK_START;
             end else begin
                 if (dq_outside)
                     cnt_outside_ladder <= cnt_outside_ladder + 32'd1;
                 act_an_hide   <= an_found && rec_sealed;
-                act_an_write  <= an_create || an_open;
+                act_an_write  <= dq_an_create || an_open;
                 act_an_free   <= an_open && !dq_needs_annex;
-                act_an_create <= an_create;
-                act_an_slot   <= !an_create ? an_slot : an_first_ok ? an_free_first : an_free_last;
-                act_an_key    <= !an_create ? `SLOT_KEY(an_data) :
+                act_an_create <= dq_an_create;
+                act_an_slot   <= !dq_an_create ? an_slot : an_first_ok ? an_free_first : an_free_last;
+                act_an_key    <= !dq_an_create ? `SLOT_KEY(an_data) :
                                  {an_first_ok ? an_first_alternate : an_last_alternate, lk_rem};
                 act_an_price  <= dq_an_price;
                 act_an_qty    <= dq_qty;
                 act_unlink       <= dq_unlink;
                 act_free         <= dq_free;
                 act_link         <= dq_link;
-                act_new_slot     <= !dec_in_place;
+                act_new_slot     <= !dq_in_place;
                 act_stash_remove <= !rec_found && st_hit_r;
                 act_live_up      <= dq_live_up;
                 act_live_down    <= dq_live_down;
@@ -1581,8 +1584,8 @@ module execute #(
                 act_index        <= dq_index;
                 act_qty          <= dq_qty[31:24] != 8'd0 ? 24'hFF_FFFF : dq_qty[23:0];
                 act_stamp        <= dq_stamp;
-                act_slot         <= dec_in_place ? rec_slot : free_slot;
-                act_key          <= dec_in_place ? `SLOT_KEY(rec_data) : {free_alternate, lk_rem};
+                act_slot         <= dq_in_place ? rec_slot : free_slot;
+                act_key          <= dq_in_place ? `SLOT_KEY(rec_data) : {free_alternate, lk_rem};
                 new_next         <= `SLOT_NEXT(rec_data);
                 new_prev         <= `SLOT_PREV(rec_data);
                 state            <= rec_sealed ? E_HIDE : dq_unlink ? E_UNLINK :
