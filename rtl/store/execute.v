@@ -641,6 +641,9 @@ module execute #(
     reg  [134:0] an_data;                   // whole slot image, the stamp is not read
     /* verilator lint_on UNUSEDSIGNAL */
     reg          an_have_free;
+    reg          an_want_hidden;            // a pop looks for the annex of a hidden record
+    wire [3:0]   an_match = annex_hit & ~(annex_hidden ^ {4{an_want_hidden}});
+    wire [1:0]   an_way   = an_match[0] ? 2'd0 : an_match[1] ? 2'd1 : an_match[2] ? 2'd2 : 2'd3;
     reg  [17:0]  an_free_first, an_free_last;
     reg          an_first_alternate, an_last_alternate;
 
@@ -1471,25 +1474,22 @@ module execute #(
             mu_full    <= 4'b1111;
             mu_start   <= 1'b1;
             mem_ret    <= E_AEVAL;
+            an_want_hidden <= 1'b0;
             state      <= E_MEMWAIT;
         end
 
         E_AEVAL: begin
             an_done      <= 1'b1;
-            an_found     <= 1'b0;
+            an_found     <= an_match != 4'd0;
+            an_slot      <= mu_slot[an_way];
+            an_data      <= rbuf[an_way];
             an_have_free <= 1'b0;
-            for (way = 3; way >= 0; way = way - 1) begin
-                if (annex_hit[way] && !annex_hidden[way]) begin
-                    an_found <= 1'b1;
-                    an_slot  <= mu_slot[way];
-                    an_data  <= rbuf[way];
-                end
+            for (way = 3; way >= 0; way = way - 1)
                 if (empty[way]) begin
                     an_have_free       <= 1'b1;
                     an_free_first      <= mu_slot[way];
                     an_first_alternate <= way[1];
                 end
-            end
             for (way = 0; way <= 3; way = way + 1)
                 if (empty[way]) begin
                     an_free_last      <= mu_slot[way];
@@ -2235,17 +2235,15 @@ module execute #(
             mu_full    <= 4'b1111;
             mu_start   <= 1'b1;
             mem_ret    <= E_POP_AEVAL;
+            an_want_hidden <= is_hidden(`SLOT_KS(pop_rec));
             state      <= E_MEMWAIT;
         end
 
         E_POP_AEVAL: begin
-            for (way = 3; way >= 0; way = way - 1)
-                if (annex_hit[way] && annex_hidden[way] == is_hidden(`SLOT_KS(pop_rec))) begin
-                    an_found <= 1'b1;
-                    an_slot  <= mu_slot[way];
-                    an_data  <= rbuf[way];
-                end
-            state <= E_POP_PRICE;
+            an_found <= an_match != 4'd0;
+            an_slot  <= mu_slot[an_way];
+            an_data  <= rbuf[an_way];
+            state    <= E_POP_PRICE;
         end
 
         E_POP_PRICE: begin
