@@ -307,7 +307,9 @@ only, found the faults below. Each row says which fix is built.
        reported separately. With pops waiting for the messages dispatched
        before them (pipeline model variant ``bug-no-lane``) three IDs
        deadlock once a message stalls for space, and the three-ID run with
-       the lane was stopped unfinished (record murphi-03). In the
+       the lane passes after three cuts, 2,119,376 states, while
+       ``bug-no-lane`` still deadlocks in the same configuration (record
+       murphi-04). In the
        ``stall_pop_lane`` case a closed bucket pair holds two hidden
        entries and two open records, and an add of its third ID stalls
        for about 70 us while the lane pops 210 to 237 records, then takes

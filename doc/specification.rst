@@ -965,11 +965,18 @@ walks and the stash stopped unfinished after 8.9 million states), so
 - two IDs, the operation in execute alone and the lane with its prefetch,
   without walks or the stash
 - three IDs, the operation in execute alone and the lane, without the
-  prefetch, walks, the stash or amends
+  prefetch, walks, the stash or amends, and with three further cuts: the
+  flush asks for each pop in the cycle in which the lane empties, reads
+  return after one cycle, and the interval is sealed only while the window
+  is empty
 
 The prefetch is therefore never checked together with walks, so a move of
 the record that the lane has prefetched is not covered, and lookahead's stale
-bits meet the lane only in the third. Amends that keep their place are
+bits meet the lane only in the third. With three IDs the model leaves out a
+flush that waits between pops, the hold on a slot with a patch open, and a
+seal while a message is being read. Every configuration drops the key and
+state of a hidden entry, which only the flush reads and which it frees
+without looking at them. Amends that keep their place are
 checked only with the flush done whole. Forwarding inside the controller is
 left to the SRAM unit testbench.
 
@@ -1002,11 +1009,12 @@ flush pop, was behind it in sequence. The pop lane resolves it. The pop is
 decided while the message stalls, its write marks the message, and the
 message is read again and takes the freed slot. The planted variant
 ``bug-no-lane``, in which a pop waits for the operations dispatched before
-it, deadlocks as the design did, within 50,000 states at three IDs. The
-three-ID run with the lane (``pipeline-stall``) has not finished. It was
-stopped after 12 million states without a deadlock, so the lane is
-shown to remove the deadlock only in the part of the space explored, and the
-run fails ``make model`` until it fits.
+it, deadlocks as the design did, within 50,000 states at three IDs. With the
+lane the three-ID run (``pipeline-stall``) completes with about 2.1 million
+states and no deadlock, and it reaches a pop that passes a message stalled
+for space. It needed the three further cuts above to finish, and
+``bug-no-lane`` still deadlocks with each of them, so the run can still find
+the stall deadlock.
 
 With the lane it found a gap in the stale-read rule as written under Stale
 reads. A posted write is compared with the operations in lookahead and the
@@ -1399,8 +1407,9 @@ The controller serves the engine in the order it accepted the requests, so a
 read accepted after a write returns the written data. A read accepted before
 a later write returns old data, and the window must not use it. Every write
 and link patch that execute posts is therefore compared, by bucket
-(``slot[17:1]``), with the two buckets of every operation in lookahead and
-with the records of the pop lane. A match sets that operation's stale bit,
+(``slot[17:1]``), with the two buckets of every undecided operation in the
+window, the one waiting at its head included, and with the records of the pop
+lane. A match sets that operation's stale bit,
 unless the operation has issued no read yet, because its reads will then see
 the write. This compare is the engine's write log. It covers every
 allocation, free, move, hide, pop and patch, because each of them is a write

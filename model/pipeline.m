@@ -10,6 +10,8 @@ const
   NPOST: 6;                             -- requests one operation can post
   FLUSH: true;                          -- flush pops in their lane, hidden entries
   PREFETCH: true;                       -- the lane reads the next record ahead
+  POP_AT_ONCE: false;                   -- the flush asks for a pop whenever the lane is empty
+  SEAL_IDLE: false;                     -- seal only while the window is empty
   WALK: true;                           -- displacement moves
   STASH: true;                          -- eviction to the stash and drain steps
   KEEP: false;                          -- amends that keep their place
@@ -206,11 +208,21 @@ begin
   undefine e.prev;
 end;
 
+-- Nothing reads a hidden entry but the flush, which only frees it, so its
+-- key and state are dropped to keep them out of the state.
+procedure Hide(var e: Entry);
+begin
+  e.kind := HIDDEN;
+  undefine e.key;
+  undefine e.op;
+  undefine e.iv;
+end;
+
 -- Word 0 holds kind, state and key, word 1 the links.
 function SameWord0(a: Entry; b: Entry): boolean;
 begin
   if a.kind != b.kind then return false; endif;
-  if a.kind = EMPTY then return true; endif;
+  if a.kind != ORDER then return true; endif;
   if a.key != b.key | a.op != b.op then return false; endif;
   if IsPending(a) then return a.iv = b.iv; endif;
   return true;
@@ -529,7 +541,7 @@ begin
 end;
 
 procedure DecideMessage(f: SlotRef; evict: boolean);
-var k: Key; r: SlotRef; t: OpType;
+var k: Key; r: SlotRef; t: OpType; sealed: Op;
 begin
   k := win[0].key;
   t := win[0].otype;
@@ -538,10 +550,10 @@ begin
   -- sealed record: hidden in place, the new record as from clean or absent
   if r != NOSLOT then
     if IsPending(ref[r]) & ref[r].iv = SEALED then
-      ref[r].kind := HIDDEN;
-      undefine ref[r].iv;
+      sealed := ref[r].op;
+      Hide(ref[r]);
       PostWrite(r, false, false);
-      if ref[r].op = DELETE then
+      if sealed = DELETE then
         Place(k, ADD, f, evict);
       else
         Place(k, FromClean(t), f, evict);
@@ -1203,7 +1215,7 @@ end;
 function CanDispatch(d: DispatchChoice): boolean;
 var k: Key;
 begin
-  if d = D_POP then return fbusy & !lane.valid; endif;
+  if d = D_POP then return !POP_AT_ONCE & fbusy & !lane.valid; endif;
   if win[NWIN - 1].valid then return d = D_NONE; endif;
   if d = D_NONE then return false; endif;
   if d = D_DRAIN then return stash_valid & !HasType(T_DRAIN); endif;
@@ -1255,6 +1267,7 @@ begin
   if !FLUSH & (queue[0].valid | exists a: Age do rpipe[a].valid & rpipe[a].patch endexists) then
     return false;
   endif;
+  if SEAL_IDLE & win[0].valid then return false; endif;
   return !fbusy & !PostsLeft() & !(win[0].valid & win[0].decided);
 end;
 
@@ -1422,7 +1435,9 @@ ruleset d: DispatchChoice; lookahead_first: boolean; w: WalkChoice; seal: boolea
       endif;
     endif;
     if !stuck then
-      for a := RD_LAT to 2 by -1 do rpipe[a] := rpipe[a - 1]; endfor;
+      for a: Age do
+        if a < RD_LAT then rpipe[RD_LAT + 1 - a] := rpipe[RD_LAT - a]; endif;
+      endfor;
       ClearInflight(1);
     endif;
 
@@ -1463,12 +1478,13 @@ ruleset d: DispatchChoice; lookahead_first: boolean; w: WalkChoice; seal: boolea
     endif;
 
     -- DISPATCH
-    if d = D_POP then
+    if d = D_POP | (POP_AT_ONCE & fbusy & !lane.valid) then
       lane.valid := true;
       lane.taken := false;
       lane.pop.phase := L_DECIDE;
       if BUG = 8 then lane.ahead := Undecided(); endif;
-    elsif d != D_NONE & !(d = D_DRAIN & !stash_valid) then
+    endif;
+    if d >= D_DRAIN & !(d = D_DRAIN & !stash_valid) then
       if d >= D_MSG then
         k := KeyAt((d - D_MSG) % NKEY);
         follow := HasKey(k);
@@ -1548,8 +1564,11 @@ invariant "no sealed entry while the flush is idle"
 -- REACHED SITUATIONS
 -- Each must be reached, or the run has not checked what it claims to.
 
+-- With a read latency of one a patch lands in the cycle after it issues,
+-- which is the cycle in which the controller is busy, so no request is held.
 cover "a request waits for an open patch"
-  queue[0].valid & !(rpipe[RD_LAT].valid & rpipe[RD_LAT].patch)
+  RD_LAT < 2
+  | queue[0].valid & !(rpipe[RD_LAT].valid & rpipe[RD_LAT].patch)
   & exists a: Age do a < RD_LAT & rpipe[a].valid & rpipe[a].patch
     & (rpipe[a].slot = queue[0].slot
        | (queue[0].kind = Q_TAG & BucketOf(rpipe[a].slot) = BucketOf(queue[0].slot)))

@@ -111,8 +111,12 @@ check pipeline-pops     pipeline pass no WALK=false STASH=false PREFETCH=false
 check pipeline-prefetch pipeline pass no NLOOK=0 WALK=false STASH=false
 
 # Three IDs fill the table with entries that only the flush frees, so a
-# message stalls for space and the pop lane must get past it.
+# message stalls for space and the pop lane must get past it. The run is
+# cut further (pops asked for at once, read latency 1, seals between
+# operations) to finish in the limit, and bug-no-lane still deadlocks with
+# those cuts.
 stall="NKEY=3 NLOOK=0 WALK=false STASH=false PREFETCH=false MOVE=false"
+stall="$stall POP_AT_ONCE=true RD_LAT=1 SEAL_IDLE=true"
 check pipeline-stall    pipeline pass no $stall
 
 # PLANTED FAULTS

@@ -7,7 +7,7 @@ The run must have been built with --counterexample-trace full. Each cycle
 shows the store in sequence order (ref), the SRAM array (mem, "!" marks a
 bad codeword), the directory, the stash, the window and the controller.
 An entry prints as key/op, with o or s for the open or sealed interval and
-(prev<next>) for its links. H: marks a hidden entry.
+(prev<next>) for its links. A hidden entry prints as H with its links.
 """
 
 import re
@@ -44,9 +44,11 @@ def entry(st, base):
     kind = st.get(base + '.kind')
     if kind in (None, 'Undefined', 'EMPTY'):
         return '-'
-    text = ('H:' if kind == 'HIDDEN' else '') + st.get(base + '.key', '?').replace('Key_', 'K')
+    if kind == 'HIDDEN':
+        return 'H(%s<%s>)' % (st.get(base + '.prev'), st.get(base + '.next'))
+    text = st.get(base + '.key', '?').replace('Key_', 'K')
     op = st.get(base + '.op', '')
-    if op not in ('', 'Undefined', 'CLEAN') or kind == 'HIDDEN':
+    if op not in ('', 'Undefined', 'CLEAN'):
         text += '/' + op[:3] + {'0': 'o', '1': 's'}.get(st.get(base + '.iv'), '')
         text += '(%s<%s>)' % (st.get(base + '.prev'), st.get(base + '.next'))
     return text

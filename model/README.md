@@ -128,8 +128,11 @@ What the model abstracts:
   never needs a walk, so this stands in for a path through other buckets.
 - Quantities, stamps, levels and sides are left out. With one level only the
   op, interval and links change in a record.
-- `RD_LAT` is 2 and the queue holds 3, against about 9 cycles and 8 in the
-  design.
+- A hidden entry keeps only its kind and links. Only the flush reads it, and
+  the flush frees it without looking at its contents, so its key and state
+  are undefined when it is hidden. This removes states and loses nothing.
+- `RD_LAT` is 2 (1 in `pipeline-stall`) and the queue holds 3, against about
+  9 cycles and 8 in the design.
 - There is one level, so every pop is of the same list. The lane's copy of
   the directory entry is the directory itself, without the read latency of
   the second port and the retry when a write hits it.
@@ -172,7 +175,7 @@ operation in execute and those in lookahead, and the pop lane comes on top.
 | pipeline-window | 2 | 3 | whole, between two operations | - | yes | yes | both kinds |
 | pipeline-pops | 2 | 2 | lane | no | no | no | moving |
 | pipeline-prefetch | 2 | 1 | lane | yes | no | no | moving |
-| pipeline-stall | 3 | 1 | lane | no | no | no | none |
+| pipeline-stall | 3 | 1 | lane, cut further | no | no | no | none |
 
 In `pipeline-window` a seal flushes the whole open interval at once while the
 controller holds no write, and marks every operation in the window as the pops'
@@ -181,7 +184,8 @@ and the clean rows of the table would not be reached.
 
 The lane roughly doubles what is in flight, and none of the murphi-02 sizes
 finished with it. Each was stopped unfinished on a machine shared with other
-jobs (load average 40 to 76), with no error in the part explored:
+jobs (load average 40 to 76), with no error in the part explored. These runs
+still kept the key and state of hidden entries:
 
 | IDs | window | prefetch | walks | stash | states explored | seconds |
 | --- | --- | --- | --- | --- | --- | --- |
@@ -198,26 +202,38 @@ So the lane is checked with the operation in execute alone, except in
 three IDs amends are left out as well (`MOVE`), because the stall needs only
 adds and deletes.
 
+Even so, `pipeline-stall` was stopped at 12.1 M states, so it has three more
+cuts. Each was seen to keep `bug-no-lane` deadlocking in the same
+configuration, alone and with the others, so the run can still find the stall
+deadlock.
+
+| setting | cut | left out |
+| --- | --- | --- |
+| `POP_AT_ONCE` | the flush asks for the next pop in the cycle in which its lane empties | a flush that waits between pops, so a lane read issued late, after writes that would have marked an earlier one. Execute can still hold a waiting pop for any number of cycles |
+| `RD_LAT` 1 | reads and patch reads return in the next cycle | the hold on a slot with a patch open, because a patch lands in the cycle after it issues, while the controller is busy. The cover of a held request is waived for this run. Writes that fall between the issue and the return of a read are fewer |
+| `SEAL_IDLE` | the interval is sealed only in a cycle in which the window is empty | a seal while a message is being read. A seal changes no stored bit, so the message decides the same way at its turn, and the pops of the new sealed list still overlap the message dispatched in the seal's cycle |
+
 ## Results
 
-| run | states | time (s) |
-| --- | --- | --- |
-| store-ship | 8,409,194 | 87 |
-| store-upgrade | 2,599,200 | 50 |
-| store-levels | 993,965 | 11 |
-| store-quantity | 1,403,005 | 13 |
-| store-live | 138,745 | 3 |
-| store-look | 611,133 | 4 |
-| pipeline | 3,825,901 | 1,191 (3 threads) |
-| pipeline-window | 2,372,393 | 1,048 (3 threads) |
-| pipeline-pops | 12,420,887 | 3,667 (3 threads) |
-| pipeline-prefetch | 3,308,766 | 941 (3 threads) |
-| pipeline-stall | not finished, stopped at 12.1 M | 2,709 (3 threads) |
+| run | states | time (s) | threads |
+| --- | --- | --- | --- |
+| store-ship | 8,409,194 | 167 | 3 |
+| store-upgrade | 2,599,200 | 95 | 3 |
+| store-levels | 993,965 | 24 | 3 |
+| store-quantity | 1,403,005 | 28 | 3 |
+| store-live | 138,745 | 5 | 3 |
+| store-look | 611,133 | 11 | 3 |
+| pipeline | 1,752,687 | 69 | 4 |
+| pipeline-window | 2,372,393 | 170 | 4 |
+| pipeline-pops | 5,481,061 | 206 | 4 |
+| pipeline-prefetch | 1,307,648 | 44 | 4 |
+| pipeline-stall | 2,119,376 | 101 | 4 |
 
-The store times are from one shared machine with 15 threads and have been up
-to three times longer under load. The pipeline runs were made with two or three
-threads while the machine was heavily loaded (load average 40 to 76), about
-ten times slower than the store runs, so their times do not show the
+These times are from one machine shared with simulation and place-and-route
+jobs (load average 10 to 23 on 15 cores), with the thread counts shown
+rather than the script's default of one thread a core. With two threads
+`pipeline-window` took 347 s and `pipeline-pops` 392 s, so on a loaded machine
+the pipeline runs need at least four threads to stay within the
 five-minute limit. The store's full size (three keys, two levels, two
 quantities and the snapshot together) did not finish in 300 s, so it is split
 as above. `store-upgrade` lets clean orders into the stash while the table has
@@ -242,10 +258,8 @@ read again and takes the freed slot. The run must pass and must reach the
 stall. `bug-no-lane` keeps each pop behind the operations dispatched before
 it, which is the engine without the lane, and must deadlock.
 
-`pipeline-stall` has not finished on any attempt (12.1 M states explored
-without an error), so `make model` fails on it until it is cut further.
-`pipeline-pops` passes with 12.4 M states, which is near the limit on an idle
-machine.
+With its cuts `pipeline-stall` finishes, and a pop passes a message that
+stalls for space in 7,416 of its states.
 
 Planted faults, each of which must fail on the named property:
 
@@ -288,9 +302,10 @@ entry.
   operation, which `pipeline.m` covers at slot level
 - liveness with the snapshot on, where the cursor advances on every step
 - in `pipeline.m`, walks of more than one move, drain steps that walk, three
-  IDs outside `pipeline-stall` and three IDs with walks, the stash, amends or
-  lookahead, amends that keep their place together with the pop lane, the
-  prefetch together with walks or the stash (so a move of a prefetched
-  record), lookahead with the lane except in `pipeline-pops`, the
+  IDs outside `pipeline-stall` and three IDs with walks, the stash, amends,
+  lookahead, the read latency of 2, a flush that waits between pops or a
+  seal while a message is read, amends that keep their place together with
+  the pop lane, the prefetch together with walks or the stash (so a move of
+  a prefetched record), lookahead with the lane except in `pipeline-pops`, the
   read-to-write turnaround cycle, the snapshot port, and word and lane
   timing inside the controller

@@ -151,6 +151,8 @@ a read.
   after 2,112 s. `make model` fails on this run until it is cut further. A
   pop request issued as soon as the previous pop is decided, or a read
   latency of one with the patch cover adjusted, are the next cuts to try.
+  Both, with seals only between operations and the key and state of hidden
+  entries dropped, made it finish in murphi-04.
 - `pipeline-pops` passed with 12.4 M states, which at murphi-02's rate of
   about 54,000 states a second is near 230 s, close to the limit. Its time on
   an idle machine was not measured.
