@@ -2,7 +2,7 @@
 
 All 40 CI cases of `tests/ci_cases.txt` were run on the shipping and the
 upgrade image with line coverage, by `tb/coverage.py OUT tests/ci_cases.txt
---jobs 4`, on a copy of commit e69f85b with the two RTL changes of run record
+--jobs 4`, on a copy of commit f986b2f with the two RTL changes of run record
 "Fast first clear in the CI simulation" (the simulation-only skip kept until
 execute has seen its reset, and `tx_valid` gated by the tx reset). The script
 runs `tb/run_case.sh --coverage` (Verilator `--coverage-line`) for each case

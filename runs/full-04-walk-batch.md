@@ -9,7 +9,7 @@ runs below used `tools/sim_cases.sh` with one case per list and
 
 ## Cause
 
-`full_fill_random` on the unchanged engine (commit 1c6cc40, which adds only
+`full_fill_random` on the unchanged engine (commit c379c28, which adds only
 the profile), partition 0:
 
     walks 14471 cycles 877461 wide1 12574 wide2 1759 single 138 fails 0 evictions 0 rereads 0 moves 16880
@@ -59,11 +59,11 @@ cycle per move but put the key mux and the alternate-bucket hash in front of
 
 ## Results
 
-Per partition (p0, p1). Before is commit 1c6cc40. After is commit 64aaf9f for
-the fills, `full_build` and `full_churn`, d8bbdc2 for `er3_sealed_amend` and
-`r1_amend_all` (it differs from 64aaf9f only in that the ID entered the hash
-one state later in a move), and c902f70 for the other four full-length cases.
-Cases marked full-03 were not rerun on 1c6cc40, so their before figures are
+Per partition (p0, p1). Before is commit c379c28. After is commit 587d602 for
+the fills, `full_build` and `full_churn`, 2ba933f for `er3_sealed_amend` and
+`r1_amend_all` (it differs from 587d602 only in that the ID entered the hash
+one state later in a move), and 4f6e62a for the other four full-length cases.
+Cases marked full-03 were not rerun on c379c28, so their before figures are
 those of that record. Every case without loss passed its checks.
 
 | case | lost before | lost after | cycles per message before | after | bus busy before | after | moves before | after | stash peak after | insert stalls after |
@@ -107,9 +107,9 @@ and 23.4 cycles per message, with 15,390 and 15,490 walks.
 ## CI cases
 
 All 36 CI cases ran on both images (`tools/sim_cases.sh` in three lists of
-about twelve, two jobs each, and `snap_queue_copy` by hand), on c902f70
+about twelve, two jobs each, and `snap_queue_copy` by hand), on 4f6e62a
 except the shipping runs of `snap_queue_copy`, `snap_join_churn`,
-`core_reset` and `core_reset_busy`, which ran on 64aaf9f. 35 pass on both
+`core_reset` and `core_reset_busy`, which ran on 587d602. 35 pass on both
 images, and the conflated output of the two images is identical in all 36.
 `dr2_pending_fill` fails on both images:
 
@@ -141,17 +141,17 @@ statistics.
 | unit, commit | MHz | LUT4 | FF |
 | --- | --- | --- | --- |
 | execute, e8674f1 | 87.15; seed 2 89.80 | 13,429 | 6,141 |
-| execute, 64aaf9f | 75.60; seed 2 76.68 | 14,069 | 6,195 |
-| execute, c902f70 | 78.75 | 13,921 | 6,205 |
+| execute, 587d602 | 75.60; seed 2 76.68 | 14,069 | 6,195 |
+| execute, 4f6e62a | 78.75 | 13,921 | 6,205 |
 | engine, e8674f1 | 78.63 | 19,853 and 533 DPR16X4 | 9,807 |
-| engine, c902f70 | 76.44 | 20,219 and 541 DPR16X4 | 9,889 |
+| engine, 4f6e62a | 76.44 | 20,219 and 541 DPR16X4 | 9,889 |
 
 The engine is 2.8% slower and 1.8% larger, within a few percent. Execute
 alone is 10% slower and 3.7% larger, which is more than that. Its worst path
 runs from the state register through the sequencer's gates into the enables
 of the walk's kept copies, about 80% routing, where the path before the change
 ended in `post_data`. Registering the compares of the kept copies a state
-ahead (c902f70) gave back 3 MHz. Loading the kept copies in a block of their
+ahead (4f6e62a) gave back 3 MHz. Loading the kept copies in a block of their
 own, outside the gates, reached 79.95 MHz with 14,019 LUT4 and was not kept.
 In the whole engine the worst path is the one it was before, from
 `move_step` through the moved entry's key into `inverse_in`, now 13.08 ns

@@ -87,8 +87,8 @@ that change it fails.
 ## Before and after
 
 Before is commit e8674f1, run by itself with six jobs. After is the `sim` check of
-`make ci` (twelve jobs) in a clean clone of commit e69f85b with the two RTL
-changes of this record, run beside the other CI checks and a four-job
+`make ci` (twelve jobs) in a clean clone of commit f986b2f with the two RTL
+changes of this record (since committed as 40630e7), run beside the other CI checks and a four-job
 coverage run. Both ran on the shared machine, whose one-minute load average
 is given over each run.
 
@@ -128,7 +128,7 @@ full-length runs must show.
 
 ## make ci on a clean clone
 
-`HOME=$(mktemp -d) bash .ci/run` in a clone of commit e69f85b with the two RTL
+`HOME=$(mktemp -d) bash .ci/run` in a clone of commit f986b2f with the two RTL
 changes stopped after the check stage, 2,958 s from the start:
 
 | check | result | s |
