@@ -107,26 +107,40 @@ class Occupancy:
     def __init__(self):
         self.contents = {}      # bucket to the order IDs in it
         self.home = {}          # order ID to its bucket
+        self.way = {}           # order ID to its way in that bucket
         self.moves = 0
 
     def other(self, order_id, bucket):
         primary, alternate, _ = buckets(order_id)
         return alternate if bucket == primary else primary
 
+    def fill(self, bucket):
+        return len(self.contents.get(bucket, ()))
+
     def place(self, order_id, bucket):
+        taken = {self.way.get(entry) for entry in self.contents.get(bucket, ())}
         self.contents.setdefault(bucket, []).append(order_id)
         self.home[order_id] = bucket
+        self.way[order_id] = 0 if 0 not in taken else 1
 
     def remove(self, order_id):
         bucket = self.home.pop(order_id)
+        self.way.pop(order_id, None)
         self.contents[bucket].remove(order_id)
+
+    def choose(self, order_id):
+        """The bucket that a new entry takes, or None when both are full."""
+        primary, alternate, _ = buckets(order_id)
+        if self.fill(primary) >= 2 and self.fill(alternate) >= 2:
+            return None
+        return alternate if self.fill(alternate) < self.fill(primary) else primary
 
     def insert(self, order_id):
         primary, alternate, _ = buckets(order_id)
-        for bucket in (primary, alternate):
-            if len(self.contents.get(bucket, ())) < 2:
-                self.place(order_id, bucket)
-                return
+        bucket = self.choose(order_id)
+        if bucket is not None:
+            self.place(order_id, bucket)
+            return
 
         # Breadth-first search for a free slot, then move back from the far end
         parent = {primary: None, alternate: None}

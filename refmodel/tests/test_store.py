@@ -66,3 +66,47 @@ class EccTest(unittest.TestCase):
         self.assertEqual(words[0] >> 27, store.check_bits(data))
         self.assertEqual(words[3], 0x123456789)
         self.assertEqual(((words[0] & 0x7FFFFFF) << 108) | (words[1] << 72) | (words[2] << 36) | words[3], data)
+
+
+class OccupancyTest(unittest.TestCase):
+    def identifier(self, bucket, remainder):
+        return store.unpermute((bucket << 15) | remainder)
+
+    def test_insert_takes_the_less_full_bucket(self):
+        primary, remainder = 1000, 0x1234
+        alternate = primary ^ store.alternate_offset(remainder)
+        first = self.identifier(primary, remainder)
+        partner = self.identifier(primary, remainder ^ 0x7FFF)
+        fill = store.Occupancy()
+
+        # Primary on a tie, then the emptier alternate although the primary has room
+        fill.insert(first)
+        self.assertEqual((fill.home[first], fill.way[first]), (primary, 0))
+        fill.insert(partner)
+        self.assertEqual((fill.home[partner], fill.way[partner]), (alternate, 0))
+
+        # A third ID homed in the primary bucket, whose other bucket holds one entry too
+        other = 0x0456
+        spare = primary ^ store.alternate_offset(other)
+        blocker = self.identifier(spare, 0x2222)
+        third = self.identifier(primary, other)
+        fill.insert(blocker)
+        self.assertEqual(fill.home[blocker], spare)
+        fill.insert(third)
+        self.assertEqual((fill.home[third], fill.way[third]), (primary, 1))
+        self.assertEqual(fill.moves, 0)
+
+    def test_freed_way_is_taken_again(self):
+        primary, remainder = 2000, 0x0777
+        members = [self.identifier(primary, remainder), self.identifier(primary, remainder ^ 0x7FFF)]
+        alternate = primary ^ store.alternate_offset(remainder)
+        members += [self.identifier(alternate, remainder), self.identifier(alternate, remainder ^ 0x7FFF)]
+        fill = store.Occupancy()
+        for order in members:
+            fill.insert(order)
+        self.assertEqual(sorted((fill.home[order], fill.way[order]) for order in members),
+                         sorted([(primary, 0), (primary, 1), (alternate, 0), (alternate, 1)]))
+        vacated = (fill.home[members[0]], fill.way[members[0]])
+        fill.remove(members[0])
+        fill.insert(members[0])
+        self.assertEqual((fill.home[members[0]], fill.way[members[0]]), vacated)
