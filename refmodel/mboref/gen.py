@@ -1138,9 +1138,9 @@ class Clusters:
     """Order IDs chosen so that inserts must displace, with a known number of moves.
 
     Every cluster uses buckets of its own. Its last insert finds both of its
-    buckets full, and every entry there can move to a bucket that is empty
-    (depth 1) or full of entries that can each move to an empty one (depth 2),
-    so any displacement path has exactly that many moves.
+    buckets full, and every entry there can move to a bucket that has room
+    (depth 1) or is full of entries that can each move to one with room
+    (depth 2), so any displacement path has exactly that many moves.
     """
 
     def __init__(self, rng):
@@ -1170,27 +1170,45 @@ class Clusters:
             if self.claim(primary, alternate):
                 return order
 
+    def blocker(self, bucket):
+        """An ID that takes one slot of the given bucket and has an unused bucket of its own."""
+        order, alternate = self.entry(bucket)
+        self.used.add(alternate)
+        return order
+
+    def full_bucket(self, bucket):
+        """Two IDs homed in the bucket, each with a bucket of its own, and the blocker
+        that the second needs. An insert takes its alternate bucket when that holds
+        fewer entries, so the second one's own bucket must hold one first."""
+        first, own = self.entry(bucket)
+        self.used.add(own)
+        second, spare = self.entry(bucket)
+        self.used.add(spare)
+        return [self.blocker(spare), first, second], [first]
+
     def cluster(self, depth):
-        """Insert order for one cluster, last insert last."""
+        """Insert order for one cluster, last insert last, and the entries of its pair
+        whose own bucket stays free whichever entry the walk moves."""
         while True:
             bucket = self.rng.randrange(BUCKETS)
             remainder = self.rng.randrange(1 << 15)
             partner = bucket ^ alternate_offset(remainder)
             if self.claim(bucket, partner):
                 break
-        first, inner = [], []
+        outer, inner, free = [], [], []
         for home in (bucket, partner):
+            if depth == 1:
+                plan, spared = self.full_bucket(home)
+                inner += plan
+                free += spared
+                continue
             for _ in range(2):
                 order, alternate = self.entry(home)
                 self.used.add(alternate)
                 inner.append(order)
-                if depth == 2:
-                    for _ in range(2):
-                        outer, outer_alternate = self.entry(alternate)
-                        self.used.add(outer_alternate)
-                        first.append(outer)
+                outer += self.full_bucket(alternate)[0]
         self.moves += depth
-        return first + inner + [unpermute((bucket << 15) | remainder)], inner
+        return outer + inner + [unpermute((bucket << 15) | remainder)], free
 
 
 def check_moves(identifiers, expected):
@@ -1227,9 +1245,9 @@ def dr2_pending_fill(seed=25):
         check_moves(order_list, clusters.moves)
 
         # Touch only entries whose pair keeps a free slot, so hidden entries never displace.
-        # An entry of a shallow cluster can be touched once its cluster is complete.
+        # In a shallow cluster that holds once it is complete, for the entries without a blocker.
         touchable = set(inserts)
-        released = {plan[-1]: movable for plan, movable in plans if len(plan) == 5}
+        released = {plan[-1]: free for plan, free in plans}
         messages = []
         for order in order_list:
             messages.append(flow.add(order))
@@ -1629,6 +1647,30 @@ def homed(clusters, bucket):
     return order
 
 
+def build_order(orders, blockers, wanted):
+    """An insert order of the orders, after as few of the blockers as needed, that the
+    bucket model places as wanted (order ID to bucket and way) without a move."""
+    from itertools import combinations, permutations
+    for count in range(len(blockers) + 1):
+        for chosen in combinations(blockers, count):
+            for sequence in permutations(orders):
+                fill = Occupancy()
+                for order in chosen + sequence:
+                    fill.insert(order)
+                if fill.moves == 0 and all((fill.home[order], fill.way[order]) == place
+                                           for order, place in wanted.items()):
+                    return list(chosen), list(sequence)
+    raise RuntimeError("er4_slot_reuse: no insert order places %s" % sorted(wanted.items()))
+
+
+def replay_step(fill, order, held, expected=None):
+    """Apply one add or delete to the bucket model and check where an add went."""
+    fill.follow(order, held)
+    if expected is not None and (fill.home[order], fill.way[order]) != expected:
+        raise RuntimeError("er4_slot_reuse: ID %d placed in %s, planned %s"
+                           % (order, (fill.home[order], fill.way[order]), expected))
+
+
 @case("er4_slot_reuse", "an amend, an add that displaces the amended order, and an amend again; delete, add into the freed slot, re-add")
 def er4_slot_reuse(seed=29):
     builder = CaseBuilder("er4_slot_reuse", seed, interval_cycles=(25000, 25000))
@@ -1643,47 +1685,80 @@ def er4_slot_reuse(seed=29):
             side = builder.rng.randrange(2)
             return flow.add(order, side, flow.price(side), builder.rng.randint(50, 500))
 
-        # Both buckets of the new order's pair are full of orders whose other bucket is
-        # empty, so its insert moves exactly one of them. The hot order sits in each way in turn.
+        # The new order's pair is full with the hot order and three IDs of that pair, so the
+        # hot order is the only entry that can leave and the add moves exactly it. The hot
+        # order sits in each way in turn. An insert takes the less full bucket, so the hot
+        # order needs a blocker in its own bucket to enter a bucket that holds one entry.
         displacing = []
         for position in range(4):
             for moves_first in (False, True):
                 primary, alternate, remainder = fresh_pair(clusters)
-                entries = [homed(clusters, bucket) for bucket in (primary, primary, alternate, alternate)]
-                displacing.append((entries, entries[position], unpermute((primary << 15) | remainder), moves_first))
+                fillers = [unpermute((primary << 15) | (remainder ^ 0x7FFF)),
+                           unpermute((alternate << 15) | remainder),
+                           unpermute((alternate << 15) | (remainder ^ 0x7FFF))]
+                home = primary if position < 2 else alternate
+                hot, own = clusters.entry(home)
+                clusters.used.add(own)
+                blockers, order = build_order([hot] + fillers, [homed(clusters, own)],
+                                              {hot: (home, position % 2)})
+                newcomer = unpermute((primary << 15) | remainder)
+                displacing.append((blockers, order, hot, own, newcomer, moves_first))
 
         # A pending add fills the last free slot of its pair. The order that takes the
-        # freed slot shares the pair, or only the bucket of that slot.
+        # freed slot shares the pair, or only the bucket of that slot, and then has a
+        # blocker in its own bucket so that it takes that slot and not its own bucket.
         reuse = []
         for same_pair in (True, False):
             for in_primary in (True, False):
                 for packed in (False, True):
                     primary, alternate, remainder = fresh_pair(clusters)
                     homes = (primary, alternate, alternate) if in_primary else (primary, primary, alternate)
-                    fillers = [homed(clusters, bucket) for bucket in homes]
+                    fillers = []
+                    for bucket in homes:
+                        fillers.append(clusters.entry(bucket))
+                        clusters.used.add(fillers[-1][1])
+                    spares = [homed(clusters, own) for _, own in fillers[1:]]
+                    ways = ((primary, 0), (alternate, 0), (alternate, 1)) if in_primary else \
+                        ((primary, 0), (primary, 1), (alternate, 0))
                     first = unpermute((primary << 15) | remainder)
+                    freed = primary if in_primary else alternate
+                    kept = []
                     if same_pair:
                         second = same_pair_partner(first)
                     else:
-                        second = homed(clusters, primary if in_primary else alternate)
-                    reuse.append((fillers, first, second, packed))
+                        second, own = clusters.entry(freed)
+                        clusters.used.add(own)
+                        kept = [homed(clusters, own)]
+                    blockers, order = build_order([order for order, _ in fillers], spares,
+                                                  {order: way for (order, _), way in zip(fillers, ways)})
+                    reuse.append((blockers, order + kept, first, second, freed, packed))
 
+        # Build, then take the blockers out again so that every escape bucket has room
+        fill = Occupancy()
         traffic.t_ns = interval_start(builder, partition, traffic.t_ns)
-        for entries, _, _, _ in displacing:
-            traffic.packet([add(order) for order in entries], spacing_ns=2000)
-        for fillers, _, _, _ in reuse:
-            traffic.packet([add(order) for order in fillers], spacing_ns=2000)
+        for blockers, order, _, _, _, _ in displacing + reuse:
+            traffic.packet([add(entry) for entry in blockers + order], spacing_ns=2000)
+            for entry in blockers + order:
+                replay_step(fill, entry, True)
+        temporary = [entry for blockers, _, _, _, _, _ in displacing + reuse for entry in blockers]
+        traffic.send([flow.delete(entry) for entry in temporary], spacing_ns=2000)
+        for entry in temporary:
+            replay_step(fill, entry, False)
         settle(builder, partition)
 
-        for entries, hot, newcomer, moves_first in displacing:
+        for _, _, hot, own, newcomer, moves_first in displacing:
             side, price, qty = flow.live[hot]
             first = flow.amend(hot, flow.price(side), qty + 1) if moves_first else flow.amend(hot, price, qty - 1)
             second = add(newcomer)
             third = flow.amend(hot, flow.live[hot][1], max(1, flow.live[hot][2] - 2))
             traffic.packet([first, second, third], spacing_ns=8000)
+            moves = fill.moves
+            replay_step(fill, newcomer, True)
+            if fill.moves != moves + 1 or fill.home[hot] != own:
+                raise RuntimeError("er4_slot_reuse: the add of %d does not move the hot order alone" % newcomer)
         settle(builder, partition)
 
-        for fillers, first, second, packed in reuse:
+        for _, _, first, second, freed, packed in reuse:
             side = builder.rng.randrange(2)
             opening = flow.add(first, side, flow.price(side), 40)
             closing = [flow.delete(first), add(second), add(first)]
@@ -1692,7 +1767,18 @@ def er4_slot_reuse(seed=29):
             else:
                 traffic.packet([opening], spacing_ns=5000)
                 traffic.packet(closing, spacing_ns=8000)
-    builder.expect = settled_expect(flows)
+            replay_step(fill, first, True)
+            slot = (fill.home[first], fill.way[first])
+            if slot[0] != freed or any(fill.fill(bucket) < 2 for bucket in buckets(first)[:2]):
+                raise RuntimeError("er4_slot_reuse: %d does not fill its pair from %d" % (first, freed))
+            replay_step(fill, first, False)
+            replay_step(fill, second, True, slot)
+            moves = fill.moves
+            replay_step(fill, first, True)
+            if fill.moves != moves + 1:
+                raise RuntimeError("er4_slot_reuse: the re-add of %d takes %d moves" % (first, fill.moves - moves))
+        builder.expect["p%d.moves" % partition] = fill.moves
+    builder.expect.update(settled_expect(flows))
     builder.expect.update({"stash_peak": 0, "insert_stalls": 0})
     return builder
 
