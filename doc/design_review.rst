@@ -41,8 +41,10 @@ Architecture findings
        searches up to 31 buckets.
      - Store unit fill tests to 200,000 orders with sequential, strided and
        random IDs (stash peak 11, 7 and 17, no stalls, passing). The
-       ``dr2_pending_fill`` case and the ``full_fill_*`` runs lose input to
-       the engine's rate and are listed as known failures.
+       ``dr2_pending_fill`` case passes on both images, and its listed
+       entries make the 32 and 18 moves that the bucket model counts with
+       the less full placement. The ``full_fill_*`` runs lose input to the
+       engine's rate (record full-04-walk-batch), a known issue.
    * - DR3
      - An eviction carried a clean order from a slot the snapshot cursor had
        not reached into one it had passed, so a joiner never saw it.
@@ -264,7 +266,10 @@ proposal because the flush's pops became operations of the engine.
        reads of its own.
      - Pipeline model (variants ``bug-forward`` and
        ``bug-alloc-unmarked`` caught); top-level case ``er4_slot_reuse``,
-       passing.
+       passing on both images with 16 moves per partition. Each of the
+       eight displacing adds moves the hot order, the only entry of its
+       pair with room elsewhere, and each of the eight re-adds moves one
+       entry.
    * - ER5
      - The stash drain reads the tags of a bucket, lookahead for an add to
        that bucket reads them too, the drain writes order S into the free
