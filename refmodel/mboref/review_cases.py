@@ -42,12 +42,27 @@ def register(gen):
                    placed(identifier(alternate, value ^ 0x7FFF), alternate, primary)]
         return primary, alternate, members
 
+    def blocker(clusters, bucket):
+        """An ID with the given primary bucket and an empty alternate of its own.
+
+        An insert takes the less full bucket of its pair, so an ID enters a
+        bucket that already holds an entry only when its other bucket holds
+        one too. A blocker provides that entry and leaves a free slot.
+        """
+        rng = clusters.rng
+        while True:
+            value = remainder(rng)
+            spare = bucket ^ offset(value)
+            if clusters.claim(spare):
+                return placed(identifier(bucket, value), bucket, spare)
+
     def movable_head(clusters):
-        """A full bucket pair in which only one entry can move, into an empty bucket.
+        """A full bucket pair in which only one entry can move, into a bucket with room.
 
         Three fillers take both buckets of the pair as their own, so none of them
-        can leave it. The target shares the primary bucket and has an empty
-        bucket of its own, so an add of the newcomer moves exactly the target.
+        can leave it. The target shares the primary bucket and has a bucket of
+        its own that holds a blocker, so the target is placed beside the filler
+        and an add of the newcomer moves exactly the target.
         """
         rng = clusters.rng
         while True:
@@ -63,15 +78,17 @@ def register(gen):
                    placed(identifier(alternate, value ^ 0x7FFF), alternate, primary)]
         target = placed(identifier(primary, own), primary, spare)
         newcomer = placed(identifier(primary, value), primary, alternate)
-        return fillers, target, newcomer
+        return [blocker(clusters, spare)] + fillers, target, newcomer
 
     def chain(clusters):
-        """Buckets P, A, B1, B2 and an empty B3 through which a walk has one path.
+        """Buckets P, A, B1, B2 and B3 through which a walk has one path.
 
         The four entries of the newcomer's pair P, A all have B1 as their other
-        bucket, B1's two entries have B2, and B2's two have B3. The three wide
-        steps read B1 and B2 only and find them full, so the walk follows the
-        single path P or A, B1, B2, B3 and makes three moves.
+        bucket, B1's two entries have B2, and B2's two have B3, which holds one
+        blocker. The three wide steps read B1 and B2 only and find them full,
+        so the walk follows the single path P or A, B1, B2, B3 and makes three
+        moves. The lookup entries fill P and A only while B1 holds a second
+        blocker, which is deleted before B1 is filled.
         """
         rng = clusters.rng
         while True:
@@ -93,7 +110,8 @@ def register(gen):
         near = [placed(identifier(b1, second), b1, b2), placed(identifier(b1, second ^ 0x7FFF), b1, b2)]
         far = [placed(identifier(b2, third), b2, b3), placed(identifier(b2, third ^ 0x7FFF), b2, b3)]
         newcomer = placed(identifier(primary, own), primary, alternate)
-        return lookup, near, far, newcomer
+        blockers = (blocker(clusters, b1), blocker(clusters, b3))
+        return lookup, near, far, newcomer, blockers
 
     def add(flow, order, side=None, index=None):
         side = flow.rng.randrange(2) if side is None else side
@@ -112,15 +130,8 @@ def register(gen):
     # On p0 the level holds adds, which the pop leaves in place. On p1 it
     # holds deletes, whose slots the pop frees, and before each move an add
     # takes the slot of the record popped before it if that slot is free.
-
-    def reuser(clusters, bucket):
-        """An ID with the given primary bucket and an empty alternate of its own."""
-        rng = clusters.rng
-        while True:
-            value = remainder(rng)
-            spare = bucket ^ offset(value)
-            if clusters.claim(spare):
-                return placed(identifier(bucket, value), bucket, spare)
+    # That add has a blocker in its own bucket, so it takes the freed slot
+    # beside one filler and goes to its own bucket when there is none.
 
     @gen.case("pr4_head_move", "records of a sealed level moved while a tx reset holds the flush "
               "between two of its pops, the popped slots left in place or taken by a later add")
@@ -140,15 +151,17 @@ def register(gen):
             pendings.append(pending)
             clusters = gen.Clusters(builder.rng)
             plan = [movable_head(clusters) for _ in range(size)]
-            plans.append((plan, [reuser(clusters, gen.buckets(target)[0]) for _, target, _ in plan]))
+            reusers = [blocker(clusters, gen.buckets(target)[0]) for _, target, _ in plan]
+            plans.append((plan, reusers))
 
             # The pairs are built and flushed clean, on p1 with the records to be deleted
             # after the filler that shares their bucket
             build = []
-            for fillers, target, _ in plan:
+            for (fillers, target, _), reuse in zip(plan, reusers):
                 build += [add(flow, order) for order in fillers]
                 if partition == 1:
                     build.append(add(flow, target, 1, 300))
+                    build.append(add(flow, blocker(clusters, gen.buckets(reuse)[1])))
             for _ in range(len(build) // size):
                 gen.capped_batch(traffic, pending, lambda: build.pop(0), idle_ns=120000)
             if build:
@@ -217,15 +230,18 @@ def register(gen):
             clusters = gen.Clusters(builder.rng)
             instances = [chain(clusters) for _ in range(16)]
 
-            # The pair entries are clean before the walks
+            # The pair entries are clean before the walks, and B1 is empty again
             traffic.t_ns = gen.interval_start(builder, partition, traffic.t_ns)
-            traffic.send([add(flow, order) for lookup, _, _, _ in instances for order in lookup],
-                         spacing_ns=2000)
+            traffic.send([add(flow, order) for lookup, _, _, _, blockers in instances
+                          for order in list(blockers) + lookup], spacing_ns=2000)
+            traffic.send([flow.delete(blockers[0]) for _, _, _, _, blockers in instances], spacing_ns=2000)
             gen.settle(builder, partition)
 
             # Each list is one level mixing the B1 and B2 entries, so that for most
-            # of the path's four choices of a B1 and a B2 entry the two are neighbours
-            for number, (_, near, far, newcomer) in enumerate(instances):
+            # of the path's four choices of a B1 and a B2 entry the two are neighbours.
+            # Every pattern lists a B2 entry before the second B1 entry, which enters
+            # a bucket that holds one entry only if B2 holds one too.
+            for number, (_, near, far, newcomer, _) in enumerate(instances):
                 side = number % 2
                 entries = near + far
                 order_list = [entries[position] for position in patterns[number % len(patterns)]]
