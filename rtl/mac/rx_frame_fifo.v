@@ -30,13 +30,12 @@ module rx_frame_fifo #(
         bin2gray = b ^ (b >> 1);
     endfunction
 
+    // Each bit is its own XOR reduction. Written as a running XOR it was
+    // mapped as a 12-LUT chain that missed the RX clock in the device.
     function [P-1:0] gray2bin(input [P-1:0] g);
         integer k;
-        begin
-            gray2bin[P-1] = g[P-1];
-            for (k = P - 2; k >= 0; k = k - 1)
-                gray2bin[k] = gray2bin[k+1] ^ g[k];
-        end
+        for (k = 0; k < P; k = k + 1)
+            gray2bin[k] = ^(g >> k);
     endfunction
 
     function [3:0] gray2bin4(input [3:0] g);
