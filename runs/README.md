@@ -30,3 +30,4 @@ the fix that followed. Figures quote the tools' own reports.
 | [snap-03-book-rated](snap-03-book-rated.md) | snapshot cycle on a book of 200,000 orders in each rated mix, both images | the engine loses input at this fill in every mix; cycle times derived per mix; no cycle completes where the conflated feed fills the line |
 | [murphi-03-pop-lane](murphi-03-pop-lane.md) | the pipeline model with the flush's pop lane | four configurations pass, 17 planted variants caught, the head-marking gap found; the three-ID stall run did not finish |
 | [murphi-04-stall-cut](murphi-04-stall-cut.md) | the three-ID stall run cut down to finish | every model configuration passes within 300 s with four threads; `pipeline-stall` 2,119,376 states; `bug-no-lane` still deadlocks there; 17 variants caught |
+| [pnr-06-router-seeds](pnr-06-router-seeds.md) | four seeds of the overlapped engine, router1 then router2 | seed 3 routed: core 79.28 MHz against 90, p1 rx A 108.59 against 125, no hold violation; the others and router2 did not converge |

@@ -34,7 +34,7 @@ the synchronized read pointer (`sync_rd.stable`) through the gray-to-binary
 chain into `rd_ptr_rx`. Out of context the same FIFO reached 204 MHz; here it
 was placed far from its clock region. The other three seeds meet it.
 
-`placement-seed1.png` shows seed 1's placement, one pixel block per tile:
+Seed 1's placement picture (since replaced by that of record pnr-06; `flow/placement_png.py` draws it again from the routed JSON) showed, one pixel block per tile:
 engines red (partition 0) and pink (partition 1), publishers blue, arbiters
 green, SRAM controllers purple, everything else grey. The two engines fill
 about half of the die.
