@@ -31,3 +31,7 @@ the fix that followed. Figures quote the tools' own reports.
 | [murphi-03-pop-lane](murphi-03-pop-lane.md) | the pipeline model with the flush's pop lane | four configurations pass, 17 planted variants caught, the head-marking gap found; the three-ID stall run did not finish |
 | [murphi-04-stall-cut](murphi-04-stall-cut.md) | the three-ID stall run cut down to finish | every model configuration passes within 300 s with four threads; `pipeline-stall` 2,119,376 states; `bug-no-lane` still deadlocks there; 17 variants caught |
 | [pnr-06-router-seeds](pnr-06-router-seeds.md) | four seeds of the overlapped engine, router1 then router2 | seed 3 routed: core 79.28 MHz against 90, p1 rx A 108.59 against 125, no hold violation; the others and router2 did not converge |
+| [ooc-03-execute-enables](ooc-03-execute-enables.md) | execute's enables and size out of context, then the two changes main took | execute 91.13 and 90.69 MHz, engine 73.30 and 72.75 MHz against 120, worst path from the state register through the sequencer's gates |
+| [full-04-walk-batch](full-04-walk-batch.md) | full-length runs with the walk batch and the less full bucket | fills lose about 5,600 per partition instead of 11,600, `er3_sealed_amend` clean, `r1_amend_all` loses 12,420 |
+| [sim-06-fast-clear](sim-06-fast-clear.md) | CI simulation with a short first table clear | simulated time 59% less with four more cases; two RTL faults found and fixed |
+| [cov-02-ci-both-images](cov-02-ci-both-images.md) | line coverage of the CI cases on both images | 95.4% of `rtl/` lines |
