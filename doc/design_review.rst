@@ -171,7 +171,11 @@ Second review of the plan
        match of a tag is read in full, and nothing else is decided before
        the whole slot is read and corrected.
      - ``r4_tag_flip`` case (single-bit errors in the kind and key bits of
-       word 0 met by inserts into the same bucket pair).
+       word 0 met by inserts into the same bucket pair), passing on both
+       images. The generator checks with the bucket model that each add
+       beside a flipped slot is placed in way 1 of that slot's bucket. Each
+       partition reads ECC_CORRECTED 7, ECC_FATAL 0, MOVES 0 and OCCUPANCY
+       equal to LIVE_ORDERS (25).
    * - R5
      - An order outside the ladder pending in the sealed interval was
        re-priced outside the ladder again. Its sealed and open annexes had
@@ -778,12 +782,13 @@ cases that reset one domain at a time.
        output only at core resets. ``reset_board`` fails on output that
        follows the restart rules.
      - minor
-     - The checker is to take a board reset as a core reset when it splits
-       the output. Not made in this revision.
-     - ``reset_board``, which passes its first-cycle read, its supervision
-       counts and the reset-transfer check, and fails the output comparison.
-       Its output passes every check with that change made to a copy of the
-       checker.
+     - The checker takes a board reset as a core reset when it splits the
+       output. The TX FIFO also offered a word to the MAC while the tx
+       domain was in reset, which the reset-transfer check then caught; it
+       now offers none in reset.
+     - ``reset_board`` in CI, passing on both images with its first-cycle
+       read, its supervision counts, the reset-transfer check and the output
+       comparison.
    * - L5
      - A soft reset of the core, tx or an RX domain ends when the SPI write
        of RESET ends, so the SPI port is still busy in the first management
