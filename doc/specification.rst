@@ -841,21 +841,35 @@ directory at the new slot there.
 Placement and displacement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A new entry takes the first empty slot in this order: primary bucket way 0,
-primary way 1, alternate way 0, alternate way 1. When all four are taken the
-engine searches for a displacement path breadth first. It reads the other
-bucket of each of the four entries, and an empty slot there gives a path of
-one move. If there is none, it reads the other buckets of the four entries
-found in the other buckets of one lookup bucket's two entries, and then of
-the other lookup bucket's, and an empty slot there gives a path of two moves.
-Only when these reads fail does it follow a single path of up to 31 buckets,
-reading ahead until it finds an empty slot. The entries are then moved back
-along the path starting from the far end. Each move writes the entry to its
-new slot with the bucket bit flipped, points its neighbours' links (or the
-directory's head or tail) at the new slot, and only then lets the old slot be
-overwritten, so every entry can be found by a lookup at each step. The
-engine then repeats the lookup from the start, except for a plain add, which
-takes the freed slot.
+A new entry is placed in the less full bucket of its pair, in the primary
+bucket when both hold as many entries, and there in way 0 if it is free, else
+in way 1. A slot is free only when it was read, its read was not
+uncorrectable, and it holds the empty code. Every other kind of entry, a slot
+whose full read is uncorrectable and a slot that was not read all count as
+taken. The alternate bucket is not read when a tag of the primary bucket
+matches the order exactly, unless the record found there is pending and the
+primary bucket is full (see Window). A sealed record found in a primary bucket
+with a free way therefore has its new open record placed in that bucket,
+whatever the alternate bucket holds.
+
+An annex is placed by a lookup of its own, which reads all four slots of its
+pair in full. It takes the first empty way in the order primary way 0, primary
+way 1, alternate way 0, alternate way 1, or the last empty way in that order
+when the first one is the slot that the order's new record takes.
+
+When all four slots are taken the engine searches for a displacement path
+breadth first. It reads the other bucket of each of the four entries, and an
+empty slot there gives a path of one move. If there is none, it reads the
+other buckets of the four entries found in the other buckets of one lookup
+bucket's two entries, and then of the other lookup bucket's, and an empty slot
+there gives a path of two moves. Only when these reads fail does it follow a
+single path of up to 31 buckets, reading ahead until it finds an empty slot.
+The entries are then moved back along the path starting from the far end. Each
+move writes the entry to its new slot with the bucket bit flipped, points its
+neighbours' links (or the directory's head or tail) at the new slot, and only
+then lets the old slot be overwritten, so every entry can be found by a lookup
+at each step. The engine then repeats the lookup from the start, except for a
+plain add, which takes the freed slot.
 
 If no path is found and the path passed a clean order, the first clean order
 on it goes to the stash and the path up to it is shifted, which frees a slot.
@@ -1441,13 +1455,13 @@ is gone by the time it executes does nothing.
 Displacement and annexes in execute
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-An operation that needs a free slot takes one in the less full bucket of its
-pair, and the primary bucket when both hold as many entries. Keeping the two
-buckets of a pair level leaves fewer pairs with all four slots taken, so
-fewer inserts walk. In the full-length fills of 200,000 orders the walks per
-partition fell from about 14,500, when the primary bucket was filled first,
-to about 11,500. An entry placed in its alternate bucket costs a later lookup
-the alternate tags, which lookahead reads ahead of execute.
+Execute places an order, a drain step's order or a new open record by the rule
+in Placement and displacement, which keeps the two buckets of a pair level.
+That leaves fewer pairs with all four slots taken, so fewer inserts walk. In
+the full-length fills of 200,000 orders the walks per partition fell from
+about 14,500, when the primary bucket was filled first, to about 11,500. An
+entry placed in its alternate bucket costs a later lookup the alternate tags,
+which lookahead reads ahead of execute.
 
 A displacement walk runs inside execute, which issues the walk's reads itself
 and waits for them. Each move writes the moved entry's new slot before its old

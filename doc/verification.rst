@@ -276,14 +276,19 @@ that lags also meets amends at its edge. Each packet amends records from 12
 behind to 18 ahead of the cursor, with reduces, raises and moves to another
 level. The expected intervals and cap boundaries are counted.
 
-``er4_slot_reuse`` fills both buckets of a pair with orders whose other bucket
-is empty, so that an add into the pair moves exactly one of them. One packet
-amends a hot order of the pair, adds the displacing order and amends the hot
-order again, with the hot order in each of the four slots. A second group
-deletes a pending add that holds the last free slot of its pair, adds an order
-that takes the freed slot (one sharing the pair, one sharing only the bucket)
-and adds the first ID again, which must displace. The case expects no stash
-use and no insert stall.
+``er4_slot_reuse`` fills the four slots of a pair with a hot order and three
+IDs of that same pair. The three have no bucket outside the pair, so an add
+into the pair moves exactly the hot order, into its own other bucket. One
+packet amends the hot order, adds the displacing order and amends the hot
+order again, with the hot order in each of the four slots. Because an insert
+takes the less full bucket, a blocker in the hot order's other bucket, where
+needed, lets it enter a bucket that already holds one entry, and the blockers
+are deleted before the packets. A second group deletes a pending add that
+holds the last free slot of its pair, adds an order that takes the freed slot
+(one sharing the pair, one sharing only the bucket) and adds the first ID
+again, which must displace one entry. The generator replays every step with
+the bucket model and expects 16 moves per partition, one for each of the eight
+displacing adds and the eight re-adds, with no stash use and no insert stall.
 
 ``er5_drain_race`` builds closed groups of three buckets that only their own
 eight IDs map to. Six clean orders fill a group, and a seventh insert finds no

@@ -1084,11 +1084,15 @@ def r4_tag_flip(seed=24):
     # empty code (both invalid), clean wide, and what looks like a pending delete.
     kind_bits = (26, 25, 24, 23)
     key_bits = (5, 12, 20)
+    flows = []
     for partition in (0, 1):
         flow = builder.flow(partition)
+        flows.append(flow)
         traffic = builder.traffic[partition]
         pending = PendingCount(builder.configs[partition])
-        used = set()
+        clusters = Clusters(builder.rng)
+        used = clusters.used
+        fill = Occupancy()
 
         def fresh():
             order = flow.new_id()
@@ -1096,6 +1100,15 @@ def r4_tag_flip(seed=24):
                 order = flow.new_id()
             used.update(buckets(order)[:2])
             return order
+
+        def add(order, side=None, price=None, qty=None):
+            fill.follow(order, True)
+            return flow.add(order, side, price, qty)
+
+        def placed(order, bucket, way):
+            if (fill.home[order], fill.way[order]) != (bucket, way):
+                raise RuntimeError("r4_tag_flip: ID %d placed in bucket %d way %d, planned bucket %d way %d"
+                                   % (order, fill.home[order], fill.way[order], bucket, way))
 
         def flip(order, bit):
             slot = buckets(order)[0] << 1
@@ -1110,16 +1123,24 @@ def r4_tag_flip(seed=24):
             traffic.packet([message])
             traffic.idle(10000)
 
+        # An insert takes the less full bucket of its pair. A blocker in the alternate bucket
+        # of each flipped order's pair makes the partner's add a tie, so the partner is
+        # placed in the primary bucket beside the flipped slot and not in the empty alternate.
         clean = [fresh() for _ in kind_bits]
+        blockers = [clusters.blocker(buckets(order)[1]) for order in clean]
         doomed = [fresh() for _ in key_bits]
-        first = clean + doomed
-        capped_batch(traffic, pending, lambda: flow.add(first.pop(0) if first else fresh()))
+        first = clean + blockers + doomed
+        capped_batch(traffic, pending, lambda: add(first.pop(0) if first else fresh()))
+        for order in clean + doomed:
+            placed(order, buckets(order)[0], 0)
 
-        # The partner has the same primary bucket, so it is placed in way 1 beside the flipped slot
+        # Flipped order in way 0, partner with the same pair into way 1
         for order, bit in zip(clean, kind_bits):
             flip(order, bit)
             side, price, qty = flow.live[order]
-            single(flow.add(same_pair_partner(order), side, price, 7))
+            partner = same_pair_partner(order)
+            single(add(partner, side, price, 7))
+            placed(partner, buckets(order)[0], 1)
             single(flow.amend(order, price, max(1, qty - 1)))
 
         # A pending delete whose key is flipped, then the ID added again
@@ -1127,10 +1148,16 @@ def r4_tag_flip(seed=24):
             side, price, qty = flow.live[order]
             single(flow.delete(order))
             flip(order, bit)
-            single(flow.add(order, side, flow.price(side), qty + 1))
-        capped_batch(traffic, pending, lambda: flow.add(fresh()))
+            single(add(order, side, flow.price(side), qty + 1))
+        capped_batch(traffic, pending, lambda: add(fresh()))
         builder.expect["p%d.ecc_corrected" % partition] = len(kind_bits) + len(key_bits)
         builder.expect["p%d.intervals" % partition] = pending.boundaries
+        builder.expect["p%d.moves" % partition] = fill.moves
+
+    # No flip may leave a second entry or an uncorrectable slot behind
+    settled = settled_expect(flows)
+    del settled["ecc_corrected"]
+    builder.expect.update(settled)
     return builder
 
 
