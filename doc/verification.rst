@@ -78,7 +78,10 @@ The testbench holds a PHY model on each MDIO bus (``tb/models/phy_mdio.v``),
 with four PHYs at addresses 0 to 3 whose links start up. Register 1 follows
 clause 22, with a link bit that latches low. A link change pulls the bank's
 ``phy_int_n`` low until the changed PHY's register 1 is read, which stands in
-for the vendor interrupt register of a real part.
+for the vendor interrupt register of a real part. A PHY answers no MDIO frame
+for 1 ms after its reset ends, at power-up too. A nonzero register 18 makes it
+hold its interrupt until register 19 is read, and bit 10 of register 19 shows
+that the link changed and clears on the read.
 
 ``expect`` names counters, checked by ``mboref.check``. ``expect_registers``
 and ``expect_irq`` are checked by the testbench, which fails the run on a
@@ -299,6 +302,23 @@ compete for that slot. Two more groups amend half of their members right
 behind the evicting insert, one of which has just gone to the stash. A delete
 at the next interval lets the stash drain before the next group.
 
+Later rows of the review and the pipeline model have directed cases of their
+own, written from the specification: ``pr4_head_move`` (records of a level
+moved in list order while the flush is held on it), ``pr5_path_neighbours``
+(single-path walks through buckets whose entries are list neighbours, 48 moves
+per partition), ``pr6_port_race`` (adds into one bucket while link patches
+hold the controller's queue; it reaches the stale marks but not the row's
+read-before-write race), ``pr9_word_flip`` (single-bit errors in words 1 to 3
+met by operations that leave those words alone), ``pop_head_race`` (a flush
+pop and a message meeting at every distance from the boundary, row PR11) and
+``stall_pop_lane`` (an add that stalls for space while the pop lane frees its
+slot, INSERT_STALLS 2). Each was seen to fail with its fault planted in a copy
+of the RTL, except ``pr6_port_race``. The supervision rows have
+``l1_no_answer`` (reads that no PHY answers), ``l2_int_held`` (an interrupt
+line held low, so a change must be found by the next poll) and
+``l3_other_group`` (a line whose frames go to another group). All but
+``pr6_port_race`` and ``l3_other_group`` run in CI.
+
 ``er3_sealed_amend`` (full length) holds 37,000 orders, half on each side, and
 amends every one once per 10 ms interval at the rated input for six intervals.
 On p0 the asks are amended first, so each ask amend meets a sealed record while
@@ -377,7 +397,15 @@ they do not hold yet. The second evicts members of closed groups to the
 stash, frees a slot so that they drain back, and deletes them a few intervals
 later, at every phase of the cycle. ``snap_cycle_time`` (full length) builds
 200,000 orders at the rated input, churns them at the rated input and then
-idles for two cycles.
+idles for two cycles. ``snap_settings`` writes SNAP_GROUP and SNAP_UDP_PORT
+values other than their reset values on both partitions and runs late joiners
+under displacing churn; the checker and ``tools/compare_outputs.py`` take the
+snapshot address from the case's own register writes. The unit bench has a
+matching pair of runs, ``settings`` (must pass) and ``old_address`` (the same
+output checked against the reset address, must fail). The full-length cases
+``snap_book_churn``, ``snap_book_amend``, ``snap_book_build``,
+``snap_book_hot_reprice`` and ``snap_book_churn_drift`` build a book of about
+200,000 orders at 2.5 M messages per second and then run each rated mix.
 
 ``tools/sim_cases.sh OUT LIST --images`` runs every case on both images and
 compares their outputs with ``tools/compare_outputs.py SHIPPING UPGRADE``,
