@@ -38,6 +38,7 @@ CLEAR_MARGIN_NS = 50000
 # long as the level directory's own clear of 16,384 words, one a cycle. Every
 # clear after a core or board reset runs in full.
 FAST_CLEAR_NS = 16384 * 1e9 / CORE_HZ
+PHY_READY_NS = 1500000          # PHY model start-up after the board reset, one 200 us poll round and margin
 
 
 def first_clear_ns(fast_clear):
@@ -224,7 +225,8 @@ def random_sizes(rng, low=1, high=RATED_PACKET):
 # CASE
 
 class CaseBuilder:
-    def __init__(self, name, seed, interval_cycles=(30000, 30000), registers=(), tail_ns=None, full_clear=False):
+    def __init__(self, name, seed, interval_cycles=(30000, 30000), registers=(), tail_ns=None, full_clear=False,
+                 not_before_ns=0):
         self.name = name
         kind, self.description, _ = CASES[name]
         # Full-length cases keep the full first clear, because the slip figures count it
@@ -252,6 +254,8 @@ class CaseBuilder:
             self.registers.append((base + P_CTRL, 1))
         self.configs = [PartitionConfig(p, self.registers) for p in (0, 1)]
         self.start_ns = traffic_start_ns(self.registers, self.fast_clear)
+        # Link events must not come before the supervision has read every PHY once
+        self.start_ns = max(self.start_ns, not_before_ns)
         self.traffic = [Traffic(config, self.start_ns) for config in self.configs]
 
     def flow(self, partition, **options):
@@ -624,7 +628,7 @@ def clock_drift(seed=12):
 @case("rx_clock_stop", "receive clocks stopped mid-frame and while idle")
 def rx_clock_stop(seed=13):
     builder = CaseBuilder("rx_clock_stop", seed,
-                          interval_cycles=(20000, 20000))
+                          interval_cycles=(20000, 20000), not_before_ns=PHY_READY_NS)
     stops = {0: [(0, 80, "mid"), (1, 200, "mid")], 1: [(1, 60, "idle"), (0, 150, "mid")]}
     for partition in (0, 1):
         flow = builder.flow(partition)
@@ -744,8 +748,11 @@ def link_frames_stop(seed=28):
 
 @case("link_phy_down", "a receive PHY and a transmit PHY report link down and then up, seen through the PHY interrupt")
 def link_phy_down(seed=29):
-    builder = CaseBuilder("link_phy_down", seed, interval_cycles=(20000, 20000))
-    # A 5 ms poll period leaves the interrupt to find every change in time
+    # A 5 ms poll period leaves the interrupt to find every change in time. The
+    # interrupt raised at power-up stays low until the first poll after the PHY
+    # models start answering, so the case starts after that poll.
+    builder = CaseBuilder("link_phy_down", seed, interval_cycles=(20000, 20000),
+                          not_before_ns=5000000 + PHY_READY_NS)
     supervise(builder, silence_us=500, poll_us=5000, events=0xFFFF)
     flows = [builder.flow(partition) for partition in (0, 1)]
     for partition in (0, 1):
