@@ -309,74 +309,78 @@ module execute #(
     endfunction
 
     // STATES
-    localparam [5:0]
-        E_INIT        = 6'd0,
-        E_IDLE        = 6'd1,
-        E_LOAD        = 6'd3,
-        E_FIXCOMP     = 6'd4,
-        E_STASH       = 6'd5,
-        E_STWAIT      = 6'd6,
-        E_EVAL        = 6'd7,
-        E_SLOW        = 6'd8,
-        E_BASE        = 6'd9,
-        E_PREP        = 6'd10,
-        E_ALOOK       = 6'd12,
-        E_AEVAL       = 6'd13,
-        E_DECIDE      = 6'd14,
-        E_COMMIT      = 6'd15,
-        E_HIDE        = 6'd16,
-        E_UNLINK      = 6'd17,
-        E_UNLINK_FIX  = 6'd18,
-        E_LINK        = 6'd19,
-        E_LINK_FIX    = 6'd20,
-        E_WRITE       = 6'd21,
-        E_AHIDE       = 6'd22,
-        E_AWRITE      = 6'd23,
-        E_FINISH      = 6'd24,
-        E_PATCH       = 6'd26,
-        E_MEMWAIT     = 6'd27,
-        E_DIRWAIT     = 6'd28,
-        E_WALK_START  = 6'd29,
-        E_WALK_WIDE   = 6'd11,
-        E_WALK_PICK   = 6'd25,
-        E_WALK_READ   = 6'd30,
-        E_WALK_EVAL   = 6'd31,
-        E_WALK_FAIL   = 6'd32,
-        E_EVICT_RD    = 6'd33,
-        E_EVICT_ID1   = 6'd34,
-        E_EVICT_ID2   = 6'd35,
-        E_EVICT_ID3   = 6'd36,
-        E_EVICT_PUT   = 6'd37,
-        E_MOVE_RD     = 6'd38,
-        E_MOVE_CHECK  = 6'd39,
-        E_MOVE_WR     = 6'd40,
-        E_MOVE_ID2    = 6'd42,
-        E_MOVE_MV     = 6'd43,
-        E_MOVE_DIR    = 6'd44,
-        E_MOVE_FIX    = 6'd45,
-        E_MOVE_NEXT   = 6'd46,
-        E_WALK_CLEAR  = 6'd47,
-        E_WALK_WIDE2  = 6'd48,
-        E_WALK_PICK2  = 6'd63,
-        E_POP_CHECK   = 6'd49,
-        E_POP_EVAL    = 6'd50,
-        E_POP_ID1     = 6'd51,
-        E_POP_ID2     = 6'd52,
-        E_POP_ALOOK   = 6'd53,
-        E_POP_AEVAL   = 6'd54,
-        E_POP_PRICE   = 6'd55,
-        E_POP_WRITE   = 6'd56,
-        E_POP_AFREE   = 6'd57,
-        E_POP_DIRW    = 6'd58,
-        E_POP_OUT     = 6'd59,
-        E_DRAIN_WRITE = 6'd60,
-        E_DRAIN_DONE  = 6'd61,
-        E_GAP         = 6'd62;
+    // A state code carries the gates its state waits on above the 6-bit
+    // index, so every gate is one state bit and a ready signal.
+    localparam [3:0] G_NONE = 4'b0000, G_POST = 4'b0001, G_SENT = 4'b0010, G_BATCH = 4'b0100, G_DIR = 4'b1000;
+
+    localparam [9:0]
+        E_INIT        = {G_POST, 6'd0},
+        E_IDLE        = {G_NONE, 6'd1},
+        E_LOAD        = {G_NONE, 6'd3},
+        E_FIXCOMP     = {G_POST, 6'd4},
+        E_STASH       = {G_NONE, 6'd5},
+        E_STWAIT      = {G_NONE, 6'd6},
+        E_EVAL        = {G_NONE, 6'd7},
+        E_SLOW        = {G_BATCH, 6'd8},
+        E_BASE        = {G_BATCH, 6'd9},
+        E_PREP        = {G_NONE, 6'd10},
+        E_ALOOK       = {G_BATCH, 6'd12},
+        E_AEVAL       = {G_NONE, 6'd13},
+        E_DECIDE      = {G_NONE, 6'd14},
+        E_COMMIT      = {G_NONE, 6'd15},
+        E_HIDE        = {G_POST, 6'd16},
+        E_UNLINK      = {G_NONE, 6'd17},
+        E_UNLINK_FIX  = {G_DIR, 6'd18},
+        E_LINK        = {G_NONE, 6'd19},
+        E_LINK_FIX    = {G_POST | G_DIR, 6'd20},
+        E_WRITE       = {G_POST, 6'd21},
+        E_AHIDE       = {G_POST, 6'd22},
+        E_AWRITE      = {G_POST, 6'd23},
+        E_FINISH      = {G_NONE, 6'd24},
+        E_PATCH       = {G_POST, 6'd26},
+        E_MEMWAIT     = {G_NONE, 6'd27},
+        E_DIRWAIT     = {G_NONE, 6'd28},
+        E_WALK_START  = {G_NONE, 6'd29},
+        E_WALK_WIDE   = {G_BATCH, 6'd11},
+        E_WALK_PICK   = {G_NONE, 6'd25},
+        E_WALK_READ   = {G_BATCH, 6'd30},
+        E_WALK_EVAL   = {G_NONE, 6'd31},
+        E_WALK_FAIL   = {G_NONE, 6'd32},
+        E_EVICT_RD    = {G_BATCH, 6'd33},
+        E_EVICT_ID1   = {G_NONE, 6'd34},
+        E_EVICT_ID2   = {G_NONE, 6'd35},
+        E_EVICT_ID3   = {G_NONE, 6'd36},
+        E_EVICT_PUT   = {G_NONE, 6'd37},
+        E_MOVE_RD     = {G_BATCH, 6'd38},
+        E_MOVE_CHECK  = {G_NONE, 6'd39},
+        E_MOVE_WR     = {G_POST, 6'd40},
+        E_MOVE_ID2    = {G_NONE, 6'd42},
+        E_MOVE_MV     = {G_SENT, 6'd43},
+        E_MOVE_DIR    = {G_NONE, 6'd44},
+        E_MOVE_FIX    = {G_DIR, 6'd45},
+        E_MOVE_NEXT   = {G_NONE, 6'd46},
+        E_WALK_CLEAR  = {G_POST, 6'd47},
+        E_WALK_WIDE2  = {G_BATCH, 6'd48},
+        E_WALK_PICK2  = {G_NONE, 6'd63},
+        E_POP_CHECK   = {G_BATCH, 6'd49},
+        E_POP_EVAL    = {G_DIR, 6'd50},
+        E_POP_ID1     = {G_NONE, 6'd51},
+        E_POP_ID2     = {G_NONE, 6'd52},
+        E_POP_ALOOK   = {G_BATCH, 6'd53},
+        E_POP_AEVAL   = {G_NONE, 6'd54},
+        E_POP_PRICE   = {G_NONE, 6'd55},
+        E_POP_WRITE   = {G_POST, 6'd56},
+        E_POP_AFREE   = {G_POST, 6'd57},
+        E_POP_DIRW    = {G_DIR, 6'd58},
+        E_POP_OUT     = {G_NONE, 6'd59},
+        E_DRAIN_WRITE = {G_POST, 6'd60},
+        E_DRAIN_DONE  = {G_SENT, 6'd61},
+        E_GAP         = {G_NONE, 6'd62};
 
     localparam [1:0] LINK_NONE = 2'd0, LINK_HEAD = 2'd1, LINK_TAIL = 2'd2;
 
-    reg [5:0] state;
-    reg [5:0] mem_ret, dir_ret, fx_ret;
+    reg [9:0] state;
+    reg [9:0] mem_ret, dir_ret, fx_ret;
 
     reg [15:0] lfsr;
 
@@ -860,9 +864,9 @@ module execute #(
     wire [134:0] new_annex = annex_slot(1'b0, act_an_key, act_side, act_stamp, act_an_price, act_an_qty);
 
     // Next apply step
-    wire [5:0] after_unlink = act_link != LINK_NONE ? E_LINK : E_WRITE;
-    wire [5:0] after_hide   = act_unlink ? E_UNLINK : after_unlink;
-    wire [5:0] after_write  = act_an_hide ? E_AHIDE : act_an_write ? E_AWRITE : E_FINISH;
+    wire [9:0] after_unlink = act_link != LINK_NONE ? E_LINK : E_WRITE;
+    wire [9:0] after_hide   = act_unlink ? E_UNLINK : after_unlink;
+    wire [9:0] after_write  = act_an_hide ? E_AHIDE : act_an_write ? E_AWRITE : E_FINISH;
 
     wire [134:0] new_record = pending_slot({K_ORDER, open_iv, act_op}, act_key, act_side, act_stamp,
                                            new_next, new_prev, act_index, act_qty);
@@ -1088,21 +1092,9 @@ module execute #(
     // reported only once the write of its new place has left execute, so
     // that the snapshot, which reads only when the engine offers nothing,
     // finds the order there.
-    wire mu_gate = (mu_busy || mu_start) &&
-                   (state == E_SLOW || state == E_ALOOK || state == E_WALK_WIDE || state == E_WALK_WIDE2 || state == E_WALK_READ ||
-                    state == E_EVICT_RD ||
-                    state == E_MOVE_RD || state == E_POP_CHECK || state == E_POP_ALOOK);
-
-    wire post_gate = !post_free &&
-                     (state == E_INIT || state == E_FIXCOMP || state == E_HIDE || state == E_PATCH || state == E_LINK_FIX ||
-                      state == E_WRITE || state == E_AHIDE || state == E_AWRITE || state == E_MOVE_WR ||
-                      state == E_WALK_CLEAR || state == E_POP_WRITE || state == E_POP_AFREE ||
-                      state == E_DRAIN_WRITE) ||
-                     post_valid && (state == E_MOVE_MV || state == E_DRAIN_DONE);
-
-    wire dir_gate = !dir_wr_ready &&
-                    (state == E_UNLINK_FIX || state == E_LINK_FIX || state == E_MOVE_FIX ||
-                     state == E_POP_EVAL || state == E_POP_DIRW);
+    wire mu_gate   = (mu_busy || mu_start) && state[8];
+    wire post_gate = !post_free && state[6] || post_valid && state[7];
+    wire dir_gate  = !dir_wr_ready && state[9];
 
     // FINISH
     // The counters and the retire of an operation, taken in the state that
@@ -2490,9 +2482,9 @@ module execute #(
 
     always @(posedge clk)
         if (!rst && init_done) begin
-            prof_state[state] <= prof_state[state] + 64'd1;
+            prof_state[state[5:0]] <= prof_state[state[5:0]] + 64'd1;
             if (state == E_MEMWAIT)
-                prof_wait[mem_ret] <= prof_wait[mem_ret] + 64'd1;
+                prof_wait[mem_ret[5:0]] <= prof_wait[mem_ret[5:0]] + 64'd1;
             if (state == E_IDLE && !head_valid && !pop_ready)
                 prof_starved <= prof_starved + 64'd1;
             if (start_head)

@@ -629,11 +629,11 @@ struct Bench {
 #ifdef TRACE_STATE
 {
                 auto *r = dut->rootp;
-                if (r->engine__DOT__u_execute__DOT__state == 3)
+                if ((r->engine__DOT__u_execute__DOT__state & 63) == 3)
                     printf("    %llu load id %08x type %d seq %llu fresh %d\n", (unsigned long long)cycle,
                            (unsigned)r->engine__DOT__head_id, (int)r->engine__DOT__head_type,
                            (unsigned long long)r->engine__DOT__head_seq, (int)r->engine__DOT__head_fresh);
-                if (r->engine__DOT__u_execute__DOT__state == 15)
+                if ((r->engine__DOT__u_execute__DOT__state & 63) == 15)
                     printf("    %llu commit id %08x found %d slot %05x error %d stash %d/%d free %d have %x empty %x\n", (unsigned long long)cycle,
                            (unsigned)r->engine__DOT__u_execute__DOT__cur_id,
                            (int)r->engine__DOT__u_execute__DOT__rec_found,
@@ -644,12 +644,12 @@ struct Bench {
                            (int)r->engine__DOT__u_execute__DOT__have_free,
                            (int)r->engine__DOT__u_execute__DOT__lk_have,
                            (int)r->engine__DOT__u_execute__DOT__empty);
-                if (r->engine__DOT__u_execute__DOT__state == 29)
+                if ((r->engine__DOT__u_execute__DOT__state & 63) == 29)
                     printf("    %llu walk for id %08x from victim %05x\n", (unsigned long long)cycle,
                            (unsigned)r->engine__DOT__u_execute__DOT__cur_id,
                            (unsigned)r->engine__DOT__u_execute__DOT__ord_vslot);
                 if (r->engine__DOT__head_retire) printf("    %llu retire\n", (unsigned long long)cycle);
-                if (r->engine__DOT__u_execute__DOT__state == 3 && r->engine__DOT__u_execute__DOT__cur_reread)
+                if ((r->engine__DOT__u_execute__DOT__state & 63) == 3 && r->engine__DOT__u_execute__DOT__cur_reread)
                     printf("    %llu reread\n", (unsigned long long)cycle);
             }
 #endif
