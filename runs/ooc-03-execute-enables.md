@@ -218,3 +218,91 @@ state register and runs through the sequencer's gates (`loading`,
 `flush_busy`, `act_free`, `mu_busy`, `turn_pop`) into the enable of the kept
 walk entries (`step_data`), 2.91 ns of logic and 10.7 to 10.8 ns of routing,
 which is what the gates in the state code were made for.
+
+## Gates in the state code on the walk batch
+
+We ported the state-code gates of c321a86 onto execute at 5742667, after
+the walk batch. The 6-bit index of every state is kept, and four bits above
+it carry the gates. Each state was given its bits from what it does in the
+current sequencer:
+
+| gate | bit | states |
+| --- | --- | --- |
+| `G_POST` (posts a write) | 6 | `E_INIT`, `E_FIXCOMP`, `E_HIDE`, `E_LINK_FIX`, `E_WRITE`, `E_AHIDE`, `E_AWRITE`, `E_PATCH`, `E_MOVE_WR`, `E_WALK_CLEAR`, `E_POP_WRITE`, `E_POP_AFREE`, `E_DRAIN_WRITE` |
+| `G_SENT` (waits for its post to leave) | 7 | `E_MOVE_MV`, `E_DRAIN_DONE` |
+| `G_BATCH` (starts a batch) | 8 | `E_SLOW`, `E_BASE`, `E_ALOOK`, `E_WALK_WIDE`, `E_WALK_WIDE2`, `E_WALK_READ`, `E_EVICT_RD`, `E_MOVE_RD`, `E_POP_CHECK`, `E_POP_ALOOK` |
+| `G_DIR` (writes the directory) | 9 | `E_UNLINK_FIX`, `E_LINK_FIX`, `E_MOVE_FIX`, `E_POP_EVAL`, `E_POP_DIRW` |
+
+Every other state carries no gate. The lists are those of the decoded
+gates at 5742667 with one addition. `E_BASE` starts the early wide batch
+of a walking add but was not in the batch gate. It is entered only from
+`E_EVAL`, where no batch is in flight, so the bit cannot stall it. The
+unit bench agrees, because its cycle counts did not move. The profile
+arrays index by `state[5:0]`, and the unit bench's state trace masks the
+state with 63.
+
+Seeds 1 and 2 at 120 MHz with `flow/ooc.sh`, before (5742667) and with the
+port:
+
+| unit | seed 1 | seed 2 | LUT4 | FF |
+| --- | --- | --- | --- | --- |
+| execute, before | 91.13 | 90.69 | 13,446 | 6,209 |
+| execute, gates in the state code | 85.60 | 83.58 | 13,546 | 6,215 |
+| engine, before | 73.30 | 72.75 | 19,805 | 9,900 |
+| engine, gates in the state code | 73.64 | 80.83 | 19,545 | 9,909 |
+
+The engine's counts leave out its 541 DPR16X4 in both rows. As at c321a86,
+execute alone is slower and the engine faster. The worst paths from
+nextpnr's reports:
+
+    before, engine, seed 1:  state -> step_data[2].CE      13.64 ns, 14 cells, 2.91 ns logic, 10.73 ns routing
+    before, engine, seed 2:  state -> step_data[2].CE      13.74 ns, 14 cells, 2.91 ns logic, 10.83 ns routing
+    before, execute, seed 1: rd_key2 -> dir_rd_level.CE    10.97 ns, 10 cells, 2.19 ns logic, 8.78 ns routing
+    before, execute, seed 2: move_step -> mv_from.DI       11.03 ns, 13 cells, 2.57 ns logic, 8.45 ns routing
+    after, engine, seed 1:   mu_comp_need -> lookahead req_word0.LSR   13.58 ns, 10 cells, 2.48 ns logic, 11.10 ns routing
+    after, engine, seed 2:   move_step -> mv_from.DI       12.37 ns, 14 cells, 2.93 ns logic, 9.44 ns routing
+    after, execute, seed 1:  empty1 -> mv_from.DI          11.68 ns, 9 cells, 2.02 ns logic, 9.67 ns routing
+    after, execute, seed 2:  state -> step_data[0].DI      11.97 ns, 10 cells, 2.19 ns logic, 9.77 ns routing
+
+The path through the sequencer's gates into the `step_data` enables is
+gone from both engine seeds. Seed 1 now ends in lookahead's request
+register, from the batch counters through execute's request select
+(`mu_busy`, `req_tag`, `req_kind`) and lookahead's `load_req` and
+`sel_pop`, 11.10 ns of it routing. Seed 2 is the walk's data select from
+`move_step` through the path compare and `deep_alt` into `mv_from`, one of
+the walk paths listed under "What remains". In execute alone both seeds
+end in the walk's selects (`in_path`, `deep_alt`, `post_data`), and seed 2
+still starts at the state register, through `dir_wr_ready` and the
+write-back test into the kept entry's data.
+
+The gain is 0.34 MHz on seed 1, which two seeds cannot tell from the
+seed, and 8.08 MHz on seed 2.
+
+### Checks
+
+- `tools/lint.sh` gave no messages on either image.
+- `tests/unit/store/run.sh` passed 14 of 14. Every test log is the same,
+  byte for byte, as the bench at 5742667 without the port. `measure_bus`
+  gives add 12.0, amend keeping place 12.1, amend moving 12.1, delete
+  12.1 and flush pop 17.8 cycles at both commits.
+- A build of the unit bench with `-DTRACE_STATE` and `--public-flat-rw`
+  compiled, and its trace of `measure` printed the load and commit lines
+  through the masked state compare.
+- `tools/sim_cases.sh OUT tests/ci_cases.txt --images` (`SIM_JOBS=8`, 1,201 s)
+  passed 46 of 48. `rx_clock_stop` and `link_phy_down` failed on both
+  images, and no case differed between the images. Both cases fail with the
+  same register and interrupt errors at 5742667 without the port and at
+  12084de, before the change to the frame FIFOs, so the failure is not in
+  the engine. We did not look further for its cause.
+
+The port is not committed, because the CI list does not pass in full.
+
+### Not run or not checked
+
+- The other 46 CI cases were not run at 5742667 without the port, so a
+  difference there would have shown only as a failure.
+- That no batch is in flight in `E_BASE` was read from the code and seen in
+  the unit bench's cycle counts, not proved.
+- The full device was not placed.
+- The CI run shared the machine with the four place-and-route runs, which
+  changes run times only.
