@@ -293,9 +293,11 @@ seed, and 8.08 MHz on seed 2.
   images, and no case differed between the images. Both cases fail with the
   same register and interrupt errors at 5742667 without the port and at
   12084de, before the change to the frame FIFOs, so the failure is not in
-  the engine. We did not look further for its cause.
+  the engine. Their link events came before the PHY models answered after
+  power-up, which the short first clear had made possible; the cases now
+  start after the first poll (commit 07a8da0).
 
-The port is not committed, because the CI list does not pass in full.
+The port is on main as commit d89fe87.
 
 ### Not run or not checked
 
