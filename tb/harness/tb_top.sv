@@ -275,15 +275,23 @@ module tb_top (
     // With +sram_preload both SRAMs start as a cleared table, and +fast_clear
     // lets the engine skip its first clear. Without the preload the first
     // clear is watched instead, and every word it writes must equal the image.
+    // The watch starts when the partition's reset first ends, because the pad
+    // registers start random in simulation and can write before the reset.
     initial begin
         #1;
         if ($test$plusargs("sram_preload")) begin
             board0.sram.preload(empty_word0, empty_word1, empty_word2, empty_word3);
             board1.sram.preload(empty_word0, empty_word1, empty_word2, empty_word3);
-        end else begin
-            board0.sram.watch_clear(empty_word0, empty_word1, empty_word2, empty_word3);
-            board1.sram.watch_clear(empty_word0, empty_word1, empty_word2, empty_word3);
-        end
+        end else fork
+            begin
+                @(negedge dut.part[0].pipeline.run_rst);
+                board0.sram.watch_clear(empty_word0, empty_word1, empty_word2, empty_word3);
+            end
+            begin
+                @(negedge dut.part[1].pipeline.run_rst);
+                board1.sram.watch_clear(empty_word0, empty_word1, empty_word2, empty_word3);
+            end
+        join
     end
 
     assign clear_words      = {board1.sram.clear_words[31:0], board0.sram.clear_words[31:0]};

@@ -162,3 +162,13 @@ whatever the simulation does.
   clear that the RTL shortened for another reason. The image check runs only
   in `basic`.
 - The full-length cases were not run.
+
+## Clear watch started at the reset release
+
+The full-length runs of commit 12084de failed the clear watch on five of
+eleven cases with one word each, for example `first write of word 04e9d is
+00001c000`: a write of a few random lanes, which the SRAM pad registers made
+from their random start values before the reset reached them. The clear then
+wrote the word correctly. The watch now starts at each partition's first
+reset release. `basic` with Verilator seed 7 fails the old watch (1 word of
+1,048,576) and passes the new one; seeds 2 to 6 pass both.
