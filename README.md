@@ -36,7 +36,7 @@ outside CI:
 
 | target | what it does |
 | --- | --- |
-| `make model` | both Murphi models with rumur, every planted variant included (about 16 minutes) |
+| `make model` | both Murphi models with rumur, every planted variant included (each run under 300 s with four threads, record murphi-04) |
 | `make full` | full-length Verilator runs at the rated input (`tests/full_cases.txt`) and their summary |
 | `make pnr` | full place and route on the committed seed |
 | `make seeds` | the committed seed and three others side by side, hold included |
@@ -63,94 +63,93 @@ outside CI:
 ## Status
 
 Figures name the commit and run record that produced them. The engine is the
-overlapped one (dispatch, lookahead window, execute) from commit 8748f26 with
-the breadth-first walk of 4386dde.
+overlapped one (dispatch, lookahead window, execute) from commit 8748f26, with
+the walk batch and the less full bucket of 2b10420 to 4f6e62a and the enable
+changes of fbd7a28, 429e0b2 and d89fe87.
 
 | target | state | figure and record |
 | --- | --- | --- |
-| both partitions end to end at full width against the reference model | met for every CI case | 36 of 36 on both images, commit 531bb51 (clean-clone CI run, `sim` check) |
+| both partitions end to end at full width against the reference model | met for every CI case | 48 of 48 on both images: 46 at commit 12084de (`sim` check run by hand, 901 s with 12 jobs), `rx_clock_stop` and `link_phy_down` after their fix in 07a8da0; the clean-clone CI run is under Build and test |
 | subscriber's book exact at every interval end | met where no input is lost | `sim` check |
 | A/B output skew under 1 us | met | 0 ns: both copies leave from one buffer |
-| rated input 3.70 M messages/s per partition, no message lost | met for 6 of 11 full-length mixes | churn, amend, build, hot re-price and both drift runs lose nothing at 18 to 21 cycles per message with the bus 60 to 66% busy; the fills lose about 11,700 per partition and `er3_sealed_amend` 225 on one partition (commit 3936143, `runs/full-03-wide-walk.md`); `r1_amend_all` lost about 50,000 with the single-path walk (`runs/full-02-overlapped-engine.md`) |
-| DR8 boundary slip, 1,500- and 9,000-byte frames | measured | 9,000-byte frames: no slip beyond the table clear, as specified; 1,500-byte frames: 6 cycles or less against about 2,270 that a replay predicts, not analysed (`runs/full-03-wide-walk.md`) |
-| order store holds 200,000 orders, sequential, strided and random IDs | met in the store unit test, missed at the rated input on the top level | unit test: stash peak 12, 11, 17, no stalls; top level: the fills lose about 11,700 messages per partition |
-| engine cycles per message | recorded | unit bench: add 12.0, amend 12.4, delete 12.2, pop 17.8 from request to record (commit 8748f26, `runs/full-02-overlapped-engine.md`) |
-| core clock 90 MHz in the full device | missed | four seeds of commit 8abc916 did not finish routing; the placer estimated 54.6 to 58.9 MHz (`runs/pnr-05-overlapped-engine.md`); best routed figure 83.96 MHz with the old engine (`runs/pnr-02-seeds.md`) |
-| committed seed and one other meet every clock, hold included | missed | no seed of the current design has routed |
-| device use | recorded | 69,351 of 83,640 LUT cells (82%), 35,131 flip-flops, 164 of 208 DP16KD (commit 8abc916, `runs/pnr-05-overlapped-engine.md`) |
-| engine out of context at 120 MHz | missed | whole engine 73.8 MHz; dispatch 142.1, lookahead 86.2, execute 94.6 (91.2 to 94.9 with the wide walk), level_dir 104.7 (`runs/ooc-02-overlapped-engine.md`) |
-| SRAM controller out of context at 120 MHz | met | 128.2 to 129.5 MHz on four seeds |
-| hold checked by the router | shown | nextpnr-ecp5 reports and fails a planted hold violation (`runs/hold-01-probe.md`); `make seeds` counts hold per seed |
+| rated input 3.70 M messages/s per partition, no message lost | met for 7 of 11 full-length mixes, missed on a full book | churn, amend, build, hot re-price, both drift runs and `er3_sealed_amend` lose nothing at 17.6 to 21.8 cycles per message; the fills lose about 5,600 of 200,000 per partition and `r1_amend_all` about 12,800 to 13,000 (commit 12084de, `runs/full-05-after-walk-batch.md`); every rated mix loses input on a book of 200,000 orders (`runs/snap-03-book-rated.md`, commit e8674f1) |
+| bus 85% busy in the busiest mix, or the margin left | measured | bus busy in traffic at most 69% (the fills), so 16 points are left; controller busy over pending 85 to 91% (commit 12084de, `runs/full-05-after-walk-batch.md`) |
+| DR8 boundary slip, 1,500- and 9,000-byte frames | measured and explained | 9,000-byte frames: no slip beyond the table clear; 1,500-byte frames: 6 cycles or less against 2,270 that a replay without the TX FIFO predicts, because the 32 KB TX FIFO absorbs the backlog for about 90 intervals (specification, "Output rate and slip"; `runs/full-03-wide-walk.md`) |
+| order store holds 200,000 orders, sequential, strided and random IDs | met in the store unit test, missed at the rated input on the top level | unit test: stash peak 12, 11, 17, no stalls; top level: the fills lose about 5,600 per partition |
+| engine cycles per message | recorded | unit bench: add 12.0, amend 12.1, delete 12.1, pop 17.8 from request to record (commit 5742667, `runs/ooc-03-execute-enables.md`); a walk costs 51.4 execute cycles, 1.20 moves per walk over a fill (`runs/full-04-walk-batch.md`) |
+| core clock 90 MHz in the full device | missed | seed 3 of commit c2233e2 routed at 79.28 MHz; seeds 1, 2 and 4 did not finish routing (`runs/pnr-06-router-seeds.md`) |
+| committed seed and one other meet every clock, hold included | missed | seed 3: core 79.28 and p1 rx A 108.59 MHz failed, tx, mgmt and three rx clocks met, no hold violation (`runs/pnr-06-router-seeds.md`) |
+| device use | recorded | 71,140 of 83,640 LUT cells (85%), 37,621 flip-flops, 164 of 208 DP16KD (commit c2233e2, `runs/pnr-06-router-seeds.md`) |
+| engine out of context at 120 MHz | missed | whole engine 73.64 and 80.83 MHz, execute alone 85.60 and 83.58 MHz (seeds 1 and 2, commit d89fe87, `runs/ooc-03-execute-enables.md`) |
+| SRAM controller out of context at 120 MHz | met | 128.2 to 129.5 MHz on four seeds (`runs/ooc-02-overlapped-engine.md`) |
+| hold checked by the router | shown | nextpnr-ecp5 reports and fails a planted hold violation (`runs/hold-01-probe.md`); the routed seed 3 has none |
 | every port with its pin and I/O standard | met | `constraints/mbo.lpf`, 197 pins, checked by `lpf` and `pins` |
 | upgrade image on the same pins, clocks and version registers | met from packed netlists | `flow/compare_images.py --packed`, and seen failing on a moved pin (`runs/pnr-04-upgrade-image.md`) |
-| conflated output byte-identical between the images | met on every case run | every CI case in CI (`sim` check), 11 of 11 full-length cases (`runs/images-01-byte-identical.md`) |
-| late joiner holds the book from its first complete cycle | met in the cases run | `snap_join_churn`, `snap_queue_copy` on the top level, unit bench of the cycler (`runs/snap-01-cycler.md`) |
-| snapshot cycle completes at the rated input | not shown | idle: 50.0 ms at 183,395 orders; see the known issues (`runs/snap-02-cycle-time.md`) |
-| dual-boot flash image | checked on stand-in bitstreams | `flow/flash.sh`; not yet on the routed images |
-| link supervision and each domain's reset alone | met | `link_*` and `reset_*` cases (`runs/sim-05-supervision-resets.md`) |
-| Murphi models | met in cut-down configurations | 15 planted variants caught; one stall deadlock of the specification as first written (`runs/murphi-02-pipeline.md`) |
-| testbench covers 90% of RTL lines | not measured on the new RTL | 91.8% on the old engine, commit ba957af (`runs/cov-01-line-coverage.md`) |
+| conflated output byte-identical between the images | met on every case run | every CI case in CI (`sim` check); 11 of 11 full-length cases at an earlier commit (`runs/images-01-byte-identical.md`); the five 200,000-order snapshot cases (`runs/snap-03-book-rated.md`) |
+| late joiner holds the book from its first complete cycle | met in the cases run | `snap_join_churn`, `snap_queue_copy`, `snap_settings` on the top level, unit bench of the cycler (`runs/snap-01-cycler.md`) |
+| SNAP_GROUP and SNAP_UDP_PORT writable | met | `snap_settings` and the unit bench's `settings` run, which fail with the reset address (`runs/snap-03-book-rated.md`) |
+| snapshot cycle completes at the rated input | missed | no cycle completes where the conflated feed fills the line, which the yield rule of the requirements implies; the derived cycle per mix is in the specification and `runs/snap-03-book-rated.md` |
+| dual-boot flash image | checked on stand-in bitstreams | `flow/flash.sh`; not yet on routed images |
+| link supervision and each domain's reset alone | met | `link_*`, `l1_*`, `l2_*`, `reset_*` cases, every domain's reset in CI (`runs/sim-05-supervision-resets.md`, `runs/sim-06-fast-clear.md`) |
+| Murphi models | met in cut-down configurations | every configuration passes within 300 s with four threads, 17 planted variants caught, the three-ID stall run with the pop lane included (`runs/murphi-04-stall-cut.md`) |
+| testbench covers 90% of RTL lines | met | 95.4% of `rtl/` lines over the CI cases on both images (`runs/cov-02-ci-both-images.md`) |
 | four-state run shows no unknown control output after reset | met | `smoke4` check, Icarus |
 | smoke test on the synthesized netlist | not done | no netlist simulation model of the 36-bit block RAM mode |
-| planted faults caught | met in the local clean-clone run of commit 531bb51 | F1 to F8, F10 and F11 caught; F9 is equivalent and listed |
+| planted faults caught | see Build and test | `faults/table.csv` |
 
 ## Known issues
 
-- **Rated input at high fill.** Six full-length mixes run without loss, but
-  the three fills lose about 11,700 of 200,000 messages per partition and
-  `er3_sealed_amend` 225 on one partition (breadth-first walk, run record
-  full-03). `r1_amend_all` lost about 50,000 of 400,000 with the single-path
-  walk (full-02) and was not finished with the breadth-first one.
-  Late in a fill 27% of inserts walk, and each walk still pays two read
-  latencies in execute (the tag batch, then the full read of the entry it
-  moves), so the engine takes 23.8 cycles per message against 24.35 and
-  falls behind. The bus is only 59 to 66% busy. Merging the entry reads into
-  the tag batch needs more response tags for execute; it is not built.
-- **Core clock.** The whole engine reaches 87 to 88 MHz out of context
-  against 120 (commit 531bb51, from 73.8 at 8748f26), and every worst path
-  now runs from execute's state register through its fan-out into wide
-  register enables, about 80% routing. The design fills 82% of the device's
-  LUT cells (69,351 of 83,640), and four seeds of commit 8abc916 did not
-  finish routing, with placement estimates of 54.6 to 58.9 MHz (run record
-  pnr-05). Three earlier attempts on the old engine reached 83.96 MHz at
-  best (pnr-02, pnr-03). Every other clock was met on the old engine's
-  routes; with the current design it is not known.
-- **Device size.** One engine is 18,870 LUT4 against the requirements'
-  estimate of 5,500, and one controller 2,405 against 1,500 (run record
-  ooc-02). The upgrade image needs 90% of the LUT cells and 206 of 208
-  DP16KD (run record pnr-04). These are estimates, not targets, but they are
-  why the route is slow.
-- **Review rows not met or not covered.** ER3 (`er3_sealed_amend` loses
-  input), PR2 (reads ahead of posted writes not built), PR3 (execute's walk
-  time), PR7 (a pop waits for the flush to take its record), PR10 (the
-  alternate bucket is skipped on an exact raw tag), and directed tests for
-  PR4 to PR6 and PR9. The pipeline model does not model the pop lane, and
-  its stall deadlock at three IDs is resolved in the RTL by that lane but not
-  re-run in the model.
-- **Snapshot.** A cycle at the rated input is not shown: the engine loses
-  input at high fill, and input that conflates nothing with 45-message
-  frames leaves the snapshot no line time, which the rule that the snapshot
-  yields to the conflated feed implies. SNAP_GROUP and SNAP_UDP_PORT are not
-  writable (the cycler sends to their reset values). The upgrade image's four
-  seeds did not finish routing. The flash image was checked only on
-  stand-in bitstreams.
-- **CI time.** Comparing both images on every CI case doubles the
-  simulation, and CI took 29 minutes on a shared machine, above the aim of
-  twenty. A shorter table clear in simulation would cut each case by about
-  three quarters; it is not built.
-- **Cases outside CI.** `reset_board` and `reset_rx1` to `reset_rx3` run
-  only by hand (CI time). `reset_board` failed its output comparison because
-  the checker did not split the output at a board reset; the checker now
-  does, and the case has not been run again since (run record sim-05).
+- **Rated input at high fill.** The fills lose about 5,600 of 200,000
+  messages per partition and `r1_amend_all` about 12,800 to 13,000 in its build, at
+  22.3 engine cycles per message against 24.35 (commit 12084de, record
+  full-05). On a book of 200,000 orders every rated mix loses input, churn
+  being taken at about 46% of the rated input (record snap-03, measured
+  before the walk batch). The walk's first batch of 20 words waits about 31
+  cycles in execute, and execute idles about 4 cycles per message waiting
+  for the window. Moving the first walk batch into lookahead is the next
+  step; it is not built. These cases are listed in `tests/known_failures.txt`.
+- **Core clock.** The only routed seed of the overlapped engine (seed 3 of
+  c2233e2) reached 79.28 MHz against 90. Its worst path runs from the
+  partition reset flip-flop, which synthesis merged with the TX FIFO reset,
+  across the die into the controller's `req_ready` and on into lookahead's
+  issue logic; a reset copy near the controller is not built. Out of
+  context the engine is at 73.64 and 80.83 MHz against 120 (commit d89fe87),
+  limited by the walk's data selects and the request select into lookahead.
+  Three earlier attempts on the old engine reached 83.96 MHz at best
+  (records pnr-02, pnr-03). The current commit has not been placed.
+- **Receive clock.** Seed 3 missed p1 rx A (108.59 MHz against 125) on the
+  RX FIFO's Gray conversion, placed as a 12-LUT chain. The conversion is one
+  XOR reduction per bit since commit e44a1a4 (out of context rx_clk 204.25
+  to 224.77 MHz); it has not been routed.
+- **Device size and route time.** The design fills 85% of the LUT cells.
+  Router1 needed 2.4 hours for seed 3 on a shared machine and did not finish
+  the other three seeds; router2 did not converge on any seed (record
+  pnr-06). One engine is about 19,500 LUT4 against the requirements'
+  estimate of 5,500, and execute about 13,500 of them (record ooc-03). The
+  upgrade image needs 90% of the LUT cells and 206 of 208 DP16KD (record
+  pnr-04), and its four seeds were stopped in placement this time.
+- **Snapshot.** No cycle completes at the rated input in mixes whose
+  conflated feed fills the output line, because the snapshot yields to it
+  as the requirements state; at a book of 200,000 orders the engine also
+  loses input (record snap-03). The flash image was checked only on
+  stand-in bitstreams, because neither image has a routed bitstream.
+- **Review rows not met or not covered.** PR2 (reads ahead of posted writes
+  not built), PR3 (execute's walk time), PR7 (a pop waits for the flush to
+  take its record), PR10 (the alternate bucket is skipped on an exact raw
+  tag), and PR6, whose case reaches the stale marks but not the row's race.
+- **Placement rule and reference model.** The engine counts every non-empty
+  slot kind, an uncorrectable slot and an unread slot as taken when it picks
+  the less full bucket; the reference model's bucket model counts live
+  orders and pending deletes. The cases that plan moves check the moves they
+  expect, and all pass, but the two counts can differ where hidden entries
+  or annexes share a pair.
+- **Model checking.** `make model` needs at least four rumur threads on a
+  loaded machine to keep every run under 300 s (record murphi-04).
 - **Not built:** partial-execution messages.
-- **Not measured or not done:** line coverage on the new RTL, the
-  controller's occupancy while requests wait (its `occupancy_busy` and
-  `occupancy_pending` outputs are not counted), DR8's slip at the rated
-  input (the runs that show it must not lose input), the routed-delay bound
-  of every clock crossing, the RGMII interface timing budget, the netlist
-  smoke test, and review rows L1 to L3 of the supervision (an address with
-  no PHY, an interrupt line held low, a line whose frames go to another
-  group).
+- **Not measured or not done:** the routed-delay bound of every clock
+  crossing, the RGMII interface timing budget, the netlist smoke test, and a
+  1-second drift run that would show DR8's sustained limit once the TX FIFO
+  is full.
 - **SRAM write cut by a core reset.** A write that the SRAM registers just
   before its clock stops takes its data when the clock returns, from an
   undriven bus. The table clear after the reset rewrites every slot, so no
