@@ -43,6 +43,17 @@ full-03.
 
 Five cases also failed the new first-clear watch of the testbench with one
 word each. That was a testbench fault, a pad write from random start values
-before the reset, and is fixed in commit 49bc889 (record sim-06). The five
-200,000-order snapshot cases of record snap-03 were started in the same run
-but had not finished when this record was written.
+before the reset, and is fixed in commit 49bc889 (record sim-06). Two of the 200,000-order snapshot cases of record snap-03 ran in the same
+run on the upgrade image. Both still lose input, little less than at
+e8674f1:
+
+| case | p | sent | in | lost | engine cycles per message | bus busy in traffic | controller busy over pending | moves |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| snap_book_churn | 0 | 420000 | 311550 | 108450 | 32.2 | 63% | 89% | 82341 |
+| snap_book_churn | 1 | 420000 | 310425 | 109575 | 32.4 | 63% | 89% | 83065 |
+| snap_book_amend | 0 | 420000 | 375315 | 44685 | 26.8 | 67% | 89% | 49673 |
+| snap_book_amend | 1 | 420000 | 374865 | 45135 | 26.9 | 67% | 89% | 49923 |
+
+With the table near 200,000 orders almost every add of the churn walks
+(82,000 moves for about 105,000 adds taken), so the engine needs 32 cycles
+per message against 24.35. This, not the fills, is the largest rate miss.
