@@ -104,7 +104,7 @@ changes of fbd7a28, 429e0b2 and d89fe87.
   22.3 engine cycles per message against 24.35 (commit 12084de, record
   full-05). On a book of 200,000 orders every rated mix loses input: at commit
   12084de the churn loses about 109,000 of 420,000 messages at 32.2 engine
-  cycles per message, because almost every add walks, and the amend mix
+  cycles per message, with far more walks than a fill, and the amend mix
   about 45,000 at 26.8 (records full-05 and snap-03). This is the largest
   rate miss. The walk's first batch of 20 words waits about 31
   cycles in execute, and execute idles about 4 cycles per message waiting

@@ -54,6 +54,8 @@ e8674f1:
 | snap_book_amend | 0 | 420000 | 375315 | 44685 | 26.8 | 67% | 89% | 49673 |
 | snap_book_amend | 1 | 420000 | 374865 | 45135 | 26.9 | 67% | 89% | 49923 |
 
-With the table near 200,000 orders almost every add of the churn walks
-(82,000 moves for about 105,000 adds taken), so the engine needs 32 cycles
-per message against 24.35. This, not the fills, is the largest rate miss.
+With the table near 200,000 orders the adds walk far more often than in
+the fills (82,000 moves in the run against 13,900 in a fill), and the engine
+needs 32 cycles per message against 24.35. This, not the fills, is the
+largest rate miss. How the moves split between the build and the churn was
+not counted.
