@@ -253,10 +253,12 @@ proposal because the flush's pops became operations of the engine.
        new state goes into a free slot that the lookup's tag reads found,
        so the sealed list is untouched. The cycle budget carries the path
        and the walk policy.
-     - Full-length case ``er3_sealed_amend`` at the rated input. It loses
-       360 messages on one partition at 22.2 cycles per message with the
-       bus 63% busy (record full-02), through the displacement walk, so
-       this row is not yet met.
+     - Full-length case ``er3_sealed_amend`` at the rated input, in
+       ``make full``. With the walk batch and the re-read at execute it
+       loses nothing on either partition, at 21.5 and 21.8 cycles per
+       message with the bus 62 and 63% busy (records full-04 and full-05).
+       Before them it lost 360 and then 225 messages on one partition
+       (records full-02 and full-03).
    * - ER4
      - Hot order X is in slot 1,000. Message n reduces X, n+1 adds B and its
        walk moves X away and writes B into slot 1,000, and n+2 amends X from
@@ -350,9 +352,13 @@ only, found the faults below. Each row says which fix is built.
      - Execute's requests go first at the engine port, and the walk keeps
        its entries so a plain add needs no second lookup. Capping
        lookahead's share of the queue is not built.
-     - Not met: the fills and the amend-all run lose input at about 25
-       cycles per message because each walk step waits for a read (record
-       full-02).
+     - Not met. The walk batch now brings the chosen entry with the
+       lookup's tags and a stale operation is read again by execute in one
+       latency, so a walk costs 51.4 execute cycles and 1.20 moves (record
+       full-04). The fills still lose about 5,600 messages per partition at
+       22.3 cycles per message, ``r1_amend_all`` about 12,900, and on a
+       book of 200,000 orders the churn runs at 32.2 cycles per message
+       (record full-05).
    * - PR4
      - After a pop the new sealed head's prev still points at the popped
        slot. A move of that head took it as a neighbour and patched the

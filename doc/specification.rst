@@ -1193,9 +1193,10 @@ and the rated input there are 24.35 core cycles per message for everything.
 Lookups average 6 cycles because half of the entries sit in their alternate
 bucket. For the displacement term we take, at 200,000 orders, 38% of inserts
 displacing, 1.3 moves per displacing insert, and 20% of moved entries listed,
-which is 0.38 x 1.3 x 10.2 = 5.0 cycles per insert. The move count and the
-listed share are assumptions, to be replaced by the figures that the
-full-size fill runs report.
+which is 0.38 x 1.3 x 10.2 = 5.0 cycles per insert. The listed share is an
+assumption. The fills measure 1.20 moves per walk, with the less full bucket
+taken first (record full-04), so the bus term holds; what the fills miss is
+execute's time per walk, not bus cycles.
 
 The three rated mixes at 3.70 M messages per second per partition:
 
