@@ -324,6 +324,7 @@ LINK_SILENCE_US = 0x0034
 LINK_POLL_US = 0x0038
 LINK_COUNT = 0x0040
 LINKS_UP = 0x0033FFFF           # every line up, frames seen, every PHY answering
+LINES_CLEAN = {"rxa_errors": 0, "rxb_errors": 0, "rxa_overflows": 0, "rxb_overflows": 0, "gaps": 0}
 
 
 def hex_word(value):
@@ -742,7 +743,7 @@ def link_frames_stop(seed=28):
     expect_link(builder, {1: (2, 1)}, status=LINKS_UP, events=1 << 9)
     builder.expect = {"p0.rxa_frames": line_frames(builder, "p0a"),
                       "p0.rxb_frames": line_frames(builder, "p0b", [(start, start + stop_ns)]),
-                      "rxa_errors": 0, "rxb_errors": 0, "rxa_overflows": 0, "rxb_overflows": 0, "gaps": 0}
+                      **LINES_CLEAN}
     return builder
 
 
@@ -775,7 +776,7 @@ def link_phy_down(seed=29):
     expect_link(builder, {3: (2, 1), 4: (2, 1), 7: (1, 1)}, status=LINKS_UP & ~0x8080 | 0x80000000, events=1 << 7)
     builder.expect = {"p1.rxa_frames": line_frames(builder, "p1a", [(down, down + 400000)]),
                       "p1.rxb_frames": line_frames(builder, "p1b"),
-                      "rxa_errors": 0, "rxb_errors": 0, "rxa_overflows": 0, "rxb_overflows": 0, "gaps": 0}
+                      **LINES_CLEAN}
     return builder
 
 
@@ -810,7 +811,7 @@ def reset_rx(line):
                           "p%d.rx%s_frames" % (partition, "ab"[1 - letter]): line_frames(builder, names[1 - letter]),
                           "p%d.rxa_frames" % other: line_frames(builder, "p%da" % other),
                           "p%d.rxb_frames" % other: line_frames(builder, "p%db" % other),
-                          "rxa_errors": 0, "rxb_errors": 0, "rxa_overflows": 0, "rxb_overflows": 0, "gaps": 0}
+                          **LINES_CLEAN}
         return builder
 
     return build
@@ -833,7 +834,7 @@ def reset_tx(seed=34):
     seal = first + period * math.ceil((builder.start_ns + 1500000 - first) / period)
     builder.events.append({"t_ns": int(seal + 90000 - SPI_WRITE_NS), "type": "reset", "domain": "tx",
                            "for_ns": 250000, "first_access": True})
-    builder.expect = {"rxa_errors": 0, "rxb_errors": 0, "rxa_overflows": 0, "rxb_overflows": 0, "gaps": 0}
+    builder.expect = dict(LINES_CLEAN)
     return builder
 
 
@@ -1817,6 +1818,17 @@ def er4_slot_reuse(seed=29):
     return builder
 
 
+def churn_closed_group(rng, components, members, messages):
+    """Add or delete the evicting and newcomer IDs of one closed group, and return its IDs."""
+    group, evicting, newcomer = rng.choice(components)
+    for order in (evicting, newcomer):
+        if order in members.live:
+            messages.append(members.delete(order))
+        elif rng.random() < 0.7:
+            messages.append(members.add(order))
+    return group
+
+
 def closed_component(clusters):
     """Three buckets and the eight IDs whose both buckets lie among them.
 
@@ -1929,12 +1941,7 @@ def snap_join_churn(seed=40):
         end = traffic.t_ns + SNAPSHOT_TRAFFIC_NS
         while traffic.t_ns < end:
             messages = flow.burst(rng.randint(2, 10), add=0.4, delete=0.3)
-            group, evicting, newcomer = rng.choice(components)
-            for order in (evicting, newcomer):
-                if order in members.live:
-                    messages.append(members.delete(order))
-                elif rng.random() < 0.7:
-                    messages.append(members.add(order))
+            group = churn_closed_group(rng, components, members, messages)
             order = rng.choice(group)
             if order in members.live and rng.random() < 0.5:
                 messages.append(members.delete(order))

@@ -610,7 +610,7 @@ def register(gen):
         keep_alive_until(builder, release + 400000)
         status = gen.LINKS_UP & ~((1 << 5) | (1 << 13)) | (1 << 29)
         gen.expect_link(builder, {2: (2, 1), 5: (1, 1)}, status=status, events=1 << 5)
-        builder.expect = {"rxa_errors": 0, "rxb_errors": 0, "rxa_overflows": 0, "rxb_overflows": 0, "gaps": 0}
+        builder.expect = dict(gen.LINES_CLEAN)
         return builder
 
     # L2: A PHY INTERRUPT LINE HELD LOW
@@ -660,7 +660,7 @@ def register(gen):
         builder.expect_registers = [entry for entry in builder.expect_registers
                                     if entry[0] != gen.hex_word(gen.IRQ_STATUS)]
         builder.expect_registers.append([gen.hex_word(gen.IRQ_STATUS), "0x101", "0x103"])
-        builder.expect = {"rxa_errors": 0, "rxb_errors": 0, "rxa_overflows": 0, "rxb_overflows": 0, "gaps": 0}
+        builder.expect = dict(gen.LINES_CLEAN)
         return builder
 
     # L3: A LINE WHOSE FRAMES GO TO ANOTHER GROUP
@@ -677,8 +677,7 @@ def register(gen):
         flows = light_traffic(builder, 900)
         gen.keep_alive(builder, 2 * gen.interval_ns(20000) + 200000)
 
-        expect = {"rxa_errors": 0, "rxb_errors": 0, "rxa_overflows": 0, "rxb_overflows": 0, "gaps": 0,
-                  "duplicates": 0}
+        expect = dict(gen.LINES_CLEAN, duplicates=0)
         for partition, line in ((0, 1), (1, 0)):
             config = builder.configs[partition]
             traffic = builder.traffic[partition]

@@ -40,12 +40,7 @@ def register(gen):
             end = traffic.t_ns + gen.SNAPSHOT_TRAFFIC_NS
             while traffic.t_ns < end:
                 messages = flow.burst(rng.randint(2, 10), add=0.4, delete=0.3)
-                group, evicting, newcomer = rng.choice(components)
-                for order in (evicting, newcomer):
-                    if order in members.live:
-                        messages.append(members.delete(order))
-                    elif rng.random() < 0.7:
-                        messages.append(members.add(order))
+                gen.churn_closed_group(rng, components, members, messages)
                 rng.shuffle(messages)
                 traffic.packet(messages, spacing_ns=rng.randrange(15000, 70000))
         return builder
