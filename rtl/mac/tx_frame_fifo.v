@@ -28,7 +28,7 @@ module tx_frame_fifo #(
     endfunction
 
     // Each bit is its own XOR reduction. Written as a running XOR it was
-    // mapped as a 12-LUT chain that missed the RX clock in the device.
+    // mapped as a chain of LUTs, which in the RX FIFO missed its clock.
     function [P-1:0] gray2bin(input [P-1:0] g);
         integer k;
         for (k = 0; k < P; k = k + 1)

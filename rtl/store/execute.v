@@ -268,6 +268,14 @@ module execute #(
                          1'b1};
     endfunction
 
+    // Lowest way whose bit is set, way 3 when none is
+    /* verilator lint_off UNUSEDSIGNAL */
+    function [1:0] lowest_way;
+        input [3:0] ways;
+        lowest_way = ways[0] ? 2'd0 : ways[1] ? 2'd1 : ways[2] ? 2'd2 : 2'd3;
+    endfunction
+    /* verilator lint_on UNUSEDSIGNAL */
+
     // HASHING
     `include "alt_mask.vh"
 
@@ -453,11 +461,11 @@ module execute #(
     wire         mu_all_got   = mu_got == mu_need && mu_comp_got == mu_comp_need;
     wire         mu_fixing    = mu_busy && mu_all_got && mu_fix != 4'd0;
     wire         mu_read_done = mu_busy && mu_all_got && mu_fix == 4'd0;
-    wire [1:0]   fix_index    = mu_fix[0] ? 2'd0 : mu_fix[1] ? 2'd1 : mu_fix[2] ? 2'd2 : 2'd3;
+    wire [1:0]   fix_index    = lowest_way(mu_fix);
     wire [2:0]   next_index   = mu_left[0] ? 3'd0 : mu_left[1] ? 3'd1 : mu_left[2] ? 3'd2 : mu_left[3] ? 3'd3 :
                                 mu_left[4] ? 3'd4 : mu_left[5] ? 3'd5 : mu_left[6] ? 3'd6 : 3'd7;
     wire         next_full    = !next_index[2] && mu_full[next_index[1:0]];
-    wire [1:0]   comp_index   = mu_comp_left[0] ? 2'd0 : mu_comp_left[1] ? 2'd1 : mu_comp_left[2] ? 2'd2 : 2'd3;
+    wire [1:0]   comp_index   = lowest_way(mu_comp_left);
     wire         sel_fix      = !post_valid && mu_fixing;
     wire         sel_read     = !post_valid && mu_busy && mu_left != 8'd0;
     wire         sel_comp     = !post_valid && mu_busy && mu_left == 8'd0 && mu_comp_left != 4'd0;
@@ -647,7 +655,7 @@ module execute #(
     reg          an_have_free;
     reg          an_want_hidden;            // a pop looks for the annex of a hidden record
     wire [3:0]   an_match = annex_hit & ~(annex_hidden ^ {4{an_want_hidden}});
-    wire [1:0]   an_way   = an_match[0] ? 2'd0 : an_match[1] ? 2'd1 : an_match[2] ? 2'd2 : 2'd3;
+    wire [1:0]   an_way   = lowest_way(an_match);
     reg  [17:0]  an_free_first, an_free_last;
     reg          an_first_alternate, an_last_alternate;
 
@@ -1121,6 +1129,25 @@ module execute #(
         end
     endtask
 
+    // WIDE BATCH
+    // The other buckets of the lookup's movable entries, as tags, and, with
+    // complete set, the rest of each entry read only as a tag.
+    task start_wide_batch;
+        input complete;
+        begin
+            for (way = 0; way < 4; way = way + 1) begin
+                wide_slot[2 * way]     <= {ord_alt[way], 1'b0};
+                wide_slot[2 * way + 1] <= {ord_alt[way], 1'b1};
+                mu_need[2 * way]       <= ord_movable[way];
+                mu_need[2 * way + 1]   <= ord_movable[way];
+                mu_comp[way]           <= ord_movable[way] && !lk_full[way] && complete;
+            end
+            mu_full  <= 4'b0000;
+            mu_start <= 1'b1;
+            mem_ret  <= E_WALK_PICK;
+        end
+    endtask
+
     // SEQUENCER
     always @(posedge clk) begin
         mu_start           <= 1'b0;
@@ -1427,16 +1454,7 @@ module execute #(
             if (!cur_drain && cur_type == `OP_ADD && !have_free && !rec_found && !st_hit_r && !an_done &&
                     !walk_narrow && ord_vany && !(cur_side ? ask_ladder[12] : bid_ladder[12]) &&
                     cur_qty[31:24] == 8'd0) begin
-                for (way = 0; way < 4; way = way + 1) begin
-                    wide_slot[2 * way]     <= {ord_alt[way], 1'b0};
-                    wide_slot[2 * way + 1] <= {ord_alt[way], 1'b1};
-                    mu_need[2 * way]     <= ord_movable[way];
-                    mu_need[2 * way + 1] <= ord_movable[way];
-                    mu_comp[way]         <= ord_movable[way] && !lk_full[way];
-                end
-                mu_full    <= 4'b0000;
-                mu_start   <= 1'b1;
-                mem_ret    <= E_WALK_PICK;
+                start_wide_batch(1'b1);
                 wide_early <= 1'b1;
             end
         end
@@ -1803,17 +1821,8 @@ module execute #(
         // single path from the first entry chosen above. After an annex
         // lookup rbuf holds the annex slots, so the entries are read later.
         E_WALK_WIDE: begin
-            for (way = 0; way < 4; way = way + 1) begin
-                wide_slot[2 * way]     <= {ord_alt[way], 1'b0};
-                wide_slot[2 * way + 1] <= {ord_alt[way], 1'b1};
-                mu_need[2 * way]     <= ord_movable[way];
-                mu_need[2 * way + 1] <= ord_movable[way];
-                mu_comp[way]         <= ord_movable[way] && !lk_full[way] && !an_done;
-            end
-            mu_full  <= 4'b0000;
-            mu_start <= 1'b1;
-            mem_ret  <= E_WALK_PICK;
-            state    <= E_MEMWAIT;
+            start_wide_batch(!an_done);
+            state <= E_MEMWAIT;
         end
 
         E_WALK_PICK:
