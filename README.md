@@ -82,7 +82,7 @@ changes of fbd7a28, 429e0b2 and d89fe87.
 | core clock 90 MHz in the full device | missed | seed 3 of commit c2233e2 routed at 79.28 MHz; seeds 1, 2 and 4 did not finish routing (`runs/pnr-06-router-seeds.md`) |
 | committed seed and one other meet every clock, hold included | missed | seed 3: core 79.28 and p1 rx A 108.59 MHz failed, tx, mgmt and three rx clocks met, no hold violation (`runs/pnr-06-router-seeds.md`) |
 | device use | recorded | 71,140 of 83,640 LUT cells (85%), 37,621 flip-flops, 164 of 208 DP16KD (commit c2233e2, `runs/pnr-06-router-seeds.md`) |
-| engine out of context at 120 MHz | missed | whole engine 73.64 and 80.83 MHz, execute alone 85.60 and 83.58 MHz (seeds 1 and 2, commit d89fe87, `runs/ooc-03-execute-enables.md`) |
+| engine out of context at 120 MHz | missed | whole engine 73.64 and 80.83 MHz, execute alone 85.60 and 83.58 MHz (seeds 1 and 2, commit d89fe87, `runs/ooc-03-execute-enables.md`); the later shared wide-batch task and way select in execute were synthesized (13,408 LUT4 against 13,546) but not timed |
 | SRAM controller out of context at 120 MHz | met | 128.2 to 129.5 MHz on four seeds (`runs/ooc-02-overlapped-engine.md`) |
 | hold checked by the router | shown | nextpnr-ecp5 reports and fails a planted hold violation (`runs/hold-01-probe.md`); the routed seed 3 has none |
 | every port with its pin and I/O standard | met | `constraints/mbo.lpf`, 197 pins, checked by `lpf` and `pins` |

@@ -61,6 +61,15 @@ the same placement. Its overused wires fell to 6,700 to 8,200 by iteration
 38, when the runs were stopped. On this design router2 does not converge
 where router1 can, so `flow/pnr.sh` keeps router1.
 
+## Synthesis options
+
+To see whether synthesis could free LUT cells, the whole design of commit
+db6e8c4 was synthesized four ways. `-abc9` gave exactly the counts of the
+flow's `synth_ecp5 -nowidelut` (56,829 LUT4, 4,101 CCU2C, 37,803 flip-flops
+in the top module), because yosys 0.69 already maps with ABC9. Without
+`-nowidelut` it used 58,814 LUT4 plus 8,247 PFUMX and 748 L6MUX21, so more
+LUTs, not fewer. The flow keeps its options.
+
 ## What follows
 
 - The Gray conversion is now one XOR reduction per bit (commit e44a1a4):
