@@ -29,11 +29,11 @@ both images against the reference model and compares the two images'
 conflated output byte for byte, runs a four-state smoke test in Icarus,
 synthesizes the whole design and packs it for the device, and then shows that
 each planted fault of `faults/table.csv` is caught. A clean-clone run of
-commit 430bab5 (`HOME` empty, `bash .ci/run`) passed all 14 checks, with the
-48 CI cases on both images, and caught all 10 active planted faults in 28
-minutes, while two full-length simulations shared the machine: 13 minutes
-for the package set-up and the checks (the two-image simulation 732 s,
-synthesis 570 s, side by side) and 15 for the planted faults. Other targets, run
+commit 8ec079d (`HOME` empty, `bash .ci/run`) passed all 14 checks, with the
+48 CI cases on both images, and caught all 10 active planted faults in 33
+minutes on a shared machine: about 15 minutes for the package set-up and the
+checks (the two-image simulation 805 s, synthesis 608 s, side by side) and
+17 for the planted faults. Other targets, run
 outside CI:
 
 | target | what it does |
@@ -71,7 +71,7 @@ changes of fbd7a28, 429e0b2 and d89fe87.
 
 | target | state | figure and record |
 | --- | --- | --- |
-| both partitions end to end at full width against the reference model | met for every CI case | 48 of 48 on both images, commit 430bab5 (clean-clone CI run, `sim` check) |
+| both partitions end to end at full width against the reference model | met for every CI case | 48 of 48 on both images, commit 8ec079d (clean-clone CI run, `sim` check) |
 | subscriber's book exact at every interval end | met where no input is lost | `sim` check |
 | A/B output skew under 1 us | met | 0 ns: both copies leave from one buffer |
 | rated input 3.70 M messages/s per partition, no message lost | met for 7 of 11 full-length mixes, missed on a full book | churn, amend, build, hot re-price, both drift runs and `er3_sealed_amend` lose nothing at 17.6 to 21.8 cycles per message; the fills lose about 5,600 of 200,000 per partition and `r1_amend_all` about 12,800 to 13,000 (commit 12084de, `runs/full-05-after-walk-batch.md`); every rated mix loses input on a book of 200,000 orders (`runs/snap-03-book-rated.md`, commit e8674f1) |
@@ -97,7 +97,7 @@ changes of fbd7a28, 429e0b2 and d89fe87.
 | testbench covers 90% of RTL lines | met | 95.4% of `rtl/` lines over the CI cases on both images (`runs/cov-02-ci-both-images.md`) |
 | four-state run shows no unknown control output after reset | met | `smoke4` check, Icarus |
 | smoke test on the synthesized netlist | not done | no netlist simulation model of the 36-bit block RAM mode |
-| planted faults caught | met in the clean-clone CI run of commit 430bab5 | F1 to F8, F10 and F11 caught; F9 is equivalent and listed |
+| planted faults caught | met in the clean-clone CI run of commit 8ec079d | F1 to F8, F10 and F11 caught; F9 is equivalent and listed |
 
 ## Known issues
 
@@ -147,8 +147,8 @@ changes of fbd7a28, 429e0b2 and d89fe87.
   orders and pending deletes. The cases that plan moves check the moves they
   expect, and all pass, but the two counts can differ where hidden entries
   or annexes share a pair.
-- **CI time.** The clean-clone run of commit 430bab5 took 28 minutes on a
-  shared machine, above the aim of twenty; the planted faults take 15 of
+- **CI time.** The clean-clone run of commit 8ec079d took 33 minutes on a
+  shared machine, above the aim of twenty; the planted faults take 17 of
   them, because each reruns its unit bench and, for RTL faults, the quick
   top-level cases.
 - **Model checking.** `make model` needs at least four rumur threads on a
