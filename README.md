@@ -30,10 +30,10 @@ conflated output byte for byte, runs a four-state smoke test in Icarus,
 synthesizes the whole design and packs it for the device, and then shows that
 each planted fault of `faults/table.csv` is caught. A clean-clone run of
 commit 8ec079d (`HOME` empty, `bash .ci/run`) passed all 14 checks, with the
-48 CI cases on both images, and caught all 10 active planted faults in 33
-minutes on a shared machine: about 15 minutes for the package set-up and the
+48 CI cases on both images, and caught all 10 active planted faults in 30
+minutes on a shared machine: 14 minutes for the package set-up and the
 checks (the two-image simulation 805 s, synthesis 608 s, side by side) and
-17 for the planted faults. Other targets, run
+16 for the planted faults. Other targets, run
 outside CI:
 
 | target | what it does |
@@ -147,8 +147,8 @@ changes of fbd7a28, 429e0b2 and d89fe87.
   orders and pending deletes. The cases that plan moves check the moves they
   expect, and all pass, but the two counts can differ where hidden entries
   or annexes share a pair.
-- **CI time.** The clean-clone run of commit 8ec079d took 33 minutes on a
-  shared machine, above the aim of twenty; the planted faults take 17 of
+- **CI time.** The clean-clone run of commit 8ec079d took 30 minutes on a
+  shared machine, above the aim of twenty; the planted faults take 16 of
   them, because each reruns its unit bench and, for RTL faults, the quick
   top-level cases.
 - **Model checking.** `make model` needs at least four rumur threads on a
