@@ -1,5 +1,6 @@
 import argparse
 import copy
+import json
 import os
 import sys
 
@@ -533,15 +534,30 @@ def check_partition(report, case, out_dir, partition, image="shipping"):
                             1 for order_id in set(checker.subscriber.orders) | set(checker.full.orders)
                             if checker.subscriber.orders.get(order_id) != checker.full.orders.get(order_id))))
 
-    # A case can mark a tx reset that must discard conflated frames, so that it fails once it no longer does
+    # A case can mark a tx reset that must discard conflated frames, so that it fails once it no longer does.
+    # The reference model's emulated output does not model a tx reset, so there the mark is only noted.
+    emulated = emulated_output(out_dir)
     for asserted, released, event in tx_resets:
         if partition in event.get("conflated_loss", ()) and \
                 not any(reset == (asserted, released) for reset, _, _, _ in gaps):
+            if emulated:
+                report.note("%s: the tx reset from %d to %d ns is marked conflated_loss, not enforced on "
+                            "emulated output" % (tag, asserted, released))
+                continue
             report.fail("%s: the tx reset from %d to %d ns left no gap in the conflated sequence, the case expects "
                         "one" % (tag, asserted, released))
     if image == "upgrade":
         joiner.check_joiners(report, case, tag, config, outputs, (snapshot["a"], snapshot["b"]),
                              case.joiners)
+
+
+def emulated_output(out_dir):
+    """True when the output was written by the reference model's emulator, not by a testbench."""
+    path = os.path.join(out_dir, "summary.json")
+    if not os.path.exists(path):
+        return False
+    with open(path) as handle:
+        return bool(json.load(handle).get("emulated", False))
 
 
 def restart_candidates(config, case, tag, earliest, reset_ns):

@@ -190,7 +190,7 @@ def emulate(case_dir, out_dir):
                     handle.write("%d 1 %s\n" % (int(t_ns + delay), data.hex()))
     summary = {"sim_ns": end_ns, "skew_ns": {"p0": B_DELAY_NS, "p1": B_DELAY_NS},
                "registers": {"0x%04x" % address: value for address, value in sorted(registers.items())},
-               "error": None}
+               "error": None, "emulated": True}
     with open(os.path.join(out_dir, "summary.json"), "w") as handle:
         json.dump(summary, handle, indent=1)
         handle.write("\n")

@@ -842,8 +842,8 @@ def reset_tx(seed=34):
 # with the reset at 4 ms had p1's last frame of the interval, 26 messages with
 # the interval end, due on the wire 1.1 us later behind a full frame. p0 is
 # then in the middle of its 45 frames at line rate. Nothing before the reset
-# differs between the two runs. The event carries no conflated_loss mark,
-# because the emulated output that the refmodel tests check loses no frame.
+# differs between the two runs. The mark makes the case fail if a change of
+# timing lets the reset miss the frames, and the time must then be placed again.
 @case("reset_tx_gap", "tx reset during the flush of one interval on both partitions, cutting a conflated frame "
       "on each and discarding p1's queued interval end, then churn on the orders of that interval")
 def reset_tx_gap(seed=36):
@@ -858,7 +858,7 @@ def reset_tx_gap(seed=36):
     period = interval_ns(90000)
     seal = max(first_seal_ns(builder, partition) for partition in (0, 1)) + period
     builder.events.append({"t_ns": int(seal + 296400 - SPI_WRITE_NS), "type": "reset", "domain": "tx",
-                           "for_ns": 20000})
+                           "for_ns": 20000, "conflated_loss": [0, 1]})
 
     # Churn in the next interval republishes some of the lost orders
     for partition in (0, 1):

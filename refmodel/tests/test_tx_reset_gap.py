@@ -49,6 +49,13 @@ class ConflatedGapTest(unittest.TestCase):
         case_dir, out = os.path.join(work, "case"), os.path.join(work, "out")
         shutil.copytree(self.case_dir, case_dir)
         shutil.copytree(self.good, out)
+        # These copies stand for testbench output with frames lost, so they must not read as emulated
+        path = os.path.join(out, "summary.json")
+        with open(path) as handle:
+            summary = json.load(handle)
+        summary.pop("emulated", None)
+        with open(path, "w") as handle:
+            json.dump(summary, handle)
         return case_dir, out
 
     def interval_frames(self, interval):
@@ -128,6 +135,16 @@ class ConflatedGapTest(unittest.TestCase):
         frames = self.interval_frames(1)
         self.set_reset(case_dir, frames[20][1] - 1000, frames[20][1] + 20000)
         self.assertFails(check.run(case_dir, out), "left no gap in the conflated sequence")
+
+    def test_marked_reset_on_emulated_output_is_noted(self):
+        case_dir, out = self.copies()
+        shutil.rmtree(out)
+        shutil.copytree(self.good, out)
+        frames = self.interval_frames(1)
+        self.set_reset(case_dir, frames[20][1] - 1000, frames[20][1] + 20000)
+        report = check.run(case_dir, out)
+        self.assertEqual(report.failures, [])
+        self.assertTrue(any("not enforced on emulated output" in note for note in report.notes), report.notes)
 
     def test_gap_larger_than_the_tx_fifo(self):
         case_dir, out = self.copies()
