@@ -208,13 +208,18 @@ module flush_walk (
         endcase
     end
 
-    // SIMULATION ONLY: RECORD TAKEN AT ONCE
+    // SIMULATION ONLY: POPPED RECORDS
     // A Verilator run stops at $error, so a top-level case fails on the first
     // record that is not taken in the cycle it arrives.
 `ifndef SYNTHESIS
     always @(posedge clk)
         if (!rst && state == S_POP_WAIT && frec_valid && !msg_ready)
             $error("flush_walk: a popped record waits for the packetizer");
+
+    // A record type outside 1 to 4 would leave as an undefined conflated type
+    always @(posedge clk)
+        if (!rst && state == S_POP_WAIT && frec_valid && (frec_type < `FR_ADD || frec_type > `FR_DELETE))
+            $error("flush_walk: a popped record has type %0d, which has no conflated message", frec_type);
 `endif
 
     // COUNTERS
