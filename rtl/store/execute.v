@@ -608,20 +608,44 @@ module execute #(
     // last response or load, so the per-slot tests are registered from rbuf.
     reg  [14:0] lk_rem;
     reg  [3:0]  movable, empty, order_hit, order_pending, annex_hit, annex_hidden;
+    reg  [3:0]  empty_now, hit_now, pending_now;
+
+    always @(*)
+        for (w = 0; w < 4; w = w + 1) begin
+            empty_now[w]   = lk_have[w] && !rbad[w] && is_empty(`SLOT_KS(rbuf[w]));
+            hit_now[w]     = lk_have[w] && !rbad[w] && is_order(`SLOT_KS(rbuf[w])) &&
+                             `SLOT_KEY(rbuf[w]) == {w[1], lk_rem};
+            pending_now[w] = rbuf[w][131:129] != O_CLEAN;
+        end
 
     always @(posedge clk)
         for (w = 0; w < 4; w = w + 1) begin
             movable[w]       <= lk_have[w] && !rbad[w] &&
                                 (is_order(`SLOT_KS(rbuf[w])) || is_hidden(`SLOT_KS(rbuf[w])) ||
                                  is_annex(`SLOT_KS(rbuf[w])));
-            empty[w]         <= lk_have[w] && !rbad[w] && is_empty(`SLOT_KS(rbuf[w]));
-            order_hit[w]     <= lk_have[w] && !rbad[w] && is_order(`SLOT_KS(rbuf[w])) &&
-                                `SLOT_KEY(rbuf[w]) == {w[1], lk_rem};
-            order_pending[w] <= rbuf[w][131:129] != O_CLEAN;
+            empty[w]         <= empty_now[w];
+            order_hit[w]     <= hit_now[w];
+            order_pending[w] <= pending_now[w];
             annex_hit[w]     <= lk_have[w] && !rbad[w] && is_annex(`SLOT_KS(rbuf[w])) &&
                                 `SLOT_KEY(rbuf[w]) == {w[1], lk_rem};
             annex_hidden[w]  <= rbuf[w][132];
         end
+
+    // Lookup tests of E_EVAL
+    // Registered with the slot flags, so E_EVAL branches and picks the
+    // record on flip-flops. The slow-path inputs other than the batch are
+    // set at least two cycles before E_EVAL.
+    wire [3:0]  found_now = lk_full & hit_now;
+    wire        alt_read  = lk_have[3:2] == 2'b11;
+    reg         look_slow, look_found;
+    reg  [1:0]  look_way;
+
+    always @(posedge clk) begin
+        look_slow  <= !slow_done && (cur_reread || cur_many || !alt_read &&
+                      (found_now == 4'd0 || (found_now & pending_now) != 4'd0 && empty_now == 4'd0));
+        look_found <= found_now != 4'd0;
+        look_way   <= lowest_way(found_now);
+    end
 
     // LOOKUP RESULT
     reg          rec_found;
@@ -641,15 +665,11 @@ module execute #(
 
     assign stash_read_index = st_index;
 
-    wire         found_any         = (lk_full & order_hit) != 4'd0;
-
     // An entry goes to the less full bucket of its pair, the primary one on
     // a tie. Filling both buckets evenly leaves fewer pairs with all four
     // slots taken, so fewer inserts walk.
     wire         alt_roomier       = empty[3:2] == 2'b11 && empty[1:0] != 2'b11 || empty[1:0] == 2'b00;
     wire [1:0]   free_way          = alt_roomier ? {1'b1, !empty[2]} : {1'b0, !empty[0]};
-    wire         found_pending_any = (lk_full & order_hit & order_pending) != 4'd0;
-    wire         alt_read          = lk_have[3:2] == 2'b11;
 
     // ANNEX LOOKUP
     // The lookup runs only when the record or the new state can need one.
@@ -1453,16 +1473,14 @@ module execute #(
         // operation or a follower. Nothing is posted between these reads
         // and their use, so they see every earlier write.
         E_EVAL:
-            if (!slow_done && (cur_reread || cur_many || !alt_read && (!found_any || found_pending_any && empty == 4'd0))) begin
+            if (look_slow) begin
                 state <= E_SLOW;
             end else begin
-                rec_found <= 1'b0;
-                for (way = 3; way >= 0; way = way - 1)
-                    if (lk_full[way] && order_hit[way]) begin
-                        rec_found <= 1'b1;
-                        rec_slot  <= mu_slot[way];
-                        rec_data  <= rbuf[way];
-                    end
+                rec_found <= look_found;
+                if (look_found) begin
+                    rec_slot <= mu_slot[look_way];
+                    rec_data <= rbuf[look_way];
+                end
                 have_free      <= empty != 4'd0;
                 free_slot      <= mu_slot[free_way];
                 free_alternate <= free_way[1];
@@ -2696,6 +2714,18 @@ module execute #(
                     $error("execute: rbuf_alt of a popped record read again is stale in E_POP_EVAL");
             default: ;
             endcase
+
+    // Lookup tests in E_EVAL
+    wire [3:0] check_found = lk_full & order_hit;
+
+    always @(posedge clk)
+        if (!rst && state == E_EVAL) begin
+            if (look_slow != (!slow_done && (cur_reread || cur_many || !alt_read &&
+                              (check_found == 4'd0 || (check_found & order_pending) != 4'd0 && empty == 4'd0))))
+                $error("execute: look_slow does not follow the slot flags in E_EVAL");
+            if (look_found != (check_found != 4'd0) || look_found && look_way != lowest_way(check_found))
+                $error("execute: look_found or look_way does not follow the slot flags in E_EVAL");
+        end
 
     // Nothing above the tip is read
     always @(posedge clk)
