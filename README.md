@@ -82,12 +82,13 @@ changes of fbd7a28, 429e0b2 and d89fe87.
 | DR8 boundary slip, 1,500- and 9,000-byte frames | measured and explained | 9,000-byte frames: no slip beyond the table clear; 1,500-byte frames: 6 cycles or less against 2,270 that a replay without the TX FIFO predicts, because the 32 KB TX FIFO absorbs the backlog for about 90 intervals (specification, "Output rate and slip"; `runs/full-03-wide-walk.md`) |
 | order store holds 200,000 orders, sequential, strided and random IDs | met in the store unit test, missed at the rated input on the top level | unit test: stash peak 12, 11, 17, no stalls; top level: the fills lose about 5,600 per partition |
 | engine cycles per message | recorded | unit bench: add 12.0, amend 12.1, delete 12.1, pop 17.8 from request to record (commit 5742667, `runs/ooc-03-execute-enables.md`); a walk costs 51.4 execute cycles, 1.20 moves per walk over a fill (`runs/full-04-walk-batch.md`) |
-| core clock 90 MHz in the full device | missed | seed 3 of commit c2233e2 routed at 79.28 MHz; seeds 1, 2 and 4 did not finish routing (`runs/pnr-06-router-seeds.md`) |
-| committed seed and one other meet every clock, hold included | missed | seed 3: core 79.28 and p1 rx A 108.59 MHz failed, tx, mgmt and three rx clocks met, no hold violation (`runs/pnr-06-router-seeds.md`) |
-| device use | recorded | 71,140 of 83,640 LUT cells (85%), 37,621 flip-flops, 164 of 208 DP16KD (commit c2233e2, `runs/pnr-06-router-seeds.md`) |
-| engine out of context at 120 MHz | missed | whole engine 73.64 and 80.83 MHz, execute alone 85.60 and 83.58 MHz (seeds 1 and 2, commit d89fe87, `runs/ooc-03-execute-enables.md`); the later shared wide-batch task and way select in execute were synthesized (13,408 LUT4 against 13,546) but not timed |
-| SRAM controller out of context at 120 MHz | met | 128.2 to 129.5 MHz on four seeds (`runs/ooc-02-overlapped-engine.md`) |
-| hold checked by the router | shown | nextpnr-ecp5 reports and fails a planted hold violation (`runs/hold-01-probe.md`); the routed seed 3 has none |
+| core clock 90 MHz in the full device | missed | seeds 1 to 4 of commit d087f94 routed at 84.17, 81.90, 81.51 and 84.34 MHz (`runs/pnr-07-controller-reset.md`); the RTL of commit 66a06d9 at 84.62, 84.41, 77.91 and 81.04 MHz (`runs/pnr-08-walk-selects.md`) |
+| committed seed and one other meet every clock, hold included | missed | on all four seeds of d087f94 every clock but the core met (tx 140.69 to 151.98, rx 150.60 to 199.92, mgmt 128.88 to 143.74 MHz) and the router found no hold violation (`runs/pnr-07-controller-reset.md`) |
+| device use | recorded | 70,689 of 83,640 LUT cells (84%), 37,827 flip-flops, 164 of 208 DP16KD (commit d087f94, `runs/pnr-07-controller-reset.md`) |
+| engine out of context at 120 MHz | missed | whole engine 90.85 and 82.49 MHz, execute alone 111.25 and 106.67 MHz (seeds 1 and 2, commit 66a06d9, `runs/ooc-04-walk-selects.md`) |
+| SRAM controller out of context at 120 MHz | met | 125.20 and 128.06 MHz (seeds 1 and 2, commit af31de1, `runs/ooc-05-response-valid.md`) |
+| clock crossings within their routed bounds | met | all 33 kinds of crossing found and met on seeds 1 to 4 of d087f94, closest margin 0.27 ns (`runs/cdc-01-routed-bounds.md`) |
+| hold checked by the router | shown | nextpnr-ecp5 reports and fails a planted hold violation (`runs/hold-01-probe.md`); no seed of d087f94 has one |
 | every port with its pin and I/O standard | met | `constraints/mbo.lpf`, 197 pins, checked by `lpf` and `pins` |
 | upgrade image on the same pins, clocks and version registers | met from packed netlists | `flow/compare_images.py --packed`, and seen failing on a moved pin (`runs/pnr-04-upgrade-image.md`) |
 | conflated output byte-identical between the images | met on every case run | every CI case in CI (`sim` check); 11 of 11 full-length cases at an earlier commit (`runs/images-01-byte-identical.md`); the five 200,000-order snapshot cases (`runs/snap-03-book-rated.md`) |
@@ -99,7 +100,7 @@ changes of fbd7a28, 429e0b2 and d89fe87.
 | Murphi models | met in cut-down configurations | every configuration passes within 300 s with four threads, 17 planted variants caught, the three-ID stall run with the pop lane included (`runs/murphi-04-stall-cut.md`) |
 | testbench covers 90% of RTL lines | met | 95.4% of `rtl/` lines over the CI cases on both images (`runs/cov-02-ci-both-images.md`) |
 | four-state run shows no unknown control output after reset | met | `smoke4` check, Icarus |
-| smoke test on the synthesized netlist | not done | no netlist simulation model of the 36-bit block RAM mode |
+| smoke test on the synthesized netlist | met for `basic` | passes in 56 minutes with outputs byte-identical to the RTL run, and fails with the block RAM ports swapped (RTL of commit 9892f7c, `runs/netlist-01-smoke.md`, `make netlist`) |
 | planted faults caught | met in the clean-clone CI run of commit 8ec079d | F1 to F8, F10 and F11 caught; F9 is equivalent and listed |
 
 ## Known issues
@@ -114,7 +115,11 @@ changes of fbd7a28, 429e0b2 and d89fe87.
   rate miss. The walk's first batch of 20 words waits about 31
   cycles in execute, and execute idles about 4 cycles per message waiting
   for the window. Moving the first walk batch into lookahead is the next
-  step; it is not built. These cases are listed in `tests/known_failures.txt`.
+  step. A branch that went after that wait cut the fills' loss to 3,100 to
+  3,465 per partition but doubled that of `r1_amend_all` and cost the engine
+  10 to 17 MHz out of context. It was not kept, and its commits were lost
+  with the machine that held them (record full-06). These cases are listed
+  in `tests/known_failures.txt`.
 - **Core clock.** The only routed seed of the overlapped engine (seed 3 of
   c2233e2) reached 79.28 MHz against 90. Its worst path runs from the
   partition reset flip-flop, which synthesis merged with the TX FIFO reset,
@@ -124,10 +129,6 @@ changes of fbd7a28, 429e0b2 and d89fe87.
   limited by the walk's data selects and the request select into lookahead.
   Three earlier attempts on the old engine reached 83.96 MHz at best
   (records pnr-02, pnr-03). The current commit has not been placed.
-- **Receive clock.** Seed 3 missed p1 rx A (108.59 MHz against 125) on the
-  RX FIFO's Gray conversion, placed as a 12-LUT chain. The conversion is one
-  XOR reduction per bit since commit e44a1a4 (out of context rx_clk 204.25
-  to 224.77 MHz); it has not been routed.
 - **Device size and route time.** The design fills 85% of the LUT cells.
   Router1 needed 2.4 hours for seed 3 on a shared machine and did not finish
   the other three seeds; router2 did not converge on any seed (record
@@ -157,10 +158,24 @@ changes of fbd7a28, 429e0b2 and d89fe87.
 - **Model checking.** `make model` needs at least four rumur threads on a
   loaded machine to keep every run under 300 s (record murphi-04).
 - **Not built:** partial-execution messages.
-- **Not measured or not done:** the routed-delay bound of every clock
-  crossing, the RGMII interface timing budget, the netlist smoke test, and a
-  1-second drift run that would show DR8's sustained limit once the TX FIFO
-  is full.
+- **Interface timing.** The budgets of `doc/interface.rst` rest on assumed
+  board and part figures. RGMII receive timing cannot be shown, because the
+  insertion delay of the primary clock to the IDDRs is not known and this
+  flow cannot set a DELAYG's tap count from it. The ZBT bus turns show
+  drivers overlapping by up to 1.2 ns (write then read) and 0.8 ns (read then
+  write) with the assumed tCLZ and tCHZ; an earlier release of the write data
+  or an idle cycle at each turn is not built. RGMII transmit has 0.4 ns of
+  margin on assumed figures.
+- **Popped record types.** A popped record whose type is outside 1 to 4
+  would leave as an undefined conflated type. No case produces one, and a
+  simulation-only check in the flush walk now stops any run in which it
+  happens; the hardware has no guard.
+- **Drift over a second.** `long_churn_drift` (1.1 s, `make long`) passed
+  on commit 9892f7c with a slip growing by about 2.6 us per interval from
+  the first interval, against the specification's 2.91 us per interval after
+  about 90. Its output was lost before it could be told whether that was the
+  seal's slip or the output's lag behind the seal (record long-01), so DR8's
+  sustained limit with 1,500-byte frames is neither confirmed nor refuted.
 - **SRAM write cut by a core reset.** A write that the SRAM registers just
   before its clock stops takes its data when the clock returns, from an
   undriven bus. The table clear after the reset rewrites every slot, so no

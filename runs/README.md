@@ -44,3 +44,6 @@ the fix that followed. Figures quote the tools' own reports.
 | [sim-07-pr7-pop-hold](sim-07-pr7-pop-hold.md) | `pr7_pop_hold` before and after the pop request gate | the row's stall is not present in the RTL; 1,701 held records to 0; 49 of 49 CI cases on both images |
 | [snap-04-tx-reset](snap-04-tx-reset.md) | a tx reset that discards queued snapshot frames | joiners drop the cycle and take the next; the checker accepts the gap only inside the reset; `snap_tx_reset` passes on both images |
 | [sim-08-tx-reset-gap](sim-08-tx-reset-gap.md) | a tx reset that discards queued conflated frames | the checker accepts the gap only inside the reset and judges the book by its stale orders; `reset_tx_gap` passes on both images, 51 of 51 CI cases |
+| [pnr-08-walk-selects](pnr-08-walk-selects.md) | four seeds after execute's walk selects | core 77.91 to 84.62 MHz against 90; logs lost with the machine, paths not known |
+| [full-06-walk-batch-branch](full-06-walk-batch-branch.md) | a rate branch at high fill | fills lose 3,100 to 3,465 instead of 5,600 but `r1_amend_all` twice as much and the engine 10 to 17 MHz slower; not kept, branch lost |
+| [long-01-drift](long-01-drift.md) | 1.1 s of churn with the clocks 200 ppm apart | passes; slip grows about 2.6 us per interval from the first; output lost before the slip could be told from the output lag |
