@@ -199,7 +199,9 @@ module engine #(
 
     // PORT HAND-OFF
     wire         out_free  = !req_valid || req_ready;
-    wire         post_seen = ex_req_valid && ex_req_ready && ex_req_kind != RQ_READ;
+    wire         ex_post_offer;
+    wire [16:0]  ex_post_bucket;
+    wire         post_seen = ex_post_offer && ex_req_ready;
 
     dispatch u_dispatch (
         .clk            (clk),
@@ -294,7 +296,7 @@ module engine #(
         .dir_wr_tail_value   (dir_wr_tail_value),
         .open_iv             (open_iv),
         .post_valid          (post_seen),
-        .post_bucket         (ex_req_slot[17:1]),
+        .post_bucket         (ex_post_bucket),
         .req_valid           (la_req_valid),
         .req_ready           (la_req_ready),
         .req_slot            (la_req_slot),
@@ -400,6 +402,8 @@ module engine #(
         .req_new             (ex_req_new),
         .req_tag             (ex_req_tag),
         .req_word0           (ex_req_word0),
+        .post_offer          (ex_post_offer),
+        .post_offer_bucket   (ex_post_bucket),
         .rsp_valid           (rsp_valid),
         .rsp_tag             (rsp_tag),
         .rsp_data            (rsp_data),
@@ -627,5 +631,15 @@ module engine #(
             if (rsp_valid && rsp_uncorrectable)
                 cnt_uncorrectable <= cnt_uncorrectable + 32'd1;
         end
+
+    // SIMULATION ONLY: WRITE OFFER CHECK
+    // The stale test takes execute's writes from their own outputs, which
+    // must name exactly the writes and patches that enter the port.
+`ifndef SYNTHESIS
+    always @(posedge clk)
+        if (!rst && (ex_post_offer != (ex_req_valid && ex_req_kind != RQ_READ) ||
+                     ex_post_offer && ex_post_bucket != ex_req_slot[17:1]))
+            $error("engine: execute's write offer does not match its request");
+`endif
 
 endmodule

@@ -74,6 +74,8 @@ module execute #(
     output reg  [17:0]  req_new,
     output reg  [5:0]   req_tag,
     output reg  [35:0]  req_word0,
+    output wire         post_offer,         // the request is a write or patch
+    output wire [16:0]  post_offer_bucket,
     input  wire         rsp_valid,
     /* verilator lint_off UNUSEDSIGNAL */
     input  wire [5:0]   rsp_tag,            // the entry bits are lookahead's
@@ -486,6 +488,11 @@ module execute #(
     // pop lane's reads (000110 and 001110) leave free.
     wire         own_comp     = rsp_valid && rsp_tag[2:0] == 3'd6 && rsp_tag[5];
     wire [1:0]   own_comp_way = rsp_tag[4:3];
+
+    // Writes alone, for lookahead's stale test. The read selects stay out
+    // of its bucket compare.
+    assign post_offer        = post_valid || mu_fixing;
+    assign post_offer_bucket = post_valid ? post_slot[17:1] : mu_slot[fix_index][17:1];
 
     always @(*) begin
         req_valid = post_valid || sel_fix || sel_read || sel_comp;
