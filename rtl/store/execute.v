@@ -737,6 +737,25 @@ module execute #(
     wire [12:0] base_ladder = ladder(base_side, base_price, cfg_bid_base, cfg_ask_base);
     wire        op_side_new = cur_type == `OP_ADD ? cur_side : base_side;
 
+    // Annex test of E_DECIDE
+    // Registered in every cycle from values that are settled a cycle before
+    // E_DECIDE, so the decision's enable leaves out the record's field
+    // compares. The outside flag of the base state is added in E_DECIDE,
+    // because E_PREP registers it.
+    reg alook_due, alook_base;
+
+    always @(posedge clk) begin
+        alook_due  <= !cur_drain && !an_done &&
+                      (rec_pending && (`SLOT_INDEX(rec_data) == 12'd0 || `SLOT_INDEX(rec_data) == 12'd4095 ||
+                                       `SLOT_QTY24(rec_data) == 24'hFF_FFFF) ||
+                       (cur_type == `OP_ADD || cur_type == `OP_AMEND) &&
+                           ((op_side_new ? ask_ladder[12] : bid_ladder[12]) || cur_qty[31:24] != 8'd0) ||
+                       (rec_clean || !rec_found && st_hit_r) && base_qty[31:24] != 8'd0);
+        alook_base <= !cur_drain && !an_done && (rec_clean || !rec_found && st_hit_r);
+    end
+
+    wire alook_now = alook_due || alook_base && base_outside;
+
     always @(*) begin
         if (rec_found) begin
             found_side  = `SLOT_SIDE(rec_data);
@@ -1598,11 +1617,7 @@ module execute #(
 
         // Registered decision, unless an annex must be looked up first
         E_DECIDE:
-            if (!cur_drain && !an_done && (rec_pending && (`SLOT_INDEX(rec_data) == 12'd0 || `SLOT_INDEX(rec_data) == 12'd4095 ||
-                                             `SLOT_QTY24(rec_data) == 24'hFF_FFFF) ||
-                             (cur_type == `OP_ADD || cur_type == `OP_AMEND) &&
-                                 (op_ladder[12] || cur_qty[31:24] != 8'd0) ||
-                             (rec_clean || !rec_found && st_hit_r) && (base_outside || base_qty[31:24] != 8'd0))) begin
+            if (alook_now) begin
                 state <= E_ALOOK;
             end else begin
                 dq_error       <= dec_error;
@@ -2733,6 +2748,18 @@ module execute #(
             if (look_found != (check_found != 4'd0) || look_found && look_way != lowest_way(check_found))
                 $error("execute: look_found or look_way does not follow the slot flags in E_EVAL");
         end
+
+    // Annex test in E_DECIDE
+    always @(posedge clk)
+        if (!rst && state == E_DECIDE &&
+            alook_now != (!cur_drain && !an_done && (rec_pending && (`SLOT_INDEX(rec_data) == 12'd0 ||
+                                                                     `SLOT_INDEX(rec_data) == 12'd4095 ||
+                                                                     `SLOT_QTY24(rec_data) == 24'hFF_FFFF) ||
+                                                     (cur_type == `OP_ADD || cur_type == `OP_AMEND) &&
+                                                         (op_ladder[12] || cur_qty[31:24] != 8'd0) ||
+                                                     (rec_clean || !rec_found && st_hit_r) &&
+                                                         (base_outside || base_qty[31:24] != 8'd0))))
+            $error("execute: alook_due or alook_base does not follow the decision inputs in E_DECIDE");
 
     // Nothing above the tip is read
     always @(posedge clk)
