@@ -2,8 +2,10 @@
 
 import struct
 
-from .feed import CT_ADD, CT_DELETE, CT_REDUCE, CT_REPLACE, CT_STATUS, HEADER_BYTES, MSG_BYTES, PAYLOAD_OFFSET, \
-    ST_BOOK_RESET, Conflated, Frame, multicast_mac
+from .arbiter import Arbitration
+from .book import FullBook
+from .feed import CT_ADD, CT_DELETE, CT_INTERVAL, CT_REDUCE, CT_REPLACE, CT_STATUS, HEADER_BYTES, MSG_BYTES, \
+    PAYLOAD_OFFSET, ST_BOOK_RESET, Conflated, Frame, multicast_mac
 from .gen import SPI_WRITE_NS, reset_release_ns
 from .snapshot import SN_END, SN_ORDER, SN_START, SnapshotMessage, snapshot_address
 
@@ -32,7 +34,9 @@ class LateJoiner:
     def __init__(self, name):
         self.name = name
         self.starts = 0
+        self.conflated_gaps = 0
         self.cycles_dropped = 0
+        self.compared = 0
         self.next_conflated = None
         self.next_snapshot = None
         self.live_from = None
@@ -71,11 +75,13 @@ class LateJoiner:
             self.orders.pop(message.order_id, None)
 
     def conflated(self, seq, raw):
-        if self.next_conflated is not None and seq != self.next_conflated:
+        message = Conflated(raw)
+        book_reset = message.type == CT_STATUS and message.code == ST_BOOK_RESET
+        if self.next_conflated is not None and seq != self.next_conflated and not book_reset:
+            self.conflated_gaps += 1
             self.restart()
         self.next_conflated = seq + 1
-        message = Conflated(raw)
-        if message.type == CT_STATUS and message.code == ST_BOOK_RESET:
+        if book_reset:
             self.restart()
             self.first = seq + 1
             return
@@ -265,6 +271,102 @@ class SnapshotStream:
         return [(parsed.seq + i, raw) for i, raw in enumerate(messages)]
 
 
+class Reference:
+    """Book of a subscriber that has had every conflated message, judged at interval ends.
+
+    It applies the received messages. A gap in the conflated sequence numbers
+    loses messages that cannot be read back, so from the gap to the next book
+    reset it takes the book of the last interval end before the gap and
+    applies the input's operations to it instead, up to each interval end's
+    last covered sequence number. After a core reset that book is known only
+    once an interval end has covered some input.
+    """
+
+    def __init__(self, case, config):
+        self.case = case
+        self.config = config
+        self.orders = {}
+        self.before = {}                # order to its state at the last interval end, for orders changed since
+        self.covered = None             # last input sequence number covered by that interval end
+        self.next_seq = 1
+        self.last_t = None
+        self.full = None
+        self.ops = []
+        self.position = 0
+        self.unknown = None             # (first, last) missing numbers after which no book is known
+        self.gaps = []                  # (first, last) missing numbers, and the input number the book goes on from
+
+    @property
+    def known(self):
+        return self.unknown is None
+
+    @property
+    def book(self):
+        return self.orders if self.full is None else self.full.orders
+
+    def message(self, t, seq, raw):
+        message = Conflated(raw)
+        if message.type == CT_STATUS and message.code == ST_BOOK_RESET:
+            self.orders, self.before, self.covered = {}, {}, None
+            self.full, self.unknown = None, None
+        elif seq != self.next_seq:
+            self.lost(t, self.next_seq, seq - 1)
+        self.next_seq = seq + 1
+        self.last_t = t
+
+        if self.full is not None:
+            if message.type == CT_INTERVAL:
+                while self.position < len(self.ops) and self.ops[self.position].seq <= message.last_seq:
+                    self.full.apply(self.ops[self.position])
+                    self.position += 1
+            return
+        if message.type in (CT_ADD, CT_REPLACE, CT_REDUCE, CT_DELETE):
+            self.before.setdefault(message.order_id, self.orders.get(message.order_id))
+            if message.type == CT_DELETE:
+                self.orders.pop(message.order_id, None)
+            else:
+                self.orders[message.order_id] = (message.side, message.price, message.qty, message.stamp)
+        elif message.type == CT_INTERVAL:
+            self.before = {}
+            self.covered = message.last_seq
+
+    def lost(self, t, first, last):
+        # A core reset since the last message means that its book reset was lost, and the
+        # numbers from 1 with it
+        resets = self.case.core_resets()
+        earlier = [reset for reset in resets if reset <= t]
+        if self.last_t is not None and any(self.last_t < reset for reset in earlier):
+            self.full, self.unknown = None, (1, last)
+            self.gaps.append((1, last, None))
+            return
+        if self.full is not None or self.unknown is not None:
+            self.gaps.append((first, last, None))
+            return
+
+        # An empty interval after a core reset covers sequence 0, which does not place the restart
+        if earlier and not self.covered:
+            self.unknown = (first, last)
+            self.gaps.append((first, last, None))
+            return
+
+        book = dict(self.orders)
+        for order_id, state in self.before.items():
+            if state is None:
+                book.pop(order_id, None)
+            else:
+                book[order_id] = state
+        stop = min([reset for reset in resets if reset > t], default=None)
+        lines = [[frame for frame in self.case.lines["p%d%s" % (self.config.partition, side)]
+                  if stop is None or frame.t_ns < stop] for side in "ab"]
+        arbitration = Arbitration(self.config, lines[0], lines[1],
+                                  start=None if self.covered is None else self.covered + 1)
+        self.ops = arbitration.ops
+        self.position = 0
+        self.full = FullBook()
+        self.full.orders = book
+        self.gaps.append((first, last, arbitration.start))
+
+
 def compare_books(held, expected, limit=3):
     if held == expected:
         return []
@@ -354,18 +456,13 @@ def check_joiners(report, case, tag, config, outputs, snapshot, wanted=0):
 
     times = join_times(events)
     joiners = [LateJoiner("%s joiner from %d ns" % (tag, t)) for t in times]
-    reference = {}
-    compared = 0
+    reference = Reference(case, config)
+    skipped = 0
     failed = set()
+    unknown = set()
     for t, kind, seq, raw in events:
         if kind == "C":
-            message = Conflated(raw)
-            if message.type in (CT_ADD, CT_REPLACE, CT_REDUCE):
-                reference[message.order_id] = (message.side, message.price, message.qty, message.stamp)
-            elif message.type == CT_DELETE:
-                reference.pop(message.order_id, None)
-            elif message.type == CT_STATUS and message.code == ST_BOOK_RESET:
-                reference = {}
+            reference.message(t, seq, raw)
         for start, joiner in zip(times, joiners):
             if t < start:
                 continue
@@ -375,18 +472,35 @@ def check_joiners(report, case, tag, config, outputs, snapshot, wanted=0):
                 problem = joiner.snapshot(seq, raw)
                 if problem:
                     report.fail("%s: %s" % (joiner.name, problem))
-            if kind == "C" and raw[0] == 0x15 and joiner.live and joiner.name not in failed:
-                compared += 1
-                lines = compare_books(joiner.orders, reference)
-                if lines:
-                    failed.add(joiner.name)
-                    report.fail("%s: interval end %d (sequence %d): %s"
-                                % (joiner.name, Conflated(raw).interval, seq, "; ".join(lines)))
+            if kind != "C" or raw[0] != CT_INTERVAL or not joiner.live or joiner.name in failed:
+                continue
+            if not reference.known:
+                if reference.unknown not in unknown:
+                    unknown.add(reference.unknown)
+                    report.fail("%s: joiners are not compared after conflated messages %d to %d, because no interval "
+                                "end since the core reset had covered any input, so the book is not known"
+                                % ((tag,) + reference.unknown))
+                skipped += 1
+                continue
+            joiner.compared += 1
+            lines = compare_books(joiner.orders, reference.book)
+            if lines:
+                failed.add(joiner.name)
+                report.fail("%s: interval end %d (sequence %d): %s"
+                            % (joiner.name, Conflated(raw).interval, seq, "; ".join(lines)))
+
+    for first, last, start in reference.gaps:
+        if start is not None:
+            report.note("%s: conflated messages %d to %d not received, joiners compared after them with the full "
+                        "book, taking the input from sequence %d" % (tag, first, last, start))
     live = sum(1 for joiner in joiners if joiner.live)
     if live < wanted:
         report.fail("%s: %d of %d joiners completed a snapshot cycle, the case asks for %d"
                     % (tag, live, len(joiners), wanted))
     report.note("%s: %d snapshot cycles ended, %d given up, %d cut by a tx reset, %d order messages; %d of %d "
-                "joiners live, %d cycles dropped by joiners, %d books compared at interval ends"
+                "joiners live, %d cycles dropped by joiners, %d joiners started again at a conflated gap, %d books "
+                "compared at interval ends, %d not compared"
                 % (tag, stream.cycles_ended, stream.restarts, stream.cycles_cut, stream.orders, live, len(joiners),
-                   sum(joiner.cycles_dropped for joiner in joiners), compared))
+                   sum(joiner.cycles_dropped for joiner in joiners),
+                   sum(1 for joiner in joiners if joiner.conflated_gaps),
+                   sum(joiner.compared for joiner in joiners), skipped))
