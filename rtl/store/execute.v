@@ -1140,6 +1140,26 @@ module execute #(
     /* verilator lint_on UNUSEDSIGNAL */
     reg  [31:0]  pop_price, pop_qty;
 
+    // Tests of the popped record
+    // Registered from what rbuf[0] holds in E_POP_EVAL: the lane's record,
+    // loaded in E_POP_CHECK the cycle before, or execute's own read, which
+    // lands at least two cycles before.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [134:0] pop_next     = pop_loading ? pop_data : rbuf[0];     // only the state, level and quantity
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire         pop_next_bad = pop_loading ? pop_bad : rbad[0];
+    reg          pop_keep;                  // a pending record of the sealed interval, or a hidden one
+    reg          pop_edge;                  // not a delete, and on an edge level or saturated
+
+    always @(posedge clk) begin
+        pop_keep <= !pop_next_bad && (is_hidden(`SLOT_KS(pop_next)) ||
+                                      is_order(`SLOT_KS(pop_next)) && pop_next[131:129] != O_CLEAN &&
+                                      pop_next[132] != open_iv);
+        pop_edge <= pop_next[131:129] != O_DELETE &&
+                    (`SLOT_INDEX(pop_next) == 12'd0 || `SLOT_INDEX(pop_next) == 12'd4095 ||
+                     `SLOT_QTY24(pop_next) == 24'hFF_FFFF);
+    end
+
     /* verilator lint_off UNUSEDSIGNAL */
     wire [12:0]  pop_ladder = ladder(`SLOT_SIDE(pop_rec), pop_price, cfg_bid_base, cfg_ask_base);  // only the outside bit
     /* verilator lint_on UNUSEDSIGNAL */
@@ -2316,8 +2336,7 @@ module execute #(
         // record on an edge level or with a saturated quantity can have an
         // annex, and a delete never keeps one.
         E_POP_EVAL:
-            if (rbad[0] || !(is_hidden(`SLOT_KS(rbuf[0])) ||
-                             is_order(`SLOT_KS(rbuf[0])) && rbuf[0][131:129] != O_CLEAN && rbuf[0][132] != open_iv)) begin
+            if (!pop_keep) begin
                 frec_type         <= 3'd0;
                 frec_level_empty  <= 1'b1;
                 dir_wr_valid      <= 1'b1;
@@ -2332,9 +2351,7 @@ module execute #(
                 pop_rec <= rbuf[0];
                 if (pop_again)
                     inverse_in <= slot_permuted_by(pop_slot_r[17:1], `SLOT_KEY(rbuf[0]), rbuf_alt[0]);
-                if (pop_again || rbuf[0][131:129] != O_DELETE &&
-                        (`SLOT_INDEX(rbuf[0]) == 12'd0 || `SLOT_INDEX(rbuf[0]) == 12'd4095 ||
-                         `SLOT_QTY24(rbuf[0]) == 24'hFF_FFFF))
+                if (pop_again || pop_edge)
                     state <= E_POP_ID1;
                 else
                     state <= E_POP_PRICE;
@@ -2760,6 +2777,17 @@ module execute #(
                                                      (rec_clean || !rec_found && st_hit_r) &&
                                                          (base_outside || base_qty[31:24] != 8'd0))))
             $error("execute: alook_due or alook_base does not follow the decision inputs in E_DECIDE");
+
+    // Popped record tests in E_POP_EVAL
+    always @(posedge clk)
+        if (!rst && state == E_POP_EVAL &&
+            (pop_keep != (!rbad[0] && (is_hidden(`SLOT_KS(rbuf[0])) ||
+                                       is_order(`SLOT_KS(rbuf[0])) && rbuf[0][131:129] != O_CLEAN &&
+                                       rbuf[0][132] != open_iv)) ||
+             pop_edge != (rbuf[0][131:129] != O_DELETE &&
+                          (`SLOT_INDEX(rbuf[0]) == 12'd0 || `SLOT_INDEX(rbuf[0]) == 12'd4095 ||
+                           `SLOT_QTY24(rbuf[0]) == 24'hFF_FFFF))))
+            $error("execute: pop_keep or pop_edge does not follow rbuf[0] in E_POP_EVAL");
 
     // Nothing above the tip is read
     always @(posedge clk)
