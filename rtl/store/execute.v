@@ -328,7 +328,8 @@ module execute #(
 
     // STATES
     // A state code carries the gates its state waits on above the 6-bit
-    // index, so every gate is one state bit and a ready signal.
+    // index, so every gate is one state bit and a ready signal. The index
+    // alone names the state, and the decodes compare only the index.
     localparam [3:0] G_NONE = 4'b0000, G_POST = 4'b0001, G_SENT = 4'b0010, G_BATCH = 4'b0100, G_DIR = 4'b1000;
 
     localparam [9:0]
@@ -482,7 +483,7 @@ module execute #(
     wire         own_rsp      = rsp_valid && rsp_tag[2:0] == 3'd7;
     wire [2:0]   own_index    = rsp_tag[5:3];
     wire         own_full     = !own_index[2] && mu_full[own_index[1:0]];
-    wire         mu_wide      = mem_ret == E_WALK_PICK || mem_ret == E_WALK_PICK2;
+    wire         mu_wide      = mem_ret[5:0] == E_WALK_PICK[5:0] || mem_ret[5:0] == E_WALK_PICK2[5:0];
 
     // Completion reads of a wide batch are tagged 1xx110, a code that the
     // pop lane's reads (000110 and 001110) leave free.
@@ -526,8 +527,8 @@ module execute #(
     // LOAD FROM THE WINDOW
     // Tag-only slots keep word 0 in place and zeros elsewhere. Completed
     // slots take the corrected data of their completion read.
-    wire         loading     = state == E_LOAD;
-    wire         pop_loading = state == E_POP_CHECK;
+    wire         loading     = state[5:0] == E_LOAD[5:0];
+    wire         pop_loading = state[5:0] == E_POP_CHECK[5:0];
     wire [1:0]   comp_way0   = head_comp_way[1:0];
     wire [1:0]   comp_way1   = head_comp_way[3:2];
 
@@ -1177,17 +1178,17 @@ module execute #(
                          cfg_stash_threshold != 7'd0 && stash_count >= cfg_stash_threshold);
         cap_reached  <= open_pending != 32'd0 && cfg_pending_cap != 18'd0 &&
                         open_pending >= {14'd0, cfg_pending_cap};
-        idle_settled <= state == E_IDLE && !seal || state == E_POP_DIRW || state == E_POP_OUT;
+        idle_settled <= state[5:0] == E_IDLE[5:0] && !seal || state[5:0] == E_POP_DIRW[5:0] || state[5:0] == E_POP_OUT[5:0];
     end
 
-    wire seal_now = state == E_IDLE && idle_settled && !flush_busy && !seal &&
+    wire seal_now = state[5:0] == E_IDLE[5:0] && idle_settled && !flush_busy && !seal &&
                     (bnd_timer || pressure || cap_reached);
 
     // NEXT OPERATION
     // A message waits for its own reads. Pops and messages alternate when
     // both are ready, and a pop may go while the head is still reading or
     // stalled for space.
-    wire idle_go    = state == E_IDLE && idle_settled && !seal_now && !head_retire && !pop_retire &&
+    wire idle_go    = state[5:0] == E_IDLE[5:0] && idle_settled && !seal_now && !head_retire && !pop_retire &&
                       !mu_busy && !post_valid;
     wire head_can   = head_valid && (!stalled || retry_ok) && (head_kind == OPK_NONE || head_fresh || head_redo);
     wire pop_can    = pop_ready && !frec_valid;
@@ -1347,7 +1348,7 @@ module execute #(
             st_index <= st_hit_index;
         end
 
-        if ((state != E_IDLE && state != E_INIT || head_valid && !(stalled && !retry_ok) || pop_ready) &&
+        if ((state[5:0] != E_IDLE[5:0] && state[5:0] != E_INIT[5:0] || head_valid && !(stalled && !retry_ok) || pop_ready) &&
             cnt_engine_busy != 32'hFFFF_FFFF)
             cnt_engine_busy <= cnt_engine_busy + 32'd1;
         if (stalled && head_valid && cnt_stall_cycles != 32'hFFFF_FFFF)
@@ -1366,9 +1367,9 @@ module execute #(
         if (free_event)
             drain_blocked <= 1'b0;
 
-        if (!dir_gate && !mu_gate && !post_gate) case (state)
+        if (!dir_gate && !mu_gate && !post_gate) case (state[5:0])
         // TABLE CLEAR
-        E_INIT:
+        E_INIT[5:0]:
             if (!init_slot[18]) begin
                 post_valid <= 1'b1;
                 post_kind  <= RQ_WRITE;
@@ -1381,7 +1382,7 @@ module execute #(
                 state     <= E_IDLE;
             end
 
-        E_IDLE: begin
+        E_IDLE[5:0]: begin
             walk_narrow <= 1'b0;
             if (seal_now) begin
                 seal           <= 1'b1;
@@ -1413,7 +1414,7 @@ module execute #(
         end
 
         // Gaps and other messages only move the covered sequence number.
-        E_GAP: begin
+        E_GAP[5:0]: begin
             head_retire <= 1'b1;
             if (head_type == `OP_GAP) begin
                 if (gap_count == 32'd0)
@@ -1429,7 +1430,7 @@ module execute #(
             state <= E_IDLE;
         end
 
-        E_LOAD: begin
+        E_LOAD[5:0]: begin
             retry_ok   <= 1'b0;
             cur_drain  <= head_kind == OPK_DRAIN;
             cur_type   <= head_type;
@@ -1477,7 +1478,7 @@ module execute #(
 
         // A corrected completion is written back in full before anything
         // else uses the slot, and its flags are counted once.
-        E_FIXCOMP:
+        E_FIXCOMP[5:0]:
             if (wb_todo[0] || wb_todo[1]) begin
                 post_valid         <= 1'b1;
                 post_kind          <= RQ_WRITE;
@@ -1499,7 +1500,7 @@ module execute #(
                 state <= E_STASH;
             end
 
-        E_STASH: begin
+        E_STASH[5:0]: begin
             if (st_known) begin
                 state <= E_EVAL;
             end else begin
@@ -1509,7 +1510,7 @@ module execute #(
             end
         end
 
-        E_STWAIT:
+        E_STWAIT[5:0]:
             if (st_known)
                 state <= E_EVAL;
 
@@ -1518,7 +1519,7 @@ module execute #(
         // redone here with four full reads, and so is the lookup of a stale
         // operation or a follower. Nothing is posted between these reads
         // and their use, so they see every earlier write.
-        E_EVAL:
+        E_EVAL[5:0]:
             if (look_slow) begin
                 state <= E_SLOW;
             end else begin
@@ -1543,7 +1544,7 @@ module execute #(
                 state      <= cur_drain ? E_DECIDE : E_BASE;
             end
 
-        E_SLOW: begin
+        E_SLOW[5:0]: begin
             mu_slot[0] <= {lk_b1, 1'b0};
             mu_slot[1] <= {lk_b1, 1'b1};
             mu_slot[2] <= {lk_b2, 1'b0};
@@ -1556,7 +1557,7 @@ module execute #(
             state      <= E_MEMWAIT;
         end
 
-        E_BASE: begin
+        E_BASE[5:0]: begin
             if (rec_open) begin
                 dir_rd_valid  <= 1'b1;
                 dir_rd_level  <= {`SLOT_SIDE(rec_data), `SLOT_INDEX(rec_data)};
@@ -1582,7 +1583,7 @@ module execute #(
             end
         end
 
-        E_PREP: begin
+        E_PREP[5:0]: begin
             base_index   <= rec_pending ? `SLOT_INDEX(rec_data) : base_ladder[11:0];
             base_outside <= base_ladder[12];
             base_live    <= base_op == O_CLEAN || base_op == O_ADD || base_op == O_REPLACE || base_op == O_REDUCE;
@@ -1598,7 +1599,7 @@ module execute #(
             state         <= E_DECIDE;
         end
 
-        E_ALOOK: begin
+        E_ALOOK[5:0]: begin
             mu_slot[0] <= {lk_ab1, 1'b0};
             mu_slot[1] <= {lk_ab1, 1'b1};
             mu_slot[2] <= {lk_ab2, 1'b0};
@@ -1611,7 +1612,7 @@ module execute #(
             state      <= E_MEMWAIT;
         end
 
-        E_AEVAL: begin
+        E_AEVAL[5:0]: begin
             an_done      <= 1'b1;
             an_found     <= an_match != 4'd0;
             an_slot      <= mu_slot[an_way];
@@ -1636,7 +1637,7 @@ module execute #(
         end
 
         // Registered decision, unless an annex must be looked up first
-        E_DECIDE:
+        E_DECIDE[5:0]:
             if (alook_now) begin
                 state <= E_ALOOK;
             end else begin
@@ -1661,7 +1662,7 @@ module execute #(
                 state          <= E_COMMIT;
             end
 
-        E_COMMIT:
+        E_COMMIT[5:0]:
             if (cur_drain) begin
                 if (rec_found || !st_hit_r) begin
                     stash_remove       <= rec_found && st_hit_r;
@@ -1722,7 +1723,7 @@ module execute #(
             end
 
         // APPLY
-        E_HIDE: begin
+        E_HIDE[5:0]: begin
             post_valid <= 1'b1;
             post_kind  <= RQ_WRITE;
             post_slot  <= rec_slot;
@@ -1731,7 +1732,7 @@ module execute #(
             state      <= after_hide;
         end
 
-        E_UNLINK:
+        E_UNLINK[5:0]:
             if (leave_valid && leave_key == {open_iv, `SLOT_SIDE(rec_data), `SLOT_INDEX(rec_data)}) begin
                 dh    <= leave_head;
                 dt    <= leave_tail;
@@ -1752,7 +1753,7 @@ module execute #(
 
         // The neighbours are pointed at each other, or a new list end at
         // itself.
-        E_UNLINK_FIX: begin
+        E_UNLINK_FIX[5:0]: begin
             dir_wr_valid      <= dh == rec_slot || dt == rec_slot;
             dir_wr_level      <= {`SLOT_SIDE(rec_data), `SLOT_INDEX(rec_data)};
             dir_wr_parity     <= open_iv;
@@ -1776,7 +1777,7 @@ module execute #(
             state             <= E_PATCH;
         end
 
-        E_LINK:
+        E_LINK[5:0]:
             if (join_valid && join_key == {open_iv, act_side, act_index}) begin
                 dh    <= join_head;
                 dt    <= join_tail;
@@ -1797,7 +1798,7 @@ module execute #(
 
         // The list end being passed is the only neighbour to patch, and its
         // link to itself is the value it holds.
-        E_LINK_FIX: begin
+        E_LINK_FIX[5:0]: begin
             dir_wr_valid      <= 1'b1;
             dir_wr_level      <= {act_side, act_index};
             dir_wr_parity     <= open_iv;
@@ -1821,7 +1822,7 @@ module execute #(
             state <= E_WRITE;
         end
 
-        E_WRITE: begin
+        E_WRITE[5:0]: begin
             post_valid <= 1'b1;
             post_kind  <= RQ_WRITE;
             post_slot  <= act_slot;
@@ -1845,7 +1846,7 @@ module execute #(
         end
 
         // ANNEX UPDATE
-        E_AHIDE: begin
+        E_AHIDE[5:0]: begin
             post_valid <= 1'b1;
             post_kind  <= RQ_WRITE;
             post_slot  <= an_slot;
@@ -1854,7 +1855,7 @@ module execute #(
             state      <= act_an_write ? E_AWRITE : E_FINISH;
         end
 
-        E_AWRITE: begin
+        E_AWRITE[5:0]: begin
             post_valid <= 1'b1;
             post_kind  <= RQ_WRITE;
             post_slot  <= act_an_slot;
@@ -1872,10 +1873,10 @@ module execute #(
             state <= E_FINISH;
         end
 
-        E_FINISH:
+        E_FINISH[5:0]:
             finish_op;
 
-        E_PATCH:
+        E_PATCH[5:0]:
             if (pa_todo || pb_todo) begin
                 post_valid <= 1'b1;
                 post_kind  <= RQ_PATCH;
@@ -1894,11 +1895,11 @@ module execute #(
                 state <= fx_ret;
             end
 
-        E_MEMWAIT:
+        E_MEMWAIT[5:0]:
             if (mu_read_done)
                 state <= mem_ret;
 
-        E_DIRWAIT:
+        E_DIRWAIT[5:0]:
             if (dir_rd_done && rd_dest2 == RD_STATE) begin
                 dh     <= dir_rd_head;
                 dt     <= dir_rd_tail;
@@ -1913,7 +1914,7 @@ module execute #(
         // entries back along the path from the far end, so every entry stays
         // reachable. The operation is then read again from the start, except
         // for a plain add.
-        E_WALK_START: begin
+        E_WALK_START[5:0]: begin
             path[0]     <= walk_annex ? anx_vslot : ord_vslot;
             walk_tip    <= walk_annex ? anx_vslot : ord_vslot;
             walk_next   <= walk_annex ? anx_vslot[17:1] ^ alt_mask(anx_vrem) : ord_vslot[17:1] ^ alt_mask(ord_vrem);
@@ -1941,14 +1942,14 @@ module execute #(
         // walks end here with one move, and the others go on along the
         // single path from the first entry chosen above. After an annex
         // lookup rbuf holds the annex slots, so the entries are read later.
-        E_WALK_WIDE: begin
+        E_WALK_WIDE[5:0]: begin
             start_wide_batch(!an_done);
             state <= E_MEMWAIT;
         end
 
         // The move registers are loaded whether or not the step found room,
         // because a walk that goes on loads them again before its first move.
-        E_WALK_PICK: begin
+        E_WALK_PICK[5:0]: begin
             move_step    <= 5'd0;
             move_src     <= root_slot;
             move_dst     <= {ord_alt[root], !wide_empty[{root, 1'b0}]};
@@ -1973,7 +1974,7 @@ module execute #(
             end
         end
 
-        E_WALK_WIDE2: begin
+        E_WALK_WIDE2[5:0]: begin
             for (way = 0; way < 4; way = way + 1) begin
                 wide_alt[way]        <= deep_alt[way];
                 wide_slot[2 * way]     <= {deep_alt[way], 1'b0};
@@ -1995,7 +1996,7 @@ module execute #(
         end
 
         // Two moves, the far one first
-        E_WALK_PICK2: begin
+        E_WALK_PICK2[5:0]: begin
             move_step    <= 5'd1;
             move_src     <= {ord_alt[{wide_pair, deep[1]}], deep[0]};
             move_dst     <= {wide_alt[deep], !wide_empty[{deep, 1'b0}]};
@@ -2023,7 +2024,7 @@ module execute #(
             end
         end
 
-        E_WALK_READ: begin
+        E_WALK_READ[5:0]: begin
             walk_alt   <= walk_next;
             mu_slot[0] <= {walk_next, 1'b0};
             mu_slot[1] <= {walk_next, 1'b1};
@@ -2037,7 +2038,7 @@ module execute #(
 
         // The entry above the tip is written whatever the outcome, because
         // it is read only when the walk goes on or moves into it.
-        E_WALK_EVAL: begin
+        E_WALK_EVAL[5:0]: begin
             if (walk_len == 5'd0) begin
                 step_data[0] <= rbuf[2];
                 step_alt[0]  <= rbuf_alt[2];
@@ -2082,7 +2083,7 @@ module execute #(
             end
         end
 
-        E_WALK_FAIL:
+        E_WALK_FAIL[5:0]:
             if (!cur_drain && clean_seen && !stash_full) begin
                 move_stored <= 1'b0;
                 state       <= E_EVICT_RD;
@@ -2100,7 +2101,7 @@ module execute #(
                 state <= E_IDLE;
             end
 
-        E_EVICT_RD: begin
+        E_EVICT_RD[5:0]: begin
             mu_slot[0] <= evict_slot;
             mu_need    <= 8'b00000001;
             mu_full    <= 4'b0001;
@@ -2109,20 +2110,20 @@ module execute #(
             state      <= E_MEMWAIT;
         end
 
-        E_EVICT_ID1: begin
+        E_EVICT_ID1[5:0]: begin
             move_data  <= rbuf[0];
             evict_bad  <= rbad[0];
             inverse_in <= slot_permuted_by(evict_slot[17:1], `SLOT_KEY(rbuf[0]), rbuf_alt[0]);
             state      <= E_EVICT_ID2;
         end
 
-        E_EVICT_ID2:
+        E_EVICT_ID2[5:0]:
             state <= E_EVICT_ID3;
 
-        E_EVICT_ID3:
+        E_EVICT_ID3[5:0]:
             state <= E_EVICT_PUT;
 
-        E_EVICT_PUT:
+        E_EVICT_PUT[5:0]:
             if (evict_bad || !is_clean(`SLOT_KS(move_data))) begin
                 state      <= E_WALK_FAIL;
                 clean_seen <= 1'b0;
@@ -2150,7 +2151,7 @@ module execute #(
                 end
             end
 
-        E_MOVE_RD: begin
+        E_MOVE_RD[5:0]: begin
             clear_slot  <= path[0];
             move_stored <= 1'b0;
             mu_slot[0]  <= move_src;
@@ -2164,7 +2165,7 @@ module execute #(
         // The path was chosen from tags, so the entry read in full must still
         // belong in both buckets of its step before it is moved. Its order ID
         // for the snapshot starts through the inverse hash here.
-        E_MOVE_CHECK: begin
+        E_MOVE_CHECK[5:0]: begin
             move_ok     <= !move_bad && `SLOT_KS(move_read) != 6'd0 && is_valid_code(`SLOT_KS(move_read)) &&
                            (move_src[17:1] ^ move_alt) == move_dst[17:1];
             inverse_in  <= slot_permuted_by(move_src[17:1], `SLOT_KEY(move_read), move_alt);
@@ -2182,7 +2183,7 @@ module execute #(
         // A wide move can fail on a tag with a flipped bit or an entry that
         // does not decode, and the wide step would pick it again, so the
         // operation walks a single path after the re-read.
-        E_MOVE_WR:
+        E_MOVE_WR[5:0]:
             if (!move_ok) begin
                 if (walk_wide)
                     walk_narrow <= 1'b1;
@@ -2204,10 +2205,10 @@ module execute #(
                 state      <= move_listed ? E_MOVE_DIR : move_clean ? E_MOVE_ID2 : E_MOVE_NEXT;
             end
 
-        E_MOVE_ID2:
+        E_MOVE_ID2[5:0]:
             state <= E_MOVE_MV;
 
-        E_MOVE_MV: begin
+        E_MOVE_MV[5:0]: begin
             mv_valid <= 1'b1;
             mv_id    <= inverse_out;
             mv_from  <= {1'b0, move_src};
@@ -2218,7 +2219,7 @@ module execute #(
         // The compares of the kept copies with the moved entry's links are
         // registered here, a state ahead of their use, to keep them out of the
         // copies' write enables.
-        E_MOVE_DIR: begin
+        E_MOVE_DIR[5:0]: begin
             for (way = 0; way < 4; way = way + 1) begin
                 kept_prev[way] <= (move_stored || first_stored && way == 0) && way < move_step &&
                                   path[way] == `SLOT_PREV(move_data);
@@ -2232,7 +2233,7 @@ module execute #(
             state         <= E_DIRWAIT;
         end
 
-        E_MOVE_FIX: begin
+        E_MOVE_FIX[5:0]: begin
             dir_wr_valid      <= dl && (dh_src || dt_src);
             dir_wr_level      <= dir_rd_level;
             dir_wr_parity     <= dir_rd_parity;
@@ -2263,7 +2264,7 @@ module execute #(
         end
 
         // The step goes down even after the last move, where nothing reads it.
-        E_MOVE_NEXT: begin
+        E_MOVE_NEXT[5:0]: begin
             move_step <= move_step - 5'd1;
             move_src  <= path_below;
             move_dst  <= move_src;
@@ -2282,7 +2283,7 @@ module execute #(
         // that moved out of it, and is emptied before the lookup repeats. An
         // add that needs no annex takes that slot at once, because the walk
         // changed nothing else that its decision rests on.
-        E_WALK_CLEAR: begin
+        E_WALK_CLEAR[5:0]: begin
             post_valid <= 1'b1;
             post_kind  <= RQ_WRITE;
             post_slot  <= clear_slot;
@@ -2306,7 +2307,7 @@ module execute #(
         // The lane's record is used when it was read at the head the lane's
         // directory copy shows now and no write has touched its bucket since.
         // Otherwise execute reads the head itself.
-        E_POP_CHECK: begin
+        E_POP_CHECK[5:0]: begin
             pop_level_r <= pop_level;
             pop_fix     <= pop_corrected && !pop_bad;
             pop_again   <= 1'b0;
@@ -2335,7 +2336,7 @@ module execute #(
         // A record that cannot be trusted ends the level's list here. Only a
         // record on an edge level or with a saturated quantity can have an
         // annex, and a delete never keeps one.
-        E_POP_EVAL:
+        E_POP_EVAL[5:0]:
             if (!pop_keep) begin
                 frec_type         <= 3'd0;
                 frec_level_empty  <= 1'b1;
@@ -2357,14 +2358,14 @@ module execute #(
                     state <= E_POP_PRICE;
             end
 
-        E_POP_ID1: begin
+        E_POP_ID1[5:0]: begin
             lk_rem <= inverse_in[14:0];
             lk_ab1 <= inverse_in[31:15] ^ ANNEX_SALT;
             lk_ab2 <= inverse_in[31:15] ^ ANNEX_SALT ^ alt_mask(inverse_in[14:0]);
             state  <= E_POP_ID2;
         end
 
-        E_POP_ID2:
+        E_POP_ID2[5:0]:
             if (pop_rec[131:129] != O_DELETE &&
                     (`SLOT_INDEX(pop_rec) == 12'd0 || `SLOT_INDEX(pop_rec) == 12'd4095 ||
                      `SLOT_QTY24(pop_rec) == 24'hFF_FFFF))
@@ -2372,7 +2373,7 @@ module execute #(
             else
                 state <= E_POP_PRICE;
 
-        E_POP_ALOOK: begin
+        E_POP_ALOOK[5:0]: begin
             mu_slot[0] <= {lk_ab1, 1'b0};
             mu_slot[1] <= {lk_ab1, 1'b1};
             mu_slot[2] <= {lk_ab2, 1'b0};
@@ -2385,21 +2386,21 @@ module execute #(
             state      <= E_MEMWAIT;
         end
 
-        E_POP_AEVAL: begin
+        E_POP_AEVAL[5:0]: begin
             an_found <= an_match != 4'd0;
             an_slot  <= mu_slot[an_way];
             an_data  <= rbuf[an_way];
             state    <= E_POP_PRICE;
         end
 
-        E_POP_PRICE: begin
+        E_POP_PRICE[5:0]: begin
             pop_price <= an_found ? `SLOT_PRICE(an_data)
                                   : level_price(`SLOT_SIDE(pop_rec), `SLOT_INDEX(pop_rec), cfg_bid_base, cfg_ask_base);
             pop_qty   <= an_found ? `SLOT_QTY32(an_data) : {8'd0, `SLOT_QTY24(pop_rec)};
             state     <= E_POP_WRITE;
         end
 
-        E_POP_WRITE: begin
+        E_POP_WRITE[5:0]: begin
             frec_type    <= pop_rec[131:129] - 3'd1;
             frec_side    <= `SLOT_SIDE(pop_rec);
             frec_id      <= inverse_out;
@@ -2426,7 +2427,7 @@ module execute #(
             state <= an_found ? E_POP_AFREE : E_POP_DIRW;
         end
 
-        E_POP_AFREE: begin
+        E_POP_AFREE[5:0]: begin
             an_found      <= 1'b0;
             post_valid    <= 1'b1;
             post_kind     <= RQ_WRITE;
@@ -2438,7 +2439,7 @@ module execute #(
             state         <= E_POP_DIRW;
         end
 
-        E_POP_DIRW: begin
+        E_POP_DIRW[5:0]: begin
             frec_level_empty  <= pop_last;
             dir_wr_valid      <= 1'b1;
             dir_wr_level      <= pop_level_r;
@@ -2453,14 +2454,14 @@ module execute #(
             state             <= E_IDLE;
         end
 
-        E_POP_OUT: begin
+        E_POP_OUT[5:0]: begin
             frec_valid <= 1'b1;
             pop_retire <= 1'b1;
             state      <= E_IDLE;
         end
 
         // STASH DRAIN
-        E_DRAIN_WRITE: begin
+        E_DRAIN_WRITE[5:0]: begin
             post_valid <= 1'b1;
             post_kind  <= RQ_WRITE;
             post_slot  <= free_slot;
@@ -2470,7 +2471,7 @@ module execute #(
             state      <= E_DRAIN_DONE;
         end
 
-        E_DRAIN_DONE: begin
+        E_DRAIN_DONE[5:0]: begin
             stash_remove       <= 1'b1;
             stash_remove_index <= st_index;
             cnt_occupancy      <= cnt_occupancy + 32'd1;
