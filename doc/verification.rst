@@ -212,7 +212,13 @@ specification's steps then start at several moments: before the first cycle,
 at each cycle start, halfway through each cycle and just after the first
 interval ends. From the end of its first complete cycle, each joiner's book
 must equal, at every interval end, the book of a subscriber that has applied
-the feed from its start. ``joiners`` in ``case.json`` is the number of joiners
+the feed from its start. After a gap in the conflated sequence that a tx
+reset explains, a joiner must start again at the missing number, and the books
+are compared with the full book, which the checker takes from the last
+interval end before the gap and the input's operations after it. After a core
+reset that book is known only once an interval end has covered input, and a
+gap before that fails the check, because the joiners cannot be compared.
+``joiners`` in ``case.json`` is the number of joiners
 that must complete a cycle. A shipping-image run must send no snapshot frame.
 
 CI checks

@@ -161,6 +161,11 @@ changes of fbd7a28, 429e0b2 and d89fe87.
   write) with the assumed tCLZ and tCHZ; an earlier release of the write data
   or an idle cycle at each turn is not built. RGMII transmit has 0.4 ns of
   margin on assumed figures.
+- **Joiners after a gap that follows a core reset.** When a tx reset loses
+  conflated messages after a core reset and before any interval end has
+  covered input, the joiner check cannot place the full book and fails
+  (record sim-09). No case does this. No RTL run yet has a conflated gap
+  followed by a complete snapshot cycle.
 - **Popped record types.** A popped record whose type is outside 1 to 4
   would leave as an undefined conflated type. No case produces one, and a
   simulation-only check in the flush walk now stops any run in which it

@@ -47,3 +47,4 @@ the fix that followed. Figures quote the tools' own reports.
 | [pnr-08-walk-selects](pnr-08-walk-selects.md) | four seeds after execute's walk selects | core 77.91 to 84.62 MHz against 90; logs lost with the machine, paths not known |
 | [full-06-walk-batch-branch](full-06-walk-batch-branch.md) | a rate branch at high fill | fills lose 3,100 to 3,465 instead of 5,600 but `r1_amend_all` twice as much and the engine 10 to 17 MHz slower; not kept, branch lost |
 | [long-01-drift](long-01-drift.md) | 1.1 s of churn with the clocks 200 ppm apart | passes; slip grows about 2.6 us per interval from the first; output lost before the slip could be told from the output lag |
+| [sim-09-joiner-gap](sim-09-joiner-gap.md) | late joiners after a gap in the conflated sequence | the check compared joiners with a book that lacked the lost messages; fixed, five bad inputs and seven mutants fail |
