@@ -470,14 +470,12 @@ module execute #(
     reg  [8:0]   lk_check [0:3];            // check bits of each lookup tag, for completion reads
 
     wire         mu_all_got   = mu_got == mu_need && mu_comp_got == mu_comp_need;
-    wire         mu_fixing    = mu_busy && mu_all_got && mu_fix != 4'd0;
     wire         mu_read_done = mu_busy && mu_all_got && mu_fix == 4'd0;
-    wire [1:0]   fix_index    = lowest_way(mu_fix);
     wire [2:0]   next_index   = mu_left[0] ? 3'd0 : mu_left[1] ? 3'd1 : mu_left[2] ? 3'd2 : mu_left[3] ? 3'd3 :
                                 mu_left[4] ? 3'd4 : mu_left[5] ? 3'd5 : mu_left[6] ? 3'd6 : 3'd7;
     wire         next_full    = !next_index[2] && mu_full[next_index[1:0]];
     wire [1:0]   comp_index   = lowest_way(mu_comp_left);
-    wire         sel_fix      = !post_valid && mu_fixing;
+    wire         sel_fix      = !post_valid && mu_fixes;
     wire         sel_read     = !post_valid && mu_busy && mu_left != 8'd0;
     wire         sel_comp     = !post_valid && mu_busy && mu_left == 8'd0 && mu_comp_left != 4'd0;
     wire         own_rsp      = rsp_valid && rsp_tag[2:0] == 3'd7;
@@ -490,13 +488,73 @@ module execute #(
     wire         own_comp     = rsp_valid && rsp_tag[2:0] == 3'd6 && rsp_tag[5];
     wire [1:0]   own_comp_way = rsp_tag[4:3];
 
-    // Writes alone, for lookahead's stale test. The read selects stay out
-    // of its bucket compare.
-    assign post_offer        = post_valid || mu_fixing;
-    assign post_offer_bucket = post_valid ? post_slot[17:1] : mu_slot[fix_index][17:1];
+    // Batch requests registered
+    // Whether the batch asks for the port, and whether it writes back a
+    // corrected slot, are registered from the counters' next values, so the
+    // port's valid and lookahead's stale test start at flip-flops. mu_need
+    // and mu_comp are written only by a gated state that starts a batch, so
+    // they hold while it runs.
+    reg          busy_next;
+    reg  [7:0]   left_next, got_next;
+    reg  [3:0]   comp_left_next, comp_got_next, comp_need_next, fix_next;
+    reg          mu_asks, mu_fixes;
+    reg  [1:0]   fix_way;                   // lowest way to write back
 
     always @(*) begin
-        req_valid = post_valid || sel_fix || sel_read || sel_comp;
+        busy_next      = mu_busy;
+        left_next      = mu_left;
+        got_next       = mu_got;
+        comp_left_next = mu_comp_left;
+        comp_got_next  = mu_comp_got;
+        comp_need_next = mu_comp_need;
+        fix_next       = mu_fix;
+        if (rst) begin
+            busy_next = 1'b0;
+        end else if (mu_start) begin
+            busy_next      = 1'b1;
+            left_next      = mu_need;
+            got_next       = 8'd0;
+            comp_left_next = mu_comp;
+            comp_need_next = mu_comp;
+            comp_got_next  = 4'd0;
+            fix_next       = 4'd0;
+        end else if (mu_busy) begin
+            if (sel_read && req_ready)
+                left_next[next_index] = 1'b0;
+            if (sel_comp && req_ready)
+                comp_left_next[comp_index] = 1'b0;
+            if (sel_fix && req_ready)
+                fix_next[fix_way] = 1'b0;
+            if (own_rsp) begin
+                got_next[own_index] = 1'b1;
+                if (own_full && rsp_corrected && !rsp_uncorrectable)
+                    fix_next[own_index[1:0]] = 1'b1;
+            end
+            if (own_comp) begin
+                comp_got_next[own_comp_way] = 1'b1;
+                if (rsp_corrected && !rsp_uncorrectable)
+                    fix_next[own_comp_way] = 1'b1;
+            end
+            if (mu_all_got && mu_fix == 4'd0)
+                busy_next = 1'b0;
+        end
+    end
+
+    wire all_got_next = got_next == mu_need && comp_got_next == comp_need_next;
+
+    always @(posedge clk) begin
+        mu_asks  <= busy_next && (left_next != 8'd0 || comp_left_next != 4'd0 || all_got_next && fix_next != 4'd0);
+        mu_fixes <= busy_next && all_got_next && fix_next != 4'd0;
+        fix_way  <= lowest_way(fix_next);
+    end
+
+    // Writes alone, for lookahead's stale test. The read selects stay out
+    // of its bucket compare.
+    assign post_offer        = post_valid || mu_fixes;
+    assign post_offer_bucket = post_valid ? post_slot[17:1] : mu_slot[fix_way][17:1];
+
+    always @(*) begin
+        req_valid = post_valid || mu_asks;
         req_kind  = post_kind;
         req_slot  = post_slot;
         req_mask  = post_mask;
@@ -508,9 +566,9 @@ module execute #(
         req_word0 = {lk_check[comp_index], rbuf[comp_index][134:108]};
         if (!post_valid && sel_fix) begin
             req_kind = RQ_WRITE;
-            req_slot = mu_slot[fix_index];
+            req_slot = mu_slot[fix_way];
             req_mask = 4'b1111;
-            req_data = rbuf[fix_index];
+            req_data = rbuf[fix_way];
         end else if (!post_valid && sel_read) begin
             req_kind = RQ_READ;
             req_slot = mu_wide ? wide_slot[next_index] : mu_slot[next_index[1:0]];
@@ -551,7 +609,7 @@ module execute #(
             if (sel_comp && req_ready)
                 mu_comp_left[comp_index] <= 1'b0;
             if (sel_fix && req_ready)
-                mu_fix[fix_index] <= 1'b0;
+                mu_fix[fix_way] <= 1'b0;
             if (own_rsp) begin
                 mu_got[own_index] <= 1'b1;
                 if (own_full && rsp_corrected && !rsp_uncorrectable)
@@ -2754,6 +2812,16 @@ module execute #(
                     $error("execute: rbuf_alt of a popped record read again is stale in E_POP_EVAL");
             default: ;
             endcase
+
+    // Batch requests
+    always @(posedge clk)
+        if (!rst) begin
+            if (mu_asks != (mu_busy && (mu_left != 8'd0 || mu_comp_left != 4'd0 || mu_all_got && mu_fix != 4'd0)) ||
+                mu_fixes != (mu_busy && mu_all_got && mu_fix != 4'd0))
+                $error("execute: mu_asks or mu_fixes does not follow the batch counters");
+            if (mu_fixes && fix_way != lowest_way(mu_fix))
+                $error("execute: fix_way does not follow mu_fix");
+        end
 
     // Lookup tests in E_EVAL
     wire [3:0] check_found = lk_full & order_hit;
