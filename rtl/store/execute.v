@@ -1199,24 +1199,44 @@ module execute #(
     /* verilator lint_on UNUSEDSIGNAL */
     reg  [31:0]  pop_price, pop_qty;
 
+    // The lane's record at the head
+    // Registered in every cycle. A pop starts in an idle cycle that follows
+    // another idle cycle, with no post waiting and no batch, so no post or
+    // directory write reaches the lane between that cycle and E_POP_CHECK,
+    // and its slot, head and stale flag hold.
+    reg          pop_fresh;
+
+    always @(posedge clk)
+        pop_fresh <= !pop_stale && pop_slot == pop_head;
+
     // Tests of the popped record
     // Registered from what rbuf[0] holds in E_POP_EVAL: the lane's record,
     // loaded in E_POP_CHECK the cycle before, or execute's own read, which
-    // lands at least two cycles before.
+    // lands at least two cycles before. Each source is tested on its own
+    // and the state picks a result.
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [134:0] pop_next     = pop_loading ? pop_data : rbuf[0];     // only the state, level and quantity
+    function pop_keep_test;
+        input [134:0] data;
+        input         bad;
+        input         parity;
+        pop_keep_test = !bad && (is_hidden(`SLOT_KS(data)) ||
+                                 is_order(`SLOT_KS(data)) && data[131:129] != O_CLEAN && data[132] != parity);
+    endfunction
+
+    function pop_edge_test;
+        input [134:0] data;
+        pop_edge_test = data[131:129] != O_DELETE &&
+                        (`SLOT_INDEX(data) == 12'd0 || `SLOT_INDEX(data) == 12'd4095 ||
+                         `SLOT_QTY24(data) == 24'hFF_FFFF);
+    endfunction
     /* verilator lint_on UNUSEDSIGNAL */
-    wire         pop_next_bad = pop_loading ? pop_bad : rbad[0];
+
     reg          pop_keep;                  // a pending record of the sealed interval, or a hidden one
     reg          pop_edge;                  // not a delete, and on an edge level or saturated
 
     always @(posedge clk) begin
-        pop_keep <= !pop_next_bad && (is_hidden(`SLOT_KS(pop_next)) ||
-                                      is_order(`SLOT_KS(pop_next)) && pop_next[131:129] != O_CLEAN &&
-                                      pop_next[132] != open_iv);
-        pop_edge <= pop_next[131:129] != O_DELETE &&
-                    (`SLOT_INDEX(pop_next) == 12'd0 || `SLOT_INDEX(pop_next) == 12'd4095 ||
-                     `SLOT_QTY24(pop_next) == 24'hFF_FFFF);
+        pop_keep <= pop_loading ? pop_keep_test(pop_data, pop_bad, open_iv) : pop_keep_test(rbuf[0], rbad[0], open_iv);
+        pop_edge <= pop_loading ? pop_edge_test(pop_data) : pop_edge_test(rbuf[0]);
     end
 
     /* verilator lint_off UNUSEDSIGNAL */
@@ -2377,7 +2397,7 @@ module execute #(
                 frec_type        <= 3'd0;
                 frec_level_empty <= 1'b1;
                 state            <= E_POP_OUT;
-            end else if (!pop_stale && pop_slot == pop_head) begin
+            end else if (pop_fresh) begin
                 state <= E_POP_EVAL;
             end else begin
                 pop_fix    <= 1'b0;
@@ -2846,6 +2866,11 @@ module execute #(
                                                      (rec_clean || !rec_found && st_hit_r) &&
                                                          (base_outside || base_qty[31:24] != 8'd0))))
             $error("execute: alook_due or alook_base does not follow the decision inputs in E_DECIDE");
+
+    // Lane record in E_POP_CHECK
+    always @(posedge clk)
+        if (!rst && state == E_POP_CHECK && pop_fresh != (!pop_stale && pop_slot == pop_head))
+            $error("execute: pop_fresh does not follow the pop lane in E_POP_CHECK");
 
     // Popped record tests in E_POP_EVAL
     always @(posedge clk)
