@@ -491,14 +491,15 @@ module execute #(
     // Batch requests registered
     // Whether the batch asks for the port, and whether it writes back a
     // corrected slot, are registered from the counters' next values, so the
-    // port's valid and lookahead's stale test start at flip-flops. mu_need
-    // and mu_comp are written only by a gated state that starts a batch, so
-    // they hold while it runs.
+    // port's valid and lookahead's stale test start at flip-flops. mu_need,
+    // mu_comp and mu_slot are written only by a gated state that starts a
+    // batch, or by E_LOAD with no batch, so they hold while a batch runs.
     reg          busy_next;
     reg  [7:0]   left_next, got_next;
     reg  [3:0]   comp_left_next, comp_got_next, comp_need_next, fix_next;
     reg          mu_asks, mu_fixes;
     reg  [1:0]   fix_way;                   // lowest way to write back
+    reg  [16:0]  fix_bucket;                // bucket of mu_slot[fix_way]
 
     always @(*) begin
         busy_next      = mu_busy;
@@ -545,13 +546,14 @@ module execute #(
     always @(posedge clk) begin
         mu_asks  <= busy_next && (left_next != 8'd0 || comp_left_next != 4'd0 || all_got_next && fix_next != 4'd0);
         mu_fixes <= busy_next && all_got_next && fix_next != 4'd0;
-        fix_way  <= lowest_way(fix_next);
+        fix_way    <= lowest_way(fix_next);
+        fix_bucket <= mu_slot[lowest_way(fix_next)][17:1];
     end
 
     // Writes alone, for lookahead's stale test. The read selects stay out
     // of its bucket compare.
     assign post_offer        = post_valid || mu_fixes;
-    assign post_offer_bucket = post_valid ? post_slot[17:1] : mu_slot[fix_way][17:1];
+    assign post_offer_bucket = post_valid ? post_slot[17:1] : fix_bucket;
 
     always @(*) begin
         req_valid = post_valid || mu_asks;
@@ -2839,8 +2841,8 @@ module execute #(
             if (mu_asks != (mu_busy && (mu_left != 8'd0 || mu_comp_left != 4'd0 || mu_all_got && mu_fix != 4'd0)) ||
                 mu_fixes != (mu_busy && mu_all_got && mu_fix != 4'd0))
                 $error("execute: mu_asks or mu_fixes does not follow the batch counters");
-            if (mu_fixes && fix_way != lowest_way(mu_fix))
-                $error("execute: fix_way does not follow mu_fix");
+            if (mu_fixes && (fix_way != lowest_way(mu_fix) || fix_bucket != mu_slot[fix_way][17:1]))
+                $error("execute: fix_way or fix_bucket does not follow mu_fix and mu_slot");
         end
 
     // Lookup tests in E_EVAL
