@@ -2209,12 +2209,18 @@ Polling
 
 The PHYs are read in rounds, addresses 0 to 3 on partition 0's bus and then
 on partition 1's, skipping a PHY held in reset. A read is a clause 22 frame of
-25.6 us, so a round takes 205 us. A round starts every LINK_POLL_US, which
-resets to 10,000. That keeps the bus 2% busy and sees a change within 10.2 ms,
-one interval at the shortest. A falling edge of a partition's ``phy_int_n``
-asks at once for a round of that partition's four PHYs, and the change is
-then seen within 260 us. That bound is the read already on the bus, a waiting
-software transaction and eight reads when a periodic round has just begun.
+64 MDC periods of 440 ns, and the next read starts four management cycles
+after it ends, so a read takes 28.24 us and a round 226 us. A round starts
+every LINK_POLL_US, which resets to 10,000. That keeps the bus 2.3% busy and
+sees a change within 10.23 ms, one interval at the shortest. A falling edge of
+a partition's ``phy_int_n`` asks at once for a round of that partition's four
+PHYs, and the change is then seen within 285 us. That bound is the read
+already on the bus, a waiting software transaction and eight reads when a
+periodic round has just begun (282.4 us), and the interrupt's synchronizer.
+
+A round that falls due while another runs starts again at partition 0's
+PHY 0. With LINK_POLL_US below 226 us the PHYs late in the order are
+therefore read less often, or never.
 
 - The link bit latches low, as clause 22 requires, so a drop shorter than the
   period is still seen, as a down event followed by an up event.
@@ -2226,7 +2232,7 @@ software transaction and eight reads when a periodic round has just begun.
   PHY holds its bank's line low, a change at another PHY of the bank is seen
   at the next periodic round. Software clears the PHY's interrupt over MDIO.
 - Software transactions and the polls share one MDIO master. A software write
-  waits for the frame on the bus, at most 25.6 us, and goes ahead of the next
+  waits for the frame on the bus, at most 28.2 us, and goes ahead of the next
   poll.
 
 Events

@@ -38,7 +38,7 @@ CLEAR_MARGIN_NS = 50000
 # long as the level directory's own clear of 16,384 words, one a cycle. Every
 # clear after a core or board reset runs in full.
 FAST_CLEAR_NS = 16384 * 1e9 / CORE_HZ
-PHY_READY_NS = 1500000          # PHY model start-up after the board reset, one 200 us poll round and margin
+PHY_READY_NS = 1500000          # PHY model start-up after the board reset, one 250 us poll round and margin
 
 
 def first_clear_ns(fast_clear):
@@ -324,6 +324,10 @@ LINK_SILENCE_US = 0x0034
 LINK_POLL_US = 0x0038
 LINK_COUNT = 0x0040
 LINKS_UP = 0x0033FFFF           # every line up, frames seen, every PHY answering
+# A round that falls due while one runs starts again at the first PHY, so a
+# poll period shorter than a round of eight reads (226 us) leaves the last
+# PHYs unread for milliseconds. Cases that poll fast stay just above a round.
+FAST_POLL_US = 250
 LINES_CLEAN = {"rxa_errors": 0, "rxb_errors": 0, "rxa_overflows": 0, "rxb_overflows": 0, "gaps": 0}
 
 
@@ -649,7 +653,7 @@ def rx_clock_stop(seed=13):
             traffic.packet(flow.burst(12), spacing_ns=3000)
 
     # Each stop is a line-down event, and the line comes up again with its clock
-    supervise(builder, silence_us=5000, poll_us=200, events=0x00FF)
+    supervise(builder, silence_us=5000, poll_us=FAST_POLL_US, events=0x00FF)
     stops = sorted(builder.events, key=lambda event: event["t_ns"])
     counts = {}
     for event in stops:
@@ -729,7 +733,7 @@ def core_reset_busy(seed=20):
 def link_frames_stop(seed=28):
     builder = CaseBuilder("link_frames_stop", seed, interval_cycles=(20000, 20000))
     silence_us, stop_ns = 500, 1500000
-    supervise(builder, silence_us=silence_us, poll_us=200, events=0xFFFF)
+    supervise(builder, silence_us=silence_us, poll_us=FAST_POLL_US, events=0xFFFF)
     flows = [builder.flow(partition) for partition in (0, 1)]
     for partition in (0, 1):
         builder.traffic[partition].send(flows[partition].burst(1500), per_packet=6, spacing_ns=10000)
@@ -872,7 +876,7 @@ def reset_tx_gap(seed=36):
 @case("reset_board", "board reset alone in mid-traffic, a register read in the first cycle after it, then a restart")
 def reset_board(seed=35):
     builder = CaseBuilder("reset_board", seed, interval_cycles=(20000, 20000))
-    supervise(builder, silence_us=5000, poll_us=200, events=0x00FF)
+    supervise(builder, silence_us=5000, poll_us=FAST_POLL_US, events=0x00FF)
     flows = [builder.flow(partition) for partition in (0, 1)]
     for partition in (0, 1):
         builder.traffic[partition].send(flows[partition].burst(400), per_packet=8, spacing_ns=10000)

@@ -1,7 +1,7 @@
 // Clause 22 MDIO master for the two PHY management buses.
 
 module mdio_master #(
-  parameter HALF_PERIOD = 10           // clk cycles per MDC phase, 2.5 MHz from 50 MHz
+  parameter HALF_PERIOD = 11           // clk cycles per MDC phase, 2.27 MHz from 50 MHz
 ) (
   input             clk,
   input             rst,

@@ -83,6 +83,36 @@ module phy_mdio #(
         rst_q = rst_n;
     end
 
+    // MDC TIMING
+    // Clause 22 asks for 160 ns high and low and a 400 ns period. The
+    // testbench clock is exact, so each phase is scaled as a 50 MHz
+    // oscillator 50 ppm fast would make it. A board reset cuts a phase short
+    // while it holds every PHY of the bus in reset, so a phase that saw all
+    // four resets is not checked.
+    localparam real FAST = 1.0 - 50e-6;
+
+    real rise_at = -1.0;
+    real fall_at = 0.0;
+    real held_at = -1.0;                // last time all four PHYs went into reset
+
+    always @(rst_n)
+        if (rst_n == 4'h0) held_at = $realtime;
+
+    always @(negedge mdc)
+        fall_at = $realtime;
+
+    always @(posedge mdc) begin
+        if (rise_at >= 0.0 && held_at < rise_at && rst_n != 4'h0) begin
+            if ((fall_at - rise_at) * FAST < 160.0)
+                $error("phy_mdio: MDC high %0.3f ns at +50 ppm, below 160 ns", (fall_at - rise_at) * FAST);
+            if (($realtime - fall_at) * FAST < 160.0)
+                $error("phy_mdio: MDC low %0.3f ns at +50 ppm, below 160 ns", ($realtime - fall_at) * FAST);
+            if (($realtime - rise_at) * FAST < 400.0)
+                $error("phy_mdio: MDC period %0.3f ns at +50 ppm, below 400 ns", ($realtime - rise_at) * FAST);
+        end
+        rise_at = $realtime;
+    end
+
     // FRAME RECEIVE
     // Bits are taken on the rising edge of MDC. A read's turnaround zero and
     // data are driven from the falling edge, half a period before the master

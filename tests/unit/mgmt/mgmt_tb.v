@@ -419,6 +419,45 @@ module mgmt_tb;
     end
   endtask
 
+  // MDC TIMING
+  // The bench clock is exact, so each phase is scaled as a 50 MHz oscillator
+  // 50 ppm fast would make it before it is held to clause 22. A phase that
+  // the mgmt reset cuts short is not checked.
+  localparam real FAST = 1.0 - 50e-6;
+
+  real    reset_at = 0.0;
+  integer mdc_phases = 0;
+  integer mdc_short = 0;
+
+  always @(rst)
+    if (rst) reset_at = $realtime;
+
+  genvar m;
+  generate
+    for (m = 0; m < 2; m = m + 1) begin : mdc_timing
+      real rise_at = -1.0;
+      real fall_at = 0.0;
+
+      always @(negedge mdc[m])
+        fall_at = $realtime;
+
+      always @(posedge mdc[m]) begin
+        if (rise_at > reset_at && !rst) begin
+          mdc_phases = mdc_phases + 1;
+          if ((fall_at - rise_at) * FAST < 160.0 || ($realtime - fall_at) * FAST < 160.0 ||
+              ($realtime - rise_at) * FAST < 400.0) begin
+            if (mdc_short < 3)
+              $display("FAIL mdc bus %0d at %0.1f ns: high %0.3f, low %0.3f, period %0.3f ns at +50 ppm",
+                       m, $realtime, (fall_at - rise_at) * FAST, ($realtime - fall_at) * FAST,
+                       ($realtime - rise_at) * FAST);
+            mdc_short = mdc_short + 1;
+          end
+        end
+        rise_at = $realtime;
+      end
+    end
+  endgenerate
+
   // Settings copies started, either partition
   integer copies = 0;
 
@@ -605,6 +644,10 @@ module mgmt_tb;
     check_all_settings("after mgmt reset", 1'b0);
     #5000;
     check_core_settings("after mgmt reset", 1'b0);
+
+    $display("%0d MDC phases measured", mdc_phases);
+    check("mdc phases measured", mdc_phases >= 3 * 64, 1);
+    check("mdc high 160 ns, low 160 ns, period 400 ns at +50 ppm", mdc_short, 0);
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
