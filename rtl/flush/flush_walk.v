@@ -210,15 +210,26 @@ module flush_walk (
 
     // SIMULATION ONLY: POPPED RECORDS
     // A Verilator run stops at $error, so a top-level case fails on the first
-    // record that is not taken in the cycle it arrives.
+    // record that is not taken in the cycle it arrives. The checks start after
+    // the first reset, because before it the registers hold the simulator's
+    // random initial values.
 `ifndef SYNTHESIS
+    reg reset_seen;
+
+    initial reset_seen = 1'b0;
+
     always @(posedge clk)
-        if (!rst && state == S_POP_WAIT && frec_valid && !msg_ready)
+        if (rst)
+            reset_seen <= 1'b1;
+
+    always @(posedge clk)
+        if (reset_seen && !rst && state == S_POP_WAIT && frec_valid && !msg_ready)
             $error("flush_walk: a popped record waits for the packetizer");
 
     // A record type outside 1 to 4 would leave as an undefined conflated type
     always @(posedge clk)
-        if (!rst && state == S_POP_WAIT && frec_valid && (frec_type < `FR_ADD || frec_type > `FR_DELETE))
+        if (reset_seen && !rst && state == S_POP_WAIT && frec_valid &&
+            (frec_type < `FR_ADD || frec_type > `FR_DELETE))
             $error("flush_walk: a popped record has type %0d, which has no conflated message", frec_type);
 `endif
 
