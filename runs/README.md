@@ -48,3 +48,4 @@ the fix that followed. Figures quote the tools' own reports.
 | [full-06-walk-batch-branch](full-06-walk-batch-branch.md) | a rate branch at high fill | fills lose 3,100 to 3,465 instead of 5,600 but `r1_amend_all` twice as much and the engine 10 to 17 MHz slower; not kept, branch lost |
 | [long-01-drift](long-01-drift.md) | 1.1 s of churn with the clocks 200 ppm apart | passes; slip grows about 2.6 us per interval from the first; output lost before the slip could be told from the output lag |
 | [sim-09-joiner-gap](sim-09-joiner-gap.md) | late joiners after a gap in the conflated sequence | the check compared joiners with a book that lacked the lost messages; fixed, five bad inputs and seven mutants fail |
+| [mdio-01-mdc-period](mdio-01-mdc-period.md) | MDC at 22 management cycles | 439.98 ns at +50 ppm against 400 ns; the new phase check fails at 20 cycles; a poll period below one round starves the last PHY |
