@@ -636,8 +636,15 @@ module engine #(
     // The stale test takes execute's writes from their own outputs, which
     // must name exactly the writes and patches that enter the port.
 `ifndef SYNTHESIS
+    reg check_armed;                    // registers start random, so the check waits for a reset
+    initial check_armed = 1'b0;
+
     always @(posedge clk)
-        if (!rst && (ex_post_offer != (ex_req_valid && ex_req_kind != RQ_READ) ||
+        if (rst)
+            check_armed <= 1'b1;
+
+    always @(posedge clk)
+        if (!rst && check_armed && (ex_post_offer != (ex_req_valid && ex_req_kind != RQ_READ) ||
                      ex_post_offer && ex_post_bucket != ex_req_slot[17:1]))
             $error("engine: execute's write offer does not match its request");
 `endif

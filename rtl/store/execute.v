@@ -2773,6 +2773,8 @@ module execute #(
     // The walk reads registered copies of values it could compute in place.
     // Each copy is compared with its source in every cycle that a walk state
     // acts on it, and a Verilator run stops at the first $error.
+    // The checks of the registered tests below start after the first reset,
+    // because every register starts from a random value.
 `ifndef SYNTHESIS
     wire        walk_acts = !rst && !dir_gate && !mu_gate && !post_gate;
     wire [1:0]  eval_way  = {1'b0, pick1};
@@ -2837,7 +2839,7 @@ module execute #(
 
     // Batch requests
     always @(posedge clk)
-        if (!rst) begin
+        if (!rst && sim_reset_seen) begin
             if (mu_asks != (mu_busy && (mu_left != 8'd0 || mu_comp_left != 4'd0 || mu_all_got && mu_fix != 4'd0)) ||
                 mu_fixes != (mu_busy && mu_all_got && mu_fix != 4'd0))
                 $error("execute: mu_asks or mu_fixes does not follow the batch counters");
@@ -2849,7 +2851,7 @@ module execute #(
     wire [3:0] check_found = lk_full & order_hit;
 
     always @(posedge clk)
-        if (!rst && state == E_EVAL) begin
+        if (!rst && sim_reset_seen && state == E_EVAL) begin
             if (look_slow != (!slow_done && (cur_reread || cur_many || !alt_read &&
                               (check_found == 4'd0 || (check_found & order_pending) != 4'd0 && empty == 4'd0))))
                 $error("execute: look_slow does not follow the slot flags in E_EVAL");
@@ -2859,7 +2861,7 @@ module execute #(
 
     // Annex test in E_DECIDE
     always @(posedge clk)
-        if (!rst && state == E_DECIDE &&
+        if (!rst && sim_reset_seen && state == E_DECIDE &&
             alook_now != (!cur_drain && !an_done && (rec_pending && (`SLOT_INDEX(rec_data) == 12'd0 ||
                                                                      `SLOT_INDEX(rec_data) == 12'd4095 ||
                                                                      `SLOT_QTY24(rec_data) == 24'hFF_FFFF) ||
@@ -2871,12 +2873,12 @@ module execute #(
 
     // Lane record in E_POP_CHECK
     always @(posedge clk)
-        if (!rst && state == E_POP_CHECK && pop_fresh != (!pop_stale && pop_slot == pop_head))
+        if (!rst && sim_reset_seen && state == E_POP_CHECK && pop_fresh != (!pop_stale && pop_slot == pop_head))
             $error("execute: pop_fresh does not follow the pop lane in E_POP_CHECK");
 
     // Popped record tests in E_POP_EVAL
     always @(posedge clk)
-        if (!rst && state == E_POP_EVAL &&
+        if (!rst && sim_reset_seen && state == E_POP_EVAL &&
             (pop_keep != (!rbad[0] && (is_hidden(`SLOT_KS(rbuf[0])) ||
                                        is_order(`SLOT_KS(rbuf[0])) && rbuf[0][131:129] != O_CLEAN &&
                                        rbuf[0][132] != open_iv)) ||
