@@ -782,12 +782,15 @@ cases that reset one domain at a time.
        what a held line hides within LINK_POLL_US, and software clears the
        PHY's interrupt over MDIO.
      - ``link_phy_down`` sees each change through the interrupt within
-       260 us with a 5 ms period. In ``l2_int_held`` one PHY of partition 0
+       285 us with a 5 ms period. In ``l2_int_held`` one PHY of partition 0
        holds the line until software reads its status register over MDIO.
        A change at another PHY of the bank meanwhile must be seen by the next
        periodic round (1 ms period) and not before it, the software read must
        get through while the line is held, and after the release each change
-       must be seen within 260 us. Passing on both images. A round started by
+       must be seen within 285 us. The 285 us is the specification's bound
+       for a change signalled on the interrupt. Both cases had windows of
+       260 us, shorter than that bound, until record mdio-02. Passing on both
+       images. A round started by
        the line's level fails it, both when the level is taken every cycle
        (the bank's first PHY is read over and over) and when it starts a
        round each time the last one ends (the hidden change is seen too
@@ -831,9 +834,28 @@ cases that reset one domain at a time.
        ``reset_board``.
    * - L6
      - The management unit testbench counts MDC edges on both buses. Its PHY
-       interrupt check now starts a round on bus 1 that is still running at
-       its first MDIO transaction, which sees 104 edges against 64.
+       interrupt check starts a round on bus 1 that is still running at its
+       first MDIO transaction, which then sees 104 edges against 64.
      - minor
-     - The testbench is to count the edges of its own bus only and to wait
-       for the round to end. Not made in this revision.
-     - ``unit-mgmt``, failing that one check of 374.
+     - The testbench counts the edges of its own bus only and waits 120 us
+       for the round to end before its first transaction.
+     - ``unit-mgmt``, passing every check (424 of 424 in the shipping
+       image's bench, record mdio-02).
+   * - L7
+     - LINK_POLL_US can be set below one round of eight reads (226 us). The
+       supervisor read the lowest pending PHY first and a round that fell
+       due marked all eight pending, so at 200 us every round started again
+       at p0's PHY 0 and p1's tx B PHY was read 4 times in 6 ms, with gaps of
+       2.4 ms. An interrupt of partition 0 every two reads held partition 1's
+       PHYs off for as long as it lasted.
+     - moderate
+     - The next PHY read is the first pending one after the last PHY read,
+       so a pending PHY is read by the eighth read that starts after it was
+       asked for, at any period. The specification states the bounds.
+     - ``unit-mgmt`` polls at 200 us and requires every PHY in every eight
+       reads, then pulls partition 0's interrupt line every two reads and
+       requires each asked-for PHY by the eighth read after the request. The
+       old order fails both checks. ``l1_no_answer`` polls at 200 us and
+       must see p1's tx B PHY drop and regain its link within 485 us each
+       time, and ``link_frames_stop``, ``rx_clock_stop`` and
+       ``reset_board`` poll at 200 us again. Record mdio-02.

@@ -2211,16 +2211,30 @@ The PHYs are read in rounds, addresses 0 to 3 on partition 0's bus and then
 on partition 1's, skipping a PHY held in reset. A read is a clause 22 frame of
 64 MDC periods of 440 ns, and the next read starts four management cycles
 after it ends, so a read takes 28.24 us and a round 226 us. A round starts
-every LINK_POLL_US, which resets to 10,000. That keeps the bus 2.3% busy and
-sees a change within 10.23 ms, one interval at the shortest. A falling edge of
-a partition's ``phy_int_n`` asks at once for a round of that partition's four
-PHYs, and the change is then seen within 285 us. That bound is the read
-already on the bus, a waiting software transaction and eight reads when a
-periodic round has just begun (282.4 us), and the interrupt's synchronizer.
+every LINK_POLL_US, which resets to 10,000, and keeps the bus 2.3% busy. A
+falling edge of a partition's ``phy_int_n`` asks at once for a read of that
+partition's four PHYs.
 
-A round that falls due while another runs starts again at partition 0's
-PHY 0. With LINK_POLL_US below 226 us the PHYs late in the order are
-therefore read less often, or never.
+A round or an interrupt marks its PHYs pending. The next PHY read is the
+first pending one after the last PHY read, in the order above, with
+partition 0's PHY 0 following partition 1's PHY 3. The last PHY is
+partition 1's PHY 3 after the board reset, so the first round reads the PHYs
+in order. A round that falls due while another runs goes on from where that
+one stopped, and an interrupt's PHYs take their turn in the same order. No
+PHY is therefore read twice while another one is pending, which gives the
+bounds below at any LINK_POLL_US, 1 us included.
+
+- A pending PHY is read by the eighth read that starts after it was asked
+  for. With LINK_POLL_US below 226 us a round falls due before the last one
+  ends, so the reads go round the PHYs in order and every PHY not held in
+  reset is read once in every eight reads.
+- A PHY that a round or its interrupt asks for is read within 282.4 us. That
+  is ten reads: the read on the bus, one waiting software transaction, seven
+  other PHYs and its own. With the interrupt's synchronizer and the cycles to
+  LINK_EVENTS we take 285 us.
+- A change signalled on ``phy_int_n`` is therefore seen within 285 us, and a
+  change that only the periodic rounds find within LINK_POLL_US plus 285 us,
+  10.29 ms at the reset value, about one interval at the shortest.
 
 - The link bit latches low, as clause 22 requires, so a drop shorter than the
   period is still seen, as a down event followed by an up event.

@@ -38,7 +38,7 @@ CLEAR_MARGIN_NS = 50000
 # long as the level directory's own clear of 16,384 words, one a cycle. Every
 # clear after a core or board reset runs in full.
 FAST_CLEAR_NS = 16384 * 1e9 / CORE_HZ
-PHY_READY_NS = 1500000          # PHY model start-up after the board reset, one 250 us poll round and margin
+PHY_READY_NS = 1500000          # PHY model start-up after the board reset, one poll round and margin
 
 
 def first_clear_ns(fast_clear):
@@ -324,10 +324,12 @@ LINK_SILENCE_US = 0x0034
 LINK_POLL_US = 0x0038
 LINK_COUNT = 0x0040
 LINKS_UP = 0x0033FFFF           # every line up, frames seen, every PHY answering
-# A round that falls due while one runs starts again at the first PHY, so a
-# poll period shorter than a round of eight reads (226 us) leaves the last
-# PHYs unread for milliseconds. Cases that poll fast stay just above a round.
-FAST_POLL_US = 250
+# Cases that watch the lines poll every 200 us, which is shorter than a round
+# of eight reads (226 us), so every PHY must be read in turn while rounds
+# keep falling due. A change at a PHY that a round or its interrupt asks for
+# is seen within PHY_SEEN_NS (specification, Polling).
+FAST_POLL_US = 200
+PHY_SEEN_NS = 285000
 LINES_CLEAN = {"rxa_errors": 0, "rxb_errors": 0, "rxa_overflows": 0, "rxb_overflows": 0, "gaps": 0}
 
 
@@ -768,7 +770,7 @@ def link_phy_down(seed=29):
     for t_ns, line, port, up in changes:
         link_events_cleared(builder, t_ns - 25000)
         builder.events.append({"t_ns": int(t_ns), "type": "phy_link", "line": line, "port": port, "up": up})
-        builder.expect_irq.append([int(t_ns), int(t_ns + 260000)])
+        builder.expect_irq.append([int(t_ns), int(t_ns + PHY_SEEN_NS)])
     # The receive line carries no frames while its PHY has no link
     builder.events.append({"t_ns": int(down), "type": "rx_frames_stop", "line": "p1a", "for_ns": 400000})
     # A PHY held in reset is reported down at once, without a read

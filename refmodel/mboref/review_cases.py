@@ -545,14 +545,14 @@ def register(gen):
     # LINK SUPERVISION
     # Rounds are timed from the release of the board reset, 1 us after
     # power-up plus two management cycles, and with LINK_POLL_US of 1,000 one
-    # starts every millisecond. A round reads partition 0's PHYs 0 to 3 first,
-    # 25.6 us each and a few cycles between.
+    # starts every millisecond. A read takes 28.24 us with the cycles between,
+    # and each round goes on from the PHY after the last one read.
 
     MDIO = 0x0024
     PHY_RESET = 0x0018
     ROUND_ORIGIN_NS = 1040
     POWER_UP_ANSWER_NS = 1500000    # PHY model start-up after the board reset, one poll round and margin
-    MDIO_READ_NS = 25700
+    MDIO_READ_NS = 28240
 
     def mdio_frame(bus, phy, register_number, read, value=0):
         return (bus << 28) | (int(read) << 27) | (phy << 21) | (register_number << 16) | value
@@ -576,15 +576,20 @@ def register(gen):
 
     # L1: A READ THAT NO PHY ANSWERS
     # The PHY model answers nothing for 1 ms after its reset ends. A PHY held
-    # in reset and released is therefore read unanswered for about five rounds
-    # of 205 us, which a poll taking only the data would call up at once. The
+    # in reset and released is therefore read unanswered for about four rounds
+    # of 226 us, which a poll taking only the data would call up at once. The
     # second release comes so late that the read-back still finds it silent.
+    # The period of 200 us is shorter than a round, and p1 tx B, the last PHY
+    # of a round, must still see its link drop and return within a period and
+    # the bound of an asked-for read.
 
     @gen.case("l1_no_answer", "PHYs released from PHY_RESET read while they do not yet answer, "
               "one coming up later and one still silent at the end")
     def l1_no_answer(seed=54):
         builder = gen.CaseBuilder("l1_no_answer", seed, interval_cycles=(20000, 20000))
-        gen.supervise(builder, silence_us=500, poll_us=200, events=0xFFFF)
+        poll_us = 200
+        gen.supervise(builder, silence_us=500, poll_us=poll_us, events=0xFFFF)
+        seen_ns = poll_us * 1000 + gen.PHY_SEEN_NS
         light_traffic(builder, 600)
 
         # p0 tx A (line 2) comes up once its PHY answers. The PHYs answer only
@@ -598,10 +603,16 @@ def register(gen):
         write(builder, release, PHY_RESET, 0x00)
         answering = release + gen.SPI_WRITE_NS + 1000000
         gen.link_events_cleared(builder, release + 800000)
-        builder.expect_irq.append([int(answering), int(answering + 450000)])
+        builder.expect_irq.append([int(answering), int(answering + seen_ns)])
+
+        # p1 tx B (line 7) drops its link and regains it
+        dropped = answering + 600000
+        for t_ns, up in ((dropped, False), (dropped + 600000, True)):
+            phy_link(builder, t_ns, "p1b", "tx", up)
+            builder.expect_irq.append([int(t_ns), int(t_ns + seen_ns)])
 
         # p1 rx B (line 5) is still silent when the registers are read back
-        hold = answering + 600000
+        hold = dropped + 1200000
         gen.link_events_cleared(builder, hold - 25000)
         write(builder, hold, PHY_RESET, 0x20)
         builder.expect_irq.append([int(hold), int(hold + 50000)])
@@ -609,7 +620,7 @@ def register(gen):
         write(builder, release, PHY_RESET, 0x00)
         keep_alive_until(builder, release + 400000)
         status = gen.LINKS_UP & ~((1 << 5) | (1 << 13)) | (1 << 29)
-        gen.expect_link(builder, {2: (2, 1), 5: (1, 1)}, status=status, events=1 << 5)
+        gen.expect_link(builder, {2: (2, 1), 5: (1, 1), 7: (2, 1)}, status=status, events=1 << 5)
         builder.expect = dict(gen.LINES_CLEAN)
         return builder
 
@@ -619,7 +630,7 @@ def register(gen):
     # edge and must be found by the next periodic round, neither sooner nor
     # later. A software read of register 19 then releases the line, and the
     # next change makes an edge again. Each change falls 300 us or more after
-    # a round starts, so that an edge alone can meet a 260 us window.
+    # a round starts, so that the interrupt's own read meets the bound.
 
     @gen.case("l2_int_held", "one PHY holding its bank's interrupt line low, a change at another PHY "
               "found by the periodic round, the line released by software over MDIO")
@@ -637,23 +648,24 @@ def register(gen):
 
         held = round_ns(first + 1) + 300000
         phy_link(builder, held, "p0a", "tx", False)
-        builder.expect_irq.append([int(held), int(held + 260000)])
+        builder.expect_irq.append([int(held), int(held + gen.PHY_SEEN_NS)])
 
-        # PHY 3 is read fourth in the round after next, and not before
+        # The interrupt's reads end at p0's PHY 3, so the next rounds start at
+        # p1's PHY 0. PHY 3 is read last in the round after next, and not before.
         hidden = round_ns(first + 2) + 300000
         phy_link(builder, hidden, "p0b", "tx", False)
         gen.link_events_cleared(builder, round_ns(first + 2) + 900000)
-        seen = round_ns(first + 3) + 4 * MDIO_READ_NS
+        seen = round_ns(first + 3) + 8 * MDIO_READ_NS
         builder.expect_irq.append([int(seen - 100000), int(seen + 100000)])
 
         write(builder, round_ns(first + 3) + 400000, MDIO, mdio_frame(0, 2, 19, True))
         returned = round_ns(first + 3) + 550000
         phy_link(builder, returned, "p0b", "tx", True)
-        builder.expect_irq.append([int(returned), int(returned + 260000)])
+        builder.expect_irq.append([int(returned), int(returned + gen.PHY_SEEN_NS)])
 
         again = round_ns(first + 4) + 300000
         phy_link(builder, again, "p0a", "tx", True)
-        builder.expect_irq.append([int(again), int(again + 260000)])
+        builder.expect_irq.append([int(again), int(again + gen.PHY_SEEN_NS)])
 
         keep_alive_until(builder, again + 500000)
         gen.expect_link(builder, {2: (2, 1), 3: (2, 1)}, status=gen.LINKS_UP, events=1 << 10)

@@ -112,7 +112,9 @@ module link_supervisor #(
   // PHY POLLING
   // Every PHY is read once per round. A PHY interrupt asks for a round of
   // its partition's four PHYs. A PHY held in reset is reported down without
-  // a read.
+  // a read. The next PHY is the first pending one after the last one taken
+  // (poll_phy, 7 after reset), so neither a round that falls due during
+  // another nor an interrupt can hold back the PHYs late in the order.
   localparam P_IDLE = 2'd0, P_REQUEST = 2'd1, P_WAIT = 2'd2;
 
   reg  [1:0] poll_state;
@@ -122,25 +124,28 @@ module link_supervisor #(
   reg  [7:0] phy_link;
   reg  [7:0] phy_answered;
 
-  function [2:0] first_set(input [7:0] bits);
-    integer k;
+  function [2:0] first_after(input [7:0] bits, input [2:0] last);
+    integer   step;
+    reg [2:0] phy;
     begin
-      first_set = 3'd0;
-      for (k = 7; k >= 0; k = k - 1)
-        if (bits[k])
-          first_set = k[2:0];
+      first_after = last;
+      for (step = 8; step >= 1; step = step - 1) begin
+        phy = last + step[2:0];
+        if (bits[phy])
+          first_after = phy;
+      end
     end
   endfunction
 
   wire       round_due = poll_us != 24'd0 && tick && poll_timer >= poll_us - 24'd1;
   wire [7:0] int_round = {{4{phy_int[1] && !phy_int_q[1]}}, {4{phy_int[0] && !phy_int_q[0]}}};
-  wire [2:0] next_phy  = first_set(pending);
+  wire [2:0] next_phy  = first_after(pending, poll_phy);
 
   always @(posedge clk)
     if (rst) begin
       poll_state   <= P_IDLE;
       poll_request <= 1'b0;
-      poll_phy     <= 3'd0;
+      poll_phy     <= 3'd7;
       pending      <= 8'hFF;
       poll_timer   <= 24'd0;
       phy_int_q    <= 2'b00;

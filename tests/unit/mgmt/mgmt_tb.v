@@ -458,6 +458,64 @@ module mgmt_tb;
     end
   endgenerate
 
+  // SUPERVISION READ ORDER
+  // Every read that supervision starts is counted. While rounds fall due
+  // faster than they end, each PHY must be read once in every eight reads.
+  // Once an interrupt edge has asked for a partition's PHYs (int_round), each
+  // of them must be read by the eighth read that starts after it.
+  integer poll_reads = 0;
+  integer read_at [0:7];                // count at the PHY's last read
+  integer asked_at [0:7];               // count when the interrupt asked
+  reg     [7:0] asked = 8'h00;
+  reg     every_eight = 1'b0;
+  integer round_faults = 0;
+  integer interrupt_faults = 0;
+  integer k;
+
+  task order_fault(input integer phy, input [1023:0] rule, input integer count);
+    if (count < 3)
+      $display("FAIL read order at %0.1f ns: PHY %0d not read %0s, read %0d is PHY %0d",
+               $realtime, phy, rule, poll_reads, dut.poll_phy);
+  endtask
+
+  always @(posedge clk)
+    if (!rst) begin
+      if (dut.poll_start) begin
+        poll_reads = poll_reads + 1;
+        for (k = 0; k < 8; k = k + 1)
+          if (k == dut.poll_phy) begin
+            read_at[k] = poll_reads;
+            asked[k]   = 1'b0;
+          end else begin
+            if (every_eight && poll_reads - read_at[k] >= 8) begin
+              order_fault(k, "in eight reads", round_faults);
+              round_faults = round_faults + 1;
+              read_at[k]   = poll_reads;
+            end
+            if (asked[k] && poll_reads - asked_at[k] >= 8) begin
+              order_fault(k, "by the eighth read after its interrupt", interrupt_faults);
+              interrupt_faults = interrupt_faults + 1;
+              asked[k]         = 1'b0;
+            end
+          end
+      end
+
+      // A read that starts in the same cycle was chosen before the request
+      for (k = 0; k < 8; k = k + 1)
+        if (dut.supervisor.int_round[k]) begin
+          asked[k]    = 1'b1;
+          asked_at[k] = poll_reads;
+        end
+    end
+
+  task interrupt_edge(input partition);
+    begin
+      phy_int_n[partition] = 1'b0;
+      #1000;
+      phy_int_n[partition] = 1'b1;
+    end
+  endtask
+
   // Settings copies started, either partition
   integer copies = 0;
 
@@ -628,6 +686,37 @@ module mgmt_tb;
     mdio_transaction(1'b1, 1'b1, 5'h11, 5'h02, 16'h0000);
     mdio_transaction(1'b0, 1'b1, 5'h1F, 5'h1F, 16'h0000);
     check("mdc idle low", mdc, 2'b00);
+
+    // POLLING BELOW A ROUND
+    // A period of 200 us is shorter than a round of eight reads, so a round
+    // falls due while the last one runs. Then the rounds stop, and partition
+    // 0 asks for a read every two reads while partition 1 waits.
+    phy_read = 1'b0;
+    for (k = 0; k < 8; k = k + 1)
+      read_at[k] = poll_reads;
+    i = poll_reads;
+    every_eight = 1'b1;
+    spi_write(16'h0038, 32'd200);
+    #1200000;
+    every_eight = 1'b0;
+    spi_write(16'h0038, 32'd0);
+    $display("%0d supervision reads at a 200 us period", poll_reads - i);
+    check("supervision reads at a 200 us period", poll_reads - i >= 40, 1);
+    check("every PHY read once in eight reads", round_faults, 0);
+    #250000;
+
+    i = poll_reads;
+    interrupt_edge(1'b1);
+    repeat (10) begin
+      interrupt_edge(1'b0);
+      #55000;
+    end
+    #300000;
+    $display("%0d supervision reads after interrupts", poll_reads - i);
+    check("supervision reads after interrupts", poll_reads - i >= 20, 1);
+    check("every PHY read by the eighth read after its interrupt", interrupt_faults, 0);
+    check("every PHY read after its interrupt", asked, 8'h00);
+    check("mdc idle after the interrupt reads", mdc, 2'b00);
 
     // MGMT RESET IN MID-FRAME
     fork
