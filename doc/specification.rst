@@ -2221,8 +2221,8 @@ partition 0's PHY 0 following partition 1's PHY 3. The last PHY is
 partition 1's PHY 3 after the board reset, so the first round reads the PHYs
 in order. A round that falls due while another runs goes on from where that
 one stopped, and an interrupt's PHYs take their turn in the same order. No
-PHY is therefore read twice while another one is pending, which gives the
-bounds below at any LINK_POLL_US, 1 us included.
+PHY is therefore read twice while another one is pending, which gives these
+bounds at any LINK_POLL_US, 1 us included:
 
 - A pending PHY is read by the eighth read that starts after it was asked
   for. With LINK_POLL_US below 226 us a round falls due before the last one
@@ -2235,6 +2235,8 @@ bounds below at any LINK_POLL_US, 1 us included.
 - A change signalled on ``phy_int_n`` is therefore seen within 285 us, and a
   change that only the periodic rounds find within LINK_POLL_US plus 285 us,
   10.29 ms at the reset value, about one interval at the shortest.
+
+The polls also follow these rules:
 
 - The link bit latches low, as clause 22 requires, so a drop shorter than the
   period is still seen, as a down event followed by an up event.
