@@ -209,7 +209,7 @@ finished when this record was written:
 | 3 | 81.59 | execute `rec_found` -> `st_hit_r`, `base_outside`, `an_done` -> `state.DI`, 9 LUTs, 12.26 ns | 2.02, 10.24 ns |
 | 4 | 78.68 | execute `mu_fix` -> `mu_busy` -> the engine's request select -> lookahead `req_word0.LSR`, 10 LUTs, 12.71 ns | 2.48, 10.23 ns |
 
-Seed 1 was still routing, with some 270,000 arcs left after 4,800 s.
+Seed 1 was still routing, with some 270,000 arcs left after 5,300 s.
 
 Seed 2 runs from the read select through execute's request port into the
 stale test, which 025d661 takes off the read select (`post_offer`) and
