@@ -49,3 +49,6 @@ the fix that followed. Figures quote the tools' own reports.
 | [long-01-drift](long-01-drift.md) | 1.1 s of churn with the clocks 200 ppm apart | passes; slip grows about 2.6 us per interval from the first; output lost before the slip could be told from the output lag |
 | [sim-09-joiner-gap](sim-09-joiner-gap.md) | late joiners after a gap in the conflated sequence | the check compared joiners with a book that lacked the lost messages; fixed, five bad inputs and seven mutants fail |
 | [mdio-01-mdc-period](mdio-01-mdc-period.md) | MDC at 22 management cycles | 439.98 ns at +50 ppm against 400 ns; the new phase check fails at 20 cycles; a poll period below one round starves the last PHY |
+| [ooc-06-registered-tests](ooc-06-registered-tests.md) | execute's branch tests and batch requests registered out of context | engine 90.85/82.49 to 92.67/96.20 MHz against 120, no cycle added |
+| [mdio-02-poll-order](mdio-02-poll-order.md) | supervision read order | round-robin pick; a waiting PHY is read by the 8th read at any period; the bench and `l1_no_answer` at 200 us fail on the old order |
+| [pnr-09-c53a51b](pnr-09-c53a51b.md) | four seeds before the registered branch tests | core 77.76, 81.59, 78.68 MHz on seeds 2 to 4, seed 1 stopped unrouted; every other clock met, no hold violation |
