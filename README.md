@@ -68,8 +68,11 @@ run outside CI:
 
 Figures name the commit and run record that produced them. The engine is the
 overlapped one (dispatch, lookahead window, execute) from commit 8748f26, with
-the walk batch and the less full bucket of 2b10420 to 4f6e62a and the enable
-changes of fbd7a28, 429e0b2 and d89fe87.
+the walk batch and the less full bucket of 2b10420 to 4f6e62a, and the timing
+changes of records ooc-03, ooc-04 and ooc-06, none of which adds a cycle.
+Figures from full-length runs come from commit 12084de, before the timing
+changes of records ooc-04 and ooc-06; the store unit bench gives the same
+cycle counts at every later commit.
 
 | target | state | figure and record |
 | --- | --- | --- |
@@ -81,10 +84,10 @@ changes of fbd7a28, 429e0b2 and d89fe87.
 | DR8 boundary slip, 1,500- and 9,000-byte frames | measured and explained | 9,000-byte frames: no slip beyond the table clear; 1,500-byte frames: 6 cycles or less against 2,270 that a replay without the TX FIFO predicts, because the 32 KB TX FIFO absorbs the backlog for about 90 intervals (specification, "Output rate and slip"; `runs/full-03-wide-walk.md`) |
 | order store holds 200,000 orders, sequential, strided and random IDs | met in the store unit test, missed at the rated input on the top level | unit test: stash peak 12, 11, 17, no stalls; top level: the fills lose about 5,600 per partition |
 | engine cycles per message | recorded | unit bench: add 12.0, amend 12.1, delete 12.1, pop 17.8 from request to record (commit 5742667, `runs/ooc-03-execute-enables.md`); a walk costs 51.4 execute cycles, 1.20 moves per walk over a fill (`runs/full-04-walk-batch.md`) |
-| core clock 90 MHz in the full device | missed | seeds 1 to 4 of commit d087f94 routed at 84.17, 81.90, 81.51 and 84.34 MHz (`runs/pnr-07-controller-reset.md`); the RTL of commit 66a06d9 at 84.62, 84.41, 77.91 and 81.04 MHz (`runs/pnr-08-walk-selects.md`) |
+| core clock 90 MHz in the full device | missed | seeds 1 to 4 of commit d087f94 routed at 84.17, 81.90, 81.51 and 84.34 MHz (`runs/pnr-07-controller-reset.md`); the RTL of commit 66a06d9 at 84.62, 84.41, 77.91 and 81.04 MHz (`runs/pnr-08-walk-selects.md`); seeds 2 to 4 of c53a51b at 77.76, 81.59 and 78.68 MHz, seed 1 unrouted (`runs/pnr-09-c53a51b.md`) |
 | committed seed and one other meet every clock, hold included | missed | on all four seeds of d087f94 every clock but the core met (tx 140.69 to 151.98, rx 150.60 to 199.92, mgmt 128.88 to 143.74 MHz) and the router found no hold violation (`runs/pnr-07-controller-reset.md`) |
 | device use | recorded | 70,689 of 83,640 LUT cells (84%), 37,827 flip-flops, 164 of 208 DP16KD (commit d087f94, `runs/pnr-07-controller-reset.md`) |
-| engine out of context at 120 MHz | missed | whole engine 90.85 and 82.49 MHz, execute alone 111.25 and 106.67 MHz (seeds 1 and 2, commit 66a06d9, `runs/ooc-04-walk-selects.md`) |
+| engine out of context at 120 MHz | missed | whole engine 92.67 and 96.20 MHz, execute alone 104.05 and 110.99 MHz (seeds 1 and 2, commit deb7c84, `runs/ooc-06-registered-tests.md`) |
 | SRAM controller out of context at 120 MHz | met | 125.20 and 128.06 MHz (seeds 1 and 2, commit af31de1, `runs/ooc-05-response-valid.md`) |
 | clock crossings within their routed bounds | met | all 33 kinds of crossing found and met on seeds 1 to 4 of d087f94, closest margin 0.27 ns (`runs/cdc-01-routed-bounds.md`) |
 | hold checked by the router | shown | nextpnr-ecp5 reports and fails a planted hold violation (`runs/hold-01-probe.md`); no seed of d087f94 has one |
@@ -95,7 +98,7 @@ changes of fbd7a28, 429e0b2 and d89fe87.
 | SNAP_GROUP and SNAP_UDP_PORT writable | met | `snap_settings` and the unit bench's `settings` run, which fail with the reset address (`runs/snap-03-book-rated.md`) |
 | snapshot cycle completes at the rated input | missed | no cycle completes where the conflated feed fills the line, which the yield rule of the requirements implies; the derived cycle per mix is in the specification and `runs/snap-03-book-rated.md` |
 | dual-boot flash image | checked on stand-in bitstreams | `flow/flash.sh`; not yet on routed images |
-| link supervision and each domain's reset alone | met | `link_*`, `l1_*`, `l2_*`, `reset_*` cases, every domain's reset in CI (`runs/sim-05-supervision-resets.md`, `runs/sim-06-fast-clear.md`) |
+| link supervision and each domain's reset alone | met | `link_*`, `l1_*`, `l2_*`, `reset_*` cases, every domain's reset in CI (`runs/sim-05-supervision-resets.md`, `runs/sim-06-fast-clear.md`); MDC at 439.98 ns against 400 ns at +50 ppm (`runs/mdio-01-mdc-period.md`); every waiting PHY read within eight reads at any poll period (`runs/mdio-02-poll-order.md`) |
 | Murphi models | met in cut-down configurations | every configuration passes within 300 s with four threads, 17 planted variants caught, the three-ID stall run with the pop lane included (`runs/murphi-04-stall-cut.md`) |
 | testbench covers 90% of RTL lines | met | 95.4% of `rtl/` lines over the CI cases on both images (`runs/cov-02-ci-both-images.md`) |
 | four-state run shows no unknown control output after reset | met | `smoke4` check, Icarus |
@@ -119,22 +122,27 @@ changes of fbd7a28, 429e0b2 and d89fe87.
   10 to 17 MHz out of context. It was not kept, and its commits were lost
   with the machine that held them (record full-06). These cases are listed
   in `tests/known_failures.txt`.
-- **Core clock.** The only routed seed of the overlapped engine (seed 3 of
-  c2233e2) reached 79.28 MHz against 90. Its worst path runs from the
-  partition reset flip-flop, which synthesis merged with the TX FIFO reset,
-  across the die into the controller's `req_ready` and on into lookahead's
-  issue logic; a reset copy near the controller is not built. Out of
-  context the engine is at 73.64 and 80.83 MHz against 120 (commit d89fe87),
-  limited by the walk's data selects and the request select into lookahead.
-  Three earlier attempts on the old engine reached 83.96 MHz at best
-  (records pnr-02, pnr-03). The current commit has not been placed.
-- **Device size and route time.** The design fills 85% of the LUT cells.
-  Router1 needed 2.4 hours for seed 3 on a shared machine and did not finish
-  the other three seeds; router2 did not converge on any seed (record
-  pnr-06). One engine is about 19,500 LUT4 against the requirements'
-  estimate of 5,500, and execute about 13,500 of them (record ooc-03). The
-  upgrade image needs 90% of the LUT cells and 206 of 208 DP16KD (record
-  pnr-04), and its four seeds were stopped in placement this time.
+- **Core clock.** No routed seed reaches 90 MHz. The best figures are
+  84.62 MHz (RTL of 66a06d9, record pnr-08) and 84.34 MHz (d087f94, record
+  pnr-07); seeds 2 to 4 of c53a51b reached 77.76 to 81.59 MHz (record
+  pnr-09). Every worst path since pnr-07 lies in the engine, 12 LUT levels
+  or fewer with about 10.2 ns of routing, between execute's batch and
+  lookup registers and lookahead's stale test, request registers and
+  execute's state. Record ooc-06 registers those tests and takes the engine
+  out of context from 90.85/82.49 to 92.67/96.20 MHz against the aim of 120;
+  the remaining engine paths are the walk's shared `rbuf` read, the window
+  hand-off into `E_IDLE`, lookahead's lane and tag logic and the post gate.
+  The routed figure of those changes is pending (record pnr-10). Three
+  attempts on the old engine reached 83.96 MHz at best (records pnr-02,
+  pnr-03), and four on the overlapped one 84.62 MHz at best.
+- **Device size and route time.** The shipping image fills 83% of the LUT
+  cells (69,530, record pnr-09). Router1 took 3,159 to 6,379 s per seed
+  on a shared machine in records pnr-07 and pnr-09, and seed 1 of c53a51b
+  did not converge (260,000 overused arcs after 5,900 s). One engine is
+  about 18,900 LUT4 against the requirements' estimate of 5,500, and
+  execute about 13,000 of them (record ooc-06). The upgrade image needs
+  97% of the LUT cells (81,223) and 176 of 208 DP16KD; no seed of it has
+  finished routing in records pnr-04, pnr-07 or this session's run.
 - **Snapshot.** No cycle completes at the rated input in mixes whose
   conflated feed fills the output line, because the snapshot yields to it
   as the requirements state; at a book of 200,000 orders the engine also
