@@ -475,6 +475,7 @@ module execute #(
                                 mu_left[4] ? 3'd4 : mu_left[5] ? 3'd5 : mu_left[6] ? 3'd6 : 3'd7;
     wire         next_full    = !next_index[2] && mu_full[next_index[1:0]];
     wire [1:0]   comp_index   = lowest_way(mu_comp_left);
+    reg          mu_asks, mu_fixes;         // registered below from the batch counters
     wire         sel_fix      = !post_valid && mu_fixes;
     wire         sel_read     = !post_valid && mu_busy && mu_left != 8'd0;
     wire         sel_comp     = !post_valid && mu_busy && mu_left == 8'd0 && mu_comp_left != 4'd0;
@@ -497,7 +498,6 @@ module execute #(
     reg          busy_next;
     reg  [7:0]   left_next, got_next;
     reg  [3:0]   comp_left_next, comp_got_next, comp_need_next, fix_next;
-    reg          mu_asks, mu_fixes;
     reg  [1:0]   fix_way;                   // lowest way to write back
     reg  [16:0]  fix_bucket;                // bucket of mu_slot[fix_way]
 
