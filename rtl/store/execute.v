@@ -1106,6 +1106,7 @@ module execute #(
     reg  [1:0] root, deep;                  // entry moved by the first and by the second wide step
     reg  [7:0] empty_next;
     reg  [3:0] free_next, home_next;
+    reg  [1:0] root_next, deep_next;
     integer    wide;
 
     always @(*) begin
@@ -1114,13 +1115,15 @@ module execute #(
         free_next = {empty_next[7] || empty_next[6], empty_next[5] || empty_next[4],
                      empty_next[3] || empty_next[2], empty_next[1] || empty_next[0]};
         home_next = free_next & ord_back;
+        root_next = lowest_way(home_next != 4'd0 ? home_next : free_next);
+        deep_next = lowest_way(free_next);
     end
 
     always @(posedge clk) begin
         wide_empty <= empty_next;
         root_free  <= free_next;
-        root       <= lowest_way(home_next != 4'd0 ? home_next : free_next);
-        deep       <= lowest_way(free_next);
+        root       <= root_next;
+        deep       <= deep_next;
     end
 
     wire [17:0] root_slot = {root[1] ? lk_b2 : lk_b1, root[0]};
@@ -1145,6 +1148,15 @@ module execute #(
         end
 
     wire [17:0] deep_root = {wide_pair ? lk_b2 : lk_b1, deep[1]};
+
+    // The entry of either wide step is read at a registered index, chosen by
+    // the step that the batch returns to. Two reads of rbuf at the picks
+    // themselves are merged by synthesis into one read whose index waits
+    // for the state decode.
+    reg  [1:0] wide_way;                    // root, or the deep entry's way
+
+    always @(posedge clk)
+        wide_way <= mem_ret[5:0] == E_WALK_PICK2[5:0] ? {wide_pair, deep_next[1]} : root_next;
 
     reg  [1:0] victim;
 
@@ -1557,14 +1569,15 @@ module execute #(
         end
 
         // A corrected completion is written back in full before anything
-        // else uses the slot, and its flags are counted once.
+        // else uses the slot, and its flags are counted once. The data comes
+        // from the window, which still holds what E_LOAD put in rbuf.
         E_FIXCOMP[5:0]:
             if (wb_todo[0] || wb_todo[1]) begin
                 post_valid         <= 1'b1;
                 post_kind          <= RQ_WRITE;
                 post_slot          <= mu_slot[wb_todo[0] ? comp_way0 : comp_way1];
                 post_mask          <= 4'b1111;
-                post_data          <= rbuf[wb_todo[0] ? comp_way0 : comp_way1];
+                post_data          <= wb_todo[0] ? head_comp_data[134:0] : head_comp_data[269:135];
                 ecc_used_corrected <= 1'b1;
                 if (wb_todo[0])
                     wb_todo[0] <= 1'b0;
@@ -2035,7 +2048,7 @@ module execute #(
             move_dst     <= {ord_alt[root], !wide_empty[{root, 1'b0}]};
             move_stored  <= 1'b1;
             clear_slot   <= root_slot;
-            step_data[0] <= rbuf[root];
+            step_data[0] <= rbuf[wide_way];
             step_alt[0]  <= rbuf_alt[root];
             step_bad[0]  <= rbad[root];
             if (root_free != 4'd0) begin
@@ -2081,7 +2094,7 @@ module execute #(
             move_src     <= {ord_alt[{wide_pair, deep[1]}], deep[0]};
             move_dst     <= {wide_alt[deep], !wide_empty[{deep, 1'b0}]};
             clear_slot   <= deep_root;
-            step_data[0] <= rbuf[{wide_pair, deep[1]}];
+            step_data[0] <= rbuf[wide_way];
             step_alt[0]  <= rbuf_alt[{wide_pair, deep[1]}];
             step_bad[0]  <= rbad[{wide_pair, deep[1]}];
             if (root_free != 4'd0) begin
@@ -2836,6 +2849,22 @@ module execute #(
                     $error("execute: rbuf_alt of a popped record read again is stale in E_POP_EVAL");
             default: ;
             endcase
+
+    // Wide step entries and the corrected write-back
+    always @(posedge clk)
+        if (walk_acts && sim_reset_seen && (state == E_WALK_PICK && wide_way != root ||
+                                            state == E_WALK_PICK2 && wide_way != deep_way))
+            $error("execute: wide_way is not the entry of the wide step");
+
+    reg         fix_posted;                                   // E_FIXCOMP posted a write-back
+    reg [134:0] fix_expected;                                 // what rbuf held for it
+
+    always @(posedge clk) begin
+        fix_posted   <= walk_acts && sim_reset_seen && state[5:0] == E_FIXCOMP[5:0] && (wb_todo[0] || wb_todo[1]);
+        fix_expected <= rbuf[wb_todo[0] ? comp_way0 : comp_way1];
+        if (fix_posted && post_data != fix_expected)
+            $error("execute: the corrected write-back differs from rbuf");
+    end
 
     // Batch requests
     always @(posedge clk)
