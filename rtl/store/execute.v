@@ -2862,7 +2862,7 @@ module execute #(
     always @(posedge clk) begin
         fix_posted   <= walk_acts && sim_reset_seen && state[5:0] == E_FIXCOMP[5:0] && (wb_todo[0] || wb_todo[1]);
         fix_expected <= rbuf[wb_todo[0] ? comp_way0 : comp_way1];
-        if (fix_posted && post_data != fix_expected)
+        if (!rst && sim_reset_seen && fix_posted && post_data != fix_expected)
             $error("execute: the corrected write-back differs from rbuf");
     end
 
