@@ -62,8 +62,10 @@ registered index, and execute has 107 LUT4 fewer.
 | 58ccc13 | wide step index registered, write-back from the window | 102.50, 98.78 | 96.53, 101.41 | 12,892, 6,630 | 18,960, 10,324 |
 | 35f2769 | write-back check armed after the first reset | (no change to synthesis) | | | |
 
-LUT4 and FF are yosys's counts before packing, and the engine's LUT4 leave
-out its 541 DPR16X4. The engine's mean over the two seeds went from 94.44
+The runs of 58ccc13 placed a copy of 742cbfa with the change applied, which
+differs from 58ccc13 only in the simulation-only write-back check and in the
+declaration that a56e7ea moved. LUT4 and FF are yosys's counts before
+packing, and the engine's LUT4 leave out its 541 DPR16X4. The engine's mean over the two seeds went from 94.44
 to 98.97 MHz, which is why the change was kept. Execute alone lost 1.6 MHz
 on seed 1 and 12.2 MHz on seed 2. Its worst paths are the input select of
 `step_data[0]` by state (9.76 ns, seed 1) and `dir_wr_level` into the
