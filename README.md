@@ -87,7 +87,7 @@ cycle counts at every later commit.
 | core clock 90 MHz in the full device | missed | seeds 1 to 4 of commit d087f94 routed at 84.17, 81.90, 81.51 and 84.34 MHz (`runs/pnr-07-controller-reset.md`); the RTL of commit 66a06d9 at 84.62, 84.41, 77.91 and 81.04 MHz (`runs/pnr-08-walk-selects.md`); seeds 2 to 4 of c53a51b at 77.76, 81.59 and 78.68 MHz, seed 1 unrouted (`runs/pnr-09-c53a51b.md`) |
 | committed seed and one other meet every clock, hold included | missed | on all four seeds of d087f94 every clock but the core met (tx 140.69 to 151.98, rx 150.60 to 199.92, mgmt 128.88 to 143.74 MHz) and the router found no hold violation (`runs/pnr-07-controller-reset.md`) |
 | device use | recorded | 70,689 of 83,640 LUT cells (84%), 37,827 flip-flops, 164 of 208 DP16KD (commit d087f94, `runs/pnr-07-controller-reset.md`) |
-| engine out of context at 120 MHz | missed | whole engine 92.67 and 96.20 MHz, execute alone 104.05 and 110.99 MHz (seeds 1 and 2, commit deb7c84, `runs/ooc-06-registered-tests.md`) |
+| engine out of context at 120 MHz | missed | whole engine 96.53 and 101.41 MHz, execute alone 102.50 and 98.78 MHz (seeds 1 and 2, commit 58ccc13, `runs/ooc-07-wide-way.md`); 92.67 and 96.20 MHz at deb7c84 (`runs/ooc-06-registered-tests.md`) |
 | SRAM controller out of context at 120 MHz | met | 125.20 and 128.06 MHz (seeds 1 and 2, commit af31de1, `runs/ooc-05-response-valid.md`) |
 | clock crossings within their routed bounds | met | all 33 kinds of crossing found and met on seeds 1 to 4 of d087f94, closest margin 0.27 ns (`runs/cdc-01-routed-bounds.md`) |
 | hold checked by the router | shown | nextpnr-ecp5 reports and fails a planted hold violation (`runs/hold-01-probe.md`); no seed of d087f94 has one |
@@ -128,11 +128,11 @@ cycle counts at every later commit.
   pnr-09). Every worst path since pnr-07 lies in the engine, 12 LUT levels
   or fewer with about 10.2 ns of routing, between execute's batch and
   lookup registers and lookahead's stale test, request registers and
-  execute's state. Record ooc-06 registers those tests and takes the engine
-  out of context from 90.85/82.49 to 92.67/96.20 MHz against the aim of 120;
-  the remaining engine paths are the walk's shared `rbuf` read, the window
-  hand-off into `E_IDLE`, lookahead's lane and tag logic and the post gate.
-  The routed figure of those changes is pending (record pnr-10). Three
+  execute's state. Records ooc-06 and ooc-07 register those tests and the
+  wide steps' read index and take the engine out of context from
+  90.85/82.49 to 96.53/101.41 MHz against the aim of 120, with no cycle
+  added; what is left is listed in record ooc-07. The route of commit
+  30fde7f (ooc-06, not ooc-07) is recorded in pnr-10. Three
   attempts on the old engine reached 83.96 MHz at best (records pnr-02,
   pnr-03), and four on the overlapped one 84.62 MHz at best.
 - **Device size and route time.** The shipping image fills 83% of the LUT

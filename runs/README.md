@@ -52,3 +52,4 @@ the fix that followed. Figures quote the tools' own reports.
 | [ooc-06-registered-tests](ooc-06-registered-tests.md) | execute's branch tests and batch requests registered out of context | engine 90.85/82.49 to 92.67/96.20 MHz against 120, no cycle added |
 | [mdio-02-poll-order](mdio-02-poll-order.md) | supervision read order | round-robin pick; a waiting PHY is read by the 8th read at any period; the bench and `l1_no_answer` at 200 us fail on the old order |
 | [pnr-09-c53a51b](pnr-09-c53a51b.md) | four seeds before the registered branch tests | core 77.76, 81.59, 78.68 MHz on seeds 2 to 4, seed 1 stopped unrouted; every other clock met, no hold violation |
+| [ooc-07-wide-way](ooc-07-wide-way.md) | the wide steps' read index registered out of context | engine 92.67/96.20 to 96.53/101.41 MHz against 120, no cycle added |
