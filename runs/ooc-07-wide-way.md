@@ -165,7 +165,18 @@ the checks of record ooc-06, and the broken copy above still stops
 ## The full device at 30fde7f
 
 A four-seed route of 30fde7f, which holds every change of record ooc-06 and
-none of this record, ran beside this work. When this record was written at
-19:40 UTC none of its seeds had finished routing (seed 1 at 36,177
-overused arcs after 4,728 s, seeds 2 to 4 at 140,767, 211,976 and 63,595),
-so its worst core paths could not be compared with the paths above.
+none of this record, ran beside this work. Seed 1 finished at 20:05 UTC with
+the core at 70.71 MHz against 90, every other clock met:
+
+    seed 1: u_sram.u_dec.out_side -> u_execute fix_next -> fix_way -> fix_bucket.DI   14.14 ns, 2.38 ns logic, 11.77 ns routing
+
+The path runs from the controller's decoder, through the response's
+corrected flag into the batch counters' next values (`fix_next`), and into
+`fix_bucket`, which deb7c84 registers from those values. It is the response
+decode that this record lists from the input ports (`rsp_valid` into
+`fix_bucket` at 10.87 ns on seed 1 of deb7c84, 9.14 ns on seed 2 of
+58ccc13), and the changes of this record do not cut it. Cutting it needs the
+corrected flag, or the write-back choice, a cycle later, which changes when
+a corrected slot is written back, and that was not tried. At 20:07 UTC
+seeds 2 and 3 were still routing with 123,331 and 127,079 overused arcs, and
+seed 4 with 31,042.
