@@ -82,6 +82,5 @@ LUTs, not fewer. The flow keeps its options.
   placed. A route takes two to three hours on a shared machine, so the next
   four-seed run needs a quiet machine.
 
-`placement-pnr06-seed3.png` shows seed 3, one block per tile, coloured by
-unit: partition 0's engine red, partition 1's pink, the controllers purple,
-the arbiters green, the publishers blue, everything else grey.
+A placement picture of seed 3 was kept with this record until record
+pnr-10 replaced it with one of a later route, drawn the same way.
