@@ -32,10 +32,10 @@ planted fault of `faults/table.csv` is caught. The checks and the planted
 faults run side by side, longest first, on one budget of cores
 (`CHECK_JOBS` for the checks and faults, `SIM_JOBS` for the simulation runs
 at the start, 6 and 9 on a 15-core machine). A clean clone of commit
-c53a51b passed all 14 checks and caught all 10 active faults in 17 minutes
-(1,016 s, the simulation of 51 cases on both images the longest check) on
-the 15-core build machine while six place-and-route runs and three other
-jobs shared it. Record ci-01 gives the time of each check. Other targets,
+35f2769 passed all 14 checks and caught all 10 active faults in 17 minutes
+(1,009 s, the simulation of 51 cases on both images the longest check) on
+the 15-core build machine while six place-and-route runs shared it; the
+later commits change only documents and run records. Record ci-01 gives the time of each check. Other targets,
 run outside CI:
 
 | target | what it does |
@@ -76,7 +76,7 @@ cycle counts at every later commit.
 
 | target | state | figure and record |
 | --- | --- | --- |
-| both partitions end to end at full width against the reference model | met for every CI case | 51 of 51 on both images, commit c53a51b (clean-clone CI run, `sim` check) |
+| both partitions end to end at full width against the reference model | met for every CI case | 51 of 51 on both images, commit 35f2769 (clean-clone CI run, `sim` check) |
 | subscriber's book exact at every interval end | met where no input is lost | `sim` check |
 | A/B output skew under 1 us | met | 0 ns: both copies leave from one buffer |
 | rated input 3.70 M messages/s per partition, no message lost | met for 7 of 11 full-length mixes, missed on a full book | churn, amend, build, hot re-price, both drift runs and `er3_sealed_amend` lose nothing at 17.6 to 21.8 cycles per message; the fills lose about 5,600 of 200,000 per partition and `r1_amend_all` about 12,800 to 13,000 (commit 12084de, `runs/full-05-after-walk-batch.md`); every rated mix loses input on a book of 200,000 orders (`runs/snap-03-book-rated.md`, commit e8674f1) |
@@ -103,7 +103,7 @@ cycle counts at every later commit.
 | testbench covers 90% of RTL lines | met | 95.4% of `rtl/` lines over the CI cases on both images (`runs/cov-02-ci-both-images.md`) |
 | four-state run shows no unknown control output after reset | met | `smoke4` check, Icarus |
 | smoke test on the synthesized netlist | met for `basic` | passes in 56 minutes with outputs byte-identical to the RTL run, and fails with the block RAM ports swapped (RTL of commit 9892f7c, `runs/netlist-01-smoke.md`, `make netlist`) |
-| planted faults caught | met in the clean-clone CI run of commit c53a51b | F1 to F8, F10 and F11 caught; F9 is equivalent and listed |
+| planted faults caught | met in the clean-clone CI run of commit 35f2769 | F1 to F8, F10 and F11 caught; F9 is equivalent and listed |
 
 ## Known issues
 
