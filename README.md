@@ -84,7 +84,7 @@ cycle counts at every later commit.
 | DR8 boundary slip, 1,500- and 9,000-byte frames | measured and explained | 9,000-byte frames: no slip beyond the table clear; 1,500-byte frames: 6 cycles or less against 2,270 that a replay without the TX FIFO predicts, because the 32 KB TX FIFO absorbs the backlog for about 90 intervals (specification, "Output rate and slip"; `runs/full-03-wide-walk.md`) |
 | order store holds 200,000 orders, sequential, strided and random IDs | met in the store unit test, missed at the rated input on the top level | unit test: stash peak 12, 11, 17, no stalls; top level: the fills lose about 5,600 per partition |
 | engine cycles per message | recorded | unit bench: add 12.0, amend 12.1, delete 12.1, pop 17.8 from request to record (commit 5742667, `runs/ooc-03-execute-enables.md`); a walk costs 51.4 execute cycles, 1.20 moves per walk over a fill (`runs/full-04-walk-batch.md`) |
-| core clock 90 MHz in the full device | missed | seeds 1 to 4 of commit d087f94 routed at 84.17, 81.90, 81.51 and 84.34 MHz (`runs/pnr-07-controller-reset.md`); the RTL of commit 66a06d9 at 84.62, 84.41, 77.91 and 81.04 MHz (`runs/pnr-08-walk-selects.md`); seeds 2 to 4 of c53a51b at 77.76, 81.59 and 78.68 MHz, seed 1 unrouted (`runs/pnr-09-c53a51b.md`); seed 1 of 30fde7f at 70.71 MHz, on a path from the controller's response into the write-back bucket that commit deb7c84 registered, seeds 2 to 4 unfinished (`runs/pnr-10-registered-tests.md`) |
+| core clock 90 MHz in the full device | missed | seeds 1 to 4 of commit d087f94 routed at 84.17, 81.90, 81.51 and 84.34 MHz (`runs/pnr-07-controller-reset.md`); the RTL of commit 66a06d9 at 84.62, 84.41, 77.91 and 81.04 MHz (`runs/pnr-08-walk-selects.md`); seeds 2 to 4 of c53a51b at 77.76, 81.59 and 78.68 MHz, seed 1 unrouted (`runs/pnr-09-c53a51b.md`); seeds 1 and 4 of 30fde7f at 70.71 and 77.48 MHz, on paths from the controller's response decode into the write-back bucket that commit deb7c84 registered and into lookahead's `e_near`, seeds 2 and 3 unfinished (`runs/pnr-10-registered-tests.md`) |
 | committed seed and one other meet every clock, hold included | missed | on all four seeds of d087f94 every clock but the core met (tx 140.69 to 151.98, rx 150.60 to 199.92, mgmt 128.88 to 143.74 MHz) and the router found no hold violation (`runs/pnr-07-controller-reset.md`) |
 | device use | recorded | 70,689 of 83,640 LUT cells (84%), 37,827 flip-flops, 164 of 208 DP16KD (commit d087f94, `runs/pnr-07-controller-reset.md`) |
 | engine out of context at 120 MHz | missed | whole engine 96.53 and 101.41 MHz, execute alone 102.50 and 98.78 MHz (seeds 1 and 2, commit 58ccc13, `runs/ooc-07-wide-way.md`); 92.67 and 96.20 MHz at deb7c84 (`runs/ooc-06-registered-tests.md`) |
@@ -138,7 +138,8 @@ cycle counts at every later commit.
   routing, record pnr-10). Out of context the engine's input ports are not
   timed, so this path was not seen there. Taking `fix_bucket` a cycle later
   or registering the response's corrected flag at the engine is the next
-  step; it is not built, and seeds 2 to 4 of that route did not finish. Three
+  step; it is not built. Seed 4 (77.48 MHz) ends on another port path, the
+  response into lookahead's `e_near`. Seeds 2 and 3 did not finish. Three
   attempts on the old engine reached 83.96 MHz at best (records pnr-02,
   pnr-03), and four on the overlapped one 84.62 MHz at best.
 - **Device size and route time.** The shipping image fills 83% of the LUT

@@ -53,4 +53,4 @@ the fix that followed. Figures quote the tools' own reports.
 | [mdio-02-poll-order](mdio-02-poll-order.md) | supervision read order | round-robin pick; a waiting PHY is read by the 8th read at any period; the bench and `l1_no_answer` at 200 us fail on the old order |
 | [pnr-09-c53a51b](pnr-09-c53a51b.md) | four seeds before the registered branch tests | core 77.76, 81.59, 78.68 MHz on seeds 2 to 4, seed 1 stopped unrouted; every other clock met, no hold violation |
 | [ooc-07-wide-way](ooc-07-wide-way.md) | the wide steps' read index registered out of context | engine 92.67/96.20 to 96.53/101.41 MHz against 120, no cycle added |
-| [pnr-10-registered-tests](pnr-10-registered-tests.md) | four seeds of the registered branch tests | seed 1 core 70.71 MHz on a path from the controller's response into the registered write-back bucket; seeds 2 to 4 unfinished; placement picture |
+| [pnr-10-registered-tests](pnr-10-registered-tests.md) | four seeds of the registered branch tests | seeds 1 and 4 core 70.71 and 77.48 MHz on paths from the controller's response decode into the engine; seeds 2 and 3 unfinished; no hold violation; placement picture |

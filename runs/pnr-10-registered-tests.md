@@ -11,22 +11,23 @@ the clean-clone CI runs shared the machine.
     Info:           TRELLIS_FF:   38657/  83640    46%
     Info:         TRELLIS_COMB:   69687/  83640    83%
 
-Seed 1 routed in 5,835 s of router1. Seeds 2 to 4 were still routing when
-this record was written, at 6,700 s (104,074 overused arcs), 6,900 s
-(104,834) and 6,600 s (23,364), and the session had to end before them.
+Seeds 1 and 4 routed in 5,835 s and 7,758 s of router1. Seeds 2 and 3
+were still routing when this record was written, at 6,700 s (104,074
+overused arcs) and 7,300 s (89,097), and the session had to end before them.
 
-| clock | target MHz | seed 1 |
-| --- | --- | --- |
-| core | 90 | 70.71 |
-| tx | 125 | 156.20 |
-| p0 rx A | 125 | 159.26 |
-| p0 rx B | 125 | 168.44 |
-| p1 rx A | 125 | 173.85 |
-| p1 rx B | 125 | 191.90 |
-| mgmt | 50 | 115.98 |
+| clock | target MHz | seed 1 | seed 4 |
+| --- | --- | --- | --- |
+| core | 90 | 70.71 | 77.48 |
+| tx | 125 | 156.20 | 152.81 |
+| p0 rx A | 125 | 159.26 | 169.06 |
+| p0 rx B | 125 | 168.44 | 178.51 |
+| p1 rx A | 125 | 173.85 | 167.70 |
+| p1 rx B | 125 | 191.90 | 188.54 |
+| mgmt | 50 | 115.98 | 125.96 |
 
-The log has no "Hold/min time violations" line, so the router found no hold
-violation. The core lost 13.9 MHz against seed 1 of d087f94 (record pnr-07).
+Neither log has a "Hold/min time violations" line, so the router found no
+hold violation. The core lost 13.9 and 6.9 MHz against the same seeds of
+d087f94 (record pnr-07).
 
 ## Core path
 
@@ -35,7 +36,12 @@ violation. The core lost 13.9 MHz against seed 1 of d087f94 (record pnr-07).
     setup     0.00 14.14 Source part[0].pipeline.u_engine.u_execute.fix_bucket_TRELLIS_FF_Q_15.DI
     2.38 ns logic, 11.77 ns routing
 
-The path starts at the controller's decoder output, crosses the die twice
+On seed 4 the worst path also starts at the decoder's output, and ends in
+lookahead's `e_near` through the distributed RAM `e_rem` and a carry-chain
+compare (12.91 ns, 2.90 ns logic, 10.01 ns routing). Record ooc-07 listed
+that one as an input-port path out of context (9.7 to 9.9 ns there).
+
+On seed 1 the path starts at the controller's decoder output, crosses the die twice
 in the controller's response decode (2.09, 1.08, 3.01 and 1.81 ns of
 routing between (12,71), (12,33), (29,21) and (18,38)), and enters execute
 through the corrected-error flag of the response into the batch counters'
