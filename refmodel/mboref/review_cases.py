@@ -579,7 +579,7 @@ def register(gen):
     # in reset and released is therefore read unanswered for about four rounds
     # of 226 us, which a poll taking only the data would call up at once. The
     # second release comes so late that the read-back still finds it silent.
-    # The period of 200 us is shorter than a round, and p1 tx B, the last PHY
+    # The fast period (200 us) is shorter than a round, and p1 tx B, the last PHY
     # of a round, must still see its link drop and return within a period and
     # the bound of an asked-for read.
 
@@ -587,7 +587,7 @@ def register(gen):
               "one coming up later and one still silent at the end")
     def l1_no_answer(seed=54):
         builder = gen.CaseBuilder("l1_no_answer", seed, interval_cycles=(20000, 20000))
-        poll_us = 200
+        poll_us = gen.FAST_POLL_US
         gen.supervise(builder, silence_us=500, poll_us=poll_us, events=0xFFFF)
         seen_ns = poll_us * 1000 + gen.PHY_SEEN_NS
         light_traffic(builder, 600)
