@@ -86,7 +86,7 @@ cycle counts at every later commit.
 | engine cycles per message | recorded | unit bench: add 12.0, amend 12.1, delete 12.1, pop 17.8 from request to record (commit 5742667, `runs/ooc-03-execute-enables.md`); a walk costs 51.4 execute cycles, 1.20 moves per walk over a fill (`runs/full-04-walk-batch.md`) |
 | core clock 90 MHz in the full device | missed | seeds 1 to 4 of commit d087f94 routed at 84.17, 81.90, 81.51 and 84.34 MHz (`runs/pnr-07-controller-reset.md`); the RTL of commit 66a06d9 at 84.62, 84.41, 77.91 and 81.04 MHz (`runs/pnr-08-walk-selects.md`); seeds 2 to 4 of c53a51b at 77.76, 81.59 and 78.68 MHz, seed 1 unrouted (`runs/pnr-09-c53a51b.md`); seeds 1 and 4 of 30fde7f at 70.71 and 77.48 MHz, on paths from the controller's response decode into the write-back bucket that commit deb7c84 registered and into lookahead's `e_near`, seeds 2 and 3 unfinished (`runs/pnr-10-registered-tests.md`) |
 | committed seed and one other meet every clock, hold included | missed | on all four seeds of d087f94 every clock but the core met (tx 140.69 to 151.98, rx 150.60 to 199.92, mgmt 128.88 to 143.74 MHz) and the router found no hold violation (`runs/pnr-07-controller-reset.md`) |
-| device use | recorded | 70,689 of 83,640 LUT cells (84%), 37,827 flip-flops, 164 of 208 DP16KD (commit d087f94, `runs/pnr-07-controller-reset.md`) |
+| device use | recorded | 69,687 of 83,640 LUT cells (83%), 38,657 flip-flops, 164 of 208 DP16KD (commit 30fde7f, `runs/pnr-10-registered-tests.md`) |
 | engine out of context at 120 MHz | missed | whole engine 96.53 and 101.41 MHz, execute alone 102.50 and 98.78 MHz (seeds 1 and 2, commit 58ccc13, `runs/ooc-07-wide-way.md`); 92.67 and 96.20 MHz at deb7c84 (`runs/ooc-06-registered-tests.md`) |
 | SRAM controller out of context at 120 MHz | met | 125.20 and 128.06 MHz (seeds 1 and 2, commit af31de1, `runs/ooc-05-response-valid.md`) |
 | clock crossings within their routed bounds | met | all 33 kinds of crossing found and met on seeds 1 to 4 of d087f94, closest margin 0.27 ns (`runs/cdc-01-routed-bounds.md`) |
@@ -188,6 +188,12 @@ cycle counts at every later commit.
   would leave as an undefined conflated type. No case produces one, and a
   simulation-only check in the flush walk now stops any run in which it
   happens; the hardware has no guard.
+- **Not run again on the current RTL.** The timing commits of records
+  ooc-06 and ooc-07 were checked with the store bench (logs byte-identical),
+  lint, the Icarus four-state run and the CI cases on both images. Line
+  coverage (record cov-02), the netlist smoke test (record netlist-01, RTL of
+  9892f7c), the full-length runs (commit 12084de) and the Murphi models were
+  not run again on them, for lack of time in the session.
 - **Drift over a second.** `long_churn_drift` (1.1 s, `make long`) passed
   on commit 9892f7c with a slip growing by about 2.6 us per interval from
   the first interval, against the specification's 2.91 us per interval after
