@@ -105,6 +105,30 @@ module engine #(
 
     localparam [1:0] RQ_READ = 2'd0, RQ_PATCH = 2'd2;
 
+    // RESPONSE REGISTER
+    // The controller's response is registered at the engine's port, so that
+    // the tag decode, the stale and near tests and the write-back selects
+    // start at flip-flops beside the engine instead of at the controller's
+    // decoder, which the placer keeps near the SRAM pads. It adds a cycle to
+    // every read. The stale tests do not depend on when a response arrives:
+    // a lookahead entry or pop read stays started, and marked by any write
+    // offered, until it retires, and execute uses a batch only when all of
+    // its responses are in.
+    reg          rq_valid;
+    reg  [5:0]   rq_tag;
+    reg  [134:0] rq_data;
+    reg  [35:0]  rq_word0;
+    reg          rq_corrected, rq_uncorrectable;
+
+    always @(posedge clk) begin
+        rq_valid         <= rsp_valid && !rst;
+        rq_tag           <= rsp_tag;
+        rq_data          <= rsp_data;
+        rq_word0         <= rsp_word0;
+        rq_corrected     <= rsp_corrected;
+        rq_uncorrectable <= rsp_uncorrectable;
+    end
+
     // DISPATCH TO WINDOW
     wire         ex_ready, open_iv, drain_blocked;
     wire         d_valid, d_follower, d_st_valid, d_st_search;
@@ -303,12 +327,12 @@ module engine #(
         .req_mask            (la_req_mask),
         .req_word0           (la_req_word0),
         .req_tag             (la_req_tag),
-        .rsp_valid           (rsp_valid),
-        .rsp_tag             (rsp_tag),
-        .rsp_data            (rsp_data),
-        .rsp_word0           (rsp_word0),
-        .rsp_corrected       (rsp_corrected),
-        .rsp_uncorrectable   (rsp_uncorrectable),
+        .rsp_valid           (rq_valid),
+        .rsp_tag             (rq_tag),
+        .rsp_data            (rq_data),
+        .rsp_word0           (rq_word0),
+        .rsp_corrected       (rq_corrected),
+        .rsp_uncorrectable   (rq_uncorrectable),
         .head_valid          (head_valid),
         .head_fresh          (head_fresh),
         .head_redo           (head_redo),
@@ -404,12 +428,12 @@ module engine #(
         .req_word0           (ex_req_word0),
         .post_offer          (ex_post_offer),
         .post_offer_bucket   (ex_post_bucket),
-        .rsp_valid           (rsp_valid),
-        .rsp_tag             (rsp_tag),
-        .rsp_data            (rsp_data),
-        .rsp_word0           (rsp_word0),
-        .rsp_corrected       (rsp_corrected),
-        .rsp_uncorrectable   (rsp_uncorrectable),
+        .rsp_valid           (rq_valid),
+        .rsp_tag             (rq_tag),
+        .rsp_data            (rq_data),
+        .rsp_word0           (rq_word0),
+        .rsp_corrected       (rq_corrected),
+        .rsp_uncorrectable   (rq_uncorrectable),
         .ecc_used_corrected  (ecc_used_corrected),
         .ecc_used_fatal      (ecc_used_fatal),
         .dir_ready           (dir_ready),
