@@ -2786,10 +2786,10 @@ module execute #(
     // The walk reads registered copies of values it could compute in place.
     // Each copy is compared with its source in every cycle that a walk state
     // acts on it, and a Verilator run stops at the first $error.
-    // The checks of the registered tests below start after the first reset,
-    // because every register starts from a random value.
+    // Every check starts after the first reset, because every register starts
+    // from a random value.
 `ifndef SYNTHESIS
-    wire        walk_acts = !rst && !dir_gate && !mu_gate && !post_gate;
+    wire        walk_acts = !rst && sim_reset_seen && !dir_gate && !mu_gate && !post_gate;
     wire [1:0]  eval_way  = {1'b0, pick1};
     wire [1:0]  deep_way  = {wide_pair, deep[1]};
     wire [1:0]  kept_way  = move_step[1:0];
