@@ -1487,8 +1487,9 @@ the output keeps up with any input and any clock offset.
 Engine pipeline
 ---------------
 
-A read through the registered pads, the ZBT pipeline and the decoder takes
-about nine core cycles from the engine's request to the corrected slot, and a
+A read through the registered pads, the ZBT pipeline, the decoder and the
+response register at the engine's port takes about ten core cycles from the
+engine's request to the corrected slot, and a
 message needs two or three dependent reads (the tags of one or both buckets,
 then the rest of one slot). One
 message at a time therefore costs about 30 cycles however fast the decisions
@@ -1849,9 +1850,10 @@ more per message with an operation in the window whose reads are not back.
 The walks add about three cycles per message over the whole fill, and more
 near its end, where most of them fall.
 
-On the unit bench with one word per cycle and a ten-cycle latency, a stream of
-adds takes 12.0 cycles each for 10.9 words, deletes of clean orders 12.2 for
-9.9, and amends that move a pending record 15.6 for 15.3. Execute and the bus
+On the unit bench with one word per cycle and a ten-cycle latency at the
+engine's port (eleven with its response register), a stream of adds takes
+12.0 cycles each for 10.9 words, deletes of clean orders 12.1 for 9.9, and
+amends that move a pending record 15.6 for 15.3. Execute and the bus
 are close, and both stay well inside the 24.35 cycles that a message may take
 with its share of the flush.
 
@@ -2042,6 +2044,14 @@ The controller's reset is the partition's ``run_rst`` registered once, and
 response valids are flip-flops cleared a cycle ahead by ``rst_next``, so no
 reset term lies between the controller and the engine, and no port is ready
 or valid in a cycle in which the controller is in reset.
+
+The engine registers the whole response at its port before any stage decodes
+it. The controller's decoder sits by the SRAM pads, and its flags and tag
+would otherwise cross the die into the engine's tag decode, near test and
+write-back select in one cycle. The register adds a cycle to every read. The
+stale tests stay exact, because an entry is marked by every write offered from
+the cycle it starts until it retires, and execute uses its own reads only when
+all of them are in.
 
 The snapshot port has the read signals only (``snp_req_*``, ``snp_rsp_*``,
 tag of 4 bits). Its words are issued one at a time, each in a cycle in which
