@@ -2102,6 +2102,11 @@ presence), and the board reset, which resets the management domain and with
 it all other domains. No port accepts a transfer while the logic behind it is
 in reset.
 
+Each partition and the core side of its TX FIFO take the core reset through
+two flip-flops, so they enter it two cycles after ``rst_core`` and in the
+same cycle. A frame word written in those two cycles is discarded with the
+rest of its frame. The core sides of the RX FIFOs take ``rst_core`` directly.
+
 .. list-table::
    :header-rows: 1
    :widths: 12 44 44

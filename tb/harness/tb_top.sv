@@ -216,10 +216,13 @@ module tb_top (
     always @(posedge dut.clk_core)
         tx_reset_core <= {tx_reset_core[0], dut.rst_tx};
 
+    // The publisher and the core side of its TX FIFO take the core reset
+    // through partition_rst, two cycles after rst_core, and both in the same
+    // cycle, so that port is judged by their own resets.
     `define TX_PORTS(P) \
         always @(posedge dut.clk_core) \
             if (core_watched && dut.part[P].tx_valid && dut.part[P].tx_ready && \
-                (dut.rst_core || dut.part[P].pipeline.run_rst || tx_reset_core[1])) \
+                (dut.part[P].tx_fifo_rst || dut.part[P].pipeline.run_rst || tx_reset_core[1])) \
                 transfer_in_reset(`"p``P TX FIFO write side`"); \
         always @(posedge dut.clk_tx) \
             if (tx_watched && dut.part[P].fifo_valid && dut.part[P].fifo_ready && dut.rst_tx) \
