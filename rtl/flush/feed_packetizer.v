@@ -40,13 +40,11 @@ module feed_packetizer (
     reg  [8:0]  max_msgs;
     reg  [18:0] csum_base;
 
+    wire [8:0]  max_msgs_next = cfg_max_msgs == 9'd0   ? 9'd1 :
+                                cfg_max_msgs > 9'd279 ? 9'd279 : cfg_max_msgs;
+
     always @(posedge clk) begin
-        if (cfg_max_msgs == 9'd0)
-            max_msgs <= 9'd1;
-        else if (cfg_max_msgs > 9'd279)
-            max_msgs <= 9'd279;
-        else
-            max_msgs <= cfg_max_msgs;
+        max_msgs   <= max_msgs_next;
         csum_base  <= 19'h9511 + {3'd0, cfg_out_src_ip[31:16]} + {3'd0, cfg_out_src_ip[15:0]}
                     + {3'd0, cfg_out_group[31:16]} + {3'd0, cfg_out_group[15:0]};
     end
@@ -76,8 +74,17 @@ module feed_packetizer (
     assign msg_ready = ~rst & (ring_used != RING_MSGS) & ~desc_full;
 
     wire msg_fire    = msg_valid & msg_ready;
-    wire frame_close = msg_fire & (msg_interval_end | (frame_fill + 9'd1 >= max_msgs));
+    reg  fill_last;                    // the next message fills the frame
+    wire frame_close = msg_fire & (msg_interval_end | fill_last);
     wire desc_pop;
+
+    // FRAME LIMIT
+    // Registered from the next fill and the next limit, so that no compare
+    // lies between a message and the room flag below.
+    always @(posedge clk)
+        fill_last <= rst || frame_close ? max_msgs_next == 9'd1 :
+                     msg_fire           ? {1'b0, frame_fill} + 10'd2 >= {1'b0, max_msgs_next} :
+                                          {1'b0, frame_fill} + 10'd1 >= {1'b0, max_msgs_next};
 
     // ROOM FOR THE NEXT RECORD
     // Only the flush's own writes take room away, so the ring and descriptor
@@ -87,8 +94,8 @@ module feed_packetizer (
         if (rst)
             msg_room <= 1'b0;
         else
-            msg_room <= (ring_used + {9'd0, msg_fire} < RING_MSGS) &
-                        (desc_count + {4'd0, frame_close} < DESC_DEPTH);
+            msg_room <= (msg_fire    ? ring_used < RING_MSGS - 1   : ring_used < RING_MSGS) &
+                        (frame_close ? desc_count < DESC_DEPTH - 1 : desc_count < DESC_DEPTH);
 
     reg  [8:0]  rd_msg;
     wire [255:0] ring_rdata;
@@ -418,5 +425,22 @@ module feed_packetizer (
         else if (out_pop && tx_last && cnt_frames_out != 32'hFFFF_FFFF)
             cnt_frames_out <= cnt_frames_out + 32'd1;
     end
+
+    // SIMULATION ONLY: FRAME LIMIT
+    // The registered limit flag must equal the compare it replaces. The check
+    // starts after the first reset, because the registers start random.
+`ifndef SYNTHESIS
+    reg reset_seen;
+
+    initial reset_seen = 1'b0;
+
+    always @(posedge clk)
+        if (rst)
+            reset_seen <= 1'b1;
+
+    always @(posedge clk)
+        if (reset_seen && !rst && fill_last != (frame_fill + 9'd1 >= max_msgs))
+            $error("feed_packetizer: fill_last does not follow frame_fill and max_msgs");
+`endif
 
 endmodule
