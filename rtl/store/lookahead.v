@@ -538,7 +538,7 @@ module lookahead #(
         if (last_iv != open_iv)
             p_dir_valid <= 1'b0;
 
-        if (take_pick && pick_next) begin
+        if (pick_next && sel_count != 2'd2) begin
             n_issue   <= 1'b0;
             n_started <= 1'b1;
         end
@@ -548,6 +548,14 @@ module lookahead #(
             n_bad       <= rsp_uncorrectable;
             n_done      <= 1'b1;
         end
+
+        // The lane's record loads on the phase alone, so that the head
+        // compare stays out of its enable. A prefetched record loaded and
+        // not taken is replaced by the lane's own read before PP_DONE.
+        if (p_phase == PP_DECIDE && p_listed && n_valid && n_done)
+            p_data <= n_data;
+        if (p_phase == PP_READ_WAIT)
+            p_data <= rsp_data;
 
         case (p_phase)
         PP_IDLE:
@@ -584,7 +592,6 @@ module lookahead #(
                 p_phase <= PP_DECIDE;
             end else if (n_valid && n_done && n_slot == p_head && !n_stale) begin
                 p_slot      <= n_slot;
-                p_data      <= n_data;
                 p_corrected <= n_corrected;
                 p_bad       <= n_bad;
                 p_stale     <= 1'b0;
@@ -599,13 +606,12 @@ module lookahead #(
                 p_phase   <= PP_READ;
             end
         PP_READ:
-            if (take_pick && pick_pop && !pick_next) begin
+            if (sel_count != 2'd2) begin
                 p_started <= 1'b1;
                 p_phase   <= PP_READ_WAIT;
             end
         PP_READ_WAIT:
             if (rsp_valid && rsp_tag == 6'b000110) begin
-                p_data      <= rsp_data;
                 p_corrected <= rsp_corrected;
                 p_bad       <= rsp_uncorrectable;
                 p_phase     <= PP_DONE;
@@ -718,5 +724,27 @@ module lookahead #(
     assign head_comp_corrected = head_comp_corrected_q;
     assign head_comp_bad       = head_comp_bad_q;
     assign head_many           = head_many_q;
+
+    // SIMULATION ONLY: LANE RECORD CHECK
+    // The lane's record loads on its phase alone. In PP_DONE it is compared
+    // with a copy loaded only when taken, after the first reset, because
+    // every register starts from a random value.
+`ifndef SYNTHESIS
+    reg         sim_reset_seen;
+    reg [134:0] sim_p_data;                 // the lane's record, loaded only when taken
+
+    initial sim_reset_seen = 1'b0;
+
+    always @(posedge clk) begin
+        if (rst)
+            sim_reset_seen <= 1'b1;
+        if (p_phase == PP_DECIDE && p_listed && n_valid && n_done && n_slot == p_head && !n_stale)
+            sim_p_data <= n_data;
+        if (p_phase == PP_READ_WAIT && rsp_valid && rsp_tag == 6'b000110)
+            sim_p_data <= rsp_data;
+        if (!rst && sim_reset_seen && pop_ready && p_listed && p_data != sim_p_data)
+            $error("lookahead: the lane's record is not the one taken");
+    end
+`endif
 
 endmodule
