@@ -149,7 +149,7 @@ module engine #(
     wire [255:0] win_ids;
 
     // WINDOW TO EXECUTE
-    wire         head_valid, head_fresh, head_redo, head_retire;
+    wire         head_valid, head_fresh, head_redo, head_go, head_retire;
     wire [1:0]   head_kind;
     wire [2:0]   head_type;
     wire         head_side;
@@ -336,6 +336,7 @@ module engine #(
         .head_valid          (head_valid),
         .head_fresh          (head_fresh),
         .head_redo           (head_redo),
+        .head_go             (head_go),
         .head_kind           (head_kind),
         .head_type           (head_type),
         .head_side           (head_side),
@@ -382,6 +383,7 @@ module engine #(
         .head_valid          (head_valid),
         .head_fresh          (head_fresh),
         .head_redo           (head_redo),
+        .head_go             (head_go),
         .head_kind           (head_kind),
         .head_type           (head_type),
         .head_side           (head_side),

@@ -26,6 +26,7 @@ module execute #(
     input  wire         head_valid,
     input  wire         head_fresh,
     input  wire         head_redo,
+    input  wire         head_go,
     input  wire [1:0]   head_kind,
     input  wire [2:0]   head_type,
     input  wire         head_side,
@@ -1282,7 +1283,8 @@ module execute #(
     // stalled for space.
     wire idle_go    = state[5:0] == E_IDLE[5:0] && idle_settled && !seal_now && !head_retire && !pop_retire &&
                       !mu_busy && !post_valid;
-    wire head_can   = head_valid && (!stalled || retry_ok) && (head_kind == OPK_NONE || head_fresh || head_redo);
+    // head_go leaves out a retire of this cycle, which idle_go excludes.
+    wire head_can   = head_go && (!stalled || retry_ok);
     wire pop_can    = pop_ready && !frec_valid;
     wire start_pop  = idle_go && pop_can && (!head_can || turn_pop);
     wire start_head = idle_go && head_can && !start_pop;
@@ -2875,6 +2877,12 @@ module execute #(
             if (mu_fixes && (fix_way != lowest_way(mu_fix) || fix_bucket != mu_slot[fix_way][17:1]))
                 $error("execute: fix_way or fix_bucket does not follow mu_fix and mu_slot");
         end
+
+    // Head ready flag from the window
+    always @(posedge clk)
+        if (!rst && sim_reset_seen &&
+            (head_go && !head_retire) != (head_valid && (head_kind == OPK_NONE || head_fresh || head_redo)))
+            $error("execute: head_go does not follow the head of the window");
 
     // Lookup tests in E_EVAL
     wire [3:0] check_found = lk_full & order_hit;

@@ -76,6 +76,7 @@ module lookahead #(
     output wire         head_valid,
     output wire         head_fresh,
     output wire         head_redo,          // stale or a follower, to be read again by execute
+    output wire         head_go,            // valid and ready for execute, a retire aside
     output wire [1:0]   head_kind,
     output wire [2:0]   head_type,
     output wire         head_side,
@@ -141,6 +142,7 @@ module lookahead #(
     reg  [14:0]  e_rem      [0:7];
     reg  [131:0] e_op       [0:7];      // {type, side, price, qty, seq}
     reg  [7:0]   e_follower, e_stale, e_started, e_done, e_many, e_found_pending;
+    reg  [7:0]   e_go;                  // valid, and a gap, done, stale or a follower
     reg  [2:0]   e_phase    [0:7];
     reg  [5:0]   e_issue    [0:7];      // reads still to issue: tags of ways 0 to 3, completions 0 and 1
     reg  [2:0]   e_out      [0:7];      // reads issued and not yet answered
@@ -421,6 +423,7 @@ module lookahead #(
             e_stale[tail]         <= 1'b0;
             e_started[tail]       <= 1'b0;
             e_done[tail]          <= in_kind == OPK_NONE;
+            e_go[tail]            <= in_kind == OPK_NONE || in_follower;
             e_many[tail]          <= 1'b0;
             e_found_pending[tail] <= 1'b0;
             e_phase[tail]         <= in_kind == OPK_NONE || in_follower ? PH_IDLE : PH_PRIMARY;
@@ -447,8 +450,10 @@ module lookahead #(
 
         // stale marks
         for (e = 0; e < 8; e = e + 1)
-            if (post_valid && e_valid[e] && e_started[e] && (post_bucket == e_b1[e] || post_bucket == e_b2[e]))
+            if (post_valid && e_valid[e] && e_started[e] && (post_bucket == e_b1[e] || post_bucket == e_b2[e])) begin
                 e_stale[e] <= 1'b1;
+                e_go[e]    <= 1'b1;
+            end
 
         // responses
         for (e = 0; e < 8; e = e + 1)
@@ -493,6 +498,8 @@ module lookahead #(
                     e_issue[e] <= {cand_all[e][5], cand_all[e][5] | cand_all[e][4], 4'b0000};
                     e_phase[e] <= cand_all[e][5:4] == 2'd0 ? PH_IDLE : PH_COMPLETE;
                     e_done[e]  <= cand_all[e][5:4] == 2'd0;
+                    if (cand_all[e][5:4] == 2'd0)
+                        e_go[e] <= 1'b1;
                 end
                 PH_COMPLETE:
                     if (e_found_pending[e] && e_have[e][3:2] == 2'b00 && e_empty[e][1:0] == 2'b00) begin
@@ -501,16 +508,19 @@ module lookahead #(
                     end else begin
                         e_phase[e] <= PH_IDLE;
                         e_done[e]  <= 1'b1;
+                        e_go[e]    <= 1'b1;
                     end
                 default: begin
                     e_phase[e] <= PH_IDLE;
                     e_done[e]  <= 1'b1;
+                    e_go[e]    <= 1'b1;
                 end
                 endcase
             end
 
         if (head_retire) begin
             e_valid[head]      <= 1'b0;
+            e_go[head]         <= 1'b0;
             e_st_pending[head] <= 1'b0;
             head               <= head + 3'd1;
             head_hot           <= {head_hot[6:0], head_hot[7]};
@@ -651,6 +661,7 @@ module lookahead #(
             tail         <= 3'd0;
             count        <= 4'd0;
             e_valid      <= 8'd0;
+            e_go         <= 8'd0;
             e_st_pending <= 8'd0;
             p_valid      <= 1'b0;
             p_phase      <= PP_IDLE;
@@ -674,6 +685,7 @@ module lookahead #(
                          e_done[head] && !e_stale[head] && !e_follower[head]);
     assign head_redo   = e_valid[head] && !head_retire && e_kind[head] != OPK_NONE &&
                          (e_stale[head] || e_follower[head]);
+    assign head_go     = (e_go & head_hot) != 8'd0;
     assign head_kind   = e_kind[head];
     assign head_st_valid = e_st_valid[head];
     assign head_st_gen   = e_st_gen[head];
