@@ -119,9 +119,13 @@ module engine #(
     reg  [134:0] rq_data;
     reg  [35:0]  rq_word0;
     reg          rq_corrected, rq_uncorrectable;
+    reg  [7:0]   rq_own;                    // execute's batch reads by index, one-hot
+    reg  [3:0]   rq_comp;                   // execute's completion reads by way, one-hot
 
     always @(posedge clk) begin
         rq_valid         <= rsp_valid && !rst;
+        rq_own           <= rsp_valid && !rst && rsp_tag[2:0] == 3'd7 ? 8'd1 << rsp_tag[5:3] : 8'd0;
+        rq_comp          <= rsp_valid && !rst && rsp_tag[2:0] == 3'd6 && rsp_tag[5] ? 4'd1 << rsp_tag[4:3] : 4'd0;
         rq_tag           <= rsp_tag;
         rq_data          <= rsp_data;
         rq_word0         <= rsp_word0;
@@ -329,6 +333,7 @@ module engine #(
         .req_tag             (la_req_tag),
         .rsp_valid           (rq_valid),
         .rsp_tag             (rq_tag),
+        .rsp_entry_ahead     (rsp_tag[5:3]),
         .rsp_data            (rq_data),
         .rsp_word0           (rq_word0),
         .rsp_corrected       (rq_corrected),
@@ -432,6 +437,8 @@ module engine #(
         .post_offer_bucket   (ex_post_bucket),
         .rsp_valid           (rq_valid),
         .rsp_tag             (rq_tag),
+        .rsp_own             (rq_own),
+        .rsp_comp            (rq_comp),
         .rsp_data            (rq_data),
         .rsp_word0           (rq_word0),
         .rsp_corrected       (rq_corrected),

@@ -80,6 +80,8 @@ module execute #(
     input  wire         rsp_valid,
     /* verilator lint_off UNUSEDSIGNAL */
     input  wire [5:0]   rsp_tag,            // the entry bits are lookahead's
+    input  wire [7:0]   rsp_own,            // own batch read by index, decoded from the tag
+    input  wire [3:0]   rsp_comp,           // own completion read by way, decoded from the tag
     input  wire [134:0] rsp_data,
     input  wire [35:0]  rsp_word0,          // only the tag fields of a walk read
     /* verilator lint_on UNUSEDSIGNAL */
@@ -480,14 +482,14 @@ module execute #(
     wire         sel_fix      = !post_valid && mu_fixes;
     wire         sel_read     = !post_valid && mu_busy && mu_left != 8'd0;
     wire         sel_comp     = !post_valid && mu_busy && mu_left == 8'd0 && mu_comp_left != 4'd0;
-    wire         own_rsp      = rsp_valid && rsp_tag[2:0] == 3'd7;
+    wire         own_rsp      = rsp_own != 8'd0;
     wire [2:0]   own_index    = rsp_tag[5:3];
     wire         own_full     = !own_index[2] && mu_full[own_index[1:0]];
     wire         mu_wide      = mem_ret[5:0] == E_WALK_PICK[5:0] || mem_ret[5:0] == E_WALK_PICK2[5:0];
 
     // Completion reads of a wide batch are tagged 1xx110, a code that the
     // pop lane's reads (000110 and 001110) leave free.
-    wire         own_comp     = rsp_valid && rsp_tag[2:0] == 3'd6 && rsp_tag[5];
+    wire         own_comp     = rsp_comp != 4'd0;
     wire [1:0]   own_comp_way = rsp_tag[4:3];
 
     // Batch requests registered
@@ -629,17 +631,19 @@ module execute #(
 
         // Tags of a wide batch go only to wtag, so that rbuf keeps the
         // lookup slots for the move that follows.
-        if (own_rsp && !own_index[2] && !mu_wide) begin
-            rbuf[own_index[1:0]] <= own_full ? rsp_data : {rsp_word0[26:0], 108'd0};
-            rbad[own_index[1:0]] <= own_full && rsp_uncorrectable;
-        end
+        for (m = 0; m < 4; m = m + 1)
+            if (rsp_own[m] && !mu_wide) begin
+                rbuf[m] <= mu_full[m] ? rsp_data : {rsp_word0[26:0], 108'd0};
+                rbad[m] <= mu_full[m] && rsp_uncorrectable;
+            end
         if (own_rsp)
             wtag[own_index] <= rsp_word0[26:5];
-        if (own_comp) begin
-            rbuf[own_comp_way]    <= rsp_data;
-            rbad[own_comp_way]    <= rsp_uncorrectable;
-            lk_full[own_comp_way] <= 1'b1;
-        end
+        for (m = 0; m < 4; m = m + 1)
+            if (rsp_comp[m]) begin
+                rbuf[m]    <= rsp_data;
+                rbad[m]    <= rsp_uncorrectable;
+                lk_full[m] <= 1'b1;
+            end
 
         if (mu_start && !mu_wide) begin
             lk_have <= mu_need[3:0];
@@ -2877,6 +2881,13 @@ module execute #(
             if (mu_fixes && (fix_way != lowest_way(mu_fix) || fix_bucket != mu_slot[fix_way][17:1]))
                 $error("execute: fix_way or fix_bucket does not follow mu_fix and mu_slot");
         end
+
+    // Response decodes from the engine
+    always @(posedge clk)
+        if (!rst && sim_reset_seen &&
+            (rsp_own != (rsp_valid && rsp_tag[2:0] == 3'd7 ? 8'd1 << rsp_tag[5:3] : 8'd0) ||
+             rsp_comp != (rsp_valid && rsp_tag[2:0] == 3'd6 && rsp_tag[5] ? 4'd1 << rsp_tag[4:3] : 4'd0)))
+            $error("execute: rsp_own or rsp_comp does not follow the response tag");
 
     // Head ready flag from the window
     always @(posedge clk)

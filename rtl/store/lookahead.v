@@ -67,6 +67,7 @@ module lookahead #(
     output reg  [5:0]   req_tag,
     input  wire         rsp_valid,
     input  wire [5:0]   rsp_tag,
+    input  wire [2:0]   rsp_entry_ahead,    // entry of the response a cycle before rsp_valid
     input  wire [134:0] rsp_data,
     input  wire [35:0]  rsp_word0,
     input  wire         rsp_corrected,
@@ -352,12 +353,20 @@ module lookahead #(
     wire [2:0]  rsp_entry  = rsp_tag[5:3];
     wire [1:0]  rsp_way    = rsp_tag[1:0];
     wire [5:0]  rsp_ks     = rsp_word0[26:21];
-    wire [17:0] rsp_diff   = {rsp_word0[26:25], rsp_word0[20:5]} ^ {2'b01, rsp_way[1], e_rem[rsp_entry]};
+    reg  [14:0] rsp_rem;
+
+    // The entry's key remainder is read from the tag at the controller's
+    // port, a cycle ahead, so that the near test starts at a flip-flop.
+    // Only the tail entry is written, and it has no read outstanding.
+    always @(posedge clk)
+        rsp_rem <= e_rem[rsp_entry_ahead];
+
+    wire [17:0] rsp_diff   = {rsp_word0[26:25], rsp_word0[20:5]} ^ {2'b01, rsp_way[1], rsp_rem};
     wire        rsp_empty  = rsp_ks == 6'd0;
     wire        rsp_near   = !rsp_empty && ((rsp_diff & (rsp_diff - 18'd1)) == 18'd0 || !valid_code(rsp_ks));
     wire        rsp_exact  = rsp_diff == 18'd0 && valid_code(rsp_ks);
     wire [17:0] comp_diff  = {rsp_data[134:133], rsp_data[128:113]} ^
-                             {2'b01, rsp_tag[0] ? e_cand1[rsp_entry][1] : e_cand0[rsp_entry][1], e_rem[rsp_entry]};
+                             {2'b01, rsp_tag[0] ? e_cand1[rsp_entry][1] : e_cand0[rsp_entry][1], rsp_rem};
     wire        comp_pending = comp_diff == 18'd0 && rsp_data[134:129] != KS_CLEAN && !rsp_uncorrectable;
 
     always @(posedge clk)
@@ -737,10 +746,12 @@ module lookahead #(
     assign head_comp_bad       = head_comp_bad_q;
     assign head_many           = head_many_q;
 
-    // SIMULATION ONLY: LANE RECORD CHECK
-    // The lane's record loads on its phase alone. In PP_DONE it is compared
-    // with a copy loaded only when taken, after the first reset, because
-    // every register starts from a random value.
+    // SIMULATION ONLY: LANE RECORD AND REMAINDER CHECKS
+    // The lane's record loads on its phase alone, and in PP_DONE it is
+    // compared with a copy loaded only when taken. rsp_rem, read a cycle
+    // ahead of its response, is compared with the entry's remainder. Both
+    // checks start after the first reset, because every register starts
+    // from a random value.
 `ifndef SYNTHESIS
     reg         sim_reset_seen;
     reg [134:0] sim_p_data;                 // the lane's record, loaded only when taken
@@ -756,6 +767,8 @@ module lookahead #(
             sim_p_data <= rsp_data;
         if (!rst && sim_reset_seen && pop_ready && p_listed && p_data != sim_p_data)
             $error("lookahead: the lane's record is not the one taken");
+        if (!rst && sim_reset_seen && rsp_ring && rsp_rem != e_rem[rsp_entry])
+            $error("lookahead: rsp_rem is not the remainder of the response's entry");
     end
 `endif
 
