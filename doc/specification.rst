@@ -1958,7 +1958,9 @@ Boundary and flush (engine and flush sequencer):
    * - ``flush_busy``
      - in
      - the sealed interval is not fully flushed yet, and the engine seals
-       only when it is low
+       only when it is low; a flip-flop that the publisher's reset sets and
+       that falls in the first cycle after the reset, so no reset term
+       follows it
    * - ``ffs_req``, ``ffs_side``
      - in
      - find-first-set on the sealed pending bitmaps

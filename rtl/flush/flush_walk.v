@@ -75,8 +75,10 @@ module flush_walk (
     wire msg_fire   = msg_valid & msg_ready;
 
     // The engine must not seal while the publisher is in reset, so busy is
-    // shown during reset as well.
-    assign flush_busy = busy | rst;
+    // set by the reset and falls in the first cycle after it. The flag leaves
+    // from its flip-flop, because the reset that drives it is a shared copy
+    // placed at the TX FIFO.
+    assign flush_busy = busy;
 
     // INTERVAL TIMER
     always @(posedge clk) begin
@@ -107,7 +109,7 @@ module flush_walk (
     always @(posedge clk) begin
         if (rst) begin
             state          <= S_IDLE;
-            busy           <= 1'b0;
+            busy           <= 1'b1;
             book_reset_due <= 1'b1;
             interval       <= 32'd0;
             interval_msgs  <= 32'd0;
@@ -124,7 +126,9 @@ module flush_walk (
 
             case (state)
             S_IDLE:
-                if (seal_taken) begin
+                if (!seal_taken)
+                    busy <= 1'b0;
+                else begin
                     busy          <= 1'b1;
                     last_seq      <= seal_last_seq;
                     flags         <= seal_flags;

@@ -379,6 +379,11 @@ module tb_publisher;
                 end else if (mode == 1) begin
                     @(posedge clk);
                     while (flush_busy) @(posedge clk);
+                end else begin
+                    // Mode 2 seals at the first cycle the interface allows:
+                    // flush_busy is set by the reset and falls in the first
+                    // cycle after it.
+                    while (flush_busy) @(posedge clk);
                 end
                 repeat (wait_cycles) @(posedge clk);
                 read_records;
