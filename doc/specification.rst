@@ -1516,6 +1516,12 @@ controller     serves the engine's requests in the order it accepted them,
 
 Each stage is its own module. Hand-offs between stages are registered, and no
 enable wider than one stage's own registers comes from one state register.
+The engine's port to the controller holds two requests, the register that
+the controller reads and a skid register behind it. Execute and lookahead
+enter a request whenever the skid register is empty (execute first), so the
+controller's ready reaches no stage; a request that enters an empty port
+reaches the controller in the next cycle as before, and the order of
+requests is kept.
 
 Operations
 ~~~~~~~~~~

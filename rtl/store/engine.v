@@ -226,7 +226,11 @@ module engine #(
     wire         stash_settled = !stash_write && !stash_remove && !stash_settling;
 
     // PORT HAND-OFF
-    wire         out_free  = !req_valid || req_ready;
+    // The port holds two requests (the register the controller reads and a
+    // skid register behind it), so a requester may enter whenever the skid
+    // register is empty, and the controller's ready reaches no requester.
+    reg          skid_valid;
+    wire         out_free  = !skid_valid;
     wire         ex_post_offer;
     wire [16:0]  ex_post_bucket;
     wire         post_seen = ex_post_offer && ex_req_ready;
@@ -618,35 +622,82 @@ module engine #(
     assign cnt_stash_count = {25'd0, stash_count};
 
     // SRAM PORT
-    // Execute's requests go before lookahead's, through one register, so
-    // the controller accepts them in the order in which they were posted.
-    // Every write or patch that enters is compared with the window.
+    // Execute's requests go before lookahead's, into a two-entry queue: the
+    // register that the controller reads (req_*) and a skid register
+    // (sk_*) that takes a request while the controller holds the first. The
+    // controller accepts them in the order in which they were posted. Every
+    // write or patch that enters is compared with the window, at entry.
     assign ex_req_ready = out_free;
     assign la_req_ready = out_free && !ex_req_valid;
 
+    wire         port_push = out_free && (ex_req_valid || la_req_valid);
+    wire         port_pop  = req_valid && req_ready;
+    wire [1:0]   in_kind   = ex_req_valid ? ex_req_kind  : RQ_READ;
+    wire [17:0]  in_slot   = ex_req_valid ? ex_req_slot  : la_req_slot;
+    wire [3:0]   in_mask   = ex_req_valid ? ex_req_mask  : la_req_mask;
+    wire [35:0]  in_word0  = ex_req_valid ? ex_req_word0 : la_req_word0;
+    wire [5:0]   in_tag    = ex_req_valid ? ex_req_tag   : la_req_tag;
+
+    reg  [1:0]   sk_kind;
+    reg  [17:0]  sk_slot;
+    reg  [3:0]   sk_mask;
+    reg  [134:0] sk_data;
+    reg  [35:0]  sk_word0;
+    reg          sk_link;
+    reg  [17:0]  sk_old, sk_new;
+    reg  [5:0]   sk_tag;
+
+    // The head loads when it is empty or the controller takes it: from the
+    // skid register when that holds a request, else from the requester.
+    wire         head_load = !req_valid || req_ready;
+
     always @(posedge clk) begin
-        if (rst)
-            req_valid <= 1'b0;
-        else if (out_free)
-            req_valid <= ex_req_valid || la_req_valid;
-        if (out_free) begin
-            if (ex_req_valid) begin
-                req_kind  <= ex_req_kind;
-                req_slot  <= ex_req_slot;
-                req_mask  <= ex_req_mask;
+        if (rst) begin
+            req_valid  <= 1'b0;
+            skid_valid <= 1'b0;
+        end else begin
+            if (head_load)
+                req_valid <= skid_valid || port_push;
+            if (skid_valid)
+                skid_valid <= !port_pop;
+            else
+                skid_valid <= port_push && req_valid && !req_ready;
+        end
+
+        if (head_load) begin
+            if (skid_valid) begin
+                req_kind  <= sk_kind;
+                req_slot  <= sk_slot;
+                req_mask  <= sk_mask;
+                req_data  <= sk_data;
+                req_word0 <= sk_word0;
+                req_link  <= sk_link;
+                req_old   <= sk_old;
+                req_new   <= sk_new;
+                req_tag   <= sk_tag;
+            end else begin
+                req_kind  <= in_kind;
+                req_slot  <= in_slot;
+                req_mask  <= in_mask;
                 req_data  <= ex_req_data;
-                req_word0 <= ex_req_word0;
+                req_word0 <= in_word0;
                 req_link  <= ex_req_link;
                 req_old   <= ex_req_old;
                 req_new   <= ex_req_new;
-                req_tag   <= ex_req_tag;
-            end else begin
-                req_kind  <= RQ_READ;
-                req_slot  <= la_req_slot;
-                req_mask  <= la_req_mask;
-                req_word0 <= la_req_word0;
-                req_tag   <= la_req_tag;
+                req_tag   <= in_tag;
             end
+        end
+
+        if (!skid_valid) begin
+            sk_kind  <= in_kind;
+            sk_slot  <= in_slot;
+            sk_mask  <= in_mask;
+            sk_data  <= ex_req_data;
+            sk_word0 <= in_word0;
+            sk_link  <= ex_req_link;
+            sk_old   <= ex_req_old;
+            sk_new   <= ex_req_new;
+            sk_tag   <= in_tag;
         end
     end
 
