@@ -54,3 +54,9 @@ the fix that followed. Figures quote the tools' own reports.
 | [pnr-09-c53a51b](pnr-09-c53a51b.md) | four seeds before the registered branch tests | core 77.76, 81.59, 78.68 MHz on seeds 2 to 4, seed 1 stopped unrouted; every other clock met, no hold violation |
 | [ooc-07-wide-way](ooc-07-wide-way.md) | the wide steps' read index registered out of context | engine 92.67/96.20 to 96.53/101.41 MHz against 120, no cycle added |
 | [pnr-10-registered-tests](pnr-10-registered-tests.md) | four seeds of the registered branch tests | seeds 1 and 4 core 70.71 and 77.48 MHz on paths from the controller's response decode into the engine; seeds 2 and 3 unfinished; no hold violation; placement picture |
+| [full-07-d014036](full-07-d014036.md) | full-length runs on the engine's response register | six mixes clean; fills lose 5,850 to 6,120 per partition; `er3_sealed_amend` now loses 90 on partition 1; a six-entry window does not help; table lost with the machine |
+| [sim-10-tx-port-reset](sim-10-tx-port-reset.md) | `reset_board` failing after the response register | the TX port watch counted `rst_core` as a reset of the port; changed to the partition's own resets, still fails on a planted FIFO |
+| [cov-03-d014036](cov-03-d014036.md) | line coverage of the CI cases at d014036, both images | 96.5% of `rtl/` lines; the `reset_board` failure it reports was resolved by sim-10 |
+| [netlist-02-d014036](netlist-02-d014036.md) | `basic` on the synthesized shipping netlist of d014036 | passes, outputs byte-identical; a wrong expected byte fails |
+| [pnr-11-d014036](pnr-11-d014036.md) | four seeds of the engine's response register | all four routed; core 77.07, 76.89, 79.87, 79.85 MHz; every other clock met; no hold violation; logs lost with the machine |
+| [ooc-08-port-paths](ooc-08-port-paths.md) | three engine paths near the response register out of context | engine 98.19/97.01 to 97.23/99.42 MHz against 120, no cycle added |

@@ -138,6 +138,18 @@ specification and is not proposed.
 The CI figure of 51 of 51 cases on both images (commit 35f2769) therefore
 does not hold at d014036. This record does not change the RTL.
 
+### Resolved afterwards by record sim-10
+
+The reading above was wrong about the rule. The publisher and the TX FIFO's
+write side both take the core reset through `partition_rst`, in the same
+cycle, so in the two cycles the probe shows neither side of the port is in
+reset, and the words moved there break no rule of the specification: the
+FIFO discards the cut frame when its own reset comes. The watch had counted
+`rst_core` itself as a reset of that port. Record sim-10 changed the watch
+to the partition's own resets (commit abfab41); `reset_board` then passes,
+and the changed watch still fails on a planted FIFO whose ready ignores its
+reset. No RTL change was made for it.
+
 ## Not run
 
 The unit benches and the full-length cases were not run with coverage, and
