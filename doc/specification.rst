@@ -331,13 +331,16 @@ frame on a line fits only if the one before starts to drain within about
 that loses the waiting line's next frame. The B copy of a packet also stays
 unread until the A copy has passed, so B overflows first.
 
-The arbiter's operation FIFO holds 512 operations, of which 508 are used
-because the room flag keeps a margin of four for operations in flight. When
-the engine stalls, the operation FIFO fills first and then the RX FIFOs, so
-with 45-message frames the unit absorbs 958 messages, 259 us of the rated
-input, before a frame overflows, and with 9 KB frames 508 messages and less
-than one frame. A longer stall loses frames on both lines, which the arbiter
-later reports as a gap.
+The arbiter's operation FIFO holds 1,024 operations (ten block RAMs), of
+which 1,020 are used because the room flag keeps a margin of four for
+operations in flight. When the engine stalls, the operation FIFO fills first
+and then the RX FIFOs, so with 45-message frames the unit absorbs 1,470
+messages, 397 us of the rated input, before a frame overflows, and with 9 KB
+frames 1,020 messages and less than one frame. A longer stall loses frames on
+both lines, which the arbiter later reports as a gap. The depth covers the
+bursts of the sealed-amend mix (ER3), in which the engine runs at 22.1 cycles
+per message on average against the 24.35 of the rated input and a FIFO of
+512 operations lost one frame.
 
 Conflated feed (output)
 -----------------------

@@ -67,7 +67,7 @@ module ab_arbiter (
 
     ab_fifo #(
         .WIDTH       (164),
-        .DEPTH_LOG2  (9),
+        .DEPTH_LOG2  (10),
         .ROOM_MARGIN (4)
     ) u_fifo (
         .clk       (clk),
