@@ -179,6 +179,7 @@ module ab_arbiter (
     reg        a_passed, b_passed;             // last < next
     reg        a_before_b;                     // a first <= b first
     reg [31:0] a_gap, b_gap;
+    reg        timed_out;                      // wait_cycles >= timeout in S_DECIDE
 
     always @(posedge clk) begin
         if (state == S_EVAL) begin
@@ -191,6 +192,7 @@ module ab_arbiter (
             a_before_b    <= a_first <= b_first;
             a_gap         <= saturate_64(a_first - next_seq);
             b_gap         <= saturate_64(b_first - next_seq);
+            timed_out     <= {1'b0, wait_cycles} + 33'd1 >= {1'b0, cfg_gap_timeout};
         end
     end
 
@@ -271,7 +273,7 @@ module ab_arbiter (
                             waiting     <= 1'b1;
                             wait_cycles <= 32'd0;
                         end
-                        if (settled || (waiting && wait_cycles >= cfg_gap_timeout)) begin
+                        if (settled || (waiting && timed_out)) begin
                             next_known <= 1'b1;
                             next_seq   <= (a_live && (!b_live || a_before_b)) ? a_first : b_first;
                             waiting    <= 1'b0;
@@ -296,7 +298,7 @@ module ab_arbiter (
                         waiting     <= 1'b1;
                         wait_cycles <= 32'd0;
                     end
-                    if ((settled || (waiting && wait_cycles >= cfg_gap_timeout)) && room) begin
+                    if ((settled || (waiting && timed_out)) && room) begin
                         fifo_write <= 1'b1;
                         fifo_entry <= {`OP_GAP, 1'b0, 32'd0, 32'd0,
                                        gap_to_a ? a_gap : b_gap, next_seq};
@@ -332,5 +334,23 @@ module ab_arbiter (
             endcase
         end
     end
+
+    // SIMULATION ONLY: TIMEOUT CHECK
+    // The registered timeout must equal the compare on the present count in
+    // S_DECIDE, unless GAP_TIMEOUT_CYCLES changed in the cycle before.
+`ifndef SYNTHESIS
+    reg        sim_reset_seen;
+    reg [31:0] sim_timeout_last;
+    initial sim_reset_seen = 1'b0;
+
+    always @(posedge clk) begin
+        if (rst)
+            sim_reset_seen <= 1'b1;
+        sim_timeout_last <= cfg_gap_timeout;
+        if (!rst && sim_reset_seen && state == S_DECIDE && waiting && cfg_gap_timeout == sim_timeout_last &&
+            timed_out != (wait_cycles >= cfg_gap_timeout))
+            $error("ab_arbiter: registered gap timeout differs from the compare");
+    end
+`endif
 
 endmodule

@@ -32,20 +32,20 @@ MUTANTS = [
     ("truncated message kept", "rtl/arb/ab_line.v",
      "rx_bytes == 2'd0 || rx_bytes >= 2'd2", "1'b1"),
     ("no immediate gap", "rtl/arb/ab_arbiter.v",
-     "if ((settled || (waiting && wait_cycles >= cfg_gap_timeout)) && room)",
-     "if (waiting && wait_cycles >= cfg_gap_timeout && room)"),
+     "if ((settled || (waiting && timed_out)) && room)",
+     "if (waiting && timed_out && room)"),
     ("down line not settled", "rtl/arb/ab_arbiter.v",
      "wire settled = (a_live || !rxa_up) && (b_live || !rxb_up);",
      "wire settled = a_live && b_live;"),
     ("silent line settled", "rtl/arb/ab_arbiter.v",
      "(b_live || !rxb_up);", "1'b1;"),
     ("start at the first packet seen", "rtl/arb/ab_arbiter.v",
-     "if (settled || (waiting && wait_cycles >= cfg_gap_timeout)) begin\n"
+     "if (settled || (waiting && timed_out)) begin\n"
      "                            next_known <= 1'b1;",
      "if (1'b1) begin\n"
      "                            next_known <= 1'b1;"),
     ("start-up wait without timeout", "rtl/arb/ab_arbiter.v",
-     "if (settled || (waiting && wait_cycles >= cfg_gap_timeout)) begin\n"
+     "if (settled || (waiting && timed_out)) begin\n"
      "                            next_known <= 1'b1;",
      "if (settled) begin\n"
      "                            next_known <= 1'b1;"),
@@ -197,7 +197,11 @@ def run_scenario(image, scenario, workdir):
     if result.returncode != 0:
         return [f"simulator exit {result.returncode}: {result.stderr[-500:]}"], None
     log = parse_log(os.path.join(workdir, "arb.log"))
-    return judge(scenario, log), log
+    # The design's simulation-only checks report with $error, which vvp
+    # prints without stopping.
+    checks = [line.strip() for line in (result.stdout + result.stderr).splitlines()
+              if line.startswith("ERROR:")]
+    return checks[:4] + judge(scenario, log), log
 
 
 def main():
