@@ -1457,6 +1457,28 @@ module execute #(
         if (bnd_timer && flush_busy)
             deferred <= 1'b1;
 
+        // SEAL CAPTURE AND CLEAR
+        // The sealed values are loaded in every cycle before the seal, and
+        // the interval's counts are cleared in the seal's own cycle, so the
+        // seal decision reaches only the seal flag, open_iv and the start
+        // of the next operation. No operation can change these registers in
+        // the seal's cycle, because it starts there at the earliest.
+        if (!seal) begin
+            seal_last_seq  <= last_seq;
+            seal_flags     <= {cap_reached, deferred, pressure};
+            seal_gap_count <= gap_count;
+            seal_gap_first <= gap_first;
+            seal_gap_lost  <= gap_lost;
+        end else begin
+            gap_count    <= 32'd0;
+            gap_first    <= 64'd0;
+            gap_lost     <= 64'd0;
+            deferred     <= 1'b0;
+            open_pending <= 32'd0;
+            if (seal_flags[0] || seal_flags[2])
+                cnt_pressure <= cnt_pressure + 32'd1;
+        end
+
         if (stalled) begin
             retry_timer <= retry_timer + 11'd1;
             if (free_event || retry_timer == RETRY_CYCLES[10:0] - 11'd1)
@@ -1483,20 +1505,8 @@ module execute #(
         E_IDLE[5:0]: begin
             walk_narrow <= 1'b0;
             if (seal_now) begin
-                seal           <= 1'b1;
-                seal_last_seq  <= last_seq;
-                seal_flags     <= {cap_reached, deferred, pressure};
-                seal_gap_count <= gap_count;
-                seal_gap_first <= gap_first;
-                seal_gap_lost  <= gap_lost;
-                gap_count      <= 32'd0;
-                gap_first      <= 64'd0;
-                gap_lost       <= 64'd0;
-                deferred       <= 1'b0;
-                open_iv        <= ~open_iv;
-                open_pending   <= 32'd0;
-                if (pressure || cap_reached)
-                    cnt_pressure <= cnt_pressure + 32'd1;
+                seal    <= 1'b1;
+                open_iv <= ~open_iv;
             end else if (start_pop) begin
                 turn_pop <= 1'b0;
                 state    <= E_POP_CHECK;
@@ -2786,6 +2796,35 @@ module execute #(
                 $fclose(prof_file);
             end
         end
+`endif
+
+    // SIMULATION ONLY: SEAL CHECKS
+    // The sealed values must be those of the cycle in which the seal was
+    // decided, and the counts cleared in the seal's cycle must be zero in
+    // the cycle after it, which fails if an operation wrote them there.
+`ifndef SYNTHESIS
+    reg [63:0]  sim_seal_seq, sim_seal_first, sim_seal_lost;
+    reg [31:0]  sim_seal_count;
+    reg [2:0]   sim_seal_flags;
+    reg         sim_seal_done;
+
+    always @(posedge clk) begin
+        if (!rst && sim_reset_seen && state[5:0] == E_IDLE[5:0] && seal_now && !dir_gate && !mu_gate && !post_gate) begin
+            sim_seal_seq   <= last_seq;
+            sim_seal_count <= gap_count;
+            sim_seal_first <= gap_first;
+            sim_seal_lost  <= gap_lost;
+            sim_seal_flags <= {cap_reached, deferred, pressure};
+        end
+        sim_seal_done <= !rst && seal;
+        if (!rst && sim_reset_seen && seal &&
+            {seal_last_seq, seal_gap_count, seal_gap_first, seal_gap_lost, seal_flags} !=
+            {sim_seal_seq, sim_seal_count, sim_seal_first, sim_seal_lost, sim_seal_flags})
+            $error("execute: sealed values differ from those of the seal decision");
+        if (!rst && sim_reset_seen && sim_seal_done &&
+            (gap_count != 32'd0 || gap_first != 64'd0 || gap_lost != 64'd0 || open_pending != 32'd0 || deferred))
+            $error("execute: interval counts not clear after the seal");
+    end
 `endif
 
     // SIMULATION ONLY: WALK REGISTER CHECKS
