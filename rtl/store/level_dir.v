@@ -24,7 +24,7 @@ module level_dir (
     input  wire        wr_parity,
     input  wire [17:0] wr_head_value,
     input  wire [17:0] wr_tail_value,
-    output wire        wr_ready,            // room for a set or clear
+    output reg         wr_ready,            // room for a set or clear
 
     // SECOND READ PORT
     input  wire        rd2_valid,
@@ -157,9 +157,8 @@ module level_dir (
     reg [3:0]  update_write, update_read;
     reg [4:0]  update_count;
 
-    assign wr_ready = update_count < 5'd14;
-
-    wire update_push = wr_valid && (wr_set || wr_clear) && ready;
+    wire       update_push = wr_valid && (wr_set || wr_clear) && ready;
+    wire [4:0] update_next;
 
     always @(posedge clk)
         if (update_push)
@@ -340,12 +339,31 @@ module level_dir (
             update_write <= 4'd0;
             update_read  <= 4'd0;
             update_count <= 5'd0;
+            wr_ready     <= 1'b1;
         end else begin
             if (update_push)
                 update_write <= update_write + 4'd1;
             if (update_pop)
                 update_read <= update_read + 4'd1;
-            update_count <= update_count + {4'd0, update_push} - {4'd0, update_pop};
+            update_count <= update_next;
+            wr_ready     <= update_next < 5'd14;
         end
+
+    // The ready flag leaves from a flip-flop, because execute gates its whole
+    // sequencer with it.
+    assign update_next = update_count + {4'd0, update_push} - {4'd0, update_pop};
+
+    // SIMULATION ONLY: READY CHECK
+`ifndef SYNTHESIS
+    reg sim_reset_seen;
+    initial sim_reset_seen = 1'b0;
+
+    always @(posedge clk) begin
+        if (rst)
+            sim_reset_seen <= 1'b1;
+        if (!rst && sim_reset_seen && wr_ready != (update_count < 5'd14))
+            $error("level_dir: registered ready differs from the queue count");
+    end
+`endif
 
 endmodule
