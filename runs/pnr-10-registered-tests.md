@@ -64,7 +64,5 @@ see it; record ooc-06 named the response decode as a likely device path.
   placement constraint or a register at the engine's side of the port would
   shorten it.
 
-Neither is built. This picture of seed 1 (`placement-pnr10-seed1.png`,
-one block per tile) shows partition 0's engine red, partition 1's pink,
-the controllers purple, the arbiters green, the publishers blue and the
-rest grey.
+Neither is built. A picture of seed 1, one block per tile, was committed
+with this record and replaced by that of record pnr-12.
