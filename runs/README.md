@@ -61,3 +61,4 @@ the fix that followed. Figures quote the tools' own reports.
 | [pnr-11-d014036](pnr-11-d014036.md) | four seeds of the engine's response register | all four routed; core 77.07, 76.89, 79.87, 79.85 MHz; every other clock met; no hold violation; logs lost with the machine |
 | [ooc-08-port-paths](ooc-08-port-paths.md) | three engine paths near the response register out of context | engine 98.19/97.01 to 97.23/99.42 MHz against 120, no cycle added |
 | [pnr-12-7f0c943](pnr-12-7f0c943.md) | four seeds after the reset, port and packetizer paths | core 86.84, 85.48, 84.82, 85.89 MHz against 90, the best so far; every other clock met; no hold violation; placement picture |
+| [full-08-f50a54d](full-08-f50a54d.md) | full-length runs with the 1,024-entry operation FIFO | seven cases clean, `er3_sealed_amend` again among them; fills lose 5,355 to 5,580 per partition, `r1_amend_all` 14,355 and 15,120; every book mix loses input |
