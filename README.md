@@ -68,26 +68,27 @@ run outside CI:
 
 Figures name the commit and run record that produced them. The engine is the
 overlapped one (dispatch, lookahead window, execute) from commit 8748f26, with
-the walk batch and the less full bucket of 2b10420 to 4f6e62a, and the timing
-changes of records ooc-03, ooc-04 and ooc-06, none of which adds a cycle.
-Figures from full-length runs come from commit 12084de, before the timing
-changes of records ooc-04 and ooc-06; the store unit bench gives the same
-cycle counts at every later commit.
+the walk batch and the less full bucket of 2b10420 to 4f6e62a, the response
+register of d014036 (a cycle more per read), the skid register of 7f0c943,
+and the timing changes of records ooc-03 to ooc-08 and pnr-12, none of which
+adds a cycle to an operation. Figures from full-length runs come from commit
+f50a54d (record full-08); the store unit bench gives byte-identical logs at
+every later commit.
 
 | target | state | figure and record |
 | --- | --- | --- |
-| both partitions end to end at full width against the reference model | met for every CI case | 51 of 51 on both images, commit 35f2769 (clean-clone CI run, `sim` check) |
+| both partitions end to end at full width against the reference model | met for every CI case | 51 of 51 on both images with identical conflated output, commit 7f0c943 (`tools/sim_cases.sh --images`); 35f2769 in a clean-clone CI run (`sim` check) |
 | subscriber's book exact at every interval end | met where no input is lost | `sim` check |
 | A/B output skew under 1 us | met | 0 ns: both copies leave from one buffer |
-| rated input 3.70 M messages/s per partition, no message lost | met for 7 of 11 full-length mixes, missed on a full book | churn, amend, build, hot re-price, both drift runs and `er3_sealed_amend` lose nothing at 17.6 to 21.8 cycles per message; the fills lose about 5,600 of 200,000 per partition and `r1_amend_all` about 12,800 to 13,000 (commit 12084de, `runs/full-05-after-walk-batch.md`); every rated mix loses input on a book of 200,000 orders (`runs/snap-03-book-rated.md`, commit e8674f1) |
-| bus 85% busy in the busiest mix, or the margin left | measured | bus busy in traffic at most 69% (the fills), so 16 points are left; controller busy over pending 85 to 91% (commit 12084de, `runs/full-05-after-walk-batch.md`) |
+| rated input 3.70 M messages/s per partition, no message lost | met for 7 of 11 full-length mixes, missed on a full book | churn, amend, build, hot re-price, both drift runs and `er3_sealed_amend` lose nothing at 17.7 to 22.1 cycles per message; the fills lose 5,355 to 5,580 of 200,000 per partition and `r1_amend_all` 14,355 and 15,120; every rated mix loses input on a book of 200,000 orders, the churn about 118,000 of 420,000 (commit f50a54d, `runs/full-08-f50a54d.md`) |
+| bus 85% busy in the busiest mix, or the margin left | measured | bus busy in traffic at most 72% (`snap_book_build`), so 13 points are left; controller busy over pending 84 to 91% (commit f50a54d, `runs/full-08-f50a54d.md`) |
 | DR8 boundary slip, 1,500- and 9,000-byte frames | measured and explained | 9,000-byte frames: no slip beyond the table clear; 1,500-byte frames: 6 cycles or less against 2,270 that a replay without the TX FIFO predicts, because the 32 KB TX FIFO absorbs the backlog for about 90 intervals (specification, "Output rate and slip"; `runs/full-03-wide-walk.md`) |
-| order store holds 200,000 orders, sequential, strided and random IDs | met in the store unit test, missed at the rated input on the top level | unit test: stash peak 12, 11, 17, no stalls; top level: the fills lose about 5,600 per partition |
+| order store holds 200,000 orders, sequential, strided and random IDs | met in the store unit test, missed at the rated input on the top level | unit test: stash peak 12, 11, 17, no stalls; top level: the fills lose 5,355 to 5,580 per partition (`runs/full-08-f50a54d.md`) |
 | engine cycles per message | recorded | unit bench: add 12.0, amend 12.1, delete 12.1, pop 17.8 from request to record (commit 5742667, `runs/ooc-03-execute-enables.md`); a walk costs 51.4 execute cycles, 1.20 moves per walk over a fill (`runs/full-04-walk-batch.md`) |
-| core clock 90 MHz in the full device | missed | seeds 1 to 4 of commit d087f94 routed at 84.17, 81.90, 81.51 and 84.34 MHz (`runs/pnr-07-controller-reset.md`); the RTL of commit 66a06d9 at 84.62, 84.41, 77.91 and 81.04 MHz (`runs/pnr-08-walk-selects.md`); seeds 2 to 4 of c53a51b at 77.76, 81.59 and 78.68 MHz, seed 1 unrouted (`runs/pnr-09-c53a51b.md`); seeds 1 and 4 of 30fde7f at 70.71 and 77.48 MHz, on paths from the controller's response decode into the write-back bucket that commit deb7c84 registered and into lookahead's `e_near`, seeds 2 and 3 unfinished (`runs/pnr-10-registered-tests.md`) |
-| committed seed and one other meet every clock, hold included | missed | on all four seeds of d087f94 every clock but the core met (tx 140.69 to 151.98, rx 150.60 to 199.92, mgmt 128.88 to 143.74 MHz) and the router found no hold violation (`runs/pnr-07-controller-reset.md`) |
-| device use | recorded | 69,687 of 83,640 LUT cells (83%), 38,657 flip-flops, 164 of 208 DP16KD (commit 30fde7f, `runs/pnr-10-registered-tests.md`) |
-| engine out of context at 120 MHz | missed | whole engine 96.53 and 101.41 MHz, execute alone 102.50 and 98.78 MHz (seeds 1 and 2, commit 58ccc13, `runs/ooc-07-wide-way.md`); 92.67 and 96.20 MHz at deb7c84 (`runs/ooc-06-registered-tests.md`) |
+| core clock 90 MHz in the full device | missed | seeds 1 to 4 of commit 7f0c943 routed at 86.84, 85.48, 84.82 and 85.89 MHz, the best so far (`runs/pnr-12-7f0c943.md`); d014036 at 77.07, 76.89, 79.87 and 79.85 MHz (`runs/pnr-11-d014036.md`); earlier routes in records pnr-07 to pnr-10 |
+| committed seed and one other meet every clock, hold included | missed | on all four seeds of 7f0c943 every clock but the core met (tx 136.69 to 148.96, rx 140.53 to 199.00, mgmt 109.25 to 119.55 MHz) and the router found no hold violation (`runs/pnr-12-7f0c943.md`) |
+| device use | recorded | 70,908 of 83,640 LUT cells (84%), 39,553 flip-flops, 164 of 208 DP16KD (commit 7f0c943, `runs/pnr-12-7f0c943.md`); the 1,024-entry operation FIFO of f50a54d adds ten DP16KD |
+| engine out of context at 120 MHz | missed | whole engine 97.23 and 99.42 MHz (seeds 1 and 2, commit b1b1a99, `runs/ooc-08-port-paths.md`); execute alone 102.50 and 98.78 MHz at 58ccc13 (`runs/ooc-07-wide-way.md`) |
 | SRAM controller out of context at 120 MHz | met | 125.20 and 128.06 MHz (seeds 1 and 2, commit af31de1, `runs/ooc-05-response-valid.md`) |
 | clock crossings within their routed bounds | met | all 33 kinds of crossing found and met on seeds 1 to 4 of d087f94, closest margin 0.27 ns (`runs/cdc-01-routed-bounds.md`) |
 | hold checked by the router | shown | nextpnr-ecp5 reports and fails a planted hold violation (`runs/hold-01-probe.md`); no seed of d087f94 has one |
@@ -100,59 +101,52 @@ cycle counts at every later commit.
 | dual-boot flash image | checked on stand-in bitstreams | `flow/flash.sh`; not yet on routed images |
 | link supervision and each domain's reset alone | met | `link_*`, `l1_*`, `l2_*`, `reset_*` cases, every domain's reset in CI (`runs/sim-05-supervision-resets.md`, `runs/sim-06-fast-clear.md`); MDC at 439.98 ns against 400 ns at +50 ppm (`runs/mdio-01-mdc-period.md`); every waiting PHY read within eight reads at any poll period (`runs/mdio-02-poll-order.md`) |
 | Murphi models | met in cut-down configurations | every configuration passes within 300 s with four threads, 17 planted variants caught, the three-ID stall run with the pop lane included (`runs/murphi-04-stall-cut.md`) |
-| testbench covers 90% of RTL lines | met | 95.4% of `rtl/` lines over the CI cases on both images (`runs/cov-02-ci-both-images.md`) |
+| testbench covers 90% of RTL lines | met | 96.5% of `rtl/` lines over the CI cases on both images (commit d014036, `runs/cov-03-d014036.md`) |
 | four-state run shows no unknown control output after reset | met | `smoke4` check, Icarus |
-| smoke test on the synthesized netlist | met for `basic` | passes in 56 minutes with outputs byte-identical to the RTL run, and fails with the block RAM ports swapped (RTL of commit 9892f7c, `runs/netlist-01-smoke.md`, `make netlist`) |
+| smoke test on the synthesized netlist | met for `basic` | passes in 73 minutes of simulation with outputs byte-identical to the RTL run (RTL of commit d014036, `runs/netlist-02-d014036.md`, `make netlist`); fails with the block RAM ports swapped (`runs/netlist-01-smoke.md`) |
 | planted faults caught | met in the clean-clone CI run of commit 35f2769 | F1 to F8, F10 and F11 caught; F9 is equivalent and listed |
 
 ## Known issues
 
-- **Rated input at high fill.** The fills lose about 5,600 of 200,000
-  messages per partition and `r1_amend_all` about 12,800 to 13,000 in its build, at
-  22.3 engine cycles per message against 24.35 (commit 12084de, record
-  full-05). On a book of 200,000 orders every rated mix loses input: at commit
-  12084de the churn loses about 109,000 of 420,000 messages at 32.2 engine
-  cycles per message, with far more walks than a fill, and the amend mix
-  about 45,000 at 26.8 (records full-05 and snap-03). This is the largest
-  rate miss. The walk's first batch of 20 words waits about 31
-  cycles in execute, and execute idles about 4 cycles per message waiting
-  for the window. Moving the first walk batch into lookahead is the next
-  step. A branch that went after that wait cut the fills' loss to 3,100 to
-  3,465 per partition but doubled that of `r1_amend_all` and cost the engine
-  10 to 17 MHz out of context. It was not kept, and its commits were lost
-  with the machine that held them (record full-06). These cases are listed
-  in `tests/known_failures.txt`.
+- **Rated input at high fill.** The fills lose 5,355 to 5,580 of 200,000
+  messages per partition and `r1_amend_all` 14,355 and 15,120 in its build,
+  at 22.4 to 23.1 engine cycles per message against 24.35 (commit f50a54d,
+  record full-08). On a book of 200,000 orders every rated mix loses input:
+  the churn about 118,000 of 420,000 messages at 33.5 engine cycles per
+  message, with far more walks than a fill, and the amend mix about 53,000
+  at 27.5. This is the largest rate miss. The walk's first batch of 20 words
+  waits about 31 cycles in execute, and execute idles about 4 cycles per
+  message waiting for the window; the response register of d014036 added a
+  cycle to every read (record full-07). Three attempts have missed it: the
+  walk batch (record full-04, which halved the fills' loss), a branch that
+  moved the first walk batch's wait (record full-06, not kept: it cut the
+  fills' loss to about 3,300 but doubled that of `r1_amend_all` and cost the
+  engine 10 to 17 MHz), and a six-entry window (record full-07, no gain). A
+  deeper operation FIFO (f50a54d) absorbs the bursts of `er3_sealed_amend`
+  but not a steady shortfall. These cases are listed in
+  `tests/known_failures.txt`.
+
 - **Core clock.** No routed seed reaches 90 MHz. The best figures are
-  84.62 MHz (RTL of 66a06d9, record pnr-08) and 84.34 MHz (d087f94, record
-  pnr-07); seeds 2 to 4 of c53a51b reached 77.76 to 81.59 MHz (record
-  pnr-09). Every worst path since pnr-07 lies in the engine, 12 LUT levels
-  or fewer with about 10.2 ns of routing, between execute's batch and
-  lookup registers and lookahead's stale test, request registers and
-  execute's state. Records ooc-06 and ooc-07 register those tests and the
-  wide steps' read index and take the engine out of context from
-  90.85/82.49 to 96.53/101.41 MHz against the aim of 120, with no cycle
-  added; what is left is listed in record ooc-07. In the device, seed 1
-  of 30fde7f (ooc-06, not ooc-07) fell to 70.71 MHz: `fix_bucket`, which
-  deb7c84 registered from the batch counters' next values, now follows the
-  controller's response decode, which crosses the die twice (11.77 ns of
-  routing, record pnr-10). Out of context the engine's input ports are not
-  timed, so this path was not seen there. Taking `fix_bucket` a cycle later
-  or registering the response's corrected flag at the engine is the next
-  step; it is not built. Seed 4 (77.48 MHz) ends on another port path, the
-  response into lookahead's `e_near`. Seeds 2 and 3 did not finish. Three
-  attempts on the old engine reached 83.96 MHz at best (records pnr-02,
-  pnr-03), and four on the overlapped one 84.62 MHz at best.
-- **Device size and route time.** The shipping image fills 83% of the LUT
-  cells (69,530, record pnr-09). Router1 took 3,159 to 6,379 s per seed
-  on a shared machine in records pnr-07 and pnr-09, and seed 1 of c53a51b
-  did not converge (260,000 overused arcs after 5,900 s). One engine is
-  about 18,900 LUT4 against the requirements' estimate of 5,500, and
-  execute about 13,000 of them (record ooc-06). The upgrade image needs
-  97% of the LUT cells (81,223) and 176 of 208 DP16KD; no seed of it has
-  finished routing in records pnr-04 and pnr-07, and on c53a51b seeds 1
-  and 2 still had 29,081 and 52,599 overused arcs after about 13,000 s of
-  router1 when the session had to end (seeds 3 and 4 were stopped at their
-  start to leave cores to the shipping image).
+  86.84, 85.48, 84.82 and 85.89 MHz on seeds 1 to 4 of 7f0c943 (record
+  pnr-12), 0.40 to 0.68 ns short of the 11.11 ns period. Since record pnr-11
+  every worst path is a short chain of one to nine LUTs with 8.5 to 11.3 ns
+  of routing, from a flip-flop into the enables of many flip-flops across
+  the die: the seal decision into execute's interval registers, the level
+  directory's ready into execute's sequencer gate, the arbiter's gap timeout
+  compare and its sequence compare. Commits d6f5443, b8b169f and 9b4c59c
+  take the four paths of pnr-12 without adding a cycle, and have not been
+  routed yet. The engine is 97.23 and 99.42 MHz out of context against
+  the aim of 120 (record ooc-08). More than three attempts on each engine
+  have missed 90 MHz in the device.
+
+- **Device size and route time.** The shipping image fills 84% of the LUT
+  cells (70,908, record pnr-12), and router1 took 2,147 to 2,521 s per seed
+  there. One engine is about 19,300 LUT4 against the requirements' estimate
+  of 5,500, and execute about 13,000 of them (records ooc-06, ooc-08). The
+  upgrade image needs 97% of the LUT cells (81,876 at 4279bd1) and 176 of
+  208 DP16KD; no seed of it has finished routing in records pnr-04 and
+  pnr-07, nor on c53a51b.
+
 - **Snapshot.** No cycle completes at the rated input in mixes whose
   conflated feed fills the output line, because the snapshot yields to it
   as the requirements state; at a book of 200,000 orders the engine also
@@ -188,12 +182,13 @@ cycle counts at every later commit.
   would leave as an undefined conflated type. No case produces one, and a
   simulation-only check in the flush walk now stops any run in which it
   happens; the hardware has no guard.
-- **Not run again on the current RTL.** The timing commits of records
-  ooc-06 and ooc-07 were checked with the store bench (logs byte-identical),
-  lint, the Icarus four-state run and the CI cases on both images. Line
-  coverage (record cov-02), the netlist smoke test (record netlist-01, RTL of
-  9892f7c), the full-length runs (commit 12084de) and the Murphi models were
-  not run again on them, for lack of time in the session.
+- **Not run again on the current RTL.** Line coverage (record cov-03) and
+  the netlist smoke test (record netlist-02) ran at d014036, the full-length
+  runs at f50a54d (record full-08); the Murphi models were not run again,
+  because they do not model the RTL's timing changes. Later commits were
+  checked with the unit benches (store bench logs byte-identical), lint and
+  the CI cases on both images.
+
 - **Drift over a second.** `long_churn_drift` (1.1 s, `make long`) passed
   on commit 9892f7c with a slip growing by about 2.6 us per interval from
   the first interval, against the specification's 2.91 us per interval after
