@@ -38,6 +38,12 @@ module rx_frame_fifo #(
             gray2bin[k] = ^(g >> k);
     endfunction
 
+    function [P/2-1:0] low_bin(input [P/2-1:0] g, input high_parity);
+        integer k;
+        for (k = 0; k < P / 2; k = k + 1)
+            low_bin[k] = (^(g >> k)) ^ high_parity;
+    endfunction
+
     function [3:0] gray2bin4(input [3:0] g);
         gray2bin4 = {g[3], g[3] ^ g[2], g[3] ^ g[2] ^ g[1], g[3] ^ g[2] ^ g[1] ^ g[0]};
     endfunction
@@ -72,8 +78,11 @@ module rx_frame_fifo #(
     mac_sync         sync_clear_req (.clk(rx_clk), .in(clear_req), .out(clear_req_rx));
     mac_sync #(.WIDTH(P)) sync_rd   (.clk(rx_clk), .in(rd_gray),   .out(rd_gray_rx));
 
-    // The read pointer lags here by a cycle, which only makes the room look smaller.
+    // The read pointer lags here by two cycles, which only makes the room look smaller.
     localparam [P-1:0] ROOM_LIMIT = (1 << ADDR_BITS) - 1;
+    localparam         H = P / 2;       // low bits converted in the second stage
+    reg  [P-1:H] rd_high_rx;            // converted high bits
+    reg  [H-1:0] rd_low_gray_rx;
     reg  [P-1:0] rd_ptr_rx;
     reg          room;                  // two words free at least
 
@@ -105,10 +114,34 @@ module rx_frame_fifo #(
                               lane == 2'd2 ? {word[31:16], rx_data, 8'd0} :
                                              {word[31:8], rx_data};
 
+    // The conversion takes two stages. In one, synthesis shared the
+    // reductions into a nine-LUT chain that missed the RX clock in the device.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [P-1:0] rd_bin_rx = gray2bin(rd_gray_rx);     // high bits used
+    /* verilator lint_on UNUSEDSIGNAL */
+
     always @(posedge rx_clk) begin
-        rd_ptr_rx <= gray2bin(rd_gray_rx);
-        room      <= wr_ptr - rd_ptr_rx < ROOM_LIMIT;
+        rd_high_rx     <= rd_bin_rx[P-1:H];
+        rd_low_gray_rx <= rd_gray_rx[H-1:0];
+        rd_ptr_rx      <= {rd_high_rx, low_bin(rd_low_gray_rx, rd_high_rx[H])};
+        room           <= wr_ptr - rd_ptr_rx < ROOM_LIMIT;
     end
+
+    // SIMULATION ONLY: CONVERSION CHECK
+`ifndef SYNTHESIS
+    reg [P-1:0] sim_gray_1, sim_gray_2;
+    reg [1:0]   sim_age;
+    initial sim_age = 2'd0;
+
+    always @(posedge rx_clk) begin
+        sim_gray_1 <= rd_gray_rx;
+        sim_gray_2 <= sim_gray_1;
+        if (sim_age != 2'd3)
+            sim_age <= sim_age + 2'd1;
+        else if (rd_ptr_rx != gray2bin(sim_gray_2))
+            $error("rx_frame_fifo: two-stage read pointer differs from its conversion");
+    end
+`endif
 
     always @(posedge rx_clk) begin
         ram_write <= 1'b0;
