@@ -169,6 +169,8 @@ module ab_arbiter (
     reg [31:0] wait_cycles;
     reg        take_b;                  // line being consumed
     reg [63:0] msg_seq;
+    reg [15:0] msg_behind;              // next_seq - msg_seq, below a packet's count
+    reg        msg_current;             // msg_seq == next_seq
     reg [31:0] duplicates_added;        // added to the counter a cycle later
 
     // HEAD COMPARISONS
@@ -179,6 +181,7 @@ module ab_arbiter (
     reg        a_passed, b_passed;             // last < next
     reg        a_before_b;                     // a first <= b first
     reg [31:0] a_gap, b_gap;
+    reg [15:0] a_behind, b_behind;             // next - first of a covering head
     reg        timed_out;                      // wait_cycles >= timeout in S_DECIDE
 
     always @(posedge clk) begin
@@ -192,6 +195,8 @@ module ab_arbiter (
             a_before_b    <= a_first <= b_first;
             a_gap         <= saturate_64(a_first - next_seq);
             b_gap         <= saturate_64(b_first - next_seq);
+            a_behind      <= next_seq[15:0] - a_first[15:0];
+            b_behind      <= next_seq[15:0] - b_first[15:0];
             timed_out     <= {1'b0, wait_cycles} + 33'd1 >= {1'b0, cfg_gap_timeout};
         end
     end
@@ -291,6 +296,8 @@ module ab_arbiter (
                     b_take  <= !a_cover;
                     take_b  <= !a_cover;
                     msg_seq <= a_cover ? a_first : b_first;
+                    msg_behind  <= a_cover ? a_behind : b_behind;
+                    msg_current <= a_cover ? a_behind == 16'd0 : b_behind == 16'd0;
                     waiting <= 1'b0;
                     state   <= S_CONSUME;
                 end else if (a_ahead || b_ahead) begin
@@ -312,17 +319,22 @@ module ab_arbiter (
                 end
             end
 
+            // The entry is loaded in every cycle and written only for a
+            // message that is due, so the write decision reaches no data
+            // enable. msg_current stands for msg_seq == next_seq.
             S_CONSUME: begin
+                fifo_entry <= {msg_op, msg_side, msg_id, msg_price, msg_qty, msg_seq};
                 if (msg_valid) begin
                     msg_seq <= msg_seq + 64'd1;
-                    if (msg_seq == next_seq) begin
+                    if (msg_current) begin
                         fifo_write <= 1'b1;
-                        fifo_entry <= {msg_op, msg_side, msg_id, msg_price, msg_qty, msg_seq};
                         next_seq   <= next_seq + 64'd1;
                         cnt_msgs_in <= saturating_add(cnt_msgs_in, 32'd1);
                         if (msg_op == `OP_OTHER)
                             cnt_unsupported <= saturating_add(cnt_unsupported, 32'd1);
                     end else begin
+                        msg_behind  <= msg_behind - 16'd1;
+                        msg_current <= msg_behind == 16'd1;
                         duplicates_added <= 32'd1;
                     end
                 end
@@ -335,9 +347,10 @@ module ab_arbiter (
         end
     end
 
-    // SIMULATION ONLY: TIMEOUT CHECK
+    // SIMULATION ONLY: REGISTERED COMPARE CHECKS
     // The registered timeout must equal the compare on the present count in
-    // S_DECIDE, unless GAP_TIMEOUT_CYCLES changed in the cycle before.
+    // S_DECIDE, unless GAP_TIMEOUT_CYCLES changed in the cycle before, and
+    // msg_current the sequence compare in S_CONSUME.
 `ifndef SYNTHESIS
     reg        sim_reset_seen;
     reg [31:0] sim_timeout_last;
@@ -350,6 +363,8 @@ module ab_arbiter (
         if (!rst && sim_reset_seen && state == S_DECIDE && waiting && cfg_gap_timeout == sim_timeout_last &&
             timed_out != (wait_cycles >= cfg_gap_timeout))
             $error("ab_arbiter: registered gap timeout differs from the compare");
+        if (!rst && sim_reset_seen && state == S_CONSUME && msg_current != (msg_seq == next_seq))
+            $error("ab_arbiter: msg_current differs from the sequence compare");
     end
 `endif
 
