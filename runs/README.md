@@ -62,3 +62,4 @@ the fix that followed. Figures quote the tools' own reports.
 | [ooc-08-port-paths](ooc-08-port-paths.md) | three engine paths near the response register out of context | engine 98.19/97.01 to 97.23/99.42 MHz against 120, no cycle added |
 | [pnr-12-7f0c943](pnr-12-7f0c943.md) | four seeds after the reset, port and packetizer paths | core 86.84, 85.48, 84.82, 85.89 MHz against 90, the best so far; every other clock met; no hold violation; placement picture |
 | [full-08-f50a54d](full-08-f50a54d.md) | full-length runs with the 1,024-entry operation FIFO | seven cases clean, `er3_sealed_amend` again among them; fills lose 5,355 to 5,580 per partition, `r1_amend_all` 14,355 and 15,120; every book mix loses input |
+| [pnr-13-f50a54d](pnr-13-f50a54d.md) | four seeds with the 1,024-entry operation FIFO | core 87.97, 85.79, 79.61, 82.30 MHz; seed 3 misses p1 rx A (116.35 MHz) on a nine-LUT Gray conversion; arbiter sequence compare found |
