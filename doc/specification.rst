@@ -2064,6 +2064,15 @@ stale tests stay exact, because an entry is marked by every write offered from
 the cycle it starts until it retires, and execute uses its own reads only when
 all of them are in.
 
+Two parts of the tag test are made in the cycle in which the engine registers
+the response, from the controller's tag word and the remainder of the entry
+that the response's tag names: the 18-bit difference of the tag's kind, bucket
+bit and key remainder from the wanted ones, and the empty, valid-code and
+order-kind tests of the kind and state field. The near test (at most one bit of
+the difference set, without a subtraction) and the exact test then start at
+these flip-flops in the next cycle, as before, and no cycle is added. Only the
+tail entry's remainder is written, and it has no read outstanding.
+
 The snapshot port has the read signals only (``snp_req_*``, ``snp_rsp_*``,
 tag of 4 bits). Its words are issued one at a time, each in a cycle in which
 the engine's queue is empty and no patch write is waiting, so a snapshot read

@@ -338,6 +338,8 @@ module engine #(
         .rsp_valid           (rq_valid),
         .rsp_tag             (rq_tag),
         .rsp_entry_ahead     (rsp_tag[5:3]),
+        .rsp_alt_ahead       (rsp_tag[1]),
+        .rsp_tag_ahead       (rsp_word0[26:5]),
         .rsp_data            (rq_data),
         .rsp_word0           (rq_word0),
         .rsp_corrected       (rq_corrected),

@@ -68,6 +68,8 @@ module lookahead #(
     input  wire         rsp_valid,
     input  wire [5:0]   rsp_tag,
     input  wire [2:0]   rsp_entry_ahead,    // entry of the response a cycle before rsp_valid
+    input  wire         rsp_alt_ahead,      // its bucket (way bit 1), the same cycle
+    input  wire [21:0]  rsp_tag_ahead,      // its tag's kind, state and key (word 0 bits 26:5), the same cycle
     input  wire [134:0] rsp_data,
     input  wire [35:0]  rsp_word0,
     input  wire         rsp_corrected,
@@ -357,14 +359,42 @@ module lookahead #(
 
     // The entry's key remainder is read from the tag at the controller's
     // port, a cycle ahead, so that the near test starts at a flip-flop.
-    // Only the tail entry is written, and it has no read outstanding.
-    always @(posedge clk)
-        rsp_rem <= e_rem[rsp_entry_ahead];
+    // Only the tail entry is written, and it has no read outstanding. The
+    // tag's difference from the wanted kind and key, and the tests of its
+    // kind and state field alone, are registered in that same cycle from the
+    // controller's response, so the near test starts at the difference
+    // instead of at the response register and the remainder.
+    reg  [17:0] rsp_diff;
+    reg         rsp_empty, rsp_code, rsp_order;
 
-    wire [17:0] rsp_diff   = {rsp_word0[26:25], rsp_word0[20:5]} ^ {2'b01, rsp_way[1], rsp_rem};
-    wire        rsp_empty  = rsp_ks == 6'd0;
-    wire        rsp_near   = !rsp_empty && ((rsp_diff & (rsp_diff - 18'd1)) == 18'd0 || !valid_code(rsp_ks));
-    wire        rsp_exact  = rsp_diff == 18'd0 && valid_code(rsp_ks);
+    always @(posedge clk) begin
+        rsp_rem   <= e_rem[rsp_entry_ahead];
+        rsp_diff  <= {rsp_tag_ahead[21:20], rsp_tag_ahead[15:0]} ^
+                     {2'b01, rsp_alt_ahead, e_rem[rsp_entry_ahead]};
+        rsp_empty <= rsp_tag_ahead[21:16] == 6'd0;
+        rsp_code  <= valid_code(rsp_tag_ahead[21:16]);
+        rsp_order <= rsp_tag_ahead[21:20] == 2'b01;
+    end
+
+    // At most one bit of the difference set, without a subtraction, so
+    // that synthesis builds a tree of LUTs instead of a carry chain.
+    function at_most_one;
+        input [17:0] d;
+        reg   seen, two;
+        integer b;
+        begin
+            seen = 1'b0;
+            two  = 1'b0;
+            for (b = 0; b < 18; b = b + 1) begin
+                two  = two | (seen & d[b]);
+                seen = seen | d[b];
+            end
+            at_most_one = !two;
+        end
+    endfunction
+
+    wire        rsp_near   = !rsp_empty && (at_most_one(rsp_diff) || !rsp_code);
+    wire        rsp_exact  = rsp_diff == 18'd0 && rsp_code;
     wire [17:0] comp_diff  = {rsp_data[134:133], rsp_data[128:113]} ^
                              {2'b01, rsp_tag[0] ? e_cand1[rsp_entry][1] : e_cand0[rsp_entry][1], rsp_rem};
     wire        comp_pending = comp_diff == 18'd0 && rsp_data[134:129] != KS_CLEAN && !rsp_uncorrectable;
@@ -471,7 +501,7 @@ module lookahead #(
         if (rsp_ring && !rsp_tag[2]) begin
             e_have[rsp_entry][rsp_way]  <= 1'b1;
             e_near[rsp_entry][rsp_way]  <= rsp_near;
-            e_exact[rsp_entry][rsp_way] <= rsp_exact && rsp_ks[5:4] == 2'b01;
+            e_exact[rsp_entry][rsp_way] <= rsp_exact && rsp_order;
             e_empty[rsp_entry][rsp_way] <= rsp_empty;
         end
         if (rsp_ring && rsp_tag[2]) begin
@@ -756,6 +786,13 @@ module lookahead #(
     reg         sim_reset_seen;
     reg [134:0] sim_p_data;                 // the lane's record, loaded only when taken
 
+    // the tag tests as made from the response register and the remainder
+    wire [17:0] sim_diff  = {rsp_word0[26:25], rsp_word0[20:5]} ^ {2'b01, rsp_way[1], rsp_rem};
+    wire        sim_empty = rsp_ks == 6'd0;
+    wire        sim_near  = !sim_empty && ((sim_diff & (sim_diff - 18'd1)) == 18'd0 || !valid_code(rsp_ks));
+    wire        sim_exact = sim_diff == 18'd0 && valid_code(rsp_ks);
+    wire        sim_order = rsp_ks[5:4] == 2'b01;
+
     initial sim_reset_seen = 1'b0;
 
     always @(posedge clk) begin
@@ -769,6 +806,9 @@ module lookahead #(
             $error("lookahead: the lane's record is not the one taken");
         if (!rst && sim_reset_seen && rsp_ring && rsp_rem != e_rem[rsp_entry])
             $error("lookahead: rsp_rem is not the remainder of the response's entry");
+        if (!rst && sim_reset_seen && rsp_ring && !rsp_tag[2] &&
+            {rsp_near, rsp_exact, rsp_empty, rsp_order} != {sim_near, sim_exact, sim_empty, sim_order})
+            $error("lookahead: the registered tag tests differ from those of the response");
     end
 `endif
 
