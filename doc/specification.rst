@@ -1547,7 +1547,10 @@ for its record. It asks only while the packetizer has room for one more
 message, so the record is taken in the cycle it arrives. The room flag is
 registered in the packetizer from the ring and descriptor counts plus the
 message written in that cycle, and only the flush writes there, so room that
-is shown stays until the record comes. While the TX FIFO is full or the tx
+is shown stays until the record comes. The packetizer's ready is this flag
+itself, so no count compare lies between a message and the frame
+registers; the flag is never set on a full ring or full descriptors, and it
+sees the ring's free mark a cycle late. While the TX FIFO is full or the tx
 domain is in reset, the flush therefore waits before its next pop, and
 execute never holds a decided record for the output.
 

@@ -71,7 +71,11 @@ module feed_packetizer (
     wire        desc_full = (desc_count == DESC_DEPTH);
     wire [9:0]  desc_head = desc_mem[desc_rd];
 
-    assign msg_ready = ~rst & (ring_used != RING_MSGS) & ~desc_full;
+    // A message is taken only on the registered room flag below, which is
+    // never set when the ring or the descriptors are full, so no count
+    // compare lies between a message and the frame registers. The flag
+    // lags the free mark by a cycle.
+    assign msg_ready = ~rst & msg_room;
 
     wire msg_fire    = msg_valid & msg_ready;
     reg  fill_last;                    // the next message fills the frame
@@ -441,6 +445,12 @@ module feed_packetizer (
     always @(posedge clk)
         if (reset_seen && !rst && fill_last != (frame_fill + 9'd1 >= max_msgs))
             $error("feed_packetizer: fill_last does not follow frame_fill and max_msgs");
+
+    // The room flag is taken as ready: it must never be set on a full ring
+    // or full descriptors.
+    always @(posedge clk)
+        if (reset_seen && !rst && msg_room && (ring_used == RING_MSGS || desc_full))
+            $error("feed_packetizer: room flag set with the ring or the descriptors full");
 `endif
 
 endmodule
