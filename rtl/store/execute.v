@@ -1372,6 +1372,36 @@ module execute #(
         end
     endtask
 
+    // KEPT COPIES
+    // The walk's copies of the entries on its path are loaded here, outside
+    // the sequencer's gated case. The walk states that load whole copies
+    // wait on no gate (their state codes carry none), so their enables start
+    // at the state register instead of at the gate inputs; the link patch
+    // of E_MOVE_FIX keeps its directory gate.
+    integer kw;
+
+    always @(posedge clk)
+        case (state[5:0])
+        E_WALK_PICK[5:0], E_WALK_PICK2[5:0]:
+            step_data[0] <= rbuf[wide_way];
+        E_WALK_EVAL[5:0]: begin
+            if (walk_len == 5'd0)
+                step_data[0] <= rbuf[2];
+            for (kw = 1; kw < 4; kw = kw + 1)
+                if (above_tip[kw])
+                    step_data[kw] <= rbuf[{1'b0, pick1}];
+        end
+        E_MOVE_FIX[5:0]:
+            if (!dir_gate)
+                for (kw = 0; kw < 4; kw = kw + 1) begin
+                    if (dl && !dh_src && kept_prev[kw])
+                        step_data[kw][107:90] <= move_dst;
+                    if (dl && !dt_src && kept_next[kw])
+                        step_data[kw][89:72] <= move_dst;
+                end
+        default: ;
+        endcase
+
     // SEQUENCER
     always @(posedge clk) begin
         mu_start           <= 1'b0;
@@ -2064,7 +2094,6 @@ module execute #(
             move_dst     <= {ord_alt[root], !wide_empty[{root, 1'b0}]};
             move_stored  <= 1'b1;
             clear_slot   <= root_slot;
-            step_data[0] <= rbuf[wide_way];
             step_alt[0]  <= rbuf_alt[root];
             step_bad[0]  <= rbad[root];
             if (root_free != 4'd0) begin
@@ -2110,7 +2139,6 @@ module execute #(
             move_src     <= {ord_alt[{wide_pair, deep[1]}], deep[0]};
             move_dst     <= {wide_alt[deep], !wide_empty[{deep, 1'b0}]};
             clear_slot   <= deep_root;
-            step_data[0] <= rbuf[wide_way];
             step_alt[0]  <= rbuf_alt[{wide_pair, deep[1]}];
             step_bad[0]  <= rbad[{wide_pair, deep[1]}];
             if (root_free != 4'd0) begin
@@ -2149,13 +2177,11 @@ module execute #(
         // it is read only when the walk goes on or moves into it.
         E_WALK_EVAL[5:0]: begin
             if (walk_len == 5'd0) begin
-                step_data[0] <= rbuf[2];
                 step_alt[0]  <= rbuf_alt[2];
                 step_bad[0]  <= rbad[2];
             end
             for (way = 1; way < 4; way = way + 1)
                 if (above_tip[way]) begin
-                    step_data[way] <= rbuf[{1'b0, pick1}];
                     step_alt[way]  <= rbuf_alt[{1'b0, pick1}];
                     step_bad[way]  <= rbad[{1'b0, pick1}];
                 end
@@ -2362,12 +2388,6 @@ module execute #(
             pb_link           <= 1'b0;
             pb_old            <= move_src;
             pb_new            <= move_dst;
-            for (way = 0; way < 4; way = way + 1) begin
-                if (dl && !dh_src && kept_prev[way])
-                    step_data[way][107:90] <= move_dst;
-                if (dl && !dt_src && kept_next[way])
-                    step_data[way][89:72] <= move_dst;
-            end
             fx_ret            <= E_MOVE_NEXT;
             state             <= E_PATCH;
         end
@@ -2869,6 +2889,13 @@ module execute #(
         end else if (walk_acts && state == E_MOVE_WR && move_at_tip != (move_step == walk_len)) begin
             $error("execute: move_at_tip does not follow move_step and walk_len in E_MOVE_WR");
         end
+
+    // The kept copies load outside the gated case in the walk states, which
+    // must therefore never wait on a gate.
+    always @(posedge clk)
+        if (!rst && sim_reset_seen && (dir_gate || mu_gate || post_gate) &&
+            (state[5:0] == E_WALK_PICK[5:0] || state[5:0] == E_WALK_PICK2[5:0] || state[5:0] == E_WALK_EVAL[5:0]))
+            $error("execute: a walk state that loads the kept copies waits on a gate");
 
     // Masks and clean flags beside their entries
     always @(posedge clk)
