@@ -2072,7 +2072,8 @@ the response, from the controller's tag word and the remainder of the entry
 that the response's tag names: the 18-bit difference of the tag's kind, bucket
 bit and key remainder from the wanted ones, and the empty, valid-code and
 order-kind tests of the kind and state field. The near test (at most one bit of
-the difference set, without a subtraction) and the exact test then start at
+the difference set, tested in groups of four bits joined in a balanced tree,
+five LUTs deep) and the exact test then start at
 these flip-flops in the next cycle, as before, and no cycle is added. Only the
 tail entry's remainder is written, and it has no read outstanding.
 

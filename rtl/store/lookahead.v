@@ -376,25 +376,32 @@ module lookahead #(
         rsp_order <= rsp_tag_ahead[21:20] == 2'b01;
     end
 
-    // At most one bit of the difference set, without a subtraction, so
-    // that synthesis builds a tree of LUTs instead of a carry chain.
-    function at_most_one;
-        input [17:0] d;
-        reg   seen, two;
-        integer b;
-        begin
-            seen = 1'b0;
-            two  = 1'b0;
-            for (b = 0; b < 18; b = b + 1) begin
-                two  = two | (seen & d[b]);
-                seen = seen | d[b];
-            end
-            at_most_one = !two;
-        end
+    // At most one bit of the difference set, without a subtraction: each
+    // group of four bits gives "all zero" and "at most one", and pairs of
+    // groups are joined in a balanced tree, so the test is four LUTs deep
+    // instead of a carry chain or a chain of eighteen.
+    function [1:0] group_test;              // {all zero, at most one} of four bits
+        input [3:0] q;
+        group_test = {q == 4'd0, !(q[0] & q[1] | q[0] & q[2] | q[0] & q[3] |
+                                   q[1] & q[2] | q[1] & q[3] | q[2] & q[3])};
     endfunction
 
-    wire        rsp_near   = !rsp_empty && (at_most_one(rsp_diff) || !rsp_code);
-    wire        rsp_exact  = rsp_diff == 18'd0 && rsp_code;
+    function [1:0] join_test;               // the same of two groups together
+        input [1:0] a, b;
+        join_test = {a[1] & b[1], a[1] & b[0] | a[0] & b[1]};
+    endfunction
+
+    wire [1:0]  nt_g0  = group_test(rsp_diff[3:0]);
+    wire [1:0]  nt_g1  = group_test(rsp_diff[7:4]);
+    wire [1:0]  nt_g2  = group_test(rsp_diff[11:8]);
+    wire [1:0]  nt_g3  = group_test(rsp_diff[15:12]);
+    wire [1:0]  nt_g4  = group_test({2'b00, rsp_diff[17:16]});
+    wire [1:0]  nt_g01 = join_test(nt_g0, nt_g1);
+    wire [1:0]  nt_g23 = join_test(nt_g2, nt_g3);
+    wire [1:0]  nt_all = join_test(join_test(nt_g01, nt_g23), nt_g4);
+
+    wire        rsp_near   = !rsp_empty && (nt_all[0] || !rsp_code);
+    wire        rsp_exact  = nt_all[1] && rsp_code;
     wire [17:0] comp_diff  = {rsp_data[134:133], rsp_data[128:113]} ^
                              {2'b01, rsp_tag[0] ? e_cand1[rsp_entry][1] : e_cand0[rsp_entry][1], rsp_rem};
     wire        comp_pending = comp_diff == 18'd0 && rsp_data[134:129] != KS_CLEAN && !rsp_uncorrectable;
