@@ -801,6 +801,15 @@ module execute #(
     reg  [12:0] bid_ladder, ask_ladder;     // of cur_price
 
     wire [12:0] base_ladder = ladder(base_side, base_price, cfg_bid_base, cfg_ask_base);
+
+    // The message's own terms of the early wide batch (see E_BASE),
+    // registered from the values that E_LOAD loads; they hold from then
+    // until the message retires, and E_BASE is at least two cycles later.
+    reg         early_cur;
+
+    always @(posedge clk)
+        early_cur <= !cur_drain && cur_type == `OP_ADD && !(cur_side ? ask_ladder[12] : bid_ladder[12]) &&
+                     cur_qty[31:24] == 8'd0;
     wire        op_side_new = cur_type == `OP_ADD ? cur_side : base_side;
 
     // Annex test of E_DECIDE
@@ -1138,18 +1147,16 @@ module execute #(
     reg         wide_pair;                  // lookup bucket whose entries are followed
     reg         wide_both;                  // both lookup buckets have been followed
     reg  [21:0] first_tag [0:7];            // tags of the first wide step
+    reg  [7:0]  first_movable;              // each of them movable, registered beside it
     reg  [16:0] wide_alt [0:3];
     reg  [16:0] deep_alt [0:3];
     reg  [3:0]  deep_movable;
-    reg  [5:0]  deep_ks;
     integer     cand;
 
     always @(*)
         for (cand = 0; cand < 4; cand = cand + 1) begin
-            deep_ks            = first_tag[{wide_pair, cand[1:0]}][21:16];
             deep_alt[cand]     = ord_alt[{wide_pair, cand[1]}] ^ alt_mask(first_tag[{wide_pair, cand[1:0]}][14:0]);
-            deep_movable[cand] = ord_movable[{wide_pair, cand[1]}] &&
-                                 (is_order(deep_ks) || is_hidden(deep_ks) || is_annex(deep_ks));
+            deep_movable[cand] = first_movable[{wide_pair, cand[1:0]}];
         end
 
     wire [17:0] deep_root = {wide_pair ? lk_b2 : lk_b1, deep[1]};
@@ -1714,9 +1721,7 @@ module execute #(
             // An add that found all four slots taken and needs no annex
             // will walk, so its wide batch starts here and runs while the
             // add is decided.
-            if (!cur_drain && cur_type == `OP_ADD && !have_free && !rec_found && !st_hit_r && !an_done &&
-                    !walk_narrow && ord_vany && !(cur_side ? ask_ladder[12] : bid_ladder[12]) &&
-                    cur_qty[31:24] == 8'd0) begin
+            if (early_cur && !have_free && !rec_found && !st_hit_r && !an_done && !walk_narrow && ord_vany) begin
                 start_wide_batch(1'b1);
                 wide_early <= 1'b1;
             end
@@ -2104,8 +2109,12 @@ module execute #(
                 walk_wide    <= 1'b1;
                 state        <= !an_done && lk_full[root] ? E_MOVE_CHECK : E_MOVE_RD;
             end else begin
-                for (way = 0; way < 8; way = way + 1)
-                    first_tag[way] <= wtag[way];
+                for (way = 0; way < 8; way = way + 1) begin
+                    first_tag[way]     <= wtag[way];
+                    first_movable[way] <= ord_movable[way / 2] &&
+                                          (is_order(wtag[way][21:16]) || is_hidden(wtag[way][21:16]) ||
+                                           is_annex(wtag[way][21:16]));
+                end
                 wide_pair <= lfsr[0];
                 wide_both <= 1'b0;
                 state     <= E_WALK_WIDE2;
@@ -2889,6 +2898,22 @@ module execute #(
         end else if (walk_acts && state == E_MOVE_WR && move_at_tip != (move_step == walk_len)) begin
             $error("execute: move_at_tip does not follow move_step and walk_len in E_MOVE_WR");
         end
+
+    // Registered terms: the early wide batch's message terms in E_BASE, and
+    // the movable flags of the first wide step in E_WALK_WIDE2.
+    always @(posedge clk) begin
+        if (!rst && sim_reset_seen && state == E_BASE &&
+            early_cur != (!cur_drain && cur_type == `OP_ADD && !(cur_side ? ask_ladder[12] : bid_ladder[12]) &&
+                          cur_qty[31:24] == 8'd0))
+            $error("execute: early_cur differs from the message's terms in E_BASE");
+        if (!rst && sim_reset_seen && state == E_WALK_WIDE2)
+            for (kw = 0; kw < 4; kw = kw + 1)
+                if (deep_movable[kw] != (ord_movable[{wide_pair, kw[1]}] &&
+                                         (is_order(first_tag[{wide_pair, kw[1:0]}][21:16]) ||
+                                          is_hidden(first_tag[{wide_pair, kw[1:0]}][21:16]) ||
+                                          is_annex(first_tag[{wide_pair, kw[1:0]}][21:16]))))
+                    $error("execute: first_movable differs from the first step's tags in E_WALK_WIDE2");
+    end
 
     // The kept copies load outside the gated case in the walk states, which
     // must therefore never wait on a gate.
