@@ -1524,7 +1524,10 @@ the controller reads and a skid register behind it. Execute and lookahead
 enter a request whenever the skid register is empty (execute first), so the
 controller's ready reaches no stage; a request that enters an empty port
 reaches the controller in the next cycle as before, and the order of
-requests is kept.
+requests is kept. Execute's sequencer waits on the level directory's room
+for an update through a flip-flop of its own, loaded from the directory's
+room of the next cycle, so the gate's net starts beside execute and not at
+the directory.
 
 Operations
 ~~~~~~~~~~

@@ -195,6 +195,7 @@ module engine #(
     wire [12:0]  dir_rd_level;
     wire [17:0]  dir_rd_head, dir_rd_tail;
     wire         dir_wr_valid, dir_wr_head, dir_wr_tail, dir_wr_set, dir_wr_clear, dir_wr_parity, dir_wr_ready;
+    wire         dir_wr_ready_next;
     wire [12:0]  dir_wr_level;
     wire [17:0]  dir_wr_head_value, dir_wr_tail_value;
     wire         pop_dir_valid, pop_dir_parity, pop_dir_done, pop_dir_listed;
@@ -469,6 +470,7 @@ module engine #(
         .dir_wr_head_value   (dir_wr_head_value),
         .dir_wr_tail_value   (dir_wr_tail_value),
         .dir_wr_ready        (dir_wr_ready),
+        .dir_wr_ready_next   (dir_wr_ready_next),
         .st_req              (ex_st_req),
         .st_req_id           (ex_st_req_id),
         .st_done             (ex_st_done),
@@ -546,6 +548,7 @@ module engine #(
         .wr_head_value  (dir_wr_head_value),
         .wr_tail_value  (dir_wr_tail_value),
         .wr_ready       (dir_wr_ready),
+        .wr_ready_next  (dir_wr_ready_next),
         .rd2_valid      (pop_dir_valid),
         .rd2_level      (pop_dir_level),
         .rd2_parity     (pop_dir_parity),

@@ -109,6 +109,7 @@ module execute #(
     output reg  [17:0]  dir_wr_head_value,
     output reg  [17:0]  dir_wr_tail_value,
     input  wire         dir_wr_ready,
+    input  wire         dir_wr_ready_next,
 
     // STASH
     output reg          st_req,
@@ -1325,6 +1326,15 @@ module execute #(
     // when a slot is freed, so a stalled insert waits for that or a timer.
     reg free_event;
 
+    // The level directory's ready is registered again here, from the value
+    // it will have, so that the sequencer's gate starts at a flip-flop that
+    // the placer can keep beside execute; the directory's own flag stays for
+    // the check below.
+    reg dir_room;
+
+    always @(posedge clk)
+        dir_room <= rst || dir_wr_ready_next;
+
     // Gates: a state that starts a batch waits for the last one, a state
     // that posts waits for the last post to be taken, and a directory write
     // with a pending bit waits for room in the bitmap queue. A move is
@@ -1333,7 +1343,7 @@ module execute #(
     // finds the order there.
     wire mu_gate   = (mu_busy || mu_start) && state[8];
     wire post_gate = !post_free && state[6] || post_valid && state[7];
-    wire dir_gate  = !dir_wr_ready && state[9];
+    wire dir_gate  = !dir_room && state[9];
 
     // FINISH
     // The counters and the retire of an operation, taken in the state that
@@ -2898,6 +2908,11 @@ module execute #(
         end else if (walk_acts && state == E_MOVE_WR && move_at_tip != (move_step == walk_len)) begin
             $error("execute: move_at_tip does not follow move_step and walk_len in E_MOVE_WR");
         end
+
+    // The local copy of the directory's ready equals the directory's flag.
+    always @(posedge clk)
+        if (!rst && sim_reset_seen && dir_room != dir_wr_ready)
+            $error("execute: dir_room differs from the level directory's wr_ready");
 
     // Registered terms: the early wide batch's message terms in E_BASE, and
     // the movable flags of the first wide step in E_WALK_WIDE2.

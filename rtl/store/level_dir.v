@@ -25,6 +25,7 @@ module level_dir (
     input  wire [17:0] wr_head_value,
     input  wire [17:0] wr_tail_value,
     output reg         wr_ready,            // room for a set or clear
+    output wire        wr_ready_next,       // the same, next cycle (out of reset), for a copy beside execute
 
     // SECOND READ PORT
     input  wire        rd2_valid,
@@ -352,6 +353,7 @@ module level_dir (
     // The ready flag leaves from a flip-flop, because execute gates its whole
     // sequencer with it.
     assign update_next = update_count + {4'd0, update_push} - {4'd0, update_pop};
+    assign wr_ready_next = update_next < 5'd14;
 
     // SIMULATION ONLY: READY CHECK
 `ifndef SYNTHESIS

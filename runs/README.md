@@ -67,3 +67,4 @@ the fix that followed. Figures quote the tools' own reports.
 | [pnr-14-ff335b3](pnr-14-ff335b3.md) | four seeds after the five path commits of pnr-12 and pnr-13 | core 83.98, 87.55, 88.57, 83.40 MHz, seed 3 the best so far; every other clock met; no hold violation; lookahead near test and packetizer ready found |
 | [pnr-15-50582e9](pnr-15-50582e9.md) | four seeds with the near test's difference registered | core 87.81, 90.72, 76.80, 84.05 MHz; seed 2 the first to meet every clock; no hold violation; near test mapped as a chain on seed 4 |
 | [pnr-16-f5ce780](pnr-16-f5ce780.md) | four seeds with the packetizer taking messages on its room flag | core 89.69, 93.74, 90.11, 93.21 MHz; seeds 2, 3 and 4 meet every clock, the committed seed 1 misses by 0.04 ns; no hold violation |
+| [ooc-09-engine-head](ooc-09-engine-head.md) | the engine out of context at ff335b3 and 50582e9 | 96.89/93.20 and 91.17/95.22 MHz against 120; kept copies and lookahead pick found |
