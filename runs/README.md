@@ -68,3 +68,4 @@ the fix that followed. Figures quote the tools' own reports.
 | [pnr-15-50582e9](pnr-15-50582e9.md) | four seeds with the near test's difference registered | core 87.81, 90.72, 76.80, 84.05 MHz; seed 2 the first to meet every clock; no hold violation; near test mapped as a chain on seed 4 |
 | [pnr-16-f5ce780](pnr-16-f5ce780.md) | four seeds with the packetizer taking messages on its room flag | core 89.69, 93.74, 90.11, 93.21 MHz; seeds 2, 3 and 4 meet every clock, the committed seed 1 misses by 0.04 ns; no hold violation |
 | [ooc-09-engine-head](ooc-09-engine-head.md) | the engine out of context at ff335b3 and 50582e9 | 96.89/93.20 and 91.17/95.22 MHz against 120; kept copies and lookahead pick found |
+| [cov-04-350dbb7](cov-04-350dbb7.md) | line coverage of the CI cases at 350dbb7 | 4,508 of 4,656 lines (96.8%), 102 of 102 runs pass |
