@@ -513,9 +513,7 @@ module execute #(
         comp_got_next  = mu_comp_got;
         comp_need_next = mu_comp_need;
         fix_next       = mu_fix;
-        if (rst) begin
-            busy_next = 1'b0;
-        end else if (mu_start) begin
+        if (mu_start) begin
             busy_next      = 1'b1;
             left_next      = mu_need;
             got_next       = 8'd0;
@@ -548,8 +546,8 @@ module execute #(
     wire all_got_next = got_next == mu_need && comp_got_next == comp_need_next;
 
     always @(posedge clk) begin
-        mu_asks  <= busy_next && (left_next != 8'd0 || comp_left_next != 4'd0 || all_got_next && fix_next != 4'd0);
-        mu_fixes <= busy_next && all_got_next && fix_next != 4'd0;
+        mu_asks  <= !rst && busy_next && (left_next != 8'd0 || comp_left_next != 4'd0 || all_got_next && fix_next != 4'd0);
+        mu_fixes <= !rst && busy_next && all_got_next && fix_next != 4'd0;
         fix_way    <= lowest_way(fix_next);
         fix_bucket <= mu_slot[lowest_way(fix_next)][17:1];
     end
@@ -1345,6 +1343,24 @@ module execute #(
     wire post_gate = !post_free && state[6] || post_valid && state[7];
     wire dir_gate  = !dir_room && state[9];
 
+    // LIVE ORDER COUNT
+    // A statistic only, counted a cycle after the operation retires from a
+    // registered pulse, so that the sequencer's decode and gates stay out
+    // of the counter's enable. A pulse of the reset cycle is dropped, as
+    // the count it would have changed is cleared.
+    reg live_up, live_down;
+`ifndef SYNTHESIS
+    reg [31:0] sim_live, sim_live_d;        // the count as taken at the retire, and a cycle later
+`endif
+
+    always @(posedge clk)
+        if (rst)
+            cnt_live_orders <= 32'd0;
+        else if (live_down)
+            cnt_live_orders <= cnt_live_orders - 32'd1;
+        else if (live_up)
+            cnt_live_orders <= cnt_live_orders + 32'd1;
+
     // FINISH
     // The counters and the retire of an operation, taken in the state that
     // posts its last write.
@@ -1354,10 +1370,14 @@ module execute #(
                 stash_remove       <= 1'b1;
                 stash_remove_index <= st_index;
             end
+            live_up   <= act_live_up;
+            live_down <= act_live_down;
+`ifndef SYNTHESIS
             if (act_live_up)
-                cnt_live_orders <= cnt_live_orders + 32'd1;
+                sim_live <= sim_live + 32'd1;
             if (act_live_down)
-                cnt_live_orders <= cnt_live_orders - 32'd1;
+                sim_live <= sim_live - 32'd1;
+`endif
             if (act_pending_up)
                 open_pending <= open_pending + 32'd1;
             if (act_pending_down)
@@ -1434,6 +1454,8 @@ module execute #(
         ecc_used_corrected <= 1'b0;
         ecc_used_fatal     <= 1'b0;
         mv_valid           <= 1'b0;
+        live_up            <= 1'b0;
+        live_down          <= 1'b0;
 
         if (post_valid && req_ready)
             post_valid <= 1'b0;
@@ -2677,7 +2699,11 @@ module execute #(
             ecc_used_fatal      <= 1'b0;
             mv_valid            <= 1'b0;
             cnt_protocol_errors <= 32'd0;
-            cnt_live_orders     <= 32'd0;
+            live_up             <= 1'b0;
+            live_down           <= 1'b0;
+`ifndef SYNTHESIS
+            sim_live            <= 32'd0;
+`endif
             cnt_occupancy       <= 32'd0;
             cnt_stash_peak      <= 32'd0;
             cnt_moves           <= 32'd0;
@@ -2908,6 +2934,13 @@ module execute #(
         end else if (walk_acts && state == E_MOVE_WR && move_at_tip != (move_step == walk_len)) begin
             $error("execute: move_at_tip does not follow move_step and walk_len in E_MOVE_WR");
         end
+
+    // The live order count follows the count taken at the retire by a cycle.
+    always @(posedge clk) begin
+        sim_live_d <= rst ? 32'd0 : sim_live;
+        if (!rst && sim_reset_seen && cnt_live_orders != sim_live_d)
+            $error("execute: cnt_live_orders differs from the count taken at the retire");
+    end
 
     // The local copy of the directory's ready equals the directory's flag.
     always @(posedge clk)
