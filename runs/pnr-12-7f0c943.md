@@ -63,7 +63,8 @@ Each is a short chain of LUTs with long wires, 1.1 to 3.1 ns of logic:
 - Commit 9b4c59c registers the level directory's ready flag from the next
   queue count (seed 4).
 
-None adds a cycle to an operation. The picture (`placement-pnr12-seed1.png`,
-one block per tile) shows partition 0's engine red, partition 1's pink, the
+None adds a cycle to an operation. The picture of seed 1 (`placement-pnr12-seed1.png`, replaced in
+record pnr-17 by that of 0119b10; `flow/placement_png.py` draws it again from
+a routed result), one block per tile, showed partition 0's engine red, partition 1's pink, the
 controllers purple, the arbiters green, the publishers blue and the rest
-grey. Partition 1's engine spreads across the whole upper half of the die.
+grey. Partition 1's engine spread across the whole upper half of the die.
