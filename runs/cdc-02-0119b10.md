@@ -13,5 +13,9 @@ record cdc-01 (d087f94), and the router's figure agreed with the script's
 for each pair of clocks it reports (for example clk_core to p1_rxa_rxc
 0.97 ns, clk_tx to clk_core 3.32 ns). Of the crossings with a delay bound
 the largest delay against its bound is the p1 rx A frame count, 2.01 ns
-against 8.00. The upgrade image's routed seed (record pnr-19) was not run
-through the script.
+against 8.00.
+
+The same command on the routed seed 1 of the upgrade image of ff335b3
+(record pnr-19) found the 33 kinds and 90 instances on 1,543 load pins,
+every one within its bound; the largest delay against its bound there is the
+p1 rx A domain reset, 2.21 ns against 8.00.
