@@ -71,6 +71,6 @@ the fix that followed. Figures quote the tools' own reports.
 | [cov-04-350dbb7](cov-04-350dbb7.md) | line coverage of the CI cases at 350dbb7 | 4,508 of 4,656 lines (96.8%), 102 of 102 runs pass |
 | [pnr-17-0119b10](pnr-17-0119b10.md) | four seeds with the kept copies outside the gated case and the near test as a tree | core 90.07, 84.25, 90.31, 93.43 MHz; the committed seed and two others meet every clock, `make seeds` passes; no hold violation; placement picture |
 | [pnr-18-350dbb7](pnr-18-350dbb7.md) | four seeds with two wide-walk decisions registered | core 82.64, 89.49, 82.25, 82.73 MHz, no seed meets; reset into the batch counters and the live order count found |
-| [pnr-19-upgrade-ff335b3](pnr-19-upgrade-ff335b3.md) | upgrade image seeds of ff335b3; flash image on routed bitstreams | seed 1 routed in 10,281 s at 98% of the LUT cells, core 72.64 and p1 rx A 109.40 MHz; images match; flash layout, cut-off upgrade and wrong table checked on routed bitstreams |
+| [pnr-19-upgrade-ff335b3](pnr-19-upgrade-ff335b3.md) | upgrade image seeds of ff335b3; flash image on routed bitstreams | seeds 1 and 4 routed in 10,281 and 10,964 s at 98% of the LUT cells, core 72.64 and 70.53 MHz, p1 rx A 109.40 MHz on seed 1; seeds 2 and 3 unrouted; images match; flash layout, cut-off upgrade and wrong table checked on routed bitstreams |
 | [cdc-02-0119b10](cdc-02-0119b10.md) | clock crossings on the committed seed of 0119b10 and the routed upgrade seed of ff335b3 | all 33 kinds, 90 instances found and within their bounds on both |
 | [pnr-20-1505b5c](pnr-20-1505b5c.md) | four seeds with execute's own copy of the directory's ready | core 96.85, 88.35, 95.64, 87.61 MHz; the committed seed and seed 3 meet every clock, `make seeds` passes; no hold violation |

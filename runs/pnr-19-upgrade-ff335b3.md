@@ -34,9 +34,18 @@ The log has no "Hold/min time violations" line.
 At 98% of the LUT cells the snapshot unit's handshake between framer and
 cycler and the RX FIFO's first conversion stage, both short chains, are
 placed with long hops. The core path is the snapshot's own, not one of the
-engine paths that records pnr-14 to pnr-18 dealt with. Seeds 2 to 4 had
-44,202, 26,509 and 7,684 arcs left when seed 1 finished; what became of them
-is in the README.
+engine paths that records pnr-14 to pnr-18 dealt with.
+
+## Seed 4 routed
+
+Seed 4 finished after 10,964 s of router1, also with no "Hold/min time
+violations" line: core 70.53 MHz (failed), tx 150.72, p0 rx A 158.63,
+p0 rx B 165.48, p1 rx A 175.13, p1 rx B 186.50, mgmt 120.96 MHz, so only
+the core misses. Its worst core path is the same handshake
+(cycler seal_passed -> framer wstate -> cycler emit_head -> framer wstate,
+14.18 ns, 1.48 ns logic, hops of 3.20, 4.30 and 3.03 ns). Seeds 2 and 3
+were still routing at about 12,200 s with 31,839 and 18,209 arcs left and
+were stopped with the session; they have no routed figures.
 
 ## Images and flash image
 
