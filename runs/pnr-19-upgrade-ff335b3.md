@@ -44,8 +44,9 @@ p0 rx B 165.48, p1 rx A 175.13, p1 rx B 186.50, mgmt 120.96 MHz, so only
 the core misses. Its worst core path is the same handshake
 (cycler seal_passed -> framer wstate -> cycler emit_head -> framer wstate,
 14.18 ns, 1.48 ns logic, hops of 3.20, 4.30 and 3.03 ns). Seeds 2 and 3
-were still routing at about 12,200 s with 31,839 and 18,209 arcs left and
-were stopped with the session; they have no routed figures.
+were still routing at about 12,300 s with 31,839 and 18,209 arcs left and
+were stopped then to give the machine to the last shipping route and CI;
+they have no routed figures.
 
 ## Images and flash image
 
