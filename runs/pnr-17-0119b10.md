@@ -44,8 +44,9 @@ Commit 1505b5c gives execute its own copy of the directory's ready, and
 8753ac1 takes the reset out of the batch counters' next-state logic.
 
 The placement picture of seed 1 (`placement-pnr17-seed1.png`, drawn by
-`flow/placement_png.py` from the routed result, one block per tile) shows
+`flow/placement_png.py` from the routed result, one block per tile, and
+replaced in record pnr-21 by that of 8753ac1) showed
 partition 0's engine red, partition 1's pink, the SRAM controllers purple,
 the arbiters green, the publishers blue and the rest grey. Partition 1's
-engine takes most of the upper half of the die and partition 0's the left
+engine took most of the upper half of the die and partition 0's the left
 side, each beside its controller at the top left and top right.
