@@ -53,14 +53,14 @@ the fix that followed. Figures quote the tools' own reports.
 | [mdio-02-poll-order](mdio-02-poll-order.md) | supervision read order | round-robin pick; a waiting PHY is read by the 8th read at any period; the bench and `l1_no_answer` at 200 us fail on the old order |
 | [pnr-09-c53a51b](pnr-09-c53a51b.md) | four seeds before the registered branch tests | core 77.76, 81.59, 78.68 MHz on seeds 2 to 4, seed 1 stopped unrouted; every other clock met, no hold violation |
 | [ooc-07-wide-way](ooc-07-wide-way.md) | the wide steps' read index registered out of context | engine 92.67/96.20 to 96.53/101.41 MHz against 120, no cycle added |
-| [pnr-10-registered-tests](pnr-10-registered-tests.md) | four seeds of the registered branch tests | seeds 1 and 4 core 70.71 and 77.48 MHz on paths from the controller's response decode into the engine; seeds 2 and 3 unfinished; no hold violation; placement picture (replaced in pnr-21) |
+| [pnr-10-registered-tests](pnr-10-registered-tests.md) | four seeds of the registered branch tests | seeds 1 and 4 core 70.71 and 77.48 MHz on paths from the controller's response decode into the engine; seeds 2 and 3 unfinished; no hold violation; placement picture |
 | [full-07-d014036](full-07-d014036.md) | full-length runs on the engine's response register | six mixes clean; fills lose 5,850 to 6,120 per partition; `er3_sealed_amend` now loses 90 on partition 1; a six-entry window does not help; table lost with the machine |
 | [sim-10-tx-port-reset](sim-10-tx-port-reset.md) | `reset_board` failing after the response register | the TX port watch counted `rst_core` as a reset of the port; changed to the partition's own resets, still fails on a planted FIFO |
 | [cov-03-d014036](cov-03-d014036.md) | line coverage of the CI cases at d014036, both images | 96.5% of `rtl/` lines; the `reset_board` failure it reports was resolved by sim-10 |
 | [netlist-02-d014036](netlist-02-d014036.md) | `basic` on the synthesized shipping netlist of d014036 | passes, outputs byte-identical; a wrong expected byte fails |
 | [pnr-11-d014036](pnr-11-d014036.md) | four seeds of the engine's response register | all four routed; core 77.07, 76.89, 79.87, 79.85 MHz; every other clock met; no hold violation; logs lost with the machine |
 | [ooc-08-port-paths](ooc-08-port-paths.md) | three engine paths near the response register out of context | engine 98.19/97.01 to 97.23/99.42 MHz against 120, no cycle added |
-| [pnr-12-7f0c943](pnr-12-7f0c943.md) | four seeds after the reset, port and packetizer paths | core 86.84, 85.48, 84.82, 85.89 MHz against 90, the best so far; every other clock met; no hold violation; placement picture (replaced in pnr-21) |
+| [pnr-12-7f0c943](pnr-12-7f0c943.md) | four seeds after the reset, port and packetizer paths | core 86.84, 85.48, 84.82, 85.89 MHz against 90, the best so far; every other clock met; no hold violation; placement picture |
 | [full-08-f50a54d](full-08-f50a54d.md) | full-length runs with the 1,024-entry operation FIFO | seven cases clean, `er3_sealed_amend` again among them; fills lose 5,355 to 5,580 per partition, `r1_amend_all` 14,355 and 15,120; every book mix loses input |
 | [pnr-13-f50a54d](pnr-13-f50a54d.md) | four seeds with the 1,024-entry operation FIFO | core 87.97, 85.79, 79.61, 82.30 MHz; seed 3 misses p1 rx A (116.35 MHz) on a nine-LUT Gray conversion; arbiter sequence compare found |
 | [full-09-ff335b3](full-09-ff335b3.md) | full-length runs after the five path commits | seven cases clean as in full-08; fills identical; five lossy cases move by up to 1,080 messages |
@@ -74,4 +74,4 @@ the fix that followed. Figures quote the tools' own reports.
 | [pnr-19-upgrade-ff335b3](pnr-19-upgrade-ff335b3.md) | upgrade image seeds of ff335b3; flash image on routed bitstreams | seeds 1 and 4 routed in 10,281 and 10,964 s at 98% of the LUT cells, core 72.64 and 70.53 MHz, p1 rx A 109.40 MHz on seed 1; seeds 2 and 3 unrouted; images match; flash layout, cut-off upgrade and wrong table checked on routed bitstreams |
 | [cdc-02-0119b10](cdc-02-0119b10.md) | clock crossings on the committed seed of 0119b10 and the routed upgrade seed of ff335b3 | all 33 kinds, 90 instances found and within their bounds on both |
 | [pnr-20-1505b5c](pnr-20-1505b5c.md) | four seeds with execute's own copy of the directory's ready | core 96.85, 88.35, 95.64, 87.61 MHz; the committed seed and seed 3 meet every clock, `make seeds` passes; no hold violation |
-| [pnr-21-8753ac1](pnr-21-8753ac1.md) | four seeds with the reset out of the batch counters and the live count a cycle later | core 93.14, 86.12, 90.90, 88.21 MHz; the committed seed and seed 3 meet every clock, `make seeds` passes; no hold violation; placement picture (replaced in pnr-21) |
+| [pnr-21-8753ac1](pnr-21-8753ac1.md) | four seeds with the reset out of the batch counters and the live count a cycle later | core 93.14, 86.12, 90.90, 88.21 MHz; the committed seed and seed 3 meet every clock, `make seeds` passes; no hold violation; placement picture |
