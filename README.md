@@ -70,38 +70,38 @@ Figures name the commit and run record that produced them. The engine is the
 overlapped one (dispatch, lookahead window, execute) from commit 8748f26, with
 the walk batch and the less full bucket of 2b10420 to 4f6e62a, the response
 register of d014036 (a cycle more per read), the skid register of 7f0c943,
-and the timing changes of records ooc-03 to ooc-08 and pnr-12, none of which
-adds a cycle to an operation. Figures from full-length runs come from commit
-f50a54d (record full-08); the store unit bench gives byte-identical logs at
-every later commit.
+and the timing changes of records ooc-03 to ooc-09 and pnr-12 to pnr-18, none
+of which adds a cycle to an operation. Figures from full-length runs come from
+commits ff335b3 and 8753ac1, which give the same figures (record full-09); the
+store unit bench gives byte-identical logs at every later commit.
 
 | target | state | figure and record |
 | --- | --- | --- |
-| both partitions end to end at full width against the reference model | met for every CI case | 51 of 51 on both images with identical conflated output, commit 7f0c943 (`tools/sim_cases.sh --images`); 35f2769 in a clean-clone CI run (`sim` check) |
+| both partitions end to end at full width against the reference model | met for every CI case | 51 of 51 on both images with identical conflated output, commit 8753ac1 (`tools/sim_cases.sh --images`, 630 s); ff335b3 in a clean-clone CI run (`sim` check) |
 | subscriber's book exact at every interval end | met where no input is lost | `sim` check |
 | A/B output skew under 1 us | met | 0 ns: both copies leave from one buffer |
-| rated input 3.70 M messages/s per partition, no message lost | met for 7 of 11 full-length mixes, missed on a full book | churn, amend, build, hot re-price, both drift runs and `er3_sealed_amend` lose nothing at 17.7 to 22.1 cycles per message; the fills lose 5,355 to 5,580 of 200,000 per partition and `r1_amend_all` 14,355 and 15,120; every rated mix loses input on a book of 200,000 orders, the churn about 118,000 of 420,000 (commit f50a54d, `runs/full-08-f50a54d.md`) |
-| bus 85% busy in the busiest mix, or the margin left | measured | bus busy in traffic at most 72% (`snap_book_build`), so 13 points are left; controller busy over pending 84 to 91% (commit f50a54d, `runs/full-08-f50a54d.md`) |
+| rated input 3.70 M messages/s per partition, no message lost | met for 7 of 11 full-length mixes, missed on a full book | churn, amend, build, hot re-price, both drift runs and `er3_sealed_amend` lose nothing at 17.7 to 22.1 cycles per message; the fills lose 5,355 to 5,580 of 200,000 per partition and `r1_amend_all` 15,120 and 15,435; every rated mix loses input on a book of 200,000 orders, the churn about 118,000 of 420,000 (commits ff335b3 and 8753ac1, `runs/full-09-ff335b3.md`) |
+| bus 85% busy in the busiest mix, or the margin left | measured | bus busy in traffic at most 72% (`snap_book_build`), so 13 points are left; controller busy over pending 84 to 91% (commits ff335b3 and 8753ac1, `runs/full-09-ff335b3.md`) |
 | DR8 boundary slip, 1,500- and 9,000-byte frames | measured and explained | 9,000-byte frames: no slip beyond the table clear; 1,500-byte frames: 6 cycles or less against 2,270 that a replay without the TX FIFO predicts, because the 32 KB TX FIFO absorbs the backlog for about 90 intervals (specification, "Output rate and slip"; `runs/full-03-wide-walk.md`) |
-| order store holds 200,000 orders, sequential, strided and random IDs | met in the store unit test, missed at the rated input on the top level | unit test: stash peak 12, 11, 17, no stalls; top level: the fills lose 5,355 to 5,580 per partition (`runs/full-08-f50a54d.md`) |
+| order store holds 200,000 orders, sequential, strided and random IDs | met in the store unit test, missed at the rated input on the top level | unit test: stash peak 12, 11, 17, no stalls; top level: the fills lose 5,355 to 5,580 per partition (`runs/full-09-ff335b3.md`) |
 | engine cycles per message | recorded | unit bench: add 12.0, amend 12.1, delete 12.1, pop 17.8 from request to record (commit 5742667, `runs/ooc-03-execute-enables.md`); a walk costs 51.4 execute cycles, 1.20 moves per walk over a fill (`runs/full-04-walk-batch.md`) |
-| core clock 90 MHz in the full device | missed | seeds 1 to 4 of commit 7f0c943 routed at 86.84, 85.48, 84.82 and 85.89 MHz, the best so far (`runs/pnr-12-7f0c943.md`); d014036 at 77.07, 76.89, 79.87 and 79.85 MHz (`runs/pnr-11-d014036.md`); earlier routes in records pnr-07 to pnr-10 |
-| committed seed and one other meet every clock, hold included | missed | on all four seeds of 7f0c943 every clock but the core met (tx 136.69 to 148.96, rx 140.53 to 199.00, mgmt 109.25 to 119.55 MHz) and the router found no hold violation (`runs/pnr-12-7f0c943.md`) |
-| device use | recorded | 70,908 of 83,640 LUT cells (84%), 39,553 flip-flops, 164 of 208 DP16KD (commit 7f0c943, `runs/pnr-12-7f0c943.md`); the 1,024-entry operation FIFO of f50a54d adds ten DP16KD |
-| engine out of context at 120 MHz | missed | whole engine 97.23 and 99.42 MHz (seeds 1 and 2, commit b1b1a99, `runs/ooc-08-port-paths.md`); execute alone 102.50 and 98.78 MHz at 58ccc13 (`runs/ooc-07-wide-way.md`) |
+| core clock 90 MHz in the full device | met on the committed seed and one other | seeds 1 to 4 of commit 8753ac1 at 93.14, 86.12, 90.90 and 88.21 MHz (`runs/pnr-21-8753ac1.md`); 1505b5c at 96.85, 88.35, 95.64, 87.61 (`runs/pnr-20-1505b5c.md`); 0119b10 at 90.07, 84.25, 90.31, 93.43 (`runs/pnr-17-0119b10.md`); earlier routes in records pnr-07 to pnr-18 |
+| committed seed and one other meet every clock, hold included | met | `make seeds` passes at 8753ac1 (seeds 1 and 3), 1505b5c (seeds 1 and 3) and 0119b10 (seeds 1, 3 and 4), with no hold violation on any seed and no allow-fail or allow-unconstrained option (records pnr-17, pnr-20, pnr-21) |
+| device use | recorded | shipping image 71,093 of 83,640 LUT cells (84%), 39,753 flip-flops, 174 of 208 DP16KD (commit 0119b10, `runs/pnr-17-0119b10.md`); upgrade image 82,633 LUT cells (98%), 44,351 flip-flops, 186 DP16KD (commit ff335b3, `runs/pnr-19-upgrade-ff335b3.md`) |
+| engine out of context at 120 MHz | missed | whole engine 96.89 and 93.20 MHz at ff335b3, 91.17 and 95.22 MHz at 50582e9 (seeds 1 and 2, `runs/ooc-09-engine-head.md`); 97.23 and 99.42 MHz at b1b1a99 (`runs/ooc-08-port-paths.md`); execute alone 102.50 and 98.78 MHz at 58ccc13 (`runs/ooc-07-wide-way.md`) |
 | SRAM controller out of context at 120 MHz | met | 125.20 and 128.06 MHz (seeds 1 and 2, commit af31de1, `runs/ooc-05-response-valid.md`) |
-| clock crossings within their routed bounds | met | all 33 kinds of crossing found and met on seeds 1 to 4 of d087f94, closest margin 0.27 ns (`runs/cdc-01-routed-bounds.md`) |
-| hold checked by the router | shown | nextpnr-ecp5 reports and fails a planted hold violation (`runs/hold-01-probe.md`); no seed of d087f94 has one |
+| clock crossings within their routed bounds | met | all 33 kinds of crossing found and within their bounds on the committed seed of 0119b10 and the routed upgrade seed of ff335b3 (`runs/cdc-02-0119b10.md`); seeds 1 to 4 of d087f94, closest margin 0.27 ns (`runs/cdc-01-routed-bounds.md`) |
+| hold checked by the router | shown | nextpnr-ecp5 reports and fails a planted hold violation (`runs/hold-01-probe.md`); no seed of records pnr-14 to pnr-19 has one |
 | every port with its pin and I/O standard | met | `constraints/mbo.lpf`, 197 pins, checked by `lpf` and `pins` |
-| upgrade image on the same pins, clocks and version registers | met from packed netlists | `flow/compare_images.py --packed`, and seen failing on a moved pin (`runs/pnr-04-upgrade-image.md`) |
+| upgrade image on the same pins, clocks and version registers | met from packed and from routed netlists | `flow/compare_images.py --packed`, and seen failing on a moved pin (`runs/pnr-04-upgrade-image.md`); on the routed shipping seed 1 of 0119b10 and upgrade seed 1 of ff335b3, "the images match" (`runs/pnr-19-upgrade-ff335b3.md`) |
 | conflated output byte-identical between the images | met on every case run | every CI case in CI (`sim` check); 11 of 11 full-length cases at an earlier commit (`runs/images-01-byte-identical.md`); the five 200,000-order snapshot cases (`runs/snap-03-book-rated.md`) |
 | late joiner holds the book from its first complete cycle | met in the cases run | `snap_join_churn`, `snap_queue_copy`, `snap_settings` on the top level, unit bench of the cycler (`runs/snap-01-cycler.md`) |
 | SNAP_GROUP and SNAP_UDP_PORT writable | met | `snap_settings` and the unit bench's `settings` run, which fail with the reset address (`runs/snap-03-book-rated.md`) |
 | snapshot cycle completes at the rated input | missed | no cycle completes where the conflated feed fills the line, which the yield rule of the requirements implies; the derived cycle per mix is in the specification and `runs/snap-03-book-rated.md` |
-| dual-boot flash image | checked on stand-in bitstreams | `flow/flash.sh`; not yet on routed images |
+| dual-boot flash image | checked on routed bitstreams | `flow/flash.sh` with the shipping bitstream of seed 1 of 0119b10 and the upgrade seed 1 of ff335b3, packed by hand because it misses two clocks: the device loads the upgrade, a cut-off upgrade falls back to the golden image, a wrong table fails (`runs/pnr-19-upgrade-ff335b3.md`) |
 | link supervision and each domain's reset alone | met | `link_*`, `l1_*`, `l2_*`, `reset_*` cases, every domain's reset in CI (`runs/sim-05-supervision-resets.md`, `runs/sim-06-fast-clear.md`); MDC at 439.98 ns against 400 ns at +50 ppm (`runs/mdio-01-mdc-period.md`); every waiting PHY read within eight reads at any poll period (`runs/mdio-02-poll-order.md`) |
 | Murphi models | met in cut-down configurations | every configuration passes within 300 s with four threads, 17 planted variants caught, the three-ID stall run with the pop lane included (`runs/murphi-04-stall-cut.md`) |
-| testbench covers 90% of RTL lines | met | 96.5% of `rtl/` lines over the CI cases on both images (commit d014036, `runs/cov-03-d014036.md`) |
+| testbench covers 90% of RTL lines | met | 96.8% of `rtl/` lines over the CI cases on both images, 102 of 102 runs passing (RTL of commit 350dbb7, `runs/cov-04-350dbb7.md`) |
 | four-state run shows no unknown control output after reset | met | `smoke4` check, Icarus |
 | smoke test on the synthesized netlist | met for `basic` | passes in 73 minutes of simulation with outputs byte-identical to the RTL run (RTL of commit d014036, `runs/netlist-02-d014036.md`, `make netlist`); fails with the block RAM ports swapped (`runs/netlist-01-smoke.md`) |
 | planted faults caught | met in the clean-clone CI run of commit 35f2769 | F1 to F8, F10 and F11 caught; F9 is equivalent and listed |
@@ -109,9 +109,9 @@ every later commit.
 ## Known issues
 
 - **Rated input at high fill.** The fills lose 5,355 to 5,580 of 200,000
-  messages per partition and `r1_amend_all` 14,355 and 15,120 in its build,
-  at 22.4 to 23.1 engine cycles per message against 24.35 (commit f50a54d,
-  record full-08). On a book of 200,000 orders every rated mix loses input:
+  messages per partition and `r1_amend_all` 15,120 and 15,435 in its build,
+  at 22.4 to 23.2 engine cycles per message against 24.35 (commit ff335b3,
+  record full-09). On a book of 200,000 orders every rated mix loses input:
   the churn about 118,000 of 420,000 messages at 33.5 engine cycles per
   message, with far more walks than a fill, and the amend mix about 53,000
   at 27.5. This is the largest rate miss. The walk's first batch of 20 words
@@ -126,32 +126,38 @@ every later commit.
   but not a steady shortfall. These cases are listed in
   `tests/known_failures.txt`.
 
-- **Core clock.** No routed seed reaches 90 MHz. The best figures are
-  86.84, 85.48, 84.82 and 85.89 MHz on seeds 1 to 4 of 7f0c943 (record
-  pnr-12), 0.40 to 0.68 ns short of the 11.11 ns period. Since record pnr-11
-  every worst path is a short chain of one to nine LUTs with 8.5 to 11.3 ns
-  of routing, from a flip-flop into the enables of many flip-flops across
-  the die: the seal decision into execute's interval registers, the level
-  directory's ready into execute's sequencer gate, the arbiter's gap timeout
-  compare and its sequence compare. Commits d6f5443, b8b169f and 9b4c59c
-  take the four paths of pnr-12 without adding a cycle, and have not been
-  routed yet. The engine is 97.23 and 99.42 MHz out of context against
-  the aim of 120 (record ooc-08). More than three attempts on each engine
-  have missed 90 MHz in the device.
+- **Core clock margin.** The core meets 90 MHz on the committed seed and
+  one other at commit 8753ac1 (93.14 and 90.90 MHz, record pnr-21), and at
+  the two commits before it, but not on every seed: of the twelve routes of
+  those three commits five miss, at 84.25 to 88.35 MHz. The worst paths left
+  are short chains with long routes: the partition's reset, which synthesis
+  merges with the TX FIFO's reset and the placer keeps near the FIFO, into
+  the engine's stash and dispatch handshake, and execute's sequencer decode
+  into wide enables. A reset copy for the engine that synthesis keeps
+  apart is not built; `(* keep *)` on a second register does not stop yosys
+  from merging it. The engine out of context is 91.17 to 96.89 MHz against
+  the aim of 120 (record ooc-09), missed.
 
 - **Device size and route time.** The shipping image fills 84% of the LUT
-  cells (70,908, record pnr-12), and router1 took 2,147 to 2,521 s per seed
-  there. One engine is about 19,300 LUT4 against the requirements' estimate
-  of 5,500, and execute about 13,000 of them (records ooc-06, ooc-08). The
-  upgrade image needs 97% of the LUT cells (81,876 at 4279bd1) and 176 of
-  208 DP16KD; no seed of it has finished routing in records pnr-04 and
-  pnr-07, nor on c53a51b.
+  cells (71,093, record pnr-17), and router1 took 1,239 to 3,630 s per seed
+  in records pnr-14 to pnr-18. One engine is about 19,600 LUT4 against the
+  requirements' estimate of 5,500, and execute about 13,300 of them (records
+  ooc-06, ooc-09). The upgrade image needs 98% of the LUT cells (82,633 at
+  ff335b3) and 186 of 208 DP16KD. Its first two routed seeds took 10,281
+  and 10,964 s of router1 and miss the core at 72.64 and 70.53 MHz, on the
+  snapshot framer's handshake with the cycler, and seed 1 p1 rx A at 109.40
+  MHz, on the RX FIFO's first Gray stage (record pnr-19); both are short
+  chains placed with long hops at that fill; the other two seeds did not
+  finish. The upgrade image has not been routed at a commit
+  whose shipping image meets timing, and no upgrade path was worked on.
 
 - **Snapshot.** No cycle completes at the rated input in mixes whose
   conflated feed fills the output line, because the snapshot yields to it
   as the requirements state; at a book of 200,000 orders the engine also
-  loses input (record snap-03). The flash image was checked only on
-  stand-in bitstreams, because neither image has a routed bitstream.
+  loses input (record snap-03). The flash image was checked on routed
+  bitstreams of two different commits, the upgrade one packed by hand
+  from a route that misses two clocks (record pnr-19), so no release pair
+  of bitstreams exists yet.
 - **Review rows not met or not covered.** PR2 (reads ahead of posted writes
   not built), PR3 (execute's walk time), PR7 (a pop waits for the flush to
   take its record), PR10 (the alternate bucket is skipped on an exact raw
@@ -182,12 +188,12 @@ every later commit.
   would leave as an undefined conflated type. No case produces one, and a
   simulation-only check in the flush walk now stops any run in which it
   happens; the hardware has no guard.
-- **Not run again on the current RTL.** Line coverage (record cov-03) and
-  the netlist smoke test (record netlist-02) ran at d014036, the full-length
-  runs at f50a54d (record full-08); the Murphi models were not run again,
-  because they do not model the RTL's timing changes. Later commits were
-  checked with the unit benches (store bench logs byte-identical), lint and
-  the CI cases on both images.
+- **Not run again on the current RTL.** The netlist smoke test (record
+  netlist-02) ran at d014036, and the Murphi models were not run again,
+  because they do not model the RTL's timing changes. Line coverage ran at
+  350dbb7 (record cov-04) and the full-length runs at 8753ac1 (record
+  full-09); the commits after 350dbb7 were checked with the store bench
+  (logs byte-identical), lint and the CI cases on both images.
 
 - **Drift over a second.** `long_churn_drift` (1.1 s, `make long`) passed
   on commit 9892f7c with a slip growing by about 2.6 us per interval from

@@ -63,7 +63,7 @@ the fix that followed. Figures quote the tools' own reports.
 | [pnr-12-7f0c943](pnr-12-7f0c943.md) | four seeds after the reset, port and packetizer paths | core 86.84, 85.48, 84.82, 85.89 MHz against 90, the best so far; every other clock met; no hold violation; placement picture |
 | [full-08-f50a54d](full-08-f50a54d.md) | full-length runs with the 1,024-entry operation FIFO | seven cases clean, `er3_sealed_amend` again among them; fills lose 5,355 to 5,580 per partition, `r1_amend_all` 14,355 and 15,120; every book mix loses input |
 | [pnr-13-f50a54d](pnr-13-f50a54d.md) | four seeds with the 1,024-entry operation FIFO | core 87.97, 85.79, 79.61, 82.30 MHz; seed 3 misses p1 rx A (116.35 MHz) on a nine-LUT Gray conversion; arbiter sequence compare found |
-| [full-09-ff335b3](full-09-ff335b3.md) | full-length runs after the five path commits | seven cases clean as in full-08; fills identical; five lossy cases move by up to 1,080 messages |
+| [full-09-ff335b3](full-09-ff335b3.md) | full-length runs after the five path commits, and again at 8753ac1 | seven cases clean as in full-08; fills identical; five lossy cases move by up to 1,080 messages; 8753ac1 gives every figure again |
 | [pnr-14-ff335b3](pnr-14-ff335b3.md) | four seeds after the five path commits of pnr-12 and pnr-13 | core 83.98, 87.55, 88.57, 83.40 MHz, seed 3 the best so far; every other clock met; no hold violation; lookahead near test and packetizer ready found |
 | [pnr-15-50582e9](pnr-15-50582e9.md) | four seeds with the near test's difference registered | core 87.81, 90.72, 76.80, 84.05 MHz; seed 2 the first to meet every clock; no hold violation; near test mapped as a chain on seed 4 |
 | [pnr-16-f5ce780](pnr-16-f5ce780.md) | four seeds with the packetizer taking messages on its room flag | core 89.69, 93.74, 90.11, 93.21 MHz; seeds 2, 3 and 4 meet every clock, the committed seed 1 misses by 0.04 ns; no hold violation |

@@ -59,3 +59,12 @@ Every figure of the rate miss stands: the fills lose 5,355 to 5,580 of
 and every mix on a book of 200,000 orders loses input. The bus is at most
 72% busy in traffic (`snap_book_build`), and the controller 84% to 91%
 busy over its pending cycles.
+
+## Again at 8753ac1
+
+`make full` ran again on a clean clone of commit 31242ca, whose RTL is that
+of 8753ac1 (the path commits of records pnr-15 to pnr-21), with three jobs
+beside two routes (2,952 s of simulation). The same seven cases pass and
+the same nine are known failures, and every figure of the table above (lost
+messages, engine cycles per message, bus and controller figures, stash peak,
+moves, insert stalls) is the same for every case and partition.
