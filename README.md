@@ -70,7 +70,7 @@ Figures name the commit and run record that produced them. The engine is the
 overlapped one (dispatch, lookahead window, execute) from commit 8748f26, with
 the walk batch and the less full bucket of 2b10420 to 4f6e62a, the response
 register of d014036 (a cycle more per read), the skid register of 7f0c943,
-and the timing changes of records ooc-03 to ooc-09 and pnr-12 to pnr-18, none
+and the timing changes of records ooc-03 to ooc-09 and pnr-12 to pnr-20, none
 of which adds a cycle to an operation. Figures from full-length runs come from
 commits ff335b3 and 8753ac1, which give the same figures (record full-09); the
 store unit bench gives byte-identical logs at every later commit.
@@ -87,11 +87,11 @@ store unit bench gives byte-identical logs at every later commit.
 | engine cycles per message | recorded | unit bench: add 12.0, amend 12.1, delete 12.1, pop 17.8 from request to record (commit 5742667, `runs/ooc-03-execute-enables.md`); a walk costs 51.4 execute cycles, 1.20 moves per walk over a fill (`runs/full-04-walk-batch.md`) |
 | core clock 90 MHz in the full device | met on the committed seed and one other | seeds 1 to 4 of commit 8753ac1 at 93.14, 86.12, 90.90 and 88.21 MHz (`runs/pnr-21-8753ac1.md`); 1505b5c at 96.85, 88.35, 95.64, 87.61 (`runs/pnr-20-1505b5c.md`); 0119b10 at 90.07, 84.25, 90.31, 93.43 (`runs/pnr-17-0119b10.md`); earlier routes in records pnr-07 to pnr-18 |
 | committed seed and one other meet every clock, hold included | met | `make seeds` passes at 8753ac1 (seeds 1 and 3), 1505b5c (seeds 1 and 3) and 0119b10 (seeds 1, 3 and 4), with no hold violation on any seed and no allow-fail or allow-unconstrained option (records pnr-17, pnr-20, pnr-21) |
-| device use | recorded | shipping image 71,093 of 83,640 LUT cells (84%), 39,753 flip-flops, 174 of 208 DP16KD (commit 0119b10, `runs/pnr-17-0119b10.md`); upgrade image 82,633 LUT cells (98%), 44,351 flip-flops, 186 DP16KD (commit ff335b3, `runs/pnr-19-upgrade-ff335b3.md`) |
+| device use | recorded | shipping image 71,198 of 83,640 LUT cells (85%), 39,679 flip-flops, 174 of 208 DP16KD (commit 8753ac1, `runs/pnr-21-8753ac1.md`); upgrade image 82,633 LUT cells (98%), 44,351 flip-flops, 186 DP16KD (commit ff335b3, `runs/pnr-19-upgrade-ff335b3.md`) |
 | engine out of context at 120 MHz | missed | whole engine 96.89 and 93.20 MHz at ff335b3, 91.17 and 95.22 MHz at 50582e9 (seeds 1 and 2, `runs/ooc-09-engine-head.md`); 97.23 and 99.42 MHz at b1b1a99 (`runs/ooc-08-port-paths.md`); execute alone 102.50 and 98.78 MHz at 58ccc13 (`runs/ooc-07-wide-way.md`) |
 | SRAM controller out of context at 120 MHz | met | 125.20 and 128.06 MHz (seeds 1 and 2, commit af31de1, `runs/ooc-05-response-valid.md`) |
 | clock crossings within their routed bounds | met | all 33 kinds of crossing found and within their bounds on the committed seed of 0119b10 and the routed upgrade seed of ff335b3 (`runs/cdc-02-0119b10.md`); seeds 1 to 4 of d087f94, closest margin 0.27 ns (`runs/cdc-01-routed-bounds.md`) |
-| hold checked by the router | shown | nextpnr-ecp5 reports and fails a planted hold violation (`runs/hold-01-probe.md`); no seed of records pnr-14 to pnr-19 has one |
+| hold checked by the router | shown | nextpnr-ecp5 reports and fails a planted hold violation (`runs/hold-01-probe.md`); no seed of records pnr-14 to pnr-21 has one |
 | every port with its pin and I/O standard | met | `constraints/mbo.lpf`, 197 pins, checked by `lpf` and `pins` |
 | upgrade image on the same pins, clocks and version registers | met from packed and from routed netlists | `flow/compare_images.py --packed`, and seen failing on a moved pin (`runs/pnr-04-upgrade-image.md`); on the routed shipping seed 1 of 0119b10 and upgrade seed 1 of ff335b3, "the images match" (`runs/pnr-19-upgrade-ff335b3.md`) |
 | conflated output byte-identical between the images | met on every case run | every CI case in CI (`sim` check); 11 of 11 full-length cases at an earlier commit (`runs/images-01-byte-identical.md`); the five 200,000-order snapshot cases (`runs/snap-03-book-rated.md`) |
@@ -138,12 +138,12 @@ store unit bench gives byte-identical logs at every later commit.
   from merging it. The engine out of context is 91.17 to 96.89 MHz against
   the aim of 120 (record ooc-09), missed.
 
-- **Device size and route time.** The shipping image fills 84% of the LUT
-  cells (71,093, record pnr-17), and router1 took 1,239 to 3,630 s per seed
-  in records pnr-14 to pnr-18. One engine is about 19,600 LUT4 against the
-  requirements' estimate of 5,500, and execute about 13,300 of them (records
-  ooc-06, ooc-09). The upgrade image needs 98% of the LUT cells (82,633 at
-  ff335b3) and 186 of 208 DP16KD. Its first two routed seeds took 10,281
+- **Device size and route time.** The shipping image fills 85% of the LUT
+  cells (71,198, record pnr-21), and router1 took 1,239 to 3,630 s per seed
+  in records pnr-14 to pnr-21. One engine is about 19,600 LUT4 against the
+  requirements' estimate of 5,500, and execute about 13,300 of them (record
+  ooc-09, which lists every unit). The upgrade image needs 98% of the LUT
+  cells (82,633 at ff335b3) and 186 of 208 DP16KD. Its first two routed seeds took 10,281
   and 10,964 s of router1 and miss the core at 72.64 and 70.53 MHz, on the
   snapshot framer's handshake with the cycler, and seed 1 p1 rx A at 109.40
   MHz, on the RX FIFO's first Gray stage (record pnr-19); both are short

@@ -67,7 +67,7 @@ the fix that followed. Figures quote the tools' own reports.
 | [pnr-14-ff335b3](pnr-14-ff335b3.md) | four seeds after the five path commits of pnr-12 and pnr-13 | core 83.98, 87.55, 88.57, 83.40 MHz, seed 3 the best so far; every other clock met; no hold violation; lookahead near test and packetizer ready found |
 | [pnr-15-50582e9](pnr-15-50582e9.md) | four seeds with the near test's difference registered | core 87.81, 90.72, 76.80, 84.05 MHz; seed 2 the first to meet every clock; no hold violation; near test mapped as a chain on seed 4 |
 | [pnr-16-f5ce780](pnr-16-f5ce780.md) | four seeds with the packetizer taking messages on its room flag | core 89.69, 93.74, 90.11, 93.21 MHz; seeds 2, 3 and 4 meet every clock, the committed seed 1 misses by 0.04 ns; no hold violation |
-| [ooc-09-engine-head](ooc-09-engine-head.md) | the engine out of context at ff335b3 and 50582e9 | 96.89/93.20 and 91.17/95.22 MHz against 120; kept copies and lookahead pick found |
+| [ooc-09-engine-head](ooc-09-engine-head.md) | the engine out of context at ff335b3 and 50582e9, LUTs per unit | 96.89/93.20 and 91.17/95.22 MHz against 120; kept copies and lookahead pick found; execute 13,324 LUT4 per partition |
 | [cov-04-350dbb7](cov-04-350dbb7.md) | line coverage of the CI cases at 350dbb7 | 4,508 of 4,656 lines (96.8%), 102 of 102 runs pass |
 | [pnr-17-0119b10](pnr-17-0119b10.md) | four seeds with the kept copies outside the gated case and the near test as a tree | core 90.07, 84.25, 90.31, 93.43 MHz; the committed seed and two others meet every clock, `make seeds` passes; no hold violation; placement picture (replaced in pnr-21) |
 | [pnr-18-350dbb7](pnr-18-350dbb7.md) | four seeds with two wide-walk decisions registered | core 82.64, 89.49, 82.25, 82.73 MHz, no seed meets; reset into the batch counters and the live order count found |
