@@ -32,10 +32,12 @@ planted fault of `faults/table.csv` is caught. The checks and the planted
 faults run side by side, longest first, on one budget of cores
 (`CHECK_JOBS` for the checks and faults, `SIM_JOBS` for the simulation runs
 at the start, 6 and 9 on a 15-core machine). A clean clone of commit
-35f2769 passed all 14 checks and caught all 10 active faults in 17 minutes
-(1,009 s, the simulation of 51 cases on both images the longest check) on
-the 15-core build machine while six place-and-route runs shared it; the
-later commits change only documents and run records. Record ci-01 gives the time of each check. Other targets,
+1d278aa passed all 14 checks and caught all 10 active faults in 381 s after
+the package install (the simulation of 51 cases on both images the longest
+check, 381 s) on the 15-core build machine while a full-length run shared
+it; the later commits change only documents and run records. On a machine
+shared with six place-and-route runs the same work took 17 minutes
+(commit 35f2769). Record ci-01 gives the time of each check. Other targets,
 run outside CI:
 
 | target | what it does |
@@ -77,7 +79,7 @@ store unit bench gives byte-identical logs at every later commit.
 
 | target | state | figure and record |
 | --- | --- | --- |
-| both partitions end to end at full width against the reference model | met for every CI case | 51 of 51 on both images with identical conflated output, commit 8753ac1 (`tools/sim_cases.sh --images`, 630 s); ff335b3 in a clean-clone CI run (`sim` check) |
+| both partitions end to end at full width against the reference model | met for every CI case | 51 of 51 on both images with identical conflated output, commit 8753ac1 (`tools/sim_cases.sh --images`, 630 s); 1d278aa in a clean-clone CI run (`sim` check) |
 | subscriber's book exact at every interval end | met where no input is lost | `sim` check |
 | A/B output skew under 1 us | met | 0 ns: both copies leave from one buffer |
 | rated input 3.70 M messages/s per partition, no message lost | met for 7 of 11 full-length mixes, missed on a full book | churn, amend, build, hot re-price, both drift runs and `er3_sealed_amend` lose nothing at 17.7 to 22.1 cycles per message; the fills lose 5,355 to 5,580 of 200,000 per partition and `r1_amend_all` 15,120 and 15,435; every rated mix loses input on a book of 200,000 orders, the churn about 118,000 of 420,000 (commits ff335b3 and 8753ac1, `runs/full-09-ff335b3.md`) |
@@ -104,7 +106,7 @@ store unit bench gives byte-identical logs at every later commit.
 | testbench covers 90% of RTL lines | met | 96.8% of `rtl/` lines over the CI cases on both images, 102 of 102 runs passing (RTL of commit 350dbb7, `runs/cov-04-350dbb7.md`) |
 | four-state run shows no unknown control output after reset | met | `smoke4` check, Icarus |
 | smoke test on the synthesized netlist | met for `basic` | passes in 73 minutes of simulation with outputs byte-identical to the RTL run (RTL of commit d014036, `runs/netlist-02-d014036.md`, `make netlist`); fails with the block RAM ports swapped (`runs/netlist-01-smoke.md`) |
-| planted faults caught | met in the clean-clone CI run of commit 35f2769 | F1 to F8, F10 and F11 caught; F9 is equivalent and listed |
+| planted faults caught | met in the clean-clone CI run of commit 1d278aa | F1 to F8, F10 and F11 caught; F9 is equivalent and listed |
 
 ## Known issues
 
