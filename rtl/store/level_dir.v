@@ -350,8 +350,9 @@ module level_dir (
             wr_ready     <= update_next < 5'd14;
         end
 
-    // The ready flag leaves from a flip-flop, because execute gates its whole
-    // sequencer with it.
+    // Execute gates its whole sequencer on the room for an update, through a
+    // flip-flop of its own loaded from wr_ready_next; wr_ready is the same
+    // flag here, which execute's simulation-only check compares with it.
     assign update_next = update_count + {4'd0, update_push} - {4'd0, update_pop};
     assign wr_ready_next = update_next < 5'd14;
 

@@ -378,8 +378,9 @@ module lookahead #(
 
     // At most one bit of the difference set, without a subtraction: each
     // group of four bits gives "all zero" and "at most one", and pairs of
-    // groups are joined in a balanced tree, so the test is four LUTs deep
-    // instead of a carry chain or a chain of eighteen.
+    // groups are joined in a balanced tree, so the near test is five LUTs
+    // deep from the registered difference instead of a carry chain or a
+    // chain of eighteen.
     function [1:0] group_test;              // {all zero, at most one} of four bits
         input [3:0] q;
         group_test = {q == 4'd0, !(q[0] & q[1] | q[0] & q[2] | q[0] & q[3] |
