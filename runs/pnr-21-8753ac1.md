@@ -53,3 +53,15 @@ The placement picture of seed 1 (`placement-pnr21-seed1.png`, drawn by
 `flow/placement_png.py` from the routed result, one block per tile) shows
 partition 0's engine red, partition 1's pink, the SRAM controllers purple,
 the arbiters green, the publishers blue and the rest grey.
+
+## A clean-up not kept
+
+After this route, a reading of the change wrote the walk's movable-kind test
+(order, hidden or annex), which execute spells out twice, as one function
+and loaded the level directory's own ready flag from `wr_ready_next` instead
+of repeating its compare. Lint, the store bench (logs byte-identical) and all
+14 checks of `tools/checks.py` passed, but the synthesized netlist changed
+(55,900 LUT4 and 4,167 CCU2C against 55,758 and 4,171), so the figures of
+this record would no longer describe it, and the clean-up was not kept. Only
+two comments were corrected (commit 1971161), after which the netlist equals
+that of 8753ac1 in every cell, parameter and connection.
