@@ -35,7 +35,8 @@ at the start, 6 and 9 on a 15-core machine). A clean clone of commit
 1d278aa passed all 14 checks and caught all 10 active faults in 381 s after
 the package install (the simulation of 51 cases on both images the longest
 check, 381 s) on the 15-core build machine with nothing else running; the
-later commits change only documents and run records. On a machine
+later commits change only documents, run records and two RTL comments, with
+the synthesized netlist unchanged (record pnr-21). On a machine
 shared with six place-and-route runs the same work took 17 minutes
 (commit 35f2769). Record ci-01 gives the time of each check. Other targets,
 run outside CI:
