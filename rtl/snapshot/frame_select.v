@@ -47,10 +47,14 @@ module frame_select #(
     reg  [1:0]           by_out_rd;
     reg  [2:0]           by_out_count;
 
-    reg  snap_active;
+    // The bypass's words (stored, read out and buffered) are counted in a
+    // register of their own, and its empty flag is a flip-flop, so that the
+    // choice of path does not wait for a pointer compare.
+    reg                  snap_active;
+    reg  [BYPASS_BITS:0] by_words;
+    reg                  by_empty;
     wire by_stored = by_wr != by_rd;
     wire by_full   = (by_wr - by_rd) == BYPASS_DEPTH;
-    wire by_empty  = !by_stored && !by_in_flight && by_out_count == 3'd0;
     wire direct    = !snap_active && by_empty;
 
     wire by_push   = conf_valid && !direct && !by_full;
@@ -89,6 +93,17 @@ module frame_select #(
         end
     end
 
+    always @(posedge clk) begin
+        if (rst) begin
+            by_words <= 0;
+            by_empty <= 1'b1;
+        end else begin
+            by_words <= by_words + {{BYPASS_BITS{1'b0}}, by_push} - {{BYPASS_BITS{1'b0}}, by_pop};
+            by_empty <= by_push ? 1'b0 :
+                        by_pop  ? by_words == {{BYPASS_BITS{1'b0}}, 1'b1} : by_empty;
+        end
+    end
+
     wire [34:0] by_head = by_out[by_out_rd];
 
     // OUTPUT MUX
@@ -108,19 +123,27 @@ module frame_select #(
 
     // LINE MODEL
     // The line drains 25 bytes every 18 core cycles, because both clocks
-    // come from one oscillator. Backlog is kept in 1/18 byte.
+    // come from one oscillator. Backlog is kept in 1/18 byte. A word is
+    // counted a cycle after it is sent, from registered copies, and the
+    // snapshot start below also waits for that cycle.
     reg  [23:0] backlog;
     reg         tx_open;
-    wire [2:0]  word_bytes = (tx_last && tx_bytes != 2'd0) ? {1'b0, tx_bytes} : 3'd4;
-    wire [23:0] word_cost  = {16'd0, word_bytes, 4'd0} + {20'd0, word_bytes, 1'b0};
+    reg         fired;
+    reg  [2:0]  fired_bytes;
+    reg         fired_first;                    // the word opens a frame
+    wire [23:0] word_cost  = {16'd0, fired_bytes, 4'd0} + {20'd0, fired_bytes, 1'b0};
     wire [23:0] drained    = backlog > CREDIT_ADD ? backlog - CREDIT_ADD : 24'd0;
 
     always @(posedge clk) begin
+        fired_bytes <= (tx_last && tx_bytes != 2'd0) ? {1'b0, tx_bytes} : 3'd4;
+        fired_first <= !tx_open;
         if (rst) begin
             backlog <= 24'd0;
             tx_open <= 1'b0;
+            fired   <= 1'b0;
         end else begin
-            backlog <= drained + (tx_fire ? word_cost + (tx_open ? 24'd0 : FRAME_EXTRA) : 24'd0);
+            fired   <= tx_fire;
+            backlog <= drained + (fired ? word_cost + (fired_first ? FRAME_EXTRA : 24'd0) : 24'd0);
             if (tx_fire)
                 tx_open <= !tx_last;
         end
@@ -142,9 +165,29 @@ module frame_select #(
             if (snap_active && tx_fire && tx_last)
                 snap_active <= 1'b0;
             else if (!snap_active && !conf_open && direct && !conf_valid && snap_frame_ready &&
-                     backlog == 24'd0)
+                     !fired && backlog == 24'd0)
                 snap_active <= 1'b1;
         end
     end
+
+    // SIMULATION ONLY: BYPASS COUNT
+    // The kept count and empty flag must follow the pointers and buffers
+    // they replace. The check starts after the first reset, because the
+    // registers start random.
+`ifndef SYNTHESIS
+    reg reset_seen;
+
+    initial reset_seen = 1'b0;
+
+    always @(posedge clk)
+        if (rst)
+            reset_seen <= 1'b1;
+
+    always @(posedge clk)
+        if (reset_seen && !rst &&
+            (by_words != (by_wr - by_rd) + {{BYPASS_BITS{1'b0}}, by_in_flight} + {{(BYPASS_BITS-2){1'b0}}, by_out_count} ||
+             by_empty != (by_words == 0)))
+            $error("frame_select: bypass count or empty flag differs from the pointers");
+`endif
 
 endmodule

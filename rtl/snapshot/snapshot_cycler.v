@@ -140,6 +140,7 @@ module snapshot_cycler #(
     reg  [35:0] win_word0 [0:7];
     reg  [7:0]  win_busy;               // tag read out
     reg  [7:0]  win_dirty;
+    reg  [7:0]  win_near;               // the entry's tag is one bit or less from a clean order's
     reg  [2:0]  head;
     reg  [2:0]  tail;
     reg  [3:0]  count;
@@ -148,7 +149,7 @@ module snapshot_cycler #(
     reg         full_out;               // completion read out for the head entry
 
     wire        head_back  = count != 4'd0 && !win_busy[head];
-    wire [4:0]  head_ks    = {win_word0[head][26:25], win_word0[head][23:21]};
+    wire        head_near  = win_near[head];
 
     // CURSOR
     // A position is a slot number, or 2^18 + i for stash entry i, which is
@@ -331,7 +332,7 @@ module snapshot_cycler #(
     wire walk_on     = state == S_WALK || state == S_FULL_WAIT || state == S_UNHASH ||
                        (state == S_EMIT && emit_head);
     wire hold        = pause && quiet;
-    wire want_full   = state == S_WALK && !hold && head_back && !win_dirty[head] && near_clean(head_ks) &&
+    wire want_full   = state == S_WALK && !hold && head_back && !win_dirty[head] && head_near &&
                        !full_out;
     wire want_reread = state == S_WALK && !hold && head_back && win_dirty[head];
     wire want_next   = walk_on && !pause && !slots_issued && count != 4'd8;
@@ -341,17 +342,74 @@ module snapshot_cycler #(
 
     integer e;
 
+    // The write compares do not wait for the issue decision, which only
+    // picks among them.
+    wire       hit_next = wr_seen && wr_seen_slot == next_slot;
+    reg  [7:0] hit_win;
+
+    integer h;
+
+    always @* begin
+        for (h = 0; h < 8; h = h + 1)
+            hit_win[h] = wr_seen && wr_seen_slot == win_slot[h];
+    end
+
     always @(posedge clk) begin
         for (e = 0; e < 8; e = e + 1) begin
-            if ((issue_reread && head == e[2:0]) || (issue_next && tail == e[2:0]))
-                win_dirty[e] <= wr_seen && wr_seen_slot == (issue_next ? next_slot : win_slot[e]);
-            else if (wr_seen && wr_seen_slot == win_slot[e])
+            if (issue_next && tail == e[2:0])
+                win_dirty[e] <= hit_next;
+            else if (issue_reread && head == e[2:0])
+                win_dirty[e] <= hit_win[e];
+            else if (hit_win[e])
                 win_dirty[e] <= 1'b1;
         end
-        if (rsp_window)
+        // The clean test of a returned tag is kept beside it, so that the
+        // walk's decision does not read the tag store.
+        if (rsp_window) begin
             win_word0[snp_rsp_tag[2:0]] <= snp_rsp_word0;
+            win_near[snp_rsp_tag[2:0]]  <= near_clean(rsp_tag_ks);
+        end
         if (issue_next)
             win_slot[tail] <= next_slot;
+    end
+
+    // ORDER FIELD LOADS
+    // The fields are loaded from every response, stash entry and unhashed
+    // ID that may become a message, whatever the sequencer then decides, so
+    // that their enables are the state and the response alone. They are
+    // read only in S_EMIT, and each load below comes before the sequencer
+    // can enter it from that state.
+    wire load_rsp   = (state == S_FULL_WAIT && rsp_full) || (state == S_Q_FULL && snp_rsp_valid);
+    wire load_stash = (state == S_STASH_READ && wait_count != 2'd0 && stash_rd_valid) ||
+                      (state == S_Q_SCAN && scan_live && stash_rd_valid && stash_rd_id == q_id);
+
+    always @(posedge clk) begin
+        if (load_rsp) begin
+            o_side    <= snp_rsp_data[112];
+            o_compact <= snp_rsp_data[132];
+            o_index   <= snp_rsp_data[71:60];
+            o_price   <= snp_rsp_data[107:76];
+            o_qty     <= snp_rsp_data[132] ? {8'd0, snp_rsp_data[59:36]} : snp_rsp_data[67:36];
+            o_stamp   <= {snp_rsp_data[111:108], snp_rsp_data[35:0]};
+            o_tag     <= conf_seq;
+        end else if (load_stash) begin
+            o_side    <= stash_rd_data[104];
+            o_compact <= 1'b0;
+            o_price   <= stash_rd_data[103:72];
+            o_qty     <= stash_rd_data[71:40];
+            o_stamp   <= stash_rd_data[39:0];
+            o_tag     <= conf_seq;
+        end
+        if (state == S_FULL_WAIT && rsp_full)
+            unhash_in <= {snp_rsp_data[128] ? win_slot[head][17:1] ^ alt_mask(snp_rsp_data[127:113])
+                                            : win_slot[head][17:1],
+                          snp_rsp_data[127:113]};
+        if (state == S_UNHASH && wait_count == 2'd2)
+            o_id <= unhash_out;
+        else if (state == S_STASH_READ)
+            o_id <= stash_rd_id;
+        else if (state == S_Q_FULL || state == S_Q_SCAN)
+            o_id <= q_id;
     end
 
     // SEQUENCER
@@ -457,7 +515,7 @@ module snapshot_cycler #(
                     state  <= S_Q_READ;
                 end else if (issue_full) begin
                     state <= S_FULL_WAIT;
-                end else if (head_back && !win_dirty[head] && !near_clean(head_ks)) begin
+                end else if (head_back && !win_dirty[head] && !head_near) begin
                     head  <= head + 3'd1;
                     count <= count - 4'd1 + {3'd0, issue_next};
                 end else if (count == 4'd0 && slots_issued && !issue_next) begin
@@ -468,19 +526,9 @@ module snapshot_cycler #(
             S_FULL_WAIT:
                 if (rsp_full) begin
                     full_out <= 1'b0;
-                    if (win_dirty[head] || (wr_seen && wr_seen_slot == win_slot[head])) begin
+                    if (win_dirty[head] || hit_win[head]) begin
                         state <= S_WALK;
                     end else if (rsp_clean) begin
-                        o_side     <= snp_rsp_data[112];
-                        o_compact  <= snp_rsp_data[132];
-                        o_index    <= snp_rsp_data[71:60];
-                        o_price    <= snp_rsp_data[107:76];
-                        o_qty      <= snp_rsp_data[132] ? {8'd0, snp_rsp_data[59:36]} : snp_rsp_data[67:36];
-                        o_stamp    <= {snp_rsp_data[111:108], snp_rsp_data[35:0]};
-                        o_tag      <= conf_seq;
-                        unhash_in  <= {snp_rsp_data[128] ? win_slot[head][17:1] ^ alt_mask(snp_rsp_data[127:113])
-                                                         : win_slot[head][17:1],
-                                       snp_rsp_data[127:113]};
                         wait_count <= 2'd0;
                         state      <= S_UNHASH;
                     end else begin
@@ -495,7 +543,6 @@ module snapshot_cycler #(
             S_UNHASH: begin
                 wait_count <= wait_count + 2'd1;
                 if (wait_count == 2'd2) begin
-                    o_id       <= unhash_out;
                     after_emit <= S_WALK;
                     emit_head  <= 1'b1;
                     state      <= S_EMIT;
@@ -529,13 +576,6 @@ module snapshot_cycler #(
                 if (wait_count == 2'd0) begin
                     wait_count <= 2'd1;
                 end else if (stash_rd_valid) begin
-                    o_id       <= stash_rd_id;
-                    o_side     <= stash_rd_data[104];
-                    o_compact  <= 1'b0;
-                    o_price    <= stash_rd_data[103:72];
-                    o_qty      <= stash_rd_data[71:40];
-                    o_stamp    <= stash_rd_data[39:0];
-                    o_tag      <= conf_seq;
                     after_emit <= S_STASH_NEXT;
                     state      <= S_EMIT;
                 end else begin
@@ -623,14 +663,6 @@ module snapshot_cycler #(
                     if (q_dirty || hit_queued) begin
                         state <= S_Q_LOOKUP;
                     end else if (rsp_clean && snp_rsp_data[128:113] == q_key) begin
-                        o_id       <= q_id;
-                        o_side     <= snp_rsp_data[112];
-                        o_compact  <= snp_rsp_data[132];
-                        o_index    <= snp_rsp_data[71:60];
-                        o_price    <= snp_rsp_data[107:76];
-                        o_qty      <= snp_rsp_data[132] ? {8'd0, snp_rsp_data[59:36]} : snp_rsp_data[67:36];
-                        o_stamp    <= {snp_rsp_data[111:108], snp_rsp_data[35:0]};
-                        o_tag      <= conf_seq;
                         after_emit <= resume;
                         state      <= S_EMIT;
                     end else begin
@@ -662,13 +694,6 @@ module snapshot_cycler #(
                     if (q_dirty || hit_queued) begin
                         state <= S_Q_LOOKUP;
                     end else begin
-                        o_id       <= q_id;
-                        o_side     <= stash_rd_data[104];
-                        o_compact  <= 1'b0;
-                        o_price    <= stash_rd_data[103:72];
-                        o_qty      <= stash_rd_data[71:40];
-                        o_stamp    <= stash_rd_data[39:0];
-                        o_tag      <= conf_seq;
                         after_emit <= resume;
                         state      <= S_EMIT;
                     end
@@ -682,5 +707,24 @@ module snapshot_cycler #(
             endcase
         end
     end
+
+    // SIMULATION ONLY: KEPT CLEAN TEST
+    // The kept clean test of a returned head entry must equal the test of
+    // its stored tag. The check starts after the first reset, because the
+    // registers start random.
+`ifndef SYNTHESIS
+    reg reset_seen;
+
+    initial reset_seen = 1'b0;
+
+    always @(posedge clk)
+        if (rst)
+            reset_seen <= 1'b1;
+
+    always @(posedge clk)
+        if (reset_seen && !rst && head_back &&
+            head_near != near_clean({win_word0[head][26:25], win_word0[head][23:21]}))
+            $error("snapshot_cycler: kept clean test differs from the head entry's tag");
+`endif
 
 endmodule

@@ -65,7 +65,8 @@ module snapshot_framer #(
         W_WORDS  = 3'd2,
         W_LAST   = 3'd3,
         W_HEADER = 3'd4,
-        W_COMMIT = 3'd5;
+        W_COMMIT = 3'd5,
+        W_OPEN   = 3'd6;
 
     reg  [2:0]         wstate;
     reg                frame_open;
@@ -84,12 +85,25 @@ module snapshot_framer #(
     reg  [19:0]        csum_sum;
     reg  [15:0]        csum;
 
+    reg  [31:0]        stage_cycle;          // cycle of a held cycle start
+    reg                reopen;               // a held cycle start opens the next frame
+    reg                ready;
+
     wire room = (DEPTH - (wr_ptr - rd_ptr)) >= FRAME_ROOM;
 
+    // The ready flag is a flip-flop, so that no path runs from the cycler
+    // through the framer and back. It is set for the cycle after the
+    // framer goes idle with an open frame or with room for a new one; the
+    // room seen then is exact, because the write pointer moves only in
+    // states that are not idle and the read pointer only adds room.
+    assign msg_ready = ready && !rst;
+    wire   take      = msg_valid && ready;
+
     // A cycle start never shares a frame with an earlier message, so a
-    // frame carries one cycle even when a cycle is given up.
-    wire close_first = frame_open && msg_cycle_start && msg_valid;
-    assign msg_ready = wstate == W_IDLE && !rst && !close_first && (frame_open || room);
+    // frame carries one cycle even when a cycle is given up. A cycle start
+    // that meets an open frame is taken and held while that frame closes,
+    // and then opens the next one.
+    wire close_first = frame_open && msg_cycle_start;
 
     function [15:0] ones_fold;
         input [19:0] sum;
@@ -121,34 +135,58 @@ module snapshot_framer #(
         endcase
     end
 
+    // The message is staged in every idle cycle, so that its register's
+    // enable is the state alone; only a taken one is used.
+    always @(posedge clk)
+        if (wstate == W_IDLE) begin
+            stage       <= msg_data;
+            stage_end   <= msg_cycle_end;
+            stage_cycle <= msg_cycle;
+        end else if (wstate == W_TAKE || wstate == W_WORDS) begin
+            stage       <= {stage[223:0], 32'd0};
+        end
+
     always @(posedge clk) begin
         mem_we <= 1'b0;
+        ready  <= 1'b0;
         if (rst) begin
             wstate     <= W_IDLE;
             frame_open <= 1'b0;
+            reopen     <= 1'b0;
             wr_ptr     <= 0;
             commit_ptr <= 0;
             fill       <= 9'd0;
             next_seq   <= 64'd1;
         end else begin
             case (wstate)
-            W_IDLE:
-                if (close_first) begin
+            // A taken message sets only the state and the reopen flag;
+            // the frame is opened from the staged copy in W_OPEN.
+            W_IDLE: begin
+                word <= 3'd0;
+                if (take && close_first) begin
+                    reopen <= 1'b1;
                     wstate <= W_LAST;
-                end else if (msg_valid && msg_ready) begin
-                    if (!frame_open) begin
-                        frame_open  <= 1'b1;
-                        frame_base  <= wr_ptr[ADDR_BITS-1:0];
-                        frame_seq   <= next_seq;
-                        frame_cycle <= msg_cycle[31:16];
-                        fill        <= 9'd0;
-                        hold        <= msg_cycle[15:0];
-                        wr_ptr      <= wr_ptr + {{(ADDR_BITS-3){1'b0}}, HDR_WORDS};
-                    end
-                    stage     <= msg_data;
-                    stage_end <= msg_cycle_end;
-                    word      <= 3'd0;
-                    wstate    <= W_TAKE;
+                end else if (take) begin
+                    wstate <= frame_open ? W_TAKE : W_OPEN;
+                end else begin
+                    ready <= frame_open || room;
+                end
+            end
+
+            // A staged message that starts a frame opens it once there is
+            // room (always, unless it was held while the last frame closed).
+            W_OPEN:
+                if (room) begin
+                    reopen      <= 1'b0;
+                    frame_open  <= 1'b1;
+                    frame_base  <= wr_ptr[ADDR_BITS-1:0];
+                    frame_seq   <= next_seq;
+                    frame_cycle <= stage_cycle[31:16];
+                    fill        <= 9'd0;
+                    hold        <= stage_cycle[15:0];
+                    wr_ptr      <= wr_ptr + {{(ADDR_BITS-3){1'b0}}, HDR_WORDS};
+                    word        <= 3'd0;
+                    wstate      <= W_TAKE;
                 end
 
             // Payload words are shifted by two bytes, because the headers
@@ -159,14 +197,18 @@ module snapshot_framer #(
                 mem_wa <= wr_ptr[ADDR_BITS-1:0];
                 mem_wd <= {1'b0, hold, stage[255:240]};
                 hold   <= stage[239:224];
-                stage  <= {stage[223:0], 32'd0};
                 wr_ptr <= wr_ptr + 1'b1;
                 word   <= word + 3'd1;
                 wstate <= W_WORDS;
                 if (word == 3'd7) begin
                     fill     <= fill + 9'd1;
                     next_seq <= next_seq + 64'd1;
-                    wstate   <= (stage_end || fill + 9'd1 >= limit) ? W_LAST : W_IDLE;
+                    if (stage_end || fill + 9'd1 >= limit) begin
+                        wstate <= W_LAST;
+                    end else begin
+                        wstate <= W_IDLE;
+                        ready  <= 1'b1;             // the frame stays open
+                    end
                 end
             end
 
@@ -194,7 +236,12 @@ module snapshot_framer #(
             W_COMMIT: begin
                 commit_ptr <= wr_ptr;
                 frame_open <= 1'b0;
-                wstate     <= W_IDLE;
+                if (reopen) begin
+                    wstate <= W_OPEN;
+                end else begin
+                    wstate <= W_IDLE;
+                    ready  <= room;
+                end
             end
 
             default:
@@ -255,6 +302,24 @@ module snapshot_framer #(
             frames_waiting <= 8'd0;
         else
             frames_waiting <= frames_waiting + {7'd0, wstate == W_COMMIT} - {7'd0, out_pop && out_last};
+
+    // SIMULATION ONLY: READY FLAG
+    // The registered ready flag is set only in the idle state, and only with
+    // an open frame or room for a new one. The check starts after the first
+    // reset, because the registers start random.
+`ifndef SYNTHESIS
+    reg reset_seen;
+
+    initial reset_seen = 1'b0;
+
+    always @(posedge clk)
+        if (rst)
+            reset_seen <= 1'b1;
+
+    always @(posedge clk)
+        if (reset_seen && !rst && ready && (wstate != W_IDLE || !(frame_open || room)))
+            $error("snapshot_framer: ready set outside the idle state or without room");
+`endif
 
     assign out_valid       = !rst && out_count != 3'd0;
     assign out_data        = out_mem[out_rd][31:0];
