@@ -75,3 +75,4 @@ the fix that followed. Figures quote the tools' own reports.
 | [cdc-02-0119b10](cdc-02-0119b10.md) | clock crossings on the committed seed of 0119b10 and the routed upgrade seed of ff335b3 | all 33 kinds, 90 instances found and within their bounds on both |
 | [pnr-20-1505b5c](pnr-20-1505b5c.md) | four seeds with execute's own copy of the directory's ready | core 96.85, 88.35, 95.64, 87.61 MHz; the committed seed and seed 3 meet every clock, `make seeds` passes; no hold violation |
 | [pnr-21-8753ac1](pnr-21-8753ac1.md) | four seeds with the reset out of the batch counters and the live count a cycle later | core 93.14, 86.12, 90.90, 88.21 MHz; the committed seed and seed 3 meet every clock, `make seeds` passes; no hold violation; placement picture |
+| [ooc-10-snapshot-unit](ooc-10-snapshot-unit.md) | the snapshot unit out of context for the first time, and the RX FIFO's four-stage conversion | snapshot unit 90.29/83.79 to 124.18/115.66 MHz against 120 after the framer, cycler and selector paths; rx_clk 208.03 MHz |
