@@ -820,4 +820,83 @@ module lookahead #(
     end
 `endif
 
+    // SIMULATION ONLY: LOOKUP LATENCY PROFILE
+    // With +out=DIR, each partition appends to DIR/lookahead_profile.txt the
+    // cycles from an operation's entry into the window to its last read, for
+    // lookups that ended in the primary bucket, that read the alternate tags,
+    // and that took the extra phase, and how many of those cycles the entry
+    // spent at the head. Synthesis never sees this block.
+`ifndef SYNTHESIS
+    reg [63:0] prof_cycle;
+    reg [63:0] prof_start [0:7];
+    reg [7:0]  prof_timed, prof_alternate, prof_extra;
+    reg [63:0] prof_count [0:2];
+    reg [63:0] prof_sum [0:2];
+    reg [63:0] prof_head_sum [0:2];
+    reg [63:0] prof_max [0:2];
+    reg [63:0] prof_head_wait [0:7];
+    integer    prof_entry, prof_class, prof_file;
+    reg [8*256-1:0] prof_dir;
+
+    initial begin
+        prof_cycle     = 64'd0;
+        prof_timed     = 8'd0;
+        prof_alternate = 8'd0;
+        prof_extra     = 8'd0;
+        for (prof_class = 0; prof_class < 3; prof_class = prof_class + 1) begin
+            prof_count[prof_class]    = 64'd0;
+            prof_sum[prof_class]      = 64'd0;
+            prof_head_sum[prof_class] = 64'd0;
+            prof_max[prof_class]      = 64'd0;
+        end
+    end
+
+    // Blocking, because two entries may end in one cycle.
+    /* verilator lint_off BLKSEQ */
+    always @(posedge clk) begin
+        prof_cycle = prof_cycle + 64'd1;
+        for (prof_entry = 0; prof_entry < 8; prof_entry = prof_entry + 1) begin
+            if (prof_timed[prof_entry] && e_phase[prof_entry] == PH_ALTERNATE)
+                prof_alternate[prof_entry] = 1'b1;
+            if (prof_timed[prof_entry] && e_phase[prof_entry] == PH_EXTRA)
+                prof_extra[prof_entry] = 1'b1;
+            if (prof_timed[prof_entry] && head == prof_entry[2:0])
+                prof_head_wait[prof_entry] = prof_head_wait[prof_entry] + 64'd1;
+            if (prof_timed[prof_entry] && e_done[prof_entry]) begin
+                prof_class = prof_extra[prof_entry] ? 2 : prof_alternate[prof_entry] ? 1 : 0;
+                prof_count[prof_class]    = prof_count[prof_class] + 64'd1;
+                prof_sum[prof_class]      = prof_sum[prof_class] + (prof_cycle - prof_start[prof_entry]);
+                prof_head_sum[prof_class] = prof_head_sum[prof_class] + prof_head_wait[prof_entry];
+                if (prof_cycle - prof_start[prof_entry] > prof_max[prof_class])
+                    prof_max[prof_class] = prof_cycle - prof_start[prof_entry];
+                prof_timed[prof_entry] = 1'b0;
+            end
+            if (rst || !e_valid[prof_entry])
+                prof_timed[prof_entry] = 1'b0;
+        end
+        if (!rst && in_valid && room && in_kind != OPK_NONE && !in_follower) begin
+            prof_timed[tail]     = 1'b1;
+            prof_start[tail]     = prof_cycle;
+            prof_alternate[tail] = 1'b0;
+            prof_extra[tail]     = 1'b0;
+            prof_head_wait[tail] = 64'd0;
+        end
+    end
+    /* verilator lint_on BLKSEQ */
+
+    final
+        if ($value$plusargs("out=%s", prof_dir)) begin
+            prof_file = $fopen($sformatf("%0s/lookahead_profile.txt", prof_dir), "a");
+            if (prof_file != 0) begin
+                $fdisplay(prof_file, "%m");
+                for (prof_class = 0; prof_class < 3; prof_class = prof_class + 1)
+                    $fdisplay(prof_file, "%0s lookups %0d cycles %0d at_head %0d max %0d",
+                              prof_class == 0 ? "primary" : prof_class == 1 ? "alternate" : "extra",
+                              prof_count[prof_class], prof_sum[prof_class], prof_head_sum[prof_class],
+                              prof_max[prof_class]);
+                $fclose(prof_file);
+            end
+        end
+`endif
+
 endmodule
