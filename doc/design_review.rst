@@ -467,10 +467,23 @@ only, found the faults below. Each row says which fix is built.
        in the primary. A flipped bucket bit in a neighbour's tag can fake
        that, and a delete of the order is then taken for an absent ID.
      - moderate
-     - When no completed slot of the primary holds the order, the alternate
-       tags are read before a decision. Not built: lookahead skips the
-       alternate on an exact raw match.
-     - None yet.
+     - When the alternate tags were not read and no completed slot holds
+       the order, execute reads all four slots in full before it decides.
+       Built in execute. Lookahead still skips the alternate on an exact
+       raw match.
+     - ``pr10_fake_primary`` case. Orders A and B share a remainder and each
+       sits in its alternate bucket, B in A's primary bucket (alone, beside
+       another entry or behind one). A single-bit flip of B's bucket bit
+       makes its raw tag equal to A's primary key. A delete, a reduce, a
+       move or a repeated add of A follows, with A clean or an open add,
+       eight instances per partition, each message sent alone. Passing on
+       both images, with 8 corrected errors and 2 protocol errors per
+       partition, no moves and the book checked at every interval end.
+       Without execute's full read when no completed slot holds the order
+       it fails on every instance (6 protocol errors per partition, and the
+       repeated adds placed as second entries). A as a sealed record or a
+       pending reduce, more than two near tags, a drain step and a message
+       on A that follows another in the window are not covered.
    * - PR11
      - With the pop lane a pop can be decided while a message waits at the
        head of the window. Posted writes were compared only with the

@@ -1603,6 +1603,11 @@ The extra phase runs only when the completion found the order pending in a
 full primary bucket, because a sealed record needs a free slot for the new
 open record. A drain step always reads both buckets.
 
+Tags are read raw, so an exact match in the primary bucket can come from a
+flipped bit of a neighbour's tag. When the alternate tags were skipped and
+no completed slot holds the order, execute reads all four slots in full
+before it decides.
+
 The pop lane reads its level's head, tail and pending bit from the
 directory's second port and then the head record in full. It keeps that
 directory entry current by applying every directory write of execute to it,

@@ -389,6 +389,142 @@ def register(gen):
             builder.expect["p%d.ecc_corrected" % partition] = 2 * len(instances)
         return builder
 
+    # PR10: A NEIGHBOUR'S TAG THAT FAKES THE ORDER IN ITS PRIMARY BUCKET
+    # A and B share the remainder r and the bucket pair P, Q, where P is A's
+    # primary bucket and Q is B's. B is placed in P and A in Q, each in its
+    # alternate bucket with the bucket bit set. A flip of that bit in B's
+    # word 0 makes B's raw tag equal to A's primary key, so lookahead
+    # completes B and skips Q. Only a full read of the four slots then finds
+    # A. Blockers set the fill of P and Q so that the less full placement
+    # puts B and A there, with B alone in P, beside a filler or behind one.
+
+    def fake_pair(clusters):
+        rng = clusters.rng
+        while True:
+            primary = rng.randrange(gen.BUCKETS)
+            value = remainder(rng)
+            alternate = primary ^ offset(value)
+            if clusters.claim(primary, alternate):
+                break
+        order = placed(identifier(primary, value), primary, alternate)
+        neighbour = placed(identifier(alternate, value), alternate, primary)
+        return order, neighbour
+
+    @gen.case("pr10_fake_primary", "a flipped bucket bit in a neighbour's tag showing an order in its primary "
+              "bucket while it sits in the alternate, met by a delete, amends and a repeated add of the order")
+    def pr10_fake_primary(seed=59):
+        cap = 64
+        builder = gen.CaseBuilder("pr10_fake_primary", seed,
+                                  interval_cycles=(gen.SLOW_INTERVAL, gen.SLOW_INTERVAL),
+                                  registers=[(partition, gen.PENDING_CAP, cap) for partition in (0, 1)],
+                                  tail_ns=200000)
+        bucket_bit = 20                 # key[15] in word 0
+        kinds = ("delete", "reduce", "move", "add")
+        shapes = ("alone", "beside", "behind")
+        planned_ways = {"alone": (0, 0), "beside": (0, 1), "behind": (1, 1)}     # B in P, A in Q
+        flows = []
+        for partition in (0, 1):
+            flow = builder.flow(partition)
+            flows.append(flow)
+            traffic = builder.traffic[partition]
+            pending = gen.PendingCount(builder.configs[partition])
+            clusters = gen.Clusters(builder.rng)
+            fill = gen.Occupancy()
+            plan = [(kind, state) for state in ("clean", "pending") for kind in kinds]
+            instances = [(kind, shapes[(number + partition) % len(shapes)], state)
+                         for number, (kind, state) in enumerate(plan)]
+
+            def add_held(order):
+                fill.follow(order, True)
+                return add(flow, order)
+
+            def vanish(order):
+                fill.follow(order, False)
+                return flow.delete(order)
+
+            def layout(shape, order, neighbour):
+                """Messages that put the neighbour in P and leave Q less full than P."""
+                primary, alternate, _ = gen.buckets(order)
+                if shape == "alone":
+                    spare = clusters.blocker(alternate)
+                    return [add_held(spare), add_held(neighbour), vanish(spare)]
+                if shape == "beside":
+                    spare = clusters.blocker(alternate)
+                    filler = clusters.blocker(primary)
+                    under = clusters.blocker(gen.buckets(filler)[1])
+                    return [add_held(spare), add_held(neighbour), add_held(under), add_held(filler)]
+                filler = clusters.blocker(primary)
+                first = clusters.blocker(alternate)
+                second = clusters.blocker(alternate)
+                under = clusters.blocker(gen.buckets(second)[1])
+                return [add_held(filler), add_held(first), add_held(under), add_held(second),
+                        add_held(neighbour), vanish(second)]
+
+            def check_layout(shape, order, neighbour):
+                primary, alternate, _ = gen.buckets(order)
+                found = ((fill.home[neighbour], fill.way[neighbour]), (fill.home[order], fill.way[order]))
+                ways = planned_ways[shape]
+                if found != ((primary, ways[0]), (alternate, ways[1])):
+                    raise RuntimeError("pr10_fake_primary: IDs %d and %d placed in %s, planned %s"
+                                       % (neighbour, order, found, ((primary, ways[0]), (alternate, ways[1]))))
+
+            def single(message):
+                # A boundary inside a sequence would seal a pending order before its message
+                if pending.note(message):
+                    raise RuntimeError("pr10_fake_primary: the cap falls inside a flip sequence")
+                traffic.packet([message])
+                traffic.idle(10000)
+
+            # Layouts, flushed clean, with the orders of the clean instances
+            pairs = [fake_pair(clusters) for _ in instances]
+            build = []
+            for (kind, shape, state), (order, neighbour) in zip(instances, pairs):
+                build += layout(shape, order, neighbour)
+                if state == "clean":
+                    build.append(add_held(order))
+                    check_layout(shape, order, neighbour)
+            gen.capped_batch(traffic, pending, lambda: build.pop(0) if build else add(flow, clusters.random_id()))
+            if build:
+                raise RuntimeError("pr10_fake_primary: the cap falls inside the layouts")
+
+            # Orders of the pending instances as open adds
+            opening = []
+            for (kind, shape, state), (order, neighbour) in zip(instances, pairs):
+                if state == "pending":
+                    opening.append(add_held(order))
+                    check_layout(shape, order, neighbour)
+            for message in opening:
+                if pending.note(message):
+                    raise RuntimeError("pr10_fake_primary: the cap falls among the open adds")
+            traffic.packet(opening)
+            traffic.idle(20000)
+
+            # One flip of B's bucket bit, then a message on A
+            for number, ((kind, shape, state), (order, neighbour)) in enumerate(zip(instances, pairs)):
+                slot = (fill.home[neighbour] << 1) | fill.way[neighbour]
+                builder.events.append({"t_ns": int(traffic.t_ns), "type": "sram_flip", "sram": partition,
+                                       "word": gen.sram_word(slot, 0), "bit": bucket_bit})
+                traffic.idle(10000)
+                side, price, qty = flow.live[order]
+                if kind == "delete":
+                    single(flow.delete(order))
+                elif kind == "reduce":
+                    single(keep_place(flow, order))
+                elif kind == "move":
+                    single(flow.amend(order, gen.level_price(flow.config, side, 300 + number), qty + 1))
+                else:
+                    single(gen.feed.full_add(order, side, price, qty))
+            gen.capped_batch(traffic, pending, lambda: add(flow, clusters.random_id()))
+            builder.expect["p%d.ecc_corrected" % partition] = len(instances)
+            builder.expect["p%d.protocol_errors" % partition] = pending.engine.counters["protocol_errors"]
+            builder.expect["p%d.intervals" % partition] = pending.boundaries
+            builder.expect["p%d.moves" % partition] = fill.moves
+        settled = gen.settled_expect(flows)
+        del settled["ecc_corrected"], settled["protocol_errors"]
+        builder.expect.update(settled)
+        builder.expect.update({"stash_peak": 0, "insert_stalls": 0})
+        return builder
+
     # FLUSH POP AND THE MESSAGE AT THE HEAD OF THE WINDOW
     # Order A is alone on its level, which the flush reaches first or after
     # one single record on a better level. The message on A, or an add of
