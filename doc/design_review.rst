@@ -445,7 +445,14 @@ only, found the faults below. Each row says which fix is built.
      - moderate
      - The latency is restated (about 35 cycles) and the window depth
        derived from it.
-     - Not measured.
+     - Measured by a simulation-only profile in lookahead over every
+       full-length case (record full-10). An operation takes 45 to 53
+       cycles from entering the window to its last read when the primary
+       bucket decides it, 47 to 57 when it reads the alternate tags and 67
+       to 80 with the extra phase. Of those it spends 0 to 3, 2 to 10 and
+       up to 17 cycles as the oldest entry, which bounds execute's wait.
+       The window is deep enough that most of the latency is hidden, but
+       not all of it; no deeper window was tried after record full-07.
    * - PR9
      - A corrected error in words 1 to 3 was never written back, because
        the planned write covers only word 0. A second upset in that slot
