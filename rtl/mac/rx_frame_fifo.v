@@ -38,9 +38,10 @@ module rx_frame_fifo #(
             gray2bin[k] = ^(g >> k);
     endfunction
 
-    // Three Gray bits below bits already converted, whose lowest is given.
-    function [2:0] low_bin3(input [2:0] g, input high_bit);
-        low_bin3 = {g[2] ^ high_bit, g[2] ^ g[1] ^ high_bit, g[2] ^ g[1] ^ g[0] ^ high_bit};
+    function [P/2-1:0] low_bin(input [P/2-1:0] g, input high_parity);
+        integer k;
+        for (k = 0; k < P / 2; k = k + 1)
+            low_bin[k] = (^(g >> k)) ^ high_parity;
     endfunction
 
     function [3:0] gray2bin4(input [3:0] g);
@@ -77,19 +78,13 @@ module rx_frame_fifo #(
     mac_sync         sync_clear_req (.clk(rx_clk), .in(clear_req), .out(clear_req_rx));
     mac_sync #(.WIDTH(P)) sync_rd   (.clk(rx_clk), .in(rd_gray),   .out(rd_gray_rx));
 
-    // The read pointer lags here by four cycles, which only makes the room look smaller.
+    // The read pointer lags here by two cycles, which only makes the room look smaller.
     localparam [P-1:0] ROOM_LIMIT = (1 << ADDR_BITS) - 1;
-    localparam         B1 = P - 4;      // lowest bit converted in each stage
-    localparam         B2 = B1 - 3;
-    localparam         B3 = B2 - 3;
-    reg  [P-1:B1]  cv1_bin;             // converted bits after each stage
-    reg  [B1-1:0]  cv1_gray;            // and the bits still to convert
-    reg  [P-1:B2]  cv2_bin;
-    reg  [B2-1:0]  cv2_gray;
-    reg  [P-1:B3]  cv3_bin;
-    reg  [B3-1:0]  cv3_gray;
-    reg  [P-1:0]   rd_ptr_rx;
-    reg            room;                // two words free at least
+    localparam         H = P / 2;       // low bits converted in the second stage
+    reg  [P-1:H] rd_high_rx;            // converted high bits
+    reg  [H-1:0] rd_low_gray_rx;
+    reg  [P-1:0] rd_ptr_rx;
+    reg          room;                  // two words free at least
 
     // RX SIDE WRITER
     // Pointers and gray counts are zeroed only while the core side requests
@@ -119,37 +114,32 @@ module rx_frame_fifo #(
                               lane == 2'd2 ? {word[31:16], rx_data, 8'd0} :
                                              {word[31:8], rx_data};
 
-    // The conversion takes four stages, the first of four bits and each
-    // other of three, so that every bit is one LUT of at most four inputs.
-    // In one stage, synthesis shared the reductions into a nine-LUT chain
-    // that missed the RX clock in the device; in two stages, a five-LUT
-    // chain missed it at the upgrade image's fill.
+    // The conversion takes two stages. In one, synthesis shared the
+    // reductions into a nine-LUT chain that missed the RX clock in the device.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [P-1:0] rd_bin_rx = gray2bin(rd_gray_rx);     // high bits used
+    /* verilator lint_on UNUSEDSIGNAL */
+
     always @(posedge rx_clk) begin
-        cv1_bin   <= gray2bin4(rd_gray_rx[P-1:B1]);
-        cv1_gray  <= rd_gray_rx[B1-1:0];
-        cv2_bin   <= {cv1_bin, low_bin3(cv1_gray[B1-1:B2], cv1_bin[B1])};
-        cv2_gray  <= cv1_gray[B2-1:0];
-        cv3_bin   <= {cv2_bin, low_bin3(cv2_gray[B2-1:B3], cv2_bin[B2])};
-        cv3_gray  <= cv2_gray[B3-1:0];
-        rd_ptr_rx <= {cv3_bin, low_bin3(cv3_gray, cv3_bin[B3])};
-        room      <= wr_ptr - rd_ptr_rx < ROOM_LIMIT;
+        rd_high_rx     <= rd_bin_rx[P-1:H];
+        rd_low_gray_rx <= rd_gray_rx[H-1:0];
+        rd_ptr_rx      <= {rd_high_rx, low_bin(rd_low_gray_rx, rd_high_rx[H])};
+        room           <= wr_ptr - rd_ptr_rx < ROOM_LIMIT;
     end
 
     // SIMULATION ONLY: CONVERSION CHECK
 `ifndef SYNTHESIS
-    reg [P-1:0] sim_gray_1, sim_gray_2, sim_gray_3, sim_gray_4;
-    reg [2:0]   sim_age;
-    initial sim_age = 3'd0;
+    reg [P-1:0] sim_gray_1, sim_gray_2;
+    reg [1:0]   sim_age;
+    initial sim_age = 2'd0;
 
     always @(posedge rx_clk) begin
         sim_gray_1 <= rd_gray_rx;
         sim_gray_2 <= sim_gray_1;
-        sim_gray_3 <= sim_gray_2;
-        sim_gray_4 <= sim_gray_3;
-        if (sim_age != 3'd5)
-            sim_age <= sim_age + 3'd1;
-        else if (rd_ptr_rx != gray2bin(sim_gray_4))
-            $error("rx_frame_fifo: four-stage read pointer differs from its conversion");
+        if (sim_age != 2'd3)
+            sim_age <= sim_age + 2'd1;
+        else if (rd_ptr_rx != gray2bin(sim_gray_2))
+            $error("rx_frame_fifo: two-stage read pointer differs from its conversion");
     end
 `endif
 
