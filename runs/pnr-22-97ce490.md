@@ -1,0 +1,60 @@
+# Shipping image of 97ce490: the committed seed misses on the SRAM controller's queue head
+
+`make seeds` (`flow/pnr_seeds.sh`, four seeds, `--placer static`, router1)
+ran on a clean clone of commit 97ce490. For the shipping image that commit
+differs from 8753ac1 (record pnr-21) only in the RX FIFO's four-stage Gray
+conversion; the snapshot unit's changes of record ooc-10 are in the upgrade
+image alone. The four routes ran beside four upgrade routes and the
+full-length runs of record full-10.
+
+    Info:         TRELLIS_COMB:   71155/  83640    85%
+
+| clock | target MHz | seed 1 | seed 2 | seed 3 | seed 4 |
+| --- | --- | --- | --- | --- | --- |
+| core | 90 | 77.03, failed | 90.41 | 93.29 | 89.01, failed |
+| tx | 125 | 152.37 | 150.08 | 150.22 | 162.02 |
+| p0 rx A | 125 | 173.46 | 143.78 | 163.64 | 162.42 |
+| p0 rx B | 125 | 171.32 | 169.23 | 155.55 | 166.53 |
+| p1 rx A | 125 | 171.09 | 189.79 | 189.72 | 178.35 |
+| p1 rx B | 125 | 206.10 | 185.60 | 197.16 | 207.30 |
+| mgmt | 50 | 120.42 | 120.69 | 121.40 | 123.15 |
+| router1 time, s | | 4,381 | 1,557 | 1,653 | 1,727 |
+
+No seed has a hold violation. Seeds 2 and 3 meet every clock, but the
+committed seed does not, so `make seeds` fails: "committed seed 1: FAILED,
+others met: 2 of 3".
+
+## Worst path
+
+On every seed the worst core path is the same one in partition 1's SRAM
+controller, which no route of records pnr-14 to pnr-21 had at the top:
+
+    seed 1  head_mask -> head_done/head_todo -> head_word -> head_final -> head_pop
+            -> queue_control (next entry) -> conflict compare -> head_conflict
+            12.98 ns, 3.28 ns of logic in 17 cells, 9.71 ns of routing
+    seed 4  head_kind -> ... the same chain ... -> head_conflict, 11.24 ns
+    seed 2  11.06 ns, seed 3 10.72 ns, the same chain
+
+The head's remaining words are computed each cycle from its kind, mask and
+the words already issued, the last word then decides the pop, and the pop
+selects whether the next cycle's same-slot wait comes from the following
+queue entry's compare. Synthesis folds that select into the compare tree,
+so the pop reaches the flip-flop through about seven cells instead of one
+LUT. The
+chain is about 3.3 ns of logic whatever the placement, and on this
+placement of partition 1's controller every hop is 0.4 to 0.9 ns.
+
+## Fix and what was not done
+
+The RX FIFO change gained nothing out of context (rx_clk 208.03 MHz against
+204.25 to 224.77 MHz for two stages, record ooc-10) and was made for one
+upgrade seed at 98% of the LUT cells. Commit f0075c2 reverts it, so the
+shipping image's netlist is again that of 8753ac1, whose routed seeds meet
+the core on seeds 1 and 3 (record pnr-21). The upgrade image was routed
+again at f0075c2 for that reason (record pnr-23).
+
+A registered mask of the head's remaining words, loaded with the head and
+cleared word by word, would take about three LUTs off this chain; it is
+not built, because the controller carries the same-slot order of review row
+ER1 and every route of a new shipping netlist would also need a new
+upgrade route of about three hours.
