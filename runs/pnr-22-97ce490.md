@@ -48,10 +48,19 @@ placement of partition 1's controller every hop is 0.4 to 0.9 ns.
 
 The RX FIFO change gained nothing out of context (rx_clk 208.03 MHz against
 204.25 to 224.77 MHz for two stages, record ooc-10) and was made for one
-upgrade seed at 98% of the LUT cells. Commit f0075c2 reverts it, so the
-shipping image's netlist is again that of 8753ac1, whose routed seeds meet
-the core on seeds 1 and 3 (record pnr-21). The upgrade image was routed
-again at f0075c2 for that reason (record pnr-23).
+upgrade seed at 98% of the LUT cells. Commit f0075c2 reverts it. Its
+message says that the shipping netlist is then again that of 8753ac1, and
+that is wrong: synthesized from the same folder, 8753ac1 gives 55,758 LUT4
+and f0075c2 55,935, with the same flip-flops and block RAMs, and the
+mapping differs all over the design. `flow/synth.sh` reads every file under
+`rtl/`, the snapshot unit's files among them, before the modules that the
+shipping image uses, so the snapshot unit's edits renumber the internal
+names that synthesis gives the shipping image's cells, and ABC maps the
+renumbered design differently. A comment-only change that shifts no line
+of a used module leaves the netlist alone (8753ac1 against 1971161, and
+97ce490 against 6dc0c63, the same cells, parameters and connections).
+The shipping image of f0075c2 was therefore routed again (record pnr-23),
+as was its upgrade image.
 
 A registered mask of the head's remaining words, loaded with the head and
 cleared word by word, would take about three LUTs off this chain; it is
