@@ -52,13 +52,14 @@ upgrade seed at 98% of the LUT cells. Commit f0075c2 reverts it. Its
 message says that the shipping netlist is then again that of 8753ac1, and
 that is wrong: synthesized from the same folder, 8753ac1 gives 55,758 LUT4
 and f0075c2 55,935, with the same flip-flops and block RAMs, and the
-mapping differs all over the design. `flow/synth.sh` reads every file under
-`rtl/`, the snapshot unit's files among them, before the modules that the
-shipping image uses, so the snapshot unit's edits renumber the internal
-names that synthesis gives the shipping image's cells, and ABC maps the
-renumbered design differently. A comment-only change that shifts no line
-of a used module leaves the netlist alone (8753ac1 against 1971161, and
-97ce490 against 6dc0c63, the same cells, parameters and connections).
+mapping differs all over the design. The likely cause, not confirmed:
+`flow/synth.sh` reads every file under `rtl/`, the snapshot unit's files
+among them, before most of the modules that the shipping image uses, so
+the snapshot unit's edits renumber the internal names that synthesis gives
+the shipping image's cells, and ABC maps the renumbered design differently.
+The comment changes of 1971161 in two used modules left the cells,
+parameters and connections of 8753ac1 alone, and so did the
+simulation-only block that 6dc0c63 appends to lookahead (against 97ce490).
 The shipping image of f0075c2 was therefore routed again (record pnr-23),
 as was its upgrade image.
 
