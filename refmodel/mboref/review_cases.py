@@ -27,15 +27,19 @@ def register(gen):
                                % (order, found, (primary, alternate)))
         return order
 
-    def closed_pair(clusters):
-        """Two buckets and the four IDs whose both buckets are that pair."""
+    def claimed_pair(clusters):
+        """An unused bucket pair and a remainder whose alternate offset joins it."""
         rng = clusters.rng
         while True:
             primary = rng.randrange(gen.BUCKETS)
             value = remainder(rng)
             alternate = primary ^ offset(value)
             if clusters.claim(primary, alternate):
-                break
+                return primary, value, alternate
+
+    def closed_pair(clusters):
+        """Two buckets and the four IDs whose both buckets are that pair."""
+        primary, value, alternate = claimed_pair(clusters)
         members = [placed(identifier(primary, value), primary, alternate),
                    placed(identifier(primary, value ^ 0x7FFF), primary, alternate),
                    placed(identifier(alternate, value), alternate, primary),
@@ -399,13 +403,7 @@ def register(gen):
     # puts B and A there, with B alone in P, beside a filler or behind one.
 
     def fake_pair(clusters):
-        rng = clusters.rng
-        while True:
-            primary = rng.randrange(gen.BUCKETS)
-            value = remainder(rng)
-            alternate = primary ^ offset(value)
-            if clusters.claim(primary, alternate):
-                break
+        primary, value, alternate = claimed_pair(clusters)
         order = placed(identifier(primary, value), primary, alternate)
         neighbour = placed(identifier(alternate, value), alternate, primary)
         return order, neighbour
