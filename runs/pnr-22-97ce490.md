@@ -18,7 +18,7 @@ full-length runs of record full-10.
 | p1 rx A | 125 | 171.09 | 189.79 | 189.72 | 178.35 |
 | p1 rx B | 125 | 206.10 | 185.60 | 197.16 | 207.30 |
 | mgmt | 50 | 120.42 | 120.69 | 121.40 | 123.15 |
-| router1 time, s | | 4,381 | 1,557 | 1,653 | 1,727 |
+| router1 time, s | | 4,382 | 1,560 | 1,655 | 1,733 |
 
 No seed has a hold violation. Seeds 2 and 3 meet every clock, but the
 committed seed does not, so `make seeds` fails: "committed seed 1: FAILED,
