@@ -1,6 +1,7 @@
 #!/bin/sh
 # Usage: [SNAPSHOT=1] flow/synth.sh OUT_DIR [RTL_FILE ...]
-# Without files, every Verilog file under rtl/ is read.
+# Without files, every Verilog file under rtl/ is read, less rtl/snapshot
+# for the shipping image.
 set -eu
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -8,8 +9,15 @@ out=$1
 shift
 mkdir -p "$out"
 
+# The shipping image reads no snapshot file. An edit there once changed the
+# shipping netlist's mapping all over the design, and with it every route,
+# most likely because synthesis numbers internal cells in reading order.
 if [ $# -eq 0 ]; then
-  set -- $(find "$root/rtl" -name '*.v' | sort)
+  if [ "${SNAPSHOT:-0}" = 1 ]; then
+    set -- $(find "$root/rtl" -name '*.v' | sort)
+  else
+    set -- $(find "$root/rtl" -name '*.v' -not -path "$root/rtl/snapshot/*" | sort)
+  fi
 fi
 
 # SNAPSHOT=1 builds the upgrade image from the same top level
