@@ -112,12 +112,13 @@ store unit bench gives byte-identical logs at every later commit.
 ## Known issues
 
 - **Rated input at high fill.** The fills lose 5,355 to 5,580 of 200,000
-  messages per partition and `r1_amend_all` 15,120 and 15,435 in its build,
-  at 22.4 to 23.2 engine cycles per message against 24.35 (commit ff335b3,
-  record full-09). On a book of 200,000 orders every rated mix loses input:
-  the churn about 118,000 of 420,000 messages at 33.5 engine cycles per
-  message, with far more walks than a fill, and the amend mix about 53,000
-  at 27.5. This is the largest rate miss. The walk's first batch of 20 words
+  messages per partition and `r1_amend_all` 11,925 and 12,420 in its build,
+  at 22.4 to 23.0 engine cycles per message against 24.35 (commit 6dc0c63,
+  record full-10; 15,120 and 15,435 at ff335b3, record full-09, where input
+  is lost the dropped frames move with the FIFOs' timing). On a book of
+  200,000 orders every rated mix loses input: the churn about 118,000 of
+  420,000 messages at 33.5 engine cycles per message, with far more walks
+  than a fill, and the amend mix about 52,000 at 27.5. This is the largest rate miss. The walk's first batch of 20 words
   waits about 31 cycles in execute, and execute idles about 4 cycles per
   message waiting for the window; the response register of d014036 added a
   cycle to every read (record full-07). Three attempts have missed it: the
@@ -154,17 +155,20 @@ store unit bench gives byte-identical logs at every later commit.
   finish. The upgrade image has not been routed at a commit
   whose shipping image meets timing, and no upgrade path was worked on.
 
-- **Snapshot.** No cycle completes at the rated input in mixes whose
-  conflated feed fills the output line, because the snapshot yields to it
-  as the requirements state; at a book of 200,000 orders the engine also
-  loses input (record snap-03). The flash image was checked on routed
+- **Snapshot.** A cycle completes wholly inside the rated input in the
+  amend-heavy and hot re-price mixes (31.1 and 29.4 ms), but in the churn,
+  drift, build and fill mixes the only cycle spans the whole rated input
+  and ends in the idle tail (record full-10), because the snapshot yields
+  to the conflated feed as the requirements state; at a book of 200,000
+  orders the engine also loses input (records snap-03, full-10). The flash image was checked on routed
   bitstreams of two different commits, the upgrade one packed by hand
   from a route that misses two clocks (record pnr-19), so no release pair
   of bitstreams exists yet.
 - **Review rows not met or not covered.** PR2 (reads ahead of posted writes
   not built), PR3 (execute's walk time), PR7 (a pop waits for the flush to
-  take its record), PR10 (the alternate bucket is skipped on an exact raw
-  tag), and PR6, whose case reaches the stale marks but not the row's race.
+  take its record), and PR6, whose case reaches the stale marks but not the
+  row's race. PR10's case covers a clean order and an open add only, each
+  message sent alone (`pr10_fake_primary`).
 - **Placement rule and reference model.** The engine counts every non-empty
   slot kind, an uncorrectable slot and an unread slot as taken when it picks
   the less full bucket; the reference model's bucket model counts live
@@ -191,12 +195,13 @@ store unit bench gives byte-identical logs at every later commit.
   would leave as an undefined conflated type. No case produces one, and a
   simulation-only check in the flush walk now stops any run in which it
   happens; the hardware has no guard.
-- **Not run again on the current RTL.** The netlist smoke test (record
-  netlist-02) ran at d014036, and the Murphi models were not run again,
-  because they do not model the RTL's timing changes. Line coverage ran at
-  350dbb7 (record cov-04) and the full-length runs at 8753ac1 (record
-  full-09); the commits after 350dbb7 were checked with the store bench
-  (logs byte-identical), lint and the CI cases on both images.
+- **Not run again on the current RTL.** The Murphi models were not run
+  again, because they do not model the RTL's timing changes. Line coverage
+  (record cov-05) and the full-length runs (record full-10) ran with the
+  RX FIFO change of 97ce490 that f0075c2 reverted. The netlist smoke test
+  ran on the RTL of f0075c2, which is HEAD's, but on the netlist that
+  synthesis gave it before 02d39e1 took the snapshot files out of the
+  shipping image's reading (record netlist-03).
 
 - **Drift over a second.** `long_churn_drift` (1.1 s, `make long`) passed
   on commit 9892f7c with a slip growing by about 2.6 us per interval from

@@ -68,3 +68,37 @@ cleared word by word, would take about three LUTs off this chain; it is
 not built, because the controller carries the same-slot order of review row
 ER1 and every route of a new shipping netlist would also need a new
 upgrade route of about three hours.
+
+## Upgrade image
+
+`make upgrade-seeds` ran on a clean clone of 97ce490 from the start of the
+shipping routes, with the snapshot unit's path changes of record ooc-10.
+
+    Info:               DP16KD:     186/    208    89%
+    Info:           TRELLIS_FF:   44539/  83640    53%
+    Info:         TRELLIS_COMB:   82342/  83640    98%
+
+Seed 1 routed after 9,016 s of router1, against 10,281 s for seed 1 of
+ff335b3 (record pnr-19), with no hold violation:
+
+| clock | target MHz | seed 1, ff335b3 (pnr-19) | seed 1, 97ce490 |
+| --- | --- | --- | --- |
+| core | 90 | 72.64, failed | 82.36, failed |
+| tx | 125 | 159.54 | 153.66 |
+| p0 rx A | 125 | 161.89 | 181.85 |
+| p0 rx B | 125 | 174.55 | 147.43 |
+| p1 rx A | 125 | 109.40, failed | 168.41 |
+| p1 rx B | 125 | 195.96 | 183.02 |
+| mgmt | 50 | 121.95 | 123.33 |
+
+The framer-cycler handshake is gone from the top of the report. The worst
+core path is now the cycler's move queue and restart, crossing to the SRAM
+controller's snapshot ready and back:
+
+    cycler queue_wr -> queue test (mv_seen) -> full_out -> (framer) -> cycler
+    -> controller snp_req_ready -> cycler overflow -> state enable
+    12.14 ns, 2.38 ns of logic, 9.77 ns of routing (one hop of 3.11 ns)
+
+Seeds 2, 3 and 4 were stopped at about 10,850 s with 22,372 to 25,601
+overused arcs left and falling by a few hundred per 10 minutes, to give the
+machine to the routes of f0075c2 and CI. They have no routed figures.
