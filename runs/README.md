@@ -80,3 +80,4 @@ the fix that followed. Figures quote the tools' own reports.
 | [pnr-22-97ce490](pnr-22-97ce490.md) | four shipping seeds and the upgrade image of 97ce490 | shipping core 77.03, 90.41, 93.29, 89.01 MHz, the committed seed misses on the SRAM controller's queue head; upgrade seed 1 core 82.36 MHz (72.64 before) with p1 rx A met, on the cycler's move queue and restart; the snapshot files were found to change the shipping netlist |
 | [cov-05-97ce490](cov-05-97ce490.md) | line coverage of the 52 CI cases with the snapshot unit's path changes | 96.8%, 104 of 104 runs pass; the framer's reopen branch is reached by the unit bench only |
 | [netlist-03-f0075c2](netlist-03-f0075c2.md) | `basic` on the synthesized shipping netlists of 97ce490 and f0075c2 | passes on both, byte-identical to the RTL run |
+| [pnr-23-f0075c2](pnr-23-f0075c2.md) | both images of f0075c2, and the shipping image of 02d39e1 | shipping f0075c2 core 86.63, 85.24, 92.85, 86.17 MHz; upgrade seeds 3 and 4 core 80.47 and 84.31 MHz, every other clock met, seeds 1 and 2 unrouted; shipping 02d39e1 core 88.53, 96.82, 91.37, 91.78 MHz, the committed seed misses by 1.5 MHz |

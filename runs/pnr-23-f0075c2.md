@@ -39,3 +39,52 @@ routes, at 77.03 to 96.85 MHz, and the paths that miss are mostly short
 chains with two or three long hops. The core's margin, not one path, is what
 fails: a route meets or misses depending on the placement that a netlist
 and a seed happen to give.
+
+## Upgrade image
+
+`make upgrade-seeds` ran on a clean clone of f0075c2. Its synthesized
+netlist is that of HEAD's upgrade image too: 02d39e1 changes only the
+shipping image's file list, and a synthesis of both commits in one folder
+gives the same cells, parameters and connections.
+
+    Info:         TRELLIS_COMB:   82498/  83640    98%
+
+| clock | target MHz | seed 3 | seed 4 |
+| --- | --- | --- | --- |
+| core | 90 | 80.47, failed | 84.31, failed |
+| tx | 125 | 155.16 | 137.53 |
+| p0 rx A | 125 | 159.18 | 171.53 |
+| p0 rx B | 125 | 168.10 | 160.28 |
+| p1 rx A | 125 | 177.59 | 152.70 |
+| p1 rx B | 125 | 193.61 | 196.77 |
+| mgmt | 50 | 111.35 | 120.39 |
+| router1 time, s | | 10,483 | 8,209 |
+
+Neither seed has a hold violation, and every clock but the core meets,
+p1 rx A included with the two-stage RX FIFO conversion. The worst core
+paths are the cycler's own: the stash scan's `scan_live` (12.43 ns, 10.59 ns
+of routing) and, as on 97ce490, the move queue's pointer into the restart
+and issue logic (11.86 ns). Seeds 1 and 2 were still routing at about
+11,100 s with 4,075 and 10,140 overused arcs when the session's time ran
+out; they have no routed figures. No pair of routed bitstreams of one
+commit meets every clock in both images, so the flash image was not
+assembled again.
+
+## Shipping image of 02d39e1
+
+Commit 02d39e1 takes the snapshot files out of the shipping image's
+synthesis (55,760 LUT4 against 55,935), and `make seeds` ran on a clean
+clone of it.
+
+    Info:         TRELLIS_COMB:   71200/  83640    85%
+
+| seed | 1 | 2 | 3 | 4 |
+| --- | --- | --- | --- | --- |
+| core MHz (90) | 88.53, failed | 96.82 | 91.37 | 91.78 |
+| router1 time, s | 2,380 | 1,921 | 2,215 | 2,236 |
+
+Every other clock meets on every seed and no seed has a hold violation.
+Seeds 2, 3 and 4 meet every clock, but the committed seed misses by 1.5
+MHz, so `make seeds` fails: "committed seed 1: FAILED, others met: 3 of
+3". Its worst path is execute's batch bookkeeping (mu_fix -> pb_todo ->
+got_next -> mu_asks, 11.30 ns, 9.10 ns of routing).
