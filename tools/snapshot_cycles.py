@@ -1,6 +1,7 @@
 """List the snapshot cycles of upgrade-image runs and the input rate during each one."""
 
 import argparse
+import bisect
 import os
 import sys
 
@@ -11,10 +12,8 @@ from mboref import joiner  # noqa: E402
 from mboref.arbiter import Arbitration  # noqa: E402
 from mboref.case import Case, CaseError, read_frames  # noqa: E402
 from mboref.emulate import op_times  # noqa: E402
-from mboref.snapshot import snapshot_address  # noqa: E402
+from mboref.snapshot import SN_END, SN_START, SnapshotMessage, snapshot_address  # noqa: E402
 
-SN_START = 0x18
-SN_END = 0x19
 RATED = 3.70e6
 
 
@@ -31,11 +30,11 @@ def cycles(case, out_dir, partition):
     found, open_cycle = [], None
     for frame in frames:
         for _, raw in stream.frame(frame.t_ns, frame.data):
-            number = int.from_bytes(raw[4:8], "big")
-            if raw[0] == SN_START:
-                open_cycle = (number, frame.t_ns)
-            elif raw[0] == SN_END and open_cycle is not None and open_cycle[0] == number:
-                found.append((number, open_cycle[1], frame.t_ns, int.from_bytes(raw[8:12], "big")))
+            message = SnapshotMessage(raw)
+            if message.type == SN_START:
+                open_cycle = (message.cycle, frame.t_ns)
+            elif message.type == SN_END and open_cycle is not None and open_cycle[0] == message.cycle:
+                found.append((message.cycle, open_cycle[1], frame.t_ns, message.count))
                 open_cycle = None
     if stream.problems:
         raise CaseError("; ".join(stream.problems[:3]))
@@ -71,7 +70,7 @@ def main(argv=None):
                 if not listed:
                     print("| %s | %d | none | | | | | |" % (name, partition))
                 for number, start, end, orders in listed:
-                    inside = sum(1 for t in times if start <= t <= end)
+                    inside = bisect.bisect_right(times, end) - bisect.bisect_left(times, start)
                     rate = inside / ((end - start) * 1e-9) / 1e6 if end > start else 0.0
                     print("| %s | %d | %d | %.1f | %.1f | %.1f | %d | %.2f |"
                           % (name, partition, number, start / 1e6, end / 1e6, (end - start) / 1e6, orders, rate))
