@@ -209,7 +209,11 @@ that of f0075c2 (record pnr-23).
   RX FIFO change of 97ce490 that f0075c2 reverted. The netlist smoke test
   ran on the RTL of f0075c2, which is HEAD's, but on the netlist that
   synthesis gave it before 02d39e1 took the snapshot files out of the
-  shipping image's reading (record netlist-03).
+  shipping image's reading (record netlist-03). On the routes of records
+  pnr-22 and pnr-23 the clock-crossing bounds (`make cdc`) and the image
+  comparison (`make images`) were not run, because no commit has both
+  images meeting every clock; their last runs are records cdc-02 and
+  pnr-19.
 
 - **Drift over a second.** `long_churn_drift` (1.1 s, `make long`) passed
   on commit 9892f7c with a slip growing by about 2.6 us per interval from
