@@ -79,6 +79,13 @@ module sram_ctrl #(
                  words[2] ? 2'd2 : 2'd3;
     endfunction
 
+    // Words that a request issues: a write its mask and word 0, a read its
+    // mask or word 0 alone, a patch its read of word 0.
+    function automatic [3:0] words_of(input [1:0] kind, input [3:0] mask);
+        words_of = kind == KIND_WRITE ? mask | 4'b0001 :
+                   kind == KIND_READ && mask != 4'd0 ? mask : 4'b0001;
+    endfunction
+
     // CHECK BITS AT ACCEPT
     // A patch runs the link change alone through an encoder. The code is
     // linear, so XOR with the stored check bits gives those of the patched slot.
@@ -132,11 +139,11 @@ module sram_ctrl #(
     wire [23:0] following_control = queue_control[queue_read + 3'd1];
 
     reg        queue_empty;
-    reg  [3:0] head_done;               // words of the head already issued
 
-    wire [3:0] head_words = head_kind == KIND_WRITE ? head_mask | 4'b0001 :
-                            head_kind == KIND_READ && head_mask != 4'd0 ? head_mask : 4'b0001;
-    wire [3:0] head_todo  = head_words & ~head_done;
+    // Words of the head still to issue, a register loaded with the head and
+    // cleared word by word, so that the pop decision does not wait for the
+    // head's kind and mask to be decoded (record pnr-22).
+    reg  [3:0] head_todo;
     wire [1:0] head_word  = lowest(head_todo[2:0]);
     wire       head_final = (head_todo & (head_todo - 4'd1)) == 4'd0;
 
@@ -252,28 +259,30 @@ module sram_ctrl #(
             queue_empty <= 1'b1;
             queue_write <= 3'd0;
             queue_read  <= 3'd0;
-            head_done   <= 4'd0;
         end else begin
             queue_count <= queue_next;
             queue_empty <= queue_next == 4'd0;
             if (accept)
                 queue_write <= queue_write + 3'd1;
-            if (head_pop) begin
+            if (head_pop)
                 queue_read <= queue_read + 3'd1;
-                head_done  <= 4'd0;
-            end else if (head_issue) begin
-                head_done[head_word] <= 1'b1;
-            end
         end
     end
 
     wire head_from_port = head_pop ? queue_count == 4'd1 : queue_count == 4'd0;
 
+    // Queue entries are never issued in reset, and the head is loaded again
+    // from the port in the first cycle after it, when the queue is empty.
     always @(posedge clk)
-        if (head_from_port)
+        if (head_from_port) begin
             {head_kind, head_slot, head_mask} <= {req_kind, req_slot, req_mask};
-        else if (head_pop)
+            head_todo <= words_of(req_kind, req_mask);
+        end else if (head_pop) begin
             {head_kind, head_slot, head_mask} <= following_control;
+            head_todo <= words_of(following_control[23:22], following_control[3:0]);
+        end else if (head_issue) begin
+            head_todo[head_word] <= 1'b0;
+        end
 
     // SAME-SLOT WAIT
     // The wait is registered for the head of the next cycle. Every candidate

@@ -428,6 +428,7 @@ module execute #(
     reg [31:0] cur_id;
     reg [31:0] cur_price;
     reg [31:0] cur_qty;
+    reg        cur_qty_zero;               // cur_qty == 0, registered with it
     reg [63:0] cur_seq;
     reg        cur_many;                    // more near tags than lookahead completed
     reg        slow_done;
@@ -500,26 +501,20 @@ module execute #(
     // mu_comp and mu_slot are written only by a gated state that starts a
     // batch, or by E_LOAD with no batch, so they hold while a batch runs.
     reg          busy_next;
-    reg  [7:0]   left_next, got_next;
-    reg  [3:0]   comp_left_next, comp_got_next, comp_need_next, fix_next;
+    reg  [7:0]   left_next;
+    reg  [3:0]   comp_left_next, fix_next;
     reg  [1:0]   fix_way;                   // lowest way to write back
     reg  [16:0]  fix_bucket;                // bucket of mu_slot[fix_way]
 
     always @(*) begin
         busy_next      = mu_busy;
         left_next      = mu_left;
-        got_next       = mu_got;
         comp_left_next = mu_comp_left;
-        comp_got_next  = mu_comp_got;
-        comp_need_next = mu_comp_need;
         fix_next       = mu_fix;
         if (mu_start) begin
             busy_next      = 1'b1;
             left_next      = mu_need;
-            got_next       = 8'd0;
             comp_left_next = mu_comp;
-            comp_need_next = mu_comp;
-            comp_got_next  = 4'd0;
             fix_next       = 4'd0;
         end else if (mu_busy) begin
             if (sel_read && req_ready)
@@ -529,12 +524,10 @@ module execute #(
             if (sel_fix && req_ready)
                 fix_next[fix_way] = 1'b0;
             if (own_rsp) begin
-                got_next[own_index] = 1'b1;
                 if (own_full && rsp_corrected && !rsp_uncorrectable)
                     fix_next[own_index[1:0]] = 1'b1;
             end
             if (own_comp) begin
-                comp_got_next[own_comp_way] = 1'b1;
                 if (rsp_corrected && !rsp_uncorrectable)
                     fix_next[own_comp_way] = 1'b1;
             end
@@ -543,11 +536,16 @@ module execute #(
         end
     end
 
-    wire all_got_next = got_next == mu_need && comp_got_next == comp_need_next;
+    // A corrected slot is written back once every read of the batch is back.
+    // The test reads this cycle's counters, so a write-back starts a cycle
+    // after the last response (record pnr-23): no response can set a fix bit
+    // once every read is back, and the bit taken this cycle is left out.
+    wire [3:0] fix_taken = {4{sel_fix && req_ready}} & (4'b0001 << fix_way);
+    wire       fixes_now = !mu_start && mu_busy && mu_all_got && (mu_fix & ~fix_taken) != 4'd0;
 
     always @(posedge clk) begin
-        mu_asks  <= !rst && busy_next && (left_next != 8'd0 || comp_left_next != 4'd0 || all_got_next && fix_next != 4'd0);
-        mu_fixes <= !rst && busy_next && all_got_next && fix_next != 4'd0;
+        mu_asks  <= !rst && (busy_next && (left_next != 8'd0 || comp_left_next != 4'd0) || fixes_now);
+        mu_fixes <= !rst && fixes_now;
         fix_way    <= lowest_way(fix_next);
         fix_bucket <= mu_slot[lowest_way(fix_next)][17:1];
     end
@@ -894,7 +892,7 @@ module execute #(
 
         case (cur_type)
         `OP_ADD:
-            if (cur_qty == 32'd0 || base_live) begin
+            if (cur_qty_zero || base_live) begin
                 dec_error = 1'b1;
             end else begin
                 dec_op      = base_op == O_DELETE ? O_REPLACE : O_ADD;
@@ -931,7 +929,7 @@ module execute #(
             end
 
         `OP_AMEND:
-            if (cur_qty == 32'd0 || !base_live) begin
+            if (cur_qty_zero || !base_live) begin
                 dec_error = 1'b1;
             end else if (keeps_place) begin
                 dec_qty = cur_qty;
@@ -1615,6 +1613,7 @@ module execute #(
             cur_id     <= head_id;
             cur_price  <= head_price;
             cur_qty    <= head_qty;
+            cur_qty_zero <= head_qty == 32'd0;
             cur_seq    <= head_seq;
             cur_many   <= head_many;
             slow_done  <= 1'b0;
@@ -3011,11 +3010,17 @@ module execute #(
             $error("execute: the corrected write-back differs from rbuf");
     end
 
-    // Batch requests
+    // Batch requests. A write-back waits at most one cycle for mu_fixes.
+    reg fix_wait;
+
+    always @(posedge clk)
+        fix_wait <= mu_busy && mu_all_got && mu_fix != 4'd0 && !mu_fixes;
+
     always @(posedge clk)
         if (!rst && sim_reset_seen) begin
-            if (mu_asks != (mu_busy && (mu_left != 8'd0 || mu_comp_left != 4'd0 || mu_all_got && mu_fix != 4'd0)) ||
-                mu_fixes != (mu_busy && mu_all_got && mu_fix != 4'd0))
+            if (mu_asks != (mu_busy && (mu_left != 8'd0 || mu_comp_left != 4'd0) || mu_fixes) ||
+                mu_fixes && !(mu_busy && mu_all_got && mu_fix != 4'd0) ||
+                fix_wait && !mu_fixes && mu_busy && mu_all_got && mu_fix != 4'd0)
                 $error("execute: mu_asks or mu_fixes does not follow the batch counters");
             if (mu_fixes && (fix_way != lowest_way(mu_fix) || fix_bucket != mu_slot[fix_way][17:1]))
                 $error("execute: fix_way or fix_bucket does not follow mu_fix and mu_slot");
