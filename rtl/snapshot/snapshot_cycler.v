@@ -39,7 +39,9 @@ module snapshot_cycler #(
 
     // STASH
     output reg  [5:0]   stash_rd_index,
+    output wire [31:0]  stash_rd_key,       // the queued order's ID, for stash_rd_match
     input  wire         stash_rd_valid,
+    input  wire         stash_rd_match,     // the entry read is valid and holds stash_rd_key
     input  wire [31:0]  stash_rd_id,
     input  wire [104:0] stash_rd_data,
 
@@ -210,8 +212,15 @@ module snapshot_cycler #(
     wire pause    = !queue_empty || overflow;
 
     // A full queue has lost a moved order, so the cycle is given up and a
-    // new one starts.
-    wire restart = overflow && ((state == S_WALK && quiet) || state == S_STASH || state == S_DRAIN);
+    // new one starts. The restart is registered, because it resets most of
+    // the sequencer (record pnr-22). In the cycle between the test and the
+    // restart the sequencer issues no read: a paused walk that has gone
+    // quiet holds, and S_STASH and S_DRAIN issue none.
+    wire restart_now = overflow && ((state == S_WALK && quiet) || state == S_STASH || state == S_DRAIN);
+    reg  restart;
+
+    always @(posedge clk)
+        restart <= !rst && !restart && restart_now;
 
     always @(posedge clk) begin
         if (rst || restart) begin
@@ -261,6 +270,11 @@ module snapshot_cycler #(
     reg         q_dirty;
     reg         scan_live;
     reg  [5:0]  scan_shown;
+
+    // The stash compares the entry it reads with the queued ID, which holds
+    // from S_Q_READ to the end of the scan, so that the scan's decision does
+    // not wait for a 32-bit compare after the long route from the stash.
+    assign stash_rd_key = q_id;
     wire [1:0]  q_next_way = q_way + 2'd1;
     wire [15:0] q_key      = {q_way[1], q_rem};
     wire        hit_queued = wr_seen && (wr_seen_slot[17:1] == q_bucket1 || wr_seen_slot[17:1] == q_bucket2);
@@ -381,7 +395,7 @@ module snapshot_cycler #(
     // can enter it from that state.
     wire load_rsp   = (state == S_FULL_WAIT && rsp_full) || (state == S_Q_FULL && snp_rsp_valid);
     wire load_stash = (state == S_STASH_READ && wait_count != 2'd0 && stash_rd_valid) ||
-                      (state == S_Q_SCAN && scan_live && stash_rd_valid && stash_rd_id == q_id);
+                      (state == S_Q_SCAN && scan_live && stash_rd_match);
 
     always @(posedge clk) begin
         if (load_rsp) begin
@@ -690,7 +704,7 @@ module snapshot_cycler #(
                 scan_shown <= stash_rd_index;
                 if (stash_rd_index != 6'd63)
                     stash_rd_index <= stash_rd_index + 6'd1;
-                if (scan_live && stash_rd_valid && stash_rd_id == q_id) begin
+                if (scan_live && stash_rd_match) begin
                     if (q_dirty || hit_queued) begin
                         state <= S_Q_LOOKUP;
                     end else begin
@@ -725,6 +739,23 @@ module snapshot_cycler #(
         if (reset_seen && !rst && head_back &&
             head_near != near_clean({win_word0[head][26:25], win_word0[head][23:21]}))
             $error("snapshot_cycler: kept clean test differs from the head entry's tag");
+
+    // The stash's match is the compare of the entry read with the queued ID.
+    always @(posedge clk)
+        if (reset_seen && !rst && state == S_Q_SCAN && scan_live &&
+            stash_rd_match != (stash_rd_valid && stash_rd_id == q_id))
+            $error("snapshot_cycler: stash_rd_match differs from the compare of the entry read with q_id");
+
+    // The cycle between a restart's test and the restart issues no read: a
+    // request that is valid at the restart was valid and not taken before.
+    reg sim_req_free;
+
+    always @(posedge clk)
+        sim_req_free <= req_free;
+
+    always @(posedge clk)
+        if (reset_seen && !rst && restart && snp_req_valid && sim_req_free)
+            $error("snapshot_cycler: a read was issued between the restart test and the restart");
 `endif
 
 endmodule

@@ -18,7 +18,9 @@ module stash (
 
     // SNAPSHOT READ
     input  wire [5:0]   snap_index,
+    input  wire [31:0]  snap_key,           // ID that snap_match compares with
     output reg          snap_valid,
+    output reg          snap_match,         // snap_valid and the entry's ID is snap_key
     output reg  [31:0]  snap_id,
     output reg  [104:0] snap_data,
 
@@ -81,6 +83,7 @@ module stash (
 
     always @(posedge clk) begin
         snap_valid <= valid[snap_index] && !rst;
+        snap_match <= valid[snap_index] && !rst && store[snap_index][136:105] == snap_key;
         snap_id    <= store[snap_index][136:105];
         snap_data  <= store[snap_index][104:0];
     end

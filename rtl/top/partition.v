@@ -143,8 +143,8 @@ module partition #(
     wire [134:0]  snp_rsp_data;
     wire          wr_seen;
     wire [17:0]   wr_seen_slot;
-    wire          mv_valid, stash_rd_valid;
-    wire [31:0]   mv_id, stash_rd_id;
+    wire          mv_valid, stash_rd_valid, stash_rd_match;
+    wire [31:0]   mv_id, stash_rd_id, stash_rd_key;
     wire [18:0]   mv_from, mv_to;
     wire [5:0]    stash_rd_index;
     wire [104:0]  stash_rd_data;
@@ -256,7 +256,9 @@ module partition #(
         .mv_from               (mv_from),
         .mv_to                 (mv_to),
         .stash_rd_index        (stash_rd_index),
+        .stash_rd_key          (stash_rd_key),
         .stash_rd_valid        (stash_rd_valid),
+        .stash_rd_match        (stash_rd_match),
         .stash_rd_id           (stash_rd_id),
         .stash_rd_data         (stash_rd_data),
         .cfg_bid_base          (bid_base),
@@ -419,7 +421,9 @@ module partition #(
                 .mv_from               (mv_from),
                 .mv_to                 (mv_to),
                 .stash_rd_index        (stash_rd_index),
+                .stash_rd_key          (stash_rd_key),
                 .stash_rd_valid        (stash_rd_valid),
+                .stash_rd_match        (stash_rd_match),
                 .stash_rd_id           (stash_rd_id),
                 .stash_rd_data         (stash_rd_data),
                 .conf_data             (pub_tx_data),
@@ -448,6 +452,7 @@ module partition #(
             assign snp_req_word0  = 36'd0;
             assign snp_req_tag    = 4'd0;
             assign stash_rd_index = 6'd0;
+            assign stash_rd_key   = 32'd0;
         end
     endgenerate
 

@@ -196,6 +196,7 @@ struct Bench {
     struct Rsp { uint64_t due; bool full; uint64_t word0; Words words; uint64_t flip; int tag; };
     std::deque<Rsp> responses;
     int stash_index_seen = 0;
+    uint32_t stash_key_seen = 0;
     bool wr_seen = false; uint32_t wr_seen_slot = 0;
     bool mv = false; uint32_t mv_id = 0, mv_from = 0, mv_to = 0;
     bool numbered = false;
@@ -641,6 +642,7 @@ struct Bench {
         const StashEntry &e = stash_image[stash_index_seen];
         dut->stash_rd_valid = e.valid;
         dut->stash_rd_id = e.id;
+        dut->stash_rd_match = e.valid && e.id == stash_key_seen;
         clear_bits(dut->stash_rd_data);
         put_bits(dut->stash_rd_data, 104, 1, (uint64_t)e.state.side);
         put_bits(dut->stash_rd_data, 72, 32, (uint32_t)e.state.price);
@@ -702,6 +704,7 @@ struct Bench {
         bool tx_last = dut->tx_last;
         int tx_bytes = dut->tx_bytes;
         int index_now = dut->stash_rd_index;
+        uint32_t key_now = dut->stash_rd_key;
 
         dut->clk = 1; dut->eval();
         dut->clk = 0; dut->eval();
@@ -709,6 +712,7 @@ struct Bench {
         // effects of the cycle
         wr_seen = false; mv = false; numbered = false; seal_pulse = false;
         stash_index_seen = index_now;
+        stash_key_seen = key_now;
         if (req_taken) responses.push_back({cycle + LATENCY, req_full, req_word0, sram[req_slot], tag_flip[req_slot], req_tag});
         if (req_taken && !req_full && req_slot == SLOTS - 1) last_slot_reads++;
         if (trace && req_taken) fprintf(events, "R %llu %u %d\n", (unsigned long long)cycle, req_slot, req_full ? 1 : 0);
