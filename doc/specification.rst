@@ -519,7 +519,10 @@ stash, so it goes out with its state at that time or not at all. An order
 that a move carries forward past the cursor can be sent twice in one cycle,
 and the joiner keeps the last copy. If the queue is full when a move must be
 queued, the cycle is given up: no cycle end is sent, and a new cycle starts
-with the next cycle number.
+with the next cycle number. The restart is registered: it takes effect one
+cycle after the cycler finds the walk quiet, or in the stash walk or the
+drain, with the queue overflowed, and in that cycle no read is issued (a
+simulation-only check).
 
 A cycle ends only when the queue is empty and, after that, the interval then
 open has been sealed and its flush has finished. Every order that was pending
@@ -2110,10 +2113,19 @@ Engine to snapshot cycler (upgrade image):
    * - ``stash_rd_index[5:0]``
      - in
      - stash entry to read
+   * - ``stash_rd_key[31:0]``
+     - in
+     - an order ID to compare with the entry read (the cycler's queued order)
    * - ``stash_rd_valid``, ``stash_rd_id[31:0]``, ``stash_rd_data[104:0]``
      - out
      - that entry one cycle later: valid, order ID and ``{side, price, qty,
        stamp}``
+   * - ``stash_rd_match``
+     - out
+     - one cycle later: the entry is valid and its ID equals
+       ``stash_rd_key``. The compare is made in the stash, before the
+       register, so that the cycler's scan decides on one flip-flop after
+       the route between the two units
 
 The strobe must come no earlier than the write of the new place and no later
 than the write that overwrites the old place (for the stash, its own update),
