@@ -1437,6 +1437,39 @@ module execute #(
         default: ;
         endcase
 
+    // POSTED WRITE DATA
+    // The data of a posted write is loaded in every cycle of a state that
+    // may post, once the last post has been taken, whatever the state then
+    // decides, so that its enable is the state and post_free alone and not
+    // the sequencer's gates and decisions (record pnr-24). A load that is
+    // not followed by a post is never seen: the port reads post_data only
+    // with post_valid, and post_valid is set only in the cycle of a load.
+    // The two patch states (E_LINK_FIX, E_PATCH) post no data and keep it.
+    always @(posedge clk)
+        if (state[6] && post_free)
+            case (state[5:0])
+            E_INIT[5:0]:        post_data <= 135'd0;
+            E_FIXCOMP[5:0]:     post_data <= wb_todo[0] ? head_comp_data[134:0] : head_comp_data[269:135];
+            E_HIDE[5:0]:        post_data <= {K_HIDDEN, 1'b0, rec_op, rec_data[128:0]};
+            E_WRITE[5:0]:       post_data <= act_free ? {6'd0, rec_data[128:0]} : new_record;
+            E_AHIDE[5:0]:       post_data <= {K_ANNEX, 4'b1000, an_data[128:0]};
+            E_AWRITE[5:0]:      post_data <= act_an_free ? {6'd0, an_data[128:0]} : new_annex;
+            E_MOVE_WR[5:0]:     post_data <= moved_data;
+            E_WALK_CLEAR[5:0]:  post_data <= {6'd0, move_data[128:0]};
+            E_POP_WRITE[5:0]:
+                if (is_hidden(`SLOT_KS(pop_rec)) || pop_rec[131:129] == O_DELETE)
+                    post_data <= {6'd0, pop_rec[128:0]};
+                else if (an_found || `SLOT_QTY24(pop_rec) == 24'hFF_FFFF)
+                    post_data <= clean_slot(`SLOT_KEY(pop_rec), `SLOT_SIDE(pop_rec), `SLOT_STAMP(pop_rec),
+                                            pop_price, pop_qty);
+                else
+                    post_data <= {K_ORDER, 1'b1, O_CLEAN, pop_rec[128:0]};
+            E_POP_AFREE[5:0]:   post_data <= {6'd0, an_data[128:0]};
+            E_DRAIN_WRITE[5:0]: post_data <= clean_slot({free_alternate, lk_rem}, st_data[104], st_data[39:0],
+                                                        st_data[103:72], st_data[71:40]);
+            default: ;
+            endcase
+
     // SEQUENCER
     always @(posedge clk) begin
         mu_start           <= 1'b0;
@@ -1562,7 +1595,6 @@ module execute #(
                 post_kind  <= RQ_WRITE;
                 post_slot  <= init_slot[17:0];
                 post_mask  <= 4'b1111;
-                post_data  <= 135'd0;
                 init_slot  <= init_slot + 19'd1;
             end else if (dir_ready && !post_valid) begin
                 init_done <= 1'b1;
@@ -1661,7 +1693,6 @@ module execute #(
                 post_kind          <= RQ_WRITE;
                 post_slot          <= mu_slot[wb_todo[0] ? comp_way0 : comp_way1];
                 post_mask          <= 4'b1111;
-                post_data          <= wb_todo[0] ? head_comp_data[134:0] : head_comp_data[269:135];
                 ecc_used_corrected <= 1'b1;
                 if (wb_todo[0])
                     wb_todo[0] <= 1'b0;
@@ -1903,7 +1934,6 @@ module execute #(
             post_kind  <= RQ_WRITE;
             post_slot  <= rec_slot;
             post_mask  <= 4'b0001;
-            post_data  <= {K_HIDDEN, 1'b0, rec_op, rec_data[128:0]};
             state      <= after_hide;
         end
 
@@ -2002,10 +2032,8 @@ module execute #(
             post_kind  <= RQ_WRITE;
             post_slot  <= act_slot;
             if (act_free) begin
-                post_data <= {6'd0, rec_data[128:0]};
                 post_mask <= 4'b0001;
             end else begin
-                post_data <= new_record;
                 post_mask <= act_new_slot ? 4'b1111 : changed_words(rec_data[107:0], new_record[107:0]);
             end
             if (act_new_slot)
@@ -2025,7 +2053,6 @@ module execute #(
             post_valid <= 1'b1;
             post_kind  <= RQ_WRITE;
             post_slot  <= an_slot;
-            post_data  <= {K_ANNEX, 4'b1000, an_data[128:0]};
             post_mask  <= 4'b0001;
             state      <= act_an_write ? E_AWRITE : E_FINISH;
         end
@@ -2035,12 +2062,10 @@ module execute #(
             post_kind  <= RQ_WRITE;
             post_slot  <= act_an_slot;
             if (act_an_free) begin
-                post_data     <= {6'd0, an_data[128:0]};
                 post_mask     <= 4'b0001;
                 cnt_occupancy <= cnt_occupancy - 32'd1;
                 free_event    <= 1'b1;
             end else begin
-                post_data <= new_annex;
                 post_mask <= act_an_create ? 4'b1111 : changed_words(an_data[107:0], new_annex[107:0]);
             end
             if (act_an_create)
@@ -2375,7 +2400,6 @@ module execute #(
                 post_kind  <= RQ_WRITE;
                 post_slot  <= move_dst;
                 post_mask  <= 4'b1111;
-                post_data  <= moved_data;
                 cnt_moves  <= cnt_moves + 32'd1;
                 state      <= move_listed ? E_MOVE_DIR : move_clean ? E_MOVE_ID2 : E_MOVE_NEXT;
             end
@@ -2456,7 +2480,6 @@ module execute #(
             post_valid <= 1'b1;
             post_kind  <= RQ_WRITE;
             post_slot  <= clear_slot;
-            post_data  <= {6'd0, move_data[128:0]};
             post_mask  <= 4'b0001;
             if (!walk_filled)
                 cnt_occupancy <= cnt_occupancy - 32'd1;
@@ -2581,16 +2604,12 @@ module execute #(
             post_kind    <= RQ_WRITE;
             post_slot    <= pop_slot_r;
             if (is_hidden(`SLOT_KS(pop_rec)) || pop_rec[131:129] == O_DELETE) begin
-                post_data     <= {6'd0, pop_rec[128:0]};
                 post_mask     <= pop_fix ? 4'b1111 : 4'b0001;
                 cnt_occupancy <= cnt_occupancy - 32'd1;
                 free_event    <= 1'b1;
             end else if (an_found || `SLOT_QTY24(pop_rec) == 24'hFF_FFFF) begin
-                post_data <= clean_slot(`SLOT_KEY(pop_rec), `SLOT_SIDE(pop_rec), `SLOT_STAMP(pop_rec),
-                                        pop_price, pop_qty);
                 post_mask <= pop_fix ? 4'b1111 : 4'b0111;
             end else begin
-                post_data <= {K_ORDER, 1'b1, O_CLEAN, pop_rec[128:0]};
                 post_mask <= pop_fix ? 4'b1111 : 4'b0001;
             end
             state <= an_found ? E_POP_AFREE : E_POP_DIRW;
@@ -2601,7 +2620,6 @@ module execute #(
             post_valid    <= 1'b1;
             post_kind     <= RQ_WRITE;
             post_slot     <= an_slot;
-            post_data     <= {6'd0, an_data[128:0]};
             post_mask     <= 4'b0001;
             cnt_occupancy <= cnt_occupancy - 32'd1;
             free_event    <= 1'b1;
@@ -2634,8 +2652,6 @@ module execute #(
             post_valid <= 1'b1;
             post_kind  <= RQ_WRITE;
             post_slot  <= free_slot;
-            post_data  <= clean_slot({free_alternate, lk_rem}, st_data[104], st_data[39:0],
-                                     st_data[103:72], st_data[71:40]);
             post_mask  <= 4'b1111;
             state      <= E_DRAIN_DONE;
         end
