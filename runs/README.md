@@ -81,3 +81,6 @@ the fix that followed. Figures quote the tools' own reports.
 | [cov-05-97ce490](cov-05-97ce490.md) | line coverage of the 52 CI cases with the snapshot unit's path changes | 96.8%, 104 of 104 runs pass; the framer's reopen branch is reached by the unit bench only |
 | [netlist-03-f0075c2](netlist-03-f0075c2.md) | `basic` on the synthesized shipping netlists of 97ce490 and f0075c2 | passes on both, byte-identical to the RTL run |
 | [pnr-23-f0075c2](pnr-23-f0075c2.md) | both images of f0075c2, and the shipping image of 02d39e1 | shipping f0075c2 core 86.63, 85.24, 92.85, 86.17 MHz; upgrade seeds 3 and 4 core 80.47 and 84.31 MHz, every other clock met, seeds 1 and 2 unrouted; shipping 02d39e1 core 88.53, 96.82, 91.37, 91.78 MHz, the committed seed misses by 1.5 MHz |
+| [ooc-11-core-paths](ooc-11-core-paths.md) | the engine and the snapshot unit out of context at f41e600 | engine 93.14/92.50 MHz against 120, unchanged; snapshot unit 132.00 MHz (124.18 before) with the registered restart and the stash's compare |
+| [full-11-both-images](full-11-both-images.md) | every full-length case on both images at f41e600 | the same seven passes and nine known failures, conflated output identical in all sixteen; passing cases give full-10's figures |
+| [pnr-24-f41e600](pnr-24-f41e600.md) | four shipping seeds of f41e600 | core 88.87, 90.14, 92.40, 96.15 MHz, the committed seed misses by 1.1 MHz; the posted write's data enable is the worst path on all four seeds |
