@@ -429,6 +429,7 @@ module execute #(
     reg [31:0] cur_price;
     reg [31:0] cur_qty;
     reg        cur_qty_zero;               // cur_qty == 0, registered with it
+    reg        cur_qty_big;                // cur_qty[31:24] != 0, registered with it
     reg [63:0] cur_seq;
     reg        cur_many;                    // more near tags than lookahead completed
     reg        slow_done;
@@ -957,8 +958,13 @@ module execute #(
     // ANNEX PLAN
     // An annex found by the lookup belongs to the pending record. A sealed
     // record's annex is hidden with it and the open record gets its own.
-    wire dec_needs_annex = !dec_error && !dec_free && dec_op != O_DELETE &&
-                           (dec_new_outside || dec_qty[31:24] != 8'd0);
+    // Written from the decision's registered inputs rather than from its
+    // outputs (record pnr-25): an add or amend that is no error keeps
+    // cur_qty, a delete never needs an annex, and an amend's base is live.
+    wire dec_needs_annex =
+        cur_type == `OP_ADD && !cur_qty_zero && !base_live && (op_ladder[12] || cur_qty_big) ||
+        cur_type == `OP_AMEND && !cur_qty_zero && base_live &&
+            ((keeps_place ? base_outside : op_ladder[12]) || cur_qty_big);
     reg        dq_error, dq_outside, dq_unlink, dq_free, dq_needs_annex;
     reg [1:0]  dq_link;
     reg [2:0]  dq_op;
@@ -1646,6 +1652,7 @@ module execute #(
             cur_price  <= head_price;
             cur_qty    <= head_qty;
             cur_qty_zero <= head_qty == 32'd0;
+            cur_qty_big  <= head_qty[31:24] != 8'd0;
             cur_seq    <= head_seq;
             cur_many   <= head_many;
             slow_done  <= 1'b0;
@@ -3078,6 +3085,14 @@ module execute #(
                                                      (rec_clean || !rec_found && st_hit_r) &&
                                                          (base_outside || base_qty[31:24] != 8'd0))))
             $error("execute: alook_due or alook_base does not follow the decision inputs in E_DECIDE");
+
+    // The annex need is written from the decision's inputs; it must equal
+    // the test of the decision's outputs.
+    always @(posedge clk)
+        if (!rst && sim_reset_seen && state[5:0] == E_DECIDE[5:0] &&
+            dec_needs_annex != (!dec_error && !dec_free && dec_op != O_DELETE &&
+                                (dec_new_outside || dec_qty[31:24] != 8'd0)))
+            $error("execute: dec_needs_annex differs from the test of the decision's outputs");
 
     // Lane record in E_POP_CHECK
     always @(posedge clk)
