@@ -32,10 +32,9 @@ planted fault of `faults/table.csv` is caught. The checks and the planted
 faults run side by side, longest first, on one budget of cores
 (`CHECK_JOBS` for the checks and faults, `SIM_JOBS` for the simulation runs
 at the start, 6 and 9 on a 15-core machine). A clean clone of commit
-02d39e1 passed all 14 checks and caught all 10 active faults in 766 s of
-checks (12 minutes 48 s with the package install), held to three cores
-beside eight place-and-route runs; the later commits change only
-documents and run records. A clean clone of 1d278aa took 381 s of checks
+d127b63 passed all 14 checks and caught all 10 active faults in 504 s of
+checks, beside eight place-and-route runs and a netlist simulation; the
+later commits change only documents and run records. A clean clone of 1d278aa took 381 s of checks
 on the whole machine with nothing else running. Record ci-01 gives the time of each check. Other targets,
 run outside CI:
 
@@ -71,45 +70,45 @@ Figures name the commit and run record that produced them. The engine is the
 overlapped one (dispatch, lookahead window, execute) from commit 8748f26, with
 the walk batch and the less full bucket of 2b10420 to 4f6e62a, the response
 register of d014036 (a cycle more per read), the skid register of 7f0c943,
-and the timing changes of records ooc-03 to ooc-09 and pnr-12 to pnr-20, none
-of which adds a cycle to an operation. The snapshot unit's path changes of
-record ooc-10 (849bd4d) come after them. Full-length figures come from
-6dc0c63 (record full-10), whose RTL differs from HEAD's only in the RX
-FIFO change that f0075c2 reverted. HEAD's shipping netlist is that of
-02d39e1, which no longer reads the snapshot files, and its upgrade netlist
-that of f0075c2 (record pnr-23).
+and the timing changes of records ooc-03 to ooc-09 and pnr-12 to pnr-25, none
+of which adds a cycle to an operation (a write-back of a corrected batch
+read starts one cycle later since 66405e9). The snapshot unit's path changes
+of records ooc-10 and ooc-11 come after them. HEAD's RTL is that of d127b63.
+Full-length figures come from f41e600 (record full-11), two execute path
+changes before HEAD (decf602, d127b63), which the CI cases cover; the
+upgrade routes are of f41e600 (record pnr-26).
 
 | target | state | figure and record |
 | --- | --- | --- |
-| both partitions end to end at full width against the reference model | met for every CI case | 52 of 52 on both images with identical conflated output in the clean-clone CI run of 02d39e1 (`sim` check) |
+| both partitions end to end at full width against the reference model | met for every CI case | 52 of 52 on both images with identical conflated output in the clean-clone CI run of d127b63 (`sim` check) |
 | subscriber's book exact at every interval end | met where no input is lost | `sim` check |
 | A/B output skew under 1 us | met | 0 ns: both copies leave from one buffer |
-| rated input 3.70 M messages/s per partition, no message lost | met for 7 of 11 full-length mixes, missed on a full book | churn, amend, build, hot re-price, both drift runs and `er3_sealed_amend` lose nothing at 17.7 to 22.1 cycles per message; the fills lose 5,355 to 5,580 of 200,000 per partition and `r1_amend_all` 11,925 and 12,420; every rated mix loses input on a book of 200,000 orders, the churn about 118,000 of 420,000 (commit 6dc0c63, `runs/full-10-both-images.md`) |
-| bus 85% busy in the busiest mix, or the margin left | measured | bus busy in traffic at most 69% on the shipping image (the fills) and 72% on the upgrade image (`snap_book_build`), so 13 points or more are left; controller busy over pending 84 to 91% (commit 6dc0c63, `runs/full-10-both-images.md`) |
+| rated input 3.70 M messages/s per partition, no message lost | met for 7 of 11 full-length mixes, missed on a full book | churn, amend, build, hot re-price, both drift runs and `er3_sealed_amend` lose nothing at 17.7 to 22.1 cycles per message; the fills lose 5,355 to 5,580 of 200,000 per partition and `r1_amend_all` 15,120 and 15,435; every rated mix loses input on a book of 200,000 orders, the churn about 118,000 of 420,000 (commit f41e600, `runs/full-11-both-images.md`) |
+| bus 85% busy in the busiest mix, or the margin left | measured | bus busy in traffic at most 69% on the shipping image (the fills) and 72% on the upgrade image (`snap_book_build`), so 13 points or more are left; controller busy over pending 84 to 91% (commit 6dc0c63, `runs/full-10-both-images.md`; the shipping figures are unchanged at f41e600, record full-11) |
 | DR8 boundary slip, 1,500- and 9,000-byte frames | measured and explained | 9,000-byte frames: no slip beyond the table clear; 1,500-byte frames: 6 cycles or less against 2,270 that a replay without the TX FIFO predicts, because the 32 KB TX FIFO absorbs the backlog for about 90 intervals (specification, "Output rate and slip"; `runs/full-03-wide-walk.md`) |
 | order store holds 200,000 orders, sequential, strided and random IDs | met in the store unit test, missed at the rated input on the top level | unit test: stash peak 12, 11, 17, no stalls; top level: the fills lose 5,355 to 5,580 per partition (`runs/full-09-ff335b3.md`) |
 | engine cycles per message | recorded | unit bench: add 12.0, amend 12.1, delete 12.1, pop 17.8 from request to record (commit 5742667, `runs/ooc-03-execute-enables.md`); a walk costs 51.4 execute cycles, 1.20 moves per walk over a fill (`runs/full-04-walk-batch.md`) |
-| core clock 90 MHz in the full device | missed on the committed seed at HEAD | shipping netlist of HEAD (02d39e1): seeds 1 to 4 at 88.53, 96.82, 91.37 and 91.78 MHz (`runs/pnr-23-f0075c2.md`); f0075c2 at 86.63, 85.24, 92.85, 86.17 (same record); 97ce490 at 77.03, 90.41, 93.29, 89.01 (`runs/pnr-22-97ce490.md`); met on the committed seed and another at 8753ac1, 1505b5c and 0119b10 (records pnr-17, pnr-20, pnr-21) |
-| committed seed and one other meet every clock, hold included | missed at HEAD | `make seeds` fails at 02d39e1 with seeds 2, 3 and 4 meeting every clock and seed 1 1.5 MHz short; it passed at 8753ac1, 1505b5c and 0119b10; no hold violation on any seed, no allow-fail or allow-unconstrained option (records pnr-17 to pnr-23) |
-| device use | recorded | shipping image 71,200 of 83,640 LUT cells (85%), 174 of 208 DP16KD (commit 02d39e1, `runs/pnr-23-f0075c2.md`); upgrade image 82,498 LUT cells (98%), 186 DP16KD (commit f0075c2, same record) |
-| engine out of context at 120 MHz | missed | whole engine 96.89 and 93.20 MHz at ff335b3, 91.17 and 95.22 MHz at 50582e9 (seeds 1 and 2, `runs/ooc-09-engine-head.md`); 97.23 and 99.42 MHz at b1b1a99 (`runs/ooc-08-port-paths.md`); execute alone 102.50 and 98.78 MHz at 58ccc13 (`runs/ooc-07-wide-way.md`) |
-| snapshot unit out of context at 120 MHz | met on one seed of two | 124.18 and 115.66 MHz (seeds 1 and 2, commit 849bd4d, `runs/ooc-10-snapshot-unit.md`), from 90.29 and 83.79 |
+| core clock 90 MHz in the full device | missed on the committed seed at HEAD by 0.02 MHz | HEAD (d127b63): seeds 1 to 4 at 89.98, 93.76, 90.74 and 92.23 MHz; decf602 at 88.55, 93.55, 90.32, 88.89 (`runs/pnr-25-decf602.md`); f41e600 at 88.87, 90.14, 92.40, 96.15 (`runs/pnr-24-f41e600.md`); 02d39e1 at 88.53, 96.82, 91.37, 91.78 (`runs/pnr-23-f0075c2.md`); met on the committed seed and another at 8753ac1, 1505b5c and 0119b10 (records pnr-17, pnr-20, pnr-21) |
+| committed seed and one other meet every clock, hold included | missed at HEAD | `make seeds` fails at d127b63 with seeds 2 and 4 meeting every clock, seed 3 missing p1 rx A by 0.27 MHz and the committed seed the core by 0.02 MHz (record pnr-25); it passed at 8753ac1, 1505b5c and 0119b10; no hold violation on any seed, no allow-fail or allow-unconstrained option (records pnr-17 to pnr-26) |
+| device use | recorded | shipping image 71,424 of 83,640 LUT cells (85%), 174 of 208 DP16KD (commit d127b63, `runs/pnr-25-decf602.md`); upgrade image 82,433 LUT cells (98%), 186 DP16KD (commit f41e600, `runs/pnr-26-upgrade-f41e600.md`) |
+| engine out of context at 120 MHz | missed | whole engine 93.14 and 92.50 MHz at f41e600 (seeds 1 and 2, `runs/ooc-11-core-paths.md`); 96.89 and 93.20 MHz at ff335b3, 91.17 and 95.22 MHz at 50582e9 (`runs/ooc-09-engine-head.md`); execute alone 102.50 and 98.78 MHz at 58ccc13 (`runs/ooc-07-wide-way.md`) |
+| snapshot unit out of context at 120 MHz | met on the seed run | 132.00 MHz on seed 1 at f41e600 (`runs/ooc-11-core-paths.md`), seed 2 not run; 124.18 and 115.66 MHz at 849bd4d (`runs/ooc-10-snapshot-unit.md`), from 90.29 and 83.79 |
 | SRAM controller out of context at 120 MHz | met | 125.20 and 128.06 MHz (seeds 1 and 2, commit af31de1, `runs/ooc-05-response-valid.md`) |
 | clock crossings within their routed bounds | met | all 33 kinds of crossing found and within their bounds on the committed seed of 0119b10 and the routed upgrade seed of ff335b3 (`runs/cdc-02-0119b10.md`); seeds 1 to 4 of d087f94, closest margin 0.27 ns (`runs/cdc-01-routed-bounds.md`) |
 | hold checked by the router | shown | nextpnr-ecp5 reports and fails a planted hold violation (`runs/hold-01-probe.md`); no seed of records pnr-14 to pnr-23 has one |
 | every port with its pin and I/O standard | met | `constraints/mbo.lpf`, 197 pins, checked by `lpf` and `pins` |
 | upgrade image on the same pins, clocks and version registers | met from packed and from routed netlists | `flow/compare_images.py --packed`, and seen failing on a moved pin (`runs/pnr-04-upgrade-image.md`); on the routed shipping seed 1 of 0119b10 and upgrade seed 1 of ff335b3, "the images match" (`runs/pnr-19-upgrade-ff335b3.md`) |
-| conflated output byte-identical between the images | met on every case run | every CI case in CI (`sim` check); all 16 full-length cases at 6dc0c63 (`runs/full-10-both-images.md`) |
+| conflated output byte-identical between the images | met on every case run | every CI case in CI (`sim` check); all 16 full-length cases at f41e600 (`runs/full-11-both-images.md`) and 6dc0c63 (`runs/full-10-both-images.md`) |
 | late joiner holds the book from its first complete cycle | met in the cases run | `snap_join_churn`, `snap_queue_copy`, `snap_settings` on the top level, unit bench of the cycler (`runs/snap-01-cycler.md`) |
 | SNAP_GROUP and SNAP_UDP_PORT writable | met | `snap_settings` and the unit bench's `settings` run, which fail with the reset address (`runs/snap-03-book-rated.md`) |
 | snapshot cycle completes at the rated input | met in two mixes, missed in the others | a cycle lies wholly inside the rated input in the amend-heavy and hot re-price mixes (31.1 and 29.4 ms); in the churn, drift, build and fill mixes the cycle spans the rated input and ends in the idle tail, as the yield rule of the requirements implies (`runs/full-10-both-images.md`, `runs/snap-03-book-rated.md`) |
 | dual-boot flash image | checked on routed bitstreams, no release pair | `flow/flash.sh` with the shipping bitstream of seed 1 of 0119b10 and the upgrade seed 1 of ff335b3, packed by hand because it misses two clocks (`runs/pnr-19-upgrade-ff335b3.md`); no commit yet has both images meeting every clock |
 | link supervision and each domain's reset alone | met | `link_*`, `l1_*`, `l2_*`, `reset_*` cases, every domain's reset in CI (`runs/sim-05-supervision-resets.md`, `runs/sim-06-fast-clear.md`); MDC at 439.98 ns against 400 ns at +50 ppm (`runs/mdio-01-mdc-period.md`); every waiting PHY read within eight reads at any poll period (`runs/mdio-02-poll-order.md`) |
 | Murphi models | met in cut-down configurations | every configuration passes within 300 s with four threads, 17 planted variants caught, the three-ID stall run with the pop lane included (`runs/murphi-04-stall-cut.md`) |
-| testbench covers 90% of RTL lines | met | 96.8% of `rtl/` lines over the 52 CI cases on both images, 104 of 104 runs passing (RTL of 97ce490, `runs/cov-05-97ce490.md`) |
+| testbench covers 90% of RTL lines | met | 96.8% of `rtl/` lines over the 52 CI cases on both images, 104 of 104 runs passing (RTL of decf602, `runs/cov-06-decf602.md`) |
 | four-state run shows no unknown control output after reset | met | `smoke4` check, Icarus |
-| smoke test on the synthesized netlist | met for `basic` | passes with outputs byte-identical to the RTL run on the RTL of f0075c2, before 02d39e1 changed the shipping image's reading (`runs/netlist-03-f0075c2.md`, `make netlist`); fails with the block RAM ports swapped (`runs/netlist-01-smoke.md`) |
-| planted faults caught | met in the clean-clone CI run of commit 02d39e1 | F1 to F8, F10 and F11 caught; F9 is equivalent and listed |
+| smoke test on the synthesized netlist | met for `basic` | passes with outputs byte-identical to the RTL run on the shipping netlists of decf602 and d127b63, which is HEAD's (`runs/netlist-04-decf602.md`); fails with the block RAM ports swapped (`runs/netlist-01-smoke.md`) |
+| planted faults caught | met in the clean-clone CI run of commit d127b63 | F1 to F8, F10 and F11 caught; F9 is equivalent and listed |
 
 ## Known issues
 
@@ -132,35 +131,38 @@ that of f0075c2 (record pnr-23).
   but not a steady shortfall. These cases are listed in
   `tests/known_failures.txt`.
 
-- **Core clock at HEAD.** HEAD's shipping netlist (02d39e1) meets 90 MHz
-  on seeds 2, 3 and 4 but not on the committed seed (88.53 MHz), so `make
-  seeds` fails (record pnr-23); it passed at 8753ac1 and the two commits
-  before it. Of the 16 routes of records pnr-20 to pnr-23 the core met on 7,
-  at 77.03 to 96.85 MHz; the misses are short chains with long hops, on a
-  different path each time: the SRAM controller's queue head (head mask to
-  pop to the next entry's same-slot compare, 3.3 ns of logic), execute's
-  sequencer decode and batch bookkeeping, lookahead's read pick, and the
-  partition reset merged with the TX FIFO's. A registered mask of the
-  head's remaining words in the controller and a reset copy for the engine
-  that synthesis keeps apart are not built; `(* keep *)` on a second
-  register does not stop yosys from merging it. Until 02d39e1 every edit of
-  the snapshot unit also changed the shipping netlist's mapping (record
-  pnr-22). The engine out of context is 91.17 to 96.89 MHz against the aim
-  of 120 (record ooc-09), missed.
+- **Core clock at HEAD.** HEAD's shipping netlist (d127b63) meets 90 MHz
+  with every clock on seeds 2 and 4 (93.76 and 92.23 MHz), but the
+  committed seed misses the core by 0.02 MHz (89.98 MHz, about 3 ps) and
+  seed 3 misses p1 rx A by 0.27 MHz, so `make seeds` fails (record pnr-25);
+  it passed at 8753ac1 and the two commits before it. This session's three
+  commits each took the worst path of the previous route off the top:
+  the SRAM controller's head words, execute's batch bookkeeping and
+  quantity decode (f41e600: 88.87/90.14/92.40/96.15 MHz, record pnr-24),
+  the posted write's data enable, which all four seeds of f41e600 had at
+  the top (decf602: 88.55/93.55/90.32/88.89), and the annex need (d127b63).
+  The committed seed's path is now the early wide batch's test in E_BASE
+  into `mu_need`'s set and reset; registering it needs its own proof and
+  was not built. Of the 32 shipping routes of records pnr-20 to pnr-25 the
+  core met on 18, and the misses are short chains with long hops on a different
+  path each time. The engine out of context is 92.50 to 93.14 MHz against
+  the aim of 120 (record ooc-11), missed.
 
 - **Device size and route time.** The shipping image fills 85% of the LUT
-  cells (71,200 at 02d39e1), and router1 took 1,347 to 4,382 s per seed in
-  records pnr-22 and pnr-23. One engine is about 19,600 LUT4 against the
+  cells (71,424 at d127b63), and router1 took 1,573 to 3,310 s per seed in
+  records pnr-24 and pnr-25. One engine is about 19,600 LUT4 against the
   requirements' estimate of 5,500, and execute about 13,300 of them (record
   ooc-09, which lists every unit). The upgrade image needs 98% of the LUT
-  cells (82,498 at f0075c2) and 186 of 208 DP16KD, and its routes take
-  8,209 to 10,964 s; about half of the seeds were stopped unrouted after
-  three hours. With the snapshot unit's path changes (record ooc-10, 90 to
-  124 MHz out of context) the upgrade core went from 70.53 and 72.64 MHz
-  (ff335b3) to 82.36 (97ce490), 80.47 and 84.31 MHz (f0075c2, HEAD's
-  upgrade netlist), with every other clock met; the worst paths are now
-  the cycler's move queue into its restart and issue logic and the stash
-  scan (records pnr-22, pnr-23). The upgrade image has not met the core on
+  cells (82,433 at f41e600) and 186 of 208 DP16KD, and its routes take
+  11,095 to 11,625 s; about half of the seeds of records pnr-22, pnr-23 and
+  pnr-26 were stopped unrouted after three hours or more. The upgrade core
+  went from 70.53 and 72.64 MHz (ff335b3) to 82.36 (97ce490), 80.47 and
+  84.31 (f0075c2) and 87.09, 79.37 and 83.93 MHz (f41e600, seeds 1, 2 and
+  4, record pnr-26); seed 2 also misses p1 rx A (108.50 MHz). Its worst
+  paths are the cycler's move-queue empty test into its issue decision and
+  the controller's snapshot ready; a registered queue-empty flag is not
+  built. The upgrade routes are of f41e600, before decf602 and d127b63,
+  whose engine changes it shares. The upgrade image has not met the core on
   any seed, so no release pair of bitstreams exists.
 
 - **Snapshot.** A cycle completes wholly inside the rated input in the
@@ -204,13 +206,12 @@ that of f0075c2 (record pnr-23).
   simulation-only check in the flush walk now stops any run in which it
   happens; the hardware has no guard.
 - **Not run again on the current RTL.** The Murphi models were not run
-  again, because they do not model the RTL's timing changes. Line coverage
-  (record cov-05) and the full-length runs (record full-10) ran with the
-  RX FIFO change of 97ce490 that f0075c2 reverted. The netlist smoke test
-  ran on the RTL of f0075c2, which is HEAD's, but on the netlist that
-  synthesis gave it before 02d39e1 took the snapshot files out of the
-  shipping image's reading (record netlist-03). On the routes of records
-  pnr-22 and pnr-23 the clock-crossing bounds (`make cdc`) and the image
+  again, because they do not model the RTL's timing changes. The
+  full-length runs (record full-11) ran at f41e600 and line coverage
+  (record cov-06) at decf602, before HEAD's execute changes (decf602 and
+  d127b63, which the CI cases and the store bench cover). The upgrade
+  image was not routed at decf602 or d127b63. On the routes of records
+  pnr-22 to pnr-26 the clock-crossing bounds (`make cdc`) and the image
   comparison (`make images`) were not run, because no commit has both
   images meeting every clock; their last runs are records cdc-02 and
   pnr-19.

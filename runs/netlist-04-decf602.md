@@ -1,4 +1,4 @@
-# Netlist smoke test at decf602
+# Netlist smoke test at decf602 and d127b63
 
 `make netlist` (the block RAM model's self-test, then `tb/netlist/smoke.sh`)
 ran on a clean clone of 4a8e0c9, whose RTL is that of decf602: the shipping
@@ -22,5 +22,13 @@ place-and-route runs and the coverage run of record cov-06.
 The four output files of the netlist run are byte-identical (`cmp`) to
 those of `basic` on the RTL of decf602 in the CI-case run made before that
 commit. The collisions are the level directory's, as in records netlist-01
-to netlist-03. The netlist of d127b63 (the annex need written from the
-decision's inputs) was not run.
+to netlist-03.
+
+## d127b63
+
+`make netlist` ran again on a clean clone of d127b63 (the annex need
+written from the decision's inputs), beside the shipping routes of record
+pnr-25: synthesis 628 s, build 603 s, `basic` 1,834.6 s (8.440 us/s), 0
+errors, "basic: all checks passed", and its four output files are
+byte-identical to those of `basic` on the RTL of d127b63 in the CI-case
+run made before that commit.
