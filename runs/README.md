@@ -86,5 +86,5 @@ the fix that followed. Figures quote the tools' own reports.
 | [pnr-24-f41e600](pnr-24-f41e600.md) | four shipping seeds of f41e600 | core 88.87, 90.14, 92.40, 96.15 MHz, the committed seed misses by 1.1 MHz; the posted write's data enable is the worst path on all four seeds |
 | [cov-06-decf602](cov-06-decf602.md) | line coverage of the 52 CI cases at decf602 | 96.8%, 104 of 104 runs pass; the corrected write-back and the queue overflow are reached by the unit benches only |
 | [netlist-04-decf602](netlist-04-decf602.md) | `basic` on the synthesized shipping netlists of decf602 and d127b63 | passes on both, byte-identical to the RTL runs |
-| [pnr-25-decf602](pnr-25-decf602.md) | four shipping seeds of decf602 and of d127b63 | decf602 core 88.55, 93.55, 90.32, 88.89 MHz; d127b63 core 89.98, 93.76, 90.74, 92.23 MHz, seeds 2 and 4 meet every clock, the committed seed misses by 0.02 MHz, seed 3 misses p1 rx A by 0.27 MHz; no hold violation |
+| [pnr-25-decf602](pnr-25-decf602.md) | four shipping seeds of decf602 and of d127b63 | decf602 core 88.55, 93.55, 90.32, 88.89 MHz; d127b63 core 89.98, 93.76, 90.74, 92.23 MHz, seeds 2 and 4 meet every clock, the committed seed misses by 0.02 MHz, seed 3 misses p1 rx A by 0.27 MHz; no hold violation; placement picture |
 | [pnr-26-upgrade-f41e600](pnr-26-upgrade-f41e600.md) | upgrade seeds of f41e600 | core 87.09, 79.37, 83.93 MHz on seeds 1, 2, 4 (best so far), seed 3 stopped unrouted; the move queue's empty test into the issue decision at the top |

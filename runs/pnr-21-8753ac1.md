@@ -49,7 +49,7 @@ the same input does not stop yosys from merging the two (tried on a
 two-register test module). Execute's sequencer decode into wide enables
 (seed 4) remains the other kind of path.
 
-The placement picture of seed 1 (`placement-pnr21-seed1.png`, drawn by
+The placement picture of seed 1 (`placement-pnr21-seed1.png`, replaced in record pnr-25, drawn by
 `flow/placement_png.py` from the routed result, one block per tile) shows
 partition 0's engine red, partition 1's pink, the SRAM controllers purple,
 the arbiters green, the publishers blue and the rest grey.

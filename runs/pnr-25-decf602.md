@@ -82,3 +82,11 @@ synthesis maps the batch's constant loads onto. Registering that test a
 state earlier was not attempted in this session: its inputs are written in
 the states before E_BASE, so it needs its own proof, and a new route would
 have ended after the session's landing time.
+
+The placement picture of d127b63's seed 1 (`placement-pnr25-seed1.png`,
+drawn by `flow/placement_png.py` from the routed result, one block per
+tile) shows partition 0's engine red, partition 1's pink, the SRAM
+controllers purple, the arbiters green, the publishers blue and the rest
+grey. It replaces the picture of record pnr-21. As there, each engine
+fills a half of the device from top to bottom, and the SRAM controllers sit
+at the top corners beside their pins.
