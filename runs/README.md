@@ -74,7 +74,7 @@ the fix that followed. Figures quote the tools' own reports.
 | [pnr-19-upgrade-ff335b3](pnr-19-upgrade-ff335b3.md) | upgrade image seeds of ff335b3; flash image on routed bitstreams | seeds 1 and 4 routed in 10,281 and 10,964 s at 98% of the LUT cells, core 72.64 and 70.53 MHz, p1 rx A 109.40 MHz on seed 1; seeds 2 and 3 unrouted; images match; flash layout, cut-off upgrade and wrong table checked on routed bitstreams |
 | [cdc-02-0119b10](cdc-02-0119b10.md) | clock crossings on the committed seed of 0119b10 and the routed upgrade seed of ff335b3 | all 33 kinds, 90 instances found and within their bounds on both |
 | [pnr-20-1505b5c](pnr-20-1505b5c.md) | four seeds with execute's own copy of the directory's ready | core 96.85, 88.35, 95.64, 87.61 MHz; the committed seed and seed 3 meet every clock, `make seeds` passes; no hold violation |
-| [pnr-21-8753ac1](pnr-21-8753ac1.md) | four seeds with the reset out of the batch counters and the live count a cycle later | core 93.14, 86.12, 90.90, 88.21 MHz; the committed seed and seed 3 meet every clock, `make seeds` passes; no hold violation; placement picture |
+| [pnr-21-8753ac1](pnr-21-8753ac1.md) | four seeds with the reset out of the batch counters and the live count a cycle later | core 93.14, 86.12, 90.90, 88.21 MHz; the committed seed and seed 3 meet every clock, `make seeds` passes; no hold violation; placement picture (replaced in pnr-25) |
 | [ooc-10-snapshot-unit](ooc-10-snapshot-unit.md) | the snapshot unit out of context for the first time, and the RX FIFO's four-stage conversion | snapshot unit 90.29/83.79 to 124.18/115.66 MHz against 120 after the framer, cycler and selector paths; rx_clk 208.03 MHz |
 | [full-10-both-images](full-10-both-images.md) | every full-length case on both images at 6dc0c63, with a lookup latency profile and the snapshot cycles | the same seven passes and nine known failures, conflated output identical in all sixteen; lookups take 45 to 57 cycles to their last read; a cycle completes inside the rated input only in the amend and hot re-price mixes |
 | [pnr-22-97ce490](pnr-22-97ce490.md) | four shipping seeds and the upgrade image of 97ce490 | shipping core 77.03, 90.41, 93.29, 89.01 MHz, the committed seed misses on the SRAM controller's queue head; upgrade seed 1 core 82.36 MHz (72.64 before) with p1 rx A met, on the cycler's move queue and restart; the snapshot files were found to change the shipping netlist |
