@@ -804,6 +804,7 @@ module execute #(
     // registered from the values that E_LOAD loads; they hold from then
     // until the message retires, and E_BASE is at least two cycles later.
     reg         early_cur;
+    reg         early_go;           // E_EVAL's part of E_BASE's early batch test
 
     always @(posedge clk)
         early_cur <= !cur_drain && cur_type == `OP_ADD && !(cur_side ? ask_ladder[12] : bid_ladder[12]) &&
@@ -1756,6 +1757,11 @@ module execute #(
                     ord_back[way] <= rbuf[way][128];
                 end
                 ord_movable <= movable;
+                // The early batch test of E_BASE, from the values loaded
+                // above, so that E_BASE reads one flip-flop and the stash
+                // hit, which a search may still change (record pnr-25).
+                early_go   <= early_cur && empty == 4'd0 && !look_found && !an_done && !walk_narrow &&
+                              movable != 4'd0;
                 state      <= cur_drain ? E_DECIDE : E_BASE;
             end
 
@@ -1790,7 +1796,7 @@ module execute #(
             // An add that found all four slots taken and needs no annex
             // will walk, so its wide batch starts here and runs while the
             // add is decided.
-            if (early_cur && !have_free && !rec_found && !st_hit_r && !an_done && !walk_narrow && ord_vany) begin
+            if (early_go && !st_hit_r) begin
                 start_wide_batch(1'b1);
                 wide_early <= 1'b1;
             end
@@ -1846,6 +1852,7 @@ module execute #(
             anx_vrem   <= rbuf[victim][127:113];
             anx_vclean <= is_clean(`SLOT_KS(rbuf[victim]));
             anx_vany   <= movable != 4'd0;
+            early_go   <= 1'b0;
             state      <= E_BASE;
         end
 
@@ -3085,6 +3092,13 @@ module execute #(
                                                      (rec_clean || !rec_found && st_hit_r) &&
                                                          (base_outside || base_qty[31:24] != 8'd0))))
             $error("execute: alook_due or alook_base does not follow the decision inputs in E_DECIDE");
+
+    // E_BASE's early batch test, registered in E_EVAL
+    always @(posedge clk)
+        if (!rst && sim_reset_seen && state[5:0] == E_BASE[5:0] &&
+            (early_go && !st_hit_r) != (early_cur && !have_free && !rec_found && !st_hit_r && !an_done &&
+                                        !walk_narrow && ord_vany))
+            $error("execute: early_go differs from the early batch test in E_BASE");
 
     // The annex need is written from the decision's inputs; it must equal
     // the test of the decision's outputs.
