@@ -73,9 +73,10 @@ register of d014036 (a cycle more per read), the skid register of 7f0c943,
 and the timing changes of records ooc-03 to ooc-09 and pnr-12 to pnr-25, none
 of which adds a cycle to an operation (a write-back of a corrected batch
 read starts one cycle later since 66405e9). The snapshot unit's path changes
-of records ooc-10 and ooc-11 come after them. HEAD's RTL is that of d127b63.
-Full-length figures come from f41e600 (record full-11), two execute path
-changes before HEAD (decf602, d127b63), which the CI cases cover; the
+of records ooc-10 and ooc-11 come after them. HEAD's RTL is that of 79712d0.
+Full-length figures come from f41e600 (record full-11), three execute
+path changes before HEAD (decf602, d127b63, 79712d0), which the CI cases
+cover; the
 upgrade routes are of f41e600 (record pnr-26).
 
 | target | state | figure and record |
@@ -88,8 +89,8 @@ upgrade routes are of f41e600 (record pnr-26).
 | DR8 boundary slip, 1,500- and 9,000-byte frames | measured and explained | 9,000-byte frames: no slip beyond the table clear; 1,500-byte frames: 6 cycles or less against 2,270 that a replay without the TX FIFO predicts, because the 32 KB TX FIFO absorbs the backlog for about 90 intervals (specification, "Output rate and slip"; `runs/full-03-wide-walk.md`) |
 | order store holds 200,000 orders, sequential, strided and random IDs | met in the store unit test, missed at the rated input on the top level | unit test: stash peak 12, 11, 17, no stalls; top level: the fills lose 5,355 to 5,580 per partition (`runs/full-09-ff335b3.md`) |
 | engine cycles per message | recorded | unit bench: add 12.0, amend 12.1, delete 12.1, pop 17.8 from request to record (commit 5742667, `runs/ooc-03-execute-enables.md`); a walk costs 51.4 execute cycles, 1.20 moves per walk over a fill (`runs/full-04-walk-batch.md`) |
-| core clock 90 MHz in the full device | missed on the committed seed at HEAD by 0.02 MHz | HEAD (d127b63): seeds 1 to 4 at 89.98, 93.76, 90.74 and 92.23 MHz; decf602 at 88.55, 93.55, 90.32, 88.89 (`runs/pnr-25-decf602.md`); f41e600 at 88.87, 90.14, 92.40, 96.15 (`runs/pnr-24-f41e600.md`); 02d39e1 at 88.53, 96.82, 91.37, 91.78 (`runs/pnr-23-f0075c2.md`); met on the committed seed and another at 8753ac1, 1505b5c and 0119b10 (records pnr-17, pnr-20, pnr-21) |
-| committed seed and one other meet every clock, hold included | missed at HEAD | `make seeds` fails at d127b63 with seeds 2 and 4 meeting every clock, seed 3 missing p1 rx A by 0.27 MHz and the committed seed the core by 0.02 MHz (record pnr-25); it passed at 8753ac1, 1505b5c and 0119b10; no hold violation on any seed, no allow-fail or allow-unconstrained option (records pnr-17 to pnr-26) |
+| core clock 90 MHz in the full device | missed on the committed seed of d127b63 by 0.02 MHz; HEAD (79712d0) in record pnr-27 | d127b63: seeds 1 to 4 at 89.98, 93.76, 90.74 and 92.23 MHz; decf602 at 88.55, 93.55, 90.32, 88.89 (`runs/pnr-25-decf602.md`); f41e600 at 88.87, 90.14, 92.40, 96.15 (`runs/pnr-24-f41e600.md`); 02d39e1 at 88.53, 96.82, 91.37, 91.78 (`runs/pnr-23-f0075c2.md`); met on the committed seed and another at 8753ac1, 1505b5c and 0119b10 (records pnr-17, pnr-20, pnr-21) |
+| committed seed and one other meet every clock, hold included | missed at d127b63; HEAD (79712d0) in record pnr-27 | `make seeds` fails at d127b63 with seeds 2 and 4 meeting every clock, seed 3 missing p1 rx A by 0.27 MHz and the committed seed the core by 0.02 MHz (record pnr-25); it passed at 8753ac1, 1505b5c and 0119b10; no hold violation on any seed, no allow-fail or allow-unconstrained option (records pnr-17 to pnr-26) |
 | device use | recorded | shipping image 71,424 of 83,640 LUT cells (85%), 174 of 208 DP16KD (commit d127b63, `runs/pnr-25-decf602.md`); upgrade image 82,433 LUT cells (98%), 186 DP16KD (commit f41e600, `runs/pnr-26-upgrade-f41e600.md`) |
 | engine out of context at 120 MHz | missed | whole engine 93.14 and 92.50 MHz at f41e600 (seeds 1 and 2, `runs/ooc-11-core-paths.md`); 96.89 and 93.20 MHz at ff335b3, 91.17 and 95.22 MHz at 50582e9 (`runs/ooc-09-engine-head.md`); execute alone 102.50 and 98.78 MHz at 58ccc13 (`runs/ooc-07-wide-way.md`) |
 | snapshot unit out of context at 120 MHz | met on the seed run | 132.00 MHz on seed 1 at f41e600 (`runs/ooc-11-core-paths.md`), seed 2 not run; 124.18 and 115.66 MHz at 849bd4d (`runs/ooc-10-snapshot-unit.md`), from 90.29 and 83.79 |
@@ -131,7 +132,7 @@ upgrade routes are of f41e600 (record pnr-26).
   but not a steady shortfall. These cases are listed in
   `tests/known_failures.txt`.
 
-- **Core clock at HEAD.** HEAD's shipping netlist (d127b63) meets 90 MHz
+- **Core clock.** The shipping netlist of d127b63 meets 90 MHz
   with every clock on seeds 2 and 4 (93.76 and 92.23 MHz), but the
   committed seed misses the core by 0.02 MHz (89.98 MHz, about 3 ps) and
   seed 3 misses p1 rx A by 0.27 MHz, so `make seeds` fails (record pnr-25);
@@ -141,9 +142,9 @@ upgrade routes are of f41e600 (record pnr-26).
   quantity decode (f41e600: 88.87/90.14/92.40/96.15 MHz, record pnr-24),
   the posted write's data enable, which all four seeds of f41e600 had at
   the top (decf602: 88.55/93.55/90.32/88.89), and the annex need (d127b63).
-  The committed seed's path is now the early wide batch's test in E_BASE
-  into `mu_need`'s set and reset; registering it needs its own proof and
-  was not built. Of the 32 shipping routes of records pnr-20 to pnr-25 the
+  The committed seed's path at d127b63 was the early wide batch's test in
+  E_BASE into `mu_need`'s set and reset, which 79712d0 registers in
+  E_EVAL (record pnr-27). Of the 32 shipping routes of records pnr-20 to pnr-25 the
   core met on 18, and the misses are short chains with long hops on a different
   path each time. The engine out of context is 92.50 to 93.14 MHz against
   the aim of 120 (record ooc-11), missed.
@@ -208,9 +209,10 @@ upgrade routes are of f41e600 (record pnr-26).
 - **Not run again on the current RTL.** The Murphi models were not run
   again, because they do not model the RTL's timing changes. The
   full-length runs (record full-11) ran at f41e600 and line coverage
-  (record cov-06) at decf602, before HEAD's execute changes (decf602 and
-  d127b63, which the CI cases and the store bench cover). The upgrade
-  image was not routed at decf602 or d127b63. On the routes of records
+  (record cov-06) at decf602, before HEAD's execute changes (decf602,
+  d127b63 and 79712d0, which the CI cases and the store bench cover). The
+  netlist smoke test last ran at d127b63 (record netlist-04). The upgrade
+  image was not routed at decf602, d127b63 or 79712d0. On the routes of records
   pnr-22 to pnr-26 the clock-crossing bounds (`make cdc`) and the image
   comparison (`make images`) were not run, because no commit has both
   images meeting every clock; their last runs are records cdc-02 and

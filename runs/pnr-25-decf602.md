@@ -78,10 +78,15 @@ met: 2 of 3". The annex need is gone from the top. The worst core paths:
 
 The early wide batch's test in E_BASE (`early_cur` and six flags behind
 the batch gate) drives the set and reset inputs of `mu_need`, which
-synthesis maps the batch's constant loads onto. Registering that test a
-state earlier was not attempted in this session: its inputs are written in
-the states before E_BASE, so it needs its own proof, and a new route would
-have ended after the session's landing time.
+synthesis maps the batch's constant loads onto. Commit 79712d0 registers
+that test in E_EVAL, from the values that E_EVAL loads into `rec_found`,
+`have_free` and `ord_vany`, and clears it in E_AEVAL, the only other state
+before E_BASE, after which `an_done` forbids the early batch; the stash
+hit stays out of the register because a search may still change it. A
+simulation-only check compares the registered test with the full one in
+every E_BASE cycle; it failed on a copy that leaves out the free-slot term
+(store bench), and the store bench and all 52 CI cases on both images pass
+on the commit. Its routes are in record pnr-27.
 
 The placement picture of d127b63's seed 1 (`placement-pnr25-seed1.png`,
 drawn by `flow/placement_png.py` from the routed result, one block per
