@@ -90,8 +90,8 @@ upgrade routes are of f41e600 (record pnr-26).
 | DR8 boundary slip, 1,500- and 9,000-byte frames | measured and explained | 9,000-byte frames: no slip beyond the table clear; 1,500-byte frames: 6 cycles or less against 2,270 that a replay without the TX FIFO predicts, because the 32 KB TX FIFO absorbs the backlog for about 90 intervals (specification, "Output rate and slip"; `runs/full-03-wide-walk.md`) |
 | order store holds 200,000 orders, sequential, strided and random IDs | met in the store unit test, missed at the rated input on the top level | unit test: stash peak 12, 11, 17, no stalls; top level: the fills lose 5,355 to 5,580 per partition (`runs/full-09-ff335b3.md`) |
 | engine cycles per message | recorded | unit bench: add 12.0, amend 12.1, delete 12.1, pop 17.8 from request to record (commit 5742667, `runs/ooc-03-execute-enables.md`); a walk costs 51.4 execute cycles, 1.20 moves per walk over a fill (`runs/full-04-walk-batch.md`) |
-| core clock 90 MHz in the full device | met on the committed seed and two others at HEAD | HEAD (79712d0): seeds 1 to 3 at 96.04, 93.21 and 91.90 MHz, seed 4 still routing when recorded (`runs/pnr-27-79712d0.md`); d127b63 at 89.98, 93.76, 90.74, 92.23 and decf602 at 88.55, 93.55, 90.32, 88.89 (`runs/pnr-25-decf602.md`); f41e600 at 88.87, 90.14, 92.40, 96.15 (`runs/pnr-24-f41e600.md`); 02d39e1 at 88.53, 96.82, 91.37, 91.78 (`runs/pnr-23-f0075c2.md`) |
-| committed seed and one other meet every clock, hold included | met at HEAD on the three routed seeds | at 79712d0 seeds 1, 2 and 3 meet every clock with no hold violation and no allow-fail or allow-unconstrained option; seed 4 had not finished routing, so `make seeds` had not printed its verdict (record pnr-27); at d127b63 `make seeds` failed, the committed seed 0.02 MHz short (record pnr-25) |
+| core clock 90 MHz in the full device | met on the committed seed and two others at HEAD | HEAD (79712d0): seeds 1 to 4 at 96.04, 93.21, 91.90 and 87.94 MHz (`runs/pnr-27-79712d0.md`); d127b63 at 89.98, 93.76, 90.74, 92.23 and decf602 at 88.55, 93.55, 90.32, 88.89 (`runs/pnr-25-decf602.md`); f41e600 at 88.87, 90.14, 92.40, 96.15 (`runs/pnr-24-f41e600.md`); 02d39e1 at 88.53, 96.82, 91.37, 91.78 (`runs/pnr-23-f0075c2.md`) |
+| committed seed and one other meet every clock, hold included | met at HEAD | `make seeds` passes at 79712d0: "committed seed 1: met, others met: 2 of 3", no hold violation on any seed, no allow-fail or allow-unconstrained option (record pnr-27); it failed at d127b63 by 0.02 MHz on the committed seed (record pnr-25) |
 | device use | recorded | shipping image 71,424 of 83,640 LUT cells (85%), 174 of 208 DP16KD (commit d127b63, `runs/pnr-25-decf602.md`); upgrade image 82,433 LUT cells (98%), 186 DP16KD (commit f41e600, `runs/pnr-26-upgrade-f41e600.md`) |
 | engine out of context at 120 MHz | missed | whole engine 93.14 and 92.50 MHz at f41e600 (seeds 1 and 2, `runs/ooc-11-core-paths.md`); 96.89 and 93.20 MHz at ff335b3, 91.17 and 95.22 MHz at 50582e9 (`runs/ooc-09-engine-head.md`); execute alone 102.50 and 98.78 MHz at 58ccc13 (`runs/ooc-07-wide-way.md`) |
 | snapshot unit out of context at 120 MHz | met on the seed run | 132.00 MHz on seed 1 at f41e600 (`runs/ooc-11-core-paths.md`), seed 2 not run; 124.18 and 115.66 MHz at 849bd4d (`runs/ooc-10-snapshot-unit.md`), from 90.29 and 83.79 |
@@ -134,9 +134,10 @@ upgrade routes are of f41e600 (record pnr-26).
   `tests/known_failures.txt`.
 
 - **Core clock.** HEAD's shipping netlist (79712d0) meets every clock on
-  the committed seed and seeds 2 and 3 (96.04, 93.21, 91.90 MHz, record
-  pnr-27); seed 4 was still routing when recorded, so `make seeds` has no
-  verdict on record for HEAD. Its margin is still thin on some placements:
+  the committed seed and seeds 2 and 3 (96.04, 93.21, 91.90 MHz) and `make
+  seeds` passes, but seed 4 misses the core at 87.94 MHz on a level
+  directory block RAM output (record pnr-27). The margin is thin on some
+  placements:
   the shipping netlist of d127b63 met 90 MHz
   with every clock on seeds 2 and 4 (93.76 and 92.23 MHz), but the
   committed seed misses the core by 0.02 MHz (89.98 MHz, about 3 ps) and

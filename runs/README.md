@@ -88,4 +88,4 @@ the fix that followed. Figures quote the tools' own reports.
 | [netlist-04-decf602](netlist-04-decf602.md) | `basic` on the synthesized shipping netlists of decf602 and d127b63 | passes on both, byte-identical to the RTL runs |
 | [pnr-25-decf602](pnr-25-decf602.md) | four shipping seeds of decf602 and of d127b63 | decf602 core 88.55, 93.55, 90.32, 88.89 MHz; d127b63 core 89.98, 93.76, 90.74, 92.23 MHz, seeds 2 and 4 meet every clock, the committed seed misses by 0.02 MHz, seed 3 misses p1 rx A by 0.27 MHz; no hold violation; placement picture |
 | [pnr-26-upgrade-f41e600](pnr-26-upgrade-f41e600.md) | upgrade seeds of f41e600 | core 87.09, 79.37, 83.93 MHz on seeds 1, 2, 4 (best so far), seed 3 stopped unrouted; the move queue's empty test into the issue decision at the top |
-| [pnr-27-79712d0](pnr-27-79712d0.md) | four shipping seeds of 79712d0, the early batch test registered | core 96.04, 93.21, 91.90 MHz on seeds 1 to 3, each meeting every clock with no hold violation, the committed seed among them; seed 4 still routing when recorded |
+| [pnr-27-79712d0](pnr-27-79712d0.md) | four shipping seeds of 79712d0, the early batch test registered | core 96.04, 93.21, 91.90, 87.94 MHz; seeds 1 to 3 meet every clock, `make seeds` passes; no hold violation |
