@@ -71,7 +71,7 @@ Figures name the commit and run record that produced them. The engine is the
 overlapped one (dispatch, lookahead window, execute) from commit 8748f26, with
 the walk batch and the less full bucket of 2b10420 to 4f6e62a, the response
 register of d014036 (a cycle more per read), the skid register of 7f0c943,
-and the timing changes of records ooc-03 to ooc-09 and pnr-12 to pnr-25, none
+and the timing changes of records ooc-03 to ooc-09 and pnr-12 to pnr-27, none
 of which adds a cycle to an operation (a write-back of a corrected batch
 read starts one cycle later since 66405e9). The snapshot unit's path changes
 of records ooc-10 and ooc-11 come after them. HEAD's RTL is that of 79712d0.
@@ -92,7 +92,7 @@ upgrade routes are of f41e600 (record pnr-26).
 | engine cycles per message | recorded | unit bench: add 12.0, amend 12.1, delete 12.1, pop 17.8 from request to record (commit 5742667, `runs/ooc-03-execute-enables.md`); a walk costs 51.4 execute cycles, 1.20 moves per walk over a fill (`runs/full-04-walk-batch.md`) |
 | core clock 90 MHz in the full device | met on the committed seed and two others at HEAD | HEAD (79712d0): seeds 1 to 4 at 96.04, 93.21, 91.90 and 87.94 MHz (`runs/pnr-27-79712d0.md`); d127b63 at 89.98, 93.76, 90.74, 92.23 and decf602 at 88.55, 93.55, 90.32, 88.89 (`runs/pnr-25-decf602.md`); f41e600 at 88.87, 90.14, 92.40, 96.15 (`runs/pnr-24-f41e600.md`); 02d39e1 at 88.53, 96.82, 91.37, 91.78 (`runs/pnr-23-f0075c2.md`) |
 | committed seed and one other meet every clock, hold included | met at HEAD | `make seeds` passes at 79712d0: "committed seed 1: met, others met: 2 of 3", no hold violation on any seed, no allow-fail or allow-unconstrained option (record pnr-27); it failed at d127b63 by 0.02 MHz on the committed seed (record pnr-25) |
-| device use | recorded | shipping image 71,424 of 83,640 LUT cells (85%), 174 of 208 DP16KD (commit d127b63, `runs/pnr-25-decf602.md`); upgrade image 82,433 LUT cells (98%), 186 DP16KD (commit f41e600, `runs/pnr-26-upgrade-f41e600.md`) |
+| device use | recorded | shipping image 71,188 of 83,640 LUT cells (85%), 174 of 208 DP16KD (commit 79712d0, `runs/pnr-27-79712d0.md`); upgrade image 82,433 LUT cells (98%), 186 DP16KD (commit f41e600, `runs/pnr-26-upgrade-f41e600.md`) |
 | engine out of context at 120 MHz | missed | whole engine 93.14 and 92.50 MHz at f41e600 (seeds 1 and 2, `runs/ooc-11-core-paths.md`); 96.89 and 93.20 MHz at ff335b3, 91.17 and 95.22 MHz at 50582e9 (`runs/ooc-09-engine-head.md`); execute alone 102.50 and 98.78 MHz at 58ccc13 (`runs/ooc-07-wide-way.md`) |
 | snapshot unit out of context at 120 MHz | met on the seed run | 132.00 MHz on seed 1 at f41e600 (`runs/ooc-11-core-paths.md`), seed 2 not run; 124.18 and 115.66 MHz at 849bd4d (`runs/ooc-10-snapshot-unit.md`), from 90.29 and 83.79 |
 | SRAM controller out of context at 120 MHz | met | 125.20 and 128.06 MHz (seeds 1 and 2, commit af31de1, `runs/ooc-05-response-valid.md`) |
@@ -109,7 +109,7 @@ upgrade routes are of f41e600 (record pnr-26).
 | Murphi models | met in cut-down configurations | every configuration passes within 300 s with four threads, 17 planted variants caught, the three-ID stall run with the pop lane included (`runs/murphi-04-stall-cut.md`) |
 | testbench covers 90% of RTL lines | met | 96.8% of `rtl/` lines over the 52 CI cases on both images, 104 of 104 runs passing (RTL of decf602, `runs/cov-06-decf602.md`) |
 | four-state run shows no unknown control output after reset | met | `smoke4` check, Icarus |
-| smoke test on the synthesized netlist | met for `basic` | passes with outputs byte-identical to the RTL run on the shipping netlists of decf602 and d127b63, which is HEAD's (`runs/netlist-04-decf602.md`); fails with the block RAM ports swapped (`runs/netlist-01-smoke.md`) |
+| smoke test on the synthesized netlist | met for `basic` | passes with outputs byte-identical to the RTL run on the shipping netlists of decf602 and d127b63 (`runs/netlist-04-decf602.md`), not run on HEAD's (79712d0); fails with the block RAM ports swapped (`runs/netlist-01-smoke.md`) |
 | planted faults caught | met in the clean-clone CI run of commit 79712d0 | F1 to F8, F10 and F11 caught; F9 is equivalent and listed |
 
 ## Known issues
@@ -137,27 +137,25 @@ upgrade routes are of f41e600 (record pnr-26).
   the committed seed and seeds 2 and 3 (96.04, 93.21, 91.90 MHz) and `make
   seeds` passes, but seed 4 misses the core at 87.94 MHz on a level
   directory block RAM output (record pnr-27). The margin is thin on some
-  placements:
-  the shipping netlist of d127b63 met 90 MHz
-  with every clock on seeds 2 and 4 (93.76 and 92.23 MHz), but the
-  committed seed misses the core by 0.02 MHz (89.98 MHz, about 3 ps) and
-  seed 3 misses p1 rx A by 0.27 MHz, so `make seeds` fails (record pnr-25);
-  it passed at 8753ac1 and the two commits before it. Commits f41e600,
-  decf602 and d127b63 each took the worst path of the previous route off the top:
-  the SRAM controller's head words, execute's batch bookkeeping and
-  quantity decode (f41e600: 88.87/90.14/92.40/96.15 MHz, record pnr-24),
-  the posted write's data enable, which all four seeds of f41e600 had at
-  the top (decf602: 88.55/93.55/90.32/88.89), and the annex need (d127b63).
-  The committed seed's path at d127b63 was the early wide batch's test in
-  E_BASE into `mu_need`'s set and reset, which 79712d0 registers in
-  E_EVAL (record pnr-27). Of the 32 shipping routes of records pnr-20 to pnr-25 the
-  core met on 18, and the misses are short chains with long hops on a different
-  path each time. The engine out of context is 92.50 to 93.14 MHz against
-  the aim of 120 (record ooc-11), missed.
+  placements: the shipping netlist of d127b63 met 90 MHz with every clock
+  on seeds 2 and 4 (93.76 and 92.23 MHz), but its committed seed missed
+  the core by 0.02 MHz (89.98 MHz, about 3 ps) and seed 3 missed p1 rx A
+  by 0.27 MHz, so `make seeds` failed there (record pnr-25). Commits
+  f41e600, decf602, d127b63 and 79712d0 each took the worst path of the
+  previous route off the top: the SRAM controller's head words, execute's
+  batch bookkeeping and quantity decode (f41e600: 88.87/90.14/92.40/96.15
+  MHz, record pnr-24), the posted write's data enable, which all four seeds
+  of f41e600 had at the top (decf602: 88.55/93.55/90.32/88.89), the annex
+  need (d127b63), and the early wide batch's test in E_BASE into
+  `mu_need`'s set and reset (79712d0). Of the 36 shipping routes of
+  records pnr-20 to pnr-27 the core met on 21, and the misses are short
+  chains with long hops on a different path each time. The engine out of
+  context is 92.50 to 93.14 MHz against the aim of 120 (record ooc-11),
+  missed.
 
 - **Device size and route time.** The shipping image fills 85% of the LUT
-  cells (71,424 at d127b63), and router1 took 1,573 to 3,310 s per seed in
-  records pnr-24 and pnr-25. One engine is about 19,600 LUT4 against the
+  cells (71,188 at 79712d0), and router1 took 1,458 to 3,310 s per seed in
+  records pnr-24 to pnr-27. One engine is about 19,600 LUT4 against the
   requirements' estimate of 5,500, and execute about 13,300 of them (record
   ooc-09, which lists every unit). The upgrade image needs 98% of the LUT
   cells (82,433 at f41e600) and 186 of 208 DP16KD, and its routes take
@@ -168,8 +166,8 @@ upgrade routes are of f41e600 (record pnr-26).
   4, record pnr-26); seed 2 also misses p1 rx A (108.50 MHz). Its worst
   paths are the cycler's move-queue empty test into its issue decision and
   the controller's snapshot ready; a registered queue-empty flag is not
-  built. The upgrade routes are of f41e600, before decf602 and d127b63,
-  whose engine changes it shares. The upgrade image has not met the core on
+  built. The upgrade routes are of f41e600, before decf602, d127b63 and
+  79712d0, whose engine changes it shares. The upgrade image has not met the core on
   any seed, so no release pair of bitstreams exists.
 
 - **Snapshot.** A cycle completes wholly inside the rated input in the
