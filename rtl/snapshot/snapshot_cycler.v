@@ -194,7 +194,17 @@ module snapshot_cycler #(
     reg  [31:0]         queue_q;
     reg                 overflow;
     wire                queue_full  = (queue_wr - queue_rd) == QUEUE_DEPTH;
-    wire                queue_empty = queue_wr == queue_rd;
+
+    // The empty test is registered, so that the walk's issue decision reads
+    // a register, not the pointer compare (record pnr-26). It equals
+    // queue_wr == queue_rd in every cycle. A push leaves the queue not
+    // empty, and a pop alone empties it when it holds one entry. The pop
+    // is S_Q_READ, which the sequencer enters only from a queue that is not
+    // empty, so a push with a pop leaves it not empty as well.
+    reg                 queue_empty;
+    wire                queue_push   = crossing && !queue_full;
+    wire                queue_pop    = state == S_Q_READ;
+    wire                queue_single = queue_wr == queue_rd + 1'b1;
 
     always @(posedge clk)
         if (crossing && !queue_full)
@@ -224,16 +234,21 @@ module snapshot_cycler #(
 
     always @(posedge clk) begin
         if (rst || restart) begin
-            queue_wr <= 0;
-            queue_rd <= 0;
-            overflow <= 1'b0;
+            queue_wr    <= 0;
+            queue_rd    <= 0;
+            queue_empty <= 1'b1;
+            overflow    <= 1'b0;
         end else begin
-            if (crossing && !queue_full)
+            if (queue_push)
                 queue_wr <= queue_wr + 1'b1;
+            if (queue_pop)
+                queue_rd <= queue_rd + 1'b1;
+            if (queue_push)
+                queue_empty <= 1'b0;
+            else if (queue_pop)
+                queue_empty <= queue_single;
             if (crossing && queue_full)
                 overflow <= 1'b1;
-            if (state == S_Q_READ)
-                queue_rd <= queue_rd + 1'b1;
         end
     end
 
@@ -658,13 +673,16 @@ module snapshot_cycler #(
                 state         <= S_Q_TAG;
             end
 
+            // The tag word is loaded from every response, whatever the key
+            // compare decides, so that its enable does not wait for the
+            // compare. Only a 1110 read uses it, and no request is out here.
             S_Q_TAG:
                 if (snp_rsp_valid) begin
+                    snp_req_word0 <= snp_rsp_word0;
                     if (near_clean(rsp_tag_ks) && near_key(rsp_tag_key, q_key)) begin
                         snp_req_valid <= 1'b1;
                         snp_req_slot  <= {q_way[1] ? q_bucket2 : q_bucket1, q_way[0]};
                         snp_req_mask  <= 4'b1110;
-                        snp_req_word0 <= snp_rsp_word0;
                         snp_req_tag   <= TAG_FULL;
                         state         <= S_Q_FULL;
                     end else begin
@@ -745,6 +763,22 @@ module snapshot_cycler #(
         if (reset_seen && !rst && state == S_Q_SCAN && scan_live &&
             stash_rd_match != (stash_rd_valid && stash_rd_id == q_id))
             $error("snapshot_cycler: stash_rd_match differs from the compare of the entry read with q_id");
+
+    // The registered empty test equals the pointer compare.
+    always @(posedge clk)
+        if (reset_seen && !rst && queue_empty != (queue_wr == queue_rd))
+            $error("snapshot_cycler: queue_empty differs from queue_wr == queue_rd");
+
+    // S_Q_TAG loads the request's tag word from every response, which is
+    // safe only while no request waits for the controller.
+    always @(posedge clk)
+        if (reset_seen && !rst && !restart && state == S_Q_TAG && snp_rsp_valid && snp_req_valid)
+            $error("snapshot_cycler: S_Q_TAG loaded the tag word under a waiting request");
+
+    // The empty test's update relies on no pop from an empty queue.
+    always @(posedge clk)
+        if (reset_seen && !rst && !restart && queue_pop && queue_wr == queue_rd)
+            $error("snapshot_cycler: S_Q_READ popped an empty move queue");
 
     // The cycle between a restart's test and the restart issues no read: a
     // request that is valid at the restart was valid and not taken before.
