@@ -92,8 +92,12 @@ Architecture findings
      - Output frames up to 279 messages. At 45 the slip is counted and the
        sustained limit is stated.
      - ``full_churn_drift`` and ``full_churn_drift_jumbo`` runs
-       (``make full``). Run, but the slip cannot be measured while the
-       engine loses input at the rated rate.
+       (``make full``), which lose nothing, and ``long_churn_drift``
+       (1.1 s, ``make long``) timed with ``tools/interval_timing.py``: with
+       45-message frames the seals are deferred from the 49th and 39th
+       interval on, each about 2.6 us later than the one before, 5.0 and
+       8.0 ms in all, as SLIP_CYCLES counts; nothing is lost (record
+       long-02).
    * - DR9
      - A boot address alone writes no dual-boot jump table, so an
        interrupted upgrade write left the device unconfigured.

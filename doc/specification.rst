@@ -1477,12 +1477,24 @@ r messages, or a frame of its own, 114 bytes (0.912 us), if not. The figure
 assumes PENDING_CAP raised above the interval's message count. At the reset
 value of 16,384, input that conflates nothing closes an interval every
 4.4 ms by the cap, and the timer never slips. With the input 100 ppm fast and the output 100 ppm slow,
-the output needs 2.91 us more than 10 ms. The boundary slips by that much
-every interval, and because the timer restarts at the seal the slip adds up.
-The flush is idle as soon as it has handed the interval end to the
+the output needs 2.91 us more than 10 ms. The output line then carries each
+interval's messages during the next interval, so an interval end leaves
+about one interval after its seal, and that lag grows by about 2.9 us per
+interval. The flush is idle as soon as it has handed the interval end to the
 packetizer, so the backlog first fills the TX FIFO (32,768 bytes, 262 us of
-line time) and the boundary starts to slip only after about 90 such
-intervals (0.9 s).
+line time). Once the FIFO can no longer take the rest of a flush before the
+timer expires, the seal waits for the flush; because the timer restarts at
+the seal and a longer interval holds more messages, each seal then comes
+about 2.9 us later than the one before, and the boundary's delay adds up.
+
+The 1.1-second drift run (record long-02) measured this. The lag of the
+interval end behind its seal grew by 123 us (partition 0) and 100 us
+(partition 1) before the first seal was deferred, at the 49th and the 39th
+interval (0.49 and 0.39 s), not after about 90 as the FIFO's depth alone
+suggests: part of the FIFO already holds the previous interval's tail at
+each seal. Each later seal came about 2.6 us later than the one before, and
+the seals' delays added up to 5.0 and 8.0 ms over the run, which
+SLIP_CYCLES counts.
 
 The sustained limit with 45-message frames, 10 ms intervals and both clocks
 100 ppm off is 99.97% of the rated input for traffic that conflates nothing,

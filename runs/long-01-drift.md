@@ -45,3 +45,7 @@ reading gives about 1,100 cycles, which favours the second. The
 specification's section is left as it is until the run is repeated with
 SLIP_CYCLES and the seal and wire times written out per interval. The case
 itself passes under either reading.
+
+Record long-02 repeated the run with the seals and interval ends timed. The
+figures above match that run's replay figures seal for seal, so they were
+the run summary's replay of a unit without a TX FIFO, not the RTL's.
