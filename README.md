@@ -74,33 +74,33 @@ register of d014036 (a cycle more per read), the skid register of 7f0c943,
 and the timing changes of records ooc-03 to ooc-09 and pnr-12 to pnr-27, none
 of which adds a cycle to an operation (a write-back of a corrected batch
 read starts one cycle later since 66405e9). The snapshot unit's path changes
-of records ooc-10 and ooc-11 come after them. HEAD's RTL is that of 79712d0.
-Full-length figures come from f41e600 (record full-11), three execute
-path changes before HEAD (decf602, d127b63, 79712d0), which the CI cases
-cover; the
-upgrade routes are of f41e600 (record pnr-26).
+of records ooc-10 to ooc-12 come after them. HEAD's RTL is that of 68002f0,
+which changes only the snapshot cycler after 79712d0, so the shipping
+netlist and routes of 79712d0 (record pnr-27) are HEAD's. Full-length
+figures come from 68002f0 (record full-12), identical to those of f41e600
+(record full-11) in every counter and output capture.
 
 | target | state | figure and record |
 | --- | --- | --- |
 | both partitions end to end at full width against the reference model | met for every CI case | 52 of 52 on both images with identical conflated output in the clean-clone CI run of 79712d0 (`sim` check) |
 | subscriber's book exact at every interval end | met where no input is lost | `sim` check |
 | A/B output skew under 1 us | met | 0 ns: both copies leave from one buffer |
-| rated input 3.70 M messages/s per partition, no message lost | met for 7 of 11 full-length mixes, missed on a full book | churn, amend, build, hot re-price, both drift runs and `er3_sealed_amend` lose nothing at 17.7 to 22.1 cycles per message; the fills lose 5,355 to 5,580 of 200,000 per partition and `r1_amend_all` 15,120 and 15,435; every rated mix loses input on a book of 200,000 orders, the churn about 118,000 of 420,000 (commit f41e600, `runs/full-11-both-images.md`) |
+| rated input 3.70 M messages/s per partition, no message lost | met for 7 of 11 full-length mixes, missed on a full book | churn, amend, build, hot re-price, both drift runs and `er3_sealed_amend` lose nothing at 17.7 to 22.1 cycles per message; the fills lose 5,355 to 5,580 of 200,000 per partition and `r1_amend_all` 15,120 and 15,435; every rated mix loses input on a book of 200,000 orders, the churn about 118,000 of 420,000 (commit 68002f0, `runs/full-12-both-images.md`, with the table of `runs/full-11-both-images.md`) |
 | bus 85% busy in the busiest mix, or the margin left | measured | bus busy in traffic at most 69% on the shipping image (the fills) and 72% on the upgrade image (`snap_book_build`), so 13 points or more are left; controller busy over pending 84 to 91% (commit 6dc0c63, `runs/full-10-both-images.md`; the shipping figures are unchanged at f41e600, record full-11) |
-| DR8 boundary slip, 1,500- and 9,000-byte frames | measured and explained | 9,000-byte frames: no slip beyond the table clear; 1,500-byte frames: 6 cycles or less against 2,270 that a replay without the TX FIFO predicts, because the 32 KB TX FIFO absorbs the backlog for about 90 intervals (specification, "Output rate and slip"; `runs/full-03-wide-walk.md`) |
+| DR8 boundary slip, 1,500- and 9,000-byte frames | measured | 9,000-byte frames: no slip beyond the table clear (`runs/full-03-wide-walk.md`); 1,500-byte frames over 1.1 s (`long_churn_drift`, RTL of 79712d0): the seals are on time until the 49th and 39th interval, then each comes about 2.6 us later than the one before, 5.0 and 8.0 ms in all, SLIP_CYCLES agreeing within 0.6%; nothing is lost (`runs/long-02-drift-timing.md`). The specification's "about 90 intervals" is corrected in its section "Output rate and slip" |
 | order store holds 200,000 orders, sequential, strided and random IDs | met in the store unit test, missed at the rated input on the top level | unit test: stash peak 12, 11, 17, no stalls; top level: the fills lose 5,355 to 5,580 per partition (`runs/full-09-ff335b3.md`) |
 | engine cycles per message | recorded | unit bench: add 12.0, amend 12.1, delete 12.1, pop 17.8 from request to record (commit 5742667, `runs/ooc-03-execute-enables.md`); a walk costs 51.4 execute cycles, 1.20 moves per walk over a fill (`runs/full-04-walk-batch.md`) |
 | core clock 90 MHz in the full device | met on the committed seed and two others at HEAD | HEAD (79712d0): seeds 1 to 4 at 96.04, 93.21, 91.90 and 87.94 MHz (`runs/pnr-27-79712d0.md`); d127b63 at 89.98, 93.76, 90.74, 92.23 and decf602 at 88.55, 93.55, 90.32, 88.89 (`runs/pnr-25-decf602.md`); f41e600 at 88.87, 90.14, 92.40, 96.15 (`runs/pnr-24-f41e600.md`); 02d39e1 at 88.53, 96.82, 91.37, 91.78 (`runs/pnr-23-f0075c2.md`) |
 | committed seed and one other meet every clock, hold included | met at HEAD | `make seeds` passes at 79712d0: "committed seed 1: met, others met: 2 of 3", no hold violation on any seed, no allow-fail or allow-unconstrained option (record pnr-27); it failed at d127b63 by 0.02 MHz on the committed seed (record pnr-25) |
 | device use | recorded | shipping image 71,188 of 83,640 LUT cells (85%), 174 of 208 DP16KD (commit 79712d0, `runs/pnr-27-79712d0.md`); upgrade image 82,433 LUT cells (98%), 186 DP16KD (commit f41e600, `runs/pnr-26-upgrade-f41e600.md`) |
 | engine out of context at 120 MHz | missed | whole engine 93.14 and 92.50 MHz at f41e600 (seeds 1 and 2, `runs/ooc-11-core-paths.md`); 96.89 and 93.20 MHz at ff335b3, 91.17 and 95.22 MHz at 50582e9 (`runs/ooc-09-engine-head.md`); execute alone 102.50 and 98.78 MHz at 58ccc13 (`runs/ooc-07-wide-way.md`) |
-| snapshot unit out of context at 120 MHz | met on the seed run | 132.00 MHz on seed 1 at f41e600 (`runs/ooc-11-core-paths.md`), seed 2 not run; 124.18 and 115.66 MHz at 849bd4d (`runs/ooc-10-snapshot-unit.md`), from 90.29 and 83.79 |
+| snapshot unit out of context at 120 MHz | met on two seeds | 131.10 and 123.21 MHz (seeds 1 and 2, RTL of 68002f0, `runs/ooc-12-snapshot-queue.md`); 132.00 MHz on seed 1 at f41e600 (`runs/ooc-11-core-paths.md`) |
 | SRAM controller out of context at 120 MHz | met | 125.20 and 128.06 MHz (seeds 1 and 2, commit af31de1, `runs/ooc-05-response-valid.md`) |
 | clock crossings within their routed bounds | met | all 33 kinds of crossing found and within their bounds on the committed seed of 0119b10 and the routed upgrade seed of ff335b3 (`runs/cdc-02-0119b10.md`); seeds 1 to 4 of d087f94, closest margin 0.27 ns (`runs/cdc-01-routed-bounds.md`) |
 | hold checked by the router | shown | nextpnr-ecp5 reports and fails a planted hold violation (`runs/hold-01-probe.md`); no seed of records pnr-14 to pnr-23 has one |
 | every port with its pin and I/O standard | met | `constraints/mbo.lpf`, 197 pins, checked by `lpf` and `pins` |
 | upgrade image on the same pins, clocks and version registers | met from packed and from routed netlists | `flow/compare_images.py --packed`, and seen failing on a moved pin (`runs/pnr-04-upgrade-image.md`); on the routed shipping seed 1 of 0119b10 and upgrade seed 1 of ff335b3, "the images match" (`runs/pnr-19-upgrade-ff335b3.md`) |
-| conflated output byte-identical between the images | met on every case run | every CI case in CI (`sim` check); all 16 full-length cases at f41e600 (`runs/full-11-both-images.md`) and 6dc0c63 (`runs/full-10-both-images.md`) |
+| conflated output byte-identical between the images | met on every case run | every CI case in CI (`sim` check); all 16 full-length cases at 68002f0 (`runs/full-12-both-images.md`), f41e600 (`runs/full-11-both-images.md`) and 6dc0c63 (`runs/full-10-both-images.md`) |
 | late joiner holds the book from its first complete cycle | met in the cases run | `snap_join_churn`, `snap_queue_copy`, `snap_settings` on the top level, unit bench of the cycler (`runs/snap-01-cycler.md`) |
 | SNAP_GROUP and SNAP_UDP_PORT writable | met | `snap_settings` and the unit bench's `settings` run, which fail with the reset address (`runs/snap-03-book-rated.md`) |
 | snapshot cycle completes at the rated input | met in two mixes, missed in the others | a cycle lies wholly inside the rated input in the amend-heavy and hot re-price mixes (31.1 and 29.4 ms); in the churn, drift, build and fill mixes the cycle spans the rated input and ends in the idle tail, as the yield rule of the requirements implies (`runs/full-10-both-images.md`, `runs/snap-03-book-rated.md`) |
@@ -222,12 +222,13 @@ upgrade routes are of f41e600 (record pnr-26).
   images meeting every clock; their last runs are records cdc-02 and
   pnr-19.
 
-- **Drift over a second.** `long_churn_drift` (1.1 s, `make long`) passed
-  on commit 9892f7c with a slip growing by about 2.6 us per interval from
-  the first interval, against the specification's 2.91 us per interval after
-  about 90. Its output was lost before it could be told whether that was the
-  seal's slip or the output's lag behind the seal (record long-01), so DR8's
-  sustained limit with 1,500-byte frames is neither confirmed nor refuted.
+- **Drift over a second.** At the rated input with 45-message frames and
+  clocks 100 ppm apart, the seals fall behind from the 49th and 39th
+  interval (0.49 and 0.39 s) and keep falling further behind, 5.0 and
+  8.0 ms after 1.1 s (record long-02). This is the sustained limit the
+  specification states (99.97% of the rated input for traffic that
+  conflates nothing), reached earlier than its former "about 90 intervals";
+  nothing is lost and the book is exact at every interval end.
 - **SRAM write cut by a core reset.** A write that the SRAM registers just
   before its clock stops takes its data when the clock returns, from an
   undriven bus. The table clear after the reset rewrites every slot, so no
