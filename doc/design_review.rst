@@ -758,10 +758,11 @@ simulation.
        the wire on p0 and the last queued frame with its interval end on
        p1. The checker before the change fails it with 89 checks per image,
        and the unit tests of the checker show every other gap rejected. The
-       case carries no ``conflated_loss`` mark because the reference model's
-       emulated output does not model a tx reset, so a later timing change
-       that lets the reset miss the frames would go unnoticed. Snapshot
-       frames in a tx reset: ``snap_tx_reset``.
+       case marks both partitions with ``conflated_loss``, so a timing change
+       that lets the reset miss the frames fails it. Snapshot frames in a tx
+       reset: ``snap_tx_reset``. Late joiners that take whole cycles after
+       such a gap and are compared with the full book: ``snap_gap_join``
+       (record sim-11).
 
 Link supervision and reset tests
 --------------------------------

@@ -1942,8 +1942,8 @@ def er5_drain_race(seed=30):
 
 # SNAPSHOT GROUP CASES
 # These run on the upgrade image. After the table clear a cycle walks the
-# 262,144 slots in about 3 ms when the input is light, and its end waits for
-# the next seal and flush, so 20 ms of traffic spans about five cycles.
+# 262,144 slots in about 7 ms when the input is light (6.7 to 6.9 ms with a
+# few thousand orders), and its end waits for the next seal and flush.
 
 SNAPSHOT_TRAFFIC_NS = 20e6
 

@@ -23,6 +23,25 @@ TX_RESET_HOLD_NS = 20000
 TX_RESET_TAIL_NS = 11.9e6
 TX_RESET_JOINERS = 9
 
+# TX RESET GAP BEFORE WHOLE CYCLES
+# The reset asserts 305.3 us after the later seal, during the flush of the
+# adds. A run of this case on the upgrade image without the reset had p0's
+# frame of sequence 1218 on the wire from 2,417.2 to 2,429.3 us, and p1's
+# frame of 903 from 2,412.5 to 2,424.6 us with its interval end queued
+# behind it. No snapshot frame had left by then, so the shipping image sends
+# the same frames. The reset asserts 3.7 us into p0's frame and 3.7 us before
+# p1's ends. Nothing before the reset differs between the runs, and the mark
+# makes the case fail if a change of timing lets the reset miss the frames.
+# Cycle 2 ended at 22.1 ms on both partitions in that run, so the churn runs
+# for 22 ms from the start of traffic and the tail holds two more seals.
+GAP_JOIN_BOOKS = (2000, 970)
+GAP_JOIN_INTERVALS = (90000, 90000)
+GAP_JOIN_AFTER_SEAL_NS = 305300
+GAP_JOIN_HOLD_NS = 20000
+GAP_JOIN_CHURN_NS = 22e6
+GAP_JOIN_TAIL_NS = 2e6
+GAP_JOIN_JOINERS = 9
+
 
 def register(gen):
     case, CaseBuilder = gen.case, gen.CaseBuilder
@@ -81,6 +100,44 @@ def register(gen):
         build_end = max(traffic.t_ns for traffic in builder.traffic)
         builder.events.append({"t_ns": int(build_end + TX_RESET_AFTER_BUILD_NS), "type": "reset", "domain": "tx",
                                "for_ns": TX_RESET_HOLD_NS, "snapshot_loss": [0, 1]})
+        builder.expect.update(gen.LINES_CLEAN)
+        builder.expect.update(gen.settled_expect(flows))
+        return builder
+
+    # TX RESET GAP FOLLOWED BY WHOLE CYCLES
+    # The gap falls in cycle 0, whose start tag lies before the book-reset
+    # status, so every joiner takes cycle 1 or 2 and is judged against the
+    # full book. Joiners that started before the gap start again at the
+    # missing number. The joiner that starts at cycle 2's start cannot finish
+    # in the run. Light churn goes on through both cycles, so that joiners
+    # replay buffered messages and the walk meets pending orders.
+    @case("snap_gap_join", "tx reset during the flush of one interval on both partitions, cutting conflated frames, "
+          "then late joiners that take the cycles after the gap (upgrade image)")
+    def snap_gap_join(seed=46):
+        builder = CaseBuilder("snap_gap_join", seed, interval_cycles=GAP_JOIN_INTERVALS, tail_ns=GAP_JOIN_TAIL_NS)
+        builder.image = "upgrade"
+        builder.joiners = GAP_JOIN_JOINERS
+        flows = []
+        for partition, size in enumerate(GAP_JOIN_BOOKS):
+            flow = builder.flow(partition, levels=200)
+            flows.append(flow)
+            builder.traffic[partition].t_ns = gen.interval_start(builder, partition, builder.start_ns)
+            gen.rated(builder, partition, [flow.add() for _ in range(size)])
+
+        # The checker must find a conflated gap of each listed partition inside the reset
+        period = gen.interval_ns(GAP_JOIN_INTERVALS[0])
+        seal = max(gen.first_seal_ns(builder, partition) for partition in (0, 1)) + period
+        builder.events.append({"t_ns": int(seal + GAP_JOIN_AFTER_SEAL_NS - gen.SPI_WRITE_NS), "type": "reset",
+                               "domain": "tx", "for_ns": GAP_JOIN_HOLD_NS, "conflated_loss": [0, 1]})
+
+        rng = builder.rng
+        for partition in (0, 1):
+            traffic = builder.traffic[partition]
+            gen.settle(builder, partition, intervals=1)
+            gen.rated(builder, partition, flows[partition].burst(900, add=0.2, delete=0.4))
+            while traffic.t_ns < builder.start_ns + GAP_JOIN_CHURN_NS:
+                messages = flows[partition].burst(rng.randint(2, 8), add=0.4, delete=0.3)
+                traffic.packet(messages, spacing_ns=rng.randrange(40000, 80000))
         builder.expect.update(gen.LINES_CLEAN)
         builder.expect.update(gen.settled_expect(flows))
         return builder
