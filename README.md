@@ -101,13 +101,13 @@ figures come from 68002f0 (record full-12), identical to those of f41e600
 | every port with its pin and I/O standard | met | `constraints/mbo.lpf`, 197 pins, checked by `lpf` and `pins` |
 | upgrade image on the same pins, clocks and version registers | met from packed and from routed netlists | `flow/compare_images.py --packed`, and seen failing on a moved pin (`runs/pnr-04-upgrade-image.md`); on the routed shipping seed 1 of 0119b10 and upgrade seed 1 of ff335b3, "the images match" (`runs/pnr-19-upgrade-ff335b3.md`) |
 | conflated output byte-identical between the images | met on every case run | every CI case in CI (`sim` check); all 16 full-length cases at 68002f0 (`runs/full-12-both-images.md`), f41e600 (`runs/full-11-both-images.md`) and 6dc0c63 (`runs/full-10-both-images.md`) |
-| late joiner holds the book from its first complete cycle | met in the cases run | `snap_join_churn`, `snap_queue_copy`, `snap_settings` on the top level, unit bench of the cycler (`runs/snap-01-cycler.md`) |
+| late joiner holds the book from its first complete cycle | met in the cases run | `snap_join_churn`, `snap_queue_copy`, `snap_settings` on the top level, unit bench of the cycler (`runs/snap-01-cycler.md`); after a conflated gap, `snap_gap_join` (`runs/sim-11-gap-join.md`) |
 | SNAP_GROUP and SNAP_UDP_PORT writable | met | `snap_settings` and the unit bench's `settings` run, which fail with the reset address (`runs/snap-03-book-rated.md`) |
 | snapshot cycle completes at the rated input | met in two mixes, missed in the others | a cycle lies wholly inside the rated input in the amend-heavy and hot re-price mixes (31.1 and 29.4 ms); in the churn, drift, build and fill mixes the cycle spans the rated input and ends in the idle tail, as the yield rule of the requirements implies (`runs/full-10-both-images.md`, `runs/snap-03-book-rated.md`) |
 | dual-boot flash image | checked on routed bitstreams, no release pair | `flow/flash.sh` with the shipping bitstream of seed 1 of 0119b10 and the upgrade seed 1 of ff335b3, packed by hand because it misses two clocks (`runs/pnr-19-upgrade-ff335b3.md`); no commit yet has both images meeting every clock |
 | link supervision and each domain's reset alone | met | `link_*`, `l1_*`, `l2_*`, `reset_*` cases, every domain's reset in CI (`runs/sim-05-supervision-resets.md`, `runs/sim-06-fast-clear.md`); MDC at 439.98 ns against 400 ns at +50 ppm (`runs/mdio-01-mdc-period.md`); every waiting PHY read within eight reads at any poll period (`runs/mdio-02-poll-order.md`) |
 | Murphi models | met in cut-down configurations | every configuration passes within 300 s with four threads, 17 planted variants caught, the three-ID stall run with the pop lane included (`runs/murphi-04-stall-cut.md`) |
-| testbench covers 90% of RTL lines | met | 96.8% of `rtl/` lines over the 52 CI cases on both images, 104 of 104 runs passing (RTL of decf602, `runs/cov-06-decf602.md`) |
+| testbench covers 90% of RTL lines | met | 96.8% of `rtl/` lines over the 52 CI cases of 2b11bcb on both images, 104 of 104 runs passing (RTL of 68002f0, `runs/cov-07-68002f0.md`); `snap_gap_join` came later |
 | four-state run shows no unknown control output after reset | met | `smoke4` check, Icarus |
 | smoke test on the synthesized netlist | met for `basic` | passes with outputs byte-identical to the RTL run on the shipping netlists of decf602 and d127b63 (`runs/netlist-04-decf602.md`), not run on HEAD's (79712d0); fails with the block RAM ports swapped (`runs/netlist-01-smoke.md`) |
 | planted faults caught | met in the clean-clone CI run of commit 79712d0 | F1 to F8, F10 and F11 caught; F9 is equivalent and listed |
@@ -204,8 +204,10 @@ figures come from 68002f0 (record full-12), identical to those of f41e600
 - **Joiners after a gap that follows a core reset.** When a tx reset loses
   conflated messages after a core reset and before any interval end has
   covered input, the joiner check cannot place the full book and fails
-  (record sim-09). No case does this. No RTL run yet has a conflated gap
-  followed by a complete snapshot cycle.
+  (record sim-09). No case does this. `snap_gap_join` runs a conflated gap
+  followed by two whole snapshot cycles on the RTL and compares the joiners
+  with the full book (record sim-11), but its gap falls before any joiner is
+  live, so a live joiner meeting a gap is shown on emulated output only.
 - **Popped record types.** A popped record whose type is outside 1 to 4
   would leave as an undefined conflated type. No case produces one, and a
   simulation-only check in the flush walk now stops any run in which it
