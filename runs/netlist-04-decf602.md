@@ -32,3 +32,13 @@ pnr-25: synthesis 628 s, build 603 s, `basic` 1,834.6 s (8.440 us/s), 0
 errors, "basic: all checks passed", and its four output files are
 byte-identical to those of `basic` on the RTL of d127b63 in the CI-case
 run made before that commit.
+
+## 68002f0
+
+`make netlist` ran again on a clean clone of 2b11bcb (RTL of 68002f0,
+whose shipping image is that of 79712d0), beside three upgrade routes and
+the coverage run of record cov-07: synthesis 285 s, build 599 s, `basic`
+1,954.4 s (7.923 us/s), 0 errors, "basic: all checks passed", the same 34
+level-directory block RAMs with read-write collisions, and its four output
+files are byte-identical (`cmp`) to those of `basic` on the RTL of 68002f0
+in this session's CI-case run of the same tree.
