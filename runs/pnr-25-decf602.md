@@ -89,6 +89,7 @@ every E_BASE cycle; it failed on a copy that leaves out the free-slot term
 on the commit. Its routes are in record pnr-27.
 
 The placement picture of d127b63's seed 1 (`placement-pnr25-seed1.png`,
+since replaced by that of record pnr-28,
 drawn by `flow/placement_png.py` from the routed result, one block per
 tile) shows partition 0's engine red, partition 1's pink, the SRAM
 controllers purple, the arbiters green, the publishers blue and the rest
