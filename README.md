@@ -75,7 +75,8 @@ of which adds a cycle to an operation (a write-back of a corrected batch
 read starts one cycle later since 66405e9). The snapshot unit's path changes
 of records ooc-10 to ooc-12 come after them. HEAD's RTL is that of 68002f0,
 which changes only the snapshot cycler after 79712d0, so the shipping
-netlist and routes of 79712d0 (record pnr-27) are HEAD's. Full-length
+netlist and routes of 79712d0 (record pnr-27) are HEAD's; both images
+were routed again at 68002f0 (record pnr-28). Full-length
 figures come from 68002f0 (record full-12), identical to those of f41e600
 (record full-11) in every counter and output capture.
 
