@@ -46,6 +46,12 @@ GAP_JOIN_JOINERS = 9
 def register(gen):
     case, CaseBuilder = gen.case, gen.CaseBuilder
 
+    def joiner_builder(name, seed, intervals, tail_ns, joiners):
+        builder = CaseBuilder(name, seed, interval_cycles=intervals, tail_ns=tail_ns)
+        builder.image = "upgrade"
+        builder.joiners = joiners
+        return builder
+
     @case("snap_settings", "SNAP_GROUP and SNAP_UDP_PORT written to other values on both partitions, late joiners "
           "under churn that displaces (upgrade image)")
     def snap_settings(seed=44):
@@ -87,9 +93,7 @@ def register(gen):
     @case("snap_tx_reset", "tx reset while a snapshot frame of each partition is in the TX FIFO, with late joiners "
           "collecting that cycle (upgrade image)")
     def snap_tx_reset(seed=45):
-        builder = CaseBuilder("snap_tx_reset", seed, interval_cycles=TX_RESET_INTERVALS, tail_ns=TX_RESET_TAIL_NS)
-        builder.image = "upgrade"
-        builder.joiners = TX_RESET_JOINERS
+        builder = joiner_builder("snap_tx_reset", seed, TX_RESET_INTERVALS, TX_RESET_TAIL_NS, TX_RESET_JOINERS)
         flows = []
         for partition in (0, 1):
             flow = builder.flow(partition, levels=200)
@@ -114,9 +118,7 @@ def register(gen):
     @case("snap_gap_join", "tx reset during the flush of one interval on both partitions, cutting conflated frames, "
           "then late joiners that take the cycles after the gap (upgrade image)")
     def snap_gap_join(seed=46):
-        builder = CaseBuilder("snap_gap_join", seed, interval_cycles=GAP_JOIN_INTERVALS, tail_ns=GAP_JOIN_TAIL_NS)
-        builder.image = "upgrade"
-        builder.joiners = GAP_JOIN_JOINERS
+        builder = joiner_builder("snap_gap_join", seed, GAP_JOIN_INTERVALS, GAP_JOIN_TAIL_NS, GAP_JOIN_JOINERS)
         flows = []
         for partition, size in enumerate(GAP_JOIN_BOOKS):
             flow = builder.flow(partition, levels=200)
