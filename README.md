@@ -32,9 +32,9 @@ planted fault of `faults/table.csv` is caught. The checks and the planted
 faults run side by side, longest first, on one budget of cores
 (`CHECK_JOBS` for the checks and faults, `SIM_JOBS` for the simulation runs
 at the start, 6 and 9 on a 15-core machine). A clean clone of commit
-628cd1b (53 CI cases) passed all 14 checks and caught all 10 active faults
-in 512 s of checks, beside three place-and-route runs; the later commits
-change only documents and run records. A clean clone of 1d278aa took 381 s of checks
+c7d6b76 (53 CI cases) passed all 14 checks and caught all 10 active faults
+in 456 s with nothing else running (628cd1b: 512 s beside three
+place-and-route runs); the later commits change only documents. A clean clone of 1d278aa took 381 s of checks
 on the whole machine with nothing else running. Record ci-01 gives the time of each check. Other targets,
 run outside CI:
 
@@ -82,7 +82,7 @@ figures come from 68002f0 (record full-12), identical to those of f41e600
 
 | target | state | figure and record |
 | --- | --- | --- |
-| both partitions end to end at full width against the reference model | met for every CI case | 53 of 53 on both images with identical conflated output in the clean-clone CI run of 628cd1b (`sim` check) |
+| both partitions end to end at full width against the reference model | met for every CI case | 53 of 53 on both images with identical conflated output in the clean-clone CI run of c7d6b76 (`sim` check) |
 | subscriber's book exact at every interval end | met where no input is lost | `sim` check |
 | A/B output skew under 1 us | met | 0 ns: both copies leave from one buffer |
 | rated input 3.70 M messages/s per partition, no message lost | met for 7 of 11 full-length mixes, missed on a full book | churn, amend, build, hot re-price, both drift runs and `er3_sealed_amend` lose nothing at 17.7 to 22.1 cycles per message; the fills lose 5,355 to 5,580 of 200,000 per partition and `r1_amend_all` 15,120 and 15,435; every rated mix loses input on a book of 200,000 orders, the churn about 118,000 of 420,000 (commit 68002f0, `runs/full-12-both-images.md`, with the table of `runs/full-11-both-images.md`) |
@@ -110,7 +110,7 @@ figures come from 68002f0 (record full-12), identical to those of f41e600
 | testbench covers 90% of RTL lines | met | 96.8% of `rtl/` lines over the 52 CI cases of 2b11bcb on both images, 104 of 104 runs passing (RTL of 68002f0, `runs/cov-07-68002f0.md`); `snap_gap_join` came later |
 | four-state run shows no unknown control output after reset | met | `smoke4` check, Icarus |
 | smoke test on the synthesized netlist | met for `basic` | passes with outputs byte-identical to the RTL run on HEAD's shipping netlist (68002f0) and those of decf602 and d127b63 (`runs/netlist-04-decf602.md`); fails with the block RAM ports swapped (`runs/netlist-01-smoke.md`) |
-| planted faults caught | met in the clean-clone CI run of commit 628cd1b | F1 to F8, F10 and F11 caught; F9 is equivalent and listed |
+| planted faults caught | met in the clean-clone CI run of commit c7d6b76 | F1 to F8, F10 and F11 caught; F9 is equivalent and listed |
 
 ## Known issues
 
