@@ -7,15 +7,13 @@ For every interval end on output A it prints the interval end's flags, its
 last sequence number, an estimate of the seal's time, the interval's length
 less the nominal interval, and the lag of the interval end on the wire behind
 the seal. The seal lies between the arrival of the interval's last message
-and that of the next one on the first input line to carry them, so the
-estimate (the next message's arrival) is late by less than one message time
-plus a fixed pipeline latency, which cancels in the lengths. The nominal
-interval defaults to INTERVAL_CYCLES at 90 MHz from the case's registers.
-
-Input frames carry 45 messages in 12.2 us and the estimate takes a frame's
-time for each of its messages, so a single length is good to about one
-frame; the sum of the lengths' excess over the nominal interval is the seals'
-total delay, to compare with SLIP_CYCLES less the table clear's share.
+and that of the next one on the first input line to carry them, and the
+estimate is the arrival of the next one's frame. Input frames carry 45
+messages in 12.2 us, so a single length is good to about one frame, and
+the fixed pipeline latency cancels in the lengths. The sum of the lengths'
+excess over the nominal interval is the seals' total delay, to compare with
+SLIP_CYCLES less the table clear's share. The nominal interval is the
+partition's INTERVAL_CYCLES at 90 MHz unless --interval-ns is given.
 
 The last line is a summary: the first interval end whose flags show a
 deferred seal (bit 1, the timer expired while the previous flush ran), the
@@ -25,18 +23,14 @@ or when no interval end is found.
 """
 import argparse
 import os
-import struct
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "refmodel"))
 
 from mboref import feed  # noqa: E402
 from mboref.case import Case, CaseError, read_frames  # noqa: E402
+from mboref.gen import interval_ns  # noqa: E402
 from mboref.joiner import split_frames  # noqa: E402
-
-CORE_HZ = 90e6
-P_INTERVAL_CYCLES = 0x08
-PARTITION_BASE = (0x100, 0x200)
 
 
 def arrivals(case, tag):
@@ -44,12 +38,10 @@ def arrivals(case, tag):
     first = {}
     for side in "ab":
         for frame in case.lines[tag + side]:
-            data = frame.data
-            if len(data) < feed.PAYLOAD_OFFSET + feed.HEADER_BYTES:
+            parsed = feed.Frame(frame.data)
+            if parsed.error:
                 continue
-            _, count, seq, _ = struct.unpack(
-                ">HHQI", data[feed.PAYLOAD_OFFSET:feed.PAYLOAD_OFFSET + feed.HEADER_BYTES])
-            for number in range(seq, seq + count):
+            for number in range(parsed.seq, parsed.seq + parsed.count):
                 if number not in first or frame.t_ns < first[number]:
                     first[number] = frame.t_ns
     return first
@@ -91,16 +83,7 @@ def main(argv=None):
     if not ends:
         print("interval_timing: %s has no interval end on output A" % tag)
         return 1
-    period = args.interval_ns
-    if period is None:
-        cycles = None
-        for address, value in case.registers:
-            if address == PARTITION_BASE[args.partition] + P_INTERVAL_CYCLES:
-                cycles = value
-        if cycles is None:
-            print("interval_timing: the case does not set INTERVAL_CYCLES; give --interval-ns")
-            return 1
-        period = cycles * 1e9 / CORE_HZ
+    period = args.interval_ns or interval_ns(config.interval_cycles)
 
     print("| interval | flags | last seq | seal estimate, us | length less nominal, us | wire lag, us |")
     print("| --- | --- | --- | --- | --- | --- |")
