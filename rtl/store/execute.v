@@ -2971,6 +2971,18 @@ module execute #(
             $error("execute: cnt_live_orders differs from the count taken at the retire");
     end
 
+    // The stash's data register loads a cycle ahead of E_EVAL, so the entry
+    // read must not move or be written in the cycle before.
+    reg [5:0] st_index_last;
+    reg       st_written_last;
+
+    always @(posedge clk) begin
+        st_index_last   <= st_index;
+        st_written_last <= stash_write && stash_write_index == st_index;
+        if (!rst && sim_reset_seen && state[5:0] == E_EVAL[5:0] && (st_index != st_index_last || st_written_last))
+            $error("execute: the stash entry of E_EVAL changed in the cycle before");
+    end
+
     // The local copy of the directory's ready equals the directory's flag.
     always @(posedge clk)
         if (!rst && sim_reset_seen && dir_room != dir_wr_ready)

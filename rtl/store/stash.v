@@ -42,8 +42,15 @@ module stash (
     // comparators rather than 64. The IDs are also kept with the data for
     // reads by index.
     reg [63:0]  valid;
-    reg [5:0]   first_index;
-    reg [136:0] store [0:63];
+
+    // Entry data and IDs sit in block RAM, read a cycle after the index is
+    // presented. The snapshot's ID compare keeps a copy of the IDs in
+    // distributed RAM, so its match still leaves a flip-flop.
+    (* ram_style = "block" *) reg [104:0] data_ram [0:63];
+    (* ram_style = "block" *) reg [31:0]  id_ram   [0:63];
+    reg [31:0]  snap_ids [0:63];
+    reg [104:0] read_data_q;
+    reg [31:0]  first_id_q;
 
     function [2:0] lowest_of_8;
         input [7:0] bits;
@@ -73,19 +80,28 @@ module stash (
     // by a cycle. The engine never writes in two cycles in a row and waits a
     // cycle after an update before it reads them.
     always @(posedge clk) begin
-        free_index  <= lowest_set(~valid);
-        first_index <= lowest_set(valid);
-        full        <= &valid;
+        free_index <= lowest_set(~valid);
+        full       <= &valid;
     end
 
-    assign read_data   = store[read_index][104:0];
-    assign first_id    = store[first_index][136:105];
+    // READS
+    // The engine holds read_index for a cycle before it takes read_data, and
+    // never writes the entry it reads in that cycle. The first ID is read at
+    // the encoder's next value, which is never the entry being written,
+    // because a write goes to a free entry.
+    always @(posedge clk) begin
+        read_data_q <= data_ram[read_index];
+        first_id_q  <= id_ram[lowest_set(valid)];
+    end
+
+    assign read_data = read_data_q;
+    assign first_id  = first_id_q;
 
     always @(posedge clk) begin
         snap_valid <= valid[snap_index] && !rst;
-        snap_match <= valid[snap_index] && !rst && store[snap_index][136:105] == snap_key;
-        snap_id    <= store[snap_index][136:105];
-        snap_data  <= store[snap_index][104:0];
+        snap_match <= valid[snap_index] && !rst && snap_ids[snap_index] == snap_key;
+        snap_id    <= snap_ids[snap_index];
+        snap_data  <= data_ram[snap_index];
     end
 
     // ID BANKS
@@ -145,8 +161,11 @@ module stash (
     // A write goes to the lowest free entry, so the caller must not write
     // while the stash is full.
     always @(posedge clk)
-        if (write_en)
-            store[free_index] <= {write_id, write_data};
+        if (write_en) begin
+            data_ram[free_index] <= write_data;
+            id_ram[free_index]   <= write_id;
+            snap_ids[free_index] <= write_id;
+        end
 
     always @(posedge clk) begin
         if (rst) begin
@@ -160,5 +179,19 @@ module stash (
             count <= count + {6'd0, write_en} - {6'd0, remove_en};
         end
     end
+
+    // SIMULATION ONLY: WRITES GO TO FREE ENTRIES
+    // The first ID's read relies on it. Checked from the first reset on.
+`ifndef SYNTHESIS
+    reg sim_reset_seen;
+    initial sim_reset_seen = 1'b0;
+
+    always @(posedge clk) begin
+        if (rst)
+            sim_reset_seen <= 1'b1;
+        else if (sim_reset_seen && write_en && valid[free_index])
+            $error("stash: write to entry %0d, which is valid", free_index);
+    end
+`endif
 
 endmodule
