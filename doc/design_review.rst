@@ -762,7 +762,8 @@ simulation.
        that lets the reset miss the frames fails it. Snapshot frames in a tx
        reset: ``snap_tx_reset``. Late joiners that take whole cycles after
        such a gap and are compared with the full book: ``snap_gap_join``
-       (record sim-11).
+       (record sim-11). Joiners that are live when the gap comes and must
+       start again: ``snap_live_gap``, a full-length case (record sim-12).
 
 Link supervision and reset tests
 --------------------------------

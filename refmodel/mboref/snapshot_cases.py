@@ -42,6 +42,24 @@ GAP_JOIN_CHURN_NS = 22e6
 GAP_JOIN_TAIL_NS = 2e6
 GAP_JOIN_JOINERS = 9
 
+# TX RESET GAP WITH LIVE JOINERS
+# A run of this case without the reset ended cycle 1 at 14.1 ms and cycle 4
+# at 35.1 ms (p0) and 35.2 ms (p1), each cycle waiting for a seal. The burst
+# fills the timer interval that opens 16 seals after the first, late enough
+# in cycle 2 that the joiners live from cycle 1 are compared at three
+# interval ends before the gap, and the churn runs for 35 ms from the start
+# of traffic. In that run p0's frame of sequence 2236 was on the wire from
+# 18,265.9 to 18,278.1 us and p1's frame of 1966 from 18,265.5 to
+# 18,277.7 us. The first snapshot frames after the seal left at 18,328.9
+# and 18,409.4 us, so the shipping image sent the same frames until then.
+# The reset asserts 5.9 us into p0's frame and 5.9 us before p1's ends.
+LIVE_GAP_PREFILL = 300
+LIVE_GAP_BURST_INTERVAL = 16
+LIVE_GAP_AFTER_SEAL_NS = 156200
+LIVE_GAP_CHURN_NS = 35e6
+LIVE_GAP_TAIL_NS = 1.2e6
+LIVE_GAP_JOINERS = 10
+
 
 def register(gen):
     case, CaseBuilder = gen.case, gen.CaseBuilder
@@ -108,6 +126,45 @@ def register(gen):
         builder.expect.update(gen.settled_expect(flows))
         return builder
 
+    def light_churn(builder, partition, flow, until_ns):
+        traffic = builder.traffic[partition]
+        rng = builder.rng
+        while traffic.t_ns < until_ns:
+            messages = flow.burst(rng.randint(2, 8), add=0.4, delete=0.3)
+            traffic.packet(messages, spacing_ns=rng.randrange(40000, 80000))
+
+    def gap_builder(name, seed, joiners, after_seal_ns, churn_ns, tail_ns, prefill=0, burst_interval=0):
+        """Rated adds in one timer interval, a tx reset in their flush, then churn.
+
+        The adds fill the given timer interval, counted from the first seal.
+        With a prefill, that many adds and light churn come before it.
+        """
+        builder = joiner_builder(name, seed, GAP_JOIN_INTERVALS, tail_ns, joiners)
+        period = gen.interval_ns(GAP_JOIN_INTERVALS[0])
+        flows = []
+        for partition, size in enumerate(GAP_JOIN_BOOKS):
+            flow = builder.flow(partition, levels=200)
+            flows.append(flow)
+            opening = gen.first_seal_ns(builder, partition) + burst_interval * period
+            if prefill:
+                gen.rated(builder, partition, [flow.add() for _ in range(prefill)])
+                light_churn(builder, partition, flow, opening)
+            builder.traffic[partition].t_ns = gen.interval_start(builder, partition, opening)
+            gen.rated(builder, partition, [flow.add() for _ in range(size)])
+
+        # The checker must find a conflated gap of each listed partition inside the reset
+        seal = max(gen.first_seal_ns(builder, partition) for partition in (0, 1)) + (burst_interval + 1) * period
+        builder.events.append({"t_ns": int(seal + after_seal_ns - gen.SPI_WRITE_NS), "type": "reset",
+                               "domain": "tx", "for_ns": GAP_JOIN_HOLD_NS, "conflated_loss": [0, 1]})
+
+        for partition in (0, 1):
+            gen.settle(builder, partition, intervals=1)
+            gen.rated(builder, partition, flows[partition].burst(900, add=0.2, delete=0.4))
+            light_churn(builder, partition, flows[partition], builder.start_ns + churn_ns)
+        builder.expect.update(gen.LINES_CLEAN)
+        builder.expect.update(gen.settled_expect(flows))
+        return builder
+
     # TX RESET GAP FOLLOWED BY WHOLE CYCLES
     # The gap falls in cycle 0, whose start tag lies before the book-reset
     # status, so every joiner takes cycle 1 or 2 and is judged against the
@@ -118,31 +175,18 @@ def register(gen):
     @case("snap_gap_join", "tx reset during the flush of one interval on both partitions, cutting conflated frames, "
           "then late joiners that take the cycles after the gap (upgrade image)")
     def snap_gap_join(seed=46):
-        builder = joiner_builder("snap_gap_join", seed, GAP_JOIN_INTERVALS, GAP_JOIN_TAIL_NS, GAP_JOIN_JOINERS)
-        flows = []
-        for partition, size in enumerate(GAP_JOIN_BOOKS):
-            flow = builder.flow(partition, levels=200)
-            flows.append(flow)
-            builder.traffic[partition].t_ns = gen.interval_start(builder, partition, builder.start_ns)
-            gen.rated(builder, partition, [flow.add() for _ in range(size)])
+        return gap_builder("snap_gap_join", seed, GAP_JOIN_JOINERS, GAP_JOIN_AFTER_SEAL_NS, GAP_JOIN_CHURN_NS,
+                           GAP_JOIN_TAIL_NS)
 
-        # The checker must find a conflated gap of each listed partition inside the reset
-        period = gen.interval_ns(GAP_JOIN_INTERVALS[0])
-        seal = max(gen.first_seal_ns(builder, partition) for partition in (0, 1)) + period
-        builder.events.append({"t_ns": int(seal + GAP_JOIN_AFTER_SEAL_NS - gen.SPI_WRITE_NS), "type": "reset",
-                               "domain": "tx", "for_ns": GAP_JOIN_HOLD_NS, "conflated_loss": [0, 1]})
-
-        rng = builder.rng
-        for partition in (0, 1):
-            traffic = builder.traffic[partition]
-            gen.settle(builder, partition, intervals=1)
-            gen.rated(builder, partition, flows[partition].burst(900, add=0.2, delete=0.4))
-            while traffic.t_ns < builder.start_ns + GAP_JOIN_CHURN_NS:
-                messages = flows[partition].burst(rng.randint(2, 8), add=0.4, delete=0.3)
-                traffic.packet(messages, spacing_ns=rng.randrange(40000, 80000))
-        builder.expect.update(gen.LINES_CLEAN)
-        builder.expect.update(gen.settled_expect(flows))
-        return builder
+    # TX RESET GAP WITH LIVE JOINERS
+    # Seven of the ten joiners have taken cycle 1 when the reset cuts the
+    # flush of the burst in cycle 2, so they are live and must start again.
+    # All ten take cycle 3, and cycle 4 follows whole.
+    @case("snap_live_gap", "tx reset cutting conflated frames on both partitions after late joiners have gone live, "
+          "then two whole snapshot cycles (upgrade image)")
+    def snap_live_gap(seed=47):
+        return gap_builder("snap_live_gap", seed, LIVE_GAP_JOINERS, LIVE_GAP_AFTER_SEAL_NS, LIVE_GAP_CHURN_NS,
+                           LIVE_GAP_TAIL_NS, prefill=LIVE_GAP_PREFILL, burst_interval=LIVE_GAP_BURST_INTERVAL)
 
     # RATED INPUT ON A FULL BOOK
     # Each mix of the full-length runs, after a book of about 200,000 orders.

@@ -212,7 +212,10 @@ figures come from 68002f0 (record full-12), identical to those of f41e600
   (record sim-09). No case does this. `snap_gap_join` runs a conflated gap
   followed by two whole snapshot cycles on the RTL and compares the joiners
   with the full book (record sim-11), but its gap falls before any joiner is
-  live, so a live joiner meeting a gap is shown on emulated output only.
+  live. In `snap_live_gap` seven joiners per partition are live when the gap
+  comes, start again and take the next whole cycle (record sim-12). That
+  case needs five cycles of about 7 ms and over 200 s on two jobs, so it is
+  in `tests/full_cases.txt` and CI does not run it.
 - **Popped record types.** A popped record whose type is outside 1 to 4
   would leave as an undefined conflated type. No case produces one, and a
   simulation-only check in the flush walk now stops any run in which it
