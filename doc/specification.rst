@@ -1076,6 +1076,14 @@ nothing else to do it drains the first stash entry into a free slot of its
 bucket pair, displacing if needed. A drain step that finds no path does
 nothing, and dispatch issues another one later.
 
+The entries and their IDs are kept in block RAM (four blocks in the shipping
+image, eight in the upgrade, per partition). Every read is registered, so
+execute presents the entry's index at least a cycle before it takes the data,
+and the first ID for a drain is read at the encoder's next value. A write
+always goes to a free entry, so no read meets a write to its own entry. The
+ID search keeps its own copy of the IDs in eight small banks of distributed
+RAM, and so does the snapshot's ID compare.
+
 Hidden entries and annexes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 

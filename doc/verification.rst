@@ -454,6 +454,9 @@ output checked against the reset address, must fail). The full-length cases
 ``snap_book_churn``, ``snap_book_amend``, ``snap_book_build``,
 ``snap_book_hot_reprice`` and ``snap_book_churn_drift`` build a book of about
 200,000 orders at 2.5 M messages per second and then run each rated mix.
+``snap_live_gap`` (full length, 36.5 ms) cuts conflated frames with a tx
+reset after cycle 1, when joiners are live, and lets two whole cycles follow,
+so that a joiner must start again at the missing conflated number.
 
 ``tools/sim_cases.sh OUT LIST --images`` runs every case on both images and
 compares their outputs with ``tools/compare_outputs.py SHIPPING UPGRADE``,
@@ -550,15 +553,16 @@ netlist for that reason alone. The smoke test runs one without them.
 Block RAM model
 ~~~~~~~~~~~~~~~
 
-The netlist uses DP16KD in four configurations, each with RST tied low,
-REGMODE ``NOREG``, chip selects at ``0b000``, one width on both ports and
-zero contents:
+The shipping netlist of 67ef168 uses DP16KD in five configurations, each
+with RST tied low, REGMODE ``NOREG``, chip selects at ``0b000``, one width on
+both ports and zero contents:
 
 =====  ==================  ======  ============================================
 width  write mode          blocks  memories
 =====  ==================  ======  ============================================
-36     port A writes,      30      arbiter FIFOs, pending bitmaps, packetizer
-       port B reads                banks
+36     port A writes,      28      pending bitmaps, packetizer banks, stash
+       port B reads                entries and IDs
+18     read-before-write   20      operation FIFOs
 9      read-before-write   96      RX frame FIFOs, directory heads and tails
 2      read-before-write   34      TX FIFO slices
 1      read-before-write   4       TX FIFO slices, directory listed bits
