@@ -26,3 +26,26 @@ and lookahead, and the stash is on neither:
     seed 2  execute state -> an_want_hidden, 10.82 ns, eight LUTs with 1.44 ns of logic
 
 The aim of 120 MHz out of context is still missed, by 24 to 28 MHz.
+
+## Where execute's LUTs go
+
+Execute was synthesized alone (`synth_ecp5 -nowidelut -top execute` over
+`rtl/store/*.v` and the SECDED files; its logic is the same at e794043 and
+67ef168) and its 13,587 LUT4 were followed to the registers they feed with
+`tools/lut_cones.py`:
+
+    python3 tools/lut_cones.py execute.json execute
+
+| register or port | LUT4 | what it is |
+| --- | --- | --- |
+| `rbuf` | 1,732 | four 135-bit slot images, loaded from responses, the window and the pop lane |
+| `post_data` | 979 | posted write data, twelve sources |
+| `in_path` | 713 | the walk's loop test, 32 compares of 17 bits |
+| `step_data` | 636 | four kept 135-bit copies of the walk |
+| `req_data` (port) | 405 | posted data or a corrected slot by way |
+| `move_entry`, `an_data`, `rec_data` | 398, 391, 387 | slot images of the move, the annex and the record |
+| `path_below` | 388 | the path entry below the move, a 32-way select |
+
+11,639 of the LUT4 feed one register alone and 1,948 are shared. The
+135-bit slot images and their selects make up about half of execute, and
+they are where a further cut would come from.
