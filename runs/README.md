@@ -33,6 +33,7 @@ the fix that followed. Figures quote the tools' own reports.
 | [pnr-06-router-seeds](pnr-06-router-seeds.md) | four seeds of the overlapped engine, router1 then router2 | seed 3 routed: core 79.28 MHz against 90, p1 rx A 108.59 against 125, no hold violation; the others and router2 did not converge |
 | [ooc-03-execute-enables](ooc-03-execute-enables.md) | execute's enables and size out of context, then the two changes main took | execute 91.13 and 90.69 MHz, engine 73.30 and 72.75 MHz against 120, worst path from the state register through the sequencer's gates |
 | [full-04-walk-batch](full-04-walk-batch.md) | full-length runs with the walk batch and the less full bucket | fills lose about 5,600 per partition instead of 11,600, `er3_sealed_amend` clean, `r1_amend_all` loses 12,420 |
+| [full-05-after-walk-batch](full-05-after-walk-batch.md) | full-length runs after the walk batch, with the fast-clear testbench | seven mixes lose nothing; the fills and `r1_amend_all` still lose input |
 | [sim-06-fast-clear](sim-06-fast-clear.md) | CI simulation with a short first table clear | simulated time 59% less with four more cases; two RTL faults found and fixed |
 | [cov-02-ci-both-images](cov-02-ci-both-images.md) | line coverage of the CI cases on both images | 95.4% of `rtl/` lines |
 | [pnr-07-controller-reset](pnr-07-controller-reset.md) | four seeds after the controller took its own reset | every clock met on every seed except the core, 81.51 to 84.34 MHz against 90; every receive clock passes; no hold violation |
@@ -89,3 +90,15 @@ the fix that followed. Figures quote the tools' own reports.
 | [pnr-25-decf602](pnr-25-decf602.md) | four shipping seeds of decf602 and of d127b63 | decf602 core 88.55, 93.55, 90.32, 88.89 MHz; d127b63 core 89.98, 93.76, 90.74, 92.23 MHz, seeds 2 and 4 meet every clock, the committed seed misses by 0.02 MHz, seed 3 misses p1 rx A by 0.27 MHz; no hold violation; placement picture |
 | [pnr-26-upgrade-f41e600](pnr-26-upgrade-f41e600.md) | upgrade seeds of f41e600 | core 87.09, 79.37, 83.93 MHz on seeds 1, 2, 4 (best so far), seed 3 stopped unrouted; the move queue's empty test into the issue decision at the top |
 | [pnr-27-79712d0](pnr-27-79712d0.md) | four shipping seeds of 79712d0, the early batch test registered | core 96.04, 93.21, 91.90, 87.94 MHz; seeds 1 to 3 meet every clock, `make seeds` passes; no hold violation |
+| [ooc-12-snapshot-queue](ooc-12-snapshot-queue.md) | the snapshot unit out of context with a registered move-queue empty test | 131.10 and 123.21 MHz against 120 |
+| [pnr-28-68002f0](pnr-28-68002f0.md) | both images of 68002f0 on four seeds | shipping as pnr-27; upgrade seed 4 meets every clock (90.98 MHz), seed 2 86.66 MHz, seeds 1 and 3 unrouted at 98% of the LUT cells, so `make upgrade-seeds` fails |
+| [long-02-drift-timing](long-02-drift-timing.md) | the 1.1-second drift run with seals and interval ends timed | seals on time until the 49th and 39th interval, then 2.6 us later each; 5.0 and 8.0 ms after 1.1 s; nothing lost |
+| [full-12-both-images](full-12-both-images.md) | every full-length case on both images at 68002f0 | full-11's counters and output captures exactly |
+| [cov-07-68002f0](cov-07-68002f0.md) | line coverage of the 52 CI cases at 68002f0 | 96.8%, 104 of 104 runs pass |
+| [sim-11-gap-join](sim-11-gap-join.md) | late joiners after a conflated gap on the RTL (`snap_gap_join`) | both images pass, identical output; the gap falls before any joiner is live |
+| [sim-12-live-gap](sim-12-live-gap.md) | joiners that are live when a conflated gap comes (`snap_live_gap`, full length) | both images pass, identical output; a joiner that ignores the gap fails |
+| [ooc-13-stash-bram](ooc-13-stash-bram.md) | the engine out of context with the stash in block RAM, and where execute's LUTs go | 96.37 and 92.40 MHz against 120; slot images and their selects about half of execute |
+| [pnr-29-67ef168](pnr-29-67ef168.md) | both images of 67ef168 (stash in block RAM) on four seeds | upgrade 93% of the LUT cells; `make upgrade-seeds` passes for the first time (seeds 1 and 2 at 91.11 and 90.01 MHz); shipping `make seeds` passes (90.39, 93.08, 82.57, 89.36 MHz); `make images` passes, `make cdc` fails on upgrade seed 1's p0 rx A reset synchronizer (3.29 ns against 3.00) |
+| [full-13-67ef168](full-13-67ef168.md) | every full-length case on both images at 67ef168 | the same eight passes and nine known failures, identical output, full-11's counters |
+| [cov-08-67ef168](cov-08-67ef168.md) | line coverage of the 53 CI cases at 67ef168 | 96.8%, 106 of 106 runs pass |
+| [netlist-05-67ef168](netlist-05-67ef168.md) | `basic` on the synthesized shipping netlist of 67ef168 | passes, byte-identical to the RTL run |

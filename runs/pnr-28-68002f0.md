@@ -80,8 +80,8 @@ core domain, 6.75 ns of 20 ns (shipping), and into the tx domain, 5.64 ns of
 of one commit that both meet every clock.
 
 The placement picture `placement-pnr28-upgrade-seed4.png` (drawn by
-`flow/placement_png.py`, one block per tile) replaces that of record
-pnr-25. Partition 0's engine is red, partition 1's pink, the SRAM
+`flow/placement_png.py`, one block per tile, since replaced by that of
+record pnr-29) replaced that of record pnr-25. Partition 0's engine is red, partition 1's pink, the SRAM
 controllers purple, the arbiters green, the publishers blue and the rest,
 the snapshot units included, grey. Partition 0's engine fills the left of
 the device and partition 1's the top right, with little room left between
