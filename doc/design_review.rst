@@ -764,6 +764,29 @@ simulation.
        such a gap and are compared with the full book: ``snap_gap_join``
        (record sim-11). Joiners that are live when the gap comes and must
        start again: ``snap_live_gap``, a full-length case (record sim-12).
+   * - S21
+     - With the stash in distributed RAM the upgrade image needed 98% of the
+       LUT cells and its committed seed did not route. In block RAM every
+       read is registered, so a read that meets a write of its own entry, or
+       an index that changes in the cycle before the data is taken, would
+       give stale data.
+     - serious
+     - Entries and IDs in block RAM, the snapshot's ID compare on a copy in
+       distributed RAM. Execute holds the index a cycle before E_EVAL, and a
+       write only goes to a free entry, which the first ID's read relies on.
+     - Two simulation-only checks, one in execute and one in the stash, each
+       seen failing on a broken copy; store bench logs byte-identical to the
+       RTL before; every CI case on both images and every full-length case
+       with unchanged counters (record full-13).
+   * - S22
+     - On upgrade seed 1 of 67ef168 the second flop of p0 rx A's reset
+       synchronizer is placed 3.29 ns from the first, which leaves 4.71 ns
+       to settle against 5 ns. That flop drives the whole domain's reset, so
+       the placer draws it towards the logic.
+     - moderate
+     - A third flop that alone drives the domain, so the two synchronizer
+       flops stay together. Not built.
+     - ``make cdc`` fails on it (record pnr-29).
 
 Link supervision and reset tests
 --------------------------------
