@@ -32,10 +32,11 @@ planted fault of `faults/table.csv` is caught. The checks and the planted
 faults run side by side, longest first, on one budget of cores
 (`CHECK_JOBS` for the checks and faults, `SIM_JOBS` for the simulation runs
 at the start, 6 and 9 on a 15-core machine). A clean clone of commit
-faa5787 (RTL of 67ef168, 53 CI cases) passed all 14 checks and caught all
-10 active faults in 1,139 s on 4 and 4 cores beside four place-and-route
-runs and four full-length simulations; c7d6b76 took 456 s with nothing else
-running. A clean clone of 1d278aa took 381 s of checks
+843b004 (RTL of 67ef168, 53 CI cases) passed all 14 checks and caught all
+10 active faults in 915 s with nothing else running, on a replacement
+build machine where e794043 took 639 s (c7d6b76 took 456 s on the machine
+before); faa5787 took 1,139 s on 4 and 4 cores beside four
+place-and-route runs and four full-length simulations. A clean clone of 1d278aa took 381 s of checks
 on the whole machine with nothing else running. Record ci-01 gives the time of each check. Other targets,
 run outside CI:
 
@@ -84,7 +85,7 @@ partition.
 
 | target | state | figure and record |
 | --- | --- | --- |
-| both partitions end to end at full width against the reference model | met for every CI case | 53 of 53 on both images with identical conflated output in the clean-clone CI run of faa5787 (`sim` check) |
+| both partitions end to end at full width against the reference model | met for every CI case | 53 of 53 on both images with identical conflated output in the clean-clone CI run of 843b004 (`sim` check) |
 | subscriber's book exact at every interval end | met where no input is lost | `sim` check |
 | A/B output skew under 1 us | met | 0 ns: both copies leave from one buffer |
 | rated input 3.70 M messages/s per partition, no message lost | met for 7 of 11 full-length mixes, missed on a full book | churn, amend, build, hot re-price, both drift runs and `er3_sealed_amend` lose nothing at 17.7 to 22.1 cycles per message; the fills lose 5,355 to 5,580 of 200,000 per partition and `r1_amend_all` 15,120 and 15,435; every rated mix loses input on a book of 200,000 orders, the churn about 118,000 of 420,000 (commit 67ef168, `runs/full-13-67ef168.md`, with the table of `runs/full-11-both-images.md`) |
@@ -112,7 +113,7 @@ partition.
 | testbench covers 90% of RTL lines | met | 96.8% of `rtl/` lines over the 53 CI cases on both images, 106 of 106 runs passing (RTL of 67ef168, `runs/cov-08-67ef168.md`) |
 | four-state run shows no unknown control output after reset | met | `smoke4` check, Icarus |
 | smoke test on the synthesized netlist | met for `basic` | passes with outputs byte-identical to the RTL run on HEAD's shipping netlist (67ef168, `runs/netlist-05-67ef168.md`; `basic` writes no stash entry) and on those of 68002f0, decf602 and d127b63 (`runs/netlist-04-decf602.md`); fails with the block RAM ports swapped (`runs/netlist-01-smoke.md`) |
-| planted faults caught | met in the clean-clone CI run of commit faa5787 | F1 to F8, F10 and F11 caught; F9 is equivalent and listed |
+| planted faults caught | met in the clean-clone CI run of commit 843b004 | F1 to F8, F10 and F11 caught; F9 is equivalent and listed |
 
 ## Known issues
 
