@@ -45,12 +45,17 @@ def main():
                 netnames[bit] = name
 
     sinks = collections.defaultdict(list)
+    out_bits = collections.defaultdict(list)
     for cell_name, cell in cells.items():
         for port, bits in cell["connections"].items():
-            if cell["port_directions"][port] == "input":
-                for bit in bits:
-                    if isinstance(bit, int):
-                        sinks[bit].append(cell_name)
+            driven = cell["port_directions"][port] == "output"
+            for bit in bits:
+                if not isinstance(bit, int):
+                    continue
+                if driven:
+                    out_bits[cell_name].append(bit)
+                else:
+                    sinks[bit].append(cell_name)
 
     outputs = collections.defaultdict(set)
     for port_name, port in module["ports"].items():
@@ -67,17 +72,14 @@ def main():
             name, expanded = stack.pop()
             if name in reach and not expanded:
                 continue
-            cell = cells[name]
-            out_bits = [bit for port, bits in cell["connections"].items()
-                        if cell["port_directions"][port] == "output" for bit in bits if isinstance(bit, int)]
-            following = [sink for bit in out_bits for sink in sinks[bit] if cells[sink]["type"] in COMBINATIONAL]
             if not expanded:
                 reach[name] = None
                 stack.append((name, True))
-                stack.extend((sink, False) for sink in following if sink not in reach)
+                stack.extend((sink, False) for bit in out_bits[name] for sink in sinks[bit]
+                             if cells[sink]["type"] in COMBINATIONAL and sink not in reach)
                 continue
             found = set()
-            for bit in out_bits:
+            for bit in out_bits[name]:
                 found |= outputs.get(bit, set())
                 for sink in sinks[bit]:
                     kind = cells[sink]["type"]
@@ -109,7 +111,7 @@ def main():
         total[target] = alone[target] + share[target]
     print("%d LUT4 feed one register or port, %d are shared" % (sum(alone.values()), shared))
     print("%8s %8s  %s" % ("LUT4", "alone", "register or port"))
-    for target, count in total.most_common(rows):
+    for target, count in sorted(total.items(), key=lambda item: (-item[1], item[0]))[:rows]:
         print("%8.0f %8d  %s" % (count, alone[target], target))
 
 
