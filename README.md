@@ -34,8 +34,8 @@ faults run side by side, longest first, on one budget of cores
 at the start, 6 and 9 on a 15-core machine). A clean clone of commit
 843b004 (RTL of 67ef168, 53 CI cases) passed all 14 checks and caught all
 10 active faults in 915 s with nothing else running, on a replacement
-build machine where e794043 took 639 s (c7d6b76 took 456 s on the machine
-before); faa5787 took 1,139 s on 4 and 4 cores beside four
+build machine where e794043 took 639 s beside synthesis runs (c7d6b76 took
+456 s on the machine before); faa5787 took 1,139 s on 4 and 4 cores beside four
 place-and-route runs and four full-length simulations. A clean clone of 1d278aa took 381 s of checks
 on the whole machine with nothing else running. Record ci-01 gives the time of each check. Other targets,
 run outside CI:
