@@ -13,7 +13,7 @@ record full-13:
 | 67ef168 | 96.37 | 92.40 | 19,257 | 10,939 | 289 | 42 |
 
 The counts are yosys's, before packing. The stash alone went from 1,637
-LUT4, 348 DPR16X4 and 250 flip-flops to 1,145 LUT4, 96 DPR16X4, 423
+LUT4, 348 DPR16X4 and 250 flip-flops to 1,158 LUT4, 96 DPR16X4, 423
 flip-flops and 7 DP16KD (both synthesized alone, snapshot port included).
 The LUT4 count hides most of the gain, because each DPR16X4 takes a slice of
 logic cells when packed; the packed figures of both images are in record
