@@ -591,9 +591,15 @@ def main():
             if crossing.stages:
                 first = [m[1] for m in members]
                 if crossing.kind == "reset":
-                    first = [c for c in first if any(
+                    # The first stage feeds another flop of the synchronizer
+                    # and is not fed by one; a later stage is not bounded.
+                    chain = [c for c in first if any(
                         l[0] in first and l[0] != c and l[1] in ("M", "DI")
                         for l in netlist.loads[netlist.net(c, "Q")])]
+                    fed = lambda c: any(
+                        netlist.driver.get(netlist.net(c, p), (None,))[0] in first
+                        for p in ("M", "DI"))
+                    first = [c for c in chain if not fed(c)]
                 if not first:
                     problems.append("%s %s: no first-stage flop feeds a second" % (crossing.name, instance))
                 for cell in first:

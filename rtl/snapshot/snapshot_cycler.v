@@ -203,11 +203,12 @@ module snapshot_cycler #(
     // empty, so a push with a pop leaves it not empty as well.
     reg                 queue_empty;
     wire                queue_push   = crossing && !queue_full;
+    wire                queue_lost   = crossing && queue_full;
     wire                queue_pop    = state == S_Q_READ;
     wire                queue_single = queue_wr == queue_rd + 1'b1;
 
     always @(posedge clk)
-        if (crossing && !queue_full)
+        if (queue_push)
             queue_mem[queue_wr[QUEUE_BITS-1:0]] <= mv_seen_id;
 
     always @(posedge clk)
@@ -247,7 +248,7 @@ module snapshot_cycler #(
                 queue_empty <= 1'b0;
             else if (queue_pop)
                 queue_empty <= queue_single;
-            if (crossing && queue_full)
+            if (queue_lost)
                 overflow <= 1'b1;
         end
     end

@@ -808,7 +808,7 @@ module execute #(
 
     always @(posedge clk)
         early_cur <= !cur_drain && cur_type == `OP_ADD && !(cur_side ? ask_ladder[12] : bid_ladder[12]) &&
-                     cur_qty[31:24] == 8'd0;
+                     !cur_qty_big;
     wire        op_side_new = cur_type == `OP_ADD ? cur_side : base_side;
 
     // Annex test of E_DECIDE
@@ -823,7 +823,7 @@ module execute #(
                       (rec_pending && (`SLOT_INDEX(rec_data) == 12'd0 || `SLOT_INDEX(rec_data) == 12'd4095 ||
                                        `SLOT_QTY24(rec_data) == 24'hFF_FFFF) ||
                        (cur_type == `OP_ADD || cur_type == `OP_AMEND) &&
-                           ((op_side_new ? ask_ladder[12] : bid_ladder[12]) || cur_qty[31:24] != 8'd0) ||
+                           ((op_side_new ? ask_ladder[12] : bid_ladder[12]) || cur_qty_big) ||
                        (rec_clean || !rec_found && st_hit_r) && base_qty[31:24] != 8'd0);
         alook_base <= !cur_drain && !an_done && (rec_clean || !rec_found && st_hit_r);
     end

@@ -176,21 +176,24 @@ module clocks #(
   assign core_hold = hold[0];
 
   // DOMAIN RESET SYNCHRONIZERS
+  // Three flops: the first two form the synchronizer and drive nothing else,
+  // so the placer keeps them together, and the third alone drives the
+  // domain's reset net (design review S22).
   wire [5:0] domain_clk = {rx_clk, clk_tx, clk_core};
   wire [5:0] domain_rst;
 
   genvar d;
   generate
     for (d = 0; d < 6; d = d + 1) begin : domain
-      reg [1:0] sync;
+      reg [2:0] sync;
 
       always @(posedge domain_clk[d] or posedge hold[d])
         if (hold[d])
-          sync <= 2'b11;
+          sync <= 3'b111;
         else
-          sync <= {sync[0], 1'b0};
+          sync <= {sync[1:0], 1'b0};
 
-      assign domain_rst[d] = sync[1];
+      assign domain_rst[d] = sync[2];
     end
   endgenerate
 
