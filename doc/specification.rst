@@ -132,8 +132,9 @@ below, and nothing crosses through logic that mixes two source domains.
      - two flops
    * - ``domain_reset``
      - ``mgmt`` to the other six
-     - 6 x 2
-     - reset synchronizer, set asynchronously, released through two flops
+     - 6 x 3
+     - reset synchronizer, set asynchronously, released through two flops;
+       a third flop alone drives the domain's reset
    * - ``board_reset``
      - pin to ``mgmt``
      - 2
@@ -179,7 +180,10 @@ Bounds
 - **Second stage.** Every first-stage flop drives exactly one flop of its
   own domain, with no logic between. That path must leave at least 5 ns for
   the first flop to settle, so it may take 3.0 ns in the ``rx`` and ``tx``
-  domains, 6.1 ns in ``core`` and 15.0 ns in ``mgmt``.
+  domains, 6.1 ns in ``core`` and 15.0 ns in ``mgmt``. In a reset
+  synchronizer the first stage is the flop whose data input comes from no
+  other flop of the synchronizer; the path from the second flop to the third
+  carries no bound.
 - **Handshake data.** The data is loaded no later than the source cycle
   that raises its flag, and the destination loads the data two edges after
   the edge that first sees the flag. The data path must therefore be at
@@ -187,8 +191,9 @@ Bounds
   destination periods. With the flag paths of this design that is about 23 ns for the
   settings and the counter index and about 41 ns for the counter value.
 - **Resets.** The release path of each reset synchronizer, with the recovery
-  time, must be at most one destination period, so a domain leaves reset two
-  or three of its cycles after the cause ends.
+  time, must be at most one destination period, so a domain leaves reset three
+  or four of its cycles after the cause ends, and the management domain two
+  or three.
 - **SRAM clock enable.** ``clk_sram`` captures 4 VCO periods (8.89 ns) after
   the ``core`` edge that launches, which is the bound. The script derives it
   from the PLL's phase settings in the netlist.
@@ -2160,7 +2165,8 @@ Reset and clock loss
 --------------------
 
 Each domain has its own reset, asserted asynchronously and released
-synchronously two cycles of its own clock after its cause ends. The causes
+synchronously three cycles of its own clock after its cause ends (the
+management domain two cycles after the board reset). The causes
 are a soft reset bit, the loss of the domain's clock (PLL lock or RX clock
 presence), and the board reset, which resets the management domain and with
 it all other domains. No port accepts a transfer while the logic behind it is

@@ -1,7 +1,11 @@
 #!/bin/sh
 # Usage: model/run.sh BUILD_DIR [RUN...]
-# With RUN names only those runs are made. THREADS sets the checker's threads,
-# and LIMIT the time limit in seconds (300 unless given).
+# With RUN names only those runs are made. THREADS sets the checker's threads
+# for the runs that must pass; a run that must fail uses one thread, because
+# with several the search can reach another failed property first, and the
+# run must name the planted fault's own property (record murphi-05).
+# Not set, rumur picks the count. LIMIT is the time limit in seconds (300
+# unless given).
 set -u
 
 out=${1:?usage: model/run.sh BUILD_DIR [RUN...]}
@@ -53,7 +57,9 @@ check() {
         sed -i 's/^liveness/-- liveness/' "$src"
     fi
 
-    if ! rumur --quiet --deadlock-detection "$deadlock" --pack-state off ${THREADS:+--threads "$THREADS"} \
+    threads=${THREADS:-}
+    [ "$expect" = pass ] || threads=1
+    if ! rumur --quiet --deadlock-detection "$deadlock" --pack-state off ${threads:+--threads "$threads"} \
             --set-capacity 4000000000 --colour off "$src" -o "$out/$name.c" \
         || ! gcc -std=c11 -O2 -mcx16 -o "$out/$name" "$out/$name.c" -lpthread; then
         echo "FAIL: $name: does not build"

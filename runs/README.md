@@ -102,3 +102,4 @@ the fix that followed. Figures quote the tools' own reports.
 | [full-13-67ef168](full-13-67ef168.md) | every full-length case on both images at 67ef168 | the same eight passes and nine known failures, identical output, full-11's counters |
 | [cov-08-67ef168](cov-08-67ef168.md) | line coverage of the 53 CI cases at 67ef168 | 96.8%, 106 of 106 runs pass |
 | [netlist-05-67ef168](netlist-05-67ef168.md) | `basic` on the synthesized shipping netlist of 67ef168 | passes, byte-identical to the RTL run |
+| [murphi-05-single-thread-variants](murphi-05-single-thread-variants.md) | both Murphi models at 3d52ea9 with four threads, then the planted variants on one thread | every run as expected, but one variant failed on another property with four threads; variants now run on one thread, each failing on its own property in at most 130 s |
