@@ -10,6 +10,14 @@ golden=$2
 upgrade=$3
 mkdir -p "$out"
 
+# A seed that missed a clock leaves no bitstream, so say which image is missing.
+for image in "$golden" "$upgrade"; do
+  if [ ! -s "$image" ]; then
+    echo "FAIL flash: no bitstream $image (did its route meet every clock?)"
+    exit 1
+  fi
+done
+
 flash_mbit=128
 golden_addr=0x400000
 check="python3 $root/flow/flash_image.py --golden $golden --upgrade $upgrade --golden-addr $golden_addr --flash-mbit $flash_mbit"
