@@ -785,8 +785,13 @@ simulation.
        the placer draws it towards the logic.
      - moderate
      - A third flop that alone drives the domain, so the two synchronizer
-       flops stay together. Not built.
-     - ``make cdc`` fails on it (record pnr-29).
+       flops drive nothing else (3d52ea9); the domain
+       leaves reset one cycle later. ``flow/cdc_bounds.py`` bounds the first
+       stage of the three and still fails on the upgrade seed 1 netlist of
+       67ef168.
+     - ``make cdc`` passes on the routes of 3d52ea9, and the same script
+       on every other routed seed of both images, the worst rx or tx first
+       stage at 2.36 ns (record pnr-30).
 
 Link supervision and reset tests
 --------------------------------

@@ -177,8 +177,8 @@ module clocks #(
 
   // DOMAIN RESET SYNCHRONIZERS
   // Three flops: the first two form the synchronizer and drive nothing else,
-  // so the placer keeps them together, and the third alone drives the
-  // domain's reset net (design review S22).
+  // and the third alone drives the domain's reset net, so that net's loads
+  // do not pull on the second flop (design review S22).
   wire [5:0] domain_clk = {rx_clk, clk_tx, clk_core};
   wire [5:0] domain_rst;
 

@@ -115,7 +115,7 @@ crossing found and within its bound, that synchronizer at 0.71 ns).
 ## Placement picture
 
 `placement-pnr29-upgrade-seed1.png` (drawn by `flow/placement_png.py`, one
-block per tile) replaces that of record pnr-28 and shows the first
+block per tile; since replaced by that of record pnr-30) replaced that of record pnr-28 and shows the first
 committed upgrade seed that meets every clock. Partition 0's engine is red,
 partition 1's pink, the SRAM controllers purple, the arbiters green, the
 publishers blue and the rest, the snapshot units included, grey.
