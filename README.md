@@ -42,7 +42,7 @@ run outside CI:
 
 | target | what it does |
 | --- | --- |
-| `make model` | both Murphi models with rumur, every planted variant included (each run under 300 s with four threads, record murphi-04) |
+| `make model` | both Murphi models with rumur, every planted variant included (the runs that must pass under 300 s with four threads, each planted variant on one thread, record murphi-05) |
 | `make full` | full-length Verilator runs at the rated input (`tests/full_cases.txt`) and their summary |
 | `make pnr` | full place and route on the committed seed |
 | `make seeds` | the committed seed and three others side by side, hold included |
@@ -75,44 +75,47 @@ register of d014036 (a cycle more per read), the skid register of 7f0c943,
 and the timing changes of records ooc-03 to ooc-09 and pnr-12 to pnr-27, none
 of which adds a cycle to an operation (a write-back of a corrected batch
 read starts one cycle later since 66405e9). The snapshot unit's path changes
-of records ooc-10 to ooc-12 come after them. HEAD's RTL is that of 67ef168,
-which moves the stash's entries and IDs into block RAM (records ooc-13,
-pnr-29); its store bench logs and snapshot bench events are byte-identical
-to those of the RTL before it. Both images were routed at 67ef168 (record
-pnr-29). Full-length figures come from 67ef168 (record full-13), which
-gives the counters of records full-11 and full-12 in every case and
-partition.
+of records ooc-10 to ooc-12 come after them. Commit 67ef168 moved the
+stash's entries and IDs into block RAM (records ooc-13, pnr-29). HEAD's RTL
+is that of 3d52ea9, which gives each domain reset synchronizer a third flop
+(design review S22) and makes two equivalent edits in execute and the
+cycler; a later commit changed one comment of `rtl/top/clocks.v` without
+changing its line count. Its store bench logs and snapshot bench events are
+byte-identical to those of 67ef168, and its full-length outputs to those of
+record full-13 (record full-14), which gives the counters of records full-11
+and full-12 in every case and partition. Both images were routed at
+3d52ea9 (record pnr-30).
 
 | target | state | figure and record |
 | --- | --- | --- |
 | both partitions end to end at full width against the reference model | met for every CI case | 53 of 53 on both images with identical conflated output in the clean-clone CI run of 843b004 (`sim` check) |
 | subscriber's book exact at every interval end | met where no input is lost | `sim` check |
 | A/B output skew under 1 us | met | 0 ns: both copies leave from one buffer |
-| rated input 3.70 M messages/s per partition, no message lost | met for 7 of 11 full-length mixes, missed on a full book | churn, amend, build, hot re-price, both drift runs and `er3_sealed_amend` lose nothing at 17.7 to 22.1 cycles per message; the fills lose 5,355 to 5,580 of 200,000 per partition and `r1_amend_all` 15,120 and 15,435; every rated mix loses input on a book of 200,000 orders, the churn about 118,000 of 420,000 (commit 67ef168, `runs/full-13-67ef168.md`, with the table of `runs/full-11-both-images.md`) |
+| rated input 3.70 M messages/s per partition, no message lost | met for 7 of 11 full-length mixes, missed on a full book | churn, amend, build, hot re-price, both drift runs and `er3_sealed_amend` lose nothing at 17.7 to 22.1 cycles per message; the fills lose 5,355 to 5,580 of 200,000 per partition and `r1_amend_all` 15,120 and 15,435; every rated mix loses input on a book of 200,000 orders, the churn about 118,000 of 420,000 (commit 3d52ea9, `runs/full-14-3d52ea9.md`, the same table as `runs/full-13-67ef168.md` and `runs/full-11-both-images.md`) |
 | bus 85% busy in the busiest mix, or the margin left | measured | bus busy in traffic at most 69% on the shipping image (the fills) and 72% on the upgrade image (`snap_book_build`), so 13 points or more are left; controller busy over pending 84 to 91% (commit 6dc0c63, `runs/full-10-both-images.md`; the shipping figures are unchanged at f41e600, record full-11) |
-| DR8 boundary slip, 1,500- and 9,000-byte frames | measured | 9,000-byte frames: no slip beyond the table clear (`runs/full-03-wide-walk.md`); 1,500-byte frames over 1.1 s (`long_churn_drift`, RTL of 79712d0): the seals are on time until the 49th and 39th interval, then each comes about 2.6 us later than the one before, 5.0 and 8.0 ms in all, SLIP_CYCLES agreeing within 0.6%; nothing is lost (`runs/long-02-drift-timing.md`). The specification's "about 90 intervals" is corrected in its section "Output rate and slip" |
+| DR8 boundary slip, 1,500- and 9,000-byte frames | measured | 9,000-byte frames: no slip beyond the table clear (`runs/full-03-wide-walk.md`); 1,500-byte frames over 1.1 s (`long_churn_drift`, RTL of 79712d0, and the same figures at 3d52ea9, `runs/long-03-3d52ea9.md`): the seals are on time until the 49th and 39th interval, then each comes about 2.6 us later than the one before, 5.0 and 8.0 ms in all, SLIP_CYCLES agreeing within 0.6%; nothing is lost (`runs/long-02-drift-timing.md`). The specification's "about 90 intervals" is corrected in its section "Output rate and slip" |
 | order store holds 200,000 orders, sequential, strided and random IDs | met in the store unit test, missed at the rated input on the top level | unit test: stash peak 12, 11, 17, no stalls; top level: the fills lose 5,355 to 5,580 per partition (`runs/full-09-ff335b3.md`) |
 | engine cycles per message | recorded | unit bench: add 12.0, amend 12.1, delete 12.1, pop 17.8 from request to record (commit 5742667, `runs/ooc-03-execute-enables.md`); a walk costs 51.4 execute cycles, 1.20 moves per walk over a fill (`runs/full-04-walk-batch.md`) |
-| core clock 90 MHz in the full device | met on the committed seed and one other for both images at HEAD | shipping image at 67ef168: seeds 1 to 4 at 90.39, 93.08, 82.57 and 89.36 MHz; upgrade image at 67ef168: seeds 1 to 3 at 91.11, 90.01 and 87.40 MHz, seed 4 stopped unrouted (`runs/pnr-29-67ef168.md`); before the stash change, shipping 96.04, 93.21, 91.90, 87.94 MHz (79712d0 and 68002f0, records pnr-27, pnr-28) and upgrade seed 4 at 90.98 MHz with seeds 1 and 3 unrouted (record pnr-28) |
-| committed seed and one other meet every clock, hold included | met for both images | at 67ef168 `make seeds` and `make upgrade-seeds` both pass: "committed seed 1: met, others met: 1 of 3", no hold violation on any routed seed, no allow-fail or allow-unconstrained option (`runs/pnr-29-67ef168.md`); the upgrade image's committed seed routed for the first time, at 93% of the LUT cells |
-| device use | recorded | shipping image 69,073 of 83,640 LUT cells (82%), 182 of 208 DP16KD; upgrade image 77,809 LUT cells (93%), 202 DP16KD (commit 67ef168, `runs/pnr-29-67ef168.md`); before the stash moved to block RAM 71,188 (85%) and 82,459 (98%) (commit 68002f0, record pnr-28) |
-| engine out of context at 120 MHz | missed | whole engine 96.37 and 92.40 MHz at 67ef168 (seeds 1 and 2, `runs/ooc-13-stash-bram.md`, which also lists where execute's LUTs go); 93.14 and 92.50 MHz at f41e600 (seeds 1 and 2, `runs/ooc-11-core-paths.md`); 96.89 and 93.20 MHz at ff335b3, 91.17 and 95.22 MHz at 50582e9 (`runs/ooc-09-engine-head.md`); execute alone 102.50 and 98.78 MHz at 58ccc13 (`runs/ooc-07-wide-way.md`) |
+| core clock 90 MHz in the full device | met on the committed seed and one other for the shipping image at HEAD; missed on the upgrade image's committed seed | shipping image at 3d52ea9: seeds 1 to 3 at 91.06, 90.29 and 89.84 MHz, seed 4 stopped unrouted; upgrade image at 3d52ea9: seeds 1 to 4 at 84.86, 91.22, 88.86 and 91.80 MHz (`runs/pnr-30-3d52ea9.md`); at 67ef168 shipping 90.39, 93.08, 82.57, 89.36 MHz and upgrade 91.11, 90.01, 87.40 MHz (`runs/pnr-29-67ef168.md`) |
+| committed seed and one other meet every clock, hold included | met for the shipping image, missed for the upgrade image at HEAD | at 3d52ea9 `make seeds` passes ("committed seed 1: met, others met: 1 of 3") and `make upgrade-seeds` fails ("committed seed 1: FAILED, others met: 1 of 3"; only seed 4 meets every clock, seed 2 misses tx by 0.05 ns); no hold violation on any routed seed, no allow-fail or allow-unconstrained option (`runs/pnr-30-3d52ea9.md`); at 67ef168 both targets passed (`runs/pnr-29-67ef168.md`) |
+| device use | recorded | shipping image 68,770 of 83,640 LUT cells (82%), 182 of 208 DP16KD; upgrade image 77,715 LUT cells (92%), 202 DP16KD (commit 3d52ea9, `runs/pnr-30-3d52ea9.md`); before the stash moved to block RAM 71,188 (85%) and 82,459 (98%) (commit 68002f0, record pnr-28) |
+| engine out of context at 120 MHz | missed | whole engine 104.36 and 102.89 MHz at 3d52ea9 (seeds 1 and 2, `runs/ooc-14-3d52ea9.md`); 96.37 and 92.40 MHz at 67ef168 (seeds 1 and 2, `runs/ooc-13-stash-bram.md`, which also lists where execute's LUTs go); 93.14 and 92.50 MHz at f41e600 (seeds 1 and 2, `runs/ooc-11-core-paths.md`); 96.89 and 93.20 MHz at ff335b3, 91.17 and 95.22 MHz at 50582e9 (`runs/ooc-09-engine-head.md`); execute alone 102.50 and 98.78 MHz at 58ccc13 (`runs/ooc-07-wide-way.md`) |
 | snapshot unit out of context at 120 MHz | met on two seeds | 131.10 and 123.21 MHz (seeds 1 and 2, RTL of 68002f0, `runs/ooc-12-snapshot-queue.md`); 132.00 MHz on seed 1 at f41e600 (`runs/ooc-11-core-paths.md`) |
 | SRAM controller out of context at 120 MHz | met | 125.20 and 128.06 MHz (seeds 1 and 2, commit af31de1, `runs/ooc-05-response-valid.md`) |
-| clock crossings within their routed bounds | missed on upgrade seed 1 | `make cdc` at 67ef168: every crossing within its bound on shipping seed 1; on upgrade seed 1 the second stage of p0 rx A's reset synchronizer is 3.29 ns against 3.00 ns, and the same script passes on upgrade seed 2 (`runs/pnr-29-67ef168.md`); all 33 kinds within bounds on shipping seed 1 and upgrade seed 4 of 68002f0 (record pnr-28) and on seeds 1 to 4 of d087f94 (`runs/cdc-01-routed-bounds.md`) |
+| clock crossings within their routed bounds | met | `make cdc` at 3d52ea9 passes on seed 1 of both images, and the same script on shipping seeds 2 and 3 and upgrade seeds 2 to 4; the rx and tx reset synchronizers' first stage at most 2.36 ns against 3.00 ns (`runs/pnr-30-3d52ea9.md`); at 67ef168 it failed on upgrade seed 1 at 3.29 ns (`runs/pnr-29-67ef168.md`) |
 | hold checked by the router | shown | nextpnr-ecp5 reports and fails a planted hold violation (`runs/hold-01-probe.md`); no seed of records pnr-14 to pnr-23 has one |
 | every port with its pin and I/O standard | met | `constraints/mbo.lpf`, 197 pins, checked by `lpf` and `pins` |
-| upgrade image on the same pins, clocks and version registers | met from packed and from routed netlists | `flow/compare_images.py --packed`, and seen failing on a moved pin (`runs/pnr-04-upgrade-image.md`); `make images` at 67ef168: "the images match" on seed 1 of both images (`runs/pnr-29-67ef168.md`) |
-| conflated output byte-identical between the images | met on every case run | every CI case in CI (`sim` check); all 17 full-length cases at 67ef168 (`runs/full-13-67ef168.md`), all 16 at 68002f0 (`runs/full-12-both-images.md`), f41e600 (`runs/full-11-both-images.md`) and 6dc0c63 (`runs/full-10-both-images.md`) |
+| upgrade image on the same pins, clocks and version registers | met from packed and from routed netlists | `flow/compare_images.py --packed`, and seen failing on a moved pin (`runs/pnr-04-upgrade-image.md`); `make images` at 3d52ea9: "the images match" on the routed seed 1 of both images (`runs/pnr-30-3d52ea9.md`) |
+| conflated output byte-identical between the images | met on every case run | every CI case in CI (`sim` check); all 17 full-length cases at 3d52ea9 (`runs/full-14-3d52ea9.md`) and 67ef168 (`runs/full-13-67ef168.md`), all 16 at 68002f0 (`runs/full-12-both-images.md`), f41e600 (`runs/full-11-both-images.md`) and 6dc0c63 (`runs/full-10-both-images.md`) |
 | late joiner holds the book from its first complete cycle | met in the cases run | `snap_join_churn`, `snap_queue_copy`, `snap_settings` on the top level, unit bench of the cycler (`runs/snap-01-cycler.md`); after a conflated gap, `snap_gap_join` (`runs/sim-11-gap-join.md`); joiners live when the gap comes, the full-length `snap_live_gap`, both images at e794043 and 67ef168 (`runs/sim-12-live-gap.md`) |
 | SNAP_GROUP and SNAP_UDP_PORT writable | met | `snap_settings` and the unit bench's `settings` run, which fail with the reset address (`runs/snap-03-book-rated.md`) |
 | snapshot cycle completes at the rated input | met in two mixes, missed in the others | a cycle lies wholly inside the rated input in the amend-heavy and hot re-price mixes (31.1 and 29.4 ms); in the churn, drift, build and fill mixes the cycle spans the rated input and ends in the idle tail, as the yield rule of the requirements implies (`runs/full-10-both-images.md`, `runs/snap-03-book-rated.md`) |
-| dual-boot flash image | checked on the committed seeds of one commit, both meeting every clock | `make images` at 67ef168 with seed 1 of both images: the upgrade loads at 0, a corrupted upgrade falls back to the golden image, a wrong jump table fails the check (`runs/pnr-29-67ef168.md`) |
+| dual-boot flash image | missed at HEAD, checked at 67ef168 | `make images` at 3d52ea9 fails, because upgrade seed 1 missed the core and left no bitstream; by hand with that seed's configuration packed, the flash checks pass (`runs/pnr-30-3d52ea9.md`); at 67ef168 with seed 1 of both images, each meeting every clock, the upgrade loads at 0, a corrupted upgrade falls back to the golden image, a wrong jump table fails the check (`runs/pnr-29-67ef168.md`) |
 | link supervision and each domain's reset alone | met | `link_*`, `l1_*`, `l2_*`, `reset_*` cases, every domain's reset in CI (`runs/sim-05-supervision-resets.md`, `runs/sim-06-fast-clear.md`); MDC at 439.98 ns against 400 ns at +50 ppm (`runs/mdio-01-mdc-period.md`); every waiting PHY read within eight reads at any poll period (`runs/mdio-02-poll-order.md`) |
-| Murphi models | met in cut-down configurations | every configuration passes within 300 s with four threads, 17 planted variants caught, the three-ID stall run with the pop lane included (`runs/murphi-04-stall-cut.md`) |
-| testbench covers 90% of RTL lines | met | 96.8% of `rtl/` lines over the 53 CI cases on both images, 106 of 106 runs passing (RTL of 67ef168, `runs/cov-08-67ef168.md`) |
+| Murphi models | met in cut-down configurations | every configuration passes within 300 s with four threads and each of 17 planted variants is caught on its own property on one thread, the three-ID stall run with the pop lane included (`runs/murphi-05-single-thread-variants.md`, `runs/murphi-04-stall-cut.md`) |
+| testbench covers 90% of RTL lines | met | 96.8% of `rtl/` lines over the 53 CI cases on both images, 106 of 106 runs passing (RTL of 3d52ea9, `runs/cov-09-3d52ea9.md`) |
 | four-state run shows no unknown control output after reset | met | `smoke4` check, Icarus |
-| smoke test on the synthesized netlist | met for `basic` | passes with outputs byte-identical to the RTL run on HEAD's shipping netlist (67ef168, `runs/netlist-05-67ef168.md`; `basic` writes no stash entry) and on those of 68002f0, decf602 and d127b63 (`runs/netlist-04-decf602.md`); fails with the block RAM ports swapped (`runs/netlist-01-smoke.md`) |
+| smoke test on the synthesized netlist | met for `basic` | passes with outputs byte-identical to the RTL run on HEAD's shipping netlist (3d52ea9, `runs/netlist-06-3d52ea9.md`) and on that of 67ef168 (`runs/netlist-05-67ef168.md`; `basic` writes no stash entry) and on those of 68002f0, decf602 and d127b63 (`runs/netlist-04-decf602.md`); fails with the block RAM ports swapped (`runs/netlist-01-smoke.md`) |
 | planted faults caught | met in the clean-clone CI run of commit 843b004 | F1 to F8, F10 and F11 caught; F9 is equivalent and listed |
 
 ## Known issues
@@ -121,7 +124,7 @@ partition.
   messages per partition and `r1_amend_all` 11,925 and 12,420 in its build,
   at 22.4 to 23.0 engine cycles per message against 24.35 (commit 6dc0c63,
   record full-10; 15,120 and 15,435 at ff335b3, record full-09, and the same
-  at 67ef168, record full-13; where input is lost the dropped frames move
+  at 67ef168 and 3d52ea9, records full-13 and full-14; where input is lost the dropped frames move
   with the FIFOs' timing). On a book of
   200,000 orders every rated mix loses input: the churn about 118,000 of
   420,000 messages at 33.5 engine cycles per message, with far more walks
@@ -137,17 +140,22 @@ partition.
   but not a steady shortfall. These cases are listed in
   `tests/known_failures.txt`.
 
-- **Core clock.** HEAD's shipping netlist (67ef168) meets every clock on
-  the committed seed and seed 2 (90.39 and 93.08 MHz) and `make seeds`
-  passes, but seeds 3 and 4 miss the core at 82.57 and 89.36 MHz (record
-  pnr-29): the lookup test from rbuf to look_slow (eleven LUTs) is the
-  worst path of seeds 1 and 2, and the misses are single hops of 3.1 to 3.7
-  ns. The netlist before the stash change gave 96.04, 93.21, 91.90 and
-  87.94 MHz (79712d0 and 68002f0, records pnr-27, pnr-28), so the freed
-  cells did not move the core. The upgrade image meets the core on the committed seed and seed 2
-  (91.11 and 90.01 MHz) and misses it on seed 3 (87.40 MHz); its worst
-  paths end on the snapshot's distributed copy of the stash IDs and on the
-  cycler's dirty test after the SRAM decoder (record pnr-29). The margin is thin on some
+- **Core clock.** HEAD's shipping netlist (3d52ea9) meets every clock on
+  the committed seed and seed 2 (91.06 and 90.29 MHz) and `make seeds`
+  passes; seed 3 misses the core at 89.84 MHz on the stash's first-ID read
+  (find-first-set of the valid bits into a block RAM address, one 3.03 ns
+  hop), and seed 4 was stopped unrouted after about 10,700 s of router1
+  (record pnr-30). The upgrade image misses the core on its committed seed
+  (84.86 MHz) and on seed 3 (88.86 MHz), and seed 2 misses tx by 0.05 ns,
+  so `make upgrade-seeds` fails with only seed 4 meeting every clock
+  (91.80 MHz). Three of its four worst core paths are in the snapshot
+  unit's control (cycler state and overflow, framer stage), each with one
+  or two hops of 3.2 to 3.5 ns at 92% of the LUT cells; none runs through
+  logic that 3d52ea9 changed, and at 67ef168 the committed upgrade seed met
+  at 91.11 MHz (record pnr-29). The upgrade's tx miss starts at the tx
+  domain's new reset flop, one 4.07 ns hop to a TX FIFO register.
+  Registering the cycler's state decisions, and fewer cells in the upgrade
+  image, are the remedies in view; neither is built. The margin is thin on some
   placements: the shipping netlist of d127b63 met 90 MHz with every clock
   on seeds 2 and 4 (93.76 and 92.23 MHz), but its committed seed missed
   the core by 0.02 MHz (89.98 MHz, about 3 ps) and seed 3 missed p1 rx A
@@ -161,33 +169,22 @@ partition.
   `mu_need`'s set and reset (79712d0). Of the 36 shipping routes of
   records pnr-20 to pnr-27 the core met on 21, and the misses are short
   chains with long hops on a different path each time. The engine out of
-  context is 92.40 and 96.37 MHz at 67ef168 against the aim of 120 (record
-  ooc-13), missed.
+  context is 104.36 and 102.89 MHz at 3d52ea9 against the aim of 120 (record
+  ooc-14), missed.
 
-- **Device size and route time.** At 67ef168 the stash's entries and IDs
-  are in block RAM, so the shipping image fills 82% of the LUT cells
-  (69,073) and 182 of 208 DP16KD, and the upgrade image 93% (77,809) and
-  202 DP16KD, 6 left (record pnr-29; 85% and 98% before, record pnr-28).
-  One engine is still about 19,300 LUT4 against the requirements' estimate
-  of 5,500, and execute about 13,600 of them; its 135-bit slot images and
-  their selects make up about half (record ooc-13, which lists them). The
-  upgrade routes still take 11,372 to 12,659 s of router1 on a loaded
-  machine, against 2,633 to 3,446 s for the shipping image, and seed 4 was
-  stopped unrouted with its overused arcs rising again (record pnr-29). At
-  98% of the LUT cells about half of the upgrade seeds of records pnr-22,
-  pnr-23, pnr-26 and pnr-28 did not route, the committed seed among them.
+- **Device size and route time.** At 3d52ea9 the shipping image fills
+  82% of the LUT cells (68,770) and 182 of 208 DP16KD, and the upgrade
+  image 92% (77,715) and 202 DP16KD, 6 left (record pnr-30). One engine is
+  still about 19,300 LUT4 against the requirements' estimate of 5,500, and
+  execute about 13,600 of them; its 135-bit slot images and their selects
+  make up about half (record ooc-13, which lists them). All four upgrade
+  seeds routed at 3d52ea9, with 8,733 to 9,766 s of router1 on a loaded
+  machine against 2,891 to 3,395 s for the shipping image, but the shipping
+  seed 4 was stopped after about 10,700 s with its overused arcs no longer
+  falling (record pnr-30). At 98% of the LUT cells about half of the
+  upgrade seeds of records pnr-22, pnr-23, pnr-26 and pnr-28 did not route.
   A further cut of execute's slot images would shorten the upgrade routes,
   and is not built.
-
-- **Reset synchronizer of p0 rx A.** On upgrade seed 1 of 67ef168 its
-  second flop sits 3.29 ns from the first, which leaves 4.71 ns to settle
-  against the specification's 5 ns, so `make cdc` fails (record pnr-29). It
-  is the synchronizer that record cdc-01 found closest to its bound: its
-  second flop drives the whole domain's reset and the placer draws it
-  towards the logic. A third flop that alone drives the domain would keep
-  the two together, at one more cycle of release delay; it is not built,
-  because it changes the netlist of both images and needs their routes
-  again.
 
 - **Snapshot.** A cycle completes wholly inside the rated input in the
   amend-heavy and hot re-price mixes (31.1 and 29.4 ms), but in the churn,
@@ -195,7 +192,7 @@ partition.
   and ends in the idle tail (record full-10), because the snapshot yields
   to the conflated feed as the requirements state; at a book of 200,000
   orders the engine also loses input (records snap-03, full-10; the counters
-  are unchanged at 67ef168, record full-13). Record snap-03 gives the
+  are unchanged at 67ef168 and 3d52ea9, records full-13 and full-14). Record snap-03 gives the
   arithmetic: at the rated input the conflated feed takes 96.9 to 100% of
   the output line in those mixes, so a cycle of 200,000 orders would take
   1.7 to 3.3 s, or never end in the drift mix.
@@ -211,7 +208,10 @@ partition.
   expect, and all pass, but the two counts can differ where hidden entries
   or annexes share a pair.
 - **Model checking.** `make model` needs at least four rumur threads on a
-  loaded machine to keep every run under 300 s (record murphi-04).
+  loaded machine to keep every run under 300 s; `pipeline-pops` took 285 s
+  with four threads beside fourteen other jobs (record murphi-05). The
+  planted variants run on one thread, because with four one of them was
+  caught on another property first (record murphi-05).
 - **Not built:** partial-execution messages.
 - **Interface timing.** The budgets of `doc/interface.rst` rest on assumed
   board and part figures. RGMII receive timing cannot be shown, because the
@@ -235,17 +235,16 @@ partition.
   would leave as an undefined conflated type. No case produces one, and a
   simulation-only check in the flush walk now stops any run in which it
   happens; the hardware has no guard.
-- **Not run again on the current RTL.** The Murphi models were not run
-  again, because they do not model the RTL's timing changes. The drift run
-  (record long-02) ran on the RTL of 79712d0 and not on 67ef168, whose
-  stash change left every store bench log and every full-length counter
-  unchanged. The full-length runs (record full-13), line coverage (record
-  cov-08) and the netlist smoke test (record netlist-05) ran on HEAD's RTL.
+- **Runs on the current RTL.** The Murphi models, the drift run, the
+  full-length runs, line coverage, the netlist smoke test and both images'
+  routes ran on 3d52ea9 (records murphi-05, long-03, full-14, cov-09,
+  netlist-06, pnr-30). The Murphi models describe the store's and the
+  pipeline's rules, not the RTL's timing.
 
 - **Drift over a second.** At the rated input with 45-message frames and
   clocks 100 ppm apart, the seals fall behind from the 49th and 39th
   interval (0.49 and 0.39 s) and keep falling further behind, 5.0 and
-  8.0 ms after 1.1 s (record long-02). This is the sustained limit the
+  8.0 ms after 1.1 s (records long-02 and, at 3d52ea9, long-03). This is the sustained limit the
   specification states (99.97% of the rated input for traffic that
   conflates nothing), reached earlier than its former "about 90 intervals";
   nothing is lost and the book is exact at every interval end.

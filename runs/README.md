@@ -103,3 +103,9 @@ the fix that followed. Figures quote the tools' own reports.
 | [cov-08-67ef168](cov-08-67ef168.md) | line coverage of the 53 CI cases at 67ef168 | 96.8%, 106 of 106 runs pass |
 | [netlist-05-67ef168](netlist-05-67ef168.md) | `basic` on the synthesized shipping netlist of 67ef168 | passes, byte-identical to the RTL run |
 | [murphi-05-single-thread-variants](murphi-05-single-thread-variants.md) | both Murphi models at 3d52ea9 with four threads, then the planted variants on one thread | every run as expected, but one variant failed on another property with four threads; variants now run on one thread, each failing on its own property in at most 130 s |
+| [pnr-30-3d52ea9](pnr-30-3d52ea9.md) | both images of 3d52ea9 (three-flop reset synchronizers) on four seeds | `make cdc` passes (rx and tx first stages at most 2.36 ns against 3.00); `make seeds` passes (91.06, 90.29, 89.84 MHz, seed 4 stopped); `make upgrade-seeds` fails (84.86, 91.22, 88.86, 91.80 MHz, only seed 4 meets every clock); `make images` fails for want of the upgrade's seed 1 bitstream |
+| [full-14-3d52ea9](full-14-3d52ea9.md) | every full-length case on both images at 3d52ea9 | the same eight passes and nine known failures; summary and all 136 output captures identical to full-13's |
+| [cov-09-3d52ea9](cov-09-3d52ea9.md) | line coverage of the 53 CI cases at 3d52ea9 | 96.8%, 106 of 106 runs pass, every file's count as in cov-08 |
+| [netlist-06-3d52ea9](netlist-06-3d52ea9.md) | `basic` on the synthesized shipping netlist of 3d52ea9 | passes, byte-identical to the RTL run |
+| [ooc-14-3d52ea9](ooc-14-3d52ea9.md) | the engine out of context at 3d52ea9 | 104.36 and 102.89 MHz against 120 |
+| [long-03-3d52ea9](long-03-3d52ea9.md) | the 1.1 s drift run at 3d52ea9 | passes; SLIP_CYCLES and interval timing equal to long-02's |
