@@ -32,8 +32,9 @@ planted fault of `faults/table.csv` is caught. The checks and the planted
 faults run side by side, longest first, on one budget of cores
 (`CHECK_JOBS` for the checks and faults, `SIM_JOBS` for the simulation runs
 at the start, 6 and 9 on a 15-core machine). A clean clone of commit
-843b004 (RTL of 67ef168, 53 CI cases) passed all 14 checks and caught all
-10 active faults in 915 s with nothing else running, on a replacement
+2e53690 (RTL of 3d52ea9, 53 CI cases) passed all 14 checks and caught all
+10 active faults in 818 s beside a Murphi run. A clean clone of 843b004
+(RTL of 67ef168) did the same in 915 s with nothing else running, on a replacement
 build machine where e794043 took 639 s beside synthesis runs (c7d6b76 took
 456 s on the machine before); faa5787 took 1,139 s on 4 and 4 cores beside four
 place-and-route runs and four full-length simulations. A clean clone of 1d278aa took 381 s of checks
@@ -88,7 +89,7 @@ and full-12 in every case and partition. Both images were routed at
 
 | target | state | figure and record |
 | --- | --- | --- |
-| both partitions end to end at full width against the reference model | met for every CI case | 53 of 53 on both images with identical conflated output in the clean-clone CI run of 843b004 (`sim` check) |
+| both partitions end to end at full width against the reference model | met for every CI case | 53 of 53 on both images with identical conflated output in the clean-clone CI run of 2e53690 (`sim` check) |
 | subscriber's book exact at every interval end | met where no input is lost | `sim` check |
 | A/B output skew under 1 us | met | 0 ns: both copies leave from one buffer |
 | rated input 3.70 M messages/s per partition, no message lost | met for 7 of 11 full-length mixes, missed on a full book | churn, amend, build, hot re-price, both drift runs and `er3_sealed_amend` lose nothing at 17.7 to 22.1 cycles per message; the fills lose 5,355 to 5,580 of 200,000 per partition and `r1_amend_all` 15,120 and 15,435; every rated mix loses input on a book of 200,000 orders, the churn about 118,000 of 420,000 (commit 3d52ea9, `runs/full-14-3d52ea9.md`, the same table as `runs/full-13-67ef168.md` and `runs/full-11-both-images.md`) |
@@ -116,7 +117,7 @@ and full-12 in every case and partition. Both images were routed at
 | testbench covers 90% of RTL lines | met | 96.8% of `rtl/` lines over the 53 CI cases on both images, 106 of 106 runs passing (RTL of 3d52ea9, `runs/cov-09-3d52ea9.md`) |
 | four-state run shows no unknown control output after reset | met | `smoke4` check, Icarus |
 | smoke test on the synthesized netlist | met for `basic` | passes with outputs byte-identical to the RTL run on HEAD's shipping netlist (3d52ea9, `runs/netlist-06-3d52ea9.md`) and on that of 67ef168 (`runs/netlist-05-67ef168.md`; `basic` writes no stash entry) and on those of 68002f0, decf602 and d127b63 (`runs/netlist-04-decf602.md`); fails with the block RAM ports swapped (`runs/netlist-01-smoke.md`) |
-| planted faults caught | met in the clean-clone CI run of commit 843b004 | F1 to F8, F10 and F11 caught; F9 is equivalent and listed |
+| planted faults caught | met in the clean-clone CI run of commit 2e53690 | F1 to F8, F10 and F11 caught; F9 is equivalent and listed |
 
 ## Known issues
 

@@ -77,3 +77,12 @@ the 300 s limit on this loaded machine.
 The models describe the store's and the pipeline's rules, not the RTL's
 timing, so these runs say nothing about the commits since murphi-04 beyond
 the rules those commits left unchanged.
+
+## Whole target with the changed script
+
+`THREADS=4 make model` then ran from the working tree at 2e53690 (model and
+script as committed), beside a clean-clone CI run, and passed (exit 0):
+every run that must pass passed with the state counts above, in 3 to 238 s
+(`pipeline-pops` 238 s), and the 17 variants failed on their own
+properties with the state counts of the table above and times within 7
+s of it.
