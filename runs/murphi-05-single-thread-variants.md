@@ -80,8 +80,8 @@ the rules those commits left unchanged.
 
 ## Whole target with the changed script
 
-`THREADS=4 make model` then ran from the working tree at 2e53690 (model and
-script as committed), beside a clean-clone CI run, and passed (exit 0):
+`THREADS=4 make model` then ran from the working tree, with the model and
+script of 3734f85 (unchanged up to a72b5bb), beside a clean-clone CI run, and passed (exit 0):
 every run that must pass passed with the state counts above, in 3 to 238 s
 (`pipeline-pops` 238 s), and the 17 variants failed on their own
 properties with the state counts of the table above and times within 7
