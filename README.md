@@ -149,7 +149,8 @@ and full-12 in every case and partition. Both images were routed at
   (record pnr-30). The upgrade image misses the core on its committed seed
   (84.86 MHz) and on seed 3 (88.86 MHz), and seed 2 misses tx by 0.05 ns,
   so `make upgrade-seeds` fails with only seed 4 meeting every clock
-  (91.80 MHz). Three of its four worst core paths are in the snapshot
+  (91.80 MHz), and `make images` fails because the committed upgrade seed
+  wrote no bitstream for the flash image. Three of its four worst core paths are in the snapshot
   unit's control (cycler state and overflow, framer stage), each with one
   or two hops of 3.2 to 3.5 ns at 92% of the LUT cells; none runs through
   logic that 3d52ea9 changed, and at 67ef168 the committed upgrade seed met
