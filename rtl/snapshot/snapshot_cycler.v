@@ -126,6 +126,24 @@ module snapshot_cycler #(
         S_Q_SCAN     = 5'd17,
         S_BOOT       = 5'd18;
 
+    // A return state is S_WALK, S_STASH, S_STASH_NEXT or S_DRAIN (checked
+    // below in simulation), so this passes every one on unchanged.
+    function [4:0] back_to;
+        input [4:0] code;
+        begin
+            case (code)
+            S_STASH:      back_to = S_STASH;
+            S_STASH_NEXT: back_to = S_STASH_NEXT;
+            S_DRAIN:      back_to = S_DRAIN;
+            default:      back_to = S_WALK;
+            endcase
+        end
+    endfunction
+
+    // The sequencer is written so that synthesis finds it as a state
+    // machine and encodes it one-hot: every state it enters is a constant,
+    // and the return states below are picked by a compare (record ooc-15).
+    (* fsm_encoding = "one-hot" *)
     reg  [4:0]  state;
     reg  [4:0]  resume;                 // walk state to return to after a queued order
     reg  [4:0]  after_emit;
@@ -582,7 +600,7 @@ module snapshot_cycler #(
             S_EMIT:
                 if (msg_ready) begin
                     sent  <= sent + 32'd1;
-                    state     <= after_emit;
+                    state     <= back_to(after_emit);
                     emit_head <= 1'b0;
                     if (emit_head) begin
                         head  <= head + 3'd1;
@@ -731,7 +749,7 @@ module snapshot_cycler #(
                         state      <= S_EMIT;
                     end
                 end else if (scan_live && scan_shown == 6'd63) begin
-                    state <= (q_dirty || hit_queued) ? S_Q_LOOKUP : resume;
+                    state <= (q_dirty || hit_queued) ? S_Q_LOOKUP : back_to(resume);
                 end
             end
 
@@ -764,6 +782,11 @@ module snapshot_cycler #(
         if (reset_seen && !rst && state == S_Q_SCAN && scan_live &&
             stash_rd_match != (stash_rd_valid && stash_rd_id == q_id))
             $error("snapshot_cycler: stash_rd_match differs from the compare of the entry read with q_id");
+
+    // The return states are the four that back_to passes on unchanged.
+    always @(posedge clk)
+        if (reset_seen && !rst && (back_to(resume) != resume || back_to(after_emit) != after_emit))
+            $error("snapshot_cycler: a return state outside S_WALK, S_STASH, S_STASH_NEXT and S_DRAIN");
 
     // The registered empty test equals the pointer compare.
     always @(posedge clk)
