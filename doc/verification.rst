@@ -423,6 +423,13 @@ run                what it shows
                    drained into a passed slot and queued, then deleted and
                    flushed while the bus is held; it must not be sent after
                    its delete
+``stash_walk``     moves queued while the cycler walks the stash, at its
+                   last entry and while it drains, and a queued order that
+                   only the stash scan of its lookup finds (an order
+                   drained into a passed slot and evicted at once into a
+                   passed entry) or that is deleted and flushed first; the
+                   run fails unless each of the four is seen at least five
+                   times
 ``overflow``       a two-entry queue and long bus holds, so cycles are given
                    up, and the joiners still hold the right book
 ``unreported``     moves not reported to the cycler, which must fail the

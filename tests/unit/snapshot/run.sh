@@ -43,6 +43,7 @@ frames      obj       frames      --max-msgs=7                pass
 queue_copy  obj       queue_copy  -                           pass
 overflow    obj_small overflow    --allow-restarts            pass
 settings    obj       settings    --snap-group=0xEFC81105,--snap-port=40017 pass
+stash_walk  obj       stash_walk  -                           pass
 unreported  obj       unreported  -                           fail
 lost_frame  obj       random      --plant=drop-frame          fail
 stale_copy  obj       queue_copy  --plant=stale-copy          fail

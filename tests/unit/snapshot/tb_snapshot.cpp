@@ -142,6 +142,7 @@ struct Order {
     int op;
     int where;              // slot, or -1 - stash index
     bool sealed;            // pending in the sealed interval, so the flush may pop it
+    uint64_t popped = 0;    // cycle of its last pop
 };
 
 struct Step {
@@ -191,6 +192,7 @@ struct Bench {
     int op_gap = 150;
     bool report_moves = true;
     bool hold_bus = false;
+    bool evictions_allowed = true;
 
     // port state
     struct Rsp { uint64_t due; bool full; uint64_t word0; Words words; uint64_t flip; int tag; };
@@ -345,24 +347,43 @@ struct Bench {
             for (int w = 0; w < 2; w++)
                 if (slot_kind[(bucket << 1) | w] == EMPTY) { move_entry(s); return true; }
         }
+        if (!evictions_allowed) return false;
         for (uint32_t s : candidates) {
             if (slot_kind[s] != CLEAN) continue;
             int index = -1;
             for (int i = 0; i < 64; i++) if (!stash[i].valid) { index = i; break; }
             if (index < 0) return false;
-            uint32_t victim = (uint32_t)occupant[s];
-            Order &o = orders[victim];
-            Step st{Step::STASH_SET};
-            st.index = index; st.id = victim; st.state = o.state;
-            steps.push_back(st);
-            stash[index] = {true, victim, o.state};
-            move_event(victim, s, (1u << 18) | (uint32_t)index);
-            write(s, image(EMPTY, 0, 0, 0, o.state), EMPTY, -1);
-            o.where = -1 - index;
-            evictions++;
+            evict((uint32_t)occupant[s], index);
             return true;
         }
         return false;
+    }
+
+    // An eviction writes the stash entry, reports itself, then frees the slot.
+    void evict(uint32_t id, int index) {
+        Order &o = orders[id];
+        uint32_t slot = (uint32_t)o.where;
+        Step st{Step::STASH_SET};
+        st.index = index; st.id = id; st.state = o.state;
+        steps.push_back(st);
+        stash[index] = {true, id, o.state};
+        move_event(id, slot, (1u << 18) | (uint32_t)index);
+        write(slot, image(EMPTY, 0, 0, 0, o.state), EMPTY, -1);
+        o.where = -1 - index;
+        evictions++;
+    }
+
+    void drain(int index, uint32_t slot) {
+        uint32_t id = stash[index].id;
+        Order &o = orders[id];
+        write(slot, order_image(o, slot), CLEAN, id);
+        move_event(id, (1u << 18) | (uint32_t)index, slot);
+        Step st{Step::STASH_CLEAR};
+        st.index = index;
+        steps.push_back(st);
+        stash[index].valid = false;
+        o.where = (int)slot;
+        drains++;
     }
 
     // OPERATIONS
@@ -385,7 +406,7 @@ struct Bench {
         auto it = orders.lower_bound((uint32_t)rng());
         for (int tries = 0; tries < 8; tries++) {
             if (it == orders.end()) it = orders.begin();
-            if (it->second.kind == kind) return &it->second;
+            if (it->second.kind == kind && !reserved.count(it->first)) return &it->second;
             ++it;
         }
         return nullptr;
@@ -446,6 +467,7 @@ struct Bench {
             o->state = o->next;
             o->kind = CLEAN;
             o->sealed = false;
+            o->popped = cycle;
             write((uint32_t)slot, order_image(*o, (uint32_t)slot), CLEAN, id);
             if (!number_first) number(message);
         }
@@ -492,19 +514,10 @@ struct Bench {
 
     void op_drain() {
         for (int i = 0; i < 64; i++) {
-            if (!stash[i].valid) continue;
-            uint32_t id = stash[i].id;
-            int slot = free_slot(id);
+            if (!stash[i].valid || reserved.count(stash[i].id)) continue;
+            int slot = free_slot(stash[i].id);
             if (slot < 0) continue;
-            Order &o = orders[id];
-            write((uint32_t)slot, order_image(o, (uint32_t)slot), CLEAN, id);
-            move_event(id, (1u << 18) | (uint32_t)i, (uint32_t)slot);
-            Step st{Step::STASH_CLEAR};
-            st.index = i;
-            steps.push_back(st);
-            stash[i].valid = false;
-            o.where = slot;
-            drains++;
+            drain(i, (uint32_t)slot);
             return;
         }
     }
@@ -565,6 +578,283 @@ struct Bench {
         }
     }
 
+    // STASH WALK
+    // The walk is followed on the snapshot port alone. Its tag reads pass the
+    // slots in order, and in the stash it holds the index for several cycles
+    // per entry, while the scan of a lookup steps the index every cycle.
+    bool watching = false;
+    bool paused = false;                    // no background operations
+    std::set<uint32_t> reserved;            // orders that background operations leave alone
+    uint32_t cycles_seen = 0;
+    int64_t walk_slot = -1;
+    uint64_t walk_started = 0;
+    bool in_stash = false;
+    int walk_entry = -1;
+    int entry_advances = 2;                 // walk entries since the last crossing move
+    int index_last = -1, index_held = 0, sweep = 0;
+    int stage = 0;
+    uint32_t plan[3] = {};                  // found by the scan, deleted, moved at the end
+    int plan_entry[3] = {-1, -1, -1};
+    uint32_t end_slot = 0;
+    bool end_moved = false, end_queued = false, end_looked_up = false, end_counted = false;
+    uint32_t frame_cycle = 0;
+
+    // An order counts for the scan only if its move out of the stash was
+    // queued, which shows that the walk had not reached its entry.
+    struct Outcome {
+        int64_t found_id = -1, missed_id = -1;
+        bool found_queued = false, found_sent = false;
+        bool missed_queued = false, missed_sent = false, missed_looked_up = false, missed_swept = false;
+    };
+    std::map<uint32_t, Outcome> outcomes;   // by snapshot cycle number
+    uint32_t outcome_cycle = 0;
+
+    struct Probe { uint64_t due; uint32_t queued; bool at_end; uint32_t id; };
+    std::vector<Probe> probes;
+    uint64_t walk_moves = 0, end_moves = 0, scan_found = 0, scan_missed = 0;
+
+    bool in_pair(uint32_t id, uint32_t slot) {
+        uint32_t b1, b2;
+        buckets(id, b1, b2);
+        return (slot >> 1) == b1 || (slot >> 1) == b2;
+    }
+    int free_slots(uint32_t id) {
+        uint32_t b[2];
+        buckets(id, b[0], b[1]);
+        int count = 0;
+        for (int i = 0; i < 4; i++) count += slot_kind[(b[i >> 1] << 1) | (i & 1)] == EMPTY;
+        return count;
+    }
+    bool apart(uint32_t a, uint32_t b) {
+        uint32_t a1, a2, b1, b2;
+        buckets(a, a1, a2);
+        buckets(b, b1, b2);
+        return a1 != b1 && a1 != b2 && a2 != b1 && a2 != b2;
+    }
+
+    // A move from at or after the cursor to at or before it must be queued,
+    // which the cycler's count of queued moves shows a few cycles later.
+    void note_move(const Step &st) {
+        if (!in_stash || walk_entry < 0) return;
+        uint32_t cursor = (1u << 18) + (uint32_t)walk_entry;
+        if (st.from < cursor || st.to > cursor) return;
+        probes.push_back({cycle + 4, (uint32_t)dut->cnt_queued, walk_entry == 63, st.id});
+        entry_advances = 0;
+    }
+
+    void watch_port(bool taken, uint32_t slot, bool full, int index) {
+        bool tag_read = taken && !full;
+
+        // slot walk
+        if (tag_read && (int64_t)slot > walk_slot && (int64_t)slot <= walk_slot + 64) {
+            if (walk_slot < 0) walk_started = cycle;
+            walk_slot = slot;
+            if (slot == SLOTS - 1) { in_stash = true; walk_entry = -1; }
+        }
+
+        // stash walk and full scans
+        index_held = index == index_last ? index_held + 1 : 1;
+        sweep = index == 0 ? 1 : (index == index_last + 1 && sweep == index) ? sweep + 1 : 0;
+        index_last = index;
+        if (in_stash && index == walk_entry + 1 && (index_held >= 2 || (index == 63 && entry_advances >= 2))) {
+            walk_entry = index;
+            entry_advances++;
+        }
+
+        // queued moves
+        auto it = outcomes.find(outcome_cycle);
+        for (size_t i = 0; i < probes.size();) {
+            if (cycle < probes[i].due) { i++; continue; }
+            if ((uint32_t)dut->cnt_queued != probes[i].queued) {
+                if (probes[i].at_end) end_queued = true;
+                else walk_moves++;
+                if (it != outcomes.end() && probes[i].id == it->second.found_id) it->second.found_queued = true;
+                if (it != outcomes.end() && probes[i].id == it->second.missed_id) it->second.missed_queued = true;
+            }
+            probes.erase(probes.begin() + (long)i);
+        }
+
+        // lookups
+        if (tag_read && end_moved && in_pair(plan[2], slot)) end_looked_up = true;
+        if (end_queued && end_looked_up && !end_counted) { end_moves++; end_counted = true; }
+        if (it != outcomes.end() && it->second.missed_id >= 0) {
+            Outcome &o = it->second;
+            if (tag_read && in_pair((uint32_t)o.missed_id, slot)) { o.missed_looked_up = true; sweep = 0; }
+            if (o.missed_looked_up && sweep == 64) o.missed_swept = true;
+        }
+    }
+
+    void watch_frame() {
+        frame_cycle = (uint32_t)((out_frame[54] << 24) | (out_frame[55] << 16) | (out_frame[56] << 8) | out_frame[57]);
+        for (size_t at = 58; at + 32 <= out_frame.size(); at += 32) {
+            uint32_t word = (uint32_t)((out_frame[at + 4] << 24) | (out_frame[at + 5] << 16) |
+                                       (out_frame[at + 6] << 8) | out_frame[at + 7]);
+            auto it = outcomes.find(frame_cycle);
+            if (out_frame[at] == 0x17 && it != outcomes.end()) {
+                if ((int64_t)word == it->second.found_id) it->second.found_sent = true;
+                if ((int64_t)word == it->second.missed_id) it->second.missed_sent = true;
+            }
+            if (out_frame[at] == 0x19 && (it = outcomes.find(word)) != outcomes.end()) {
+                const Outcome &o = it->second;
+                if (o.found_queued && o.found_sent) scan_found++;
+                if (o.missed_queued && o.missed_swept && !o.missed_sent) scan_missed++;
+                outcomes.erase(it);
+            }
+        }
+    }
+
+    // Three clean orders that the walk has not reached and that have not
+    // changed since it started are parked in the stash. Each needs two more
+    // free slots in its buckets, so that adds until the stash walk are
+    // unlikely to leave it no place to go back to.
+    void park_orders() {
+        for (int i = 0; i < 64; i++) {
+            if (!stash[i].valid) continue;
+            int slot = free_slot(stash[i].id);
+            if (slot >= 0) drain(i, (uint32_t)slot);
+        }
+
+        std::vector<uint32_t> chosen;
+        auto it = orders.lower_bound((uint32_t)rng());
+        for (size_t n = 0; n < orders.size() && chosen.size() < 3; n++, ++it) {
+            if (it == orders.end()) it = orders.begin();
+            const Order &o = it->second;
+            if (o.kind != CLEAN || o.where < 0 || o.where <= walk_slot + 1024 || o.popped + 1000 >= walk_started ||
+                free_slots(o.id) < 2)
+                continue;
+            bool fits = true;
+            for (uint32_t id : chosen) fits = fits && apart(id, o.id);
+            if (fits) chosen.push_back(o.id);
+        }
+
+        int next = 40;
+        for (size_t k = 0; k < chosen.size(); k++) {
+            int entry = -1;
+            if (k < 2) {
+                while (next < 63 && stash[next].valid) next++;
+                if (next < 63) entry = next++;
+            } else if (!stash[63].valid) {
+                entry = 63;
+            }
+            plan[k] = chosen[k];
+            plan_entry[k] = entry;
+            if (entry < 0) continue;
+            evict(chosen[k], entry);
+            reserved.insert(chosen[k]);
+        }
+        for (size_t k = chosen.size(); k < 3; k++) plan_entry[k] = -1;
+    }
+
+    void move_parked(int index, uint32_t slot) {
+        uint32_t id = stash[index].id;
+        move_event(id, (1u << 18) | (uint32_t)index, slot);
+        Step st{Step::STASH_CLEAR};
+        st.index = index;
+        steps.push_back(st);
+        stash[index].valid = false;
+        orders[id].where = (int)slot;
+        drains++;
+    }
+
+    void stash_walk_step() {
+        uint32_t ended = dut->cnt_cycles + dut->cnt_restarts;
+        if (ended != cycles_seen) {
+            cycles_seen = ended;
+            if (stage == 5) move_parked(63, end_slot);
+            walk_slot = -1;
+            in_stash = false;
+            walk_entry = -1;
+            entry_advances = 2;
+            stage = 0;
+            paused = false;
+            hold_bus = false;
+            reserved.clear();
+            end_moved = end_queued = end_looked_up = end_counted = false;
+        }
+        if (!steps.empty()) return;
+
+        // Halfway through the slots
+        if (stage == 0 && walk_slot >= (int64_t)SLOTS / 2 && !in_stash) {
+            park_orders();
+            stage = 1;
+            return;
+        }
+
+        // Near the last slot, background traffic stops and the flush finishes
+        if (stage == 1 && walk_slot >= (int64_t)SLOTS - 4096) {
+            paused = true;
+            if (flushing) {
+                while (!sealed_ids.empty()) op_pop();
+                end_interval();
+            }
+            stage = 2;
+            return;
+        }
+
+        // Stash entry 20
+        // The first order is drained into a passed slot and evicted at once
+        // into a passed entry, where only the lookup's scan can find it. The
+        // second is drained, deleted and flushed. The bus is held until all
+        // of it is written, so that both lookups see the final places.
+        if (stage == 2 && in_stash && walk_entry >= 20) {
+            Outcome outcome;
+            int below = -1;
+            for (int i = 0; i + 3 <= walk_entry && below < 0; i++) if (!stash[i].valid) below = i;
+            int slot = plan_entry[0] >= 0 && below >= 0 ? free_slot(plan[0]) : -1;
+            if (slot >= 0) {
+                drain(plan_entry[0], (uint32_t)slot);
+                evict(plan[0], below);
+                outcome.found_id = plan[0];
+            }
+            slot = plan_entry[1] >= 0 && !flushing ? free_slot(plan[1]) : -1;
+            if (slot >= 0) {
+                uint32_t id = plan[1];
+                drain(plan_entry[1], (uint32_t)slot);
+                Order &o = orders[id];
+                o.next = o.state;
+                o.op = OP_DELETE;
+                o.kind = PENDING;
+                write((uint32_t)slot, order_image(o, (uint32_t)slot), PENDING, id);
+                seal_interval();
+                sealed_ids.erase(std::find(sealed_ids.begin(), sealed_ids.end(), id));
+                pop(id);
+                outcome.missed_id = id;
+            }
+            outcomes[frame_cycle] = outcome;
+            outcome_cycle = frame_cycle;
+            hold_bus = true;
+            stage = 3;
+            return;
+        }
+        if (stage == 3) {
+            hold_bus = false;
+            stage = 4;
+            return;
+        }
+
+        // Last stash entry
+        // The third order's new slot is written a few entries ahead, so that
+        // its move is reported as soon as the walk reads entry 63.
+        if (stage == 4 && walk_entry >= 58) {
+            int slot = plan_entry[2] == 63 ? free_slot(plan[2]) : -1;
+            if (slot < 0) {
+                paused = false;
+                stage = 6;
+                return;
+            }
+            end_slot = (uint32_t)slot;
+            write(end_slot, order_image(orders[plan[2]], end_slot), CLEAN, plan[2]);
+            stage = 5;
+            return;
+        }
+        if (stage == 5 && walk_entry == 63) {
+            move_parked(63, end_slot);
+            end_moved = true;
+            paused = false;
+            stage = 6;
+        }
+    }
+
     // STEP EXECUTION, one per cycle
     bool run_step() {
         if (steps.empty() || cycle < next_step_at) return false;
@@ -580,6 +870,7 @@ struct Bench {
             return true;
         case Step::MOVE:
             if (report_moves) { mv = true; mv_id = st.id; mv_from = st.from; mv_to = st.to; }
+            if (watching) note_move(st);
             if (trace) fprintf(events, "M %llu %u %u %u\n", (unsigned long long)cycle, st.id, st.from, st.to);
             return false;
         case Step::STASH_SET:
@@ -713,6 +1004,7 @@ struct Bench {
         wr_seen = false; mv = false; numbered = false; seal_pulse = false;
         stash_index_seen = index_now;
         stash_key_seen = key_now;
+        if (watching) watch_port(req_taken, req_slot, req_full, index_now);
         if (req_taken) responses.push_back({cycle + LATENCY, req_full, req_word0, sram[req_slot], tag_flip[req_slot], req_tag});
         if (req_taken && !req_full && req_slot == SLOTS - 1) last_slot_reads++;
         if (trace && req_taken) fprintf(events, "R %llu %u %d\n", (unsigned long long)cycle, req_slot, req_full ? 1 : 0);
@@ -753,6 +1045,7 @@ struct Bench {
         } else {
             snap_words += (out_frame.size() + 3) / 4;
             fprintf(events, "F %llu %s\n", (unsigned long long)cycle, hex_bytes(out_frame).c_str());
+            if (watching) watch_frame();
         }
     }
 };
@@ -788,6 +1081,13 @@ int main(int argc, char **argv) {
     if (scenario == "overflow") { bench.op_gap = 40; run_cycles = 30000000; }
     if (scenario == "frames") { dut->cfg_max_msgs = 7; run_cycles = 20000000; }
     if (scenario == "queue_copy") { clusters = 4; random_ids = 100; book = 60; run_cycles = 16000000; }
+    if (scenario == "stash_walk") {
+        bench.watching = true;
+        bench.evictions_allowed = false;
+        bench.bus_busy = 0.3;
+        bench.interval_cycles = 60000;
+        run_cycles = 5000000;
+    }
     if (scenario == "settings") {
         dut->cfg_snap_group = 0xEFC81105;           // 239.200.17.5, bit 23 set
         dut->cfg_snap_udp_port = 40017;
@@ -866,6 +1166,23 @@ int main(int argc, char **argv) {
             bench.tick();
         }
         if (stage != 5) bench.fail("the queue_copy trace did not reach its last step");
+    } else if (scenario == "stash_walk") {
+        while (bench.cycle < run_cycles && bench.failure.empty()) {
+            bench.stash_walk_step();
+            if (!bench.paused && bench.steps.empty() && bench.chance(1.0 / bench.op_gap)) bench.new_operation();
+            bench.tick();
+        }
+
+        // COVERAGE
+        const uint64_t least = 5;
+        if (bench.walk_moves < least || bench.end_moves < least || bench.scan_found < least || bench.scan_missed < least) {
+            char text[200];
+            snprintf(text, sizeof text, "stash walk coverage below %llu: %llu moves queued in the walk, %llu at its end, "
+                     "%llu orders found by the stash scan, %llu not found", (unsigned long long)least,
+                     (unsigned long long)bench.walk_moves, (unsigned long long)bench.end_moves,
+                     (unsigned long long)bench.scan_found, (unsigned long long)bench.scan_missed);
+            bench.fail(text);
+        }
     } else {
         while (bench.cycle < run_cycles && bench.failure.empty()) {
             // With a small queue, long bus holds leave moved orders waiting
@@ -888,6 +1205,12 @@ int main(int argc, char **argv) {
     fprintf(events, "S bus_busy %.3f\n", (double)bench.busy_cycles / (double)bench.cycle);
     fprintf(events, "S worst_conflated_delay %llu\n", (unsigned long long)bench.worst_conf_delay);
     fprintf(events, "S conflated_stalls %llu\n", (unsigned long long)bench.conf_stalls);
+    if (scenario == "stash_walk") {
+        fprintf(events, "S stash_walk_moves %llu\n", (unsigned long long)bench.walk_moves);
+        fprintf(events, "S stash_end_moves %llu\n", (unsigned long long)bench.end_moves);
+        fprintf(events, "S scan_found %llu\n", (unsigned long long)bench.scan_found);
+        fprintf(events, "S scan_missed %llu\n", (unsigned long long)bench.scan_missed);
+    }
     if (!bench.failure.empty()) fprintf(events, "E %s\n", bench.failure.c_str());
     fclose(events);
     printf("%s: %llu cycles, %u snapshot cycles, %u restarts, %llu moves, %llu evictions, %llu drains%s%s\n",
