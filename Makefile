@@ -2,7 +2,7 @@
 
 BUILD ?= build
 
-.PHONY: ci checks faults model full long netlist pnr seeds upgrade upgrade-seeds cdc images sim-images full-images results clean
+.PHONY: ci checks faults model full long netlist netlist-upgrade pnr seeds upgrade upgrade-seeds cdc images sim-images full-images results clean
 
 # CI: every check once and every planted fault, side by side on one core budget
 ci:
@@ -34,6 +34,10 @@ long:
 netlist:
 	tb/netlist/model_test.sh $(BUILD)/netlist/model
 	tb/netlist/smoke.sh $(BUILD)/netlist
+
+# THE SAME ON THE UPGRADE NETLIST (outside CI, about 100 minutes)
+netlist-upgrade:
+	tb/netlist/smoke.sh $(BUILD)/netlist-upgrade --image upgrade
 
 # FULL PLACE AND ROUTE, COMMITTED SEED (outside CI)
 pnr:
@@ -74,8 +78,8 @@ full-images:
 	tools/sim_cases.sh $(BUILD)/full-images tests/full_cases.txt --images
 
 # EVERYTHING FROM A CLEAN CHECKOUT
-results: ci model full long netlist pnr seeds upgrade-seeds cdc images full-images
+results: ci model full long netlist netlist-upgrade pnr seeds upgrade-seeds cdc images full-images
 
 clean:
 	rm -rf $(BUILD)/ci $(BUILD)/faults $(BUILD)/murphi $(BUILD)/full $(BUILD)/pnr $(BUILD)/seeds
-	rm -rf $(BUILD)/cdc $(BUILD)/netlist $(BUILD)/long $(BUILD)/upgrade $(BUILD)/upgrade-seeds $(BUILD)/flash $(BUILD)/sim-images $(BUILD)/full-images
+	rm -rf $(BUILD)/cdc $(BUILD)/netlist $(BUILD)/netlist-upgrade $(BUILD)/long $(BUILD)/upgrade $(BUILD)/upgrade-seeds $(BUILD)/flash $(BUILD)/sim-images $(BUILD)/full-images

@@ -2,7 +2,7 @@
 set -euo pipefail
 
 usage() {
-    echo "usage: tb/netlist/smoke.sh OUT_DIR [CASE_DIR] [--json SYNTH_JSON] [--model DP16KD_MODEL] [--check-only]" >&2
+    echo "usage: tb/netlist/smoke.sh OUT_DIR [CASE_DIR] [--json SYNTH_JSON] [--model DP16KD_MODEL] [--image shipping|upgrade] [--check-only]" >&2
     exit 2
 }
 
@@ -14,6 +14,7 @@ case_dir=$repo/tests/cases/basic
 json=
 model=$repo/tb/models/dp16kd.v
 check_only=0
+image=shipping
 if [ $# -gt 0 ] && [ "${1#--}" = "$1" ]; then
     case_dir=$1
     shift
@@ -22,11 +23,13 @@ while [ $# -gt 0 ]; do
     case "$1" in
         --json) json=${2:-}; shift 2 ;;
         --model) model=${2:-}; shift 2 ;;
+        --image) image=${2:-}; shift 2 ;;
         --check-only) check_only=1; shift ;;
         *) usage ;;
     esac
 done
 case_dir=$(realpath "$case_dir")
+[ "$image" = shipping ] || [ "$image" = upgrade ] || usage
 [ -f "$case_dir/case.json" ] || { echo "smoke: no case.json in $case_dir" >&2; exit 2; }
 for tool in yosys yosys-config verilator python3 make g++ timeout; do
     command -v "$tool" >/dev/null || { echo "smoke: $tool not found" >&2; exit 2; }
@@ -40,7 +43,7 @@ run=$out/run
 mkdir -p "$out" "$run"
 
 check() {
-    PYTHONPATH="$repo/refmodel${PYTHONPATH:+:$PYTHONPATH}" python3 -m mboref.check "$case_dir" "$run" --image shipping
+    PYTHONPATH="$repo/refmodel${PYTHONPATH:+:$PYTHONPATH}" python3 -m mboref.check "$case_dir" "$run" --image "$image"
 }
 
 if [ "$check_only" = 1 ]; then
@@ -56,10 +59,14 @@ python3 "$repo/tb/case_prep.py" "$case_dir" "$run/plan.txt"
 grep -q '^fast_clear 0$' "$run/plan.txt" || { echo "smoke: the netlist cannot skip the first clear, pick a case without fast_clear" >&2; exit 2; }
 
 # SYNTHESIS
-# The shipping image exactly as the flow builds it, then written out as Verilog
+# The image exactly as the flow builds it, then written out as Verilog. The
+# upgrade netlist has the SNAPSHOT parameter set by synthesis, so the
+# testbench instantiates it as it does the shipping one.
 if [ -z "$json" ]; then
     start=$(date +%s)
-    "$repo/flow/synth.sh" "$out/synth"
+    snapshot=0
+    [ "$image" = upgrade ] && snapshot=1
+    SNAPSHOT=$snapshot "$repo/flow/synth.sh" "$out/synth"
     echo "smoke: synthesis took $(( $(date +%s) - start )) s"
     json=$out/synth/mbo_top.json
 fi
