@@ -502,7 +502,10 @@ script and options, converts the result with ``write_verilog -noattr`` and
 builds the testbench around the netlist in Verilator. The output is judged by
 ``mboref.check``, as on the RTL. ``--json FILE`` takes an earlier synthesis
 result instead, and ``--check-only`` runs the checker again on the last
-output. The default case is ``basic``, which is the one CI case with the full
+output. ``--image upgrade`` synthesizes and checks the upgrade image instead
+(``make netlist-upgrade``); synthesis names that top module after its
+parameter, and the script renames it ``mbo_top`` for the testbench. The
+default case is ``basic``, which is the one CI case with the full
 first clear. Execute's clear skip is left out of synthesis, and a case with
 ``fast_clear`` is refused. The run record "Netlist smoke test of the shipping
 image" holds the figures of the first run, which took about 56 minutes

@@ -71,7 +71,11 @@ if [ -z "$json" ]; then
     json=$out/synth/mbo_top.json
 fi
 [ -f "$json" ] || { echo "smoke: $json not found" >&2; exit 2; }
-yosys -q -p "read_json $json; write_verilog -noattr $out/mbo_top_netlist.v"
+# Synthesis names the upgrade's top after its parameter, and the testbench
+# instantiates mbo_top
+rename=""
+[ "$image" = upgrade ] && rename="hierarchy -auto-top; rename -top mbo_top;"
+yosys -q -p "read_json $json; $rename write_verilog -noattr $out/mbo_top_netlist.v"
 grep -q "^module mbo_top(" "$out/mbo_top_netlist.v" || { echo "smoke: no mbo_top in the netlist" >&2; exit 1; }
 
 # BUILD

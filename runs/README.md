@@ -109,3 +109,8 @@ the fix that followed. Figures quote the tools' own reports.
 | [netlist-06-3d52ea9](netlist-06-3d52ea9.md) | `basic` on the synthesized shipping netlist of 3d52ea9 | passes, byte-identical to the RTL run |
 | [ooc-14-3d52ea9](ooc-14-3d52ea9.md) | the engine out of context at 3d52ea9 | 104.36 and 102.89 MHz against 120 |
 | [long-03-3d52ea9](long-03-3d52ea9.md) | the 1.1 s drift run at 3d52ea9 | passes; SLIP_CYCLES and interval timing equal to long-02's |
+| [ooc-15-cycler-fsm](ooc-15-cycler-fsm.md) | the snapshot unit out of context with the cycler's state machine one-hot (aaa6a0b) | 127.94 and 127.65 MHz at 120; control endpoints at five or more LUT levels from 422 to 52; the 53 CI cases' captures on both images byte-identical to 3d52ea9's |
+| [full-15-aaa6a0b](full-15-aaa6a0b.md) | every full-length case on both images at aaa6a0b | the same eight passes and nine known failures; summary and all 136 output captures identical to full-14's |
+| [cov-10-aaa6a0b](cov-10-aaa6a0b.md) | line coverage of the 53 CI cases at aaa6a0b | 96.7%, 106 of 106 runs pass; the cycler's queued-move branches in the stash walk not reached |
+| [snap-05-stash-walk](snap-05-stash-walk.md) | the snapshot unit bench's new `stash_walk` run, and three mutants of the cycler's queued-move branches | passes at aaa6a0b; two mutants caught that the bench missed, the third equivalent |
+| [netlist-07-upgrade-aaa6a0b](netlist-07-upgrade-aaa6a0b.md) | `basic` on the synthesized upgrade netlist of aaa6a0b, the first upgrade netlist simulated | passes, byte-identical to the RTL run snapshot frames included; no snapshot cycle ends within the case |
