@@ -792,6 +792,33 @@ simulation.
      - ``make cdc`` passes on the routes of 3d52ea9, and the same script
        on every other routed seed of both images, the worst rx or tx first
        stage at 2.36 ns (record pnr-30).
+   * - S23
+     - Three of the four worst upgrade core paths of 3d52ea9 ran through the
+       decode of the snapshot cycler's 5-bit state register, which synthesis
+       left binary because two states were entered from the ``resume`` and
+       ``after_emit`` registers.
+     - moderate
+     - Both return states pass through a four-way compare, so every state
+       entered is a constant and synthesis encodes the register one-hot
+       (aaa6a0b). A simulation-only check fails on a return state outside
+       the four.
+     - The check, seen failing on a broken copy; snapshot bench events, the
+       CI cases' captures of both images and all full-length captures
+       byte-identical to those before (records ooc-15, full-15); the
+       recoded netlist simulated in ``basic`` with outputs byte-identical to
+       the RTL (record netlist-07); the routes of record pnr-31.
+   * - S24
+     - No test queued a moved order while the cycler walked the stash or
+       waited for the walk's last moves, and no lookup found its order by
+       the stash scan. A copy whose S_DRAIN returned to S_SETTLE after a
+       queued order passed the whole snapshot bench.
+     - moderate
+     - The bench's ``stash_walk`` run drives those branches on purpose and
+       fails unless each is seen at least five times.
+     - ``stash_walk`` catches that copy and one whose stash scan drops the
+       order it finds; a third copy (S_STASH returning to S_WALK) is
+       equivalent (record snap-05). No top-level case reaches these
+       branches (record cov-10).
 
 Link supervision and reset tests
 --------------------------------

@@ -32,8 +32,10 @@ planted fault of `faults/table.csv` is caught. The checks and the planted
 faults run side by side, longest first, on one budget of cores
 (`CHECK_JOBS` for the checks and faults, `SIM_JOBS` for the simulation runs
 at the start, 6 and 9 on a 15-core machine). A clean clone of commit
-2e53690 (RTL of 3d52ea9, 53 CI cases) passed all 14 checks and caught all
-10 active faults in 818 s beside a Murphi run. A clean clone of 843b004
+c4377e9 (RTL of aaa6a0b, 53 CI cases, the snapshot bench's `stash_walk`
+run included) passed all 14 checks and caught all 10 active faults in
+848 s beside four place-and-route runs. A clean clone of 2e53690 (RTL of
+3d52ea9) did the same in 818 s beside a Murphi run. A clean clone of 843b004
 (RTL of 67ef168) did the same in 915 s with nothing else running, on a replacement
 build machine where e794043 took 639 s beside synthesis runs (c7d6b76 took
 456 s on the machine before); faa5787 took 1,139 s on 4 and 4 cores beside four
@@ -49,6 +51,7 @@ run outside CI:
 | `make seeds` | the committed seed and three others side by side, hold included |
 | `make upgrade`, `make upgrade-seeds` | the upgrade image (snapshot cycler in), packed, then routed on four seeds |
 | `make images` | pins, clocks and version registers of both images compared, and the dual-boot flash image assembled and checked |
+| `make netlist`, `make netlist-upgrade` | `basic` on the synthesized shipping or upgrade netlist, checked like the RTL |
 | `make sim-images`, `make full-images` | every CI or full-length case on both images, conflated output compared byte for byte |
 | `make results` | all of the above from a clean checkout |
 
@@ -77,19 +80,20 @@ and the timing changes of records ooc-03 to ooc-09 and pnr-12 to pnr-27, none
 of which adds a cycle to an operation (a write-back of a corrected batch
 read starts one cycle later since 66405e9). The snapshot unit's path changes
 of records ooc-10 to ooc-12 come after them. Commit 67ef168 moved the
-stash's entries and IDs into block RAM (records ooc-13, pnr-29). HEAD's RTL
-is that of 3d52ea9, which gives each domain reset synchronizer a third flop
-(design review S22) and makes two equivalent edits in execute and the
-cycler; a later commit changed one comment of `rtl/top/clocks.v` without
-changing its line count. Its store bench logs and snapshot bench events are
-byte-identical to those of 67ef168, and its full-length outputs to those of
-record full-13 (record full-14), which gives the counters of records full-11
-and full-12 in every case and partition. Both images were routed at
-3d52ea9 (record pnr-30).
+stash's entries and IDs into block RAM (records ooc-13, pnr-29). Commit
+3d52ea9 gives each domain reset synchronizer a third flop (design review
+S22). HEAD's RTL is that of aaa6a0b, which changes only the snapshot
+cycler: its state register is entered from constants alone, so synthesis
+encodes it one-hot (design review S23, record ooc-15). The shipping netlist
+is unchanged, and the snapshot bench events, the CI cases' captures of both
+images and all full-length captures are byte-identical to those of 3d52ea9
+(records ooc-15, full-15), which gives the counters of records full-11 to
+full-14 in every case and partition. Both images were routed at aaa6a0b
+(record pnr-31) and at 3d52ea9 (record pnr-30).
 
 | target | state | figure and record |
 | --- | --- | --- |
-| both partitions end to end at full width against the reference model | met for every CI case | 53 of 53 on both images with identical conflated output in the clean-clone CI run of 2e53690 (`sim` check) |
+| both partitions end to end at full width against the reference model | met for every CI case | 53 of 53 on both images with identical conflated output in the clean-clone CI run of c4377e9 (`sim` check) |
 | subscriber's book exact at every interval end | met where no input is lost | `sim` check |
 | A/B output skew under 1 us | met | 0 ns: both copies leave from one buffer |
 | rated input 3.70 M messages/s per partition, no message lost | met for 7 of 11 full-length mixes, missed on a full book | churn, amend, build, hot re-price, both drift runs and `er3_sealed_amend` lose nothing at 17.7 to 22.1 cycles per message; the fills lose 5,355 to 5,580 of 200,000 per partition and `r1_amend_all` 15,120 and 15,435; every rated mix loses input on a book of 200,000 orders, the churn about 118,000 of 420,000 (commit 3d52ea9, `runs/full-14-3d52ea9.md`, the same table as `runs/full-13-67ef168.md` and `runs/full-11-both-images.md`) |
@@ -97,27 +101,27 @@ and full-12 in every case and partition. Both images were routed at
 | DR8 boundary slip, 1,500- and 9,000-byte frames | measured | 9,000-byte frames: no slip beyond the table clear (`runs/full-03-wide-walk.md`); 1,500-byte frames over 1.1 s (`long_churn_drift`, RTL of 79712d0, and the same figures at 3d52ea9, `runs/long-03-3d52ea9.md`): the seals are on time until the 49th and 39th interval, then each comes about 2.6 us later than the one before, 5.0 and 8.0 ms in all, SLIP_CYCLES agreeing within 0.6%; nothing is lost (`runs/long-02-drift-timing.md`). The specification's "about 90 intervals" is corrected in its section "Output rate and slip" |
 | order store holds 200,000 orders, sequential, strided and random IDs | met in the store unit test, missed at the rated input on the top level | unit test: stash peak 12, 11, 17, no stalls; top level: the fills lose 5,355 to 5,580 per partition (`runs/full-09-ff335b3.md`) |
 | engine cycles per message | recorded | unit bench: add 12.0, amend 12.1, delete 12.1, pop 17.8 from request to record (commit 5742667, `runs/ooc-03-execute-enables.md`); a walk costs 51.4 execute cycles, 1.20 moves per walk over a fill (`runs/full-04-walk-batch.md`) |
-| core clock 90 MHz in the full device | met on the committed seed and one other for the shipping image at HEAD; missed on the upgrade image's committed seed | shipping image at 3d52ea9: seeds 1 to 3 at 91.06, 90.29 and 89.84 MHz, seed 4 stopped unrouted; upgrade image at 3d52ea9: seeds 1 to 4 at 84.86, 91.22, 88.86 and 91.80 MHz (`runs/pnr-30-3d52ea9.md`); at 67ef168 shipping 90.39, 93.08, 82.57, 89.36 MHz and upgrade 91.11, 90.01, 87.40 MHz (`runs/pnr-29-67ef168.md`) |
-| committed seed and one other meet every clock, hold included | met for the shipping image, missed for the upgrade image at HEAD | at 3d52ea9 `make seeds` passes ("committed seed 1: met, others met: 1 of 3") and `make upgrade-seeds` fails ("committed seed 1: FAILED, others met: 1 of 3"; only seed 4 meets every clock, seed 2 misses tx by 0.05 ns); no hold violation on any routed seed, no allow-fail or allow-unconstrained option (`runs/pnr-30-3d52ea9.md`); at 67ef168 both targets passed (`runs/pnr-29-67ef168.md`) |
-| device use | recorded | shipping image 68,770 of 83,640 LUT cells (82%), 182 of 208 DP16KD; upgrade image 77,715 LUT cells (92%), 202 DP16KD (commit 3d52ea9, `runs/pnr-30-3d52ea9.md`); before the stash moved to block RAM 71,188 (85%) and 82,459 (98%) (commit 68002f0, record pnr-28) |
+| core clock 90 MHz in the full device | met on the committed seed and one other for the shipping image at HEAD; missed on every routed seed of the upgrade image at HEAD | shipping image at aaa6a0b (the netlist of 3d52ea9): seeds 1 to 3 at 91.06, 90.29 and 89.84 MHz, seed 4 stopped unrouted; upgrade image at aaa6a0b: seeds 1 and 4 at 88.33 and 87.59 MHz, seeds 2 and 3 not routed (`runs/pnr-31-aaa6a0b.md`); upgrade image at 3d52ea9: seeds 1 to 4 at 84.86, 91.22, 88.86 and 91.80 MHz (`runs/pnr-30-3d52ea9.md`); at 67ef168 shipping 90.39, 93.08, 82.57, 89.36 MHz and upgrade 91.11, 90.01, 87.40 MHz (`runs/pnr-29-67ef168.md`) |
+| committed seed and one other meet every clock, hold included | met for the shipping image, missed for the upgrade image at HEAD | at aaa6a0b `make seeds` passes and `make upgrade-seeds` fails with no seed meeting every clock; no hold violation on any routed seed (`runs/pnr-31-aaa6a0b.md`); at 3d52ea9 `make seeds` passes ("committed seed 1: met, others met: 1 of 3") and `make upgrade-seeds` fails ("committed seed 1: FAILED, others met: 1 of 3"; only seed 4 meets every clock, seed 2 misses tx by 0.05 ns); no hold violation on any routed seed, no allow-fail or allow-unconstrained option (`runs/pnr-30-3d52ea9.md`); at 67ef168 both targets passed (`runs/pnr-29-67ef168.md`) |
+| device use | recorded | shipping image 68,770 of 83,640 LUT cells (82%), 182 of 208 DP16KD; upgrade image 77,979 LUT cells (93%), 202 DP16KD (commit aaa6a0b, `runs/pnr-31-aaa6a0b.md`); upgrade 77,715 (92%) at 3d52ea9 (`runs/pnr-30-3d52ea9.md`); before the stash moved to block RAM 71,188 (85%) and 82,459 (98%) (commit 68002f0, record pnr-28) |
 | engine out of context at 120 MHz | missed | whole engine 104.36 and 102.89 MHz at 3d52ea9 (seeds 1 and 2, `runs/ooc-14-3d52ea9.md`); 96.37 and 92.40 MHz at 67ef168 (seeds 1 and 2, `runs/ooc-13-stash-bram.md`, which also lists where execute's LUTs go); 93.14 and 92.50 MHz at f41e600 (seeds 1 and 2, `runs/ooc-11-core-paths.md`); 96.89 and 93.20 MHz at ff335b3, 91.17 and 95.22 MHz at 50582e9 (`runs/ooc-09-engine-head.md`); execute alone 102.50 and 98.78 MHz at 58ccc13 (`runs/ooc-07-wide-way.md`) |
-| snapshot unit out of context at 120 MHz | met on two seeds | 131.10 and 123.21 MHz (seeds 1 and 2, RTL of 68002f0, `runs/ooc-12-snapshot-queue.md`); 132.00 MHz on seed 1 at f41e600 (`runs/ooc-11-core-paths.md`) |
+| snapshot unit out of context at 120 MHz | met on two seeds | 127.94 and 127.65 MHz (seeds 1 and 2, aaa6a0b, `runs/ooc-15-cycler-fsm.md`, against 130.14 and 125.47 MHz at 3d52ea9); 131.10 and 123.21 MHz at 68002f0 (`runs/ooc-12-snapshot-queue.md`) |
 | SRAM controller out of context at 120 MHz | met | 125.20 and 128.06 MHz (seeds 1 and 2, commit af31de1, `runs/ooc-05-response-valid.md`) |
-| clock crossings within their routed bounds | met | `make cdc` at 3d52ea9 passes on seed 1 of both images, and the same script on shipping seeds 2 and 3 and upgrade seeds 2 to 4; the rx and tx reset synchronizers' first stage at most 2.36 ns against 3.00 ns (`runs/pnr-30-3d52ea9.md`); at 67ef168 it failed on upgrade seed 1 at 3.29 ns (`runs/pnr-29-67ef168.md`) |
+| clock crossings within their routed bounds | met | `make cdc` at aaa6a0b passes on seed 1 of both images, the rx and tx reset synchronizers' first stage at most 1.95 ns against 3.00 ns (`runs/pnr-31-aaa6a0b.md`); at 3d52ea9 it passes on seed 1 of both images, and the same script on shipping seeds 2 and 3 and upgrade seeds 2 to 4; the rx and tx reset synchronizers' first stage at most 2.36 ns against 3.00 ns (`runs/pnr-30-3d52ea9.md`); at 67ef168 it failed on upgrade seed 1 at 3.29 ns (`runs/pnr-29-67ef168.md`) |
 | hold checked by the router | shown | nextpnr-ecp5 reports and fails a planted hold violation (`runs/hold-01-probe.md`); no seed of records pnr-14 to pnr-23 has one |
 | every port with its pin and I/O standard | met | `constraints/mbo.lpf`, 197 pins, checked by `lpf` and `pins` |
-| upgrade image on the same pins, clocks and version registers | met from packed and from routed netlists | `flow/compare_images.py --packed`, and seen failing on a moved pin (`runs/pnr-04-upgrade-image.md`); `make images` at 3d52ea9: "the images match" on the routed seed 1 of both images (`runs/pnr-30-3d52ea9.md`) |
-| conflated output byte-identical between the images | met on every case run | every CI case in CI (`sim` check); all 17 full-length cases at 3d52ea9 (`runs/full-14-3d52ea9.md`) and 67ef168 (`runs/full-13-67ef168.md`), all 16 at 68002f0 (`runs/full-12-both-images.md`), f41e600 (`runs/full-11-both-images.md`) and 6dc0c63 (`runs/full-10-both-images.md`) |
-| late joiner holds the book from its first complete cycle | met in the cases run | `snap_join_churn`, `snap_queue_copy`, `snap_settings` on the top level, unit bench of the cycler (`runs/snap-01-cycler.md`); after a conflated gap, `snap_gap_join` (`runs/sim-11-gap-join.md`); joiners live when the gap comes, the full-length `snap_live_gap`, both images at e794043 and 67ef168 (`runs/sim-12-live-gap.md`) |
+| upgrade image on the same pins, clocks and version registers | met from packed and from routed netlists | `flow/compare_images.py --packed`, and seen failing on a moved pin (`runs/pnr-04-upgrade-image.md`); `make images` at aaa6a0b and 3d52ea9: "the images match" on the routed seed 1 of both images (`runs/pnr-31-aaa6a0b.md`, `runs/pnr-30-3d52ea9.md`) |
+| conflated output byte-identical between the images | met on every case run | every CI case in CI (`sim` check); all 17 full-length cases at aaa6a0b (`runs/full-15-aaa6a0b.md`), 3d52ea9 (`runs/full-14-3d52ea9.md`) and 67ef168 (`runs/full-13-67ef168.md`), all 16 at 68002f0 (`runs/full-12-both-images.md`), f41e600 (`runs/full-11-both-images.md`) and 6dc0c63 (`runs/full-10-both-images.md`) |
+| late joiner holds the book from its first complete cycle | met in the cases run | `snap_join_churn`, `snap_queue_copy`, `snap_settings` on the top level, unit bench of the cycler (`runs/snap-01-cycler.md`), whose `stash_walk` run queues moves during the stash walk and its drain and makes the lookup's stash scan find one order and miss a deleted one (`runs/snap-05-stash-walk.md`); after a conflated gap, `snap_gap_join` (`runs/sim-11-gap-join.md`); joiners live when the gap comes, the full-length `snap_live_gap`, both images at e794043 and 67ef168 (`runs/sim-12-live-gap.md`) |
 | SNAP_GROUP and SNAP_UDP_PORT writable | met | `snap_settings` and the unit bench's `settings` run, which fail with the reset address (`runs/snap-03-book-rated.md`) |
 | snapshot cycle completes at the rated input | met in two mixes, missed in the others | a cycle lies wholly inside the rated input in the amend-heavy and hot re-price mixes (31.1 and 29.4 ms); in the churn, drift, build and fill mixes the cycle spans the rated input and ends in the idle tail, as the yield rule of the requirements implies (`runs/full-10-both-images.md`, `runs/snap-03-book-rated.md`) |
-| dual-boot flash image | missed at HEAD, checked at 67ef168 | `make images` at 3d52ea9 fails, because upgrade seed 1 missed the core and left no bitstream; by hand with that seed's configuration packed, the flash checks pass (`runs/pnr-30-3d52ea9.md`); at 67ef168 with seed 1 of both images, each meeting every clock, the upgrade loads at 0, a corrupted upgrade falls back to the golden image, a wrong jump table fails the check (`runs/pnr-29-67ef168.md`) |
+| dual-boot flash image | missed at HEAD, checked at 67ef168 | `make images` at aaa6a0b and 3d52ea9 fails, because upgrade seed 1 missed the core and left no bitstream; by hand with that seed's configuration packed, the flash checks pass (`runs/pnr-31-aaa6a0b.md`, `runs/pnr-30-3d52ea9.md`); at 67ef168 with seed 1 of both images, each meeting every clock, the upgrade loads at 0, a corrupted upgrade falls back to the golden image, a wrong jump table fails the check (`runs/pnr-29-67ef168.md`) |
 | link supervision and each domain's reset alone | met | `link_*`, `l1_*`, `l2_*`, `reset_*` cases, every domain's reset in CI (`runs/sim-05-supervision-resets.md`, `runs/sim-06-fast-clear.md`); MDC at 439.98 ns against 400 ns at +50 ppm (`runs/mdio-01-mdc-period.md`); every waiting PHY read within eight reads at any poll period (`runs/mdio-02-poll-order.md`) |
 | Murphi models | met in cut-down configurations | every configuration passes within 300 s with four threads and each of 17 planted variants is caught on its own property on one thread, the three-ID stall run with the pop lane included (`runs/murphi-05-single-thread-variants.md`, `runs/murphi-04-stall-cut.md`) |
-| testbench covers 90% of RTL lines | met | 96.8% of `rtl/` lines over the 53 CI cases on both images, 106 of 106 runs passing (RTL of 3d52ea9, `runs/cov-09-3d52ea9.md`) |
+| testbench covers 90% of RTL lines | met | 96.7% of `rtl/` lines (4,662 of 4,819) over the 53 CI cases on both images, 106 of 106 runs passing (RTL of aaa6a0b, `runs/cov-10-aaa6a0b.md`); 96.8% at 3d52ea9 (`runs/cov-09-3d52ea9.md`) |
 | four-state run shows no unknown control output after reset | met | `smoke4` check, Icarus |
-| smoke test on the synthesized netlist | met for `basic` | passes with outputs byte-identical to the RTL run on HEAD's shipping netlist (3d52ea9, `runs/netlist-06-3d52ea9.md`) and on that of 67ef168 (`runs/netlist-05-67ef168.md`; `basic` writes no stash entry) and on those of 68002f0, decf602 and d127b63 (`runs/netlist-04-decf602.md`); fails with the block RAM ports swapped (`runs/netlist-01-smoke.md`) |
-| planted faults caught | met in the clean-clone CI run of commit 2e53690 | F1 to F8, F10 and F11 caught; F9 is equivalent and listed |
+| smoke test on the synthesized netlist | met for `basic` | passes with outputs byte-identical to the RTL run on the upgrade netlist of aaa6a0b, snapshot frames included, the first upgrade netlist simulated (`runs/netlist-07-upgrade-aaa6a0b.md`), and on HEAD's shipping netlist (byte-identical to that of 3d52ea9 but for source paths, `runs/netlist-06-3d52ea9.md`) and on that of 67ef168 (`runs/netlist-05-67ef168.md`; `basic` writes no stash entry) and on those of 68002f0, decf602 and d127b63 (`runs/netlist-04-decf602.md`); fails with the block RAM ports swapped (`runs/netlist-01-smoke.md`) |
+| planted faults caught | met in the clean-clone CI run of commit c4377e9 | F1 to F8, F10 and F11 caught; F9 is equivalent and listed |
 
 ## Known issues
 
@@ -141,23 +145,30 @@ and full-12 in every case and partition. Both images were routed at
   but not a steady shortfall. These cases are listed in
   `tests/known_failures.txt`.
 
-- **Core clock.** HEAD's shipping netlist (3d52ea9) meets every clock on
-  the committed seed and seed 2 (91.06 and 90.29 MHz) and `make seeds`
-  passes; seed 3 misses the core at 89.84 MHz on the stash's first-ID read
-  (find-first-set of the valid bits into a block RAM address, one 3.03 ns
-  hop), and seed 4 was stopped unrouted after about 10,700 s of router1
-  (record pnr-30). The upgrade image misses the core on its committed seed
-  (84.86 MHz) and on seed 3 (88.86 MHz), and seed 2 misses tx by 0.05 ns,
-  so `make upgrade-seeds` fails with only seed 4 meeting every clock
-  (91.80 MHz), and `make images` fails because the committed upgrade seed
-  wrote no bitstream for the flash image. Three of its four worst core paths are in the snapshot
-  unit's control (cycler state and overflow, framer stage), each with one
-  or two hops of 3.2 to 3.5 ns at 92% of the LUT cells; none runs through
-  logic that 3d52ea9 changed, and at 67ef168 the committed upgrade seed met
-  at 91.11 MHz (record pnr-29). The upgrade's tx miss starts at the tx
-  domain's new reset flop, one 4.07 ns hop to a TX FIFO register.
-  Registering the cycler's state decisions, and fewer cells in the upgrade
-  image, are the remedies in view; neither is built. The margin is thin on some
+- **Core clock.** HEAD's shipping netlist (that of 3d52ea9) meets every
+  clock on the committed seed and seed 2 (91.06 and 90.29 MHz) and `make
+  seeds` passes; seed 3 misses the core at 89.84 MHz on the stash's first-ID
+  read (find-first-set of the valid bits into a block RAM address, one
+  3.03 ns hop), and seed 4 does not finish routing (records pnr-30 and
+  pnr-31, which gave the same figures). The upgrade image at HEAD (aaa6a0b)
+  misses the core on both seeds that routed, 88.33 MHz on the committed
+  seed and 87.59 MHz on seed 4; seeds 2 and 3 had not finished router1 when
+  the session that ran them ended (record pnr-31). So `make upgrade-seeds`
+  fails, and `make images` fails because the committed upgrade seed wrote
+  no bitstream for the flash image. At 3d52ea9 all four upgrade seeds
+  routed and seed 4 met every clock (record pnr-30), so aaa6a0b, which
+  took the cycler's state decode off the worst paths of record pnr-30
+  (record ooc-15), did not bring the upgrade closer; whether it made the
+  routes harder (264 more logic cells, lower placer estimates on three
+  seeds) or these placements are merely worse is not separated by any run.
+  The committed seed's worst path is the engine's lookahead issue loop
+  (13 LUTs, no long hop), the engine out of context's own limit. Seed 4's
+  runs from the partition reset through the cycler's next stash index into
+  a read-collision flag that synthesis builds when it merges the cycler's
+  `stash_rd_index` register into the stash's `snap_ids` block RAM read;
+  record pnr-30's seed 3 path, from the cycler's overflow flag into that read, looks the same, but its netlist was not examined. Reading that block RAM
+  from an index register of the stash's own, and fewer cells in the
+  upgrade image, are the remedies in view; neither is built. The margin is thin on some
   placements: the shipping netlist of d127b63 met 90 MHz with every clock
   on seeds 2 and 4 (93.76 and 92.23 MHz), but its committed seed missed
   the core by 0.02 MHz (89.98 MHz, about 3 ps) and seed 3 missed p1 rx A
@@ -174,9 +185,12 @@ and full-12 in every case and partition. Both images were routed at
   context is 104.36 and 102.89 MHz at 3d52ea9 against the aim of 120 (record
   ooc-14), missed.
 
-- **Device size and route time.** At 3d52ea9 the shipping image fills
+- **Device size and route time.** At aaa6a0b the shipping image fills
   82% of the LUT cells (68,770) and 182 of 208 DP16KD, and the upgrade
-  image 92% (77,715) and 202 DP16KD, 6 left (record pnr-30). One engine is
+  image 93% (77,979) and 202 DP16KD, 6 left (record pnr-31; 77,715 at
+  3d52ea9, record pnr-30). The upgrade's router1 took 9,790 and 11,636 s
+  on the two seeds that routed at aaa6a0b, and the other two had not
+  converged after about 12,600 s (record pnr-31). One engine is
   still about 19,300 LUT4 against the requirements' estimate of 5,500, and
   execute about 13,600 of them; its 135-bit slot images and their selects
   make up about half (record ooc-13, which lists them). All four upgrade
@@ -237,11 +251,23 @@ and full-12 in every case and partition. Both images were routed at
   would leave as an undefined conflated type. No case produces one, and a
   simulation-only check in the flush walk now stops any run in which it
   happens; the hardware has no guard.
-- **Runs on the current RTL.** The Murphi models, the drift run, the
-  full-length runs, line coverage, the netlist smoke test and both images'
-  routes ran on 3d52ea9 (records murphi-05, long-03, full-14, cov-09,
-  netlist-06, pnr-30). The Murphi models describe the store's and the
-  pipeline's rules, not the RTL's timing.
+- **Runs on the current RTL.** HEAD's RTL is aaa6a0b, which changes only
+  the snapshot cycler. On it ran the full-length runs on both images, line
+  coverage, the upgrade netlist smoke test, both images' routes and the
+  snapshot unit out of context (records full-15, cov-10, netlist-07,
+  pnr-31, ooc-15). The Murphi models, the drift run, the shipping netlist
+  smoke test and the engine out of context ran on 3d52ea9 (records
+  murphi-05, long-03, netlist-06, ooc-14): the shipping netlist and the
+  engine are unchanged since, the drift run uses the shipping image, and
+  the Murphi models describe the store's and the pipeline's rules, not the
+  RTL's timing.
+- **Snapshot branches outside the top-level cases.** Moves queued while
+  the cycler walks the stash or waits for the walk's last moves, and the
+  stash scan of a queued order's lookup, are driven only by the snapshot
+  unit bench's `stash_walk` run (record snap-05); no top-level case reaches
+  them (record cov-10). The upgrade netlist was simulated in `basic` only,
+  where no snapshot cycle ends, so the recoded cycler's stash walk and
+  queued-move states have run on the RTL alone (record netlist-07).
 
 - **Drift over a second.** At the rated input with 45-message frames and
   clocks 100 ppm apart, the seals fall behind from the 49th and 39th

@@ -114,3 +114,4 @@ the fix that followed. Figures quote the tools' own reports.
 | [cov-10-aaa6a0b](cov-10-aaa6a0b.md) | line coverage of the 53 CI cases at aaa6a0b | 96.7%, 106 of 106 runs pass; the cycler's queued-move branches in the stash walk not reached |
 | [snap-05-stash-walk](snap-05-stash-walk.md) | the snapshot unit bench's new `stash_walk` run, and three mutants of the cycler's queued-move branches | passes at aaa6a0b; two mutants caught that the bench missed, the third equivalent |
 | [netlist-07-upgrade-aaa6a0b](netlist-07-upgrade-aaa6a0b.md) | `basic` on the synthesized upgrade netlist of aaa6a0b, the first upgrade netlist simulated | passes, byte-identical to the RTL run snapshot frames included; no snapshot cycle ends within the case |
+| [pnr-31-aaa6a0b](pnr-31-aaa6a0b.md) | both images of aaa6a0b (cycler one-hot) on four seeds | `make seeds` passes with pnr-30's figures (the same shipping netlist); `make upgrade-seeds` fails: seeds 1 and 4 at 88.33 and 87.59 MHz, seeds 2 and 3 stopped unrouted; `make cdc` passes; `make images` fails for want of the upgrade's seed 1 bitstream; a block RAM read that takes the cycler's next state named |

@@ -139,7 +139,7 @@ not one to ship.
 ## Placement picture
 
 `placement-pnr30-upgrade-seed1.png` (drawn by `flow/placement_png.py`, one
-block per tile) replaces that of record pnr-29 and shows upgrade seed 1,
+block per tile; replaced in turn by that of record pnr-31) replaced that of record pnr-29 and showed upgrade seed 1,
 the committed seed that missed the core. Partition 0's engine is red,
 partition 1's pink, the SRAM controllers purple, the arbiters green, the
 publishers blue and the rest, the snapshot units included, grey.
