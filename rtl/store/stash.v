@@ -44,16 +44,16 @@ module stash (
     reg [63:0]  valid;
 
     // Entry data and IDs sit in block RAM, read a cycle after the index is
-    // presented. The snapshot's ID compare keeps a copy of the IDs in
-    // distributed RAM, so its match still leaves a flip-flop. Without the
-    // attribute synthesis put the copy in block RAM and, to register the
-    // compare, took the read address from the next state of the cycler's
-    // index register, with a read-write collision test on that next state;
-    // the reset-to-stash path of upgrade seed 4 in record pnr-31 ran
-    // through it.
+    // presented. The snapshot's ID compare reads a copy of the IDs. Synthesis
+    // puts that copy in block RAM too, and to register the compare it takes
+    // the read address from the next state of the cycler's index register,
+    // with a read-write collision test on it (record pnr-31). Marked for
+    // distributed RAM it costs 604 more logic cells in the packed upgrade
+    // image, at 93% of them where the upgrade routes are limited by
+    // congestion, and frees two block RAMs, so it is left as synthesis maps it.
     (* ram_style = "block" *) reg [104:0] data_ram [0:63];
     (* ram_style = "block" *) reg [31:0]  id_ram   [0:63];
-    (* ram_style = "distributed" *) reg [31:0]  snap_ids [0:63];
+    reg [31:0]  snap_ids [0:63];
     reg [104:0] read_data_q;
     reg [31:0]  first_id_q;
 
