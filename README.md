@@ -88,7 +88,9 @@ encodes it one-hot (design review S23, record ooc-15). The shipping netlist
 is unchanged, and the snapshot bench events, the CI cases' captures of both
 images and all full-length captures are byte-identical to those of 3d52ea9
 (records ooc-15, full-15), which gives the counters of records full-11 to
-full-14 in every case and partition. Both images were routed at aaa6a0b
+full-14 in every case and partition. Later commits changed a comment of
+`rtl/store/stash.v` only; both images' netlists at HEAD equal those of
+aaa6a0b but for source line numbers (record pnr-31). Both images were routed at aaa6a0b
 (record pnr-31) and at 3d52ea9 (record pnr-30).
 
 | target | state | figure and record |
@@ -166,8 +168,11 @@ full-14 in every case and partition. Both images were routed at aaa6a0b
   runs from the partition reset through the cycler's next stash index into
   a read-collision flag that synthesis builds when it merges the cycler's
   `stash_rd_index` register into the stash's `snap_ids` block RAM read;
-  record pnr-30's seed 3 path, from the cycler's overflow flag into that read, looks the same, but its netlist was not examined. Reading that block RAM
-  from an index register of the stash's own, and fewer cells in the
+  record pnr-30's seed 3 path, from the cycler's overflow flag into that read, looks the same, but its netlist was not examined. Marking
+  that copy for distributed RAM removes the path but costs 604 more logic
+  cells in the packed upgrade image (94%); it was checked by a netlist
+  probe and CI but not routed, and is not kept (record pnr-31). A stash-side
+  index register fed a cycle earlier by the cycler, and fewer cells in the
   upgrade image, are the remedies in view; neither is built. The margin is thin on some
   placements: the shipping netlist of d127b63 met 90 MHz with every clock
   on seeds 2 and 4 (93.76 and 92.23 MHz), but its committed seed missed

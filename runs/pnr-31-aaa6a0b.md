@@ -131,12 +131,49 @@ Partition 0's engine is red, partition 1's pink, the SRAM controllers
 purple, the arbiters green, the publishers blue and the rest, the snapshot
 units included, grey.
 
+## After the routes: the snapshot ID copy in distributed RAM
+
+The stash's comment said that the snapshot's ID copy sits in distributed
+RAM; in both images' netlists it was a block RAM (`snap_ids.0.0`, DP16KD)
+whose read address pins are driven by the LUTs of the cycler's
+`stash_rd_index` next state. Commit b87b5ae marked the copy
+`ram_style = "distributed"`. The RTL does not change for simulation. What
+was checked:
+
+- The shipping netlist is identical to that of these routes but for the
+  stash's source line numbers (`diff` of the JSON with the `src`
+  attributes left out).
+- The upgrade netlist: the copy becomes 32 DPR16X4 per partition whose read
+  addresses come from flip-flops; 200 DP16KD instead of 202, 64 more
+  DPR16X4, 218 more LUT4. Packed: 78,583 logic cells (94%) against
+  77,979, 760 TRELLIS_RAMW against 696.
+- A probe outside the repository synthesized the stash behind a registered
+  index, as the cycler drives it, and ran the netlist beside the RTL in
+  Icarus for 400,000 cycles of random writes, removes and snapshot reads
+  (64,354 writes, 360,068 valid reads): no output differed. A copy whose
+  ID copy is written with bit 0 flipped differed on every valid read.
+- The clean-clone CI run of b87b5ae passed all 14 checks and caught all
+  10 faults in 768 s.
+
+It was not routed. Its cost is 604 more logic cells at 93% of them, where
+the upgrade's routes are limited by congestion, to take off a path that
+was the worst on one of the two routed seeds. That trade was judged not
+worth landing untried, and e6e4eb8 returned the copy to the mapping that
+synthesis chooses, with the comment now describing it. Both images'
+netlists at e6e4eb8 equal those of these routes but for source locations
+(`diff` of the JSON with the `src` and `module_src` line numbers the only
+difference). The upgrade
+netlist smoke test that had started on b87b5ae's netlist was stopped
+unfinished.
+
 ## What follows
 
 - Keep the stash's `snap_ids` read from taking the cycler's next-state
-  logic: read the block RAM from an index register inside the stash that
-  synthesis cannot merge, or accept a cycle more on the snapshot's stash
-  read. Not built.
+  logic without the distributed RAM's cells: have the cycler present the
+  index a cycle earlier to a stash-side register, or accept a cycle more on
+  the snapshot's stash read. Not built. The distributed RAM variant
+  (b87b5ae) can be routed against these seeds to weigh its cells against
+  the path.
 - Route 3d52ea9's and aaa6a0b's upgrade netlists on more seeds, or the
   cycler with and without the one-hot attribute on the same seeds, to tell
   whether aaa6a0b made the upgrade harder to route. Not run.
