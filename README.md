@@ -32,6 +32,8 @@ planted fault of `faults/table.csv` is caught. The checks and the planted
 faults run side by side, longest first, on one budget of cores
 (`CHECK_JOBS` for the checks and faults, `SIM_JOBS` for the simulation runs
 at the start, 6 and 9 on a 15-core machine). A clean clone of commit
+e6e4eb8 (HEAD's RTL and tests) passed all 14 checks and caught all 10
+active faults in 1,133 s beside two synthesis runs. A clean clone of
 c4377e9 (RTL of aaa6a0b, 53 CI cases, the snapshot bench's `stash_walk`
 run included) passed all 14 checks and caught all 10 active faults in
 848 s beside four place-and-route runs. A clean clone of 2e53690 (RTL of
@@ -95,7 +97,7 @@ aaa6a0b but for source line numbers (record pnr-31). Both images were routed at 
 
 | target | state | figure and record |
 | --- | --- | --- |
-| both partitions end to end at full width against the reference model | met for every CI case | 53 of 53 on both images with identical conflated output in the clean-clone CI run of c4377e9 (`sim` check) |
+| both partitions end to end at full width against the reference model | met for every CI case | 53 of 53 on both images with identical conflated output in the clean-clone CI runs of c4377e9 and e6e4eb8 (`sim` check) |
 | subscriber's book exact at every interval end | met where no input is lost | `sim` check |
 | A/B output skew under 1 us | met | 0 ns: both copies leave from one buffer |
 | rated input 3.70 M messages/s per partition, no message lost | met for 7 of 11 full-length mixes, missed on a full book | churn, amend, build, hot re-price, both drift runs and `er3_sealed_amend` lose nothing at 17.7 to 22.1 cycles per message; the fills lose 5,355 to 5,580 of 200,000 per partition and `r1_amend_all` 15,120 and 15,435; every rated mix loses input on a book of 200,000 orders, the churn about 118,000 of 420,000 (commit 3d52ea9, `runs/full-14-3d52ea9.md`, the same table as `runs/full-13-67ef168.md` and `runs/full-11-both-images.md`) |
@@ -123,7 +125,7 @@ aaa6a0b but for source line numbers (record pnr-31). Both images were routed at 
 | testbench covers 90% of RTL lines | met | 96.7% of `rtl/` lines (4,662 of 4,819) over the 53 CI cases on both images, 106 of 106 runs passing (RTL of aaa6a0b, `runs/cov-10-aaa6a0b.md`); 96.8% at 3d52ea9 (`runs/cov-09-3d52ea9.md`) |
 | four-state run shows no unknown control output after reset | met | `smoke4` check, Icarus |
 | smoke test on the synthesized netlist | met for `basic` | passes with outputs byte-identical to the RTL run on the upgrade netlist of aaa6a0b, snapshot frames included, the first upgrade netlist simulated (`runs/netlist-07-upgrade-aaa6a0b.md`), and on HEAD's shipping netlist (byte-identical to that of 3d52ea9 but for source paths, `runs/netlist-06-3d52ea9.md`) and on that of 67ef168 (`runs/netlist-05-67ef168.md`; `basic` writes no stash entry) and on those of 68002f0, decf602 and d127b63 (`runs/netlist-04-decf602.md`); fails with the block RAM ports swapped (`runs/netlist-01-smoke.md`) |
-| planted faults caught | met in the clean-clone CI run of commit c4377e9 | F1 to F8, F10 and F11 caught; F9 is equivalent and listed |
+| planted faults caught | met in the clean-clone CI runs of commits c4377e9 and e6e4eb8 | F1 to F8, F10 and F11 caught; F9 is equivalent and listed |
 
 ## Known issues
 
