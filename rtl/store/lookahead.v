@@ -168,7 +168,7 @@ module lookahead #(
     assign room       = count < DEPTH[3:0];
     assign tail_index = tail;
 
-    integer e, i, j, k, n;                  // loop indices, one per always block
+    integer e, i, j, k, n, r, u, c;         // loop indices, one per always block
 
     genvar g;
     generate
@@ -242,6 +242,7 @@ module lookahead #(
     reg [2:0]  pick_read;
 
     reg [7:0]  can_pick, lower_can, grant;
+    reg [7:0]  pickable;                // valid with reads to issue
     reg [5:0]  first_issue [0:7];       // lowest issue bit of each entry
     reg [2:0]  first_read  [0:7];
     reg [1:0]  first_way   [0:7];
@@ -253,7 +254,7 @@ module lookahead #(
 
     always @(*) begin
         for (k = 0; k < 8; k = k + 1) begin
-            can_pick[k]    = e_valid[k] && e_issue[k] != 6'd0;
+            can_pick[k]    = pickable[k];
             first_issue[k] = e_issue[k] & ~{e_issue[k][4:0] | {e_issue[k][3:0], 1'b0} | {e_issue[k][2:0], 2'b0} |
                                             {e_issue[k][1:0], 3'b0} | {e_issue[k][0], 4'b0}, 1'b0};
             first_read[k]  = e_issue[k][0] ? 3'd0 : e_issue[k][1] ? 3'd1 : e_issue[k][2] ? 3'd2 :
@@ -451,6 +452,43 @@ module lookahead #(
             cand_all[n]     = candidates(e_near[n] & e_have[n]);
             cand_primary[n] = candidates(e_near[n] & e_have[n] & 4'b0011);
         end
+
+    // PICKABLE ENTRIES
+    // The pick reads a register copy of "valid with reads to issue", so the
+    // grant starts at a flip-flop and the loop back through the issue bits
+    // is shorter. A granted entry keeps a read when two or more of its bits
+    // were set, which is known before the grant, so the grant selects last.
+    reg  [7:0] pick_rest, pick_many;
+    reg        phase_more;
+
+    always @(*)
+        for (r = 0; r < 8; r = r + 1) begin
+            pick_many[r] = (e_issue[r] & (e_issue[r] - 6'd1)) != 6'd0;
+            case (e_phase[r])
+            PH_PRIMARY:   phase_more = !(e_kind[r] != OPK_DRAIN && e_exact[r][1:0] != 2'b00) ||
+                                       cand_primary[r][5:4] != 2'd0;
+            PH_ALTERNATE: phase_more = cand_all[r][5:4] != 2'd0;
+            PH_COMPLETE:  phase_more = e_found_pending[r] && e_have[r][3:2] == 2'b00 && e_empty[r][1:0] == 2'b00;
+            default:      phase_more = 1'b0;
+            endcase
+            if (head_retire && head == r[2:0])
+                pick_rest[r] = 1'b0;
+            else if (in_valid && room && tail == r[2:0])
+                pick_rest[r] = in_kind != OPK_NONE && !in_follower;
+            else if (e_valid[r] && e_phase[r] != PH_IDLE && e_issue[r] == 6'd0 && e_out[r] == 3'd0)
+                pick_rest[r] = phase_more;
+            else
+                pick_rest[r] = pickable[r];
+        end
+
+    always @(posedge clk)
+        for (u = 0; u < 8; u = u + 1)
+            if (rst)
+                pickable[u] <= 1'b0;
+            else if (issue_grant[u])
+                pickable[u] <= pick_many[u] && !(head_retire && head == u[2:0]);
+            else
+                pickable[u] <= pick_rest[u];
 
     // ENTRY STATE
 
@@ -812,6 +850,9 @@ module lookahead #(
             sim_p_data <= rsp_data;
         if (!rst && sim_reset_seen && pop_ready && p_listed && p_data != sim_p_data)
             $error("lookahead: the lane's record is not the one taken");
+        for (c = 0; c < 8; c = c + 1)
+            if (!rst && sim_reset_seen && pickable[c] != (e_valid[c] && e_issue[c] != 6'd0))
+                $error("lookahead: pickable[%0d] is not the entry's valid and issue bits", c);
         if (!rst && sim_reset_seen && rsp_ring && rsp_rem != e_rem[rsp_entry])
             $error("lookahead: rsp_rem is not the remainder of the response's entry");
         if (!rst && sim_reset_seen && rsp_ring && !rsp_tag[2] &&
