@@ -307,6 +307,37 @@ module execute #(
         end
     endfunction
 
+    // The same with the far end of each side precomputed, so that the test
+    // beyond it is a carry chain of its own beside the difference instead of
+    // a zero test of the difference's upper bits.
+    /* verilator lint_off UNUSEDSIGNAL */
+    function [12:0] ladder_bounded;
+        input        side;
+        input [31:0] price;
+        input [31:0] bid_base;
+        input [31:0] ask_base;
+        input [32:0] bid_floor;             // bid_base - 4096
+        input [32:0] ask_top;               // ask_base + 4096
+        reg   [32:0] diff;
+        reg   [33:0] beyond;
+        begin
+            if (side) begin
+                diff   = {price[31], price} - {ask_base[31], ask_base};
+                beyond = {{2{price[31]}}, price} - {ask_top[32], ask_top};
+            end else begin
+                diff   = {bid_base[31], bid_base} - {price[31], price};
+                beyond = {bid_floor[32], bid_floor} - {{2{price[31]}}, price};
+            end
+            if (diff[32])
+                ladder_bounded = {1'b1, 12'd0};
+            else if (!beyond[33])
+                ladder_bounded = {1'b1, 12'd4095};
+            else
+                ladder_bounded = {1'b0, diff[11:0]};
+        end
+    endfunction
+    /* verilator lint_on UNUSEDSIGNAL */
+
     function [31:0] level_price;
         input        side;
         input [11:0] index;
@@ -798,7 +829,23 @@ module execute #(
     reg  [12:0] op_ladder;
     reg  [12:0] bid_ladder, ask_ladder;     // of cur_price
 
-    wire [12:0] base_ladder = ladder(base_side, base_price, cfg_bid_base, cfg_ask_base);
+    // LADDER BOUNDS
+    // Registered from the bases, which change only while the partition is
+    // held in reset.
+    reg  [32:0] bid_floor, ask_top;
+
+    always @(posedge clk) begin
+        bid_floor <= {cfg_bid_base[31], cfg_bid_base} - 33'd4096;
+        ask_top   <= {cfg_ask_base[31], cfg_ask_base} + 33'd4096;
+    end
+
+    wire [12:0] base_ladder = ladder_bounded(base_side, base_price, cfg_bid_base, cfg_ask_base, bid_floor, ask_top);
+
+`ifndef SYNTHESIS
+    always @(posedge clk)
+        if (!rst && state[5:0] == E_PREP[5:0] && base_ladder != ladder(base_side, base_price, cfg_bid_base, cfg_ask_base))
+            $error("execute: the bounded ladder of the base differs from the ladder");
+`endif
 
     // The message's own terms of the early wide batch (see E_BASE),
     // registered from the values that E_LOAD loads; they hold from then
