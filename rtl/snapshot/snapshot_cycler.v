@@ -460,6 +460,20 @@ module snapshot_cycler #(
             o_id <= q_id;
     end
 
+    // STASH READ INDEX
+    // Set outside the reset and restart branches, so that neither is in
+    // front of the stash's read. It is read only in S_STASH_READ and
+    // S_Q_SCAN, which are entered only from S_STASH and S_Q_NEXT.
+    always @(posedge clk)
+        case (state)
+        S_STASH:  stash_rd_index <= stash_cursor;
+        S_Q_NEXT: stash_rd_index <= 6'd0;
+        S_Q_SCAN:
+            if (stash_rd_index != 6'd63)
+                stash_rd_index <= stash_rd_index + 6'd1;
+        default:  ;
+        endcase
+
     // SEQUENCER
     always @(posedge clk) begin
         if (rst) begin
@@ -615,9 +629,8 @@ module snapshot_cycler #(
                     resume <= S_STASH;
                     state  <= S_Q_READ;
                 end else begin
-                    stash_rd_index <= stash_cursor;
-                    wait_count     <= 2'd0;
-                    state          <= S_STASH_READ;
+                    wait_count <= 2'd0;
+                    state      <= S_STASH_READ;
                 end
 
             S_STASH_READ:
@@ -723,9 +736,8 @@ module snapshot_cycler #(
 
             S_Q_NEXT:
                 if (q_way == 2'd3) begin
-                    stash_rd_index <= 6'd0;
-                    scan_live      <= 1'b0;
-                    state          <= S_Q_SCAN;
+                    scan_live <= 1'b0;
+                    state     <= S_Q_SCAN;
                 end else begin
                     q_way         <= q_next_way;
                     snp_req_valid <= 1'b1;
@@ -739,8 +751,6 @@ module snapshot_cycler #(
             S_Q_SCAN: begin
                 scan_live  <= 1'b1;
                 scan_shown <= stash_rd_index;
-                if (stash_rd_index != 6'd63)
-                    stash_rd_index <= stash_rd_index + 6'd1;
                 if (scan_live && stash_rd_match) begin
                     if (q_dirty || hit_queued) begin
                         state <= S_Q_LOOKUP;
