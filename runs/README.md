@@ -116,3 +116,5 @@ the fix that followed. Figures quote the tools' own reports.
 | [netlist-07-upgrade-aaa6a0b](netlist-07-upgrade-aaa6a0b.md) | `basic` on the synthesized upgrade netlist of aaa6a0b, the first upgrade netlist simulated | passes, byte-identical to the RTL run snapshot frames included; no snapshot cycle ends within the case |
 | [pnr-31-aaa6a0b](pnr-31-aaa6a0b.md) | both images of aaa6a0b (cycler one-hot) on four seeds | `make seeds` passes with pnr-30's figures (the same shipping netlist); `make upgrade-seeds` fails: seeds 1 and 4 at 88.33 and 87.59 MHz, seeds 2 and 3 stopped unrouted; `make cdc` passes; `make images` fails for want of the upgrade's seed 1 bitstream; a block RAM read that takes the cycler's next state named |
 | [ooc-16-pick-ladder](ooc-16-pick-ladder.md) | the engine and snapshot unit out of context after the pick copy, the bounded ladder and the cycler's stash index block (bf2ef1d) | engine 101.94, 107.81, 98.68 and 102.38 MHz against 120 on four seeds, neither targeted path at the top; snapshot unit 131.46 and 128.62 MHz; CI captures and both benches unchanged; both new checks seen failing |
+| [cov-11-bf2ef1d](cov-11-bf2ef1d.md) | line coverage of the 53 CI cases at bf2ef1d | 96.8%, 106 of 106 runs pass; every new lookahead and execute line reached; the cycler's stash scan still reached only before reset at the top level |
+| [netlist-08-upgrade-bf2ef1d](netlist-08-upgrade-bf2ef1d.md) | `basic` on the synthesized upgrade netlist of bf2ef1d | passes, outputs byte-identical to the RTL run; no snapshot cycle ends within the case |
