@@ -118,3 +118,4 @@ the fix that followed. Figures quote the tools' own reports.
 | [ooc-16-pick-ladder](ooc-16-pick-ladder.md) | the engine and snapshot unit out of context after the pick copy, the bounded ladder and the cycler's stash index block (bf2ef1d) | engine 101.94, 107.81, 98.68 and 102.38 MHz against 120 on four seeds, neither targeted path at the top; snapshot unit 131.46 and 128.62 MHz; CI captures and both benches unchanged; both new checks seen failing |
 | [cov-11-bf2ef1d](cov-11-bf2ef1d.md) | line coverage of the 53 CI cases at bf2ef1d | 96.8%, 106 of 106 runs pass; every new lookahead and execute line reached; the cycler's stash scan still reached only before reset at the top level |
 | [netlist-08-upgrade-bf2ef1d](netlist-08-upgrade-bf2ef1d.md) | `basic` on the synthesized upgrade netlist of bf2ef1d | passes, outputs byte-identical to the RTL run; no snapshot cycle ends within the case |
+| [full-16-bf2ef1d](full-16-bf2ef1d.md) | every full-length case on both images at bf2ef1d | the same eight passes and nine known failures; every counter of record full-11's table unchanged; images identical in all seventeen cases |
