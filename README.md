@@ -32,8 +32,9 @@ planted fault of `faults/table.csv` is caught. The checks and the planted
 faults run side by side, longest first, on one budget of cores
 (`CHECK_JOBS` for the checks and faults, `SIM_JOBS` for the simulation runs
 at the start, 6 and 9 on a 15-core machine). A clean clone of commit
-e6e4eb8 (HEAD's RTL and tests) passed all 14 checks and caught all 10
-active faults in 1,133 s beside two synthesis runs. A clean clone of
+59e7936 (HEAD's RTL and tests) passed all 14 checks and caught all 10
+active faults in 1,011 s beside four place-and-route runs. A clean clone of
+e6e4eb8 (RTL of aaa6a0b) did the same in 1,133 s beside two synthesis runs. A clean clone of
 c4377e9 (RTL of aaa6a0b, 53 CI cases, the snapshot bench's `stash_walk`
 run included) passed all 14 checks and caught all 10 active faults in
 848 s beside four place-and-route runs. A clean clone of 2e53690 (RTL of
@@ -84,48 +85,50 @@ read starts one cycle later since 66405e9). The snapshot unit's path changes
 of records ooc-10 to ooc-12 come after them. Commit 67ef168 moved the
 stash's entries and IDs into block RAM (records ooc-13, pnr-29). Commit
 3d52ea9 gives each domain reset synchronizer a third flop (design review
-S22). HEAD's RTL is that of aaa6a0b, which changes only the snapshot
-cycler: its state register is entered from constants alone, so synthesis
-encodes it one-hot (design review S23, record ooc-15). The shipping netlist
-is unchanged, and the snapshot bench events, the CI cases' captures of both
-images and all full-length captures are byte-identical to those of 3d52ea9
-(records ooc-15, full-15), which gives the counters of records full-11 to
-full-14 in every case and partition. Later commits changed a comment of
-`rtl/store/stash.v` only; both images' netlists at HEAD equal those of
-aaa6a0b but for source line numbers (record pnr-31). Both images were routed at aaa6a0b
-(record pnr-31) and at 3d52ea9 (record pnr-30).
+S22). Commit aaa6a0b lets synthesis encode the snapshot cycler's state
+register one-hot (design review S23, record ooc-15). HEAD's RTL is that of
+bf2ef1d, whose three commits shorten paths without adding a cycle (record
+ooc-16): the lookahead's read pick starts at a register copy of each
+entry's "reads to issue" flag, execute tests the far end of the base's
+ladder against a bound registered from the base, and the cycler's stash
+read index is set outside its reset branch. The store bench's output, the
+snapshot bench's events and the 530 output and profile files of the CI
+cases on both images are byte-identical to those of aaa6a0b (record
+ooc-16), and every full-length counter is that of records full-11 to
+full-15 (record full-16). Both images were routed at bf2ef1d (record
+pnr-32), at aaa6a0b (record pnr-31) and at 3d52ea9 (record pnr-30).
 
 | target | state | figure and record |
 | --- | --- | --- |
-| both partitions end to end at full width against the reference model | met for every CI case | 53 of 53 on both images with identical conflated output in the clean-clone CI runs of c4377e9 and e6e4eb8 (`sim` check) |
+| both partitions end to end at full width against the reference model | met for every CI case | 53 of 53 on both images with identical conflated output in the clean-clone CI runs of 59e7936, e6e4eb8 and c4377e9 (`sim` check) |
 | subscriber's book exact at every interval end | met where no input is lost | `sim` check |
 | A/B output skew under 1 us | met | 0 ns: both copies leave from one buffer |
-| rated input 3.70 M messages/s per partition, no message lost | met for 7 of 11 full-length mixes, missed on a full book | churn, amend, build, hot re-price, both drift runs and `er3_sealed_amend` lose nothing at 17.7 to 22.1 cycles per message; the fills lose 5,355 to 5,580 of 200,000 per partition and `r1_amend_all` 15,120 and 15,435; every rated mix loses input on a book of 200,000 orders, the churn about 118,000 of 420,000 (commit 3d52ea9, `runs/full-14-3d52ea9.md`, the same table as `runs/full-13-67ef168.md` and `runs/full-11-both-images.md`) |
+| rated input 3.70 M messages/s per partition, no message lost | met for 7 of 11 full-length mixes, missed on a full book | churn, amend, build, hot re-price, both drift runs and `er3_sealed_amend` lose nothing at 17.7 to 22.1 cycles per message; the fills lose 5,355 to 5,580 of 200,000 per partition and `r1_amend_all` 15,120 and 15,435; every rated mix loses input on a book of 200,000 orders, the churn about 118,000 of 420,000 (commit bf2ef1d, `runs/full-16-bf2ef1d.md`; 3d52ea9, `runs/full-14-3d52ea9.md`, the same table as `runs/full-13-67ef168.md` and `runs/full-11-both-images.md`) |
 | bus 85% busy in the busiest mix, or the margin left | measured | bus busy in traffic at most 69% on the shipping image (the fills) and 72% on the upgrade image (`snap_book_build`), so 13 points or more are left; controller busy over pending 84 to 91% (commit 6dc0c63, `runs/full-10-both-images.md`; the shipping figures are unchanged at f41e600, record full-11) |
 | DR8 boundary slip, 1,500- and 9,000-byte frames | measured | 9,000-byte frames: no slip beyond the table clear (`runs/full-03-wide-walk.md`); 1,500-byte frames over 1.1 s (`long_churn_drift`, RTL of 79712d0, and the same figures at 3d52ea9, `runs/long-03-3d52ea9.md`): the seals are on time until the 49th and 39th interval, then each comes about 2.6 us later than the one before, 5.0 and 8.0 ms in all, SLIP_CYCLES agreeing within 0.6%; nothing is lost (`runs/long-02-drift-timing.md`). The specification's "about 90 intervals" is corrected in its section "Output rate and slip" |
 | order store holds 200,000 orders, sequential, strided and random IDs | met in the store unit test, missed at the rated input on the top level | unit test: stash peak 12, 11, 17, no stalls; top level: the fills lose 5,355 to 5,580 per partition (`runs/full-09-ff335b3.md`) |
 | engine cycles per message | recorded | unit bench: add 12.0, amend 12.1, delete 12.1, pop 17.8 from request to record (commit 5742667, `runs/ooc-03-execute-enables.md`); a walk costs 51.4 execute cycles, 1.20 moves per walk over a fill (`runs/full-04-walk-batch.md`) |
-| core clock 90 MHz in the full device | met on the committed seed and one other for the shipping image at HEAD; missed on every routed seed of the upgrade image at HEAD | shipping image at aaa6a0b (the netlist of 3d52ea9): seeds 1 to 3 at 91.06, 90.29 and 89.84 MHz, seed 4 stopped unrouted; upgrade image at aaa6a0b: seeds 1 and 4 at 88.33 and 87.59 MHz, seeds 2 and 3 not routed (`runs/pnr-31-aaa6a0b.md`); upgrade image at 3d52ea9: seeds 1 to 4 at 84.86, 91.22, 88.86 and 91.80 MHz (`runs/pnr-30-3d52ea9.md`); at 67ef168 shipping 90.39, 93.08, 82.57, 89.36 MHz and upgrade 91.11, 90.01, 87.40 MHz (`runs/pnr-29-67ef168.md`) |
-| committed seed and one other meet every clock, hold included | met for the shipping image, missed for the upgrade image at HEAD | at aaa6a0b `make seeds` passes and `make upgrade-seeds` fails with no seed meeting every clock; no hold violation on any routed seed (`runs/pnr-31-aaa6a0b.md`); at 3d52ea9 `make seeds` passes ("committed seed 1: met, others met: 1 of 3") and `make upgrade-seeds` fails ("committed seed 1: FAILED, others met: 1 of 3"; only seed 4 meets every clock, seed 2 misses tx by 0.05 ns); no hold violation on any routed seed, no allow-fail or allow-unconstrained option (`runs/pnr-30-3d52ea9.md`); at 67ef168 both targets passed (`runs/pnr-29-67ef168.md`) |
-| device use | recorded | shipping image 68,770 of 83,640 LUT cells (82%), 182 of 208 DP16KD; upgrade image 77,979 LUT cells (93%), 202 DP16KD (commit aaa6a0b, `runs/pnr-31-aaa6a0b.md`); upgrade 77,715 (92%) at 3d52ea9 (`runs/pnr-30-3d52ea9.md`); before the stash moved to block RAM 71,188 (85%) and 82,459 (98%) (commit 68002f0, record pnr-28) |
-| engine out of context at 120 MHz | missed | whole engine 104.36 and 102.89 MHz at 3d52ea9 (seeds 1 and 2, `runs/ooc-14-3d52ea9.md`); 96.37 and 92.40 MHz at 67ef168 (seeds 1 and 2, `runs/ooc-13-stash-bram.md`, which also lists where execute's LUTs go); 93.14 and 92.50 MHz at f41e600 (seeds 1 and 2, `runs/ooc-11-core-paths.md`); 96.89 and 93.20 MHz at ff335b3, 91.17 and 95.22 MHz at 50582e9 (`runs/ooc-09-engine-head.md`); execute alone 102.50 and 98.78 MHz at 58ccc13 (`runs/ooc-07-wide-way.md`) |
-| snapshot unit out of context at 120 MHz | met on two seeds | 127.94 and 127.65 MHz (seeds 1 and 2, aaa6a0b, `runs/ooc-15-cycler-fsm.md`, against 130.14 and 125.47 MHz at 3d52ea9); 131.10 and 123.21 MHz at 68002f0 (`runs/ooc-12-snapshot-queue.md`) |
+| core clock 90 MHz in the full device | met on the committed seed and two others for the shipping image at HEAD; met on two seeds of the upgrade image at HEAD, missed on its committed seed | shipping image at bf2ef1d: seeds 1 to 4 at 94.99, 95.84, 89.73 and 95.30 MHz; upgrade image at bf2ef1d: 86.66, 93.55, 88.54 and 90.20 MHz, all eight routed (`runs/pnr-32-bf2ef1d.md`); at aaa6a0b shipping 91.06, 90.29, 89.84 MHz (seed 4 unrouted), upgrade 88.33 and 87.59 MHz on seeds 1 and 4 (`runs/pnr-31-aaa6a0b.md`); upgrade at 3d52ea9 84.86, 91.22, 88.86, 91.80 MHz (`runs/pnr-30-3d52ea9.md`) |
+| committed seed and one other meet every clock, hold included | met for the shipping image, missed for the upgrade image at HEAD | at bf2ef1d `make seeds` passes ("committed seed 1: met, others met: 2 of 3") and `make upgrade-seeds` fails ("committed seed 1: FAILED, others met: 2 of 3"): upgrade seeds 2 and 4 meet every clock, seed 1 misses the core; no hold violation on any of the eight routes, no allow-fail or allow-unconstrained option (`runs/pnr-32-bf2ef1d.md`); at aaa6a0b no upgrade seed met every clock (`runs/pnr-31-aaa6a0b.md`); at 67ef168 both targets passed (`runs/pnr-29-67ef168.md`) |
+| device use | recorded | shipping image 69,568 of 83,640 LUT cells (83%), 182 of 208 DP16KD; upgrade image 78,495 LUT cells (93%), 202 DP16KD (commit bf2ef1d, `runs/pnr-32-bf2ef1d.md`); 68,770 (82%) and 77,979 (93%) at aaa6a0b (`runs/pnr-31-aaa6a0b.md`); upgrade 77,715 (92%) at 3d52ea9 (`runs/pnr-30-3d52ea9.md`); before the stash moved to block RAM 71,188 (85%) and 82,459 (98%) (commit 68002f0, record pnr-28) |
+| engine out of context at 120 MHz | missed | whole engine 101.94, 107.81, 98.68 and 102.38 MHz at bf2ef1d (seeds 1 to 4, `runs/ooc-16-pick-ladder.md`); 104.36 and 102.89 MHz at 3d52ea9 (seeds 1 and 2, `runs/ooc-14-3d52ea9.md`); 96.37 and 92.40 MHz at 67ef168 (seeds 1 and 2, `runs/ooc-13-stash-bram.md`, which also lists where execute's LUTs go); 93.14 and 92.50 MHz at f41e600 (seeds 1 and 2, `runs/ooc-11-core-paths.md`); 96.89 and 93.20 MHz at ff335b3, 91.17 and 95.22 MHz at 50582e9 (`runs/ooc-09-engine-head.md`); execute alone 102.50 and 98.78 MHz at 58ccc13 (`runs/ooc-07-wide-way.md`) |
+| snapshot unit out of context at 120 MHz | met on two seeds | 131.46 and 128.62 MHz (seeds 1 and 2, bf2ef1d, `runs/ooc-16-pick-ladder.md`); 127.94 and 127.65 MHz at aaa6a0b (`runs/ooc-15-cycler-fsm.md`, against 130.14 and 125.47 MHz at 3d52ea9); 131.10 and 123.21 MHz at 68002f0 (`runs/ooc-12-snapshot-queue.md`) |
 | SRAM controller out of context at 120 MHz | met | 125.20 and 128.06 MHz (seeds 1 and 2, commit af31de1, `runs/ooc-05-response-valid.md`) |
-| clock crossings within their routed bounds | met | `make cdc` at aaa6a0b passes on seed 1 of both images, the rx and tx reset synchronizers' first stage at most 1.95 ns against 3.00 ns (`runs/pnr-31-aaa6a0b.md`); at 3d52ea9 it passes on seed 1 of both images, and the same script on shipping seeds 2 and 3 and upgrade seeds 2 to 4; the rx and tx reset synchronizers' first stage at most 2.36 ns against 3.00 ns (`runs/pnr-30-3d52ea9.md`); at 67ef168 it failed on upgrade seed 1 at 3.29 ns (`runs/pnr-29-67ef168.md`) |
+| clock crossings within their routed bounds | met on every seed checked; `make cdc` not run at HEAD | at bf2ef1d `flow/cdc_bounds.py` passes on shipping seed 1 and upgrade seeds 2 and 4, run by hand because `make cdc` reads upgrade seed 1; the first stage of the rx and tx reset synchronizers settles in at most 1.45 ns against 3.00 ns, the core's in 1.62 ns against 6.11 ns (`runs/pnr-32-bf2ef1d.md`); `make cdc` passed at aaa6a0b and 3d52ea9 (`runs/pnr-31-aaa6a0b.md`, `runs/pnr-30-3d52ea9.md`); at 67ef168 it failed on upgrade seed 1 at 3.29 ns (`runs/pnr-29-67ef168.md`) |
 | hold checked by the router | shown | nextpnr-ecp5 reports and fails a planted hold violation (`runs/hold-01-probe.md`); no seed of records pnr-14 to pnr-23 has one |
 | every port with its pin and I/O standard | met | `constraints/mbo.lpf`, 197 pins, checked by `lpf` and `pins` |
-| upgrade image on the same pins, clocks and version registers | met from packed and from routed netlists | `flow/compare_images.py --packed`, and seen failing on a moved pin (`runs/pnr-04-upgrade-image.md`); `make images` at aaa6a0b and 3d52ea9: "the images match" on the routed seed 1 of both images (`runs/pnr-31-aaa6a0b.md`, `runs/pnr-30-3d52ea9.md`) |
-| conflated output byte-identical between the images | met on every case run | every CI case in CI (`sim` check); all 17 full-length cases at aaa6a0b (`runs/full-15-aaa6a0b.md`), 3d52ea9 (`runs/full-14-3d52ea9.md`) and 67ef168 (`runs/full-13-67ef168.md`), all 16 at 68002f0 (`runs/full-12-both-images.md`), f41e600 (`runs/full-11-both-images.md`) and 6dc0c63 (`runs/full-10-both-images.md`) |
+| upgrade image on the same pins, clocks and version registers | met from packed and from routed netlists | `flow/compare_images.py --packed`, and seen failing on a moved pin (`runs/pnr-04-upgrade-image.md`); at bf2ef1d "the images match" for shipping seed 1 and upgrade seed 2, by hand (`runs/pnr-32-bf2ef1d.md`); `make images` at aaa6a0b and 3d52ea9 on the routed seed 1 of both images (`runs/pnr-31-aaa6a0b.md`, `runs/pnr-30-3d52ea9.md`) |
+| conflated output byte-identical between the images | met on every case run | every CI case in CI (`sim` check); all 17 full-length cases at bf2ef1d (`runs/full-16-bf2ef1d.md`), aaa6a0b (`runs/full-15-aaa6a0b.md`), 3d52ea9 (`runs/full-14-3d52ea9.md`) and 67ef168 (`runs/full-13-67ef168.md`), all 16 at 68002f0 (`runs/full-12-both-images.md`), f41e600 (`runs/full-11-both-images.md`) and 6dc0c63 (`runs/full-10-both-images.md`) |
 | late joiner holds the book from its first complete cycle | met in the cases run | `snap_join_churn`, `snap_queue_copy`, `snap_settings` on the top level, unit bench of the cycler (`runs/snap-01-cycler.md`), whose `stash_walk` run queues moves during the stash walk and its drain and makes the lookup's stash scan find one order and miss a deleted one (`runs/snap-05-stash-walk.md`); after a conflated gap, `snap_gap_join` (`runs/sim-11-gap-join.md`); joiners live when the gap comes, the full-length `snap_live_gap`, both images at e794043 and 67ef168 (`runs/sim-12-live-gap.md`) |
 | SNAP_GROUP and SNAP_UDP_PORT writable | met | `snap_settings` and the unit bench's `settings` run, which fail with the reset address (`runs/snap-03-book-rated.md`) |
 | snapshot cycle completes at the rated input | met in two mixes, missed in the others | a cycle lies wholly inside the rated input in the amend-heavy and hot re-price mixes (31.1 and 29.4 ms); in the churn, drift, build and fill mixes the cycle spans the rated input and ends in the idle tail, as the yield rule of the requirements implies (`runs/full-10-both-images.md`, `runs/snap-03-book-rated.md`) |
-| dual-boot flash image | missed at HEAD, checked at 67ef168 | `make images` at aaa6a0b and 3d52ea9 fails, because upgrade seed 1 missed the core and left no bitstream; by hand with that seed's configuration packed, the flash checks pass (`runs/pnr-31-aaa6a0b.md`, `runs/pnr-30-3d52ea9.md`); at 67ef168 with seed 1 of both images, each meeting every clock, the upgrade loads at 0, a corrupted upgrade falls back to the golden image, a wrong jump table fails the check (`runs/pnr-29-67ef168.md`) |
+| dual-boot flash image | missed as a target at HEAD, checked by hand with a non-committed upgrade seed | `make images` cannot run at bf2ef1d, because the committed upgrade seed missed the core and wrote no bitstream; by hand with shipping seed 1 and upgrade seed 2, both meeting every clock, the upgrade loads at 0, a corrupted upgrade falls back to the golden image and a wrong jump table fails the check (`runs/pnr-32-bf2ef1d.md`); at 67ef168 `make images` passed with seed 1 of both images (`runs/pnr-29-67ef168.md`) |
 | link supervision and each domain's reset alone | met | `link_*`, `l1_*`, `l2_*`, `reset_*` cases, every domain's reset in CI (`runs/sim-05-supervision-resets.md`, `runs/sim-06-fast-clear.md`); MDC at 439.98 ns against 400 ns at +50 ppm (`runs/mdio-01-mdc-period.md`); every waiting PHY read within eight reads at any poll period (`runs/mdio-02-poll-order.md`) |
 | Murphi models | met in cut-down configurations | every configuration passes within 300 s with four threads and each of 17 planted variants is caught on its own property on one thread, the three-ID stall run with the pop lane included (`runs/murphi-05-single-thread-variants.md`, `runs/murphi-04-stall-cut.md`) |
-| testbench covers 90% of RTL lines | met | 96.7% of `rtl/` lines (4,662 of 4,819) over the 53 CI cases on both images, 106 of 106 runs passing (RTL of aaa6a0b, `runs/cov-10-aaa6a0b.md`); 96.8% at 3d52ea9 (`runs/cov-09-3d52ea9.md`) |
+| testbench covers 90% of RTL lines | met | 96.8% of `rtl/` lines (4,711 of 4,867) over the 53 CI cases on both images, 106 of 106 runs passing (RTL of bf2ef1d, `runs/cov-11-bf2ef1d.md`); 96.7% at aaa6a0b (`runs/cov-10-aaa6a0b.md`); 96.8% at 3d52ea9 (`runs/cov-09-3d52ea9.md`) |
 | four-state run shows no unknown control output after reset | met | `smoke4` check, Icarus |
-| smoke test on the synthesized netlist | met for `basic` | passes with outputs byte-identical to the RTL run on the upgrade netlist of aaa6a0b, snapshot frames included, the first upgrade netlist simulated (`runs/netlist-07-upgrade-aaa6a0b.md`), and on HEAD's shipping netlist (byte-identical to that of 3d52ea9 but for source paths, `runs/netlist-06-3d52ea9.md`) and on that of 67ef168 (`runs/netlist-05-67ef168.md`; `basic` writes no stash entry) and on those of 68002f0, decf602 and d127b63 (`runs/netlist-04-decf602.md`); fails with the block RAM ports swapped (`runs/netlist-01-smoke.md`) |
-| planted faults caught | met in the clean-clone CI runs of commits c4377e9 and e6e4eb8 | F1 to F8, F10 and F11 caught; F9 is equivalent and listed |
+| smoke test on the synthesized netlist | met for `basic` | passes with outputs byte-identical to the RTL run on the upgrade netlist of bf2ef1d (`runs/netlist-08-upgrade-bf2ef1d.md`) and of aaa6a0b, snapshot frames included, the first upgrade netlist simulated (`runs/netlist-07-upgrade-aaa6a0b.md`), and on the shipping netlist of aaa6a0b (byte-identical to that of 3d52ea9 but for source paths, `runs/netlist-06-3d52ea9.md`) and on that of 67ef168 (`runs/netlist-05-67ef168.md`; `basic` writes no stash entry) and on those of 68002f0, decf602 and d127b63 (`runs/netlist-04-decf602.md`); fails with the block RAM ports swapped (`runs/netlist-01-smoke.md`) |
+| planted faults caught | met in the clean-clone CI runs of commits 59e7936, e6e4eb8 and c4377e9 | F1 to F8, F10 and F11 caught; F9 is equivalent and listed |
 
 ## Known issues
 
@@ -149,33 +152,22 @@ aaa6a0b but for source line numbers (record pnr-31). Both images were routed at 
   but not a steady shortfall. These cases are listed in
   `tests/known_failures.txt`.
 
-- **Core clock.** HEAD's shipping netlist (that of 3d52ea9) meets every
-  clock on the committed seed and seed 2 (91.06 and 90.29 MHz) and `make
-  seeds` passes; seed 3 misses the core at 89.84 MHz on the stash's first-ID
-  read (find-first-set of the valid bits into a block RAM address, one
-  3.03 ns hop), and seed 4 does not finish routing (records pnr-30 and
-  pnr-31, which gave the same figures). The upgrade image at HEAD (aaa6a0b)
-  misses the core on both seeds that routed, 88.33 MHz on the committed
-  seed and 87.59 MHz on seed 4; seeds 2 and 3 had not finished router1 when
-  the session that ran them ended (record pnr-31). So `make upgrade-seeds`
-  fails, and `make images` fails because the committed upgrade seed wrote
-  no bitstream for the flash image. At 3d52ea9 all four upgrade seeds
-  routed and seed 4 met every clock (record pnr-30), so aaa6a0b, which
-  took the cycler's state decode off the worst paths of record pnr-30
-  (record ooc-15), did not bring the upgrade closer; whether it made the
-  routes harder (264 more logic cells, lower placer estimates on three
-  seeds) or these placements are merely worse is not separated by any run.
-  The committed seed's worst path is the engine's lookahead issue loop
-  (13 LUTs, no long hop), the engine out of context's own limit. Seed 4's
-  runs from the partition reset through the cycler's next stash index into
-  a read-collision flag that synthesis builds when it merges the cycler's
-  `stash_rd_index` register into the stash's `snap_ids` block RAM read;
-  record pnr-30's seed 3 path, from the cycler's overflow flag into that read, looks the same, but its netlist was not examined. Marking
-  that copy for distributed RAM removes the path but costs 604 more logic
-  cells in the packed upgrade image (94%); it was checked by a netlist
-  probe and CI but not routed, and is not kept (record pnr-31). A stash-side
-  index register fed a cycle earlier by the cycler, and fewer cells in the
-  upgrade image, are the remedies in view; neither is built. The margin is thin on some
+- **Core clock.** At HEAD (bf2ef1d) the shipping image meets every clock
+  on the committed seed and seeds 2 and 4 (94.99, 95.84, 95.30 MHz) and
+  misses the core on seed 3 at 89.73 MHz, so `make seeds` passes. The
+  upgrade image routed on all four seeds for the first time since record
+  pnr-30; seeds 2 and 4 meet every clock (93.55 and 90.20 MHz), but the
+  committed seed misses the core at 86.66 MHz and seed 3 at 88.54 MHz, so
+  `make upgrade-seeds` fails, `make cdc` and `make images` cannot run as
+  targets, and the flash image was checked by hand with upgrade seed 2
+  (record pnr-32). The committed upgrade seed's worst path is the
+  partition reset (`run_rst`) driving partition 0's TX FIFO reset net, a
+  2.59 ns hop, as on shipping seed 2; a duplicated reset register near
+  each large load group is the remedy in view and is not built. The
+  other worst paths are execute's, nine to eleven LUTs with one long hop.
+  Commits 42ed1a5, 4fdbd67 and bf2ef1d took record pnr-31's two worst
+  upgrade paths and record ooc-14's two worst engine paths off the top
+  (record ooc-16). The margin is thin on some
   placements: the shipping netlist of d127b63 met 90 MHz with every clock
   on seeds 2 and 4 (93.76 and 92.23 MHz), but its committed seed missed
   the core by 0.02 MHz (89.98 MHz, about 3 ps) and seed 3 missed p1 rx A
@@ -189,15 +181,16 @@ aaa6a0b but for source line numbers (record pnr-31). Both images were routed at 
   `mu_need`'s set and reset (79712d0). Of the 36 shipping routes of
   records pnr-20 to pnr-27 the core met on 21, and the misses are short
   chains with long hops on a different path each time. The engine out of
-  context is 104.36 and 102.89 MHz at 3d52ea9 against the aim of 120 (record
-  ooc-14), missed.
+  context is 101.94 to 107.81 MHz on four seeds at bf2ef1d against the aim
+  of 120 (record ooc-16), missed.
 
-- **Device size and route time.** At aaa6a0b the shipping image fills
-  82% of the LUT cells (68,770) and 182 of 208 DP16KD, and the upgrade
-  image 93% (77,979) and 202 DP16KD, 6 left (record pnr-31; 77,715 at
-  3d52ea9, record pnr-30). The upgrade's router1 took 9,790 and 11,636 s
-  on the two seeds that routed at aaa6a0b, and the other two had not
-  converged after about 12,600 s (record pnr-31). One engine is
+- **Device size and route time.** At bf2ef1d the shipping image fills
+  83% of the LUT cells (69,568) and 182 of 208 DP16KD, and the upgrade
+  image 93% (78,495) and 202 DP16KD, 6 left (record pnr-32; 77,979 at
+  aaa6a0b, record pnr-31). The upgrade's router1 took 9,786 to 12,573 s
+  on the four seeds at bf2ef1d against 3,403 to 4,425 s for the shipping
+  image, all on a loaded machine (record pnr-32); at aaa6a0b two upgrade
+  seeds had not converged after about 12,600 s (record pnr-31). One engine is
   still about 19,300 LUT4 against the requirements' estimate of 5,500, and
   execute about 13,600 of them; its 135-bit slot images and their selects
   make up about half (record ooc-13, which lists them). All four upgrade
@@ -258,16 +251,19 @@ aaa6a0b but for source line numbers (record pnr-31). Both images were routed at 
   would leave as an undefined conflated type. No case produces one, and a
   simulation-only check in the flush walk now stops any run in which it
   happens; the hardware has no guard.
-- **Runs on the current RTL.** HEAD's RTL is aaa6a0b, which changes only
-  the snapshot cycler. On it ran the full-length runs on both images, line
-  coverage, the upgrade netlist smoke test, both images' routes and the
-  snapshot unit out of context (records full-15, cov-10, netlist-07,
-  pnr-31, ooc-15). The Murphi models, the drift run, the shipping netlist
-  smoke test and the engine out of context ran on 3d52ea9 (records
-  murphi-05, long-03, netlist-06, ooc-14): the shipping netlist and the
-  engine are unchanged since, the drift run uses the shipping image, and
-  the Murphi models describe the store's and the pipeline's rules, not the
-  RTL's timing.
+- **Runs on the current RTL.** HEAD's RTL is bf2ef1d. On it ran the
+  CI cases on both images, the store and snapshot benches, the engine and
+  snapshot unit out of context, the full-length runs on both images, line
+  coverage, the upgrade netlist smoke test and both images' routes
+  (records ooc-16, full-16, cov-11, netlist-08, pnr-32). The shipping
+  netlist smoke test was started on bf2ef1d's netlist and had not
+  finished when the session's runs ended, so the shipping netlist at HEAD
+  has not been simulated (record pnr-32); it last passed on the netlist
+  of 3d52ea9, which aaa6a0b kept (record netlist-06). The Murphi models and the drift run ran on
+  3d52ea9 (records murphi-05, long-03): the Murphi models describe the
+  store's and the pipeline's rules, not the RTL's timing, and the
+  full-length counters that the drift run's engine would show are
+  unchanged (record full-16), but the drift run itself was not repeated.
 - **Snapshot branches outside the top-level cases.** Moves queued while
   the cycler walks the stash or waits for the walk's last moves, and the
   stash scan of a queued order's lookup, are driven only by the snapshot

@@ -125,7 +125,7 @@ upgrade bitstream misses the core clock and is not one to ship.
 
 ## Placement picture
 
-`placement-pnr31-upgrade-seed1.png` (drawn by `flow/placement_png.py`, one
+`placement-pnr31-upgrade-seed1.png` (since replaced by record pnr-32's picture; drawn by `flow/placement_png.py`, one
 block per tile) replaces that of record pnr-30 and shows upgrade seed 1.
 Partition 0's engine is red, partition 1's pink, the SRAM controllers
 purple, the arbiters green, the publishers blue and the rest, the snapshot
