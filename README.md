@@ -127,7 +127,7 @@ pnr-32), at aaa6a0b (record pnr-31) and at 3d52ea9 (record pnr-30).
 | Murphi models | met in cut-down configurations | every configuration passes within 300 s with four threads and each of 17 planted variants is caught on its own property on one thread, the three-ID stall run with the pop lane included (`runs/murphi-05-single-thread-variants.md`, `runs/murphi-04-stall-cut.md`) |
 | testbench covers 90% of RTL lines | met | 96.8% of `rtl/` lines (4,711 of 4,867) over the 53 CI cases on both images, 106 of 106 runs passing (RTL of bf2ef1d, `runs/cov-11-bf2ef1d.md`); 96.7% at aaa6a0b (`runs/cov-10-aaa6a0b.md`); 96.8% at 3d52ea9 (`runs/cov-09-3d52ea9.md`) |
 | four-state run shows no unknown control output after reset | met | `smoke4` check, Icarus |
-| smoke test on the synthesized netlist | met for `basic` | passes with outputs byte-identical to the RTL run on the upgrade netlist of bf2ef1d (`runs/netlist-08-upgrade-bf2ef1d.md`) and of aaa6a0b, snapshot frames included, the first upgrade netlist simulated (`runs/netlist-07-upgrade-aaa6a0b.md`), and on the shipping netlist of aaa6a0b (byte-identical to that of 3d52ea9 but for source paths, `runs/netlist-06-3d52ea9.md`) and on that of 67ef168 (`runs/netlist-05-67ef168.md`; `basic` writes no stash entry) and on those of 68002f0, decf602 and d127b63 (`runs/netlist-04-decf602.md`); fails with the block RAM ports swapped (`runs/netlist-01-smoke.md`) |
+| smoke test on the synthesized netlist | met for `basic` | passes with outputs byte-identical to the RTL run on both netlists of bf2ef1d (`runs/netlist-08-upgrade-bf2ef1d.md`), on the upgrade netlist of aaa6a0b, snapshot frames included, the first upgrade netlist simulated (`runs/netlist-07-upgrade-aaa6a0b.md`), and on the shipping netlist of aaa6a0b (byte-identical to that of 3d52ea9 but for source paths, `runs/netlist-06-3d52ea9.md`) and on that of 67ef168 (`runs/netlist-05-67ef168.md`; `basic` writes no stash entry) and on those of 68002f0, decf602 and d127b63 (`runs/netlist-04-decf602.md`); fails with the block RAM ports swapped (`runs/netlist-01-smoke.md`) |
 | planted faults caught | met in the clean-clone CI runs of commits 59e7936, e6e4eb8 and c4377e9 | F1 to F8, F10 and F11 caught; F9 is equivalent and listed |
 
 ## Known issues
@@ -254,12 +254,10 @@ pnr-32), at aaa6a0b (record pnr-31) and at 3d52ea9 (record pnr-30).
 - **Runs on the current RTL.** HEAD's RTL is bf2ef1d. On it ran the
   CI cases on both images, the store and snapshot benches, the engine and
   snapshot unit out of context, the full-length runs on both images, line
-  coverage, the upgrade netlist smoke test and both images' routes
+  coverage, both netlist smoke tests and both images' routes
   (records ooc-16, full-16, cov-11, netlist-08, pnr-32). The shipping
-  netlist smoke test was started on bf2ef1d's netlist and had not
-  finished when the session's runs ended, so the shipping netlist at HEAD
-  has not been simulated (record pnr-32); it last passed on the netlist
-  of 3d52ea9, which aaa6a0b kept (record netlist-06). The Murphi models and the drift run ran on
+  netlist smoke test passed on bf2ef1d's netlist too (record
+  netlist-08). The Murphi models and the drift run ran on
   3d52ea9 (records murphi-05, long-03): the Murphi models describe the
   store's and the pipeline's rules, not the RTL's timing, and the
   full-length counters that the drift run's engine would show are

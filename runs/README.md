@@ -117,6 +117,6 @@ the fix that followed. Figures quote the tools' own reports.
 | [pnr-31-aaa6a0b](pnr-31-aaa6a0b.md) | both images of aaa6a0b (cycler one-hot) on four seeds | `make seeds` passes with pnr-30's figures (the same shipping netlist); `make upgrade-seeds` fails: seeds 1 and 4 at 88.33 and 87.59 MHz, seeds 2 and 3 stopped unrouted; `make cdc` passes; `make images` fails for want of the upgrade's seed 1 bitstream; a block RAM read that takes the cycler's next state named |
 | [ooc-16-pick-ladder](ooc-16-pick-ladder.md) | the engine and snapshot unit out of context after the pick copy, the bounded ladder and the cycler's stash index block (bf2ef1d) | engine 101.94, 107.81, 98.68 and 102.38 MHz against 120 on four seeds, neither targeted path at the top; snapshot unit 131.46 and 128.62 MHz; CI captures and both benches unchanged; both new checks seen failing |
 | [cov-11-bf2ef1d](cov-11-bf2ef1d.md) | line coverage of the 53 CI cases at bf2ef1d | 96.8%, 106 of 106 runs pass; every new lookahead and execute line reached; the cycler's stash scan still reached only before reset at the top level |
-| [netlist-08-upgrade-bf2ef1d](netlist-08-upgrade-bf2ef1d.md) | `basic` on the synthesized upgrade netlist of bf2ef1d | passes, outputs byte-identical to the RTL run; no snapshot cycle ends within the case |
+| [netlist-08-upgrade-bf2ef1d](netlist-08-upgrade-bf2ef1d.md) | `basic` on the synthesized upgrade and shipping netlists of bf2ef1d | both pass, outputs byte-identical to the RTL runs; no snapshot cycle ends within the case |
 | [full-16-bf2ef1d](full-16-bf2ef1d.md) | every full-length case on both images at bf2ef1d | the same eight passes and nine known failures; every counter of record full-11's table unchanged; images identical in all seventeen cases |
 | [pnr-32-bf2ef1d](pnr-32-bf2ef1d.md) | both images of bf2ef1d on four seeds | `make seeds` passes, all four shipping seeds routed and three meet every clock (94.99, 95.84, 95.30 MHz); `make upgrade-seeds` fails: all four routed, seeds 2 and 4 meet every clock (93.55, 90.20 MHz) but the committed seed misses the core at 86.66 MHz on the partition reset; cdc, pin comparison and flash checks pass by hand with upgrade seed 2 |

@@ -1,4 +1,4 @@
-# Netlist smoke test on the upgrade image (bf2ef1d)
+# Netlist smoke tests on both images (bf2ef1d)
 
 Commits 42ed1a5, 4fdbd67 and bf2ef1d change the lookahead's pick, the base
 ladder in execute and the cycler's stash read index (record ooc-16).
@@ -24,3 +24,17 @@ flip-flop in execute. It is the loop index `w`, which a clocked and a
 combinational block of the slot flags share; the flip-flop drives nothing
 and is removed. The same warning is in the synthesis log of aaa6a0b's
 routes (record pnr-31).
+
+## Shipping netlist
+
+The smoke test then ran on the shipping netlist that `make seeds`
+synthesized for record pnr-32 (`tb/netlist/smoke.sh OUT --json
+.../seeds/mbo_top.json`, NETLIST_JOBS=8):
+
+    smoke: build took 611 s
+    tb: simulated 15484.8 us in 3003.6 s (5.155 us/s), 0 errors
+    basic: all checks passed
+    smoke: PASS .../tests/cases/basic
+
+Its four output files are byte-identical to those of `basic` on the RTL of
+the shipping image in the same CI case run.

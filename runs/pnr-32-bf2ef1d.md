@@ -116,8 +116,7 @@ record pnr-29 did, but the upgrade is seed 2, not the committed seed.
 replaces that of record pnr-31 and shows upgrade seed 2, the best upgrade
 route so far. The colours are those of record pnr-31.
 
-## Not run
+## Netlist
 
-The shipping netlist of bf2ef1d was not simulated (`make netlist`); the
-smoke test was started on this route's netlist but had not finished when
-the session ended its runs.
+The shipping netlist of these routes passes `basic` with outputs
+byte-identical to the RTL (record netlist-08).
