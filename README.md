@@ -115,7 +115,7 @@ pnr-32), at aaa6a0b (record pnr-31) and at 3d52ea9 (record pnr-30).
 | snapshot unit out of context at 120 MHz | met on two seeds | 131.46 and 128.62 MHz (seeds 1 and 2, bf2ef1d, `runs/ooc-16-pick-ladder.md`); 127.94 and 127.65 MHz at aaa6a0b (`runs/ooc-15-cycler-fsm.md`, against 130.14 and 125.47 MHz at 3d52ea9); 131.10 and 123.21 MHz at 68002f0 (`runs/ooc-12-snapshot-queue.md`) |
 | SRAM controller out of context at 120 MHz | met | 125.20 and 128.06 MHz (seeds 1 and 2, commit af31de1, `runs/ooc-05-response-valid.md`) |
 | clock crossings within their routed bounds | met on every seed checked; `make cdc` not run at HEAD | at bf2ef1d `flow/cdc_bounds.py` passes on shipping seed 1 and upgrade seeds 2 and 4, run by hand because `make cdc` reads upgrade seed 1; the first stage of the rx and tx reset synchronizers settles in at most 1.45 ns against 3.00 ns, the core's in 1.62 ns against 6.11 ns (`runs/pnr-32-bf2ef1d.md`); `make cdc` passed at aaa6a0b and 3d52ea9 (`runs/pnr-31-aaa6a0b.md`, `runs/pnr-30-3d52ea9.md`); at 67ef168 it failed on upgrade seed 1 at 3.29 ns (`runs/pnr-29-67ef168.md`) |
-| hold checked by the router | shown | nextpnr-ecp5 reports and fails a planted hold violation (`runs/hold-01-probe.md`); no seed of records pnr-14 to pnr-23 has one |
+| hold checked by the router | shown | nextpnr-ecp5 reports and fails a planted hold violation (`runs/hold-01-probe.md`); no seed of records pnr-14 to pnr-23 has one, nor any of the eight routes of record pnr-32 |
 | every port with its pin and I/O standard | met | `constraints/mbo.lpf`, 197 pins, checked by `lpf` and `pins` |
 | upgrade image on the same pins, clocks and version registers | met from packed and from routed netlists | `flow/compare_images.py --packed`, and seen failing on a moved pin (`runs/pnr-04-upgrade-image.md`); at bf2ef1d "the images match" for shipping seed 1 and upgrade seed 2, by hand (`runs/pnr-32-bf2ef1d.md`); `make images` at aaa6a0b and 3d52ea9 on the routed seed 1 of both images (`runs/pnr-31-aaa6a0b.md`, `runs/pnr-30-3d52ea9.md`) |
 | conflated output byte-identical between the images | met on every case run | every CI case in CI (`sim` check); all 17 full-length cases at bf2ef1d (`runs/full-16-bf2ef1d.md`), aaa6a0b (`runs/full-15-aaa6a0b.md`), 3d52ea9 (`runs/full-14-3d52ea9.md`) and 67ef168 (`runs/full-13-67ef168.md`), all 16 at 68002f0 (`runs/full-12-both-images.md`), f41e600 (`runs/full-11-both-images.md`) and 6dc0c63 (`runs/full-10-both-images.md`) |
@@ -160,10 +160,12 @@ pnr-32), at aaa6a0b (record pnr-31) and at 3d52ea9 (record pnr-30).
   committed seed misses the core at 86.66 MHz and seed 3 at 88.54 MHz, so
   `make upgrade-seeds` fails, `make cdc` and `make images` cannot run as
   targets, and the flash image was checked by hand with upgrade seed 2
-  (record pnr-32). The committed upgrade seed's worst path is the
-  partition reset (`run_rst`) driving partition 0's TX FIFO reset net, a
-  2.59 ns hop, as on shipping seed 2; a duplicated reset register near
-  each large load group is the remedy in view and is not built. The
+  (record pnr-32). The committed upgrade seed's worst path starts at
+  partition 0's reset flip-flop, which synthesis shares between `run_rst`
+  and the TX FIFO's reset because both register the same input, and
+  crosses the die in a 2.59 ns hop; shipping seed 2's worst path is the
+  same in partition 1. Keeping the TX FIFO's reset apart from the engine's
+  is the remedy in view and is not built. The
   other worst paths are execute's, nine to eleven LUTs with one long hop.
   Commits 42ed1a5, 4fdbd67 and bf2ef1d took record pnr-31's two worst
   upgrade paths and record ooc-14's two worst engine paths off the top
@@ -255,20 +257,19 @@ pnr-32), at aaa6a0b (record pnr-31) and at 3d52ea9 (record pnr-30).
   CI cases on both images, the store and snapshot benches, the engine and
   snapshot unit out of context, the full-length runs on both images, line
   coverage, both netlist smoke tests and both images' routes
-  (records ooc-16, full-16, cov-11, netlist-08, pnr-32). The shipping
-  netlist smoke test passed on bf2ef1d's netlist too (record
-  netlist-08). The Murphi models and the drift run ran on
-  3d52ea9 (records murphi-05, long-03): the Murphi models describe the
-  store's and the pipeline's rules, not the RTL's timing, and the
-  full-length counters that the drift run's engine would show are
-  unchanged (record full-16), but the drift run itself was not repeated.
+  (records ooc-16, full-16, cov-11, netlist-08, pnr-32). The Murphi
+  models and the 1.1 s drift run ran on 3d52ea9 (records murphi-05,
+  long-03) and were not repeated. The Murphi models describe the store's
+  and the pipeline's rules, not the RTL's timing. The drift run's figures
+  are not shown at HEAD; the full-length drift cases of record full-16
+  give the counters of earlier records.
 - **Snapshot branches outside the top-level cases.** Moves queued while
   the cycler walks the stash or waits for the walk's last moves, and the
   stash scan of a queued order's lookup, are driven only by the snapshot
   unit bench's `stash_walk` run (record snap-05); no top-level case reaches
-  them (record cov-10). The upgrade netlist was simulated in `basic` only,
+  them (records cov-10 and cov-11). The upgrade netlist was simulated in `basic` only,
   where no snapshot cycle ends, so the recoded cycler's stash walk and
-  queued-move states have run on the RTL alone (record netlist-07).
+  queued-move states have run on the RTL alone (records netlist-07 and, at bf2ef1d, netlist-08).
 
 - **Drift over a second.** At the rated input with 45-message frames and
   clocks 100 ppm apart, the seals fall behind from the 49th and 39th

@@ -80,11 +80,15 @@ paths:
     seed 4  execute rec_data -> dh, 11.09 ns, nine LUTs, 2.69 ns hop
 
 Neither targeted upgrade path of record pnr-31 is among them. The
-committed seed's is the partition reset driving the TX FIFO's reset net
-across the device, the same net as shipping seed 2's worst path. The
-partition reset reaches its loads through one flip-flop (`run_rst`) and
-the FIFO's reset net; a duplicated reset register next to each large load
-group would shorten that hop. It is not built.
+committed seed's starts at partition 0's reset flip-flop and crosses the
+die on the net that synthesis names `tx_fifo_rst`, as shipping seed 2's
+does in partition 1. `run_rst` in `partition.v` and the TX FIFO reset in
+`mbo_top.v` both register `rst | ~cfg_enable`, so synthesis merges them
+into one flip-flop that drives the engine's resets and the TX FIFO; the
+comment on `ctrl_rst` in `partition.v` names the same merge. The
+controller already takes a reset of its own a cycle later for that
+reason. Keeping the TX FIFO's reset apart from the engine's, or a like
+delayed copy for the engine, would shorten the hop. It is not built.
 
 ## Crossings, images and flash
 
@@ -113,8 +117,8 @@ record pnr-29 did, but the upgrade is seed 2, not the committed seed.
 ## Placement picture
 
 `placement-pnr32-upgrade-seed2.png` (drawn by `flow/placement_png.py`)
-replaces that of record pnr-31 and shows upgrade seed 2, the best upgrade
-route so far. The colours are those of record pnr-31.
+replaces that of record pnr-31 and shows upgrade seed 2, the fastest
+upgrade core of records pnr-29 to pnr-32. The colours are those of record pnr-31.
 
 ## Netlist
 
