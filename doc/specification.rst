@@ -449,8 +449,8 @@ offset  size  field
               running flush, bit 2 pending-cap boundary
 2       2     reserved, 0
 4       4     interval number
-8       4     messages of the interval before this one, status messages
-              included
+8       4     messages of this interval before the interval end, status
+              messages included
 12      4     reserved, 0
 16      8     last full-feed sequence number that the interval covers
 24      8     reserved, 0
@@ -679,10 +679,11 @@ and do not change while it runs.
 
 A price whose index would fall below 0 or above 4,095 lies outside the ladder.
 Its order sits on index 0 or 4,095, keeps its true price, carries flag bit 0
-in its messages, and is counted once per add or amend that puts it there. The
-book stays exact, because a subscriber places orders by price and stamp and
-every level's tail group is in stamp order. Only the publication order among
-different prices on an edge level is lost.
+in its messages, and is counted once per add or amend that puts it there; an
+amend that keeps its place is not counted. The book stays exact, because a
+subscriber places orders by price and stamp and every level's tail group is
+in stamp order. Only the publication order among different prices on an edge
+level is lost.
 
 Intervals and boundaries
 ------------------------
@@ -893,8 +894,9 @@ an occupied slot read as empty. Every code not listed is invalid and is
 handled as an uncorrectable error.
 
 A clean order whose price lies in the ladder and whose quantity is below
-2^24 - 1 is stored compact. Any other clean order is stored wide, which keeps
-its full state without an annex.
+2^24 - 1 is stored compact when the flush pops it. A stash drain writes it
+wide, and a move keeps its layout. Any other clean order is stored wide, which
+keeps its full state without an annex.
 
 Entry states and transitions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -987,9 +989,10 @@ A link patch is defined under ECC below.
      - none
    * - sealed X, no annex
      - flush pop
-     - clean compact, or freed if X is delete
+     - clean compact (wide if its stored quantity is 0xFFFFFF), or freed if
+       X is delete
      - directory head moves to next
-     - w0
+     - w0 (w0, w1, w2 when wide)
    * - sealed X with annex
      - flush pop
      - clean wide, or freed if X is delete
@@ -1298,7 +1301,9 @@ the recomputed ``c[7:0]`` and ``e`` is the XOR of all 144 stored bits:
 - ``e = 1``: single error at position ``s`` (``s = 0`` means ``c[8]``),
   corrected, counted, and written back by the requester that owns the slot.
   A position above 143 is uncorrectable.
-- ``e = 0`` and ``s != 0``: double error, counted and raised, no correction.
+- ``e = 0`` and ``s != 0``: double error, not corrected and counted in
+  ECC_FATAL, its only report. A message on an order whose slot is
+  uncorrectable changes nothing and is counted as a protocol error.
 
 A read of word 0 alone (a tag read) is not corrected and is only a hint.
 Nothing is decided on a slot before the whole slot has been read and
@@ -2164,9 +2169,10 @@ written waits until the patch's two writes have been issued.
 Reset and clock loss
 --------------------
 
-Each domain has its own reset, asserted asynchronously and released
-synchronously three cycles of its own clock after its cause ends (the
-management domain two cycles after the board reset). The causes
+Each domain has its own reset, released synchronously three cycles of its
+own clock after its cause ends (the management domain two cycles after the
+board reset). Every domain but the management domain enters its reset
+asynchronously. The causes
 are a soft reset bit, the loss of the domain's clock (PLL lock or RX clock
 presence), and the board reset, which resets the management domain and with
 it all other domains. No port accepts a transfer while the logic behind it is
@@ -2241,16 +2247,22 @@ rest of its frame. The core sides of the RX FIFOs take ``rst_core`` directly.
      - Only the board reset. It holds all domains in reset, returns the
        registers to their reset values and holds the PHYs in reset. Link
        supervision starts again with every line down and its counts at 0.
-     - SPI ignored and MISO low, ``irq_n`` released, MDC low and MDIO
-       released, PHY resets low. After the reset the SPI target ignores the
+     - The board reset takes effect at the next rising edge of ``clk50``:
+       the management pins are in their reset state and the other domains'
+       resets assert there, TX_CTL is low within 40 ns and CE# high with the
+       SRAM clocks stopped within 80 ns of ``board_rst_n`` falling. SPI
+       ignored and MISO low, ``irq_n`` released, MDC low and MDIO released,
+       PHY resets low. After the reset the SPI target ignores the
        rest of a frame that was cut and starts at the next chip select, and
        no partition starts before its settings have been copied. A frame
        whose chip select falls in the first cycle after the reset is served.
 
-A partition whose P_CTRL enable bit is 0 is held in reset, as if the core
-reset applied to it alone. Its RX FIFOs keep receiving and overflow. The core
-side of its TX FIFO is reset with it, so its output stops after the frame on
-the wire. Enabling it clears its table and starts it like a core reset.
+A partition whose P_CTRL enable bit is 0 is held in reset. Its RX FIFOs keep
+receiving and overflow. The core side of its TX FIFO is reset with it, so its
+output stops after the frame on the wire. Enabling it clears its table and
+starts it like a core reset, with one difference. Its RX FIFOs are not
+emptied, so after the enable the arbiter starts, under the start-up rule,
+from the frames they kept (up to ten of 45 messages per line).
 
 A lost RX clock (no edge for 2 us) holds its domain in reset, and the arbiter
 runs on the other line. A lost PLL lock holds the core or tx domain in reset.

@@ -139,8 +139,10 @@ pnr-32), at aaa6a0b (record pnr-31) and at 3d52ea9 (record pnr-30).
   at 67ef168 and 3d52ea9, records full-13 and full-14; where input is lost the dropped frames move
   with the FIFOs' timing). On a book of
   200,000 orders every rated mix loses input: the churn about 118,000 of
-  420,000 messages at 33.5 engine cycles per message, with far more walks
-  than a fill, and the amend mix about 52,000 at 27.5. This is the largest rate miss. The walk's first batch of 20 words
+  420,000 messages, with far more walks than a fill, and the amend mix
+  about 52,000. Their 33.5 and 27.5 engine cycles per message are averages
+  over the whole case, the build of 200,000 orders included, not the cost
+  of the churn or the amends alone. This is the largest rate miss. The walk's first batch of 20 words
   waits about 31 cycles in execute, and execute idles about 4 cycles per
   message waiting for the window; the response register of d014036 added a
   cycle to every read (record full-07). Three attempts have missed it: the
