@@ -249,10 +249,19 @@ check          what it runs
                ``nextpnr-ecp5 --pack-only`` for the LFE5U-85F-8 CABGA554
 =============  ==============================================================
 
-A case that fails for a reason already in the known issues is listed with that
-reason in ``tests/known_failures.txt``. It is still simulated on every run, its
-failure is reported as known, and a pass is an error until the list is
-updated, so the list never hides a change.
+A case that fails for a reason already in the known issues is listed in
+``tests/known_failures.txt`` with that reason, its run record and the failures
+it may show. A failure is defined once in the file, by patterns for the check
+lines of ``mboref.check`` that show it (``shows``) and that follow from it
+(``then``). The case is still simulated on every run and image, and
+``tools/known_failure.py`` judges every run of it alike. A run is a known
+failure only if each failure of its row shows, and each failing check line
+shows one or follows from it in the same partition, from the interval where
+it first showed. The checker is run again with every line shown where its
+output was cut short. Any other failing check, a testbench failure (crash,
+watchdog, time-out or design assertion), a checker that does not finish and a
+pass all fail the run. ``tools/known_failure.py --self-test OUT`` must give the
+expected verdict on emulated and planted runs of ``basic``.
 
 Jobs start longest first, by each check's wall time in an earlier CI run
 (the check table of ``tools/checks.py``), whenever a core of the budget is
@@ -461,6 +470,12 @@ output checked against the reset address, must fail). The full-length cases
 ``snap_book_churn``, ``snap_book_amend``, ``snap_book_build``,
 ``snap_book_hot_reprice`` and ``snap_book_churn_drift`` build a book of about
 200,000 orders at 2.5 M messages per second and then run each rated mix.
+``snap_book_join`` (full length) stops its build at 180,000 orders, below the
+first loss of input, and then reprices a hot set of 500 orders at the rated
+input, with one message in ten an add or a delete. Eight late joiners must
+complete a snapshot cycle, and those that start during the cycle that spans
+the build take one of the full book. The input counters must show no
+overflow and no gap.
 ``snap_live_gap`` (full length, 36.5 ms) cuts conflated frames with a tx
 reset after cycle 1, when joiners are live, and lets two whole cycles follow,
 so that a joiner must start again at the missing conflated number.

@@ -26,6 +26,7 @@ CHECKS = {
     "lpf":           Check("python3 flow/make_lpf.py --check", 120, 1, 1),
     "refmodel":      Check("python3 refmodel/run_tests.py", 600, 1, 31),
     "pins":          Check("python3 doc/pin_table.py --check", 120, 1, 1),
+    "known-failures": Check("python3 tools/known_failure.py --self-test {out}", 120, 1, 3),
     "unit-store":    Check("tests/unit/store/run.sh {out}", 900, 2, 120),
     "unit-flush":    Check("tests/unit/flush/run.sh {out}", 600, 1, 24),
     "unit-arb":      Check("python3 tests/unit/arb/run.py", 900, 4, 17),
@@ -40,7 +41,7 @@ CHECKS = {
                            " && python3 flow/check_build.py {out}", 2400, 1, 608),
 }
 
-CI_ORDER = ["lint", "lpf", "pins", "refmodel", "unit-store", "unit-flush", "unit-arb",
+CI_ORDER = ["lint", "lpf", "pins", "refmodel", "known-failures", "unit-store", "unit-flush", "unit-arb",
             "unit-sram", "unit-mac", "unit-mgmt", "unit-snapshot", "sim", "smoke4", "synth"]
 
 # EARLY VERDICT

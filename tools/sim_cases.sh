@@ -101,33 +101,18 @@ if [ "$build_failed" = 1 ]; then
     exit 1
 fi
 
-# A case listed in tests/known_failures.txt is still run. Its failure is
-# reported as known, and a pass is an error until the list is updated.
+# A case listed in tests/known_failures.txt is still run on every image, and
+# tools/known_failure.py judges each run against the failures its row names.
 run_one() {
     local name=$1 image=$2 role=$3
-    local dir known=0
+    local dir run=$1 label=$1 status=0
     dir=$(case_dir "$name")
-    grep -q "^$name " tests/known_failures.txt 2>/dev/null && known=1
-    if [ "$role" = first ]; then
-        if tb/run_case.sh "$dir" "$out/$name" --top real --image "$image" >"$out/$name.log" 2>&1; then
-            if [ $known = 1 ]; then
-                echo "$name PASSES BUT IS LISTED AS A KNOWN FAILURE"
-            else
-                echo "$name pass"
-            fi
-        elif [ $known = 1 ]; then
-            echo "$name known failure: $(grep -c '^FAIL' "$out/$name.log") checks failed"
-        else
-            echo "$name FAIL"
-            tail -n 12 "$out/$name.log" | sed 's/^/    | /'
-        fi
-    elif tb/run_case.sh "$dir" "$out/$name.upgrade" --top real --image upgrade >"$out/$name.upgrade.log" 2>&1 ||
-            [ $known = 1 ]; then
-        echo "$name upgrade pass"
-    else
-        echo "$name upgrade FAIL"
-        tail -n 12 "$out/$name.upgrade.log" | sed 's/^/    | /'
+    if [ "$role" = second ]; then
+        run=$name.upgrade
+        label="$name upgrade"
     fi
+    tb/run_case.sh "$dir" "$out/$run" --top real --image "$image" >"$out/$run.log" 2>&1 || status=$?
+    python3 tools/known_failure.py --label "$label" "$name" "$out/$run.log" "$status" "$dir" "$out/$run" "$image"
 }
 
 compare_one() {
@@ -154,16 +139,18 @@ if [ "$images" = 1 ]; then
 fi
 
 passed=$(grep -v ' upgrade pass$' "$out/results.txt" | grep -c ' pass$')
-known=$(grep -c ' known failure: ' "$out/results.txt")
+known=$(grep -v ' upgrade known failure: ' "$out/results.txt" | grep -c ' known failure: ')
 failed=$(( ${#cases[@]} - passed - known ))
 echo "$known cases are known failures, listed in tests/known_failures.txt"
 echo "$passed passed, $failed failed, $SECONDS s"
 if [ "$images" = 1 ]; then
     upgrade_passed=$(grep -c ' upgrade pass$' "$out/results.txt")
+    upgrade_known=$(grep -c ' upgrade known failure: ' "$out/results.txt")
     identical=$(grep -c ' images identical$' "$out/results.txt")
-    upgrade_failed=$(( ${#cases[@]} - upgrade_passed ))
+    upgrade_failed=$(( ${#cases[@]} - upgrade_passed - upgrade_known ))
     differ=$(( ${#cases[@]} - identical ))
-    echo "upgrade image: $upgrade_failed cases failed their checks, $differ differ from the shipping image"
+    echo "upgrade image: $upgrade_known known failures, $upgrade_failed cases failed their checks," \
+        "$differ differ from the shipping image"
     failed=$((failed + upgrade_failed + differ))
 fi
 [ "$failed" -eq 0 ]

@@ -60,6 +60,21 @@ LIVE_GAP_CHURN_NS = 35e6
 LIVE_GAP_TAIL_NS = 1.2e6
 LIVE_GAP_JOINERS = 10
 
+# FULL BOOK BELOW THE FIRST LOSS
+# The full-book builds first lost input above about 185,000 orders, so this
+# book stops at 180,000. On a full book the walk sent 1.79 M orders/s under
+# the hot set and about twice that with the input idle, so a cycle of this
+# book takes about 100 ms in the mix and 50 ms after it. The mix runs 195 ms
+# after the build and the tail 80 ms, which holds two whole cycles after the
+# one that spans the build. Joiners start at the first four interval ends and
+# at the start and middle of whole cycles, ten at most, so at least eight of
+# them take a cycle that ends in the run.
+JOIN_BOOK = 180000
+JOIN_BOOK_MESSAGES = 720000
+JOIN_BOOK_CHURN = 0.1           # adds and deletes in equal parts, the rest hot amends
+JOIN_BOOK_TAIL_NS = 80e6
+JOIN_BOOK_JOINERS = 8
+
 
 def register(gen):
     case, CaseBuilder = gen.case, gen.CaseBuilder
@@ -198,8 +213,8 @@ def register(gen):
         spacing = gen.RATED_PACKET * 1e9 / BUILD_RATE - gen.wire_ns(len(sample))
         traffic.send([flow.add() for _ in range(count)], per_packet=gen.RATED_PACKET, spacing_ns=spacing)
 
-    def full_book(name, seed, registers=()):
-        builder = CaseBuilder(name, seed, interval_cycles=(900000, 900000), registers=registers, tail_ns=25e6)
+    def full_book(name, seed, registers=(), tail_ns=25e6):
+        builder = CaseBuilder(name, seed, interval_cycles=(900000, 900000), registers=registers, tail_ns=tail_ns)
         builder.image = "upgrade"
         return builder
 
@@ -262,4 +277,32 @@ def register(gen):
             for frames in builder.traffic[partition].frames:
                 frames[:] = [(int(builder.start_ns + (t_ns - builder.start_ns) / (1 + 200e-6)) - 16, flags, data)
                              for t_ns, flags, data in frames]
+        return builder
+
+    @case("snap_book_join", "late joiners on a book of 180,000 orders, below the first loss of input, under hot "
+          "repricing with light churn at the rated input (upgrade image)", kind="full")
+    def snap_book_join(seed=129):
+        builder = full_book("snap_book_join", seed, tail_ns=JOIN_BOOK_TAIL_NS)
+        builder.joiners = JOIN_BOOK_JOINERS
+        rng = builder.rng
+        for partition in (0, 1):
+            flow = builder.flow(partition, levels=200)
+            build_book(builder, partition, flow, JOIN_BOOK)
+            hot = rng.sample(flow.ids, 500)
+            kept = set(hot)
+            messages = []
+            for _ in range(JOIN_BOOK_MESSAGES):
+                roll = rng.random()
+                if roll < JOIN_BOOK_CHURN / 2:
+                    messages.append(flow.add())
+                elif roll < JOIN_BOOK_CHURN:
+                    order = flow.pick()
+                    while order in kept:
+                        order = flow.pick()
+                    messages.append(flow.delete(order))
+                else:
+                    order = rng.choice(hot)
+                    messages.append(flow.amend(order, price=flow.price(flow.live[order][0]), qty=flow.qty()))
+            gen.rated(builder, partition, messages)
+        builder.expect.update(gen.LINES_CLEAN)
         return builder
