@@ -151,6 +151,8 @@ class SegmentChecker:
         self.gaps = []                  # (reset, first missing, messages lost, interval ends lost)
         self.stale = None               # orders whose last message was lost, from the first gap on
         self.broken = False
+        self.damaged = []               # (sequence, order ID) of records the flush finds uncorrectable
+        self.dropped = []
 
     def fail(self, text):
         self.report.fail("%s: %s" % (self.tag, text))
@@ -247,9 +249,21 @@ class SegmentChecker:
             self.place_lost_end(first, end_seq, end)
         else:
             self.advance(end.last_seq)
+            self.damage(end.last_seq)
             first_seq, expected = self.engine.seal(end.last_seq, end.flags)
+            for order_id in self.engine.dropped:
+                self.full.orders.pop(order_id, None)
+                self.dropped.append(order_id)
             self.judge(first_seq, expected, end_seq)
         self.last_covered = end.last_seq
+
+    def damage(self, last_seq):
+        """Mark the records that a case names as uncorrectable in the interval covering their sequence."""
+        for seq, order_id in [entry for entry in self.damaged if entry[0] <= last_seq]:
+            self.damaged.remove((seq, order_id))
+            if not self.engine.damage(order_id):
+                self.fail("interval %d: order %d is named as damaged but has no record in it"
+                          % (self.interval, order_id))
 
     def matches(self, first_seq, expected, last_seq):
         """True when the received messages from first_seq to last_seq agree with expected."""
@@ -347,6 +361,9 @@ class SegmentChecker:
                 continue
             message = Conflated(actual[index])
             for problem in self.subscriber.apply(message):
+                # Records behind an uncorrectable one are popped from the tail backwards
+                if message.type in (CT_ADD, CT_REPLACE) and message.order_id in self.engine.reordered:
+                    continue
                 if not self.excused(message, stale):
                     self.fail("interval %d: subscriber: %s" % (self.interval, problem))
             if self.stale is not None:
@@ -479,10 +496,13 @@ def check_partition(report, case, out_dir, partition, image="shipping"):
 
     tx_resets = joiner.tx_resets(case)
     resets = case.core_resets()
+    damaged = [entry for entry in read_json(os.path.join(case.path, "case.json")).get("damaged_records", [])
+               if entry["partition"] == partition]
     segments, missing = split_output(outputs, resets)
     if missing:
         report.fail("%s: %d core resets were not followed by a restart at sequence 1" % (tag, missing))
     bounds = [None] + resets[:len(segments) - 1] + [None]
+    pinned = read_json(os.path.join(case.path, "case.json")).get("restart_seq", {}).get(tag, [])
     gaps = []
     for number, frames in enumerate(segments):
         start, stop = bounds[number], bounds[number + 1]
@@ -493,6 +513,9 @@ def check_partition(report, case, out_dir, partition, image="shipping"):
         else:
             earliest = start - RESTART_LOOKBACK_NS
             candidates = restart_candidates(config, case, tag, earliest, start)
+            # A case whose input leaves no doubt gives the restart point itself
+            if number <= len(pinned):
+                candidates = [pinned[number - 1]]
 
         def inside(frame):
             return (earliest is None or frame.t_ns >= earliest) and (stop is None or frame.t_ns < stop)
@@ -508,6 +531,8 @@ def check_partition(report, case, out_dir, partition, image="shipping"):
                            % (segment_tag, arbitration.worst_lag_ns))
             checker = SegmentChecker(trial, segment_tag, config, arbitration, stop is None,
                                      [(asserted, released) for asserted, released, _ in tx_resets])
+            if damaged and not emulated_output(out_dir):
+                checker.damaged = [(entry["seq"], entry["order"]) for entry in damaged]
             for output in frames:
                 checker.frame(output)
             checker.finish()
@@ -525,6 +550,8 @@ def check_partition(report, case, out_dir, partition, image="shipping"):
                     % (segment_tag, checker.intervals_checked, arbitration.last_seq(),
                        sum(1 for output in frames if output.frame.count == 0)))
         gaps += checker.gaps
+        if damaged and start is None:
+            check_damage(report, out_dir, segment_tag, partition, damaged, checker)
         for (asserted, _), first, lost, ends in checker.gaps:
             report.note("%s: the tx reset at %d ns discarded conflated messages %d to %d, %d interval ends among "
                         "them" % (segment_tag, asserted, first, first + lost - 1, ends))
@@ -549,6 +576,23 @@ def check_partition(report, case, out_dir, partition, image="shipping"):
     if image == "upgrade":
         joiner.check_joiners(report, case, tag, config, outputs, (snapshot["a"], snapshot["b"]),
                              case.joiners)
+
+
+def check_damage(report, out_dir, tag, partition, damaged, checker):
+    """Every named record dropped by the flush, counted in ECC_FATAL, and later messages on it refused."""
+    if emulated_output(out_dir):
+        report.note("%s: %d damaged records named, not enforced on emulated output" % (tag, len(damaged)))
+        return
+    for seq, order_id in checker.damaged:
+        report.fail("%s: order %d is named as damaged after sequence %d, which no interval end covers"
+                    % (tag, order_id, seq))
+    registers = register_map(read_json(os.path.join(out_dir, "summary.json")))
+    expected = {"ecc_fatal": len(checker.dropped), "protocol_errors": checker.engine.counters["protocol_errors"]}
+    for name, value in expected.items():
+        address = counter_address(partition, name)
+        if registers.get(address) != value:
+            report.fail("%s: counter %s is %s, the model with %d damaged records dropped gives %d"
+                        % (tag, name, registers.get(address), len(checker.dropped), value))
 
 
 def emulated_output(out_dir):
@@ -599,12 +643,46 @@ def register_map(summary):
     return {int(address): int(value) for address, value in registers}
 
 
+def check_irq_falls(report, windows, summary):
+    """Each window (high_from, earliest, latest) needs irq_n high from high_from and a fall from earliest to latest.
+
+    The testbench's own expect_irq accepts a line that is already low, so it
+    cannot tell a fall that came too early.
+    """
+    if not windows:
+        return
+    if summary.get("emulated"):
+        report.note("irq: %d expected irq_n falls not checked on emulated output" % len(windows))
+        return
+    falls, rises = summary.get("irq_n_falls_ns"), summary.get("irq_n_rises_ns")
+    if not isinstance(falls, list) or not isinstance(rises, list):
+        report.fail("irq: summary.json has no irq_n_falls_ns and irq_n_rises_ns, the falls cannot be checked")
+        return
+    edges = sorted([(int(t_ns), 0) for t_ns in falls] + [(int(t_ns), 1) for t_ns in rises])
+
+    def level(t_ns):
+        before = [high for edge_ns, high in edges if edge_ns <= t_ns]
+        return before[-1] if before else 1
+
+    for high_from, earliest, latest in windows:
+        early = [t_ns for t_ns in falls if high_from < t_ns < earliest]
+        if not level(high_from):
+            report.fail("irq: irq_n is already low at %d ns, expected high until %d ns" % (high_from, earliest))
+        elif early:
+            report.fail("irq: irq_n fell at %d ns, %d ns before the earliest allowed fall at %d ns"
+                        % (early[0], earliest - early[0], earliest))
+        elif not any(earliest <= t_ns <= latest for t_ns in falls):
+            report.fail("irq: irq_n did not fall between %d and %d ns" % (earliest, latest))
+
+
 def check_summary(report, case, out_dir):
     summary = read_json(os.path.join(out_dir, "summary.json"))
     if not isinstance(summary, dict):
         raise CaseError("summary.json is not an object")
     if summary.get("error"):
         report.fail("testbench error: %s" % summary["error"])
+    windows = read_json(os.path.join(case.path, "case.json")).get("expect_irq_fall", [])
+    check_irq_falls(report, windows, summary)
     for partition, skew in (summary.get("skew_ns") or {}).items():
         if skew >= SKEW_LIMIT_NS:
             report.fail("%s: testbench reports A/B skew of %s ns" % (partition, skew))

@@ -44,7 +44,10 @@ class Engine:
         self.gaps = []
         self.interval = 0
         self.next_seq = 1
-        self.counters = {"protocol_errors": 0, "outside_ladder": 0}
+        self.counters = {"protocol_errors": 0, "outside_ladder": 0, "ecc_fatal": 0}
+        self.damaged = set()    # orders whose open record the next seal finds uncorrectable
+        self.dropped = []       # orders that the last seal dropped
+        self.reordered = set()  # orders that the last seal published out of list order
 
     # LEVEL LISTS
 
@@ -148,16 +151,39 @@ class Engine:
 
     # FLUSH
 
+    def damage(self, order_id):
+        """Make the open record of an order uncorrectable, and say whether there is one."""
+        if order_id not in self.pending:
+            return False
+        self.damaged.add(order_id)
+        return True
+
+    def _flush_order(self, level):
+        """The pop order of a level. An uncorrectable record is dropped with its order, and the records
+        behind it are popped from the tail backwards, because its links cannot be followed."""
+        members = self.levels[level]
+        for order_id in [order_id for order_id in members if order_id in self.damaged]:
+            position = members.index(order_id)
+            behind = members[position + 1:][::-1]
+            members = members[:position] + behind
+            self.reordered.update(behind)
+            self.dropped.append(order_id)
+            self.live.pop(order_id, None)
+            self.counters["ecc_fatal"] += 1
+        return members
+
     def seal(self, last_seq, flags=0):
         """Close the open interval and return its conflated messages."""
         messages = []
+        self.dropped = []
+        self.reordered = set()
         if self.interval == 0:
             messages.append(status_book_reset())
         if self.gaps:
             lost = min(sum(gap.qty for gap in self.gaps), GAP_LOST_LIMIT)
             messages.append(status_gap(len(self.gaps), self.gaps[0].seq, lost))
         for level in sorted(self.levels):
-            for order_id in self.levels[level]:
+            for order_id in self._flush_order(level):
                 kind = self.pending[order_id].kind
                 if kind == DELETE:
                     messages.append(conflated_delete(order_id))
@@ -171,6 +197,7 @@ class Engine:
         self.pending = {}
         self.levels = {}
         self.gaps = []
+        self.damaged = set()
         self.interval += 1
         first_seq = self.next_seq
         self.next_seq += len(messages)

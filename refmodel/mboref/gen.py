@@ -2265,9 +2265,9 @@ def r1_amend_all(seed=111):
 # CASES KEPT IN MODULES OF THEIR OWN
 # Each module registers its cases through this module's case decorator and helpers.
 
-from . import flush_cases, review_cases, snapshot_cases  # noqa: E402
+from . import arbiter_cases, flush_cases, review_cases, snapshot_cases, store_cases  # noqa: E402
 
-for _module in (review_cases, snapshot_cases, flush_cases):
+for _module in (review_cases, snapshot_cases, flush_cases, arbiter_cases, store_cases):
     _module.register(sys.modules[__name__])
 
 

@@ -5,8 +5,10 @@ import subprocess
 import sys
 import tempfile
 import unittest
+from unittest import mock
 
 from mboref import check, emulate, gen
+from mboref.engine import Engine
 from mboref.feed import CT_ADD, Frame
 
 PACKAGE_ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -220,3 +222,57 @@ class CheckerTest(unittest.TestCase):
                                  env=environment, capture_output=True, text=True)
         self.assertNotEqual(missing.returncode, 0)
         self.assertIn("checks failed", missing.stdout)
+
+
+class DamagedRecordTest(unittest.TestCase):
+    """A case that names uncorrectable records is checked against a flush that drops them."""
+
+    @classmethod
+    def setUpClass(cls):
+        cls.root = tempfile.mkdtemp(prefix="mboref-damage-")
+        cls.directory = gen.CASES["flush_fatal_links"][2]().write(os.path.join(cls.root, "cases"))
+        with open(os.path.join(cls.directory, "case.json")) as handle:
+            cls.targets = {entry["order"] for entry in json.load(handle)["damaged_records"]}
+
+    @classmethod
+    def tearDownClass(cls):
+        shutil.rmtree(cls.root)
+
+    def output(self, name, damage=True, keep_order=False):
+        """Emulated output marked as a testbench run, with the named records dropped or not."""
+        targets = self.targets if damage else set()
+
+        class Damaging(Engine):
+            def seal(self, last_seq, flags=0):
+                for order_id in targets & set(self.pending):
+                    self.damage(order_id)
+                if keep_order:
+                    self._flush_order = lambda level: [order_id for order_id in self.levels[level]
+                                                       if order_id not in self.damaged]
+                    for order_id in list(self.damaged):
+                        self.live.pop(order_id, None)
+                        self.counters["ecc_fatal"] += 1
+                return super().seal(last_seq, flags)
+
+        out = os.path.join(self.root, name)
+        with mock.patch.object(emulate, "Engine", Damaging):
+            emulate.emulate(self.directory, out)
+        path = os.path.join(out, "summary.json")
+        with open(path) as handle:
+            summary = json.load(handle)
+        summary["emulated"] = False
+        with open(path, "w") as handle:
+            json.dump(summary, handle)
+        return out
+
+    def test_dropping_flush_passes(self):
+        self.assertEqual(check.run(self.directory, self.output("good")).failures, [])
+
+    def test_flush_that_publishes_the_record_fails(self):
+        failures = check.run(self.directory, self.output("published", damage=False)).failures
+        self.assertTrue(any("model gives" in failure for failure in failures), failures)
+        self.assertTrue(any("counter ecc_fatal is 0" in failure for failure in failures), failures)
+
+    def test_records_behind_kept_in_list_order_fail(self):
+        failures = check.run(self.directory, self.output("list_order", keep_order=True)).failures
+        self.assertTrue(any("model gives" in failure for failure in failures), failures)

@@ -187,6 +187,37 @@ class LadderTest(unittest.TestCase):
                          [(1, 1), (2, 1), (3, 0), (4, 0), (5, 1), (6, 1), (8, 1), (7, 1)])
 
 
+class DamagedRecordTest(unittest.TestCase):
+    def test_damaged_record_is_dropped_and_the_rest_reversed(self):
+        script = Script()
+        for order_id in range(1, 7):
+            script.add(order_id, 1, ASK, order_id)
+        script.add(7, 1, ASK + 1, 7)
+        self.assertTrue(script.engine.damage(3))
+        messages = script.seal()[1:-1]
+        self.assertEqual([m.order_id for m in messages], [1, 2, 6, 5, 4, 7])
+        self.assertEqual(script.engine.dropped, [3])
+        self.assertEqual(script.engine.reordered, {4, 5, 6})
+        self.assertEqual(script.engine.counters["ecc_fatal"], 1)
+        self.assertNotIn(3, script.engine.live)
+
+    def test_later_messages_on_the_lost_order_are_errors(self):
+        script = Script()
+        script.add(1, 0, BID, 5)
+        script.add(2, 0, BID, 6)
+        script.engine.damage(2)
+        script.seal()
+        script.amend(2, BID, 4)
+        script.delete(2)
+        self.assertEqual(script.body(), [])
+        self.assertEqual(script.engine.counters["protocol_errors"], 2)
+
+    def test_only_an_open_record_can_be_damaged(self):
+        script, _ = settled((1, 0, BID, 10))
+        self.assertFalse(script.engine.damage(1))
+        self.assertFalse(script.engine.damage(9))
+
+
 class FramingTest(unittest.TestCase):
     def test_frames_split_at_max_msgs(self):
         base = PARTITION_BASE[0]

@@ -82,6 +82,7 @@ Each output monitor decodes the DDR data on TXC. After the registers are first w
 | `first_clear_words`, `first_clear_mismatches` | words of each SRAM first written after time zero, and those unlike the empty slot image (without the preload) |
 | `sram_occupancy` | per partition, `cycles` from the first to the last order message and the `busy` and `pending` cycles among them |
 | `registers` | readback values keyed by address (`"0x0184"`) |
+| `irq_n_falls_ns`, `irq_n_rises_ns` | times at which `irq_n` fell and rose |
 | `wall_s`, `speed_us_per_s` | run time and simulated microseconds per second |
 | `error` | list of testbench errors, empty on success |
 
