@@ -651,7 +651,8 @@ simulation.
        the core reset) keeps the partial frame, and after the enable the
        next frame is appended to it, which sends one malformed frame. The
        RX side does not have the fault, because ``ab_line`` skips the rest of
-       a frame it had started when its reset came.
+       a frame it had started when the disable came, and the core reset
+       empties the RX FIFO.
      - moderate
      - The core side of the partition's TX FIFO is reset with the
        partition's own reset, enable included, so the clear handshake drops

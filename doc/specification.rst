@@ -298,7 +298,10 @@ keeps E, the next sequence number it expects.
   and the B copy is dropped as a duplicate.
 
 A line is down while its RX domain is in reset, after a clock loss or a soft
-reset. A line that is up but silent is waited for like any other, so each
+reset. A packet that a line has started to deliver when it goes down is still
+taken, because its RX FIFO delivers a started frame to its end, and the line
+counts as down for the hole and start-up rules only once it is between
+frames. A line that is up but silent is waited for like any other, so each
 hole on the other line then costs the full gap timeout before it becomes a
 gap. Losing a line or its clock never stops the arbiter and loses only what
 the remaining line has lost as well.
@@ -1962,7 +1965,9 @@ signal           dir  meaning
 
 The frame starts at the destination MAC and ends before the FCS. Only frames
 with a good FCS and a length of 60 to 9,018 bytes are delivered, and a frame
-is visible only once it is complete.
+is visible only once it is complete. A frame whose first word has been taken
+is delivered to its end, even while the line's RX domain is in reset. Only
+the core reset empties the FIFO with such a frame in it.
 
 TX frame stream (packetizer to TX FIFO), per partition: the same signals. The
 TX FIFO adds preamble, SFD and FCS and sends each frame on A and B from one
@@ -2206,8 +2211,9 @@ rest of its frame. The core sides of the RX FIFOs take ``rst_core`` directly.
        After the reset the settings are copied again and each enabled
        partition clears its table, then starts at conflated sequence number
        1 and interval 0 with a book-reset status. The frames received
-       during the reset are lost, and the arbiter starts again at the first
-       packet accepted afterwards, under the start-up rule.
+       during the reset are lost, and so is the rest of a frame the arbiter
+       was reading. The arbiter starts again at the first packet accepted
+       afterwards, under the start-up rule.
      - The SRAM clocks stop and CE# is high. The RX FIFOs keep receiving and
        are emptied by handshake when the reset ends. The TX FIFOs finish the
        frame on the wire and discard the frames behind it. Register writes
@@ -2258,7 +2264,9 @@ rest of its frame. The core sides of the RX FIFOs take ``rst_core`` directly.
        whose chip select falls in the first cycle after the reset is served.
 
 A partition whose P_CTRL enable bit is 0 is held in reset. Its RX FIFOs keep
-receiving and overflow. The core side of its TX FIFO is reset with it, so its
+receiving and overflow. A frame that the arbiter had partly read when the
+partition was disabled is skipped to its end after the enable and is not
+counted as filtered. The core side of its TX FIFO is reset with it, so its
 output stops after the frame on the wire. Enabling it clears its table and
 starts it like a core reset, with one difference. Its RX FIFOs are not
 emptied, so after the enable the arbiter starts, under the start-up rule,

@@ -5,6 +5,7 @@
 module ab_arbiter (
     input  wire        clk,
     input  wire        rst,
+    input  wire        fifo_rst,        // core side of both RX FIFOs in reset
 
     // LINE A
     input  wire [31:0] rxa_data,
@@ -96,11 +97,12 @@ module ab_arbiter (
     wire [31:0] a_msg_qty, b_msg_qty;
     wire        a_body_done, b_body_done;
     wire        a_filtered, b_filtered;
+    wire        a_idle, b_idle;
 
     ab_line u_line_a (
         .clk              (clk),
         .rst              (rst),
-        .up               (rxa_up),
+        .fifo_rst         (fifo_rst),
         .rx_data          (rxa_data),
         .rx_bytes         (rxa_bytes),
         .rx_last          (rxa_last),
@@ -124,13 +126,14 @@ module ab_arbiter (
         .msg_price        (a_msg_price),
         .msg_qty          (a_msg_qty),
         .body_done        (a_body_done),
-        .filtered         (a_filtered)
+        .filtered         (a_filtered),
+        .idle             (a_idle)
     );
 
     ab_line u_line_b (
         .clk              (clk),
         .rst              (rst),
-        .up               (rxb_up),
+        .fifo_rst         (fifo_rst),
         .rx_data          (rxb_data),
         .rx_bytes         (rxb_bytes),
         .rx_last          (rxb_last),
@@ -154,7 +157,8 @@ module ab_arbiter (
         .msg_price        (b_msg_price),
         .msg_qty          (b_msg_qty),
         .body_done        (b_body_done),
-        .filtered         (b_filtered)
+        .filtered         (b_filtered),
+        .idle             (b_idle)
     );
 
     // SEQUENCE STATE
@@ -213,7 +217,9 @@ module ab_arbiter (
 
     // Lines deliver in order, so once each line holds a packet or is down,
     // nothing that arrives later can fill a hole or lower the start number.
-    wire settled = (a_live || !rxa_up) && (b_live || !rxb_up);
+    // A line that is down still delivers the rest of a frame that it has
+    // started, so it counts only once its parser is between frames.
+    wire settled = (a_live || (!rxa_up && a_idle)) && (b_live || (!rxb_up && b_idle));
 
     // MESSAGES OF THE CONSUMED PACKET
     wire        msg_valid = take_b ? b_msg_valid : a_msg_valid;

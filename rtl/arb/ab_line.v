@@ -3,7 +3,7 @@
 module ab_line (
     input  wire        clk,
     input  wire        rst,
-    input  wire        up,
+    input  wire        fifo_rst,        // RX FIFO's core side in reset
 
     // RX FRAME STREAM
     input  wire [31:0] rx_data,
@@ -35,7 +35,8 @@ module ab_line (
     output reg  [31:0] msg_price,
     output reg  [31:0] msg_qty,
     output reg         body_done,
-    output reg         filtered
+    output reg         filtered,
+    output wire        idle             // no frame under way or parked
 );
 
     localparam S_HEADER = 3'd0;
@@ -58,14 +59,21 @@ module ab_line (
     reg [31:0] price_work;
     reg [31:0] qty_work;
 
-    // The frame FIFO keeps its contents over a core reset, so a frame that was
-    // partly read when reset came is skipped to its end afterwards.
+    // A frame partly read when rst came is skipped to its end after the
+    // reset, unless the RX FIFO was emptied meanwhile (fifo_rst). A P_CTRL
+    // disable keeps the FIFO. fifo_rst must end before rst does, as the
+    // partition's registered run_rst makes it.
     /* verilator lint_off PROCASSINIT */
     reg        mid_frame = 1'b0;
     /* verilator lint_on PROCASSINIT */
 
-    assign rx_ready = !rst && up &&
+    assign rx_ready = !rst &&
                       (state == S_HEADER || state == S_DROP || (state == S_BODY && msg_room));
+
+    // An offered word is taken in this cycle and starts a frame. This counts
+    // in the cycle in which up falls, because up and the FIFO's clear request
+    // leave the RX domain through separate synchronizers.
+    assign idle = state == S_HEADER && word_index == 4'd0 && !rx_valid;
 
     wire accept = rx_valid && rx_ready;
 
@@ -81,22 +89,13 @@ module ab_line (
         body_done <= 1'b0;
         filtered  <= 1'b0;
 
-        if (!up)
+        if (fifo_rst)
             mid_frame <= 1'b0;
         else if (accept)
             mid_frame <= !rx_last;
 
         if (rst) begin
             state      <= mid_frame ? S_DROP : S_HEADER;
-            word_index <= 4'd0;
-            header_ok  <= 1'b1;
-            head_valid <= 1'b0;
-        end else if (!up) begin
-            // The RX FIFO drops its contents while the line is down, so any
-            // partly read frame is abandoned and a taken packet is ended here.
-            if (state == S_BODY || (state == S_PARK && head_take))
-                body_done <= 1'b1;
-            state      <= S_HEADER;
             word_index <= 4'd0;
             header_ok  <= 1'b1;
             head_valid <= 1'b0;

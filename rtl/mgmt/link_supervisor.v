@@ -36,6 +36,7 @@ module link_supervisor #(
   localparam [23:0] SILENCE_RESET = 24'd2_500_000;
   localparam [23:0] POLL_RESET    = 24'd10_000;
   localparam [23:0] QUIET_MAX     = 24'hFF_FFFF;
+  localparam [24:0] QUIET_FULL    = 25'h100_0000;  // above every limit
 
   // MICROSECOND TICK
   reg [5:0] prescale;
@@ -85,7 +86,7 @@ module link_supervisor #(
 
       (* async_reg = "true" *) reg [1:0] toggle_sync;
       reg        toggle_seen;
-      reg [23:0] quiet;                  // microseconds since the last good frame
+      reg [24:0] quiet;                  // microseconds since the last good frame
       reg        ok;
 
       always @(posedge clk) begin
@@ -95,14 +96,18 @@ module link_supervisor #(
 
       always @(posedge clk)
         if (rst) begin
-          quiet <= QUIET_MAX;
+          quiet <= QUIET_FULL;
           ok    <= 1'b0;
         end else begin
           if (toggle_seen != toggle_sync[1])
-            quiet <= 24'd0;
-          else if (tick && quiet != QUIET_MAX)
-            quiet <= quiet + 24'd1;
-          ok <= silence_us == 24'd0 || quiet < silence_us;
+            quiet <= 25'd0;
+          else if (tick && quiet != QUIET_FULL)
+            quiet <= quiet + 25'd1;
+
+          // The tick runs free, so the first count comes up to 1 us early.
+          // The line stays up through count LINK_SILENCE_US and goes down at
+          // the next, between the limit and 1 us after it.
+          ok <= silence_us == 24'd0 || quiet <= {1'b0, silence_us};
         end
 
       assign frames_ok[n] = ok;

@@ -72,11 +72,10 @@ module partition #(
 
     // The SRAM controller takes its reset from a flip-flop of its own, one
     // cycle after run_rst, which the placer puts beside it. A copy with the
-    // same input would be merged with run_rst by synthesis (and run_rst with
-    // the top level's TX FIFO reset, whose route across the die was the core's
-    // worst path). run_rst also goes to the controller as rst_next, which
-    // clears its ready and response-valid flip-flops a cycle ahead, so none of
-    // its outputs to the engine has a reset term after a flip-flop. The extra
+    // same input would be merged with run_rst by synthesis. run_rst also goes
+    // to the controller as rst_next, which clears its ready and response-valid
+    // flip-flops a cycle ahead, so none of its outputs to the engine has a
+    // reset term after a flip-flop. The extra
     // cycle: at reset release the requesters wait one cycle for ready; at
     // reset entry the controller may accept one request more, which the table
     // clear after every partition reset overwrites.
@@ -159,9 +158,12 @@ module partition #(
     wire [31:0] cnt_intervals, cnt_deferred, cnt_slip_cycles, cnt_conflated_msgs, cnt_frames_out;
     reg  [31:0] cnt_core_cycles;
 
+    // The RX FIFOs' core sides are emptied by the core reset, which rst
+    // follows, but not by a disable, so the arbiter is told the two apart.
     ab_arbiter u_arbiter (
         .clk              (clk),
         .rst              (run_rst),
+        .fifo_rst         (rst),
         .rxa_data         (rxa_data),
         .rxa_bytes        (rxa_bytes),
         .rxa_last         (rxa_last),

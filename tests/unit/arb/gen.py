@@ -202,6 +202,7 @@ class Scenario:
         self.expect_drops = set()         # (line, frame index) lost by a line going down
         self.resume = []                  # per reset: frame index each line resumes from
         self.resets = []                  # cycles of resets placed between idle stretches
+        self.core_resets = []             # (cycle, length) of resets that empty the RX FIFOs
         self.down = {"a": [], "b": []}    # (from, to) spans with the line down
 
     def messages(self, n):
@@ -239,6 +240,14 @@ class Scenario:
             self.events.append((cycle, 4, 5))
             resume = {l: sum(f.release < cycle for f in self.lines[l]) for l in ("a", "b")}
             self.resume.append(dict(resume, at=cycle + 5, cut=False))
+
+        # core resets, which discard every frame released before the arbiter's
+        # reset ends, a cycle after the FIFO's
+        for cycle, length in self.core_resets:
+            self.events.append((cycle, 5, length))
+            resume = {l: sum(f.release <= cycle + length + 1 for f in self.lines[l]) for l in ("a", "b")}
+            self.resume.append(dict(resume, at=cycle + length + 2, cut=False))
+        self.resume.sort(key=lambda r: r["at"])
         self.events.sort()
 
         # frames sent while their line is down never reach the arbiter
@@ -411,13 +420,13 @@ def scenario_line_down():
     s.timeout = 8000
     packets, seq, when = s.stream(20, 100, 100)
     mirrored(s, packets, skew_b=200)
-    # A goes down while its copy of a 280-message packet is being read
+    # A goes down while its copy of a 280-message packet is being read, and
+    # the copy is still delivered to its end
     big = s.messages(280)
     start = when + 2000
     s.add("a", build(GROUP_A, seq, big, start))
     s.add("b", build(GROUP_B, seq, big, start + 100))
     s.events.append((start + 800, 1, 0))
-    s.expect_drops.add(("a", len(s.lines["a"]) - 1))
     more, _, when = s.stream(20, seq + 280, start + 6000)
     for i, (q, m, w) in enumerate(more):
         if i < 8:
@@ -587,10 +596,135 @@ def scenario_gap_timeout():
     return s
 
 
+def scenario_core_reset_parked():
+    """A core reset while A's packet is parked ahead of a hole, then a first packet on A alone."""
+    s = Scenario("core_reset_parked", 17)
+    s.timeout = 9000
+    packets, seq, when = s.stream(14, 100, 100, sizes=(8, 8))
+    # 10 is lost on A and B falls silent from 10 on, so A's 11 waits parked
+    for i, (q, m, w) in enumerate(packets):
+        if i != 10:
+            s.add("a", build(GROUP_A, q, m, w))
+        if i < 10:
+            s.add("b", build(GROUP_B, q, m, w + 90))
+    reset = int(packets[11][2]) + 2000
+    length = 300
+    s.core_resets.append((reset, length))
+    # A's first packet after the reset starts in the first cycle after it,
+    # and B's copy of it is lost
+    when = reset + length + 2
+    for i in range(13):
+        n = 40 if i < 3 else 5
+        messages = s.messages(n)
+        s.add("a", build(GROUP_A, seq, messages, when))
+        if i > 0:
+            s.add("b", build(GROUP_B, seq, messages, when + 90))
+        seq += n
+        when += wire_cycles(58 + 32 * n) + 100
+    s.finish()
+    return s
+
+
+def scenario_core_reset_reading():
+    """A core reset while A's copy of a packet is read and B's copy is parked."""
+    s = Scenario("core_reset_reading", 18)
+    packets, seq, when = s.stream(10, 700, 100)
+    mirrored(s, packets, skew_b=200)
+    big = s.messages(280)
+    start = int(when) + 2000
+    s.add("a", build(GROUP_A, seq, big, start))
+    s.add("b", build(GROUP_B, seq, big, start + 100))
+    s.core_resets.append((start + 800, 40))
+    more, _, _ = s.stream(15, seq + 280, start + 842)
+    mirrored(s, more, skew_b=150)
+    s.finish()
+    return s
+
+
+def scenario_disable_reading():
+    """A reset that keeps the RX FIFOs while A's copy of a packet is read and B's copy is parked."""
+    s = Scenario("disable_reading", 22)
+    packets, seq, when = s.stream(10, 700, 100)
+    mirrored(s, packets, skew_b=200)
+    big = s.messages(280)
+    start = int(when) + 2000
+    s.add("a", build(GROUP_A, seq, big, start))
+    s.add("b", build(GROUP_B, seq, big, start + 100))
+    s.events.append((start + 800, 4, 40))
+    s.resume.append({"a": len(s.lines["a"]), "b": len(s.lines["b"]), "at": start + 840,
+                     "cut": True})
+    more, _, _ = s.stream(15, seq + 280, start + 4000)
+    mirrored(s, more, skew_b=150)
+    s.finish()
+    return s
+
+
+def scenario_down_parked_ahead():
+    """A goes down with its packet parked ahead of a hole, and only A carried that packet."""
+    s = Scenario("down_parked_ahead", 19)
+    s.timeout = 3000
+    packets, seq, when = s.stream(9, 300, 100, sizes=(4, 4))
+    # ka is 5, kb 6 on neither line, kc 7 and kd 8 on A only
+    for i, (q, m, w) in enumerate(packets):
+        if i != 6:
+            s.add("a", build(GROUP_A, q, m, w))
+        if i < 6:
+            s.add("b", build(GROUP_B, q, m, w + 90))
+    kd = len(s.lines["a"]) - 1
+    down = int(packets[8][2]) + 1350
+    s.events += [(down, 1, 0), (down + 1800, 1, 1)]
+    # A's kd waits unread behind the parked kc and is lost with the FIFO
+    s.expect_drops.add(("a", kd))
+    # B brings kd alone, then both lines go on
+    q, m, w = packets[8]
+    s.add("b", build(GROUP_B, q, m, w + 12600))
+    more, _, _ = s.stream(10, seq, w + 14000, sizes=(4, 20))
+    mirrored(s, more, skew_b=90)
+    s.finish()
+    return s
+
+
+def scenario_down_start_up():
+    """A goes down during the start-up wait with its first packet parked."""
+    s = Scenario("down_start_up", 20)
+    s.timeout = 9000
+    packets, _, _ = s.stream(12, 5000, 100, sizes=(4, 12))
+    first = packets[0][2]
+    s.add("a", build(GROUP_A, packets[0][0], packets[0][1], first))
+    down = int(first) + 1350
+    s.events += [(down, 1, 0), (down + 1800, 1, 1)]
+    for q, m, w in packets[1:]:
+        later = w + 15000
+        s.add("b", build(GROUP_B, q, m, later))
+        s.add("a", build(GROUP_A, q, m, later + 90))
+    s.finish()
+    return s
+
+
+def scenario_down_mid_header():
+    """The line that fills a hole goes down while the header of its packet is read."""
+    s = Scenario("down_mid_header", 21)
+    s.timeout = 8000
+    packets, _, _ = s.stream(30, 900, 100, sizes=(10, 10))
+    skew_b = -2000
+    for i, (q, m, w) in enumerate(packets):
+        s.add("a", build(GROUP_A, q, m, w + 3000))
+        if i != 15:
+            s.add("b", build(GROUP_B, q, m, w + 3000 + skew_b))
+    # 7 header words are read when A goes down
+    header = int(packets[15][2]) + 3000
+    s.events += [(header + 6, 1, 0), (header + 1500, 1, 1)]
+    s.finish()
+    return s
+
+
 def scenarios():
     return [scenario_basic(), scenario_skew(), scenario_loss(), scenario_gaps(),
             scenario_heartbeat(), scenario_filter(), scenario_regroup(), scenario_wrap(), scenario_backpressure(),
             scenario_line_down(), scenario_reset(),
+            scenario_core_reset_parked(), scenario_core_reset_reading(), scenario_disable_reading(),
+            scenario_down_parked_ahead(),
+            scenario_down_start_up(), scenario_down_mid_header(),
             scenario_rate("rate_1500", 45, 150), scenario_rate("rate_min", 1, 1500),
             scenario_rate("rate_9000", 280, 30),
             scenario_random(1), scenario_random(2), scenario_random(3),

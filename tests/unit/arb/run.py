@@ -35,10 +35,18 @@ MUTANTS = [
      "if ((settled || (waiting && timed_out)) && room)",
      "if (waiting && timed_out && room)"),
     ("down line not settled", "rtl/arb/ab_arbiter.v",
-     "wire settled = (a_live || !rxa_up) && (b_live || !rxb_up);",
+     "wire settled = (a_live || (!rxa_up && a_idle)) && (b_live || (!rxb_up && b_idle));",
      "wire settled = a_live && b_live;"),
     ("silent line settled", "rtl/arb/ab_arbiter.v",
-     "(b_live || !rxb_up);", "1'b1;"),
+     "(b_live || (!rxb_up && b_idle));", "1'b1;"),
+    ("down line settled in mid-frame", "rtl/arb/ab_arbiter.v",
+     "(a_live || (!rxa_up && a_idle))", "(a_live || !rxa_up)"),
+    ("partly read frame kept over a core reset", "rtl/arb/ab_line.v",
+     "if (fifo_rst)\n            mid_frame <= 1'b0;\n        else if (accept)",
+     "if (accept)"),
+    ("no skip after a disable", "rtl/arb/ab_line.v",
+     "state      <= mid_frame ? S_DROP : S_HEADER;",
+     "state      <= S_HEADER;"),
     ("start at the first packet seen", "rtl/arb/ab_arbiter.v",
      "if (settled || (waiting && timed_out)) begin\n"
      "                            next_known <= 1'b1;",
@@ -149,8 +157,6 @@ def judge(scenario, log):
                         f"planned {sorted(scenario.expect_drops)}")
 
     # frames of each stretch between resets, with lost frames removed
-    kept = {l: [f for i, f in enumerate(scenario.lines[l]) if (l, i) not in log["drops"]]
-            for l in ("a", "b")}
     bounds = [{"a": 0, "b": 0, "at": 0}] + scenario.resume
     if len(log["segments"]) != len(bounds):
         return problems + [f"{len(log['segments']) - 1} resets seen, {len(bounds) - 1} planned"]
@@ -164,7 +170,9 @@ def judge(scenario, log):
     counters = None
     for k, start in enumerate(bounds):
         stop = bounds[k + 1] if k + 1 < len(bounds) else None
-        lines = {l: kept[l][start[l]:stop[l] if stop else None] for l in ("a", "b")}
+        lines = {l: [f for i, f in enumerate(scenario.lines[l])
+                     if i >= start[l] and (stop is None or i < stop[l]) and (l, i) not in log["drops"]]
+                 for l in ("a", "b")}
         ops, counters = gen.arbitrate(lines, scenario.timeout, start["at"], scenario.down)
         seen = log["segments"][k]
         final = stop is None
@@ -209,6 +217,7 @@ def main():
     parser.add_argument("--mutants", action="store_true", help="also check that each mutant fails")
     parser.add_argument("--only", help="run scenarios whose name contains this")
     parser.add_argument("--build", default=BUILD, help=f"build folder (default {BUILD})")
+    parser.add_argument("--jobs", type=int, default=os.cpu_count(), help="simulations at a time")
     args = parser.parse_args()
     build = os.path.abspath(args.build)
 
@@ -223,7 +232,7 @@ def main():
     passed = failed = 0
 
     image = compile_bench(sources, build)
-    with concurrent.futures.ThreadPoolExecutor(max_workers=os.cpu_count()) as pool:
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
         jobs = {s.name: pool.submit(run_scenario, image, s, os.path.join(build, s.name))
                 for s in scenarios}
         mutant_jobs = {}

@@ -6,6 +6,7 @@ module rx_source #(
 ) (
     input  wire        clk,
     input  wire        rst,
+    input  wire        fifo_rst,
     input  wire        up,
     input  wire [31:0] cycle,
     input  wire [31:0] bubble_percent,
@@ -28,6 +29,7 @@ module rx_source #(
     integer    read_words = 0;
     integer    backlog_peak = 0;
     reg        in_frame = 1'b0;
+    reg        clearing = 1'b0;          // line went down, FIFO not yet emptied
     reg        bubble = 1'b0;
     reg [1023:0] path;
 
@@ -50,7 +52,9 @@ module rx_source #(
     assign data  = current[31:0];
     assign bytes = current[33:32];
     assign last  = current[34];
-    assign valid = visible && up && !bubble;
+    // Like the RX FIFO, a line that goes down delivers the frame being read
+    // to its end and shows no other frame until it has been emptied.
+    assign valid = visible && !fifo_rst && (in_frame || !clearing) && !bubble;
 
     // The handshake is sampled on the rising edge and the source moves on the
     // falling edge, so the DUT never sees a half-updated word.
@@ -81,8 +85,8 @@ module rx_source #(
         if (released_words - read_words > backlog_peak)
             backlog_peak = released_words - read_words;
 
-        // a line that is down loses its FIFO and everything sent meanwhile
-        if (!up) begin
+        // a core reset empties the FIFO, the frame being read included
+        if (fifo_rst) begin
             if (in_frame) begin
                 while (!words[pointer][34]) begin
                     pointer = pointer + 1;
@@ -90,25 +94,40 @@ module rx_source #(
                 end
                 pointer = pointer + 1;
                 read_words = read_words + 1;
-                $fdisplay(log_file, "drop %0s %0d", NAME, frame);
+                $fdisplay(log_file, "flush %0s %0d", NAME, frame);
                 frame = frame + 1;
                 in_frame = 1'b0;
             end
+            while (pointer < word_count && words[pointer][83:52] <= cycle) begin
+                $fdisplay(log_file, "flush %0s %0d", NAME, frame);
+                read_words = read_words + words[pointer][51:36];
+                pointer = pointer + words[pointer][51:36];
+                frame = frame + 1;
+            end
+        end
+
+        // a line that is down loses the frames not yet started
+        if (!up)
+            clearing = 1'b1;
+        if (clearing && !in_frame) begin
             while (pointer < word_count && words[pointer][83:52] <= cycle) begin
                 $fdisplay(log_file, "drop %0s %0d", NAME, frame);
                 read_words = read_words + words[pointer][51:36];
                 pointer = pointer + words[pointer][51:36];
                 frame = frame + 1;
             end
+            clearing = !up;
         end
     end
 
-    // reset cuts the frame being read
+    // A reset that keeps the FIFO cuts the frame being read, whose rest the
+    // arbiter must skip.
+    reg rst_before = 1'b1;
+
     always @(posedge clk) begin
-        if (rst && in_frame && up) begin
+        if (rst && !rst_before && !fifo_rst && in_frame)
             $fdisplay(log_file, "cut %0s %0d %0d", NAME, frame, cycle);
-            in_frame = 1'b0;
-        end
+        rst_before = rst;
     end
 
 endmodule
@@ -119,6 +138,7 @@ module tb_arbiter;
     always #5.555 clk = !clk;
 
     reg        rst = 1'b1;
+    reg        fifo_rst = 1'b0;          // the power-up reset keeps frames released at cycle 0
     reg [31:0] cycle = 0;
     integer    log_file;
     reg [1023:0] log_path;
@@ -180,13 +200,15 @@ module tb_arbiter;
     wire [31:0] cnt_filtered, cnt_duplicates, cnt_gaps, cnt_msgs_lost, cnt_msgs_in, cnt_unsupported;
 
     rx_source #(.NAME ("a")) source_a (
-        .clk (clk), .rst (rst), .up (rxa_up), .cycle (cycle), .bubble_percent (bubble_percent),
+        .clk (clk), .rst (rst), .fifo_rst (fifo_rst), .up (rxa_up), .cycle (cycle),
+        .bubble_percent (bubble_percent),
         .data (rxa_data), .bytes (rxa_bytes), .last (rxa_last), .valid (rxa_valid),
         .ready (rxa_ready), .idle (a_idle), .log_file (log_file)
     );
 
     rx_source #(.NAME ("b")) source_b (
-        .clk (clk), .rst (rst), .up (rxb_up), .cycle (cycle), .bubble_percent (bubble_percent),
+        .clk (clk), .rst (rst), .fifo_rst (fifo_rst), .up (rxb_up), .cycle (cycle),
+        .bubble_percent (bubble_percent),
         .data (rxb_data), .bytes (rxb_bytes), .last (rxb_last), .valid (rxb_valid),
         .ready (rxb_ready), .idle (b_idle), .log_file (log_file)
     );
@@ -194,6 +216,7 @@ module tb_arbiter;
     ab_arbiter dut (
         .clk              (clk),
         .rst              (rst),
+        .fifo_rst         (fifo_rst),
         .rxa_data         (rxa_data),
         .rxa_bytes        (rxa_bytes),
         .rxa_last         (rxa_last),
@@ -230,6 +253,7 @@ module tb_arbiter;
     // EVENTS
     integer next_event = 0;
     integer reset_left = 8;
+    integer flush_left = 0;
     reg     stalled = 1'b0;
     reg     after_reset = 1'b0;
 
@@ -269,10 +293,20 @@ module tb_arbiter;
                     reset_left = events[next_event][23:0];
                     $fdisplay(log_file, "reset %0d", cycle);
                 end
+                // The partition's reset ends a cycle after the FIFO's
+                8'd5: begin
+                    reset_left = events[next_event][23:0] + 1;
+                    flush_left = events[next_event][23:0];
+                    $fdisplay(log_file, "reset %0d", cycle);
+                end
                 default: ;
             endcase
             next_event = next_event + 1;
         end
+
+        fifo_rst <= flush_left > 0;
+        if (flush_left > 0)
+            flush_left = flush_left - 1;
 
         if (reset_left > 0) begin
             rst <= 1'b1;

@@ -10,6 +10,8 @@ iverilog -g2012 -Wall -Wno-timescale -o "$out/mgmt_tb.vvp" \
   "$root/tests/unit/mgmt/mgmt_tb.v" "$root"/rtl/mgmt/*.v
 iverilog -g2012 -Wall -Wno-timescale -Pmgmt_tb.SNAPSHOT=1 -o "$out/mgmt_upgrade_tb.vvp" \
   "$root/tests/unit/mgmt/mgmt_tb.v" "$root"/rtl/mgmt/*.v
+iverilog -g2012 -Wall -Wno-timescale -o "$out/link_silence_tb.vvp" \
+  "$root/tests/unit/mgmt/link_silence_tb.v" "$root/rtl/mgmt/link_supervisor.v"
 iverilog -g2012 -Wno-timescale -o "$out/resets_tb.vvp" \
   "$root/tests/unit/mgmt/resets_tb.v" "$root/rtl/top/clocks.v" \
   "$root/rtl/mac/clk_present.v" "$root/rtl/mac/mac_sync.v" "$root/tb/models/ecp5_prims.v"
@@ -22,7 +24,7 @@ iverilog -g2012 -Wno-timescale -o "$out/sram_phy_short_tb.vvp" \
 iverilog -g2012 -Wno-timescale -o "$out/sram_phy_long_tb.vvp" \
   -Psram_phy_tb.OUT_DELAY=6.0 -Psram_phy_tb.BACK_DELAY=1.0 -Psram_phy_tb.SRAM_TCO=3.2 $sram_sources
 
-(cd "$out" && for bench in mgmt_tb mgmt_upgrade_tb resets_tb sram_phy_short_tb sram_phy_long_tb; do
+(cd "$out" && for bench in mgmt_tb mgmt_upgrade_tb link_silence_tb resets_tb sram_phy_short_tb sram_phy_long_tb; do
    vvp -n $bench.vvp
  done) | tee "$out/unit_mgmt.log"
 
@@ -33,7 +35,7 @@ import sys
 
 summaries = re.findall(r"^(\d+) passed, (\d+) failed$", open(sys.argv[1]).read(), re.M)
 passed = sum(int(p) for p, _ in summaries)
-failed = sum(int(f) for _, f in summaries) + (5 - len(summaries))
+failed = sum(int(f) for _, f in summaries) + (6 - len(summaries))
 print(f"{passed} passed, {failed} failed")
 sys.exit(1 if failed else 0)
 PY
