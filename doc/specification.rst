@@ -1035,7 +1035,8 @@ head and tail slot and a pending bit per level. At the head, ``prev`` points
 at the entry itself, and at the tail ``next`` points at the entry itself. When
 the head or tail is unlinked, the new end's link is patched to point at
 itself, and a move rewrites a self-link to the new slot. The flush pops
-sealed lists from the head and leaves the new head's ``prev`` pointing at the
+sealed lists from the head (from the tail after an uncorrectable record, see
+ECC) and leaves the new head's ``prev`` pointing at the
 popped slot. That link is never followed, because nothing is linked at the
 head of a sealed list and a sealed entry is never unlinked. A move therefore
 finds whether its entry is a list end from the directory (the head and tail
@@ -1113,6 +1114,14 @@ the annex), and the new open record gets a new annex if its state needs one.
 A record may have an annex only if its index is 0 or 4,095 or its stored
 quantity is 0xFFFFFF. The flush looks the annex up for such a record and
 takes the record's own fields when none is found.
+
+Execute counts the annexes of each side that are not hidden. The count rises
+where an annex is made, falls where one is freed or hidden, and is cleared
+with the table. A message on a pending record at index 0 or 4,095 looks its
+annex up only while the count of the record's side is not zero, and a message
+on a record whose stored quantity is 0xFFFFFF always does. The count can run
+above the true number (the annex of a record dropped for an uncorrectable
+error is never freed) but never below it.
 
 Hidden entries and annexes are hashed under the order ID like orders (annexes
 with another primary bucket, see Hashing), so they are found, inserted and
@@ -1318,6 +1327,20 @@ corrected, with two exceptions that a single flipped bit cannot mislead:
   the ID's key and kind and no tag holds an invalid code. Any such near match
   is read in full first.
 
+When the flush pops a pending or hidden record whose full read is
+uncorrectable, it publishes nothing for it and writes the slot empty, so no
+record of the sealed interval stays behind. The record's next link cannot be
+trusted, so the flush pops the rest of that level from its tail backwards
+along the prev links, down to the record whose prev is the damaged slot, and
+then goes on with the next level. A second uncorrectable record met on that
+walk ends the level, and the records between the two stay in the table
+unpublished. A subscriber therefore misses the damaged order's change for
+that interval and receives the records behind it in reverse order within
+their level, which leaves its book as the full feed's apart from that order,
+because it places orders by price and stamp. The damaged order is gone from
+the store, so a later message on it counts as a protocol error. LIVE_ORDERS
+still includes it.
+
 Check bits are computed in one of two ways, and never from a field value as
 read:
 
@@ -1447,7 +1470,9 @@ moves by 0.2 cycles.
 
 The flush term assumes it runs at output line rate, 3.70 M records per second,
 at 5 cycles per record. Records on the edge levels cost more and are not part
-of the rated mixes. The rated input therefore needs the bus 78% to 84% busy,
+of the rated mixes. A message on a pending record at index 0 or 4,095 costs
+an annex lookup only while an annex of its side exists, so messages on the
+edge levels of a book without annexes keep the rated input. The rated input therefore needs the bus 78% to 84% busy,
 and the book build leaves the least margin. The
 controller issues one word per cycle and the engine must overlap messages to
 keep it that busy. The measured target for the controller's occupancy under
@@ -2027,14 +2052,16 @@ Boundary and flush (engine and flush sequencer):
      - its answer
    * - ``frec_req_valid/ready``, ``frec_req_level[12:0]``
      - in
-     - pop the head record of a sealed level list, asserted only while the
+     - pop the next record of a sealed level list, asserted only while the
        packetizer has room for the record
    * - ``frec_valid/ready``
      - out
      - the record popped, taken in the cycle it is valid
    * - ``frec_type[2:0]``
      - out
-     - 1 add, 2 replace, 3 reduce, 4 delete, or 0 when the level is empty
+     - 1 add, 2 replace, 3 reduce, 4 delete, or 7 when the answer carries no
+       record and only ends the level. The flush walk publishes types 1 to 4
+       and takes any other answer without a message.
    * - ``frec_side``, ``frec_id``, ``frec_price``, ``frec_qty``,
        ``frec_stamp[39:0]``, ``frec_outside``, ``frec_level_empty``
      - out

@@ -587,12 +587,17 @@ def check_damage(report, out_dir, tag, partition, damaged, checker):
         report.fail("%s: order %d is named as damaged after sequence %d, which no interval end covers"
                     % (tag, order_id, seq))
     registers = register_map(read_json(os.path.join(out_dir, "summary.json")))
-    expected = {"ecc_fatal": len(checker.dropped), "protocol_errors": checker.engine.counters["protocol_errors"]}
-    for name, value in expected.items():
-        address = counter_address(partition, name)
-        if registers.get(address) != value:
-            report.fail("%s: counter %s is %s, the model with %d damaged records dropped gives %d"
-                        % (tag, name, registers.get(address), len(checker.dropped), value))
+    # ECC_FATAL counts uncorrectable reads, and the flush may read a damaged
+    # slot once for each pop of its level until the slot is freed.
+    fatal = registers.get(counter_address(partition, "ecc_fatal"))
+    if fatal is None or fatal < len(checker.dropped):
+        report.fail("%s: counter ecc_fatal is %s, below the %d damaged records dropped"
+                    % (tag, fatal, len(checker.dropped)))
+    errors = checker.engine.counters["protocol_errors"]
+    if registers.get(counter_address(partition, "protocol_errors")) != errors:
+        report.fail("%s: counter protocol_errors is %s, the model with %d damaged records dropped gives %d"
+                    % (tag, registers.get(counter_address(partition, "protocol_errors")), len(checker.dropped),
+                       errors))
 
 
 def emulated_output(out_dir):

@@ -58,6 +58,8 @@ module flush_walk (
     localparam S_POP_WAIT  = 3'd6;
     localparam S_END_MSG   = 3'd7;
 
+    localparam [2:0] FR_NONE = 3'd7;        // answer to a pop that carries no record
+
     reg  [2:0]  state;
     reg         busy;
     reg         book_reset_due;     // first interval after reset
@@ -73,6 +75,10 @@ module flush_walk (
 
     wire seal_taken = seal & ~busy & (state == S_IDLE);
     wire msg_fire   = msg_valid & msg_ready;
+
+    // Only record types 1 to 4 are published. Any other answer to a pop is
+    // taken without a message, so an undefined type never leaves.
+    wire frec_publish = frec_type >= `FR_ADD && frec_type <= `FR_DELETE;
 
     // The engine must not seal while the publisher is in reset, so busy is
     // set by the reset and falls in the first cycle after it. The flag leaves
@@ -101,10 +107,10 @@ module flush_walk (
     // execute never decides a record that then waits for the output.
     assign ffs_req          = (state == S_FFS_REQ) & ~rst;
     assign frec_req_valid   = (state == S_POP_REQ) & msg_room & ~rst;
-    assign frec_ready       = (state == S_POP_WAIT) & msg_ready & ~rst;
+    assign frec_ready       = (state == S_POP_WAIT) & (msg_ready | ~frec_publish) & ~rst;
     assign msg_interval_end = (state == S_END_MSG);
     assign msg_valid        = (state == S_RESET_MSG) | (state == S_GAP_MSG) | (state == S_END_MSG) |
-                              ((state == S_POP_WAIT) & frec_valid);
+                              ((state == S_POP_WAIT) & frec_valid & frec_publish);
 
     always @(posedge clk) begin
         if (rst) begin
@@ -176,7 +182,7 @@ module flush_walk (
                     state <= S_POP_WAIT;
 
             S_POP_WAIT:
-                if (msg_fire)
+                if (frec_valid && frec_ready)
                     state <= frec_level_empty ? S_FFS_REQ : S_POP_REQ;
 
             S_END_MSG:
@@ -227,13 +233,12 @@ module flush_walk (
             reset_seen <= 1'b1;
 
     always @(posedge clk)
-        if (reset_seen && !rst && state == S_POP_WAIT && frec_valid && !msg_ready)
+        if (reset_seen && !rst && state == S_POP_WAIT && frec_valid && frec_publish && !msg_ready)
             $error("flush_walk: a popped record waits for the packetizer");
 
-    // A record type outside 1 to 4 would leave as an undefined conflated type
+    // A record of a type outside 1 to 4 is refused above, and must never come
     always @(posedge clk)
-        if (reset_seen && !rst && state == S_POP_WAIT && frec_valid &&
-            (frec_type < `FR_ADD || frec_type > `FR_DELETE))
+        if (reset_seen && !rst && state == S_POP_WAIT && frec_valid && !frec_publish && frec_type != FR_NONE)
             $error("flush_walk: a popped record has type %0d, which has no conflated message", frec_type);
 `endif
 

@@ -193,6 +193,7 @@ module execute #(
     localparam [2:0] O_DELETE  = `SOP_DELETE;
 
     localparam [1:0] OPK_NONE = 2'd0, OPK_DRAIN = 2'd2;
+    localparam [2:0] FR_NONE = 3'd7;        // answer to a pop that carries no record
     localparam [1:0] RQ_READ = 2'd0, RQ_WRITE = 2'd1, RQ_PATCH = 2'd2;
 
     function [134:0] pending_slot;
@@ -370,6 +371,7 @@ module execute #(
     localparam [9:0]
         E_INIT        = {G_POST, 6'd0},
         E_IDLE        = {G_NONE, 6'd1},
+        E_POP_DROP    = {G_POST, 6'd2},
         E_LOAD        = {G_NONE, 6'd3},
         E_FIXCOMP     = {G_POST, 6'd4},
         E_STASH       = {G_NONE, 6'd5},
@@ -858,6 +860,14 @@ module execute #(
                      !cur_qty_big;
     wire        op_side_new = cur_type == `OP_ADD ? cur_side : base_side;
 
+    // LIVE ANNEXES
+    // Non-hidden annexes of each side, counted where one is created, freed
+    // or hidden. A pending record on an edge level is looked up for its
+    // annex only while its side has one. The count may run high (an annex
+    // left with a dropped record is never freed), which only costs lookups.
+    reg [18:0] annex_live [0:1];
+    reg [1:0]  annex_none;                  // annex_live is zero
+
     // Annex test of E_DECIDE
     // Registered in every cycle from values that are settled a cycle before
     // E_DECIDE, so the decision's enable leaves out the record's field
@@ -867,7 +877,8 @@ module execute #(
 
     always @(posedge clk) begin
         alook_due  <= !cur_drain && !an_done &&
-                      (rec_pending && (`SLOT_INDEX(rec_data) == 12'd0 || `SLOT_INDEX(rec_data) == 12'd4095 ||
+                      (rec_pending && ((`SLOT_INDEX(rec_data) == 12'd0 || `SLOT_INDEX(rec_data) == 12'd4095) &&
+                                           !annex_none[`SLOT_SIDE(rec_data)] ||
                                        `SLOT_QTY24(rec_data) == 24'hFF_FFFF) ||
                        (cur_type == `OP_ADD || cur_type == `OP_AMEND) &&
                            ((op_side_new ? ask_ladder[12] : bid_ladder[12]) || cur_qty_big) ||
@@ -1271,6 +1282,13 @@ module execute #(
     reg          pop_last;
     reg          pop_fix;                   // the lane's read came back corrected
     reg          pop_again;                 // the head was read again by execute
+    reg          pop_back;                  // this pop takes the tail of a level with a damaged record
+    reg  [17:0]  drop_slot;                 // slot that E_POP_DROP writes empty
+    reg          drop_more;                 // then the damaged slot of the backward walk
+    reg          drop_answer;               // then answer the flush without a record
+    reg          back_on;                   // the level below is walked from its tail
+    reg  [12:0]  back_level;
+    reg  [17:0]  back_stop;                 // damaged slot, the walk ends at the record behind it
     /* verilator lint_off UNUSEDSIGNAL */
     reg  [134:0] pop_rec;                   // whole slot image of the popped record
     /* verilator lint_on UNUSEDSIGNAL */
@@ -1310,10 +1328,14 @@ module execute #(
 
     reg          pop_keep;                  // a pending record of the sealed interval, or a hidden one
     reg          pop_edge;                  // not a delete, and on an edge level or saturated
+    reg          pop_dead;                  // the full read was uncorrectable
+    reg          pop_first;                 // no record lies ahead of the popped one
 
     always @(posedge clk) begin
-        pop_keep <= pop_loading ? pop_keep_test(pop_data, pop_bad, open_iv) : pop_keep_test(rbuf[0], rbad[0], open_iv);
-        pop_edge <= pop_loading ? pop_edge_test(pop_data) : pop_edge_test(rbuf[0]);
+        pop_keep  <= pop_loading ? pop_keep_test(pop_data, pop_bad, open_iv) : pop_keep_test(rbuf[0], rbad[0], open_iv);
+        pop_edge  <= pop_loading ? pop_edge_test(pop_data) : pop_edge_test(rbuf[0]);
+        pop_dead  <= pop_loading ? pop_bad : rbad[0];
+        pop_first <= `SLOT_PREV(rbuf[0]) == back_stop || `SLOT_PREV(rbuf[0]) == pop_slot_r;
     end
 
     /* verilator lint_off UNUSEDSIGNAL */
@@ -1519,6 +1541,7 @@ module execute #(
                 else
                     post_data <= {K_ORDER, 1'b1, O_CLEAN, pop_rec[128:0]};
             E_POP_AFREE[5:0]:   post_data <= {6'd0, an_data[128:0]};
+            E_POP_DROP[5:0]:    post_data <= 135'd0;
             E_DRAIN_WRITE[5:0]: post_data <= clean_slot({free_alternate, lk_rem}, st_data[104], st_data[39:0],
                                                         st_data[103:72], st_data[71:40]);
             default: ;
@@ -1660,6 +1683,7 @@ module execute #(
             if (seal_now) begin
                 seal    <= 1'b1;
                 open_iv <= ~open_iv;
+                back_on <= 1'b0;
             end else if (start_pop) begin
                 turn_pop <= 1'b0;
                 state    <= E_POP_CHECK;
@@ -2115,6 +2139,10 @@ module execute #(
             post_kind  <= RQ_WRITE;
             post_slot  <= an_slot;
             post_mask  <= 4'b0001;
+            if (annex_live[`SLOT_SIDE(an_data)] != 19'd0) begin
+                annex_live[`SLOT_SIDE(an_data)] <= annex_live[`SLOT_SIDE(an_data)] - 19'd1;
+                annex_none[`SLOT_SIDE(an_data)] <= annex_live[`SLOT_SIDE(an_data)] == 19'd1;
+            end
             state      <= act_an_write ? E_AWRITE : E_FINISH;
         end
 
@@ -2129,8 +2157,15 @@ module execute #(
             end else begin
                 post_mask <= act_an_create ? 4'b1111 : changed_words(an_data[107:0], new_annex[107:0]);
             end
-            if (act_an_create)
-                cnt_occupancy <= cnt_occupancy + 32'd1;
+            if (act_an_create) begin
+                cnt_occupancy         <= cnt_occupancy + 32'd1;
+                annex_live[act_side]  <= annex_live[act_side] + 19'd1;
+                annex_none[act_side]  <= 1'b0;
+            end
+            if (act_an_free && annex_live[`SLOT_SIDE(an_data)] != 19'd0) begin
+                annex_live[`SLOT_SIDE(an_data)] <= annex_live[`SLOT_SIDE(an_data)] - 19'd1;
+                annex_none[`SLOT_SIDE(an_data)] <= annex_live[`SLOT_SIDE(an_data)] == 19'd1;
+            end
             state <= E_FINISH;
         end
 
@@ -2567,11 +2602,27 @@ module execute #(
             inverse_in  <= slot_permuted(pop_slot[17:1], `SLOT_KEY(pop_data));
             pop_slot_r  <= pop_head;
             pop_last    <= pop_head == pop_tail;
+            pop_back    <= 1'b0;
             an_found    <= 1'b0;
             if (!pop_listed) begin
-                frec_type        <= 3'd0;
+                frec_type        <= FR_NONE;
                 frec_level_empty <= 1'b1;
-                state            <= E_POP_OUT;
+                back_on          <= 1'b0;
+                drop_slot        <= back_stop;
+                drop_more        <= 1'b0;
+                drop_answer      <= 1'b1;
+                state            <= back_on ? E_POP_DROP : E_POP_OUT;
+            end else if (back_on && pop_level == back_level) begin
+                pop_fix    <= 1'b0;
+                pop_again  <= 1'b1;
+                pop_back   <= 1'b1;
+                pop_slot_r <= pop_tail;
+                mu_slot[0] <= pop_tail;
+                mu_need    <= 8'b00000001;
+                mu_full    <= 4'b0001;
+                mu_start   <= 1'b1;
+                mem_ret    <= E_POP_EVAL;
+                state      <= E_MEMWAIT;
             end else if (pop_fresh) begin
                 state <= E_POP_EVAL;
             end else begin
@@ -2586,23 +2637,42 @@ module execute #(
             end
         end
 
-        // A record that cannot be trusted ends the level's list here. Only a
-        // record on an edge level or with a saturated quantity can have an
-        // annex, and a delete never keeps one.
+        // An uncorrectable record is dropped unpublished. The records behind
+        // it are then popped from the level's tail backwards, because its
+        // next link cannot be trusted. Its slot is written empty only when
+        // that walk ends: until then a move of the record behind it may patch
+        // its next link, which must not land in a slot taken by a new record.
+        // A second dropped record, or a readable record that is not pending
+        // in the sealed interval, ends the level, and the flush is answered
+        // without a record. Only a record on an edge level or with a
+        // saturated quantity can have an annex, and a delete never keeps one.
         E_POP_EVAL[5:0]:
             if (!pop_keep) begin
-                frec_type         <= 3'd0;
-                frec_level_empty  <= 1'b1;
-                dir_wr_valid      <= 1'b1;
-                dir_wr_level      <= pop_level_r;
-                dir_wr_parity     <= ~open_iv;
-                dir_wr_clear      <= 1'b1;
-                dir_wr_head       <= 1'b0;
-                dir_wr_tail       <= 1'b0;
-                dir_wr_set        <= 1'b0;
-                state             <= E_POP_OUT;
+                if (!pop_dead || pop_back || pop_last) begin
+                    frec_type        <= FR_NONE;
+                    frec_level_empty <= 1'b1;
+                    dir_wr_valid     <= 1'b1;
+                    dir_wr_level     <= pop_level_r;
+                    dir_wr_parity    <= ~open_iv;
+                    dir_wr_clear     <= 1'b1;
+                    dir_wr_head      <= 1'b0;
+                    dir_wr_tail      <= 1'b0;
+                    dir_wr_set       <= 1'b0;
+                    back_on          <= 1'b0;
+                    drop_slot        <= pop_dead ? pop_slot_r : back_stop;
+                    drop_more        <= pop_dead && pop_back;
+                    drop_answer      <= 1'b1;
+                    state            <= pop_dead || pop_back ? E_POP_DROP : E_POP_OUT;
+                end else begin
+                    back_on    <= 1'b1;
+                    back_level <= pop_level_r;
+                    back_stop  <= pop_slot_r;
+                    state      <= E_POP_CHECK;
+                end
             end else begin
                 pop_rec <= rbuf[0];
+                if (pop_back)
+                    pop_last <= pop_first;
                 if (pop_again)
                     inverse_in <= slot_permuted_by(pop_slot_r[17:1], `SLOT_KEY(rbuf[0]), rbuf_alt[0]);
                 if (pop_again || pop_edge)
@@ -2684,6 +2754,10 @@ module execute #(
             post_mask     <= 4'b0001;
             cnt_occupancy <= cnt_occupancy - 32'd1;
             free_event    <= 1'b1;
+            if (!an_data[132] && annex_live[`SLOT_SIDE(an_data)] != 19'd0) begin
+                annex_live[`SLOT_SIDE(an_data)] <= annex_live[`SLOT_SIDE(an_data)] - 19'd1;
+                annex_none[`SLOT_SIDE(an_data)] <= annex_live[`SLOT_SIDE(an_data)] == 19'd1;
+            end
             state         <= E_POP_DIRW;
         end
 
@@ -2693,13 +2767,32 @@ module execute #(
             dir_wr_level      <= pop_level_r;
             dir_wr_parity     <= ~open_iv;
             dir_wr_clear      <= pop_last;
-            dir_wr_head       <= !pop_last;
-            dir_wr_tail       <= 1'b0;
+            dir_wr_head       <= !pop_last && !pop_back;
+            dir_wr_tail       <= !pop_last && pop_back;
             dir_wr_set        <= 1'b0;
             dir_wr_head_value <= `SLOT_NEXT(pop_rec);
+            dir_wr_tail_value <= `SLOT_PREV(pop_rec);
             frec_valid        <= 1'b1;
             pop_retire        <= 1'b1;
-            state             <= E_IDLE;
+            drop_slot         <= back_stop;
+            drop_more         <= 1'b0;
+            drop_answer       <= 1'b0;
+            if (pop_back && pop_last)
+                back_on <= 1'b0;
+            state             <= pop_back && pop_last ? E_POP_DROP : E_IDLE;
+        end
+
+        // Dropped record
+        E_POP_DROP[5:0]: begin
+            post_valid    <= 1'b1;
+            post_kind     <= RQ_WRITE;
+            post_slot     <= drop_slot;
+            post_mask     <= 4'b1111;
+            cnt_occupancy <= cnt_occupancy - 32'd1;
+            free_event    <= 1'b1;
+            drop_slot     <= back_stop;
+            drop_more     <= 1'b0;
+            state         <= drop_more ? E_POP_DROP : drop_answer ? E_POP_OUT : E_IDLE;
         end
 
         E_POP_OUT[5:0]: begin
@@ -2768,6 +2861,10 @@ module execute #(
             stash_remove        <= 1'b0;
             st_req              <= 1'b0;
             free_event          <= 1'b0;
+            back_on             <= 1'b0;
+            annex_live[0]       <= 19'd0;
+            annex_live[1]       <= 19'd0;
+            annex_none          <= 2'b11;
             post_valid          <= 1'b0;
             head_retire         <= 1'b0;
             pop_retire          <= 1'b0;
@@ -2801,6 +2898,7 @@ module execute #(
         case (code)
             6'd0 : state_name = "INIT";
             6'd1 : state_name = "IDLE";
+            6'd2 : state_name = "POP_DROP";
             6'd3 : state_name = "LOAD";
             6'd4 : state_name = "FIXCOMP";
             6'd5 : state_name = "STASH";
@@ -3143,14 +3241,30 @@ module execute #(
     // Annex test in E_DECIDE
     always @(posedge clk)
         if (!rst && sim_reset_seen && state == E_DECIDE &&
-            alook_now != (!cur_drain && !an_done && (rec_pending && (`SLOT_INDEX(rec_data) == 12'd0 ||
-                                                                     `SLOT_INDEX(rec_data) == 12'd4095 ||
+            alook_now != (!cur_drain && !an_done && (rec_pending && ((`SLOT_INDEX(rec_data) == 12'd0 ||
+                                                                      `SLOT_INDEX(rec_data) == 12'd4095) &&
+                                                                     annex_live[`SLOT_SIDE(rec_data)] != 19'd0 ||
                                                                      `SLOT_QTY24(rec_data) == 24'hFF_FFFF) ||
                                                      (cur_type == `OP_ADD || cur_type == `OP_AMEND) &&
                                                          (op_ladder[12] || cur_qty[31:24] != 8'd0) ||
                                                      (rec_clean || !rec_found && st_hit_r) &&
                                                          (base_outside || base_qty[31:24] != 8'd0))))
             $error("execute: alook_due or alook_base does not follow the decision inputs in E_DECIDE");
+
+    // Live annex count
+    // A non-hidden annex that a lookup finds, or that is freed or hidden,
+    // must be counted, or a skipped edge lookup could have missed it.
+    always @(posedge clk)
+        if (!rst && sim_reset_seen && !dir_gate && !mu_gate && !post_gate) begin
+            if ((state == E_AEVAL || state == E_POP_AEVAL && !an_want_hidden) && an_match != 4'd0 &&
+                    annex_live[`SLOT_SIDE(rbuf[an_way])] == 19'd0)
+                $error("execute: a lookup found an annex on a side that counts none");
+            if ((state == E_AHIDE || state == E_AWRITE && act_an_free ||
+                 state == E_POP_AFREE && !an_data[132]) && annex_live[`SLOT_SIDE(an_data)] == 19'd0)
+                $error("execute: an annex is freed or hidden on a side that counts none");
+            if (annex_none != {annex_live[1] == 19'd0, annex_live[0] == 19'd0})
+                $error("execute: annex_none does not follow annex_live");
+        end
 
     // E_BASE's early batch test, registered in E_EVAL
     always @(posedge clk)

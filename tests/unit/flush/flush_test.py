@@ -91,7 +91,8 @@ def expected_segments(scenario):
         if item["gap_count"]:
             messages.append(gap_message(item["gap_count"], item["gap_first"], item["gap_lost"]))
         for record in sorted(item["records"], key=lambda r: (r["side"], r["index"])):
-            messages.append(order_message(record))
+            if 1 <= record["type"] <= 4:
+                messages.append(order_message(record))
         messages.append(interval_end_message(number, item["flags"], len(messages), item["last_seq"]))
         for start in range(0, len(messages), limit):
             chunk = messages[start:start + limit]
@@ -410,6 +411,23 @@ def build_scenarios():
     ring_end = random.Random(511)
     tests.append(scenario("ring_end_511", ring_end, base_config(ring_end, max_msgs=279),
                           [random_interval(ring_end, 511)]))
+
+    # Answers without a record (type 7) publish nothing. Undefined types 0, 5
+    # and 6 publish nothing either, and each one raises the simulation check.
+    blank = random.Random(7)
+    answers = [random_interval(blank, n, level_count=6) for n in (30, 12, 1)]
+    for item in answers:
+        for record in item[1]["records"]:
+            if blank.random() < 0.3:
+                record["type"] = 7
+    answers[2][1]["records"][0]["type"] = 7
+    tests.append(scenario("no_record_answers", blank, base_config(blank, tx_ready_pct=60, frec_latency=3),
+                          answers))
+    undefined = [random_interval(blank, 25, level_count=5)]
+    for k, record in enumerate(undefined[0][1]["records"][:6]):
+        record["type"] = (0, 5, 6)[k % 3]
+    tests.append(scenario("undefined_types_refused", blank, base_config(blank, tx_ready_pct=70), undefined,
+                          expect_errors=6))
     return tests
 
 
@@ -438,6 +456,10 @@ def main():
                 command.append("+verilator+coverage+file+" + os.path.join(args.out, item["name"] + ".dat"))
             result = subprocess.run(command, capture_output=True, text=True, timeout=300)
             failures = [] if result.returncode == 0 else ["vvp exit %d" % result.returncode]
+            checks = [line for line in result.stdout.splitlines() if line.startswith("ERROR")]
+            if len(checks) != item.get("expect_errors", 0):
+                failures.append("%d simulation checks failed, %d expected" % (len(checks), item.get("expect_errors", 0)))
+                failures += checks[:4]
             if os.path.exists(out_path):
                 failures += check(item, out_path)
             else:

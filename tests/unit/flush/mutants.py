@@ -36,6 +36,8 @@ MUTANTS = [
      "assign tx_valid = ~rst & (out_count != 3'd0);", "assign tx_valid = (out_count != 3'd0);"),
     ("slip_not_counted", "flush_walk.v",
      "if (bnd_timer && !seal && cnt_slip_cycles", "if (bnd_timer && seal && cnt_slip_cycles"),
+    ("blank_answer_published", "flush_walk.v",
+     "((state == S_POP_WAIT) & frec_valid & frec_publish)", "((state == S_POP_WAIT) & frec_valid)"),
 ]
 
 

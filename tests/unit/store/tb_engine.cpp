@@ -201,6 +201,7 @@ struct Options {
     int min_latency = 2, max_latency = 6;
     bool bus_words = false;             // one word per cycle, as the SRAM controller issues them
     uint32_t occ_threshold = 0, stash_threshold = 0, pending_cap = 0;
+    bool allow_blank = false;           // a pop may be answered without a record
 };
 
 struct Bench {
@@ -223,6 +224,8 @@ struct Bench {
     std::deque<Response> responses;
     uint64_t last_due = 0;
     uint64_t flips_injected = 0, fatal_injected = 0, fatal_delivered = 0;
+    std::set<uint32_t> damaged;         // slots whose full reads fail until the whole slot is written
+    std::set<uint32_t> damaged_ids;     // orders in those slots when the interval was sealed
 
     // operations
     std::deque<Op> ops;
@@ -349,6 +352,7 @@ struct Bench {
                        (unsigned long long)field(d, 113, 16), (unsigned long long)field(d, 90, 18),
                        (unsigned long long)field(d, 72, 18), slot_id(slot, d));
             mem[slot] = d;
+            if (mask == 0xF) damaged.erase(slot);
             return;
         }
         if (kind == 2) {
@@ -393,6 +397,14 @@ struct Bench {
         if (mask == 0x1) {
             // Word 0 alone, uncorrected, so a stored error in it shows.
             r.data = Slot{};
+            responses.push_back(r);
+            return;
+        }
+        if (damaged.count(slot)) {
+            r.uncorrectable = true;
+            fatal_injected++;
+            for (auto &w : r.data) w ^= (uint32_t)rng();
+            r.data[4] &= 0x7F;
             responses.push_back(r);
             return;
         }
@@ -480,6 +492,7 @@ struct Bench {
                     fail("gap information differs from the model");
                 expected = model.seal();
                 expected_pos = 0;
+                drop_damaged();
                 busy = true;
                 bnd_timer = false;
                 fside = 0;
@@ -533,8 +546,42 @@ struct Bench {
         }
     }
 
+    // A damaged record is not published. The records behind it in its level
+    // come from the tail backwards, up to a second damaged record, and those
+    // between the two are left. The dropped and the left orders leave the book.
+    void drop_damaged() {
+        std::vector<Published> out;
+        for (size_t i = 0; i < expected.size();) {
+            size_t end = i;
+            while (end < expected.size() && expected[end].level == expected[i].level) end++;
+            size_t first = end;
+            for (size_t k = i; k < end; k++)
+                if (damaged_ids.count(expected[k].id)) { first = k; break; }
+            size_t second = first;
+            for (size_t k = end; k > first + 1; k--)
+                if (damaged_ids.count(expected[k - 1].id)) { second = k - 1; break; }
+            for (size_t k = i; k < first; k++) out.push_back(expected[k]);
+            for (size_t k = end; k > second + 1; k--) out.push_back(expected[k - 1]);
+            for (size_t k = first + 1; k < second; k++) model.orders.erase(expected[k].id);
+            i = end;
+        }
+        for (uint32_t id : damaged_ids) model.orders.erase(id);
+        damaged_ids.clear();
+        expected = out;
+    }
+
+    bool blank_due = false;             // the last record of a level came without the level's end
+
     void check_record() {
         char text[256];
+        if (dut->frec_type == 7) {
+            bool level_done = expected_pos == expected.size() || expected[expected_pos].level != flevel;
+            if (!opt.allow_blank) fail("a pop answered without a record");
+            else if (!dut->frec_level_empty || !level_done) fail("a pop answered without a record before its level ends");
+            blank_due = false;
+            return;
+        }
+        if (blank_due) fail("a record follows the last of its level without the level's end");
         if (expected_pos >= expected.size()) {
             snprintf(text, sizeof text, "record popped beyond the expected list: type %u id %08x level %04x", dut->frec_type,
                      dut->frec_id, flevel);
@@ -548,7 +595,8 @@ struct Bench {
             bad = bad || dut->frec_side != (uint32_t)e.side || (int32_t)dut->frec_price != e.price ||
                   dut->frec_qty != e.qty || dut->frec_stamp != e.stamp || (bool)dut->frec_outside != e.outside;
         bool last_of_level = expected_pos == expected.size() || expected[expected_pos].level != e.level;
-        if ((bool)dut->frec_level_empty != last_of_level) bad = true;
+        if (opt.allow_blank && last_of_level && !dut->frec_level_empty) blank_due = true;
+        else if ((bool)dut->frec_level_empty != last_of_level) bad = true;
         if (bad) {
             snprintf(text, sizeof text,
                      "record %zu: got type %u id %08x level %04x price %d qty %u stamp %llu empty %u, "
@@ -764,6 +812,16 @@ struct Bench {
         for (int s = 0; s < SLOTS; s++)
             if (flip[s] && reported[s]) { fail("a corrected slot was not written back"); break; }
         if (dut->cnt_uncorrectable != fatal_delivered) fail("cnt_uncorrectable differs from the errors delivered");
+        if (!damaged.empty()) fail("a damaged slot was not written whole");
+    }
+
+    // Slot of an order in the table, or -1
+    int slot_of(uint32_t id) {
+        for (int s = 0; s < SLOTS; s++) {
+            int ks = (int)field(mem[s], 129, 6);
+            if ((ks >> 4) == 1 && slot_id(s, mem[s]) == id) return s;
+        }
+        return -1;
     }
 
     uint64_t state_cycles[64] = {};
@@ -1124,6 +1182,119 @@ static int test_edges(const char *name) {
     return bench.failures;
 }
 
+// Pending records whose full reads are uncorrectable when the flush reaches
+// them: the third, the first or the last of a level's list, or two of them.
+// With touch, messages on three records behind the damaged one arrive after
+// the seal and before the delayed flush, so the backward walk meets hidden
+// entries.
+static int test_pop_damaged(const char *name, const std::vector<int> &positions, bool store_clean,
+                            bool touch = false) {
+    Options opt;
+    opt.allow_blank = true;
+    if (touch) opt.flush_delay = 3000;
+    Bench bench(15, opt);
+    Stream stream(15);
+    bench.reset();
+    bench.wait_init();
+    int32_t ask = bench.model.ask_base;
+    std::vector<uint32_t> first_level;
+    for (int level = 0; level < 2; level++)
+        for (int n = 0; n < 6; n++) {
+            uint32_t id = 3000 + 10 * level + n;
+            bench.ops.push_back(stream.make(1, id, 1, ask + 3 + 6 * level, 10 + n));
+            if (level == 0) first_level.push_back(id);
+        }
+    bench.run_ops(0.0);
+    for (int i = 0; i < 500; i++) bench.step();
+    for (int p : positions) {
+        int s = bench.slot_of(first_level[p]);
+        if (s < 0) { bench.fail("damaged order not found in the table"); break; }
+        bench.damaged.insert((uint32_t)s);
+        bench.damaged_ids.insert(first_level[p]);
+    }
+    uint64_t checked = bench.records_checked;
+    if (touch) {
+        bench.bnd_timer = true;
+        while (bench.fstate == Bench::F_IDLE) bench.step();
+        bench.ops.push_back(stream.make(3, first_level[4], 1, ask + 3, 40));
+        bench.ops.push_back(stream.make(3, first_level[5], 1, ask + 4, 10));
+        bench.ops.push_back(stream.make(2, first_level[3], 0, 0, 0));
+        bench.run_ops(0.0);
+    }
+    bench.drain_intervals();
+    uint64_t expect = 12 - positions.size() + (touch ? 3 : 0);
+    if (positions.size() == 2) expect -= positions[1] - positions[0] - 1;
+    if (bench.records_checked - checked != expect) bench.fail("records published differ from those expected");
+    if (bench.dut->cnt_uncorrectable < positions.size()) bench.fail("a damaged record was not counted");
+    if (store_clean) {
+        bench.check_store();
+    } else {
+        int left = 0;
+        for (int s = 0; s < SLOTS; s++) {
+            int ks = (int)field(bench.mem[s], 129, 6);
+            if (ks != 0 && ks != 0x11 && ks != 0x19) left++;
+        }
+        if (left != positions[1] - positions[0] - 1) bench.fail("records left between two damaged records differ");
+        if (!bench.damaged.empty()) bench.fail("a damaged slot was not written whole");
+    }
+    printf("  %s: %llu records published, %u uncorrectable reads\n", name,
+           (unsigned long long)(bench.records_checked - checked), bench.dut->cnt_uncorrectable);
+    bench.report(name);
+    return bench.failures;
+}
+
+// Amends of pending orders on the edge levels (index 0 and 4,095, inside the
+// ladders) must cost no more than on the levels next to them while no annex
+// exists. An order outside the bid ladder then brings the lookup back on
+// that side alone.
+static int test_edge_rate(const char *name) {
+    Options opt;
+    opt.op_rate = 1.0;
+    opt.mem_ready_rate = 1.0;
+    opt.frec_ready_rate = 1.0;
+    opt.pop_gap = 0;
+    opt.min_latency = 10;
+    opt.max_latency = 10;
+    opt.bus_words = true;
+    Bench bench(16, opt);
+    Stream stream(16);
+    bench.reset();
+    bench.wait_init();
+    int32_t bid = bench.model.bid_base, ask = bench.model.ask_base;
+    auto amends = [&](uint32_t first, int offset, int side) {
+        for (int i = 0; i < 64; i++) {
+            int32_t price = side ? ask + (i & 1 ? 4095 - offset : offset) : bid - (i & 1 ? 4095 - offset : offset);
+            bench.ops.push_back(stream.make(1, first + i, side, price, 10));
+        }
+        bench.run_ops(0.0);
+        for (int i = 0; i < 200; i++) bench.step();
+        uint64_t start = bench.cycle;
+        for (int k = 0; k < 2000; k++) {
+            int i = k % 64;
+            int32_t price = side ? ask + (i & 1 ? 4095 - offset : offset) : bid - (i & 1 ? 4095 - offset : offset);
+            bench.ops.push_back(stream.make(3, first + i, side, price, 11 + k));
+        }
+        bench.run_ops(0.0);
+        double cycles = (double)(bench.cycle - start) / 2000;
+        bench.drain_intervals();
+        return cycles;
+    };
+    double edge_bid = amends(8000000, 0, 0), inner_bid = amends(8001000, 1, 0);
+    double edge_ask = amends(8002000, 0, 1), inner_ask = amends(8003000, 1, 1);
+    bench.ops.push_back(stream.make(1, 8009999, 0, bid + 7, 10));
+    bench.run_ops(0.0);
+    double edge_bid_annex = amends(8004000, 0, 0), edge_ask_annex = amends(8005000, 0, 1);
+    printf("  %s: cycles per amend, bid edge %.1f inner %.1f, ask edge %.1f inner %.1f; "
+           "with a bid annex, bid edge %.1f ask edge %.1f\n", name, edge_bid, inner_bid, edge_ask, inner_ask,
+           edge_bid_annex, edge_ask_annex);
+    if (edge_bid > inner_bid * 1.1 || edge_ask > inner_ask * 1.1 || edge_ask_annex > inner_ask * 1.1)
+        bench.fail("amends on an edge level cost more than next to it with no annex on their side");
+    if (edge_bid_annex < inner_bid * 1.1) bench.fail("amends on the bid edge skip the lookup with a bid annex live");
+    bench.check_store();
+    bench.report(name);
+    return bench.failures;
+}
+
 // Operations read from a file, one "type id side price qty seq" a line,
 // offered at a fixed rate with a periodic boundary, so that a top-level case
 // can be replayed against the engine alone.
@@ -1220,6 +1391,15 @@ int main(int argc, char **argv) {
     }
     if (only.empty() || only == "edges") run("edges", test_edges("edges"));
     if (only.empty() || only == "gap_end") run("gap_end", test_gap_end("gap_end"));
+    if (only.empty() || only == "edge_rate") run("edge_rate", test_edge_rate("edge_rate"));
+    if (only.empty() || only == "pop_damaged") {
+        int failures = test_pop_damaged("pop_damaged_third", {2}, true);
+        failures += test_pop_damaged("pop_damaged_head", {0}, true);
+        failures += test_pop_damaged("pop_damaged_tail", {5}, true);
+        failures += test_pop_damaged("pop_damaged_two", {1, 4}, false);
+        failures += test_pop_damaged("pop_damaged_touched", {2}, true, true);
+        run("pop_damaged", failures);
+    }
     if (only.empty() || only == "outside") run("outside", test_outside("outside"));
     if (only.empty() || only == "random_outside") run("random_outside", test_random_outside("random_outside"));
     if (only.empty() || only == "measure") run("measure", test_measure("measure", false));

@@ -15,7 +15,7 @@ Each script prints one line per scenario and ends with `N passed, N failed`. It 
 
 For every frame the checker verifies the IPv4 checksum, the IPv4 and UDP lengths and the byte-exact match with the expected data frame. A heartbeat may appear between any two frames. It must carry the next conflated sequence number and interval number, and it must come at least `HEARTBEAT_CYCLES` after the previous frame when the TX side never stalls. The credit model is checked by requiring that the wire cost of all frames started so far never exceeds 25/18 bytes per cycle since reset, counted up to four cycles before each first word.
 
-The testbench itself flags a handshake output that is active in reset, an unknown control output after reset, `flush_busy` missing in the cycle after a seal, `bnd_timer` rising at any cycle other than `INTERVAL_CYCLES` after the last seal or reset, and protocol errors towards the stub. The counters are compared at the end of every scenario.
+A simulation check that prints an error fails the scenario, unless the scenario expects exactly that many. The testbench itself flags a handshake output that is active in reset, an unknown control output after reset, `flush_busy` missing in the cycle after a seal, `bnd_timer` rising at any cycle other than `INTERVAL_CYCLES` after the last seal or reset, and protocol errors towards the stub. The counters are compared at the end of every scenario.
 
 ## Scenarios
 
@@ -36,3 +36,5 @@ The testbench itself flags a handshake output that is active in reset, an unknow
 | reset_idle, reset_timer | reset while idle and while the timer runs |
 | random_0 to random_3 | random mixes of the above |
 | ring_end_511 | one interval of 511 records after reset, so that its interval end meets a full payload ring |
+| no_record_answers | pops answered without a record (type 7), which publish nothing, one as a level's only answer |
+| undefined_types_refused | records of types 0, 5 and 6, which publish nothing and each raise the walk's simulation check |
