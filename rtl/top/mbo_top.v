@@ -406,11 +406,16 @@ module mbo_top #(
       wire        fifo_ready;
 
       // A disabled partition also clears its TX FIFO, so that a frame cut
-      // by the disable is never sent after the next enable.
-      reg tx_fifo_rst;
+      // by the disable is never sent after the next enable. The FIFO's reset
+      // flip-flop must not have run_rst's input, or synthesis merges the two
+      // and routes the engine's reset across the die to the FIFO. It is held
+      // one cycle longer instead, while the packetizer sends nothing.
+      reg tx_fifo_rst_early, tx_fifo_rst;
 
-      always @(posedge clk_core)
-        tx_fifo_rst <= partition_rst || !cfg_enable;
+      always @(posedge clk_core) begin
+        tx_fifo_rst_early <= partition_rst || !cfg_enable;
+        tx_fifo_rst       <= partition_rst || !cfg_enable || tx_fifo_rst_early;
+      end
 
       tx_frame_fifo tx_fifo (
         .clk      (clk_core),
