@@ -1074,25 +1074,47 @@ move writes the entry to its new slot with the bucket bit flipped, points its
 neighbours' links (or the directory's head or tail) at the new slot, and only
 then lets the old slot be overwritten, so every entry can be found by a lookup
 at each step. The engine then repeats the lookup from the start, except for a
-plain add, which takes the freed slot.
+plain add, a drain step and a message whose own stash entry took the evicted
+order (below), which take the freed slot at once.
 
 If no path is found and the path passed a clean order, the first clean order
 on it goes to the stash and the path up to it is shifted, which frees a slot.
-If the stash is full or the path holds no clean order, the message stalls. It
-is retried after the next slot is freed or after 1,024 cycles, and the stall
-is counted.
+A message on an order held in the stash leaves its stash entry when it is
+placed, so when the stash is full and the message needs no annex, the
+evicted order takes that entry. The entry is removed once the evicted order
+has been read and found clean, three cycles before the evicted order is
+written, so the write still goes to a free entry, and until the message is
+placed it holds its order in execute alone. If the stash is full and the
+message has no entry to give up, or the path holds no clean order, the
+message stalls. It is retried after the next slot is freed, after a drain
+step beside it has placed its order, or after 1,024 cycles, and the stall is
+counted.
 
 The stash holds 64 clean orders on chip, by order ID with side, price,
 quantity and stamp. It is searched on each lookup. When the engine has
 nothing else to do it drains the first stash entry into a free slot of its
 bucket pair, displacing if needed. A drain step that finds no path does
-nothing, and dispatch issues another one later.
+nothing and marks its entry as tried, and the first entry is the lowest one
+not tried. Every mark is cleared when a slot is freed, and after a failed
+drain step no further drain step enters the window until then.
+
+While the message at the head of the window is stalled for space and no
+flush runs, dispatch offers drain steps to execute beside the window, one
+entry after another. Execute takes one only while the message waits for its
+retry and no pop waits, reads its four slots in full and searches the stash
+itself. A step that places its order retries the message at once, because
+the freed stash entry lets the message evict. When every entry has been
+tried, the next retry period of the stalled message starts a new round,
+because a walk that followed a single path may find another one. No drain
+step goes beside a message that holds its order in execute alone.
 
 The entries and their IDs are kept in block RAM (four blocks in the shipping
 image, eight in the upgrade, per partition). Every read is registered, so
 execute presents the entry's index at least a cycle before it takes the data,
-and the first ID for a drain is read at the encoder's next value. A write
-always goes to a free entry, so no read meets a write to its own entry. The
+and the first ID for a drain is read at the encoder's next value, from a
+register of the valid entries not yet tried. A write always goes to a free
+entry, so no read meets a write to its own entry. A message that gives its
+entry to an evicted order removes it first. The
 ID search keeps its own copy of the IDs in eight small banks of distributed
 RAM, and so does the snapshot's ID compare.
 
@@ -1221,9 +1243,9 @@ Writing it settled these points:
   the entry's links. The flush leaves a sealed head's prev pointing at the
   slot it popped, and a move that followed it would patch a slot that is empty
   or holds another entry.
-- A drain step that finds no free slot does nothing, and dispatch issues
-  another later. A drain that waited in execute would hold up the flush pops
-  behind it.
+- A drain step that finds no free slot does nothing and marks its entry as
+  tried. A drain that waited in execute would hold up the flush pops behind
+  it.
 - Lookahead issues no further reads for a marked operation, and execute reads
   it again from its tags.
 - The requests of one operation are posted in the order of its changes. When
@@ -1599,9 +1621,10 @@ decides, one at a time:
 - a message from the arbiter (add, delete, amend, gap, other);
 - a flush pop, requested by the flush sequencer for a sealed level;
 - a stash drain step, issued by dispatch when no message is waiting, the stash
-  is not empty and no drain step is in the window.
+  is not empty and no drain step is in the window, or beside the window while
+  the message at the head is stalled for space and no flush runs.
 
-Messages and drain steps are decided in sequence order. A pop waits in a lane
+Messages and drain steps in the window are decided in sequence order. A pop waits in a lane
 of its own and is decided between two of them (see Window). A seal happens in
 execute between two operations. The flush therefore reads and writes sealed
 records only through execute, and whether a message finds a sealed record
@@ -1782,7 +1805,8 @@ same LFSR. The first four entries of that path are read in full while the
 walk looks for an empty slot and are kept, with the link patches of earlier
 moves applied to the kept copies, so only longer walks read their entries
 again before moving them. After any walk a plain add takes the slot that the
-walk freed at once, and any other operation is read again.
+walk freed at once, and so do a drain step and a message that gave its stash
+entry to the evicted order. Any other operation is read again.
 
 A wide step chooses its path from tags, which are not checked, so the full
 read of each entry is checked against its path before the move. If that
@@ -1944,8 +1968,9 @@ reads found. If the lookup is incomplete (more than two near tags, or the
 alternate bucket skipped on a tag that did not hold the order), execute reads
 all four slots in full. If neither bucket has a free slot, the new record is
 placed like an add, with a walk. A message that stalls for space stays at the
-head of the window while pops and seals go on, and is tried again after the
-next freed slot or 1,024 cycles.
+head of the window while pops, seals and drain steps beside it go on, and is
+tried again after the next freed slot, a drain step beside it that placed its
+order, or 1,024 cycles.
 
 Figures that disagree
 ---------------------

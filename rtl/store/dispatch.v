@@ -28,6 +28,7 @@ module dispatch (
     input  wire [31:0]  stash_first_id,
     input  wire         stash_settled,
     input  wire         drain_blocked,
+    input  wire         stash_drainable,    // an entry whose drain has not failed in this round
     input  wire [5:0]   stash_gen,
     input  wire         search_free,
     output reg          search_start,
@@ -57,7 +58,14 @@ module dispatch (
     output reg  [5:0]   out_st_gen,
 
     output reg          pop_valid,
-    output reg  [12:0]  pop_level
+    output reg  [12:0]  pop_level,
+
+    // DRAIN BESIDE A STALLED MESSAGE
+    input  wire         space_wait,         // the head is stalled for space
+    output reg          aside_valid,
+    output reg  [31:0]  aside_id,
+    output reg  [31:0]  aside_hash,
+    input  wire         aside_taken
 );
 
     localparam [1:0] OPK_NONE = 2'd0, OPK_STORE = 2'd1, OPK_DRAIN = 2'd2;
@@ -67,6 +75,7 @@ module dispatch (
     reg  [1:0] state;
     reg  [1:0] hash_wait;
     reg        turn_pop;
+    reg        aside;                       // the ID being hashed is a drain for execute alone
 
     // HASH
     feistel #(.INVERSE(0)) u_hash (
@@ -76,8 +85,11 @@ module dispatch (
     );
 
     // SELECTION
-    // Messages and pops alternate when both wait. A drain step goes only
-    // when neither waits, and never while another one is in the window.
+    // Messages and pops alternate when both wait. A drain step goes into the
+    // window only when neither waits, and never while another one is in it.
+    // While the head is stalled for space, execute takes drain steps beside
+    // the window instead, one entry after another until one finds a place,
+    // because a freed stash entry lets the head evict.
     wire store_type = op_type == `OP_ADD || op_type == `OP_DELETE || op_type == `OP_AMEND;
     wire idle       = state == D_IDLE && go && !out_valid;
     wire want_pop   = frec_req_valid && !win_pop_busy && !frec_pending && !pop_valid;
@@ -86,6 +98,8 @@ module dispatch (
     wire take_pop   = idle && want_pop && !take_op;
     wire take_drain = idle && !op_valid && !want_pop && win_room && stash_count != 7'd0 && stash_settled &&
                       !drain_blocked && !win_drain;
+    wire take_aside = idle && !want_op && !want_pop && space_wait && !aside_valid && stash_count != 7'd0 &&
+                      stash_settled && stash_drainable;
 
     assign op_ready       = take_op;
     assign frec_req_ready = take_pop;
@@ -126,7 +140,8 @@ module dispatch (
                 turn_pop  <= 1'b0;
                 pop_valid <= 1'b1;
                 pop_level <= frec_req_level;
-            end else if (take_drain) begin
+            end else if (take_drain || take_aside) begin
+                aside     <= take_aside;
                 out_kind  <= OPK_DRAIN;
                 out_type  <= 3'd0;
                 out_id    <= stash_first_id;
@@ -143,17 +158,24 @@ module dispatch (
         // The stash is searched only when it holds something, and only when
         // the search unit is free. Otherwise execute searches for itself.
         D_SEND: begin
-            out_valid     <= 1'b1;
-            out_follower  <= follower;
-            out_st_gen    <= stash_gen;
-            out_st_valid  <= out_kind == OPK_NONE || stash_count == 7'd0;
-            out_st_search <= 1'b0;
-            if (out_kind != OPK_NONE && stash_count != 7'd0 && search_free) begin
-                out_st_search <= 1'b1;
-                search_start  <= 1'b1;
-                search_id     <= out_id;
-                search_entry  <= win_tail;
+            if (aside) begin
+                aside_valid <= 1'b1;
+                aside_id    <= out_id;
+                aside_hash  <= out_hash;
+            end else begin
+                out_valid     <= 1'b1;
+                out_follower  <= follower;
+                out_st_gen    <= stash_gen;
+                out_st_valid  <= out_kind == OPK_NONE || stash_count == 7'd0;
+                out_st_search <= 1'b0;
+                if (out_kind != OPK_NONE && stash_count != 7'd0 && search_free) begin
+                    out_st_search <= 1'b1;
+                    search_start  <= 1'b1;
+                    search_id     <= out_id;
+                    search_entry  <= win_tail;
+                end
             end
+            aside <= 1'b0;
             state <= D_IDLE;
         end
 
@@ -161,13 +183,40 @@ module dispatch (
             state <= D_IDLE;
         endcase
 
+        // An offer that execute has not taken is withdrawn once the head
+        // goes again.
+        if (aside_valid && (aside_taken || !space_wait))
+            aside_valid <= 1'b0;
+
         if (rst) begin
             state        <= D_IDLE;
             turn_pop     <= 1'b0;
+            aside        <= 1'b0;
+            aside_valid  <= 1'b0;
             out_valid    <= 1'b0;
             pop_valid    <= 1'b0;
             search_start <= 1'b0;
         end
     end
+
+    // SIMULATION ONLY: DRAINS BESIDE A STALLED MESSAGE
+    // While the head is stalled for space and some stash entry may still
+    // drain, an offer must follow within a few cycles.
+`ifndef SYNTHESIS
+    reg [8:0] sim_unoffered;
+    reg       sim_reset_seen;
+    initial sim_reset_seen = 1'b0;
+
+    always @(posedge clk) begin
+        if (rst)
+            sim_reset_seen <= 1'b1;
+        if (rst || !space_wait || stash_count == 7'd0 || !stash_drainable || aside_valid || aside)
+            sim_unoffered <= 9'd0;
+        else if (sim_unoffered != 9'h1FF)
+            sim_unoffered <= sim_unoffered + 9'd1;
+        if (!rst && sim_reset_seen && sim_unoffered == 9'd255)
+            $error("dispatch: the head is stalled for space and no drain is offered while an entry may drain");
+    end
+`endif
 
 endmodule

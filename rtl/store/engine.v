@@ -137,6 +137,10 @@ module engine #(
 
     // DISPATCH TO WINDOW
     wire         ex_ready, open_iv, drain_blocked;
+    wire         drain_failed, slot_freed, retry_expired, stash_drainable;
+    wire [5:0]   drain_failed_index;
+    wire         space_wait, aside_valid, aside_taken;
+    wire [31:0]  aside_id, aside_hash;
     wire         d_valid, d_follower, d_st_valid, d_st_search;
     wire [1:0]   d_kind;
     wire [2:0]   d_type;
@@ -226,7 +230,8 @@ module engine #(
     reg  [5:0]   stash_gen;
     reg          stash_settling;
     wire         search_free   = !search_active && !ex_st_req;
-    wire         stash_settled = !stash_write && !stash_remove && !stash_settling;
+    wire         stash_settled = !stash_write && !stash_remove && !drain_failed && !slot_freed && !retry_expired &&
+                                 !stash_settling;
 
     // PORT HAND-OFF
     // The port holds two requests (the register the controller reads and a
@@ -258,6 +263,7 @@ module engine #(
         .stash_first_id (stash_first_id),
         .stash_settled  (stash_settled),
         .drain_blocked  (drain_blocked),
+        .stash_drainable (stash_drainable),
         .stash_gen      (stash_gen),
         .search_free    (search_free),
         .search_start   (d_search_start),
@@ -283,7 +289,12 @@ module engine #(
         .out_st_search  (d_st_search),
         .out_st_gen     (d_st_gen),
         .pop_valid      (d_pop_valid),
-        .pop_level      (d_pop_level)
+        .pop_level      (d_pop_level),
+        .space_wait     (space_wait),
+        .aside_valid    (aside_valid),
+        .aside_id       (aside_id),
+        .aside_hash     (aside_hash),
+        .aside_taken    (aside_taken)
     );
 
     lookahead u_lookahead (
@@ -490,6 +501,15 @@ module engine #(
         .stash_count         (stash_count),
         .stash_gen           (stash_gen),
         .drain_blocked       (drain_blocked),
+        .drain_failed        (drain_failed),
+        .drain_failed_index  (drain_failed_index),
+        .slot_freed          (slot_freed),
+        .retry_expired       (retry_expired),
+        .space_wait          (space_wait),
+        .aside_valid         (aside_valid),
+        .aside_id            (aside_id),
+        .aside_hash          (aside_hash),
+        .aside_taken         (aside_taken),
         .bnd_timer           (bnd_timer),
         .seal                (seal),
         .seal_last_seq       (seal_last_seq),
@@ -589,7 +609,7 @@ module engine #(
             search_key    <= d_search_id;
             search_entry  <= d_search_entry;
         end
-        stash_settling <= stash_write || stash_remove;
+        stash_settling <= stash_write || stash_remove || drain_failed || slot_freed || retry_expired;
         if (stash_write || stash_remove)
             stash_gen <= stash_gen + 6'd1;
         if (rst) begin
@@ -624,6 +644,11 @@ module engine #(
         .remove_en    (stash_remove),
         .remove_index (stash_remove_index),
         .free_index   (stash_write_index),
+        .fail_en      (drain_failed),
+        .fail_index   (drain_failed_index),
+        .fail_clear   (slot_freed),
+        .fail_renew   (retry_expired),
+        .drainable    (stash_drainable),
         .full         (stash_full),
         .count        (stash_count)
     );

@@ -129,6 +129,17 @@ module execute #(
     input  wire [6:0]   stash_count,
     input  wire [5:0]   stash_gen,
     output reg          drain_blocked,
+    output reg          drain_failed,       // the drain step's entry found no place
+    output reg  [5:0]   drain_failed_index,
+    output wire         slot_freed,
+    output reg          retry_expired,      // a stalled message's retry period ended
+
+    // DRAIN BESIDE A STALLED MESSAGE
+    output wire         space_wait,         // the head is stalled for space
+    input  wire         aside_valid,
+    input  wire [31:0]  aside_id,
+    input  wire [31:0]  aside_hash,
+    output wire         aside_taken,
 
     // BOUNDARY
     input  wire         bnd_timer,
@@ -410,6 +421,7 @@ module execute #(
         E_MOVE_RD     = {G_BATCH, 6'd38},
         E_MOVE_CHECK  = {G_NONE, 6'd39},
         E_MOVE_WR     = {G_POST, 6'd40},
+        E_ASIDE       = {G_NONE, 6'd41},
         E_MOVE_ID2    = {G_NONE, 6'd42},
         E_MOVE_MV     = {G_SENT, 6'd43},
         E_MOVE_DIR    = {G_NONE, 6'd44},
@@ -455,6 +467,8 @@ module execute #(
 
     // CURRENT OPERATION
     reg        cur_drain;                   // stash drain rather than a message
+    reg        cur_aside;                   // a drain step taken beside the stalled head
+    reg        st_vacated;                  // the message's stash entry went to an evicted order
     reg        cur_reread;                  // the window's reads are stale, execute reads the slots itself
     reg [2:0]  cur_type;
     reg        cur_side;
@@ -1043,6 +1057,16 @@ module execute #(
 
     wire dec_in_place = rec_clean || rec_open;
 
+    // The message's stash entry can take an evicted order when the message
+    // will leave the stash by taking the slot that the walk frees. The test
+    // is registered, because its inputs are set at least a cycle before a
+    // walk can fail.
+    wire vacate_ok = st_hit_r && !rec_found && !st_vacated && !walk_annex && !dq_needs_annex;
+    reg  evict_own;                         // the stash is full and the message gives up its own entry
+
+    always @(posedge clk)
+        evict_own <= stash_full && vacate_ok;
+
     // APPLIED ACTION
     reg        act_unlink, act_free, act_new_slot, act_stash_remove;
     reg        act_live_up, act_live_down, act_pending_up, act_pending_down;
@@ -1373,6 +1397,15 @@ module execute #(
     wire start_pop  = idle_go && pop_can && (!head_can || turn_pop);
     wire start_head = idle_go && head_can && !start_pop;
 
+    // A drain step goes beside the head only while the head waits for a
+    // retry and no flush runs, so that a walk of the drain never delays the
+    // pops that free slots, and the retry waits for one step at most. The
+    // head's order lives only in st_data once its stash entry is vacated,
+    // and a drain step would overwrite it.
+    assign space_wait  = stalled && !retry_ok && !st_vacated && !cur_aside && !flush_busy;
+    wire   start_aside = idle_go && aside_valid && space_wait && !start_pop;
+    assign aside_taken = start_aside;
+
     reg init_done;
     reg [18:0] init_slot;
     assign ready = init_done;
@@ -1395,8 +1428,11 @@ module execute #(
 `endif
 
     // Occupancy can only fall below the level at which an insert failed
-    // when a slot is freed, so a stalled insert waits for that or a timer.
+    // when a slot is freed, so a stalled insert waits for that, a stash
+    // entry freed by a drain step beside it, or a timer.
     reg free_event;
+
+    assign slot_freed = free_event;
 
     // The level directory's ready is registered again here, from the value
     // it will have, so that the sequencer's gate starts at a flip-flop that
@@ -1459,6 +1495,7 @@ module execute #(
             last_seq    <= cur_seq;
             stalled     <= 1'b0;
             retry_ok    <= 1'b0;
+            st_vacated  <= 1'b0;
             head_retire <= 1'b1;
             state       <= E_IDLE;
         end
@@ -1556,6 +1593,7 @@ module execute #(
         seal               <= 1'b0;
         stash_write        <= 1'b0;
         stash_remove       <= 1'b0;
+        drain_failed       <= 1'b0;
         free_event         <= 1'b0;
         head_retire        <= 1'b0;
         pop_retire         <= 1'b0;
@@ -1656,6 +1694,7 @@ module execute #(
                 cnt_pressure <= cnt_pressure + 32'd1;
         end
 
+        retry_expired <= stalled && retry_timer == RETRY_CYCLES[10:0] - 11'd1;
         if (stalled) begin
             retry_timer <= retry_timer + 11'd1;
             if (free_event || retry_timer == RETRY_CYCLES[10:0] - 11'd1)
@@ -1680,6 +1719,7 @@ module execute #(
 
         E_IDLE[5:0]: begin
             walk_narrow <= 1'b0;
+            cur_aside   <= 1'b0;
             if (seal_now) begin
                 seal    <= 1'b1;
                 open_iv <= ~open_iv;
@@ -1695,7 +1735,36 @@ module execute #(
                     cur_reread <= !head_fresh;
                     state      <= E_LOAD;
                 end
+            end else if (start_aside) begin
+                cur_aside <= 1'b1;
+                state     <= E_ASIDE;
             end
+        end
+
+        // A drain step beside the window has no reads of its own, so it
+        // reads its four slots in full and searches the stash itself.
+        E_ASIDE[5:0]: begin
+            cur_drain  <= 1'b1;
+            cur_reread <= 1'b1;
+            cur_type   <= 3'd0;
+            cur_id     <= aside_id;
+            cur_many   <= 1'b0;
+            slow_done  <= 1'b0;
+            lk_rem     <= aside_hash[14:0];
+            lk_b1      <= aside_hash[31:15];
+            lk_b2      <= aside_hash[31:15] ^ alt_mask(aside_hash[14:0]);
+            an_done    <= 1'b0;
+            an_found   <= 1'b0;
+            walk_annex <= 1'b0;
+            wide_early <= 1'b0;
+            leave_valid <= 1'b0;
+            join_valid  <= 1'b0;
+            wb_todo    <= 2'b00;
+            bad_todo   <= 2'b00;
+            st_req     <= 1'b0;
+            st_known   <= stash_count == 7'd0;
+            st_hit_r   <= 1'b0;
+            state      <= E_STASH;
         end
 
         // Gaps and other messages only move the covered sequence number.
@@ -1756,6 +1825,10 @@ module execute #(
             end else if (stash_count == 7'd0) begin
                 st_known <= 1'b1;
                 st_hit_r <= 1'b0;
+            end
+            if (st_vacated) begin
+                st_known <= 1'b1;
+                st_hit_r <= 1'b1;
             end
             if (!cur_reread && (head_comp_valid & (head_comp_corrected | head_comp_bad)) != 2'd0)
                 state <= E_FIXCOMP;
@@ -1818,7 +1891,8 @@ module execute #(
                 have_free      <= empty != 4'd0;
                 free_slot      <= mu_slot[free_way];
                 free_alternate <= free_way[1];
-                st_data    <= stash_read_data;
+                if (!st_vacated)
+                    st_data <= stash_read_data;
                 ord_vslot  <= mu_slot[victim];
                 ord_vrem   <= rbuf[victim][127:113];
                 ord_vclean <= is_clean(`SLOT_KS(rbuf[victim]));
@@ -1958,7 +2032,7 @@ module execute #(
                 if (rec_found || !st_hit_r) begin
                     stash_remove       <= rec_found && st_hit_r;
                     stash_remove_index <= st_index;
-                    head_retire        <= 1'b1;
+                    head_retire        <= !cur_aside;
                     state              <= E_IDLE;
                 end else if (have_free) begin
                     state <= E_DRAIN_WRITE;
@@ -1995,7 +2069,7 @@ module execute #(
                 act_free         <= dq_free;
                 act_link         <= dq_link;
                 act_new_slot     <= !dq_in_place;
-                act_stash_remove <= !rec_found && st_hit_r;
+                act_stash_remove <= !rec_found && st_hit_r && !st_vacated;
                 act_live_up      <= dq_live_up;
                 act_live_down    <= dq_live_down;
                 act_pending_up   <= dq_pending_up && !dq_free;
@@ -2379,14 +2453,18 @@ module execute #(
             end
         end
 
+        // A message on a stash order leaves its stash entry when it is
+        // placed, so with the stash full that entry takes the evicted order.
         E_WALK_FAIL[5:0]:
-            if (!cur_drain && clean_seen && !stash_full) begin
+            if (!cur_drain && clean_seen && (!stash_full || evict_own)) begin
                 move_stored <= 1'b0;
                 state       <= E_EVICT_RD;
             end else begin
                 if (cur_drain) begin
-                    drain_blocked <= 1'b1;
-                    head_retire   <= 1'b1;
+                    drain_blocked      <= 1'b1;
+                    drain_failed       <= st_hit_r;
+                    drain_failed_index <= st_index;
+                    head_retire        <= !cur_aside;
                 end else begin
                     if (!stalled)
                         cnt_insert_stalls <= cnt_insert_stalls + 32'd1;
@@ -2406,10 +2484,19 @@ module execute #(
             state      <= E_MEMWAIT;
         end
 
+        // The message's own entry is removed only once the eviction is
+        // certain, and three cycles before the eviction writes, so that the
+        // write still goes to a free entry. From here on the message keeps
+        // its order in st_data alone.
         E_EVICT_ID1[5:0]: begin
             move_data  <= rbuf[0];
             evict_bad  <= rbad[0];
             inverse_in <= slot_permuted_by(evict_slot[17:1], `SLOT_KEY(rbuf[0]), rbuf_alt[0]);
+            if (evict_own && !rbad[0] && is_clean(`SLOT_KS(rbuf[0]))) begin
+                stash_remove       <= 1'b1;
+                stash_remove_index <= st_index;
+                st_vacated         <= 1'b1;
+            end
             state      <= E_EVICT_ID2;
         end
 
@@ -2484,8 +2571,10 @@ module execute #(
                 if (walk_wide)
                     walk_narrow <= 1'b1;
                 if (walk_filled && move_at_tip) begin
-                    cur_reread <= 1'b1;
-                    state      <= E_LOAD;
+                    cur_reread         <= 1'b1;
+                    drain_failed       <= cur_aside && st_hit_r;
+                    drain_failed_index <= st_index;
+                    state              <= cur_aside ? E_IDLE : E_LOAD;
                 end else begin
                     clear_slot <= move_dst;
                     state      <= E_WALK_CLEAR;
@@ -2579,15 +2668,17 @@ module execute #(
             post_mask  <= 4'b0001;
             if (!walk_filled)
                 cnt_occupancy <= cnt_occupancy - 32'd1;
-            if (walk_ok && !cur_drain && !walk_annex && !rec_found && !st_hit_r && !dq_needs_annex &&
-                    cur_type == `OP_ADD) begin
+            if (walk_ok && !walk_annex && !rec_found &&
+                    (cur_drain || !dq_needs_annex && (cur_type == `OP_ADD && !st_hit_r || st_vacated))) begin
                 have_free      <= 1'b1;
                 free_slot      <= path[0];
                 free_alternate <= path[0][17:1] != lk_b1;
                 state          <= E_COMMIT;
             end else begin
-                cur_reread <= 1'b1;
-                state      <= E_LOAD;
+                cur_reread         <= 1'b1;
+                drain_failed       <= cur_aside && st_hit_r;
+                drain_failed_index <= st_index;
+                state              <= cur_aside ? E_IDLE : E_LOAD;
             end
         end
 
@@ -2818,8 +2909,10 @@ module execute #(
             mv_id              <= cur_id;
             mv_from            <= {1'b1, 12'd0, st_index};
             mv_to              <= {1'b0, free_slot};
-            head_retire        <= 1'b1;
+            head_retire        <= !cur_aside;
             state              <= E_IDLE;
+            if (cur_aside)
+                retry_ok <= 1'b1;
         end
 
         default:
@@ -2844,8 +2937,12 @@ module execute #(
             stalled             <= 1'b0;
             retry_ok            <= 1'b0;
             drain_blocked       <= 1'b0;
+            drain_failed        <= 1'b0;
+            retry_expired       <= 1'b0;
             turn_pop            <= 1'b0;
             cur_drain           <= 1'b0;
+            cur_aside           <= 1'b0;
+            st_vacated          <= 1'b0;
             cur_reread          <= 1'b0;
             frec_valid          <= 1'b0;
             mu_start            <= 1'b0;
@@ -2937,6 +3034,7 @@ module execute #(
             6'd38: state_name = "MOVE_RD";
             6'd39: state_name = "MOVE_CHECK";
             6'd40: state_name = "MOVE_WR";
+            6'd41: state_name = "ASIDE";
             6'd42: state_name = "MOVE_ID2";
             6'd43: state_name = "MOVE_MV";
             6'd44: state_name = "MOVE_DIR";
@@ -3127,6 +3225,25 @@ module execute #(
         if (!rst && sim_reset_seen && state[5:0] == E_EVAL[5:0] && (st_index != st_index_last || st_written_last))
             $error("execute: the stash entry of E_EVAL changed in the cycle before");
     end
+
+    // A message stalls for space only when no eviction is open to it. With
+    // a clean order on the path, the stash must be full, and the message's
+    // own stash entry must be unable to take the evicted order.
+    reg sim_evict_open;
+
+    always @(posedge clk) begin
+        sim_evict_open <= state[5:0] == E_WALK_FAIL[5:0] && !cur_drain && clean_seen &&
+                          (stash_count != 7'd64 ||
+                           st_hit_r && !rec_found && !st_vacated && !walk_annex && !dq_needs_annex);
+        if (!rst && sim_reset_seen && sim_evict_open && state[5:0] == E_IDLE[5:0])
+            $error("execute: a message stalled for space although it could evict to the stash");
+    end
+
+    // The registered eviction test where it is used
+    always @(posedge clk)
+        if (!rst && sim_reset_seen && (state[5:0] == E_WALK_FAIL[5:0] || state[5:0] == E_EVICT_ID1[5:0]) &&
+            evict_own != (stash_full && vacate_ok))
+            $error("execute: evict_own differs from the stash and message terms where it is used");
 
     // The local copy of the directory's ready equals the directory's flag.
     always @(posedge clk)

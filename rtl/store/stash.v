@@ -32,6 +32,13 @@ module stash (
     input  wire [5:0]   remove_index,
     output reg  [5:0]   free_index,         // entry the next write takes
 
+    // DRAIN CHOICE
+    input  wire         fail_en,            // a drain of this entry found no place
+    input  wire [5:0]   fail_index,
+    input  wire         fail_clear,         // a slot was freed, so every entry may drain again
+    input  wire         fail_renew,         // a new round once every entry has failed
+    output reg          drainable,          // some entry has not failed since the last clear
+
     // STATUS
     output reg          full,
     output reg  [6:0]   count
@@ -42,6 +49,7 @@ module stash (
     // comparators rather than 64. The IDs are also kept with the data for
     // reads by index.
     reg [63:0]  valid;
+    reg [63:0]  untried;                    // valid entries whose drain has not failed in this round
 
     // Entry data and IDs sit in block RAM, read a cycle after the index is
     // presented. The snapshot's ID compare reads a copy of the IDs. Synthesis
@@ -93,10 +101,12 @@ module stash (
     // The engine holds read_index for a cycle before it takes read_data, and
     // never writes the entry it reads in that cycle. The first ID is read at
     // the encoder's next value, which is never the entry being written,
-    // because a write goes to a free entry.
+    // because a write goes to a free entry. It names the lowest entry whose
+    // drain has not failed since a slot was last freed.
     always @(posedge clk) begin
         read_data_q <= data_ram[read_index];
-        first_id_q  <= id_ram[lowest_set(valid)];
+        first_id_q  <= id_ram[lowest_set(untried)];
+        drainable   <= untried != 64'd0;
     end
 
     assign read_data = read_data_q;
@@ -185,8 +195,31 @@ module stash (
         end
     end
 
+    // FAILED DRAINS
+    // A drain walk that follows a single path may find another one next
+    // time, so a stalled message's retry period starts a new round, but
+    // only after the last, because the first ID starts again at the lowest
+    // entry. The untried entries are kept in a register of their own,
+    // updated like the valid bits, so that the encoder of the first ID
+    // starts at flip-flops.
+    wire renew = fail_clear || fail_renew && !drainable;
+
+    always @(posedge clk) begin
+        if (renew)
+            untried <= valid;
+        else if (fail_en)
+            untried[fail_index] <= 1'b0;
+        if (write_en)
+            untried[free_index] <= 1'b1;
+        if (remove_en)
+            untried[remove_index] <= 1'b0;
+        if (rst)
+            untried <= 64'd0;
+    end
+
     // SIMULATION ONLY: WRITES GO TO FREE ENTRIES
-    // The first ID's read relies on it. Checked from the first reset on.
+    // The first ID's read relies on it. Checked from the first reset on,
+    // with the untried entries, which must be valid.
 `ifndef SYNTHESIS
     reg sim_reset_seen;
     initial sim_reset_seen = 1'b0;
@@ -196,6 +229,8 @@ module stash (
             sim_reset_seen <= 1'b1;
         else if (sim_reset_seen && write_en && valid[free_index])
             $error("stash: write to entry %0d, which is valid", free_index);
+        if (!rst && sim_reset_seen && (untried & ~valid) != 64'd0)
+            $error("stash: an untried entry is not valid");
     end
 `endif
 

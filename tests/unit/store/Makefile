@@ -3,7 +3,7 @@ BUILD := $(ROOT)/build/store
 RTL   := $(wildcard $(ROOT)/rtl/store/*.v)
 SIM   := $(BUILD)/obj/Vengine
 TESTS := random_small random_reset collide collide_pressure uncorrectable edges edge_rate gap_end pop_damaged outside random_outside measure measure_bus \
-         fill_sequential fill_strided fill_random
+         stash_full_delete stash_full_churn stash_full_random fill_sequential fill_strided fill_random
 JOBS  ?= $(words $(TESTS))
 LOGS  := $(patsubst %,$(BUILD)/test_%.log,$(TESTS))
 

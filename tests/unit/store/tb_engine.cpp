@@ -1295,6 +1295,92 @@ static int test_edge_rate(const char *name) {
     return bench.failures;
 }
 
+// A full stash over one region of 16 buckets. 96 clean orders whose both
+// buckets lie in the region fill its 32 slots and the 64 stash entries.
+// Then, by mode:
+//   0  an order in the stash is deleted, which needs a slot for its open
+//      record while every path ends at a clean order, and adds follow;
+//   1  rounds of a delete of a table order and an add of a new order of the
+//      region, so each add waits for the flush to free the deleted order's
+//      slot, which its own walk may not reach;
+//   2  random traffic on the 96 orders with single-bit errors.
+// Boundaries come every 3,000 cycles, and every message must be applied.
+static int test_stash_full(const char *name, uint64_t seed, int mode) {
+    seed += 1000 * seed_offset;
+    Options opt;
+    if (mode == 2) opt.flip_rate = 0.005;
+    Bench bench(seed, opt);
+    Stream stream(seed);
+    bench.reset();
+    bench.wait_init();
+    std::mt19937_64 rng(seed);
+    std::vector<uint32_t> region = colliding_ids(4, 0x0BFD0 ^ (uint32_t)(seed & 0x0F0F));
+    std::shuffle(region.begin(), region.end(), rng);
+    int32_t bid = bench.model.bid_base, ask = bench.model.ask_base;
+
+    auto add = [&](uint32_t id) {
+        int side = rng() & 1;
+        int32_t price = side ? ask + (int32_t)(rng() % 16) : bid - (int32_t)(rng() % 16);
+        bench.ops.push_back(stream.make(1, id, side, price, 1 + rng() % 100));
+    };
+    auto run = [&](uint64_t cycles) {
+        for (uint64_t i = 0; i < cycles; i++) {
+            if (bench.cycle % 3000 == 0) bench.bnd_timer = true;
+            bench.step();
+        }
+    };
+    auto in_table = [&]() {
+        std::set<uint32_t> ids;
+        for (int s = 0; s < SLOTS; s++)
+            if ((int)field(bench.mem[s], 129, 6) >> 4 == 1) ids.insert(bench.slot_id(s, bench.mem[s]));
+        return ids;
+    };
+
+    for (int batch = 0; batch < 6; batch++) {
+        for (int i = 0; i < 16; i++) add(region[16 * batch + i]);
+        bench.run_ops(0.0);
+        bench.drain_intervals();
+    }
+    if (bench.dut->cnt_stash_count != 64 || bench.dut->cnt_occupancy != 32) {
+        printf("  %s: stash %u occupancy %u after the fill\n", name, bench.dut->cnt_stash_count, bench.dut->cnt_occupancy);
+        bench.fail("the fill did not leave the region's slots and the stash full");
+    }
+    std::set<uint32_t> table = in_table();
+    uint32_t stalls_before = bench.dut->cnt_stall_cycles;
+
+    if (mode == 2) {
+        std::vector<uint32_t> ids(region.begin(), region.begin() + 96);
+        stream.random_ops(bench.ops, ids, 20000, bid, ask, 12, opt.outside_rate);
+        bench.run_ops(1.0 / 3000);
+    } else if (mode == 0) {
+        uint32_t victim = 0;
+        for (int i = 0; i < 96; i++)
+            if (!table.count(region[i])) { victim = region[i]; break; }
+        bench.ops.push_back(stream.make(2, victim, 0, 0, 0));
+        for (int i = 0; i < 10; i++) add(0x50000000u + 977u * (uint32_t)i);
+        run(60000);
+    } else {
+        for (int round = 0; round < 6; round++) {
+            std::vector<uint32_t> resident;
+            for (int i = 0; i < 96 + round; i++)
+                if (table.count(region[i])) resident.push_back(region[i]);
+            uint32_t victim = resident[rng() % resident.size()];
+            bench.ops.push_back(stream.make(2, victim, 0, 0, 0));
+            add(region[96 + round]);
+            run(20000);
+            table = in_table();
+        }
+    }
+
+    if (!bench.ops.empty()) bench.fail("messages behind a stalled one were never taken");
+    bench.drain_intervals();
+    if (!bench.accepted.empty()) bench.fail("a message taken by the engine was never applied");
+    bench.check_store();
+    printf("  %s: %u stall cycles after the fill\n", name, bench.dut->cnt_stall_cycles - stalls_before);
+    bench.report(name);
+    return bench.failures;
+}
+
 // Operations read from a file, one "type id side price qty seq" a line,
 // offered at a fixed rate with a periodic boundary, so that a top-level case
 // can be replayed against the engine alone.
@@ -1404,6 +1490,9 @@ int main(int argc, char **argv) {
     if (only.empty() || only == "random_outside") run("random_outside", test_random_outside("random_outside"));
     if (only.empty() || only == "measure") run("measure", test_measure("measure", false));
     if (only.empty() || only == "measure_bus") run("measure_bus", test_measure("measure_bus", true));
+    if (only.empty() || only == "stash_full_delete") run("stash_full_delete", test_stash_full("stash_full_delete", 31, 0));
+    if (only.empty() || only == "stash_full_churn") run("stash_full_churn", test_stash_full("stash_full_churn", 32, 1));
+    if (only.empty() || only == "stash_full_random") run("stash_full_random", test_stash_full("stash_full_random", 33, 2));
     if (only.empty() || only == "fill_sequential") run("fill_sequential", test_fill("fill_sequential", 11, 0));
     if (only.empty() || only == "fill_strided") run("fill_strided", test_fill("fill_strided", 12, 1));
     if (only.empty() || only == "fill_random") run("fill_random", test_fill("fill_random", 13, 2));
