@@ -240,6 +240,8 @@ check          what it runs
 ``pins``       ``doc/pin_table.py --check``: the interface's pin table
                against the constraints
 ``refmodel``   the reference model's unit tests
+``known-``     ``tools/known_failure.py --self-test``: the judge of listed
+``failures``   cases on emulated and planted runs of ``basic``
 ``unit-*``     each unit's own testbench (store, flush, arb, sram, mac, mgmt,
                snapshot)
 ``sim``        every case of ``tests/ci_cases.txt`` on the real top level

@@ -32,8 +32,10 @@ planted fault of `faults/table.csv` is caught. The checks and the planted
 faults run side by side, longest first, on one budget of cores
 (`CHECK_JOBS` for the checks and faults, `SIM_JOBS` for the simulation runs
 at the start, 6 and 9 on a 15-core machine). A clean clone of commit
-59e7936 (HEAD's RTL and tests) passed all 14 checks and caught all 10
-active faults in 1,011 s beside four place-and-route runs. A clean clone of
+a79b983 (HEAD's RTL) passed all 15 checks and caught all 10 active faults
+in 632 s beside six place-and-route runs. A clean clone of 59e7936 passed
+the 14 checks of that time and caught all 10 active faults in 1,011 s
+beside four place-and-route runs. A clean clone of
 e6e4eb8 (RTL of aaa6a0b) did the same in 1,133 s beside two synthesis runs. A clean clone of
 c4377e9 (RTL of aaa6a0b, 53 CI cases, the snapshot bench's `stash_walk`
 run included) passed all 14 checks and caught all 10 active faults in
@@ -251,10 +253,39 @@ pnr-32), at aaa6a0b (record pnr-31) and at 3d52ea9 (record pnr-30).
   comes, start again and take the next whole cycle (record sim-12). That
   case needs five cycles of about 7 ms and over 200 s on two jobs, so it is
   in `tests/full_cases.txt` and CI does not run it.
-- **Popped record types.** A popped record whose type is outside 1 to 4
-  would leave as an undefined conflated type. No case produces one, and a
-  simulation-only check in the flush walk now stops any run in which it
-  happens; the hardware has no guard.
+- **Uncorrectable records met by the flush.** The flush publishes nothing
+  for such a record and pops the rest of its level from the tail backwards
+  (record sim-13). Where the backward walk meets a second uncorrectable
+  record, the records between the two stay in the table unpublished, as
+  records of the sealed interval that read as open after the next seal. No
+  case runs that. LIVE_ORDERS keeps the dropped order, an annex it had stays
+  in the table and in OCCUPANCY, and its side's edge-level annex lookups stay
+  on until the next table clear. A subscriber keeps a dropped delete's order
+  and never sees a dropped add. ECC_FATAL counts every uncorrectable read,
+  so one damaged record counts once per pop of its level until it is freed
+  (3 in `flush_fatal_links`).
+- **Edge-level annex lookups.** The count of live annexes is kept per side,
+  not per edge, so one order outside the ladder brings the lookup back for
+  every record at index 0 or 4,095 of its side, and the flush still looks
+  up an annex for every edge record it pops (store bench `edge_rate`, record
+  sim-13 for the top-level case).
+- **Stash paths not reached.** A stash order whose new record needs an
+  annex cannot give up its entry to an evicted order and relies on drain
+  steps beside it. A message that has given up its entry and is read again
+  after a move fails on an uncorrectable read holds its order in execute
+  alone, and if it then stalls the order is seen by no lookup and, in the
+  upgrade image, by no snapshot cycle, so a cycle end could be sent without
+  it. Neither path, the retry timer's new round of drains, nor a drain beside
+  the head that ends on a failed move is reached by any test. While a
+  message is stalled and no flush runs, failing drain walks can take the idle
+  bus cycles that the snapshot would use.
+- **Arbiter across resets.** A line whose up falls one cycle before its RX
+  FIFO's clear request arrives is counted busy through an offered word; this
+  one-cycle window is argued from the two synchronizers, not simulated. A
+  P_CTRL disable in mid-frame is covered by the arbiter unit bench's
+  `disable_reading` only, with no top-level case. The latest interrupt fall
+  that `link_silence_phase` allows includes 200 ns for the receiver and the
+  crossing, a figure of ours that the documents do not give.
 - **Runs on the current RTL.** HEAD's RTL is bf2ef1d. On it ran the
   CI cases on both images, the store and snapshot benches, the engine and
   snapshot unit out of context, the full-length runs on both images, line
