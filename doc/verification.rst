@@ -259,7 +259,8 @@ lines of ``mboref.check`` that show it (``shows``) and that follow from it
 ``tools/known_failure.py`` judges every run of it alike. A run is a known
 failure only if each failure of its row shows, and each failing check line
 shows one or follows from it in the same partition, from the interval where
-it first showed. The checker is run again with every line shown where its
+it first showed. A failed counter expectation belongs to its partition, or
+to either partition for a sum of both. The checker is run again with every line shown where its
 output was cut short. Any other failing check, a testbench failure (crash,
 watchdog, time-out or design assertion), a checker that does not finish and a
 pass all fail the run. ``tools/known_failure.py --self-test OUT`` must give the

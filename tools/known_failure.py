@@ -1,4 +1,5 @@
 import argparse
+import json
 import os
 import re
 import shutil
@@ -10,6 +11,7 @@ LIST = os.path.join(REPOSITORY, "tests", "known_failures.txt")
 SHOWN = 12
 TRUNCATED = re.compile(r"^FAIL .*: [0-9]+ more failures not shown$")
 PLACE = re.compile(r"^([^:]+): interval ([0-9]+)\b")
+COUNTER = re.compile(r"^expect: counter (?:(p[01])\.)?[a-z_0-9]+ is ")
 
 # Prints the checker's failures without the limit per partition
 CHECK_ALL = ("import sys\n"
@@ -57,6 +59,18 @@ def read_list(path):
     return failures, rows
 
 
+def line_place(line):
+    """The partition tag and interval of a failing line. A counter expectation is
+    placed in its partition, or in any partition (*) for a sum of both."""
+    place = PLACE.match(line)
+    if place:
+        return place.group(1), int(place.group(2))
+    counter = COUNTER.match(line)
+    if counter:
+        return counter.group(1) or "*", None
+    return line.split(":", 1)[0], None
+
+
 def explain(lines, names, failures):
     """Failing lines that the named failures do not explain, and the names not shown."""
     first = {}
@@ -68,11 +82,12 @@ def explain(lines, names, failures):
                 first[(name, tag)] = min(first.get((name, tag), interval), interval)
     unexplained = []
     for line in lines:
-        place = PLACE.match(line)
-        tag = place.group(1) if place else line.split(":", 1)[0]
-        interval = int(place.group(2)) if place else None
+        tag, interval = line_place(line)
         for name in names:
-            shown = first.get((name, tag))
+            if tag == "*":
+                shown = min((value for key, value in first.items() if key[0] == name), default=None)
+            else:
+                shown = first.get((name, tag))
             for role, pattern in failures[name]:
                 if not pattern.search(line):
                     continue
@@ -239,7 +254,23 @@ def self_test(root):
         "run_case: testbench reported failure (exit 1)\n" + lossy_log
     timeout_log = "run_case: testbench reported failure (exit 137)\n"
 
-    # (what, list, log, status, output, image, passes)
+    # The lossy output checked against copies of the case that expect counters
+    def expecting(label, expect):
+        copy = os.path.join(root, "expect_" + label, name)
+        shutil.copytree(case_dir, copy)
+        path = os.path.join(copy, "case.json")
+        with open(path) as handle:
+            case = json.load(handle)
+        case["expect"] = expect
+        with open(path, "w") as handle:
+            json.dump(case, handle)
+        log, status = checked_log(copy, lossy, "shipping")
+        return (log, status, lossy, "shipping", copy)
+
+    counted = expecting("counted", {"gaps": 0, "p1.live_orders": 999999})
+    other_counter = expecting("other", {"ecc_corrected": 1})
+
+    # (what, list, log, status, output, image[, case], passes)
     trials = [
         ("listed, lost input only", list_path) + runs[("lossy", "shipping")] + (True,),
         ("listed, lost input only, upgrade run", list_path) + runs[("lossy", "upgrade")] + (True,),
@@ -255,12 +286,15 @@ def self_test(root):
          "run_case: FAIL\n", 1, lossy, "upgrade", False),
         ("listed, watchdog with lost input", list_path, watchdog_log, 1, lossy, "shipping", False),
         ("listed, time-out", list_path, timeout_log, 137, lossy, "upgrade", False),
+        ("listed, lost input and the counters it moves", list_path) + counted + (True,),
+        ("listed, lost input and an unrelated counter", list_path) + other_counter + (False,),
         ("unlisted, passes", other_list) + runs[("clean", "shipping")] + (True,),
         ("unlisted, lost input", other_list) + runs[("lossy", "shipping")] + (False,),
     ]
     wrong = 0
-    for what, list_file, log, status, out_dir, image, passes in trials:
-        passed, verdict, shown = judge(name, log, status, case_dir, out_dir, image, list_file)
+    for what, list_file, log, status, out_dir, image, *rest in trials:
+        trial_case, passes = (rest[0], rest[1]) if len(rest) == 2 else (case_dir, rest[0])
+        passed, verdict, shown = judge(name, log, status, trial_case, out_dir, image, list_file)
         right = passed == passes
         wrong += not right
         print("%-4s %-48s expected %-4s got %s" % ("ok" if right else "WRONG", what, "pass" if passes else "fail",
