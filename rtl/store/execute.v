@@ -1312,6 +1312,7 @@ module execute #(
     reg          drop_answer;               // then answer the flush without a record
     reg          back_on;                   // the level below is walked from its tail
     reg  [12:0]  back_level;
+    reg          back_here;                 // back_on and the pop's level is back_level
     reg  [17:0]  back_stop;                 // damaged slot, the walk ends at the record behind it
     /* verilator lint_off UNUSEDSIGNAL */
     reg  [134:0] pop_rec;                   // whole slot image of the popped record
@@ -1605,6 +1606,11 @@ module execute #(
 
         if (post_valid && req_ready)
             post_valid <= 1'b0;
+
+        // E_POP_CHECK takes the backward walk's level match from a register.
+        // A pop's level is set a cycle before the pop can start, and the walk
+        // that starts in E_POP_EVAL sets the match itself below.
+        back_here <= back_on && pop_level == back_level;
 
         // The controller leaves completion reads uncounted, so execute counts those of its wide batches
         if (own_comp && rsp_corrected && !rsp_uncorrectable)
@@ -2703,7 +2709,7 @@ module execute #(
                 drop_more        <= 1'b0;
                 drop_answer      <= 1'b1;
                 state            <= back_on ? E_POP_DROP : E_POP_OUT;
-            end else if (back_on && pop_level == back_level) begin
+            end else if (back_here) begin
                 pop_fix    <= 1'b0;
                 pop_again  <= 1'b1;
                 pop_back   <= 1'b1;
@@ -2756,6 +2762,7 @@ module execute #(
                     state            <= pop_dead || pop_back ? E_POP_DROP : E_POP_OUT;
                 end else begin
                     back_on    <= 1'b1;
+                    back_here  <= 1'b1;
                     back_level <= pop_level_r;
                     back_stop  <= pop_slot_r;
                     state      <= E_POP_CHECK;
@@ -2959,6 +2966,7 @@ module execute #(
             st_req              <= 1'b0;
             free_event          <= 1'b0;
             back_on             <= 1'b0;
+            back_here           <= 1'b0;
             annex_live[0]       <= 19'd0;
             annex_live[1]       <= 19'd0;
             annex_none          <= 2'b11;
@@ -3367,6 +3375,12 @@ module execute #(
                                                      (rec_clean || !rec_found && st_hit_r) &&
                                                          (base_outside || base_qty[31:24] != 8'd0))))
             $error("execute: alook_due or alook_base does not follow the decision inputs in E_DECIDE");
+
+    // Backward walk's level match in E_POP_CHECK
+    always @(posedge clk)
+        if (!rst && sim_reset_seen && state == E_POP_CHECK && !dir_gate && !mu_gate && !post_gate &&
+            back_here != (back_on && pop_level == back_level))
+            $error("execute: back_here does not follow back_on and the pop's level in E_POP_CHECK");
 
     // Live annex count
     // A non-hidden annex that a lookup finds, or that is freed or hidden,
