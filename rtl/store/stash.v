@@ -50,8 +50,6 @@ module stash (
     // reads by index.
     reg [63:0]  valid;
     reg [63:0]  untried;                    // valid entries whose drain has not failed in this round
-    reg [63:0]  untried_next;
-    reg [5:0]   first_index;                // lowest untried entry
 
     // Entry data and IDs sit in block RAM, read a cycle after the index is
     // presented. The snapshot's ID compare reads a copy of the IDs. Synthesis
@@ -104,12 +102,10 @@ module stash (
     // never writes the entry it reads in that cycle. The first ID is read at
     // the encoder's next value, which is never the entry being written,
     // because a write goes to a free entry. It names the lowest entry whose
-    // drain has not failed since a slot was last freed. The encoder works on
-    // the untried register's next value, so that the block RAM's address
-    // comes from a flip-flop.
+    // drain has not failed since a slot was last freed.
     always @(posedge clk) begin
         read_data_q <= data_ram[read_index];
-        first_id_q  <= id_ram[first_index];
+        first_id_q  <= id_ram[lowest_set(untried)];
         drainable   <= untried != 64'd0;
     end
 
@@ -208,23 +204,17 @@ module stash (
     // starts at flip-flops.
     wire renew = fail_clear || fail_renew && !drainable;
 
-    always @* begin
-        untried_next = untried;
-        if (renew)
-            untried_next = valid;
-        else if (fail_en)
-            untried_next[fail_index] = 1'b0;
-        if (write_en)
-            untried_next[free_index] = 1'b1;
-        if (remove_en)
-            untried_next[remove_index] = 1'b0;
-        if (rst)
-            untried_next = 64'd0;
-    end
-
     always @(posedge clk) begin
-        untried     <= untried_next;
-        first_index <= lowest_set(untried_next);
+        if (renew)
+            untried <= valid;
+        else if (fail_en)
+            untried[fail_index] <= 1'b0;
+        if (write_en)
+            untried[free_index] <= 1'b1;
+        if (remove_en)
+            untried[remove_index] <= 1'b0;
+        if (rst)
+            untried <= 64'd0;
     end
 
     // SIMULATION ONLY: WRITES GO TO FREE ENTRIES
@@ -241,8 +231,6 @@ module stash (
             $error("stash: write to entry %0d, which is valid", free_index);
         if (!rst && sim_reset_seen && (untried & ~valid) != 64'd0)
             $error("stash: an untried entry is not valid");
-        if (sim_reset_seen && first_index != lowest_set(untried))
-            $error("stash: first_index is not the lowest untried entry");
     end
 `endif
 
