@@ -3,7 +3,9 @@
 # With RUN names only those runs are made. THREADS sets the checker's threads
 # for the runs that must pass; a run that must fail uses one thread, because
 # with several the search can reach another failed property first, and the
-# run must name the planted fault's own property (record murphi-05).
+# run must name the planted fault's own property (record murphi-05). A run
+# that must fail a liveness property keeps THREADS, because liveness is
+# proved only once the whole space has been searched.
 # Not set, rumur picks the count. LIMIT is the time limit in seconds (300
 # unless given).
 set -u
@@ -58,7 +60,7 @@ check() {
     fi
 
     threads=${THREADS:-}
-    [ "$expect" = pass ] || threads=1
+    [ "$expect" = pass ] || [ "$live" = yes ] || threads=1
     if ! rumur --quiet --deadlock-detection "$deadlock" --pack-state off ${threads:+--threads "$threads"} \
             --set-capacity 4000000000 --colour off "$src" -o "$out/$name.c" \
         || ! gcc -std=c11 -O2 -mcx16 -o "$out/$name" "$out/$name.c" -lpthread; then
@@ -76,12 +78,14 @@ check() {
     states=$(echo "$line" | awk '{print $1}')
     rules=$(echo "$line" | awk '{print $3}')
 
-    # A cover that is never reached fails a run without a trace.
+    # A cover that is never reached fails a run without a trace, and a
+    # liveness property gives its trace under its own line.
     if [ "$rc" -eq 124 ]; then
         result=timeout
     elif [ "$rc" -eq 0 ] && grep -q 'No error found' "$out/$name.out"; then
         result=pass
     elif grep -q 'The following is the error trace' "$out/$name.out" \
+        || grep -q '^[[:space:]]*liveness property ".*" violated' "$out/$name.out" \
         || grep -q '^[[:space:]]*cover ".*" not hit' "$out/$name.out"; then
         result=fail
     else
@@ -110,6 +114,17 @@ check store-quantity   store pass no  NKEY=2 NLEVEL=1 NQTY=2 SNAPSHOT=false
 check store-live       store pass yes NKEY=2 NLEVEL=1 NQTY=1 SNAPSHOT=false
 check store-look       store pass no  NKEY=2 NLEVEL=1 NQTY=1 SNAPSHOT=false EAGER_EVICT=true LOOKAHEAD=true
 
+# Two buckets of one way and a stash of one fill up with three IDs, so a
+# message on the stash order finds only clean orders and a full stash.
+give="NBUCKET=2 NWAY=1 NKEY=3 NLEVEL=1 NQTY=1"
+check store-give       store pass yes $give SNAPSHOT=false
+check store-give-snap  store pass no  $give
+
+# Three buckets of one way give the IDs different pairs, so an add can
+# stall while a free slot lies outside its pair.
+drain="NBUCKET=3 NWAY=1 NKEY=4 NLEVEL=1 NQTY=1 SNAPSHOT=false CHAIN=true AMEND=false MOVE_LISTED=false TRIED=true"
+check store-drain      store pass yes $drain
+
 # PIPELINE
 check pipeline          pipeline pass no NLOOK=0 PREFETCH=false
 check pipeline-window   pipeline pass no FLUSH=false NLOOK=2 KEEP=true
@@ -134,6 +149,11 @@ check queue-copy       store "joiner book differs" no  NKEY=2 NLEVEL=1 NQTY=1 EA
 check bug-pop-unseen   store "sealed record and hidden entry wait for the flush" no $look BUG=5
 check bug-stash-search store "lookup misses a live order" no $look BUG=6
 check bug-drain-unseen store "lookup finds every live order exactly once" no $look BUG=7
+check bug-no-give      store "stalled message is taken" yes $give SNAPSHOT=false BUG=8
+check bug-drain-held   store "stalled message is taken" yes $drain BUG=9
+check bug-give-seal    store "joiner book differs" no $give BUG=10
+check bug-no-round     store "stalled message is taken" yes $drain BUG=11
+check bug-give-late    store "every order is found exactly once or held by its message" no $give BUG=12
 
 window="FLUSH=false NLOOK=2 KEEP=true"
 check bug-no-mark      pipeline "execute uses a value that differs from the store" no $window BUG=1

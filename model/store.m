@@ -1,6 +1,7 @@
 -- SIZES
 const
-  NSLOT: 4;                             -- two buckets of two ways, slot = 2 * bucket + way
+  NBUCKET: 2;
+  NWAY: 2;                              -- slot = NWAY * bucket + way
   NSTASH: 1;
   NKEY: 3;
   NLEVEL: 2;
@@ -10,8 +11,13 @@ const
   EAGER_EVICT: false;                   -- evict clean orders while the table has room
   MOVE_LISTED: true;                    -- moves of pending and hidden entries
   LOOKAHEAD: false;                     -- a message is read before earlier operations end
+  CHAIN: false;                         -- pairs of neighbouring buckets only
+  AMEND: true;
+  TRIED: false;                         -- drain steps that fail and their marks
   BUG: 0;                               -- planted fault, 0 for the design
 
+  NSLOT: NBUCKET * NWAY;
+  NPAIR: CHAIN ? NBUCKET - 1 : NBUCKET * (NBUCKET - 1) / 2;
   NLOC: NSLOT + NSTASH;                 -- cursor order: slots, then stash entries
   NOSLOT: NSLOT;
   NOLOC: NLOC;
@@ -23,6 +29,8 @@ const
 type
   Slot: 0..NSLOT - 1;
   SlotRef: 0..NSLOT;
+  Bucket: 0..NBUCKET - 1;
+  Pair: 0..NPAIR - 1;
   StashIndex: 0..NSTASH - 1;
   Loc: 0..NLOC - 1;
   LocRef: 0..NLOC;
@@ -37,7 +45,7 @@ type
   MsgType: enum { M_ADD, M_DELETE, M_AMEND };
   Group: 0..1;                          -- head group, then tail group
   JoinState: enum { J_IDLE, J_CYCLE, J_SEAL, J_FLUSH };
-  MovePhase: enum { WRITTEN, LINKED };
+  MovePhase: enum { GIVEN, WRITTEN, LINKED };
 
   Entry: record
     kind: Kind;
@@ -87,6 +95,7 @@ type
     key: Key;
     level: Level;
     qty: Qty;
+    pair: Pair;                         -- adds of an ID that has no entry
   end;
 
   -- What lookahead saw. The design keeps only the message, because execute
@@ -119,8 +128,11 @@ var
 
   -- ENGINE
   held: Message;
+  own: Order;                           -- held by the stalled message alone
   look: Look;
   mv: Move;
+  pair: array [Key] of Pair;            -- IDs with an entry
+  tried: array [StashIndex] of boolean;
 
   -- FLUSH
   fbusy: boolean;
@@ -157,9 +169,25 @@ begin
   return sactive & l < cursor;
 end;
 
-function BucketOf(s: Slot): 0..1;
+function BucketOf(s: Slot): Bucket;
 begin
-  return s / 2;
+  return s / NWAY;
+end;
+
+function PairHas(p: Pair; b: Bucket): boolean;
+var n: 0..NPAIR;
+begin
+  if CHAIN then return b = p | b = p + 1; endif;
+  n := 0;
+  for x: Bucket do
+    for y: Bucket do
+      if x < y then
+        if n = p then return b = x | b = y; endif;
+        n := n + 1;
+      endif;
+    endfor;
+  endfor;
+  error "no such pair";
 end;
 
 function FreeSlot(): SlotRef;
@@ -168,6 +196,37 @@ begin
     if slot[s].kind = EMPTY then return s; endif;
   endfor;
   return NOSLOT;
+end;
+
+function FreeIn(p: Pair): SlotRef;
+begin
+  for s: Slot do
+    if slot[s].kind = EMPTY & PairHas(p, BucketOf(s)) then return s; endif;
+  endfor;
+  return NOSLOT;
+end;
+
+function Owns(k: Key): boolean;
+begin
+  return own.live & held.valid & held.key = k;
+end;
+
+function HasEntry(k: Key): boolean;
+begin
+  for s: Slot do
+    if slot[s].kind != EMPTY & slot[s].key = k then return true; endif;
+  endfor;
+  for i: StashIndex do
+    if stash[i].valid & stash[i].key = k then return true; endif;
+  endfor;
+  return Owns(k);
+end;
+
+-- An ID with no entry stands for any ID, so an add picks its pair.
+function PairOf(m: Message): Pair;
+begin
+  if HasEntry(m.key) then return pair[m.key]; endif;
+  return m.pair;
 end;
 
 function FreeStash(): LocRef;
@@ -232,6 +291,7 @@ begin
       if scopy[k].stamp = v then return true; endif;
     endif;
   endfor;
+  if own.live & own.stamp = v then return true; endif;
   return false;
 end;
 
@@ -256,6 +316,7 @@ begin
       if scopy[k].stamp > v then scopy[k].stamp := scopy[k].stamp - 1; endif;
     endif;
   endfor;
+  if own.live & own.stamp > v then own.stamp := own.stamp - 1; endif;
 end;
 
 procedure Renumber();
@@ -270,6 +331,15 @@ begin
       nstamp := nstamp - 1;
     endif;
   endwhile;
+  for k: Key do
+    if !HasEntry(k) then undefine pair[k]; endif;
+  endfor;
+
+  -- Once no message stalls, a mark only delays a drain, and with one stash
+  -- entry a mark left from an earlier stall acts as one failed step.
+  if !held.valid then
+    for i: StashIndex do tried[i] := false; endfor;
+  endif;
 end;
 
 function NewStamp(): Stamp;
@@ -340,6 +410,13 @@ begin
   slot[s].kind := EMPTY;
 end;
 
+-- A pop or a delete that frees a slot clears every drain mark.
+procedure SlotFreed(s: Slot);
+begin
+  FreeSlotAt(s);
+  for i: StashIndex do tried[i] := false; endfor;
+end;
+
 -- PUBLICATION
 
 procedure Upsert(var b: Book; k: Key; l: Level; q: Qty; t: Stamp);
@@ -385,7 +462,7 @@ end;
 
 function CanApply(m: Message): boolean;
 begin
-  return !NeedsSlot(m.key) | FreeSlot() != NOSLOT;
+  return !NeedsSlot(m.key) | FreeIn(PairOf(m)) != NOSLOT;
 end;
 
 procedure ApplyAt(m: Message; at: LocRef; free: SlotRef; seen_sealed: boolean);
@@ -393,6 +470,7 @@ var l: LocRef; s: SlotRef; f: SlotRef; k: Key;
 begin
   k := m.key;
   l := at;
+  pair[k] := PairOf(m);
 
   -- touch of a sealed record
   if l != NOLOC & !IsStash(l) then
@@ -460,7 +538,7 @@ begin
     switch slot[s].op
     case ADD:
       Unlink(s);
-      FreeSlotAt(s);
+      SlotFreed(s);
     case CLEAN:
       slot[s].op := DELETE;
       slot[s].iv := OPEN;
@@ -509,15 +587,33 @@ end;
 
 procedure Apply(m: Message);
 begin
-  ApplyAt(m, FindOrder(m.key), FreeSlot(), false);
+  ApplyAt(m, FindOrder(m.key), FreeIn(PairOf(m)), false);
 end;
 
-function ValidMessage(t: MsgType; k: Key; l: Level; q: Qty): boolean;
+-- An add comes only while the live orders, the new one among them, fit into
+-- the slots of their pairs and the stash. Past that a stall is the table's
+-- capacity, not a fault. With three buckets or fewer, checking each pair and
+-- the whole table is enough.
+function Fits(p: Pair): boolean;
+var n: 0..NKEY; c: 0..NKEY;
+begin
+  n := 1;
+  c := 1;
+  for k: Key do
+    if cur[k].live then
+      n := n + 1;
+      if pair[k] = p then c := c + 1; endif;
+    endif;
+  endfor;
+  return n <= NSLOT + NSTASH & c <= 2 * NWAY + NSTASH;
+end;
+
+function ValidMessage(t: MsgType; k: Key; l: Level; q: Qty; p: Pair): boolean;
 begin
   switch t
-  case M_ADD:    return !cur[k].live;
-  case M_DELETE: return cur[k].live & l = 0 & q = 1;
-  case M_AMEND:  return cur[k].live;
+  case M_ADD:    return !cur[k].live & (!HasEntry(k) | p = pair[k]) & Fits(p);
+  case M_DELETE: return cur[k].live & l = 0 & q = 1 & p = 0;
+  case M_AMEND:  return AMEND & cur[k].live & p = 0;
   endswitch;
 end;
 
@@ -675,6 +771,10 @@ begin
 
   undefine held;
   held.valid := false;
+  undefine own;
+  own.live := false;
+  for k: Key do undefine pair[k]; endfor;
+  for i: StashIndex do tried[i] := false; endfor;
   undefine look;
   look.valid := false;
   undefine mv;
@@ -703,9 +803,9 @@ end;
 
 -- MESSAGES
 
-ruleset t: MsgType; k: Key; l: Level; q: Qty do
+ruleset t: MsgType; k: Key; l: Level; q: Qty; p: Pair do
   rule "message"
-    !LOOKAHEAD & !held.valid & !mv.active & ValidMessage(t, k, l, q)
+    !LOOKAHEAD & !held.valid & !mv.active & ValidMessage(t, k, l, q, p)
   ==>
   var m: Message;
   begin
@@ -714,6 +814,7 @@ ruleset t: MsgType; k: Key; l: Level; q: Qty do
     m.key := k;
     m.level := l;
     m.qty := q;
+    m.pair := p;
     if CanApply(m) then
       Apply(m);
       Renumber();
@@ -729,9 +830,9 @@ endruleset;
 -- write in between marks it, and any stash change makes execute search the
 -- stash again.
 
-ruleset t: MsgType; k: Key; l: Level; q: Qty do
+ruleset t: MsgType; k: Key; l: Level; q: Qty; p: Pair do
   rule "lookahead read"
-    LOOKAHEAD & !look.valid & !held.valid & ValidMessage(t, k, l, q)
+    LOOKAHEAD & !look.valid & !held.valid & ValidMessage(t, k, l, q, p)
   ==>
   var f: LocRef;
   begin
@@ -742,6 +843,7 @@ ruleset t: MsgType; k: Key; l: Level; q: Qty do
     look.msg.key := k;
     look.msg.level := l;
     look.msg.qty := q;
+    look.msg.pair := p;
     if BUG >= 5 then
       look.stale := false;
       look.stash_moved := false;
@@ -758,7 +860,7 @@ ruleset t: MsgType; k: Key; l: Level; q: Qty do
       endif;
       f := FindOrder(k);
       look.in_stash := IsStash(f);
-      look.free := FreeSlot();
+      look.free := FreeIn(PairOf(look.msg));
     endif;
   end;
 endruleset;
@@ -794,7 +896,7 @@ end;
 function LookFree(): SlotRef;
 begin
   if BUG = 7 & !look.stale & look.free != NOSLOT then return look.free; endif;
-  return FreeSlot();
+  return FreeIn(PairOf(look.msg));
 end;
 
 procedure LookMark();
@@ -838,7 +940,7 @@ end;
 -- The interval bits are renamed at the seal so that the open interval is
 -- always 0. The design only compares them, so this halves the state space.
 rule "seal"
-  !fbusy & !mv.active
+  !fbusy & (!mv.active | (BUG = 10 & own.live))
 ==>
 var ends: ListEnds; bit: boolean;
 begin
@@ -926,7 +1028,7 @@ ruleset l: Level do
     if BUG != 5 then LookMark(); endif;
     Unlink(s);
     if slot[s].kind = HIDDEN | slot[s].op = DELETE then
-      FreeSlotAt(s);
+      SlotFreed(s);
     else
       MakeClean(s);
     endif;
@@ -959,13 +1061,19 @@ end;
 -- DISPLACEMENT AND STASH
 -- Every move that a cuckoo path can make is allowed at any time between
 -- engine operations: any entry to a free slot of its other bucket, a clean
--- order to the stash when the table is full, and a stash drain into a free
--- slot.
+-- order to the stash when the table is full or from the stalled message's
+-- pair when that is full, and a stash drain into a free slot of its pair,
+-- also beside a stalled message.
+
+function HeldBlocked(): boolean;
+begin
+  return held.valid & FreeIn(PairOf(held)) = NOSLOT;
+end;
 
 ruleset src: Slot; dst: Slot do
   rule "move"
     !mv.active & slot[src].kind != EMPTY & slot[dst].kind = EMPTY & (MOVE_LISTED | !IsListed(src))
-    & BucketOf(src) != BucketOf(dst)
+    & BucketOf(src) != BucketOf(dst) & PairHas(pair[slot[src].key], BucketOf(dst))
   ==>
   begin
     MoveWrite(src, dst);
@@ -979,7 +1087,8 @@ endruleset;
 
 ruleset src: Slot do
   rule "evict to stash"
-    !mv.active & (FreeSlot() = NOSLOT | EAGER_EVICT) & FreeStash() != NOLOC
+    !mv.active & FreeStash() != NOLOC
+    & (FreeSlot() = NOSLOT | EAGER_EVICT | (HeldBlocked() & PairHas(PairOf(held), BucketOf(src))))
     & slot[src].kind = ORDER & slot[src].op = CLEAN
   ==>
   begin
@@ -994,13 +1103,14 @@ endruleset;
 
 ruleset i: StashIndex do
   rule "stash drain"
-    !mv.active & stash[i].valid & FreeSlot() != NOSLOT
+    !mv.active & stash[i].valid & FreeIn(pair[stash[i].key]) != NOSLOT
+    & !tried[i] & !(BUG = 9 & held.valid)
   ==>
   begin
     mv.active := true;
     mv.phase := WRITTEN;
     mv.src := NSLOT + i;
-    mv.dst := FreeSlot();
+    mv.dst := FreeIn(pair[stash[i].key]);
     MoveWrite(mv.src, mv.dst);
 
     -- planted fault 7: the drain runs outside the sequence, and lookahead
@@ -1008,6 +1118,69 @@ ruleset i: StashIndex do
     if BUG != 7 then LookMark(); endif;
   end;
 endruleset;
+
+-- A drain step's walk follows a single path, so it can fail while another
+-- path exists. Its entry stays marked until a slot is freed or the stalled
+-- message's retry timer starts a new round. Only such failures beside a
+-- stalled message are modelled.
+ruleset i: StashIndex do
+  rule "drain step fails"
+    TRIED & held.valid & !mv.active & stash[i].valid & !tried[i]
+    & FreeIn(pair[stash[i].key]) != NOSLOT
+  ==>
+  begin
+    tried[i] := true;
+  end;
+endruleset;
+
+rule "retry round"
+  TRIED & BUG != 11 & held.valid & !mv.active
+  & forall i: StashIndex do stash[i].valid -> tried[i] endforall
+  & exists i: StashIndex do tried[i] endexists
+==>
+begin
+  for i: StashIndex do tried[i] := false; endfor;
+end;
+
+-- A stalled message on a stash order, with the stash full, gives its entry
+-- to the first clean order of its path. It holds its order alone from then
+-- until it is placed in the slot that the evicted order leaves.
+ruleset src: Slot do
+  rule "give stash entry"
+    held.valid & !mv.active & BUG != 8 & IsStash(FindOrder(held.key))
+    & FreeStash() = NOLOC & FreeIn(PairOf(held)) = NOSLOT
+    & slot[src].kind = ORDER & slot[src].op = CLEAN & PairHas(PairOf(held), BucketOf(src))
+  ==>
+  var l: Loc;
+  begin
+    l := FindOrder(held.key);
+    own.live := true;
+    own.level := stash[StashOf(l)].level;
+    own.qty := stash[StashOf(l)].qty;
+    own.stamp := stash[StashOf(l)].stamp;
+
+    -- planted fault 12: the entry stays valid until the evicted order is
+    -- written over it
+    if BUG != 12 then
+      undefine stash[StashOf(l)];
+      stash[StashOf(l)].valid := false;
+      StashMark();
+    endif;
+    mv.active := true;
+    mv.phase := GIVEN;
+    mv.src := src;
+    mv.dst := l;
+  end;
+endruleset;
+
+rule "evict into the given entry"
+  mv.active & mv.phase = GIVEN
+==>
+begin
+  MoveWrite(mv.src, mv.dst);
+  StashMark();
+  mv.phase := WRITTEN;
+end;
 
 rule "move relink"
   mv.active & mv.phase = WRITTEN & DstListed()
@@ -1019,11 +1192,29 @@ begin
 end;
 
 rule "move free"
-  mv.active & (mv.phase = LINKED | !DstListed())
+  mv.active & mv.phase != GIVEN & (mv.phase = LINKED | !DstListed())
 ==>
+var s: Slot;
 begin
   if IsStash(mv.src) then StashMark(); else LookMark(); endif;
   MoveFinish(mv.src, mv.dst);
+
+  -- the message that gave its entry takes the freed slot at once
+  if own.live then
+    s := mv.src;
+    slot[s].kind := ORDER;
+    slot[s].key := held.key;
+    slot[s].level := own.level;
+    slot[s].qty := own.qty;
+    slot[s].stamp := own.stamp;
+    MakeClean(s);
+    undefine own;
+    own.live := false;
+    Apply(held);
+    undefine held;
+    held.valid := false;
+  endif;
+
   undefine mv;
   mv.active := false;
   Renumber();
@@ -1102,7 +1293,26 @@ invariant "lookup finds every live order exactly once"
   endforall;
 
 invariant "a move never hides an order"
-  forall k: Key do cur[k].live -> FindOrder(k) != NOLOC endforall;
+  forall k: Key do cur[k].live -> (FindOrder(k) != NOLOC | Owns(k)) endforall;
+
+-- A move is the only step with two copies of an order.
+function Moving(k: Key): boolean;
+begin
+  if !mv.active then return false; endif;
+  if IsStash(mv.src) then return stash[StashOf(mv.src)].key = k; endif;
+  return slot[mv.src].kind != EMPTY & slot[mv.src].key = k;
+end;
+
+invariant "every order is found exactly once or held by its message"
+  forall k: Key do
+    Moving(k) | CountOrder(k) + (Owns(k) ? 1 : 0)
+                = (cur[k].live | (bnd[k].live & !cur[k].live)
+                   | (!touched[k] & expect[k].op = DELETE & !expect[k].done) ? 1 : 0)
+  endforall;
+
+invariant "an order held by its message is in no other place and holds the book"
+  own.live -> (held.valid & mv.active & CountOrder(held.key) = 0
+               & SameOrder(own, cur[held.key]));
 
 invariant "record holds the book"
   forall s: Slot do
@@ -1153,3 +1363,15 @@ invariant "every list runs from head to tail and holds every listed entry"
 liveness "flush completes" !fbusy;
 liveness "stalled message is taken" !held.valid;
 liveness "snapshot cycle ends" !sactive;
+
+-- REACHED SITUATIONS
+-- Tables of one way are there to reach these, and each of their runs must.
+
+cover "a message holds its order alone"
+  NWAY > 1 | BUG = 8 | own.live;
+
+cover "a drain step runs beside a stalled message"
+  NWAY > 1 | BUG = 9 | (held.valid & mv.active & IsStash(mv.src));
+
+cover "an add stalls while a free slot lies outside its pair"
+  NBUCKET < 3 | (held.valid & held.mtype = M_ADD & HeldBlocked() & FreeSlot() != NOSLOT);

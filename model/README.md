@@ -26,7 +26,10 @@ the form we write directed tests from.
 ## Store model
 
 The table has two buckets of two slots, and every key may sit in either
-bucket, so three keys fill it once hidden entries appear. The model holds:
+bucket, so three keys fill it once hidden entries appear. `NBUCKET` and `NWAY`
+shrink it to buckets of one way, and with three buckets each order ID hashes
+to a pair of its own, which an add picks while the ID has no entry (with
+`CHAIN` only neighbouring buckets form pairs). The model holds:
 
 - the slots with kind, state, interval bit, level, quantity, stamp and links,
   the stash, the directory heads and tails and the pending bits
@@ -34,8 +37,18 @@ bucket, so three keys fill it once hidden entries appear. The model holds:
   while they need a slot and none is free
 - the seal, one flush pop per step in level order, and the interval end
 - moves in their visible steps (write the new place, relink the neighbours,
-  free the old place), for an entry to a free slot of the other bucket, a
-  clean order into the stash when the table is full, and a stash drain
+  free the old place), for an entry to a free slot of the other bucket of
+  its pair, a clean order into the stash when the table or the stalled
+  message's pair is full, and a stash drain into its pair, which may also
+  run beside a stalled message
+- a stalled message on a stash order, with the stash full, that gives its
+  entry to a clean order of its pair: the entry is removed, the evicted
+  order is written into it, and the message takes the freed slot, holding
+  its order alone from the removal to its placement
+- with `TRIED`, drain steps beside a stalled message that fail although a
+  free slot is in reach (a walk follows a single path), the marks they
+  leave, which a freed slot clears, and the new round that the stalled
+  message's retry timer starts once every entry is marked
 - the snapshot cursor over the slots and then the stash, and its queue of
   orders that a move carried behind it
 - a reference book at the open and the last boundary, the net change that the
@@ -55,10 +68,21 @@ wrote. The planted faults keep what lookahead saw instead: the sealed state of
 the record when a flush pop wrote it, the stash search when the stash changed,
 or the free slot when a drain outside the sequence filled it.
 
+An add comes only while the live orders, the new one among them, fit into the
+slots of their pairs and the stash. Beyond that a stall is the table's
+capacity rather than a fault. With buckets of one way, three orders of one
+pair fill its two slots and the stash, and a fourth add on that pair waits
+for a delete however many other slots are free. For three buckets or fewer,
+checking each pair and the whole table is the exact condition.
+
 Properties checked:
 
 - every live order, open delete and unflushed sealed delete is found by
-  exactly one lookup, and a move never leaves a live order unfound
+  exactly one lookup, and a move never leaves a live order unfound, except
+  the order that a message holds alone after giving its stash entry
+- outside the order a move carries, every order is found exactly once or is
+  held by its message, and a held order is in no other place and holds the
+  book
 - every record holds the reference state, and every open record the net
   change so far
 - every list runs from head to tail with consistent links, the right level
@@ -71,6 +95,8 @@ Properties checked:
 - a joiner holds the reference book at the first interval end after its
   cycle, which is the end of the interval that was open when the cycle ended
 - no state is stuck, and in `store-live` the flush always completes
+- in `store-give` and `store-drain`, from every state a state can be
+  reached in which no message stalls, and one in which the flush is idle
 
 ## Pipeline model
 
@@ -140,6 +166,10 @@ What the model abstracts:
   empty, and execute takes a waiting pop before or after the message at the
   head in any order. The design alternates the two when both are ready,
   which is one of the orders checked.
+- A message on a stash order that finds the table full evicts a clean order
+  into its own entry at its decision, in one step. The cycles in which the
+  design holds the order in execute alone belong to the store model, and
+  the stash's block RAM timing is not modelled.
 - A prefetch is issued only when the head's next link, as read, names a slot.
   A read that returned an entry without links would make the design prefetch
   an arbitrary slot, which it takes only if that slot is the head and not
@@ -217,26 +247,31 @@ deadlock.
 
 | run | states | time (s) | threads |
 | --- | --- | --- | --- |
-| store-ship | 8,409,194 | 167 | 3 |
-| store-upgrade | 2,599,200 | 95 | 3 |
-| store-levels | 993,965 | 24 | 3 |
-| store-quantity | 1,403,005 | 28 | 3 |
-| store-live | 138,745 | 5 | 3 |
-| store-look | 611,133 | 11 | 3 |
-| pipeline | 1,752,687 | 69 | 4 |
-| pipeline-window | 2,372,393 | 170 | 4 |
-| pipeline-pops | 5,481,061 | 206 | 4 |
-| pipeline-prefetch | 1,307,648 | 44 | 4 |
-| pipeline-stall | 2,119,376 | 101 | 4 |
+| store-ship | 8,409,194 | 160 | 3 |
+| store-upgrade | 2,599,200 | 85 | 3 |
+| store-levels | 993,965 | 23 | 3 |
+| store-quantity | 1,403,005 | 26 | 3 |
+| store-live | 138,745 | 4 | 3 |
+| store-look | 611,133 | 8 | 3 |
+| store-give | 54,137 | 2 | 3 |
+| store-give-snap | 3,600,024 | 70 | 3 |
+| store-drain | 3,359,409 | 160 | 3 |
+| pipeline | 1,752,687 | 74 | 3 |
+| pipeline-window | 2,372,393 | 176 | 3 |
+| pipeline-pops | 5,481,061 | 202 | 3 |
+| pipeline-prefetch | 1,307,648 | 48 | 3 |
+| pipeline-stall | 2,119,376 | 110 | 3 |
 
-These times are from one machine shared with simulation and place-and-route
-jobs (load average 10 to 23 on 15 cores), with the thread counts shown
-rather than the script's default of one thread a core. With two threads
-`pipeline-window` took 347 s and `pipeline-pops` 392 s, so on a loaded machine
-the pipeline runs need at least four threads to stay within the
-five-minute limit. The store's full size (three keys, two levels, two
-quantities and the snapshot together) did not finish in 300 s, so it is split
-as above. `store-upgrade` lets clean orders into the stash while the table has
+These times are from one machine shared with other jobs (load average 14 to
+18 on 15 cores), with three threads rather than the script's default of one
+thread a core. With two threads `pipeline-window` took 246 s to 347 s and
+`pipeline-pops` 282 s to 392 s, so on a loaded machine the pipeline runs need
+at least three threads to stay within the five-minute limit. `store-drain`
+and the planted faults that must fail its liveness property spend about half
+their time proving liveness, which runs on one thread.
+
+The store's full size (three keys, two levels, two quantities and the
+snapshot together) did not finish in 300 s, so it is split as above. `store-upgrade` lets clean orders into the stash while the table has
 room (`EAGER_EVICT`), because two keys never fill the table with clean orders.
 It also moves only clean orders (`MOVE_LISTED`), because the cursor skips
 listed entries and the other runs move them. `store-look` evicts eagerly for
@@ -261,6 +296,34 @@ it, which is the engine without the lane, and must deadlock.
 With its cuts `pipeline-stall` finishes, and a pop passes a message that
 stalls for space in 7,416 of its states.
 
+`store-give` and `store-drain` check the two stash rules, each with the
+liveness of a stalled message, and `store-give-snap` checks the give step with
+the snapshot and the joiner. In `store-give` two buckets of one way and the
+stash hold three orders, so a delete or amend of the stash order can find only
+clean orders and a full stash. Without the give step (`bug-no-give`) it stalls
+for ever. In `store-drain` two orders of one pair fill both its buckets, a
+third order waits in the stash, and an add on that pair stalls while the slot
+of the third bucket is free. Only a drain of the stash order into that slot
+lets the add evict, so with drain steps held back while a message waits
+(`bug-drain-held`) the add stalls for ever, and so it does after one failed
+drain step if the retry timer starts no new round (`bug-no-round`).
+`store-drain` needs four IDs and is cut to adds and deletes, moves of clean
+orders only and pairs of neighbouring buckets to finish in the limit. The
+marks cost little there, because a failure is modelled only beside a stalled
+message and only while a free slot is in reach, and a mark is dropped once no
+message stalls, which with one stash entry acts like a single failed step.
+
+`bug-give-seal` lets a seal pass while the message holds its order, as a
+message would that gave its entry before the evicted order was known to be
+clean and then stalled. The joiner's cycle runs while the order is in no
+entry, the message changes it after the seal, and at the interval end the
+joiner lacks an order that was live at the boundary. In the design the entry
+is removed only once the eviction is certain and the message is placed in the
+same operation, so no seal, pop or other message falls inside the hold, and
+the joiner holds the book in `store-give-snap`. `bug-give-late` leaves the
+entry valid until the evicted order is written over it, and the order is then
+found in the stash while its message holds it.
+
 Planted faults, each of which must fail on the named property:
 
 | run | fault | caught by |
@@ -282,6 +345,11 @@ Planted faults, each of which must fail on the named property:
 | cover-one-key | one order ID, so no link is ever patched | a request held by an open patch, not reached |
 | bug-no-lane | a pop waits for the operations dispatched before it, as without the lane | deadlock |
 | bug-head-unmarked | a posted request does not mark the operation at the head of the window, as the stale-read rule was written | data |
+| bug-no-give | a message on a stash order does not give its entry to the order it evicts | stalled message is taken |
+| bug-drain-held | no drain step runs while a message waits | stalled message is taken |
+| bug-no-round | the retry timer starts no new round of drain steps | stalled message is taken |
+| bug-give-seal | a seal passes while a message holds its order alone | joiner book |
+| bug-give-late | the given entry stays valid until the evicted order is written | every order is found exactly once or held by its message |
 
 `queue-copy` is a design we considered, not a slip. The order is queued when a
 move carries it behind the cursor, is then deleted and flushed, and the stale
@@ -300,7 +368,19 @@ entry.
 - sides (a side is only a further set of levels), gaps and resets
 - in `store.m`, interleaving of the flush or the engine inside another
   operation, which `pipeline.m` covers at slot level
-- liveness with the snapshot on, where the cursor advances on every step
+- liveness with the snapshot on, where the cursor advances on every step,
+  so the give step meets the snapshot and the joiner only in
+  `store-give-snap`, which checks no liveness
+- one-way buckets with more than one level or quantity, and in
+  `store-drain` amends, moves of listed entries, the snapshot and a pair of
+  buckets 0 and 2
+- drain marks with more than one stash entry, marks left by failures that
+  are not beside a stalled message or not in reach of a free slot, and the
+  lowest-entry order of drain steps
+- in `pipeline.m`, drain steps beside a stalled message (one bucket pair
+  cannot stall an add while a slot lies outside it), so a drain step beside
+  the message that takes a slot a pop freed before the message is read
+  again, and the cycles in which a message holds its order in execute alone
 - in `pipeline.m`, walks of more than one move, drain steps that walk, three
   IDs outside `pipeline-stall` and three IDs with walks, the stash, amends,
   lookahead, the read latency of 2, a flush that waits between pops or a
