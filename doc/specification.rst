@@ -1188,6 +1188,25 @@ turn. It shows that a message on a sealed record decided in execute order
 never leaks a hidden entry (ER2), and that a stash search repeated after the
 stash changed finds an order that an eviction or a drain moved (ER5).
 
+Three further store configurations check the stash rules with buckets of
+one way. With two buckets and three IDs, a delete or amend of the stash order
+finds only clean orders and a full stash and gives its entry to the order it
+evicts. The run checks that the order it then holds is in no entry and holds
+the book, that every other order is found exactly once and that a stalled
+message can always be taken, and with the snapshot on that the joiner holds
+the book. With three buckets, four IDs and a pair for each ID, an add stalls
+while the only free slot lies outside its pair, and a drain step beside it
+that moves the stash order there lets it evict. This run leaves out amends,
+moves of listed entries and the snapshot. Without the give step, with drain
+steps held back while a message waits, or without the new round of the
+retry timer, the stalled message waits for ever. The liveness of a stalled
+add holds only while the live orders of every pair fit into its slots and
+the stash; beyond that an add waits for a delete, which is the table's
+capacity and not a hang. A message gives up its stash entry only once the
+eviction is certain, because a message that gave its entry and then stalled
+would hold its order while a seal passes, and a joiner whose cycle ran
+meanwhile would miss an order that was live at the boundary.
+
 Writing it settled three points that are now part of this specification: a
 message needs at most one free slot, lookups skip hidden entries, and a
 queued order is looked up again when the cycler sends it. It leaves out
@@ -1206,7 +1225,9 @@ the message at the head, and while that message stalls for space. The model
 checks that every value execute uses equals the store at its turn, that a
 lookup finds every live order and no order is in two places, that reads and
 decisions keep sequence order, that every codeword stays good, and that
-nothing deadlocks.
+nothing deadlocks. It decides a message that evicts into its own stash entry
+in one step and has no drain steps beside the window, because with one
+bucket pair an add never stalls while a slot is free.
 
 The lane adds up to two reads in flight beside the window. With it, none of
 the earlier sizes finished (two operations in the window with flush pops,
