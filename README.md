@@ -88,49 +88,54 @@ of records ooc-10 to ooc-12 come after them. Commit 67ef168 moved the
 stash's entries and IDs into block RAM (records ooc-13, pnr-29). Commit
 3d52ea9 gives each domain reset synchronizer a third flop (design review
 S22). Commit aaa6a0b lets synthesis encode the snapshot cycler's state
-register one-hot (design review S23, record ooc-15). HEAD's RTL is that of
-bf2ef1d, whose three commits shorten paths without adding a cycle (record
-ooc-16): the lookahead's read pick starts at a register copy of each
-entry's "reads to issue" flag, execute tests the far end of the base's
-ladder against a bound registered from the base, and the cycler's stash
-read index is set outside its reset branch. The store bench's output, the
-snapshot bench's events and the 530 output and profile files of the CI
-cases on both images are byte-identical to those of aaa6a0b (record
-ooc-16), and every full-length counter is that of records full-11 to
-full-15 (record full-16). Both images were routed at bf2ef1d (record
-pnr-32), at aaa6a0b (record pnr-31) and at 3d52ea9 (record pnr-30).
+register one-hot (design review S23, record ooc-15). Commits 42ed1a5,
+4fdbd67 and bf2ef1d shorten three paths without adding a cycle (record
+ooc-16). Commits 19695dd, 9611d2f and a79b983 mend six defects, each shown
+by a top-level case that failed before (record sim-13): the arbiter keeps a
+started or parked frame across a core reset, an rx reset and a lost RX
+clock; a line goes down no earlier than LINK_SILENCE_US; an uncorrectable
+pending record is dropped by the flush, which pops the rest of its level
+from the tail; records on the ladder's edge levels skip the annex lookup
+while their side has no annex; and with the stash full a message on a
+stash order gives its entry to the order it evicts, while drain steps run
+beside a message stalled for space. Commit 7845979 gives the TX FIFO a reset
+flip-flop of its own. Both images were routed at a79b983 (record pnr-33),
+and the full-length runs, coverage, netlist smoke tests and the drift run
+ran on it (records full-17, cov-12, netlist-09, long-04). HEAD's RTL is
+that of 565a8e8, which registers one compare of the flush's backward walk
+(cycle-identical, record ooc-17) and was not routed.
 
 | target | state | figure and record |
 | --- | --- | --- |
-| both partitions end to end at full width against the reference model | met for every CI case | 53 of 53 on both images with identical conflated output in the clean-clone CI runs of 59e7936, e6e4eb8 and c4377e9 (`sim` check) |
+| both partitions end to end at full width against the reference model | met for every CI case | 62 of 62 on both images with identical conflated output in the clean-clone CI runs of a79b983 and HEAD (`sim` check); the nine cases added at a79b983 failed on 2b63d49 for the defects they name (`runs/sim-13-defect-cases.md`) |
 | subscriber's book exact at every interval end | met where no input is lost | `sim` check |
 | A/B output skew under 1 us | met | 0 ns: both copies leave from one buffer |
-| rated input 3.70 M messages/s per partition, no message lost | met for 7 of 11 full-length mixes, missed on a full book | churn, amend, build, hot re-price, both drift runs and `er3_sealed_amend` lose nothing at 17.7 to 22.1 cycles per message; the fills lose 5,355 to 5,580 of 200,000 per partition and `r1_amend_all` 15,120 and 15,435; every rated mix loses input on a book of 200,000 orders, the churn about 118,000 of 420,000 (commit bf2ef1d, `runs/full-16-bf2ef1d.md`; 3d52ea9, `runs/full-14-3d52ea9.md`, the same table as `runs/full-13-67ef168.md` and `runs/full-11-both-images.md`) |
+| rated input 3.70 M messages/s per partition, no message lost | met for 7 of 11 full-length mixes and on ladder-edge levels, missed on a full book | churn, amend, build, hot re-price, both drift runs and `er3_sealed_amend` lose nothing at 17.7 to 22.1 cycles per message; the fills lose 5,355 to 5,580 of 200,000 per partition and `r1_amend_all` 15,120 and 15,435; every rated mix loses input on a book of 200,000 orders, the churn about 118,000 of 420,000 (commit a79b983, `runs/full-17-a79b983.md`, the same table as records full-11 to full-16); `snap_book_join` loses nothing on a book of 180,000 orders; amends on ladder indexes 0 and 1 at the rated input lose nothing since 9611d2f (`edge_level_rate`, 1,710 lost before, `runs/sim-13-defect-cases.md`) |
 | bus 85% busy in the busiest mix, or the margin left | measured | bus busy in traffic at most 69% on the shipping image (the fills) and 72% on the upgrade image (`snap_book_build`), so 13 points or more are left; controller busy over pending 84 to 91% (commit 6dc0c63, `runs/full-10-both-images.md`; the shipping figures are unchanged at f41e600, record full-11) |
 | DR8 boundary slip, 1,500- and 9,000-byte frames | measured | 9,000-byte frames: no slip beyond the table clear (`runs/full-03-wide-walk.md`); 1,500-byte frames over 1.1 s (`long_churn_drift`, RTL of 79712d0, and the same figures at 3d52ea9, `runs/long-03-3d52ea9.md`): the seals are on time until the 49th and 39th interval, then each comes about 2.6 us later than the one before, 5.0 and 8.0 ms in all, SLIP_CYCLES agreeing within 0.6%; nothing is lost (`runs/long-02-drift-timing.md`). The specification's "about 90 intervals" is corrected in its section "Output rate and slip" |
 | order store holds 200,000 orders, sequential, strided and random IDs | met in the store unit test, missed at the rated input on the top level | unit test: stash peak 12, 11, 17, no stalls; top level: the fills lose 5,355 to 5,580 per partition (`runs/full-09-ff335b3.md`) |
 | engine cycles per message | recorded | unit bench: add 12.0, amend 12.1, delete 12.1, pop 17.8 from request to record (commit 5742667, `runs/ooc-03-execute-enables.md`); a walk costs 51.4 execute cycles, 1.20 moves per walk over a fill (`runs/full-04-walk-batch.md`) |
 | core clock 90 MHz in the full device | met on the committed seed and two others for the shipping image at HEAD; met on two seeds of the upgrade image at HEAD, missed on its committed seed | shipping image at bf2ef1d: seeds 1 to 4 at 94.99, 95.84, 89.73 and 95.30 MHz; upgrade image at bf2ef1d: 86.66, 93.55, 88.54 and 90.20 MHz, all eight routed (`runs/pnr-32-bf2ef1d.md`); at aaa6a0b shipping 91.06, 90.29, 89.84 MHz (seed 4 unrouted), upgrade 88.33 and 87.59 MHz on seeds 1 and 4 (`runs/pnr-31-aaa6a0b.md`); upgrade at 3d52ea9 84.86, 91.22, 88.86, 91.80 MHz (`runs/pnr-30-3d52ea9.md`) |
 | committed seed and one other meet every clock, hold included | met for the shipping image, missed for the upgrade image at HEAD | at bf2ef1d `make seeds` passes ("committed seed 1: met, others met: 2 of 3") and `make upgrade-seeds` fails ("committed seed 1: FAILED, others met: 2 of 3"): upgrade seeds 2 and 4 meet every clock, seed 1 misses the core; no hold violation on any of the eight routes, no allow-fail or allow-unconstrained option (`runs/pnr-32-bf2ef1d.md`); at aaa6a0b no upgrade seed met every clock (`runs/pnr-31-aaa6a0b.md`); at 67ef168 both targets passed (`runs/pnr-29-67ef168.md`) |
-| device use | recorded | shipping image 69,568 of 83,640 LUT cells (83%), 182 of 208 DP16KD; upgrade image 78,495 LUT cells (93%), 202 DP16KD (commit bf2ef1d, `runs/pnr-32-bf2ef1d.md`); 68,770 (82%) and 77,979 (93%) at aaa6a0b (`runs/pnr-31-aaa6a0b.md`); upgrade 77,715 (92%) at 3d52ea9 (`runs/pnr-30-3d52ea9.md`); before the stash moved to block RAM 71,188 (85%) and 82,459 (98%) (commit 68002f0, record pnr-28) |
-| engine out of context at 120 MHz | missed | whole engine 101.94, 107.81, 98.68 and 102.38 MHz at bf2ef1d (seeds 1 to 4, `runs/ooc-16-pick-ladder.md`); 104.36 and 102.89 MHz at 3d52ea9 (seeds 1 and 2, `runs/ooc-14-3d52ea9.md`); 96.37 and 92.40 MHz at 67ef168 (seeds 1 and 2, `runs/ooc-13-stash-bram.md`, which also lists where execute's LUTs go); 93.14 and 92.50 MHz at f41e600 (seeds 1 and 2, `runs/ooc-11-core-paths.md`); 96.89 and 93.20 MHz at ff335b3, 91.17 and 95.22 MHz at 50582e9 (`runs/ooc-09-engine-head.md`); execute alone 102.50 and 98.78 MHz at 58ccc13 (`runs/ooc-07-wide-way.md`) |
+| device use | recorded | shipping image 70,802 of 83,640 LUT cells (84%), 182 of 208 DP16KD; upgrade image 80,030 LUT cells (95%), 202 DP16KD (commit a79b983, `runs/pnr-33-a79b983.md`); 69,568 (83%) and 78,495 (93%) at bf2ef1d (`runs/pnr-32-bf2ef1d.md`); before the stash moved to block RAM 71,188 (85%) and 82,459 (98%) (commit 68002f0, record pnr-28) |
+| engine out of context at 120 MHz | missed | whole engine 92.95 and 93.72 MHz at HEAD's RTL (565a8e8, seeds 1 and 3, `runs/ooc-17-after-mends.md`); 101.94, 107.81, 98.68 and 102.38 MHz at bf2ef1d (seeds 1 to 4, `runs/ooc-16-pick-ladder.md`); 96.37 and 92.40 MHz at 67ef168 (`runs/ooc-13-stash-bram.md`, which also lists where execute's LUTs go) |
 | snapshot unit out of context at 120 MHz | met on two seeds | 131.46 and 128.62 MHz (seeds 1 and 2, bf2ef1d, `runs/ooc-16-pick-ladder.md`); 127.94 and 127.65 MHz at aaa6a0b (`runs/ooc-15-cycler-fsm.md`, against 130.14 and 125.47 MHz at 3d52ea9); 131.10 and 123.21 MHz at 68002f0 (`runs/ooc-12-snapshot-queue.md`) |
 | SRAM controller out of context at 120 MHz | met | 125.20 and 128.06 MHz (seeds 1 and 2, commit af31de1, `runs/ooc-05-response-valid.md`) |
 | clock crossings within their routed bounds | met on every seed checked; `make cdc` not run at HEAD | at bf2ef1d `flow/cdc_bounds.py` passes on shipping seed 1 and upgrade seeds 2 and 4, run by hand because `make cdc` reads upgrade seed 1; the first stage of the rx and tx reset synchronizers settles in at most 1.45 ns against 3.00 ns, the core's in 1.62 ns against 6.11 ns (`runs/pnr-32-bf2ef1d.md`); `make cdc` passed at aaa6a0b and 3d52ea9 (`runs/pnr-31-aaa6a0b.md`, `runs/pnr-30-3d52ea9.md`); at 67ef168 it failed on upgrade seed 1 at 3.29 ns (`runs/pnr-29-67ef168.md`) |
-| hold checked by the router | shown | nextpnr-ecp5 reports and fails a planted hold violation (`runs/hold-01-probe.md`); no seed of records pnr-14 to pnr-23 has one, nor any of the eight routes of record pnr-32 |
+| hold checked by the router | shown | nextpnr-ecp5 reports and fails a planted hold violation (`runs/hold-01-probe.md`); no hold violation on any routed seed of records pnr-14 to pnr-23, pnr-32 and pnr-33 |
 | every port with its pin and I/O standard | met | `constraints/mbo.lpf`, 197 pins, checked by `lpf` and `pins` |
 | upgrade image on the same pins, clocks and version registers | met from packed and from routed netlists | `flow/compare_images.py --packed`, and seen failing on a moved pin (`runs/pnr-04-upgrade-image.md`); at bf2ef1d "the images match" for shipping seed 1 and upgrade seed 2, by hand (`runs/pnr-32-bf2ef1d.md`); `make images` at aaa6a0b and 3d52ea9 on the routed seed 1 of both images (`runs/pnr-31-aaa6a0b.md`, `runs/pnr-30-3d52ea9.md`) |
-| conflated output byte-identical between the images | met on every case run | every CI case in CI (`sim` check); all 17 full-length cases at bf2ef1d (`runs/full-16-bf2ef1d.md`), aaa6a0b (`runs/full-15-aaa6a0b.md`), 3d52ea9 (`runs/full-14-3d52ea9.md`) and 67ef168 (`runs/full-13-67ef168.md`), all 16 at 68002f0 (`runs/full-12-both-images.md`), f41e600 (`runs/full-11-both-images.md`) and 6dc0c63 (`runs/full-10-both-images.md`) |
-| late joiner holds the book from its first complete cycle | met in the cases run | `snap_join_churn`, `snap_queue_copy`, `snap_settings` on the top level, unit bench of the cycler (`runs/snap-01-cycler.md`), whose `stash_walk` run queues moves during the stash walk and its drain and makes the lookup's stash scan find one order and miss a deleted one (`runs/snap-05-stash-walk.md`); after a conflated gap, `snap_gap_join` (`runs/sim-11-gap-join.md`); joiners live when the gap comes, the full-length `snap_live_gap`, both images at e794043 and 67ef168 (`runs/sim-12-live-gap.md`) |
+| conflated output byte-identical between the images | met on every case run | every CI case in CI (`sim` check); all 18 full-length cases at a79b983 (`runs/full-17-a79b983.md`) and all 17 at bf2ef1d, aaa6a0b, 3d52ea9 and 67ef168 (records full-13 to full-16) |
+| late joiner holds the book from its first complete cycle | met in the cases run | `snap_join_churn`, `snap_queue_copy`, `snap_settings` on the top level, unit bench of the cycler (`runs/snap-01-cycler.md`), whose `stash_walk` run queues moves during the stash walk and its drain (`runs/snap-05-stash-walk.md`); after a conflated gap, `snap_gap_join` (`runs/sim-11-gap-join.md`) and `snap_live_gap` (`runs/sim-12-live-gap.md`); eight joiners on a book of 180,000 orders at the rated input, `snap_book_join`, both images at a79b983 (`runs/full-17-a79b983.md`); at 200,000 orders the cycler runs only in the `snap_book_*` cases, where input is lost |
 | SNAP_GROUP and SNAP_UDP_PORT writable | met | `snap_settings` and the unit bench's `settings` run, which fail with the reset address (`runs/snap-03-book-rated.md`) |
 | snapshot cycle completes at the rated input | met in two mixes, missed in the others | a cycle lies wholly inside the rated input in the amend-heavy and hot re-price mixes (31.1 and 29.4 ms); in the churn, drift, build and fill mixes the cycle spans the rated input and ends in the idle tail, as the yield rule of the requirements implies (`runs/full-10-both-images.md`, `runs/snap-03-book-rated.md`) |
 | dual-boot flash image | missed as a target at HEAD, checked by hand with a non-committed upgrade seed | `make images` cannot run at bf2ef1d, because the committed upgrade seed missed the core and wrote no bitstream; by hand with shipping seed 1 and upgrade seed 2, both meeting every clock, the upgrade loads at 0, a corrupted upgrade falls back to the golden image and a wrong jump table fails the check (`runs/pnr-32-bf2ef1d.md`); at 67ef168 `make images` passed with seed 1 of both images (`runs/pnr-29-67ef168.md`) |
-| link supervision and each domain's reset alone | met | `link_*`, `l1_*`, `l2_*`, `reset_*` cases, every domain's reset in CI (`runs/sim-05-supervision-resets.md`, `runs/sim-06-fast-clear.md`); MDC at 439.98 ns against 400 ns at +50 ppm (`runs/mdio-01-mdc-period.md`); every waiting PHY read within eight reads at any poll period (`runs/mdio-02-poll-order.md`) |
-| Murphi models | met in cut-down configurations | every configuration passes within 300 s with four threads and each of 17 planted variants is caught on its own property on one thread, the three-ID stall run with the pop lane included (`runs/murphi-05-single-thread-variants.md`, `runs/murphi-04-stall-cut.md`) |
-| testbench covers 90% of RTL lines | met | 96.8% of `rtl/` lines (4,711 of 4,867) over the 53 CI cases on both images, 106 of 106 runs passing (RTL of bf2ef1d, `runs/cov-11-bf2ef1d.md`); 96.7% at aaa6a0b (`runs/cov-10-aaa6a0b.md`); 96.8% at 3d52ea9 (`runs/cov-09-3d52ea9.md`) |
+| link supervision and each domain's reset alone | met | `link_*`, `l1_*`, `l2_*`, `reset_*` cases, every domain's reset in CI (`runs/sim-05-supervision-resets.md`, `runs/sim-06-fast-clear.md`); the silence limit at eight phases of the microsecond (`link_silence_phase`) and frames kept across core, rx and clock resets (`arb_*`) since 19695dd (`runs/sim-13-defect-cases.md`); MDC at 439.98 ns against 400 ns at +50 ppm (`runs/mdio-01-mdc-period.md`) |
+| Murphi models | met in cut-down configurations | all 14 runs that must pass pass within 300 s on three threads, and each of 22 planted variants, the two old stash hangs among them, is caught on its own property (commit 870cdd8, `runs/murphi-06-stash-rules.md`); the pipeline model does not cover drains beside a stalled message |
+| testbench covers 90% of RTL lines | met | 96.7% of `rtl/` lines (4,856 of 5,020) over the 62 CI cases on both images, 124 of 124 runs passing (RTL of a79b983, `runs/cov-12-a79b983.md`); 96.8% at bf2ef1d (`runs/cov-11-bf2ef1d.md`) |
 | four-state run shows no unknown control output after reset | met | `smoke4` check, Icarus |
-| smoke test on the synthesized netlist | met for `basic` | passes with outputs byte-identical to the RTL run on both netlists of bf2ef1d (`runs/netlist-08-upgrade-bf2ef1d.md`), on the upgrade netlist of aaa6a0b, snapshot frames included, the first upgrade netlist simulated (`runs/netlist-07-upgrade-aaa6a0b.md`), and on the shipping netlist of aaa6a0b (byte-identical to that of 3d52ea9 but for source paths, `runs/netlist-06-3d52ea9.md`) and on that of 67ef168 (`runs/netlist-05-67ef168.md`; `basic` writes no stash entry) and on those of 68002f0, decf602 and d127b63 (`runs/netlist-04-decf602.md`); fails with the block RAM ports swapped (`runs/netlist-01-smoke.md`) |
-| planted faults caught | met in the clean-clone CI runs of commits 59e7936, e6e4eb8 and c4377e9 | F1 to F8, F10 and F11 caught; F9 is equivalent and listed |
+| smoke test on the synthesized netlist | met for `basic` | passes with outputs byte-identical to the RTL run on both netlists of a79b983 (`runs/netlist-09-a79b983.md`) and of bf2ef1d (`runs/netlist-08-upgrade-bf2ef1d.md`), snapshot frames included on the upgrade netlist; fails with the block RAM ports swapped (`runs/netlist-01-smoke.md`) |
+| planted faults caught | met in the clean-clone CI runs of commits a79b983 and HEAD | F1 to F8, F10 and F11 caught; F9 is equivalent and listed |
 
 ## Known issues
 
@@ -229,11 +234,10 @@ pnr-32), at aaa6a0b (record pnr-31) and at 3d52ea9 (record pnr-30).
   orders and pending deletes. The cases that plan moves check the moves they
   expect, and all pass, but the two counts can differ where hidden entries
   or annexes share a pair.
-- **Model checking.** `make model` needs at least four rumur threads on a
-  loaded machine to keep every run under 300 s; `pipeline-pops` took 285 s
-  with four threads beside fourteen other jobs (record murphi-05). The
-  planted variants run on one thread, because with four one of them was
-  caught on another property first (record murphi-05).
+- **Model checking.** `make model` kept every run under 300 s with three
+  threads on a loaded machine (`pipeline-pops` 198 s, record murphi-06).
+  The store model checks the stash rules only with buckets of one way, and
+  `store-drain` leaves out amends, moves of listed entries and the snapshot.
 - **Not built:** partial-execution messages.
 - **Interface timing.** The budgets of `doc/interface.rst` rest on assumed
   board and part figures. RGMII receive timing cannot be shown, because the
@@ -286,16 +290,15 @@ pnr-32), at aaa6a0b (record pnr-31) and at 3d52ea9 (record pnr-30).
   `disable_reading` only, with no top-level case. The latest interrupt fall
   that `link_silence_phase` allows includes 200 ns for the receiver and the
   crossing, a figure of ours that the documents do not give.
-- **Runs on the current RTL.** HEAD's RTL is bf2ef1d. On it ran the
-  CI cases on both images, the store and snapshot benches, the engine and
-  snapshot unit out of context, the full-length runs on both images, line
-  coverage, both netlist smoke tests and both images' routes
-  (records ooc-16, full-16, cov-11, netlist-08, pnr-32). The Murphi
-  models and the 1.1 s drift run ran on 3d52ea9 (records murphi-05,
-  long-03) and were not repeated. The Murphi models describe the store's
-  and the pipeline's rules, not the RTL's timing. The drift run's figures
-  are not shown at HEAD; the full-length drift cases of record full-16
-  give the counters of earlier records.
+- **Runs on the current RTL.** HEAD's RTL is 565a8e8, one registered
+  compare after a79b983. On 565a8e8 ran the store bench and eight CI cases
+  on both images, byte-identical to a79b983 (record ooc-17 and the commit),
+  the engine out of context (record ooc-17) and the clean-clone CI. On
+  a79b983 ran both images' routes, the full-length runs, line coverage,
+  both netlist smoke tests, the drift run (records pnr-33, full-17, cov-12,
+  netlist-09, long-04) and the Murphi models of commit 870cdd8. 565a8e8 was
+  not routed. The pipeline model does not cover the drain steps beside a
+  stalled message (`model/README.md`).
 - **Snapshot branches outside the top-level cases.** Moves queued while
   the cycler walks the stash or waits for the walk's last moves, and the
   stash scan of a queued order's lookup, are driven only by the snapshot
