@@ -32,8 +32,9 @@ planted fault of `faults/table.csv` is caught. The checks and the planted
 faults run side by side, longest first, on one budget of cores
 (`CHECK_JOBS` for the checks and faults, `SIM_JOBS` for the simulation runs
 at the start, 6 and 9 on a 15-core machine). A clean clone of commit
-a79b983 (HEAD's RTL) passed all 15 checks and caught all 10 active faults
-in 632 s beside six place-and-route runs. A clean clone of 59e7936 passed
+ee0885a (HEAD's RTL) passed all 15 checks and caught all 10 active faults
+in 536 s beside four place-and-route runs, and one of a79b983 did the same
+in 632 s beside six. A clean clone of 59e7936 passed
 the 14 checks of that time and caught all 10 active faults in 1,011 s
 beside four place-and-route runs. A clean clone of
 e6e4eb8 (RTL of aaa6a0b) did the same in 1,133 s beside two synthesis runs. A clean clone of
@@ -107,7 +108,7 @@ that of 565a8e8, which registers one compare of the flush's backward walk
 
 | target | state | figure and record |
 | --- | --- | --- |
-| both partitions end to end at full width against the reference model | met for every CI case | 62 of 62 on both images with identical conflated output in the clean-clone CI runs of a79b983 and HEAD (`sim` check); the nine cases added at a79b983 failed on 2b63d49 for the defects they name (`runs/sim-13-defect-cases.md`) |
+| both partitions end to end at full width against the reference model | met for every CI case | 62 of 62 on both images with identical conflated output in the clean-clone CI runs of a79b983 and ee0885a (`sim` check); the nine cases added at a79b983 failed on 2b63d49 for the defects they name (`runs/sim-13-defect-cases.md`) |
 | subscriber's book exact at every interval end | met where no input is lost | `sim` check |
 | A/B output skew under 1 us | met | 0 ns: both copies leave from one buffer |
 | rated input 3.70 M messages/s per partition, no message lost | met for 7 of 11 full-length mixes and on ladder-edge levels, missed on a full book | churn, amend, build, hot re-price, both drift runs and `er3_sealed_amend` lose nothing at 17.7 to 22.1 cycles per message; the fills lose 5,355 to 5,580 of 200,000 per partition and `r1_amend_all` 15,120 and 15,435; every rated mix loses input on a book of 200,000 orders, the churn about 118,000 of 420,000 (commit a79b983, `runs/full-17-a79b983.md`, the same table as records full-11 to full-16); `snap_book_join` loses nothing on a book of 180,000 orders; amends on ladder indexes 0 and 1 at the rated input lose nothing since 9611d2f (`edge_level_rate`, 1,710 lost before, `runs/sim-13-defect-cases.md`) |
@@ -135,7 +136,7 @@ that of 565a8e8, which registers one compare of the flush's backward walk
 | testbench covers 90% of RTL lines | met | 96.7% of `rtl/` lines (4,856 of 5,020) over the 62 CI cases on both images, 124 of 124 runs passing (RTL of a79b983, `runs/cov-12-a79b983.md`); 96.8% at bf2ef1d (`runs/cov-11-bf2ef1d.md`) |
 | four-state run shows no unknown control output after reset | met | `smoke4` check, Icarus |
 | smoke test on the synthesized netlist | met for `basic` | passes with outputs byte-identical to the RTL run on both netlists of a79b983 (`runs/netlist-09-a79b983.md`) and of bf2ef1d (`runs/netlist-08-upgrade-bf2ef1d.md`), snapshot frames included on the upgrade netlist; fails with the block RAM ports swapped (`runs/netlist-01-smoke.md`) |
-| planted faults caught | met in the clean-clone CI runs of commits a79b983 and HEAD | F1 to F8, F10 and F11 caught; F9 is equivalent and listed |
+| planted faults caught | met in the clean-clone CI runs of commits a79b983 and ee0885a | F1 to F8, F10 and F11 caught; F9 is equivalent and listed |
 
 ## Known issues
 
@@ -161,47 +162,32 @@ that of 565a8e8, which registers one compare of the flush's backward walk
   but not a steady shortfall. These cases are listed in
   `tests/known_failures.txt`.
 
-- **Core clock.** At HEAD (bf2ef1d) the shipping image meets every clock
-  on the committed seed and seeds 2 and 4 (94.99, 95.84, 95.30 MHz) and
-  misses the core on seed 3 at 89.73 MHz, so `make seeds` passes. The
-  upgrade image routed on all four seeds for the first time since record
-  pnr-30; seeds 2 and 4 meet every clock (93.55 and 90.20 MHz), but the
-  committed seed misses the core at 86.66 MHz and seed 3 at 88.54 MHz, so
-  `make upgrade-seeds` fails, `make cdc` and `make images` cannot run as
-  targets, and the flash image was checked by hand with upgrade seed 2
-  (record pnr-32). The committed upgrade seed's worst path starts at
-  partition 0's reset flip-flop, which synthesis shares between `run_rst`
-  and the TX FIFO's reset because both register the same input, and
-  crosses the die in a 2.59 ns hop; shipping seed 2's worst path is the
-  same in partition 1. Keeping the TX FIFO's reset apart from the engine's
-  is the remedy in view and is not built. The
-  other worst paths are execute's, nine to eleven LUTs with one long hop.
-  Commits 42ed1a5, 4fdbd67 and bf2ef1d took record pnr-31's two worst
-  upgrade paths and record ooc-14's two worst engine paths off the top
-  (record ooc-16). The margin is thin on some
-  placements: the shipping netlist of d127b63 met 90 MHz with every clock
-  on seeds 2 and 4 (93.76 and 92.23 MHz), but its committed seed missed
-  the core by 0.02 MHz (89.98 MHz, about 3 ps) and seed 3 missed p1 rx A
-  by 0.27 MHz, so `make seeds` failed there (record pnr-25). Commits
-  f41e600, decf602, d127b63 and 79712d0 each took the worst path of the
-  previous route off the top: the SRAM controller's head words, execute's
-  batch bookkeeping and quantity decode (f41e600: 88.87/90.14/92.40/96.15
-  MHz, record pnr-24), the posted write's data enable, which all four seeds
-  of f41e600 had at the top (decf602: 88.55/93.55/90.32/88.89), the annex
-  need (d127b63), and the early wide batch's test in E_BASE into
-  `mu_need`'s set and reset (79712d0). Of the 36 shipping routes of
-  records pnr-20 to pnr-27 the core met on 21, and the misses are short
-  chains with long hops on a different path each time. The engine out of
-  context is 101.94 to 107.81 MHz on four seeds at bf2ef1d against the aim
-  of 120 (record ooc-16), missed.
+- **Core clock.** At a79b983 the shipping image meets every clock on seed
+  3 only (core 92.21 MHz); the committed seed misses the core at 79.33 MHz
+  and seeds 2 and 4 at 88.83 and 86.98 MHz, seed 4 also the tx clock at
+  122.16 MHz, so `make seeds` fails (record pnr-33). At bf2ef1d it passed
+  with 94.99, 95.84 and 95.30 MHz (record pnr-32). Seeds 1 and 2 end in
+  execute's sequencer gate into E_POP_CHECK, which since 9611d2f first
+  compares the pop's level with the flush's backward walk; 565a8e8 takes
+  that compare from a register and is not routed. Seed 4's core path is the
+  stash's first-ID read (the untried register through a 64-entry encoder
+  into a block RAM address); registering the encoder of the next value made
+  it longer out of context and was reverted (record ooc-17). Seed 4's tx
+  miss is the tx reset crossing the die to partition 0's TX FIFO; a reset
+  flip-flop per partition is the remedy in view, not built. UPGRADE_CORE
+  The TX FIFO's core-side reset of 7845979, the committed upgrade seed's
+  worst path in record pnr-32, is on no worst path now. The engine out of
+  context is 92.95 and 93.72 MHz at HEAD's RTL against the aim of 120
+  (record ooc-17), missed. Of the 36 shipping routes of records pnr-20 to
+  pnr-27 the core met on 21, and the misses were short chains with long
+  hops on a different path each time.
 
-- **Device size and route time.** At bf2ef1d the shipping image fills
-  83% of the LUT cells (69,568) and 182 of 208 DP16KD, and the upgrade
-  image 93% (78,495) and 202 DP16KD, 6 left (record pnr-32; 77,979 at
-  aaa6a0b, record pnr-31). The upgrade's router1 took 9,786 to 12,573 s
-  on the four seeds at bf2ef1d against 3,403 to 4,425 s for the shipping
-  image, all on a loaded machine (record pnr-32); at aaa6a0b two upgrade
-  seeds had not converged after about 12,600 s (record pnr-31). One engine is
+- **Device size and route time.** At a79b983 the shipping image fills
+  84% of the LUT cells (70,802) and 182 of 208 DP16KD, and the upgrade
+  image 95% (80,030) and 202 DP16KD, 6 left; the mends added about 1,200
+  cells per image (record pnr-33). The shipping router1 took 2,188 to
+  2,903 s. UPGRADE_ROUTE At bf2ef1d the upgrade's router1 took 9,786 to
+  12,573 s on a loaded machine (record pnr-32). One engine is
   still about 19,300 LUT4 against the requirements' estimate of 5,500, and
   execute about 13,600 of them; its 135-bit slot images and their selects
   make up about half (record ooc-13, which lists them). All four upgrade
