@@ -116,7 +116,7 @@ record pnr-29 did, but the upgrade is seed 2, not the committed seed.
 
 ## Placement picture
 
-`placement-pnr32-upgrade-seed2.png` (drawn by `flow/placement_png.py`)
+`placement-pnr32-upgrade-seed2.png` (drawn by `flow/placement_png.py`, replaced by record pnr-33's)
 replaces that of record pnr-31 and shows upgrade seed 2, the fastest
 upgrade core of records pnr-29 to pnr-32. The colours are those of record pnr-31.
 
