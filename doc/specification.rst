@@ -1371,11 +1371,12 @@ corrected, with two exceptions that a single flipped bit cannot mislead:
   is read in full first.
 
 When the flush pops a pending or hidden record whose full read is
-uncorrectable, it publishes nothing for it and writes the slot empty, so no
-record of the sealed interval stays behind. The record's next link cannot be
+uncorrectable, it publishes nothing for it. The record's next link cannot be
 trusted, so the flush pops the rest of that level from its tail backwards
-along the prev links, down to the record whose prev is the damaged slot, and
-then goes on with the next level. A second uncorrectable record met on that
+along the prev links, down to the record whose prev is the damaged slot,
+then writes the damaged slot empty, so no record of the sealed interval
+stays behind, and goes on with the next level. The slot is freed only then,
+because a move of the record behind it may still patch its next link. A second uncorrectable record met on that
 walk ends the level, and the records between the two stay in the table
 unpublished. A subscriber therefore misses the damaged order's change for
 that interval and receives the records behind it in reverse order within
