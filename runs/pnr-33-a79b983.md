@@ -14,7 +14,7 @@ the shipping routes.
 | | shipping bf2ef1d | shipping a79b983 | upgrade bf2ef1d | upgrade a79b983 |
 | --- | --- | --- | --- | --- |
 | TRELLIS_COMB | 69,568 (83%) | 70,802 (84%) | 78,495 (93%) | 80,030 (95%) |
-| TRELLIS_FF | 40,393 | 40,877 | 44,977 | |
+| TRELLIS_FF | 40,393 | 40,877 | 44,977 | 45,461 |
 | DP16KD | 182 | 182 | 202 | 202 |
 
 The two engines grow by about 600 logic cells each: the backward walk of
