@@ -417,6 +417,17 @@ module mbo_top #(
         tx_fifo_rst       <= partition_rst || !cfg_enable || tx_fifo_rst_early;
       end
 
+      // Copy of the tx reset, set asynchronously so that a lost TX clock
+      // still asserts it. The hop across the die then ends on this flop
+      // instead of the FIFO's logic, and the release comes one cycle later.
+      reg tx_rst;
+
+      always @(posedge clk_tx or posedge rst_tx)
+        if (rst_tx)
+          tx_rst <= 1'b1;
+        else
+          tx_rst <= 1'b0;
+
       tx_frame_fifo tx_fifo (
         .clk      (clk_core),
         .rst      (tx_fifo_rst),
@@ -426,7 +437,7 @@ module mbo_top #(
         .valid    (tx_valid),
         .ready    (tx_ready),
         .tx_clk   (clk_tx),
-        .tx_rst   (rst_tx),
+        .tx_rst   (tx_rst),
         .tx_data  (fifo_data),
         .tx_bytes (fifo_bytes),
         .tx_last  (fifo_last),
@@ -437,7 +448,7 @@ module mbo_top #(
       rgmii_tx transmitter (
         .clk      (clk_tx),
         .clk90    (clk_tx90),
-        .rst      (rst_tx),
+        .rst      (tx_rst),
         .data     (fifo_data),
         .bytes    (fifo_bytes),
         .last     (fifo_last),
