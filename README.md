@@ -174,7 +174,8 @@ that of 565a8e8, which registers one compare of the flush's backward walk
   into a block RAM address); registering the encoder of the next value made
   it longer out of context and was reverted (record ooc-17). Seed 4's tx
   miss is the tx reset crossing the die to partition 0's TX FIFO; a reset
-  flip-flop per partition is the remedy in view, not built. UPGRADE_CORE
+  flip-flop per partition is the remedy in view, not built. The upgrade routes of a79b983 were stopped
+  unrouted (record pnr-33).
   The TX FIFO's core-side reset of 7845979, the committed upgrade seed's
   worst path in record pnr-32, is on no worst path now. The engine out of
   context is 92.95 and 93.72 MHz at HEAD's RTL against the aim of 120
@@ -186,7 +187,8 @@ that of 565a8e8, which registers one compare of the flush's backward walk
   84% of the LUT cells (70,802) and 182 of 208 DP16KD, and the upgrade
   image 95% (80,030) and 202 DP16KD, 6 left; the mends added about 1,200
   cells per image (record pnr-33). The shipping router1 took 2,188 to
-  2,903 s. UPGRADE_ROUTE At bf2ef1d the upgrade's router1 took 9,786 to
+  2,903 s. The upgrade's router1 had not converged after about 7,800 s, with
+  25,305 to 43,606 arcs overused, when its routes were stopped. At bf2ef1d the upgrade's router1 took 9,786 to
   12,573 s on a loaded machine (record pnr-32). One engine is
   still about 19,300 LUT4 against the requirements' estimate of 5,500, and
   execute about 13,600 of them; its 135-bit slot images and their selects

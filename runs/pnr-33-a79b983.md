@@ -68,6 +68,15 @@ the remedy in view and is not built.
 The TX FIFO's core-side reset of 7845979 is no longer on any worst path;
 it was the committed upgrade seed's worst path in record pnr-32.
 
+## Upgrade image
+
+The four upgrade routes were still in router1 when the build machine was
+shut down, at about 7,800 s, with 25,305, 39,778, 36,892 and 43,606 arcs
+overused on seeds 1 to 4 (router1 took 9,786 to 12,573 s at bf2ef1d,
+record pnr-32). They produced no timing report, and `make upgrade-seeds`,
+`make cdc` and `make images` did not run at a79b983. Record pnr-34 routes
+the upgrade image again.
+
 ## Placement picture
 
 `placement-pnr33-shipping-seed3.png` (drawn by `flow/placement_png.py`)
