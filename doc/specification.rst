@@ -134,8 +134,8 @@ below, and nothing crosses through logic that mixes two source domains.
      - ``mgmt`` to the other six
      - 6 x 3
      - reset synchronizer, set asynchronously, released through two flops;
-       a third flop alone drives the domain's reset, and in ``tx`` one flop
-       per partition behind it
+       a third flop alone drives the domain's reset, and in ``tx`` a fourth
+       drives the TX MACs and FIFOs
    * - ``board_reset``
      - pin to ``mgmt``
      - 2
@@ -2263,8 +2263,8 @@ two flip-flops, so they enter it two cycles after ``rst_core`` and in the
 same cycle. A frame word written in those two cycles is discarded with the
 rest of its frame. The core sides of the RX FIFOs take ``rst_core`` directly.
 The TX MACs and the read sides of the TX FIFOs take ``rst_tx`` through one
-flip-flop per partition, set asynchronously with it and released one TX
-cycle after it.
+more flip-flop, set asynchronously with it and released one TX cycle after
+it. Each partition has its copy in the RTL, and synthesis merges the two.
 
 .. list-table::
    :header-rows: 1

@@ -418,8 +418,9 @@ module mbo_top #(
       end
 
       // Copy of the tx reset, set asynchronously so that a lost TX clock
-      // still asserts it. The hop across the die then ends on this flop
+      // still asserts it. The hop from the synchronizer then ends on a flop
       // instead of the FIFO's logic, and the release comes one cycle later.
+      // Synthesis merges the two partitions' copies into one flop.
       reg tx_rst;
 
       always @(posedge clk_tx or posedge rst_tx)
