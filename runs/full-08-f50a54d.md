@@ -5,8 +5,8 @@ of commit f50a54d with five jobs (2,587 s). Against record full-07
 (d014036) the commit holds the timing changes of records ooc-08 and pnr-11,
 none of which adds a cycle to an operation, the skid register in the
 engine's SRAM port, and an operation FIFO of 1,024 instead of 512 entries.
-Two place-and-route runs of four seeds each and a helper's out-of-context
-runs shared the machine. Per case and partition, from `tools/run_summary.py`:
+Two place-and-route runs of four seeds each and out-of-context runs
+shared the machine. Per case and partition, from `tools/run_summary.py`:
 
 | case | p | lost | engine cycles per message | bus busy in traffic | controller occupancy under load | stash peak | moves | insert stalls |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- |

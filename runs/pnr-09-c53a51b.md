@@ -3,7 +3,7 @@
 `make seeds` ran on a clean clone of commit c53a51b (the controller's
 `rst_next` of record ooc-05 and the walk selects of record ooc-04),
 `--placer static`, router1, no allow-fail or allow-unconstrained option.
-The clean-clone CI run, three helpers' work and `make upgrade-seeds` shared
+The clean-clone CI run, other simulation and synthesis runs and `make upgrade-seeds` shared
 the 15 cores, with a load of up to 36 in the first hour.
 
     Info:               DP16KD:     164/    208    78%

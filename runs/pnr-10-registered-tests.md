@@ -4,7 +4,7 @@
 registered tests of record ooc-06 (engine 92.67/96.20 MHz out of context)
 but not the wide-step index of record ooc-07. Same settings as record
 pnr-09: `--placer static`, router1, no allow-fail or allow-unconstrained
-option. Two routes of the upgrade image, a helper's out-of-context runs and
+option. Two routes of the upgrade image, out-of-context runs and
 the clean-clone CI runs shared the machine.
 
     Info:               DP16KD:     164/    208    78%

@@ -45,5 +45,5 @@ All three are long wires into a short chain of logic, not deep logic.
   reset sets, instead of `busy | rst` (seed 1).
 - Commit 7f0c943 puts a skid register in the engine's SRAM port, so the
   controller's ready reaches no requester (seed 2).
-- Helper commits 669a5e6, 0aae3b2 and b1b1a99 (record ooc-08) take three
+- Commits 669a5e6, 0aae3b2 and b1b1a99 (record ooc-08) take three
   engine paths that out-of-context runs of d014036 showed near 10 ns.

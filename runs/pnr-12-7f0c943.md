@@ -6,7 +6,7 @@ three engine path changes of record ooc-08, `flush_busy` from its flip-flop
 (f878c53) and the skid register in the engine's SRAM port (7f0c943), each
 aimed at a worst path of pnr-11. Same settings as before: `--placer static`,
 router1, no allow-fail or allow-unconstrained option. Up to ten other
-place-and-route runs, a helper's out-of-context runs and the full-length
+place-and-route runs, out-of-context runs and the full-length
 runs shared the machine.
 
     Info:               DP16KD:     164/    208    78%

@@ -4,7 +4,7 @@
 record pnr-12 with an operation FIFO of 1,024 entries (ten more DP16KD).
 Same settings: `--placer static`, router1, no allow-fail or
 allow-unconstrained option, on a machine shared with the route of pnr-12,
-the full-length runs of record full-08 and a helper's out-of-context runs.
+the full-length runs of record full-08 and out-of-context runs.
 
     Info:               DP16KD:     174/    208    83%
     Info:           TRELLIS_FF:   39559/  83640    47%
