@@ -193,8 +193,8 @@ Bounds
   settings and the counter index and about 41 ns for the counter value.
 - **Resets.** The release path of each reset synchronizer, with the recovery
   time, must be at most one destination period, so a domain leaves reset three
-  or four of its cycles after the cause ends, and the management domain two
-  or three.
+  or four of its cycles after the cause ends (the TX MACs and FIFOs one
+  cycle later), and the management domain two or three.
 - **SRAM clock enable.** ``clk_sram`` captures 4 VCO periods (8.89 ns) after
   the ``core`` edge that launches, which is the bound. The script derives it
   from the PLL's phase settings in the netlist.
