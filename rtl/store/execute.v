@@ -502,6 +502,7 @@ module execute #(
     reg  [17:0]  post_slot;
     reg  [3:0]   post_mask;
     reg  [134:0] post_data;
+    reg          post_zero;                 // the posted write clears its slot: data all zero
     reg          post_link;
     reg  [17:0]  post_old, post_new;
     wire         post_free = !post_valid || req_ready;
@@ -608,7 +609,7 @@ module execute #(
         req_kind  = post_kind;
         req_slot  = post_slot;
         req_mask  = post_mask;
-        req_data  = post_data;
+        req_data  = post_zero ? 135'd0 : post_data;
         req_link  = post_link;
         req_old   = post_old;
         req_new   = post_new;
@@ -1318,6 +1319,8 @@ module execute #(
     reg  [134:0] pop_rec;                   // whole slot image of the popped record
     /* verilator lint_on UNUSEDSIGNAL */
     reg  [31:0]  pop_price, pop_qty;
+    reg          pop_gone;                  // E_POP_WRITE frees the slot: hidden or a delete
+    reg          pop_whole;                 // E_POP_WRITE writes a clean record with price and quantity
 
     // The lane's record at the head
     // Registered in every cycle. A pop starts in an idle cycle that follows
@@ -1558,31 +1561,40 @@ module execute #(
     // the sequencer's gates and decisions (record pnr-24). A load that is
     // not followed by a post is never seen: the port reads post_data only
     // with post_valid, and post_valid is set only in the cycle of a load.
-    // The two patch states (E_LINK_FIX, E_PATCH) post no data and keep it.
+    // A write that clears its slot (E_INIT, E_POP_DROP) sets post_zero, and
+    // the request port sends zero data for it. The two patch states
+    // (E_LINK_FIX, E_PATCH) post no data: the SRAM controller builds a
+    // patch's writes from the word it reads and from req_link and req_new,
+    // so post_data is left undefined there. No state loads a constant and
+    // every state with state[6] loads, so post_data has neither a
+    // synchronous reset nor an enable decoded from state[5:0]: such a reset
+    // was the worst core path of every upgrade seed of record pnr-34.
+    always @(posedge clk)
+        if (state[6] && post_free)
+            post_zero <= state[5:0] == E_INIT[5:0] || state[5:0] == E_POP_DROP[5:0];
+
     always @(posedge clk)
         if (state[6] && post_free)
             case (state[5:0])
-            E_INIT[5:0]:        post_data <= 135'd0;
             E_FIXCOMP[5:0]:     post_data <= wb_todo[0] ? head_comp_data[134:0] : head_comp_data[269:135];
-            E_HIDE[5:0]:        post_data <= {K_HIDDEN, 1'b0, rec_op, rec_data[128:0]};
             E_WRITE[5:0]:       post_data <= act_free ? {6'd0, rec_data[128:0]} : new_record;
             E_AHIDE[5:0]:       post_data <= {K_ANNEX, 4'b1000, an_data[128:0]};
             E_AWRITE[5:0]:      post_data <= act_an_free ? {6'd0, an_data[128:0]} : new_annex;
             E_MOVE_WR[5:0]:     post_data <= moved_data;
             E_WALK_CLEAR[5:0]:  post_data <= {6'd0, move_data[128:0]};
             E_POP_WRITE[5:0]:
-                if (is_hidden(`SLOT_KS(pop_rec)) || pop_rec[131:129] == O_DELETE)
+                if (pop_gone)
                     post_data <= {6'd0, pop_rec[128:0]};
-                else if (an_found || `SLOT_QTY24(pop_rec) == 24'hFF_FFFF)
+                else if (pop_whole)
                     post_data <= clean_slot(`SLOT_KEY(pop_rec), `SLOT_SIDE(pop_rec), `SLOT_STAMP(pop_rec),
                                             pop_price, pop_qty);
                 else
                     post_data <= {K_ORDER, 1'b1, O_CLEAN, pop_rec[128:0]};
             E_POP_AFREE[5:0]:   post_data <= {6'd0, an_data[128:0]};
-            E_POP_DROP[5:0]:    post_data <= 135'd0;
             E_DRAIN_WRITE[5:0]: post_data <= clean_slot({free_alternate, lk_rem}, st_data[104], st_data[39:0],
                                                         st_data[103:72], st_data[71:40]);
-            default: ;
+            E_HIDE[5:0]:        post_data <= {K_HIDDEN, 1'b0, rec_op, rec_data[128:0]};
+            default:            post_data <= 135'bx;
             endcase
 
     // SEQUENCER
@@ -2818,6 +2830,8 @@ module execute #(
             pop_price <= an_found ? `SLOT_PRICE(an_data)
                                   : level_price(`SLOT_SIDE(pop_rec), `SLOT_INDEX(pop_rec), cfg_bid_base, cfg_ask_base);
             pop_qty   <= an_found ? `SLOT_QTY32(an_data) : {8'd0, `SLOT_QTY24(pop_rec)};
+            pop_gone  <= is_hidden(`SLOT_KS(pop_rec)) || pop_rec[131:129] == O_DELETE;
+            pop_whole <= an_found || `SLOT_QTY24(pop_rec) == 24'hFF_FFFF;
             state     <= E_POP_WRITE;
         end
 
@@ -2832,11 +2846,11 @@ module execute #(
             post_valid   <= 1'b1;
             post_kind    <= RQ_WRITE;
             post_slot    <= pop_slot_r;
-            if (is_hidden(`SLOT_KS(pop_rec)) || pop_rec[131:129] == O_DELETE) begin
+            if (pop_gone) begin
                 post_mask     <= pop_fix ? 4'b1111 : 4'b0001;
                 cnt_occupancy <= cnt_occupancy - 32'd1;
                 free_event    <= 1'b1;
-            end else if (an_found || `SLOT_QTY24(pop_rec) == 24'hFF_FFFF) begin
+            end else if (pop_whole) begin
                 post_mask <= pop_fix ? 4'b1111 : 4'b0111;
             end else begin
                 post_mask <= pop_fix ? 4'b1111 : 4'b0001;
@@ -3214,6 +3228,14 @@ module execute #(
         end else if (walk_acts && state == E_MOVE_WR && move_at_tip != (move_step == walk_len)) begin
             $error("execute: move_at_tip does not follow move_step and walk_len in E_MOVE_WR");
         end
+
+    // The flush's record tests, registered in E_POP_PRICE, hold in every
+    // cycle of E_POP_WRITE, when post_data may load.
+    always @(posedge clk)
+        if (!rst && sim_reset_seen && state[5:0] == E_POP_WRITE[5:0] &&
+            (pop_gone != (is_hidden(`SLOT_KS(pop_rec)) || pop_rec[131:129] == O_DELETE) ||
+             pop_whole != (an_found || `SLOT_QTY24(pop_rec) == 24'hFF_FFFF)))
+            $error("execute: pop_gone or pop_whole differs from the record in E_POP_WRITE");
 
     // The live order count follows the count taken at the retire by a cycle.
     always @(posedge clk) begin
