@@ -1563,11 +1563,11 @@ module execute #(
     // with post_valid, and post_valid is set only in the cycle of a load.
     // A write that clears its slot (E_INIT, E_POP_DROP) sets post_zero, and
     // the request port sends zero data for it. The two patch states
-    // (E_LINK_FIX, E_PATCH) post no data: the SRAM controller builds a
-    // patch's writes from the word it reads and from req_link and req_new,
-    // so post_data is left undefined there. No state loads a constant and
-    // every state with state[6] loads, so post_data has neither a
-    // synchronous reset nor an enable decoded from state[5:0]: such a reset
+    // (E_LINK_FIX, E_PATCH) post no data, because the SRAM controller builds
+    // a patch's writes from the word it reads and from req_link, req_old and
+    // req_new, so post_data is left undefined there. No state loads a
+    // constant and every state with state[6] loads, so post_data has neither
+    // a synchronous reset nor an enable decoded from state[5:0]. Such a reset
     // was the worst core path of every upgrade seed of record pnr-34.
     always @(posedge clk)
         if (state[6] && post_free)

@@ -120,3 +120,17 @@ the fix that followed. Figures quote the tools' own reports.
 | [netlist-08-upgrade-bf2ef1d](netlist-08-upgrade-bf2ef1d.md) | `basic` on the synthesized upgrade and shipping netlists of bf2ef1d | both pass, outputs byte-identical to the RTL runs; no snapshot cycle ends within the case |
 | [full-16-bf2ef1d](full-16-bf2ef1d.md) | every full-length case on both images at bf2ef1d | the same eight passes and nine known failures; every counter of record full-11's table unchanged; images identical in all seventeen cases |
 | [pnr-32-bf2ef1d](pnr-32-bf2ef1d.md) | both images of bf2ef1d on four seeds | `make seeds` passes, all four shipping seeds routed and three meet every clock (94.99, 95.84, 95.30 MHz); `make upgrade-seeds` fails: all four routed, seeds 2 and 4 meet every clock (93.55, 90.20 MHz) but the committed seed misses the core at 86.66 MHz on the partition reset; cdc, pin comparison and flash checks pass by hand with upgrade seed 2 |
+| [murphi-06-stash-rules](murphi-06-stash-rules.md) | both Murphi models with the two stash rules of a79b983 | all 14 runs that must pass passed, all 22 planted variants failed on their own property |
+| [pnr-33-a79b983](pnr-33-a79b983.md) | both images of a79b983 (the defect mends) on four seeds | `make seeds` fails: only seed 3 meets every clock (core 79.33, 88.83, 92.21, 86.98 MHz); the upgrade routes were stopped unrouted in router1 at about 7,800 s |
+| [ooc-17-after-mends](ooc-17-after-mends.md) | the engine out of context after the defect mends, and a registered stash index tried and reverted | 92.95 and 93.72 MHz against 120; the registered index made it 77.76 and 79.43 MHz, so it was reverted |
+| [sim-13-defect-cases](sim-13-defect-cases.md) | nine top-level cases for six RTL defects, before and after their mends | each fails on 2b63d49 for the cause it names and passes on a79b983 on both images |
+| [full-17-a79b983](full-17-a79b983.md) | every full-length case on both images at a79b983, judged by failure | 9 pass, 5 known failures and 4 failed before 6148131; judged again, every listed case is its row's known failure |
+| [cov-12-a79b983](cov-12-a79b983.md) | line coverage of the 62 CI cases at a79b983 | 96.7%, 124 of 124 runs pass |
+| [netlist-09-a79b983](netlist-09-a79b983.md) | `basic` on the synthesized shipping and upgrade netlists of a79b983 | both pass, byte-identical to the RTL runs |
+| [long-04-a79b983](long-04-a79b983.md) | the 1.1 s drift run at a79b983 | passes, nothing lost, the book exact at every interval |
+| [pnr-34-eb3475f](pnr-34-eb3475f.md) | both images of eb3475f on four seeds | `make seeds` passes with all four seeds meeting every clock (core 94.34, 94.09, 90.59, 92.64 MHz); `make upgrade-seeds` fails (core 88.63, 87.85, 83.19, 89.95 MHz), every seed on one chain into `post_data`'s reset; `make cdc` passes |
+| [full-18-eb3475f](full-18-eb3475f.md) | every full-length case on both images at eb3475f | 9 pass, 9 known failures judged by row, 0 failed, identical output |
+| [cov-13-eb3475f](cov-13-eb3475f.md) | line coverage of the 62 CI cases at eb3475f | 96.7%, 124 of 124 runs pass |
+| [netlist-10-eb3475f](netlist-10-eb3475f.md) | `basic` on the synthesized shipping and upgrade netlists of eb3475f | both pass, byte-identical to the RTL runs |
+| [long-05-eb3475f](long-05-eb3475f.md) | the 1.1 s drift run at eb3475f | passes with every figure of long-04 |
+| [ooc-18-post-data](ooc-18-post-data.md) | the engine out of context after `post_data`'s reset and the flush record tests were taken out of the state decodes (86ca364) | 94.71 and 94.60 MHz against 120 (92.95 and 94.47 before); neither changed path at the top; a delay target for the mapper tried and not taken |
