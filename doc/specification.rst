@@ -2344,7 +2344,8 @@ it. Each partition has its copy in the RTL, and synthesis merges the two.
 A partition whose P_CTRL enable bit is 0 is held in reset. Its RX FIFOs keep
 receiving and overflow. A frame that the arbiter had partly read when the
 partition was disabled is skipped to its end after the enable and is not
-counted as filtered. The core side of its TX FIFO is reset with it, so its
+counted as filtered. A packet parked in a hole wait has had its header read,
+so it is skipped in the same way. The core side of its TX FIFO is reset with it, so its
 output stops after the frame on the wire. Enabling it clears its table and
 starts it like a core reset, with one difference. Its RX FIFOs are not
 emptied, so after the enable the arbiter starts, under the start-up rule,

@@ -1,11 +1,11 @@
 import json
 import os
 
-from .registers import GAP_TIMEOUT_CYCLES
+from .registers import GAP_TIMEOUT_CYCLES, P_CTRL, PARTITION_BASE
 
 
 def register(gen):
-    """Directed cases of the arbiter across core and rx resets, and of the silence limit."""
+    """Directed cases of the arbiter across core, rx and partition resets, and of the silence limit."""
 
     def both(builder, partition, t_ns, messages, **options):
         traffic = builder.traffic[partition]
@@ -48,12 +48,12 @@ def register(gen):
     # waits on the hole with A's next packet parked when the reset asserts.
     # On p1 two 279-message frames end just before the event, and the reset
     # asserts about 12 us after the second one ended, while one of its copies
-    # is being read (2,240 words at one word a cycle take 25 us). No frame
-    # arrives between the event and the release, so the model's segments
-    # split where the unit's do and the restart point is known. The case pins
-    # it for the checker, which would otherwise accept a restart one packet
-    # late. The counters restart with the core, and every message after the
-    # reset must be taken or counted as a duplicate.
+    # is being read (2,240 words at one word every other cycle take about
+    # 50 us). No frame arrives between the event and the release, so the
+    # model's segments split where the unit's do and the restart point is
+    # known. The case pins it for the checker, which would otherwise accept a
+    # restart one packet late. The counters restart with the core, and every
+    # message after the reset must be taken or counted as a duplicate.
 
     @gen.case("arb_core_reset_started", "core reset with line A's packet parked in a hole wait (p0) and with "
               "a 279-message frame being read (p1), then traffic during and after the table clear")
@@ -163,6 +163,94 @@ def register(gen):
                                        "for_ns": 20000})
             both(builder, partition, reset_ns + 150000, flows[partition].burst(4))
         builder.expect = settled(builder, (8, 8), (4, 4), (0, 0), (0, 0))
+        return builder
+
+    # A4: PARTITION DISABLE WITH A STARTED FRAME
+    # The write of 0 to P_CTRL of p1 starts 1 us after line A's 279-message
+    # frame L ended, so the disable takes effect 12.6 to 13.6 us after L's
+    # end, while L is being taken (2,247 words take about 50 us). B never
+    # carries L. While p1 is disabled, A gets M1, both lines get M2 and M4,
+    # and M3 is lost on both. B's M2 ends 26 us after the write, so B holds
+    # no started frame.
+    # After the enable the rest of L is skipped, not filtered, and B offers M2
+    # at once while A offers M1 only after the skip. The start-up rule must
+    # wait for A and start at M1, where a start at the first packet would
+    # drop M1 as a duplicate. M2 and M4 are then taken from A with B's copies
+    # dropped, and M3 is one gap, declared at once because both lines hold M4.
+    #
+    # On p0 ka is on both lines, kb on neither and kc on A alone, so A's kc
+    # is parked while the arbiter waits for B, and P_CTRL of p0 is written to
+    # 0 in that wait. B sends kb and kc during the disable and both lines
+    # then send kd, so p0 starts at kb and has no gap. A parked packet counts
+    # as partly read, so A's kc is skipped after the enable and B's kc is
+    # taken. Were A's kc kept, B's would be a duplicate and p0.duplicates 186.
+    #
+    # Counters 6 and above count from the enable, and the RX FIFO counters
+    # from the start of the run. Every frame sent is delivered, since the
+    # FIFOs are never emptied and never hold more than 3,400 words.
+    # Every packet taken after the enable comes from a fresh order flow,
+    # because the table is cleared.
+
+    @gen.case("arb_disable_mid_frame", "P_CTRL disable while a 279-message frame is taken (p1) and while line A's "
+              "packet waits on a hole (p0), the frames kept in the RX FIFOs taken after the enable")
+    def arb_disable_mid_frame(seed=74):
+        builder = Builder("arb_disable_mid_frame", seed, interval_cycles=(20000, 20000))
+        flows = [builder.flow(partition) for partition in (0, 1)]
+        fresh = [builder.flow(partition, first_id=800000) for partition in (0, 1)]
+        t_ns = builder.start_ns
+        for number in range(12):
+            for partition in (0, 1):
+                both(builder, partition, t_ns + 6000 * number, flows[partition].burst(8, add=0.7))
+
+        def control(partition, t_ns, value):
+            builder.events.append({"t_ns": int(t_ns), "type": "write",
+                                   "address": gen.hex_word(PARTITION_BASE[partition] + P_CTRL), "value": value})
+
+        # p1: L on A alone, then M1 to M4 while disabled
+        long_seq = builder.traffic[1].seq
+        both(builder, 1, t_ns + 6000 * 12 + 10000, flows[1].burst(279), lines=(0,))
+        disable = {1: frame_end(builder.traffic[1], 0) + 1000}
+        control(1, disable[1], "0x0")
+        first = {"p1": [long_seq + 279]}
+        both(builder, 1, disable[1] + 1000, fresh[1].burst(45, add=0.9), lines=(0,))
+        both(builder, 1, disable[1] + 14000, fresh[1].burst(45))
+        builder.traffic[1].packet(fresh[1].burst(45), drop=(0, 1))
+        builder.traffic[1].packet(fresh[1].burst(45))
+
+        # p0: kc parked in a hole wait, then kb and kc on B and kd on both while disabled
+        traffic = builder.traffic[0]
+        both(builder, 0, disable[1] + 20000, flows[0].burst(8))
+        hole_seq = traffic.seq
+        both(builder, 0, disable[1] + 26000, fresh[0].burst(8, add=1.0), drop=(0, 1))
+        both(builder, 0, disable[1] + 32000, fresh[0].burst(8), lines=(0,))
+        disable[0] = frame_end(traffic, 0) + 5000
+        control(0, disable[0], "0x0")
+        first["p0"] = [hole_seq]
+        traffic.t_ns = disable[0] + 20000
+        for seq in (hole_seq, hole_seq + 8):
+            traffic.resend(seq, 8, lines=(1,))
+        both(builder, 0, disable[0] + 30000, fresh[0].burst(8))
+
+        # Three packets held through the clear, then short ones
+        for partition in (0, 1):
+            enable = disable[partition] + 150000
+            control(partition, enable, "0x1")
+            release = enable + gen.SPI_WRITE_NS
+            ready = release + gen.SETTINGS_NS + gen.TABLE_CLEAR_NS + gen.CLEAR_MARGIN_NS
+            for number in range(3):
+                both(builder, partition, release + 5000 + 15000 * number, fresh[partition].burst(40, add=0.7))
+            for number in range(10):
+                both(builder, partition, ready + 6000 * number, fresh[partition].burst(5))
+        builder.checker_keys["restart_seq"] = first
+
+        after = 3 * 40 + 10 * 5
+        builder.expect = {"rxa_errors": 0, "rxb_errors": 0, "rxa_overflows": 0, "rxb_overflows": 0,
+                          "p0.rxa_frames": 12 + 3 + 13, "p0.rxb_frames": 12 + 4 + 13,
+                          "p0.msgs_in": 3 * 8 + after, "p0.duplicates": 8 + after,
+                          "p0.msgs_lost": 0, "p0.gaps": 0, "p0.filtered": 0,
+                          "p1.rxa_frames": 12 + 4 + 13, "p1.rxb_frames": 12 + 2 + 13,
+                          "p1.msgs_in": 3 * 45 + after, "p1.duplicates": 2 * 45 + after,
+                          "p1.msgs_lost": 45, "p1.gaps": 1, "p1.filtered": 0}
         return builder
 
     # L4: SILENCE LIMIT AT EVERY PHASE OF THE MICROSECOND

@@ -2,13 +2,17 @@ import json
 import os
 
 from .arbiter import LineFrame
-from .registers import PartitionConfig
+from .registers import P_CTRL, PARTITION_BASE, PartitionConfig
 
 LINES = ("p0a", "p0b", "p1a", "p1b")
 
 
 class CaseError(Exception):
     pass
+
+
+def register_number(item):
+    return int(item, 0) if isinstance(item, str) else int(item)
 
 
 def read_json(path):
@@ -82,3 +86,23 @@ class Case:
     def core_resets(self):
         return sorted(event["t_ns"] for event in self.events
                       if event.get("type") == "reset" and event.get("domain") in ("core", "board"))
+
+    def restarts(self, partition):
+        """Times after which a partition starts again at conflated sequence 1, each with its enable or None.
+
+        A core or board reset restarts both partitions. A write of 0 to P_CTRL
+        holds one partition in reset from its own time, and the next write of
+        1 starts it again.
+        """
+        control = PARTITION_BASE[partition] + P_CTRL
+        found = [(t_ns, None) for t_ns in self.core_resets()]
+        disabled = None
+        for event in sorted(self.events, key=lambda event: event["t_ns"]):
+            if event.get("type") != "write" or register_number(event["address"]) != control:
+                continue
+            if not register_number(event["value"]) & 1:
+                disabled = event["t_ns"] if disabled is None else disabled
+            elif disabled is not None:
+                found.append((disabled, event["t_ns"]))
+                disabled = None
+        return sorted(found, key=lambda restart: restart[0])

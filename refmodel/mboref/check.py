@@ -495,12 +495,12 @@ def check_partition(report, case, out_dir, partition, image="shipping"):
         return
 
     tx_resets = joiner.tx_resets(case)
-    resets = case.core_resets()
+    resets = [t_ns for t_ns, _ in case.restarts(partition)]
     damaged = [entry for entry in read_json(os.path.join(case.path, "case.json")).get("damaged_records", [])
                if entry["partition"] == partition]
     segments, missing = split_output(outputs, resets)
     if missing:
-        report.fail("%s: %d core resets were not followed by a restart at sequence 1" % (tag, missing))
+        report.fail("%s: %d resets or disables were not followed by a restart at sequence 1" % (tag, missing))
     bounds = [None] + resets[:len(segments) - 1] + [None]
     pinned = read_json(os.path.join(case.path, "case.json")).get("restart_seq", {}).get(tag, [])
     gaps = []
@@ -544,7 +544,7 @@ def check_partition(report, case, out_dir, partition, image="shipping"):
         report.failures.extend(trial.failures)
         report.notes.extend(trial.notes)
         if start is not None:
-            report.note("%s: after the core reset the unit restarted at sequence %s (%d candidates)"
+            report.note("%s: after the reset or enable the unit restarted at sequence %s (%d candidates)"
                         % (segment_tag, candidate, len(candidates)))
         report.note("%s: %d intervals checked, input to sequence %s, %d heartbeat frames skipped"
                     % (segment_tag, checker.intervals_checked, arbitration.last_seq(),

@@ -7,7 +7,8 @@ from .arbiter import OP_ADD, OP_AMEND, OP_DELETE, OP_GAP, Arbitration, accept
 from .case import Case
 from .engine import DELETE, Engine, packets
 from .feed import conflated_heartbeat, feed_payload, udp_frame
-from .gen import SETTINGS_NS, TABLE_CLEAR_NS, enable_ns, first_clear_ns, interval_ns, reset_release_ns, wire_ns
+from .gen import (SETTINGS_NS, SPI_WRITE_NS, TABLE_CLEAR_NS, enable_ns, first_clear_ns, interval_ns,
+                  reset_release_ns, wire_ns)
 from .registers import COUNTERS, counter_address, reset_values
 from .store import Occupancy
 
@@ -45,8 +46,8 @@ def op_times(config, frames_a, frames_b, ops):
     return times
 
 
-def emulate_segment(config, case, start, stop, end_ns):
-    """Output frames of one partition between two core resets."""
+def emulate_segment(config, case, start, stop, end_ns, enable=None):
+    """Output frames of one partition between two restarts. ``enable`` is the P_CTRL write that ends a disable."""
     tag = "p%d" % config.partition
 
     def inside(frame):
@@ -61,8 +62,11 @@ def emulate_segment(config, case, start, stop, end_ns):
     if start is None:
         timer_start = enable_ns(case.registers)
         clear_end = timer_start + first_clear_ns(case.fast_clear)
-    else:
+    elif enable is None:
         timer_start = reset_release_ns(start) + SETTINGS_NS
+        clear_end = timer_start + TABLE_CLEAR_NS
+    else:
+        timer_start = enable + SPI_WRITE_NS + SETTINGS_NS
         clear_end = timer_start + TABLE_CLEAR_NS
     times = [max(t_ns, clear_end + 1) for t_ns in op_times(config, frames_a, frames_b, arbitration.ops)]
 
@@ -160,14 +164,16 @@ def emulate(case_dir, out_dir):
     os.makedirs(out_dir, exist_ok=True)
     registers = reset_values()
     registers.update(dict(case.registers))
-    resets = case.core_resets()
     for config in case.configs:
         frames = []
         counters = {}
         if config.enabled:
-            bounds = [None] + resets + [None]
+            restarts = case.restarts(config.partition)
+            bounds = [None] + [t_ns for t_ns, _ in restarts] + [None]
+            enables = [None] + [enable for _, enable in restarts]
             for number in range(len(bounds) - 1):
-                segment, counters = emulate_segment(config, case, bounds[number], bounds[number + 1], end_ns)
+                segment, counters = emulate_segment(config, case, bounds[number], bounds[number + 1], end_ns,
+                                                    enables[number])
                 frames.extend(segment)
         flips = {event["t_ns"] for event in case.events
                  if event.get("type") == "sram_flip" and event.get("sram") == config.partition}

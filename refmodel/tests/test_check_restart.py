@@ -48,5 +48,48 @@ class PinnedRestartTest(unittest.TestCase):
         self.assertTrue(self.pinned(self.after[1]))
 
 
+class PartitionEnableTest(unittest.TestCase):
+    """A P_CTRL write of 0 and the write of 1 after it restart that partition alone."""
+
+    @classmethod
+    def setUpClass(cls):
+        cls.root = tempfile.mkdtemp(prefix="mboref-enable-")
+        cls.directory = gen.CASES["arb_disable_mid_frame"][2]().write(os.path.join(cls.root, "cases"))
+        cls.out = os.path.join(cls.root, "out")
+        emulate.emulate(cls.directory, cls.out)
+        cls.case = Case(cls.directory)
+
+    @classmethod
+    def tearDownClass(cls):
+        shutil.rmtree(cls.root)
+
+    def writes(self, address):
+        return [event["t_ns"] for event in self.case.events
+                if event["type"] == "write" and int(event["address"], 0) == address]
+
+    def test_each_partition_restarts_at_its_own_disable(self):
+        for partition, base in ((0, 0x0100), (1, 0x0200)):
+            disable, enable = self.writes(base)
+            self.assertEqual(self.case.restarts(partition), [(disable, enable)])
+
+    def test_emulated_output_passes(self):
+        self.assertEqual(check.run(self.directory, self.out).failures, [])
+
+    def test_output_that_does_not_restart_fails(self):
+        out = os.path.join(self.root, "cut")
+        shutil.copytree(self.out, out)
+        enable = self.writes(0x0200)[1]
+        for side in "ab":
+            path = os.path.join(out, "p1%s.txt" % side)
+            with open(path) as handle:
+                rows = [row for row in handle if int(row.split()[0]) < enable]
+            with open(path, "w") as handle:
+                handle.writelines(rows)
+        failures = check.run(self.directory, out).failures
+        self.assertTrue(any(failure.startswith("p1: 1 resets or disables were not followed") for failure in failures),
+                        failures)
+        self.assertFalse(any(failure.startswith("p0") for failure in failures), failures)
+
+
 if __name__ == "__main__":
     unittest.main()
