@@ -226,6 +226,8 @@ struct Bench {
     uint64_t flips_injected = 0, fatal_injected = 0, fatal_delivered = 0;
     std::set<uint32_t> damaged;         // slots whose full reads fail until the whole slot is written
     std::set<uint32_t> damaged_ids;     // orders in those slots when the interval was sealed
+    int fatal_after_evict = 0;          // full reads to fail once the next order is evicted to the stash
+    int fatal_armed = 0;
 
     // operations
     std::deque<Op> ops;
@@ -256,7 +258,18 @@ struct Bench {
             for (auto &w : s) w = (uint32_t)rng();
         for (auto &s : mem) s[4] &= 0x7F;
     }
-    ~Bench() { delete dut; }
+    ~Bench() {
+#if VM_COVERAGE
+        // The counts live in the model, so each bench writes its own file
+        // and drops its points before the model goes.
+        static int benches = 0;
+        std::string path = std::string(getenv("COVERAGE_FILE") ? getenv("COVERAGE_FILE") : "coverage") + "." +
+                           std::to_string(benches++) + ".dat";
+        Verilated::threadContextp()->coveragep()->write(path.c_str());
+        Verilated::threadContextp()->coveragep()->clear();
+#endif
+        delete dut;
+    }
 
     uint32_t trace_id = getenv("TRACE_ID") ? (uint32_t)strtoul(getenv("TRACE_ID"), nullptr, 16) : 0;
     // TRACE_FROM and TRACE_TO print the memory port and the operations in a
@@ -400,6 +413,16 @@ struct Bench {
             responses.push_back(r);
             return;
         }
+        // A read error on the way back, which leaves the slot as it was.
+        if (mask == 0xF && fatal_armed > 0) {
+            fatal_armed--;
+            r.uncorrectable = true;
+            fatal_injected++;
+            for (auto &w : r.data) w ^= (uint32_t)rng();
+            r.data[4] &= 0x7F;
+            responses.push_back(r);
+            return;
+        }
         if (damaged.count(slot)) {
             r.uncorrectable = true;
             fatal_injected++;
@@ -443,13 +466,21 @@ struct Bench {
     int probe_stage = 0;
     Move probe{};
     uint64_t moves_to_slot = 0, moves_to_stash = 0, moves_from_stash = 0;
+    std::vector<uint32_t> drained;      // orders moved from the stash to a slot, in order
 
     void check_move() {
         if (dut->mv_valid) {
             moves.push_back({cycle + 8, dut->mv_id, dut->mv_from, dut->mv_to});
-            if (dut->mv_to >> 18) moves_to_stash++;
-            else if (dut->mv_from >> 18) moves_from_stash++;
-            else moves_to_slot++;
+            if (dut->mv_to >> 18) {
+                moves_to_stash++;
+                fatal_armed += fatal_after_evict;
+                fatal_after_evict = 0;
+            } else if (dut->mv_from >> 18) {
+                moves_from_stash++;
+                drained.push_back(dut->mv_id);
+            } else {
+                moves_to_slot++;
+            }
         }
         if (probe_stage == 2) {
             if (!dut->stash_rd_valid || dut->stash_rd_id != probe.id) fail("a move to the stash names an entry it does not hold");
@@ -813,6 +844,14 @@ struct Bench {
             if (flip[s] && reported[s]) { fail("a corrected slot was not written back"); break; }
         if (dut->cnt_uncorrectable != fatal_delivered) fail("cnt_uncorrectable differs from the errors delivered");
         if (!damaged.empty()) fail("a damaged slot was not written whole");
+    }
+
+    // Orders held in the table
+    std::set<uint32_t> table_ids() {
+        std::set<uint32_t> ids;
+        for (int s = 0; s < SLOTS; s++)
+            if ((int)field(mem[s], 129, 6) >> 4 == 1) ids.insert(slot_id(s, mem[s]));
+        return ids;
     }
 
     // Slot of an order in the table, or -1
@@ -1381,6 +1420,189 @@ static int test_stash_full(const char *name, uint64_t seed, int mode) {
     return bench.failures;
 }
 
+static void bucket_pair(uint32_t id, uint32_t &b1, uint32_t &b2) {
+    uint32_t p = permute(id);
+    b1 = p >> 15;
+    b2 = b1 ^ alt_mask(p & 0x7FFF);
+}
+
+// Adds of a region's orders in groups of 16, each group flushed clean.
+static void fill_region(Bench &bench, Stream &stream, std::mt19937_64 &rng, const std::vector<uint32_t> &ids) {
+    int32_t bid = bench.model.bid_base, ask = bench.model.ask_base;
+    for (size_t i = 0; i < ids.size(); i += 16) {
+        for (size_t k = i; k < std::min(ids.size(), i + 16); k++) {
+            int side = rng() & 1;
+            int32_t price = side ? ask + (int32_t)(rng() % 16) : bid - (int32_t)(rng() % 16);
+            bench.ops.push_back(stream.make(1, ids[k], side, price, 2 + rng() % 100));
+        }
+        bench.run_ops(0.0);
+        bench.drain_intervals();
+    }
+}
+
+// A message on a stash order whose new record needs an annex cannot give
+// its entry to an evicted order. Region A (16 buckets, 92 orders) and
+// region B (4 buckets, 12 orders) fill their 40 slots and the stash. A B
+// order in the table is deleted, which holds its slot until the flush, and
+// an A order in the stash is amended off the ladder, which stalls. Every
+// drain beside the amend fails for several retry periods, so each new round
+// must fail again. A boundary then frees the deleted slot, and only a drain
+// beside the amend can place a B order there and free the stash entry that
+// the amend's eviction needs.
+// With bad_tags, each slot of region A takes a single-bit error in bit 1 of
+// its key remainder once the amend stalls. A wide walk step that follows
+// such a tag picks a move whose full read does not belong there.
+static int test_stash_aside(const char *name, uint64_t seed, bool bad_tags) {
+    seed += 1000 * seed_offset;
+    Options opt;
+    Bench bench(seed, opt);
+    Stream stream(seed);
+    bench.reset();
+    bench.wait_init();
+    std::mt19937_64 rng(seed);
+    std::vector<uint32_t> region_a = colliding_ids(4, 0x0BFD0 ^ (uint32_t)(seed & 0x0F0F));
+    std::vector<uint32_t> region_b = colliding_ids(2, 0x15A3C);
+    std::shuffle(region_a.begin(), region_a.end(), rng);
+    region_a.resize(92);
+    int32_t bid = bench.model.bid_base, ask = bench.model.ask_base;
+
+    std::set<uint32_t> buckets_a, buckets_b;
+    for (uint32_t id : region_a) {
+        uint32_t b1, b2;
+        bucket_pair(id, b1, b2);
+        buckets_a.insert(b1);
+        buckets_a.insert(b2);
+    }
+    for (uint32_t id : region_b) {
+        uint32_t b1, b2;
+        bucket_pair(id, b1, b2);
+        if (buckets_a.count(b1) || buckets_a.count(b2)) bench.fail("the two regions share a bucket");
+        buckets_b.insert(b1);
+        buckets_b.insert(b2);
+    }
+    if (buckets_a.size() != 16 || buckets_b.size() != 4) bench.fail("a region spans other buckets than planned");
+
+    fill_region(bench, stream, rng, region_a);
+    fill_region(bench, stream, rng, region_b);
+    if (bench.dut->cnt_stash_count != 64 || bench.dut->cnt_occupancy != 40) {
+        printf("  %s: stash %u occupancy %u after the fill\n", name, bench.dut->cnt_stash_count, bench.dut->cnt_occupancy);
+        bench.fail("the fill did not leave both regions and the stash full");
+    }
+
+    // Delete in B, then the amend that stalls
+    std::set<uint32_t> table = bench.table_ids();
+    uint32_t gone = 0, held = 0;
+    for (uint32_t id : region_b)
+        if (table.count(id)) { gone = id; break; }
+    for (uint32_t id : region_a)
+        if (!table.count(id)) { held = id; break; }
+    const Order base = bench.model.orders[held];
+    bench.ops.push_back(stream.make(2, gone, 0, 0, 0));
+    bench.ops.push_back(stream.make(3, held, 0, base.side ? ask - 7 : bid + 1, base.qty + 1));
+    uint32_t stalls = bench.dut->cnt_insert_stalls, outside = bench.dut->cnt_outside_ladder;
+    bench.run_ops(0.0);
+    for (int i = 0; i < 20000 && bench.dut->cnt_insert_stalls == stalls; i++) bench.step();
+    if (bench.dut->cnt_insert_stalls == stalls) bench.fail("the amend that needs an annex did not stall");
+
+    int tag_errors = 0;
+    if (bad_tags)
+        for (int s = 0; s < SLOTS; s++)
+            if (buckets_a.count((uint32_t)s >> 1) && field(bench.mem[s], 129, 6) != 0 && !bench.flip[s]) {
+                bench.flip[s] = 1;
+                bench.flip_bit[s] = 6;
+                tag_errors++;
+            }
+
+    // Rounds of drains with no slot to find
+    for (int i = 0; i < 150000; i++) bench.step();
+    if (bench.dut->cnt_stash_count != 64 || bench.dut->cnt_outside_ladder != outside || !bench.drained.empty())
+        bench.fail("an order left the stash or the amend was placed before any slot was freed");
+
+    // The boundary frees the deleted slot
+    bench.bnd_timer = true;
+    uint64_t limit = bench.cycle + 400000;
+    while (bench.dut->cnt_outside_ladder == outside && bench.cycle < limit) bench.step();
+    if (bench.dut->cnt_outside_ladder == outside) bench.fail("the amend was never placed");
+    bool drained_b = false;
+    for (uint32_t id : bench.drained)
+        drained_b = drained_b || std::find(region_b.begin(), region_b.end(), id) != region_b.end();
+    if (!drained_b) bench.fail("the amend was placed without a B order drained beside it");
+
+    bench.drain_intervals();
+    if (!bench.accepted.empty()) bench.fail("a message taken by the engine was never applied");
+    bench.check_store();
+    int tag_errors_left = 0;
+    for (int s = 0; s < SLOTS; s++) tag_errors_left += bench.flip[s] != 0;
+    printf("  %s: %zu orders drained, %u stall cycles, %d tag errors placed, %d left unread\n", name,
+           bench.drained.size(), bench.dut->cnt_stall_cycles, tag_errors, tag_errors_left);
+    bench.report(name);
+    return bench.failures;
+}
+
+// A message on a stash order gives its entry to the order that its walk
+// evicts, and the first move of the shift behind the eviction fails on an
+// uncorrectable read, so the message holds its order in execute alone and
+// is read again. 96 orders fill one region of 16 buckets and the stash, and
+// the four orders in the message's bucket pair are reduced first, so the
+// walk meets its first clean order a step or more beyond them. With two
+// read errors, the next full read, which is the first of the message's own
+// slots read again, fails too. With five, all four slots of that read fail,
+// so the message stalls for space while it holds its order alone, and a
+// retry must place it.
+static int test_stash_vacated(const char *name, uint64_t seed, int read_errors) {
+    seed += 1000 * seed_offset;
+    Options opt;
+    Bench bench(seed, opt);
+    Stream stream(seed);
+    bench.reset();
+    bench.wait_init();
+    std::mt19937_64 rng(seed);
+    std::vector<uint32_t> region = colliding_ids(4, 0x0BFD0 ^ (uint32_t)(seed & 0x0F0F));
+    std::shuffle(region.begin(), region.end(), rng);
+    region.resize(96);
+    fill_region(bench, stream, rng, region);
+    if (bench.dut->cnt_stash_count != 64 || bench.dut->cnt_occupancy != 32) {
+        printf("  %s: stash %u occupancy %u after the fill\n", name, bench.dut->cnt_stash_count, bench.dut->cnt_occupancy);
+        bench.fail("the fill did not leave the region's slots and the stash full");
+    }
+
+    std::set<uint32_t> table = bench.table_ids();
+    uint32_t held = 0;
+    for (uint32_t id : region)
+        if (!table.count(id)) { held = id; break; }
+    uint32_t b1, b2;
+    bucket_pair(held, b1, b2);
+    for (uint32_t s : {2 * b1, 2 * b1 + 1, 2 * b2, 2 * b2 + 1}) {
+        uint32_t id = bench.slot_id(s, bench.mem[s]);
+        const Order &o = bench.model.orders[id];
+        bench.ops.push_back(stream.make(3, id, 0, o.price, std::max(1u, o.qty - 1)));
+    }
+    bench.run_ops(0.0);
+    for (int i = 0; i < 500; i++) bench.step();
+
+    // The delete needs a slot for its open record
+    uint32_t evicted = bench.moves_to_stash, stalls = bench.dut->cnt_insert_stalls;
+    bench.fatal_after_evict = read_errors;
+    bench.ops.push_back(stream.make(2, held, 0, 0, 0));
+    for (int i = 0; i < 4; i++)
+        bench.ops.push_back(stream.make(1, 0x50000000u + 977u * (uint32_t)i, i & 1, i & 1 ? bench.model.ask_base + 3 :
+                                        bench.model.bid_base - 3, 10));
+    bench.run_ops(0.0);
+    for (int i = 0; i < 30000; i++) bench.step();
+    if (bench.moves_to_stash != evicted + 1) bench.fail("the delete did not evict exactly one order");
+    if (bench.fatal_after_evict != 0 || bench.fatal_armed != 0) bench.fail("fewer full reads followed the eviction than planned");
+    if (read_errors == 5 && bench.dut->cnt_insert_stalls != stalls + 1)
+        bench.fail("the message did not stall once with its four slots uncorrectable");
+
+    bench.drain_intervals();
+    if (!bench.accepted.empty()) bench.fail("a message taken by the engine was never applied");
+    bench.check_store();
+    printf("  %s: %u stall cycles, %u uncorrectable reads\n", name, bench.dut->cnt_stall_cycles,
+           bench.dut->cnt_uncorrectable);
+    bench.report(name);
+    return bench.failures;
+}
+
 // Operations read from a file, one "type id side price qty seq" a line,
 // offered at a fixed rate with a periodic boundary, so that a top-level case
 // can be replayed against the engine alone.
@@ -1493,6 +1715,11 @@ int main(int argc, char **argv) {
     if (only.empty() || only == "stash_full_delete") run("stash_full_delete", test_stash_full("stash_full_delete", 31, 0));
     if (only.empty() || only == "stash_full_churn") run("stash_full_churn", test_stash_full("stash_full_churn", 32, 1));
     if (only.empty() || only == "stash_full_random") run("stash_full_random", test_stash_full("stash_full_random", 33, 2));
+    if (only.empty() || only == "stash_aside_annex") run("stash_aside_annex", test_stash_aside("stash_aside_annex", 34, false));
+    if (only.empty() || only == "stash_aside_bad_tag") run("stash_aside_bad_tag", test_stash_aside("stash_aside_bad_tag", 35, true));
+    if (only.empty() || only == "stash_vacated_move") run("stash_vacated_move", test_stash_vacated("stash_vacated_move", 36, 1));
+    if (only.empty() || only == "stash_vacated_reread") run("stash_vacated_reread", test_stash_vacated("stash_vacated_reread", 37, 2));
+    if (only.empty() || only == "stash_vacated_stall") run("stash_vacated_stall", test_stash_vacated("stash_vacated_stall", 38, 5));
     if (only.empty() || only == "fill_sequential") run("fill_sequential", test_fill("fill_sequential", 11, 0));
     if (only.empty() || only == "fill_strided") run("fill_strided", test_fill("fill_strided", 12, 1));
     if (only.empty() || only == "fill_random") run("fill_random", test_fill("fill_random", 13, 2));
