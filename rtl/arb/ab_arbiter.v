@@ -275,8 +275,14 @@ module ab_arbiter (
             case (state)
             S_EVAL: state <= S_DECIDE;
 
+            // A gap's entry is loaded in every decide cycle and written
+            // only on a gap, as a message's is in S_CONSUME. Loaded under the
+            // gap decision, its constant fields took a synchronous reset
+            // decoded from the line parsers and the FIFO's room, the core's
+            // worst path on two shipping seeds of record pnr-35.
             S_DECIDE: begin
-                state <= S_EVAL;
+                state      <= S_EVAL;
+                fifo_entry <= {`OP_GAP, 1'b0, 32'd0, 32'd0, gap_to_a ? a_gap : b_gap, next_seq};
                 if (!next_known) begin
                     // start-up wait
                     if (a_live || b_live) begin
@@ -313,8 +319,6 @@ module ab_arbiter (
                     end
                     if ((settled || (waiting && timed_out)) && room) begin
                         fifo_write <= 1'b1;
-                        fifo_entry <= {`OP_GAP, 1'b0, 32'd0, 32'd0,
-                                       gap_to_a ? a_gap : b_gap, next_seq};
                         next_seq   <= gap_to_a ? a_first : b_first;
                         waiting    <= 1'b0;
                         cnt_gaps      <= saturating_add(cnt_gaps, 32'd1);
