@@ -134,3 +134,7 @@ the fix that followed. Figures quote the tools' own reports.
 | [netlist-10-eb3475f](netlist-10-eb3475f.md) | `basic` on the synthesized shipping and upgrade netlists of eb3475f | both pass, byte-identical to the RTL runs |
 | [long-05-eb3475f](long-05-eb3475f.md) | the 1.1 s drift run at eb3475f | passes with every figure of long-04 |
 | [ooc-18-post-data](ooc-18-post-data.md) | the engine out of context after `post_data`'s reset and the flush record tests were taken out of the state decodes (86ca364) | 94.71 and 94.60 MHz against 120 (92.95 and 94.47 before); neither changed path at the top; a delay target for the mapper tried and not taken |
+| [cov-14-86ca364](cov-14-86ca364.md) | line coverage of the 62 CI cases at 86ca364 | 96.7%, 124 of 124 runs pass; every changed line of 86ca364 reached |
+| [pnr-35-86ca364](pnr-35-86ca364.md) | both images of 86ca364 (posted write data without a decoded reset) | `make seeds` fails: shipping core 87.68, 86.24, 88.02 MHz, seeds 1 and 2 on the core reset into the arbiter's gap entry, seed 4 stopped; `make upgrade-seeds` fails: 89.01 and 81.23 MHz, seeds 3 and 4 stopped; the `post_data` chain at the top of no seed |
+| [netlist-11-e3f4c81](netlist-11-e3f4c81.md) | `basic` on the synthesized shipping and upgrade netlists of e3f4c81 | both pass, byte-identical to the RTL runs |
+| [long-06-e3f4c81](long-06-e3f4c81.md) | the 1.1 s drift run at e3f4c81 | passes with every figure of long-05 |

@@ -1,0 +1,26 @@
+# The 1.1-second drift run at e3f4c81
+
+`make long` ran on a clean clone of e3f4c81, beside the routes of records
+pnr-35 and pnr-36, the full-length runs of record full-19 and the netlist
+smoke tests of record netlist-11.
+
+    long_churn_drift pass
+    1 passed, 0 failed, 6570 s
+    tb: simulated 1134938.8 us in 6382.9 s (177.811 us/s), 0 errors
+
+| partition | in | lost | engine cycles per message | SLIP_CYCLES | expected slip cycles | moves |
+| --- | --- | --- | --- | --- | --- | --- |
+| 0 | 4,070,000 | 0 | 20.0 | 602,650 | 1,499,629 (148,576 at the clear) | 4,526 |
+| 1 | 4,070,000 | 0 | 20.0 | 875,555 | 1,499,859 (148,576 at the clear) | 4,075 |
+
+`tools/interval_timing.py` gives the lines of records long-02 to long-05
+exactly:
+
+    p0: 112 interval ends, nominal 10000.0 us; first deferred seal at interval 49; sum of the seals' delays 5032.4 us; wire lag -114.10 to 10365.15 us
+    p1: 112 interval ends, nominal 10000.0 us; first deferred seal at interval 39; sum of the seals' delays 8032.6 us; wire lag -67.70 to 10419.24 us
+
+Every figure equals record long-05's. The two commits since eb3475f add no
+cycle, and neither the posted write data of 86ca364 nor the gap entry of
+e3f4c81 changes what is written. The run took longer than long-05's on a
+more loaded machine. The outputs of long-05 were not kept, so the two runs
+were not compared byte for byte.
