@@ -138,3 +138,5 @@ the fix that followed. Figures quote the tools' own reports.
 | [pnr-35-86ca364](pnr-35-86ca364.md) | both images of 86ca364 (posted write data without a decoded reset) | `make seeds` fails: shipping core 87.68, 86.24, 88.02 MHz, seeds 1 and 2 on the core reset into the arbiter's gap entry, seed 4 stopped; `make upgrade-seeds` fails: 89.01 and 81.23 MHz, seeds 3 and 4 stopped; the `post_data` chain at the top of no seed |
 | [netlist-11-e3f4c81](netlist-11-e3f4c81.md) | `basic` on the synthesized shipping and upgrade netlists of e3f4c81 | both pass, byte-identical to the RTL runs |
 | [long-06-e3f4c81](long-06-e3f4c81.md) | the 1.1 s drift run at e3f4c81 | passes with every figure of long-05 |
+| [full-19-e3f4c81](full-19-e3f4c81.md) | every full-length case on both images at e3f4c81 | 9 pass, 9 known failures judged by row, 0 failed, identical output, full-18's summaries |
+| [cov-15-e3f4c81](cov-15-e3f4c81.md) | line coverage of the 63 CI cases at e3f4c81 | 96.7%, 126 of 126 runs pass |
