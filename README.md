@@ -32,9 +32,9 @@ planted fault of `faults/table.csv` is caught. The checks and the planted
 faults run side by side, longest first, on one budget of cores
 (`CHECK_JOBS` for the checks and faults, `SIM_JOBS` for the simulation runs
 at the start, 6 and 9 on a 15-core machine). A clean clone of commit
-5d7408c (RTL of eb3475f) passed all 15 checks and caught all 10 active
-faults in 565 s beside one place-and-route run, and one of 348ad57 did the
-same in 556 s beside eight. A clean clone of 1d278aa took 381 s of checks
+2004b4c (RTL of e3f4c81) passed all 15 checks and caught all 10 active
+faults in 583 s beside four place-and-route runs, and
+one of 5d7408c (RTL of eb3475f) did the same in 565 s beside one. A clean clone of 1d278aa took 381 s of checks
 on the whole machine with nothing else running. Record ci-01 gives the time of each check. Other targets,
 run outside CI:
 
@@ -91,43 +91,48 @@ stash order gives its entry to the order it evicts, while drain steps run
 beside a message stalled for space. Commit 7845979 gives the TX FIFO's core
 side a reset flip-flop of its own, 565a8e8 takes the compare of the flush's
 backward walk from a register (record ooc-17), and eb3475f puts a
-flip-flop behind the tx reset; none adds a cycle to an operation. HEAD's
-RTL is eb3475f's, with one comment changed by 56ba449. Both images were
-routed at eb3475f (record pnr-34), and the full-length runs, coverage,
-both netlist smoke tests and the drift run ran on it (records full-18,
-cov-13, netlist-10, long-05).
+flip-flop behind the tx reset; none adds a cycle to an operation. Commit
+86ca364 takes the synchronous reset and the state-decoded enable off
+execute's posted write data and registers two of the flush's record tests
+(record ooc-18), and e3f4c81 loads the arbiter's gap entry in every decide
+cycle; each takes a decoded reset off the worst core path of a route
+(records pnr-34, pnr-35) and neither adds a cycle. HEAD's RTL is
+e3f4c81's. Both images were
+routed at e3f4c81 (record pnr-36), and the full-length runs, both netlist
+smoke tests, line coverage and the drift run ran on it (records full-19,
+netlist-11, cov-15, long-06).
 
 | target | state | figure and record |
 | --- | --- | --- |
-| both partitions end to end at full width against the reference model | met for every CI case | 62 of 62 on both images with identical conflated output in the clean-clone CI runs of 5d7408c and 348ad57 (`sim` check); the nine cases added at a79b983 failed on 2b63d49 for the defects they name (`runs/sim-13-defect-cases.md`) |
+| both partitions end to end at full width against the reference model | met for every CI case | 63 of 63 on both images with identical conflated output in the clean-clone CI run of 2004b4c (RTL of e3f4c81, `sim` check), `arb_disable_mid_frame` included; the nine cases added at a79b983 failed on 2b63d49 for the defects they name (`runs/sim-13-defect-cases.md`) |
 | subscriber's book exact at every interval end | met where no input is lost | `sim` check |
 | A/B output skew under 1 us | met | 0 ns: both copies leave from one buffer |
-| rated input 3.70 M messages/s per partition, no message lost | met for 7 of 11 full-length mixes and on ladder-edge levels, missed on a full book | churn, amend, build, hot re-price, both drift runs and `er3_sealed_amend` lose nothing at 17.7 to 22.1 cycles per message; the fills lose 5,355 to 5,580 of 200,000 per partition and `r1_amend_all` 15,120 and 15,435; every rated mix loses input on a book of 200,000 orders, the churn about 118,000 of 420,000 (commit eb3475f, `runs/full-18-eb3475f.md`, the same table as records full-11 to full-17); `snap_book_join` loses nothing on a book of 180,000 orders; amends on ladder indexes 0 and 1 at the rated input lose nothing since 9611d2f (`edge_level_rate`, 1,710 lost before, `runs/sim-13-defect-cases.md`) |
+| rated input 3.70 M messages/s per partition, no message lost | met for 7 of 11 full-length mixes and on ladder-edge levels, missed on a full book | churn, amend, build, hot re-price, both drift runs and `er3_sealed_amend` lose nothing at 17.7 to 22.1 cycles per message; the fills lose 5,355 to 5,580 of 200,000 per partition and `r1_amend_all` 15,120 and 15,435; every rated mix loses input on a book of 200,000 orders, the churn about 118,000 of 420,000 (commit e3f4c81, `runs/full-19-e3f4c81.md`, the same table as records full-11 to full-18); `snap_book_join` loses nothing on a book of 180,000 orders; amends on ladder indexes 0 and 1 at the rated input lose nothing since 9611d2f (`edge_level_rate`, 1,710 lost before, `runs/sim-13-defect-cases.md`) |
 | bus 85% busy in the busiest mix, or the margin left | measured | bus busy in traffic at most 69% on the shipping image (the fills) and 72% on the upgrade image (`snap_book_build`), so 13 points or more are left; controller busy over pending 84 to 91% (commit 6dc0c63, `runs/full-10-both-images.md`; the shipping figures are unchanged at f41e600, record full-11) |
 | DR8 boundary slip, 1,500- and 9,000-byte frames | measured | 9,000-byte frames: no slip beyond the table clear (`runs/full-03-wide-walk.md`); 1,500-byte frames over 1.1 s (`long_churn_drift`, RTL of 79712d0, and the same figures at 3d52ea9, `runs/long-03-3d52ea9.md`): the seals are on time until the 49th and 39th interval, then each comes about 2.6 us later than the one before, 5.0 and 8.0 ms in all, SLIP_CYCLES agreeing within 0.6%; nothing is lost (`runs/long-02-drift-timing.md`). The specification's "about 90 intervals" is corrected in its section "Output rate and slip" |
 | order store holds 200,000 orders, sequential, strided and random IDs | met in the store unit test, missed at the rated input on the top level | unit test: stash peak 12, 11, 17, no stalls; top level: the fills lose 5,355 to 5,580 per partition (`runs/full-09-ff335b3.md`) |
 | engine cycles per message | recorded | unit bench: add 12.0, amend 12.1, delete 12.1, pop 17.8 from request to record (commit 5742667, `runs/ooc-03-execute-enables.md`); a walk costs 51.4 execute cycles, 1.20 moves per walk over a fill (`runs/full-04-walk-batch.md`) |
-| core clock 90 MHz in the full device | met on all four seeds of the shipping image at HEAD, missed on all four seeds of the upgrade image | shipping image at eb3475f: seeds 1 to 4 at 94.34, 94.09, 90.59 and 92.64 MHz; upgrade image at eb3475f: 88.63, 87.85, 83.19 and 89.95 MHz (`runs/pnr-34-eb3475f.md`); at a79b983 shipping 79.33, 88.83, 92.21 and 86.98 MHz, upgrade stopped unrouted (`runs/pnr-33-a79b983.md`); at bf2ef1d shipping 94.99, 95.84, 89.73 and 95.30 MHz, upgrade 86.66, 93.55, 88.54 and 90.20 MHz (`runs/pnr-32-bf2ef1d.md`) |
-| committed seed and one other meet every clock, hold included | met for the shipping image, missed for the upgrade image at HEAD | at eb3475f `make seeds` passes ("committed seed 1: met, others met: 3 of 3") and `make upgrade-seeds` fails, its committed seed missing the core at 88.63 MHz and no other seed meeting every clock (core 87.85, 83.19 and 89.95 MHz); no hold violation on any routed seed, no allow-fail or allow-unconstrained option (`runs/pnr-34-eb3475f.md`); at bf2ef1d upgrade seeds 2 and 4 met every clock and seed 1 missed (`runs/pnr-32-bf2ef1d.md`); at 67ef168 both targets passed (`runs/pnr-29-67ef168.md`) |
-| device use | recorded | shipping image 71,090 of 83,640 LUT cells (84%), 182 of 208 DP16KD; upgrade image 80,291 LUT cells (95%), 202 DP16KD (commit eb3475f, `runs/pnr-34-eb3475f.md`); 70,802 and 80,030 at a79b983 (`runs/pnr-33-a79b983.md`); 69,568 (83%) and 78,495 (93%) at bf2ef1d (`runs/pnr-32-bf2ef1d.md`); before the stash moved to block RAM 71,188 (85%) and 82,459 (98%) (commit 68002f0, record pnr-28) |
-| engine out of context at 120 MHz | missed | whole engine 92.95 and 93.72 MHz at 565a8e8, whose engine RTL is HEAD's (seeds 1 and 3, `runs/ooc-17-after-mends.md`); 101.94, 107.81, 98.68 and 102.38 MHz at bf2ef1d (seeds 1 to 4, `runs/ooc-16-pick-ladder.md`); 96.37 and 92.40 MHz at 67ef168 (`runs/ooc-13-stash-bram.md`, which also lists where execute's LUTs go) |
+| core clock 90 MHz in the full device | met on two of four seeds of the shipping image at HEAD, missed on the committed seed of the upgrade image | shipping image at e3f4c81: seeds 1 to 4 at 92.01, 88.68, 87.71 and 92.75 MHz; upgrade image at e3f4c81: seed 1 at 88.49 MHz, seeds 2 to 4 not finished when this was written (`runs/pnr-36-e3f4c81.md`); at 86ca364 shipping 87.68, 86.24 and 88.02 MHz, upgrade 89.01 and 81.23 MHz on seeds 1 and 2 (`runs/pnr-35-86ca364.md`); at eb3475f shipping 94.34, 94.09, 90.59 and 92.64 MHz, upgrade 88.63, 87.85, 83.19 and 89.95 MHz (`runs/pnr-34-eb3475f.md`) |
+| committed seed and one other meet every clock, hold included | met for the shipping image, missed for the upgrade image at HEAD | at e3f4c81 `make seeds` passes ("committed seed 1: met, others met: 1 of 3", seed 4 the other) and the upgrade's committed seed misses the core at 88.49 MHz, so `make upgrade-seeds` fails; no hold violation on any routed seed, no allow-fail or allow-unconstrained option (`runs/pnr-36-e3f4c81.md`); at eb3475f the shipping image passed with all four seeds and the upgrade failed on all four (`runs/pnr-34-eb3475f.md`); at 67ef168 both targets passed (`runs/pnr-29-67ef168.md`) |
+| device use | recorded | shipping image 71,166 of 83,640 LUT cells (85%), 182 of 208 DP16KD; upgrade image 80,159 LUT cells (95%), 202 DP16KD (commit e3f4c81, `runs/pnr-36-e3f4c81.md`); 71,090 and 80,291 at eb3475f (`runs/pnr-34-eb3475f.md`); 69,568 (83%) and 78,495 (93%) at bf2ef1d (`runs/pnr-32-bf2ef1d.md`); before the stash moved to block RAM 71,188 (85%) and 82,459 (98%) (commit 68002f0, record pnr-28) |
+| engine out of context at 120 MHz | missed | whole engine 94.71 and 94.60 MHz at 86ca364, whose engine RTL is HEAD's (seeds 1 and 2, `runs/ooc-18-post-data.md`); 92.95 and 93.72 MHz at 565a8e8 (seeds 1 and 3, `runs/ooc-17-after-mends.md`); 101.94, 107.81, 98.68 and 102.38 MHz at bf2ef1d (seeds 1 to 4, `runs/ooc-16-pick-ladder.md`); 96.37 and 92.40 MHz at 67ef168 (`runs/ooc-13-stash-bram.md`, which also lists where execute's LUTs go) |
 | snapshot unit out of context at 120 MHz | met on two seeds | 131.46 and 128.62 MHz (seeds 1 and 2, bf2ef1d, `runs/ooc-16-pick-ladder.md`); 127.94 and 127.65 MHz at aaa6a0b (`runs/ooc-15-cycler-fsm.md`, against 130.14 and 125.47 MHz at 3d52ea9); 131.10 and 123.21 MHz at 68002f0 (`runs/ooc-12-snapshot-queue.md`) |
 | SRAM controller out of context at 120 MHz | met | 125.20 and 128.06 MHz (seeds 1 and 2, commit af31de1, `runs/ooc-05-response-valid.md`) |
-| clock crossings within their routed bounds | met on the committed seed of both images at HEAD | `make cdc` passes at eb3475f on seed 1 of both images; the first stage of the rx and tx reset synchronizers settles in at most 2.70 ns against 3.00 ns (the upgrade's tx domain), the core's in 1.88 ns against 6.11 ns (`runs/pnr-34-eb3475f.md`); at bf2ef1d `flow/cdc_bounds.py` passed by hand on shipping seed 1 and upgrade seeds 2 and 4 (`runs/pnr-32-bf2ef1d.md`); at 67ef168 `make cdc` failed on upgrade seed 1 at 3.29 ns (`runs/pnr-29-67ef168.md`) |
-| hold checked by the router | shown | nextpnr-ecp5 reports and fails a planted hold violation (`runs/hold-01-probe.md`); no hold violation on any routed seed of records pnr-14 to pnr-23 and pnr-32 to pnr-34 |
+| clock crossings within their routed bounds | met on the committed seed of both images at HEAD | `make cdc` passes at e3f4c81 on seed 1 of both images; the first stage of the rx and tx reset synchronizers settles in at most 2.47 ns against 3.00 ns (the upgrade's p0 rx A domain), the core's in 0.97 ns against 6.11 ns (`runs/pnr-36-e3f4c81.md`); at eb3475f at most 2.70 ns (`runs/pnr-34-eb3475f.md`); at 67ef168 `make cdc` failed on upgrade seed 1 at 3.29 ns (`runs/pnr-29-67ef168.md`) |
+| hold checked by the router | shown | nextpnr-ecp5 reports and fails a planted hold violation (`runs/hold-01-probe.md`); no hold violation on any routed seed of records pnr-14 to pnr-23 and pnr-32 to pnr-36 |
 | every port with its pin and I/O standard | met | `constraints/mbo.lpf`, 197 pins, checked by `lpf` and `pins` |
-| upgrade image on the same pins, clocks and version registers | met from packed and from routed netlists | `flow/compare_images.py --packed`, and seen failing on a moved pin (`runs/pnr-04-upgrade-image.md`); at eb3475f "the images match" for seed 1 of both images and for shipping seed 1 with upgrade seed 4 (`runs/pnr-34-eb3475f.md`); `make images` at aaa6a0b and 3d52ea9 on the routed seed 1 of both images (`runs/pnr-31-aaa6a0b.md`, `runs/pnr-30-3d52ea9.md`) |
-| conflated output byte-identical between the images | met on every case run | every CI case in CI (`sim` check); all 18 full-length cases at eb3475f (`runs/full-18-eb3475f.md`) and at a79b983 (record full-17) |
-| late joiner holds the book from its first complete cycle | met in the cases run | `snap_join_churn`, `snap_queue_copy`, `snap_settings` on the top level, unit bench of the cycler (`runs/snap-01-cycler.md`), whose `stash_walk` run queues moves during the stash walk and its drain (`runs/snap-05-stash-walk.md`); after a conflated gap, `snap_gap_join` (`runs/sim-11-gap-join.md`) and `snap_live_gap` (`runs/sim-12-live-gap.md`); eight joiners on a book of 180,000 orders at the rated input, `snap_book_join`, both images at eb3475f (`runs/full-18-eb3475f.md`); at 200,000 orders the cycler runs only in the `snap_book_*` cases, where input is lost |
+| upgrade image on the same pins, clocks and version registers | met from packed and from routed netlists | `flow/compare_images.py --packed`, and seen failing on a moved pin (`runs/pnr-04-upgrade-image.md`); at e3f4c81 "the images match" for seed 1 of both images (`runs/pnr-36-e3f4c81.md`), and at eb3475f also for shipping seed 1 with upgrade seed 4 (`runs/pnr-34-eb3475f.md`); `make images` at aaa6a0b and 3d52ea9 on the routed seed 1 of both images (`runs/pnr-31-aaa6a0b.md`, `runs/pnr-30-3d52ea9.md`) |
+| conflated output byte-identical between the images | met on every case run | every CI case in CI (`sim` check); all 18 full-length cases at e3f4c81 (`runs/full-19-e3f4c81.md`) and at eb3475f (record full-18) |
+| late joiner holds the book from its first complete cycle | met in the cases run | `snap_join_churn`, `snap_queue_copy`, `snap_settings` on the top level, unit bench of the cycler (`runs/snap-01-cycler.md`), whose `stash_walk` run queues moves during the stash walk and its drain (`runs/snap-05-stash-walk.md`); after a conflated gap, `snap_gap_join` (`runs/sim-11-gap-join.md`) and `snap_live_gap` (`runs/sim-12-live-gap.md`); eight joiners on a book of 180,000 orders at the rated input, `snap_book_join`, both images at e3f4c81 (`runs/full-19-e3f4c81.md`); at 200,000 orders the cycler runs only in the `snap_book_*` cases, where input is lost |
 | SNAP_GROUP and SNAP_UDP_PORT writable | met | `snap_settings` and the unit bench's `settings` run, which fail with the reset address (`runs/snap-03-book-rated.md`) |
 | snapshot cycle completes at the rated input | met in two mixes, missed in the others | a cycle lies wholly inside the rated input in the amend-heavy and hot re-price mixes (31.1 and 29.4 ms); in the churn, drift, build and fill mixes the cycle spans the rated input and ends in the idle tail, as the yield rule of the requirements implies (`runs/full-10-both-images.md`, `runs/snap-03-book-rated.md`) |
-| dual-boot flash image | missed as a target at HEAD, checked by hand with a non-committed upgrade seed | `make images` cannot run at eb3475f, because the committed upgrade seed missed the core and wrote no bitstream; by hand with shipping seed 1 and a bitstream packed from upgrade seed 4 (89.95 MHz, 0.05 MHz short of the core clock), the upgrade loads at 0, a corrupted upgrade falls back to the golden image and a wrong jump table fails the check (`runs/pnr-34-eb3475f.md`); at 67ef168 `make images` passed with seed 1 of both images (`runs/pnr-29-67ef168.md`) |
+| dual-boot flash image | missed as a target at HEAD | `make images` cannot run at e3f4c81, because the committed upgrade seed missed the core and `flow/pnr.sh` wrote no bitstream for it (`runs/pnr-36-e3f4c81.md`); at eb3475f the flash check passed by hand with shipping seed 1 and a bitstream packed from upgrade seed 4 (89.95 MHz, 0.05 MHz short of the core clock): the upgrade loads at 0, a corrupted upgrade falls back to the golden image and a wrong jump table fails the check (`runs/pnr-34-eb3475f.md`); at 67ef168 `make images` passed with seed 1 of both images (`runs/pnr-29-67ef168.md`) |
 | link supervision and each domain's reset alone | met | `link_*`, `l1_*`, `l2_*`, `reset_*` cases, every domain's reset in CI (`runs/sim-05-supervision-resets.md`, `runs/sim-06-fast-clear.md`); the silence limit at eight phases of the microsecond (`link_silence_phase`) and frames kept across core, rx and clock resets (`arb_*`) since 19695dd (`runs/sim-13-defect-cases.md`); MDC at 439.98 ns against 400 ns at +50 ppm (`runs/mdio-01-mdc-period.md`) |
 | Murphi models | met in cut-down configurations | all 14 runs that must pass pass within 300 s on three threads, and each of 22 planted variants, the two old stash hangs among them, is caught on its own property (commit 870cdd8, `runs/murphi-06-stash-rules.md`); the pipeline model does not cover drains beside a stalled message |
-| testbench covers 90% of RTL lines | met | 96.7% of `rtl/` lines (4,865 of 5,029) over the 62 CI cases on both images, 124 of 124 runs passing (RTL of eb3475f, `runs/cov-13-eb3475f.md`); 96.7% at a79b983 (`runs/cov-12-a79b983.md`) |
+| testbench covers 90% of RTL lines | met | 96.7% of `rtl/` lines (4,869 of 5,033) over the 63 CI cases on both images, 126 of 126 runs passing (RTL of e3f4c81, `runs/cov-15-e3f4c81.md`); 96.7% at 86ca364 (`runs/cov-14-86ca364.md`) |
 | four-state run shows no unknown control output after reset | met | `smoke4` check, Icarus |
-| smoke test on the synthesized netlist | met for `basic` | passes with outputs byte-identical to the RTL run on both netlists of eb3475f (`runs/netlist-10-eb3475f.md`) and of a79b983 (`runs/netlist-09-a79b983.md`), snapshot frames included on the upgrade netlist; fails with the block RAM ports swapped (`runs/netlist-01-smoke.md`) |
-| planted faults caught | met in the clean-clone CI runs of commits 5d7408c and 348ad57 | F1 to F8, F10 and F11 caught; F9 is equivalent and listed |
+| smoke test on the synthesized netlist | met for `basic` | passes with outputs byte-identical to the RTL run on both netlists of e3f4c81 (`runs/netlist-11-e3f4c81.md`) and of eb3475f (`runs/netlist-10-eb3475f.md`), snapshot frames included on the upgrade netlist; fails with the block RAM ports swapped (`runs/netlist-01-smoke.md`) |
+| planted faults caught | met in the clean-clone CI run of commit 2004b4c | F1 to F8, F10 and F11 caught; F9 is equivalent and listed |
 
 ## Known issues
 
@@ -135,7 +140,7 @@ cov-13, netlist-10, long-05).
   messages per partition and `r1_amend_all` 11,925 and 12,420 in its build,
   at 22.4 to 23.0 engine cycles per message against 24.35 (commit 6dc0c63,
   record full-10; 15,120 and 15,435 at ff335b3, record full-09, and the same
-  at 67ef168 to eb3475f, records full-13 to full-18; where input is lost the dropped frames move
+  at 67ef168 to e3f4c81, records full-13 to full-19; where input is lost the dropped frames move
   with the FIFOs' timing). On a book of
   200,000 orders every rated mix loses input: the churn about 118,000 of
   420,000 messages, with far more walks than a fill, and the amend mix
@@ -153,28 +158,33 @@ cov-13, netlist-10, long-05).
   but not a steady shortfall. These cases are listed in
   `tests/known_failures.txt`.
 
-- **Core clock.** At eb3475f the shipping image meets every clock on all
-  four seeds (core 94.34, 94.09, 90.59 and 92.64 MHz) and `make seeds`
-  passes, but no upgrade seed meets the core: 88.63, 87.85, 83.19 and 89.95
-  MHz on seeds 1 to 4, so `make upgrade-seeds` fails and `make images`
-  cannot run (record pnr-34). All four upgrade seeds end on one chain of
-  eleven LUTs in partition 0's execute, from the state register into the
-  synchronous reset of `post_data`, through LUTs that synthesis shares with
-  `path_valid`, `dir_wr_parity` and the enable of `annex_none` (the annex
-  count of 9611d2f). It is also shipping seed 4's worst path. The reset
-  depends on nine register bits only, so the depth is the mapper's sharing,
-  not the function; decoding it apart, as a kept wire or a register, is the
-  remedy in view, not built. Upgrade seed 3 also misses partition 1's rx A
-  clock at 111.86 MHz, on the RX FIFO's Gray decode. The engine out of
-  context is 92.95 and 93.72 MHz at 565a8e8's RTL against the aim of 120
-  (record ooc-17), missed. Of the 36 shipping routes of records pnr-20 to
-  pnr-27 the core met on 21, and the misses were short chains with long hops
-  on a different path each time.
+- **Core clock.** At e3f4c81 the shipping image meets every clock on seeds
+  1 and 4 (core 92.01 and 92.75 MHz) and `make seeds` passes, but the
+  upgrade image's committed seed misses the core at 88.49 MHz, so `make
+  upgrade-seeds` fails and `make images` cannot run (record pnr-36). Its
+  worst path starts at partition 0's engine skid register, which tells
+  every posting state of execute whether the SRAM port is free, and crosses
+  the partition in hops of 3.50, 1.81 and 2.26 ns; shipping seed 1's worst
+  path starts there too. A copy of that register beside execute's sequencer
+  is the remedy in view, not built. The two chains that ended earlier routes
+  are gone from the top: `post_data`'s decoded reset (all upgrade seeds of
+  record pnr-34, taken out by 86ca364) and the arbiter's gap entry (shipping
+  seeds 1 and 2 of record pnr-35, taken out by e3f4c81). Shipping seeds 2
+  and 3 miss at 88.68 and 87.71 MHz, on execute's lookup test and on the
+  stash's first-ID read, and the two upgrade seeds routed at 86ca364 missed
+  at 89.01 and 81.23 MHz on the annex count and the snapshot cycler's window
+  bookkeeping (record pnr-35). Upgrade seeds 2 to 4 of e3f4c81 had not
+  finished when this was written. The engine out of context is 94.71 and
+  94.60 MHz at 86ca364's RTL against the aim of 120 (record ooc-18),
+  missed. Of the 36 shipping routes of records pnr-20 to pnr-27 the core met
+  on 21, and the misses were short chains with long hops on a different path
+  each time.
 
-- **Device size and route time.** At eb3475f the shipping image fills 84% of
-  the LUT cells (71,090) and 182 of 208 DP16KD, and the upgrade image 95%
-  (80,291) and 202 DP16KD, 6 left (record pnr-34). The shipping router1 took
-  1,774 to 2,451 s and the upgrade's 7,853 to 12,119 s. The upgrade routes
+- **Device size and route time.** At e3f4c81 the shipping image fills 85%
+  of the LUT cells (71,166) and 182 of 208 DP16KD, and the upgrade image 95%
+  (80,159) and 202 DP16KD, 6 left (record pnr-36). The shipping router1 took
+  2,491 to 3,699 s and the upgrade's 7,338 s on seed 1, on a loaded machine;
+  at eb3475f 1,774 to 2,451 s and 7,853 to 12,119 s (record pnr-34). The upgrade routes
   of a79b983 had not converged after about 7,800 s when they were stopped
   (record pnr-33), and at bf2ef1d the upgrade's router1 took 9,786 to 12,573
   s on a loaded machine (record pnr-32). One engine is still about 19,300
@@ -245,31 +255,46 @@ cov-13, netlist-10, long-05).
   every record at index 0 or 4,095 of its side, and the flush still looks
   up an annex for every edge record it pops (store bench `edge_rate`, record
   sim-13 for the top-level case).
-- **Stash paths not reached.** A stash order whose new record needs an
-  annex cannot give up its entry to an evicted order and relies on drain
-  steps beside it. A message that has given up its entry and is read again
-  after a move fails on an uncorrectable read holds its order in execute
-  alone, and if it then stalls the order is seen by no lookup and, in the
-  upgrade image, by no snapshot cycle, so a cycle end could be sent without
-  it. Neither path, the retry timer's new round of drains, nor a drain beside
-  the head that ends on a failed move is reached by any test. While a
-  message is stalled and no flush runs, failing drain walks can take the idle
-  bus cycles that the snapshot would use.
+- **Stash paths.** The store bench's runs `stash_aside_annex`,
+  `stash_aside_bad_tag` and `stash_vacated_move`, `_reread` and `_stall`
+  (commit f25b462) reach a stash order whose new record needs an annex and
+  relies on drain steps beside it, the retry timer's new rounds of drains,
+  a drain beside the head that ends on a failed move at the walk's tip, and
+  a message that gave its entry to an evicted order and is read again after
+  a move, with uncorrectable reads up to a stall; all pass. A drain beside
+  the head that fails a move before the tip is reached by no test. A
+  message that has given up its entry and then stalls holds its order in
+  execute alone, so the order is seen by no lookup and, in the upgrade
+  image, by no snapshot cycle, and a cycle end could be sent without it.
+  The store bench has no cycler and no top-level case reaches that. While a
+  message is stalled and no flush runs, failing drain walks can take the
+  idle bus cycles that the snapshot would use.
 - **Arbiter across resets.** A line whose up falls one cycle before its RX
   FIFO's clear request arrives is counted busy through an offered word; this
   one-cycle window is argued from the two synchronizers, not simulated. A
-  P_CTRL disable in mid-frame is covered by the arbiter unit bench's
-  `disable_reading` only, with no top-level case. The latest interrupt fall
-  that `link_silence_phase` allows includes 200 ns for the receiver and the
+  P_CTRL disable while a frame is read or a packet is parked runs in
+  `arb_disable_mid_frame` (commit 2b8f713) and in the arbiter unit bench's
+  `disable_reading`. No case loses frames to an RX FIFO overflow during a
+  disable, because the reference model has no model of the FIFOs' overflow,
+  and the joiner check and `tools/run_summary.py` take only core and board
+  resets as restarts, so no case has joiners across a P_CTRL restart. The
+  latest interrupt fall that `link_silence_phase` allows includes 200 ns for the receiver and the
   crossing, a figure of ours that the documents do not give.
-- **Runs on the current RTL.** HEAD's RTL is eb3475f's, with one comment
-  changed by 56ba449. On eb3475f ran both images' routes, `make cdc`, the
-  image comparison and the flash check by hand (record pnr-34), the
-  full-length runs (full-18), line coverage (cov-13), both netlist smoke
-  tests (netlist-10), the drift run (long-05) and the clean-clone CI of
-  348ad57 and 5d7408c. The engine out of context ran at 565a8e8 (record ooc-17) and
-  the Murphi models at 870cdd8 (record murphi-06). The pipeline model does
-  not cover the drain steps beside a stalled message (`model/README.md`).
+- **Runs on the current RTL.** HEAD's RTL is e3f4c81's. On e3f4c81 ran both
+  images' routes, `make cdc` and the image comparison (record pnr-36), the
+  full-length runs (full-19), line coverage (cov-15), both netlist smoke
+  tests (netlist-11), the drift run (long-06) and the clean-clone CI of
+  2004b4c, whose RTL is e3f4c81's. `make images`
+  and the flash check did not run on it, for want of an upgrade bitstream.
+  The engine out of context ran at 86ca364 (record ooc-18), whose engine RTL
+  is HEAD's, and the Murphi models at 870cdd8 (record murphi-06). The
+  pipeline model does not cover the drain steps beside a stalled message
+  (`model/README.md`).
+- **Synthesis warning.** Yosys warns of drivers conflicting with a constant
+  on execute's loop variable `w`, which a combinational and a clocked loop
+  share. Nothing reads the variable outside its loops. Separate loop
+  variables would silence the warning, and were not written, so that the
+  routed RTL stays HEAD's.
 - **Snapshot branches outside the top-level cases.** Moves queued while
   the cycler walks the stash or waits for the walk's last moves, and the
   stash scan of a queued order's lookup, are driven only by the snapshot
