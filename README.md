@@ -112,8 +112,8 @@ netlist-11, cov-15, long-06).
 | DR8 boundary slip, 1,500- and 9,000-byte frames | measured | 9,000-byte frames: no slip beyond the table clear (`runs/full-03-wide-walk.md`); 1,500-byte frames over 1.1 s (`long_churn_drift`, RTL of 79712d0, and the same figures at 3d52ea9, `runs/long-03-3d52ea9.md`): the seals are on time until the 49th and 39th interval, then each comes about 2.6 us later than the one before, 5.0 and 8.0 ms in all, SLIP_CYCLES agreeing within 0.6%; nothing is lost (`runs/long-02-drift-timing.md`). The specification's "about 90 intervals" is corrected in its section "Output rate and slip" |
 | order store holds 200,000 orders, sequential, strided and random IDs | met in the store unit test, missed at the rated input on the top level | unit test: stash peak 12, 11, 17, no stalls; top level: the fills lose 5,355 to 5,580 per partition (`runs/full-09-ff335b3.md`) |
 | engine cycles per message | recorded | unit bench: add 12.0, amend 12.1, delete 12.1, pop 17.8 from request to record (commit 5742667, `runs/ooc-03-execute-enables.md`); a walk costs 51.4 execute cycles, 1.20 moves per walk over a fill (`runs/full-04-walk-batch.md`) |
-| core clock 90 MHz in the full device | met on two of four seeds of the shipping image at HEAD, missed on the committed seed of the upgrade image | shipping image at e3f4c81: seeds 1 to 4 at 92.01, 88.68, 87.71 and 92.75 MHz; upgrade image at e3f4c81: seed 1 at 88.49 MHz, seeds 2 to 4 not finished when this was written (`runs/pnr-36-e3f4c81.md`); at 86ca364 shipping 87.68, 86.24 and 88.02 MHz, upgrade 89.01 and 81.23 MHz on seeds 1 and 2 (`runs/pnr-35-86ca364.md`); at eb3475f shipping 94.34, 94.09, 90.59 and 92.64 MHz, upgrade 88.63, 87.85, 83.19 and 89.95 MHz (`runs/pnr-34-eb3475f.md`) |
-| committed seed and one other meet every clock, hold included | met for the shipping image, missed for the upgrade image at HEAD | at e3f4c81 `make seeds` passes ("committed seed 1: met, others met: 1 of 3", seed 4 the other) and the upgrade's committed seed misses the core at 88.49 MHz, so `make upgrade-seeds` fails; no hold violation on any routed seed, no allow-fail or allow-unconstrained option (`runs/pnr-36-e3f4c81.md`); at eb3475f the shipping image passed with all four seeds and the upgrade failed on all four (`runs/pnr-34-eb3475f.md`); at 67ef168 both targets passed (`runs/pnr-29-67ef168.md`) |
+| core clock 90 MHz in the full device | met on two of four seeds of the shipping image at HEAD, missed on the committed seed of the upgrade image | shipping image at e3f4c81: seeds 1 to 4 at 92.01, 88.68, 87.71 and 92.75 MHz; upgrade image at e3f4c81: seeds 1 and 3 at 88.49 and 91.69 MHz, seeds 2 and 4 not finished when this was written (`runs/pnr-36-e3f4c81.md`); at 86ca364 shipping 87.68, 86.24 and 88.02 MHz, upgrade 89.01 and 81.23 MHz on seeds 1 and 2 (`runs/pnr-35-86ca364.md`); at eb3475f shipping 94.34, 94.09, 90.59 and 92.64 MHz, upgrade 88.63, 87.85, 83.19 and 89.95 MHz (`runs/pnr-34-eb3475f.md`) |
+| committed seed and one other meet every clock, hold included | met for the shipping image, missed for the upgrade image at HEAD | at e3f4c81 `make seeds` passes ("committed seed 1: met, others met: 1 of 3", seed 4 the other) and the upgrade's committed seed misses the core at 88.49 MHz, so `make upgrade-seeds` fails although upgrade seed 3 meets every clock (core 91.69 MHz); no hold violation on any routed seed, no allow-fail or allow-unconstrained option (`runs/pnr-36-e3f4c81.md`); at eb3475f the shipping image passed with all four seeds and the upgrade failed on all four (`runs/pnr-34-eb3475f.md`); at 67ef168 both targets passed (`runs/pnr-29-67ef168.md`) |
 | device use | recorded | shipping image 71,166 of 83,640 LUT cells (85%), 182 of 208 DP16KD; upgrade image 80,159 LUT cells (95%), 202 DP16KD (commit e3f4c81, `runs/pnr-36-e3f4c81.md`); 71,090 and 80,291 at eb3475f (`runs/pnr-34-eb3475f.md`); 69,568 (83%) and 78,495 (93%) at bf2ef1d (`runs/pnr-32-bf2ef1d.md`); before the stash moved to block RAM 71,188 (85%) and 82,459 (98%) (commit 68002f0, record pnr-28) |
 | engine out of context at 120 MHz | missed | whole engine 94.71 and 94.60 MHz at 86ca364, whose engine RTL is HEAD's (seeds 1 and 2, `runs/ooc-18-post-data.md`); 92.95 and 93.72 MHz at 565a8e8 (seeds 1 and 3, `runs/ooc-17-after-mends.md`); 101.94, 107.81, 98.68 and 102.38 MHz at bf2ef1d (seeds 1 to 4, `runs/ooc-16-pick-ladder.md`); 96.37 and 92.40 MHz at 67ef168 (`runs/ooc-13-stash-bram.md`, which also lists where execute's LUTs go) |
 | snapshot unit out of context at 120 MHz | met on two seeds | 131.46 and 128.62 MHz (seeds 1 and 2, bf2ef1d, `runs/ooc-16-pick-ladder.md`); 127.94 and 127.65 MHz at aaa6a0b (`runs/ooc-15-cycler-fsm.md`, against 130.14 and 125.47 MHz at 3d52ea9); 131.10 and 123.21 MHz at 68002f0 (`runs/ooc-12-snapshot-queue.md`) |
@@ -121,12 +121,12 @@ netlist-11, cov-15, long-06).
 | clock crossings within their routed bounds | met on the committed seed of both images at HEAD | `make cdc` passes at e3f4c81 on seed 1 of both images; the first stage of the rx and tx reset synchronizers settles in at most 2.47 ns against 3.00 ns (the upgrade's p0 rx A domain), the core's in 0.97 ns against 6.11 ns (`runs/pnr-36-e3f4c81.md`); at eb3475f at most 2.70 ns (`runs/pnr-34-eb3475f.md`); at 67ef168 `make cdc` failed on upgrade seed 1 at 3.29 ns (`runs/pnr-29-67ef168.md`) |
 | hold checked by the router | shown | nextpnr-ecp5 reports and fails a planted hold violation (`runs/hold-01-probe.md`); no hold violation on any routed seed of records pnr-14 to pnr-23 and pnr-32 to pnr-36 |
 | every port with its pin and I/O standard | met | `constraints/mbo.lpf`, 197 pins, checked by `lpf` and `pins` |
-| upgrade image on the same pins, clocks and version registers | met from packed and from routed netlists | `flow/compare_images.py --packed`, and seen failing on a moved pin (`runs/pnr-04-upgrade-image.md`); at e3f4c81 "the images match" for seed 1 of both images (`runs/pnr-36-e3f4c81.md`), and at eb3475f also for shipping seed 1 with upgrade seed 4 (`runs/pnr-34-eb3475f.md`); `make images` at aaa6a0b and 3d52ea9 on the routed seed 1 of both images (`runs/pnr-31-aaa6a0b.md`, `runs/pnr-30-3d52ea9.md`) |
+| upgrade image on the same pins, clocks and version registers | met from packed and from routed netlists | `flow/compare_images.py --packed`, and seen failing on a moved pin (`runs/pnr-04-upgrade-image.md`); at e3f4c81 "the images match" for seed 1 of both images and for shipping seed 1 with upgrade seed 3 (`runs/pnr-36-e3f4c81.md`), and at eb3475f also for shipping seed 1 with upgrade seed 4 (`runs/pnr-34-eb3475f.md`); `make images` at aaa6a0b and 3d52ea9 on the routed seed 1 of both images (`runs/pnr-31-aaa6a0b.md`, `runs/pnr-30-3d52ea9.md`) |
 | conflated output byte-identical between the images | met on every case run | every CI case in CI (`sim` check); all 18 full-length cases at e3f4c81 (`runs/full-19-e3f4c81.md`) and at eb3475f (record full-18) |
 | late joiner holds the book from its first complete cycle | met in the cases run | `snap_join_churn`, `snap_queue_copy`, `snap_settings` on the top level, unit bench of the cycler (`runs/snap-01-cycler.md`), whose `stash_walk` run queues moves during the stash walk and its drain (`runs/snap-05-stash-walk.md`); after a conflated gap, `snap_gap_join` (`runs/sim-11-gap-join.md`) and `snap_live_gap` (`runs/sim-12-live-gap.md`); eight joiners on a book of 180,000 orders at the rated input, `snap_book_join`, both images at e3f4c81 (`runs/full-19-e3f4c81.md`); at 200,000 orders the cycler runs only in the `snap_book_*` cases, where input is lost |
 | SNAP_GROUP and SNAP_UDP_PORT writable | met | `snap_settings` and the unit bench's `settings` run, which fail with the reset address (`runs/snap-03-book-rated.md`) |
 | snapshot cycle completes at the rated input | met in two mixes, missed in the others | a cycle lies wholly inside the rated input in the amend-heavy and hot re-price mixes (31.1 and 29.4 ms); in the churn, drift, build and fill mixes the cycle spans the rated input and ends in the idle tail, as the yield rule of the requirements implies (`runs/full-10-both-images.md`, `runs/snap-03-book-rated.md`) |
-| dual-boot flash image | missed as a target at HEAD | `make images` cannot run at e3f4c81, because the committed upgrade seed missed the core and `flow/pnr.sh` wrote no bitstream for it (`runs/pnr-36-e3f4c81.md`); at eb3475f the flash check passed by hand with shipping seed 1 and a bitstream packed from upgrade seed 4 (89.95 MHz, 0.05 MHz short of the core clock): the upgrade loads at 0, a corrupted upgrade falls back to the golden image and a wrong jump table fails the check (`runs/pnr-34-eb3475f.md`); at 67ef168 `make images` passed with seed 1 of both images (`runs/pnr-29-67ef168.md`) |
+| dual-boot flash image | missed as a target at HEAD, checked by hand with a non-committed upgrade seed | `make images` cannot run at e3f4c81, because the committed upgrade seed missed the core and `flow/pnr.sh` wrote no bitstream for it; by hand with shipping seed 1 and upgrade seed 3, both meeting every clock, the upgrade loads at 0, a corrupted upgrade falls back to the golden image and a wrong jump table fails the check (`runs/pnr-36-e3f4c81.md`); at eb3475f the same by hand with upgrade seed 4 (`runs/pnr-34-eb3475f.md`); at 67ef168 `make images` passed with seed 1 of both images (`runs/pnr-29-67ef168.md`) |
 | link supervision and each domain's reset alone | met | `link_*`, `l1_*`, `l2_*`, `reset_*` cases, every domain's reset in CI (`runs/sim-05-supervision-resets.md`, `runs/sim-06-fast-clear.md`); the silence limit at eight phases of the microsecond (`link_silence_phase`) and frames kept across core, rx and clock resets (`arb_*`) since 19695dd (`runs/sim-13-defect-cases.md`); MDC at 439.98 ns against 400 ns at +50 ppm (`runs/mdio-01-mdc-period.md`) |
 | Murphi models | met in cut-down configurations | all 14 runs that must pass pass within 300 s on three threads, and each of 22 planted variants, the two old stash hangs among them, is caught on its own property (commit 870cdd8, `runs/murphi-06-stash-rules.md`); the pipeline model does not cover drains beside a stalled message |
 | testbench covers 90% of RTL lines | met | 96.7% of `rtl/` lines (4,869 of 5,033) over the 63 CI cases on both images, 126 of 126 runs passing (RTL of e3f4c81, `runs/cov-15-e3f4c81.md`); 96.7% at 86ca364 (`runs/cov-14-86ca364.md`) |
@@ -173,8 +173,9 @@ netlist-11, cov-15, long-06).
   and 3 miss at 88.68 and 87.71 MHz, on execute's lookup test and on the
   stash's first-ID read, and the two upgrade seeds routed at 86ca364 missed
   at 89.01 and 81.23 MHz on the annex count and the snapshot cycler's window
-  bookkeeping (record pnr-35). Upgrade seeds 2 to 4 of e3f4c81 had not
-  finished when this was written. The engine out of context is 94.71 and
+  bookkeeping (record pnr-35). Upgrade seed 3 of e3f4c81 meets every clock
+  (core 91.69 MHz), and seeds 2 and 4 had not finished when this was
+  written. The engine out of context is 94.71 and
   94.60 MHz at 86ca364's RTL against the aim of 120 (record ooc-18),
   missed. Of the 36 shipping routes of records pnr-20 to pnr-27 the core met
   on 21, and the misses were short chains with long hops on a different path
@@ -183,7 +184,7 @@ netlist-11, cov-15, long-06).
 - **Device size and route time.** At e3f4c81 the shipping image fills 85%
   of the LUT cells (71,166) and 182 of 208 DP16KD, and the upgrade image 95%
   (80,159) and 202 DP16KD, 6 left (record pnr-36). The shipping router1 took
-  2,491 to 3,699 s and the upgrade's 7,338 s on seed 1, on a loaded machine;
+  2,491 to 3,699 s and the upgrade's 7,338 and 8,908 s on seeds 1 and 3, on a loaded machine;
   at eb3475f 1,774 to 2,451 s and 7,853 to 12,119 s (record pnr-34). The upgrade routes
   of a79b983 had not converged after about 7,800 s when they were stopped
   (record pnr-33), and at bf2ef1d the upgrade's router1 took 9,786 to 12,573
@@ -284,8 +285,9 @@ netlist-11, cov-15, long-06).
   images' routes, `make cdc` and the image comparison (record pnr-36), the
   full-length runs (full-19), line coverage (cov-15), both netlist smoke
   tests (netlist-11), the drift run (long-06) and the clean-clone CI of
-  2004b4c, whose RTL is e3f4c81's. `make images`
-  and the flash check did not run on it, for want of an upgrade bitstream.
+  2004b4c, whose RTL is e3f4c81's. `make images` could not run on it, for
+  want of the committed upgrade seed's bitstream, and the flash check ran by
+  hand with upgrade seed 3.
   The engine out of context ran at 86ca364 (record ooc-18), whose engine RTL
   is HEAD's, and the Murphi models at 870cdd8 (record murphi-06). The
   pipeline model does not cover the drain steps beside a stalled message

@@ -140,4 +140,4 @@ the fix that followed. Figures quote the tools' own reports.
 | [long-06-e3f4c81](long-06-e3f4c81.md) | the 1.1 s drift run at e3f4c81 | passes with every figure of long-05 |
 | [full-19-e3f4c81](full-19-e3f4c81.md) | every full-length case on both images at e3f4c81 | 9 pass, 9 known failures judged by row, 0 failed, identical output, full-18's summaries |
 | [cov-15-e3f4c81](cov-15-e3f4c81.md) | line coverage of the 63 CI cases at e3f4c81 | 96.7%, 126 of 126 runs pass |
-| [pnr-36-e3f4c81](pnr-36-e3f4c81.md) | both images of e3f4c81 (the arbiter's gap entry loaded in every decide cycle) | `make seeds` passes (seeds 1 and 4 at 92.01 and 92.75 MHz, seeds 2 and 3 miss at 88.68 and 87.71); `make upgrade-seeds` fails, committed seed 1 at 88.49 MHz on the engine's skid register; `make cdc` passes; images match; placement picture of shipping seed 1 |
+| [pnr-36-e3f4c81](pnr-36-e3f4c81.md) | both images of e3f4c81 (the arbiter's gap entry loaded in every decide cycle) | `make seeds` passes (seeds 1 and 4 at 92.01 and 92.75 MHz, seeds 2 and 3 miss at 88.68 and 87.71); `make upgrade-seeds` fails, committed seed 1 at 88.49 MHz on the engine's skid register, seed 3 meets every clock (91.69 MHz); `make cdc` passes; images match; placement picture of shipping seed 1 |

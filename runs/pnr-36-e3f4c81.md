@@ -3,7 +3,8 @@
 Commit e3f4c81 loads the arbiter's gap entry in every decide cycle, which
 takes the reset decoded from the core reset, the line parsers and the
 operation FIFO's room off shipping seeds 1 and 2 of record pnr-35. Its RTL
-is otherwise 86ca364's. `make seeds` and `make upgrade-seeds` ran side by
+is otherwise 86ca364's, with one execute comment changed by 87492e3.
+`make seeds` and `make upgrade-seeds` ran side by
 side on a clean clone of e3f4c81, each synthesizing its own netlist,
 beside the last two upgrade routes of record pnr-35, the full-length runs
 of record full-19, both netlist smoke tests of record netlist-11 and the
@@ -33,7 +34,7 @@ drift run of record long-06 (load average 11 to 31).
 `make seeds` passes. No seed has a hold violation. The placer's core
 estimates were 64.26, 68.35, 61.33 and 67.21 MHz. The worst core paths:
 
-    seed 1  engine skid_valid -> execute cnt_outside_ladder enable, 10.87 ns, four LUTs, 3.17 ns first hop
+    seed 1  engine skid_valid -> execute cnt_outside_ladder enable, 10.87 ns, four LUTs, 3.17 ns first hop (partition 0)
     seed 2  execute lk_rem -> look_slow, 11.28 ns, ten LUTs, 2.38 ns first hop (partition 0)
     seed 3  stash untried -> id_ram read address, 11.40 ns, ten LUTs, 2.74 ns last hop (partition 1)
     seed 4  execute state -> step_alt enable, 10.78 ns, seven LUTs
@@ -49,23 +50,25 @@ most 1.41 ns in the rx domains and 0.71 ns in the tx and core domains, and
 
 ## Upgrade image
 
-| clock | target MHz | seed 1 |
-| --- | --- | --- |
-| core | 90 | 88.49, failed |
-| tx | 125 | 143.29 |
-| p0 rx A / B | 125 | 188.29 / 149.90 |
-| p1 rx A / B | 125 | 174.19 / 191.75 |
-| mgmt | 50 | 114.52 |
-| router1 time, s | | 7,338 |
+| clock | target MHz | seed 1 | seed 3 |
+| --- | --- | --- | --- |
+| core | 90 | 88.49, failed | 91.69 |
+| tx | 125 | 143.29 | 150.65 |
+| p0 rx A / B | 125 | 188.29 / 149.90 | 164.64 / 151.15 |
+| p1 rx A / B | 125 | 174.19 / 191.75 | 147.71 / 184.77 |
+| mgmt | 50 | 114.52 | 121.98 |
+| router1 time, s | | 7,338 | 8,908 |
 
 The committed seed misses the core, so `make upgrade-seeds` fails
-whatever the other seeds give. It routed with no hold violation. Seeds 2
-to 4 were still in router1 at about 7,600 s, with 19,000 to 35,000 arcs
+whatever the other seeds give. Seed 3 meets every clock, the first upgrade
+seed to do so since record pnr-32. Neither has a hold violation. Seeds 2
+and 4 were still in router1 at about 9,000 s, with 12,000 and 23,000 arcs
 overused, when these records were written, and their results are not in
 them. The placer's core estimates were 61.33, 64.03, 66.41 and 60.41 MHz.
-Seed 1's worst core path:
+The worst core paths:
 
     seed 1  engine skid_valid -> execute gap_count, 11.30 ns, seven LUTs, hops of 3.50, 1.81 and 2.26 ns (partition 0)
+    seed 3  execute state -> post_data (DI), 10.91 ns, ten LUTs (partition 1)
 
 The engine's skid register says whether the SRAM port can take a posted
 write (`post_free`), and every posting state of execute waits on it, so
@@ -84,8 +87,14 @@ In the upgrade image the first stages of the reset synchronizers settle in
 at most 2.47 ns (p0 rx A) against 3.00 ns and 0.97 ns in the core, and
 `tx_want_clear` takes at most 2.94 ns. `flow/compare_images.py` on seed 1
 of both images prints "197 port bits, 7 clocks, VERSION 0x00010000; the
-images match". `make images` cannot run, because `flow/pnr.sh` writes no
-bitstream for the failed upgrade seed.
+images match", and so does it on shipping seed 1 with upgrade seed 3.
+`make images` cannot run, because `flow/pnr.sh` writes no bitstream for
+the failed upgrade seed. By hand, `flow/flash.sh` with the bitstreams of
+shipping seed 1 and upgrade seed 3, both meeting every clock, passes:
+
+    boot: the device loads the upgrade image at 0
+    boot: the primary image at 0 fails to load, and the jump table leads to the golden image at 0x400000
+    flash: the check fails on the wrong jump table, as it must
 
 ## Placement picture
 
