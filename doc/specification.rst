@@ -866,7 +866,8 @@ kind and state:
 
 The words of an empty slot other than word 0 may hold anything, but the slot
 is always a valid codeword. In the pending and compact layouts a quantity of
-2^24 or more is stored as 0xFFFFFF.
+2^24 or more is stored as 0xFFFFFF, and so is the quantity of a record with an
+annex.
 
 Kind and state, ``ks = {kind[1:0], iv, op[2:0]}``:
 
@@ -1134,17 +1135,13 @@ annex exists only while its order is pending. It is made or updated with the
 record and freed by the flush pop of that record. When a record with an annex
 becomes hidden, its annex becomes a hidden annex in the same write step (w0 of
 the annex), and the new open record gets a new annex if its state needs one.
-A record may have an annex only if its index is 0 or 4,095 or its stored
-quantity is 0xFFFFFF. The flush looks the annex up for such a record and
-takes the record's own fields when none is found.
-
-Execute counts the annexes of each side that are not hidden. The count rises
-where an annex is made, falls where one is freed or hidden, and is cleared
-with the table. A message on a pending record at index 0 or 4,095 looks its
-annex up only while the count of the record's side is not zero, and a message
-on a record whose stored quantity is 0xFFFFFF always does. The count can run
-above the true number (the annex of a record dropped for an uncorrectable
-error is never freed) but never below it.
+A record with an annex stores the quantity 0xFFFFFF, whatever its true
+quantity, because the annex holds that. A message looks an annex up only for
+a pending record whose stored quantity is 0xFFFFFF, and the flush only for
+such a record that is not a delete. Either takes the record's own fields when
+no annex is found, as for an order of quantity 2^24 - 1 inside the ladder. A
+record at index 0 or 4,095 with another quantity has no annex and costs no
+lookup, however many annexes its side holds.
 
 Hidden entries and annexes are hashed under the order ID like orders (annexes
 with another primary bucket, see Hashing), so they are found, inserted and
@@ -1461,7 +1458,7 @@ and the rated input there are 24.35 core cycles per message for everything.
    * - flush, per record
      - 5
      - 4 reads, then w0 (clean compact, or freed)
-   * - flush, record on an edge level or with quantity 0xFFFFFF
+   * - flush, record with quantity 0xFFFFFF
      - 9 or 15
      - 5, and an annex lookup of 4 (none found) or 7, and for an annex the
        wide write of w1 and w2 and the annex freed
@@ -1514,11 +1511,12 @@ interval. In a book of 200,000 orders that share is about 5%, and the average
 moves by 0.2 cycles.
 
 The flush term assumes it runs at output line rate, 3.70 M records per second,
-at 5 cycles per record. Records on the edge levels cost more and are not part
-of the rated mixes. A message on a pending record at index 0 or 4,095 costs
-an annex lookup only while an annex of its side exists, so messages on the
-edge levels of a book without annexes keep the rated input. The rated input therefore needs the bus 78% to 84% busy,
-and the book build leaves the least margin. The
+at 5 cycles per record. A record at index 0 or 4,095 costs no more than
+any other unless it has an annex. A message or a pop on an order with an
+annex (outside the ladder, or of quantity 2^24 or more) adds an annex lookup,
+and no run measures a mix of such orders at the rated input. The rated input
+therefore needs the bus 78% to 84% busy, and the book build leaves the least
+margin. The
 controller issues one word per cycle and the engine must overlap messages to
 keep it that busy. The measured target for the controller's occupancy under
 load is 85%, reported by the full-length Verilator runs of the three mixes

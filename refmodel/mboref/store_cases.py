@@ -163,14 +163,12 @@ def register(gen):
 
     # EDGE LEVELS AT THE RATED INPUT
     # Every record of this traffic lies at ladder index 0 or 1 of its side, and
-    # a record at index 0 may have an annex. Partition 1 gets 45-message
-    # frames back to back on both lines for 2.5 ms, inside its first interval.
+    # a record at index 0 may have an annex. A partition gets 45-message frames
+    # back to back on both lines for 2.5 ms, inside its first interval.
 
-    @gen.case("edge_level_rate", "amend-heavy traffic at the rated input on ladder indexes 0 and 1 of both sides")
-    def edge_level_rate(seed=72):
-        builder = gen.CaseBuilder("edge_level_rate", seed, interval_cycles=(30000, 900000), tail_ns=None)
-        config = builder.configs[1]
-        clusters = gen.Clusters(builder.rng)
+    def edge_traffic(builder, partition, clusters, opening=()):
+        """Rated edge-level traffic after the opening messages, and the live orders at its end."""
+        config = builder.configs[partition]
         rng = builder.rng
         pool = [clusters.random_id() for _ in range(40)]
         live = {}
@@ -208,19 +206,61 @@ def register(gen):
             side = rng.randrange(2)
             return feed.full_message(0x09, rng.choice(pool), side, prices[side][0], 1)
 
-        traffic = builder.traffic[1]
+        traffic = builder.traffic[partition]
         end_ns = traffic.t_ns + 2500000
+        messages = list(opening)
         while traffic.t_ns < end_ns:
-            traffic.packet([next_message() for _ in range(gen.RATED_PACKET)])
+            messages += [next_message() for _ in range(gen.RATED_PACKET - len(messages))]
+            traffic.packet(messages)
+            messages = []
 
         # The first seal closes all of it
-        seal_ns = gen.first_seal_ns(builder, 1)
-        if traffic.t_ns > seal_ns - 100000:
-            raise RuntimeError("edge_level_rate: the traffic runs into the first seal")
-        builder.tail_ns = seal_ns - traffic.t_ns + 300000
+        if traffic.t_ns > gen.first_seal_ns(builder, partition) - 100000:
+            raise RuntimeError("%s: the traffic runs into the first seal" % builder.name)
+        return live
+
+    def edge_tail_ns(builder, partitions):
+        """Run on until 300 us after the last first seal."""
+        seal_ns = max(gen.first_seal_ns(builder, partition) for partition in partitions)
+        return seal_ns - max(builder.traffic[partition].t_ns for partition in partitions) + 300000
+
+    @gen.case("edge_level_rate", "amend-heavy traffic at the rated input on ladder indexes 0 and 1 of both sides")
+    def edge_level_rate(seed=72):
+        builder = gen.CaseBuilder("edge_level_rate", seed, interval_cycles=(30000, 900000), tail_ns=None)
+        clusters = gen.Clusters(builder.rng)
+        edge_traffic(builder, 1, clusters)
+        builder.tail_ns = edge_tail_ns(builder, [1])
 
         light = builder.flow(0)
         builder.traffic[0].send(light.burst(100, add=0.6), per_packet=10, spacing_ns=50000)
+        builder.expect.update(gen.LINES_CLEAN)
+        builder.expect.update({"msgs_lost": 0, "ecc_fatal": 0})
+        return builder
+
+    # EDGE LEVELS WITH AN ANNEX ON EACH SIDE
+    # The same traffic on both partitions, and the first frame of each starts
+    # with a bid and an ask outside the ladder that nothing touches again. They
+    # sit on the edge levels with an annex each until the first seal, so every
+    # side has an annex for the whole traffic. Partition 0 places them beyond
+    # index 0, on the level the traffic uses, and partition 1 beyond index 4,095.
+
+    @gen.case("edge_annex_rate", "rated edge-level traffic on both partitions while each side holds an annexed "
+              "order outside its ladder")
+    def edge_annex_rate(seed=75):
+        builder = gen.CaseBuilder("edge_annex_rate", seed, interval_cycles=(900000, 900000), tail_ns=None)
+        clusters = gen.Clusters(builder.rng)
+        for partition, offset in ((0, -3), (1, 5000)):
+            config = builder.configs[partition]
+            bid, ask = config.bid_base - offset, config.ask_base + offset
+            if not (config.level(0, bid)[1] and config.level(1, ask)[1]):
+                raise RuntimeError("edge_annex_rate: %d and %d lie inside the ladders" % (bid, ask))
+            opening = [feed.full_add(clusters.random_id(), 0, bid, builder.rng.randint(1, 500)),
+                       feed.full_add(clusters.random_id(), 1, ask, builder.rng.randint(1, 500))]
+            live = edge_traffic(builder, partition, clusters, opening)
+            builder.expect["p%d.outside_ladder" % partition] = len(opening)
+            builder.expect["p%d.live_orders" % partition] = len(live) + len(opening)
+        builder.tail_ns = edge_tail_ns(builder, [0, 1])
+
         builder.expect.update(gen.LINES_CLEAN)
         builder.expect.update({"msgs_lost": 0, "ecc_fatal": 0})
         return builder

@@ -875,14 +875,6 @@ module execute #(
                      !cur_qty_big;
     wire        op_side_new = cur_type == `OP_ADD ? cur_side : base_side;
 
-    // LIVE ANNEXES
-    // Non-hidden annexes of each side, counted where one is created, freed
-    // or hidden. A pending record on an edge level is looked up for its
-    // annex only while its side has one. The count may run high (an annex
-    // left with a dropped record is never freed), which only costs lookups.
-    reg [18:0] annex_live [0:1];
-    reg [1:0]  annex_none;                  // annex_live is zero
-
     // Annex test of E_DECIDE
     // Registered in every cycle from values that are settled a cycle before
     // E_DECIDE, so the decision's enable leaves out the record's field
@@ -892,9 +884,7 @@ module execute #(
 
     always @(posedge clk) begin
         alook_due  <= !cur_drain && !an_done &&
-                      (rec_pending && ((`SLOT_INDEX(rec_data) == 12'd0 || `SLOT_INDEX(rec_data) == 12'd4095) &&
-                                           !annex_none[`SLOT_SIDE(rec_data)] ||
-                                       `SLOT_QTY24(rec_data) == 24'hFF_FFFF) ||
+                      (rec_pending && `SLOT_QTY24(rec_data) == 24'hFF_FFFF ||
                        (cur_type == `OP_ADD || cur_type == `OP_AMEND) &&
                            ((op_side_new ? ask_ladder[12] : bid_ladder[12]) || cur_qty_big) ||
                        (rec_clean || !rec_found && st_hit_r) && base_qty[31:24] != 8'd0);
@@ -1349,13 +1339,12 @@ module execute #(
     function pop_edge_test;
         input [134:0] data;
         pop_edge_test = data[131:129] != O_DELETE &&
-                        (`SLOT_INDEX(data) == 12'd0 || `SLOT_INDEX(data) == 12'd4095 ||
-                         `SLOT_QTY24(data) == 24'hFF_FFFF);
+                        `SLOT_QTY24(data) == 24'hFF_FFFF;
     endfunction
     /* verilator lint_on UNUSEDSIGNAL */
 
     reg          pop_keep;                  // a pending record of the sealed interval, or a hidden one
-    reg          pop_edge;                  // not a delete, and on an edge level or saturated
+    reg          pop_edge;                  // not a delete, and its quantity saturated (it may have an annex)
     reg          pop_dead;                  // the full read was uncorrectable
     reg          pop_first;                 // no record lies ahead of the popped one
 
@@ -2095,7 +2084,9 @@ module execute #(
                 act_op           <= dq_op;
                 act_side         <= dq_side;
                 act_index        <= dq_index;
-                act_qty          <= dq_qty[31:24] != 8'd0 ? 24'hFF_FFFF : dq_qty[23:0];
+                // A record with an annex stores the saturated quantity, so
+                // that a message or the flush looks its annex up only then.
+                act_qty          <= dq_qty[31:24] != 8'd0 || dq_needs_annex ? 24'hFF_FFFF : dq_qty[23:0];
                 act_stamp        <= dq_stamp;
                 act_slot         <= dq_in_place ? rec_slot : free_slot;
                 act_key          <= dq_in_place ? `SLOT_KEY(rec_data) : {free_alternate, lk_rem};
@@ -2231,10 +2222,6 @@ module execute #(
             post_kind  <= RQ_WRITE;
             post_slot  <= an_slot;
             post_mask  <= 4'b0001;
-            if (annex_live[`SLOT_SIDE(an_data)] != 19'd0) begin
-                annex_live[`SLOT_SIDE(an_data)] <= annex_live[`SLOT_SIDE(an_data)] - 19'd1;
-                annex_none[`SLOT_SIDE(an_data)] <= annex_live[`SLOT_SIDE(an_data)] == 19'd1;
-            end
             state      <= act_an_write ? E_AWRITE : E_FINISH;
         end
 
@@ -2249,15 +2236,8 @@ module execute #(
             end else begin
                 post_mask <= act_an_create ? 4'b1111 : changed_words(an_data[107:0], new_annex[107:0]);
             end
-            if (act_an_create) begin
-                cnt_occupancy         <= cnt_occupancy + 32'd1;
-                annex_live[act_side]  <= annex_live[act_side] + 19'd1;
-                annex_none[act_side]  <= 1'b0;
-            end
-            if (act_an_free && annex_live[`SLOT_SIDE(an_data)] != 19'd0) begin
-                annex_live[`SLOT_SIDE(an_data)] <= annex_live[`SLOT_SIDE(an_data)] - 19'd1;
-                annex_none[`SLOT_SIDE(an_data)] <= annex_live[`SLOT_SIDE(an_data)] == 19'd1;
-            end
+            if (act_an_create)
+                cnt_occupancy <= cnt_occupancy + 32'd1;
             state <= E_FINISH;
         end
 
@@ -2753,8 +2733,8 @@ module execute #(
         // its next link, which must not land in a slot taken by a new record.
         // A second dropped record, or a readable record that is not pending
         // in the sealed interval, ends the level, and the flush is answered
-        // without a record. Only a record on an edge level or with a
-        // saturated quantity can have an annex, and a delete never keeps one.
+        // without a record. Only a record with a saturated quantity can have
+        // an annex (see the decision's act_qty), and a delete never keeps one.
         E_POP_EVAL[5:0]:
             if (!pop_keep) begin
                 if (!pop_dead || pop_back || pop_last) begin
@@ -2799,9 +2779,7 @@ module execute #(
         end
 
         E_POP_ID2[5:0]:
-            if (pop_rec[131:129] != O_DELETE &&
-                    (`SLOT_INDEX(pop_rec) == 12'd0 || `SLOT_INDEX(pop_rec) == 12'd4095 ||
-                     `SLOT_QTY24(pop_rec) == 24'hFF_FFFF))
+            if (pop_rec[131:129] != O_DELETE && `SLOT_QTY24(pop_rec) == 24'hFF_FFFF)
                 state <= E_POP_ALOOK;
             else
                 state <= E_POP_PRICE;
@@ -2866,10 +2844,6 @@ module execute #(
             post_mask     <= 4'b0001;
             cnt_occupancy <= cnt_occupancy - 32'd1;
             free_event    <= 1'b1;
-            if (!an_data[132] && annex_live[`SLOT_SIDE(an_data)] != 19'd0) begin
-                annex_live[`SLOT_SIDE(an_data)] <= annex_live[`SLOT_SIDE(an_data)] - 19'd1;
-                annex_none[`SLOT_SIDE(an_data)] <= annex_live[`SLOT_SIDE(an_data)] == 19'd1;
-            end
             state         <= E_POP_DIRW;
         end
 
@@ -2981,9 +2955,6 @@ module execute #(
             free_event          <= 1'b0;
             back_on             <= 1'b0;
             back_here           <= 1'b0;
-            annex_live[0]       <= 19'd0;
-            annex_live[1]       <= 19'd0;
-            annex_none          <= 2'b11;
             post_valid          <= 1'b0;
             head_retire         <= 1'b0;
             pop_retire          <= 1'b0;
@@ -3388,10 +3359,7 @@ module execute #(
     // Annex test in E_DECIDE
     always @(posedge clk)
         if (!rst && sim_reset_seen && state == E_DECIDE &&
-            alook_now != (!cur_drain && !an_done && (rec_pending && ((`SLOT_INDEX(rec_data) == 12'd0 ||
-                                                                      `SLOT_INDEX(rec_data) == 12'd4095) &&
-                                                                     annex_live[`SLOT_SIDE(rec_data)] != 19'd0 ||
-                                                                     `SLOT_QTY24(rec_data) == 24'hFF_FFFF) ||
+            alook_now != (!cur_drain && !an_done && (rec_pending && `SLOT_QTY24(rec_data) == 24'hFF_FFFF ||
                                                      (cur_type == `OP_ADD || cur_type == `OP_AMEND) &&
                                                          (op_ladder[12] || cur_qty[31:24] != 8'd0) ||
                                                      (rec_clean || !rec_found && st_hit_r) &&
@@ -3404,19 +3372,19 @@ module execute #(
             back_here != (back_on && pop_level == back_level))
             $error("execute: back_here does not follow back_on and the pop's level in E_POP_CHECK");
 
-    // Live annex count
-    // A non-hidden annex that a lookup finds, or that is freed or hidden,
-    // must be counted, or a skipped edge lookup could have missed it.
+    // Saturated quantity of a record with an annex
+    // A record that has an annex stores the quantity 0xFFFFFF, or a skipped
+    // lookup could have missed the annex. Every annex found for a pending
+    // record, by a message or by the flush, is checked against it.
     always @(posedge clk)
         if (!rst && sim_reset_seen && !dir_gate && !mu_gate && !post_gate) begin
-            if ((state == E_AEVAL || state == E_POP_AEVAL && !an_want_hidden) && an_match != 4'd0 &&
-                    annex_live[`SLOT_SIDE(rbuf[an_way])] == 19'd0)
-                $error("execute: a lookup found an annex on a side that counts none");
-            if ((state == E_AHIDE || state == E_AWRITE && act_an_free ||
-                 state == E_POP_AFREE && !an_data[132]) && annex_live[`SLOT_SIDE(an_data)] == 19'd0)
-                $error("execute: an annex is freed or hidden on a side that counts none");
-            if (annex_none != {annex_live[1] == 19'd0, annex_live[0] == 19'd0})
-                $error("execute: annex_none does not follow annex_live");
+            if (state == E_AEVAL && an_match != 4'd0 && rec_pending &&
+                    `SLOT_QTY24(rec_data) != 24'hFF_FFFF)
+                $error("execute: a lookup found an annex of a record whose quantity is not saturated");
+            if (state == E_POP_AEVAL && an_match != 4'd0 && `SLOT_QTY24(pop_rec) != 24'hFF_FFFF)
+                $error("execute: the flush found an annex of a record whose quantity is not saturated");
+            if (state == E_AWRITE && !act_an_free && act_qty != 24'hFF_FFFF)
+                $error("execute: an annex is written for a record whose quantity is not saturated");
         end
 
     // E_BASE's early batch test, registered in E_EVAL
@@ -3445,9 +3413,7 @@ module execute #(
             (pop_keep != (!rbad[0] && (is_hidden(`SLOT_KS(rbuf[0])) ||
                                        is_order(`SLOT_KS(rbuf[0])) && rbuf[0][131:129] != O_CLEAN &&
                                        rbuf[0][132] != open_iv)) ||
-             pop_edge != (rbuf[0][131:129] != O_DELETE &&
-                          (`SLOT_INDEX(rbuf[0]) == 12'd0 || `SLOT_INDEX(rbuf[0]) == 12'd4095 ||
-                           `SLOT_QTY24(rbuf[0]) == 24'hFF_FFFF))))
+             pop_edge != (rbuf[0][131:129] != O_DELETE && `SLOT_QTY24(rbuf[0]) == 24'hFF_FFFF)))
             $error("execute: pop_keep or pop_edge does not follow rbuf[0] in E_POP_EVAL");
 
     // Nothing above the tip is read

@@ -1283,9 +1283,9 @@ static int test_pop_damaged(const char *name, const std::vector<int> &positions,
 }
 
 // Amends of pending orders on the edge levels (index 0 and 4,095, inside the
-// ladders) must cost no more than on the levels next to them while no annex
-// exists. An order outside the bid ladder then brings the lookup back on
-// that side alone.
+// ladders) must cost no more than on the levels next to them, also while
+// orders outside the ladder with annexes of their own are pending on that
+// edge and are amended in between.
 static int test_edge_rate(const char *name) {
     Options opt;
     opt.op_rate = 1.0;
@@ -1321,14 +1321,22 @@ static int test_edge_rate(const char *name) {
     double edge_bid = amends(8000000, 0, 0), inner_bid = amends(8001000, 1, 0);
     double edge_ask = amends(8002000, 0, 1), inner_ask = amends(8003000, 1, 1);
     bench.ops.push_back(stream.make(1, 8009999, 0, bid + 7, 10));
+    bench.ops.push_back(stream.make(1, 8009998, 1, ask + 5000, 10));
     bench.run_ops(0.0);
     double edge_bid_annex = amends(8004000, 0, 0), edge_ask_annex = amends(8005000, 0, 1);
+    for (int k = 0; k < 8; k++) {
+        bench.ops.push_back(stream.make(3, 8009999, 0, bid + 7 + k, 20 + k));
+        bench.ops.push_back(stream.make(3, 8009998, 1, ask + 5000 + k, 0x1000000 + k));
+    }
+    bench.run_ops(0.0);
+    bench.drain_intervals();
     printf("  %s: cycles per amend, bid edge %.1f inner %.1f, ask edge %.1f inner %.1f; "
-           "with a bid annex, bid edge %.1f ask edge %.1f\n", name, edge_bid, inner_bid, edge_ask, inner_ask,
+           "with annexes on both edges, bid edge %.1f ask edge %.1f\n", name, edge_bid, inner_bid, edge_ask, inner_ask,
            edge_bid_annex, edge_ask_annex);
-    if (edge_bid > inner_bid * 1.1 || edge_ask > inner_ask * 1.1 || edge_ask_annex > inner_ask * 1.1)
-        bench.fail("amends on an edge level cost more than next to it with no annex on their side");
-    if (edge_bid_annex < inner_bid * 1.1) bench.fail("amends on the bid edge skip the lookup with a bid annex live");
+    if (edge_bid > inner_bid * 1.1 || edge_ask > inner_ask * 1.1)
+        bench.fail("amends on an edge level cost more than next to it");
+    if (edge_bid_annex > inner_bid * 1.1 || edge_ask_annex > inner_ask * 1.1)
+        bench.fail("amends on an edge level cost more than next to it while another order there has an annex");
     bench.check_store();
     bench.report(name);
     return bench.failures;
