@@ -238,6 +238,7 @@ module engine #(
     // skid register behind it), so a requester may enter whenever the skid
     // register is empty, and the controller's ready reaches no requester.
     reg          skid_valid;
+    reg          skid_copy;                 // execute's own copy of skid_valid
     wire         out_free  = !skid_valid;
     wire         ex_post_offer;
     wire [16:0]  ex_post_bucket;
@@ -661,7 +662,10 @@ module engine #(
     // (sk_*) that takes a request while the controller holds the first. The
     // controller accepts them in the order in which they were posted. Every
     // write or patch that enters is compared with the window, at entry.
-    assign ex_req_ready = out_free;
+    // Execute's ready comes from a copy of the skid flag that feeds back on
+    // itself, so synthesis keeps it apart and it can be placed beside
+    // execute's sequencer, whose every gated register waits on it.
+    assign ex_req_ready = !skid_copy;
     assign la_req_ready = out_free && !ex_req_valid;
 
     wire         port_push = out_free && (ex_req_valid || la_req_valid);
@@ -689,6 +693,7 @@ module engine #(
         if (rst) begin
             req_valid  <= 1'b0;
             skid_valid <= 1'b0;
+            skid_copy  <= 1'b0;
         end else begin
             if (head_load)
                 req_valid <= skid_valid || port_push;
@@ -696,6 +701,10 @@ module engine #(
                 skid_valid <= !port_pop;
             else
                 skid_valid <= port_push && req_valid && !req_ready;
+            if (skid_copy)
+                skid_copy <= !port_pop;
+            else
+                skid_copy <= port_push && req_valid && !req_ready;
         end
 
         if (head_load) begin
@@ -765,6 +774,23 @@ module engine #(
         if (!rst && check_armed && (ex_post_offer != (ex_req_valid && ex_req_kind != RQ_READ) ||
                      ex_post_offer && ex_post_bucket != ex_req_slot[17:1]))
             $error("engine: execute's write offer does not match its request");
+
+    always @(posedge clk)
+        if (!rst && check_armed && skid_copy != skid_valid)
+            $error("engine: execute's copy of the skid flag differs from the flag");
+
+    // The stash's first ID read in a cycle with a stash write may meet that
+    // write, which the block RAM leaves undefined (id_ram has no collision
+    // bypass), so the dispatcher must not take it in the next cycle, and the
+    // next read must not meet a write either.
+    reg sim_stash_written;
+
+    always @(posedge clk) begin
+        sim_stash_written <= stash_write;
+        if (!rst && check_armed && sim_stash_written &&
+                (stash_write || u_dispatch.take_drain || u_dispatch.take_aside))
+            $error("engine: the stash's first ID is taken or written in the cycle after a stash write");
+    end
 `endif
 
 endmodule

@@ -1446,6 +1446,16 @@ module execute #(
     wire post_gate = !post_free && state[6] || post_valid && state[7];
     wire dir_gate  = !dir_room && state[9];
 
+    // The sequencer holds a gated state on its own gate alone and never holds
+    // a state with no gate bit, so that the enables of registers loaded only
+    // in ungated states leave the gates out. A state's gate bits always match
+    // its index (checked in simulation below).
+    wire post_go  = post_free;
+    wire sent_go  = !post_valid;
+    wire batch_go = !mu_busy && !mu_start;
+    wire dir_go   = dir_room;
+    wire seq_go   = !dir_gate && !mu_gate && !post_gate;
+
     // LIVE ORDER COUNT
     // A statistic only, counted a cycle after the operation retires from a
     // registered pulse, so that the sequencer's decode and gates stay out
@@ -1514,8 +1524,9 @@ module execute #(
     endtask
 
     // KEPT COPIES
-    // The walk's copies of the entries on its path are loaded here, outside
-    // the sequencer's gated case. The walk states that load whole copies
+    // The walk's copies of the entries on its path, with their alternate
+    // masks and read flags, are loaded here, outside the sequencer's gated
+    // case. The walk states that load whole copies
     // wait on no gate (their state codes carry none), so their enables start
     // at the state register instead of at the gate inputs; the link patch
     // of E_MOVE_FIX keeps its directory gate.
@@ -1523,14 +1534,23 @@ module execute #(
 
     always @(posedge clk)
         case (state[5:0])
-        E_WALK_PICK[5:0], E_WALK_PICK2[5:0]:
+        E_WALK_PICK[5:0], E_WALK_PICK2[5:0]: begin
             step_data[0] <= rbuf[wide_way];
+            step_alt[0]  <= rbuf_alt[wide_way];
+            step_bad[0]  <= rbad[wide_way];
+        end
         E_WALK_EVAL[5:0]: begin
-            if (walk_len == 5'd0)
+            if (walk_len == 5'd0) begin
                 step_data[0] <= rbuf[2];
+                step_alt[0]  <= rbuf_alt[2];
+                step_bad[0]  <= rbad[2];
+            end
             for (kw = 1; kw < 4; kw = kw + 1)
-                if (above_tip[kw])
+                if (above_tip[kw]) begin
                     step_data[kw] <= rbuf[{1'b0, pick1}];
+                    step_alt[kw]  <= rbuf_alt[{1'b0, pick1}];
+                    step_bad[kw]  <= rbad[{1'b0, pick1}];
+                end
         end
         E_MOVE_FIX[5:0]:
             if (!dir_gate)
@@ -1541,6 +1561,70 @@ module execute #(
                         step_data[kw][89:72] <= move_dst;
                 end
         default: ;
+        endcase
+
+    // DIRECTORY READ RESULT
+    // Loaded in every cycle of the three states that take a level's ends, by
+    // the state alone, so that the key compares reach only the data. A state
+    // that has to wait for its read loads again in every E_DIRWAIT cycle, and
+    // the last load is the one in which the read lands.
+    wire leave_hit = leave_valid && leave_key == {open_iv, `SLOT_SIDE(rec_data), `SLOT_INDEX(rec_data)};
+    wire join_hit  = join_valid && join_key == {open_iv, act_side, act_index};
+
+    always @(posedge clk)
+        case (state[5:0])
+        E_UNLINK[5:0]: begin
+            dh <= leave_hit ? leave_head : dir_rd_head;
+            dt <= leave_hit ? leave_tail : dir_rd_tail;
+            dl <= leave_hit ? leave_listed : dir_rd_listed;
+        end
+        E_LINK[5:0]: begin
+            dh <= join_hit ? join_head : dir_rd_head;
+            dt <= join_hit ? join_tail : dir_rd_tail;
+            dl <= join_hit ? join_listed : dir_rd_listed;
+        end
+        E_DIRWAIT[5:0]: begin
+            dh     <= dir_rd_head;
+            dt     <= dir_rd_tail;
+            dl     <= dir_rd_listed;
+            dh_src <= dir_rd_head == move_src;
+            dt_src <= dir_rd_tail == move_src;
+        end
+        default: ;
+        endcase
+
+    // DIRECTORY READ ADDRESS
+    // Loaded in every cycle by the state alone, so that its enable leaves out
+    // the sequencer's gates and decisions. The directory reads it only with
+    // dir_rd_valid, which is set in the cycle of a load. It is kept through
+    // E_DIRWAIT and E_MOVE_FIX, which writes the moved entry's level back.
+    // The return state of E_DIRWAIT is loaded the same way.
+    always @(posedge clk)
+        case (state[5:0])
+        E_PREP[5:0]: begin
+            dir_rd_level  <= {join_side, join_guess};
+            dir_rd_parity <= open_iv;
+        end
+        E_UNLINK[5:0]: begin
+            dir_rd_level  <= {`SLOT_SIDE(rec_data), `SLOT_INDEX(rec_data)};
+            dir_rd_parity <= open_iv;
+            dir_ret       <= E_UNLINK_FIX;
+        end
+        E_LINK[5:0]: begin
+            dir_rd_level  <= {act_side, act_index};
+            dir_rd_parity <= open_iv;
+            dir_ret       <= E_LINK_FIX;
+        end
+        E_MOVE_DIR[5:0]: begin
+            dir_rd_level  <= {`SLOT_SIDE(move_data), `SLOT_INDEX(move_data)};
+            dir_rd_parity <= is_hidden(`SLOT_KS(move_data)) ? ~open_iv : move_data[132];
+            dir_ret       <= E_MOVE_FIX;
+        end
+        E_DIRWAIT[5:0], E_MOVE_FIX[5:0]: ;
+        default: begin
+            dir_rd_level  <= {`SLOT_SIDE(rec_data), `SLOT_INDEX(rec_data)};
+            dir_rd_parity <= open_iv;
+        end
         endcase
 
     // POSTED WRITE DATA
@@ -1710,19 +1794,20 @@ module execute #(
         if (free_event)
             drain_blocked <= 1'b0;
 
-        if (!dir_gate && !mu_gate && !post_gate) case (state[5:0])
+        case (state[5:0])
         // TABLE CLEAR
-        E_INIT[5:0]:
-            if (!init_slot[18]) begin
-                post_valid <= 1'b1;
-                post_kind  <= RQ_WRITE;
-                post_slot  <= init_slot[17:0];
-                post_mask  <= 4'b1111;
-                init_slot  <= init_slot + 19'd1;
-            end else if (dir_ready && !post_valid) begin
-                init_done <= 1'b1;
-                state     <= E_IDLE;
-            end
+        E_INIT[5:0]: if (post_go) begin
+                if (!init_slot[18]) begin
+                    post_valid <= 1'b1;
+                    post_kind  <= RQ_WRITE;
+                    post_slot  <= init_slot[17:0];
+                    post_mask  <= 4'b1111;
+                    init_slot  <= init_slot + 19'd1;
+                end else if (dir_ready && !post_valid) begin
+                    init_done <= 1'b1;
+                    state     <= E_IDLE;
+                end
+        end
 
         E_IDLE[5:0]: begin
             walk_narrow <= 1'b0;
@@ -1846,26 +1931,27 @@ module execute #(
         // A corrected completion is written back in full before anything
         // else uses the slot, and its flags are counted once. The data comes
         // from the window, which still holds what E_LOAD put in rbuf.
-        E_FIXCOMP[5:0]:
-            if (wb_todo[0] || wb_todo[1]) begin
-                post_valid         <= 1'b1;
-                post_kind          <= RQ_WRITE;
-                post_slot          <= mu_slot[wb_todo[0] ? comp_way0 : comp_way1];
-                post_mask          <= 4'b1111;
-                ecc_used_corrected <= 1'b1;
-                if (wb_todo[0])
-                    wb_todo[0] <= 1'b0;
-                else
-                    wb_todo[1] <= 1'b0;
-            end else if (bad_todo != 2'd0) begin
-                ecc_used_fatal <= 1'b1;
-                if (bad_todo[0])
-                    bad_todo[0] <= 1'b0;
-                else
-                    bad_todo[1] <= 1'b0;
-            end else begin
-                state <= E_STASH;
-            end
+        E_FIXCOMP[5:0]: if (post_go) begin
+                if (wb_todo[0] || wb_todo[1]) begin
+                    post_valid         <= 1'b1;
+                    post_kind          <= RQ_WRITE;
+                    post_slot          <= mu_slot[wb_todo[0] ? comp_way0 : comp_way1];
+                    post_mask          <= 4'b1111;
+                    ecc_used_corrected <= 1'b1;
+                    if (wb_todo[0])
+                        wb_todo[0] <= 1'b0;
+                    else
+                        wb_todo[1] <= 1'b0;
+                end else if (bad_todo != 2'd0) begin
+                    ecc_used_fatal <= 1'b1;
+                    if (bad_todo[0])
+                        bad_todo[0] <= 1'b0;
+                    else
+                        bad_todo[1] <= 1'b0;
+                end else begin
+                    state <= E_STASH;
+                end
+        end
 
         E_STASH[5:0]: begin
             if (st_known) begin
@@ -1917,7 +2003,7 @@ module execute #(
                 state      <= cur_drain ? E_DECIDE : E_BASE;
             end
 
-        E_SLOW[5:0]: begin
+        E_SLOW[5:0]: if (batch_go) begin
             mu_slot[0] <= {lk_b1, 1'b0};
             mu_slot[1] <= {lk_b1, 1'b1};
             mu_slot[2] <= {lk_b2, 1'b0};
@@ -1930,11 +2016,9 @@ module execute #(
             state      <= E_MEMWAIT;
         end
 
-        E_BASE[5:0]: begin
+        E_BASE[5:0]: if (batch_go) begin
             if (rec_open) begin
                 dir_rd_valid  <= 1'b1;
-                dir_rd_level  <= {`SLOT_SIDE(rec_data), `SLOT_INDEX(rec_data)};
-                dir_rd_parity <= open_iv;
                 rd_dest0      <= RD_LEAVE;
                 rd_key0       <= {open_iv, `SLOT_SIDE(rec_data), `SLOT_INDEX(rec_data)};
             end
@@ -1963,14 +2047,12 @@ module execute #(
             first_clash  <= !(rec_clean || rec_open) && an_free_first == free_slot;
             last_clash   <= !(rec_clean || rec_open) && an_free_last == free_slot;
             dir_rd_valid  <= 1'b1;
-            dir_rd_level  <= {join_side, join_guess};
-            dir_rd_parity <= open_iv;
             rd_dest0      <= RD_JOIN;
             rd_key0       <= {open_iv, join_side, join_guess};
             state         <= E_DECIDE;
         end
 
-        E_ALOOK[5:0]: begin
+        E_ALOOK[5:0]: if (batch_go) begin
             mu_slot[0] <= {lk_ab1, 1'b0};
             mu_slot[1] <= {lk_ab1, 1'b1};
             mu_slot[2] <= {lk_ab2, 1'b0};
@@ -2097,7 +2179,7 @@ module execute #(
             end
 
         // APPLY
-        E_HIDE[5:0]: begin
+        E_HIDE[5:0]: if (post_go) begin
             post_valid <= 1'b1;
             post_kind  <= RQ_WRITE;
             post_slot  <= rec_slot;
@@ -2106,27 +2188,16 @@ module execute #(
         end
 
         E_UNLINK[5:0]:
-            if (leave_valid && leave_key == {open_iv, `SLOT_SIDE(rec_data), `SLOT_INDEX(rec_data)}) begin
-                dh    <= leave_head;
-                dt    <= leave_tail;
-                dl    <= leave_listed;
-                state <= E_UNLINK_FIX;
-            end else if (arriving == RD_LEAVE && rd_key2 == {open_iv, `SLOT_SIDE(rec_data), `SLOT_INDEX(rec_data)}) begin
-                dh    <= dir_rd_head;
-                dt    <= dir_rd_tail;
-                dl    <= dir_rd_listed;
+            if (leave_hit || arriving == RD_LEAVE && rd_key2 == {open_iv, `SLOT_SIDE(rec_data), `SLOT_INDEX(rec_data)}) begin
                 state <= E_UNLINK_FIX;
             end else begin
                 dir_rd_valid  <= 1'b1;
-                dir_rd_level  <= {`SLOT_SIDE(rec_data), `SLOT_INDEX(rec_data)};
-                dir_rd_parity <= open_iv;
-                dir_ret       <= E_UNLINK_FIX;
                 state         <= E_DIRWAIT;
             end
 
         // The neighbours are pointed at each other, or a new list end at
         // itself.
-        E_UNLINK_FIX[5:0]: begin
+        E_UNLINK_FIX[5:0]: if (dir_go) begin
             dir_wr_valid      <= dh == rec_slot || dt == rec_slot;
             dir_wr_level      <= {`SLOT_SIDE(rec_data), `SLOT_INDEX(rec_data)};
             dir_wr_parity     <= open_iv;
@@ -2151,27 +2222,16 @@ module execute #(
         end
 
         E_LINK[5:0]:
-            if (join_valid && join_key == {open_iv, act_side, act_index}) begin
-                dh    <= join_head;
-                dt    <= join_tail;
-                dl    <= join_listed;
-                state <= E_LINK_FIX;
-            end else if (arriving == RD_JOIN && rd_key2 == {open_iv, act_side, act_index}) begin
-                dh    <= dir_rd_head;
-                dt    <= dir_rd_tail;
-                dl    <= dir_rd_listed;
+            if (join_hit || arriving == RD_JOIN && rd_key2 == {open_iv, act_side, act_index}) begin
                 state <= E_LINK_FIX;
             end else begin
                 dir_rd_valid  <= 1'b1;
-                dir_rd_level  <= {act_side, act_index};
-                dir_rd_parity <= open_iv;
-                dir_ret       <= E_LINK_FIX;
                 state         <= E_DIRWAIT;
             end
 
         // The list end being passed is the only neighbour to patch, and its
         // link to itself is the value it holds.
-        E_LINK_FIX[5:0]: begin
+        E_LINK_FIX[5:0]: if (post_go && dir_go) begin
             dir_wr_valid      <= 1'b1;
             dir_wr_level      <= {act_side, act_index};
             dir_wr_parity     <= open_iv;
@@ -2195,7 +2255,7 @@ module execute #(
             state <= E_WRITE;
         end
 
-        E_WRITE[5:0]: begin
+        E_WRITE[5:0]: if (post_go) begin
             post_valid <= 1'b1;
             post_kind  <= RQ_WRITE;
             post_slot  <= act_slot;
@@ -2217,7 +2277,7 @@ module execute #(
         end
 
         // ANNEX UPDATE
-        E_AHIDE[5:0]: begin
+        E_AHIDE[5:0]: if (post_go) begin
             post_valid <= 1'b1;
             post_kind  <= RQ_WRITE;
             post_slot  <= an_slot;
@@ -2225,7 +2285,7 @@ module execute #(
             state      <= act_an_write ? E_AWRITE : E_FINISH;
         end
 
-        E_AWRITE[5:0]: begin
+        E_AWRITE[5:0]: if (post_go) begin
             post_valid <= 1'b1;
             post_kind  <= RQ_WRITE;
             post_slot  <= act_an_slot;
@@ -2244,38 +2304,33 @@ module execute #(
         E_FINISH[5:0]:
             finish_op;
 
-        E_PATCH[5:0]:
-            if (pa_todo || pb_todo) begin
-                post_valid <= 1'b1;
-                post_kind  <= RQ_PATCH;
-                post_slot  <= pa_todo ? pa_slot : pb_slot;
-                post_link  <= pa_todo ? pa_link : pb_link;
-                post_old   <= pa_todo ? pa_old : pb_old;
-                post_new   <= pa_todo ? pa_new : pb_new;
-                post_mask  <= 4'b0011;
-                if (pa_todo)
-                    pa_todo <= 1'b0;
-                else
-                    pb_todo <= 1'b0;
-                if (!(pa_todo && pb_todo))
+        E_PATCH[5:0]: if (post_go) begin
+                if (pa_todo || pb_todo) begin
+                    post_valid <= 1'b1;
+                    post_kind  <= RQ_PATCH;
+                    post_slot  <= pa_todo ? pa_slot : pb_slot;
+                    post_link  <= pa_todo ? pa_link : pb_link;
+                    post_old   <= pa_todo ? pa_old : pb_old;
+                    post_new   <= pa_todo ? pa_new : pb_new;
+                    post_mask  <= 4'b0011;
+                    if (pa_todo)
+                        pa_todo <= 1'b0;
+                    else
+                        pb_todo <= 1'b0;
+                    if (!(pa_todo && pb_todo))
+                        state <= fx_ret;
+                end else begin
                     state <= fx_ret;
-            end else begin
-                state <= fx_ret;
-            end
+                end
+        end
 
         E_MEMWAIT[5:0]:
             if (mu_read_done)
                 state <= mem_ret;
 
         E_DIRWAIT[5:0]:
-            if (dir_rd_done && rd_dest2 == RD_STATE) begin
-                dh     <= dir_rd_head;
-                dt     <= dir_rd_tail;
-                dl     <= dir_rd_listed;
-                dh_src <= dir_rd_head == move_src;
-                dt_src <= dir_rd_tail == move_src;
-                state  <= dir_ret;
-            end
+            if (dir_rd_done && rd_dest2 == RD_STATE)
+                state <= dir_ret;
 
         // DISPLACEMENT
         // The walk reads ahead until it finds an empty slot, then moves the
@@ -2310,7 +2365,7 @@ module execute #(
         // walks end here with one move, and the others go on along the
         // single path from the first entry chosen above. After an annex
         // lookup rbuf holds the annex slots, so the entries are read later.
-        E_WALK_WIDE[5:0]: begin
+        E_WALK_WIDE[5:0]: if (batch_go) begin
             start_wide_batch(!an_done);
             state <= E_MEMWAIT;
         end
@@ -2323,8 +2378,6 @@ module execute #(
             move_dst     <= {ord_alt[root], !wide_empty[{root, 1'b0}]};
             move_stored  <= 1'b1;
             clear_slot   <= root_slot;
-            step_alt[0]  <= rbuf_alt[root];
-            step_bad[0]  <= rbad[root];
             if (root_free != 4'd0) begin
                 path[0]      <= root_slot;
                 path[1]      <= {ord_alt[root], !wide_empty[{root, 1'b0}]};
@@ -2345,7 +2398,7 @@ module execute #(
             end
         end
 
-        E_WALK_WIDE2[5:0]: begin
+        E_WALK_WIDE2[5:0]: if (batch_go) begin
             for (way = 0; way < 4; way = way + 1) begin
                 wide_alt[way]        <= deep_alt[way];
                 wide_slot[2 * way]     <= {deep_alt[way], 1'b0};
@@ -2372,8 +2425,6 @@ module execute #(
             move_src     <= {ord_alt[{wide_pair, deep[1]}], deep[0]};
             move_dst     <= {wide_alt[deep], !wide_empty[{deep, 1'b0}]};
             clear_slot   <= deep_root;
-            step_alt[0]  <= rbuf_alt[{wide_pair, deep[1]}];
-            step_bad[0]  <= rbad[{wide_pair, deep[1]}];
             if (root_free != 4'd0) begin
                 path[0]      <= deep_root;
                 path[1]      <= {ord_alt[{wide_pair, deep[1]}], deep[0]};
@@ -2394,7 +2445,7 @@ module execute #(
             end
         end
 
-        E_WALK_READ[5:0]: begin
+        E_WALK_READ[5:0]: if (batch_go) begin
             walk_alt   <= walk_next;
             mu_slot[0] <= {walk_next, 1'b0};
             mu_slot[1] <= {walk_next, 1'b1};
@@ -2409,15 +2460,6 @@ module execute #(
         // The entry above the tip is written whatever the outcome, because
         // it is read only when the walk goes on or moves into it.
         E_WALK_EVAL[5:0]: begin
-            if (walk_len == 5'd0) begin
-                step_alt[0]  <= rbuf_alt[2];
-                step_bad[0]  <= rbad[2];
-            end
-            for (way = 1; way < 4; way = way + 1)
-                if (above_tip[way]) begin
-                    step_alt[way]  <= rbuf_alt[{1'b0, pick1}];
-                    step_bad[way]  <= rbad[{1'b0, pick1}];
-                end
             for (way = 1; way < 32; way = way + 1)
                 if (above_tip[way])
                     path[way] <= {walk_alt, empty0 || empty1 ? !empty0 : pick1};
@@ -2473,7 +2515,7 @@ module execute #(
                 state <= E_IDLE;
             end
 
-        E_EVICT_RD[5:0]: begin
+        E_EVICT_RD[5:0]: if (batch_go) begin
             mu_slot[0] <= evict_slot;
             mu_need    <= 8'b00000001;
             mu_full    <= 4'b0001;
@@ -2532,7 +2574,7 @@ module execute #(
                 end
             end
 
-        E_MOVE_RD[5:0]: begin
+        E_MOVE_RD[5:0]: if (batch_go) begin
             clear_slot  <= path[0];
             move_stored <= 1'b0;
             mu_slot[0]  <= move_src;
@@ -2564,33 +2606,34 @@ module execute #(
         // A wide move can fail on a tag with a flipped bit or an entry that
         // does not decode, and the wide step would pick it again, so the
         // operation walks a single path after the re-read.
-        E_MOVE_WR[5:0]:
-            if (!move_ok) begin
-                if (walk_wide)
-                    walk_narrow <= 1'b1;
-                if (walk_filled && move_at_tip) begin
-                    cur_reread         <= 1'b1;
-                    drain_failed       <= cur_aside && st_hit_r;
-                    drain_failed_index <= st_index;
-                    state              <= cur_aside ? E_IDLE : E_LOAD;
+        E_MOVE_WR[5:0]: if (post_go) begin
+                if (!move_ok) begin
+                    if (walk_wide)
+                        walk_narrow <= 1'b1;
+                    if (walk_filled && move_at_tip) begin
+                        cur_reread         <= 1'b1;
+                        drain_failed       <= cur_aside && st_hit_r;
+                        drain_failed_index <= st_index;
+                        state              <= cur_aside ? E_IDLE : E_LOAD;
+                    end else begin
+                        clear_slot <= move_dst;
+                        state      <= E_WALK_CLEAR;
+                    end
                 end else begin
-                    clear_slot <= move_dst;
-                    state      <= E_WALK_CLEAR;
+                    move_data  <= move_entry;
+                    post_valid <= 1'b1;
+                    post_kind  <= RQ_WRITE;
+                    post_slot  <= move_dst;
+                    post_mask  <= 4'b1111;
+                    cnt_moves  <= cnt_moves + 32'd1;
+                    state      <= move_listed ? E_MOVE_DIR : move_clean ? E_MOVE_ID2 : E_MOVE_NEXT;
                 end
-            end else begin
-                move_data  <= move_entry;
-                post_valid <= 1'b1;
-                post_kind  <= RQ_WRITE;
-                post_slot  <= move_dst;
-                post_mask  <= 4'b1111;
-                cnt_moves  <= cnt_moves + 32'd1;
-                state      <= move_listed ? E_MOVE_DIR : move_clean ? E_MOVE_ID2 : E_MOVE_NEXT;
-            end
+        end
 
         E_MOVE_ID2[5:0]:
             state <= E_MOVE_MV;
 
-        E_MOVE_MV[5:0]: begin
+        E_MOVE_MV[5:0]: if (sent_go) begin
             mv_valid <= 1'b1;
             mv_id    <= inverse_out;
             mv_from  <= {1'b0, move_src};
@@ -2609,13 +2652,10 @@ module execute #(
                                   path[way] == `SLOT_NEXT(move_data);
             end
             dir_rd_valid  <= 1'b1;
-            dir_rd_level  <= {`SLOT_SIDE(move_data), `SLOT_INDEX(move_data)};
-            dir_rd_parity <= is_hidden(`SLOT_KS(move_data)) ? ~open_iv : move_data[132];
-            dir_ret       <= E_MOVE_FIX;
             state         <= E_DIRWAIT;
         end
 
-        E_MOVE_FIX[5:0]: begin
+        E_MOVE_FIX[5:0]: if (dir_go) begin
             dir_wr_valid      <= dl && (dh_src || dt_src);
             dir_wr_level      <= dir_rd_level;
             dir_wr_parity     <= dir_rd_parity;
@@ -2659,7 +2699,7 @@ module execute #(
         // that moved out of it, and is emptied before the lookup repeats. An
         // add that needs no annex takes that slot at once, because the walk
         // changed nothing else that its decision rests on.
-        E_WALK_CLEAR[5:0]: begin
+        E_WALK_CLEAR[5:0]: if (post_go) begin
             post_valid <= 1'b1;
             post_kind  <= RQ_WRITE;
             post_slot  <= clear_slot;
@@ -2684,7 +2724,7 @@ module execute #(
         // The lane's record is used when it was read at the head the lane's
         // directory copy shows now and no write has touched its bucket since.
         // Otherwise execute reads the head itself.
-        E_POP_CHECK[5:0]: begin
+        E_POP_CHECK[5:0]: if (batch_go) begin
             pop_level_r <= pop_level;
             pop_fix     <= pop_corrected && !pop_bad;
             pop_again   <= 1'b0;
@@ -2735,41 +2775,42 @@ module execute #(
         // in the sealed interval, ends the level, and the flush is answered
         // without a record. Only a record with a saturated quantity can have
         // an annex (see the decision's act_qty), and a delete never keeps one.
-        E_POP_EVAL[5:0]:
-            if (!pop_keep) begin
-                if (!pop_dead || pop_back || pop_last) begin
-                    frec_type        <= FR_NONE;
-                    frec_level_empty <= 1'b1;
-                    dir_wr_valid     <= 1'b1;
-                    dir_wr_level     <= pop_level_r;
-                    dir_wr_parity    <= ~open_iv;
-                    dir_wr_clear     <= 1'b1;
-                    dir_wr_head      <= 1'b0;
-                    dir_wr_tail      <= 1'b0;
-                    dir_wr_set       <= 1'b0;
-                    back_on          <= 1'b0;
-                    drop_slot        <= pop_dead ? pop_slot_r : back_stop;
-                    drop_more        <= pop_dead && pop_back;
-                    drop_answer      <= 1'b1;
-                    state            <= pop_dead || pop_back ? E_POP_DROP : E_POP_OUT;
+        E_POP_EVAL[5:0]: if (dir_go) begin
+                if (!pop_keep) begin
+                    if (!pop_dead || pop_back || pop_last) begin
+                        frec_type        <= FR_NONE;
+                        frec_level_empty <= 1'b1;
+                        dir_wr_valid     <= 1'b1;
+                        dir_wr_level     <= pop_level_r;
+                        dir_wr_parity    <= ~open_iv;
+                        dir_wr_clear     <= 1'b1;
+                        dir_wr_head      <= 1'b0;
+                        dir_wr_tail      <= 1'b0;
+                        dir_wr_set       <= 1'b0;
+                        back_on          <= 1'b0;
+                        drop_slot        <= pop_dead ? pop_slot_r : back_stop;
+                        drop_more        <= pop_dead && pop_back;
+                        drop_answer      <= 1'b1;
+                        state            <= pop_dead || pop_back ? E_POP_DROP : E_POP_OUT;
+                    end else begin
+                        back_on    <= 1'b1;
+                        back_here  <= 1'b1;
+                        back_level <= pop_level_r;
+                        back_stop  <= pop_slot_r;
+                        state      <= E_POP_CHECK;
+                    end
                 end else begin
-                    back_on    <= 1'b1;
-                    back_here  <= 1'b1;
-                    back_level <= pop_level_r;
-                    back_stop  <= pop_slot_r;
-                    state      <= E_POP_CHECK;
+                    pop_rec <= rbuf[0];
+                    if (pop_back)
+                        pop_last <= pop_first;
+                    if (pop_again)
+                        inverse_in <= slot_permuted_by(pop_slot_r[17:1], `SLOT_KEY(rbuf[0]), rbuf_alt[0]);
+                    if (pop_again || pop_edge)
+                        state <= E_POP_ID1;
+                    else
+                        state <= E_POP_PRICE;
                 end
-            end else begin
-                pop_rec <= rbuf[0];
-                if (pop_back)
-                    pop_last <= pop_first;
-                if (pop_again)
-                    inverse_in <= slot_permuted_by(pop_slot_r[17:1], `SLOT_KEY(rbuf[0]), rbuf_alt[0]);
-                if (pop_again || pop_edge)
-                    state <= E_POP_ID1;
-                else
-                    state <= E_POP_PRICE;
-            end
+        end
 
         E_POP_ID1[5:0]: begin
             lk_rem <= inverse_in[14:0];
@@ -2784,7 +2825,7 @@ module execute #(
             else
                 state <= E_POP_PRICE;
 
-        E_POP_ALOOK[5:0]: begin
+        E_POP_ALOOK[5:0]: if (batch_go) begin
             mu_slot[0] <= {lk_ab1, 1'b0};
             mu_slot[1] <= {lk_ab1, 1'b1};
             mu_slot[2] <= {lk_ab2, 1'b0};
@@ -2813,7 +2854,7 @@ module execute #(
             state     <= E_POP_WRITE;
         end
 
-        E_POP_WRITE[5:0]: begin
+        E_POP_WRITE[5:0]: if (post_go) begin
             frec_type    <= pop_rec[131:129] - 3'd1;
             frec_side    <= `SLOT_SIDE(pop_rec);
             frec_id      <= inverse_out;
@@ -2836,7 +2877,7 @@ module execute #(
             state <= an_found ? E_POP_AFREE : E_POP_DIRW;
         end
 
-        E_POP_AFREE[5:0]: begin
+        E_POP_AFREE[5:0]: if (post_go) begin
             an_found      <= 1'b0;
             post_valid    <= 1'b1;
             post_kind     <= RQ_WRITE;
@@ -2847,7 +2888,7 @@ module execute #(
             state         <= E_POP_DIRW;
         end
 
-        E_POP_DIRW[5:0]: begin
+        E_POP_DIRW[5:0]: if (dir_go) begin
             frec_level_empty  <= pop_last;
             dir_wr_valid      <= 1'b1;
             dir_wr_level      <= pop_level_r;
@@ -2869,7 +2910,7 @@ module execute #(
         end
 
         // Dropped record
-        E_POP_DROP[5:0]: begin
+        E_POP_DROP[5:0]: if (post_go) begin
             post_valid    <= 1'b1;
             post_kind     <= RQ_WRITE;
             post_slot     <= drop_slot;
@@ -2888,7 +2929,7 @@ module execute #(
         end
 
         // STASH DRAIN
-        E_DRAIN_WRITE[5:0]: begin
+        E_DRAIN_WRITE[5:0]: if (post_go) begin
             post_valid <= 1'b1;
             post_kind  <= RQ_WRITE;
             post_slot  <= free_slot;
@@ -2896,7 +2937,7 @@ module execute #(
             state      <= E_DRAIN_DONE;
         end
 
-        E_DRAIN_DONE[5:0]: begin
+        E_DRAIN_DONE[5:0]: if (sent_go) begin
             stash_remove       <= 1'b1;
             stash_remove_index <= st_index;
             cnt_occupancy      <= cnt_occupancy + 32'd1;
@@ -2910,8 +2951,9 @@ module execute #(
                 retry_ok <= 1'b1;
         end
 
-        default:
-            state <= E_IDLE;
+        default: if (seq_go) begin
+                state <= E_IDLE;
+        end
         endcase
 
         if (rst) begin
@@ -3355,6 +3397,82 @@ module execute #(
             if (look_found != (check_found != 4'd0) || look_found && look_way != lowest_way(check_found))
                 $error("execute: look_found or look_way does not follow the slot flags in E_EVAL");
         end
+
+    // Gate bits of the state
+    function [3:0] sim_gate_bits;
+        input [5:0] index;
+        case (index)
+        E_INIT[5:0]:       sim_gate_bits = E_INIT[9:6];
+        E_IDLE[5:0]:       sim_gate_bits = E_IDLE[9:6];
+        E_POP_DROP[5:0]:   sim_gate_bits = E_POP_DROP[9:6];
+        E_LOAD[5:0]:       sim_gate_bits = E_LOAD[9:6];
+        E_FIXCOMP[5:0]:    sim_gate_bits = E_FIXCOMP[9:6];
+        E_STASH[5:0]:      sim_gate_bits = E_STASH[9:6];
+        E_STWAIT[5:0]:     sim_gate_bits = E_STWAIT[9:6];
+        E_EVAL[5:0]:       sim_gate_bits = E_EVAL[9:6];
+        E_SLOW[5:0]:       sim_gate_bits = E_SLOW[9:6];
+        E_BASE[5:0]:       sim_gate_bits = E_BASE[9:6];
+        E_PREP[5:0]:       sim_gate_bits = E_PREP[9:6];
+        E_ALOOK[5:0]:      sim_gate_bits = E_ALOOK[9:6];
+        E_AEVAL[5:0]:      sim_gate_bits = E_AEVAL[9:6];
+        E_DECIDE[5:0]:     sim_gate_bits = E_DECIDE[9:6];
+        E_COMMIT[5:0]:     sim_gate_bits = E_COMMIT[9:6];
+        E_HIDE[5:0]:       sim_gate_bits = E_HIDE[9:6];
+        E_UNLINK[5:0]:     sim_gate_bits = E_UNLINK[9:6];
+        E_UNLINK_FIX[5:0]: sim_gate_bits = E_UNLINK_FIX[9:6];
+        E_LINK[5:0]:       sim_gate_bits = E_LINK[9:6];
+        E_LINK_FIX[5:0]:   sim_gate_bits = E_LINK_FIX[9:6];
+        E_WRITE[5:0]:      sim_gate_bits = E_WRITE[9:6];
+        E_AHIDE[5:0]:      sim_gate_bits = E_AHIDE[9:6];
+        E_AWRITE[5:0]:     sim_gate_bits = E_AWRITE[9:6];
+        E_FINISH[5:0]:     sim_gate_bits = E_FINISH[9:6];
+        E_PATCH[5:0]:      sim_gate_bits = E_PATCH[9:6];
+        E_MEMWAIT[5:0]:    sim_gate_bits = E_MEMWAIT[9:6];
+        E_DIRWAIT[5:0]:    sim_gate_bits = E_DIRWAIT[9:6];
+        E_WALK_START[5:0]: sim_gate_bits = E_WALK_START[9:6];
+        E_WALK_WIDE[5:0]:  sim_gate_bits = E_WALK_WIDE[9:6];
+        E_WALK_PICK[5:0]:  sim_gate_bits = E_WALK_PICK[9:6];
+        E_WALK_READ[5:0]:  sim_gate_bits = E_WALK_READ[9:6];
+        E_WALK_EVAL[5:0]:  sim_gate_bits = E_WALK_EVAL[9:6];
+        E_WALK_FAIL[5:0]:  sim_gate_bits = E_WALK_FAIL[9:6];
+        E_EVICT_RD[5:0]:   sim_gate_bits = E_EVICT_RD[9:6];
+        E_EVICT_ID1[5:0]:  sim_gate_bits = E_EVICT_ID1[9:6];
+        E_EVICT_ID2[5:0]:  sim_gate_bits = E_EVICT_ID2[9:6];
+        E_EVICT_ID3[5:0]:  sim_gate_bits = E_EVICT_ID3[9:6];
+        E_EVICT_PUT[5:0]:  sim_gate_bits = E_EVICT_PUT[9:6];
+        E_MOVE_RD[5:0]:    sim_gate_bits = E_MOVE_RD[9:6];
+        E_MOVE_CHECK[5:0]: sim_gate_bits = E_MOVE_CHECK[9:6];
+        E_MOVE_WR[5:0]:    sim_gate_bits = E_MOVE_WR[9:6];
+        E_ASIDE[5:0]:      sim_gate_bits = E_ASIDE[9:6];
+        E_MOVE_ID2[5:0]:   sim_gate_bits = E_MOVE_ID2[9:6];
+        E_MOVE_MV[5:0]:    sim_gate_bits = E_MOVE_MV[9:6];
+        E_MOVE_DIR[5:0]:   sim_gate_bits = E_MOVE_DIR[9:6];
+        E_MOVE_FIX[5:0]:   sim_gate_bits = E_MOVE_FIX[9:6];
+        E_MOVE_NEXT[5:0]:  sim_gate_bits = E_MOVE_NEXT[9:6];
+        E_WALK_CLEAR[5:0]: sim_gate_bits = E_WALK_CLEAR[9:6];
+        E_WALK_WIDE2[5:0]: sim_gate_bits = E_WALK_WIDE2[9:6];
+        E_WALK_PICK2[5:0]: sim_gate_bits = E_WALK_PICK2[9:6];
+        E_POP_CHECK[5:0]:  sim_gate_bits = E_POP_CHECK[9:6];
+        E_POP_EVAL[5:0]:   sim_gate_bits = E_POP_EVAL[9:6];
+        E_POP_ID1[5:0]:    sim_gate_bits = E_POP_ID1[9:6];
+        E_POP_ID2[5:0]:    sim_gate_bits = E_POP_ID2[9:6];
+        E_POP_ALOOK[5:0]:  sim_gate_bits = E_POP_ALOOK[9:6];
+        E_POP_AEVAL[5:0]:  sim_gate_bits = E_POP_AEVAL[9:6];
+        E_POP_PRICE[5:0]:  sim_gate_bits = E_POP_PRICE[9:6];
+        E_POP_WRITE[5:0]:  sim_gate_bits = E_POP_WRITE[9:6];
+        E_POP_AFREE[5:0]:  sim_gate_bits = E_POP_AFREE[9:6];
+        E_POP_DIRW[5:0]:   sim_gate_bits = E_POP_DIRW[9:6];
+        E_POP_OUT[5:0]:    sim_gate_bits = E_POP_OUT[9:6];
+        E_DRAIN_WRITE[5:0]: sim_gate_bits = E_DRAIN_WRITE[9:6];
+        E_DRAIN_DONE[5:0]: sim_gate_bits = E_DRAIN_DONE[9:6];
+        E_GAP[5:0]:        sim_gate_bits = E_GAP[9:6];
+        default:           sim_gate_bits = 4'bxxxx;
+        endcase
+    endfunction
+
+    always @(posedge clk)
+        if (!rst && sim_reset_seen && state[9:6] !== sim_gate_bits(state[5:0]))
+            $error("execute: the gate bits of state %0d do not match its index", state[5:0]);
 
     // Annex test in E_DECIDE
     always @(posedge clk)

@@ -59,8 +59,10 @@ module stash (
     // distributed RAM it costs 604 more logic cells in the packed upgrade
     // image, at 93% of them where the upgrade routes are limited by
     // congestion, and frees two block RAMs, so it is left as synthesis maps it.
+    // A first ID read that meets a write is never taken (see READS), so
+    // synthesis is told to build no collision bypass for id_ram.
     (* ram_style = "block" *) reg [104:0] data_ram [0:63];
-    (* ram_style = "block" *) reg [31:0]  id_ram   [0:63];
+    (* ram_style = "block", no_rw_check *) reg [31:0]  id_ram   [0:63];
     reg [31:0]  snap_ids [0:63];
     reg [104:0] read_data_q;
     reg [31:0]  first_id_q;
@@ -76,16 +78,25 @@ module stash (
         end
     endfunction
 
+    // Each group's own encoder runs beside the group select, and a one-hot
+    // of the first group picks its result, so the select adds no mux levels.
     function [5:0] lowest_set;
         input [63:0] bits;
-        reg   [7:0]  groups;
-        reg   [2:0]  group;
+        reg   [7:0]  groups, first;
+        reg   [2:0]  low;
         integer k;
         begin
             for (k = 0; k < 8; k = k + 1)
                 groups[k] = |bits[8 * k +: 8];
-            group = lowest_of_8(groups);
-            lowest_set = {group, lowest_of_8(bits[8 * group +: 8])};
+            first = 8'd0;
+            for (k = 0; k < 8; k = k + 1)
+                first[k] = groups[k] && (groups & ((8'd1 << k) - 8'd1)) == 8'd0;
+            lowest_set = 6'd0;
+            for (k = 0; k < 8; k = k + 1) begin
+                low = lowest_of_8(bits[8 * k +: 8]);
+                if (first[k])
+                    lowest_set = lowest_set | {k[2:0], low};
+            end
         end
     endfunction
 
@@ -99,10 +110,10 @@ module stash (
 
     // READS
     // The engine holds read_index for a cycle before it takes read_data, and
-    // never writes the entry it reads in that cycle. The first ID is read at
-    // the encoder's next value, which is never the entry being written,
-    // because a write goes to a free entry. It names the lowest entry whose
-    // drain has not failed since a slot was last freed.
+    // never writes the entry it reads in that cycle. The first ID names the
+    // lowest entry whose drain has not failed since a slot was last freed. It
+    // is read in every cycle, and the engine takes it only two cycles after a
+    // write, so a read that met a write is never taken.
     always @(posedge clk) begin
         read_data_q <= data_ram[read_index];
         first_id_q  <= id_ram[lowest_set(untried)];
