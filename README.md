@@ -245,17 +245,20 @@ netlist-11, cov-15, long-06).
   (record sim-13). Where the backward walk meets a second uncorrectable
   record, the records between the two stay in the table unpublished, as
   records of the sealed interval that read as open after the next seal. No
-  case runs that. LIVE_ORDERS keeps the dropped order, an annex it had stays
-  in the table and in OCCUPANCY, and its side's edge-level annex lookups stay
-  on until the next table clear. A subscriber keeps a dropped delete's order
+  case runs that. LIVE_ORDERS keeps the dropped order, and an annex it had
+  stays in the table and in OCCUPANCY until the next table clear. A
+  subscriber keeps a dropped delete's order
   and never sees a dropped add. ECC_FATAL counts every uncorrectable read,
   so one damaged record counts once per pop of its level until it is freed
   (3 in `flush_fatal_links`).
-- **Edge-level annex lookups.** The count of live annexes is kept per side,
-  not per edge, so one order outside the ladder brings the lookup back for
-  every record at index 0 or 4,095 of its side, and the flush still looks
-  up an annex for every edge record it pops (store bench `edge_rate`, record
-  sim-13 for the top-level case).
+- **Orders with an annex.** Since 245194f only a record of stored
+  quantity 0xFFFFFF, which every record with an annex has, costs an annex
+  lookup, so edge levels beside annexed orders keep the rated input
+  (`edge_annex_rate`, record sim-14). Every message and pop on an order
+  outside the ladder or of quantity 2^24 or more still costs a lookup of
+  about 32 cycles, and so does one on an order of quantity 2^24 - 1 inside
+  the ladder or on a pending delete of a large order, which has none. No
+  run measures a mix of such orders at the rated input.
 - **Stash paths.** The store bench's runs `stash_aside_annex`,
   `stash_aside_bad_tag` and `stash_vacated_move`, `_reread` and `_stall`
   (commit f25b462) reach a stash order whose new record needs an annex and
