@@ -228,10 +228,10 @@ module engine #(
     reg  [2:0]   search_entry;
     reg          ex_st_done, la_st_done;
     reg  [5:0]   stash_gen;
-    reg          stash_settling;
+    reg          stash_settling, stash_settling2;
     wire         search_free   = !search_active && !ex_st_req;
     wire         stash_settled = !stash_write && !stash_remove && !drain_failed && !slot_freed && !retry_expired &&
-                                 !stash_settling;
+                                 !stash_settling && !stash_settling2;
 
     // PORT HAND-OFF
     // The port holds two requests (the register the controller reads and a
@@ -610,7 +610,8 @@ module engine #(
             search_key    <= d_search_id;
             search_entry  <= d_search_entry;
         end
-        stash_settling <= stash_write || stash_remove || drain_failed || slot_freed || retry_expired;
+        stash_settling  <= stash_write || stash_remove || drain_failed || slot_freed || retry_expired;
+        stash_settling2 <= stash_settling;
         if (stash_write || stash_remove)
             stash_gen <= stash_gen + 6'd1;
         if (rst) begin
@@ -779,17 +780,21 @@ module engine #(
         if (!rst && check_armed && skid_copy != skid_valid)
             $error("engine: execute's copy of the skid flag differs from the flag");
 
-    // The stash's first ID read in a cycle with a stash write may meet that
-    // write, which the block RAM leaves undefined (id_ram has no collision
-    // bypass), so the dispatcher must not take it in the next cycle, and the
-    // next read must not meet a write either.
-    reg sim_stash_written;
+    // The stash's first ID follows its untried entries two cycles late, and
+    // a read in a cycle with a stash write may meet that write, which the
+    // block RAM leaves undefined (id_ram has no collision bypass). So the
+    // dispatcher must not take it within two cycles of a change to the
+    // entries, and no write may follow a write at once.
+    reg [1:0] sim_stash_changed;
+    reg       sim_stash_written;
 
     always @(posedge clk) begin
+        sim_stash_changed <= {sim_stash_changed[0],
+                              stash_write || stash_remove || drain_failed || slot_freed || retry_expired};
         sim_stash_written <= stash_write;
-        if (!rst && check_armed && sim_stash_written &&
-                (stash_write || u_dispatch.take_drain || u_dispatch.take_aside))
-            $error("engine: the stash's first ID is taken or written in the cycle after a stash write");
+        if (!rst && check_armed && (sim_stash_changed != 2'b00 && (u_dispatch.take_drain || u_dispatch.take_aside) ||
+                                    sim_stash_written && stash_write))
+            $error("engine: the stash's first ID is taken within two cycles of a change, or a write follows a write");
     end
 `endif
 

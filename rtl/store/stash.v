@@ -66,6 +66,7 @@ module stash (
     reg [31:0]  snap_ids [0:63];
     reg [104:0] read_data_q;
     reg [31:0]  first_id_q;
+    reg [5:0]   first_index;                // lowest untried entry, registered
 
     function [2:0] lowest_of_8;
         input [7:0] bits;
@@ -111,12 +112,15 @@ module stash (
     // READS
     // The engine holds read_index for a cycle before it takes read_data, and
     // never writes the entry it reads in that cycle. The first ID names the
-    // lowest entry whose drain has not failed since a slot was last freed. It
-    // is read in every cycle, and the engine takes it only two cycles after a
-    // write, so a read that met a write is never taken.
+    // lowest entry whose drain has not failed since a slot was last freed.
+    // Its index is registered and it is read in every cycle, so it follows
+    // the untried entries two cycles late, and the engine takes it only three
+    // cycles after any change to them. A read that met a write is therefore
+    // never taken.
     always @(posedge clk) begin
         read_data_q <= data_ram[read_index];
-        first_id_q  <= id_ram[lowest_set(untried)];
+        first_index <= lowest_set(untried);
+        first_id_q  <= id_ram[first_index];
         drainable   <= untried != 64'd0;
     end
 
