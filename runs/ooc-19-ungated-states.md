@@ -18,6 +18,7 @@ adds a cycle to an operation.
 | 4. + return state, stash encoder, no_rw_check | 97.40 | 98.96 | 107.46 | 98.84 | 20,099 | 11,150 |
 | 5. + walk masks with the kept copies | 105.27 | 94.22 | 110.49 | 100.31 | 20,007 | 11,150 |
 | 6. + gates per state (e5d1473) | 102.57 | 100.92 | 101.07 | 104.58 | 19,812 | 11,148 |
+| 7. + first-ID index registered (81c43ba) | 107.17 | 106.34 | 107.83 | 108.03 | 19,748 | 11,155 |
 
 Seeds 3 and 4 of step 1 were stopped to free cores for step 2.
 
@@ -58,13 +59,35 @@ The worst paths of e5d1473:
     seed 3   state -> step_data[0] (CE), 9.89 ns, 5 LUTs, hops of 3.20 and 2.43 ns
     seed 4   rq_tag -> lookahead e_found_pending (DI), 9.56 ns, 7 LUTs, first hop 3.74 ns
 
-Every seed is above bf2ef1d's lowest figure, 98.68 MHz, and below the aim
-of 120 MHz. The walk's constant loads of `path_valid` and `above_tip` and
-the response tag's fan-out into execute and lookahead are what is left at
-the top.
+Every seed of step 6 is above bf2ef1d's lowest figure, 98.68 MHz, and
+below the aim of 120 MHz. The walk's constant loads of `path_valid` and
+`above_tip` and the response tag's fan-out into execute and lookahead were
+then at the top.
 
-The four new simulation checks were each seen failing in the store bench
-on a broken copy: the gate bits (a state loaded with the wrong gate bits),
-the saturated quantity (`act_qty` without the annex term, in `outside`),
-the skid copy (a copy that clears itself) and the stash's first ID (a
-settle window without `stash_settling`, in `stash_full_random`).
+- Step 7: the routes of e5d1473 (record pnr-37) ended on the stash's
+  first-ID read on two shipping seeds, where the mapper had merged the new
+  encoder with the untried register's logic into ten LUTs. Commit 81c43ba
+  registers the encoder's output, so the block RAM address comes from a
+  flip-flop, and the engine waits one more cycle after a stash change
+  before it takes the first ID. A drain can start one cycle later after
+  such a change; no operation takes longer once started. All four seeds
+  gained 3.5 to 6.8 MHz, with 64 fewer LUT4.
+
+The worst paths of 81c43ba:
+
+    seed 1   lk_rem -> look_slow (DI), 9.33 ns, 8 LUTs
+    seed 2   state -> state (CE), 9.40 ns, 7 LUTs
+    seed 3   cur_aside -> dispatch out_type (CE), 9.27 ns, 6 LUTs
+    seed 4   lookahead head -> cnt_engine_busy (CE), 9.26 ns, 7 LUTs
+
+The six new simulation checks were each seen failing in the store bench
+on a broken copy.
+
+| check | broken copy |
+| --- | --- |
+| gate bits | a state loaded with the wrong gate bits |
+| annex written for a saturated record | `act_qty` without the annex term (`outside`, `random_outside`, `edge_rate`) |
+| annex found by a message | that `act_qty`, with the write check off |
+| annex found by the flush | that `act_qty`, the flush looking up edge records again, the other two checks off |
+| skid copy | a copy that clears itself |
+| stash first ID | a settle window without `stash_settling` (`stash_full_random`), and at 81c43ba one without `stash_settling2` |
