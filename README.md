@@ -32,9 +32,10 @@ planted fault of `faults/table.csv` is caught. The checks and the planted
 faults run side by side, longest first, on one budget of cores
 (`CHECK_JOBS` for the checks and faults, `SIM_JOBS` for the simulation runs
 at the start, 6 and 9 on a 15-core machine). A clean clone of commit
-2004b4c (RTL of e3f4c81) passed all 15 checks and caught all 10 active
-faults in 583 s beside four place-and-route runs, and
-one of 5d7408c (RTL of eb3475f) did the same in 565 s beside one. A clean clone of 1d278aa took 381 s of checks
+81c43ba passed all 15 checks and caught all 10 active faults in 717 s
+beside eight place-and-route runs and two simulation runs, and one of
+2004b4c (RTL of e3f4c81) did the same in 583 s beside four place-and-route
+runs. A clean clone of 1d278aa took 381 s of checks
 on the whole machine with nothing else running. Record ci-01 gives the time of each check. Other targets,
 run outside CI:
 
@@ -86,7 +87,8 @@ started or parked frame across a core reset, an rx reset and a lost RX
 clock; a line goes down no earlier than LINK_SILENCE_US; an uncorrectable
 pending record is dropped by the flush, which pops the rest of its level
 from the tail; records on the ladder's edge levels skip the annex lookup
-while their side has no annex; and with the stash full a message on a
+while their side has no annex (since 245194f, while they have none of their
+own); and with the stash full a message on a
 stash order gives its entry to the order it evicts, while drain steps run
 beside a message stalled for space. Commit 7845979 gives the TX FIFO's core
 side a reset flip-flop of its own, 565a8e8 takes the compare of the flush's
@@ -96,18 +98,25 @@ flip-flop behind the tx reset; none adds a cycle to an operation. Commit
 execute's posted write data and registers two of the flush's record tests
 (record ooc-18), and e3f4c81 loads the arbiter's gap entry in every decide
 cycle; each takes a decoded reset off the worst core path of a route
-(records pnr-34, pnr-35) and neither adds a cycle. HEAD's RTL is
-e3f4c81's. Both images were
-routed at e3f4c81 (record pnr-36), and the full-length runs, both netlist
-smoke tests, line coverage and the drift run ran on it (records full-19,
-netlist-11, cov-15, long-06).
+(records pnr-34, pnr-35) and neither adds a cycle. Commit 245194f stores
+the quantity 0xFFFFFF in every record that has an annex, so that only such
+a record costs an annex lookup (record sim-14). Commit e5d1473 lets each
+gated state of execute wait on its own gate and ungated states on none,
+loads the directory reads and the walk's masks by state, and gives execute
+its own copy of the port's skid flag, and 81c43ba registers the stash's
+first-ID index, which lets a drain start one cycle later after a stash
+change (records ooc-19, pnr-37); no operation takes longer once started.
+HEAD's RTL is 81c43ba's. Both images were routed at 81c43ba (record
+pnr-38), and the full-length runs, both netlist smoke tests, line coverage
+and the drift run ran on it (records full-20, netlist-12, cov-16,
+long-07).
 
 | target | state | figure and record |
 | --- | --- | --- |
-| both partitions end to end at full width against the reference model | met for every CI case | 63 of 63 on both images with identical conflated output in the clean-clone CI run of 2004b4c (RTL of e3f4c81, `sim` check), `arb_disable_mid_frame` included; the nine cases added at a79b983 failed on 2b63d49 for the defects they name (`runs/sim-13-defect-cases.md`) |
+| both partitions end to end at full width against the reference model | met for every CI case | 64 of 64 on both images with identical conflated output in the clean-clone CI run of 81c43ba (`sim` check), `edge_annex_rate` included, which failed on a0c02c7 (`runs/sim-14-edge-annex.md`); the nine cases added at a79b983 failed on 2b63d49 for the defects they name (`runs/sim-13-defect-cases.md`) |
 | subscriber's book exact at every interval end | met where no input is lost | `sim` check |
 | A/B output skew under 1 us | met | 0 ns: both copies leave from one buffer |
-| rated input 3.70 M messages/s per partition, no message lost | met for 7 of 11 full-length mixes and on ladder-edge levels, missed on a full book | churn, amend, build, hot re-price, both drift runs and `er3_sealed_amend` lose nothing at 17.7 to 22.1 cycles per message; the fills lose 5,355 to 5,580 of 200,000 per partition and `r1_amend_all` 15,120 and 15,435; every rated mix loses input on a book of 200,000 orders, the churn about 118,000 of 420,000 (commit e3f4c81, `runs/full-19-e3f4c81.md`, the same table as records full-11 to full-18); `snap_book_join` loses nothing on a book of 180,000 orders; amends on ladder indexes 0 and 1 at the rated input lose nothing since 9611d2f (`edge_level_rate`, 1,710 lost before, `runs/sim-13-defect-cases.md`) |
+| rated input 3.70 M messages/s per partition, no message lost | met for 7 of 11 full-length mixes and on ladder-edge levels, missed on a full book | churn, amend, build, hot re-price, both drift runs and `er3_sealed_amend` lose nothing at 17.7 to 22.1 cycles per message; the fills lose 5,355 to 5,580 of 200,000 per partition and `r1_amend_all` 15,120 and 15,435; every rated mix loses input on a book of 200,000 orders, the churn about 118,000 of 420,000 (commit e3f4c81, `runs/full-19-e3f4c81.md`, the same table as records full-11 to full-18); `snap_book_join` loses nothing on a book of 180,000 orders; amends on ladder indexes 0 and 1 at the rated input lose nothing since 9611d2f (`edge_level_rate`, 1,710 lost before, `runs/sim-13-defect-cases.md`), and since 245194f also while orders outside the ladder with annexes sit beside them (`edge_annex_rate`, 22.8 and 22.9 cycles per message at 81c43ba, 1,485 and 1,440 lost on a0c02c7, `runs/sim-14-edge-annex.md`); messages on orders that have an annex are in no rated mix |
 | bus 85% busy in the busiest mix, or the margin left | measured | bus busy in traffic at most 69% on the shipping image (the fills) and 72% on the upgrade image (`snap_book_build`), so 13 points or more are left; controller busy over pending 84 to 91% (commit 6dc0c63, `runs/full-10-both-images.md`; the shipping figures are unchanged at f41e600, record full-11) |
 | DR8 boundary slip, 1,500- and 9,000-byte frames | measured | 9,000-byte frames: no slip beyond the table clear (`runs/full-03-wide-walk.md`); 1,500-byte frames over 1.1 s (`long_churn_drift`, RTL of 79712d0, and the same figures at 3d52ea9, `runs/long-03-3d52ea9.md`): the seals are on time until the 49th and 39th interval, then each comes about 2.6 us later than the one before, 5.0 and 8.0 ms in all, SLIP_CYCLES agreeing within 0.6%; nothing is lost (`runs/long-02-drift-timing.md`). The specification's "about 90 intervals" is corrected in its section "Output rate and slip" |
 | order store holds 200,000 orders, sequential, strided and random IDs | met in the store unit test, missed at the rated input on the top level | unit test: stash peak 12, 11, 17, no stalls; top level: the fills lose 5,355 to 5,580 per partition (`runs/full-09-ff335b3.md`) |
@@ -115,7 +124,7 @@ netlist-11, cov-15, long-06).
 | core clock 90 MHz in the full device | met on two of four seeds of the shipping image at HEAD, missed on the committed seed of the upgrade image | shipping image at e3f4c81: seeds 1 to 4 at 92.01, 88.68, 87.71 and 92.75 MHz; upgrade image at e3f4c81: seeds 1 and 3 at 88.49 and 91.69 MHz, seeds 2 and 4 not finished when this was written (`runs/pnr-36-e3f4c81.md`); at 86ca364 shipping 87.68, 86.24 and 88.02 MHz, upgrade 89.01 and 81.23 MHz on seeds 1 and 2 (`runs/pnr-35-86ca364.md`); at eb3475f shipping 94.34, 94.09, 90.59 and 92.64 MHz, upgrade 88.63, 87.85, 83.19 and 89.95 MHz (`runs/pnr-34-eb3475f.md`) |
 | committed seed and one other meet every clock, hold included | met for the shipping image, missed for the upgrade image at HEAD | at e3f4c81 `make seeds` passes ("committed seed 1: met, others met: 1 of 3", seed 4 the other) and the upgrade's committed seed misses the core at 88.49 MHz, so `make upgrade-seeds` fails although upgrade seed 3 meets every clock (core 91.69 MHz); no hold violation on any routed seed, no allow-fail or allow-unconstrained option (`runs/pnr-36-e3f4c81.md`); at eb3475f the shipping image passed with all four seeds and the upgrade failed on all four (`runs/pnr-34-eb3475f.md`); at 67ef168 both targets passed (`runs/pnr-29-67ef168.md`) |
 | device use | recorded | shipping image 71,166 of 83,640 LUT cells (85%), 182 of 208 DP16KD; upgrade image 80,159 LUT cells (95%), 202 DP16KD (commit e3f4c81, `runs/pnr-36-e3f4c81.md`); 71,090 and 80,291 at eb3475f (`runs/pnr-34-eb3475f.md`); 69,568 (83%) and 78,495 (93%) at bf2ef1d (`runs/pnr-32-bf2ef1d.md`); before the stash moved to block RAM 71,188 (85%) and 82,459 (98%) (commit 68002f0, record pnr-28) |
-| engine out of context at 120 MHz | missed | whole engine 94.71 and 94.60 MHz at 86ca364, whose engine RTL is HEAD's (seeds 1 and 2, `runs/ooc-18-post-data.md`); 92.95 and 93.72 MHz at 565a8e8 (seeds 1 and 3, `runs/ooc-17-after-mends.md`); 101.94, 107.81, 98.68 and 102.38 MHz at bf2ef1d (seeds 1 to 4, `runs/ooc-16-pick-ladder.md`); 96.37 and 92.40 MHz at 67ef168 (`runs/ooc-13-stash-bram.md`, which also lists where execute's LUTs go) |
+| engine out of context at 120 MHz | missed | whole engine 107.17, 106.34, 107.83 and 108.03 MHz at 81c43ba, and 102.57, 100.92, 101.07 and 104.58 MHz at e5d1473 (seeds 1 to 4, `runs/ooc-19-ungated-states.md`); 94.71 and 94.60 MHz at 86ca364 (seeds 1 and 2, `runs/ooc-18-post-data.md`); 92.95 and 93.72 MHz at 565a8e8 (seeds 1 and 3, `runs/ooc-17-after-mends.md`); 101.94, 107.81, 98.68 and 102.38 MHz at bf2ef1d (seeds 1 to 4, `runs/ooc-16-pick-ladder.md`); 96.37 and 92.40 MHz at 67ef168 (`runs/ooc-13-stash-bram.md`, which also lists where execute's LUTs go) |
 | snapshot unit out of context at 120 MHz | met on two seeds | 131.46 and 128.62 MHz (seeds 1 and 2, bf2ef1d, `runs/ooc-16-pick-ladder.md`); 127.94 and 127.65 MHz at aaa6a0b (`runs/ooc-15-cycler-fsm.md`, against 130.14 and 125.47 MHz at 3d52ea9); 131.10 and 123.21 MHz at 68002f0 (`runs/ooc-12-snapshot-queue.md`) |
 | SRAM controller out of context at 120 MHz | met | 125.20 and 128.06 MHz (seeds 1 and 2, commit af31de1, `runs/ooc-05-response-valid.md`) |
 | clock crossings within their routed bounds | met on the committed seed of both images at HEAD | `make cdc` passes at e3f4c81 on seed 1 of both images; the first stage of the rx and tx reset synchronizers settles in at most 2.47 ns against 3.00 ns (the upgrade's p0 rx A domain), the core's in 0.97 ns against 6.11 ns (`runs/pnr-36-e3f4c81.md`); at eb3475f at most 2.70 ns (`runs/pnr-34-eb3475f.md`); at 67ef168 `make cdc` failed on upgrade seed 1 at 3.29 ns (`runs/pnr-29-67ef168.md`) |
@@ -129,7 +138,7 @@ netlist-11, cov-15, long-06).
 | dual-boot flash image | missed as a target at HEAD, checked by hand with a non-committed upgrade seed | `make images` cannot run at e3f4c81, because the committed upgrade seed missed the core and `flow/pnr.sh` wrote no bitstream for it; by hand with shipping seed 1 and upgrade seed 3, both meeting every clock, the upgrade loads at 0, a corrupted upgrade falls back to the golden image and a wrong jump table fails the check (`runs/pnr-36-e3f4c81.md`); at eb3475f the same by hand with upgrade seed 4 (`runs/pnr-34-eb3475f.md`); at 67ef168 `make images` passed with seed 1 of both images (`runs/pnr-29-67ef168.md`) |
 | link supervision and each domain's reset alone | met | `link_*`, `l1_*`, `l2_*`, `reset_*` cases, every domain's reset in CI (`runs/sim-05-supervision-resets.md`, `runs/sim-06-fast-clear.md`); the silence limit at eight phases of the microsecond (`link_silence_phase`) and frames kept across core, rx and clock resets (`arb_*`) since 19695dd (`runs/sim-13-defect-cases.md`); MDC at 439.98 ns against 400 ns at +50 ppm (`runs/mdio-01-mdc-period.md`) |
 | Murphi models | met in cut-down configurations | all 14 runs that must pass pass within 300 s on three threads, and each of 22 planted variants, the two old stash hangs among them, is caught on its own property (commit 870cdd8, `runs/murphi-06-stash-rules.md`); the pipeline model does not cover drains beside a stalled message |
-| testbench covers 90% of RTL lines | met | 96.7% of `rtl/` lines (4,869 of 5,033) over the 63 CI cases on both images, 126 of 126 runs passing (RTL of e3f4c81, `runs/cov-15-e3f4c81.md`); 96.7% at 86ca364 (`runs/cov-14-86ca364.md`) |
+| testbench covers 90% of RTL lines | met | 97.3% of `rtl/` lines (4,969 of 5,106) over the 64 CI cases on both images, 128 of 128 runs passing (commit 81c43ba, `runs/cov-16-81c43ba.md`); 96.7% at e3f4c81 (`runs/cov-15-e3f4c81.md`) |
 | four-state run shows no unknown control output after reset | met | `smoke4` check, Icarus |
 | smoke test on the synthesized netlist | met for `basic` | passes with outputs byte-identical to the RTL run on both netlists of e3f4c81 (`runs/netlist-11-e3f4c81.md`) and of eb3475f (`runs/netlist-10-eb3475f.md`), snapshot frames included on the upgrade netlist; fails with the block RAM ports swapped (`runs/netlist-01-smoke.md`) |
 | planted faults caught | met in the clean-clone CI run of commit 2004b4c | F1 to F8, F10 and F11 caught; F9 is equivalent and listed |

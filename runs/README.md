@@ -144,3 +144,4 @@ the fix that followed. Figures quote the tools' own reports.
 | [ooc-19-ungated-states](ooc-19-ungated-states.md) | the engine out of context after the annex rule (245194f) and seven timing steps up to 81c43ba | 107.17, 106.34, 107.83 and 108.03 MHz against 120 at 81c43ba, 102.57 to 104.58 at e5d1473 (94.71 and 94.60 at e3f4c81); six new simulation checks each seen failing |
 | [sim-14-edge-annex](sim-14-edge-annex.md) | `edge_annex_rate`, edge-level traffic at the rated input beside annexed orders, before and after 245194f | on a0c02c7 1,485 and 1,440 messages lost; on e5d1473 nothing lost at 22.8 and 22.9 cycles per message on both images |
 | [pnr-37-e5d1473](pnr-37-e5d1473.md) | both images of e5d1473 | `make seeds` fails: core 88.90, 89.37, 90.14, 93.84 MHz, seeds 1 and 3 on the stash's first-ID read; upgrade routes stopped in router1 for 81c43ba |
+| [cov-16-81c43ba](cov-16-81c43ba.md) | line coverage of the 64 CI cases at 81c43ba | 97.3%, 128 of 128 runs pass; every new engine and stash line reached |

@@ -34,6 +34,17 @@ earlier), because the flush no longer looks up an annex for edge records
 without one. The other 62 CI cases' output captures are byte-identical to
 those of the clean-clone CI of 2004b4c.
 
+The clean-clone CI of 81c43ba, which registers the stash's first-ID
+index and so lets a drain start one cycle later after a stash change,
+gave the same figures for both edge cases and passed all 64 cases on both
+images with identical conflated output. Against the captures of 2004b4c
+the output of `er5_drain_race`, `stash_full_delete`, `snap_join_churn`,
+`snap_queue_copy`, `snap_settings` and `stash_full_drain` moved in time,
+and in the last four some frames differ in content (snapshot frames, and
+on `stash_full_drain` partition 1 94 frames against 93), because drains
+beside a stalled message and snapshot reads fall in other cycles. The
+checker passes them all, joiners included.
+
 The traffic mix came out at 8.2% and 7.9% adds, 7.5% and 7.2% deletes and
 83.4% and 83.9% amends, because the pool of 40 IDs fills. The case runs
 for 10.4 ms of simulated time (52 to 63 s of wall time per image) and is
