@@ -145,3 +145,6 @@ the fix that followed. Figures quote the tools' own reports.
 | [sim-14-edge-annex](sim-14-edge-annex.md) | `edge_annex_rate`, edge-level traffic at the rated input beside annexed orders, before and after 245194f | on a0c02c7 1,485 and 1,440 messages lost; on e5d1473 nothing lost at 22.8 and 22.9 cycles per message on both images |
 | [pnr-37-e5d1473](pnr-37-e5d1473.md) | both images of e5d1473 | `make seeds` fails: core 88.90, 89.37, 90.14, 93.84 MHz, seeds 1 and 3 on the stash's first-ID read; upgrade routes stopped in router1 for 81c43ba |
 | [cov-16-81c43ba](cov-16-81c43ba.md) | line coverage of the 64 CI cases at 81c43ba | 97.3%, 128 of 128 runs pass; every new engine and stash line reached |
+| [full-20-81c43ba](full-20-81c43ba.md) | every full-length case on both images at 81c43ba | 9 pass, 9 known failures judged by row, 0 failed, identical output; full-19's losses and cycles per message, moves and slip within 0.3% |
+| [long-07-81c43ba](long-07-81c43ba.md) | the 1.1 s drift run at 81c43ba | passes with every figure of long-06 |
+| [netlist-12-81c43ba](netlist-12-81c43ba.md) | `basic` on the synthesized shipping and upgrade netlists of 81c43ba | both pass, byte-identical to the RTL runs |
