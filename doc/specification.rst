@@ -1112,11 +1112,14 @@ step goes beside a message that holds its order in execute alone.
 
 The entries and their IDs are kept in block RAM (four blocks in the shipping
 image, eight in the upgrade, per partition). Every read is registered, so
-execute presents the entry's index at least a cycle before it takes the data,
-and the first ID for a drain is read at the encoder's next value, from a
-register of the valid entries not yet tried. A write always goes to a free
-entry, so no read meets a write to its own entry. A message that gives its
-entry to an evicted order removes it first. The
+execute presents the entry's index at least a cycle before it takes the data.
+The first ID for a drain is read in every cycle at a registered index, the
+lowest of a register of the valid entries not yet tried, so it follows that
+register two cycles late. A drain is therefore offered no earlier than three
+cycles after a stash write, a removal, a failed drain, a freed slot or a
+retry expiry, and a first ID read that met a write is never taken. A write
+always goes to a free entry, so no read by execute meets a write to its own
+entry. A message that gives its entry to an evicted order removes it first. The
 ID search keeps its own copy of the IDs in eight small banks of distributed
 RAM, and so does the snapshot's ID compare.
 

@@ -148,3 +148,4 @@ the fix that followed. Figures quote the tools' own reports.
 | [full-20-81c43ba](full-20-81c43ba.md) | every full-length case on both images at 81c43ba | 9 pass, 9 known failures judged by row, 0 failed, identical output; full-19's losses and cycles per message, moves and slip within 0.3% |
 | [long-07-81c43ba](long-07-81c43ba.md) | the 1.1 s drift run at 81c43ba | passes with every figure of long-06 |
 | [netlist-12-81c43ba](netlist-12-81c43ba.md) | `basic` on the synthesized shipping and upgrade netlists of 81c43ba | both pass, byte-identical to the RTL runs |
+| [pnr-38-81c43ba](pnr-38-81c43ba.md) | both images of 81c43ba (the stash's first-ID index registered) | `make seeds` passes with all four seeds (core 92.59, 96.62, 92.09, 91.85 MHz); `make upgrade-seeds` passes (core 96.80, 89.74, 91.03, 90.77 MHz); `make cdc` and `make images` pass; placement picture of shipping seed 1 |
