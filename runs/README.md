@@ -141,7 +141,7 @@ the fix that followed. Figures quote the tools' own reports.
 | [full-19-e3f4c81](full-19-e3f4c81.md) | every full-length case on both images at e3f4c81 | 9 pass, 9 known failures judged by row, 0 failed, identical output, full-18's summaries |
 | [cov-15-e3f4c81](cov-15-e3f4c81.md) | line coverage of the 63 CI cases at e3f4c81 | 96.7%, 126 of 126 runs pass |
 | [pnr-36-e3f4c81](pnr-36-e3f4c81.md) | both images of e3f4c81 (the arbiter's gap entry loaded in every decide cycle) | `make seeds` passes (seeds 1 and 4 at 92.01 and 92.75 MHz, seeds 2 and 3 miss at 88.68 and 87.71); `make upgrade-seeds` fails, committed seed 1 at 88.49 MHz on the engine's skid register, seed 3 meets every clock (91.69 MHz); `make cdc` passes; images match; placement picture of shipping seed 1 |
-| [ooc-19-ungated-states](ooc-19-ungated-states.md) | the engine out of context after the annex rule (245194f) and seven timing steps up to 81c43ba | 107.17, 106.34, 107.83 and 108.03 MHz against 120 at 81c43ba, 102.57 to 104.58 at e5d1473 (94.71 and 94.60 at e3f4c81); six new simulation checks each seen failing |
+| [ooc-19-ungated-states](ooc-19-ungated-states.md) | the engine out of context after the annex rule (245194f) and six timing steps up to 81c43ba | 107.17, 106.34, 107.83 and 108.03 MHz against 120 at 81c43ba, 102.57 to 104.58 at e5d1473 (94.71 and 94.60 at e3f4c81); six new simulation checks each seen failing |
 | [sim-14-edge-annex](sim-14-edge-annex.md) | `edge_annex_rate`, edge-level traffic at the rated input beside annexed orders, before and after 245194f | on a0c02c7 1,485 and 1,440 messages lost; on e5d1473 nothing lost at 22.8 and 22.9 cycles per message on both images |
 | [pnr-37-e5d1473](pnr-37-e5d1473.md) | both images of e5d1473 | `make seeds` fails: core 88.90, 89.37, 90.14, 93.84 MHz, seeds 1 and 3 on the stash's first-ID read; upgrade routes stopped in router1 for 81c43ba |
 | [cov-16-81c43ba](cov-16-81c43ba.md) | line coverage of the 64 CI cases at 81c43ba | 97.3%, 128 of 128 runs pass; every new engine and stash line reached |
