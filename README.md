@@ -87,9 +87,8 @@ started or parked frame across a core reset, an rx reset and a lost RX
 clock; a line goes down no earlier than LINK_SILENCE_US; an uncorrectable
 pending record is dropped by the flush, which pops the rest of its level
 from the tail; records on the ladder's edge levels skip the annex lookup
-while their side has no annex (since 245194f, while they have none of their
-own); and with the stash full a message on a
-stash order gives its entry to the order it evicts, while drain steps run
+unless they have an annex (completed by 245194f); and with the stash full a
+message on a stash order gives its entry to the order it evicts, while drain steps run
 beside a message stalled for space. Commit 7845979 gives the TX FIFO's core
 side a reset flip-flop of its own, 565a8e8 takes the compare of the flush's
 backward walk from a register (record ooc-17), and eb3475f puts a
