@@ -230,8 +230,8 @@ module engine #(
     reg  [5:0]   stash_gen;
     reg          stash_settling, stash_settling2;
     wire         search_free   = !search_active && !ex_st_req;
-    wire         stash_settled = !stash_write && !stash_remove && !drain_failed && !slot_freed && !retry_expired &&
-                                 !stash_settling && !stash_settling2;
+    wire         stash_change  = stash_write || stash_remove || drain_failed || slot_freed || retry_expired;
+    wire         stash_settled = !stash_change && !stash_settling && !stash_settling2;
 
     // PORT HAND-OFF
     // The port holds two requests (the register the controller reads and a
@@ -610,7 +610,7 @@ module engine #(
             search_key    <= d_search_id;
             search_entry  <= d_search_entry;
         end
-        stash_settling  <= stash_write || stash_remove || drain_failed || slot_freed || retry_expired;
+        stash_settling  <= stash_change;
         stash_settling2 <= stash_settling;
         if (stash_write || stash_remove)
             stash_gen <= stash_gen + 6'd1;
@@ -789,8 +789,7 @@ module engine #(
     reg       sim_stash_written;
 
     always @(posedge clk) begin
-        sim_stash_changed <= {sim_stash_changed[0],
-                              stash_write || stash_remove || drain_failed || slot_freed || retry_expired};
+        sim_stash_changed <= {sim_stash_changed[0], stash_change};
         sim_stash_written <= stash_write;
         if (!rst && check_armed && (sim_stash_changed != 2'b00 && (u_dispatch.take_drain || u_dispatch.take_aside) ||
                                     sim_stash_written && stash_write))
