@@ -106,7 +106,7 @@ loads the directory reads and the walk's masks by state, and gives execute
 its own copy of the port's skid flag, and 81c43ba registers the stash's
 first-ID index, which lets a drain start one cycle later after a stash
 change (records ooc-19, pnr-37); no operation takes longer once started.
-HEAD's RTL is 81c43ba's. Both images were routed at 81c43ba (record
+HEAD's RTL is 81c43ba's, except that 2569932 names a repeated expression of the engine as one wire, which changes no logic. Both images were routed at 81c43ba (record
 pnr-38), and the full-length runs, both netlist smoke tests, line coverage
 and the drift run ran on it (records full-20, netlist-12, cov-16,
 long-07).
@@ -283,7 +283,7 @@ long-07).
   resets as restarts, so no case has joiners across a P_CTRL restart. The
   latest interrupt fall that `link_silence_phase` allows includes 200 ns for the receiver and the
   crossing, a figure of ours that the documents do not give.
-- **Runs on the current RTL.** HEAD's RTL is 81c43ba's. On 81c43ba ran
+- **Runs on the current RTL.** HEAD's RTL is 81c43ba's, except that 2569932 names a repeated expression of the engine as one wire, which changes no logic. On 81c43ba ran
   both images' routes, `make cdc` and `make images` (record pnr-38), the
   full-length runs (full-20), line coverage (cov-16), both netlist smoke
   tests (netlist-12), the drift run (long-07), the engine out of context
@@ -295,7 +295,7 @@ long-07).
   on execute's loop variable `w`, which a combinational and a clocked loop
   share. Nothing reads the variable outside its loops. Separate loop
   variables would silence the warning, and were not written, so that the
-  routed RTL stays HEAD's.
+  routed RTL stays HEAD's in logic.
 - **Snapshot branches outside the top-level cases.** Moves queued while
   the cycler walks the stash or waits for the walk's last moves, and the
   stash scan of a queued order's lookup, are driven only by the snapshot
