@@ -2385,9 +2385,10 @@ quiet for 1 s. A live line therefore ends a frame at least once a second,
 and one lost or damaged heartbeat stretches the silence to 2 s. LINK_SILENCE_US
 resets to 2,500,000, which rides out one lost heartbeat with 0.5 s to spare
 and reports a dead line within 2.5 s. Silence is counted in whole
-microseconds from the end of the last good frame, so a line goes down between
-the limit and 1 us after it. A soft reset of an RX domain shows only as
-silence.
+microseconds from the end of the last good frame, which the count sees at
+most 200 ns after the frame's last byte at the pins (the FCS check and the
+crossing to ``clk50``), so a line goes down between the limit and 1 us after
+it. A soft reset of an RX domain shows only as silence.
 
 Polling
 ~~~~~~~

@@ -280,9 +280,7 @@ long-07).
   `disable_reading`. No case loses frames to an RX FIFO overflow during a
   disable, because the reference model has no model of the FIFOs' overflow,
   and the joiner check and `tools/run_summary.py` take only core and board
-  resets as restarts, so no case has joiners across a P_CTRL restart. The
-  latest interrupt fall that `link_silence_phase` allows includes 200 ns for the receiver and the
-  crossing, a figure of ours that the documents do not give.
+  resets as restarts, so no case has joiners across a P_CTRL restart.
 - **Runs on the current RTL.** HEAD's RTL is 81c43ba's, except that 2569932 names a repeated expression of the engine as one wire, which changes no logic. On 81c43ba ran
   both images' routes, `make cdc` and `make images` (record pnr-38), the
   full-length runs (full-20), line coverage (cov-16), both netlist smoke
