@@ -1,12 +1,15 @@
 import json
 import os
+from collections import Counter
 
+from .arbiter import message_op
+from .engine import Engine
 from .registers import OCC_THRESHOLD, STASH_THRESHOLD
 
 
 def register(gen):
-    """Directed cases of the order store with a full stash, of the ladder's edge levels and of
-    uncorrectable records met by the flush."""
+    """Directed cases of the order store with a full stash, of the ladder's edge levels, of annexed orders
+    at the rated input and of uncorrectable records met by the flush."""
 
     feed = gen.feed
 
@@ -259,6 +262,132 @@ def register(gen):
             live = edge_traffic(builder, partition, clusters, opening)
             builder.expect["p%d.outside_ladder" % partition] = len(opening)
             builder.expect["p%d.live_orders" % partition] = len(live) + len(opening)
+        builder.tail_ns = edge_tail_ns(builder, [0, 1])
+
+        builder.expect.update(gen.LINES_CLEAN)
+        builder.expect.update({"msgs_lost": 0, "ecc_fatal": 0})
+        return builder
+
+    # ANNEXED ORDERS AT THE RATED INPUT
+    # Amend-heavy traffic on orders outside the ladder or of quantity 2^24 and
+    # more, so that most messages meet a pending record with an annex. Each
+    # side uses two prices, 40 IDs share a partition, and 45-message frames run
+    # back to back on both lines for 2.5 ms inside the first interval. A raise
+    # wraps modulo 2^32. One that wraps to a lower quantity keeps the order's
+    # place, and one that wraps to zero is a protocol error.
+
+    def annex_traffic(builder, partition, clusters, prices, quantity):
+        """Rated traffic on the given prices, checked against the reference model."""
+        rng = builder.rng
+        pool = [clusters.random_id() for _ in range(40)]
+        live = {}
+        mix = Counter()
+
+        def next_message():
+            roll = rng.random()
+            idle = [order for order in pool if order not in live]
+            if roll < 0.10 and idle:
+                order = rng.choice(idle)
+                side = rng.randrange(2)
+                live[order] = [side, rng.choice(prices[side]), quantity()]
+                mix["add"] += 1
+                return feed.full_add(order, *live[order])
+            if roll < 0.15 and live:
+                order = rng.choice(sorted(live))
+                del live[order]
+                mix["delete"] += 1
+                return feed.full_delete(order)
+            if roll < 0.98 and live:
+                order = rng.choice(sorted(live))
+                side, price, qty = live[order]
+                if rng.random() < 0.05:
+                    live[order][2] = rng.randint(1, qty)
+                    mix["amend keeping place"] += 1
+                elif rng.random() < 0.5:
+                    live[order][1] = prices[side][1] if price == prices[side][0] else prices[side][0]
+                    mix["amend to the other price"] += 1
+                else:
+                    raised = (qty + rng.randint(1, 100)) & 0xFFFFFFFF
+                    if raised == 0:
+                        mix["raise wrapped to zero"] += 1
+                        return feed.full_amend(order, price, 0)
+                    live[order][2] = raised
+                    mix["raise" if raised > qty else "raise wrapped"] += 1
+                return feed.full_amend(order, *live[order][1:])
+            if roll < 0.99 and idle:
+                mix["amend of an idle ID"] += 1
+                return feed.full_amend(rng.choice(idle), prices[0][0], quantity())
+            if roll < 0.99 and live:
+                order = rng.choice(sorted(live))
+                mix["add of a live ID"] += 1
+                return feed.full_add(order, *live[order])
+            side = rng.randrange(2)
+            mix["unsupported"] += 1
+            return feed.full_message(0x09, rng.choice(pool), side, prices[side][0], 1)
+
+        traffic = builder.traffic[partition]
+        end_ns = traffic.t_ns + 2500000
+        while traffic.t_ns < end_ns:
+            traffic.packet([next_message() for _ in range(gen.RATED_PACKET)])
+        if traffic.t_ns > gen.first_seal_ns(builder, partition) - 100000:
+            raise RuntimeError("%s: the traffic runs into the first seal" % builder.name)
+
+        # Reference replay
+        engine = Engine(builder.configs[partition])
+        for seq, message in sorted(traffic.history.items()):
+            engine.apply(message_op(seq, message))
+        held = {order: [state.side, state.price, state.qty] for order, state in engine.live.items()}
+        errors = mix["raise wrapped to zero"] + mix["amend of an idle ID"] + mix["add of a live ID"]
+        if held != live or engine.counters["protocol_errors"] != errors:
+            raise RuntimeError("%s: the reference model ends p%d with another book or error count"
+                               % (builder.name, partition))
+        builder.expect["p%d.live_orders" % partition] = len(live)
+        builder.expect["p%d.outside_ladder" % partition] = engine.counters["outside_ladder"]
+
+    @gen.case("annex_outside_rate", "rated amend-heavy traffic on orders outside the ladder of their side, each "
+              "with an annex, on both partitions")
+    def annex_outside_rate(seed=76):
+        builder = gen.CaseBuilder("annex_outside_rate", seed, interval_cycles=(900000, 900000), tail_ns=None)
+        clusters = gen.Clusters(builder.rng)
+
+        # Partition 0 lies beyond index 0, partition 1 beyond index 4,095
+        for partition, offsets in ((0, (-9, -10)), (1, (5000, 5001))):
+            config = builder.configs[partition]
+            prices = {0: tuple(config.bid_base - offset for offset in offsets),
+                      1: tuple(config.ask_base + offset for offset in offsets)}
+            for side in (0, 1):
+                if not all(config.level(side, price)[1] for price in prices[side]):
+                    raise RuntimeError("annex_outside_rate: %s lie inside the ladder" % (prices[side],))
+            annex_traffic(builder, partition, clusters, prices, lambda: builder.rng.randint(1, 1000))
+        builder.tail_ns = edge_tail_ns(builder, [0, 1])
+
+        builder.expect.update(gen.LINES_CLEAN)
+        builder.expect.update({"msgs_lost": 0, "ecc_fatal": 0})
+        return builder
+
+    @gen.case("annex_qty_rate", "rated amend-heavy traffic inside both ladders on orders added with quantities "
+              "of 2^24 - 2 to 2^32 - 1, on both partitions")
+    def annex_qty_rate(seed=77):
+        builder = gen.CaseBuilder("annex_qty_rate", seed, interval_cycles=(900000, 900000), tail_ns=None)
+        clusters = gen.Clusters(builder.rng)
+        rng = builder.rng
+
+        # Equal shares of four groups. 0xFFFFFF needs no annex but is the
+        # quantity that a record with an annex stores, and 0xFFFFFE lies just
+        # below it.
+        groups = [(0xFFFFFE, 0xFFFFFE), (0xFFFFFF, 0xFFFFFF), (1 << 24, (1 << 24) + 999),
+                  (0xFFFFFFFD, 0xFFFFFFFF)]
+
+        def quantity():
+            return rng.randint(*rng.choice(groups))
+
+        for partition, indexes in ((0, (1, 2)), (1, (2000, 2001))):
+            config = builder.configs[partition]
+            prices = {side: tuple(gen.level_price(config, side, index) for index in indexes) for side in (0, 1)}
+            for side in (0, 1):
+                if [config.level(side, price) for price in prices[side]] != [(index, False) for index in indexes]:
+                    raise RuntimeError("annex_qty_rate: %s are not ladder indexes %s" % (prices[side], indexes))
+            annex_traffic(builder, partition, clusters, prices, quantity)
         builder.tail_ns = edge_tail_ns(builder, [0, 1])
 
         builder.expect.update(gen.LINES_CLEAN)
