@@ -6,6 +6,8 @@ module dispatch (
     input  wire         clk,
     input  wire         rst,
     input  wire         go,                 // table clear done
+    input  wire [31:0]  cfg_bid_base,
+    input  wire [31:0]  cfg_ask_base,
 
     // OPERATIONS
     input  wire         op_valid,
@@ -37,6 +39,7 @@ module dispatch (
 
     // WINDOW
     input  wire         win_room,
+    input  wire         win_room_pair,      // room for an annex entry and its message
     input  wire [2:0]   win_tail,
     input  wire [7:0]   win_id_valid,
     input  wire [255:0] win_ids,
@@ -53,6 +56,7 @@ module dispatch (
     output reg  [63:0]  out_seq,
     output wire [31:0]  out_hash,
     output reg          out_follower,
+    output reg          out_annex,          // annex entry ahead of its message
     output reg          out_st_valid,
     output reg          out_st_search,
     output reg  [5:0]   out_st_gen,
@@ -62,6 +66,7 @@ module dispatch (
 
     // DRAIN BESIDE A STALLED MESSAGE
     input  wire         space_wait,         // the head is stalled for space
+    input  wire         head_stalled,
     output reg          aside_valid,
     output reg  [31:0]  aside_id,
     output reg  [31:0]  aside_hash,
@@ -76,6 +81,7 @@ module dispatch (
     reg  [1:0] hash_wait;
     reg        turn_pop;
     reg        aside;                       // the ID being hashed is a drain for execute alone
+    reg        annex_sent;
 
     // HASH
     feistel #(.INVERSE(0)) u_hash (
@@ -116,6 +122,36 @@ module dispatch (
             if (win_id_valid[k] && win_ids[32 * k +: 32] == out_id)
                 follower = 1'b1;
     end
+
+    // ANNEX ENTRY
+    // An add or amend whose own terms need an annex goes into the window
+    // behind an entry that reads the annex's bucket pair, so the annex is
+    // known when the message reaches execute. An amend carries no side, so
+    // its price must lie outside both ladders. The tests are registered
+    // from out_price in the two hash cycles. The pair waits for room for
+    // both entries, because a message on an annexed order that went alone
+    // would hold the window longer and keep it full. While the head is
+    // stalled the message goes alone, because the pops and drain steps that
+    // free its space leave dispatch only from D_IDLE.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [32:0] bid_offset = {cfg_bid_base[31], cfg_bid_base} - {out_price[31], out_price};
+    wire [32:0] ask_offset = {out_price[31], out_price} - {cfg_ask_base[31], cfg_ask_base};
+    /* verilator lint_on UNUSEDSIGNAL */
+    reg  [20:0] bid_above, ask_above;       // offset bits above the ladder's twelve
+    reg         annex_want;
+    wire        bid_outside = bid_above != 21'd0;
+    wire        ask_outside = ask_above != 21'd0;
+
+    always @(posedge clk) begin
+        bid_above  <= bid_offset[32:12];
+        ask_above  <= ask_offset[32:12];
+        annex_want <= out_kind == OPK_STORE &&
+                      (out_type == `OP_ADD && (out_side ? ask_outside : bid_outside) ||
+                       out_type == `OP_AMEND && bid_outside && ask_outside ||
+                       (out_type == `OP_ADD || out_type == `OP_AMEND) && out_qty[31:24] != 8'd0);
+    end
+
+    wire annex_hint = annex_want && out_kind == OPK_STORE && !annex_sent && (win_room_pair || !head_stalled);
 
     always @(posedge clk) begin
         pop_valid    <= 1'b0;
@@ -162,8 +198,19 @@ module dispatch (
                 aside_valid <= 1'b1;
                 aside_id    <= out_id;
                 aside_hash  <= out_hash;
+            end else if (annex_hint) begin
+                if (win_room_pair) begin
+                    out_valid     <= 1'b1;
+                    out_annex     <= 1'b1;
+                    out_follower  <= follower;
+                    out_st_gen    <= stash_gen;
+                    out_st_valid  <= 1'b1;
+                    out_st_search <= 1'b0;
+                    annex_sent    <= 1'b1;
+                end
             end else begin
                 out_valid     <= 1'b1;
+                out_annex     <= 1'b0;
                 out_follower  <= follower;
                 out_st_gen    <= stash_gen;
                 out_st_valid  <= out_kind == OPK_NONE || stash_count == 7'd0;
@@ -172,11 +219,14 @@ module dispatch (
                     out_st_search <= 1'b1;
                     search_start  <= 1'b1;
                     search_id     <= out_id;
-                    search_entry  <= win_tail;
+                    search_entry  <= win_tail + {2'd0, annex_sent};
                 end
             end
-            aside <= 1'b0;
-            state <= D_IDLE;
+            if (aside || !annex_hint) begin
+                aside      <= 1'b0;
+                annex_sent <= 1'b0;
+                state      <= D_IDLE;
+            end
         end
 
         default:
@@ -192,6 +242,7 @@ module dispatch (
             state        <= D_IDLE;
             turn_pop     <= 1'b0;
             aside        <= 1'b0;
+            annex_sent   <= 1'b0;
             aside_valid  <= 1'b0;
             out_valid    <= 1'b0;
             pop_valid    <= 1'b0;

@@ -139,9 +139,9 @@ module engine #(
     wire         ex_ready, open_iv, drain_blocked;
     wire         drain_failed, slot_freed, retry_expired, stash_drainable;
     wire [5:0]   drain_failed_index;
-    wire         space_wait, aside_valid, aside_taken;
+    wire         space_wait, head_stalled, aside_valid, aside_taken;
     wire [31:0]  aside_id, aside_hash;
-    wire         d_valid, d_follower, d_st_valid, d_st_search;
+    wire         d_valid, d_follower, d_annex, d_st_valid, d_st_search;
     wire [1:0]   d_kind;
     wire [2:0]   d_type;
     wire         d_side;
@@ -153,7 +153,7 @@ module engine #(
     wire         d_search_start;
     wire [31:0]  d_search_id;
     wire [2:0]   d_search_entry;
-    wire         win_room, win_drain, win_pop_busy;
+    wire         win_room, win_room_pair, win_drain, win_pop_busy;
     wire [2:0]   win_tail;
     wire [7:0]   win_id_valid;
     wire [255:0] win_ids;
@@ -248,6 +248,8 @@ module engine #(
         .clk            (clk),
         .rst            (rst),
         .go             (ex_ready),
+        .cfg_bid_base   (cfg_bid_base),
+        .cfg_ask_base   (cfg_ask_base),
         .op_valid       (op_valid),
         .op_ready       (op_ready),
         .op_type        (op_type),
@@ -271,6 +273,7 @@ module engine #(
         .search_id      (d_search_id),
         .search_entry   (d_search_entry),
         .win_room       (win_room),
+        .win_room_pair  (win_room_pair),
         .win_tail       (win_tail),
         .win_id_valid   (win_id_valid),
         .win_ids        (win_ids),
@@ -286,12 +289,14 @@ module engine #(
         .out_seq        (d_seq),
         .out_hash       (d_hash),
         .out_follower   (d_follower),
+        .out_annex      (d_annex),
         .out_st_valid   (d_st_valid),
         .out_st_search  (d_st_search),
         .out_st_gen     (d_st_gen),
         .pop_valid      (d_pop_valid),
         .pop_level      (d_pop_level),
         .space_wait     (space_wait),
+        .head_stalled   (head_stalled),
         .aside_valid    (aside_valid),
         .aside_id       (aside_id),
         .aside_hash     (aside_hash),
@@ -311,10 +316,12 @@ module engine #(
         .in_seq              (d_seq),
         .in_hash             (d_hash),
         .in_follower         (d_follower),
+        .in_annex            (d_annex),
         .in_st_valid         (d_st_valid),
         .in_st_search        (d_st_search),
         .in_st_gen           (d_st_gen),
         .room                (win_room),
+        .room_pair           (win_room_pair),
         .tail_index          (win_tail),
         .id_valid            (win_id_valid),
         .ids                 (win_ids),
@@ -507,6 +514,7 @@ module engine #(
         .slot_freed          (slot_freed),
         .retry_expired       (retry_expired),
         .space_wait          (space_wait),
+        .head_stalled        (head_stalled),
         .aside_valid         (aside_valid),
         .aside_id            (aside_id),
         .aside_hash          (aside_hash),

@@ -136,6 +136,7 @@ module execute #(
 
     // DRAIN BESIDE A STALLED MESSAGE
     output wire         space_wait,         // the head is stalled for space
+    output wire         head_stalled,       // a message at the head waits for space
     input  wire         aside_valid,
     input  wire [31:0]  aside_id,
     input  wire [31:0]  aside_hash,
@@ -203,7 +204,7 @@ module execute #(
     localparam [2:0] O_REDUCE  = `SOP_REDUCE;
     localparam [2:0] O_DELETE  = `SOP_DELETE;
 
-    localparam [1:0] OPK_NONE = 2'd0, OPK_DRAIN = 2'd2;
+    localparam [1:0] OPK_NONE = 2'd0, OPK_STORE = 2'd1, OPK_DRAIN = 2'd2, OPK_ANNEX = 2'd3;
     localparam [2:0] FR_NONE = 3'd7;        // answer to a pop that carries no record
     localparam [1:0] RQ_READ = 2'd0, RQ_WRITE = 2'd1, RQ_PATCH = 2'd2;
 
@@ -386,7 +387,7 @@ module execute #(
         E_LOAD        = {G_NONE, 6'd3},
         E_FIXCOMP     = {G_POST, 6'd4},
         E_STASH       = {G_NONE, 6'd5},
-        E_STWAIT      = {G_NONE, 6'd6},
+        E_APRE        = {G_NONE, 6'd6},
         E_EVAL        = {G_NONE, 6'd7},
         E_SLOW        = {G_BATCH, 6'd8},
         E_BASE        = {G_BATCH, 6'd9},
@@ -801,6 +802,9 @@ module execute #(
     /* verilator lint_on UNUSEDSIGNAL */
     reg          an_have_free;
     reg          an_want_hidden;            // a pop looks for the annex of a hidden record
+    reg          an_prefetch;               // an annex entry, read by the window for the message behind it
+    reg          an_clean;                  // its window reads are complete, current and without ECC flags
+    reg          an_ready;                  // the annex of the next message is known
     wire [3:0]   an_match = annex_hit & ~(annex_hidden ^ {4{an_want_hidden}});
     wire [1:0]   an_way   = lowest_way(an_match);
     reg  [17:0]  an_free_first, an_free_last;
@@ -1138,6 +1142,12 @@ module execute #(
     reg [31:0] path_valid;
     reg [31:0] above_tip;                   // one-hot of walk_len + 1
 
+    // Decoded from walk_len in every cycle, so no state loads it. Every
+    // state that reads it comes at least a cycle after walk_len was last
+    // written, which a simulation check below confirms.
+    always @(posedge clk)
+        above_tip <= 32'd2 << walk_len;
+
     // Path entries in their own registers
     // No state reads the path at a variable step. The tip and the clean
     // entry are kept as they are written. The entry below the move is read
@@ -1386,7 +1396,7 @@ module execute #(
                       !mu_busy && !post_valid;
     // head_go leaves out a retire of this cycle, which idle_go excludes.
     wire head_can   = head_go && (!stalled || retry_ok);
-    wire pop_can    = pop_ready && !frec_valid;
+    wire pop_can    = pop_ready && !frec_valid && !an_ready;
     wire start_pop  = idle_go && pop_can && (!head_can || turn_pop);
     wire start_head = idle_go && head_can && !start_pop;
 
@@ -1396,6 +1406,7 @@ module execute #(
     // head's order lives only in st_data once its stash entry is vacated,
     // and a drain step would overwrite it.
     assign space_wait  = stalled && !retry_ok && !st_vacated && !cur_aside && !flush_busy;
+    assign head_stalled = stalled;
     wire   start_aside = idle_go && aside_valid && space_wait && !start_pop;
     assign aside_taken = start_aside;
 
@@ -1824,8 +1835,9 @@ module execute #(
                 if (head_kind == OPK_NONE) begin
                     state <= E_GAP;
                 end else begin
-                    cur_reread <= !head_fresh;
-                    state      <= E_LOAD;
+                    cur_reread  <= !head_fresh;
+                    an_prefetch <= head_kind == OPK_ANNEX;
+                    state       <= E_LOAD;
                 end
             end else if (start_aside) begin
                 cur_aside <= 1'b1;
@@ -1898,8 +1910,12 @@ module execute #(
             mu_slot[1] <= {head_bucket, 1'b1};
             mu_slot[2] <= {head_bucket ^ alt_mask(head_rem), 1'b0};
             mu_slot[3] <= {head_bucket ^ alt_mask(head_rem), 1'b1};
-            an_done    <= 1'b0;
-            an_found   <= 1'b0;
+            an_done    <= an_ready;
+            an_ready   <= 1'b0;
+            an_clean   <= !cur_reread && head_have == 4'b1111 && !head_many &&
+                          (head_comp_valid & (head_comp_corrected | head_comp_bad)) == 2'b00;
+            if (!an_ready)
+                an_found <= 1'b0;
             walk_annex <= 1'b0;
             wide_early <= 1'b0;
             leave_valid <= 1'b0;
@@ -1922,10 +1938,20 @@ module execute #(
                 st_known <= 1'b1;
                 st_hit_r <= 1'b1;
             end
-            if (!cur_reread && (head_comp_valid & (head_comp_corrected | head_comp_bad)) != 2'd0)
+            if (an_prefetch)
+                state <= E_APRE;
+            else if (!cur_reread && (head_comp_valid & (head_comp_corrected | head_comp_bad)) != 2'd0)
                 state <= E_FIXCOMP;
             else
                 state <= E_STASH;
+        end
+
+        // An annex entry leaves the window here, and E_AEVAL keeps what its
+        // reads found for the message behind it.
+        E_APRE[5:0]: begin
+            head_retire    <= 1'b1;
+            an_want_hidden <= 1'b0;
+            state          <= E_AEVAL;
         end
 
         // A corrected completion is written back in full before anything
@@ -1953,19 +1979,13 @@ module execute #(
                 end
         end
 
-        E_STASH[5:0]: begin
+        E_STASH[5:0]:
             if (st_known) begin
                 state <= E_EVAL;
-            end else begin
+            end else if (!st_req) begin
                 st_req    <= 1'b1;
                 st_req_id <= cur_id;
-                state     <= E_STWAIT;
             end
-        end
-
-        E_STWAIT[5:0]:
-            if (st_known)
-                state <= E_EVAL;
 
         // An incomplete lookup (more near tags than were completed, or the
         // alternate bucket skipped on a tag that did not hold the order) is
@@ -2087,7 +2107,8 @@ module execute #(
             anx_vclean <= is_clean(`SLOT_KS(rbuf[victim]));
             anx_vany   <= movable != 4'd0;
             early_go   <= 1'b0;
-            state      <= E_BASE;
+            an_ready   <= an_prefetch && an_clean && (an_match == 4'd0 || lk_full[an_way]);
+            state      <= an_prefetch ? E_IDLE : E_BASE;
         end
 
         // Registered decision, unless an annex must be looked up first
@@ -2343,7 +2364,6 @@ module execute #(
             walk_next   <= walk_annex ? anx_vslot[17:1] ^ alt_mask(anx_vrem) : ord_vslot[17:1] ^ alt_mask(ord_vrem);
             evict_slot  <= walk_annex ? anx_vslot : ord_vslot;
             path_valid  <= 32'd1;
-            above_tip   <= 32'd2;
             walk_len    <= 5'd0;
             walk_filled <= 1'b0;
             clean_seen  <= walk_annex ? anx_vclean : ord_vclean;
@@ -2430,7 +2450,6 @@ module execute #(
                 path[1]      <= {ord_alt[{wide_pair, deep[1]}], deep[0]};
                 path[2]      <= {wide_alt[deep], !wide_empty[{deep, 1'b0}]};
                 path_valid   <= 32'd7;
-                above_tip    <= 32'd4;
                 walk_len     <= 5'd1;
                 walk_filled  <= 1'b1;
                 walk_wide    <= 1'b1;
@@ -2485,7 +2504,6 @@ module execute #(
                 walk_tip   <= {walk_alt, pick1};
                 walk_next  <= walk_alt ^ rbuf_alt[{1'b0, pick1}];
                 path_valid <= path_valid | above_tip;
-                above_tip  <= {above_tip[30:0], 1'b0};
                 if (rbuf_clean[{1'b0, pick1}])
                     clean_seen <= 1'b1;
                 walk_len <= walk_len + 5'd1;
@@ -2994,6 +3012,8 @@ module execute #(
             stash_write         <= 1'b0;
             stash_remove        <= 1'b0;
             st_req              <= 1'b0;
+            an_ready            <= 1'b0;
+            an_prefetch         <= 1'b0;
             free_event          <= 1'b0;
             back_on             <= 1'b0;
             back_here           <= 1'b0;
@@ -3034,7 +3054,7 @@ module execute #(
             6'd3 : state_name = "LOAD";
             6'd4 : state_name = "FIXCOMP";
             6'd5 : state_name = "STASH";
-            6'd6 : state_name = "STWAIT";
+            6'd6 : state_name = "APRE";
             6'd7 : state_name = "EVAL";
             6'd8 : state_name = "SLOW";
             6'd9 : state_name = "BASE";
@@ -3408,7 +3428,7 @@ module execute #(
         E_LOAD[5:0]:       sim_gate_bits = E_LOAD[9:6];
         E_FIXCOMP[5:0]:    sim_gate_bits = E_FIXCOMP[9:6];
         E_STASH[5:0]:      sim_gate_bits = E_STASH[9:6];
-        E_STWAIT[5:0]:     sim_gate_bits = E_STWAIT[9:6];
+        E_APRE[5:0]:       sim_gate_bits = E_APRE[9:6];
         E_EVAL[5:0]:       sim_gate_bits = E_EVAL[9:6];
         E_SLOW[5:0]:       sim_gate_bits = E_SLOW[9:6];
         E_BASE[5:0]:       sim_gate_bits = E_BASE[9:6];
@@ -3490,15 +3510,24 @@ module execute #(
             back_here != (back_on && pop_level == back_level))
             $error("execute: back_here does not follow back_on and the pop's level in E_POP_CHECK");
 
+    // The walk's one-hot tip, decoded a cycle late
+    always @(posedge clk)
+        if (!rst && sim_reset_seen && state[5:0] == E_WALK_EVAL[5:0] && above_tip != 32'd2 << walk_len)
+            $error("execute: the walk's above_tip does not follow walk_len in E_WALK_EVAL");
+
     // Saturated quantity of a record with an annex
     // A record that has an annex stores the quantity 0xFFFFFF, or a skipped
     // lookup could have missed the annex. Every annex found for a pending
     // record, by a message or by the flush, is checked against it.
     always @(posedge clk)
         if (!rst && sim_reset_seen && !dir_gate && !mu_gate && !post_gate) begin
-            if (state == E_AEVAL && an_match != 4'd0 && rec_pending &&
+            if (state == E_AEVAL && !an_prefetch && an_match != 4'd0 && rec_pending &&
                     `SLOT_QTY24(rec_data) != 24'hFF_FFFF)
                 $error("execute: a lookup found an annex of a record whose quantity is not saturated");
+            if (state == E_DECIDE && an_done && an_found && rec_pending && `SLOT_QTY24(rec_data) != 24'hFF_FFFF)
+                $error("execute: an annex read ahead belongs to a record whose quantity is not saturated");
+            if (state == E_LOAD && an_ready && (head_kind != OPK_STORE || head_id != cur_id))
+                $error("execute: an annex read ahead is not followed by its own message");
             if (state == E_POP_AEVAL && an_match != 4'd0 && `SLOT_QTY24(pop_rec) != 24'hFF_FFFF)
                 $error("execute: the flush found an annex of a record whose quantity is not saturated");
             if (state == E_AWRITE && !act_an_free && act_qty != 24'hFF_FFFF)

@@ -17,10 +17,12 @@ module lookahead #(
     input  wire [63:0]  in_seq,
     input  wire [31:0]  in_hash,
     input  wire         in_follower,
+    input  wire         in_annex,           // reads the annex's bucket pair of the message behind it
     input  wire         in_st_valid,        // stash result known at entry (stash empty)
     input  wire         in_st_search,       // a search for this entry has started
     input  wire [5:0]   in_st_gen,
     output wire         room,
+    output wire         room_pair,
     output wire [2:0]   tail_index,
     output reg  [7:0]   id_valid,
     output wire [255:0] ids,
@@ -118,6 +120,9 @@ module lookahead #(
 
     localparam [1:0] OPK_NONE  = 2'd0;      // gap or other, no reads
     localparam [1:0] OPK_DRAIN = 2'd2;
+    localparam [1:0] OPK_ANNEX = 2'd3;
+
+    localparam [16:0] ANNEX_SALT = 17'h1A5A5;
 
     localparam [5:0] KS_CLEAN = 6'b010001;
 
@@ -145,6 +150,7 @@ module lookahead #(
     reg  [14:0]  e_rem      [0:7];
     reg  [131:0] e_op       [0:7];      // {type, side, price, qty, seq}
     reg  [7:0]   e_follower, e_stale, e_started, e_done, e_many, e_found_pending;
+    reg  [7:0]   e_id_kind;             // a message or drain step, whose ID later messages follow
     reg  [7:0]   e_go;                  // valid, and a gap, done, stale or a follower
     reg  [2:0]   e_phase    [0:7];
     reg  [5:0]   e_issue    [0:7];      // reads still to issue: tags of ways 0 to 3, completions 0 and 1
@@ -166,6 +172,7 @@ module lookahead #(
     reg  [134:0] comp_word  [0:15];     // {entry, completion}
 
     assign room       = count < DEPTH[3:0];
+    assign room_pair  = count < DEPTH[3:0] - 4'd1;
     assign tail_index = tail;
 
     integer e, i, j, k, n, r, u, c;         // loop indices, one per always block
@@ -179,7 +186,7 @@ module lookahead #(
 
     always @(*)
         for (i = 0; i < 8; i = i + 1)
-            id_valid[i] = e_valid[i] && e_kind[i] != OPK_NONE;
+            id_valid[i] = e_valid[i] && e_id_kind[i];
 
     reg drain_any;
 
@@ -498,10 +505,11 @@ module lookahead #(
         // new entry
         if (in_valid && room) begin
             e_valid[tail]         <= 1'b1;
-            e_kind[tail]          <= in_kind;
+            e_kind[tail]          <= in_annex ? OPK_ANNEX : in_kind;
+            e_id_kind[tail]       <= in_kind != OPK_NONE && !in_annex;
             e_id[tail]            <= in_id;
-            e_b1[tail]            <= in_hash[31:15];
-            e_b2[tail]            <= in_hash[31:15] ^ alt_mask(in_hash[14:0]);
+            e_b1[tail]            <= in_hash[31:15] ^ (in_annex ? ANNEX_SALT : 17'd0);
+            e_b2[tail]            <= in_hash[31:15] ^ (in_annex ? ANNEX_SALT : 17'd0) ^ alt_mask(in_hash[14:0]);
             e_rem[tail]           <= in_hash[14:0];
             e_op[tail]            <= {in_type, in_side, in_price, in_qty, in_seq};
             e_follower[tail]      <= in_follower && in_kind != OPK_NONE;
@@ -511,8 +519,8 @@ module lookahead #(
             e_go[tail]            <= in_kind == OPK_NONE || in_follower;
             e_many[tail]          <= 1'b0;
             e_found_pending[tail] <= 1'b0;
-            e_phase[tail]         <= in_kind == OPK_NONE || in_follower ? PH_IDLE : PH_PRIMARY;
-            e_issue[tail]         <= in_kind == OPK_NONE || in_follower ? 6'd0 : 6'b000011;
+            e_phase[tail]         <= in_kind == OPK_NONE || in_follower ? PH_IDLE : in_annex ? PH_ALTERNATE : PH_PRIMARY;
+            e_issue[tail]         <= in_kind == OPK_NONE || in_follower ? 6'd0 : in_annex ? 6'b001111 : 6'b000011;
             e_out[tail]           <= 3'd0;
             e_have[tail]          <= 4'd0;
             e_near[tail]          <= 4'd0;
@@ -559,8 +567,9 @@ module lookahead #(
 
         // phases
         // A message reads the alternate bucket unless a primary tag matches
-        // exactly. A pending record found in a full primary bucket also gets
-        // the alternate tags, because a sealed one needs a free slot.
+        // exactly, and an annex entry reads all four tags at once. A pending
+        // record found in a full primary bucket also gets the alternate tags,
+        // because a sealed one needs a free slot.
         for (e = 0; e < 8; e = e + 1)
             if (e_valid[e] && e_phase[e] != PH_IDLE && e_issue[e] == 6'd0 && e_out[e] == 3'd0) begin
                 case (e_phase[e])

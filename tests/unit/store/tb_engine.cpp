@@ -1096,6 +1096,30 @@ static int test_measure(const char *name, bool bus) {
                (unsigned long long)start);
     }
     bench.drain_intervals();
+
+    // The same on orders that need an annex: beyond the bid ladder's index
+    // 0, then of quantity 2^24 or more inside it.
+    const char *annex_labels[6] = {"add outside", "amend outside", "delete outside",
+                                   "add large", "amend large", "delete large"};
+    for (int kind = 0; kind < 6; kind++) {
+        const int n = 2000;
+        for (int i = 0; i < n; i++) {
+            uint32_t id = (kind < 3 ? 7000000 : 7100000) + i;
+            int32_t price = kind < 3 ? bench.model.bid_base + 10 + (i % 2) : bench.model.bid_base - (i % 64);
+            uint32_t qty = kind < 3 ? 100 : (1u << 24) + 100;
+            if (kind % 3 == 0) bench.ops.push_back(stream.make(1, id, 0, price, qty));
+            else if (kind % 3 == 1) bench.ops.push_back(stream.make(3, id, 0, kind < 3 ? price ^ 1 : price - 1, qty + 1));
+            else bench.ops.push_back(stream.make(2, id, 0, 0, 0));
+        }
+        uint64_t start = bench.cycle;
+        uint32_t mem_start = bench.dut->cnt_mem_ops;
+        bench.run_ops(0.0);
+        printf("  %s: %-20s %.1f cycles, %.1f SRAM words per op (from cycle %llu)\n", name, annex_labels[kind],
+               (double)(bench.cycle - start) / n, (double)(bench.dut->cnt_mem_ops - mem_start) / n,
+               (unsigned long long)start);
+        if (kind % 3 == 2)
+            bench.drain_intervals();
+    }
     bench.check_store();
     bench.print_states(name);
     failures += bench.failures;
