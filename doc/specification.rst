@@ -1462,9 +1462,18 @@ and the rated input there are 24.35 core cycles per message for everything.
      - 5
      - 4 reads, then w0 (clean compact, or freed)
    * - flush, record with quantity 0xFFFFFF
-     - 9 or 15
-     - 5, and an annex lookup of 4 (none found) or 7, and for an annex the
-       wide write of w1 and w2 and the annex freed
+     - 23 or 24
+     - 5, an annex lookup of 16, the wide write of w1 and w2, and an annex
+       found is freed
+   * - annex lookup read ahead by an annex entry
+     - 4 or 7
+     - 4 tag reads, 3 completing the annex
+   * - annex lookup by execute
+     - 16
+     - four full reads
+   * - annex write
+     - 1 to 4
+     - w0 to free it, w0 and w1 or w2 to change it, all four to make it
    * - snapshot, per slot
      - 1 or 4
      - tag read, and 3 more words of a clean order
@@ -1515,9 +1524,22 @@ moves by 0.2 cycles.
 
 The flush term assumes it runs at output line rate, 3.70 M records per second,
 at 5 cycles per record. A record at index 0 or 4,095 costs no more than
-any other unless it has an annex. A message or a pop on an order with an
-annex (outside the ladder, or of quantity 2^24 or more) adds an annex lookup,
-and no run measures a mix of such orders at the rated input. The rated input
+any other unless it has an annex. A message on an order with an annex
+(outside the ladder, or of quantity 2^24 or more) adds an annex lookup and an
+annex write, and so does a pop of such a record.
+
+Two CI cases put most messages of a rated input on orders with annexes
+(record sim-15). At the costs above, the mix of ``annex_outside_rate``, where
+90% of the messages meet a record with an annex, needs 17.2 words per
+message without annexes and 26.7 with them (an add 8 more, a delete 8, an
+amend 10). That is 110% of the 24.35 cycles that a message may take, so no
+schedule of the engine keeps that input while every annex lives in a slot of
+its own. The mix of ``annex_qty_rate``, where 43% of the messages meet one,
+needs about 21.8 words, 90% of the bus and above the 85% we take as the
+controller's limit below. Both cases lose input and are listed as known
+failures.
+
+The rated input
 therefore needs the bus 78% to 84% busy, and the book build leaves the least
 margin. The
 controller issues one word per cycle and the engine must overlap messages to
@@ -1687,6 +1709,9 @@ flush pop     the bucket of the level's head slot, read from the    one full
               lane
 drain step    both buckets of the first stash entry's ID          tags, then
                                                                   completion
+annex entry   both buckets of the annex of the message behind it  four tags,
+                                                                  then
+                                                                  completion
 ============  ==================================================  ===========
 
 A tag is near when it is within one bit of the wanted key and kind or holds
@@ -1709,7 +1734,8 @@ extra        tags of the alternate bucket                    done
 
 The extra phase runs only when the completion found the order pending in a
 full primary bucket, because a sealed record needs a free slot for the new
-open record. A drain step always reads both buckets.
+open record. A drain step always reads both buckets. An annex entry starts
+in the alternate phase with all four tags to read.
 
 Tags are read raw, so an exact match in the primary bucket can come from a
 flipped bit of a neighbour's tag. When the alternate tags were skipped and
@@ -1730,6 +1756,40 @@ those of the entry after it, then those of the lowest ring index. A message
 whose order ID equals that of an operation already in the window (a follower)
 issues no reads, because the earlier operation will change what it would
 read, and is read at execute like a stale one.
+
+Annex entries
+~~~~~~~~~~~~~
+
+An annex lookup after the message's own lookup would cost execute one read
+latency and 16 words in series. Dispatch therefore puts an annex entry into
+the window just ahead of a message whose own terms need an annex:
+
+- an add whose price lies outside the ladder of its side,
+- an amend whose price lies outside both ladders, because an amend carries
+  no side,
+- an add or amend of quantity 2^24 or more.
+
+The entry takes one of the window's five places, carries the message's order
+ID and reads the annex's bucket pair (primary bucket ``b1 ^ 17'h1A5A5``). An
+annex tag differs from the order's own kind and key in one bit, so it is near
+and the completion phase reads the annex in full. The entry is no follower of its own message and a later
+message never follows it. Dispatch sends the pair only when the window has
+room for both, and waits for that room, because a message on an annexed order
+that goes alone keeps the window full. While the head is stalled the message
+goes alone, because the pops and drain steps that free its space leave
+dispatch only between operations.
+
+Execute takes an annex entry in three states (``E_LOAD``, ``E_APRE`` and
+``E_AEVAL``) and an idle cycle. It keeps the annex, the free slots and the
+walk victim of the pair as ``E_AEVAL`` does after its own lookup, and retires
+the entry. No pop starts
+until the message behind it has started, and nothing else writes in between.
+The message then skips its own annex lookup. The entry's reads are used only
+when they are current (no stale bit, no follower), all four tags were read,
+at most two tags were near and no completion carries an ECC flag. Otherwise,
+and for a message that met an annex without an entry (a delete, an amend
+whose price lies inside the other side's ladder, an amend below 2^24 of an
+order with an annex), execute looks the annex up itself.
 
 The window is four deep because a message's reads take about 40 cycles at a
 bus of one word per cycle (three latencies and seven words) and execute takes
@@ -1862,9 +1922,10 @@ cycles of issue, and saves the move's own read and its latency. The single
 path alone took 3.9 read steps, 3.9 moves and 94 cycles per walk on the fill
 test of the store unit bench.
 
-Annex lookups and annex writes are also issued by execute and waited for.
-They occur only for prices outside the ladder and quantities of 2^24 or more,
-which are not part of the rated mixes.
+Annex writes are issued by execute and waited for, and so are the annex
+lookups that no annex entry read ahead (see Annex entries) and those of the
+flush's pops. A lookup by execute reads the four slots of the pair in full
+and costs about 32 cycles.
 
 Controller ordering
 ~~~~~~~~~~~~~~~~~~~
