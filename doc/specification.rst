@@ -1772,19 +1772,20 @@ the window just ahead of a message whose own terms need an annex:
 The entry takes one of the window's five places, carries the message's order
 ID and reads the annex's bucket pair (primary bucket ``b1 ^ 17'h1A5A5``). An
 annex tag differs from the order's own kind and key in one bit, so it is near
-and the completion phase reads the annex in full. The entry is no follower of its own message and a later
-message never follows it. Dispatch sends the pair only when the window has
-room for both, and waits for that room, because a message on an annexed order
-that goes alone keeps the window full. While the head is stalled the message
-goes alone, because the pops and drain steps that free its space leave
-dispatch only between operations.
+and the completion phase reads the annex in full. An entry follows an earlier
+message on its order like any operation, but no message follows an entry, its
+own message included. Dispatch sends the pair only when the window has room
+for both, and waits for that room, because a message on an annexed order that
+goes alone keeps the window full. While the head is stalled the message goes
+alone, because the pops and drain steps that free its space leave dispatch
+only between operations.
 
 Execute takes an annex entry in three states (``E_LOAD``, ``E_APRE`` and
 ``E_AEVAL``) and an idle cycle. It keeps the annex, the free slots and the
 walk victim of the pair as ``E_AEVAL`` does after its own lookup, and retires
-the entry. No pop starts
-until the message behind it has started, and nothing else writes in between.
-The message then skips its own annex lookup. The entry's reads are used only
+the entry. No pop starts until the message behind it has started, and
+nothing else writes in between. The message then skips its own annex
+lookup. The entry's reads are used only
 when they are current (no stale bit, no follower), all four tags were read,
 at most two tags were near and no completion carries an ECC flag. Otherwise,
 and for a message that met an annex without an entry (a delete, an amend

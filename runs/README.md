@@ -151,3 +151,8 @@ the fix that followed. Figures quote the tools' own reports.
 | [pnr-38-81c43ba](pnr-38-81c43ba.md) | both images of 81c43ba (the stash's first-ID index registered) | `make seeds` passes with all four seeds (core 92.59, 96.62, 92.09, 91.85 MHz); `make upgrade-seeds` passes (core 96.80, 89.74, 91.03, 90.77 MHz); `make cdc` and `make images` pass; placement picture of shipping seed 1 |
 | [sim-15-annex-rate](sim-15-annex-rate.md) | `annex_outside_rate` and `annex_qty_rate`, rated traffic on orders with annexes, before and after the annex entries of 75a6230 | still lost input on both images: 3,510 and 1,080 messages at 53.0 and 34.7 cycles per message (3,645 and 3,780 before), 495 and 360 at 30.8 and 31.1 (2,205 each before); the outside mix needs 110% of the bus |
 | [ooc-20-annex-entries](ooc-20-annex-entries.md) | the engine out of context through the annex entries, five steps | 104.58, 112.85, 107.63 and 113.28 MHz at 75a6230 against 120; seeds 1 and 3 below 81c43ba's |
+| [cov-17-75a6230](cov-17-75a6230.md) | line coverage of the 66 CI cases at 75a6230 | 97.4%, 128 of 132 runs pass and the two annex cases lose input as listed; every line of the annex entries reached |
+| [full-21-75a6230](full-21-75a6230.md) | every full-length case on both images at 75a6230 | 9 pass, 9 known failures, 0 failed, identical output; every figure of full-20 |
+| [long-08-75a6230](long-08-75a6230.md) | the 1.1 s drift run at 75a6230 | passes with every figure of long-07 |
+| [netlist-13-75a6230](netlist-13-75a6230.md) | `basic` on the synthesized shipping and upgrade netlists of 75a6230 | both pass, byte-identical to the RTL runs |
+| [pnr-39-75a6230](pnr-39-75a6230.md) | both images of 75a6230 (annex entries) | `make seeds` passes (core 90.07, 88.51, 86.46, 96.79 MHz); upgrade seed 1 meets at 92.19 MHz, seeds 2 to 4 stopped in router1, so `make upgrade-seeds` fails; `make cdc` and `make images` pass; placement picture of shipping seed 1 |
