@@ -33,11 +33,11 @@ faults run side by side, longest first, on one budget of cores
 (`CHECK_JOBS` for the checks and faults, `SIM_JOBS` for the simulation runs
 at the start, 6 and 9 on a 15-core machine). A clean clone of commit
 75a6230 passed all 15 checks and caught all 10 active faults in 737 s
-beside eight place-and-route runs, one of 81c43ba did the same in 717 s
+beside eight place-and-route runs, one of 0c9df82 (the same RTL) did the
+same in 661 s with nothing else running, one of 81c43ba in 717 s
 beside eight place-and-route runs and two simulation runs, one of a95edfc
-(the same RTL) did the same in 543 s with nothing else running, and one of
-2004b4c (RTL of e3f4c81) did the same in 583 s beside four place-and-route
-runs. A clean clone of 1d278aa took 381 s of checks
+(81c43ba's RTL) in 543 s with nothing else running, and one of 2004b4c
+(RTL of e3f4c81) in 583 s beside four place-and-route runs. A clean clone of 1d278aa took 381 s of checks
 on the whole machine with nothing else running. Record ci-01 gives the time of each check. Other targets,
 run outside CI:
 
