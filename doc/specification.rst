@@ -1783,9 +1783,8 @@ only between operations.
 Execute takes an annex entry in three states (``E_LOAD``, ``E_APRE`` and
 ``E_AEVAL``) and an idle cycle. It keeps the annex, the free slots and the
 walk victim of the pair as ``E_AEVAL`` does after its own lookup, and retires
-the entry. No pop starts until the message behind it has started, and
-nothing else writes in between. The message then skips its own annex
-lookup. The entry's reads are used only
+the entry. While the annex waits for its message no pop starts, and nothing
+else writes in between. The message then skips its own annex lookup. The entry's reads are used only
 when they are current (no stale bit, no follower), all four tags were read,
 at most two tags were near and no completion carries an ECC flag. Otherwise,
 and for a message that met an annex without an entry (a delete, an amend
