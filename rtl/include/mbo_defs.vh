@@ -47,6 +47,9 @@
 `define SOP_REDUCE    3'b100
 `define SOP_DELETE    3'b101
 
+// ANNEX HASHING
+`define ANNEX_SALT    17'h1A5A5     // primary bucket of an annex is b1 ^ ANNEX_SALT
+
 // PARTITION COUNTERS, word i at partition offset 0x80 + 4*i
 `define CNT_RXA_FRAMES      0
 `define CNT_RXB_FRAMES      1

@@ -195,7 +195,7 @@ module execute #(
     localparam [1:0] K_HIDDEN = `KIND_HIDDEN;
     localparam [1:0] K_ANNEX  = `KIND_ANNEX;
 
-    localparam [16:0] ANNEX_SALT = 17'h1A5A5;  // primary bucket of an annex is b1 ^ ANNEX_SALT
+    localparam [16:0] ANNEX_SALT = `ANNEX_SALT;
 
     localparam [2:0] O_ABSENT  = 3'b000;   // base state only
     localparam [2:0] O_CLEAN   = `SOP_CLEAN;

@@ -1,5 +1,7 @@
 // Engine window: the operations between dispatch and the end of execute, and their SRAM reads.
 
+`include "mbo_defs.vh"
+
 module lookahead #(
     parameter DEPTH = 5                     // ring entries in use at most, execute's own included
 ) (
@@ -121,8 +123,6 @@ module lookahead #(
     localparam [1:0] OPK_NONE  = 2'd0;      // gap or other, no reads
     localparam [1:0] OPK_DRAIN = 2'd2;
     localparam [1:0] OPK_ANNEX = 2'd3;
-
-    localparam [16:0] ANNEX_SALT = 17'h1A5A5;
 
     localparam [5:0] KS_CLEAN = 6'b010001;
 
@@ -508,8 +508,8 @@ module lookahead #(
             e_kind[tail]          <= in_annex ? OPK_ANNEX : in_kind;
             e_id_kind[tail]       <= in_kind != OPK_NONE && !in_annex;
             e_id[tail]            <= in_id;
-            e_b1[tail]            <= in_hash[31:15] ^ (in_annex ? ANNEX_SALT : 17'd0);
-            e_b2[tail]            <= in_hash[31:15] ^ (in_annex ? ANNEX_SALT : 17'd0) ^ alt_mask(in_hash[14:0]);
+            e_b1[tail]            <= in_hash[31:15] ^ (in_annex ? `ANNEX_SALT : 17'd0);
+            e_b2[tail]            <= in_hash[31:15] ^ (in_annex ? `ANNEX_SALT : 17'd0) ^ alt_mask(in_hash[14:0]);
             e_rem[tail]           <= in_hash[14:0];
             e_op[tail]            <= {in_type, in_side, in_price, in_qty, in_seq};
             e_follower[tail]      <= in_follower && in_kind != OPK_NONE;
