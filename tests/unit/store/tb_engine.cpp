@@ -1051,6 +1051,16 @@ static int test_measure(const char *name, bool bus) {
     bench.reset();
     bench.wait_init();
 
+    // Runs the queued operations and prints their cycles and SRAM words each
+    auto timed = [&](const char *label, int n) {
+        uint64_t start = bench.cycle;
+        uint32_t mem_start = bench.dut->cnt_mem_ops;
+        bench.run_ops(0.0);
+        printf("  %s: %-20s %.1f cycles, %.1f SRAM words per op (from cycle %llu)\n", name, label,
+               (double)(bench.cycle - start) / n, (double)(bench.dut->cnt_mem_ops - mem_start) / n,
+               (unsigned long long)start);
+    };
+
     const char *labels[4] = {"add", "amend keeping place", "amend moving", "delete"};
     int failures = 0;
     for (int kind = 0; kind < 4; kind++) {
@@ -1062,11 +1072,7 @@ static int test_measure(const char *name, bool bus) {
             else if (kind == 2) bench.ops.push_back(stream.make(3, id, 0, bench.model.bid_base - (i % 64) - 1, 60));
             else bench.ops.push_back(stream.make(2, id, 0, 0, 0));
         }
-        uint64_t start = bench.cycle;
-        uint32_t mem_start = bench.dut->cnt_mem_ops;
-        bench.run_ops(0.0);
-        printf("  %s: %-20s %.1f cycles, %.1f SRAM words per op (from cycle %llu)\n", name, labels[kind],
-               (double)(bench.cycle - start) / n, (double)(bench.dut->cnt_mem_ops - mem_start) / n, (unsigned long long)start);
+        timed(labels[kind], n);
         // Every kind starts from clean orders.
         bench.pop_cycles = 0;
         bench.pop_count = 0;
@@ -1088,12 +1094,7 @@ static int test_measure(const char *name, bool bus) {
             else if (kind == 1) bench.ops.push_back(stream.make(3, id, 0, price - 1, 100));
             else bench.ops.push_back(stream.make(2, id, 0, 0, 0));
         }
-        uint64_t start = bench.cycle;
-        uint32_t mem_start = bench.dut->cnt_mem_ops;
-        bench.run_ops(0.0);
-        printf("  %s: %-20s %.1f cycles, %.1f SRAM words per op (from cycle %llu)\n", name, pending_labels[kind],
-               (double)(bench.cycle - start) / n, (double)(bench.dut->cnt_mem_ops - mem_start) / n,
-               (unsigned long long)start);
+        timed(pending_labels[kind], n);
     }
     bench.drain_intervals();
 
@@ -1111,12 +1112,7 @@ static int test_measure(const char *name, bool bus) {
             else if (kind % 3 == 1) bench.ops.push_back(stream.make(3, id, 0, kind < 3 ? price ^ 1 : price - 1, qty + 1));
             else bench.ops.push_back(stream.make(2, id, 0, 0, 0));
         }
-        uint64_t start = bench.cycle;
-        uint32_t mem_start = bench.dut->cnt_mem_ops;
-        bench.run_ops(0.0);
-        printf("  %s: %-20s %.1f cycles, %.1f SRAM words per op (from cycle %llu)\n", name, annex_labels[kind],
-               (double)(bench.cycle - start) / n, (double)(bench.dut->cnt_mem_ops - mem_start) / n,
-               (unsigned long long)start);
+        timed(annex_labels[kind], n);
         if (kind % 3 == 2)
             bench.drain_intervals();
     }
