@@ -111,7 +111,9 @@ Commit 75a6230 lets dispatch put an annex entry into the window ahead of an
 add or amend whose own terms need an annex, so the window reads the annex
 before the message reaches execute, and decodes the walk's `above_tip` from
 `walk_len` (records sim-15, ooc-20); messages without an annex take what
-they took. HEAD's RTL is 75a6230's. Both images were routed at 75a6230
+they took. HEAD's RTL is 75a6230's in logic: 79e2d90 moves the annex salt
+into `mbo_defs.vh`, and the synthesized engine is cell-for-cell the same.
+Both images were routed at 75a6230
 (record pnr-39), and the full-length runs, both netlist smoke tests, line
 coverage and the drift run ran on it (records full-21, netlist-13, cov-17,
 long-08).
@@ -297,7 +299,8 @@ long-08).
   disable, because the reference model has no model of the FIFOs' overflow,
   and the joiner check and `tools/run_summary.py` take only core and board
   resets as restarts, so no case has joiners across a P_CTRL restart.
-- **Runs on the current RTL.** HEAD's RTL is 75a6230's. On 75a6230 ran
+- **Runs on the current RTL.** HEAD's RTL is 75a6230's in logic (79e2d90
+  only moves a constant into a shared header). On 75a6230 ran
   both images' routes, `make cdc` and `make images` (record pnr-39), the
   full-length runs (full-21), line coverage (cov-17), both netlist smoke
   tests (netlist-13), the drift run (long-08), the engine out of context
