@@ -1529,15 +1529,15 @@ any other unless it has an annex. A message on an order with an annex
 annex write, and so does a pop of such a record.
 
 Two CI cases put most messages of a rated input on orders with annexes
-(record sim-15). At the costs above, the mix of ``annex_outside_rate``, where
-90% of the messages meet a record with an annex, needs 17.2 words per
-message without annexes and 26.7 with them (an add 8 more, a delete 8, an
-amend 10). That is 110% of the 24.35 cycles that a message may take, so no
-schedule of the engine keeps that input while every annex lives in a slot of
-its own. The mix of ``annex_qty_rate``, where 43% of the messages meet one,
-needs about 21.8 words, 90% of the bus and above the 85% we take as the
-controller's limit below. Both cases lose input and are listed as known
-failures.
+(records sim-15 and sim-16). At the costs above, the mix of
+``annex_outside_rate``, where 90% of the messages meet a record with an
+annex, needs 17.2 words per message without annexes and 26.7 with them (an
+add 8 more, a delete 8, an amend 10), and the RTL takes 26.5. That is 109%
+of the 24.35 cycles that a message may take, so no schedule of the engine
+keeps that input while every annex lives in a slot of its own, and the case
+loses input and is listed as a known failure. The mix of
+``annex_qty_rate``, where 43% of the messages meet one, needs about 21.8
+words and takes 21.9 to 22.1, 90% of the bus, and keeps the rated input.
 
 The rated input
 therefore needs the bus 78% to 84% busy, and the book build leaves the least

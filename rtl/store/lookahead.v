@@ -1017,14 +1017,14 @@ module lookahead #(
         for (c = 0; c < 8; c = c + 1)
             if (!rst && sim_reset_seen && pickable[c] != (e_valid[c] && e_issue[c] != 6'd0))
                 $error("lookahead: pickable[%0d] is not the entry's valid and issue bits", c);
-        // A forwarded patch must find in an answered completion the link
-        // that the controller assumes it replaces.
         // Reads taken by a patch's decision were taken before the patch, and
         // the request register is changed in the decision's cycle, on the
         // premise that the port takes nothing from lookahead in either cycle.
         if (!rst && sim_reset_seen && (post_valid || pq_valid) && req_valid && req_ready)
             $error("lookahead: the port took a read in a patch's post or decision cycle");
-        // The head's completions carry every link forwarded to them.
+        // A forwarded patch must find in an answered completion the link
+        // that the controller assumes it replaces, and the head's completions
+        // carry every link forwarded to them.
         for (c = 0; c < 8; c = c + 1) begin
             if (!rst && sim_reset_seen && fwd_can[c] && e_chave[c][fwd_c1[c]] &&
                     (pq_link ? (ov_next_v[c] ? sim_next[c] : comp_word[{c[2:0], fwd_c1[c]}][107:90])
@@ -1050,7 +1050,8 @@ module lookahead #(
 
     // SIMULATION ONLY: LOOKUP LATENCY PROFILE
     // With +out=DIR, each partition appends to DIR/lookahead_profile.txt the
-    // cycles from an operation's entry into the window to its last read, for
+    // patches forwarded, and the cycles from an operation's entry into the
+    // window to its last read, for
     // lookups that ended in the primary bucket, that read the alternate tags,
     // and that took the extra phase, and how many of those cycles the entry
     // spent at the head. Synthesis never sees this block.
@@ -1063,6 +1064,7 @@ module lookahead #(
     reg [63:0] prof_head_sum [0:2];
     reg [63:0] prof_max [0:2];
     reg [63:0] prof_head_wait [0:7];
+    reg [63:0] prof_forwards;
     integer    prof_entry, prof_class, prof_file;
     reg [8*256-1:0] prof_dir;
 
@@ -1071,6 +1073,7 @@ module lookahead #(
         prof_timed     = 8'd0;
         prof_alternate = 8'd0;
         prof_extra     = 8'd0;
+        prof_forwards  = 64'd0;
         for (prof_class = 0; prof_class < 3; prof_class = prof_class + 1) begin
             prof_count[prof_class]    = 64'd0;
             prof_sum[prof_class]      = 64'd0;
@@ -1083,6 +1086,8 @@ module lookahead #(
     /* verilator lint_off BLKSEQ */
     always @(posedge clk) begin
         prof_cycle = prof_cycle + 64'd1;
+        if (!rst && fwd_can != 8'd0)
+            prof_forwards = prof_forwards + 64'd1;
         for (prof_entry = 0; prof_entry < 8; prof_entry = prof_entry + 1) begin
             if (prof_timed[prof_entry] && e_phase[prof_entry] == PH_ALTERNATE)
                 prof_alternate[prof_entry] = 1'b1;
@@ -1117,6 +1122,7 @@ module lookahead #(
             prof_file = $fopen($sformatf("%0s/lookahead_profile.txt", prof_dir), "a");
             if (prof_file != 0) begin
                 $fdisplay(prof_file, "%m");
+                $fdisplay(prof_file, "patches forwarded %0d", prof_forwards);
                 for (prof_class = 0; prof_class < 3; prof_class = prof_class + 1)
                     $fdisplay(prof_file, "%0s lookups %0d cycles %0d at_head %0d max %0d",
                               prof_class == 0 ? "primary" : prof_class == 1 ? "alternate" : "extra",
