@@ -1529,15 +1529,15 @@ any other unless it has an annex. A message on an order with an annex
 annex write, and so does a pop of such a record.
 
 Two CI cases put most messages of a rated input on orders with annexes
-(records sim-15 and sim-16). At the costs above, the mix of
-``annex_outside_rate``, where 90% of the messages meet a record with an
-annex, needs 17.2 words per message without annexes and 26.7 with them (an
-add 8 more, a delete 8, an amend 10), and the RTL takes 26.5. That is 109%
-of the 24.35 cycles that a message may take, so no schedule of the engine
-keeps that input while every annex lives in a slot of its own, and the case
-loses input and is listed as a known failure. The mix of
-``annex_qty_rate``, where 43% of the messages meet one, needs about 21.8
-words and takes 21.9 to 22.1, 90% of the bus, and keeps the rated input.
+(record sim-15). At the costs above, the mix of ``annex_outside_rate``, where
+90% of the messages meet a record with an annex, needs 17.2 words per
+message without annexes and 26.7 with them (an add 8 more, a delete 8, an
+amend 10). That is 110% of the 24.35 cycles that a message may take, so no
+schedule of the engine keeps that input while every annex lives in a slot of
+its own. The mix of ``annex_qty_rate``, where 43% of the messages meet one,
+needs about 21.8 words, 90% of the bus and above the 85% we take as the
+controller's limit below. Both cases lose input and are listed as known
+failures.
 
 The rated input
 therefore needs the bus 78% to 84% busy, and the book build leaves the least
@@ -1770,10 +1770,9 @@ the window just ahead of a message whose own terms need an annex:
 - an add or amend of quantity 2^24 or more.
 
 The entry takes one of the window's five places, carries the message's order
-ID and reads the annex's bucket pair (primary bucket ``b1 ^ 17'h1A5A5``). Its
-tags are tested against the annex kind and the order's key, so an annex tag
-is near even with one bit flipped, and the completion phase reads the annex
-in full. An entry follows an earlier
+ID and reads the annex's bucket pair (primary bucket ``b1 ^ 17'h1A5A5``). An
+annex tag differs from the order's own kind and key in one bit, so it is near
+and the completion phase reads the annex in full. An entry follows an earlier
 message on its order like any operation, but no message follows an entry, its
 own message included. Dispatch sends the pair only when the window has room
 for both, and waits for that room, because a message on an annexed order that
@@ -1788,26 +1787,9 @@ the entry. While the annex waits for its message no pop starts, and nothing
 else writes in between. The message then skips its own annex lookup. The entry's reads are used only
 when they are current (no stale bit, no follower), all four tags were read,
 at most two tags were near and no completion carries an ECC flag. Otherwise,
-and for a message that met an annex without an entry, execute looks the
-annex up itself.
-
-Dispatch also puts an annex entry ahead of any other message (a delete, an
-amend whose price lies inside the other side's ladder, an amend below 2^24)
-on an order that has an open annex, as far as an annex hint table tells. The
-table has 512 entries in one block RAM, indexed by the ID's low nine bits,
-each holding the other 23 bits of the ID and a flag. Execute writes it for
-every message that looked an annex up or needs one, with the flag set when
-the order keeps or gets an open annex and clear when it does not, and for
-every pop that frees the annex of a record that was not hidden, with the
-flag clear. Dispatch reads it in the message's two hash cycles. A message
-that follows an operation in the window gets no entry from a hint, because
-execute would repeat the entry's reads anyway. A hint is only a prediction:
-an entry ahead of a message whose order has no annex finds none, and the
-message then costs the entry's four tag reads and three cycles of execute,
-and an order whose hint was overwritten by another ID of the same index, or
-not yet written, is looked up by execute as before. The table is cleared
-after reset and with every table clear, and gives no hint until that is
-done.
+and for a message that met an annex without an entry (a delete, an amend
+whose price lies inside the other side's ladder, an amend below 2^24 of an
+order with an annex), execute looks the annex up itself.
 
 The window is four deep because a message's reads take about 40 cycles at a
 bus of one word per cycle (three latencies and seven words) and execute takes
@@ -1824,14 +1806,11 @@ a later write returns old data, and the window must not use it. Every write
 and link patch that execute posts is therefore compared, by bucket
 (``slot[17:1]``), with the two buckets of every undecided operation in the
 window, the one waiting at its head included, and with the records of the pop
-lane. A match sets that operation's stale bit a cycle later, and holds the
-operation from execute until then, unless the operation has issued no read
-yet, because its reads will then see the write. This compare is the engine's write log. It covers every
+lane. A match sets that operation's stale bit,
+unless the operation has issued no read yet, because its reads will then see
+the write. This compare is the engine's write log. It covers every
 allocation, free, move, hide, pop and patch, because each of them is a write
 to a slot of some bucket.
-
-A link patch (see Link patches below) is decided a cycle later and marks an
-operation stale only where forwarding it cannot keep the operation current.
 
 When a stale operation or a follower reaches execute, execute reads the four
 slots of its two buckets in full itself, 16 words in one batch that goes
@@ -1845,48 +1824,6 @@ spread uniformly over 131,072, so an unrelated write hits one of the eight
 watched buckets with a probability of about 1 in 16,000, and re-reads come
 from real dependences, such as a later message on an order whose record an
 earlier one changed, moved or linked to.
-
-Link patches
-~~~~~~~~~~~~
-
-A link patch changes the previous or next field of one record and the check
-bits in its word 0, and nothing that a lookup decides on. Most patches hit
-the record of an order whose message waits in the window, because the
-orders of a level are each other's neighbours, and with every such patch
-marking its operation stale, amend-heavy traffic on a few busy levels was
-re-read at execute for most of its messages (47 cycles per amend in the
-store bench's ``edge_rate`` at 75a6230, 15 since). Lookahead therefore keeps
-an operation current through a patch of a slot in its bucket pair in three
-cases:
-
-- it has not issued a read of the slot, so it reads the slot after the
-  patch;
-- the slot is one of its completions and the port has not taken that read:
-  the read then takes word 0 as well (mask ``1111``), because the tag's
-  check bits are old;
-- the slot is one of its completions and the port has taken that read: the
-  read returns the slot as it was before the patch, with matching check
-  bits, and the new link is kept beside the completion and laid over it on
-  the way to execute. The tag's check bits stay old, which nothing reads
-  once the slot is complete.
-
-A tag of the slot that has been read or issued without a completion, an
-override already held for the operation's other completion, an
-uncorrectable completion, or a bucket pair whose two buckets are the same
-leave the operation stale as before.
-
-The patch is decided from registers a cycle after its post. The port takes
-nothing from lookahead in the post's cycle, because execute posts then, nor
-in the decision's cycle, because lookahead pauses it, so the reads taken by
-the decision were taken before the patch and the decision can still change
-the mask of a completion in the request register. Operations that forward
-write their links a cycle later, the lowest one into distributed RAM with
-one write port, and any other goes stale then, which needs two operations to
-have completed the same slot. An operation that forwards is held from
-execute until its link is written, a cycle after the stale marks. Simulation checks that a forwarded patch finds the link it
-replaces in an answered completion, that a fresh head's completion carries
-every link forwarded to it, and that the port takes no read in a patch's
-post or decision cycle.
 
 Dispatch starts a stash search for an operation as it enters lookahead, when
 the stash is not empty and the search unit is idle, and the result arrives in

@@ -64,11 +64,6 @@ module dispatch (
     output reg          pop_valid,
     output reg  [12:0]  pop_level,
 
-    // ANNEX HINTS FROM EXECUTE
-    input  wire         hint_wr_valid,      // a message or pop has settled whether its order has an open annex
-    input  wire         hint_wr_set,        // it has one
-    input  wire [31:0]  hint_wr_id,
-
     // DRAIN BESIDE A STALLED MESSAGE
     input  wire         space_wait,         // the head is stalled for space
     input  wire         head_stalled,
@@ -156,52 +151,7 @@ module dispatch (
                        (out_type == `OP_ADD || out_type == `OP_AMEND) && out_qty[31:24] != 8'd0);
     end
 
-    // ANNEX HINTS
-    // Execute writes, for each message that met or made an annex and for
-    // each pop that freed an open one, whether the order has an open annex
-    // now. The table is direct-mapped on the ID's low nine bits and holds
-    // the rest of the ID, so a hint names its order exactly. A message on
-    // an order with a hint goes behind an annex entry too, unless it
-    // follows an operation in the window, whose annex read would be
-    // repeated by execute anyway. A missing or lost hint only leaves the
-    // annex to execute's own lookup. The table is read on op_id in every
-    // cycle, so the word of a taken message is in hint_q in its first hash
-    // cycle, and the test is registered in its second. The table is
-    // cleared after reset and whenever the engine clears the hash table, and
-    // gives no hint until that is done.
-    reg  [23:0] hint_mem [0:511];           // {open annex, ID bits 31:9}
-    reg  [23:0] hint_q, hint_r;
-    reg  [8:0]  hint_clear;
-    reg         hint_clean;
-    reg         annex_known, follower_q;
-
-    wire        hint_we   = !hint_clean || hint_wr_valid;
-    wire [8:0]  hint_addr = hint_clean ? hint_wr_id[8:0] : hint_clear;
-    wire [23:0] hint_data = hint_clean ? {hint_wr_set, hint_wr_id[31:9]} : 24'd0;
-
-    always @(posedge clk) begin
-        if (hint_we)
-            hint_mem[hint_addr] <= hint_data;
-        hint_q <= hint_mem[op_id[8:0]];
-    end
-
-    always @(posedge clk) begin
-        hint_r <= hint_q;
-        if (state == D_HASH && hash_wait == 2'd0) begin
-            annex_known <= hint_clean && hint_r[23] && hint_r[22:0] == out_id[31:9];
-            follower_q  <= follower;
-        end
-        if (rst || !go && hint_clean) begin
-            hint_clear <= 9'd0;
-            hint_clean <= 1'b0;
-        end else if (!hint_clean) begin
-            hint_clear <= hint_clear + 9'd1;
-            hint_clean <= hint_clear == 9'd511;
-        end
-    end
-
-    wire annex_hint = (annex_want || annex_known && !follower_q) && out_kind == OPK_STORE && !annex_sent &&
-                      (win_room_pair || !head_stalled);
+    wire annex_hint = annex_want && out_kind == OPK_STORE && !annex_sent && (win_room_pair || !head_stalled);
 
     always @(posedge clk) begin
         pop_valid    <= 1'b0;
@@ -210,24 +160,17 @@ module dispatch (
             out_valid <= 1'b0;
 
         case (state)
-        D_IDLE: begin
-            // Loaded in every idle cycle but the one in which the window
-            // takes the last operation, and without the take decision, which
-            // would turn the constants into a decoded reset. A drain is
-            // taken only while no message waits, so its type is zero, and a
-            // drain beside the window does not use it.
-            if (!out_valid) begin
-                out_type  <= op_valid ? op_type : 3'd0;
-                hash_wait <= 2'd1;
-            end
+        D_IDLE:
             if (take_op) begin
                 turn_pop  <= 1'b1;
                 out_kind  <= store_type ? OPK_STORE : OPK_NONE;
+                out_type  <= op_type;
                 out_side  <= op_side;
                 out_id    <= op_id;
                 out_price <= op_price;
                 out_qty   <= op_qty;
                 out_seq   <= op_seq;
+                hash_wait <= 2'd1;
                 state     <= store_type ? D_HASH : D_SEND;
             end else if (take_pop) begin
                 turn_pop  <= 1'b0;
@@ -236,10 +179,11 @@ module dispatch (
             end else if (take_drain || take_aside) begin
                 aside     <= take_aside;
                 out_kind  <= OPK_DRAIN;
+                out_type  <= 3'd0;
                 out_id    <= stash_first_id;
+                hash_wait <= 2'd1;
                 state     <= D_HASH;
             end
-        end
 
         D_HASH: begin
             hash_wait <= hash_wait - 2'd1;

@@ -185,7 +185,6 @@ module engine #(
     wire [3:0]   la_req_mask;
     wire [35:0]  la_req_word0;
     wire [5:0]   la_req_tag;
-    wire         la_req_pause;
     wire         ex_req_valid, ex_req_ready;
     wire [1:0]   ex_req_kind;
     wire [17:0]  ex_req_slot;
@@ -245,9 +244,6 @@ module engine #(
     wire [16:0]  ex_post_bucket;
     wire         post_seen = ex_post_offer && ex_req_ready;
 
-    wire         hint_wr_valid, hint_wr_set;
-    wire [31:0]  hint_wr_id;
-
     dispatch u_dispatch (
         .clk            (clk),
         .rst            (rst),
@@ -299,9 +295,6 @@ module engine #(
         .out_st_gen     (d_st_gen),
         .pop_valid      (d_pop_valid),
         .pop_level      (d_pop_level),
-        .hint_wr_valid  (hint_wr_valid),
-        .hint_wr_set    (hint_wr_set),
-        .hint_wr_id     (hint_wr_id),
         .space_wait     (space_wait),
         .head_stalled   (head_stalled),
         .aside_valid    (aside_valid),
@@ -358,18 +351,12 @@ module engine #(
         .open_iv             (open_iv),
         .post_valid          (post_seen),
         .post_bucket         (ex_post_bucket),
-        .post_patch          (ex_req_kind == RQ_PATCH),
-        .post_way            (ex_req_slot[0]),
-        .post_link           (ex_req_link),
-        .post_old            (ex_req_old),
-        .post_new            (ex_req_new),
         .req_valid           (la_req_valid),
         .req_ready           (la_req_ready),
         .req_slot            (la_req_slot),
         .req_mask            (la_req_mask),
         .req_word0           (la_req_word0),
         .req_tag             (la_req_tag),
-        .req_pause           (la_req_pause),
         .rsp_valid           (rq_valid),
         .rsp_tag             (rq_tag),
         .rsp_entry_ahead     (rsp_tag[5:3]),
@@ -550,9 +537,6 @@ module engine #(
         .frec_stamp          (frec_stamp),
         .frec_outside        (frec_outside),
         .frec_level_empty    (frec_level_empty),
-        .hint_wr_valid       (hint_wr_valid),
-        .hint_wr_set         (hint_wr_set),
-        .hint_wr_id          (hint_wr_id),
         .mv_valid            (mv_valid),
         .mv_id               (mv_id),
         .mv_from             (mv_from),
@@ -691,9 +675,9 @@ module engine #(
     // itself, so synthesis keeps it apart and it can be placed beside
     // execute's sequencer, whose every gated register waits on it.
     assign ex_req_ready = !skid_copy;
-    assign la_req_ready = out_free && !ex_req_valid && !la_req_pause;
+    assign la_req_ready = out_free && !ex_req_valid;
 
-    wire         port_push = out_free && ex_req_valid || la_req_valid && la_req_ready;
+    wire         port_push = out_free && (ex_req_valid || la_req_valid);
     wire         port_pop  = req_valid && req_ready;
     wire [1:0]   in_kind   = ex_req_valid ? ex_req_kind  : RQ_READ;
     wire [17:0]  in_slot   = ex_req_valid ? ex_req_slot  : la_req_slot;

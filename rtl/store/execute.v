@@ -164,11 +164,6 @@ module execute #(
     output reg          frec_outside,
     output reg          frec_level_empty,
 
-    // ANNEX HINTS, TO DISPATCH
-    output reg          hint_wr_valid,      // whether the order has an open annex is settled
-    output reg          hint_wr_set,
-    output reg  [31:0]  hint_wr_id,
-
     // MOVES OF CLEAN ORDERS
     output reg          mv_valid,
     output reg  [31:0]  mv_id,
@@ -1702,7 +1697,6 @@ module execute #(
         ecc_used_corrected <= 1'b0;
         ecc_used_fatal     <= 1'b0;
         mv_valid           <= 1'b0;
-        hint_wr_valid      <= 1'b0;
         live_up            <= 1'b0;
         live_down          <= 1'b0;
 
@@ -2174,12 +2168,6 @@ module execute #(
                     cnt_outside_ladder <= cnt_outside_ladder + 32'd1;
                 act_an_hide   <= an_found && rec_sealed;
                 act_an_write  <= dq_an_create || an_open;
-                // The order keeps or gets an open annex exactly when its new
-                // state needs one. Dispatch is told for every message that
-                // looked an annex up or needs one.
-                hint_wr_valid <= !cur_drain && (an_done || dq_needs_annex);
-                hint_wr_set   <= dq_needs_annex;
-                hint_wr_id    <= cur_id;
                 act_an_free   <= an_open && !dq_needs_annex;
                 act_an_create <= dq_an_create;
                 act_an_slot   <= !dq_an_create ? an_slot : an_first_ok ? an_free_first : an_free_last;
@@ -2907,13 +2895,7 @@ module execute #(
             state <= an_found ? E_POP_AFREE : E_POP_DIRW;
         end
 
-        // A pop that frees the annex of a record that was not hidden leaves
-        // its order without an open annex. A hidden record's order may have
-        // an open record with an annex of its own.
         E_POP_AFREE[5:0]: if (post_go) begin
-            hint_wr_valid <= !is_hidden(`SLOT_KS(pop_rec));
-            hint_wr_set   <= 1'b0;
-            hint_wr_id    <= frec_id;
             an_found      <= 1'b0;
             post_valid    <= 1'b1;
             post_kind     <= RQ_WRITE;
@@ -3041,7 +3023,6 @@ module execute #(
             ecc_used_corrected  <= 1'b0;
             ecc_used_fatal      <= 1'b0;
             mv_valid            <= 1'b0;
-            hint_wr_valid       <= 1'b0;
             cnt_protocol_errors <= 32'd0;
             live_up             <= 1'b0;
             live_down           <= 1'b0;

@@ -61,11 +61,6 @@ module lookahead #(
     // ENGINE WRITES
     input  wire         post_valid,
     input  wire [16:0]  post_bucket,
-    input  wire         post_patch,         // a link patch of one slot
-    input  wire         post_way,           // the way bit of the slot written or patched
-    input  wire         post_link,          // 1 next, 0 previous
-    input  wire [17:0]  post_old,
-    input  wire [17:0]  post_new,
 
     // SRAM READS
     output reg          req_valid,
@@ -74,7 +69,6 @@ module lookahead #(
     output reg  [3:0]   req_mask,
     output reg  [35:0]  req_word0,
     output reg  [5:0]   req_tag,
-    output wire         req_pause,          // the port may take no read in this cycle
     input  wire         rsp_valid,
     input  wire [5:0]   rsp_tag,
     input  wire [2:0]   rsp_entry_ahead,    // entry of the response a cycle before rsp_valid
@@ -170,19 +164,6 @@ module lookahead #(
     reg  [1:0]   e_comp     [0:7];      // completions issued
     reg  [1:0]   e_ccorr    [0:7];
     reg  [1:0]   e_cbad     [0:7];
-    reg  [1:0]   e_chave    [0:7];      // completions answered
-    reg  [5:0]   e_iss      [0:7];      // reads issued, as e_issue
-    reg  [1:0]   e_cacc     [0:7];      // completions taken by the port
-    reg  [1:0]   e_cfull    [0:7];      // completions to read with word 0
-    reg  [7:0]   e_hold;                // a post in its bucket pair is being decided, see PATCH FORWARDING
-    reg  [7:0]   e_wait;                // a forwarded link is being written
-    wire         sel_full;              // the picked completion reads word 0 as well
-    reg  [7:0]   fwd_can, fwd_keep, fwd_c1, fwd_full;
-    reg  [7:0]   fq_can, fq_c1, fq_take;
-    reg  [7:0]   ov_prev_v, ov_next_v;  // link overrides of a completion
-    reg  [7:0]   ov_comp;
-    reg  [17:0]  ov_next    [0:7];
-    reg  [17:0]  ov_prev    [0:7];
     reg  [7:0]   e_st_valid, e_st_pending, e_st_hit;
     reg  [5:0]   e_st_gen   [0:7];
     reg  [5:0]   e_st_index [0:7];
@@ -194,7 +175,7 @@ module lookahead #(
     assign room_pair  = count < DEPTH[3:0] - 4'd1;
     assign tail_index = tail;
 
-    integer e, i, j, k, n, r, u, c, f, m;   // loop indices, one per always block
+    integer e, i, j, k, n, r, u, c;         // loop indices, one per always block
 
     genvar g;
     generate
@@ -360,8 +341,6 @@ module lookahead #(
             req_valid <= 1'b1;
         else if (req_ready)
             req_valid <= 1'b0;
-        if (req_valid && req_tag[2:1] == 2'b10 && fwd_full[req_tag[5:3]] && fwd_c1[req_tag[5:3]] == req_tag[0])
-            req_mask <= 4'b1111;
         if (load_req) begin
             req_tag <= {sel_pop[0] ? {2'd0, sel_next[0]} : sel_entry[0], sel_read[0]};
             if (sel_pop[0]) begin
@@ -370,7 +349,7 @@ module lookahead #(
                 req_word0 <= 36'd0;
             end else begin
                 req_slot  <= {sel_bucket, sel_way[0][0]};
-                req_mask  <= !sel_read[0][2] ? 4'b0001 : sel_full ? 4'b1111 : 4'b1110;
+                req_mask  <= sel_read[0][2] ? 4'b1110 : 4'b0001;
                 req_word0 <= tag_word[{sel_entry[0], sel_way[0]}];
             end
         end
@@ -392,16 +371,14 @@ module lookahead #(
     // tag's difference from the wanted kind and key, and the tests of its
     // kind and state field alone, are registered in that same cycle from the
     // controller's response, so the near test starts at the difference
-    // instead of at the response register and the remainder. The wanted
-    // kind is the annex for an annex entry and the order for any other, so
-    // that a tag with one bit flipped is near in both.
+    // instead of at the response register and the remainder.
     reg  [17:0] rsp_diff;
     reg         rsp_empty, rsp_code, rsp_order;
 
     always @(posedge clk) begin
         rsp_rem   <= e_rem[rsp_entry_ahead];
         rsp_diff  <= {rsp_tag_ahead[21:20], rsp_tag_ahead[15:0]} ^
-                     {e_kind[rsp_entry_ahead] == OPK_ANNEX, 1'b1, rsp_alt_ahead, e_rem[rsp_entry_ahead]};
+                     {2'b01, rsp_alt_ahead, e_rem[rsp_entry_ahead]};
         rsp_empty <= rsp_tag_ahead[21:16] == 6'd0;
         rsp_code  <= valid_code(rsp_tag_ahead[21:16]);
         rsp_order <= rsp_tag_ahead[21:20] == 2'b01;
@@ -520,102 +497,6 @@ module lookahead #(
             else
                 pickable[u] <= pick_rest[u];
 
-    // PATCH FORWARDING
-    // A link patch changes one link field of a record and the check bits in
-    // its word 0, and nothing that a lookup decides on. An entry that has
-    // read in the patched bucket therefore stays current in three cases
-    // instead of going stale:
-    // - it has not issued a read of the patched slot, so it reads the slot
-    //   after the patch;
-    // - the slot is one of its completions and the port has not taken that
-    //   read: the read then takes word 0 as well (mask 1111), because the
-    //   tag's check bits are old;
-    // - the slot is one of its completions and the port has taken that
-    //   read: the read returns the slot as it was before the patch, with
-    //   matching check bits, and the new link is kept beside the completion
-    //   and laid over it on the way to execute. The tag's check bits stay
-    //   old, which nothing reads once the slot is complete: lookahead
-    //   issues no further read of it, and execute completes only slots
-    //   that it holds as tags.
-    // A tag of the slot that has been read or issued, an override already
-    // held for the entry's other completion, an uncorrectable completion,
-    // or a bucket pair whose two buckets are the same leave the entry stale
-    // as before.
-    //
-    // The patch is decided from registers a cycle after its post (an entry
-    // that enters the window in the post's cycle has issued no read, so the
-    // bucket compare made for the stale marks serves it too). The port
-    // takes nothing from lookahead in the post's cycle, because execute
-    // posts then, nor in the decision's cycle, because lookahead pauses it.
-    // So the reads taken by the decision were taken before the patch, and
-    // the decision can still change the mask of a completion in the request
-    // register. Entries that forward write their links a cycle later, the
-    // lowest one into distributed RAM with one write port, and any other
-    // goes stale then, which needs two entries to have completed the same
-    // slot. Every entry that has read in the bucket of any post is held
-    // from execute in the next cycle, when it is marked stale or kept, and
-    // an entry that forwards until its link is written.
-    reg         pq_valid, pq_link, pq_way;
-    reg  [17:0] pq_old, pq_new;
-    reg  [7:0]  pq_m1, pq_m2;           // the post's bucket is the entry's primary, alternate
-
-    reg         fwd_m1, fwd_m2, fwd_h0, fwd_h1, fwd_ok;
-    reg  [1:0]  fwd_way;
-    reg         fq_any, fq_link;
-    reg  [2:0]  fq_entry;
-    assign req_pause = pq_valid;
-    reg  [17:0] fq_new;
-
-    always @(*) begin
-        for (f = 0; f < 8; f = f + 1) begin
-            fwd_m1      = pq_m1[f];
-            fwd_m2      = pq_m2[f];
-            fwd_way     = {fwd_m2, pq_way};
-            fwd_h0      = e_comp[f][0] && e_cand0[f] == fwd_way;
-            fwd_h1      = e_comp[f][1] && e_cand1[f] == fwd_way;
-            fwd_ok      = pq_valid && e_valid[f] && !e_stale[f] && fwd_m1 != fwd_m2;
-            fwd_c1[f]   = fwd_h1;
-            fwd_full[f] = fwd_ok && (fwd_h0 && !e_cacc[f][0] || fwd_h1 && !e_cacc[f][1]);
-            fwd_can[f]  = fwd_ok && (fwd_h0 && e_cacc[f][0] && !(e_chave[f][0] && e_cbad[f][0]) ||
-                                     fwd_h1 && e_cacc[f][1] && !(e_chave[f][1] && e_cbad[f][1])) &&
-                          !(fq_can[f] ? fq_c1[f] != fwd_h1 : (ov_prev_v[f] || ov_next_v[f]) && ov_comp[f] != fwd_h1);
-            fwd_keep[f] = fwd_ok && !e_iss[f][{1'b0, fwd_way}] || fwd_full[f];
-        end
-        fq_take = 8'd0;
-        for (f = 0; f < 8; f = f + 1)
-            if (fq_can[f] && fq_take == 8'd0)
-                fq_take[f] = 1'b1;
-    end
-
-    // a completion loaded into the request register in this cycle
-    assign sel_full = (sel_read[0][0] ? e_cfull[sel_entry[0]][1] : e_cfull[sel_entry[0]][0]) ||
-                    fwd_full[sel_entry[0]] && fwd_c1[sel_entry[0]] == sel_read[0][0];
-
-    always @(posedge clk) begin
-        pq_valid <= post_valid && post_patch && !rst;
-        pq_link  <= post_link;
-        pq_way   <= post_way;
-        for (m = 0; m < 8; m = m + 1) begin
-            pq_m1[m] <= post_bucket == e_b1[m];
-            pq_m2[m] <= post_bucket == e_b2[m];
-        end
-        pq_old   <= post_old;
-        pq_new   <= post_new;
-        fq_can   <= rst ? 8'd0 : fwd_can;
-        fq_c1    <= fwd_c1;
-        fq_link  <= pq_link;
-        fq_new   <= pq_new;
-        if (fq_any && fq_link)
-            ov_next[fq_entry] <= fq_new;
-        if (fq_any && !fq_link)
-            ov_prev[fq_entry] <= fq_new;
-    end
-
-    always @(*) begin
-        fq_any   = fq_can != 8'd0;
-        fq_entry = {(fq_take & 8'hF0) != 8'd0, (fq_take & 8'hCC) != 8'd0, (fq_take & 8'hAA) != 8'd0};
-    end
-
     // ENTRY STATE
 
     always @(posedge clk) begin
@@ -646,12 +527,6 @@ module lookahead #(
             e_exact[tail]         <= 4'd0;
             e_empty[tail]         <= 4'd0;
             e_comp[tail]          <= 2'd0;
-            e_chave[tail]         <= 2'd0;
-            e_iss[tail]           <= 6'd0;
-            e_cacc[tail]          <= 2'd0;
-            e_cfull[tail]         <= 2'd0;
-            ov_prev_v[tail]       <= 1'b0;
-            ov_next_v[tail]       <= 1'b0;
             e_st_valid[tail]      <= in_st_valid;
             e_st_pending[tail]    <= in_st_search;
             e_st_hit[tail]        <= 1'b0;
@@ -666,25 +541,12 @@ module lookahead #(
             e_st_index[st_entry]   <= st_index;
         end
 
-        // stale marks, a cycle after the post, and patches forwarded instead
-        for (e = 0; e < 8; e = e + 1) begin
-            e_hold[e] <= post_valid && e_valid[e] && e_started[e] &&
-                         (post_bucket == e_b1[e] || post_bucket == e_b2[e]);
-            e_wait[e] <= fwd_can[e];
-            if (e_valid[e] && (e_hold[e] && !fwd_keep[e] && !fwd_can[e] || fq_can[e] && !fq_take[e])) begin
+        // stale marks
+        for (e = 0; e < 8; e = e + 1)
+            if (post_valid && e_valid[e] && e_started[e] && (post_bucket == e_b1[e] || post_bucket == e_b2[e])) begin
                 e_stale[e] <= 1'b1;
                 e_go[e]    <= 1'b1;
             end
-            if (fwd_full[e])
-                e_cfull[e][fwd_c1[e]] <= 1'b1;
-            if (fq_take[e]) begin
-                ov_comp[e] <= fq_c1[e];
-                if (fq_link)
-                    ov_next_v[e] <= 1'b1;
-                else
-                    ov_prev_v[e] <= 1'b1;
-            end
-        end
 
         // responses
         for (e = 0; e < 8; e = e + 1)
@@ -696,10 +558,7 @@ module lookahead #(
             e_exact[rsp_entry][rsp_way] <= rsp_exact && rsp_order;
             e_empty[rsp_entry][rsp_way] <= rsp_empty;
         end
-        if (req_valid && req_ready && req_tag[2:1] == 2'b10)
-            e_cacc[req_tag[5:3]][req_tag[0]] <= 1'b1;
         if (rsp_ring && rsp_tag[2]) begin
-            e_chave[rsp_entry][rsp_tag[0]] <= 1'b1;
             e_ccorr[rsp_entry][rsp_tag[0]] <= rsp_corrected;
             e_cbad[rsp_entry][rsp_tag[0]]  <= rsp_uncorrectable;
             if (comp_pending)
@@ -886,7 +745,6 @@ module lookahead #(
         for (e = 0; e < 8; e = e + 1)
             if (issue_grant[e]) begin
                 e_issue[e]   <= e_issue[e] & ~first_issue[e];
-                e_iss[e]     <= e_iss[e] | first_issue[e];
                 e_started[e] <= 1'b1;
             end
 
@@ -898,8 +756,6 @@ module lookahead #(
             count        <= 4'd0;
             e_valid      <= 8'd0;
             e_go         <= 8'd0;
-            e_hold       <= 8'd0;
-            e_wait       <= 8'd0;
             e_st_pending <= 8'd0;
             p_valid      <= 1'b0;
             p_phase      <= PP_IDLE;
@@ -919,11 +775,11 @@ module lookahead #(
     // A retire asked for in this cycle already counts, because execute
     // looks again in the next cycle.
     assign head_valid  = e_valid[head] && !head_retire;
-    assign head_fresh  = e_valid[head] && !head_retire && !e_hold[head] && !e_wait[head] &&
-                         (e_kind[head] == OPK_NONE || e_done[head] && !e_stale[head] && !e_follower[head]);
-    assign head_redo   = e_valid[head] && !head_retire && !e_hold[head] && !e_wait[head] && e_kind[head] != OPK_NONE &&
+    assign head_fresh  = e_valid[head] && !head_retire && (e_kind[head] == OPK_NONE ||
+                         e_done[head] && !e_stale[head] && !e_follower[head]);
+    assign head_redo   = e_valid[head] && !head_retire && e_kind[head] != OPK_NONE &&
                          (e_stale[head] || e_follower[head]);
-    assign head_go     = (e_go & ~e_hold & ~e_wait & head_hot) != 8'd0;
+    assign head_go     = (e_go & head_hot) != 8'd0;
     assign head_kind   = e_kind[head];
     assign head_st_valid = e_st_valid[head];
     assign head_st_gen   = e_st_gen[head];
@@ -957,10 +813,6 @@ module lookahead #(
         head_comp_valid_q     <= e_comp[head];
         head_comp_way_q       <= {e_cand1[head], e_cand0[head]};
         head_comp_data_q      <= {comp_word[{head, 1'b1}], comp_word[{head, 1'b0}]};
-        if (ov_next_v[head])
-            head_comp_data_q[135 * ov_comp[head] + 90 +: 18] <= ov_next[head];
-        if (ov_prev_v[head])
-            head_comp_data_q[135 * ov_comp[head] + 72 +: 18] <= ov_prev[head];
         head_comp_corrected_q <= e_ccorr[head];
         head_comp_bad_q       <= e_cbad[head];
         head_many_q           <= e_many[head];
@@ -988,14 +840,9 @@ module lookahead #(
 `ifndef SYNTHESIS
     reg         sim_reset_seen;
     reg [134:0] sim_p_data;                 // the lane's record, loaded only when taken
-    reg [17:0]  sim_next [0:7];             // links forwarded to each entry
-    reg [17:0]  sim_prev [0:7];
-    reg         sim_head_seen;              // the head was fresh in the previous cycle
-    reg [2:0]   sim_last_head;
 
     // the tag tests as made from the response register and the remainder
-    wire [17:0] sim_diff  = {rsp_word0[26:25], rsp_word0[20:5]} ^
-                            {e_kind[rsp_entry] == OPK_ANNEX, 1'b1, rsp_way[1], rsp_rem};
+    wire [17:0] sim_diff  = {rsp_word0[26:25], rsp_word0[20:5]} ^ {2'b01, rsp_way[1], rsp_rem};
     wire        sim_empty = rsp_ks == 6'd0;
     wire        sim_near  = !sim_empty && ((sim_diff & (sim_diff - 18'd1)) == 18'd0 || !valid_code(rsp_ks));
     wire        sim_exact = sim_diff == 18'd0 && valid_code(rsp_ks);
@@ -1006,8 +853,6 @@ module lookahead #(
     always @(posedge clk) begin
         if (rst)
             sim_reset_seen <= 1'b1;
-        sim_head_seen <= head_fresh;
-        sim_last_head <= head;
         if (p_phase == PP_DECIDE && p_listed && n_valid && n_done && n_slot == p_head && !n_stale)
             sim_p_data <= n_data;
         if (p_phase == PP_READ_WAIT && rsp_valid && rsp_tag == 6'b000110)
@@ -1017,29 +862,6 @@ module lookahead #(
         for (c = 0; c < 8; c = c + 1)
             if (!rst && sim_reset_seen && pickable[c] != (e_valid[c] && e_issue[c] != 6'd0))
                 $error("lookahead: pickable[%0d] is not the entry's valid and issue bits", c);
-        // Reads taken by a patch's decision were taken before the patch, and
-        // the request register is changed in the decision's cycle, on the
-        // premise that the port takes nothing from lookahead in either cycle.
-        if (!rst && sim_reset_seen && (post_valid || pq_valid) && req_valid && req_ready)
-            $error("lookahead: the port took a read in a patch's post or decision cycle");
-        // A forwarded patch must find in an answered completion the link
-        // that the controller assumes it replaces, and the head's completions
-        // carry every link forwarded to them.
-        for (c = 0; c < 8; c = c + 1) begin
-            if (!rst && sim_reset_seen && fwd_can[c] && e_chave[c][fwd_c1[c]] &&
-                    (pq_link ? (ov_next_v[c] ? sim_next[c] : comp_word[{c[2:0], fwd_c1[c]}][107:90])
-                             : (ov_prev_v[c] ? sim_prev[c] : comp_word[{c[2:0], fwd_c1[c]}][89:72])) != pq_old)
-                $error("lookahead: a forwarded patch does not find the link it replaces in the completion");
-            if (fwd_can[c] && pq_link)
-                sim_next[c] <= pq_new;
-            if (fwd_can[c] && !pq_link)
-                sim_prev[c] <= pq_new;
-        end
-        if (!rst && sim_reset_seen && head_fresh && head_comp_valid_q[ov_comp[head]] &&
-                (ov_next_v[head] && head_comp_data_q[135 * ov_comp[head] + 90 +: 18] != sim_next[head] ||
-                 ov_prev_v[head] && head_comp_data_q[135 * ov_comp[head] + 72 +: 18] != sim_prev[head]) &&
-                sim_head_seen && sim_last_head == head)
-            $error("lookahead: a fresh head's completion lacks a link forwarded to it");
         if (!rst && sim_reset_seen && rsp_ring && rsp_rem != e_rem[rsp_entry])
             $error("lookahead: rsp_rem is not the remainder of the response's entry");
         if (!rst && sim_reset_seen && rsp_ring && !rsp_tag[2] &&
@@ -1050,8 +872,7 @@ module lookahead #(
 
     // SIMULATION ONLY: LOOKUP LATENCY PROFILE
     // With +out=DIR, each partition appends to DIR/lookahead_profile.txt the
-    // patches forwarded, and the cycles from an operation's entry into the
-    // window to its last read, for
+    // cycles from an operation's entry into the window to its last read, for
     // lookups that ended in the primary bucket, that read the alternate tags,
     // and that took the extra phase, and how many of those cycles the entry
     // spent at the head. Synthesis never sees this block.
@@ -1064,7 +885,6 @@ module lookahead #(
     reg [63:0] prof_head_sum [0:2];
     reg [63:0] prof_max [0:2];
     reg [63:0] prof_head_wait [0:7];
-    reg [63:0] prof_forwards;
     integer    prof_entry, prof_class, prof_file;
     reg [8*256-1:0] prof_dir;
 
@@ -1073,7 +893,6 @@ module lookahead #(
         prof_timed     = 8'd0;
         prof_alternate = 8'd0;
         prof_extra     = 8'd0;
-        prof_forwards  = 64'd0;
         for (prof_class = 0; prof_class < 3; prof_class = prof_class + 1) begin
             prof_count[prof_class]    = 64'd0;
             prof_sum[prof_class]      = 64'd0;
@@ -1086,8 +905,6 @@ module lookahead #(
     /* verilator lint_off BLKSEQ */
     always @(posedge clk) begin
         prof_cycle = prof_cycle + 64'd1;
-        if (!rst && fwd_can != 8'd0)
-            prof_forwards = prof_forwards + 64'd1;
         for (prof_entry = 0; prof_entry < 8; prof_entry = prof_entry + 1) begin
             if (prof_timed[prof_entry] && e_phase[prof_entry] == PH_ALTERNATE)
                 prof_alternate[prof_entry] = 1'b1;
@@ -1122,7 +939,6 @@ module lookahead #(
             prof_file = $fopen($sformatf("%0s/lookahead_profile.txt", prof_dir), "a");
             if (prof_file != 0) begin
                 $fdisplay(prof_file, "%m");
-                $fdisplay(prof_file, "patches forwarded %0d", prof_forwards);
                 for (prof_class = 0; prof_class < 3; prof_class = prof_class + 1)
                     $fdisplay(prof_file, "%0s lookups %0d cycles %0d at_head %0d max %0d",
                               prof_class == 0 ? "primary" : prof_class == 1 ? "alternate" : "extra",

@@ -134,3 +134,12 @@ RTL run on the store bench (`collide`, `random_outside`, `edge_rate`,
 The `sim` check of the snapshot passed: 65 of the 66 CI cases passed on
 both images with identical output, and `annex_outside_rate` failed as its
 listed known failure. `unit-store`, `smoke4` and `lint` passed.
+
+## Outcome
+
+The layout of 683888f missed the 90 MHz core clock on every shipping seed
+that finished (record pnr-40), so its RTL was taken out of main again and
+HEAD's RTL is 75a6230's in logic. There `annex_qty_rate` loses input as
+record sim-15 gives and is listed again in `tests/known_failures.txt`, and
+the annex entry's near test is the one that misses an annex tag with one
+flipped bit (README, known issues).
