@@ -32,7 +32,8 @@ planted fault of `faults/table.csv` is caught. The checks and the planted
 faults run side by side, longest first, on one budget of cores
 (`CHECK_JOBS` for the checks and faults, `SIM_JOBS` for the simulation runs
 at the start, 6 and 9 on a 15-core machine). A clean clone of commit
-75a6230 passed all 15 checks and caught all 10 active faults in 737 s
+8f54d95 (75a6230's RTL) passed all 15 checks and caught all 10 active
+faults in 705 s with nothing else running, one of 75a6230 did the same in 737 s
 beside eight place-and-route runs, one of 0c9df82 (the same RTL) did the
 same in 661 s with nothing else running, one of 81c43ba in 717 s
 beside eight place-and-route runs and two simulation runs, one of a95edfc
@@ -111,8 +112,13 @@ Commit 75a6230 lets dispatch put an annex entry into the window ahead of an
 add or amend whose own terms need an annex, so the window reads the annex
 before the message reaches execute, and decodes the walk's `above_tip` from
 `walk_len` (records sim-15, ooc-20); messages without an annex take what
-they took. HEAD's RTL is 75a6230's in logic: 79e2d90 moves the annex salt
-into `mbo_defs.vh`, and the synthesized engine is cell-for-cell the same.
+they took. Commit 683888f added an annex hint table, so that deletes and
+amends of annexed orders get annex entries too, and forwarded link patches
+in the window instead of re-reading the operations they touch (records
+sim-16, ooc-21, cov-18); its layout missed the core clock on every shipping
+seed that finished, and 8f54d95 took its RTL out again (record pnr-40).
+HEAD's RTL is 75a6230's in logic: 79e2d90 moves the annex salt into
+`mbo_defs.vh`, and the synthesized engine is cell-for-cell the same.
 Both images were routed at 75a6230
 (record pnr-39), and the full-length runs, both netlist smoke tests, line
 coverage and the drift run ran on it (records full-21, netlist-13, cov-17,
@@ -120,7 +126,7 @@ long-08).
 
 | target | state | figure and record |
 | --- | --- | --- |
-| both partitions end to end at full width against the reference model | met for every CI case without lost input | 64 of 66 pass on both images with identical conflated output in the clean-clone CI run of 75a6230 (`sim` check), `edge_annex_rate` included, which failed on a0c02c7 (`runs/sim-14-edge-annex.md`); `annex_outside_rate` and `annex_qty_rate` lose input and are known failures (`runs/sim-15-annex-rate.md`); the nine cases added at a79b983 failed on 2b63d49 for the defects they name (`runs/sim-13-defect-cases.md`) |
+| both partitions end to end at full width against the reference model | met for every CI case without lost input | 64 of 66 pass on both images with identical conflated output in the clean-clone CI runs of 75a6230 and 8f54d95 (`sim` check), `edge_annex_rate` included, which failed on a0c02c7 (`runs/sim-14-edge-annex.md`); `annex_outside_rate` and `annex_qty_rate` lose input and are known failures (`runs/sim-15-annex-rate.md`); the nine cases added at a79b983 failed on 2b63d49 for the defects they name (`runs/sim-13-defect-cases.md`) |
 | subscriber's book exact at every interval end | met where no input is lost | `sim` check |
 | A/B output skew under 1 us | met | 0 ns: both copies leave from one buffer |
 | rated input 3.70 M messages/s per partition, no message lost | met for 7 of 11 full-length mixes and on ladder-edge levels without annexes, missed on a full book and where most messages meet orders with annexes | churn, amend, build, hot re-price, both drift runs and `er3_sealed_amend` lose nothing at 17.7 to 22.1 cycles per message; the fills lose 5,355 to 5,580 of 200,000 per partition and `r1_amend_all` 15,120 and 15,435; every rated mix loses input on a book of 200,000 orders, the churn about 118,000 of 420,000 (commit 75a6230, `runs/full-21-75a6230.md`, the same losses as records full-11 to full-20); `snap_book_join` loses nothing on a book of 180,000 orders; amends on ladder indexes 0 and 1 at the rated input lose nothing since 9611d2f (`edge_level_rate`, 1,710 lost before, `runs/sim-13-defect-cases.md`), and since 245194f also while orders outside the ladder with annexes sit beside them (`edge_annex_rate`, 22.8 and 22.9 cycles per message at 75a6230, 1,485 and 1,440 lost on a0c02c7, `runs/sim-14-edge-annex.md`); where most messages meet orders with annexes, `annex_outside_rate` loses 3,510 and 1,080 messages at 53.0 and 34.7 cycles per message and `annex_qty_rate` 495 and 360 at 30.8 and 31.1 (commit 75a6230; 3,645, 3,780 and 2,205 each at 524e5b1), the first needing 110% of the bus at the specification's costs (`runs/sim-15-annex-rate.md`) |
@@ -128,10 +134,10 @@ long-08).
 | DR8 boundary slip, 1,500- and 9,000-byte frames | measured | 9,000-byte frames: no slip beyond the table clear (`runs/full-03-wide-walk.md`); 1,500-byte frames over 1.1 s (`long_churn_drift`, RTL of 79712d0, and the same figures at 3d52ea9, 81c43ba and 75a6230, `runs/long-03-3d52ea9.md`, `runs/long-07-81c43ba.md`, `runs/long-08-75a6230.md`): the seals are on time until the 49th and 39th interval, then each comes about 2.6 us later than the one before, 5.0 and 8.0 ms in all, SLIP_CYCLES agreeing within 0.6%; nothing is lost (`runs/long-02-drift-timing.md`). The specification's "about 90 intervals" is corrected in its section "Output rate and slip" |
 | order store holds 200,000 orders, sequential, strided and random IDs | met in the store unit test, missed at the rated input on the top level | unit test: stash peak 12, 11, 17, no stalls; top level: the fills lose 5,355 to 5,580 per partition (`runs/full-09-ff335b3.md`) |
 | engine cycles per message | recorded | unit bench: add 12.0, amend 12.1, delete 12.1, pop 17.8 from request to record (commit 5742667, `runs/ooc-03-execute-enables.md`); with a 10-cycle latency at 75a6230 an add outside the ladder 23.8 (48.9 before), an add or amend of 2^24 or more 23.7 and 26.5 (48.9 and 53.0), a delete of an annexed order 49.9 and 83.0 (50.0 and 83.0), `measure_bus` in the store bench; a walk costs 51.4 execute cycles, 1.20 moves per walk over a fill (`runs/full-04-walk-batch.md`) |
-| core clock 90 MHz in the full device | met on the committed seed of both images at HEAD | shipping image at 75a6230: seeds 1 to 4 at 90.07, 88.51, 86.46 and 96.79 MHz; upgrade image at 75a6230: seed 1 at 92.19 MHz, seeds 2 to 4 stopped in router1 (`runs/pnr-39-75a6230.md`); at 81c43ba shipping 92.59, 96.62, 92.09 and 91.85 MHz, upgrade 96.80, 89.74, 91.03 and 90.77 MHz (`runs/pnr-38-81c43ba.md`); at e5d1473 shipping 88.90, 89.37, 90.14 and 93.84 MHz, upgrade stopped (`runs/pnr-37-e5d1473.md`); at e3f4c81 shipping 92.01, 88.68, 87.71 and 92.75 MHz, upgrade 88.49 and 91.69 MHz on seeds 1 and 3 (`runs/pnr-36-e3f4c81.md`) |
+| core clock 90 MHz in the full device | met on the committed seed of both images at HEAD | at 683888f, whose RTL is not in HEAD, shipping seeds 1 to 3 at 81.75, 79.41 and 87.39 MHz, missed, and the upgrade image stopped in router1 (`runs/pnr-40-683888f.md`); shipping image at 75a6230: seeds 1 to 4 at 90.07, 88.51, 86.46 and 96.79 MHz; upgrade image at 75a6230: seed 1 at 92.19 MHz, seeds 2 to 4 stopped in router1 (`runs/pnr-39-75a6230.md`); at 81c43ba shipping 92.59, 96.62, 92.09 and 91.85 MHz, upgrade 96.80, 89.74, 91.03 and 90.77 MHz (`runs/pnr-38-81c43ba.md`); at e5d1473 shipping 88.90, 89.37, 90.14 and 93.84 MHz, upgrade stopped (`runs/pnr-37-e5d1473.md`); at e3f4c81 shipping 92.01, 88.68, 87.71 and 92.75 MHz, upgrade 88.49 and 91.69 MHz on seeds 1 and 3 (`runs/pnr-36-e3f4c81.md`) |
 | committed seed and one other meet every clock, hold included | met for the shipping image at HEAD, not shown for the upgrade image | at 75a6230 `make seeds` passes ("committed seed 1: met, others met: 1 of 3"), and the upgrade's committed seed meets every clock but seeds 2 to 4 did not finish routing before the work had to land, so `make upgrade-seeds` failed ("committed seed 1: met, others met: 0 of 3"); no hold violation on any routed seed, no allow-fail or allow-unconstrained option (`runs/pnr-39-75a6230.md`); at 81c43ba both passed, 3 of 3 and 2 of 3 (`runs/pnr-38-81c43ba.md`); at e3f4c81 the shipping image passed and the upgrade failed on its committed seed (`runs/pnr-36-e3f4c81.md`); at 67ef168 both targets passed (`runs/pnr-29-67ef168.md`) |
 | device use | recorded | shipping image 70,715 of 83,640 LUT cells (84%), 182 of 208 DP16KD; upgrade image 79,870 LUT cells (95%), 202 DP16KD (commit 75a6230, `runs/pnr-39-75a6230.md`); 70,361 and 79,751 at 81c43ba (`runs/pnr-38-81c43ba.md`); 71,166 and 80,159 at e3f4c81 (`runs/pnr-36-e3f4c81.md`); 69,568 (83%) and 78,495 (93%) at bf2ef1d (`runs/pnr-32-bf2ef1d.md`); before the stash moved to block RAM 71,188 (85%) and 82,459 (98%) (commit 68002f0, record pnr-28) |
-| engine out of context at 120 MHz | missed | whole engine 104.58, 112.85, 107.63 and 113.28 MHz at 75a6230 (seeds 1 to 4, `runs/ooc-20-annex-entries.md`), seeds 1 and 3 below 81c43ba's; 107.17, 106.34, 107.83 and 108.03 MHz at 81c43ba, and 102.57, 100.92, 101.07 and 104.58 MHz at e5d1473 (seeds 1 to 4, `runs/ooc-19-ungated-states.md`); 94.71 and 94.60 MHz at 86ca364 (seeds 1 and 2, `runs/ooc-18-post-data.md`); 92.95 and 93.72 MHz at 565a8e8 (seeds 1 and 3, `runs/ooc-17-after-mends.md`); 101.94, 107.81, 98.68 and 102.38 MHz at bf2ef1d (seeds 1 to 4, `runs/ooc-16-pick-ladder.md`); 96.37 and 92.40 MHz at 67ef168 (`runs/ooc-13-stash-bram.md`, which also lists where execute's LUTs go) |
+| engine out of context at 120 MHz | missed | whole engine 104.58, 112.85, 107.63 and 113.28 MHz at 75a6230 (seeds 1 to 4, `runs/ooc-20-annex-entries.md`), seeds 1 and 3 below 81c43ba's; 98.81, 97.82, 106.18 and 106.94 MHz at 683888f, whose RTL is not in HEAD (`runs/ooc-21-hints-patches.md`); 107.17, 106.34, 107.83 and 108.03 MHz at 81c43ba, and 102.57, 100.92, 101.07 and 104.58 MHz at e5d1473 (seeds 1 to 4, `runs/ooc-19-ungated-states.md`); 94.71 and 94.60 MHz at 86ca364 (seeds 1 and 2, `runs/ooc-18-post-data.md`); 92.95 and 93.72 MHz at 565a8e8 (seeds 1 and 3, `runs/ooc-17-after-mends.md`); 101.94, 107.81, 98.68 and 102.38 MHz at bf2ef1d (seeds 1 to 4, `runs/ooc-16-pick-ladder.md`); 96.37 and 92.40 MHz at 67ef168 (`runs/ooc-13-stash-bram.md`, which also lists where execute's LUTs go) |
 | snapshot unit out of context at 120 MHz | met on two seeds | 131.46 and 128.62 MHz (seeds 1 and 2, bf2ef1d, `runs/ooc-16-pick-ladder.md`); 127.94 and 127.65 MHz at aaa6a0b (`runs/ooc-15-cycler-fsm.md`, against 130.14 and 125.47 MHz at 3d52ea9); 131.10 and 123.21 MHz at 68002f0 (`runs/ooc-12-snapshot-queue.md`) |
 | SRAM controller out of context at 120 MHz | met | 125.20 and 128.06 MHz (seeds 1 and 2, commit af31de1, `runs/ooc-05-response-valid.md`) |
 | clock crossings within their routed bounds | met on the committed seed of both images at HEAD | `make cdc` passes at 75a6230 on seed 1 of both images; every first synchronizer stage reaches its second in at most 1.89 ns against 3.00 ns in the rx and tx domains and 4.60 ns against 6.11 ns in the core (`runs/pnr-39-75a6230.md`); at 81c43ba 1.65 and 3.37 ns (`runs/pnr-38-81c43ba.md`); at e3f4c81 at most 2.47 ns in the rx domains (`runs/pnr-36-e3f4c81.md`); at 67ef168 `make cdc` failed on upgrade seed 1 at 3.29 ns (`runs/pnr-29-67ef168.md`) |
@@ -148,7 +154,7 @@ long-08).
 | testbench covers 90% of RTL lines | met | 97.4% of `rtl/` lines (5,001 of 5,135) over the 66 CI cases on both images, 128 of 132 runs passing and the two annex cases' four runs losing input as listed (commit 75a6230, `runs/cov-17-75a6230.md`); every line the annex entries add is hit; 97.3% at 81c43ba (`runs/cov-16-81c43ba.md`); 96.7% at e3f4c81 (`runs/cov-15-e3f4c81.md`) |
 | four-state run shows no unknown control output after reset | met | `smoke4` check, Icarus |
 | smoke test on the synthesized netlist | met for `basic` | passes with outputs byte-identical to the RTL run on both netlists of 75a6230 (`runs/netlist-13-75a6230.md`), of 81c43ba (`runs/netlist-12-81c43ba.md`) and of e3f4c81 (`runs/netlist-11-e3f4c81.md`), snapshot frames included on the upgrade netlist; fails with the block RAM ports swapped (`runs/netlist-01-smoke.md`) |
-| planted faults caught | met in the clean-clone CI run of commit 75a6230 | F1 to F8, F10 and F11 caught; F9 is equivalent and listed |
+| planted faults caught | met in the clean-clone CI runs of commits 75a6230 and 8f54d95 | F1 to F8, F10 and F11 caught; F9 is equivalent and listed |
 
 ## Known issues
 
@@ -187,11 +193,18 @@ long-08).
   shipping seeds and three upgrade seeds met (record pnr-38). The engine out
   of context is 104.58, 112.85, 107.63 and 113.28 MHz against the aim of
   120 (record ooc-20), missed, and seeds 1 and 3 lie below 81c43ba's
-  107.17 and 107.83 MHz.
+  107.17 and 107.83 MHz. The layout of 683888f (annex hints and forwarded
+  link patches, 1,778 more LUT cells in the shipping image) missed the core
+  clock on shipping seeds 1 to 3 at 81.75, 79.41 and 87.39 MHz, through the
+  lookahead request register's constant loads under the port's ready and
+  dispatch's idle load of `out_type` (record pnr-40); its engine out of
+  context ran at 98.81 to 106.94 MHz (record ooc-21).
 
 - **Device size and route time.** At 75a6230 the shipping image fills 84%
   of the LUT cells (70,715) and 182 of 208 DP16KD, and the upgrade image 95%
-  (79,870) and 202 DP16KD, 6 left (record pnr-39). The shipping router1 took
+  (79,870) and 202 DP16KD, 6 left (record pnr-39). 683888f's upgrade image
+  took 97% (81,362) and did not finish router1 on any seed in about 5,000 s
+  (record pnr-40). The shipping router1 took
   2,239 to 2,894 s and the upgrade's 9,259 s on seed 1, on a loaded machine;
   at 81c43ba 1,747 to 2,074 s and 7,154 to 9,661 s (record pnr-38), and
   at e3f4c81 2,491 to 3,699 s and 7,338 and 8,908 s on two upgrade seeds
@@ -276,6 +289,25 @@ long-08).
   the second about 21.8, 90%. In `annex_outside_rate` the testbench's bases
   (bid 100,000, ask 96,000) put partition 0's outside prices inside the
   other side's ladder, so its amends get no annex entry.
+  Commit 683888f, whose RTL is not in HEAD, gave deletes and amends of
+  annexed orders annex entries through a hint table and forwarded link
+  patches in the window: `annex_qty_rate` then kept the rated input,
+  `annex_outside_rate` lost 810 and 720 messages at 26.5 SRAM words per
+  message, and the store bench's amends on a busy level fell from 46.9 to
+  15.0 cycles (record sim-16). It added 817 LUT4 to each engine, and its
+  layout missed the core clock (record pnr-40). The pops' serial lookup was
+  not mended there either.
+- **Annex tag with one flipped bit.** An annex entry tests the four tags of
+  the annex's bucket pair against the order's own kind and key, to which an
+  annex tag is one bit away, so an annex tag with one bit flipped in the
+  SRAM is two bits away: the entry reports no annex, and the message behind
+  it makes a second annex while the first stays. A later pop can then
+  publish the first annex's old price and quantity. The store bench's
+  `random_outside`, which flips stored bits, showed this only with the hint
+  entries of 683888f ahead of deletes; no run of HEAD's RTL has shown it.
+  The fix (the annex kind as the wanted kind for an annex entry, 683888f's
+  lookahead) was taken out with the rest of 683888f and needs a layout of
+  its own.
 - **Stash paths.** The store bench's runs `stash_aside_annex`,
   `stash_aside_bad_tag` and `stash_vacated_move`, `_reread` and `_stall`
   (commit f25b462) reach a stash order whose new record needs an annex and
@@ -300,11 +332,13 @@ long-08).
   and the joiner check and `tools/run_summary.py` take only core and board
   resets as restarts, so no case has joiners across a P_CTRL restart.
 - **Runs on the current RTL.** HEAD's RTL is 75a6230's in logic (79e2d90
-  only moves a constant into a shared header). On 75a6230 ran
+  only moves a constant into a shared header, and 8f54d95 takes 683888f's
+  RTL out again). On 75a6230 ran
   both images' routes, `make cdc` and `make images` (record pnr-39), the
   full-length runs (full-21), line coverage (cov-17), both netlist smoke
   tests (netlist-13), the drift run (long-08), the engine out of context
-  (ooc-20) and the clean-clone CI of 75a6230. The Murphi models ran at
+  (ooc-20) and the clean-clone CI of 75a6230, and the clean-clone CI of
+  8f54d95 (15 of 15 checks, 10 of 10 planted faults, 705 s). The Murphi models ran at
   870cdd8 (record murphi-06). The pipeline model does not cover the drain
   steps beside a stalled message, and the store model leaves annexes out
   (`model/README.md`).
