@@ -156,3 +156,7 @@ the fix that followed. Figures quote the tools' own reports.
 | [long-08-75a6230](long-08-75a6230.md) | the 1.1 s drift run at 75a6230 | passes with every figure of long-07 |
 | [netlist-13-75a6230](netlist-13-75a6230.md) | `basic` on the synthesized shipping and upgrade netlists of 75a6230 | both pass, byte-identical to the RTL runs |
 | [pnr-39-75a6230](pnr-39-75a6230.md) | both images of 75a6230 (annex entries) | `make seeds` passes (core 90.07, 88.51, 86.46, 96.79 MHz); upgrade seed 1 meets at 92.19 MHz, seeds 2 to 4 stopped in router1, so `make upgrade-seeds` fails; `make cdc` and `make images` pass; placement picture of shipping seed 1 |
+| [sim-16-annex-hints-patches](sim-16-annex-hints-patches.md) | `annex_outside_rate` and `annex_qty_rate` after the annex hints and link patch forwarding of 683888f, with the profiles that led to them | `annex_qty_rate` keeps the rated input; `annex_outside_rate` loses 810 and 720 at 26.5 SRAM words per message, 109% of the bus; an annex entry missed an annex tag with one flipped bit, fixed there; the RTL was taken out again after record pnr-40 |
+| [ooc-21-hints-patches](ooc-21-hints-patches.md) | the engine out of context through the hints and patch forwarding, seven steps | 98.81, 97.82, 106.18 and 106.94 MHz at 683888f against 120, below 81c43ba's on every seed |
+| [cov-18-683888f](cov-18-683888f.md) | line coverage of the 66 CI cases at 683888f | 97.4%, 130 of 132 runs pass and `annex_outside_rate` loses input as listed; every new line reached |
+| [pnr-40-683888f](pnr-40-683888f.md) | both images of 683888f (annex hints, link patch forwarding) | shipping seeds 1 to 3 miss the core clock at 81.75, 79.41 and 87.39 MHz; upgrade at 97% of LUT cells stopped in router1 on all seeds; other sign-off runs stopped; the RTL was taken out of main |

@@ -23,14 +23,14 @@ their own terms.
 
 ## Changes (683888f)
 
-- Annex hints (specification, "Annex entries"): dispatch keeps a table of
+- Annex hints (specification at 683888f, "Annex entries"): dispatch keeps a table of
   512 entries in one block RAM, indexed by the order ID's low nine bits,
   each with the other 23 bits and a flag. Execute writes it for every
   message that looked an annex up or needs one and for every pop that frees
   the annex of a record that was not hidden. Dispatch puts an annex entry
   ahead of any message on an order with a hint, unless the message follows
   an operation in the window.
-- Link patches (specification, "Link patches"): lookahead decides a patch a
+- Link patches (specification at 683888f, "Link patches"): lookahead decides a patch a
   cycle after its post and keeps the operation current where it can. A slot
   not yet read is read after the patch, a completion not yet taken by the
   port reads word 0 as well, and a completion already taken gets the new
