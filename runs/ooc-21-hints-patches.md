@@ -17,6 +17,7 @@ context after each step of that work, on the same command as record ooc-20:
 | 5. + bucket match registered from the stale compare, port paused in the decision's cycle, lowest forwarder picked a cycle later | 102.02 | 100.00 | 103.97 | 99.90 | 20,577 | 11,541 |
 | 6. + every post's stale mark a cycle later | 104.79 | 100.15 | 93.53 | 100.77 | 20,592 | 11,541 |
 | 7. + dispatch loads `out_type` and `hash_wait` outside the take decision (683888f) | 98.81 | 97.82 | 106.18 | 106.94 | 20,699 | 11,541 |
+| 8. probe after record pnr-40, on a scratch copy of 683888f: the request register's mask, tag and word 0 and dispatch's `out_type` loaded as logic rather than constants | 103.46 | 102.74 | 105.20 | 100.91 | 20,566 | |
 
 LUT4 and FF are from the out-of-context synthesis of seed 1.
 
@@ -49,6 +50,16 @@ LUT4 and FF are from the out-of-context synthesis of seed 1.
   ns, six LUTs, hops of 2.05 to 2.33 ns). Seed 4 ends in `post_mask`'s
   decoded reset from execute's state through `act_an_write` and `wb_todo`
   (9.35 ns, seven LUTs).
+
+- Step 8 was run after the layout of record pnr-40 had missed, to see
+  whether the paths it names can be taken off: the request register's next
+  mask, tag and word 0 are written as AND and OR terms of the pick (`{3{pop
+  or completion}}` and `pop or tag or sel_full` for the mask) and its
+  correction in the decision's cycle as an OR into bit 0, and dispatch's
+  idle load of `out_type` as `op_type & {3{op_valid}}`. The store bench,
+  `smoke4` and `lint` passed on it. The worst paths moved to the overrides'
+  select from `head` into `head_comp_data_q` (seeds 1 and 4) and to
+  execute's `dl` and `dh` (seeds 2 and 3). It is in no commit.
 
 ## Outcome
 
