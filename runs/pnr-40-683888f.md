@@ -53,9 +53,11 @@ did not route.
 ## Other runs
 
 The full-length runs, the drift run and both netlist smoke tests were
-stopped when the shipping seeds had missed. Of the full-length cases, 15
-runs had ended: `snap_book_join` and `er3_sealed_amend` passed on both
-images (none lost), `r1_amend_all` lost 9,540 and 7,020 messages at 22.7
+stopped when the shipping seeds had missed. Of the full-length cases, 16
+runs had ended, 15 of them with a line in the run list; the shipping run of
+`er3_sealed_amend` passed its checks but was stopped before its line and
+the image comparison were written. `snap_book_join` and `er3_sealed_amend`
+passed on both images (none lost), `r1_amend_all` lost 9,540 and 7,020 messages at 22.7
 and 22.6 engine cycles per message (15,120 and 15,435 at 75a6230, record
 full-21), and the `snap_book_*` cases lost input as listed. Both netlists
 had been built and were simulating; neither finished.
