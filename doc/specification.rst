@@ -1770,15 +1770,15 @@ the window just ahead of a message whose own terms need an annex:
 - an add or amend of quantity 2^24 or more.
 
 The entry takes one of the window's five places, carries the message's order
-ID and reads the annex's bucket pair (primary bucket ``b1 ^ 17'h1A5A5``). An
-annex tag differs from the order's own kind and key in one bit, so it is near
-and the completion phase reads the annex in full. An entry follows an earlier
-message on its order like any operation, but no message follows an entry, its
-own message included. Dispatch sends the pair only when the window has room
-for both, and waits for that room, because a message on an annexed order that
-goes alone keeps the window full. While the head is stalled the message goes
-alone, because the pops and drain steps that free its space leave dispatch
-only between operations.
+ID and reads the annex's bucket pair (primary bucket ``b1 ^ 17'h1A5A5``). Its
+tags are tested against the annex kind and the order's key, so an annex tag
+with one flipped bit is near and the completion phase reads it in full. An
+entry follows an earlier message on its order like any operation, but no
+message follows an entry, its own message included. Dispatch sends the pair
+only when the window has room for both, and waits for that room, because a
+message on an annexed order that goes alone keeps the window full. While the
+head is stalled the message goes alone, because the pops and drain steps that
+free its space leave dispatch only between operations.
 
 Execute takes an annex entry in three states (``E_LOAD``, ``E_APRE`` and
 ``E_AEVAL``) and an idle cycle. It keeps the annex, the free slots and the

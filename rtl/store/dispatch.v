@@ -160,17 +160,24 @@ module dispatch (
             out_valid <= 1'b0;
 
         case (state)
-        D_IDLE:
+        D_IDLE: begin
+            // Loaded in every idle cycle but the one in which the window
+            // takes the last operation, and without the take decision, which
+            // would turn the constants into a decoded reset. A drain in the
+            // window is taken only while no message waits, so its type is
+            // zero, and a drain beside the window does not use it.
+            if (!out_valid) begin
+                out_type  <= op_valid ? op_type : 3'd0;
+                hash_wait <= 2'd1;
+            end
             if (take_op) begin
                 turn_pop  <= 1'b1;
                 out_kind  <= store_type ? OPK_STORE : OPK_NONE;
-                out_type  <= op_type;
                 out_side  <= op_side;
                 out_id    <= op_id;
                 out_price <= op_price;
                 out_qty   <= op_qty;
                 out_seq   <= op_seq;
-                hash_wait <= 2'd1;
                 state     <= store_type ? D_HASH : D_SEND;
             end else if (take_pop) begin
                 turn_pop  <= 1'b0;
@@ -179,11 +186,10 @@ module dispatch (
             end else if (take_drain || take_aside) begin
                 aside     <= take_aside;
                 out_kind  <= OPK_DRAIN;
-                out_type  <= 3'd0;
                 out_id    <= stash_first_id;
-                hash_wait <= 2'd1;
                 state     <= D_HASH;
             end
+        end
 
         D_HASH: begin
             hash_wait <= hash_wait - 2'd1;

@@ -1681,6 +1681,32 @@ module execute #(
             default:            post_data <= 135'bx;
             endcase
 
+    // POST KIND AND MASK
+    // Loaded whenever a post may be issued, from the state and its data
+    // alone, and not used in a cycle without a post. With the posting
+    // conditions in their loads, synthesis turned the constants into decoded
+    // resets at the end of the longest paths.
+    always @(posedge clk)
+        if (post_free) begin
+            post_kind <= state[5:0] == E_LINK_FIX[5:0] || state[5:0] == E_PATCH[5:0] ? RQ_PATCH : RQ_WRITE;
+            case (state[5:0])
+            E_HIDE[5:0], E_AHIDE[5:0], E_WALK_CLEAR[5:0], E_POP_AFREE[5:0]:
+                post_mask <= 4'b0001;
+            E_LINK_FIX[5:0], E_PATCH[5:0]:
+                post_mask <= 4'b0011;
+            E_WRITE[5:0]:
+                post_mask <= act_free ? 4'b0001 : act_new_slot ? 4'b1111 :
+                             changed_words(rec_data[107:0], new_record[107:0]);
+            E_AWRITE[5:0]:
+                post_mask <= act_an_free ? 4'b0001 : act_an_create ? 4'b1111 :
+                             changed_words(an_data[107:0], new_annex[107:0]);
+            E_POP_WRITE[5:0]:
+                post_mask <= pop_fix ? 4'b1111 : !pop_gone && pop_whole ? 4'b0111 : 4'b0001;
+            default:                        // clear, write-back, move, drop and drain writes
+                post_mask <= 4'b1111;
+            endcase
+        end
+
     // SEQUENCER
     always @(posedge clk) begin
         mu_start           <= 1'b0;
@@ -1810,9 +1836,7 @@ module execute #(
         E_INIT[5:0]: if (post_go) begin
                 if (!init_slot[18]) begin
                     post_valid <= 1'b1;
-                    post_kind  <= RQ_WRITE;
                     post_slot  <= init_slot[17:0];
-                    post_mask  <= 4'b1111;
                     init_slot  <= init_slot + 19'd1;
                 end else if (dir_ready && !post_valid) begin
                     init_done <= 1'b1;
@@ -1960,9 +1984,7 @@ module execute #(
         E_FIXCOMP[5:0]: if (post_go) begin
                 if (wb_todo[0] || wb_todo[1]) begin
                     post_valid         <= 1'b1;
-                    post_kind          <= RQ_WRITE;
                     post_slot          <= mu_slot[wb_todo[0] ? comp_way0 : comp_way1];
-                    post_mask          <= 4'b1111;
                     ecc_used_corrected <= 1'b1;
                     if (wb_todo[0])
                         wb_todo[0] <= 1'b0;
@@ -2202,9 +2224,7 @@ module execute #(
         // APPLY
         E_HIDE[5:0]: if (post_go) begin
             post_valid <= 1'b1;
-            post_kind  <= RQ_WRITE;
             post_slot  <= rec_slot;
-            post_mask  <= 4'b0001;
             state      <= after_hide;
         end
 
@@ -2266,25 +2286,17 @@ module execute #(
             new_prev          <= dl && act_link != LINK_HEAD ? dt : act_slot;
             if (dl) begin
                 post_valid <= 1'b1;
-                post_kind  <= RQ_PATCH;
                 post_slot  <= act_link == LINK_HEAD ? dh : dt;
                 post_link  <= act_link != LINK_HEAD;
                 post_old   <= act_link == LINK_HEAD ? dh : dt;
                 post_new   <= act_slot;
-                post_mask  <= 4'b0011;
             end
             state <= E_WRITE;
         end
 
         E_WRITE[5:0]: if (post_go) begin
             post_valid <= 1'b1;
-            post_kind  <= RQ_WRITE;
             post_slot  <= act_slot;
-            if (act_free) begin
-                post_mask <= 4'b0001;
-            end else begin
-                post_mask <= act_new_slot ? 4'b1111 : changed_words(rec_data[107:0], new_record[107:0]);
-            end
             if (act_new_slot)
                 cnt_occupancy <= cnt_occupancy + 32'd1;
             if (act_free) begin
@@ -2300,22 +2312,16 @@ module execute #(
         // ANNEX UPDATE
         E_AHIDE[5:0]: if (post_go) begin
             post_valid <= 1'b1;
-            post_kind  <= RQ_WRITE;
             post_slot  <= an_slot;
-            post_mask  <= 4'b0001;
             state      <= act_an_write ? E_AWRITE : E_FINISH;
         end
 
         E_AWRITE[5:0]: if (post_go) begin
             post_valid <= 1'b1;
-            post_kind  <= RQ_WRITE;
             post_slot  <= act_an_slot;
             if (act_an_free) begin
-                post_mask     <= 4'b0001;
                 cnt_occupancy <= cnt_occupancy - 32'd1;
                 free_event    <= 1'b1;
-            end else begin
-                post_mask <= act_an_create ? 4'b1111 : changed_words(an_data[107:0], new_annex[107:0]);
             end
             if (act_an_create)
                 cnt_occupancy <= cnt_occupancy + 32'd1;
@@ -2328,12 +2334,10 @@ module execute #(
         E_PATCH[5:0]: if (post_go) begin
                 if (pa_todo || pb_todo) begin
                     post_valid <= 1'b1;
-                    post_kind  <= RQ_PATCH;
                     post_slot  <= pa_todo ? pa_slot : pb_slot;
                     post_link  <= pa_todo ? pa_link : pb_link;
                     post_old   <= pa_todo ? pa_old : pb_old;
                     post_new   <= pa_todo ? pa_new : pb_new;
-                    post_mask  <= 4'b0011;
                     if (pa_todo)
                         pa_todo <= 1'b0;
                     else
@@ -2640,9 +2644,7 @@ module execute #(
                 end else begin
                     move_data  <= move_entry;
                     post_valid <= 1'b1;
-                    post_kind  <= RQ_WRITE;
                     post_slot  <= move_dst;
-                    post_mask  <= 4'b1111;
                     cnt_moves  <= cnt_moves + 32'd1;
                     state      <= move_listed ? E_MOVE_DIR : move_clean ? E_MOVE_ID2 : E_MOVE_NEXT;
                 end
@@ -2719,9 +2721,7 @@ module execute #(
         // changed nothing else that its decision rests on.
         E_WALK_CLEAR[5:0]: if (post_go) begin
             post_valid <= 1'b1;
-            post_kind  <= RQ_WRITE;
             post_slot  <= clear_slot;
-            post_mask  <= 4'b0001;
             if (!walk_filled)
                 cnt_occupancy <= cnt_occupancy - 32'd1;
             if (walk_ok && !walk_annex && !rec_found &&
@@ -2881,16 +2881,10 @@ module execute #(
             frec_stamp   <= `SLOT_STAMP(pop_rec);
             frec_outside <= pop_ladder[12];
             post_valid   <= 1'b1;
-            post_kind    <= RQ_WRITE;
             post_slot    <= pop_slot_r;
             if (pop_gone) begin
-                post_mask     <= pop_fix ? 4'b1111 : 4'b0001;
                 cnt_occupancy <= cnt_occupancy - 32'd1;
                 free_event    <= 1'b1;
-            end else if (pop_whole) begin
-                post_mask <= pop_fix ? 4'b1111 : 4'b0111;
-            end else begin
-                post_mask <= pop_fix ? 4'b1111 : 4'b0001;
             end
             state <= an_found ? E_POP_AFREE : E_POP_DIRW;
         end
@@ -2898,9 +2892,7 @@ module execute #(
         E_POP_AFREE[5:0]: if (post_go) begin
             an_found      <= 1'b0;
             post_valid    <= 1'b1;
-            post_kind     <= RQ_WRITE;
             post_slot     <= an_slot;
-            post_mask     <= 4'b0001;
             cnt_occupancy <= cnt_occupancy - 32'd1;
             free_event    <= 1'b1;
             state         <= E_POP_DIRW;
@@ -2930,9 +2922,7 @@ module execute #(
         // Dropped record
         E_POP_DROP[5:0]: if (post_go) begin
             post_valid    <= 1'b1;
-            post_kind     <= RQ_WRITE;
             post_slot     <= drop_slot;
-            post_mask     <= 4'b1111;
             cnt_occupancy <= cnt_occupancy - 32'd1;
             free_event    <= 1'b1;
             drop_slot     <= back_stop;
@@ -2949,9 +2939,7 @@ module execute #(
         // STASH DRAIN
         E_DRAIN_WRITE[5:0]: if (post_go) begin
             post_valid <= 1'b1;
-            post_kind  <= RQ_WRITE;
             post_slot  <= free_slot;
-            post_mask  <= 4'b1111;
             state      <= E_DRAIN_DONE;
         end
 

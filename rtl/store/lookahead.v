@@ -341,7 +341,10 @@ module lookahead #(
             req_valid <= 1'b1;
         else if (req_ready)
             req_valid <= 1'b0;
-        if (load_req) begin
+        // Loaded whenever the register is free, whether or not a request
+        // is selected, so that the port's ready stays out of a decoded
+        // reset of the constants. Without a selection req_valid falls.
+        if (!req_valid || req_ready) begin
             req_tag <= {sel_pop[0] ? {2'd0, sel_next[0]} : sel_entry[0], sel_read[0]};
             if (sel_pop[0]) begin
                 req_slot  <= sel_next[0] ? n_slot : p_slot;
@@ -371,14 +374,16 @@ module lookahead #(
     // tag's difference from the wanted kind and key, and the tests of its
     // kind and state field alone, are registered in that same cycle from the
     // controller's response, so the near test starts at the difference
-    // instead of at the response register and the remainder.
+    // instead of at the response register and the remainder. An annex
+    // entry wants the annex kind, so that an annex tag with one flipped key
+    // bit is still near.
     reg  [17:0] rsp_diff;
     reg         rsp_empty, rsp_code, rsp_order;
 
     always @(posedge clk) begin
         rsp_rem   <= e_rem[rsp_entry_ahead];
         rsp_diff  <= {rsp_tag_ahead[21:20], rsp_tag_ahead[15:0]} ^
-                     {2'b01, rsp_alt_ahead, e_rem[rsp_entry_ahead]};
+                     {e_kind[rsp_entry_ahead] == OPK_ANNEX, 1'b1, rsp_alt_ahead, e_rem[rsp_entry_ahead]};
         rsp_empty <= rsp_tag_ahead[21:16] == 6'd0;
         rsp_code  <= valid_code(rsp_tag_ahead[21:16]);
         rsp_order <= rsp_tag_ahead[21:20] == 2'b01;
@@ -842,7 +847,8 @@ module lookahead #(
     reg [134:0] sim_p_data;                 // the lane's record, loaded only when taken
 
     // the tag tests as made from the response register and the remainder
-    wire [17:0] sim_diff  = {rsp_word0[26:25], rsp_word0[20:5]} ^ {2'b01, rsp_way[1], rsp_rem};
+    wire [17:0] sim_diff  = {rsp_word0[26:25], rsp_word0[20:5]} ^
+                            {e_kind[rsp_entry] == OPK_ANNEX, 1'b1, rsp_way[1], rsp_rem};
     wire        sim_empty = rsp_ks == 6'd0;
     wire        sim_near  = !sim_empty && ((sim_diff & (sim_diff - 18'd1)) == 18'd0 || !valid_code(rsp_ks));
     wire        sim_exact = sim_diff == 18'd0 && valid_code(rsp_ks);
