@@ -1454,6 +1454,130 @@ def r5_annex_reprice(seed=26):
     return builder
 
 
+# Every order and its annex have bucket pairs that no other ID uses, so the
+# annex is placed in way 0 of its primary bucket. The model does not see the
+# INTERVAL_CYCLES write. A closing add therefore brings its pending records to
+# the cap, which seals the flipped interval there, while on the unit that add
+# falls into a later short interval.
+ANNEX_FLIP_BITS = (5, 6, 8, 9, 10, 12, 13, 15, 16, 17, 19, 20)
+
+
+@case("r6_annex_tag_flip", "single-bit errors in the key of annex tags, met by amends whose new terms need an "
+      "annex again", kind="outside")
+def r6_annex_tag_flip(seed=31):
+    count = len(ANNEX_FLIP_BITS)
+    cap = count + 1
+    builder = CaseBuilder("r6_annex_tag_flip", seed, interval_cycles=(0xFFFFFFF0, 0xFFFFFFF0),
+                          registers=[(0, PENDING_CAP, cap), (1, PENDING_CAP, cap)], tail_ns=200000)
+    clusters = Clusters(builder.rng)
+    flows = []
+    for partition in (0, 1):
+        config = builder.configs[partition]
+        flow = builder.flow(partition)
+        flows.append(flow)
+        traffic = builder.traffic[partition]
+        pending = PendingCount(config)
+        rng = builder.rng
+        fill = Occupancy()
+        annexes = {}
+
+        def fresh():
+            while True:
+                order = rng.randrange(1, 1 << 32)
+                if clusters.claim(*(buckets(order)[:2] + buckets(order, annex=True)[:2])):
+                    return order
+
+        # The annex takes the first empty way of primary way 0, primary way 1,
+        # alternate way 0, alternate way 1, or the last one when the first is
+        # the slot of the order's own record
+        def place(order):
+            fill.follow(order, True)
+            own = (fill.home[order], fill.way[order])
+            taken = {(fill.home[entry], fill.way[entry]) for entry in fill.home} | set(annexes.values())
+            primary, alternate, _ = buckets(order, annex=True)
+            empty = [slot for slot in ((primary, 0), (primary, 1), (alternate, 0), (alternate, 1))
+                     if slot not in taken]
+            annexes[order] = empty[-1] if empty[0] == own else empty[0]
+            planned = [(buckets(order)[0], 0), (primary, 0)]
+            if [own, annexes[order]] != planned:
+                raise RuntimeError("r6_annex_tag_flip: ID %d and its annex placed in %s, planned %s"
+                                   % (order, [own, annexes[order]], planned))
+
+        def note(messages):
+            for message in messages:
+                if pending.note(message):
+                    raise RuntimeError("r6_annex_tag_flip: the cap falls before the closing add")
+
+        # Adds that each need an annex
+        orders = [fresh() for _ in range(count)]
+        adds = []
+        for number, order in enumerate(orders):
+            side = number % 2
+            if partition == 1:
+                price = 94000 - number if side == 0 else 102000 + number
+                qty = rng.randint(10, 509)
+                if not config.level(side, price)[1]:
+                    raise RuntimeError("r6_annex_tag_flip: price %d lies inside the ladder" % price)
+            else:
+                price = level_price(config, side, 1 + number)
+                qty = (1 << 24) + rng.randint(0, 99999)
+            adds.append(flow.add(order, side, price, qty))
+            place(order)
+        note(adds)
+        traffic.packet(adds)
+        traffic.idle(50000)
+
+        # One key bit of each annex tag, word 0 bits 20 to 5, check bits untouched
+        bits = list(ANNEX_FLIP_BITS)
+        rng.shuffle(bits)
+        for order, bit in zip(orders, bits):
+            bucket, way = annexes[order]
+            builder.events.append({"t_ns": int(traffic.t_ns), "type": "sram_flip", "sram": partition,
+                                   "word": sram_word((bucket << 1) | way, 0), "bit": bit})
+            traffic.idle(1000)
+        traffic.idle(10000)
+
+        # Amends whose new terms need an annex again
+        amends = []
+        for number, order in enumerate(orders):
+            side, price, qty = flow.live[order]
+            variant = (number // 2) % 2
+            if partition == 1:
+                price = 93000 - number if side == 0 else 103000 + number
+                if not (config.level(0, price)[1] and config.level(1, price)[1]):
+                    raise RuntimeError("r6_annex_tag_flip: price %d lies inside a ladder" % price)
+                if variant:
+                    qty += rng.randint(1, 100)
+            else:
+                qty += rng.randint(1, 100)
+                if variant:
+                    price = level_price(config, side, 20 + number)
+            amends.append(flow.amend(order, price, qty))
+        note(amends)
+        traffic.packet(amends)
+        traffic.idle(50000)
+
+        # End the interval, then seal the model's interval by the cap
+        builder.events.append({"t_ns": int(traffic.t_ns), "type": "write",
+                               "address": hex_word(PARTITION_BASE[partition] + INTERVAL_CYCLES),
+                               "value": hex_word(2000)})
+        traffic.idle(150000)
+        closing = fresh()
+        message = flow.add(closing, 0, level_price(config, 0, 2), rng.randint(1, 500))
+        if not pending.note(message):
+            raise RuntimeError("r6_annex_tag_flip: the closing add does not reach the cap")
+        traffic.packet([message])
+        builder.expect["p%d.ecc_corrected" % partition] = count
+        builder.expect["p%d.outside_ladder" % partition] = pending.engine.counters["outside_ladder"]
+
+    # Orders alone at rest, no annex left behind
+    settled = settled_expect(flows)
+    del settled["ecc_corrected"]
+    builder.expect.update(settled)
+    builder.expect.update({"moves": 0, "stash_peak": 0, "insert_stalls": 0})
+    return builder
+
+
 # PIPELINE CASES
 
 # The flush is paced at the output line rate, 25 bytes per 18 core cycles, and a
