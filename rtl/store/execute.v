@@ -1137,7 +1137,6 @@ module execute #(
     reg [17:0] move_src, move_dst;
     reg        move_ok;
     reg        walk_ok;                     // the walk freed the first slot of its path
-    reg        clear_take;                  // a freed first slot goes to the operation itself
     reg        evict_bad;
 
     reg [31:0] path_valid;
@@ -1681,14 +1680,6 @@ module execute #(
             E_HIDE[5:0]:        post_data <= {K_HIDDEN, 1'b0, rec_op, rec_data[128:0]};
             default:            post_data <= 135'bx;
             endcase
-
-    // FREED SLOT DECISION
-    // Registered in every cycle from flags that no state entering
-    // E_WALK_CLEAR changes, so that the decision there starts at flip-flops.
-    // The simulation check below compares it with its terms.
-    always @(posedge clk)
-        clear_take <= !walk_annex && !rec_found &&
-                      (cur_drain || !dq_needs_annex && (cur_type == `OP_ADD && !st_hit_r || st_vacated));
 
     // POST KIND AND MASK
     // Loaded whenever a post may be issued, from the state and its data
@@ -2733,7 +2724,8 @@ module execute #(
             post_slot  <= clear_slot;
             if (!walk_filled)
                 cnt_occupancy <= cnt_occupancy - 32'd1;
-            if (walk_ok && clear_take) begin
+            if (walk_ok && !walk_annex && !rec_found &&
+                    (cur_drain || !dq_needs_annex && (cur_type == `OP_ADD && !st_hit_r || st_vacated))) begin
                 have_free      <= 1'b1;
                 free_slot      <= path[0];
                 free_alternate <= path[0][17:1] != lk_b1;
@@ -3510,13 +3502,6 @@ module execute #(
     always @(posedge clk)
         if (!rst && sim_reset_seen && state[5:0] == E_WALK_EVAL[5:0] && above_tip != 32'd2 << walk_len)
             $error("execute: the walk's above_tip does not follow walk_len in E_WALK_EVAL");
-
-    // Freed slot decision, registered a cycle ahead
-    always @(posedge clk)
-        if (!rst && sim_reset_seen && state[5:0] == E_WALK_CLEAR[5:0] &&
-                clear_take != (!walk_annex && !rec_found &&
-                               (cur_drain || !dq_needs_annex && (cur_type == `OP_ADD && !st_hit_r || st_vacated))))
-            $error("execute: clear_take does not follow its terms in E_WALK_CLEAR");
 
     // Saturated quantity of a record with an annex
     // A record that has an annex stores the quantity 0xFFFFFF, or a skipped
