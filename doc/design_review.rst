@@ -179,7 +179,9 @@ Second review of the plan
        images. The generator checks with the bucket model that each add
        beside a flipped slot is placed in way 1 of that slot's bucket. Each
        partition reads ECC_CORRECTED 7, ECC_FATAL 0, MOVES 0 and OCCUPANCY
-       equal to LIVE_ORDERS (25).
+       equal to LIVE_ORDERS (25). ``r6_annex_tag_flip`` flips a key bit of
+       twelve annex tags per partition before amends that need the annexes
+       again, and passes on both images since 45ccba1 (record sim-17).
    * - R5
      - An order outside the ladder pending in the sealed interval was
        re-priced outside the ladder again. Its sealed and open annexes had

@@ -160,3 +160,15 @@ the fix that followed. Figures quote the tools' own reports.
 | [ooc-21-hints-patches](ooc-21-hints-patches.md) | the engine out of context through the hints and patch forwarding, seven steps | 98.81, 97.82, 106.18 and 106.94 MHz at 683888f against 120, below 81c43ba's on every seed |
 | [cov-18-683888f](cov-18-683888f.md) | line coverage of the 66 CI cases at 683888f | 97.4%, 130 of 132 runs pass and `annex_outside_rate` loses input as listed; every new line reached |
 | [pnr-40-683888f](pnr-40-683888f.md) | both images of 683888f (annex hints, link patch forwarding) | shipping seeds 1 to 3 miss the core clock at 81.75, 79.41 and 87.39 MHz; upgrade at 97% of LUT cells stopped in router1 on all seeds; other sign-off runs stopped; the RTL was taken out of main |
+| [ooc-22-constant-loads](ooc-22-constant-loads.md) | the engine out of context with the annex tag fix and the constant loads taken off the post, request and dispatch registers (45ccba1) | 109.53, 108.41, 112.03 and 108.65 MHz against 120, each above 81c43ba's 106.34; the tag fix alone gave 99.34 to 111.67 |
+| [sim-17-annex-tag-flip](sim-17-annex-tag-flip.md) | `r6_annex_tag_flip` on 75a6230's lookahead and at 45ccba1 | fails before the fix (stale terms published, occupancy 25 against 13), passes after it on both images |
+| [pnr-41-45ccba1](pnr-41-45ccba1.md) | both images of 45ccba1 | `make seeds` passes on all four seeds (core 93.97 to 98.53 MHz); upgrade seeds 2 to 4 meet but the committed seed misses at 87.60 MHz, so `make upgrade-seeds` and `make images` fail; `make cdc` passes; router2 probe diverged; placement picture of shipping seed 1 |
+| [full-22-45ccba1](full-22-45ccba1.md) | the eighteen full-length cases on both images at 45ccba1 | record full-21's losses, every output identical between the images |
+| [long-09-45ccba1](long-09-45ccba1.md) | the 1.1 s drift run at 45ccba1 | nothing lost, record long-08's slip to the last digit |
+| [netlist-14-45ccba1](netlist-14-45ccba1.md) | `basic` on both synthesized netlists of 45ccba1 | both pass, outputs byte-identical to the RTL |
+| [cov-19-720d637](cov-19-720d637.md) | line coverage of the 67 CI cases at 720d637 | 97.4%, 130 of 134 runs pass and the two annex rate cases lose input as listed |
+| [ooc-23-clear-take](ooc-23-clear-take.md) | the engine out of context with the walk's freed-slot decision registered (f074153) | 94.01, 108.60, 102.49 and 108.97 MHz, seeds 1 and 3 below 81c43ba's |
+| [pnr-42-f074153](pnr-42-f074153.md) | both images of f074153 | `make seeds` passes on all four seeds (core 93.91 to 96.39 MHz); upgrade seed 4 meets at 95.17 MHz, the committed seed and two others had not finished routing when the work had to land; the RTL was taken out again |
+| [netlist-15-f074153](netlist-15-f074153.md) | `basic` on both synthesized netlists of f074153 | both pass, outputs byte-identical to the RTL |
+| [full-23-f074153](full-23-f074153.md) | the eighteen full-length cases on both images at f074153 | record full-22's losses, every output identical between the images |
+| [long-10-f074153](long-10-f074153.md) | the 1.1 s drift run at f074153 | nothing lost, record long-09's figures to the last digit |
