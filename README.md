@@ -201,9 +201,8 @@ ooc-23, pnr-42).
   when the work had to land (record pnr-42), so fc3cf11 took it out again.
   The engine out of context at 45ccba1 is 109.53, 108.41, 112.03 and 108.65
   MHz against the aim of 120 (record ooc-22), missed, with every seed at or
-  above 81c43ba's 106.34 MHz. The layout of
-  683888f (annex hints and forwarded link patches, 1,778 more LUT cells in
-  the shipping image) missed the core clock on shipping seeds 1 to 3 at
+  above 81c43ba's 106.34 MHz. The layout of 683888f (annex hints and
+  forwarded link patches, 1,778 more LUT cells in the shipping image) missed the core clock on shipping seeds 1 to 3 at
   81.75, 79.41 and 87.39 MHz (record pnr-40), and its engine out of context
   ran at 98.81 to 106.94 MHz (record ooc-21).
 
@@ -313,7 +312,14 @@ ooc-23, pnr-42).
   per message, 95 to 97% of the bus, still above the 85% taken as the
   controller's limit. Keeping the rated input on such orders therefore
   needs the annex's terms out of a slot of their own (or fewer words per
-  link patch), which is not built.
+  link patch), which is not built. The defect report's two inputs for this
+  (orders beyond ladder index 0 and 4,095, and quantities around 2^24 and
+  2^32) were not written as cases of their own, because nothing built
+  here changes their outcome; the two CI cases above stand for them.
+  `r6_annex_tag_flip` flips twelve of the sixteen key bits (never 7, 11,
+  14 or 18), sends its amends in one packet, so no annex entry is made
+  stale by a write, and uses annex buckets that hold nothing else (record
+  sim-17).
 - **Stash paths.** The store bench's runs `stash_aside_annex`,
   `stash_aside_bad_tag` and `stash_vacated_move`, `_reread` and `_stall`
   (commit f25b462) reach a stash order whose new record needs an annex and
@@ -338,15 +344,16 @@ ooc-23, pnr-42).
   and the joiner check and `tools/run_summary.py` take only core and board
   resets as restarts, so no case has joiners across a P_CTRL restart.
 - **Runs on the current RTL.** HEAD's RTL is 45ccba1's (fc3cf11 takes
-  f074153 out again). On 45ccba1 ran both images' routes, `make cdc` and `make
-  images` (record pnr-41), the full-length runs (full-22), the drift run
+  f074153 out again). On 45ccba1 ran both images' routes, `make cdc` and
+  `make images` (record pnr-41), the full-length runs (full-22), the drift run
   (long-09), both netlist smoke tests (netlist-14), the engine out of
   context (ooc-22) and the CI checks `lint`, `unit-store`, `smoke4`, `sim`
   and `known-failures` on a clean clone. Line coverage ran at 720d637
   (cov-19, the same RTL and the new case). The clean-clone CI passed at
   203da21 (RTL of f074153, 15 of 15 checks, 10 of 10 planted faults, 648 s
-  beside eight routes) and at fc3cf11 (15 of 15 checks, 10 of 10 planted
-  faults, 730 s). The Murphi models ran at 870cdd8 (record murphi-06). The pipeline model does not cover the drain
+  beside eight routes), at fc3cf11 (15 of 15 checks, 10 of 10 planted
+  faults, 730 s) and at 524e52a (the same, 501 s). The Murphi models ran
+  at 870cdd8 (record murphi-06). The pipeline model does not cover the drain
   steps beside a stalled message, and the store model leaves annexes out
   (`model/README.md`).
 - **Synthesis warning.** Yosys warns of drivers conflicting with a constant

@@ -91,8 +91,8 @@ and 4.00 and 4.60 ns in the core against 6.11 ns.
 ## Placement picture
 
 `placement-pnr39-shipping-seed1.png` (drawn by `flow/placement_png.py`,
-since replaced by record pnr-41's) replaced that of record pnr-38 and shows shipping seed 1, the committed
-seed. Partition 0's engine (dark red) takes the left side and partition 1's
+since replaced by record pnr-41's) replaced that of record pnr-38 and showed
+shipping seed 1, the committed seed. Partition 0's engine (dark red) takes the left side and partition 1's
 (light red) the top and right, with the arbiters (green) and publishers
 (blue) between them, the SRAM controllers (purple) in the top corners and
 the other logic (grey) along the bottom.
